@@ -1,0 +1,789 @@
+=======================
+t2_comb_demap interface
+=======================
+
+This document gives everything that you can observe at the ports of t2_comb_demap and on its register
+ring, fully enough to verify the block from it. The arithmetic behind the output values is given in the
+specification, sections Combiner arithmetic and Demapper arithmetic. A bit-exact reference model gives the
+same values.
+
+Conventions
+===========
+
+The core clock ``clk`` has a period of 8.333 ns. Cycle t is the interval after rising edge t. A beat "in
+cycle k" is on the input pins during cycle k and is sampled at edge k+1. An output registered at edge t is
+the output of cycle t. Latency L means that the result is on the output pins in cycle k+L. An input
+register followed directly by an output register is L = 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Latency
+     - Definition
+   * - L_C = 11
+     - The beat that completes a pair is in cycle k. Cell index 0 leaves in cycle k+10 and index 1 in cycle
+       k+11.
+   * - L_D = 14
+     - The beat that completes a symbol (the cell that brings its Q, or the end-of-block beat) is in cycle
+       k. Its LLRs leave in cycle k+14. A block's last symbol therefore leaves 15 cycles after the block's
+       last cell.
+
+Both latencies hold exactly for every beat. Signed fields are two's complement and gains are unsigned. Only
+the ``_valid`` outputs are reset. Every other output holds its value until the next beat loads it.
+
+Ports
+=====
+
+The timing column gives the external delay against the clock of the port's interface, counted from the
+mean clock arrival at the registers. Minimum delays are 0 ns. Every input is driven by sg13g2_buf_4 and
+every output is loaded with 10 fF.
+
+Clocks, resets and test (north)
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 46 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 120 MHz.
+     - north center
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low.
+     - asynchronous
+   * - ``ring_clk``
+     - in
+     - 1
+     - Ring clock, 20 MHz, asynchronous to ``clk``.
+     - north
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Ring reset, active low.
+     - asynchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. 0 in functional mode.
+     - 3.75 ns (clk)
+   * - ``test_mode``
+     - in
+     - 1
+     - Bypasses both reset synchronizers. 0 in functional mode.
+     - 3.75 ns (clk)
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs. Chains 0 to 6 on clk, chain 7 on ring_clk.
+     - 3.75 ns
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs, in the same order.
+     - 3.3 ns
+
+In shift mode both clocks run at 25 MHz and every port has 16 ns of the 40 ns period.
+
+Pair stream (west, lower half)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 46 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``cin_valid``
+     - in
+     - 1
+     - Cell beat present.
+     - 3.75 ns
+   * - ``cin_idx``
+     - in
+     - 1
+     - 0 for the pair's first cell, 1 for its second.
+     - 3.75 ns
+   * - ``cin_seq``
+     - in
+     - 12
+     - Pair number, +1 per pair across all channels, modulo 4096.
+     - 3.75 ns
+   * - ``cin_chan``
+     - in
+     - 4
+     - Channel tag, 0 to 11.
+     - 3.75 ns
+   * - ``cin_i``, ``cin_q``
+     - in
+     - 12 each
+     - Received cell, signed.
+     - 3.75 ns
+   * - ``ein_valid``
+     - in
+     - 1
+     - Estimate beat present.
+     - 3.75 ns
+   * - ``ein_idx``
+     - in
+     - 1
+     - Carrier 0 or 1 of the pair.
+     - 3.75 ns
+   * - ``ein_seq``
+     - in
+     - 12
+     - Pair number.
+     - 3.75 ns
+   * - ``ein_h1_i``, ``ein_h1_q``, ``ein_h2_i``, ``ein_h2_q``
+     - in
+     - 12 each
+     - Channel estimates of site 1 and site 2 on this carrier, signed.
+     - 3.75 ns
+
+Combined cells (east, lower half)
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 46 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``cmb_valid``
+     - out
+     - 1
+     - Combined cell present.
+     - 3.3 ns
+   * - ``cmb_idx``
+     - out
+     - 1
+     - Cell index within the pair.
+     - 3.3 ns
+   * - ``cmb_seq``
+     - out
+     - 12
+     - The pair's ``seq``.
+     - 3.3 ns
+   * - ``cmb_chan``
+     - out
+     - 4
+     - Channel tag of the pair's index-0 cell.
+     - 3.3 ns
+   * - ``cmb_i``, ``cmb_q``
+     - out
+     - 14 each
+     - Combined cell, signed.
+     - 3.3 ns
+   * - ``cmb_gain``
+     - out
+     - 12
+     - Gain of this cell, unsigned.
+     - 3.3 ns
+
+Return stream (west, upper half)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 46 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``ret_valid``
+     - in
+     - 1
+     - Cell beat present.
+     - 4.5 ns
+   * - ``ret_first``
+     - in
+     - 1
+     - With ``ret_valid``, the first cell of an FEC block. Ignored otherwise.
+     - 4.5 ns
+   * - ``ret_eob``
+     - in
+     - 1
+     - End-of-block beat for ``ret_chan``, carrying no cell.
+     - 4.5 ns
+   * - ``ret_chan``
+     - in
+     - 4
+     - Channel, 0 to 11.
+     - 4.5 ns
+   * - ``ret_i``, ``ret_q``
+     - in
+     - 14 each
+     - Deinterleaved cell, signed.
+     - 4.5 ns
+   * - ``ret_gain``
+     - in
+     - 12
+     - Gain of this cell, unsigned.
+     - 4.5 ns
+
+LLRs (east, upper half)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 46 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``llr_valid``
+     - out
+     - 1
+     - Symbol present.
+     - 3.3 ns
+   * - ``llr_chan``
+     - out
+     - 4
+     - Channel.
+     - 3.3 ns
+   * - ``llr_first``, ``llr_last``
+     - out
+     - 1 each
+     - First and last rotated symbol of the FEC block.
+     - 3.3 ns
+   * - ``llr_mod``
+     - out
+     - 2
+     - Constellation bound to the symbol (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM).
+     - 3.3 ns
+   * - ``llr_data``
+     - out
+     - 48
+     - LLR of bit b in bits 6b+5 to 6b, signed. Bits at and above 2M are 0.
+     - 3.3 ns
+
+Register ring (north)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 46 20
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Timing
+   * - ``ring_si``
+     - in
+     - 1
+     - Serial data into the chain.
+     - 20 ns (ring_clk)
+   * - ``ring_upd``
+     - in
+     - 1
+     - Update. High holds the chain, its rising edge requests a load.
+     - 20 ns (ring_clk)
+   * - ``ring_so``
+     - out
+     - 1
+     - Serial data out, chain bit 140, a flop output.
+     - 20 ns (ring_clk)
+
+Pair stream
+===========
+
+Contract
+--------
+
+The estimator sends two sub-streams, cells (C) and estimates (E). Each carries at most one beat per cycle,
+in ``seq`` order, index 0 before index 1. The two sub-streams may lead each other by up to 512 pairs,
+counting a half-received pair. A pair completes on its later beat, which is the second cell or the carrier-1
+estimate. When both last beats arrive in one cycle, that cycle completes the pair. Because both sub-streams
+are ordered, two completions are at least two cycles apart.
+
+A stream that keeps this contract sees every pair leave ``cmb_`` exactly L_C after its completion, and no
+flag. The rest of this section gives the outcome of every beat, including those that break it.
+
+State
+-----
+
+Each sub-stream X keeps the following state, all reset by ``rst_n``. Y is the other sub-stream. Arithmetic
+on ``seq`` is modulo 4096, and d = (s - f) mod 4096 for a beat with ``seq`` s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Field
+     - Meaning
+   * - started
+     - X has received a beat since the last reset or restart.
+   * - f
+     - The next expected ``seq``.
+   * - half
+     - Index 0 of pair f has been accepted.
+   * - poison
+     - Pair f's index-0 beat was accepted but dropped (tag or overrun).
+   * - ranges
+     - Up to four live skipped ranges [lo, hi] of ``seq``.
+
+Order step
+----------
+
+Every beat first takes one order step, using the state before the cycle. A beat is written (index, s), and
+the rows for half 0 and half 1 apply to a started sub-stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 18 10 10 12 10
+
+   * - X state
+     - Beat
+     - Condition
+     - Range added
+     - f after
+     - half after
+     - Beat
+     - Flag
+   * - not started
+     - (0, s)
+     - any s
+     - [s-512, s-1] (start)
+     - s
+     - 1
+     - accepted
+     - none
+   * - not started
+     - (1, s)
+     - any s
+     - [s-512, s] (start)
+     - s+1
+     - 0
+     - dropped
+     - none
+   * - half 0
+     - (0, s)
+     - d = 0
+     - none
+     - f
+     - 1
+     - accepted
+     - none
+   * - half 0
+     - (0, s)
+     - 1 <= d <= 511
+     - [f, s-1]
+     - s
+     - 1
+     - accepted
+     - ORDER_X
+   * - half 0
+     - (1, s)
+     - d <= 510
+     - [f, s]
+     - s+1
+     - 0
+     - dropped
+     - ORDER_X
+   * - half 1
+     - (1, s)
+     - d = 0
+     - none
+     - f+1
+     - 0
+     - accepted
+     - none
+   * - half 1
+     - (0, s)
+     - d <= 511
+     - [f, s-1] if d >= 1
+     - s
+     - 1
+     - accepted, replaces the half pair
+     - ORDER_X
+   * - half 1
+     - (1, s)
+     - 1 <= d <= 510
+     - [f, s]
+     - s+1
+     - 0
+     - dropped
+     - ORDER_X
+   * - started
+     - any
+     - any other d
+     - 
+     - 
+     - 
+     - 
+     - RESTART
+
+ORDER_X is CELL_ORDER for C and EST_ORDER for E. A not-started sub-stream has no ranges, so the start
+range is its only one. A range whose lo is the last added range's hi + 1 extends that range. An added or
+extended range wider than 511 numbers gives RESTART instead, and so does a new range while four ranges of
+X are live at the start of the cycle. The start range is exempt from the width rule only when it is added,
+so a gap right after it, while it is still live, restarts both sub-streams.
+
+On RESTART, both sub-streams become not started, all ranges are cleared, half and poison become 0, and every
+beat of the cycle on both sub-streams is dropped. RESTART is then the only flag that the cycle sets.
+
+At the end of each cycle, a range of X is removed once Y has passed it, that is, when Y is started and
+(f_Y - hi - 1) mod 4096 < 2048.
+
+Fate of an accepted beat
+------------------------
+
+The region of ``seq`` s against Y, from Y's state before the cycle, decides what an accepted beat does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Region
+     - Condition
+   * - DONE
+     - Y is started and (f_Y - s) mod 4096 is 1 to 512. Y has passed s.
+   * - AHEAD
+     - Y is not started, or (s - f_Y) mod 4096 is 0 to 511. Y has not reached s, and the pair fits.
+   * - FAR
+     - Otherwise. Storing the beat would make the lead exceed 512 pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 12 32
+
+   * - Index
+     - Case, in order of precedence
+     - Flag
+     - Outcome
+   * - 0
+     - C beat with a tag of 12 to 15
+     - TAG
+     - Not written, poison := 1.
+   * - 0
+     - Region FAR
+     - OVERRUN
+     - Not written, poison := 1.
+   * - 0
+     - Otherwise
+     - none
+     - Half written, poison := 0.
+   * - 1
+     - poison is 1, or a C beat with a tag of 12 to 15
+     - TAG for the tag case
+     - Pair dropped, [s, s] added to X's ranges, not written.
+   * - 1
+     - Tie. Y's beat in the same cycle is an accepted index-1 beat of the same s that this table does not
+       drop by the row above.
+     - none
+     - COMPLETE, neither beat written.
+   * - 1
+     - Region DONE, s inside a range of Y
+     - SKIPPED
+     - Pair dropped, not written.
+   * - 1
+     - Region DONE, otherwise
+     - none
+     - COMPLETE.
+   * - 1
+     - Region AHEAD
+     - none
+     - Half written.
+   * - 1
+     - Region FAR
+     - OVERRUN
+     - Pair dropped, [s, s] added to X's ranges.
+
+A COMPLETE sends the pair to the combiner. Its ``cmb_chan`` is the tag stored with index 0 and its
+``cmb_seq`` is s. If the ``seq`` stored with the index-0 cell differs from s, the pair is dropped and SEQ is
+flagged. A stream that keeps to these rules can never cause that, and the check guards the stored data
+only.
+
+The lead of 512 pairs is counted from the state before the cycle. A beat of pair f_Y + 512 is therefore an
+overrun even in the cycle in which pair f_Y completes, because 513 pairs would be held at that edge.
+
+Combined cells
+==============
+
+A completed pair leaves as two beats in consecutive cycles, index 0 in cycle k+10 and index 1 in cycle
+k+11, both with the pair's ``seq`` and tag. With MISO enabled both beats carry the same gain. A dropped pair
+sends nothing. ``cmb_`` never carries more than one beat per cycle, because completions are at least two
+cycles apart.
+
+Return stream
+=============
+
+The deinterleaver sends at most one beat per cycle. Channels interleave freely, and the cells of one
+channel keep their order. Each channel has its own block state: open, first symbol, the previous cell's I
+and gain, and the block's first cell's Q and gain. A register also remembers whether the previous cycle
+carried a cell (``ret_valid`` = 1, ``ret_chan`` below 12) and its channel. A symbol is built from the I of one
+cell and the Q of the next, and the end-of-block beat closes the block with the Q of its first cell. The
+first row of the table that matches a beat applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 34 22
+
+   * - Beat
+     - Condition
+     - Symbol sent (I, gI, Q, gQ, first, last)
+     - Flag and state
+   * - any beat with ``ret_chan`` 12 to 15
+     - 
+     - none
+     - RET, beat ignored
+   * - ``ret_valid`` with ``ret_eob``
+     - 
+     - as for the cell alone
+     - RET, as for the cell
+   * - cell with ``ret_first``
+     - block closed
+     - none
+     - Opens the block, keeps this cell's (i, gain) as previous and (q, gain) as first.
+   * - cell with ``ret_first``
+     - block open
+     - none, the open block's last symbol is never sent
+     - RET, then as above
+   * - cell without ``ret_first``
+     - block open
+     - (previous i, previous gain, this q, this gain, first symbol, 0)
+     - First symbol := 0, this cell becomes previous.
+   * - cell without ``ret_first``
+     - block closed
+     - none
+     - RET, cell ignored
+   * - end of block (``ret_eob``, no ``ret_valid``)
+     - block open, previous cycle a cell of this channel
+     - (previous i, previous gain, first q, first gain, first symbol, 1)
+     - Closes the block.
+   * - end of block
+     - block open, previous cycle not a cell of this channel
+     - as above
+     - RET, closes the block
+   * - end of block
+     - block closed
+     - none
+     - RET
+
+A one-cell block sends one symbol with first and last both 1. A symbol leaves on ``llr_`` L_D after its
+completing beat, with its channel, first, last and bound constellation. Its LLR of bit b is in
+``llr_data[6b+5:6b]``, clamped to [-32, 31], and a positive value means that bit 0 is more likely. Bits b
+>= 2M are 0. The label bit order is given in the specification, section Candidate set.
+
+Register ring
+=============
+
+The ring is a 141-bit chain in the ring_clk domain, from ``ring_si`` at bit 0 to ``ring_so`` at bit 140.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bits
+     - Field
+   * - [11c+1 : 11c]
+     - Channel c (0 to 11) constellation: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM.
+   * - [11c+2]
+     - Channel c MISO enable.
+   * - [11c+10 : 11c+3]
+     - Channel c noise scale, unsigned.
+   * - [139 : 132]
+     - Status, sticky flag i in bit 132+i.
+   * - [140]
+     - Status, configured.
+
+At each rising edge of ring_clk the chain acts as follows:
+
+* With ``ring_upd`` = 0, the chain shifts by one toward bit 140 and takes ``ring_si`` into bit 0. The
+  request falls and the ring is armed.
+* On an update edge, where ``ring_upd`` = 1 after an edge with ``ring_upd`` = 0 and the ring is armed, bits
+  [140:132] load the status and the rest of the chain holds. The request rises.
+* Otherwise, with ``ring_upd`` = 1, the chain holds and the request stays as it is.
+
+``ring_so`` is bit 140 and changes only after a rising edge of ring_clk. The chain has no reset and keeps
+shifting or holding during a ring reset, but no update edge is taken while the ring is in reset.
+
+Update protocol
+---------------
+
+You write the configuration and read the status with one sequence:
+
+1. Shift 141 bits in with ``ring_upd`` low, bit 140 first and bit 0 last. The values for bits [140:132]
+   are overwritten and have no effect.
+2. Raise ``ring_upd`` and hold it high for at least two rising edges of ring_clk. The first edge is the
+   update edge. It loads the status into bits [140:132] and requests a load in the core.
+3. Lower ``ring_upd`` and shift the chain out. ``ring_so`` shows configured right after the update edge,
+   flag 7 after the first shift, down to flag 0 after the eighth, followed by the configuration that was
+   loaded, bit 131 first.
+
+The status that an update edge loads is the core's value as sampled two rising edges of ring_clk before
+the update edge. An update edge that falls in clk cycle n raises the request, the core's synchronizer has it
+high in cycle n+2, and the new configuration is in the core's registers from edge n+3. This holds exactly
+when ring_clk edges fall on clk falling edges, as in the testbench. With asynchronous clocks the load can
+come one cycle later, when the synchronizer resolves late. At the load edge the core sets configured and
+clears exactly the flags that the loaded status showed set. An event in the load cycle still sets its
+flag.
+
+The configured bit is cleared by ``rst_n`` and set only by a load that the core accepted. A core reset can
+cut an update after its status was captured, so configured = 1 in an update's own status does not prove
+that this update took effect. The status of the next update does. Any two update edges are at least three
+ring_clk edges apart, and the core's load and its crossing back end before the next ring_clk edge, so the
+next update's status always includes the previous load. Therefore:
+
+* configured = 1 in the status loaded by update N+1 shows that the configuration of update N was in force
+  when that status was sampled.
+* configured = 0 shows a core reset since the last accepted load. Repeat the configuration.
+* A core reset after update N+1's status sample is found by update N+2.
+* After you reset the ring, repeat the last update, because a ring reset can cancel a request before the
+  core sees it.
+
+Flags
+=====
+
+The flags are sticky. No flag stops a pipeline. ``rst_n`` clears them, and an update clears those that its
+loaded status showed set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 56 24
+
+   * - Bit
+     - Name
+     - Event
+     - Set at edge
+   * - 0
+     - TAG
+     - A cell beat that the order step accepts, with a channel tag of 12 to 15.
+     - k+2
+   * - 1
+     - CELL_ORDER
+     - Cell sub-stream order error or missing beat.
+     - k+2
+   * - 2
+     - EST_ORDER
+     - Estimate sub-stream order error or missing beat.
+     - k+2
+   * - 3
+     - OVERRUN
+     - A beat dropped because the lead would exceed 512 pairs.
+     - k+2
+   * - 4
+     - SKIPPED
+     - A completion inside the other sub-stream's skipped ranges, pair dropped.
+     - k+2
+   * - 5
+     - SEQ
+     - Stored ``seq`` differs from the completing beat's, pair dropped.
+     - k+4
+   * - 6
+     - RESTART
+     - Both sub-streams restarted, after a gap over 511 pairs or a fifth live skipped range.
+     - k+2
+   * - 7
+     - RET
+     - Return-stream protocol error.
+     - k+2
+
+k is the cycle of the beat that caused the event.
+
+Configuration binding
+=====================
+
+A pair uses the MISO enable of its channel tag as held in the core's configuration registers in cycle k+3,
+where k is the cycle of its completing beat. A symbol uses the constellation and the noise scale of its
+channel as held in cycle k+1. A load registered at edge n+3 therefore applies to pairs completing in cycle
+n or later, and to symbols completing in cycle n+2 or later. The reset configuration is QPSK, MISO off and
+noise scale 0 for every channel.
+
+Resets
+======
+
+Each reset asserts at once and is released on the second rising edge of its own clock after the port
+rises. The minimum low time is 2 clk cycles for ``rst_n`` and 2 ring_clk cycles for ``ring_rst_n``. The
+specification, section Resets, gives the reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect at the ports
+   * - ``rst_n`` alone
+     - ``cmb_valid`` and ``llr_valid`` fall at once, and every pair and symbol in flight is lost. Both
+       sub-streams become not started, every return-stream block closes, the configuration returns to its
+       reset values, and the flags and configured clear. The ring keeps shifting. An update whose request
+       is pending at the release is ignored.
+   * - ``ring_rst_n`` alone
+     - The update request falls and the ring disarms. The core, its configuration and its traffic are not
+       affected. The chain keeps its data.
+   * - both
+     - Each domain as alone. The release order is free.
+
+The accept rule follows from the release. With ``rst_n`` rising in cycle r, the core is released at edge
+r+2. A west beat in cycle k is accepted only if the release came before edge k+1, so the first beat
+accepted is the one in cycle r+2. The core takes an update request only if its synchronizer samples the
+request low at edge r+3 or later and then high. With ``ring_rst_n`` rising between ring_clk edges q and
+q+1, the ring is released at edge q+2. The first update edge can be q+4, after ``ring_upd`` was low at
+edge q+3. An update at edge q+4 loads a status of all zeros, and from edge q+5 on the status is the core's.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A write and a read of one SRAM address
+     - Never on one edge. A read at ``seq`` s happens only at a completion, every stored half of pair s
+       was written at an earlier edge, the completing beat is not written, and a beat of pair s+512, which
+       shares the address, is an overrun while pair s is pending.
+   * - The two last beats of a pair in one cycle
+     - A tie. The pair completes once, neither beat is written, and both come from their input registers.
+   * - A cell and an estimate beat in one cycle, not a tie
+     - Each takes its own order step and fate. They write different SRAMs, and at most one of them
+       completes a pair.
+   * - A beat that overruns in the cycle in which the oldest pair completes
+     - Overrun, as the lead counts the state before the cycle.
+   * - Consecutive cells of one channel
+     - Each cell sees the state left by the one before, so each completes one symbol in order.
+   * - An end-of-block beat against other channels' cells
+     - One beat per cycle. The end-of-block beat must come in the cycle right after its channel's last
+       cell. With another channel's cell between them, the last symbol is still sent and RET is set.
+       Other channels' blocks are not affected.
+   * - A cell and an end-of-block beat in one cycle
+     - The cell alone counts, and RET is set.
+   * - An update against traffic
+     - A load changes every channel at one edge. Pairs and symbols follow the binding cycles above, and no
+       pair or symbol in flight changes.
+   * - An update against flag events
+     - An event in the load cycle sets its flag, even if the load clears that flag.
+   * - ``rst_n`` against traffic
+     - Everything in flight is lost at the assertion. The first beat accepted is in cycle r+2. A block
+       interrupted on the return stream must restart with a first cell, and its later cells set RET.
+   * - ``rst_n`` against an update
+     - The load either happens before the assertion and is undone, or does not happen. configured is 0
+       either way until a later load.
+   * - ``ring_rst_n`` against traffic
+     - No effect.
+   * - ``ring_rst_n`` against an update
+     - The core loads the whole configuration if it sampled the request high, and nothing otherwise.
+       The chain holds while ``ring_upd`` stays high.
+   * - Both resets against an update
+     - No load after the releases until a new update, whose status reads configured = 0.

@@ -1,0 +1,861 @@
+===========================
+t2_comb_demap specification
+===========================
+
+The t2_comb_demap block is the MISO Alamouti combiner and rotated-constellation soft demapper of a
+twelve-channel DVB-T2 headend monitoring receiver. It is one flat block on IHP SG13G2 at 120 MHz, with about
+32,000 standard cells and five two-port 512x32 SRAMs.
+
+The block has two data paths that share nothing but the configuration. The combiner path takes the
+estimator's pair stream, in which cells and channel estimates arrive as two sub-streams that may lead each
+other by up to 512 pairs. The pair buffer holds the earlier half of each pair until the later half arrives,
+and the combiner then sends both combined cells of the pair, each with its gain, east to the deinterleaver.
+The demapper path takes the deinterleaved cells back, rebuilds each rotated symbol from the I of one cell and
+the Q of the next, and sends eight 6-bit LLRs per symbol east to the LDPC decoder. A register ring on its own
+20 MHz clock holds each channel's constellation, MISO enable and noise scale, and reads back the sticky error
+flags.
+
+Neither path can stall. The combiner takes one pair every two cycles (120 Mcell/s) and the demapper one
+symbol per cycle (120 Msym/s), against about 91 Mcell/s for twelve 8 MHz channels. Both latencies are fixed
+for every beat, with L_C = 11 and L_D = 14 cycles as defined in the interface specification, section
+Conventions.
+
+Everything that you can observe at the ports, on the ring and in the flags is specified in the interface
+specification. This document gives the units, the arithmetic, the pipelines, the resets, the test modes,
+the floorplan and clocking, the main margins and the test plan.
+
+Units
+=====
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Unit
+     - Function
+   * - ``pb_ingress``
+     - Registers the ``cin_`` and ``ein_`` beats at the west edge (edge k+1) and checks the channel tag.
+   * - ``pb_match``
+     - Holds each sub-stream's order state (started, frontier f, half, poison, up to four skipped ranges).
+       In cycle k+1 it decides from its input registers and that state whether a beat is dropped, written
+       or completes its pair, and it drives the SRAM write and read ports. It also raises the pair-stream
+       flags.
+   * - ``pb_store``
+     - Holds the five SRAMs, drives their write ports (port A) with bit masks and their read ports (port
+       B), and captures the read data in flops next to the output pins at edge k+3.
+   * - ``cmb_datapath``
+     - Selects each operand from the read data or from the completing beat's own register, averages the
+       site estimates, forms both Alamouti outputs and the gain, rounds and saturates, and drives the
+       ``cmb_`` output registers.
+   * - ``dm_ingress``
+     - Registers the ``ret_`` beats at the west edge (edge k+1).
+   * - ``dm_qdelay``
+     - Keeps each channel's block state, checks the return-stream protocol and assembles one rotated
+       symbol per completing beat (edge k+2). It binds the symbol's constellation and noise scale.
+   * - ``dm_center``
+     - Normalizes the two component gains, equalizes both components with the reciprocal table, and
+       de-rotates the equalized point.
+   * - ``dm_cand``
+     - Places the center point and the eight opposite-level lanes, their Gray labels and their rotated
+       points.
+   * - ``dm_dist``
+     - Computes the weighted squared distance of each of the nine lanes.
+   * - ``dm_min``
+     - Forms the sixteen minimum trees (bit 0 to 7, value 0 and 1) and each bit's difference.
+   * - ``dm_llr``
+     - Scales each difference by the noise scale, rounds and saturates to 6 bits, and drives the ``llr_``
+       output registers.
+   * - ``ring_chain``
+     - In the ring_clk domain, holds the 141-bit chain, detects the update, captures the status and
+       raises the update request.
+   * - ``cfg_regs``
+     - In the clk domain, synchronizes the update request, loads the configuration, keeps the sticky flags
+       and the configured bit.
+   * - ``sram_2p_512x32``
+     - Wraps RM_IHPSG13_2P_512x32_c2_bm_bist. The BIST inputs are held inactive and A_DLY and B_DLY are tied
+       to 1. In simulation it asserts that no address is written and read on one edge.
+   * - ``clk_gate``
+     - Wraps the kit's latch-based gate sg13g2_slgcp_1. Its test enable is ``scan_en``.
+   * - ``sync_2ff``
+     - Two-flop synchronizer with an asynchronous reset to a chosen value.
+   * - ``rst_sync``
+     - Reset synchronizer. It asserts at once and releases on the second rising edge of its clock after the
+       reset input rises. With ``test_mode`` = 1 it passes the reset input straight through.
+
+Pair buffer
+===========
+
+The pair buffer stores whichever half of a pair arrives first, so that the later half finds it. A pair is
+addressed by ``seq[8:0]``. Cells are stored in the two P SRAMs and estimates in the three E SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Word
+     - Bits
+     - Content
+   * - P word
+     - 64
+     - [23:0] cell 0 as {q, i}, [47:24] cell 1 as {q, i}, [51:48] channel tag and [63:52] ``seq``, both
+       from the index-0 beat. P0 holds bits [31:0] and P1 bits [63:32].
+   * - E word
+     - 96
+     - [47:0] carrier 0 as {h2_q, h2_i, h1_q, h1_i} with h1_i in [11:0], and [95:48] carrier 1 in the same
+       order. E0 holds bits [31:0], E1 bits [63:32] and E2 bits [95:64].
+
+A beat that is stored writes only its own bits, selected by the write masks, so the two halves of a word are
+written independently. Each mask flop drives at most 16 mask pins.
+
+Every beat is decided in cycle k+1 from the input registers and the state before the cycle, as set out in
+the interface specification, section Pair stream. The SRAM write and read are both issued at edge k+2, so
+every SRAM sees the same pipeline depth. On a completion both SRAM sets are read at ``s[8:0]``. The
+completing beat itself is never written. Its half is taken from its pipeline register, and the rest of the
+pair from the captured read data. The channel tag and ``seq`` always come from the P read data, because an
+index-0 beat never completes a pair.
+
+No address is written and read on one edge, and every stored half reaches its SRAM at least one edge before
+the read that needs it. The lead rule gives both facts. A beat is stored only when the other sub-stream has
+passed its ``seq`` or is less than 512 pairs behind it, so at most one live pair maps to each address, and a
+beat of pair s+512 is an overrun while pair s is still pending. A half is written at the edge after its beat
+and read at the edge after the completing beat, which comes in a later cycle.
+
+Combiner arithmetic
+===================
+
+The combiner takes the two cells r0 and r1 of a pair and the estimates h1c0, h2c0 (carrier 0) and h1c1, h2c1
+(carrier 1). All are 12-bit signed I/Q.
+
+With MISO enabled, each site's estimate is averaged over the pair, per component, as
+``avg(a, b) = (a + b + 1) >>> 1``. The average fits 12 bits. The two outputs and the gain are
+
+.. math::
+
+   y_0 = h_1^{*} r_0 + h_2 r_1^{*}, \qquad y_1 = h_1^{*} r_1 - h_2 r_0^{*}, \qquad
+   g = |h_1|^2 + |h_2|^2 ,
+
+which gives, per component,
+
+.. code-block:: text
+
+   y0_I = h1i*r0i + h1q*r0q + h2i*r1i + h2q*r1q     y0_Q = h1i*r0q - h1q*r0i + h2q*r1i - h2i*r1q
+   y1_I = h1i*r1i + h1q*r1q - h2i*r0i - h2q*r0q     y1_Q = h1i*r1q - h1q*r1i - h2q*r0i + h2i*r0q
+
+and both cells carry the same gain g. With MISO disabled, cell 0 is y = conj(h1c0) r0 with the gain
+``|h1c0|^2``, and cell 1 is y = conj(h1c1) r1 with the gain ``|h1c1|^2``.
+
+Each output component is narrowed as ``cmb_i = sat14((y_I + 128) >>> 8)``, and ``cmb_q`` in the same way.
+The gain is narrowed as ``cmb_gain = min(4095, (g + 128) >> 8)``. The output and the gain share the scale
+2^-8, so a combined cell is close to G x, where G is ``cmb_gain`` and x is the transmitted point at unit
+average power.
+
+The combiner has eight real 12x12 multipliers and two squarers. Each multiplier forms one product of y0 in
+one cycle and the same product of y1 in the next, with the r operands swapped. The squarers form the two
+squares of ``|h1|^2`` in the first cycle and those of ``|h2|^2`` in the second. With MISO disabled they form
+``|h1c0|^2`` and then ``|h1c1|^2``. Because completions are at least two cycles apart, the multipliers are
+always free.
+
+Demapper arithmetic
+===================
+
+The demapper works on a symbol (y_I, g_I, y_Q, g_Q), assembled as given in the interface specification,
+section Return stream, and on the symbol's constellation m and noise scale ns. A constellation has M = m + 1
+bits per axis and L = 2^M levels per axis, the odd integers from -(L-1) to L-1, with the average energy E of
+the integer grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - Constellation
+     - M
+     - L
+     - E
+     - Rotation angle
+     - CS
+     - SN
+   * - 0
+     - QPSK
+     - 1
+     - 2
+     - 2
+     - 29.0 degrees
+     - 3582
+     - 1986
+   * - 1
+     - 16-QAM
+     - 2
+     - 4
+     - 10
+     - 16.8 degrees
+     - 3921
+     - 1184
+   * - 2
+     - 64-QAM
+     - 3
+     - 8
+     - 42
+     - 8.6 degrees
+     - 4050
+     - 612
+   * - 3
+     - 256-QAM
+     - 4
+     - 16
+     - 170
+     - atan(1/16)
+     - 4088
+     - 256
+
+CS and SN are round(4096 cos) and round(4096 sin) of the angle. They are typed into the RTL and the model.
+
+Equalization
+------------
+
+Each component is scaled by the reciprocal of its own gain, so that it lands on the integer grid in units
+of 1/64 (Q6 grid units). For a gain g, with g' = max(g, 1):
+
+1. p is the position of the leading one of g' (0 to 11), n = 11 - p, and mant = g' << n, so bit 11 of
+   mant is set.
+2. idx = mant[10:5], w = RW[m][idx] and s = 16 - n (5 to 16).
+3. yhat = sat13((y w + 2^(s-1)) >>> s), with sat13 clamping to [-4096, 4095].
+
+The reciprocal table is RW[m][idx] = floor(sqrt(E_m) 2^17 / (64 + idx + 0.5) + 0.5) for idx 0 to 63. Its
+words are unsigned and fit 15 bits (largest 26,496 for 256-QAM). A committed script generates the RTL
+include from this formula, and the include says that it is generated.
+
+De-rotation and center
+----------------------
+
+The equalized point is turned back by the constellation's angle:
+
+.. code-block:: text
+
+   u = (yhatI*CS + yhatQ*SN + 2048) >>> 12
+   v = (yhatQ*CS - yhatI*SN + 2048) >>> 12
+
+Both fit 14 bits signed without saturation, because ``|yhat| <= 4096`` and CS + SN <= 5568. The center
+point is the nearest grid point, a0 = clamp(2 (u >>> 7) + 1, -(L-1), L-1), and b0 likewise from v.
+
+Candidate set
+-------------
+
+The demapper uses K = 9 lanes: the center point, and for each label bit the nearest level on that bit's axis
+whose bit has the opposite value. Every bit therefore has candidates of both values, and no LLR saturates
+for want of a candidate. K is fixed by this rule (one center plus eight bits).
+
+A level a has the index j(a) = (L-1-a)/2, so index 0 is the most positive level, and the Gray label
+gr(j) = j ^ (j >> 1) of M bits. For axis bit k (k = 0 is the label's MSB), OPP(j, k) is the nearest index
+whose label differs from gr(j) in bit M-1-k. For a Gray code there is never a tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Lane
+     - Point (a, b)
+   * - 0
+     - (a0, b0)
+   * - 1 + k
+     - (L-1-2 OPP(j(a0), k), b0), for k = 0 to 3
+   * - 5 + k
+     - (a0, L-1-2 OPP(j(b0), k)), for k = 0 to 3
+
+Lanes with k >= M are invalid and take no part in the minimum trees. Only the set of valid lanes affects
+the result, so the RTL may number the lanes in another order. The label of a lane (a, b) has the
+even bits from the I axis and the odd bits from the Q axis, MSB first. Bit 2i is bit M-1-i of gr(j(a)) and
+bit 2i+1 is bit M-1-i of gr(j(b)), for i = 0 to M-1. As an example, the 16-QAM levels 3, 1, -1 and -3 carry
+the axis labels 00, 01, 11 and 10, so the center level 3 gets the opposite levels -1 for its MSB and 1 for
+its LSB.
+
+Metric
+------
+
+Each lane's point is rotated into Q6 grid units:
+
+.. code-block:: text
+
+   xI = (a*CS - b*SN + 32) >>> 6
+   xQ = (a*SN + b*CS + 32) >>> 6
+
+The metric D = (y_I - G_I x_I)^2 / G_I + (y_Q - G_Q x_Q)^2 / G_Q is computed in the equal form
+G (y/G - x)^2, per component in grid units:
+
+.. code-block:: text
+
+   eI  = yhatI - xI
+   e4I = sat11((eI + 2) >>> 2)
+   sqI = (e4I*e4I + 8) >> 4
+   DI  = (sqI*gI + 128) >> 8
+
+DQ follows in the same way from yhatQ, xQ and gQ, and D = DI + DQ is 21 bits unsigned.
+
+For each bit b from 0 to 7 and each value v, Dmin_v[b] is the minimum of D over the valid lanes whose label
+has bit b equal to v. For b < 2M neither set is ever empty.
+
+LLR
+---
+
+For b < 2M, diff = Dmin_1[b] - Dmin_0[b], t = diff ns, and llr_b = sat6((t + 4096) >>> 13), clamped to
+[-32, 31]. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely. With D in these units,
+one LLR step is one nat of the max-log metric when ns = 2^16 / (E v), where v is the noise variance per
+component on y divided by the gain.
+
+Fixed-point formats
+===================
+
+Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the range is shown to fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Signal
+     - Format
+     - Narrowing
+   * - r, h, site average
+     - signed 12
+     - The average (a + b + 1) >>> 1 always fits.
+   * - product of two 12-bit values
+     - signed 24
+     - Full precision.
+   * - y (sum of four products)
+     - signed 26
+     - Full precision.
+   * - g (sum of four squares)
+     - unsigned 25
+     - Full precision.
+   * - ``cmb_i``, ``cmb_q``
+     - signed 14
+     - Round at 2^8, saturate.
+   * - ``cmb_gain``
+     - unsigned 12
+     - Round at 2^8, limit to 4095.
+   * - w (reciprocal)
+     - unsigned 15
+     - Table word.
+   * - y w
+     - signed 29
+     - Full precision.
+   * - yhat
+     - signed 13
+     - Round at 2^s, saturate.
+   * - u, v
+     - signed 14
+     - Round at 2^12, always fits.
+   * - a0, b0, lane levels
+     - signed 5
+     - Clamp to the constellation.
+   * - xI, xQ
+     - signed 12
+     - Round at 2^6, always fits (largest 1,018).
+   * - eI, eQ
+     - signed 14
+     - Full precision.
+   * - e4I, e4Q
+     - signed 11
+     - Round at 2^2, saturate.
+   * - sqI, sqQ
+     - unsigned 17
+     - Round at 2^4, always fits.
+   * - DI, DQ
+     - unsigned 20
+     - Round at 2^8, always fits.
+   * - D, Dmin
+     - unsigned 21
+     - Full precision.
+   * - diff
+     - signed 22
+     - Full precision.
+   * - t = diff ns
+     - signed 30
+     - Full precision.
+   * - llr_b
+     - signed 6
+     - Round at 2^13, saturate.
+
+Pipelines
+=========
+
+The cycle and latency conventions are those of the interface specification, section Conventions. A beat
+on the pins in cycle k is registered at edge k+1. The tables give what each edge registers for a
+completing beat in cycle k. Data registers load only with a valid beat and have no reset.
+
+Combiner, L_C = 11
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Unit
+     - Registered
+   * - k+1
+     - ``pb_ingress``
+     - West input registers of both sub-streams.
+   * - k+2
+     - ``pb_match``, ``pb_store``
+     - Order state and pair-stream flags. SRAM write and read issued. Completing beat's half in its
+       pipeline register.
+   * - k+3
+     - ``pb_store``
+     - Read data in the capture flops at the SRAM pins, with no logic between.
+   * - k+4
+     - ``cmb_datapath``
+     - Operands of y0, selected and averaged, with the bound MISO enable of the pair's tag. The SEQ flag is
+       set in ``cfg_regs``.
+   * - k+5
+     - ``cmb_datapath``
+     - y0 products and the squares of site 1. Operands of y1.
+   * - k+6
+     - ``cmb_datapath``
+     - y0 products added in pairs. y1 products and the squares of site 2.
+   * - k+7
+     - ``cmb_datapath``
+     - y0 full sums and the gain. y1 pair sums.
+   * - k+8
+     - ``cmb_datapath``
+     - y0 and the gain rounded. y1 full sums.
+   * - k+9
+     - ``cmb_datapath``
+     - y0 and the gain saturated. y1 rounded.
+   * - k+10
+     - ``cmb_datapath``
+     - ``cmb_`` output registers with cell index 0. y1 saturated.
+   * - k+11
+     - ``cmb_datapath``
+     - ``cmb_`` output registers with cell index 1.
+
+The y1 values follow one edge behind those of y0, so each multiplier is used in two consecutive cycles. The completing beat's own half stays in its register through cycle k+3, which is safe
+because completions are at least two cycles apart.
+
+Demapper, L_D = 14
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Unit
+     - Registered
+   * - k+1
+     - ``dm_ingress``
+     - West input registers.
+   * - k+2
+     - ``dm_qdelay``
+     - Symbol (yI, gI, yQ, gQ, channel, first, last) with its bound constellation and noise scale,
+       per-channel state, RET flag.
+   * - k+3
+     - ``dm_center``
+     - Leading-one position, table word w and shift s of both gains.
+   * - k+4
+     - ``dm_center``
+     - Products y w.
+   * - k+5
+     - ``dm_center``
+     - yhat (shift, round, saturate).
+   * - k+6
+     - ``dm_center``
+     - u and v.
+   * - k+7
+     - ``dm_cand``
+     - Center, lane levels (a, b) and labels.
+   * - k+8
+     - ``dm_cand``
+     - Lane points xI and xQ.
+   * - k+9
+     - ``dm_dist``
+     - Errors e4I and e4Q of every lane.
+   * - k+10
+     - ``dm_dist``
+     - Squares sqI and sqQ.
+   * - k+11
+     - ``dm_dist``
+     - Weighted components DI and DQ.
+   * - k+12
+     - ``dm_min``
+     - D of every lane and the comparison of every pair of lanes.
+   * - k+13
+     - ``dm_min``
+     - Each bit's two minima and their difference.
+   * - k+14
+     - ``dm_llr``
+     - Noise scaling, rounding, saturation, ``llr_`` output registers.
+
+The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 15
+cycles after the block's last cell.
+
+Errors and configuration binding
+================================
+
+No error stops a pipeline or changes its latency. An error drops at most the beat, pair or symbol concerned
+and sets a sticky flag, which you read on the ring. The pair stream keeps the numbers that it skipped, so a
+later completion can never use a stale SRAM word, and a gap that it cannot track restarts both sub-streams.
+The return stream sends a symbol whenever a block is open, so a protocol error costs at most one symbol.
+The flags and the cycles at which they are set are listed in the interface specification, section Flags.
+
+Each pair and each symbol is bound to the configuration at a fixed cycle after its completing beat. The
+combiner reads the MISO enable of the pair's tag at its operand stage and carries it with the pair.
+``dm_qdelay`` binds the constellation and the noise scale to the symbol, which carries them through its
+pipeline. An update therefore never changes a pair or a symbol already in flight. The cycles are given in
+the interface specification, section Configuration binding.
+
+Configuration, flags and the register ring
+==========================================
+
+The ring's fields, bit order, edge rules and update protocol are given in the interface specification,
+section Register ring. This section gives how they are built.
+
+``ring_chain`` holds the chain in 141 flops without reset, and the control flops in the ring_clk domain.
+``cfg_regs`` holds the configuration (132 flops behind a clock gate whose enable is the load), the eight
+flags and the configured bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 44
+
+   * - Flop
+     - Domain
+     - Reset value
+     - Reset by
+   * - chain[140:0]
+     - ring_clk
+     - none
+     - no reset
+   * - upd_prev
+     - ring_clk
+     - 1
+     - ``ring_rst_n``
+   * - armed, req
+     - ring_clk
+     - 0
+     - ``ring_rst_n``
+   * - status synchronizers (9 x 2 flops)
+     - ring_clk
+     - 0
+     - ``ring_rst_n``
+   * - request synchronizer (2 flops), req_prev
+     - clk
+     - 1
+     - ``rst_n``
+   * - configuration (132 flops)
+     - clk
+     - 0 (QPSK, MISO off, noise 0)
+     - ``rst_n``
+   * - flags, configured
+     - clk
+     - 0
+     - ``rst_n``
+
+Three crossings join the domains. The update request crosses to clk through ``sync_2ff``, and the core
+loads on its rising edge (load = req_sync and not req_prev). The configuration and the flag clear mask cross
+as quasi-static data, qualified by that load. Each flag and the configured bit cross to ring_clk through its
+own ``sync_2ff``, because each is a level. Every crossing wire is held to one clk period (8.333 ns).
+
+The update is safe for these reasons:
+
+* The load follows its update edge by at most four clk periods (33.3 ns). Up to one period passes before
+  the synchronizer's first clk edge, one more if that edge resolves late, and two more through the second
+  flop into the configuration registers. The chain's fields changed at the update edge, at
+  least two clk periods before the load, and hold until the master shifts again, at least two ring_clk
+  periods (100 ns) after the update edge.
+* The status that an update loads is the core's value sampled by the synchronizer's first flop two ring_clk
+  edges before the update edge. Consecutive update edges are at least three ring_clk edges apart (two with
+  ``ring_upd`` high, one low). The previous update's load, plus the crossing delay, ends within 41.7 ns of
+  its update edge, 8 ns before the next ring_clk edge. The status of the next update therefore always
+  includes the previous load, and this is what lets the next update confirm the previous one.
+* Flags are cleared only where the loaded status showed them set, and an event in the load cycle is kept,
+  so no event is lost.
+
+The ``armed`` flop is implied by ``upd_prev``, which resets to 1, so a rising ``ring_upd`` after a ring reset
+always needs an edge with ``ring_upd`` low first. Mutants of either flop's reset value are therefore
+equivalent and survive mutation testing.
+
+Resets
+======
+
+Each clock domain has one reset. Both assert asynchronously and are released through ``rst_sync`` on the
+second rising edge of their clock after the port rises. What each reset does at the ports, and the first
+cycle in which a beat or an update is accepted, are given in the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - Reset
+     - Clears
+     - Leaves
+     - Minimum low time
+   * - ``rst_n``
+     - Every valid bit of every pipeline stage, the pair-stream state (started, f, half, poison, ranges),
+       the return-stream state (open, first symbol, previous beat), the configuration, the flags, the
+       configured bit, the request synchronizer and req_prev.
+     - Data registers, SRAM contents, the whole ring_clk domain.
+     - 2 clk cycles (16.7 ns)
+   * - ``ring_rst_n``
+     - upd_prev, armed, req and the status synchronizers.
+     - The chain data, the whole clk domain.
+     - 2 ring_clk cycles (100 ns)
+
+The minimum lengths cover every pipeline, synchronizer and handshake, for these reasons:
+
+* Pipelines. Every stage's valid bit is cleared asynchronously at the assertion, so every beat in flight
+  is dropped at once, however many stages the pipeline has. The data registers keep stale values that no
+  valid bit marks. Old SRAM words are never read, because each sub-stream's start range covers the 512
+  numbers before its first pair. The pipelines therefore need no clock edge during the reset.
+* Synchronizers. ``rst_sync`` holds its domain in reset until the second rising edge after the port rises,
+  so the internal reset lasts at least two cycles, and a reset at the minimum is released exactly like a
+  longer one. The request synchronizer and req_prev are set to 1 asynchronously, so a request that is still
+  high at the release is not taken as new. The status synchronizers reset to 0, so an update at the first
+  possible edge after a ring reset loads a status of all zeros. That is safe, because the master then
+  repeats the update and no flag is cleared.
+* Handshake against ``rst_n``. The flags and the configured bit are levels that stay 0 until the next
+  accepted load, so the ring domain sees the reset two ring_clk edges later, however short the reset was.
+  An update in flight is either loaded before the assertion and undone by it, or ignored. In both cases
+  configured reads 0 at the next update.
+* Handshake against ``ring_rst_n``. req falls at the assertion and cannot rise again before the release
+  and an edge with ``ring_upd`` low, at least two ring_clk cycles (12 clk cycles) later. The core's
+  synchronizer needs three clk edges to see the fall, so the next request is always taken as new. The core
+  loads a cut request whole if it sampled req high, and not at all otherwise.
+* Both together. Each domain is cleared as when alone. The core loads only a request that rises after its
+  own release, whichever domain is released first, and the first update that it loads reads configured =
+  0 in its status.
+* Length. What must be cleared is cleared asynchronously, so the length only has to carry the assertion
+  through the reset buffer tree to every flop, well within one period at every corner. The specification
+  sets two periods, the depth of ``rst_sync``, and the benches test the resets at exactly that length.
+
+With ``test_mode`` = 1 the synchronizers are bypassed, so the reset pins follow the ports directly under scan
+control.
+
+Test modes
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Mode
+     - Settings
+     - Clocks
+   * - func
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - clk 8.333 ns, ring_clk 50 ns, asynchronous to each other
+   * - shift
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - clk and ring_clk both 40 ns (25 MHz)
+
+The design is full scan with mux-D scan flops. Eight chains are stitched after the first global placement,
+in placement order. Chains 0 to 6 run on clk and are balanced within 10 %. Chain 7 runs on ring_clk and
+holds the ring chain, its control flops and the status synchronizers. No chain ends on the first stage of a
+synchronizer. In the RTL, ``scan_out`` is tied to 0 and scan insertion connects it.
+
+The 160 read capture flops are scan flops, with the scan mux inside the flop cell. Only separate logic
+between an SRAM output pin and its flop is forbidden, so these flops are in the chains and their setup time
+counts in the read margin.
+
+Clock gates sit on register banks whose enable is a stage valid, on the per-channel state of
+``dm_qdelay`` (enable, that channel's write) and on the configuration registers (enable, the load). The
+gate's test enable is ``scan_en``, so every gated clock runs during shift.
+
+Floorplan
+=========
+
+The SRAM RM_IHPSG13_2P_512x32_c2_bm_bist measures 685.49 um by 219.77 um (150,650 um\ :sup:`2`), with its
+pins on one long edge. All five are mirrored (MX) so that their pins face north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Content
+   * - Tier 1, at the south core edge
+     - E0, E1 and E2 from west to east, 20 um apart.
+   * - Channel, about 70 um
+     - Read capture flops and write registers of the tier-1 SRAMs.
+   * - Tier 2
+     - P0 above E0 and P1 above E2. The middle above E1 stays open for ``pb_match`` and the read capture.
+   * - Lower west edge
+     - ``pb_ingress``.
+   * - Above tier 2
+     - ``cmb_datapath``, flowing west to east to the ``cmb_`` ports at the lower east edge.
+   * - North half
+     - ``dm_ingress`` at the upper west edge, then ``dm_qdelay``, ``dm_center``, the lanes and trees, and
+       ``dm_llr`` at the upper east edge.
+   * - North center
+     - ``ring_chain`` and ``cfg_regs``, by the ring and scan pins.
+
+Input and output flops stand within 50 um of their pins, with only a buffer between.
+
+The outline is a rectangle about twice as wide as tall, at 53 % utilization counting cells and macros over
+the core. The width has a floor. Three SRAMs and two 20 um gaps take 2,096.5 um, and each side needs a
+strip of at least 70 um for the port flops of the lower half, so the width is at least 2,240 um. The core
+area follows from the first synthesis as
+
+.. math::
+
+   A = \frac{A_{cells} + 5 \times 150{,}650\ \mu m^2}{0.53}, \qquad
+   W = \max\left(2{,}240\ \mu m, \sqrt{2A}\right), \qquad H = A / W .
+
+The first estimate is 2,350 um by 1,175 um, which leaves 710,000 um\ :sup:`2` for standard cells (22 um\
+:sup:`2` per cell at 32,000 cells). The tiers take the lower 510 um of the height (219.77 + 70 + 219.77),
+and the demapper has the north part above them.
+
+The power grid uses Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps that carry the
+supply pins. Horizontal Metal5 straps over the SRAMs join their Metal4 supply pins (VDD!, VDDARRAY! and
+VSS!) to TopMetal1. Signals use Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um apart where they
+run side by side for more than 50 um.
+
+Clocking
+========
+
+The clk tree is driven from the clk pin at the north center. Its trunk runs to a root at the die's center,
+so that the branches to the SRAM tiers in the south and to the demapper in the north are of similar length.
+IHP's fanout limit of 8 binds clock nets too,
+so every buffer and gate in the tree drives at most eight loads. The block has an estimated 6,000 to 8,000
+clk sinks, which takes five levels (up to 32,768 sinks).
+
+The SRAM clock pins have their own branch. It is balanced so that the read capture flops clock no earlier
+than the SRAMs, which keeps any skew on the side of the read margin. Hold into the SRAM inputs is repaired
+at the SRAM pins.
+
+The ring_clk tree is driven from its pin at the north center and reaches about 165 sinks (141 chain flops,
+the control flops, the status synchronizers and ``rst_sync``), which takes three levels. The two trees are
+not balanced against each other, because every path between them is a synchronized crossing.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure and derivation
+   * - Combiner throughput
+     - One pair every two cycles, 120 Mcell/s, against about 91 Mcell/s needed.
+   * - Demapper throughput
+     - One symbol per cycle, 120 Msym/s.
+   * - Pair buffer
+     - 512 pairs, that is 1,024 cycles (8.5 us) of lead at full rate.
+   * - Latencies
+     - L_C = 11 (limit 12), L_D = 14 (limit 16), a block's last symbol 15 cycles after its last cell
+       (limit 16).
+   * - SRAM read margin (estimate)
+     - Clock to output 6.61 ns at the slow corner at a real slew and load (the table's corner reads
+       6.56 ns), 6.94 ns with the 5 % derate. The budget is 8.333 - 0.25 - t_setup, so 1.14 ns - t_setup
+       remains. With the scan flop's setup of 0.3 to 0.5 ns at the slow corner, 0.6 to 0.8 ns is left. The
+       figure rests on the SRAM's Liberty model and stays an estimate until the routed timing confirms
+       it.
+   * - Pair and estimate inputs
+     - 8.333 - 3.75 - 0.25 = 4.33 ns from pin to input flop, setup included.
+   * - Return inputs
+     - 8.333 - 4.5 - 0.25 = 3.58 ns from pin to input flop, setup included.
+   * - ``cmb_`` and ``llr_`` outputs
+     - 8.333 - 3.3 - 0.25 = 4.78 ns from clock to pin.
+   * - Ring ports
+     - 50 - 20 - 0.25 = 29.75 ns.
+   * - Scan ports in shift mode
+     - 40 - 16 - 0.25 = 23.75 ns.
+   * - Clock domain crossings
+     - Each wire at most 8.333 ns.
+   * - Register fanout
+     - No flop but clock, scan-enable and reset drivers feeds more than 24 loads, counted through buffers
+       and inverters. Every register over that is duplicated in the RTL, ceil(loads / 24) copies, and kept
+       through synthesis. Among them are the demapper's broadcasts (gains, reciprocals, rotation constants,
+       noise scale, center), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
+       the ``dm_qdelay`` channel select.
+   * - Standard cells
+     - About 32,000, against a ceiling of 64,000.
+
+Test plan
+=========
+
+The testbench plays vectors that the reference model generates. Each vector file tests/cases/NAME.vec holds
+one line per cycle with three hex words (inputs, expected outputs, compare mask), and NAME.len holds the
+number of lines. The inputs are applied at the falling edge of cycle t, and the outputs of cycle t are
+compared at that falling edge before line t is applied. ring_clk is 3 cycles high and 3 low, and ring
+inputs change only on lines where ring_clk falls or stays low. ``scan_en`` and ``test_mode`` are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Word
+     - Fields, LSB first
+   * - IN, 168 bits
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_si``, ``ring_upd``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, the ``cin_`` fields, the ``ein_`` fields, the ``ret_`` fields (each interface in
+       port order), then 2 zero bits.
+   * - EXP, CARE, 116 bits
+     - ``cmb_valid``, ``cmb_idx``, ``cmb_seq``, ``cmb_chan``, ``cmb_i``, ``cmb_q``, ``cmb_gain``,
+       ``llr_valid``, ``llr_chan``, ``llr_first``, ``llr_last``, ``llr_mod``, ``llr_data``, ``ring_so``.
+       A CARE bit of 1 compares that bit.
+
+Every run fails on any beat off its fixed latency and reports the latency figures, and in every run the
+SRAM wrapper asserts that no address is written and read on one edge. The workload run also reports the
+throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bench run
+     - What it covers
+   * - workload
+     - Sustained full load on all twelve channels, every constellation, MISO on and off, FEC blocks of at
+       least 1,000 cells. Measures both throughputs and both latencies, and gives the activity for power.
+   * - pair_order
+     - Cells first, estimates first and ties. Leads of 511, 512 and 513 pairs, including a beat in the cycle
+       in which the oldest pair completes. Every order step of the pair stream.
+   * - pair_errors
+     - Channel tags 12 to 15, order errors on each sub-stream, dropped index-1 beats, completions inside a
+       skipped range, two gaps live at once, a fifth live range, a range wider than 511 and a long stall.
+       No stale pair reaches ``cmb_``.
+   * - ret_protocol
+     - Every return-stream rule, one-cell blocks, consecutive cells of one channel, interleaved channels,
+       and a late end-of-block beat. Measures a block's last symbol's latency.
+   * - reset_core
+     - ``rst_n`` alone at its minimum length in mid-traffic, at a lead of 300, a beat in the first accepted
+       cycle, and ``rst_n`` in each cycle of an update transfer. A core reset after the status capture is
+       found by the next update's status.
+   * - reset_ring
+     - ``ring_rst_n`` alone at its minimum length in mid-traffic, in each cycle of an update transfer and with
+       ``ring_upd`` held high. The core's configuration is unchanged unless the request was sampled.
+   * - reset_both
+     - Both resets together at their minimum lengths, from a random start state, and with their release
+       order varied.
+   * - update_traffic
+     - Updates with pairs and symbols in flight (the binding cycles), flag clearing, a flag raised during an
+       update surviving to the next read, and the confirming update.
+
+The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
+search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Model tests
+     - What they cover
+   * - test_numerics
+     - Half-up rounding and saturation at every narrowing, the rotation constants against their angles, the
+       reciprocal table's range, gain normalization for every width, and the LLR word layout.
+   * - test_combiner
+     - MISO and single-site pairs recover their symbols, the site averages, and a large channel gives the
+       scaled point.
+   * - test_demapper
+     - Noiseless points decode to their labels, every bit has both values for every center, the opposite
+       lanes, the weighted metric against unequal gains, LLR growth with gain, and agreement with an
+       exhaustive search over the whole constellation.
+   * - test_unequal_gain_centre
+     - An expected failure that shows the center missing the right point when one component gain fades.
+
+Beyond these runs, the sign-off command checks the testbench on the RTL and the netlists, coverage and
+mutants, equivalence, timing, the layout and the power grid. The project's own scripts cover a scan shift
+simulation through every chain, a four-state simulation in which no control output is unknown after reset,
+the register fanout, the floorplan and scan targets, and the latency and throughput figures above.
