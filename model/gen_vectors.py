@@ -1,0 +1,593 @@
+# Testbench vector generator
+import argparse
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+from t2model import signals  # noqa: E402
+from t2model.pairbuffer import seq_add  # noqa: E402
+from t2model.traffic import (OPERATING_SNR, Lanes, PairSource, ReturnSource, channel_variance,  # noqa: E402
+                             interleave_blocks, run)
+from t2model.vectors import RING_PERIOD, Driver, configuration_word  # noqa: E402
+
+CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+
+def make_configuration(miso_pattern, shift=0, noise_step=0):
+    """Twelve channels over all four constellations with the noise scale of each operating point."""
+    configuration = []
+    for channel in range(12):
+        m = (channel + shift) % 4
+        variance = channel_variance(m, OPERATING_SNR[m])
+        configuration.append((m, miso_pattern[channel], min(255, signals.noise_scale(m, variance) + noise_step)))
+    return configuration
+
+
+def variances(configuration):
+    return [channel_variance(m, OPERATING_SNR[m]) for m, miso, ns in configuration]
+
+
+BASE = make_configuration([1, 0, 1, 1, 0, 1, 0, 0, 1, 1, 0, 1])
+BASE_UPDATED = make_configuration([0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1], noise_step=7)
+OTHER = make_configuration([0, 1, 0, 1, 1, 0, 1, 1, 0, 0, 1, 0], shift=1)
+
+
+# common steps
+
+def align(driver, phase=0, lanes=None):
+    """Tick until the next line with the given ring_clk phase."""
+    while driver.ring_phase() != phase:
+        driver.tick(*(lanes.pop() if lanes is not None else (None, None, None)))
+
+
+def reset_both(driver, core_lines=12, ring_lines=12, lanes=None):
+    """Assert both resets on a ring_clk falling line; rst_n for core_lines, ring_rst_n for ring_lines."""
+    align(driver, 0, lanes)
+    driver.rst_n = 0
+    driver.ring_rst_n = 0
+    for line in range(max(core_lines, ring_lines)):
+        if line == core_lines:
+            driver.rst_n = 1
+        if line == ring_lines:
+            driver.ring_rst_n = 1
+        driver.tick(*(lanes.pop() if lanes is not None else (None, None, None)))
+    driver.rst_n = 1
+    driver.ring_rst_n = 1
+
+
+def load(driver, configuration, lanes=None):
+    """Shift the whole chain and update, with traffic from lanes meanwhile."""
+    driver.ring_shift(configuration_word(configuration))
+    driver.ring_update(2)
+    while driver.ring_busy():
+        driver.tick(*(lanes.pop() if lanes is not None else (None, None, None)))
+
+
+def start(driver, configuration, core_lines=12):
+    reset_both(driver, core_lines=core_lines)
+    driver.ticks(6)
+    load(driver, configuration)
+    driver.ticks(6)
+
+
+def tick_until(driver, line, lanes):
+    while driver.cycle < line:
+        driver.tick(*lanes.pop())
+
+
+def core_reset_at(driver, line, lanes, length=2):
+    """Hold rst_n low for length lines from the given line, with traffic going on."""
+    tick_until(driver, line, lanes)
+    driver.rst_n = 0
+    for cycle in range(length):
+        driver.tick(*lanes.pop())
+    driver.rst_n = 1
+
+
+def restart_returns(driver, lanes, rng, configuration, length):
+    """Send the two unaccepted beats after a core reset, then new blocks from the first accepted cycle."""
+    driver.tick(*lanes.pop())
+    driver.tick(*lanes.pop())
+    lanes.ret.clear()
+    lanes.ret.extend(return_traffic(rng, configuration, [length + 7 * channel for channel in range(12)]))
+
+
+def ring_reset_at(driver, line, lanes, length=12):
+    """Hold ring_rst_n low for length lines from a line where ring_clk is low."""
+    assert driver.ring_phase(line) < 3
+    tick_until(driver, line, lanes)
+    driver.ring_rst_n = 0
+    for cycle in range(length):
+        driver.tick(*lanes.pop())
+    driver.ring_rst_n = 1
+
+
+class PairScript:
+    """Writes chosen beats of chosen pairs into the cell and estimate lanes."""
+
+    def __init__(self, source, lanes):
+        self.source = source
+        self.lanes = lanes
+        self.cache = {}
+
+    def beats(self, seq):
+        if seq not in self.cache:
+            self.cache[seq] = self.source.pair(seq, seq % 12)
+        return self.cache[seq]
+
+    def cells(self, first, count, idle=0):
+        self.lanes.cell.extend([None] * idle)
+        for n in range(count):
+            self.lanes.cell.extend(self.beats(seq_add(first, n))[:2])
+
+    def estimates(self, first, count, idle=0):
+        self.lanes.estimate.extend([None] * idle)
+        for n in range(count):
+            self.lanes.estimate.extend(self.beats(seq_add(first, n))[2:])
+
+    def cell(self, seq, index, **changes):
+        beat = dict(self.beats(seq)[index])
+        beat.update(changes)
+        self.lanes.cell.append(beat)
+
+    def estimate(self, seq, index, **changes):
+        beat = dict(self.beats(seq)[2 + index])
+        beat.update(changes)
+        self.lanes.estimate.append(beat)
+
+    def both(self, first, count, estimate_idle=0, cell_idle=0):
+        self.cells(first, count, cell_idle)
+        self.estimates(first, count, estimate_idle)
+
+    def sync(self, idle=0):
+        """End a phase: pad both lanes to one length, then idle both."""
+        self.lanes.pad()
+        self.lanes.cell.extend([None] * idle)
+        self.lanes.estimate.extend([None] * idle)
+        self.lanes.ret.extend([None] * idle)
+        self.cache.clear()
+
+
+def return_traffic(rng, configuration, lengths, first_channel=0):
+    """Interleaved blocks, one per channel, of the given lengths."""
+    source = ReturnSource(rng, configuration, variances(configuration))
+    blocks = [source.block((first_channel + n) % 12, length) for n, length in enumerate(lengths)]
+    return interleave_blocks(blocks)
+
+
+def full_pairs(rng, configuration, first_seq, count, estimate_delay=0, cell_delay=0):
+    """Both pair sub-streams at full load; one sub-stream may start late."""
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, configuration), lanes)
+    script.both(first_seq, count, estimate_idle=estimate_delay, cell_idle=cell_delay)
+    return lanes
+
+
+# scenarios
+
+def workload(rng):
+    """Full load on both streams, twelve channels, a configuration update in mid-traffic."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    pairs = PairSource(rng, BASE)
+
+    # cells lead by 40 pairs, then estimates lead by 12
+    lanes.estimate.extend([None] * 80)
+    for n in range(6700):
+        beats = pairs.pair(seq_add(3000, n), n % 12)
+        if n == 3300:
+            lanes.cell.extend([None] * 104)
+        lanes.cell.extend(beats[:2])
+        lanes.estimate.extend(beats[2:])
+
+    # twelve channels of blocks of at least 1,000 cells
+    lanes.ret.extend(return_traffic(rng, BASE, [1000 + 23 * channel for channel in range(12)]))
+
+    # update the configuration in mid-traffic
+    for cycle in range(3000):
+        driver.tick(*lanes.pop())
+    load(driver, BASE_UPDATED, lanes)
+    run(driver, lanes, extra=30)
+    return driver
+
+
+def pair_order(rng):
+    """Seq wrap, ties, either sub-stream first, and the 512-pair lead limit both ways."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, BASE), lanes)
+    driver.repeat_updates([BASE, OTHER])
+
+    # tie every pair across the wrap
+    script.both(3990, 220)
+    script.sync(4)
+    seq = seq_add(3990, 220)
+
+    # cells first by three pairs, then estimates first by five
+    script.both(seq, 100, estimate_idle=6)
+    script.sync(4)
+    seq = seq_add(seq, 100)
+    script.both(seq, 100, cell_idle=10)
+    script.sync(4)
+    seq = seq_add(seq, 100)
+
+    # cells hold 512 pairs against a half-written estimate pair
+    script.estimate(seq, 0)
+    script.cells(seq, 512, idle=1)
+    script.lanes.estimate.extend([None] * (len(lanes.cell) - len(lanes.estimate)))
+
+    # the oldest pair completes in the cycle of the overrunning beat
+    script.estimate(seq, 1)
+    script.cell(seq_add(seq, 512), 0)
+    script.cell(seq_add(seq, 512), 1)
+    script.estimates(seq_add(seq, 1), 512, idle=1)
+    script.sync(4)
+    seq = seq_add(seq, 513)
+
+    # estimates hold 512 pairs against a finished cell pair
+    script.estimates(seq, 512)
+    script.estimate(seq_add(seq, 512), 0)
+    script.estimate(seq_add(seq, 512), 1)
+    script.cells(seq, 513, idle=1030)
+    script.sync(4)
+    seq = seq_add(seq, 513)
+
+    # settle with cells one pair ahead
+    script.both(seq, 200, estimate_idle=2)
+    script.sync(20)
+    run(driver, lanes)
+    driver.stop_updates()
+    driver.wait_ring()
+    driver.ticks(20)
+    return driver
+
+
+def pair_errors(rng):
+    """Every pair-stream error, each followed by a status read on the ring."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, BASE), lanes)
+    driver.repeat_updates([BASE])
+    gap = 860
+    seq = 100
+
+    # channel tags 12 to 15 with cells two pairs ahead
+    script.both(seq, 10, estimate_idle=4)
+    script.cell(seq_add(seq, 10), 0, chan=12)
+    script.cell(seq_add(seq, 10), 1, chan=13)
+    script.cell(seq_add(seq, 11), 0)
+    script.cell(seq_add(seq, 11), 1, chan=14)
+    script.cell(seq_add(seq, 12), 0, chan=15)
+    script.cell(seq_add(seq, 12), 1)
+    script.cells(seq_add(seq, 13), 10)
+    script.estimates(seq_add(seq, 10), 13)
+    script.sync(gap)
+    seq = seq_add(seq, 23)
+
+    # cells skip three pairs
+    script.cells(seq, 5)
+    script.cells(seq_add(seq, 8), 10)
+    script.estimates(seq, 18, idle=6)
+    script.sync(gap)
+    seq = seq_add(seq, 18)
+
+    # estimates skip two pairs
+    script.estimates(seq, 5)
+    script.estimates(seq_add(seq, 7), 10)
+    script.cells(seq, 17, idle=8)
+    script.sync(gap)
+    seq = seq_add(seq, 17)
+
+    # cells drop an index-1 beat
+    script.cells(seq, 4)
+    script.cell(seq_add(seq, 4), 0)
+    script.cells(seq_add(seq, 5), 6)
+    script.estimates(seq, 11, idle=6)
+    script.sync(gap)
+    seq = seq_add(seq, 11)
+
+    # cells repeat an index-0 beat and send an index-1 beat of a later pair
+    script.cells(seq, 3)
+    script.cell(seq_add(seq, 3), 0)
+    script.cell(seq_add(seq, 3), 0)
+    script.cell(seq_add(seq, 3), 1)
+    script.cell(seq_add(seq, 4), 0)
+    script.cell(seq_add(seq, 6), 1)
+    script.cells(seq_add(seq, 7), 5)
+    script.estimates(seq, 12, idle=8)
+    script.sync(gap)
+    seq = seq_add(seq, 12)
+
+    # two separate cell gaps live at once
+    script.cells(seq, 4)
+    script.cells(seq_add(seq, 6), 5)
+    script.cells(seq_add(seq, 14), 8)
+    script.estimates(seq, 22, idle=40)
+    script.sync(gap)
+    seq = seq_add(seq, 22)
+
+    # a fifth live range restarts both sub-streams
+    for n in range(5):
+        script.cells(seq_add(seq, 3 * n), 2)
+    script.cells(seq_add(seq, 15), 10)
+    script.estimates(seq, 25, idle=60)
+    script.sync(gap)
+    seq = seq_add(seq, 25)
+
+    # a range that grows past 511 restarts both sub-streams
+    script.cells(seq, 3)
+    script.cell(seq_add(seq, 303), 0)
+    script.cell(seq_add(seq, 553), 0)
+    script.cell(seq_add(seq, 553), 1)
+    script.cells(seq_add(seq, 554), 10)
+    script.estimates(seq_add(seq, 554), 10, idle=40)
+    script.sync(gap)
+    seq = seq_add(seq, 564)
+
+    # a gap of 600 pairs, estimates first, restarts both sub-streams
+    script.both(seq, 10, cell_idle=2)
+    script.both(seq_add(seq, 610), 10)
+    script.sync(gap)
+    seq = seq_add(seq, 620)
+
+    # a stall of 2,100 pairs on both sub-streams
+    script.both(seq, 10, estimate_idle=4)
+    script.sync(200)
+    seq = seq_add(seq, 2110)
+    script.both(seq, 30, estimate_idle=4)
+    script.sync(gap)
+    run(driver, lanes)
+    driver.stop_updates()
+    driver.wait_ring()
+    driver.ticks(20)
+    return driver
+
+
+def ret_protocol(rng):
+    """Short blocks and every return-stream protocol error, each followed by a status read."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    source = ReturnSource(rng, BASE, variances(BASE))
+    driver.repeat_updates([BASE])
+    gap = [None] * 860
+
+    # blocks of one and two cells, back to back and interleaved
+    lanes.ret.extend(source.block(3, 1) + source.block(4, 2))
+    lanes.ret.extend(interleave_blocks([source.block(5, 1), source.block(6, 2), source.block(7, 5)]))
+    lanes.ret.extend(gap)
+
+    # a late end-of-block beat
+    block = source.block(5, 4)
+    other = source.block(6, 3)
+    lanes.ret.extend(block[:4] + other[:3] + [block[4], other[3]])
+    lanes.ret.extend(gap)
+
+    # a first cell while the block is open
+    block = source.block(6, 6)
+    again = source.block(6, 3)
+    lanes.ret.extend(block[:3] + again)
+    lanes.ret.extend(gap)
+
+    # a cell and an end beat with no open block
+    lanes.ret.extend([dict(source.block(7, 2)[1]), None, {"eob": 1, "chan": 8}])
+    lanes.ret.extend(gap)
+
+    # an end beat together with a cell
+    block = source.block(9, 4)
+    joined = dict(block[2])
+    joined["eob"] = 1
+    lanes.ret.extend(block[:2] + [joined] + block[3:])
+    lanes.ret.extend(gap)
+
+    # channel tags 12 to 15
+    block = source.block(10, 3)
+    lanes.ret.extend([block[0], dict(block[1], chan=12), block[1], {"eob": 1, "chan": 13},
+                      dict(block[2], first=1, chan=15), block[2], block[3], {"eob": 1, "chan": 14}])
+    lanes.ret.extend(gap)
+
+    # full load with blocks of both short lengths among long ones
+    lanes.ret.extend(interleave_blocks([source.block(channel, 1 + (channel % 3) * 40) for channel in range(12)]))
+    lanes.ret.extend(gap)
+    run(driver, lanes)
+    driver.stop_updates()
+    driver.wait_ring()
+    driver.ticks(20)
+    return driver
+
+
+def reset_core(rng):
+    """rst_n alone in mid-traffic with estimates 300 pairs ahead, and around updates."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = full_pairs(rng, BASE, 1000, 5000, cell_delay=600)
+    lanes.ret.extend(return_traffic(rng, BASE, [900 + 11 * channel for channel in range(12)]))
+
+    # reset in mid-traffic, with beats in every cycle after it
+    for cycle in range(1500):
+        driver.tick(*lanes.pop())
+    align(driver, 1, lanes)
+    core_reset_at(driver, driver.cycle, lanes)
+    restart_returns(driver, lanes, rng, BASE, 400)
+    load(driver, BASE, lanes)
+
+    # reset just before, during and after an update, each read by a confirming update
+    for offset in (-10, -4, 1, 5):
+        driver.ring_shift(configuration_word(OTHER if offset < 0 else BASE))
+        driver.ring_update(2)
+        edge = driver.update_line()
+        core_reset_at(driver, edge + offset, lanes)
+        restart_returns(driver, lanes, rng, BASE_UPDATED, 150)
+        while driver.ring_busy():
+            driver.tick(*lanes.pop())
+        load(driver, BASE_UPDATED, lanes)
+    for cycle in range(300):
+        driver.tick(*lanes.pop())
+    lanes.ret.clear()
+    lanes.cell.clear()
+    lanes.estimate.clear()
+    driver.ticks(40)
+    return driver
+
+
+def reset_ring(rng):
+    """ring_rst_n alone in mid-traffic, around each cycle of an update, and with ring_upd held high."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = full_pairs(rng, BASE, 2000, 9000, estimate_delay=10)
+    lanes.ret.extend(return_traffic(rng, BASE, [1400] * 12))
+
+    # reset while the chain shifts
+    for cycle in range(200):
+        driver.tick(*lanes.pop())
+    driver.ring_shift(configuration_word(OTHER))
+    align(driver, 0, lanes)
+    ring_reset_at(driver, driver.cycle + 300, lanes)
+    driver.ring_update(2)
+    while driver.ring_busy():
+        driver.tick(*lanes.pop())
+
+    # reset at each line around the update edge where ring_rst_n may change
+    configurations = [BASE, OTHER]
+    for number, offset in enumerate((-3, -2, -1, 3, 4, 5, 9)):
+        driver.ring_shift(configuration_word(configurations[number % 2]))
+        driver.ring_update(2)
+        edge = driver.update_line()
+        ring_reset_at(driver, edge + offset, lanes)
+        while driver.ring_busy():
+            driver.tick(*lanes.pop())
+        for cycle in range(30):
+            driver.tick(*lanes.pop())
+
+    # reset with ring_upd held high, then a plain update
+    load(driver, BASE_UPDATED, lanes)
+    align(driver, 0, lanes)
+    ring_reset_at(driver, driver.cycle + 6, lanes)
+    for cycle in range(60):
+        driver.tick(*lanes.pop())
+    load(driver, OTHER, lanes)
+    for cycle in range(60):
+        driver.tick(*lanes.pop())
+    lanes.ret.clear()
+    lanes.cell.clear()
+    lanes.estimate.clear()
+    driver.ticks(40)
+    return driver
+
+
+def reset_both_case(rng):
+    """Both resets together at their minimum lengths after traffic, from a random start."""
+    driver = Driver()
+    start(driver, BASE, core_lines=2)
+    lanes = full_pairs(rng, BASE, 500, 3000, estimate_delay=30)
+    lanes.ret.extend(return_traffic(rng, BASE, [600] * 12))
+    for cycle in range(1200):
+        driver.tick(*lanes.pop())
+
+    # both resets at minimum length, traffic in every cycle
+    align(driver, 0, lanes)
+    driver.rst_n = 0
+    driver.ring_rst_n = 0
+    driver.tick(*lanes.pop())
+    driver.tick(*lanes.pop())
+    driver.rst_n = 1
+    restart_returns(driver, lanes, rng, OTHER, 500)
+    for cycle in range(2 * RING_PERIOD - 4):
+        driver.tick(*lanes.pop())
+    driver.ring_rst_n = 1
+    for cycle in range(100):
+        driver.tick(*lanes.pop())
+    load(driver, OTHER, lanes)
+    for cycle in range(600):
+        driver.tick(*lanes.pop())
+
+    # both resets again with rst_n ending last
+    reset_both(driver, core_lines=15, ring_lines=2 * RING_PERIOD, lanes=lanes)
+    restart_returns(driver, lanes, rng, BASE, 300)
+    load(driver, BASE, lanes)
+    for cycle in range(400):
+        driver.tick(*lanes.pop())
+    lanes.ret.clear()
+    lanes.cell.clear()
+    lanes.estimate.clear()
+    driver.ticks(40)
+    return driver
+
+
+def update_traffic(rng):
+    """Updates with pairs and symbols in flight, flags raised around updates, flag clearing."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = full_pairs(rng, BASE, 0, 7000, estimate_delay=10)
+    lanes.ret.extend(return_traffic(rng, BASE, [1100] * 12))
+
+    # updates that change MISO, constellation and noise scale in flight
+    for configuration in (OTHER, BASE, BASE_UPDATED, OTHER):
+        load(driver, configuration, lanes)
+        for cycle in range(37):
+            driver.tick(*lanes.pop())
+
+    # raise the return flag before, between and after the status capture and the load
+    bad_beat = {"eob": 1, "chan": 13}
+    for offset in (-20, -5, 1, 2, 3, 6):
+        driver.ring_shift(configuration_word(BASE))
+        driver.ring_update(2)
+        edge = driver.update_line()
+        tick_until(driver, edge + offset, lanes)
+
+        # keep an end beat right after its block's last cell
+        if lanes.ret and lanes.ret[0] is not None and "eob" in lanes.ret[0]:
+            driver.tick(*lanes.pop())
+        lanes.ret.appendleft(bad_beat)
+        while driver.ring_busy():
+            driver.tick(*lanes.pop())
+
+    # read the status twice with no new error
+    load(driver, OTHER, lanes)
+    load(driver, BASE, lanes)
+    lanes.ret.clear()
+    lanes.cell.clear()
+    lanes.estimate.clear()
+    driver.ticks(40)
+    return driver
+
+
+SCENARIOS = {
+    "workload": workload,
+    "pair_order": pair_order,
+    "pair_errors": pair_errors,
+    "ret_protocol": ret_protocol,
+    "reset_core": reset_core,
+    "reset_ring": reset_ring,
+    "reset_both": reset_both_case,
+    "update_traffic": update_traffic,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
+    parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
+    parser.add_argument("--out", default=str(CASES), help="output folder")
+    arguments = parser.parse_args()
+    names = arguments.names or list(SCENARIOS)
+    out = pathlib.Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for name in names:
+        print(f"writing {name} ...", flush=True)
+        rng = np.random.default_rng(1000 + list(SCENARIOS).index(name))
+        driver = SCENARIOS[name](rng)
+        driver.write(out / f"{name}.vec", out / f"{name}.len")
+        total += driver.cycle
+        print(f"  {name}: {driver.cycle} cycles", flush=True)
+    print(f"wrote {len(names)} scenarios, {total} cycles in all")
+
+
+if __name__ == "__main__":
+    main()

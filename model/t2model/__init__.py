@@ -1,0 +1,1 @@
+# DVB-T2 combiner and demapper reference model

@@ -1,0 +1,168 @@
+# Vector lines and the stimulus driver
+from t2model.block import Block
+
+INPUT_FIELDS = (
+    ("rst_n", 1), ("ring_rst_n", 1), ("ring_clk", 1), ("ring_si", 1), ("ring_upd", 1),
+    ("scan_en", 1), ("test_mode", 1), ("scan_in", 8),
+    ("cin_valid", 1), ("cin_idx", 1), ("cin_seq", 12), ("cin_chan", 4), ("cin_i", 12), ("cin_q", 12),
+    ("ein_valid", 1), ("ein_idx", 1), ("ein_seq", 12),
+    ("ein_h1_i", 12), ("ein_h1_q", 12), ("ein_h2_i", 12), ("ein_h2_q", 12),
+    ("ret_valid", 1), ("ret_first", 1), ("ret_eob", 1), ("ret_chan", 4),
+    ("ret_i", 14), ("ret_q", 14), ("ret_gain", 12),
+)
+OUTPUT_FIELDS = (
+    ("cmb_valid", 1), ("cmb_idx", 1), ("cmb_seq", 12), ("cmb_chan", 4),
+    ("cmb_i", 14), ("cmb_q", 14), ("cmb_gain", 12),
+    ("llr_valid", 1), ("llr_chan", 4), ("llr_first", 1), ("llr_last", 1), ("llr_mod", 2),
+    ("llr_data", 48), ("ring_so", 1),
+)
+INPUT_BITS = 168
+OUTPUT_BITS = 116
+
+# Ring clock: low on lines 0..2 of each period of six, high on 3..5.
+RING_PERIOD = 6
+RING_HIGH = 3
+CHAIN_BITS = 141
+
+
+def pack(fields, values):
+    """Pack named fields LSB first; returns (word, care) with unknown fields uncared."""
+    word = 0
+    care = 0
+    position = 0
+    for name, width in fields:
+        value = values.get(name, 0)
+        mask = (1 << width) - 1
+        if value is not None:
+            word |= (value & mask) << position
+            care |= mask << position
+        position += width
+    return word, care
+
+
+def idle_inputs():
+    values = {name: 0 for name, width in INPUT_FIELDS}
+    values["rst_n"] = 1
+    values["ring_rst_n"] = 1
+    values["ring_upd"] = 1
+    return values
+
+
+class Driver:
+    """Runs the block model line by line and keeps the vector lines.
+
+    The ring master runs from a queue of (ring_si, ring_upd) values, one per ring_clk period,
+    changed on the line where ring_clk falls; with the queue empty ring_upd stays high.
+    """
+
+    def __init__(self):
+        self.block = Block()
+        self.lines = []
+        self.log = []
+        self.inputs = idle_inputs()
+        self.ring_queue = []
+        self.ring_rst_n = 1
+        self.rst_n = 1
+        self.repeat = None
+        self.repeat_index = 0
+
+    @property
+    def cycle(self):
+        return len(self.lines)
+
+    def ring_phase(self, line=None):
+        return (self.cycle if line is None else line) % RING_PERIOD
+
+    def ring_shift(self, value, bits=CHAIN_BITS):
+        """Queue a shift of value's bits, bit bits-1 first, so that chain[i] ends at value bit i."""
+        for position in reversed(range(bits)):
+            self.ring_queue.append(((value >> position) & 1, 0))
+
+    def ring_update(self, periods=2):
+        self.ring_queue.extend([(0, 1)] * periods)
+
+    def ring_busy(self):
+        return bool(self.ring_queue)
+
+    def repeat_updates(self, configurations):
+        """Keep the ring master busy: shift and update each configuration in turn."""
+        self.repeat = configurations
+        self.repeat_index = 0
+
+    def stop_updates(self):
+        self.repeat = None
+
+    def update_line(self):
+        """Line of the ring_clk rising edge that will see the next queued rise of ring_upd."""
+        line = self.cycle
+        for ring_si, ring_upd in self.ring_queue:
+            line += (RING_PERIOD - self.ring_phase(line)) % RING_PERIOD
+            if ring_upd == 1:
+                return line + RING_HIGH
+            line += RING_PERIOD
+        return None
+
+    def tick(self, cell=None, estimate=None, ret=None):
+        """One vector line: beats are dicts of port fields without their prefix."""
+        values = dict(self.inputs)
+        phase = self.ring_phase()
+        values["ring_clk"] = 1 if phase >= RING_HIGH else 0
+
+        # change the ring inputs only while ring_clk is low
+        if phase == 0 and not self.ring_queue and self.repeat is not None:
+            self.ring_shift(configuration_word(self.repeat[self.repeat_index % len(self.repeat)]))
+            self.ring_update(2)
+            self.repeat_index += 1
+        if phase == 0 and self.ring_queue:
+            values["ring_si"], values["ring_upd"] = self.ring_queue.pop(0)
+        if phase < RING_HIGH:
+            values["ring_rst_n"] = self.ring_rst_n
+        if self.rst_n == 0 and self.inputs["rst_n"] == 1 and values["ring_clk"] and phase == RING_HIGH:
+            raise ValueError(f"line {self.cycle}: rst_n must not fall on a line where ring_clk rises")
+        values["rst_n"] = self.rst_n
+
+        # place the beats
+        for prefix, beat, fields in (("cin_", cell, ("idx", "seq", "chan", "i", "q")),
+                                     ("ein_", estimate, ("idx", "seq", "h1_i", "h1_q", "h2_i", "h2_q"))):
+            values[prefix + "valid"] = 1 if beat is not None else 0
+            for name in fields:
+                values[prefix + name] = beat[name] if beat is not None else 0
+        values["ret_valid"] = 0
+        values["ret_eob"] = 0
+        for name in ("first", "chan", "i", "q", "gain"):
+            values["ret_" + name] = 0
+        if ret is not None:
+            for name, value in ret.items():
+                values["ret_" + name] = value
+
+        # run the model
+        outputs = self.block.step(values)
+        in_word, in_care = pack(INPUT_FIELDS, values)
+        out_word, out_care = pack(OUTPUT_FIELDS, outputs)
+        self.lines.append((in_word, out_word, out_care))
+        self.log.append(outputs)
+        self.inputs = values
+        return outputs
+
+    def ticks(self, count):
+        for cycle in range(count):
+            self.tick()
+
+    def wait_ring(self):
+        while self.ring_queue:
+            self.tick()
+
+    def write(self, path_vec, path_len):
+        with open(path_vec, "w") as handle:
+            for in_word, out_word, out_care in self.lines:
+                handle.write(f"{in_word:042x} {out_word:029x} {out_care:029x}\n")
+        with open(path_len, "w") as handle:
+            handle.write(f"{len(self.lines)}\n")
+
+
+def configuration_word(channels, status=0):
+    """Chain value for a list of twelve (m, miso, ns) tuples."""
+    value = 0
+    for channel, (m, miso, ns) in enumerate(channels):
+        value |= (m | (miso << 2) | (ns << 3)) << (11 * channel)
+    return value | (status << 132)

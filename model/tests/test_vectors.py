@@ -1,0 +1,72 @@
+# Vector file format and generator agreement
+import pathlib
+import sys
+
+import pytest
+
+from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS, pack
+
+MODEL = pathlib.Path(__file__).resolve().parents[1]
+CASES = MODEL.parent / "tests" / "cases"
+SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
+             "reset_both", "update_traffic")
+
+sys.path.insert(0, str(MODEL))
+import gen_vectors  # noqa: E402
+
+
+def field(word, fields, name):
+    position = 0
+    for field_name, width in fields:
+        if field_name == name:
+            return (word >> position) & ((1 << width) - 1)
+        position += width
+    raise KeyError(name)
+
+
+def test_field_widths():
+    assert sum(width for name, width in INPUT_FIELDS) + 2 == INPUT_BITS
+    assert sum(width for name, width in OUTPUT_FIELDS) == OUTPUT_BITS
+
+
+def test_pack_twos_complement_and_care():
+    word, care = pack(OUTPUT_FIELDS, {"cmb_valid": 1, "cmb_i": -1, "cmb_q": None})
+    assert field(word, OUTPUT_FIELDS, "cmb_i") == (1 << 14) - 1
+    assert field(care, OUTPUT_FIELDS, "cmb_q") == 0
+    assert field(care, OUTPUT_FIELDS, "cmb_valid") == 1
+
+
+def test_generator_is_in_the_scenario_list():
+    assert tuple(gen_vectors.SCENARIOS) == SCENARIOS
+
+
+@pytest.mark.parametrize("name", SCENARIOS)
+def test_committed_vectors_are_well_formed(name):
+    lines = (CASES / f"{name}.vec").read_text().splitlines()
+    assert int((CASES / f"{name}.len").read_text()) == len(lines)
+    assert len(lines) <= 25000 or name == "workload"
+    previous = None
+    for number, line in enumerate(lines):
+        words = line.split(" ")
+        assert [len(word) for word in words] == [42, 29, 29], f"{name} line {number}"
+        value = int(words[0], 16)
+        assert value >> (INPUT_BITS - 2) == 0
+        assert field(value, INPUT_FIELDS, "scan_en") == 0
+        assert field(value, INPUT_FIELDS, "test_mode") == 0
+
+        # ring inputs change only while ring_clk is low
+        clock = field(value, INPUT_FIELDS, "ring_clk")
+        if previous is not None and clock:
+            for ring_input in ("ring_si", "ring_upd", "ring_rst_n"):
+                assert field(value, INPUT_FIELDS, ring_input) == field(previous, INPUT_FIELDS, ring_input)
+        assert clock == (1 if number % 6 >= 3 else 0)
+        previous = value
+
+
+def test_committed_vectors_match_generator(tmp_path):
+    names = ["reset_both", "ret_protocol"]
+    for name in names:
+        rng = gen_vectors.np.random.default_rng(1000 + list(gen_vectors.SCENARIOS).index(name))
+        driver = gen_vectors.SCENARIOS[name](rng)
+        driver.write(tmp_path / f"{name}.vec", tmp_path / f"{name}.len")
+        assert (tmp_path / f"{name}.vec").read_text() == (CASES / f"{name}.vec").read_text()
