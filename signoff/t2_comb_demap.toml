@@ -1,0 +1,60 @@
+# t2_comb_demap: sign-off configuration of the implementation
+include = "signoff/t2_comb_demap.limits.toml"
+design = "design.json"
+
+# Built views
+[files]
+synth = "build/synth/t2_comb_demap.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# Pair buffer memories
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched during placement, so the synthesized netlist has no scan."
+
+# Update request, ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_chain.req"]
+reason = "The ring's update request is a level that reaches clk through a two-flop synchronizer."
+
+# Configuration and flag clear mask, ring_clk to clk
+[[crossing]]
+scheme = "qualified"
+from = ["ring_chain.chain*"]
+reason = "The core loads the chain only in the cycle after the synchronized request rises, and the chain holds while ring_upd is high."
+
+# Status, clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_regs.flags*", "cfg_regs.configured"]
+reason = "Each sticky flag and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
+
+# Resets in scan shift
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In scan shift test_mode passes each reset straight to the flops, so the tester controls every reset pin."
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock."
