@@ -1,0 +1,87 @@
+# Synthesis of t2_comb_demap
+# Run from the repository root: gatesyn tools/synth.tcl [file list] [output folder]
+set top t2_comb_demap
+set file_list [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rtl/files.f"}]
+set out [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
+file mkdir $out
+set_thread_count 8
+
+# Read the slow corner, the SRAM last
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# Bar scan cells, pads, delay cells and the kit's gates
+# Scan flops come in after the floorplan and hold buffers after the clock tree. Clock gates stay where the
+# source instantiates them.
+set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+# The pad cells live in a library that this run does not read, so the pattern may match nothing.
+set_dont_use -quiet {sg13g2_IOPad*}
+
+# Keep every register as written
+# Duplicated broadcast registers carry (* keep *) and must not merge, and stored values keep their polarity
+# so that equivalence and scan see the source's registers.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# Read the sources named in the file list
+# Paths in the list count from the repository root; comment lines start with # or //.
+set sources {}
+set include_dirs {}
+set list_channel [open $file_list]
+foreach line [split [read $list_channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+    if {[regexp {^\+incdir\+(.+?)\+?$} $line -> folder]} {
+        lappend include_dirs $folder
+    } else {
+        lappend sources $line
+    }
+}
+close $list_channel
+set include_options {}
+foreach folder $include_dirs { lappend include_options -include $folder }
+read_rtl -top $top {*}$include_options {*}$sources
+link_design
+
+# Keep the instantiated clock gates
+set clock_gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $clock_gates] > 0} { set_dont_touch $clock_gates }
+
+# Constrain for the functional mode
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Build and write
+synthesize
+write_netlist $out/$top.v
+write_register_record $out/$top.registers.tsv
+report_cell_usage -flat > $out/$top.cells.txt
+report_results > $out/$top.results.txt
+report_estimate > $out/$top.estimate.txt
+report_checks -path_count 20 > $out/$top.paths.txt
+
+# Count logic cells apart from buffers, ties and SRAMs
+set counts [dict create total 0 sram 0 buffer 0 tie 0 logic 0 register 0]
+set report [open $out/$top.cells.txt]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*(\d+)\s+[\d.]+\s+(sg13g2_\w+|RM_\w+)$} $line -> count cell]} continue
+    dict incr counts total $count
+    if {[string match RM_* $cell]} {
+        dict incr counts sram $count
+    } elseif {[string match sg13g2_buf_* $cell]} {
+        dict incr counts buffer $count
+    } elseif {[string match sg13g2_tie* $cell]} {
+        dict incr counts tie $count
+    } else {
+        dict incr counts logic $count
+        if {[string match sg13g2_df* $cell]} { dict incr counts register $count }
+    }
+}
+close $report
+set summary [open $out/$top.counts.txt w]
+puts $summary "synthesis cells: [dict get $counts total] in all, [dict get $counts logic] logic cells without buffers and ties ([dict get $counts register] flops), [dict get $counts buffer] buffers, [dict get $counts tie] ties, [dict get $counts sram] SRAMs"
+close $summary

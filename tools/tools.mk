@@ -1,0 +1,24 @@
+# Tool names and stage command lines
+
+# Tools
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+PICTURE_TOOL := openroad
+SIGNOFF_TOOL := signoff
+THREADS := 8
+
+# Versions that stage stamps record
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
+PNR_VERSION = $(shell $(PNR_TOOL) --version)
+
+# Synthesis: file list and output folder as arguments
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route: one stage script a session, at a fixed thread count so that runs repeat
+PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
+
+# A constraint that matches nothing or does nothing fails the stage
+PNR_LOG_FAULTS = STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
+
+# Pictures, drawn without a display
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit
