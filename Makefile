@@ -1,0 +1,110 @@
+# t2_comb_demap build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+-include tb/bench.mk
+
+TOP := t2_comb_demap
+BUILD := build
+SYNTH := $(BUILD)/synth
+PNR := $(BUILD)/pnr
+STAMPS := $(BUILD)/stamps
+RTL_LIST := rtl/files.f
+RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
+
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case FORCE
+FORCE:
+
+# Stage stamps
+# A stamp holds the checksums of a stage's inputs and the tool's version, and is rewritten only when they
+# change, so a stage is redone after a change of content and never after a change of date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo "$(1)"; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one layout stage, keep its log and show its own lines
+define run_stage
+	@echo "== $(1)"
+	@mkdir -p $(PNR)
+	@$(PNR_RUN) flow/$(1).tcl > $(PNR)/$(1).log 2>&1 || { tail -30 $(PNR)/$(1).log; echo "$(1): failed, see $(PNR)/$(1).log"; exit 1; }
+	@if grep -E '$(PNR_LOG_FAULTS)' $(PNR)/$(1).log; then echo "$(1): a constraint matches nothing"; exit 1; fi
+	@grep -E '^$(1):' $(PNR)/$(1).log || true
+endef
+
+# Synthesis
+synth: $(SYNTH)/$(TOP).v
+
+$(STAMPS)/synth.sum: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) constraints/func.sdc FORCE
+	$(call write_stamp,$(SYNTH_VERSION))
+
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
+	@echo "== synth"
+	@mkdir -p $(SYNTH)
+	@$(SYNTH_RUN) $(RTL_LIST) $(SYNTH) > $(SYNTH)/synth.log 2>&1 || { tail -30 $(SYNTH)/synth.log; echo "synth: failed, see $(SYNTH)/synth.log"; exit 1; }
+	@cat $(SYNTH)/$(TOP).counts.txt
+
+# Floorplan, scan flops and power grid
+floorplan: $(PNR)/floorplan.odb
+pdn: $(PNR)/pdn.odb
+
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/pins.tcl flow/ports.tcl flow/kit.tcl constraints/func.sdc $(SYNTH)/$(TOP).v FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/floorplan.odb: $(STAMPS)/floorplan.sum
+	$(call run_stage,floorplan)
+
+$(STAMPS)/scan_swap.sum: flow/scan_swap.tcl flow/kit.tcl $(PNR)/floorplan.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/scan_swap.odb: $(STAMPS)/scan_swap.sum
+	$(call run_stage,scan_swap)
+
+$(STAMPS)/pdn.sum: flow/pdn.tcl flow/kit.tcl $(PNR)/scan_swap.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/pdn.odb: $(STAMPS)/pdn.sum
+	$(call run_stage,pdn)
+
+# Placement and scan stitching
+place: $(PNR)/placed.odb $(PNR)/placed.png
+
+$(STAMPS)/place_global.sum: flow/place_global.tcl flow/pins.tcl flow/ports.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc $(PNR)/pdn.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/place_global.odb: $(STAMPS)/place_global.sum
+	$(call run_stage,place_global)
+
+$(STAMPS)/scan_stitch.sum: flow/scan_stitch.tcl flow/kit.tcl $(PNR)/place_global.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/scan_stitch.odb: $(STAMPS)/scan_stitch.sum
+	$(call run_stage,scan_stitch)
+
+$(STAMPS)/place_detail.sum: flow/place_detail.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc $(PNR)/scan_stitch.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/placed.odb: $(STAMPS)/place_detail.sum
+	$(call run_stage,place_detail)
+
+$(STAMPS)/picture.sum: flow/picture.tcl $(PNR)/placed.odb FORCE
+	$(call write_stamp,placed)
+$(PNR)/placed.png: $(STAMPS)/picture.sum
+	@echo "== picture"
+	@PICTURE_DEF=$(PNR)/placed.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(PNR)/picture.log 2>&1 || { tail -20 $(PNR)/picture.log; exit 1; }
+	@test -s $@
+
+# Constraints and taps on the placed layout
+early: $(PNR)/placed.odb
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --early $(PNR)/placed.def --out $(BUILD)/signoff/$(TOP).early
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(PNR)/placed.odb
+	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(PNR)/placed.def
+
+# The check must refuse a floorplan whose pair stream pins stand on the east edge
+check-floorplan-case:
+	@echo "== check_floorplan on tests/cases/floorplan_wrong_pin_side.def, expected to fail"
+	@mkdir -p $(BUILD)/flow
+	@if python3 scripts/check_floorplan.py --placed tests/cases/floorplan_wrong_pin_side.def --only pins > $(BUILD)/flow/wrong_pin_side.log 2>&1; then \
+	  cat $(BUILD)/flow/wrong_pin_side.log; echo "check_floorplan passed a floorplan with pins on the wrong side"; exit 1; fi
+	@grep 'FAIL pins' $(BUILD)/flow/wrong_pin_side.log
+	@echo "check_floorplan failed as expected"

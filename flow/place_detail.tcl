@@ -1,0 +1,146 @@
+# Detailed placement and timing repair
+
+# Read the stitched placement
+read_db build/pnr/scan_stitch.odb
+source flow/kit.tcl
+read_sdc constraints/func.sdc
+set reports $pnr/reports
+file mkdir $reports
+
+# Take out buffers that placement put behind the west inputs
+# Their registers must see the port buffer alone. remove_buffers with no names strips every buffer, so it
+# runs only when some were found.
+set block [ord::get_db_block]
+source flow/ports.tcl
+set input_buffers {}
+foreach name [ports_matching $block {cin_* ein_* ret_*}] {
+    set nets [list [[$block findBTerm $name] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+                lappend input_buffers [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+}
+if {[llength $input_buffers]} { remove_buffers {*}$input_buffers }
+
+# Buffer the ports
+# buffer_ports leaves out inputs under case analysis, so test_mode gets its buffer by hand; the scan enable
+# gets a whole tree from repair_design below.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell sg13g2_buf_1 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Split the port buffers of wide inputs
+# An input register must see at most one buffer from its pin, and the kit's fanout limit of 8 would have
+# repair_design put a second level behind the port buffer of an input with many register copies. Such a
+# port gets parallel buffers instead, each driving at most 8 of the loads nearest to one another.
+set fanout_limit 8
+foreach name [ports_matching $block {cin_* ein_* ret_*}] {
+    set port_net [[$block findBTerm $name] getNet]
+    if {[llength [$port_net getITerms]] != 1} continue
+    set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+    if {![string match sg13g2_buf_* [[$port_buffer getMaster] getName]]} continue
+    set buffered_net [[$port_buffer findITerm X] getNet]
+    set loads [lmap iterm [$buffered_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= $fanout_limit} continue
+    set loads [lsort -command {apply {{a b} { expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]} }}} $loads]
+    set part 0
+    for {set first $fanout_limit} {$first < [llength $loads]} {incr first $fanout_limit} {
+        incr part
+        set buffer [odb::dbInst_create $block [$port_buffer getMaster] "[$port_buffer getName]_part$part"]
+        set net [odb::dbNet_create $block "[$buffered_net getName]_part$part"]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm X] connect $net
+        foreach load [lrange $loads $first [expr {$first + $fanout_limit - 1}]] {
+            $load disconnect
+            $load connect $net
+        }
+        $buffer setLocation {*}[$port_buffer getLocation]
+        $buffer setPlacementStatus PLACED
+    }
+    puts "place_detail: $name drives [expr {$part + 1}] port buffers"
+}
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis, so its net is buffered only when asked.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+
+# Hold the port registers where legalization put them
+# Annealing and repair would otherwise drift them along the edge, away from their pins.
+set port_registers {}
+foreach group [$block getGroups] {
+    if {[string match *_ports [$group getName]]} { lappend port_registers {*}[$group getInsts] }
+}
+foreach inst $port_registers { $inst setPlacementStatus FIRM }
+
+# Repair setup on the placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+improve_placement
+
+# Repair limits that timing repair and annealing left, then legalize
+repair_design -case_ports
+detailed_placement
+foreach inst $port_registers { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Join the new cells to the supplies and check
+global_connect
+source flow/checks.tcl
+check_constrained place_detail
+check_macros place_detail
+check_supplies place_detail
+
+# Save
+write_db $pnr/placed.odb
+write_def $pnr/placed.def
+write_verilog $pnr/placed.v
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/placed_wns.txt
+report_tns -max -digits 3 >> $reports/placed_wns.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports/placed_paths.txt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/placed_electrical.txt
+check_setup -verbose > $reports/placed_check_setup.txt
+report_design_area > $reports/placed_area.txt
+report_cell_usage > $reports/placed_cells.txt
+
+# Report the worst path of each group
+# Groups follow the data flow: SRAM reads and SRAM inputs, west inputs, east outputs and the datapath units
+# by instance name.
+proc report_group {name file args} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+    if {![llength $ends]} { error "place_detail: no path in group $name" }
+    set slack [get_property [lindex $ends 0] slack]
+    puts "place_detail: group $name worst slack [format %.3f $slack] ns"
+    report_checks -path_delay max -group_path_count 1 -sort_by_slack -fields {slew capacitance fanout} -digits 3 {*}$args >> $file
+}
+set group_file $reports/placed_groups.txt
+file delete $group_file
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams [get_cells [$inst getName]] }
+}
+report_group sram_read $group_file -from $srams
+report_group sram_inputs $group_file -to $srams
+report_group west_inputs $group_file -from [get_ports {cin_* ein_* ret_*}]
+report_group east_outputs $group_file -to [get_ports {cmb_* llr_*}]
+report_group combiner_products $group_file -to [get_cells -quiet {cmb_datapath.*}]
+report_group candidate_lanes $group_file -to [get_cells -quiet {dm_cand.*}]
+report_group minimum_trees $group_file -to [get_cells -quiet {dm_min.*}]
+
+# Estimate congestion
+# Routing capacity is cut as the router will have it: much on Metal2, half on Metal3, a little above.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $reports/placed_congestion.rpt -verbose
