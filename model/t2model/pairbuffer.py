@@ -42,6 +42,7 @@ class SubStream:
         other.frontier = self.frontier
         other.half = self.half
         other.poison = self.poison
+        other.start = self.start
         other.ranges = list(self.ranges)
         return other
 
@@ -50,6 +51,7 @@ class SubStream:
         self.frontier = 0
         self.half = 0
         self.poison = 0
+        self.start = 0
         self.ranges = []
 
     def region(self, s):
@@ -91,6 +93,7 @@ def order_step(stream, index, s):
     # start a sub-stream
     if not stream.started:
         after.started = True
+        after.start = s
         if index == 0:
             after.ranges = [(seq_add(s, -WINDOW), seq_add(s, -1), True)]
             after.frontier = s
@@ -198,6 +201,10 @@ class PairBuffer:
             y = streams[other[name]]
             tag_error = name == "C" and beat["chan"] >= 12
             region = y.region(s)
+            # before the other sub-stream starts, hold this one to 512 pairs from its own start
+            if not y.started:
+                own_start = streams[name].start if streams[name].started else s
+                region = "AHEAD" if seq_distance(s, own_start) <= LEAD - 1 else "FAR"
             if kind == "accept0":
                 if tag_error:
                     events.add(FLAG_TAG)

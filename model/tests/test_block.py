@@ -343,3 +343,23 @@ def test_gap_over_511_restarts():
     driver.ticks(2)
     assert driver.block.flags[FLAG_RESTART] == 1
     assert not driver.block.pairs.cells.started
+
+
+def test_leader_before_the_other_starts_is_held_to_512_pairs():
+    # estimates 1000..1599 arrive before any cell; only 1000..1511 may be stored
+    driver = started()
+    for seq in range(1000, 1600):
+        cells, estimates = pair(seq)
+        estimates = [dict(beat, h1_i=seq % 2000) for beat in estimates]
+        driver.tick(estimate=estimates[0])
+        driver.tick(estimate=estimates[1])
+    assert driver.block.flags[FLAG_OVERRUN] == 1
+    completed = []
+    for seq in range(1000, 1620):
+        cells, estimates = pair(seq)
+        completed.extend(driver.tick(cell=cells[0]) for _ in range(1))
+        completed.append(driver.tick(cell=cells[1]))
+    completed.extend(outputs_after(driver, 14))
+    seqs = sorted({out["cmb_seq"] for out in completed if out["cmb_valid"]})
+    assert seqs == list(range(1000, 1512))
+    assert driver.block.flags[FLAG_SKIPPED] == 1

@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // latch-based gate from the kit
+  sg13g2_slgcp_1 gate_cell (
+    .GATE(enable),
+    .SCE(test_enable),
+    .CLK(clk),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,571 @@
+// DVB-T2 combiner and demapper
+
+module t2_comb_demap (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        ring_si,
+  input  logic        ring_upd,
+  output logic        ring_so,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  // The scan inputs are read only by the chains stitched after placement.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]  scan_out,
+  input  logic        cin_valid,
+  input  logic        cin_idx,
+  input  logic [11:0] cin_seq,
+  input  logic [3:0]  cin_chan,
+  input  logic [11:0] cin_i,
+  input  logic [11:0] cin_q,
+  input  logic        ein_valid,
+  input  logic        ein_idx,
+  input  logic [11:0] ein_seq,
+  input  logic [11:0] ein_h1_i,
+  input  logic [11:0] ein_h1_q,
+  input  logic [11:0] ein_h2_i,
+  input  logic [11:0] ein_h2_q,
+  output logic        cmb_valid,
+  output logic        cmb_idx,
+  output logic [11:0] cmb_seq,
+  output logic [3:0]  cmb_chan,
+  output logic [13:0] cmb_i,
+  output logic [13:0] cmb_q,
+  output logic [11:0] cmb_gain,
+  input  logic        ret_valid,
+  input  logic        ret_first,
+  input  logic        ret_eob,
+  input  logic [3:0]  ret_chan,
+  input  logic [13:0] ret_i,
+  input  logic [13:0] ret_q,
+  input  logic [11:0] ret_gain,
+  output logic        llr_valid,
+  output logic [3:0]  llr_chan,
+  output logic        llr_first,
+  output logic        llr_last,
+  output logic [1:0]  llr_mod,
+  output logic [47:0] llr_data
+);
+
+  // synchronized resets
+  logic rst_core_n;
+  logic rst_ring_n;
+
+  // ring and configuration
+  logic [131:0] config_bits;
+  logic [7:0]   loaded_flags;
+  logic         req;
+  logic [7:0]   flags;
+  logic         configured;
+  logic [7:0]   events;
+  logic [23:0]  cfg_const;
+  logic [11:0]  cfg_miso;
+  logic [95:0]  cfg_noise;
+
+  // pair stream input registers
+  logic        cell_valid;
+  logic        cell_valid_expiry;
+  logic        cell_index;
+  logic [11:0] cell_seq_order;
+  logic [11:0] cell_seq_cross;
+  logic [11:0] cell_seq_store;
+  logic [3:0]  cell_chan;
+  logic        cell_tag_invalid;
+  logic [11:0] cell_i;
+  logic [11:0] cell_q;
+  logic        write_mask_p0_cell0_low;
+  logic        write_mask_p0_cell0_high;
+  logic        write_mask_p0_cell1;
+  logic        write_mask_p1_cell1;
+  logic        write_mask_p1_cell0;
+  logic        estimate_valid;
+  logic        estimate_valid_expiry;
+  logic        estimate_index;
+  logic [11:0] estimate_seq_order;
+  logic [11:0] estimate_seq_cross;
+  logic [8:0]  estimate_address;
+  logic [11:0] estimate_h1_i;
+  logic [11:0] estimate_h1_q;
+  logic [11:0] estimate_h2_i;
+  logic [11:0] estimate_h2_q;
+  logic        write_mask_e1_carrier0;
+  logic        write_mask_e1_carrier1;
+
+  // pair completion decisions
+  logic cell_write;
+  logic estimate_write;
+  logic pair_read;
+  logic complete_cell;
+  logic complete_estimate;
+  logic event_tag;
+  logic event_cell_order;
+  logic event_estimate_order;
+  logic event_overrun;
+  logic event_skipped;
+  logic event_restart;
+
+  // pair buffer read data
+  logic [63:0] pair_data;
+  logic [95:0] estimate_data;
+
+  // combiner events
+  logic event_seq;
+
+  // return stream input registers
+  logic             ingress_cell_valid;
+  logic             ingress_end_valid;
+  logic             ingress_first;
+  logic [10:0][3:0] ingress_channel_copy;
+  logic [13:0]      ingress_i;
+  logic [13:0]      ingress_q;
+  logic [1:0][11:0] ingress_gain_copy;
+
+  // rebuilt symbols
+  logic            event_ret;
+  logic            symbol_valid;
+  logic [3:0]      symbol_channel;
+  logic            symbol_first;
+  logic            symbol_last;
+  logic [5:0][1:0] symbol_constellation_copy;
+  logic [7:0]      symbol_noise;
+  logic [13:0]     symbol_i;
+  logic [13:0]     symbol_q;
+  logic [11:0]     symbol_gain_i;
+  logic [11:0]     symbol_gain_q;
+
+  // derotated symbols
+  logic            derotated_valid;
+  logic [3:0]      derotated_channel;
+  logic            derotated_first;
+  logic            derotated_last;
+  logic [2:0][1:0] derotated_constellation_copy;
+  logic [7:0]      derotated_noise;
+  logic [6:0]      derotated_u_coarse;
+  logic [6:0]      derotated_v_coarse;
+  logic [12:0]     derotated_yhat_i;
+  logic [12:0]     derotated_yhat_q;
+  logic [11:0]     derotated_gain_i;
+  logic [11:0]     derotated_gain_q;
+
+  // candidate lanes
+  logic             lane_valid;
+  logic [3:0]       lane_channel;
+  logic             lane_first;
+  logic             lane_last;
+  logic [1:0]       lane_constellation;
+  logic [7:0]       lane_noise;
+  logic [1:0][12:0] lane_yhat_i_copy;
+  logic [1:0][12:0] lane_yhat_q_copy;
+  logic [11:0]      lane_gain_i;
+  logic [11:0]      lane_gain_q;
+  logic [3:0]       lane_center_gray_i;
+  logic [3:0]       lane_center_gray_q;
+  logic [8:0][11:0] lane_point_i;
+  logic [8:0][11:0] lane_point_q;
+
+  // lane distances
+  logic             distance_valid;
+  logic [3:0]       distance_channel;
+  logic             distance_first;
+  logic             distance_last;
+  logic [1:0]       distance_constellation;
+  logic [7:0]       distance_noise;
+  logic [8:0][19:0] distance_i;
+  logic [8:0][19:0] distance_q;
+  logic [3:0]       distance_center_gray_i;
+  logic [3:0]       distance_center_gray_q;
+  logic [3:1]       distance_level_active_i;
+  logic [3:1]       distance_level_active_q;
+
+  // bit minimum differences
+  logic             difference_valid;
+  logic [3:0]       difference_channel;
+  logic             difference_first;
+  logic             difference_last;
+  logic [3:0][1:0]  difference_constellation_copy;
+  logic [7:0][7:0]  difference_noise_copy;
+  logic [7:0][18:0] difference;
+
+  // synchronize the resets
+  rst_sync core_reset_sync (
+    .clk(clk),
+    .async_rst_n(rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(rst_core_n)
+  );
+
+  rst_sync ring_reset_sync (
+    .clk(ring_clk),
+    .async_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .sync_rst_n(rst_ring_n)
+  );
+
+  // shift the register ring
+  ring_chain ring_chain (
+    .ring_clk(ring_clk),
+    .rst_n(rst_ring_n),
+    .ring_si(ring_si),
+    .ring_upd(ring_upd),
+    .flags(flags),
+    .configured(configured),
+    .config_bits(config_bits),
+    .loaded_flags(loaded_flags),
+    .req(req),
+    .ring_so(ring_so)
+  );
+
+  // collect the error events
+  assign events[0] = event_tag;
+  assign events[1] = event_cell_order;
+  assign events[2] = event_estimate_order;
+  assign events[3] = event_overrun;
+  assign events[4] = event_skipped;
+  assign events[5] = event_seq;
+  assign events[6] = event_restart;
+  assign events[7] = event_ret;
+
+  // hold the configuration and flags
+  cfg_regs cfg_regs (
+    .clk(clk),
+    .rst_n(rst_core_n),
+    .scan_en(scan_en),
+    .req(req),
+    .config_bits(config_bits),
+    .loaded_flags(loaded_flags),
+    .events(events),
+    .flags(flags),
+    .configured(configured),
+    .cfg_const(cfg_const),
+    .cfg_miso(cfg_miso),
+    .cfg_noise(cfg_noise)
+  );
+
+  // register the pair stream
+  pb_ingress pb_ingress (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .cin_valid(cin_valid),
+    .cin_idx(cin_idx),
+    .cin_seq(cin_seq),
+    .cin_chan(cin_chan),
+    .cin_i(cin_i),
+    .cin_q(cin_q),
+    .ein_valid(ein_valid),
+    .ein_idx(ein_idx),
+    .ein_seq(ein_seq),
+    .ein_h1_i(ein_h1_i),
+    .ein_h1_q(ein_h1_q),
+    .ein_h2_i(ein_h2_i),
+    .ein_h2_q(ein_h2_q),
+    .cell_valid(cell_valid),
+    .cell_valid_expiry(cell_valid_expiry),
+    .cell_index(cell_index),
+    .cell_seq_order(cell_seq_order),
+    .cell_seq_cross(cell_seq_cross),
+    .cell_seq_store(cell_seq_store),
+    .cell_chan(cell_chan),
+    .cell_tag_invalid(cell_tag_invalid),
+    .cell_i(cell_i),
+    .cell_q(cell_q),
+    .write_mask_p0_cell0_low(write_mask_p0_cell0_low),
+    .write_mask_p0_cell0_high(write_mask_p0_cell0_high),
+    .write_mask_p0_cell1(write_mask_p0_cell1),
+    .write_mask_p1_cell1(write_mask_p1_cell1),
+    .write_mask_p1_cell0(write_mask_p1_cell0),
+    .estimate_valid(estimate_valid),
+    .estimate_valid_expiry(estimate_valid_expiry),
+    .estimate_index(estimate_index),
+    .estimate_seq_order(estimate_seq_order),
+    .estimate_seq_cross(estimate_seq_cross),
+    .estimate_address(estimate_address),
+    .estimate_h1_i(estimate_h1_i),
+    .estimate_h1_q(estimate_h1_q),
+    .estimate_h2_i(estimate_h2_i),
+    .estimate_h2_q(estimate_h2_q),
+    .write_mask_e1_carrier0(write_mask_e1_carrier0),
+    .write_mask_e1_carrier1(write_mask_e1_carrier1)
+  );
+
+  // decide pair completion
+  pb_match pb_match (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .cell_valid(cell_valid),
+    .cell_valid_expiry(cell_valid_expiry),
+    .cell_index(cell_index),
+    .cell_seq_order(cell_seq_order),
+    .cell_seq_cross(cell_seq_cross),
+    .cell_tag_invalid(cell_tag_invalid),
+    .estimate_valid(estimate_valid),
+    .estimate_valid_expiry(estimate_valid_expiry),
+    .estimate_index(estimate_index),
+    .estimate_seq_order(estimate_seq_order),
+    .estimate_seq_cross(estimate_seq_cross),
+    .cell_write(cell_write),
+    .estimate_write(estimate_write),
+    .pair_read(pair_read),
+    .complete_cell(complete_cell),
+    .complete_estimate(complete_estimate),
+    .event_tag(event_tag),
+    .event_cell_order(event_cell_order),
+    .event_estimate_order(event_estimate_order),
+    .event_overrun(event_overrun),
+    .event_skipped(event_skipped),
+    .event_restart(event_restart)
+  );
+
+  // buffer the pair halves
+  pb_store pb_store (
+    .clk(clk),
+    .cell_write(cell_write),
+    .estimate_write(estimate_write),
+    .pair_read(pair_read),
+    .complete_cell(complete_cell),
+    .estimate_index(estimate_index),
+    .cell_seq_store(cell_seq_store),
+    .cell_chan(cell_chan),
+    .cell_i(cell_i),
+    .cell_q(cell_q),
+    .estimate_address(estimate_address),
+    .estimate_h1_i(estimate_h1_i),
+    .estimate_h1_q(estimate_h1_q),
+    .estimate_h2_i(estimate_h2_i),
+    .estimate_h2_q(estimate_h2_q),
+    .write_mask_p0_cell0_low(write_mask_p0_cell0_low),
+    .write_mask_p0_cell0_high(write_mask_p0_cell0_high),
+    .write_mask_p0_cell1(write_mask_p0_cell1),
+    .write_mask_p1_cell1(write_mask_p1_cell1),
+    .write_mask_p1_cell0(write_mask_p1_cell0),
+    .write_mask_e1_carrier0(write_mask_e1_carrier0),
+    .write_mask_e1_carrier1(write_mask_e1_carrier1),
+    .pair_data(pair_data),
+    .estimate_data(estimate_data)
+  );
+
+  // combine the pairs
+  cmb_datapath cmb_datapath (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .complete_cell(complete_cell),
+    .complete_estimate(complete_estimate),
+    .cell_seq_cross(cell_seq_cross),
+    .estimate_seq_cross(estimate_seq_cross),
+    .cell_i(cell_i),
+    .cell_q(cell_q),
+    .estimate_h1_i(estimate_h1_i),
+    .estimate_h1_q(estimate_h1_q),
+    .estimate_h2_i(estimate_h2_i),
+    .estimate_h2_q(estimate_h2_q),
+    .pair_data(pair_data),
+    .estimate_data(estimate_data),
+    .cfg_miso(cfg_miso),
+    .event_seq(event_seq),
+    .cmb_valid(cmb_valid),
+    .cmb_idx(cmb_idx),
+    .cmb_seq(cmb_seq),
+    .cmb_chan(cmb_chan),
+    .cmb_i(cmb_i),
+    .cmb_q(cmb_q),
+    .cmb_gain(cmb_gain)
+  );
+
+  // register the return stream
+  dm_ingress dm_ingress (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .ret_valid(ret_valid),
+    .ret_first(ret_first),
+    .ret_eob(ret_eob),
+    .ret_chan(ret_chan),
+    .ret_i(ret_i),
+    .ret_q(ret_q),
+    .ret_gain(ret_gain),
+    .ingress_cell_valid(ingress_cell_valid),
+    .ingress_end_valid(ingress_end_valid),
+    .ingress_first(ingress_first),
+    .ingress_channel_copy(ingress_channel_copy),
+    .ingress_i(ingress_i),
+    .ingress_q(ingress_q),
+    .ingress_gain_copy(ingress_gain_copy)
+  );
+
+  // rebuild the rotated symbols
+  dm_qdelay dm_qdelay (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .cfg_const(cfg_const),
+    .cfg_noise(cfg_noise),
+    .ingress_cell_valid(ingress_cell_valid),
+    .ingress_end_valid(ingress_end_valid),
+    .ingress_first(ingress_first),
+    .ingress_channel_copy(ingress_channel_copy),
+    .ingress_i(ingress_i),
+    .ingress_q(ingress_q),
+    .ingress_gain_copy(ingress_gain_copy),
+    .event_ret(event_ret),
+    .symbol_valid(symbol_valid),
+    .symbol_channel(symbol_channel),
+    .symbol_first(symbol_first),
+    .symbol_last(symbol_last),
+    .symbol_constellation_copy(symbol_constellation_copy),
+    .symbol_noise(symbol_noise),
+    .symbol_i(symbol_i),
+    .symbol_q(symbol_q),
+    .symbol_gain_i(symbol_gain_i),
+    .symbol_gain_q(symbol_gain_q)
+  );
+
+  // equalize and derotate
+  dm_center dm_center (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .symbol_valid(symbol_valid),
+    .symbol_channel(symbol_channel),
+    .symbol_first(symbol_first),
+    .symbol_last(symbol_last),
+    .symbol_constellation_copy(symbol_constellation_copy),
+    .symbol_noise(symbol_noise),
+    .symbol_i(symbol_i),
+    .symbol_q(symbol_q),
+    .symbol_gain_i(symbol_gain_i),
+    .symbol_gain_q(symbol_gain_q),
+    .derotated_valid(derotated_valid),
+    .derotated_channel(derotated_channel),
+    .derotated_first(derotated_first),
+    .derotated_last(derotated_last),
+    .derotated_constellation_copy(derotated_constellation_copy),
+    .derotated_noise(derotated_noise),
+    .derotated_u_coarse(derotated_u_coarse),
+    .derotated_v_coarse(derotated_v_coarse),
+    .derotated_yhat_i(derotated_yhat_i),
+    .derotated_yhat_q(derotated_yhat_q),
+    .derotated_gain_i(derotated_gain_i),
+    .derotated_gain_q(derotated_gain_q)
+  );
+
+  // generate the candidates
+  dm_cand dm_cand (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .derotated_valid(derotated_valid),
+    .derotated_channel(derotated_channel),
+    .derotated_first(derotated_first),
+    .derotated_last(derotated_last),
+    .derotated_constellation_copy(derotated_constellation_copy),
+    .derotated_noise(derotated_noise),
+    .derotated_u_coarse(derotated_u_coarse),
+    .derotated_v_coarse(derotated_v_coarse),
+    .derotated_yhat_i(derotated_yhat_i),
+    .derotated_yhat_q(derotated_yhat_q),
+    .derotated_gain_i(derotated_gain_i),
+    .derotated_gain_q(derotated_gain_q),
+    .lane_valid(lane_valid),
+    .lane_channel(lane_channel),
+    .lane_first(lane_first),
+    .lane_last(lane_last),
+    .lane_constellation(lane_constellation),
+    .lane_noise(lane_noise),
+    .lane_yhat_i_copy(lane_yhat_i_copy),
+    .lane_yhat_q_copy(lane_yhat_q_copy),
+    .lane_gain_i(lane_gain_i),
+    .lane_gain_q(lane_gain_q),
+    .lane_center_gray_i(lane_center_gray_i),
+    .lane_center_gray_q(lane_center_gray_q),
+    .lane_point_i(lane_point_i),
+    .lane_point_q(lane_point_q)
+  );
+
+  // measure the distances
+  dm_dist dm_dist (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .lane_valid(lane_valid),
+    .lane_channel(lane_channel),
+    .lane_first(lane_first),
+    .lane_last(lane_last),
+    .lane_constellation(lane_constellation),
+    .lane_noise(lane_noise),
+    .lane_yhat_i_copy(lane_yhat_i_copy),
+    .lane_yhat_q_copy(lane_yhat_q_copy),
+    .lane_gain_i(lane_gain_i),
+    .lane_gain_q(lane_gain_q),
+    .lane_center_gray_i(lane_center_gray_i),
+    .lane_center_gray_q(lane_center_gray_q),
+    .lane_point_i(lane_point_i),
+    .lane_point_q(lane_point_q),
+    .distance_valid(distance_valid),
+    .distance_channel(distance_channel),
+    .distance_first(distance_first),
+    .distance_last(distance_last),
+    .distance_constellation(distance_constellation),
+    .distance_noise(distance_noise),
+    .distance_i(distance_i),
+    .distance_q(distance_q),
+    .distance_center_gray_i(distance_center_gray_i),
+    .distance_center_gray_q(distance_center_gray_q),
+    .distance_level_active_i(distance_level_active_i),
+    .distance_level_active_q(distance_level_active_q)
+  );
+
+  // reduce the minimum trees
+  dm_min dm_min (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .distance_valid(distance_valid),
+    .distance_channel(distance_channel),
+    .distance_first(distance_first),
+    .distance_last(distance_last),
+    .distance_constellation(distance_constellation),
+    .distance_noise(distance_noise),
+    .distance_i(distance_i),
+    .distance_q(distance_q),
+    .distance_center_gray_i(distance_center_gray_i),
+    .distance_center_gray_q(distance_center_gray_q),
+    .distance_level_active_i(distance_level_active_i),
+    .distance_level_active_q(distance_level_active_q),
+    .difference_valid(difference_valid),
+    .difference_channel(difference_channel),
+    .difference_first(difference_first),
+    .difference_last(difference_last),
+    .difference_constellation_copy(difference_constellation_copy),
+    .difference_noise_copy(difference_noise_copy),
+    .difference(difference)
+  );
+
+  // scale and saturate the LLRs
+  dm_llr dm_llr (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .difference_valid(difference_valid),
+    .difference_channel(difference_channel),
+    .difference_first(difference_first),
+    .difference_last(difference_last),
+    .difference_constellation_copy(difference_constellation_copy),
+    .difference_noise_copy(difference_noise_copy),
+    .difference(difference),
+    .llr_valid(llr_valid),
+    .llr_chan(llr_chan),
+    .llr_first(llr_first),
+    .llr_last(llr_last),
+    .llr_mod(llr_mod),
+    .llr_data(llr_data)
+  );
+
+  // tie off the scan outputs
+  // Scan chains are stitched after placement, which replaces this constant.
+  assign scan_out = 8'd0;
+
+endmodule
