@@ -108,3 +108,6 @@ check-floorplan-case:
 	  cat $(BUILD)/flow/wrong_pin_side.log; echo "check_floorplan passed a floorplan with pins on the wrong side"; exit 1; fi
 	@grep 'FAIL pins' $(BUILD)/flow/wrong_pin_side.log
 	@echo "check_floorplan failed as expected"
+
+# Clock tree, routing, ECO, GDS, hand-off views and own layout checks
+include flow/backend.mk

@@ -1,0 +1,140 @@
+# Stages after placement, hand-off views and the layout's own checks
+
+include tools/backend.mk
+
+VIEWS := $(BUILD)/views
+CHECKS := $(BUILD)/checks
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KLAYOUT_PYTHON := $(PYTHON_EXE)
+STA_RUN := sta -no_init -exit
+CORNERS := slow typ fast
+MODES := func shift
+
+.PHONY: cts grt route eco gds views picture layout-checks check-cases
+.PHONY: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
+.PHONY: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case
+.PHONY: check-clocks-case scan-flush-case
+
+# Clock tree
+cts: $(PNR)/4_cts.odb
+
+$(STAMPS)/cts.sum: flow/cts.tcl flow/kit.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/placed.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/4_cts.odb: $(STAMPS)/cts.sum
+	$(call run_stage,cts)
+
+# Global and detailed routing
+grt: $(PNR)/5_1_grt.odb
+route: $(PNR)/5_route.odb
+
+$(STAMPS)/global_route.sum: flow/global_route.tcl flow/kit.tcl flow/scenes.tcl $(PNR)/4_cts.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/5_1_grt.odb: $(STAMPS)/global_route.sum
+	$(call run_stage,global_route)
+
+$(STAMPS)/route.sum: flow/route.tcl flow/kit.tcl flow/scenes.tcl $(PNR)/5_1_grt.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/5_route.odb: $(STAMPS)/route.sum
+	$(call run_stage,route)
+
+# Scripted changes on the routed design
+eco: $(PNR)/6_final.odb
+
+$(STAMPS)/eco.sum: flow/eco.tcl flow/kit.tcl flow/scenes.tcl $(wildcard eco/fixes.tcl) $(PNR)/5_route.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/6_final.odb: $(STAMPS)/eco.sum
+	$(call run_stage,eco)
+
+# GDS from the final DEF
+gds: $(PNR)/6_final.gds
+
+$(STAMPS)/gds.sum: scripts/merge_gds.py $(PNR)/6_final.odb FORCE
+	$(call write_stamp,$(shell $(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)'))
+$(PNR)/6_final.gds: $(STAMPS)/gds.sum
+	@echo "== gds"
+	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR)/6_final.def $@ --top $(TOP)
+
+# Hand-off views, one session a corner
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+
+$(STAMPS)/views.sum: flow/views.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/6_final.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sum
+	@echo "== views $*"
+	@mkdir -p $(VIEWS)
+	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -30 $(VIEWS)/views_$*.log; echo "views: failed, see $(VIEWS)/views_$*.log"; exit 1; }
+	@grep -E "^views:" $(VIEWS)/views_$*.log
+
+# Layout picture
+picture: $(PNR)/final.png
+
+$(STAMPS)/final_picture.sum: flow/picture.tcl $(PNR)/6_final.odb FORCE
+	$(call write_stamp,final)
+$(PNR)/final.png: $(STAMPS)/final_picture.sum
+	@echo "== picture"
+	@PICTURE_DEF=$(PNR)/6_final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(PNR)/final_picture.log 2>&1 || { tail -20 $(PNR)/final_picture.log; exit 1; }
+	@test -s $@
+
+# Own checks on the final layout
+layout-checks: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
+
+check-fanout: $(PNR)/6_final.odb
+	python3 scripts/check_fanout.py $(PNR)/6_final.v
+
+check-port-flops: $(PNR)/6_final.odb
+	python3 scripts/check_port_flops.py $(PNR)/6_final.def $(PNR)/6_final.v
+
+# The ceiling is the utilisation up to which the signal layers still route
+UTILISATION_CEILING := 70
+check-utilisation: $(PNR)/6_final.odb
+	python3 scripts/check_utilisation.py $(PNR)/6_final.def --max $(UTILISATION_CEILING)
+
+check-tm2-spacing: $(PNR)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(PNR)/6_final.gds
+
+check-clocks: views
+	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(STA_RUN) scripts/clock_report.tcl | grep -v -e '^OpenSTA' -e '^License' -e '^This' -e '^under' -e '^$$' || status=1; \
+	done; done; exit $$status
+
+# Scan flush: the stitched netlist gives each chain's length, the final netlist is shifted
+SCAN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+$(CHECKS)/scan_chains.args: scripts/scan_chains.py scripts/netlist.py $(PNR)/placed.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/scan_chains.py $(PNR)/placed.v --plusargs $@
+
+scan-flush: $(CHECKS)/scan_chains.args $(PNR)/6_final.odb
+	$(SCAN_SIM_RUN) $(SCAN_MODELS) $(PNR)/6_final.v tb/scan_flush_tb.sv -f $(CHECKS)/scan_chains.args
+
+# Each check must fail on its own bad input
+check-cases: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case check-clocks-case scan-flush-case
+
+define expect_failure
+	@echo "== $(1), expected to fail"
+	@mkdir -p $(CHECKS)
+	@if $(2) > $(CHECKS)/$(1).log 2>&1; then cat $(CHECKS)/$(1).log; echo "$(1): passed a bad input"; exit 1; fi
+	@grep -E 'FAIL' $(CHECKS)/$(1).log
+	@echo "$(1): failed as expected"
+endef
+
+check-fanout-case:
+	$(call expect_failure,fanout_case,python3 scripts/check_fanout.py tests/cases/fanout_over_limit.v)
+
+check-port-flops-case:
+	$(call expect_failure,port_flops_case,python3 scripts/check_port_flops.py tests/cases/port_flops_far.def tests/cases/port_flops_far.v --ports 'cin_*' 'cmb_*')
+
+check-utilisation-case:
+	$(call expect_failure,utilisation_case,python3 scripts/check_utilisation.py tests/cases/utilisation_over.def --max $(UTILISATION_CEILING))
+
+check-tm2-spacing-case:
+	$(call expect_failure,tm2_spacing_case,$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py tests/cases/tm2_spacing_close.def)
+
+check-clocks-case: views
+	$(call expect_failure,clocks_case,CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=tests/cases/clock_slew_tight.sdc $(STA_RUN) scripts/clock_report.tcl)
+
+scan-flush-case: $(CHECKS)/scan_chains.args $(PNR)/6_final.odb
+	@python3 scripts/cut_scan_chain.py $(PNR)/6_final.v $(CHECKS)/scan_cut.v
+	$(call expect_failure,scan_flush_case,$(SCAN_SIM_RUN) $(SCAN_MODELS) $(CHECKS)/scan_cut.v tb/scan_flush_tb.sv -f $(CHECKS)/scan_chains.args)

@@ -1,0 +1,199 @@
+# Clock tree synthesis
+
+# Load the placed design
+read_db build/pnr/placed.odb
+source flow/kit.tcl
+source flow/scenes.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Find the SRAM clock pins on the core clock
+set clock_port_net [[$block findBTerm clk] getNet]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_port_net} { lappend sram_clock_pins $iterm }
+  }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins on clk"
+
+# Find each SRAM's read capture flops
+# They are the registers that its read data pins reach, through buffers and inverters if repairs put any there.
+proc register_loads {net} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      lappend found [$inst getName]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[register_loads [$output getNet]] }
+      }
+    }
+  }
+  return $found
+}
+set capture_flops [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend capture_flops [$inst getName] {*}[register_loads [$iterm getNet]]
+    }
+  }
+}
+dict for {sram flops} $capture_flops {
+  puts "cts: $sram has [llength [lsort -unique $flops]] read capture flops"
+}
+
+# Take the SRAMs off the register tree
+# The tree builder would put them on a macro tree of its own with an unrelated latency, so they get a
+# branch of their own once the register trees stand.
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+
+# Build the register trees
+# The library's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+report_cts
+
+# Give the rising clock arrival at a pin, midway between early and late
+proc clock_arrival {scene pin} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+  expr {($early + $late) / 2.0}
+}
+estimate_parasitics -placement
+
+# Tell whether a tree net reaches the clock pin through buffers alone
+proc reaches_port_through_buffers {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# List the ungated tree nets with their arrival and driver place
+# A tree net can take one more load while it drives fewer than the fanout limit of 8. Nets behind a clock
+# gate are left out, since the SRAMs run on the free clock.
+set tree_nets {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [llength [$net getITerms]] > 8} continue
+  if {![reaches_port_through_buffers $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set arrival [clock_arrival func_slow [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$arrival eq ""} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lappend tree_nets [list $net $arrival [expr {$driver_x / $micron}] [expr {$driver_y / $micron}]]
+}
+
+# Hang each SRAM on the nearest tree net that is early enough
+# The SRAM's own buffer and its wire must leave it clocking no later than its earliest capture flop; 0.25 ns
+# is kept for them at the slow corner.
+set sram_margin 0.25
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]] {
+
+  # Find the earliest capture flop
+  set earliest [tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {
+    clock_arrival func_slow $flop/CLK}]]
+
+  # Find the middle of its clock pins
+  set pins {}
+  set pin_x 0.0
+  set pin_y 0.0
+  foreach iterm $sram_clock_pins {
+    if {[[$iterm getInst] getName] ne $sram} continue
+    lappend pins $iterm
+    set pin_box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
+    set pin_y [expr {max($pin_y, [$pin_box yMax] / double($micron))}]
+  }
+  set pin_x [expr {$pin_x / [llength $pins]}]
+
+  # Pick the nearest early tree net, one net to an SRAM
+  set best ""
+  foreach entry $tree_nets {
+    lassign $entry net arrival driver_x driver_y
+    if {$arrival > $earliest - $sram_margin} continue
+    set reach [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+    if {$best eq "" || $reach < [lindex $best 1]} { set best [list $net $reach $arrival] }
+  }
+  lassign $best net reach arrival
+  set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
+
+  # Place the SRAM's buffer beside the tree net's driver
+  # The buffer then drives the long wire to the SRAM, which keeps the edge at its input sharp.
+  set leaf_name clk_sram_[string map {/ _ . _} $sram]
+  set leaf_buffer [odb::dbInst_create $block $buffer_master $leaf_name]
+  set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf_buffer findITerm A] connect $net
+  [$leaf_buffer findITerm X] connect $leaf_net
+  foreach iterm $pins {
+    $iterm connect $leaf_net
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+  puts [format "cts: %s clocked from %s, %.0f um away, arriving at %.3f ns against %.3f ns at its earliest capture flop" \
+    $sram [$net getName] $reach $arrival $earliest]
+}
+global_connect
+
+# Legalize and keep the SRAM buffers as built
+detailed_placement
+set_dont_touch [get_nets clk_sram_*]
+set_dont_touch [get_cells clk_sram_*]
+
+# Time against the built tree
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+estimate_parasitics -placement
+report_stage_slack cts
+report_clock_skew
+
+# Compare each SRAM's clock with its capture flops
+foreach scene {func_slow func_fast} {
+  dict for {sram flops} $capture_flops {
+    set sram_arrivals [lmap pin {A_CLK B_CLK} {clock_arrival $scene $sram/$pin}]
+    set flop_arrivals [lmap flop [lsort -unique $flops] {clock_arrival $scene $flop/CLK}]
+    puts [format "cts: %s %s clock %.3f ns, capture flops %.3f to %.3f ns" $scene $sram \
+      [tcl::mathfunc::max {*}$sram_arrivals] [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
+  }
+}
+
+# Buffer the scan enable and the other nets over their limits
+# scan_en is held by case analysis in both modes, so its net is buffered only on request.
+repair_design -case_ports
+set scan_enable_loads [llength [[$block findNet scan_en] getITerms]]
+puts "cts: scan_en drives $scan_enable_loads pins at the port"
+
+# Repair setup, then hold
+# Hold repair may use the delay cells that the earlier stages left alone. Hold into the SRAM inputs
+# needs 0.1 ns in hand at this stage to pass at sign-off.
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_stage_slack cts
+report_clock_skew
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max
+
+# Save
+write_db build/pnr/4_cts.odb
+write_def build/pnr/4_cts.def
+write_verilog build/pnr/4_cts.v
