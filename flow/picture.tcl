@@ -10,4 +10,5 @@ read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins
 # The supply straps are left out, since the top metals would cover everything below them.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

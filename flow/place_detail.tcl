@@ -33,7 +33,15 @@ if {[llength $input_buffers]} { remove_buffers {*}$input_buffers }
 # buffer_ports leaves out inputs under case analysis, so test_mode gets its buffer by hand; the scan enable
 # gets a whole tree from repair_design below.
 buffer_ports -inputs -outputs
-insert_buffer -buffer_cell sg13g2_buf_1 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Buffer the inputs that buffer_ports leaves out
+# Inputs under case analysis and the reset inputs, which carry no input delay, get no buffer from it.
+foreach name {test_mode rst_n ring_rst_n} {
+    set port_net [[$block findBTerm $name] getNet]
+    set port_loads [$port_net getITerms]
+    if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -buffer_cell sg13g2_buf_1 -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
 
 # Split the port buffers of wide inputs
 # An input register must see at most one buffer from its pin, and the kit's fanout limit of 8 would have

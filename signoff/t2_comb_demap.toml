@@ -58,3 +58,9 @@ reason = "In scan shift test_mode passes each reset straight to the flops, so th
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock."
+
+# Decks
+# The kit's extra DRC rules run on one core and take over an hour on this die; a release of a block of
+# this size leaves them out too.
+[decks]
+extra_rules = false

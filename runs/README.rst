@@ -1,0 +1,39 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow corner (1.08 V, 125 C) with
+5 % derates and 0.25 ns setup uncertainty unless the row says otherwise. Hold is the worst over all
+corners. Area is the standard-cell area without the five SRAMs. The records beside this file give the
+report lines, the diagnosis and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `r01 <r01_first_synthesis_and_placement.rst>`_
+     - working tree before commit 44cc8c9
+     - detailed placement
+     - +0.838 (ideal clocks)
+     - 0
+     - not repaired
+     - 66 edges over the reduced capacity, 0 % of the die over 100 %
+     - not run
+     - 833,755 at synthesis
+   * - `r02 <r02_first_full_signoff.rst>`_
+     - commit 8a602e9, extra DRC rules off
+     - GDS, whole sign-off run
+     - +0.956
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0
+     - 975,213
