@@ -22,3 +22,6 @@ PNR_LOG_FAULTS = STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|
 
 # Pictures, drawn without a display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit
+
+# Four-state simulation of the testbench; X on any compared output bit fails the run
+FOUR_STATE_RUN = poppy sim -f tb/files.f --timescale 1ns/1ps --top t2_comb_demap_tb
