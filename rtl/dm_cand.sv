@@ -16,6 +16,8 @@ module dm_cand (
   input  logic [12:0]      derotated_yhat_q,
   input  logic [11:0]      derotated_gain_i,
   input  logic [11:0]      derotated_gain_q,
+  input  logic [11:0]      derotated_cosine,
+  input  logic [11:0]      derotated_sine,
   output logic             lane_valid,
   output logic [3:0]       lane_channel,
   output logic             lane_first,
@@ -42,17 +44,6 @@ module dm_cand (
                                         | (ROTATION_SINE[0] ^ ROTATION_SINE[2])
                                         | (ROTATION_SINE[0] ^ ROTATION_SINE[3]);
   localparam logic [11:0] COSINE_FIXED = ROTATION_COSINE[0] & ~COSINE_VARYING;
-
-  // rotation constant copy of each level
-  function automatic int rotation_group(input int level);
-    if (level < 2) begin
-      rotation_group = 0;
-    end else if (level < 6) begin
-      rotation_group = 1 + (level - 2) / 2;
-    end else begin
-      rotation_group = 3 + (level - 6) / 2;
-    end
-  endfunction
 
   logic signed [7:0]    center_top;
   logic signed [7:0]    center_bottom;
@@ -84,8 +75,8 @@ module dm_cand (
   logic [3:0]           level_center_gray_q;
   logic [9:0][4:0]      level_value;
   logic [9:0][2:0][3:0] level_copy;
-  logic [4:0][11:0]     cosine;
-  logic [4:0][11:0]     sine;
+  logic [9:0][11:0]     cosine;
+  logic [9:0][11:0]     sine;
   logic signed [17:0]   level_cosine [10];
   logic signed [17:0]   level_sine [10];
   logic signed [17:0]   sum_i [9];
@@ -172,8 +163,8 @@ module dm_cand (
     level_yhat_q <= derotated_yhat_q;
     level_gain_i <= derotated_gain_i;
     level_gain_q <= derotated_gain_q;
-    level_center_gray_i <= index_a ^ (index_a >> 1);
-    level_center_gray_q <= index_b ^ (index_b >> 1);
+    level_center_gray_i <= index_a ^ {1'b0, index_a[3:1]};
+    level_center_gray_q <= index_b ^ {1'b0, index_b[3:1]};
   end
 
   // gather the levels
@@ -200,16 +191,16 @@ module dm_cand (
     end
   end
 
-  // register the rotation constants, one copy per two levels
+  // duplicate the rotation constants, one copy per level
   // Only the bits that differ between the four constants are stored. The fixed cosine bits form a
   // product of their own, and the fixed sine bits are all zero.
-  for (genvar copy = 0; copy < 5; copy++) begin : rotation_copy
+  for (genvar copy = 0; copy < 10; copy++) begin : rotation_copy
     for (genvar position = 0; position < 12; position++) begin : rotation_bit
       if (COSINE_VARYING[position]) begin : cosine_stored
         (* keep *) logic cosine_reg;
 
         always_ff @(posedge level_clk) begin
-          cosine_reg <= ROTATION_COSINE[derotated_constellation_copy[2]][position];
+          cosine_reg <= derotated_cosine[position];
         end
 
         assign cosine[copy][position] = cosine_reg;
@@ -221,7 +212,7 @@ module dm_cand (
         (* keep *) logic sine_reg;
 
         always_ff @(posedge level_clk) begin
-          sine_reg <= ROTATION_SINE[derotated_constellation_copy[2]][position];
+          sine_reg <= derotated_sine[position];
         end
 
         assign sine[copy][position] = sine_reg;
@@ -233,27 +224,25 @@ module dm_cand (
 
   // multiply the levels by the rotation constants
   for (genvar level = 0; level < 10; level++) begin : level_product
-    localparam int GROUP = rotation_group(level);
-
     logic signed [17:0] cosine_fixed;
     logic signed [17:0] cosine_varying;
 
     assign cosine_fixed = $signed({level_copy[level][0], 1'b1}) * $signed({1'b0, COSINE_FIXED});
-    assign cosine_varying = $signed({level_copy[level][1], 1'b1}) * $signed({1'b0, cosine[GROUP]});
+    assign cosine_varying = $signed({level_copy[level][1], 1'b1}) * $signed({1'b0, cosine[level]});
     assign level_cosine[level] = cosine_fixed + cosine_varying;
-    assign level_sine[level] = $signed({level_copy[level][2], 1'b1}) * $signed({1'b0, sine[GROUP]});
+    assign level_sine[level] = $signed({level_copy[level][2], 1'b1}) * $signed({1'b0, sine[level]});
   end
 
   // rotate the lane points
   // Lane 0 is the center, lane 1+p moves to I level p and lane 5+p to Q level p.
-  assign sum_i[0] = level_cosine[0] - level_sine[1] + 18'sd32;
-  assign sum_q[0] = level_sine[0] + level_cosine[1] + 18'sd32;
+  assign sum_i[0] = level_cosine[0] - level_sine[1];
+  assign sum_q[0] = level_sine[0] + level_cosine[1];
 
   for (genvar p = 0; p < 4; p++) begin : rotate
-    assign sum_i[1 + p] = level_cosine[2 + p] - level_sine[1] + 18'sd32;
-    assign sum_q[1 + p] = level_sine[2 + p] + level_cosine[1] + 18'sd32;
-    assign sum_i[5 + p] = level_cosine[0] - level_sine[6 + p] + 18'sd32;
-    assign sum_q[5 + p] = level_sine[0] + level_cosine[6 + p] + 18'sd32;
+    assign sum_i[1 + p] = level_cosine[2 + p] - level_sine[1];
+    assign sum_q[1 + p] = level_sine[2 + p] + level_cosine[1];
+    assign sum_i[5 + p] = level_cosine[0] - level_sine[6 + p];
+    assign sum_q[5 + p] = level_sine[0] + level_cosine[6 + p];
   end
 
   // register the lane stage
@@ -284,10 +273,12 @@ module dm_cand (
     lane_center_gray_q <= level_center_gray_q;
   end
 
+  // round the lane points half up to the grid
+  // Adding bit 5 after the shift equals adding 32 before it.
   for (genvar lane = 0; lane < 9; lane++) begin : lane_register
     always_ff @(posedge lane_clk) begin
-      lane_point_i[lane] <= sum_i[lane][17:6];
-      lane_point_q[lane] <= sum_q[lane][17:6];
+      lane_point_i[lane] <= sum_i[lane][17:6] + 12'(sum_i[lane][5]);
+      lane_point_q[lane] <= sum_q[lane][17:6] + 12'(sum_q[lane][5]);
     end
   end
 

@@ -25,7 +25,9 @@ module dm_center (
   output logic [12:0]     derotated_yhat_i,
   output logic [12:0]     derotated_yhat_q,
   output logic [11:0]     derotated_gain_i,
-  output logic [11:0]     derotated_gain_q
+  output logic [11:0]     derotated_gain_q,
+  output logic [11:0]     derotated_cosine,
+  output logic [11:0]     derotated_sine
 );
 
   `include "dm_recip_table.svh"
@@ -74,6 +76,8 @@ module dm_center (
   logic signed [25:0]    product_v_sine;
   logic signed [25:0]    sum_u;
   logic signed [25:0]    sum_v;
+  logic [13:0]           u;
+  logic [13:0]           v;
   logic                  derotated_clk;
 
   // gather the components, I first
@@ -161,21 +165,17 @@ module dm_center (
     logic [13:0]            weight_y;
     (* keep *) logic [14:0] weight_w;
     (* keep *) logic [14:0] weight_w_sign;
-    logic [3:0]             weight_position;
     logic [11:0]            weight_round;
     logic [10:0]            weight_limit;
     logic [11:0]            weight_gain;
     logic [28:0]            magnitude;
     logic [28:0]            correction;
     logic [28:0]            product;
-    logic [2:0][3:0]        product_position_copy;
     logic [11:0]            product_round;
     logic [10:0]            product_limit;
     logic [11:0]            product_gain;
     logic [28:0]            sum;
-    logic [23:0]            window_high;
-    logic [23:0]            window_middle;
-    logic [23:0]            window_low;
+    logic [12:0]            window;
     logic                   overflow;
     logic [12:0]            yhat;
 
@@ -203,7 +203,6 @@ module dm_center (
       weight_y <= symbol_y[axis];
       weight_w <= {table_high[14:9], table_middle[8:4], table_low[3:0]};
       weight_w_sign <= {table_high[14:9], table_middle[8:4], table_low[3:0]};
-      weight_position <= leading;
       weight_round <= 12'd1 << leading;
       weight_limit <= 11'h7ff << leading;
       weight_gain <= symbol_gain[axis];
@@ -213,37 +212,30 @@ module dm_center (
     // The sign of y is applied as a subtraction, so that its register bit drives one row and not every
     // row of the product. A copy of the table word feeds that row.
     assign magnitude = weight_y[12:0] * weight_w;
-    assign correction = weight_y[13] ? {1'b0, weight_w_sign, 13'd0} : 29'd0;
+    assign correction = weight_y[13] ? {14'd0, weight_w_sign} : '0;
 
     always_ff @(posedge product_clk) begin
-      product <= magnitude - correction;
+      product <= magnitude - (correction << 13);
       product_round <= weight_round;
       product_limit <= weight_limit;
       product_gain <= weight_gain;
     end
 
-    // duplicate the shift position, one copy per result slice
-    for (genvar copy = 0; copy < 3; copy++) begin : position_copy
-      (* keep *) logic [3:0] position_reg;
-
-      always_ff @(posedge product_clk) begin
-        position_reg <= weight_position;
-      end
-
-      assign product_position_copy[copy] = position_reg;
-    end
-
     // round half up at the shift
-    assign sum = product + {13'd0, product_round, 4'd0};
+    assign sum = product + ({17'd0, product_round} << 4);
 
-    // select the 13 result bits
-    assign window_high = sum[28:5] >> product_position_copy[0];
-    assign window_middle = sum[28:5] >> product_position_copy[1];
-    assign window_low = sum[28:5] >> product_position_copy[2];
+    // select the 13 result bits at the shift
+    // The rounding bit is one-hot at the leading-one position, so it also selects the result bits.
+    always_comb begin
+      window = '0;
+      for (int position = 0; position < 12; position++) begin
+        window = window | ({13{product_round[position]}} & sum[position + 5 +: 13]);
+      end
+    end
 
     // saturate to 13 bits
     assign overflow = |((sum[27:17] ^ {11{sum[28]}}) & product_limit);
-    assign yhat = overflow ? {sum[28], {12{~sum[28]}}} : {window_high[12:8], window_middle[7:4], window_low[3:0]};
+    assign yhat = overflow ? {sum[28], {12{~sum[28]}}} : window;
 
     // duplicate the scaled component, one copy per product
     for (genvar copy = 0; copy < 3; copy++) begin : yhat_copy
@@ -299,8 +291,13 @@ module dm_center (
   assign product_v_cosine_fixed = $signed(scaled_yhat_copy[1][0]) * $signed({1'b0, COSINE_FIXED});
   assign product_v_cosine = $signed(scaled_yhat_copy[1][1]) * $signed({1'b0, scaled_cosine_copy[1]});
   assign product_v_sine = $signed(scaled_yhat_copy[0][2]) * $signed({1'b0, scaled_sine_copy[1]});
-  assign sum_u = product_u_cosine_fixed + product_u_cosine + product_u_sine + 26'sd2048;
-  assign sum_v = product_v_cosine_fixed + product_v_cosine - product_v_sine + 26'sd2048;
+  assign sum_u = product_u_cosine_fixed + product_u_cosine + product_u_sine;
+  assign sum_v = product_v_cosine_fixed + product_v_cosine - product_v_sine;
+
+  // round half up to u and v
+  // Adding bit 11 after the shift equals adding 2048 before it.
+  assign u = sum_u[25:12] + 14'(sum_u[11]);
+  assign v = sum_v[25:12] + 14'(sum_v[11]);
 
   // register the de-rotated point
   // Only u >>> 7 and v >>> 7 are used, so the 7 bits below are not kept.
@@ -309,12 +306,32 @@ module dm_center (
     derotated_first <= scaled_first;
     derotated_last <= scaled_last;
     derotated_noise <= scaled_noise;
-    derotated_u_coarse <= sum_u[25:19];
-    derotated_v_coarse <= sum_v[25:19];
+    derotated_u_coarse <= u[13:7];
+    derotated_v_coarse <= v[13:7];
     derotated_yhat_i <= scaled_yhat_copy[0][0];
     derotated_yhat_q <= scaled_yhat_copy[1][0];
     derotated_gain_i <= scaled_gain[0];
     derotated_gain_q <= scaled_gain[1];
+  end
+
+  // register the rotation constants for the lane points
+  // As above, only the differing bits are stored. The other bits of both outputs are zero.
+  for (genvar position = 0; position < 12; position++) begin : lane_rotation_bit
+    if (COSINE_VARYING[position]) begin : cosine_stored
+      always_ff @(posedge derotated_clk) begin
+        derotated_cosine[position] <= ROTATION_COSINE[scaled_constellation][position];
+      end
+    end else begin : cosine_fixed
+      assign derotated_cosine[position] = 1'b0;
+    end
+
+    if (SINE_VARYING[position]) begin : sine_stored
+      always_ff @(posedge derotated_clk) begin
+        derotated_sine[position] <= ROTATION_SINE[scaled_constellation][position];
+      end
+    end else begin : sine_fixed
+      assign derotated_sine[position] = ROTATION_SINE[0][position];
+    end
   end
 
   // duplicate the constellation register

@@ -58,7 +58,7 @@ module dm_dist (
   logic [8:0][16:0]      square_q;
   logic [8:0][11:0]      square_gain_i_copy;
   logic [8:0][11:0]      square_gain_q_copy;
-  logic [3:0]            level_active;
+  logic [3:1]            level_active;
   (* keep *) logic [3:1] level_active_i_reg;
   (* keep *) logic [3:1] level_active_q_reg;
   logic                  distance_clk;
@@ -195,11 +195,11 @@ module dm_dist (
   end
 
   // mark the levels in use, once per axis
-  assign level_active = 4'b1111 >> (2'd3 - square_constellation);
+  assign level_active = {square_constellation == 2'd3, square_constellation >= 2'd2, square_constellation >= 2'd1};
 
   always_ff @(posedge distance_clk) begin
-    level_active_i_reg <= level_active[3:1];
-    level_active_q_reg <= level_active[3:1];
+    level_active_i_reg <= level_active;
+    level_active_q_reg <= level_active;
   end
 
   assign distance_level_active_i = level_active_i_reg;

@@ -63,17 +63,18 @@ module dm_llr (
   for (genvar i = 0; i < 4; i++) begin : field
     for (genvar axis = 0; axis < 2; axis++) begin : field_axis
       logic [1:0] position;
+      logic [5:0] value;
 
       assign position = difference_constellation_copy[i] - 2'(i);
 
       if (i == 0) begin : always_used
-        always_ff @(posedge llr_clk) begin
-          llr_data[12*i+6*axis+5:12*i+6*axis] <= set_llr[{position, 1'(axis)}];
-        end
+        assign value = set_llr[{position, 1'(axis)}];
       end else begin : used_from_bits
-        always_ff @(posedge llr_clk) begin
-          llr_data[12*i+6*axis+5:12*i+6*axis] <= (difference_constellation_copy[i] >= 2'(i)) ? set_llr[{position, 1'(axis)}] : 6'd0;
-        end
+        assign value = (difference_constellation_copy[i] >= 2'(i)) ? set_llr[{position, 1'(axis)}] : 6'd0;
+      end
+
+      always_ff @(posedge llr_clk) begin
+        llr_data[12*i+6*axis+5:12*i+6*axis] <= value;
       end
     end
   end

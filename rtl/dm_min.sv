@@ -206,6 +206,7 @@ module dm_min (
     logic [20:0] minimum_zero;
     logic [21:0] full_difference;
     logic        difference_overflow;
+    logic [18:0] clamped_difference;
 
     for (genvar k = 0; k < 9; k++) begin : candidate
       logic [8:0] beaten_one;
@@ -235,8 +236,10 @@ module dm_min (
     assign full_difference = {1'b0, minimum_one} - {1'b0, minimum_zero};
     assign difference_overflow = full_difference[21:18] != {4{full_difference[21]}};
 
+    assign clamped_difference = {full_difference[21], {18{~full_difference[21]}}};
+
     always_ff @(posedge difference_clk) begin
-      difference[set] <= difference_overflow ? {full_difference[21], {18{~full_difference[21]}}} : full_difference[18:0];
+      difference[set] <= difference_overflow ? clamped_difference : full_difference[18:0];
     end
   end
 

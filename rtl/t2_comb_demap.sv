@@ -149,6 +149,8 @@ module t2_comb_demap (
   logic [12:0]     derotated_yhat_q;
   logic [11:0]     derotated_gain_i;
   logic [11:0]     derotated_gain_q;
+  logic [11:0]     derotated_cosine;
+  logic [11:0]     derotated_sine;
 
   // candidate lanes
   logic             lane_valid;
@@ -449,7 +451,9 @@ module t2_comb_demap (
     .derotated_yhat_i(derotated_yhat_i),
     .derotated_yhat_q(derotated_yhat_q),
     .derotated_gain_i(derotated_gain_i),
-    .derotated_gain_q(derotated_gain_q)
+    .derotated_gain_q(derotated_gain_q),
+    .derotated_cosine(derotated_cosine),
+    .derotated_sine(derotated_sine)
   );
 
   // generate the candidates
@@ -469,6 +473,8 @@ module t2_comb_demap (
     .derotated_yhat_q(derotated_yhat_q),
     .derotated_gain_i(derotated_gain_i),
     .derotated_gain_q(derotated_gain_q),
+    .derotated_cosine(derotated_cosine),
+    .derotated_sine(derotated_sine),
     .lane_valid(lane_valid),
     .lane_channel(lane_channel),
     .lane_first(lane_first),
