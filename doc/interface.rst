@@ -363,7 +363,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
    * - not started
      - (0, s)
      - any s
-     - [s-512, s-1] (start)
+     - [s-1024, s-1] (start)
      - s
      - 1
      - accepted
@@ -371,7 +371,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
    * - not started
      - (1, s)
      - any s
-     - [s-512, s] (start)
+     - [s-1024, s] (start)
      - s+1
      - 0
      - dropped
@@ -457,11 +457,18 @@ The region of ``seq`` s against Y, from Y's state before the cycle, decides what
    * - Region
      - Condition
    * - DONE
-     - Y is started and (f_Y - s) mod 4096 is 1 to 512. Y has passed s.
+     - Y is started and (f_Y - s) mod 4096 is 1 to 1024. Y has passed s.
    * - AHEAD
-     - Y is not started, or (s - f_Y) mod 4096 is 0 to 511. Y has not reached s, and the pair fits.
+     - Y is started and (s - f_Y) mod 4096 is 0 to 511, or Y is not started and s lies 0 to 511 after
+       X's own first ``seq`` since it started. Y has not reached s, and the pair fits.
    * - FAR
      - Otherwise. Storing the beat would make the lead exceed 512 pairs.
+
+DONE reaches 1,024 pairs back, not 512, because an overrunning sub-stream moves its frontier past the
+pairs that it drops. The other sub-stream's oldest pending pair then still completes, since every number
+that X passed without storing it lies in X's ranges. A start range of 1,024 numbers covers the same span
+before a sub-stream's first pair. While Y has not started, X may store 512 pairs from its own start and
+no more, so that no stored half is overwritten before Y can read it.
 
 .. list-table::
    :header-rows: 1

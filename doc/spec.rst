@@ -3,8 +3,9 @@ t2_comb_demap specification
 ===========================
 
 The t2_comb_demap block is the MISO Alamouti combiner and rotated-constellation soft demapper of a
-twelve-channel DVB-T2 headend monitoring receiver. It is one flat block on IHP SG13G2 at 120 MHz, with about
-32,000 standard cells and five two-port 512x32 SRAMs.
+twelve-channel DVB-T2 headend monitoring receiver. It is one flat block on IHP SG13G2 at 120 MHz, with five
+two-port 512x32 SRAMs. The plan of about 32,000 standard cells was corrected after the first synthesis to
+about 64,000 (run r01), because the candidate rule below fixes K at nine lanes.
 
 The block has two data paths that share nothing but the configuration. The combiner path takes the
 estimator's pair stream, in which cells and channel estimates arrive as two sub-streams that may lead each
@@ -605,7 +606,7 @@ The minimum lengths cover every pipeline, synchronizer and handshake, for these 
 
 * Pipelines. Every stage's valid bit is cleared asynchronously at the assertion, so every beat in flight
   is dropped at once, however many stages the pipeline has. The data registers keep stale values that no
-  valid bit marks. Old SRAM words are never read, because each sub-stream's start range covers the 512
+  valid bit marks. Old SRAM words are never read, because each sub-stream's start range covers the 1,024
   numbers before its first pair. The pipelines therefore need no clock edge during the reset.
 * Synchronizers. ``rst_sync`` holds its domain in reset until the second rising edge after the port rises,
   so the internal reset lasts at least two cycles, and a reset at the minimum is released exactly like a
@@ -701,9 +702,10 @@ area follows from the first synthesis as
    A = \frac{A_{cells} + 5 \times 150{,}650\ \mu m^2}{0.53}, \qquad
    W = \max\left(2{,}240\ \mu m, \sqrt{2A}\right), \qquad H = A / W .
 
-The first estimate is 2,350 um by 1,175 um, which leaves 710,000 um\ :sup:`2` for standard cells (22 um\
-:sup:`2` per cell at 32,000 cells). The tiers take the lower 510 um of the height (219.77 + 70 + 219.77),
-and the demapper has the north part above them.
+The first estimate was 2,350 um by 1,175 um, which leaves 710,000 um\ :sup:`2` for standard cells (22 um\
+:sup:`2` per cell at 32,000 cells). The first synthesis gave 833,755 um\ :sup:`2` of cells, so the flow sets
+the core to 2,447.5 um by 1,224.7 um (run r01). The tiers take the lower 510 um of the height (219.77 + 70 +
+219.77), and the demapper has the north part above them.
 
 The power grid uses Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps that carry the
 supply pins. Horizontal Metal5 straps over the SRAMs join their Metal4 supply pins (VDD!, VDDARRAY! and
