@@ -32,8 +32,8 @@ module cmb_datapath (
   logic                   read_valid;
   logic                   read_seq_match;
   logic [11:0]            read_seq;
-  (* keep *) logic [1:0]  own_cell;
-  (* keep *) logic [3:0]  own_estimate;
+  (* keep *) logic [3:0]  own_cell;
+  (* keep *) logic [7:0]  own_estimate;
   logic signed [11:0]     own_r1_i;
   logic signed [11:0]     own_r1_q;
   logic signed [11:0]     own_h1_i;
@@ -76,7 +76,9 @@ module cmb_datapath (
   logic                   pair_clk;
   logic                   first_valid;
   logic                   second_valid;
-  (* keep *) logic [13:0] swap_select;
+  (* keep *) logic [15:0] r_swap_select;
+  (* keep *) logic [7:0]  site1_swap_select;
+  (* keep *) logic [1:0]  square_swap_select;
   (* keep *) logic [1:0]  miso_square_select;
   (* keep *) logic        operand_miso;
   logic [11:0]            operand_seq;
@@ -96,6 +98,10 @@ module cmb_datapath (
   logic                   product_phase;
   (* keep *) logic [3:0]  negate_copy;
   logic                   product_miso;
+  logic [7:0][11:0]       encoded_operand;
+  logic [7:0][11:0]       other_operand;
+  logic [7:0][23:0]       unsigned_product;
+  logic [7:0][23:0]       sign_row;
   logic [7:0][23:0]       product;
   logic [22:0]            square_i;
   logic [22:0]            square_q;
@@ -163,8 +169,8 @@ module cmb_datapath (
   // The register holds through cycle k+3 because completions are at least two cycles apart.
   always_ff @(posedge complete_clk) begin
     read_seq <= complete_cell ? cell_seq_cross : estimate_seq_cross;
-    own_cell <= {2{complete_cell}};
-    own_estimate <= {4{complete_estimate}};
+    own_cell <= {4{complete_cell}};
+    own_estimate <= {8{complete_estimate}};
     own_r1_i <= cell_i;
     own_r1_q <= cell_q;
     own_h1_i <= estimate_h1_i;
@@ -185,10 +191,13 @@ module cmb_datapath (
   end
 
   // split the captured pair word
+  // Each copy of the own-half select drives six bits.
   assign r0_i = pair_data[11:0];
   assign r0_q = pair_data[23:12];
-  assign r1_i = own_cell[0] ? own_r1_i : pair_data[35:24];
-  assign r1_q = own_cell[1] ? own_r1_q : pair_data[47:36];
+  assign r1_i[5:0] = own_cell[0] ? own_r1_i[5:0] : pair_data[29:24];
+  assign r1_i[11:6] = own_cell[1] ? own_r1_i[11:6] : pair_data[35:30];
+  assign r1_q[5:0] = own_cell[2] ? own_r1_q[5:0] : pair_data[41:36];
+  assign r1_q[11:6] = own_cell[3] ? own_r1_q[11:6] : pair_data[47:42];
   assign tag = pair_data[51:48];
 
   // check the stored seq
@@ -201,10 +210,14 @@ module cmb_datapath (
   assign c0_h1_q = estimate_data[23:12];
   assign c0_h2_i = estimate_data[35:24];
   assign c0_h2_q = estimate_data[47:36];
-  assign c1_h1_i = own_estimate[0] ? own_h1_i : estimate_data[59:48];
-  assign c1_h1_q = own_estimate[1] ? own_h1_q : estimate_data[71:60];
-  assign c1_h2_i = own_estimate[2] ? own_h2_i : estimate_data[83:72];
-  assign c1_h2_q = own_estimate[3] ? own_h2_q : estimate_data[95:84];
+  assign c1_h1_i[5:0] = own_estimate[0] ? own_h1_i[5:0] : estimate_data[53:48];
+  assign c1_h1_i[11:6] = own_estimate[1] ? own_h1_i[11:6] : estimate_data[59:54];
+  assign c1_h1_q[5:0] = own_estimate[2] ? own_h1_q[5:0] : estimate_data[65:60];
+  assign c1_h1_q[11:6] = own_estimate[3] ? own_h1_q[11:6] : estimate_data[71:66];
+  assign c1_h2_i[5:0] = own_estimate[4] ? own_h2_i[5:0] : estimate_data[77:72];
+  assign c1_h2_i[11:6] = own_estimate[5] ? own_h2_i[11:6] : estimate_data[83:78];
+  assign c1_h2_q[5:0] = own_estimate[6] ? own_h2_q[5:0] : estimate_data[89:84];
+  assign c1_h2_q[11:6] = own_estimate[7] ? own_h2_q[11:6] : estimate_data[95:90];
 
   // look up the channel's MISO enable
   // Tags 12 to 15 never complete a pair; they read 0 so that the lookup is defined.
@@ -246,11 +259,15 @@ module cmb_datapath (
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       first_valid <= 1'b0;
-      swap_select <= '0;
+      r_swap_select <= '0;
+      site1_swap_select <= '0;
+      square_swap_select <= '0;
       second_valid <= 1'b0;
     end else begin
       first_valid <= pair_ok;
-      swap_select <= {14{pair_ok}};
+      r_swap_select <= {16{pair_ok}};
+      site1_swap_select <= {8{pair_ok}};
+      square_swap_select <= {2{pair_ok}};
       second_valid <= first_valid;
     end
   end
@@ -278,21 +295,26 @@ module cmb_datapath (
   );
 
   // load the cell operands, then swap r0 and r1 between partners for y1
-  // The partners are 0 and 2, 1 and 3, 4 and 7, 5 and 6.
+  // The partners are 0 and 2, 1 and 3, 4 and 7, 5 and 6. Each copy of the swap select drives six bits.
   for (genvar j = 0; j < 8; j++) begin : multiplier
     localparam int PARTNER = j < 4 ? j ^ 2 : 11 - j;
 
     always_ff @(posedge operand_clk) begin
-      r_operand[j] <= swap_select[j] ? r_operand[PARTNER] : assembled_r[j];
+      r_operand[j][5:0] <= r_swap_select[2*j] ? r_operand[PARTNER][5:0] : assembled_r[j][5:0];
+      r_operand[j][11:6] <= r_swap_select[2*j+1] ? r_operand[PARTNER][11:6] : assembled_r[j][11:6];
     end
   end
 
   // load the site 1 operands, then carrier 1's site 1 for y1 with MISO off
   always_ff @(posedge site1_clk) begin
-    site1_operand[0] <= swap_select[8] ? hold_h1_i : assembled_h[0];
-    site1_operand[1] <= swap_select[9] ? hold_h1_q : assembled_h[1];
-    site1_operand[2] <= swap_select[10] ? hold_h1_i : assembled_h[4];
-    site1_operand[3] <= swap_select[11] ? hold_h1_q : assembled_h[5];
+    site1_operand[0][5:0] <= site1_swap_select[0] ? hold_h1_i[5:0] : assembled_h[0][5:0];
+    site1_operand[0][11:6] <= site1_swap_select[1] ? hold_h1_i[11:6] : assembled_h[0][11:6];
+    site1_operand[1][5:0] <= site1_swap_select[2] ? hold_h1_q[5:0] : assembled_h[1][5:0];
+    site1_operand[1][11:6] <= site1_swap_select[3] ? hold_h1_q[11:6] : assembled_h[1][11:6];
+    site1_operand[2][5:0] <= site1_swap_select[4] ? hold_h1_i[5:0] : assembled_h[4][5:0];
+    site1_operand[2][11:6] <= site1_swap_select[5] ? hold_h1_i[11:6] : assembled_h[4][11:6];
+    site1_operand[3][5:0] <= site1_swap_select[6] ? hold_h1_q[5:0] : assembled_h[5][5:0];
+    site1_operand[3][11:6] <= site1_swap_select[7] ? hold_h1_q[11:6] : assembled_h[5][11:6];
   end
 
   // load the site 2 operands and the pair's fields
@@ -321,12 +343,12 @@ module cmb_datapath (
 
   // load the squarer operands, site 1 first and then site 2 (or carrier 1's site 1)
   always_ff @(posedge operand_clk) begin
-    if (swap_select[12]) begin
+    if (square_swap_select[0]) begin
       square_operand_i <= miso_square_select[0] ? site2_operand[0] : hold_h1_i;
     end else begin
       square_operand_i <= h1_i;
     end
-    if (swap_select[13]) begin
+    if (square_swap_select[1]) begin
       square_operand_q <= miso_square_select[1] ? site2_operand[1] : hold_h1_q;
     end else begin
       square_operand_q <= h1_q;
@@ -354,10 +376,32 @@ module cmb_datapath (
     .gated_clk(product_clk)
   );
 
+  // pick the operand that the multiplier encodes
+  // The synthesizer Booth-encodes one operand of each product and inverts every partial product row
+  // by that operand's sign bit, which would give the sign register over 24 loads. Here the site 1
+  // products encode the cell operand and the site 2 products the estimate, as the synthesizer chose.
+  for (genvar j = 0; j < 8; j++) begin : multiplier_operand
+    if (j == 0 || j == 1 || j == 4 || j == 5) begin : cell_encoded
+      assign encoded_operand[j] = r_operand[j];
+      assign other_operand[j] = h_operand[j];
+    end else begin : estimate_encoded
+      assign encoded_operand[j] = h_operand[j];
+      assign other_operand[j] = r_operand[j];
+    end
+  end
+
+  // multiply without the encoded sign, then subtract its row
+  // The encoded operand enters with a zero sign, so no row inversion reads its sign bit. Its weight
+  // of -2048 becomes one row of the other operand, subtracted in the same stage.
+  for (genvar j = 0; j < 8; j++) begin : multiplier_sign
+    assign unsigned_product[j] = 24'(signed'({1'b0, encoded_operand[j][10:0]}) * signed'(other_operand[j]));
+    assign sign_row[j] = encoded_operand[j][11] ? 24'(signed'(other_operand[j])) <<< 11 : 24'd0;
+  end
+
   // multiply
   always_ff @(posedge product_clk) begin
     for (int j = 0; j < 8; j++) begin
-      product[j] <= signed'(h_operand[j]) * signed'(r_operand[j]);
+      product[j] <= unsigned_product[j] - sign_row[j];
     end
     square_i <= square_operand_i * square_operand_i;
     square_q <= square_operand_q * square_operand_q;

@@ -3,7 +3,6 @@
 module dm_ingress (
   input  logic             clk,
   input  logic             rst_core_n,
-  input  logic             scan_en,
   input  logic             ret_valid,
   input  logic             ret_first,
   input  logic             ret_eob,
@@ -20,10 +19,6 @@ module dm_ingress (
   output logic [1:0][11:0] ingress_gain_copy
 );
 
-  logic beat;
-  logic cell_clk;
-  logic beat_clk;
-
   // register the beat kind
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -35,25 +30,10 @@ module dm_ingress (
     end
   end
 
-  // gate the cell and beat registers
-  assign beat = ret_valid | ret_eob;
-
-  clk_gate cell_gate (
-    .clk(clk),
-    .enable(ret_valid),
-    .test_enable(scan_en),
-    .gated_clk(cell_clk)
-  );
-
-  clk_gate beat_gate (
-    .clk(clk),
-    .enable(beat),
-    .test_enable(scan_en),
-    .gated_clk(beat_clk)
-  );
-
   // register the cell
-  always_ff @(posedge cell_clk) begin
+  // The input registers load in every cycle, so that a pin meets nothing but register inputs. Their
+  // values are used only in the cycle after a beat.
+  always_ff @(posedge clk) begin
     ingress_first <= ret_first;
     ingress_i <= ret_i;
     ingress_q <= ret_q;
@@ -63,7 +43,7 @@ module dm_ingress (
   for (genvar copy = 0; copy < 2; copy++) begin : gain_copy
     (* keep *) logic [11:0] gain_reg;
 
-    always_ff @(posedge cell_clk) begin
+    always_ff @(posedge clk) begin
       gain_reg <= ret_gain;
     end
 
@@ -74,7 +54,7 @@ module dm_ingress (
   for (genvar copy = 0; copy < 11; copy++) begin : channel_copy
     (* keep *) logic [3:0] channel_reg;
 
-    always_ff @(posedge beat_clk) begin
+    always_ff @(posedge clk) begin
       channel_reg <= ret_chan;
     end
 

@@ -4,13 +4,13 @@ module pb_match (
   input  logic        clk,
   input  logic        rst_core_n,
   input  logic        cell_valid,
-  input  logic        cell_valid_expiry,
+  input  logic [1:0]  cell_valid_expiry,
   input  logic        cell_index,
   input  logic [11:0] cell_seq_order,
   input  logic [11:0] cell_seq_cross,
   input  logic        cell_tag_invalid,
   input  logic        estimate_valid,
-  input  logic        estimate_valid_expiry,
+  input  logic [1:0]  estimate_valid_expiry,
   input  logic        estimate_index,
   input  logic [11:0] estimate_seq_order,
   input  logic [11:0] estimate_seq_cross,
@@ -32,7 +32,7 @@ module pb_match (
 
   // beats of this cycle
   logic [1:0]       beat_valid;
-  logic [1:0]       beat_valid_expiry;
+  logic [1:0][1:0]  beat_valid_expiry;
   logic [1:0]       beat_index;
   logic [1:0][11:0] beat_seq;
   logic [1:0][11:0] beat_seq_cross;
@@ -185,8 +185,10 @@ module pb_match (
     end
 
     // drop the ranges that the other sub-stream passes in this cycle
-    assign started_next[x] = started[x] | beat_valid_expiry[x];
-    assign frontier_after[x] = beat_valid_expiry[x] ? frontier_next[x] : frontier[x];
+    // Each expiry copy of the valid selects one half of the frontier.
+    assign started_next[x] = started[x] | beat_valid[x];
+    assign frontier_after[x][5:0] = beat_valid_expiry[x][0] ? frontier_next[x][5:0] : frontier[x][5:0];
+    assign frontier_after[x][11:6] = beat_valid_expiry[x][1] ? frontier_next[x][11:6] : frontier[x][11:6];
 
     for (genvar r = 0; r < 4; r++) begin : expiry
       assign passed[x][r] = frontier_after[Y] - range_high[x][r] - 12'd1 < 12'd2048;

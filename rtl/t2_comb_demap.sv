@@ -67,7 +67,7 @@ module t2_comb_demap (
 
   // pair stream input registers
   logic        cell_valid;
-  logic        cell_valid_expiry;
+  logic [1:0]  cell_valid_expiry;
   logic        cell_index;
   logic [11:0] cell_seq_order;
   logic [11:0] cell_seq_cross;
@@ -82,7 +82,7 @@ module t2_comb_demap (
   logic        write_mask_p1_cell1;
   logic        write_mask_p1_cell0;
   logic        estimate_valid;
-  logic        estimate_valid_expiry;
+  logic [1:0]  estimate_valid_expiry;
   logic        estimate_index;
   logic [11:0] estimate_seq_order;
   logic [11:0] estimate_seq_cross;
@@ -250,7 +250,6 @@ module t2_comb_demap (
   pb_ingress pb_ingress (
     .clk(clk),
     .rst_core_n(rst_core_n),
-    .scan_en(scan_en),
     .cin_valid(cin_valid),
     .cin_idx(cin_idx),
     .cin_seq(cin_seq),
@@ -381,7 +380,6 @@ module t2_comb_demap (
   dm_ingress dm_ingress (
     .clk(clk),
     .rst_core_n(rst_core_n),
-    .scan_en(scan_en),
     .ret_valid(ret_valid),
     .ret_first(ret_first),
     .ret_eob(ret_eob),
