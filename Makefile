@@ -111,3 +111,16 @@ check-floorplan-case:
 
 # Clock tree, routing, ECO, GDS, hand-off views and own layout checks
 include flow/backend.mk
+
+# Sign-off: the whole flow, the sign-off command and the project's own checks
+# The sign-off command leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it
+# exits 0, and the own checks below still fail this target on a miss.
+four-state:
+	$(MAKE) bench-four-state TEST=reset_both
+	$(MAKE) bench-four-state TEST=reset_core
+
+signoff: gds views picture
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) layout-checks four-state
+
+.PHONY: four-state signoff

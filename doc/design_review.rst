@@ -3,7 +3,7 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases
-through it. A second review covered the changes that later work made to the architecture. This table keeps
+through it. A second review, also by reading the plan and the requirements, found six more cases. This table keeps
 each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their test name, model tests by their function under model/tests, and layout checks by
 their record under runs/.
@@ -176,7 +176,9 @@ Second review
 Architecture changes
 ====================
 
-These changes to the architecture were reviewed in the second review.
+These changes to the architecture follow from the cases above or from faults found while the RTL and the
+model were written. They have not had a review of their own by readers outside the design work, which the
+requirements ask for and which is still open.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,15 @@ These changes to the architecture were reviewed in the second review.
    * - The next update's status confirms an update
      - A core reset after an update's status capture can undo that update unseen.
      - 2-4
+   * - A sub-stream has passed a pair (region DONE) up to 1,024 pairs back, and a start range covers the
+       1,024 numbers before a sub-stream's first pair
+     - With a window of 512, an overrunning sub-stream moved its frontier past the other's oldest pending
+       pair, which was then dropped instead of completing (found with the model; test
+       test_pending_pair_completes_after_an_overrun).
+     - DR-8
+   * - Before the other sub-stream starts, a sub-stream stores at most 512 pairs from its own first pair
+     - Without the limit, a sub-stream that ran more than 512 pairs ahead before the other started overwrote
+       its own stored halves, and the other's first pairs then completed with the estimates of pair s+512
+       and no flag (found in the RTL unit bench; test
+       test_leader_before_the_other_starts_is_held_to_512_pairs).
+     - DR-5

@@ -27,7 +27,7 @@ $(PNR)/4_cts.odb: $(STAMPS)/cts.sum
 grt: $(PNR)/5_1_grt.odb
 route: $(PNR)/5_route.odb
 
-$(STAMPS)/global_route.sum: flow/global_route.tcl flow/kit.tcl flow/scenes.tcl $(PNR)/4_cts.odb FORCE
+$(STAMPS)/global_route.sum: flow/global_route.tcl flow/kit.tcl flow/scenes.tcl flow/ports.tcl $(PNR)/4_cts.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/5_1_grt.odb: $(STAMPS)/global_route.sum
 	$(call run_stage,global_route)

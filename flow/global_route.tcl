@@ -5,6 +5,7 @@ read_db build/pnr/4_cts.odb
 set ::clock_tree_built 1
 source flow/kit.tcl
 source flow/scenes.tcl
+source flow/ports.tcl
 file mkdir build/pnr/reports
 
 # Keep signals on Metal2 to Metal5
@@ -31,6 +32,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+
+# Take hold buffers off the port paths
+# remove_buffers strips every buffer when it is given no name, so it runs only with a list.
+set port_holds [port_hold_buffers [ord::get_db_block]]
+puts "global_route: [llength $port_holds] hold buffers on port paths removed"
+if {[llength $port_holds]} { remove_buffers {*}$port_holds }
 detailed_placement
 global_route -end_incremental
 

@@ -43,3 +43,29 @@ proc port_registers {block patterns} {
     }
     return $pairs
 }
+
+# Find hold buffers on the paths between ports and their registers
+# An input or output register may have only one buffer between it and its pin, so hold buffers that the
+# repair puts beside a port buffer are taken out again.
+proc port_hold_buffers {block} {
+    set holds {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set nets [list $net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+            }
+        }
+        foreach path_net $nets {
+            foreach iterm [$path_net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match hold* [$inst getName]]} { lappend holds [$inst getName] }
+            }
+        }
+    }
+    return [lsort -unique $holds]
+}
