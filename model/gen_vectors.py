@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from t2model import signals  # noqa: E402
+from t2model import numerics, signals  # noqa: E402
 from t2model.pairbuffer import seq_add  # noqa: E402
 from t2model.traffic import (OPERATING_SNR, Lanes, PairSource, ReturnSource, channel_variance,  # noqa: E402
                              interleave_blocks, run)
@@ -33,6 +33,13 @@ def variances(configuration):
 BASE = make_configuration([1, 0, 1, 1, 0, 1, 0, 0, 1, 1, 0, 1])
 BASE_UPDATED = make_configuration([0, 0, 1, 1, 0, 0, 0, 0, 1, 1, 1, 1], noise_step=7)
 OTHER = make_configuration([0, 1, 0, 1, 1, 0, 1, 1, 0, 0, 1, 0], shift=1)
+
+# noise scales at and near the ends of the register's range
+EXTREME_NOISE = (0, 1, 255, 128, 64, 127, 200, 85, 170, 3, 254, 16)
+EXTREME = [(m, miso, noise) for (m, miso, ns), noise in zip(BASE, EXTREME_NOISE)]
+
+# flag clear mask of an update that clears every flag
+CLEAR_FLAGS = 0xFF
 
 
 # common steps
@@ -105,6 +112,23 @@ def ring_reset_at(driver, line, lanes, length=12):
     driver.ring_rst_n = 1
 
 
+def read_flags(driver, lanes, configuration=BASE):
+    """Play the lanes, then capture the flags with an update that also clears them."""
+    run(driver, lanes, extra=10)
+    assert not driver.ring_busy()
+    driver.ring_shift(configuration_word(configuration, status=CLEAR_FLAGS))
+    driver.ring_update(2)
+    driver.wait_ring()
+    driver.ticks(6)
+
+
+def shift_out_status(driver):
+    """Shift the last captured status out to ring_so."""
+    driver.ring_shift(0, bits=9)
+    driver.wait_ring()
+    driver.ticks(20)
+
+
 class PairScript:
     """Writes chosen beats of chosen pairs into the cell and estimate lanes."""
 
@@ -142,6 +166,27 @@ class PairScript:
         self.cells(first, count, cell_idle)
         self.estimates(first, count, estimate_idle)
 
+    def together(self, seq, index):
+        """One beat on each sub-stream in the same cycle."""
+        self.cell(seq, index)
+        self.estimate(seq, index)
+
+    def idle(self, cell=0, estimate=0):
+        self.lanes.cell.extend([None] * cell)
+        self.lanes.estimate.extend([None] * estimate)
+
+    def full_scale(self, first, count, rng):
+        """Tied pairs with every cell and estimate component drawn over the whole input range."""
+        for n in range(count):
+            seq = seq_add(first, n)
+            for index in range(2):
+                values = [int(value) for value in rng.integers(-2048, 2048, 6)]
+                # push most components to the ends of the range
+                values = [value if rng.random() < 0.3 else (2047 if value >= 0 else -2048) for value in values]
+                self.lanes.cell.append({"idx": index, "seq": seq, "chan": seq % 12, "i": values[0], "q": values[1]})
+                self.lanes.estimate.append({"idx": index, "seq": seq, "h1_i": values[2], "h1_q": values[3],
+                                            "h2_i": values[4], "h2_q": values[5]})
+
     def sync(self, idle=0):
         """End a phase: pad both lanes to one length, then idle both."""
         self.lanes.pad()
@@ -150,12 +195,70 @@ class PairScript:
         self.lanes.ret.extend([None] * idle)
         self.cache.clear()
 
+    def check(self, driver):
+        """End a case: play it, then read and clear the flags."""
+        self.sync()
+        read_flags(driver, self.lanes)
 
-def return_traffic(rng, configuration, lengths, first_channel=0):
-    """Interleaved blocks, one per channel, of the given lengths."""
+
+def return_traffic(rng, configuration, lengths, first_channel=0, second_lengths=None):
+    """Interleaved blocks, one per channel, of the given lengths, each optionally followed by a second."""
     source = ReturnSource(rng, configuration, variances(configuration))
-    blocks = [source.block((first_channel + n) % 12, length) for n, length in enumerate(lengths)]
+    blocks = []
+    for n, length in enumerate(lengths):
+        channel = (first_channel + n) % 12
+        block = source.block(channel, length)
+        if second_lengths is not None:
+            block += source.block(channel, second_lengths[n])
+        blocks.append(block)
     return interleave_blocks(blocks)
+
+
+def limit_cells():
+    """(y, gain) pairs of 256-QAM whose scaled product lies just past one overflow limit bit.
+
+    For limit bit k and each possible shift, the product plus its rounding bit is placed where bit 17 + k
+    is the only bit at or above the result's sign that differs from the sign.
+    """
+    cells = []
+    for bit in range(11):
+        for leading in sorted({0, bit // 2, bit}):
+            # a fixed mantissa below the leading one, so that the table index varies with the shift
+            gain = (1 << leading) | (0x5a5 >> (11 - leading))
+            index, shift = numerics.gain_normalise(gain)
+            weight = numerics.RECIPROCAL[3][index]
+            rounding = 1 << (shift - 1)
+            for sign in (1, -1):
+                low = 1 << (17 + bit)
+                span = 1 << (17 + leading)
+                for y in range(1, 8192):
+                    total = sign * y * weight + rounding
+                    if sign > 0 and low <= total < low + span:
+                        break
+                    if sign < 0 and -low - span <= total < -low:
+                        break
+                else:
+                    continue
+                cells.append((sign * y, gain))
+    return cells
+
+
+def extreme_block(rng, channel, length, limits):
+    """A block of cells at the ends of the gain and value ranges."""
+    gains = (0, 1, 2, 3, 31, 32, 63, 64, 1023, 1024, 2047, 2048, 4094, 4095)
+    values = (8191, -8192, 8190, -8191, 0, 1, -1, 4096, -4096)
+    beats = []
+    for n in range(length):
+        if limits:
+            y_i, gain = limits.pop()
+            y_q = y_i
+        else:
+            gain = int(rng.choice(gains)) if rng.random() < 0.7 else int(rng.integers(0, 4096))
+            y_i = int(rng.choice(values)) if rng.random() < 0.6 else int(rng.integers(-8192, 8192))
+            y_q = int(rng.choice(values)) if rng.random() < 0.6 else int(rng.integers(-8192, 8192))
+        beats.append({"valid": 1, "first": 1 if n == 0 else 0, "chan": channel, "gain": gain, "i": y_i, "q": y_q})
+    beats.append({"eob": 1, "chan": channel})
+    return beats
 
 
 def full_pairs(rng, configuration, first_seq, count, estimate_delay=0, cell_delay=0):
@@ -184,8 +287,9 @@ def workload(rng):
         lanes.cell.extend(beats[:2])
         lanes.estimate.extend(beats[2:])
 
-    # twelve channels of blocks of at least 1,000 cells
-    lanes.ret.extend(return_traffic(rng, BASE, [1000 + 23 * channel for channel in range(12)]))
+    # twelve channels of two blocks each, every second block starting while the other channels are busy
+    lanes.ret.extend(return_traffic(rng, BASE, [540 + 23 * channel for channel in range(12)],
+                                    second_lengths=[380 + 11 * channel for channel in range(12)]))
 
     # update the configuration in mid-traffic
     for cycle in range(3000):
@@ -203,10 +307,20 @@ def pair_order(rng):
     script = PairScript(PairSource(rng, BASE), lanes)
     driver.repeat_updates([BASE, OTHER])
 
+    # cells run 520 pairs from their own start before estimates start, so the last eight overrun
+    script.cells(3470, 520)
+    script.estimates(3470, 520, idle=1042)
+    script.sync(4)
+
     # tie every pair across the wrap
     script.both(3990, 220)
     script.sync(4)
     seq = seq_add(3990, 220)
+
+    # full-scale cells and estimates saturate the combined cells and the gain
+    script.full_scale(seq, 48, rng)
+    script.sync(4)
+    seq = seq_add(seq, 48)
 
     # cells first by three pairs, then estimates first by five
     script.both(seq, 100, estimate_idle=6)
@@ -229,6 +343,18 @@ def pair_order(rng):
     script.sync(4)
     seq = seq_add(seq, 513)
 
+    # estimates hold 512 pairs against a half-written cell pair, which completes in the cycle of the
+    # overrunning beat
+    script.cell(seq, 0)
+    script.estimates(seq, 512, idle=1)
+    script.lanes.cell.extend([None] * (len(lanes.estimate) - len(lanes.cell)))
+    script.cell(seq, 1)
+    script.estimate(seq_add(seq, 512), 0)
+    script.estimate(seq_add(seq, 512), 1)
+    script.cells(seq_add(seq, 1), 512, idle=1)
+    script.sync(4)
+    seq = seq_add(seq, 513)
+
     # estimates hold 512 pairs against a finished cell pair
     script.estimates(seq, 512)
     script.estimate(seq_add(seq, 512), 0)
@@ -236,6 +362,16 @@ def pair_order(rng):
     script.cells(seq, 513, idle=1030)
     script.sync(4)
     seq = seq_add(seq, 513)
+
+    # a gap of 600 pairs on both restarts them, then estimates run 520 pairs before cells start
+    script.both(seq, 2)
+    script.together(seq_add(seq, 602), 0)
+    script.sync(4)
+    seq = seq_add(seq, 700)
+    script.estimates(seq, 520)
+    script.cells(seq, 520, idle=1042)
+    script.sync(4)
+    seq = seq_add(seq, 520)
 
     # settle with cells one pair ahead
     script.both(seq, 200, estimate_idle=2)
@@ -248,13 +384,11 @@ def pair_order(rng):
 
 
 def pair_errors(rng):
-    """Every pair-stream error, each followed by a status read on the ring."""
+    """Every pair-stream error, each followed by a status read on the ring that clears the flags."""
     driver = Driver()
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
-    driver.repeat_updates([BASE])
-    gap = 860
     seq = 100
 
     # channel tags 12 to 15 with cells two pairs ahead
@@ -267,21 +401,21 @@ def pair_errors(rng):
     script.cell(seq_add(seq, 12), 1)
     script.cells(seq_add(seq, 13), 10)
     script.estimates(seq_add(seq, 10), 13)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 23)
 
     # cells skip three pairs
     script.cells(seq, 5)
     script.cells(seq_add(seq, 8), 10)
     script.estimates(seq, 18, idle=6)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 18)
 
     # estimates skip two pairs
     script.estimates(seq, 5)
     script.estimates(seq_add(seq, 7), 10)
     script.cells(seq, 17, idle=8)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 17)
 
     # cells drop an index-1 beat
@@ -289,7 +423,7 @@ def pair_errors(rng):
     script.cell(seq_add(seq, 4), 0)
     script.cells(seq_add(seq, 5), 6)
     script.estimates(seq, 11, idle=6)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 11)
 
     # cells repeat an index-0 beat and send an index-1 beat of a later pair
@@ -301,7 +435,7 @@ def pair_errors(rng):
     script.cell(seq_add(seq, 6), 1)
     script.cells(seq_add(seq, 7), 5)
     script.estimates(seq, 12, idle=8)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 12)
 
     # two separate cell gaps live at once
@@ -309,7 +443,7 @@ def pair_errors(rng):
     script.cells(seq_add(seq, 6), 5)
     script.cells(seq_add(seq, 14), 8)
     script.estimates(seq, 22, idle=40)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 22)
 
     # a fifth live range restarts both sub-streams
@@ -317,7 +451,7 @@ def pair_errors(rng):
         script.cells(seq_add(seq, 3 * n), 2)
     script.cells(seq_add(seq, 15), 10)
     script.estimates(seq, 25, idle=60)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 25)
 
     # a range that grows past 511 restarts both sub-streams
@@ -327,13 +461,13 @@ def pair_errors(rng):
     script.cell(seq_add(seq, 553), 1)
     script.cells(seq_add(seq, 554), 10)
     script.estimates(seq_add(seq, 554), 10, idle=40)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 564)
 
     # a gap of 600 pairs, estimates first, restarts both sub-streams
     script.both(seq, 10, cell_idle=2)
     script.both(seq_add(seq, 610), 10)
-    script.sync(gap)
+    script.check(driver)
     seq = seq_add(seq, 620)
 
     # a stall of 2,100 pairs on both sub-streams
@@ -341,11 +475,183 @@ def pair_errors(rng):
     script.sync(200)
     seq = seq_add(seq, 2110)
     script.both(seq, 30, estimate_idle=4)
-    script.sync(gap)
-    run(driver, lanes)
-    driver.stop_updates()
-    driver.wait_ring()
-    driver.ticks(20)
+    script.check(driver)
+    seq = seq_add(seq, 30)
+
+    # gaps just inside the restart limits on both sub-streams
+    # Both sub-streams jump in the same cycle, so that each new range expires at once and the next gap
+    # starts a range of its own.
+    script.both(seq, 2)
+    seq = seq_add(seq, 2)
+
+    # index 1 of the pair 510 ahead
+    script.together(seq_add(seq, 510), 1)
+    seq = seq_add(seq, 511)
+    script.both(seq, 2)
+    seq = seq_add(seq, 2)
+
+    # index 0 of the pair 511 ahead
+    script.together(seq_add(seq, 511), 0)
+    script.together(seq_add(seq, 511), 1)
+    seq = seq_add(seq, 512)
+    script.both(seq, 2)
+    seq = seq_add(seq, 2)
+
+    # the same two gaps after an index-0 beat
+    script.together(seq, 0)
+    script.together(seq_add(seq, 510), 1)
+    seq = seq_add(seq, 511)
+    script.both(seq, 2)
+    seq = seq_add(seq, 2)
+    script.together(seq, 0)
+    script.together(seq_add(seq, 511), 0)
+    script.together(seq_add(seq, 511), 1)
+    seq = seq_add(seq, 512)
+    script.both(seq, 4)
+    script.check(driver)
+    seq = seq_add(seq, 4)
+
+    # gaps just outside the restart limits, one sub-stream at a time, each followed by a new start
+    for half, index, jump in ((0, 1, 511), (0, 0, 512), (1, 1, 511), (1, 0, 512)):
+        for jumping in ("cell", "estimate"):
+            script.both(seq, 2)
+            seq = seq_add(seq, 2)
+            if half:
+                script.together(seq, 0)
+            getattr(script, jumping)(seq_add(seq, jump), index)
+            script.sync()
+            seq = seq_add(seq, jump + 2)
+    script.both(seq, 4)
+    script.check(driver)
+    seq = seq_add(seq, 4)
+
+    # index-0 beats of pairs that the other sub-stream skipped, one of them with a bad tag
+    # None of them completes its side of the pair, so no SKIPPED flag is raised.
+    script.both(seq, 2)
+    seq = seq_add(seq, 2)
+
+    # estimates skip a pair, cells send only its index 0
+    script.estimate(seq_add(seq, 1), 0)
+    script.estimate(seq_add(seq, 1), 1)
+    script.estimates(seq_add(seq, 2), 2)
+    script.idle(cell=6)
+    script.cell(seq, 0)
+    script.cells(seq_add(seq, 1), 3)
+    script.sync()
+    seq = seq_add(seq, 4)
+
+    # cells skip a pair, estimates send only its index 0
+    script.cell(seq_add(seq, 1), 0)
+    script.cell(seq_add(seq, 1), 1)
+    script.cells(seq_add(seq, 2), 2)
+    script.idle(estimate=6)
+    script.estimate(seq, 0)
+    script.estimates(seq_add(seq, 1), 3)
+    script.sync()
+    seq = seq_add(seq, 4)
+
+    # estimates skip a pair, cells send it with a bad tag on index 0
+    script.estimate(seq_add(seq, 1), 0)
+    script.estimate(seq_add(seq, 1), 1)
+    script.estimates(seq_add(seq, 2), 2)
+    script.idle(cell=6)
+    script.cell(seq, 0, chan=12)
+    script.cell(seq, 1)
+    script.cells(seq_add(seq, 1), 3)
+    script.sync()
+    seq = seq_add(seq, 4)
+    script.both(seq, 4)
+    script.check(driver)
+    seq = seq_add(seq, 4)
+
+    # a skipped range in every slot, each one extended, with the other sub-stream behind
+    # The sub-stream behind then completes every pair between the ranges and none inside them.
+    for leading, behind in (("cell", "estimate"), ("estimate", "cell")):
+        single = getattr(script, leading)
+        pairs = getattr(script, leading + "s")
+        pairs(seq, 1)
+
+        # two index-1 gaps in a row
+        single(seq_add(seq, 2), 1)
+        single(seq_add(seq, 4), 1)
+        pairs(seq_add(seq, 5), 1)
+
+        # an index-0 gap, then an index-1 gap after the half pair
+        single(seq_add(seq, 7), 0)
+        single(seq_add(seq, 9), 1)
+        pairs(seq_add(seq, 10), 1)
+
+        # an index-0 gap, then a repeated index 0 one pair later
+        single(seq_add(seq, 12), 0)
+        single(seq_add(seq, 13), 0)
+        single(seq_add(seq, 13), 1)
+        pairs(seq_add(seq, 14), 1)
+
+        # an index-1 gap, then an index-0 gap
+        single(seq_add(seq, 16), 1)
+        single(seq_add(seq, 18), 0)
+        single(seq_add(seq, 18), 1)
+        pairs(seq_add(seq, 19), 4)
+        getattr(script, behind + "s")(seq, 23, idle=24)
+        script.sync()
+        seq = seq_add(seq, 23)
+    script.both(seq, 4)
+    script.check(driver)
+    seq = seq_add(seq, 4)
+
+    # skipped ranges next to the start range, which is never extended
+    for leading, behind in (("cell", "estimate"), ("estimate", "cell")):
+        single = getattr(script, leading)
+        pairs = getattr(script, leading + "s")
+
+        # restart both with a gap of 600 pairs, and clear the flag, so that a merge into the start range
+        # shows as a second restart
+        script.both(seq, 2)
+        script.together(seq_add(seq, 602), 0)
+        script.check(driver)
+        seq = seq_add(seq, 700)
+
+        # start on an index-1 beat, then an index-1 gap right after the start range
+        single(seq, 1)
+        single(seq_add(seq, 2), 1)
+        single(seq_add(seq, 4), 1)
+        pairs(seq_add(seq, 5), 1)
+
+        # two more ranges, the first one extended
+        single(seq_add(seq, 7), 0)
+        single(seq_add(seq, 8), 1)
+        pairs(seq_add(seq, 9), 1)
+        single(seq_add(seq, 11), 0)
+        single(seq_add(seq, 11), 1)
+        pairs(seq_add(seq, 12), 4)
+
+        # start the other sub-stream two pairs below the start range's end
+        getattr(script, behind + "s")(seq_add(seq, -2), 18, idle=24)
+        script.both(seq_add(seq, 16), 4)
+        script.check(driver)
+        seq = seq_add(seq, 20)
+
+    # the other sub-stream starts 1,023 pairs behind, at the low end of the start range
+    # The start range takes its low six bits from the first beat, here zero, and not from the frontier
+    # that the restart left behind.
+    for leading, behind in (("cell", "estimate"), ("estimate", "cell")):
+        count = 2
+        while seq_add(seq, count) % 64 < 8:
+            count += 1
+        script.both(seq, count)
+        seq = seq_add(seq, count)
+        script.together(seq_add(seq, 600), 0)
+        script.sync()
+        seq = seq_add(seq, 700) & ~63
+        getattr(script, leading + "s")(seq, 1)
+        getattr(script, behind + "s")(seq_add(seq, -1023), 3, idle=2)
+        script.sync()
+        script.together(seq_add(seq, 601), 0)
+        script.sync()
+        seq = seq_add(seq, 700)
+    script.both(seq, 4)
+    script.check(driver)
+    shift_out_status(driver)
     return driver
 
 
@@ -355,50 +661,52 @@ def ret_protocol(rng):
     start(driver, BASE)
     lanes = Lanes()
     source = ReturnSource(rng, BASE, variances(BASE))
-    driver.repeat_updates([BASE])
-    gap = [None] * 860
 
     # blocks of one and two cells, back to back and interleaved
     lanes.ret.extend(source.block(3, 1) + source.block(4, 2))
     lanes.ret.extend(interleave_blocks([source.block(5, 1), source.block(6, 2), source.block(7, 5)]))
-    lanes.ret.extend(gap)
+    read_flags(driver, lanes)
 
     # a late end-of-block beat
     block = source.block(5, 4)
     other = source.block(6, 3)
     lanes.ret.extend(block[:4] + other[:3] + [block[4], other[3]])
-    lanes.ret.extend(gap)
+    read_flags(driver, lanes)
 
     # a first cell while the block is open
     block = source.block(6, 6)
     again = source.block(6, 3)
     lanes.ret.extend(block[:3] + again)
-    lanes.ret.extend(gap)
+    read_flags(driver, lanes)
 
     # a cell and an end beat with no open block
     lanes.ret.extend([dict(source.block(7, 2)[1]), None, {"eob": 1, "chan": 8}])
-    lanes.ret.extend(gap)
+    read_flags(driver, lanes)
 
     # an end beat together with a cell
     block = source.block(9, 4)
     joined = dict(block[2])
     joined["eob"] = 1
     lanes.ret.extend(block[:2] + [joined] + block[3:])
-    lanes.ret.extend(gap)
+    read_flags(driver, lanes)
 
     # channel tags 12 to 15
     block = source.block(10, 3)
     lanes.ret.extend([block[0], dict(block[1], chan=12), block[1], {"eob": 1, "chan": 13},
                       dict(block[2], first=1, chan=15), block[2], block[3], {"eob": 1, "chan": 14}])
-    lanes.ret.extend(gap)
+    read_flags(driver, lanes)
+
+    # cells at the ends of the gain and value ranges, with noise scales at the ends of theirs
+    load(driver, EXTREME)
+    limits = limit_cells()
+    blocks = [extreme_block(rng, channel, 40, limits if BASE[channel][0] == 3 else []) for channel in range(12)]
+    lanes.ret.extend(interleave_blocks(blocks))
+    read_flags(driver, lanes)
 
     # full load with blocks of both short lengths among long ones
     lanes.ret.extend(interleave_blocks([source.block(channel, 1 + (channel % 3) * 40) for channel in range(12)]))
-    lanes.ret.extend(gap)
-    run(driver, lanes)
-    driver.stop_updates()
-    driver.wait_ring()
-    driver.ticks(20)
+    read_flags(driver, lanes)
+    shift_out_status(driver)
     return driver
 
 
@@ -453,9 +761,10 @@ def reset_ring(rng):
     while driver.ring_busy():
         driver.tick(*lanes.pop())
 
-    # reset at each line around the update edge where ring_rst_n may change
+    # reset at each line around the update edge where ring_rst_n may change, and once so that the
+    # synchronized release comes two ring edges before the update edge
     configurations = [BASE, OTHER]
-    for number, offset in enumerate((-3, -2, -1, 3, 4, 5, 9)):
+    for number, offset in enumerate((-32, -3, -2, -1, 3, 4, 5, 9)):
         driver.ring_shift(configuration_word(configurations[number % 2]))
         driver.ring_update(2)
         edge = driver.update_line()

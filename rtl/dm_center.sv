@@ -192,9 +192,9 @@ module dm_center (
 
     // normalize the gain and read the table in three slices
     assign normalized = symbol_gain[axis] << (4'd11 - leading);
-    assign table_high = recip_weight(symbol_constellation_copy[3 * axis], normalized[10:5]);
-    assign table_middle = recip_weight(symbol_constellation_copy[3 * axis + 1], normalized[10:5]);
-    assign table_low = recip_weight(symbol_constellation_copy[3 * axis + 2], normalized[10:5]);
+    assign table_high = RECIP_WEIGHT[symbol_constellation_copy[3 * axis]][normalized[10:5]];
+    assign table_middle = RECIP_WEIGHT[symbol_constellation_copy[3 * axis + 1]][normalized[10:5]];
+    assign table_low = RECIP_WEIGHT[symbol_constellation_copy[3 * axis + 2]][normalized[10:5]];
 
     // register the table word and the shift
     // The shift s is 5 + leading. The rounding bit 2^(s-1) and the overflow limit (bits s+12 and up of

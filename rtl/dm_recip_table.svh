@@ -5,267 +5,50 @@
 localparam logic [3:0][11:0] ROTATION_COSINE = {12'd4088, 12'd4050, 12'd3921, 12'd3582};
 localparam logic [3:0][11:0] ROTATION_SINE = {12'd256, 12'd612, 12'd1184, 12'd1986};
 
-// reciprocal table
-function automatic logic [14:0] recip_weight(
-  input logic [1:0] constellation,
-  input logic [5:0] index
-);
-  case ({constellation, index})
-    8'd0: recip_weight = 15'd2874;
-    8'd1: recip_weight = 15'd2830;
-    8'd2: recip_weight = 15'd2787;
-    8'd3: recip_weight = 15'd2746;
-    8'd4: recip_weight = 15'd2706;
-    8'd5: recip_weight = 15'd2667;
-    8'd6: recip_weight = 15'd2629;
-    8'd7: recip_weight = 15'd2593;
-    8'd8: recip_weight = 15'd2557;
-    8'd9: recip_weight = 15'd2522;
-    8'd10: recip_weight = 15'd2488;
-    8'd11: recip_weight = 15'd2455;
-    8'd12: recip_weight = 15'd2423;
-    8'd13: recip_weight = 15'd2392;
-    8'd14: recip_weight = 15'd2361;
-    8'd15: recip_weight = 15'd2332;
-    8'd16: recip_weight = 15'd2303;
-    8'd17: recip_weight = 15'd2274;
-    8'd18: recip_weight = 15'd2247;
-    8'd19: recip_weight = 15'd2220;
-    8'd20: recip_weight = 15'd2194;
-    8'd21: recip_weight = 15'd2168;
-    8'd22: recip_weight = 15'd2143;
-    8'd23: recip_weight = 15'd2118;
-    8'd24: recip_weight = 15'd2095;
-    8'd25: recip_weight = 15'd2071;
-    8'd26: recip_weight = 15'd2048;
-    8'd27: recip_weight = 15'd2026;
-    8'd28: recip_weight = 15'd2004;
-    8'd29: recip_weight = 15'd1983;
-    8'd30: recip_weight = 15'd1962;
-    8'd31: recip_weight = 15'd1941;
-    8'd32: recip_weight = 15'd1921;
-    8'd33: recip_weight = 15'd1901;
-    8'd34: recip_weight = 15'd1882;
-    8'd35: recip_weight = 15'd1863;
-    8'd36: recip_weight = 15'd1844;
-    8'd37: recip_weight = 15'd1826;
-    8'd38: recip_weight = 15'd1808;
-    8'd39: recip_weight = 15'd1791;
-    8'd40: recip_weight = 15'd1774;
-    8'd41: recip_weight = 15'd1757;
-    8'd42: recip_weight = 15'd1741;
-    8'd43: recip_weight = 15'd1724;
-    8'd44: recip_weight = 15'd1708;
-    8'd45: recip_weight = 15'd1693;
-    8'd46: recip_weight = 15'd1678;
-    8'd47: recip_weight = 15'd1662;
-    8'd48: recip_weight = 15'd1648;
-    8'd49: recip_weight = 15'd1633;
-    8'd50: recip_weight = 15'd1619;
-    8'd51: recip_weight = 15'd1605;
-    8'd52: recip_weight = 15'd1591;
-    8'd53: recip_weight = 15'd1578;
-    8'd54: recip_weight = 15'd1564;
-    8'd55: recip_weight = 15'd1551;
-    8'd56: recip_weight = 15'd1538;
-    8'd57: recip_weight = 15'd1526;
-    8'd58: recip_weight = 15'd1513;
-    8'd59: recip_weight = 15'd1501;
-    8'd60: recip_weight = 15'd1489;
-    8'd61: recip_weight = 15'd1477;
-    8'd62: recip_weight = 15'd1465;
-    8'd63: recip_weight = 15'd1454;
-    8'd64: recip_weight = 15'd6426;
-    8'd65: recip_weight = 15'd6328;
-    8'd66: recip_weight = 15'd6233;
-    8'd67: recip_weight = 15'd6141;
-    8'd68: recip_weight = 15'd6051;
-    8'd69: recip_weight = 15'd5964;
-    8'd70: recip_weight = 15'd5879;
-    8'd71: recip_weight = 15'd5797;
-    8'd72: recip_weight = 15'd5717;
-    8'd73: recip_weight = 15'd5639;
-    8'd74: recip_weight = 15'd5564;
-    8'd75: recip_weight = 15'd5490;
-    8'd76: recip_weight = 15'd5418;
-    8'd77: recip_weight = 15'd5348;
-    8'd78: recip_weight = 15'd5280;
-    8'd79: recip_weight = 15'd5214;
-    8'd80: recip_weight = 15'd5149;
-    8'd81: recip_weight = 15'd5086;
-    8'd82: recip_weight = 15'd5024;
-    8'd83: recip_weight = 15'd4964;
-    8'd84: recip_weight = 15'd4905;
-    8'd85: recip_weight = 15'd4848;
-    8'd86: recip_weight = 15'd4792;
-    8'd87: recip_weight = 15'd4737;
-    8'd88: recip_weight = 15'd4683;
-    8'd89: recip_weight = 15'd4631;
-    8'd90: recip_weight = 15'd4580;
-    8'd91: recip_weight = 15'd4530;
-    8'd92: recip_weight = 15'd4481;
-    8'd93: recip_weight = 15'd4433;
-    8'd94: recip_weight = 15'd4386;
-    8'd95: recip_weight = 15'd4340;
-    8'd96: recip_weight = 15'd4295;
-    8'd97: recip_weight = 15'd4251;
-    8'd98: recip_weight = 15'd4208;
-    8'd99: recip_weight = 15'd4166;
-    8'd100: recip_weight = 15'd4124;
-    8'd101: recip_weight = 15'd4084;
-    8'd102: recip_weight = 15'd4044;
-    8'd103: recip_weight = 15'd4005;
-    8'd104: recip_weight = 15'd3966;
-    8'd105: recip_weight = 15'd3929;
-    8'd106: recip_weight = 15'd3892;
-    8'd107: recip_weight = 15'd3856;
-    8'd108: recip_weight = 15'd3820;
-    8'd109: recip_weight = 15'd3785;
-    8'd110: recip_weight = 15'd3751;
-    8'd111: recip_weight = 15'd3717;
-    8'd112: recip_weight = 15'd3684;
-    8'd113: recip_weight = 15'd3652;
-    8'd114: recip_weight = 15'd3620;
-    8'd115: recip_weight = 15'd3589;
-    8'd116: recip_weight = 15'd3558;
-    8'd117: recip_weight = 15'd3528;
-    8'd118: recip_weight = 15'd3498;
-    8'd119: recip_weight = 15'd3469;
-    8'd120: recip_weight = 15'd3440;
-    8'd121: recip_weight = 15'd3411;
-    8'd122: recip_weight = 15'd3384;
-    8'd123: recip_weight = 15'd3356;
-    8'd124: recip_weight = 15'd3329;
-    8'd125: recip_weight = 15'd3303;
-    8'd126: recip_weight = 15'd3277;
-    8'd127: recip_weight = 15'd3251;
-    8'd128: recip_weight = 15'd13170;
-    8'd129: recip_weight = 15'd12969;
-    8'd130: recip_weight = 15'd12774;
-    8'd131: recip_weight = 15'd12584;
-    8'd132: recip_weight = 15'd12401;
-    8'd133: recip_weight = 15'd12222;
-    8'd134: recip_weight = 15'd12049;
-    8'd135: recip_weight = 15'd11880;
-    8'd136: recip_weight = 15'd11716;
-    8'd137: recip_weight = 15'd11557;
-    8'd138: recip_weight = 15'd11402;
-    8'd139: recip_weight = 15'd11251;
-    8'd140: recip_weight = 15'd11104;
-    8'd141: recip_weight = 15'd10961;
-    8'd142: recip_weight = 15'd10821;
-    8'd143: recip_weight = 15'd10685;
-    8'd144: recip_weight = 15'd10552;
-    8'd145: recip_weight = 15'd10423;
-    8'd146: recip_weight = 15'd10296;
-    8'd147: recip_weight = 15'd10173;
-    8'd148: recip_weight = 15'd10053;
-    8'd149: recip_weight = 15'd9935;
-    8'd150: recip_weight = 15'd9820;
-    8'd151: recip_weight = 15'd9708;
-    8'd152: recip_weight = 15'd9598;
-    8'd153: recip_weight = 15'd9491;
-    8'd154: recip_weight = 15'd9386;
-    8'd155: recip_weight = 15'd9284;
-    8'd156: recip_weight = 15'd9183;
-    8'd157: recip_weight = 15'd9085;
-    8'd158: recip_weight = 15'd8989;
-    8'd159: recip_weight = 15'd8895;
-    8'd160: recip_weight = 15'd8803;
-    8'd161: recip_weight = 15'd8712;
-    8'd162: recip_weight = 15'd8624;
-    8'd163: recip_weight = 15'd8537;
-    8'd164: recip_weight = 15'd8452;
-    8'd165: recip_weight = 15'd8369;
-    8'd166: recip_weight = 15'd8287;
-    8'd167: recip_weight = 15'd8207;
-    8'd168: recip_weight = 15'd8129;
-    8'd169: recip_weight = 15'd8052;
-    8'd170: recip_weight = 15'd7976;
-    8'd171: recip_weight = 15'd7902;
-    8'd172: recip_weight = 15'd7829;
-    8'd173: recip_weight = 15'd7757;
-    8'd174: recip_weight = 15'd7687;
-    8'd175: recip_weight = 15'd7618;
-    8'd176: recip_weight = 15'd7551;
-    8'd177: recip_weight = 15'd7484;
-    8'd178: recip_weight = 15'd7419;
-    8'd179: recip_weight = 15'd7354;
-    8'd180: recip_weight = 15'd7291;
-    8'd181: recip_weight = 15'd7229;
-    8'd182: recip_weight = 15'd7168;
-    8'd183: recip_weight = 15'd7108;
-    8'd184: recip_weight = 15'd7049;
-    8'd185: recip_weight = 15'd6991;
-    8'd186: recip_weight = 15'd6934;
-    8'd187: recip_weight = 15'd6878;
-    8'd188: recip_weight = 15'd6823;
-    8'd189: recip_weight = 15'd6768;
-    8'd190: recip_weight = 15'd6715;
-    8'd191: recip_weight = 15'd6662;
-    8'd192: recip_weight = 15'd26496;
-    8'd193: recip_weight = 15'd26091;
-    8'd194: recip_weight = 15'd25699;
-    8'd195: recip_weight = 15'd25318;
-    8'd196: recip_weight = 15'd24948;
-    8'd197: recip_weight = 15'd24589;
-    8'd198: recip_weight = 15'd24241;
-    8'd199: recip_weight = 15'd23902;
-    8'd200: recip_weight = 15'd23572;
-    8'd201: recip_weight = 15'd23251;
-    8'd202: recip_weight = 15'd22939;
-    8'd203: recip_weight = 15'd22635;
-    8'd204: recip_weight = 15'd22339;
-    8'd205: recip_weight = 15'd22051;
-    8'd206: recip_weight = 15'd21770;
-    8'd207: recip_weight = 15'd21496;
-    8'd208: recip_weight = 15'd21229;
-    8'd209: recip_weight = 15'd20969;
-    8'd210: recip_weight = 15'd20715;
-    8'd211: recip_weight = 15'd20467;
-    8'd212: recip_weight = 15'd20224;
-    8'd213: recip_weight = 15'd19988;
-    8'd214: recip_weight = 15'd19757;
-    8'd215: recip_weight = 15'd19531;
-    8'd216: recip_weight = 15'd19310;
-    8'd217: recip_weight = 15'd19095;
-    8'd218: recip_weight = 15'd18884;
-    8'd219: recip_weight = 15'd18677;
-    8'd220: recip_weight = 15'd18475;
-    8'd221: recip_weight = 15'd18278;
-    8'd222: recip_weight = 15'd18084;
-    8'd223: recip_weight = 15'd17895;
-    8'd224: recip_weight = 15'd17710;
-    8'd225: recip_weight = 15'd17528;
-    8'd226: recip_weight = 15'd17350;
-    8'd227: recip_weight = 15'd17176;
-    8'd228: recip_weight = 15'd17005;
-    8'd229: recip_weight = 15'd16837;
-    8'd230: recip_weight = 15'd16673;
-    8'd231: recip_weight = 15'd16512;
-    8'd232: recip_weight = 15'd16354;
-    8'd233: recip_weight = 15'd16199;
-    8'd234: recip_weight = 15'd16047;
-    8'd235: recip_weight = 15'd15897;
-    8'd236: recip_weight = 15'd15751;
-    8'd237: recip_weight = 15'd15607;
-    8'd238: recip_weight = 15'd15466;
-    8'd239: recip_weight = 15'd15327;
-    8'd240: recip_weight = 15'd15191;
-    8'd241: recip_weight = 15'd15057;
-    8'd242: recip_weight = 15'd14926;
-    8'd243: recip_weight = 15'd14796;
-    8'd244: recip_weight = 15'd14669;
-    8'd245: recip_weight = 15'd14544;
-    8'd246: recip_weight = 15'd14422;
-    8'd247: recip_weight = 15'd14301;
-    8'd248: recip_weight = 15'd14182;
-    8'd249: recip_weight = 15'd14066;
-    8'd250: recip_weight = 15'd13951;
-    8'd251: recip_weight = 15'd13838;
-    8'd252: recip_weight = 15'd13727;
-    8'd253: recip_weight = 15'd13617;
-    8'd254: recip_weight = 15'd13510;
-    8'd255: recip_weight = 15'd13404;
-  endcase
-endfunction
+// reciprocal table, indexed by constellation and table index
+localparam logic [3:0][63:0][14:0] RECIP_WEIGHT = {
+  // 256-QAM, index 63 first
+  {
+    15'd13404, 15'd13510, 15'd13617, 15'd13727, 15'd13838, 15'd13951, 15'd14066, 15'd14182,
+    15'd14301, 15'd14422, 15'd14544, 15'd14669, 15'd14796, 15'd14926, 15'd15057, 15'd15191,
+    15'd15327, 15'd15466, 15'd15607, 15'd15751, 15'd15897, 15'd16047, 15'd16199, 15'd16354,
+    15'd16512, 15'd16673, 15'd16837, 15'd17005, 15'd17176, 15'd17350, 15'd17528, 15'd17710,
+    15'd17895, 15'd18084, 15'd18278, 15'd18475, 15'd18677, 15'd18884, 15'd19095, 15'd19310,
+    15'd19531, 15'd19757, 15'd19988, 15'd20224, 15'd20467, 15'd20715, 15'd20969, 15'd21229,
+    15'd21496, 15'd21770, 15'd22051, 15'd22339, 15'd22635, 15'd22939, 15'd23251, 15'd23572,
+    15'd23902, 15'd24241, 15'd24589, 15'd24948, 15'd25318, 15'd25699, 15'd26091, 15'd26496
+  },
+  // 64-QAM, index 63 first
+  {
+    15'd6662, 15'd6715, 15'd6768, 15'd6823, 15'd6878, 15'd6934, 15'd6991, 15'd7049,
+    15'd7108, 15'd7168, 15'd7229, 15'd7291, 15'd7354, 15'd7419, 15'd7484, 15'd7551,
+    15'd7618, 15'd7687, 15'd7757, 15'd7829, 15'd7902, 15'd7976, 15'd8052, 15'd8129,
+    15'd8207, 15'd8287, 15'd8369, 15'd8452, 15'd8537, 15'd8624, 15'd8712, 15'd8803,
+    15'd8895, 15'd8989, 15'd9085, 15'd9183, 15'd9284, 15'd9386, 15'd9491, 15'd9598,
+    15'd9708, 15'd9820, 15'd9935, 15'd10053, 15'd10173, 15'd10296, 15'd10423, 15'd10552,
+    15'd10685, 15'd10821, 15'd10961, 15'd11104, 15'd11251, 15'd11402, 15'd11557, 15'd11716,
+    15'd11880, 15'd12049, 15'd12222, 15'd12401, 15'd12584, 15'd12774, 15'd12969, 15'd13170
+  },
+  // 16-QAM, index 63 first
+  {
+    15'd3251, 15'd3277, 15'd3303, 15'd3329, 15'd3356, 15'd3384, 15'd3411, 15'd3440,
+    15'd3469, 15'd3498, 15'd3528, 15'd3558, 15'd3589, 15'd3620, 15'd3652, 15'd3684,
+    15'd3717, 15'd3751, 15'd3785, 15'd3820, 15'd3856, 15'd3892, 15'd3929, 15'd3966,
+    15'd4005, 15'd4044, 15'd4084, 15'd4124, 15'd4166, 15'd4208, 15'd4251, 15'd4295,
+    15'd4340, 15'd4386, 15'd4433, 15'd4481, 15'd4530, 15'd4580, 15'd4631, 15'd4683,
+    15'd4737, 15'd4792, 15'd4848, 15'd4905, 15'd4964, 15'd5024, 15'd5086, 15'd5149,
+    15'd5214, 15'd5280, 15'd5348, 15'd5418, 15'd5490, 15'd5564, 15'd5639, 15'd5717,
+    15'd5797, 15'd5879, 15'd5964, 15'd6051, 15'd6141, 15'd6233, 15'd6328, 15'd6426
+  },
+  // QPSK, index 63 first
+  {
+    15'd1454, 15'd1465, 15'd1477, 15'd1489, 15'd1501, 15'd1513, 15'd1526, 15'd1538,
+    15'd1551, 15'd1564, 15'd1578, 15'd1591, 15'd1605, 15'd1619, 15'd1633, 15'd1648,
+    15'd1662, 15'd1678, 15'd1693, 15'd1708, 15'd1724, 15'd1741, 15'd1757, 15'd1774,
+    15'd1791, 15'd1808, 15'd1826, 15'd1844, 15'd1863, 15'd1882, 15'd1901, 15'd1921,
+    15'd1941, 15'd1962, 15'd1983, 15'd2004, 15'd2026, 15'd2048, 15'd2071, 15'd2095,
+    15'd2118, 15'd2143, 15'd2168, 15'd2194, 15'd2220, 15'd2247, 15'd2274, 15'd2303,
+    15'd2332, 15'd2361, 15'd2392, 15'd2423, 15'd2455, 15'd2488, 15'd2522, 15'd2557,
+    15'd2593, 15'd2629, 15'd2667, 15'd2706, 15'd2746, 15'd2787, 15'd2830, 15'd2874
+  }
+};

@@ -35,8 +35,20 @@ def packed(values):
     return "{" + ", ".join(f"12'd{value}" for value in reversed(values)) + "}"
 
 
+def table_rows(constellation):
+    """Literal lines of one constellation's table words, index 63 first."""
+    words = []
+    for index in range(ENTRIES):
+        word = table_word(constellation, index)
+        if word >= 1 << WIDTH:
+            raise ValueError(f"word {constellation},{index} = {word} exceeds {WIDTH} bits")
+        words.append(f"15'd{word}")
+    words.reverse()
+    return ["    " + ", ".join(words[first:first + 8]) for first in range(0, ENTRIES, 8)]
+
+
 def render():
-    """Return the include text: the rotation constants and the reciprocal table function."""
+    """Return the include text: the rotation constants and the reciprocal table."""
     check_rotation()
     lines = [
         "// Demapper reciprocal and rotation tables",
@@ -46,23 +58,18 @@ def render():
         f"localparam logic [3:0][11:0] ROTATION_COSINE = {packed(COSINE)};",
         f"localparam logic [3:0][11:0] ROTATION_SINE = {packed(SINE)};",
         "",
-        "// reciprocal table",
-        "function automatic logic [14:0] recip_weight(",
-        "  input logic [1:0] constellation,",
-        "  input logic [5:0] index",
-        ");",
-        "  case ({constellation, index})",
+        "// reciprocal table, indexed by constellation and table index",
+        f"localparam logic [{len(ENERGY) - 1}:0][{ENTRIES - 1}:0][{WIDTH - 1}:0] RECIP_WEIGHT = {{",
     ]
-    for constellation in range(len(ENERGY)):
-        for index in range(ENTRIES):
-            word = table_word(constellation, index)
-            if word >= 1 << WIDTH:
-                raise ValueError(f"word {constellation},{index} = {word} exceeds {WIDTH} bits")
-            key = constellation * ENTRIES + index
-            lines.append(f"    8'd{key}: recip_weight = 15'd{word};")
+    names = ("QPSK", "16-QAM", "64-QAM", "256-QAM")
+    for constellation in reversed(range(len(ENERGY))):
+        lines.append(f"  // {names[constellation]}, index 63 first")
+        lines.append("  {")
+        rows = table_rows(constellation)
+        lines += [row + "," for row in rows[:-1]] + [rows[-1]]
+        lines.append("  }" + ("," if constellation > 0 else ""))
     lines += [
-        "  endcase",
-        "endfunction",
+        "};",
         "",
     ]
     return "\n".join(lines)
