@@ -192,7 +192,10 @@ Combined cells (east, lower half)
    * - ``cmb_gain``
      - out
      - 12
-     - Gain of this cell, unsigned.
+     - Gain of this cell, unsigned. It saturates at 4095 once the estimates' power exceeds 2^20 (a site
+       estimate above 1,024 in magnitude), while ``cmb_i`` and ``cmb_q`` keep their scale up to 8191, so
+       beyond that point the gain no longer matches the cell. The estimator must keep
+       \|h1\|^2 + \|h2\|^2 below 2^20.
      - 3.3 ns
 
 Return stream (west, upper half)
@@ -655,7 +658,10 @@ next update's status always includes the previous load. Therefore:
 * configured = 1 in the status loaded by update N+1 shows that the configuration of update N was in force
   when that status was sampled.
 * configured = 0 shows a core reset since the last accepted load. Repeat the configuration.
-* A core reset after update N+1's status sample is found by update N+2.
+* A core reset after update N+1's status sample either ends before N+1's request reaches the core, and
+  N+1's load then sets configured again, or it cancels that load, and update N+2 reads configured = 0.
+  So configured = 1 in N+2's status shows that N+1's configuration is in force, but it does not show
+  that a reset happened. The reset shows only in the flags that it cleared.
 * After you reset the ring, repeat the last update, because a ring reset can cancel a request before the
   core sees it.
 
