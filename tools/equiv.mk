@@ -1,0 +1,57 @@
+# Equivalence of the placed netlist with the RTL
+
+# Tool and work folders
+# The checker refuses a path through a symbolic link and inputs in its working folder, so each job runs in
+# the real path of its folder and reads its inputs from in/ below it.
+EQUIV_TOOL := eqcheck
+EQUIV = $(BUILD)/equiv
+EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version)
+
+# Slow corner of the cells and of the SRAM
+EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBERTY = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# Reference from the RTL
+# One flat module, with the SRAMs and clock gates as kit cells, and without the scan outputs that the RTL ties
+# to 0 and the layout drives from the chains.
+EQUIV_REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out -f $(RTL_LIST)
+
+# Synthesis again with its inner stages, which guide the proof
+EQUIV_STAGES_RUN = $(SYNTH_TOOL) tools/synth_stages.tcl $(RTL_LIST)
+
+# Job files from their templates
+EQUIV_EMPTY :=
+EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
+EQUIV_COMMA := ,
+EQUIV_LIBERTY_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(EQUIV_LIBERTY)))
+EQUIV_JOB = sed -e 's|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|' -e 's|@THREADS@|$(THREADS)|'
+
+# Run one job and show its verdict
+# Only exit 0 passes. Exit 2 means no answer, which can hide a real difference.
+define equiv_job
+	@start=$$(date +%s); cd "$$(realpath $(EQUIV)/$(1))" && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	  || { grep -v 'search is at work' run.log | tail -15; echo "equiv: the $(1) job failed, see $(EQUIV)/$(1)"; exit 1; }; \
+	  echo "equiv: $(1) job passed in $$(($$(date +%s) - start)) s"
+	@grep -o 'Verdict: .*' $(EQUIV)/$(1)/run.log | cut -c1-240 || true
+endef
+
+# RTL against the synthesized netlist, then the synthesized netlist against the placed one
+define run_equiv
+	@echo "== equiv ($(EQUIV_VERSION))"
+	@rm -rf $(EQUIV)
+	@mkdir -p $(EQUIV)/reference/in $(EQUIV)/layout/in
+	@$(EQUIV_STAGES_RUN) $(EQUIV)/synth $(EQUIV)/reference/in/stages > $(EQUIV)/synth.log 2>&1 \
+	  || { tail -20 $(EQUIV)/synth.log; echo "equiv: synthesis with stages failed, see $(EQUIV)/synth.log"; exit 1; }
+	@cmp -s $(EQUIV)/synth/$(TOP).v $(SYNTH)/$(TOP).v \
+	  || { echo "equiv: synthesis with stages gave another netlist than $(SYNTH)/$(TOP).v"; exit 1; }
+	@$(EQUIV_REFERENCE_RUN) -o $(EQUIV)/reference/in/reference.v --findings $(EQUIV)/reference/in/reference.findings \
+	  > $(EQUIV)/reference.log 2>&1 || { tail -20 $(EQUIV)/reference.log; echo "equiv: the reference failed"; exit 1; }
+	@python3 scripts/remove_ports.py $(SYNTH)/$(TOP).v $(EQUIV)/reference/in/synth.v scan_out
+	@cp $(EQUIV)/reference/in/synth.v $(EQUIV)/layout/in/synth.v
+	@python3 scripts/remove_ports.py $(PNR)/placed.v $(EQUIV)/layout/in/placed.v scan_out
+	@$(EQUIV_JOB) tools/equiv_reference.yaml > $(EQUIV)/reference/job.yaml
+	@$(EQUIV_JOB) tools/equiv_layout.yaml > $(EQUIV)/layout/job.yaml
+	$(call equiv_job,reference)
+	$(call equiv_job,layout)
+endef
