@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+include tools/equiv.mk
 -include tb/bench.mk
 
 TOP := t2_comb_demap
@@ -15,7 +16,7 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case FORCE
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv FORCE
 FORCE:
 
 # Stage stamps
@@ -100,6 +101,10 @@ early: $(PNR)/placed.odb
 check-floorplan: $(PNR)/placed.odb
 	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(PNR)/placed.def
 
+# Equivalence of the placed netlist with the RTL
+equiv: $(PNR)/placed.odb
+	$(run_equiv)
+
 # The check must refuse a floorplan whose pair stream pins stand on the east edge
 check-floorplan-case:
 	@echo "== check_floorplan on tests/cases/floorplan_wrong_pin_side.def, expected to fail"
@@ -124,3 +129,26 @@ signoff: gds views picture
 	$(MAKE) layout-checks four-state
 
 .PHONY: four-state signoff
+
+# Continuous integration
+# Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
+CI_STEPS := model-tests function place check-floorplan early equiv
+
+model-tests:
+	python3 -m pytest model/tests -q
+
+function:
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== ci: $$step"; \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "== ci: $$step ended after $$(($$(date +%s) - start)) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every step passed"
+
+.PHONY: model-tests function ci

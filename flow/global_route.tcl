@@ -35,7 +35,7 @@ repair_timing -hold -hold_margin 0.1
 
 # Take hold buffers off the port paths
 # remove_buffers strips every buffer when it is given no name, so it runs only with a list.
-set port_holds [port_hold_buffers [ord::get_db_block]]
+set port_holds [port_hold_buffers [ord::get_db_block] {cin_* ein_* ret_* cmb_* llr_*}]
 puts "global_route: [llength $port_holds] hold buffers on port paths removed"
 if {[llength $port_holds]} { remove_buffers {*}$port_holds }
 detailed_placement

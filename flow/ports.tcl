@@ -44,26 +44,34 @@ proc port_registers {block patterns} {
     return $pairs
 }
 
-# Find hold buffers on the paths between ports and their registers
+# Find hold buffers on the paths between data ports and their registers
 # An input or output register may have only one buffer between it and its pin, so hold buffers that the
-# repair puts beside a port buffer are taken out again.
-proc port_hold_buffers {block} {
+# repair puts beside a port buffer are taken out again. On an input, they are the hold buffers among the
+# loads of the port net and of its port buffers, whose only other loads are input registers. On an
+# output, they are the hold buffers that drive the port net or the port buffer's input, and never other
+# loads of the register, such as the next scan flop.
+proc port_hold_buffers {block patterns} {
     set holds {}
-    foreach bterm [$block getBTerms] {
+    foreach name [ports_matching $block $patterns] {
+        set bterm [$block findBTerm $name]
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set nets [list $net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
-            foreach other [$inst getITerms] {
-                if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-            }
-        }
-        foreach path_net $nets {
-            foreach iterm [$path_net getITerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            set nets [list $net]
+            foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[string match hold* [$inst getName]]} { lappend holds [$inst getName] }
+                if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm X] getNet] }
+            }
+            foreach path_net $nets {
+                foreach iterm [$path_net getITerms] {
+                    if {[string match hold* [[$iterm getInst] getName]] && [$iterm isInputSignal]} { lappend holds [[$iterm getInst] getName] }
+                }
+            }
+        } else {
+            while {1} {
+                set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+                if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+                if {[string match hold* [$driver getName]]} { lappend holds [$driver getName] }
+                set net [[$driver findITerm A] getNet]
             }
         }
     }
