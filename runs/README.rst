@@ -37,3 +37,12 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 975,213
+   * - `r03 <r03_second_full_signoff.rst>`_
+     - commit 6ea0dd2
+     - GDS, whole sign-off run
+     - +0.732
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 996,920
