@@ -3,10 +3,11 @@ Design review
 =============
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases
-through it. A second review, also by reading the plan and the requirements, found six more cases. This table keeps
-each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
-runs are named by their test name, model tests by their function under model/tests, and layout checks by
-their record under runs/.
+through it. A second review, also by reading the plan and the requirements, found six more cases. A third
+review, of the pair-stream rules in the model and the RTL, found two more. The tables keep each failing
+case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
+named by their test name, model tests by their function under model/tests, and layout checks by their
+record under runs/.
 
 First review
 ============
@@ -173,6 +174,43 @@ Second review
      - pair_order (leads 512 and 513)
      - open
 
+Third review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 3-1
+     - A reset catches the cells at pair 1000 and the estimates at 500, a lead of 500 pairs. After the reset
+       the estimates send pairs 500 to 1100 while the cells pause, never more than 101 pairs ahead of them.
+       Because the estimates could store only 512 pairs from their own first pair, pairs 1012 to 1100 were
+       flagged OVERRUN, and when the cells resumed at 1000 they were dropped as SKIPPED, although the
+       stream kept to the contract.
+     - medium
+     - While the other sub-stream has not started, a sub-stream stores every beat. Its start range slides
+       to end at f - 513 + half, so only the last 512 pairs that it passed intact can complete.
+     - test_leader_after_a_reset_stores_until_the_other_resumes,
+       test_leader_600_ahead_lets_no_pair_complete_from_an_overwritten_half, reset_core, pair_order
+     - fixed
+   * - 3-2
+     - After a reset the cells send C(0,0), C(1,0), then the estimates' first beat is E(1,2200), then the
+       cells jump in steps of 400 to pair 2000 and send both its beats. Expiry tested
+       (f_C - hi - 1) mod 4096 < 2048, which holds for 1 - 2201, so the estimates' start range was removed
+       at once, although the cells were 2,200 pairs behind it. Pair 2000 then completed from estimate words
+       never written since the reset, with no flag.
+     - medium
+     - A range expires only when (f_Y - hi - 1) mod 4096 < 1024, that is, when Y has passed its end by at
+       most 1,024 numbers. In this case the ranges stay live, and the cells' gaps restart both sub-streams.
+     - test_range_stays_while_the_other_sub_stream_is_far_behind, pair_errors
+     - fixed
+
 Architecture changes
 ====================
 
@@ -214,9 +252,13 @@ requirements ask for and which is still open.
        pair, which was then dropped instead of completing (found with the model; test
        test_pending_pair_completes_after_an_overrun).
      - DR-8
-   * - Before the other sub-stream starts, a sub-stream stores at most 512 pairs from its own first pair
-     - Without the limit, a sub-stream that ran more than 512 pairs ahead before the other started overwrote
-       its own stored halves, and the other's first pairs then completed with the estimates of pair s+512
-       and no flag (found in the RTL unit bench; test
-       test_leader_before_the_other_starts_is_held_to_512_pairs).
-     - DR-5
+   * - Before the other sub-stream starts, a sub-stream stores every beat, and its start range slides to
+       cover all but the last 512 pairs that it passed
+     - A sub-stream that ran more than 512 pairs ahead before the other started overwrote its own stored
+       halves, and the other's first pairs then completed with the estimates of pair s+512 and no flag
+       (found in the RTL unit bench). A limit of 512 pairs from the sub-stream's own first pair, the first
+       fix, dropped pairs of a legal stream after a reset.
+     - DR-5, 3-1
+   * - A skipped range expires only when the other sub-stream has passed its end by at most 1,024 numbers
+     - A test over half the ``seq`` circle also removed ranges that the other sub-stream was far behind.
+     - 3-2

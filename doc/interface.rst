@@ -317,7 +317,8 @@ The estimator sends two sub-streams, cells (C) and estimates (E). Each carries a
 in ``seq`` order, index 0 before index 1. The two sub-streams may lead each other by up to 512 pairs,
 counting a half-received pair. A pair completes on its later beat, which is the second cell or the carrier-1
 estimate. When both last beats arrive in one cycle, that cycle completes the pair. Because both sub-streams
-are ordered, two completions are at least two cycles apart.
+are ordered, two completions are at least two cycles apart. The lead also holds across a reset, counted
+from the next pair that each sub-stream will send, whether or not it has sent a beat since the reset.
 
 A stream that keeps this contract sees every pair leave ``cmb_`` exactly L_C after its completion, and no
 flag. The rest of this section gives the outcome of every beat, including those that break it.
@@ -439,14 +440,11 @@ the rows for half 0 and half 1 apply to a started sub-stream.
 ORDER_X is CELL_ORDER for C and EST_ORDER for E. A not-started sub-stream has no ranges, so the start
 range is its only one. A range whose lo is the last added range's hi + 1 extends that range. An added or
 extended range wider than 511 numbers gives RESTART instead, and so does a new range while four ranges of
-X are live at the start of the cycle. The start range is exempt from the width rule only when it is added,
-so a gap right after it, while it is still live, restarts both sub-streams.
+X are live at the start of the cycle. The start range is exempt from the width rule and is never extended.
+A gap right after it is added as a range of its own.
 
 On RESTART, both sub-streams become not started, all ranges are cleared, half and poison become 0, and every
 beat of the cycle on both sub-streams is dropped. RESTART is then the only flag that the cycle sets.
-
-At the end of each cycle, a range of X is removed once Y has passed it, that is, when Y is started and
-(f_Y - hi - 1) mod 4096 < 2048.
 
 Fate of an accepted beat
 ------------------------
@@ -462,16 +460,17 @@ The region of ``seq`` s against Y, from Y's state before the cycle, decides what
    * - DONE
      - Y is started and (f_Y - s) mod 4096 is 1 to 1024. Y has passed s.
    * - AHEAD
-     - Y is started and (s - f_Y) mod 4096 is 0 to 511, or Y is not started and s lies 0 to 511 after
-       X's own first ``seq`` since it started. Y has not reached s, and the pair fits.
+     - Y is not started, or (s - f_Y) mod 4096 is 0 to 511. Y has not reached s.
    * - FAR
      - Otherwise. Storing the beat would make the lead exceed 512 pairs.
 
 DONE reaches 1,024 pairs back, not 512, because an overrunning sub-stream moves its frontier past the
 pairs that it drops. The other sub-stream's oldest pending pair then still completes, since every number
 that X passed without storing it lies in X's ranges. A start range of 1,024 numbers covers the same span
-before a sub-stream's first pair. While Y has not started, X may store 512 pairs from its own start and
-no more, so that no stored half is overwritten before Y can read it.
+before a sub-stream's first pair. While Y has not started, X stores every beat, however far it runs. Its
+start range slides behind it, so that Y can complete only the last 512 pairs that X stored intact. An older
+pair is dropped and flagged, as SKIPPED when it lies in the slid start range, or as OVERRUN when it lies
+outside the DONE window.
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +525,38 @@ only.
 
 The lead of 512 pairs is counted from the state before the cycle. A beat of pair f_Y + 512 is therefore an
 overrun even in the cycle in which pair f_Y completes, because 513 pairs would be held at that edge.
+
+Range update at the end of a cycle
+----------------------------------
+
+At the end of each cycle, after the order step and the fate of every beat, the ranges of each sub-stream
+X are updated in two steps, slide and then expiry. f and half are the values after the cycle, and Y is
+the other sub-stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Step
+     - Condition
+     - Effect
+   * - Slide
+     - Y was not started at the start of the cycle, X's first range is its start range, and
+       f_X - 513 + half_X is later than that range's hi.
+     - hi := f_X - 513 + half_X, lo := hi - 1023.
+   * - Expiry
+     - Y is started after the cycle, and (f_Y - hi - 1) mod 4096 < 1024.
+     - The range is removed.
+
+A number a is later than b when (a - b) mod 4096 is 1 to 2047. Every stored half overwrites the slot of
+the pair 512 below it. The slide therefore keeps X's start range over every pair that X passed, except the
+last 512 pairs whose halves are still intact. With half_X = 1, the index-0 half of pair f_X has already
+overwritten pair f_X - 512, so that pair is covered too. The range moves only in a cycle with an X beat,
+because f_X and half_X change only then. When Y starts in the same cycle, the expiry step tests the range
+after the slide.
+
+A range counts as passed only when Y is at most 1,024 numbers past its hi. A Y that is far behind a range
+has not passed it and keeps it live.
 
 Combined cells
 ==============

@@ -118,9 +118,11 @@ pair from the captured read data. The channel tag and ``seq`` always come from t
 index-0 beat never completes a pair.
 
 No address is written and read on one edge, and every stored half reaches its SRAM at least one edge before
-the read that needs it. The lead rule gives both facts. A beat is stored only when the other sub-stream has
-passed its ``seq`` or is less than 512 pairs behind it, so at most one live pair maps to each address, and a
-beat of pair s+512 is an overrun while pair s is still pending. A half is written at the edge after its beat
+the read that needs it. The lead rule gives both facts. Once both sub-streams have started, a beat is
+stored only when the other sub-stream has passed its ``seq`` or is less than 512 pairs behind it, so at most
+one live pair maps to each address, and a beat of pair s+512 is an overrun while pair s is still pending.
+Before the other sub-stream starts, a sub-stream stores every pair, and its start range slides so that only
+its last 512 intact pairs can complete. A half is written at the edge after its beat
 and read at the edge after the completing beat, which comes in a later cycle.
 
 Combiner arithmetic

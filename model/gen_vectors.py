@@ -307,7 +307,7 @@ def pair_order(rng):
     script = PairScript(PairSource(rng, BASE), lanes)
     driver.repeat_updates([BASE, OTHER])
 
-    # cells run 520 pairs from their own start before estimates start, so the last eight overrun
+    # cells run 520 pairs before estimates start, so the first eight pairs are skipped
     script.cells(3470, 520)
     script.estimates(3470, 520, idle=1042)
     script.sync(4)
@@ -372,6 +372,28 @@ def pair_order(rng):
     script.cells(seq, 520, idle=1042)
     script.sync(4)
     seq = seq_add(seq, 520)
+
+    # the other sub-stream starts in the cycle in which the leader's index-0 beat of pair s + 520 ends the
+    # start range at s + 8
+    # Starting at s + 8, the other sub-stream has that pair skipped and completes the next 512. Starting
+    # at s + 9, it completes every pair. Its first seq has the low ten bits all 0 or all 1, so that the
+    # expiry test in the same cycle depends on each of them.
+    for leading, behind, late in (("cell", "estimate", 0), ("estimate", "cell", 0),
+                                  ("cell", "estimate", 1), ("estimate", "cell", 1)):
+        script.both(seq, 2)
+        script.together(seq_add(seq, 602), 0)
+        script.sync(4)
+        seq = seq_add(seq, 700)
+        first = seq_add(seq, 8 + late)
+        seq = seq_add(seq, ((1023 if late else 0) - first) % 1024)
+        getattr(script, leading + "s")(seq, 520)
+        getattr(script, leading)(seq_add(seq, 520), 0)
+        getattr(script, behind + "s")(seq_add(seq, 8 + late), 513 - late, idle=1040)
+        script.lanes.pad()
+        getattr(script, leading)(seq_add(seq, 520), 1)
+        script.both(seq_add(seq, 521), 10, **{behind + "_idle": 1})
+        script.sync(4)
+        seq = seq_add(seq, 531)
 
     # settle with cells one pair ahead
     script.both(seq, 200, estimate_idle=2)
@@ -651,6 +673,23 @@ def pair_errors(rng):
         seq = seq_add(seq, 700)
     script.both(seq, 4)
     script.check(driver)
+
+    # estimates start 2,200 pairs ahead of the cells
+    # No range expires, because neither sub-stream has passed the other's, so the cells' gaps of 400 pairs
+    # merge and restart both sub-streams instead of completing pair 2,000 from estimates never written.
+    script.both(seq, 2)
+    script.together(seq_add(seq, 602), 0)
+    script.check(driver)
+    seq = seq_add(seq, 700)
+    script.cell(seq, 0)
+    script.cell(seq, 1)
+    script.idle(estimate=2)
+    script.estimate(seq_add(seq, 2200), 1)
+    script.idle(cell=1)
+    for step in range(1, 6):
+        script.cell(seq_add(seq, 400 * step), 0)
+    script.cell(seq_add(seq, 2000), 1)
+    script.check(driver)
     shift_out_status(driver)
     return driver
 
@@ -741,6 +780,29 @@ def reset_core(rng):
     lanes.cell.clear()
     lanes.estimate.clear()
     driver.ticks(40)
+
+    # reset with the cells 500 pairs ahead, then the cells pause while the estimates lead by 101 pairs
+    # The estimates store all 601 pairs before the first cell, and every pair from the cells' first on
+    # completes with no flag.
+    align(driver, 0, lanes)
+    core_reset_at(driver, driver.cycle, lanes)
+    driver.ticks(4)
+    load(driver, BASE, lanes)
+    script = PairScript(PairSource(rng, BASE), lanes)
+    first = 3300
+    script.cells(first, 1000)
+    script.estimates(first, 500, idle=1000)
+    line = driver.cycle + 2000
+    script.idle(cell=8 + 1202, estimate=8)
+    script.cells(seq_add(first, 1000), 200)
+    script.estimates(seq_add(first, 500), 800)
+    tick_until(driver, line, lanes)
+    if driver.ring_phase() == 3:
+        driver.tick(*lanes.pop())
+    core_reset_at(driver, driver.cycle, lanes)
+    load(driver, BASE, lanes)
+    read_flags(driver, lanes)
+    shift_out_status(driver)
     return driver
 
 

@@ -42,7 +42,6 @@ module pb_match (
   logic [1:0]            started;
   (* keep *) logic [1:0][1:0] started_range;
   logic [1:0][11:0]      frontier;
-  logic [1:0][11:0]      start_seq;
   logic [1:0]            half;
   logic [1:0]            poison;
   logic [1:0][2:0]       range_count;
@@ -63,7 +62,6 @@ module pb_match (
 
   // region against the other sub-stream
   logic [1:0][11:0] lead;
-  logic [1:0][11:0] own_lead;
   logic [1:0]       region_done;
   logic [1:0]       region_ahead;
   logic [1:0]       region_far;
@@ -85,6 +83,10 @@ module pb_match (
   logic [1:0]            range_add;
   logic [1:0][11:0]      new_low;
   logic [1:0][11:0]      new_high;
+  logic [1:0][11:0]      slide_high;
+  logic [1:0][11:0]      slide_low;
+  logic [1:0][11:0]      slide_step;
+  logic [1:0]            slide;
   logic [1:0]            extend;
   logic [1:0][11:0]      extended_span;
   logic [1:0]            too_wide;
@@ -95,6 +97,7 @@ module pb_match (
   logic [1:0][3:0][11:0] entry_high;
   logic [1:0][3:0]       passed;
   logic [1:0]            passed_new;
+  logic [1:0]            passed_slide;
   logic [1:0][3:0]       entry_keep;
   logic [1:0][2:0]       kept_count;
   logic [1:0][3:0][11:0] kept_low;
@@ -134,10 +137,7 @@ module pb_match (
     // place the beat against the other sub-stream
     assign lead[x] = beat_seq_cross[x] - frontier[Y];
     assign region_done[x] = started[Y] & (lead[x][11:10] == 2'b11);
-    // Before the other sub-stream starts, a sub-stream may store 512 pairs from its own start and no
-    // more, so that no stored half is overwritten before it can be read.
-    assign own_lead[x] = beat_seq_cross[x] - start_seq[x];
-    assign region_ahead[x] = started[Y] ? lead[x][11:9] == 3'b000 : !started[x] | own_lead[x][11:9] == 3'b000;
+    assign region_ahead[x] = !started[Y] | lead[x][11:9] == 3'b000;
     assign region_far[x] = !region_done[x] & !region_ahead[x];
 
     // look the beat up in the other sub-stream's skipped ranges
@@ -176,26 +176,48 @@ module pb_match (
     assign too_wide[x] = extended_span[x] >= (beat_index[x] ? 12'd511 : 12'd512);
     assign range_restart[x] = range_add[x] & (extend[x] ? too_wide[x] : range_count[x][2]);
 
+    // slide the start range while the other sub-stream has not started
+    // Each stored half overwrites the slot of the pair 512 below it, so the start range ends at
+    // f - 513 + half after the beat, which is seq - 512 for either index. Without a beat f and half
+    // hold, so the range can move only in a cycle with a beat.
+    assign slide_high[x] = beat_seq[x] - 12'd512;
+    assign slide_low[x] = beat_seq[x] - 12'd1535;
+    assign slide_step[x] = slide_high[x] - range_high[x][0];
+    assign slide[x] = beat_valid[x] & !started[Y] & start_kept[x] & slide_step[x] != 12'd0 & !slide_step[x][11];
+
     for (genvar r = 0; r < 4; r++) begin : entry
       assign range_live[x][r] = range_count[x] > 3'(r);
       assign entry_write[x][r] = range_add[x] & (extend[x] ? range_last[x] == 2'(r) : range_count[x] == 3'(r));
       assign entry_live[x][r] = range_live[x][r] | entry_write[x][r];
+    end
+
+    // A kept start range is entry 0, which no beat writes.
+    assign entry_low[x][0] = slide[x] ? slide_low[x] : entry_write[x][0] & !extend[x] ? new_low[x] : range_low[x][0];
+    assign entry_high[x][0] = slide[x] ? slide_high[x] : entry_write[x][0] ? new_high[x] : range_high[x][0];
+
+    for (genvar r = 1; r < 4; r++) begin : later_entry
       assign entry_low[x][r] = entry_write[x][r] & !extend[x] ? new_low[x] : range_low[x][r];
       assign entry_high[x][r] = entry_write[x][r] ? new_high[x] : range_high[x][r];
     end
 
     // drop the ranges that the other sub-stream passes in this cycle
-    // Each expiry copy of the valid selects one half of the frontier.
+    // A range counts as passed only within 1,024 numbers after its end, so a sub-stream far behind a
+    // range keeps it. Each expiry copy of the valid selects one half of the frontier.
     assign started_next[x] = started[x] | beat_valid[x];
     assign frontier_after[x][5:0] = beat_valid_expiry[x][0] ? frontier_next[x][5:0] : frontier[x][5:0];
     assign frontier_after[x][11:6] = beat_valid_expiry[x][1] ? frontier_next[x][11:6] : frontier[x][11:6];
 
     for (genvar r = 0; r < 4; r++) begin : expiry
-      assign passed[x][r] = frontier_after[Y] - range_high[x][r] - 12'd1 < 12'd2048;
-      assign entry_keep[x][r] = entry_live[x][r] & !(started_next[Y] & (entry_write[x][r] ? passed_new[x] : passed[x][r]));
+      assign passed[x][r] = frontier_after[Y] - range_high[x][r] - 12'd1 < 12'd1024;
     end
 
-    assign passed_new[x] = frontier_after[Y] - frontier_next[x] < 12'd2048;
+    assign passed_new[x] = frontier_after[Y] - frontier_next[x] < 12'd1024;
+    assign passed_slide[x] = frontier_after[Y] - slide_high[x] - 12'd1 < 12'd1024;
+    assign entry_keep[x][0] = entry_live[x][0] & !(started_next[Y] & (slide[x] ? passed_slide[x] : entry_write[x][0] ? passed_new[x] : passed[x][0]));
+
+    for (genvar r = 1; r < 4; r++) begin : later_expiry
+      assign entry_keep[x][r] = entry_live[x][r] & !(started_next[Y] & (entry_write[x][r] ? passed_new[x] : passed[x][r]));
+    end
 
     // close the gaps that the dropped ranges leave
     always_comb begin
@@ -218,7 +240,6 @@ module pb_match (
         started[x] <= 1'b0;
         started_range[x] <= 2'b00;
         frontier[x] <= 12'd0;
-        start_seq[x] <= 12'd0;
         half[x] <= 1'b0;
         poison[x] <= 1'b0;
       end else if (restart) begin
@@ -227,9 +248,6 @@ module pb_match (
         half[x] <= 1'b0;
         poison[x] <= 1'b0;
       end else if (beat_valid[x]) begin
-        if (!started[x]) begin
-          start_seq[x] <= beat_seq[x];
-        end
         started[x] <= 1'b1;
         started_range[x] <= 2'b11;
         frontier[x] <= frontier_next[x];

@@ -42,7 +42,6 @@ class SubStream:
         other.frontier = self.frontier
         other.half = self.half
         other.poison = self.poison
-        other.start = self.start
         other.ranges = list(self.ranges)
         return other
 
@@ -51,7 +50,6 @@ class SubStream:
         self.frontier = 0
         self.half = 0
         self.poison = 0
-        self.start = 0
         self.ranges = []
 
     def region(self, s):
@@ -93,7 +91,6 @@ def order_step(stream, index, s):
     # start a sub-stream
     if not stream.started:
         after.started = True
-        after.start = s
         if index == 0:
             after.ranges = [(seq_add(s, -WINDOW), seq_add(s, -1), True)]
             after.frontier = s
@@ -201,10 +198,6 @@ class PairBuffer:
             y = streams[other[name]]
             tag_error = name == "C" and beat["chan"] >= 12
             region = y.region(s)
-            # before the other sub-stream starts, hold this one to 512 pairs from its own start
-            if not y.started:
-                own_start = streams[name].start if streams[name].started else s
-                region = "AHEAD" if seq_distance(s, own_start) <= LEAD - 1 else "FAR"
             if kind == "accept0":
                 if tag_error:
                     events.add(FLAG_TAG)
@@ -245,15 +238,30 @@ class PairBuffer:
             self.reset()
             return {FLAG_RESTART}, [], None
 
-        # commit and expire passed ranges
+        # commit
         for name, (kind, after) in results.items():
             if name == "C":
                 self.cells = after
             else:
                 self.estimates = after
+        after_streams = {"C": self.cells, "E": self.estimates}
+
+        # slide the start range while the other sub-stream has not started
+        # Each stored half overwrites the slot of the pair 512 below it, so only the last 512 pairs that X
+        # passed stay intact. With half set, pair f - 512 has lost its index-0 half as well.
         for name in ("C", "E"):
-            stream = self.cells if name == "C" else self.estimates
-            y = self.estimates if name == "C" else self.cells
+            stream = after_streams[name]
+            if streams[other[name]].started or not stream.ranges or not stream.ranges[0][2]:
+                continue
+            high = seq_add(stream.frontier, stream.half - LEAD - 1)
+            if 1 <= seq_distance(high, stream.ranges[0][1]) <= SEQ_RANGE // 2 - 1:
+                stream.ranges[0] = (seq_add(high, 1 - WINDOW), high, True)
+
+        # expire the ranges that the other sub-stream has passed
+        # Only a pass of at most 1,024 numbers counts. A sub-stream far behind a range has not passed it.
+        for name in ("C", "E"):
+            stream = after_streams[name]
+            y = after_streams[other[name]]
             if y.started:
-                stream.ranges = [r for r in stream.ranges if seq_distance(y.frontier, seq_add(r[1], 1)) >= 2048]
+                stream.ranges = [r for r in stream.ranges if seq_distance(y.frontier, seq_add(r[1], 1)) >= WINDOW]
         return events, writes, completion

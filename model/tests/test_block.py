@@ -345,21 +345,96 @@ def test_gap_over_511_restarts():
     assert not driver.block.pairs.cells.started
 
 
-def test_leader_before_the_other_starts_is_held_to_512_pairs():
-    # estimates 1000..1599 arrive before any cell; only 1000..1511 may be stored
+def numbered_pair(seq):
+    """A pair whose estimate values follow its seq, so that a pair combined from another's half shows."""
+    cells, estimates = pair(seq)
+    estimates = tuple(dict(beat, h1_i=seq % 2000 - 1000, h2_q=(7 * seq + index) % 2000 - 1000)
+                      for index, beat in enumerate(estimates))
+    return cells, estimates
+
+
+def combined_values(seq, miso=1):
+    cells, estimates = numbered_pair(seq)
+    h = [((beat["h1_i"], beat["h1_q"]), (beat["h2_i"], beat["h2_q"])) for beat in estimates]
+    return list(nm.combine_pair((cells[0]["i"], cells[0]["q"]), (cells[1]["i"], cells[1]["q"]),
+                                h[0][0], h[0][1], h[1][0], h[1][1], miso))
+
+
+def completed_pairs(log):
+    """Seq and combined values of each completed pair, from its two output beats."""
+    beats = [out for out in log if out["cmb_valid"]]
+    assert [out["cmb_idx"] for out in beats] == [0, 1] * (len(beats) // 2)
+    return {first["cmb_seq"]: [(out["cmb_i"], out["cmb_q"], out["cmb_gain"]) for out in (first, second)]
+            for first, second in zip(beats[0::2], beats[1::2])}
+
+
+def test_leader_after_a_reset_stores_until_the_other_resumes():
+    # before the reset the cells are at pair 1000 and the estimates at 500
     driver = started()
-    for seq in range(1000, 1600):
-        cells, estimates = pair(seq)
-        estimates = [dict(beat, h1_i=seq % 2000) for beat in estimates]
+    for seq in range(1000):
+        cells, estimates = numbered_pair(seq)
+        driver.tick(cell=cells[0], estimate=estimates[0] if seq < 500 else None)
+        driver.tick(cell=cells[1], estimate=estimates[1] if seq < 500 else None)
+    driver.ticks(20)
+    driver.rst_n = 0
+    driver.ticks(2)
+    driver.rst_n = 1
+    driver.ticks(2)
+
+    # the estimates send 500..1100 while the cells pause, then the cells resume at 1000
+    start = driver.cycle
+    for seq in range(500, 1101):
+        cells, estimates = numbered_pair(seq)
         driver.tick(estimate=estimates[0])
         driver.tick(estimate=estimates[1])
-    assert driver.block.flags[FLAG_OVERRUN] == 1
-    completed = []
-    for seq in range(1000, 1620):
-        cells, estimates = pair(seq)
-        completed.extend(driver.tick(cell=cells[0]) for _ in range(1))
-        completed.append(driver.tick(cell=cells[1]))
-    completed.extend(outputs_after(driver, 14))
-    seqs = sorted({out["cmb_seq"] for out in completed if out["cmb_valid"]})
-    assert seqs == list(range(1000, 1512))
-    assert driver.block.flags[FLAG_SKIPPED] == 1
+    for seq in range(1000, 1101):
+        cells, estimates = numbered_pair(seq)
+        driver.tick(cell=cells[0])
+        driver.tick(cell=cells[1])
+    driver.ticks(14)
+    assert driver.block.flags == [0] * 8
+    completed = completed_pairs(driver.log[start:])
+    assert sorted(completed) == list(range(1000, 1101))
+
+    # the reset has cleared the configuration, so MISO is off
+    assert all(completed[seq] == combined_values(seq, miso=0) for seq in completed)
+
+
+def test_leader_600_ahead_lets_no_pair_complete_from_an_overwritten_half():
+    # estimates 0..599 overwrite the slots of pairs 0..87 before any cell arrives
+    driver = started()
+    for seq in range(600):
+        cells, estimates = numbered_pair(seq)
+        driver.tick(estimate=estimates[0])
+        driver.tick(estimate=estimates[1])
+    assert driver.block.flags[FLAG_OVERRUN] == 0
+    for seq in range(600):
+        cells, estimates = numbered_pair(seq)
+        driver.tick(cell=cells[0])
+        driver.tick(cell=cells[1])
+    driver.ticks(14)
+
+    # pairs 0..87 are skipped, the rest combine with their own estimates
+    completed = completed_pairs(driver.log)
+    assert sorted(completed) == list(range(88, 600))
+    assert all(completed[seq] == combined_values(seq) for seq in completed)
+    skipped = [entry for entry in driver.block.history if FLAG_SKIPPED in entry[2]]
+    assert len(skipped) == 88
+    assert driver.block.flags[FLAG_OVERRUN] == 0
+
+
+def test_range_stays_while_the_other_sub_stream_is_far_behind():
+    # the estimate start range lies 2,200 pairs ahead of the cells and must not expire
+    driver = started()
+    start = driver.cycle
+    beats = [("C", 0, 0), ("C", 1, 0), ("E", 1, 2200), ("C", 0, 400), ("C", 0, 800), ("C", 0, 1200),
+             ("C", 0, 1600), ("C", 0, 2000), ("C", 1, 2000)]
+    for name, index, seq in beats:
+        cells, estimates = numbered_pair(seq)
+        if name == "C":
+            driver.tick(cell=cells[index])
+        else:
+            driver.tick(estimate=estimates[index])
+    driver.ticks(14)
+    assert not any(out["cmb_valid"] for out in driver.log[start:])
+    assert driver.block.flags[FLAG_RESTART] == 1
