@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases
 through it. A second review, also by reading the plan and the requirements, found six more cases. A third
-review, of the pair-stream rules in the model and the RTL, found two more. The tables keep each failing
+review, by a reader who had only the requirements and the plan as changed by the first two reviews and by
+the design work, found five more. The tables keep each failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their test name, model tests by their function under model/tests, and layout checks by their
 record under runs/.
@@ -210,13 +211,42 @@ Third review
        most 1,024 numbers. In this case the ranges stay live, and the cells' gaps restart both sub-streams.
      - test_range_stays_while_the_other_sub_stream_is_far_behind, pair_errors
      - fixed
+   * - 3-3
+     - The requirements ask for about 32,000 standard cells. The first synthesis gave about 64,000, most of
+       them in the demapper's lanes: 18 gain-weighting multipliers of 17 x 12 bits, 18 squarers, the lane
+       points and 36 comparators of 21 bits. The window of nine points is the requirements' own, so the
+       count does not follow from K.
+     - high
+     - Not fixed. The plan's size was corrected to about 64,000, the locked ceiling, and the count is
+       listed as a missed target. Weighting each lane by the gain's mantissa and a shift, and taking the
+       lane points from a table per constellation, would save an estimated 10,000 or more cells, with a
+       change of the arithmetic in the model and the RTL.
+     - r01, synthesis cell count
+     - open
+   * - 3-4
+     - A core reset between an update's status sample and its load, released before the request reaches
+       the core, lets the load set configured again. The next update reads configured = 1, and the
+       interface said that such a reset would be found by it.
+     - low
+     - No design change, because the loaded configuration is in force. The interface now says that
+       configured = 1 shows the configuration in force but not that a reset happened.
+     - reset_core (update around a core reset)
+     - fixed
+   * - 3-5
+     - With estimates above 1,024 in magnitude, \|h1\|^2 + \|h2\|^2 exceeds 2^20 and ``cmb_gain`` saturates
+       at 4095 while ``cmb_i`` and ``cmb_q`` keep their scale, so the demapper sees the wrong scale.
+     - medium
+     - The interface now states the estimate range for an exact gain as a rule for the estimator. The
+       combiner's scaling is unchanged.
+     - pair_order (full-scale pairs saturate the gain)
+     - open
 
 Architecture changes
 ====================
 
 These changes to the architecture follow from the cases above or from faults found while the RTL and the
-model were written. They have not had a review of their own by readers outside the design work, which the
-requirements ask for and which is still open.
+model were written. The third review, by a reader outside the design work who had only the requirements
+and the plan, covered them, and its cases are in the table above.
 
 .. list-table::
    :header-rows: 1
