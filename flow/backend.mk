@@ -40,7 +40,7 @@ $(PNR)/5_route.odb: $(STAMPS)/route.sum
 # Scripted changes on the routed design
 eco: $(PNR)/6_final.odb
 
-$(STAMPS)/eco.sum: flow/eco.tcl flow/kit.tcl flow/scenes.tcl $(wildcard eco/fixes.tcl) $(PNR)/5_route.odb FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl flow/kit.tcl flow/scenes.tcl flow/ports.tcl $(wildcard eco/fixes.tcl) $(PNR)/5_route.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/6_final.odb: $(STAMPS)/eco.sum
 	$(call run_stage,eco)

@@ -30,18 +30,9 @@ foreach name [ports_matching $block {cin_* ein_* ret_*}] {
 if {[llength $input_buffers]} { remove_buffers {*}$input_buffers }
 
 # Buffer the ports
-# buffer_ports leaves out inputs under case analysis, so test_mode gets its buffer by hand; the scan enable
-# gets a whole tree from repair_design below.
+# test_mode and the resets get their buffers after the repairs below, and the scan enable gets a whole
+# tree from repair_design.
 buffer_ports -inputs -outputs
-
-# Buffer the inputs that buffer_ports leaves out
-# Inputs under case analysis and the reset inputs, which carry no input delay, get no buffer from it.
-foreach name {test_mode rst_n ring_rst_n} {
-    set port_net [[$block findBTerm $name] getNet]
-    set port_loads [$port_net getITerms]
-    if {[llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} continue
-    insert_buffer -buffer_cell sg13g2_buf_1 -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered
-}
 
 # Split the port buffers of wide inputs
 # An input register must see at most one buffer from its pin, and the kit's fanout limit of 8 would have
@@ -96,6 +87,18 @@ improve_placement
 
 # Repair limits that timing repair and annealing left, then legalize
 repair_design -case_ports
+
+# Buffer the inputs that buffer_ports leaves out or that the repairs stripped
+# Inputs under case analysis and the reset inputs carry no input delay, so buffer_ports skips some of them
+# and timing repair removes the buffers of others. Each gets one buffer here, kept from later repairs.
+foreach name {test_mode rst_n ring_rst_n} {
+    set port_net [[$block findBTerm $name] getNet]
+    set port_loads [$port_net getITerms]
+    if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+        insert_buffer -buffer_cell sg13g2_buf_1 -net $name -buffer_name ${name}_buffer -net_name ${name}_buffered
+    }
+    set_dont_touch [get_cells [[[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst] getName]]
+}
 detailed_placement
 foreach inst $port_registers { $inst setPlacementStatus PLACED }
 check_placement -verbose
