@@ -46,3 +46,21 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 996,920
+   * - `r04 <r04_signoff_pass.rst>`_
+     - commit 22b4fdf
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.683
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 988,521
+   * - `r05 <r05_signoff_pass_port_flops.rst>`_
+     - commit 7f88f20
+     - GDS, whole sign-off run, SIGNOFF PASS, own checks pass
+     - +0.951
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 991,898
