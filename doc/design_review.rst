@@ -29,7 +29,7 @@ First review
      - high
      - A completing beat is never written. In a tie, neither beat is, and the pair completes once.
      - pair_order, SRAM wrapper assertion
-     - open
+     - closed in r05
    * - DR-2
      - The metric had no per-component gain weighting, so unequal I and Q gains picked the wrong point and
        LLRs grew with the square of the gain.
@@ -37,20 +37,20 @@ First review
      - Each component's squared error is weighted by its own gain, and the noise scale is 1/sigma^2.
      - test_weighted_metric_picks_by_component_gain, test_weighting_decides_llr_signs,
        test_llr_grows_linearly_with_gain
-     - open
+     - closed in r05
    * - DR-3
      - Four multipliers gave one pair every four cycles, 60 Mcell/s against 91 needed.
      - high
      - Eight multipliers, each used for y0 and then y1, and two squarers.
      - workload (combiner throughput at least 119 Mcell/s)
-     - open
+     - closed in r05
    * - DR-4
      - A late end-of-block beat delayed a block's last symbol by a variable amount.
      - high
      - The end-of-block beat must follow the channel's last cell in the next cycle, or RET is set. The last
        symbol leaves 15 cycles after the last cell.
      - ret_protocol, workload
-     - open
+     - closed in r05
    * - DR-5
      - After a mid-traffic reset, a dropped beat or a long stall, pairs never received completed from stale
        SRAM words.
@@ -58,7 +58,7 @@ First review
      - Skipped ranges per sub-stream, set at the start and on every gap. A completion inside one is dropped
        and flagged, and a gap too wide to track restarts both sub-streams.
      - reset_core (lead of 300), pair_errors
-     - open
+     - closed in r05
    * - DR-6
      - A ring reset alone cleared the chain and let the core load zeros, or fired a new request at its
        release.
@@ -66,55 +66,55 @@ First review
      - The chain data have no reset, a request needs ``ring_upd`` seen low after the release, and no ring
        reset causes a load.
      - reset_ring
-     - open
+     - closed in r05
    * - DR-7
      - A core reset just before an update was hidden from the ring master, which then read the core as
        configured.
      - high
      - A configured bit, cleared by ``rst_n`` and set only by an accepted load.
      - reset_core
-     - open
+     - closed in r05
    * - DR-8
      - An overrunning beat wrote the address that a pending completion read on the same edge.
      - high
      - The lead is checked before the write, counting a half pair. An overrunning beat is dropped, flagged
        and skipped.
      - pair_order (leads 511, 512, 513), SRAM wrapper assertion
-     - open
+     - closed in r05
    * - DR-9
      - Configuration applied "as entered" had no defined meaning for a pair or symbol in flight during an
        update.
      - medium
      - Configuration is bound at a fixed cycle after the completing beat.
      - update_traffic
-     - open
+     - closed in r05
    * - DR-10
      - Several control registers outside the listed broadcasts drove 48 to about 160 loads.
      - medium
      - Every flop over 24 loads is duplicated in the RTL and kept through synthesis. Each mask flop drives
        at most 16 mask pins.
      - fanout check on the synthesized and routed netlists, runs/
-     - open
+     - closed in r05
    * - DR-11
      - At a width of 2,120 um the strips beside the SRAMs were 11.75 um, too narrow for the port flops.
      - high
      - The width is at least 2,240 um, with both tiers at least 70 um from the west and east core edges.
      - floorplan check, port flop distance after placement, runs/
-     - open
+     - closed in r05
    * - DR-12
      - The SRAM read margin was taken at the table's smallest slew and load, and overstated by about 0.9 ns.
      - medium
      - Figures corrected to 6.94 ns with derate. No logic between the SRAM pins and the capture flops,
        which clock no earlier than the SRAMs.
      - routed timing of the SRAM read paths, runs/
-     - open
+     - closed in r05
    * - Flags
      - The sticky flags could be cleared only by ``rst_n``, so flags set by a reset's own aftermath stayed
        set.
      - low
      - An update clears exactly the flags that its loaded status showed set.
      - update_traffic
-     - open
+     - closed in r05
 
 Second review
 =============
@@ -136,7 +136,7 @@ Second review
      - The candidate set is the nearest point plus the nearest opposite level per bit, so both values are
        always present.
      - test_every_bit_has_both_values_for_every_center, test_lanes_match_exhaustive_search
-     - open
+     - closed in r05
    * - 2-2
      - When one component fades (16-QAM, G_I = 1, G_Q = 4000, sent (-3, 1), I error of two standard
        deviations), the center from the rounded de-rotated point lands in the wrong half, and both sign
@@ -151,14 +151,14 @@ Second review
      - They are scan flops with the mux inside the flop cell. Only separate logic between pin and flop is
        forbidden, and their setup counts in the read margin.
      - scan shift simulation through every chain, routed timing of the SRAM read paths
-     - open
+     - closed in r05
    * - 2-4
      - The configured bit in an update's own status cannot show that this update was lost to a core reset
        after the status capture.
      - medium
      - The status loaded by the next update confirms the previous update.
      - reset_core
-     - open
+     - closed in r05
    * - 2-5
      - One skipped range per sub-stream cannot hold two gaps, so a completion in the first gap used stale
        estimates.
@@ -166,14 +166,14 @@ Second review
      - Up to four live ranges per sub-stream, each removed when the other sub-stream passes it. A fifth
        restarts both.
      - pair_errors (two gaps live at once)
-     - open
+     - closed in r05
    * - 2-6
      - The buffer held 511 pairs, not 512.
      - low
      - A lead of 512 is accepted. A beat in the cycle in which the oldest pair completes is an overrun,
        because 513 pairs would be held at that edge.
      - pair_order (leads 512 and 513)
-     - open
+     - closed in r05
 
 Third review
 ============
