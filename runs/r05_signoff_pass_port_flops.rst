@@ -75,3 +75,14 @@ The project's own checks on the same layout (``make -k layout-checks four-state`
 fanout at most 23 loads, farthest port register 45.6 um with one buffer, utilisation 57.9 %, TopMetal2
 spacing, clock insertion, skew and SRAM clock order at the three corners, eight chains of 806 (six), 807
 and 163 flops with a flush of each, and the four-state runs reset_both and reset_core.
+
+Repeat in the project's checkout
+================================
+
+``make signoff`` on commit c3c710b, whose flow and RTL equal those of 7f88f20 (only documents differ),
+rebuilt the design in the project's own build folder and gave the same figures (setup +0.95147 ns, hold
++0.039694 ns, 64,559 synthesized cells, 104.98 mW), with the lock compared and the record matched::
+
+    SIGNOFF PASS t2_comb_demap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks and the four-state runs that the target runs after it all passed.
