@@ -496,11 +496,23 @@ module t2_comb_demap_tb;
     end
   endtask
 
+  // check that an asserted rst_n clears both valids before the next clock edge
+  // The reset acts asynchronously, so a valid output register must fall within the half cycle after rst_n.
+  task automatic check_reset_assertion(input int cycle, input logic reset_before);
+    if (reset_before === 1'b1 && rst_n === 1'b0) begin
+      #1;
+      if (cmb_valid !== 1'b0 || llr_valid !== 1'b0) begin
+        fail($sformatf("cycle %0d: valids %b %b still high 1 ns after rst_n fell", cycle, cmb_valid, llr_valid));
+      end
+    end
+  endtask
+
   // compare, measure, then apply each line at the falling edge
   task automatic play_vectors();
     int progress_step;
     logic [WORD_BITS-1:0] expected;
     logic [WORD_BITS-1:0] care;
+    logic reset_before;
     $display("%s: %0d cycles at %.3f ns", test_name, length, period_ns);
     progress_step = length / 10 > 1000 ? length / 10 : 1000;
     for (int cycle = 0; cycle < length && !stopped; cycle++) begin
@@ -510,7 +522,9 @@ module t2_comb_demap_tb;
       compare_outputs(cycle, expected[OUT_BITS-1:0], care[OUT_BITS-1:0]);
       measure_combiner(cycle);
       measure_demapper(cycle);
+      reset_before = rst_n;
       apply_inputs(vectors[cycle * WORDS_PER_LINE]);
+      check_reset_assertion(cycle, reset_before);
       track_inputs(cycle);
       if (cycle > 0 && cycle % progress_step == 0) begin
         $display("%s: cycle %0d of %0d, %0d errors", test_name, cycle, length, error_count);
