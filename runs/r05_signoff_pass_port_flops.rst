@@ -86,3 +86,7 @@ rebuilt the design in the project's own build folder and gave the same figures (
     SIGNOFF PASS t2_comb_demap: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The own checks and the four-state runs that the target runs after it all passed.
+
+Commit 4cda2de adds a testbench check that both valid outputs fall within the half cycle after ``rst_n``
+falls. On the r05 layout and RTL, ``signoff run --only bench,coverage,mutants`` and ``--only gatesim``
+passed with it; the layout itself is unchanged.
