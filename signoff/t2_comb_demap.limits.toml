@@ -4,7 +4,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 standard cells
+cells = 64000                  # planned cells, twice the estimate of about 32,000; synthesis may reach 1.5 times this
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
@@ -143,3 +143,8 @@ min = 119.0
 [[goal]]
 figure = "bench_demap_msym_s"        # rotated symbols demapped per microsecond
 min = 119.0
+
+# Outline at RTL freeze: the die that 53 % utilisation gives to the design (2471.52 x 1243.62 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3074000
