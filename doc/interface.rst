@@ -24,9 +24,9 @@ register followed directly by an output register is L = 2.
    * - L_C = 11
      - The beat that completes a pair is in cycle k. Cell index 0 leaves in cycle k+10 and index 1 in cycle
        k+11.
-   * - L_D = 14
+   * - L_D = 15
      - The beat that completes a symbol (the cell that brings its Q, or the end-of-block beat) is in cycle
-       k. Its LLRs leave in cycle k+14. A block's last symbol therefore leaves 15 cycles after the block's
+       k. Its LLRs leave in cycle k+15. A block's last symbol therefore leaves 16 cycles after the block's
        last cell.
 
 Both latencies hold exactly for every beat. Signed fields are two's complement and gains are unsigned. Only

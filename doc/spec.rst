@@ -18,7 +18,7 @@ flags.
 
 Neither path can stall. The combiner takes one pair every two cycles (120 Mcell/s) and the demapper one
 symbol per cycle (120 Msym/s), against about 91 Mcell/s for twelve 8 MHz channels. Both latencies are fixed
-for every beat, with L_C = 11 and L_D = 14 cycles as defined in the interface specification, section
+for every beat, with L_C = 11 and L_D = 15 cycles as defined in the interface specification, section
 Conventions.
 
 Everything that you can observe at the ports, on the ring and in the flags is specified in the interface
@@ -212,35 +212,99 @@ the integer grid.
      - 4088
      - 256
 
-CS and SN are round(4096 cos) and round(4096 sin) of the angle. They are typed into the RTL and the model.
+CS and SN are round(4096 cos) and round(4096 sin) of the angle. They are typed into the RTL and the model,
+and they define the constellation: its point (a, b) lies at x_I = (a CS - b SN) / 4096 and
+x_Q = (a SN + b CS) / 4096 in grid units.
 
-Equalization
-------------
+The metric
+----------
 
-Each component is scaled by the reciprocal of its own gain, so that it lands on the integer grid in units
-of 1/64 (Q6 grid units). For a gain g, with g' = max(g, 1):
-
-1. p is the position of the leading one of g' (0 to 11), n = 11 - p, and mant = g' << n, so bit 11 of
-   mant is set.
-2. idx = mant[10:5], w = RW[m][idx] and s = 16 - n (5 to 16).
-3. yhat = sat13((y w + 2^(s-1)) >>> s), with sat13 clamping to [-4096, 4095].
-
-The reciprocal table is RW[m][idx] = floor(sqrt(E_m) 2^17 / (64 + idx + 0.5) + 0.5) for idx 0 to 63. Its
-words are unsigned and fit 15 bits (largest 26,496 for 256-QAM). A committed script generates the RTL
-include from this formula, and the include says that it is generated.
-
-De-rotation and center
-----------------------
-
-The equalized point is turned back by the constellation's angle:
+With yhat = sqrt(E) y / g, the equalized component in grid units, the max-log metric of point s = (a, b)
+is D(s) = g_I (yhat_I - x_I)^2 + g_Q (yhat_Q - x_Q)^2. Written with the rotation R and G = diag(g_I, g_Q),
 
 .. code-block:: text
 
-   u = (yhatI*CS + yhatQ*SN + 2048) >>> 12
-   v = (yhatQ*CS - yhatI*SN + 2048) >>> 12
+   D(s) = s' A s - 2 s' Y + (a term common to all points)
+   A = R' G R,   Y = sqrt(E) R' y
 
-Both fit 14 bits signed without saturation, because ``|yhat| <= 4096`` and CS + SN <= 5568. The center
-point is the nearest grid point, a0 = clamp(2 (u >>> 7) + 1, -(L-1), L-1), and b0 likewise from v.
+A holds only gains and constants, and Y is the received point turned back by the angle and scaled by
+sqrt(E): no component is divided by its gain. A faded component (g near 0) adds nothing to A and, since its
+y is small as well, little to Y, so the metric rests on the strong component alone. This is what lets a
+rotated constellation survive the loss of one component. The demapper computes M(s) = s' A s - 2 s' Y in
+fixed point and never forms yhat.
+
+Matched filter and gain matrix
+------------------------------
+
+Four constants per constellation come from CS and SN, each rounded half up: MC = round(sqrt(E) CS),
+MS = round(sqrt(E) SN), SS = round(SN^2 / 256) and CP = round(CS SN / 256). With F = 6 fractional bits and
+d = g_Q - g_I:
+
+.. code-block:: text
+
+   Y_a  = (y_I MC + y_Q MS + 2^5) >>> 6          Y_b  = (y_Q MC - y_I MS + 2^5) >>> 6
+   A_aa = (g_I 2^16 + d SS + 2^9) >>> 10         A_bb = (g_Q 2^16 - d SS + 2^9) >>> 10
+   A_ab = (d CP + 2^9) >>> 10
+
+M(a, b) = A_aa a^2 + 2 A_ab a b + A_bb b^2 - 2 Y_a a - 2 Y_b b. Using C^2 = 1 - S^2 keeps A to two
+products. M is 2^6 times the metric D in gain units, up to the common term.
+
+Center search
+-------------
+
+The center is the point of least M, found column by column. The enumerated axis p is I when g_Q >= g_I
+and Q otherwise, and q is the other axis, so that the division below is always by the stronger diagonal
+term A_qq (at least 0.76 of the larger gain). For a fixed p, M is a parabola in q with its minimum at
+q*(p) = (Y_q - A_pq p) / A_qq, and the best level of that column is q*(p) rounded to an odd level and
+clamped. Dividing M by A_qq and dropping terms common to all columns gives the cost of column p:
+
+.. code-block:: text
+
+   E(p) = (q*(p) - q(p))^2 + rho p^2 - 2 zeta p
+   eta = Y_q / A_qq,  kappa = A_pq / A_qq,  q*(p) = eta - kappa p
+   rho = A_pp / A_qq - kappa^2,  zeta = Y_p / A_qq - kappa eta
+
+The search evaluates all 16 columns p = -15, -13, ..., 15, marks those with |p| > L-1 invalid and takes the
+valid column of least E; among equal costs the lowest p wins. The center is (p, q(p)) on the axes as
+enumerated. In exact arithmetic this is the nearest point of all L x L; in fixed point it is the nearest
+point but for near ties (section Center search accuracy). With equal gains (kappa = 0) it reduces to the
+rounded de-rotated point.
+
+Division. A_qq' = max(A_qq, 1) has its leading one at bit t (0 to 17); n = 17 - t and mant = A_qq' << n, so
+bit 17 of mant is set. idx = mant[16:9] and the reciprocal table RT[idx] = floor(2^23 / (256 + idx + 0.5)
++ 0.5) gives 15-bit unsigned words (16,400 to 32,704). X / A_qq with 12 fractional bits is
+(X RT[idx] + 2^(h-1)) >>> h, with h = 20 - n. A committed script generates the RTL include from this
+formula, and the include says that it is generated.
+
+.. code-block:: text
+
+   eta    = sat18(Y_q  / A_qq)          kappa = A_pq / A_qq
+   offset = sat20(Y_p  / A_qq)          ratio = A_pp / A_qq
+   rho    = max(0, ratio - ((kappa^2 + 2^11) >>> 12))
+   zeta   = sat18(offset - ((kappa eta + 2^11) >>> 12))
+
+Saturating eta and zeta at 32 levels leaves the chosen column unchanged: beyond that every column's
+residual is saturated in the same direction, or the term 2 zeta p outweighs every other difference
+between neighbouring columns, so the search takes the same edge column.
+
+Columns, with 12 fractional bits:
+
+.. code-block:: text
+
+   qs(p)   = eta - kappa p
+   q(p)    = clamp(2 (qs >>> 13) + 1, -(L-1), L-1)
+   res(p)  = sat15(qs - q 2^12)                 (at most 4 levels either side)
+   E(p)    = ((res^2 + 2^11) >>> 12) + rho p^2 - 2 zeta p
+
+Center search accuracy
+~~~~~~~~~~~~~~~~~~~~~~
+
+A column's cost carries the error of the 8-bit reciprocal table and of the 12 fractional bits, about 10^-3
+of a level squared. Where two points lie that close in cost the search may take the second; their LLRs then
+differ by far less than one step. Such near ties are common only where one component is faded and the
+constellation is dense, because the L x L points then lie close together along the strong component. The
+model measures this against an exhaustive search (section Test plan); the figures are in the records of the
+sign-off runs.
 
 Candidate set
 -------------
@@ -273,38 +337,35 @@ bit 2i+1 is bit M-1-i of gr(j(b)), for i = 0 to M-1. As an example, the 16-QAM l
 the axis labels 00, 01, 11 and 10, so the center level 3 gets the opposite levels -1 for its MSB and 1 for
 its LSB.
 
-Metric
-------
+Lane metric
+-----------
 
-Each lane's point is rotated into Q6 grid units:
-
-.. code-block:: text
-
-   xI = (a*CS - b*SN + 32) >>> 6
-   xQ = (a*SN + b*CS + 32) >>> 6
-
-The metric D = (y_I - G_I x_I)^2 / G_I + (y_Q - G_Q x_Q)^2 / G_Q is computed in the equal form
-G (y/G - x)^2, per component in grid units:
+Each lane differs from the center (a0, b0) on one axis, by an even step delta. Then
 
 .. code-block:: text
 
-   eI  = yhatI - xI
-   e4I = sat11((eI + 2) >>> 2)
-   sqI = (e4I*e4I + 8) >> 4
-   DI  = (sqI*gI + 128) >> 8
+   M(a0 + delta, b0) - M(a0, b0) = delta (delta A_aa - 2 P_a),   P = Y - A s0
 
-DQ follows in the same way from yhatQ, xQ and gQ, and D = DI + DQ is 21 bits unsigned.
+and likewise on Q with A_bb and P_b. The noise scale ns enters once per symbol: A and Y are scaled and
+rounded at 2^11, so one LLR step is 2^12 in the scaled units, and the lanes need no further product by ns.
 
-For each bit b from 0 to 7 and each value v, Dmin_v[b] is the minimum of D over the valid lanes whose label
-has bit b equal to v. For b < 2M neither set is ever empty.
+.. code-block:: text
+
+   A'  = (A ns + 2^10) >>> 11     (A'_aa, A'_bb, A'_ab)      Y' = (Y ns + 2^10) >>> 11
+   P'_a = Y'_a - a0 A'_aa - b0 A'_ab                         P'_b = Y'_b - a0 A'_ab - b0 A'_bb
+   inner = sat19(delta A' - 2 P')                            T = sat19(delta inner)
+
+The center's T is 0. Saturating inner at 19 bits keeps T saturated with its sign, because |delta| >= 2.
+
+For each bit b from 0 to 7 and each value v, Tmin_v[b] is the minimum of T over the valid lanes (the center
+included) whose label has bit b equal to v. For b < 2M neither set is ever empty.
 
 LLR
 ---
 
-For b < 2M, diff = Dmin_1[b] - Dmin_0[b], t = diff ns, and llr_b = sat6((t + 4096) >>> 13), clamped to
-[-32, 31]. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely. With D in these units,
-one LLR step is one nat of the max-log metric when ns = 2^16 / (E v), where v is the noise variance per
-component on y divided by the gain.
+For b < 2M, llr_b = sat6((Tmin_1[b] - Tmin_0[b] + 2^11) >>> 12), clamped to [-32, 31]. For b >= 2M,
+llr_b = 0. A positive LLR means that bit 0 is more likely. One LLR step is one nat of the max-log metric
+when ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before.
 
 Fixed-point formats
 ===================
@@ -336,48 +397,66 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - ``cmb_gain``
      - unsigned 12
      - Round at 2^8, limit to 4095.
-   * - w (reciprocal)
+   * - Y_a, Y_b
+     - signed 24
+     - Round at 2^6, always fits (largest 7,246,992).
+   * - A_aa, A_bb
+     - unsigned 18
+     - Round at 2^10, always fits (largest 262,080).
+   * - A_ab
+     - signed 18
+     - Round at 2^10, always fits (largest 111,159 in magnitude).
+   * - RT (reciprocal)
      - unsigned 15
      - Table word.
-   * - y w
-     - signed 29
-     - Full precision.
-   * - yhat
+   * - eta
+     - signed 18
+     - Round at 2^h, saturate.
+   * - offset
+     - signed 20
+     - Round at 2^h, saturate.
+   * - kappa
      - signed 13
-     - Round at 2^s, saturate.
-   * - u, v
-     - signed 14
-     - Round at 2^12, always fits.
-   * - a0, b0, lane levels
+     - Round at 2^h, always fits (|kappa| below 0.56).
+   * - ratio, rho
+     - unsigned 14
+     - Round at 2^h, always fits (at most 1 plus rounding).
+   * - zeta
+     - signed 18
+     - Saturate.
+   * - qs
+     - signed 21
+     - Full precision.
+   * - q, a0, b0, lane levels
      - signed 5
      - Clamp to the constellation.
-   * - xI, xQ
-     - signed 12
-     - Round at 2^6, always fits (largest 1,018).
-   * - eI, eQ
-     - signed 14
+   * - res
+     - signed 15
+     - Saturate.
+   * - E
+     - signed 24
      - Full precision.
-   * - e4I, e4Q
-     - signed 11
-     - Round at 2^2, saturate.
-   * - sqI, sqQ
-     - unsigned 17
-     - Round at 2^4, always fits.
-   * - DI, DQ
-     - unsigned 20
-     - Round at 2^8, always fits.
-   * - D, Dmin
-     - unsigned 21
+   * - A'_aa, A'_bb
+     - unsigned 16
+     - Round at 2^11, always fits.
+   * - A'_ab
+     - signed 16
+     - Round at 2^11, always fits.
+   * - Y'_a, Y'_b
+     - signed 21
+     - Round at 2^11, always fits.
+   * - P'_a, P'_b
+     - signed 23
      - Full precision.
-   * - diff
-     - signed 22
-     - Full precision.
-   * - t = diff ns
-     - signed 30
+   * - inner, T, Tmin
+     - signed 19
+     - Saturate.
+   * - Tmin_1 - Tmin_0
+     - signed 20
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^13, saturate.
+     - Round at 2^12, saturate.
 
 Pipelines
 =========
@@ -435,7 +514,7 @@ Combiner, L_C = 11
 The y1 values follow one edge behind those of y0, so each multiplier is used in two consecutive cycles. The completing beat's own half stays in its register through cycle k+3, which is safe
 because completions are at least two cycles apart.
 
-Demapper, L_D = 14
+Demapper, L_D = 15
 ------------------
 
 .. list-table::
@@ -450,46 +529,48 @@ Demapper, L_D = 14
      - West input registers.
    * - k+2
      - ``dm_qdelay``
-     - Symbol (yI, gI, yQ, gQ, channel, first, last) with its bound constellation and noise scale,
-       per-channel state, RET flag.
+     - Symbol (yI, gI, yQ, gQ, channel, first, last) with its bound constellation and noise scale, per-channel state, RET flag.
    * - k+3
      - ``dm_center``
-     - Leading-one position, table word w and shift s of both gains.
+     - Y_a, Y_b, A_aa, A_bb, A_ab, the enumerated axis, the noise scale.
    * - k+4
      - ``dm_center``
-     - Products y w.
+     - A_pp, A_pq, Y_p, Y_q, the reciprocal word and shift of A_qq. A', Y' (scaled by ns).
    * - k+5
      - ``dm_center``
-     - yhat (shift, round, saturate).
+     - eta, kappa, ratio, offset.
    * - k+6
      - ``dm_center``
-     - u and v.
+     - eta, kappa, rho, zeta.
    * - k+7
-     - ``dm_cand``
-     - Center, lane levels (a, b) and labels.
+     - ``dm_search``
+     - q(p) and res(p) of every column.
    * - k+8
-     - ``dm_cand``
-     - Lane points xI and xQ.
+     - ``dm_search``
+     - E(p) of every column.
    * - k+9
-     - ``dm_dist``
-     - Errors e4I and e4Q of every lane.
+     - ``dm_search``
+     - The least of each group of four columns.
    * - k+10
-     - ``dm_dist``
-     - Squares sqI and sqQ.
+     - ``dm_search``
+     - Center (a0, b0).
    * - k+11
-     - ``dm_dist``
-     - Weighted components DI and DQ.
+     - ``dm_cand``
+     - Lane steps, validity and labels; P'_a, P'_b.
    * - k+12
-     - ``dm_min``
-     - D of every lane and the comparison of every pair of lanes.
+     - ``dm_dist``
+     - inner of every lane.
    * - k+13
-     - ``dm_min``
-     - Each bit's two minima and their difference.
+     - ``dm_dist``
+     - T of every lane.
    * - k+14
+     - ``dm_min``
+     - The comparison of every pair of lanes.
+   * - k+15
      - ``dm_llr``
-     - Noise scaling, rounding, saturation, ``llr_`` output registers.
+     - Each bit's two minima, their difference, rounding, saturation, ``llr_`` output registers.
 
-The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 15
+The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 16
 cycles after the block's last cell.
 
 Errors and configuration binding
@@ -747,7 +828,7 @@ Sizes and margins
    * - Pair buffer
      - 512 pairs, that is 1,024 cycles (8.5 us) of lead at full rate.
    * - Latencies
-     - L_C = 11 (limit 12), L_D = 14 (limit 16), a block's last symbol 15 cycles after its last cell
+     - L_C = 11 (limit 12), L_D = 15 (limit 16), a block's last symbol 16 cycles after its last cell
        (limit 16).
    * - SRAM read margin (estimate)
      - Clock to output 6.61 ns at the slow corner at a real slew and load (the table's corner reads

@@ -1,5 +1,6 @@
 # Testbench vector generator
 import argparse
+import math
 import pathlib
 import sys
 
@@ -7,7 +8,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from t2model import numerics, signals  # noqa: E402
+from t2model import signals  # noqa: E402
 from t2model.pairbuffer import seq_add  # noqa: E402
 from t2model.traffic import (OPERATING_SNR, Lanes, PairSource, ReturnSource, channel_variance,  # noqa: E402
                              interleave_blocks, run)
@@ -215,31 +216,19 @@ def return_traffic(rng, configuration, lengths, first_channel=0, second_lengths=
 
 
 def limit_cells():
-    """(y, gain) pairs of 256-QAM whose scaled product lies just past one overflow limit bit.
+    """(y, gain) pairs at the ends of the center search's ranges.
 
-    For limit bit k and each possible shift, the product plus its rounding bit is placed where bit 17 + k
-    is the only bit at or above the result's sign that differs from the sign.
+    Gains step through every leading-one position of A_qq, with table indexes at both ends of the
+    reciprocal table, and the values are full scale, so that eta, offset and zeta reach their saturation
+    limits and the residuals of the outer columns saturate.
     """
     cells = []
-    for bit in range(11):
-        for leading in sorted({0, bit // 2, bit}):
-            # a fixed mantissa below the leading one, so that the table index varies with the shift
-            gain = (1 << leading) | (0x5a5 >> (11 - leading))
-            index, shift = numerics.gain_normalise(gain)
-            weight = numerics.RECIPROCAL[3][index]
-            rounding = 1 << (shift - 1)
-            for sign in (1, -1):
-                low = 1 << (17 + bit)
-                span = 1 << (17 + leading)
-                for y in range(1, 8192):
-                    total = sign * y * weight + rounding
-                    if sign > 0 and low <= total < low + span:
-                        break
-                    if sign < 0 and -low - span <= total < -low:
-                        break
-                else:
-                    continue
-                cells.append((sign * y, gain))
+    for leading in range(12):
+        for gain in sorted({1 << leading, (2 << leading) - 1, (3 << leading) >> 1}):
+            if gain > 4095:
+                continue
+            for y in (8191, -8192, 4095, -4096, 1, -1):
+                cells.append((y, gain))
     return cells
 
 
@@ -257,6 +246,29 @@ def extreme_block(rng, channel, length, limits):
             y_i = int(rng.choice(values)) if rng.random() < 0.6 else int(rng.integers(-8192, 8192))
             y_q = int(rng.choice(values)) if rng.random() < 0.6 else int(rng.integers(-8192, 8192))
         beats.append({"valid": 1, "first": 1 if n == 0 else 0, "chan": channel, "gain": gain, "i": y_i, "q": y_q})
+    beats.append({"eob": 1, "chan": channel})
+    return beats
+
+
+def faded_block(rng, channel, length, m, variance, share):
+    """A block whose cells have unequal gains, a share of them faded to a gain of 0, 1 or 2.
+
+    Cell n carries the I of symbol n and the Q of symbol n - 1, so each faded cell erases one component of
+    two neighbouring symbols while their other components keep a strong gain.
+    """
+    points = [signals.unit_point(*signals.random_point(rng, m), m) for n in range(length)]
+    beats = []
+    for n in range(length):
+        if rng.random() < share:
+            gain = int(rng.integers(0, 3))
+        else:
+            gain = int(rng.integers(1500, 4096))
+        deviation = math.sqrt(max(gain, 1) * variance)
+        x_i = points[n][0]
+        x_q = points[n - 1][1]
+        beats.append({"valid": 1, "first": 1 if n == 0 else 0, "chan": channel, "gain": gain,
+                      "i": signals.clip(gain * x_i + rng.normal(0.0, deviation), 14),
+                      "q": signals.clip(gain * x_q + rng.normal(0.0, deviation), 14)})
     beats.append({"eob": 1, "chan": channel})
     return beats
 
@@ -929,6 +941,25 @@ def update_traffic(rng):
     return driver
 
 
+def deep_fade(rng):
+    """Unequal gains with one component of about a third of the symbols faded, all four constellations.
+
+    The noise is that of each channel's operating point at the mean gain; the strong components lie at
+    gains of 1,500 to 4,095, and the faded cells at 0 to 2.
+    """
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    blocks = []
+    for channel in range(12):
+        m = BASE[channel][0]
+        variance = channel_variance(m, OPERATING_SNR[m])
+        blocks.append(faded_block(rng, channel, 300, m, variance, 0.35))
+    lanes.ret.extend(interleave_blocks(blocks))
+    read_flags(driver, lanes)
+    return driver
+
+
 SCENARIOS = {
     "workload": workload,
     "pair_order": pair_order,
@@ -938,6 +969,7 @@ SCENARIOS = {
     "reset_ring": reset_ring,
     "reset_both": reset_both_case,
     "update_traffic": update_traffic,
+    "deep_fade": deep_fade,
 }
 
 

@@ -13,8 +13,8 @@ module t2_comb_demap_tb;
 
   // fixed latencies in cycles
   localparam int COMB_LATENCY = 11;
-  localparam int DEMAP_LATENCY = 14;
-  localparam int DEMAP_LAST_LATENCY = 15;
+  localparam int DEMAP_LATENCY = 15;
+  localparam int DEMAP_LAST_LATENCY = 16;
 
   // port-level tracking
   localparam int CHANNELS = 12;

@@ -8,8 +8,8 @@ from t2model.ring import STATUS_LOW, RingChain
 # Edges from a completion decision (edge k+2) to its results.
 CHECK_DELAY = 2
 COMBINED_DELAY = 6
-# Edges from the Q-delay stage (edge k+2) to the LLR output register (edge k+14).
-LLR_DELAY = 12
+# Edges from the Q-delay stage (edge k+2) to the LLR output register (edge k+15).
+LLR_DELAY = 13
 
 DATA_OUTPUTS = ("cmb_idx", "cmb_seq", "cmb_chan", "cmb_i", "cmb_q", "cmb_gain",
                 "llr_chan", "llr_first", "llr_last", "llr_mod", "llr_data")

@@ -11,9 +11,30 @@ ANGLE_DEGREES = (29.0, 16.8, 8.6, math.degrees(math.atan(1.0 / 16.0)))
 COSINE = (3582, 3921, 4050, 4088)
 SINE = (1986, 1184, 612, 256)
 
+# Metric constants derived from the rotation constants, with round half up:
+# MF_COSINE = round(sqrt(E) CS) and MF_SINE = round(sqrt(E) SN) for the matched filter,
+# SINE_SQUARED = round(SN^2 / 256) and COSINE_SINE = round(CS SN / 256) for the gain matrix.
+def _round_half_up(value):
+    return math.floor(value + 0.5)
+
+
+MF_COSINE = tuple(_round_half_up(math.sqrt(e) * c) for e, c in zip(ENERGY, COSINE))
+MF_SINE = tuple(_round_half_up(math.sqrt(e) * s) for e, s in zip(ENERGY, SINE))
+SINE_SQUARED = tuple(_round_half_up(s * s / 256.0) for s in SINE)
+COSINE_SINE = tuple(_round_half_up(c * s / 256.0) for c, s in zip(COSINE, SINE))
+
 LANES = 9
 LLR_BITS = 8
-D_MAX = (1 << 21) - 1
+COLUMNS = 16
+FRACTION = 6
+SEARCH_FRACTION = 12
+RECIPROCAL_BITS = 8
+RESIDUAL_BITS = 3
+TERM_BITS = 18
+SCALE_SHIFT = 5
+T_BITS = 19
+T_MAX = (1 << (T_BITS - 1)) - 1
+T_MIN = -(1 << (T_BITS - 1))
 
 
 def round_shift(value, shift):
@@ -28,15 +49,6 @@ def saturate(value, bits):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
     return max(low, min(high, value))
-
-
-def reciprocal_entry(m, index):
-    """One reciprocal table word from its defining formula."""
-    exact = math.sqrt(ENERGY[m]) * (1 << 17) / (64 + index + 0.5)
-    return math.floor(exact + 0.5)
-
-
-RECIPROCAL = tuple(tuple(reciprocal_entry(m, index) for index in range(64)) for m in range(4))
 
 
 # combine a pair
@@ -90,46 +102,110 @@ def combine_pair(r0, r1, h1c0, h2c0, h1c1, h2c1, miso):
     return narrow_cell(y0, g0), narrow_cell(y1, g1)
 
 
-# equalise the components
+# form the matched filter and the gain matrix
 
-def gain_normalise(g):
-    """Leading-one position, table index and shift of one component gain."""
-    g = max(g, 1)
-    leading = g.bit_length() - 1
-    n = 11 - leading
-    mantissa = g << n
-    index = (mantissa >> 5) & 63
-    shift = 16 - n
-    return index, shift
+def matched_filter(y_i, y_q, m):
+    """Y = sqrt(E) R^T y with four fractional bits: returns (Y_a, Y_b)."""
+    y_a = round_shift(y_i * MF_COSINE[m] + y_q * MF_SINE[m], 12 - FRACTION)
+    y_b = round_shift(y_q * MF_COSINE[m] - y_i * MF_SINE[m], 12 - FRACTION)
+    return y_a, y_b
 
 
-def equalise(y, g, m):
-    """Component scaled to Q6 grid units: returns (yhat, w, s, product)."""
-    index, shift = gain_normalise(g)
-    w = RECIPROCAL[m][index]
-    product = y * w
-    yhat = saturate(round_shift(product, shift), 13)
-    return yhat, w, shift, product
+def gain_matrix(g_i, g_q, m):
+    """A = R^T diag(g_I, g_Q) R with four fractional bits: returns (A_aa, A_bb, A_ab)."""
+    difference = g_q - g_i
+    a_aa = round_shift(g_i * 65536 + difference * SINE_SQUARED[m], 16 - FRACTION)
+    a_bb = round_shift(g_q * 65536 - difference * SINE_SQUARED[m], 16 - FRACTION)
+    a_ab = round_shift(difference * COSINE_SINE[m], 16 - FRACTION)
+    return a_aa, a_bb, a_ab
 
 
-# find the centre point
-
-def derotate(yhat_i, yhat_q, m):
-    """Received point turned back by the constellation's angle."""
-    u = (yhat_i * COSINE[m] + yhat_q * SINE[m] + 2048) >> 12
-    v = (yhat_q * COSINE[m] - yhat_i * SINE[m] + 2048) >> 12
-    return u, v
+def metric(a, b, matrix, filtered):
+    """M(a, b) = A_aa a^2 + 2 A_ab a b + A_bb b^2 - 2 Y_a a - 2 Y_b b, exact."""
+    a_aa, a_bb, a_ab = matrix
+    y_a, y_b = filtered
+    return a_aa * a * a + 2 * a_ab * a * b + a_bb * b * b - 2 * y_a * a - 2 * y_b * b
 
 
-def centre_level(u, m):
-    """Nearest odd level to a Q6 coordinate, clamped to the constellation."""
+# search the centre column by column
+
+def reciprocal_entry(index):
+    """RT[idx] = floor(2^(15 + RB) / (2^RB + idx + 0.5) + 0.5), 16 bits unsigned."""
+    return math.floor((1 << (15 + RECIPROCAL_BITS)) / ((1 << RECIPROCAL_BITS) + index + 0.5) + 0.5)
+
+
+RECIPROCAL = tuple(reciprocal_entry(index) for index in range(1 << RECIPROCAL_BITS))
+A_BITS = 12 + FRACTION
+
+
+def normalise(value):
+    """Table index and shift of an A_BITS-bit divisor, with value' = max(value, 1)."""
+    value = max(value, 1)
+    n = A_BITS - 1 - (value.bit_length() - 1)
+    mantissa = value << n
+    index = (mantissa >> (A_BITS - 1 - RECIPROCAL_BITS)) & ((1 << RECIPROCAL_BITS) - 1)
+    return index, 14 + A_BITS - n - SEARCH_FRACTION
+
+
+def divide(numerator, index, shift):
+    """numerator / divisor with SEARCH_FRACTION fractional bits, rounded half up."""
+    return round_shift(numerator * RECIPROCAL[index], shift)
+
+
+def search_terms(matrix, filtered, g_i, g_q):
+    """Per-symbol terms of the column search.
+
+    The enumerated axis p is I when g_Q >= g_I and Q otherwise; q is the other axis. Returns a dict with
+    the axis, eta = Y_q / A_qq, kappa = A_pq / A_qq, rho = (A_pp A_qq - A_pq^2) / A_qq^2 and
+    zeta = (Y_p A_qq - A_pq Y_q) / A_qq^2, all with SEARCH_FRACTION fractional bits.
+    """
+    a_aa, a_bb, a_ab = matrix
+    y_a, y_b = filtered
+    columns_on_i = g_q >= g_i
+    if columns_on_i:
+        a_pp, a_qq, y_p, y_q = a_aa, a_bb, y_a, y_b
+    else:
+        a_pp, a_qq, y_p, y_q = a_bb, a_aa, y_b, y_a
+    index, shift = normalise(a_qq)
+    limit = 8 + SEARCH_FRACTION
+    eta = saturate(divide(y_q, index, shift), TERM_BITS)
+    kappa = divide(a_ab, index, shift)
+    ratio = divide(a_pp, index, shift)
+    offset = saturate(divide(y_p, index, shift), limit)
+    rho = max(0, ratio - round_shift(kappa * kappa, SEARCH_FRACTION))
+    zeta = saturate(offset - round_shift(kappa * eta, SEARCH_FRACTION), TERM_BITS)
+    return {"columns_on_i": columns_on_i, "index": index, "shift": shift, "eta": eta, "kappa": kappa,
+            "rho": rho, "zeta": zeta}
+
+
+def column_levels():
+    """The sixteen column levels, -15 to 15."""
+    return tuple(range(-15, 16, 2))
+
+
+def column_cost(p, terms, m):
+    """Row level and cost E(p) of column p, eight fractional bits: returns (q, cost)."""
     top = LEVELS[m] - 1
-    return max(-top, min(top, 2 * (u >> 7) + 1))
+    q_star = terms["eta"] - terms["kappa"] * p
+    q = max(-top, min(top, 2 * (q_star >> (SEARCH_FRACTION + 1)) + 1))
+    residual = saturate(q_star - (q << SEARCH_FRACTION), RESIDUAL_BITS + SEARCH_FRACTION)
+    square = round_shift(residual * residual, SEARCH_FRACTION)
+    cost = square + terms["rho"] * p * p - 2 * terms["zeta"] * p
+    return q, cost
 
 
-def centre(u, v, m):
-    """Centre point (a0, b0) of the lane set."""
-    return centre_level(u, m), centre_level(v, m)
+def search_centre(terms, m):
+    """Centre (a0, b0): the column of least cost, the first of equal costs from -15 up."""
+    top = LEVELS[m] - 1
+    best = None
+    for p in column_levels():
+        if abs(p) > top:
+            continue
+        q, cost = column_cost(p, terms, m)
+        if best is None or cost < best[2]:
+            best = (p, q, cost)
+    p, q = best[0], best[1]
+    return (p, q) if terms["columns_on_i"] else (q, p)
 
 
 # build the candidate lanes
@@ -192,55 +268,68 @@ def lanes(a0, b0, m):
     return result
 
 
-# measure the lane distances
+# measure the lanes against the centre
 
-def lane_point(a, b, m):
-    """Rotated point of a lane in Q6 grid units."""
-    x_i = (a * COSINE[m] - b * SINE[m] + 32) >> 6
-    x_q = (a * SINE[m] + b * COSINE[m] + 32) >> 6
-    return x_i, x_q
-
-
-def component_distance(yhat, x, g):
-    """Weighted squared error of one component."""
-    error = yhat - x
-    error4 = saturate(round_shift(error, 2), 11)
-    square = (error4 * error4 + 8) >> 4
-    return (square * g + 128) >> 8
+def scale_terms(matrix, filtered, ns):
+    """A and Y scaled by the noise scale and rounded at 2^(5 + FRACTION): (A'_aa, A'_bb, A'_ab, Y'_a, Y'_b)."""
+    shift = SCALE_SHIFT + FRACTION
+    return tuple(round_shift(value * ns, shift) for value in (*matrix, *filtered))
 
 
-def distance(yhat_i, yhat_q, x_i, x_q, g_i, g_q):
-    """Lane distance D, 21 bits unsigned."""
-    return component_distance(yhat_i, x_i, g_i) + component_distance(yhat_q, x_q, g_q)
+def gradient(centre, scaled):
+    """P' = Y' - A' s0 at the centre s0: returns (P'_a, P'_b)."""
+    a0, b0 = centre
+    a_aa, a_bb, a_ab, y_a, y_b = scaled
+    return y_a - a0 * a_aa - b0 * a_ab, y_b - a0 * a_ab - b0 * a_bb
+
+
+def lane_step(step, weight, slope):
+    """Scaled metric change of a lane that moves one axis by step: step (step A' - 2 P'), saturated."""
+    inner = saturate(step * weight - 2 * slope, T_BITS)
+    return saturate(step * inner, T_BITS)
+
+
+def lane_values(lane_list, centre, scaled, slope):
+    """Scaled metric of every lane relative to the centre; the centre's is 0."""
+    a0, b0 = centre
+    weight_a, weight_b = scaled[0], scaled[1]
+    slope_a, slope_b = slope
+    values = []
+    for a, b, valid, label in lane_list:
+        if a != a0:
+            values.append(lane_step(a - a0, weight_a, slope_a))
+        elif b != b0:
+            values.append(lane_step(b - b0, weight_b, slope_b))
+        else:
+            values.append(0)
+    return values
 
 
 # reduce to LLRs
 
-def minimum_trees(distances, lane_list):
-    """Per-bit minima (dmin0, dmin1); an empty set reads D_MAX."""
-    dmin0 = [D_MAX] * LLR_BITS
-    dmin1 = [D_MAX] * LLR_BITS
-    for d, (a, b, valid, label) in zip(distances, lane_list):
+def minimum_trees(values, lane_list):
+    """Per-bit minima (tmin0, tmin1) over the valid lanes; an empty set reads T_MAX."""
+    tmin0 = [T_MAX] * LLR_BITS
+    tmin1 = [T_MAX] * LLR_BITS
+    for value, (a, b, valid, label) in zip(values, lane_list):
         if not valid:
             continue
         for bit in range(LLR_BITS):
             if (label >> bit) & 1:
-                dmin1[bit] = min(dmin1[bit], d)
+                tmin1[bit] = min(tmin1[bit], value)
             else:
-                dmin0[bit] = min(dmin0[bit], d)
-    return dmin0, dmin1
+                tmin0[bit] = min(tmin0[bit], value)
+    return tmin0, tmin1
 
 
-def llr_value(dmin0, dmin1, ns):
-    """One LLR: noise-scaled difference, rounded and saturated to 6 bits."""
-    difference = dmin1 - dmin0
-    scaled = difference * ns
-    return saturate((scaled + 4096) >> 13, 6)
+def llr_value(tmin0, tmin1):
+    """One LLR: the difference of the minima, rounded at 2^12 and saturated to 6 bits."""
+    return saturate(round_shift(tmin1 - tmin0, 12), 6)
 
 
-def llrs_from_minima(dmin0, dmin1, ns, m):
+def llrs_from_minima(tmin0, tmin1, m):
     used = 2 * BITS_PER_AXIS[m]
-    return [llr_value(dmin0[b], dmin1[b], ns) if b < used else 0 for b in range(LLR_BITS)]
+    return [llr_value(tmin0[b], tmin1[b]) if b < used else 0 for b in range(LLR_BITS)]
 
 
 def pack_llrs(llrs):
@@ -254,36 +343,35 @@ def pack_llrs(llrs):
 def demap_stages(y_i, g_i, y_q, g_q, m, ns):
     """Every intermediate of one rotated symbol, keyed by step name."""
     stages = {}
-    yhat_i, w_i, s_i, product_i = equalise(y_i, g_i, m)
-    yhat_q, w_q, s_q, product_q = equalise(y_q, g_q, m)
-    stages["w"] = (w_i, w_q)
-    stages["s"] = (s_i, s_q)
-    stages["product"] = (product_i, product_q)
-    stages["yhat"] = (yhat_i, yhat_q)
+    filtered = matched_filter(y_i, y_q, m)
+    matrix = gain_matrix(g_i, g_q, m)
+    stages["filtered"] = filtered
+    stages["matrix"] = matrix
 
-    # place the centre and lanes
-    u, v = derotate(yhat_i, yhat_q, m)
-    stages["uv"] = (u, v)
-    a0, b0 = centre(u, v, m)
-    stages["centre"] = (a0, b0)
-    lane_list = lanes(a0, b0, m)
+    # search the centre
+    terms = search_terms(matrix, filtered, g_i, g_q)
+    stages["terms"] = terms
+    centre = search_centre(terms, m)
+    stages["centre"] = centre
+    lane_list = lanes(*centre, m)
     stages["lanes"] = lane_list
 
-    # measure each lane
-    points = [lane_point(a, b, m) for a, b, valid, label in lane_list]
-    stages["points"] = points
-    distances = [distance(yhat_i, yhat_q, x_i, x_q, g_i, g_q) for x_i, x_q in points]
-    stages["distances"] = distances
+    # measure each lane against the centre
+    scaled = scale_terms(matrix, filtered, ns)
+    stages["scaled"] = scaled
+    slope = gradient(centre, scaled)
+    stages["slope"] = slope
+    values = lane_values(lane_list, centre, scaled, slope)
+    stages["values"] = values
 
     # take the minima and LLRs
-    dmin0, dmin1 = minimum_trees(distances, lane_list)
-    stages["dmin0"] = dmin0
-    stages["dmin1"] = dmin1
-    stages["llr"] = llrs_from_minima(dmin0, dmin1, ns, m)
+    tmin0, tmin1 = minimum_trees(values, lane_list)
+    stages["tmin0"] = tmin0
+    stages["tmin1"] = tmin1
+    stages["llr"] = llrs_from_minima(tmin0, tmin1, m)
     return stages
 
 
 def demap_symbol(y_i, g_i, y_q, g_q, m, ns):
     """The eight LLRs of one rotated symbol; bits above the constellation's are 0."""
     return demap_stages(y_i, g_i, y_q, g_q, m, ns)["llr"]
-

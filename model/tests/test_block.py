@@ -58,7 +58,7 @@ def test_combiner_latency_is_ten_and_eleven():
     assert (first["cmb_i"], first["cmb_q"], first["cmb_gain"]) == expected_cells(1)[0]
 
 
-def test_demapper_latency_is_fourteen():
+def test_demapper_latency_is_fifteen():
     driver = started()
     start = driver.cycle
     driver.tick(ret={"valid": 1, "first": 1, "chan": 2, "i": 500, "q": -300, "gain": 900})
@@ -66,7 +66,7 @@ def test_demapper_latency_is_fourteen():
     driver.tick(ret={"eob": 1, "chan": 2})
     log = outputs_after(driver, 20)
     valid = [start + 3 + n for n, out in enumerate(log) if out["llr_valid"]]
-    assert valid == [start + 1 + 14, start + 2 + 14]
+    assert valid == [start + 1 + 15, start + 2 + 15]
     last = log[valid[1] - start - 3]
     assert (last["llr_first"], last["llr_last"], last["llr_mod"]) == (0, 1, 1)
     assert last["llr_data"] == nm.pack_llrs(nm.demap_symbol(-200, 1100, -300, 900, 1, 100))

@@ -28,16 +28,6 @@ def test_rotation_constants_match_angles():
         assert nm.SINE[m] == round(4096 * math.sin(angle))
 
 
-def test_reciprocal_table_range():
-    assert nm.RECIPROCAL[0][0] == 2874
-    assert nm.RECIPROCAL[3][0] == 26496
-    for m in range(4):
-        row = nm.RECIPROCAL[m]
-        assert len(row) == 64
-        assert all(0 < value < 1 << 15 for value in row)
-        assert all(row[i] > row[i + 1] for i in range(63))
-
-
 def test_average_rounds_half_up():
     assert nm.average(1, 2) == 2
     assert nm.average(-1, -2) == -1
@@ -77,67 +67,134 @@ def test_gain_rounds_half_up():
     assert cell1[2] == 0
 
 
-def test_equalised_component_saturates():
-    assert nm.equalise(8191, 1, 3)[0] == 4095
-    assert nm.equalise(-8192, 1, 3)[0] == -4096
-    assert nm.equalise(0, 0, 0)[0] == 0
-
-
-def test_equalised_component_rounds_half_up():
-    # g = 2048 gives s = 16, so the product's bit 15 is the half
-    w = nm.RECIPROCAL[0][0]
-    for y in range(-200, 200):
-        product = y * w
-        expected = (product + 32768) // 65536
-        assert nm.equalise(y, 2048, 0)[0] == expected
-
-
-def test_gain_normalise_covers_every_width():
-    for g in range(0, 4096):
-        index, shift = nm.gain_normalise(g)
-        g1 = max(g, 1)
-        n = 11 - (g1.bit_length() - 1)
-        assert shift == 16 - n
-        assert index == ((g1 << n) >> 5) & 63
-        assert 5 <= shift <= 16
-
-
-def test_error_saturates_to_eleven_bits():
-    big = nm.component_distance(4095, -1100, 4095)
-    assert big == (((1023 * 1023 + 8) >> 4) * 4095 + 128) >> 8
-    small = nm.component_distance(-4096, 1100, 4095)
-    assert small == (((1024 * 1024 + 8) >> 4) * 4095 + 128) >> 8
-    assert big + small < 1 << 21
-
-
-def test_error_rounds_half_up():
-    assert nm.component_distance(2, 0, 256) == 0
-    assert nm.component_distance(-2, 0, 256) == 0
-    assert nm.component_distance(-3, 0, 256) == 0
-    assert nm.component_distance(16, 0, 256) == 1
-
-
-def test_llr_rounds_and_saturates():
-    assert nm.llr_value(0, 4096, 1) == 1
-    assert nm.llr_value(0, 4095, 1) == 0
-    assert nm.llr_value(4096, 0, 1) == 0
-    assert nm.llr_value(4097, 0, 1) == -1
-    assert nm.llr_value(0, nm.D_MAX, 255) == 31
-    assert nm.llr_value(nm.D_MAX, 0, 255) == -32
-
-
-def test_derotation_rounds_half_up():
-    # 2048 / 4096 is the half
-    for m in range(4):
-        u, v = nm.derotate(0, 0, m)
-        assert (u, v) == (0, 0)
-    u, v = nm.derotate(1, 0, 3)
-    assert u == (4088 + 2048) >> 12
-    assert v == (-256 + 2048) >> 12
-
-
 def test_pack_llrs_layout():
     word = nm.pack_llrs([1, -1, 0, 0, 0, 0, 0, -32])
     assert word & 63 == 1
     assert (word >> 6) & 63 == 63
     assert (word >> 42) & 63 == 32
+
+
+def test_metric_constants_follow_their_formulas():
+    for m in range(4):
+        root = math.sqrt(nm.ENERGY[m])
+        assert nm.MF_COSINE[m] == math.floor(root * nm.COSINE[m] + 0.5)
+        assert nm.MF_SINE[m] == math.floor(root * nm.SINE[m] + 0.5)
+        assert nm.SINE_SQUARED[m] == math.floor(nm.SINE[m] ** 2 / 256 + 0.5)
+        assert nm.COSINE_SINE[m] == math.floor(nm.COSINE[m] * nm.SINE[m] / 256 + 0.5)
+    assert nm.MF_COSINE == (5066, 12399, 26247, 53301)
+    assert nm.COSINE_SINE[3] == 4088
+
+
+def test_reciprocal_table_range():
+    assert len(nm.RECIPROCAL) == 256
+    assert nm.RECIPROCAL[0] == 32704
+    assert nm.RECIPROCAL[255] == 16400
+    assert all(0 < value < 1 << 15 for value in nm.RECIPROCAL)
+    assert all(nm.RECIPROCAL[i] > nm.RECIPROCAL[i + 1] for i in range(255))
+
+
+def test_normalise_covers_every_width():
+    for value in [0] + [1 << bit for bit in range(18)] + [(1 << bit) - 1 for bit in range(2, 19)] + [262080]:
+        index, shift = nm.normalise(value)
+        held = max(value, 1)
+        n = 17 - (held.bit_length() - 1)
+        assert (held << n) >> 17 == 1
+        assert index == ((held << n) >> 9) & 255
+        assert shift == 20 - n
+        assert 3 <= shift <= 20
+        # the division is within 2^-8 of exact
+        assert abs(nm.divide(held, index, shift) - 4096) <= 17
+
+
+def test_division_rounds_half_up():
+    index, shift = nm.normalise(1 << 17)
+    assert shift == 20
+    # RT[0] = 32704: x * 32704 / 2^20 lands on a half for x = 2^20 / 32704 * (k + 1/2) only rarely; check the rule
+    for x in range(-3000, 3000, 7):
+        assert nm.divide(x, index, shift) == (x * nm.RECIPROCAL[index] + (1 << 19)) >> 20
+
+
+def test_gain_matrix_rounds_half_up_and_stays_positive():
+    for m in range(4):
+        for g_i, g_q in ((0, 0), (4095, 0), (0, 4095), (4095, 4095), (1, 2), (2047, 3)):
+            a_aa, a_bb, a_ab = nm.gain_matrix(g_i, g_q, m)
+            d = g_q - g_i
+            assert a_aa == (g_i * 65536 + d * nm.SINE_SQUARED[m] + 512) >> 10
+            assert a_bb == (g_q * 65536 - d * nm.SINE_SQUARED[m] + 512) >> 10
+            assert a_ab == (d * nm.COSINE_SINE[m] + 512) >> 10
+            assert a_aa >= 0 and a_bb >= 0
+    # equal gains give a diagonal matrix
+    assert nm.gain_matrix(1000, 1000, 2) == (64000, 64000, 0)
+
+
+def fits(value, bits, signed):
+    if signed:
+        return -(1 << (bits - 1)) <= value < 1 << (bits - 1)
+    return 0 <= value < 1 << bits
+
+
+def extreme_symbols():
+    """Symbols at the ends of every input range, and a fixed draw between them."""
+    import random
+    draw = random.Random(11)
+    ys = (-8192, -8191, -1, 0, 1, 8191)
+    gains = (0, 1, 2, 3, 255, 2048, 4094, 4095)
+    for m in range(4):
+        for y_i in ys:
+            for y_q in ys:
+                for g_i in gains:
+                    for g_q in gains:
+                        yield y_i, g_i, y_q, g_q, m, 255
+    for _ in range(20000):
+        yield (draw.randint(-8192, 8191), draw.randint(0, 4095), draw.randint(-8192, 8191),
+               draw.randint(0, 4095), draw.randint(0, 3), draw.randint(0, 255))
+
+
+def test_intermediates_fit_their_formats():
+    # the widths that the specification, section Fixed-point formats, gives without saturation
+    for y_i, g_i, y_q, g_q, m, ns in extreme_symbols():
+        stages = nm.demap_stages(y_i, g_i, y_q, g_q, m, ns)
+        y_a, y_b = stages["filtered"]
+        a_aa, a_bb, a_ab = stages["matrix"]
+        terms = stages["terms"]
+        assert fits(y_a, 24, True) and fits(y_b, 24, True)
+        assert fits(a_aa, 18, False) and fits(a_bb, 18, False) and fits(a_ab, 18, True)
+        assert fits(terms["kappa"], 13, True)
+        assert fits(terms["rho"], 14, False)
+        assert fits(terms["zeta"], 18, True)
+        assert fits(terms["eta"], 18, True)
+        top = nm.LEVELS[m] - 1
+        for p in nm.column_levels():
+            q_star = terms["eta"] - terms["kappa"] * p
+            assert fits(q_star, 21, True)
+            q, cost = nm.column_cost(p, terms, m)
+            assert fits(cost, 24, True)
+            assert abs(q) <= top
+        scaled = stages["scaled"]
+        assert fits(scaled[0], 16, False) and fits(scaled[1], 16, False) and fits(scaled[2], 16, True)
+        assert fits(scaled[3], 21, True) and fits(scaled[4], 21, True)
+        assert fits(stages["slope"][0], 23, True) and fits(stages["slope"][1], 23, True)
+
+
+def test_ratio_never_exceeds_one_and_a_rounding():
+    for y_i, g_i, y_q, g_q, m, ns in extreme_symbols():
+        matrix = nm.gain_matrix(g_i, g_q, m)
+        terms = nm.search_terms(matrix, nm.matched_filter(y_i, y_q, m), g_i, g_q)
+        assert abs(terms["kappa"]) < 0.56 * 4096
+        assert terms["rho"] <= 4096 + 32
+
+
+def test_llr_rounds_and_saturates():
+    assert nm.llr_value(0, 2048) == 1
+    assert nm.llr_value(0, 2047) == 0
+    assert nm.llr_value(2048, 0) == 0
+    assert nm.llr_value(2049, 0) == -1
+    assert nm.llr_value(0, nm.T_MAX) == 31
+    assert nm.llr_value(nm.T_MAX, nm.T_MIN) == -32
+
+
+def test_lane_step_saturates_with_its_sign():
+    assert nm.lane_step(2, 0, 1 << 22) == nm.T_MIN
+    assert nm.lane_step(-2, 0, 1 << 22) == nm.T_MAX
+    assert nm.lane_step(30, 32767, 0) == nm.T_MAX
+    assert nm.lane_step(2, 100, 50) == 2 * (2 * 100 - 100)

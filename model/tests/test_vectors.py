@@ -9,7 +9,7 @@ from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
-             "reset_both", "update_traffic")
+             "reset_both", "update_traffic", "deep_fade")
 
 sys.path.insert(0, str(MODEL))
 import gen_vectors  # noqa: E402
