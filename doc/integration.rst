@@ -76,8 +76,21 @@ Scan
 The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 806 or 807 flops
 each, and chain 7 on ``ring_clk`` with 163 flops. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain
 i. In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz or slower.
-``scan_en`` opens every clock gate, and ``test_mode`` passes both resets straight to the flops. The SRAMs' BIST ports
-are tied inactive inside the block, so memory test needs no pin of yours.
+``scan_en`` opens every clock gate, and ``test_mode`` passes both resets straight to the flops.
+
+Memory test
+===========
+
+The block has no memory test path. Each SRAM macro has a BIST port set (clock, enables, address, data
+and bit mask on both sides, selected by its ``*_BIST_EN`` input), and the wrapper ties all of them
+inactive, so nothing outside the block can reach the five SRAMs except through the pair buffer's own
+write and read schedule, which no test can steer. Scan does not cover the arrays: it reaches only the
+flops at the SRAMs' pins.
+
+A chip that needs to test these memories would have to add, in a later revision of this block, a memory
+BIST controller (or a test access path from chip pins) that drives the macros' BIST ports, a test-mode
+select that hands the ports to it, a result or status output, and constraints and timing for that path.
+None of this exists here, and no memory test has been run on the block.
 
 Limits that the block relies on
 ===============================

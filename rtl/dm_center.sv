@@ -1,348 +1,305 @@
-// Demapper equalization and de-rotation
+// Demapper matched filter, gain matrix and center-search terms
 
 module dm_center (
-  input  logic            clk,
-  input  logic            rst_core_n,
-  input  logic            scan_en,
-  input  logic            symbol_valid,
-  input  logic [3:0]      symbol_channel,
-  input  logic            symbol_first,
-  input  logic            symbol_last,
-  input  logic [5:0][1:0] symbol_constellation_copy,
-  input  logic [7:0]      symbol_noise,
-  input  logic [13:0]     symbol_i,
-  input  logic [13:0]     symbol_q,
-  input  logic [11:0]     symbol_gain_i,
-  input  logic [11:0]     symbol_gain_q,
-  output logic            derotated_valid,
-  output logic [3:0]      derotated_channel,
-  output logic            derotated_first,
-  output logic            derotated_last,
-  output logic [2:0][1:0] derotated_constellation_copy,
-  output logic [7:0]      derotated_noise,
-  output logic [6:0]      derotated_u_coarse,
-  output logic [6:0]      derotated_v_coarse,
-  output logic [12:0]     derotated_yhat_i,
-  output logic [12:0]     derotated_yhat_q,
-  output logic [11:0]     derotated_gain_i,
-  output logic [11:0]     derotated_gain_q,
-  output logic [11:0]     derotated_cosine,
-  output logic [11:0]     derotated_sine
+  input  logic                clk,
+  input  logic                rst_core_n,
+  input  logic                scan_en,
+  input  logic                symbol_valid,
+  input  logic [3:0]          symbol_channel,
+  input  logic                symbol_first,
+  input  logic                symbol_last,
+  input  logic [5:0][1:0]     symbol_constellation_copy,
+  input  logic [7:0]          symbol_noise,
+  input  logic [13:0]         symbol_i,
+  input  logic [13:0]         symbol_q,
+  input  logic [11:0]         symbol_gain_i,
+  input  logic [11:0]         symbol_gain_q,
+  output logic                terms_valid,
+  output logic [3:0]          terms_channel,
+  output logic                terms_first,
+  output logic                terms_last,
+  output logic [1:0]          terms_constellation,
+  output logic                terms_columns_on_i,
+  output logic [1:0][17:0]    terms_eta_copy,
+  output logic [1:0][12:0]    terms_kappa_copy,
+  output logic [13:0]         terms_rho,
+  output logic [17:0]         terms_zeta,
+  output logic [15:0]         terms_weight_aa,
+  output logic [15:0]         terms_weight_bb,
+  output logic [15:0]         terms_weight_ab,
+  output logic [20:0]         terms_filter_a,
+  output logic [20:0]         terms_filter_b
 );
 
-  `include "dm_recip_table.svh"
+  `include "dm_tables.svh"
 
-  // bits that differ between the rotation constants
-  localparam logic [11:0] COSINE_VARYING = (ROTATION_COSINE[0] ^ ROTATION_COSINE[1])
-                                          | (ROTATION_COSINE[0] ^ ROTATION_COSINE[2])
-                                          | (ROTATION_COSINE[0] ^ ROTATION_COSINE[3]);
-  localparam logic [11:0] SINE_VARYING = (ROTATION_SINE[0] ^ ROTATION_SINE[1])
-                                        | (ROTATION_SINE[0] ^ ROTATION_SINE[2])
-                                        | (ROTATION_SINE[0] ^ ROTATION_SINE[3]);
-  localparam logic [11:0] COSINE_FIXED = ROTATION_COSINE[0] & ~COSINE_VARYING;
-
-  logic [1:0][13:0]      symbol_y;
-  logic [1:0][11:0]      symbol_gain;
-  logic                  weight_valid;
-  logic                  weight_clk;
-  logic [3:0]            weight_channel;
-  logic                  weight_first;
-  logic                  weight_last;
-  logic [1:0]            weight_constellation;
-  logic [7:0]            weight_noise;
-  logic                  product_valid;
-  logic                  product_clk;
-  logic [3:0]            product_channel;
-  logic                  product_first;
-  logic                  product_last;
-  logic [1:0]            product_constellation;
-  logic [7:0]            product_noise;
-  logic                  scaled_valid;
-  logic                  scaled_clk;
-  logic [3:0]            scaled_channel;
-  logic                  scaled_first;
-  logic                  scaled_last;
-  logic [1:0]            scaled_constellation;
-  logic [7:0]            scaled_noise;
-  logic [1:0][2:0][12:0] scaled_yhat_copy;
-  logic [1:0][11:0]      scaled_gain;
-  logic [1:0][11:0]      scaled_cosine_copy;
-  logic [1:0][11:0]      scaled_sine_copy;
-  logic signed [25:0]    product_u_cosine_fixed;
-  logic signed [25:0]    product_u_cosine;
-  logic signed [25:0]    product_u_sine;
-  logic signed [25:0]    product_v_cosine_fixed;
-  logic signed [25:0]    product_v_cosine;
-  logic signed [25:0]    product_v_sine;
-  logic signed [25:0]    sum_u;
-  logic signed [25:0]    sum_v;
-  logic [13:0]           u;
-  logic [13:0]           v;
-  logic                  derotated_clk;
-
-  // gather the components, I first
-  assign symbol_y[0] = symbol_i;
-  assign symbol_y[1] = symbol_q;
-  assign symbol_gain[0] = symbol_gain_i;
-  assign symbol_gain[1] = symbol_gain_q;
+  logic                       matrix_valid;
+  logic                       matrix_clk;
+  logic [3:0]                 matrix_channel;
+  logic                       matrix_first;
+  logic                       matrix_last;
+  logic [1:0]                 matrix_constellation;
+  logic [7:0]                 matrix_noise;
+  logic                       matrix_columns_on_i;
+  logic signed [23:0]         matrix_filter_a;
+  logic signed [23:0]         matrix_filter_b;
+  logic [17:0]                matrix_aa;
+  logic [17:0]                matrix_bb;
+  logic signed [17:0]         matrix_ab;
+  logic signed [12:0]         filter_sine;
+  logic signed [14:0]         gain_sine_squared;
+  logic signed [15:0]         gain_cosine_sine;
+  logic signed [12:0]         gain_difference;
+  logic signed [30:0]         sum_a;
+  logic signed [30:0]         sum_b;
+  logic signed [29:0]         sum_aa;
+  logic signed [29:0]         sum_bb;
+  logic signed [28:0]         sum_ab;
+  logic                       divisor_valid;
+  logic                       divisor_clk;
+  logic [3:0]                 divisor_channel;
+  logic                       divisor_first;
+  logic                       divisor_last;
+  logic [1:0]                 divisor_constellation;
+  logic                       divisor_columns_on_i;
+  logic [14:0]                divisor_reciprocal;
+  logic [4:0]                 divisor_shift;
+  logic [17:0]                divisor_pp;
+  logic signed [17:0]         divisor_pq;
+  logic signed [23:0]         divisor_filter_p;
+  logic signed [23:0]         divisor_filter_q;
+  logic [15:0]                divisor_weight_aa;
+  logic [15:0]                divisor_weight_bb;
+  logic [15:0]                divisor_weight_ab;
+  logic [20:0]                divisor_filter_a;
+  logic [20:0]                divisor_filter_b;
+  logic [17:0]                strong_term;
+  logic [17:0]                strong_nonzero;
+  logic [4:0]                 strong_lead;
+  logic [17:0]                strong_mantissa;
+  logic signed [26:0]         scaled_aa;
+  logic signed [26:0]         scaled_bb;
+  logic signed [26:0]         scaled_ab;
+  logic signed [32:0]         scaled_a;
+  logic signed [32:0]         scaled_b;
+  logic                       quotient_valid;
+  logic                       quotient_clk;
+  logic [3:0]                 quotient_channel;
+  logic                       quotient_first;
+  logic                       quotient_last;
+  logic [1:0]                 quotient_constellation;
+  logic                       quotient_columns_on_i;
+  logic signed [17:0]         quotient_eta;
+  logic signed [12:0]         quotient_kappa;
+  logic [13:0]                quotient_ratio;
+  logic signed [19:0]         quotient_offset;
+  logic [15:0]                quotient_weight_aa;
+  logic [15:0]                quotient_weight_bb;
+  logic [15:0]                quotient_weight_ab;
+  logic [20:0]                quotient_filter_a;
+  logic [20:0]                quotient_filter_b;
+  logic signed [39:0]         product_eta;
+  logic signed [33:0]         product_kappa;
+  logic signed [33:0]         product_ratio;
+  logic signed [39:0]         product_offset;
+  logic signed [39:0]         shifted_eta;
+  logic signed [33:0]         shifted_kappa;
+  logic signed [33:0]         shifted_ratio;
+  logic signed [39:0]         shifted_offset;
+  logic signed [39:0]         rounded_eta;
+  logic signed [33:0]         rounded_kappa;
+  logic signed [33:0]         rounded_ratio;
+  logic signed [39:0]         rounded_offset;
+  logic signed [25:0]         kappa_squared;
+  logic signed [30:0]         kappa_eta;
+  logic signed [20:0]         zeta_full;
+  logic signed [14:0]         rho_difference;
+  logic                       terms_clk;
+  (* keep *) logic [17:0]     terms_eta_low;
+  (* keep *) logic [17:0]     terms_eta_high;
+  (* keep *) logic [12:0]     terms_kappa_low;
+  (* keep *) logic [12:0]     terms_kappa_high;
 
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      weight_valid <= 1'b0;
-      product_valid <= 1'b0;
-      scaled_valid <= 1'b0;
-      derotated_valid <= 1'b0;
+      matrix_valid <= 1'b0;
+      divisor_valid <= 1'b0;
+      quotient_valid <= 1'b0;
+      terms_valid <= 1'b0;
     end else begin
-      weight_valid <= symbol_valid;
-      product_valid <= weight_valid;
-      scaled_valid <= product_valid;
-      derotated_valid <= scaled_valid;
+      matrix_valid <= symbol_valid;
+      divisor_valid <= matrix_valid;
+      quotient_valid <= divisor_valid;
+      terms_valid <= quotient_valid;
     end
   end
 
   // gate the stage registers
-  clk_gate weight_gate (
+  clk_gate matrix_gate (
     .clk(clk),
     .enable(symbol_valid),
     .test_enable(scan_en),
-    .gated_clk(weight_clk)
+    .gated_clk(matrix_clk)
   );
 
-  clk_gate product_gate (
+  clk_gate divisor_gate (
     .clk(clk),
-    .enable(weight_valid),
+    .enable(matrix_valid),
     .test_enable(scan_en),
-    .gated_clk(product_clk)
+    .gated_clk(divisor_clk)
   );
 
-  clk_gate scaled_gate (
+  clk_gate quotient_gate (
     .clk(clk),
-    .enable(product_valid),
+    .enable(divisor_valid),
     .test_enable(scan_en),
-    .gated_clk(scaled_clk)
+    .gated_clk(quotient_clk)
   );
 
-  clk_gate derotated_gate (
+  clk_gate terms_gate (
     .clk(clk),
-    .enable(scaled_valid),
+    .enable(quotient_valid),
     .test_enable(scan_en),
-    .gated_clk(derotated_clk)
+    .gated_clk(terms_clk)
   );
 
-  // pass the symbol fields along
-  always_ff @(posedge weight_clk) begin
-    weight_channel <= symbol_channel;
-    weight_first <= symbol_first;
-    weight_last <= symbol_last;
-    weight_constellation <= symbol_constellation_copy[0];
-    weight_noise <= symbol_noise;
+  // form the matched filter Y and the gain matrix A with six fractional bits
+  assign filter_sine = $signed({1'b0, MF_SINE[symbol_constellation_copy[1]]});
+  assign gain_sine_squared = $signed({1'b0, SINE_SQUARED[symbol_constellation_copy[2]]});
+  assign gain_cosine_sine = $signed({1'b0, COSINE_SINE[symbol_constellation_copy[3]]});
+  assign gain_difference = $signed({1'b0, symbol_gain_q}) - $signed({1'b0, symbol_gain_i});
+  assign sum_a = $signed(symbol_i) * $signed({1'b0, MF_COSINE[symbol_constellation_copy[0]]})
+               + $signed(symbol_q) * filter_sine
+               + 31'sd32;
+  assign sum_b = $signed(symbol_q) * $signed({1'b0, MF_COSINE[symbol_constellation_copy[4]]})
+               - $signed(symbol_i) * filter_sine
+               + 31'sd32;
+  assign sum_aa = $signed({2'b00, symbol_gain_i, 16'd0}) + gain_difference * gain_sine_squared + 30'sd512;
+  assign sum_bb = $signed({2'b00, symbol_gain_q, 16'd0}) - gain_difference * gain_sine_squared + 30'sd512;
+  assign sum_ab = gain_difference * gain_cosine_sine + 29'sd512;
+
+  always_ff @(posedge matrix_clk) begin
+    matrix_channel <= symbol_channel;
+    matrix_first <= symbol_first;
+    matrix_last <= symbol_last;
+    matrix_constellation <= symbol_constellation_copy[5];
+    matrix_noise <= symbol_noise;
+    matrix_columns_on_i <= symbol_gain_q >= symbol_gain_i;
+    matrix_filter_a <= sum_a[29:6];
+    matrix_filter_b <= sum_b[29:6];
+    matrix_aa <= sum_aa[27:10];
+    matrix_bb <= sum_bb[27:10];
+    matrix_ab <= sum_ab[27:10];
   end
 
-  always_ff @(posedge product_clk) begin
-    product_channel <= weight_channel;
-    product_first <= weight_first;
-    product_last <= weight_last;
-    product_constellation <= weight_constellation;
-    product_noise <= weight_noise;
-  end
+  // pick the enumerated axis and normalize the divisor A_qq
+  assign strong_term = matrix_columns_on_i ? matrix_bb : matrix_aa;
+  assign strong_nonzero = (strong_term == 18'd0) ? 18'd1 : strong_term;
 
-  always_ff @(posedge scaled_clk) begin
-    scaled_channel <= product_channel;
-    scaled_first <= product_first;
-    scaled_last <= product_last;
-    scaled_constellation <= product_constellation;
-    scaled_noise <= product_noise;
-  end
-
-  // equalize each component
-  for (genvar axis = 0; axis < 2; axis++) begin : component
-    logic [3:0]             leading;
-    logic [11:0]            normalized;
-    logic [14:0]            table_high;
-    logic [14:0]            table_middle;
-    logic [14:0]            table_low;
-    logic [13:0]            weight_y;
-    (* keep *) logic [14:0] weight_w;
-    (* keep *) logic [14:0] weight_w_sign;
-    logic [11:0]            weight_round;
-    logic [10:0]            weight_limit;
-    logic [11:0]            weight_gain;
-    logic [28:0]            magnitude;
-    logic [28:0]            correction;
-    logic [28:0]            product;
-    logic [11:0]            product_round;
-    logic [10:0]            product_limit;
-    logic [11:0]            product_gain;
-    logic [28:0]            sum;
-    logic [12:0]            window;
-    logic                   overflow;
-    logic [12:0]            yhat;
-
-    // find the leading one of the gain
-    // A zero gain is taken as 1, which gives the same table index and shift.
-    always_comb begin
-      leading = 4'd0;
-      for (int position = 1; position < 12; position++) begin
-        if (symbol_gain[axis][position]) begin
-          leading = 4'(position);
-        end
-      end
-    end
-
-    // normalize the gain and read the table in three slices
-    assign normalized = symbol_gain[axis] << (4'd11 - leading);
-    assign table_high = RECIP_WEIGHT[symbol_constellation_copy[3 * axis]][normalized[10:5]];
-    assign table_middle = RECIP_WEIGHT[symbol_constellation_copy[3 * axis + 1]][normalized[10:5]];
-    assign table_low = RECIP_WEIGHT[symbol_constellation_copy[3 * axis + 2]][normalized[10:5]];
-
-    // register the table word and the shift
-    // The shift s is 5 + leading. The rounding bit 2^(s-1) and the overflow limit (bits s+12 and up of
-    // the sum must equal its sign) are decoded here, ahead of their use.
-    always_ff @(posedge weight_clk) begin
-      weight_y <= symbol_y[axis];
-      weight_w <= {table_high[14:9], table_middle[8:4], table_low[3:0]};
-      weight_w_sign <= {table_high[14:9], table_middle[8:4], table_low[3:0]};
-      weight_round <= 12'd1 << leading;
-      weight_limit <= 11'h7ff << leading;
-      weight_gain <= symbol_gain[axis];
-    end
-
-    // multiply by the reciprocal
-    // The sign of y is applied as a subtraction, so that its register bit drives one row and not every
-    // row of the product. A copy of the table word feeds that row.
-    assign magnitude = weight_y[12:0] * weight_w;
-    assign correction = weight_y[13] ? {14'd0, weight_w_sign} : '0;
-
-    always_ff @(posedge product_clk) begin
-      product <= magnitude - (correction << 13);
-      product_round <= weight_round;
-      product_limit <= weight_limit;
-      product_gain <= weight_gain;
-    end
-
-    // round half up at the shift
-    assign sum = product + ({17'd0, product_round} << 4);
-
-    // select the 13 result bits at the shift
-    // The rounding bit is one-hot at the leading-one position, so it also selects the result bits.
-    always_comb begin
-      window = '0;
-      for (int position = 0; position < 12; position++) begin
-        window = window | ({13{product_round[position]}} & sum[position + 5 +: 13]);
-      end
-    end
-
-    // saturate to 13 bits
-    assign overflow = |((sum[27:17] ^ {11{sum[28]}}) & product_limit);
-    assign yhat = overflow ? {sum[28], {12{~sum[28]}}} : window;
-
-    // duplicate the scaled component, one copy per product
-    for (genvar copy = 0; copy < 3; copy++) begin : yhat_copy
-      (* keep *) logic [12:0] yhat_reg;
-
-      always_ff @(posedge scaled_clk) begin
-        yhat_reg <= yhat;
-      end
-
-      assign scaled_yhat_copy[axis][copy] = yhat_reg;
-    end
-
-    always_ff @(posedge scaled_clk) begin
-      scaled_gain[axis] <= product_gain;
-    end
-  end
-
-  // register the rotation constants for u and for v
-  // Only the bits that differ between the four constants are stored. The fixed cosine bits form a
-  // product of their own, and the fixed sine bits are all zero.
-  for (genvar copy = 0; copy < 2; copy++) begin : rotation_copy
-    for (genvar position = 0; position < 12; position++) begin : rotation_bit
-      if (COSINE_VARYING[position]) begin : cosine_stored
-        (* keep *) logic cosine_reg;
-
-        always_ff @(posedge scaled_clk) begin
-          cosine_reg <= ROTATION_COSINE[product_constellation][position];
-        end
-
-        assign scaled_cosine_copy[copy][position] = cosine_reg;
-      end else begin : cosine_fixed
-        assign scaled_cosine_copy[copy][position] = 1'b0;
-      end
-
-      if (SINE_VARYING[position]) begin : sine_stored
-        (* keep *) logic sine_reg;
-
-        always_ff @(posedge scaled_clk) begin
-          sine_reg <= ROTATION_SINE[product_constellation][position];
-        end
-
-        assign scaled_sine_copy[copy][position] = sine_reg;
-      end else begin : sine_fixed
-        assign scaled_sine_copy[copy][position] = ROTATION_SINE[0][position];
+  always_comb begin
+    strong_lead = 5'd0;
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
+      if (strong_nonzero[bit_index]) begin
+        strong_lead = 5'(bit_index);
       end
     end
   end
 
-  // de-rotate
-  assign product_u_cosine_fixed = $signed(scaled_yhat_copy[0][0]) * $signed({1'b0, COSINE_FIXED});
-  assign product_u_cosine = $signed(scaled_yhat_copy[0][1]) * $signed({1'b0, scaled_cosine_copy[0]});
-  assign product_u_sine = $signed(scaled_yhat_copy[1][2]) * $signed({1'b0, scaled_sine_copy[0]});
-  assign product_v_cosine_fixed = $signed(scaled_yhat_copy[1][0]) * $signed({1'b0, COSINE_FIXED});
-  assign product_v_cosine = $signed(scaled_yhat_copy[1][1]) * $signed({1'b0, scaled_cosine_copy[1]});
-  assign product_v_sine = $signed(scaled_yhat_copy[0][2]) * $signed({1'b0, scaled_sine_copy[1]});
-  assign sum_u = product_u_cosine_fixed + product_u_cosine + product_u_sine;
-  assign sum_v = product_v_cosine_fixed + product_v_cosine - product_v_sine;
+  assign strong_mantissa = strong_nonzero << (5'd17 - strong_lead);
 
-  // round half up to u and v
-  // Adding bit 11 after the shift equals adding 2048 before it.
-  assign u = sum_u[25:12] + 14'(sum_u[11]);
-  assign v = sum_v[25:12] + 14'(sum_v[11]);
+  // scale A and Y by the noise scale, rounding at 2^11
+  assign scaled_aa = $signed({1'b0, matrix_aa}) * $signed({1'b0, matrix_noise}) + 27'sd1024;
+  assign scaled_bb = $signed({1'b0, matrix_bb}) * $signed({1'b0, matrix_noise}) + 27'sd1024;
+  assign scaled_ab = matrix_ab * $signed({1'b0, matrix_noise}) + 27'sd1024;
+  assign scaled_a = matrix_filter_a * $signed({1'b0, matrix_noise}) + 33'sd1024;
+  assign scaled_b = matrix_filter_b * $signed({1'b0, matrix_noise}) + 33'sd1024;
 
-  // register the de-rotated point
-  // Only u >>> 7 and v >>> 7 are used, so the 7 bits below are not kept.
-  always_ff @(posedge derotated_clk) begin
-    derotated_channel <= scaled_channel;
-    derotated_first <= scaled_first;
-    derotated_last <= scaled_last;
-    derotated_noise <= scaled_noise;
-    derotated_u_coarse <= u[13:7];
-    derotated_v_coarse <= v[13:7];
-    derotated_yhat_i <= scaled_yhat_copy[0][0];
-    derotated_yhat_q <= scaled_yhat_copy[1][0];
-    derotated_gain_i <= scaled_gain[0];
-    derotated_gain_q <= scaled_gain[1];
+  always_ff @(posedge divisor_clk) begin
+    divisor_channel <= matrix_channel;
+    divisor_first <= matrix_first;
+    divisor_last <= matrix_last;
+    divisor_constellation <= matrix_constellation;
+    divisor_columns_on_i <= matrix_columns_on_i;
+    divisor_reciprocal <= RECIPROCAL[strong_mantissa[16:9]];
+    divisor_shift <= 5'd3 + strong_lead;
+    divisor_pp <= matrix_columns_on_i ? matrix_aa : matrix_bb;
+    divisor_pq <= matrix_ab;
+    divisor_filter_p <= matrix_columns_on_i ? matrix_filter_a : matrix_filter_b;
+    divisor_filter_q <= matrix_columns_on_i ? matrix_filter_b : matrix_filter_a;
+    divisor_weight_aa <= scaled_aa[26:11];
+    divisor_weight_bb <= scaled_bb[26:11];
+    divisor_weight_ab <= scaled_ab[26:11];
+    divisor_filter_a <= scaled_a[31:11];
+    divisor_filter_b <= scaled_b[31:11];
   end
 
-  // register the rotation constants for the lane points
-  // As above, only the differing bits are stored. The other bits of both outputs are zero.
-  for (genvar position = 0; position < 12; position++) begin : lane_rotation_bit
-    if (COSINE_VARYING[position]) begin : cosine_stored
-      always_ff @(posedge derotated_clk) begin
-        derotated_cosine[position] <= ROTATION_COSINE[scaled_constellation][position];
-      end
-    end else begin : cosine_fixed
-      assign derotated_cosine[position] = 1'b0;
-    end
+  // divide by A_qq: multiply by the table word, shift by h = 20 - n and round half up
+  // The rounding is ((x >>> (h - 1)) + 1) >>> 1, equal to (x + 2^(h - 1)) >>> h; h - 1 = strong_lead + 2.
+  assign product_eta = divisor_filter_q * $signed({1'b0, divisor_reciprocal});
+  assign product_kappa = divisor_pq * $signed({1'b0, divisor_reciprocal});
+  assign product_ratio = $signed({1'b0, divisor_pp}) * $signed({1'b0, divisor_reciprocal});
+  assign product_offset = divisor_filter_p * $signed({1'b0, divisor_reciprocal});
+  assign shifted_eta = product_eta >>> (divisor_shift - 5'd1);
+  assign shifted_kappa = product_kappa >>> (divisor_shift - 5'd1);
+  assign shifted_ratio = product_ratio >>> (divisor_shift - 5'd1);
+  assign shifted_offset = product_offset >>> (divisor_shift - 5'd1);
+  assign rounded_eta = (shifted_eta + 40'sd1) >>> 1;
+  assign rounded_kappa = (shifted_kappa + 34'sd1) >>> 1;
+  assign rounded_ratio = (shifted_ratio + 34'sd1) >>> 1;
+  assign rounded_offset = (shifted_offset + 40'sd1) >>> 1;
 
-    if (SINE_VARYING[position]) begin : sine_stored
-      always_ff @(posedge derotated_clk) begin
-        derotated_sine[position] <= ROTATION_SINE[scaled_constellation][position];
-      end
-    end else begin : sine_fixed
-      assign derotated_sine[position] = ROTATION_SINE[0][position];
-    end
+  always_ff @(posedge quotient_clk) begin
+    quotient_channel <= divisor_channel;
+    quotient_first <= divisor_first;
+    quotient_last <= divisor_last;
+    quotient_constellation <= divisor_constellation;
+    quotient_columns_on_i <= divisor_columns_on_i;
+    quotient_eta <= (rounded_eta > 40'sd131071) ? 18'sd131071
+                  : (rounded_eta < -40'sd131072) ? -18'sd131072
+                  : rounded_eta[17:0];
+    quotient_kappa <= rounded_kappa[12:0];
+    quotient_ratio <= rounded_ratio[13:0];
+    quotient_offset <= (rounded_offset > 40'sd524287) ? 20'sd524287
+                     : (rounded_offset < -40'sd524288) ? -20'sd524288
+                     : rounded_offset[19:0];
+    quotient_weight_aa <= divisor_weight_aa;
+    quotient_weight_bb <= divisor_weight_bb;
+    quotient_weight_ab <= divisor_weight_ab;
+    quotient_filter_a <= divisor_filter_a;
+    quotient_filter_b <= divisor_filter_b;
   end
 
-  // duplicate the constellation register
-  for (genvar copy = 0; copy < 3; copy++) begin : constellation_copy
-    (* keep *) logic [1:0] constellation_reg;
+  // form rho = ratio - kappa^2 (at least 0) and zeta = offset - kappa eta (saturated), rounding at 2^12
+  assign kappa_squared = (quotient_kappa * quotient_kappa + 26'sd2048) >>> 12;
+  assign kappa_eta = (quotient_kappa * quotient_eta + 31'sd2048) >>> 12;
+  assign zeta_full = 21'(quotient_offset) - 21'(kappa_eta);
+  assign rho_difference = $signed({1'b0, quotient_ratio}) - kappa_squared[14:0];
 
-    always_ff @(posedge derotated_clk) begin
-      constellation_reg <= scaled_constellation;
-    end
-
-    assign derotated_constellation_copy[copy] = constellation_reg;
+  always_ff @(posedge terms_clk) begin
+    terms_channel <= quotient_channel;
+    terms_first <= quotient_first;
+    terms_last <= quotient_last;
+    terms_constellation <= quotient_constellation;
+    terms_columns_on_i <= quotient_columns_on_i;
+    terms_eta_low <= quotient_eta;
+    terms_eta_high <= quotient_eta;
+    terms_kappa_low <= quotient_kappa;
+    terms_kappa_high <= quotient_kappa;
+    terms_rho <= rho_difference[14] ? 14'd0 : rho_difference[13:0];
+    terms_zeta <= (zeta_full > 21'sd131071) ? 18'sd131071
+                : (zeta_full < -21'sd131072) ? -18'sd131072
+                : zeta_full[17:0];
+    terms_weight_aa <= quotient_weight_aa;
+    terms_weight_bb <= quotient_weight_bb;
+    terms_weight_ab <= quotient_weight_ab;
+    terms_filter_a <= quotient_filter_a;
+    terms_filter_b <= quotient_filter_b;
   end
+
+  assign terms_eta_copy[0] = terms_eta_low;
+  assign terms_eta_copy[1] = terms_eta_high;
+  assign terms_kappa_copy[0] = terms_kappa_low;
+  assign terms_kappa_copy[1] = terms_kappa_high;
 
 endmodule

@@ -1,221 +1,209 @@
-// Demapper lane distances
+// Demapper lane metrics
 
 module dm_dist (
-  input  logic             clk,
-  input  logic             rst_core_n,
-  input  logic             scan_en,
-  input  logic             lane_valid,
-  input  logic [3:0]       lane_channel,
-  input  logic             lane_first,
-  input  logic             lane_last,
-  input  logic [1:0]       lane_constellation,
-  input  logic [7:0]       lane_noise,
-  input  logic [1:0][12:0] lane_yhat_i_copy,
-  input  logic [1:0][12:0] lane_yhat_q_copy,
-  input  logic [11:0]      lane_gain_i,
-  input  logic [11:0]      lane_gain_q,
-  input  logic [3:0]       lane_center_gray_i,
-  input  logic [3:0]       lane_center_gray_q,
-  input  logic [8:0][11:0] lane_point_i,
-  input  logic [8:0][11:0] lane_point_q,
-  output logic             distance_valid,
-  output logic [3:0]       distance_channel,
-  output logic             distance_first,
-  output logic             distance_last,
-  output logic [1:0]       distance_constellation,
-  output logic [7:0]       distance_noise,
-  output logic [8:0][19:0] distance_i,
-  output logic [8:0][19:0] distance_q,
-  output logic [3:0]       distance_center_gray_i,
-  output logic [3:0]       distance_center_gray_q,
-  output logic [3:1]       distance_level_active_i,
-  output logic [3:1]       distance_level_active_q
+  input  logic                 clk,
+  input  logic                 rst_core_n,
+  input  logic                 scan_en,
+  input  logic                 lane_valid,
+  input  logic [3:0]           lane_channel,
+  input  logic                 lane_first,
+  input  logic                 lane_last,
+  input  logic [1:0]           lane_constellation,
+  input  logic [3:1]           lane_active,
+  input  logic [3:0]           lane_gray_i,
+  input  logic [3:0]           lane_gray_q,
+  input  logic [1:0][3:0][4:0] lane_step_i_copy,
+  input  logic [1:0][3:0][4:0] lane_step_q_copy,
+  input  logic [1:0][15:0]     lane_weight_aa_copy,
+  input  logic [1:0][15:0]     lane_weight_bb_copy,
+  input  logic [22:0]          lane_slope_a,
+  input  logic [22:0]          lane_slope_b,
+  output logic                 value_valid,
+  output logic [3:0]           value_channel,
+  output logic                 value_first,
+  output logic                 value_last,
+  output logic [1:0]           value_constellation,
+  output logic [3:1]           value_active_i,
+  output logic [3:1]           value_active_q,
+  output logic [3:0]           value_gray_i,
+  output logic [3:0]           value_gray_q,
+  output logic [3:0][8:0]      value_i,
+  output logic [3:0][8:0]      value_q
 );
 
-  logic                  error_valid;
-  logic                  error_clk;
-  logic [3:0]            error_channel;
-  logic                  error_first;
-  logic                  error_last;
-  logic [1:0]            error_constellation;
-  logic [7:0]            error_noise;
-  logic [11:0]           error_gain_i;
-  logic [11:0]           error_gain_q;
-  logic [3:0]            error_center_gray_i;
-  logic [3:0]            error_center_gray_q;
-  logic [8:0][10:0]      error_i;
-  logic [8:0][10:0]      error_q;
-  logic                  square_valid;
-  logic                  square_clk;
-  logic [3:0]            square_channel;
-  logic                  square_first;
-  logic                  square_last;
-  logic [1:0]            square_constellation;
-  logic [7:0]            square_noise;
-  logic [3:0]            square_center_gray_i;
-  logic [3:0]            square_center_gray_q;
-  logic [8:0][16:0]      square_i;
-  logic [8:0][16:0]      square_q;
-  logic [8:0][11:0]      square_gain_i_copy;
-  logic [8:0][11:0]      square_gain_q_copy;
-  logic [3:1]            level_active;
-  (* keep *) logic [3:1] level_active_i_reg;
-  (* keep *) logic [3:1] level_active_q_reg;
-  logic                  distance_clk;
+  logic                  inner_valid;
+  logic                  inner_clk;
+  logic [3:0]            inner_channel;
+  logic                  inner_first;
+  logic                  inner_last;
+  logic [1:0]            inner_constellation;
+  logic [3:1]            inner_active;
+  logic [3:0]            inner_gray_i;
+  logic [3:0]            inner_gray_q;
+  logic [1:0][3:0][4:0]  inner_step_i_copy;
+  logic [1:0][3:0][4:0]  inner_step_q_copy;
+  logic [3:0][18:0]      inner_i;
+  logic [3:0][18:0]      inner_q;
+  logic                  value_clk;
+  (* keep *) logic [3:1] active_i_reg;
+  (* keep *) logic [3:1] active_q_reg;
 
-  // register the error stage control
+  // register the inner stage control
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      error_valid <= 1'b0;
+      inner_valid <= 1'b0;
     end else begin
-      error_valid <= lane_valid;
+      inner_valid <= lane_valid;
     end
   end
 
-  clk_gate error_gate (
+  clk_gate inner_gate (
     .clk(clk),
     .enable(lane_valid),
     .test_enable(scan_en),
-    .gated_clk(error_clk)
+    .gated_clk(inner_clk)
   );
 
-  always_ff @(posedge error_clk) begin
-    error_channel <= lane_channel;
-    error_first <= lane_first;
-    error_last <= lane_last;
-    error_constellation <= lane_constellation;
-    error_noise <= lane_noise;
-    error_gain_i <= lane_gain_i;
-    error_gain_q <= lane_gain_q;
-    error_center_gray_i <= lane_center_gray_i;
-    error_center_gray_q <= lane_center_gray_q;
+  always_ff @(posedge inner_clk) begin
+    inner_channel <= lane_channel;
+    inner_first <= lane_first;
+    inner_last <= lane_last;
+    inner_constellation <= lane_constellation;
+    inner_active <= lane_active;
+    inner_gray_i <= lane_gray_i;
+    inner_gray_q <= lane_gray_q;
   end
 
-  // subtract the lane points, round to a quarter and saturate to 11 bits
-  for (genvar lane = 0; lane < 9; lane++) begin : error_lane
-    logic [12:0]        yhat_i;
-    logic [12:0]        yhat_q;
-    logic signed [13:0] difference_i;
-    logic signed [13:0] difference_q;
-    logic signed [13:0] rounded_i;
-    logic signed [13:0] rounded_q;
-    logic               overflow_i;
-    logic               overflow_q;
+  // form the inner term of every lane and saturate it to 19 bits
+  // With the half step h = delta / 2, inner = sat19(delta A' - 2 P') = sat19(2 (h A' - P')), and 2 s fits
+  // 19 bits exactly when s fits 18. Lane p of I uses A'_aa and P'_a, lane p of Q A'_bb and P'_b. Lane
+  // p's half step lies in -2^p to 2^p, so its p+2 low bits carry it and the upper port bits repeat the
+  // sign. The product is formed in two halves of the weight, each with its own copy of the half step.
+  for (genvar p = 0; p < 4; p++) begin : inner_lane
+    logic signed [p + 1:0] step_low_i;
+    logic signed [p + 1:0] step_low_q;
+    logic signed [p + 1:0] step_high_i;
+    logic signed [p + 1:0] step_high_q;
+    logic [15:0]           weight_i;
+    logic [15:0]           weight_q;
+    logic signed [23:0]    product_low_i;
+    logic signed [23:0]    product_low_q;
+    logic signed [23:0]    product_high_i;
+    logic signed [23:0]    product_high_q;
+    logic signed [23:0]    sum_i;
+    logic signed [23:0]    sum_q;
+    logic                  overflow_i;
+    logic                  overflow_q;
 
-    assign yhat_i = lane_yhat_i_copy[lane / 5];
-    assign yhat_q = lane_yhat_q_copy[lane / 5];
-    assign difference_i = {yhat_i[12], yhat_i} - {{2{lane_point_i[lane][11]}}, lane_point_i[lane]} + 14'sd2;
-    assign difference_q = {yhat_q[12], yhat_q} - {{2{lane_point_q[lane][11]}}, lane_point_q[lane]} + 14'sd2;
-    assign rounded_i = difference_i >>> 2;
-    assign rounded_q = difference_q >>> 2;
-    assign overflow_i = rounded_i[13:10] != {4{rounded_i[13]}};
-    assign overflow_q = rounded_q[13:10] != {4{rounded_q[13]}};
+    assign step_low_i = lane_step_i_copy[0][p][p + 1:0];
+    assign step_low_q = lane_step_q_copy[0][p][p + 1:0];
+    assign step_high_i = lane_step_i_copy[1][p][p + 1:0];
+    assign step_high_q = lane_step_q_copy[1][p][p + 1:0];
+    assign weight_i = lane_weight_aa_copy[p / 2];
+    assign weight_q = lane_weight_bb_copy[p / 2];
+    assign product_low_i = step_low_i * $signed({1'b0, weight_i[7:0]});
+    assign product_low_q = step_low_q * $signed({1'b0, weight_q[7:0]});
+    assign product_high_i = step_high_i * $signed({1'b0, weight_i[15:8]});
+    assign product_high_q = step_high_q * $signed({1'b0, weight_q[15:8]});
+    assign sum_i = product_low_i + (product_high_i <<< 8) - $signed({lane_slope_a[22], lane_slope_a});
+    assign sum_q = product_low_q + (product_high_q <<< 8) - $signed({lane_slope_b[22], lane_slope_b});
+    assign overflow_i = sum_i[23:17] != {7{sum_i[23]}};
+    assign overflow_q = sum_q[23:17] != {7{sum_q[23]}};
 
-    always_ff @(posedge error_clk) begin
-      error_i[lane] <= overflow_i ? {rounded_i[13], {10{~rounded_i[13]}}} : rounded_i[10:0];
-      error_q[lane] <= overflow_q ? {rounded_q[13], {10{~rounded_q[13]}}} : rounded_q[10:0];
+    always_ff @(posedge inner_clk) begin
+      inner_i[p] <= overflow_i ? {sum_i[23], {18{~sum_i[23]}}} : {sum_i[17:0], 1'b0};
+      inner_q[p] <= overflow_q ? {sum_q[23], {18{~sum_q[23]}}} : {sum_q[17:0], 1'b0};
     end
   end
 
-  // register the square stage control
+  // keep the half steps for the value stage, one copy per half of the inner term
+  for (genvar copy = 0; copy < 2; copy++) begin : step_copy
+    for (genvar p = 0; p < 4; p++) begin : step_lane
+      (* keep *) logic [p + 1:0] step_i_reg;
+      (* keep *) logic [p + 1:0] step_q_reg;
+
+      always_ff @(posedge inner_clk) begin
+        step_i_reg <= lane_step_i_copy[copy][p][p + 1:0];
+        step_q_reg <= lane_step_q_copy[copy][p][p + 1:0];
+      end
+
+      assign inner_step_i_copy[copy][p] = 5'($signed(step_i_reg));
+      assign inner_step_q_copy[copy][p] = 5'($signed(step_q_reg));
+    end
+  end
+
+  // register the value stage control
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      square_valid <= 1'b0;
+      value_valid <= 1'b0;
     end else begin
-      square_valid <= error_valid;
+      value_valid <= inner_valid;
     end
   end
 
-  clk_gate square_gate (
+  clk_gate value_gate (
     .clk(clk),
-    .enable(error_valid),
+    .enable(inner_valid),
     .test_enable(scan_en),
-    .gated_clk(square_clk)
+    .gated_clk(value_clk)
   );
 
-  always_ff @(posedge square_clk) begin
-    square_channel <= error_channel;
-    square_first <= error_first;
-    square_last <= error_last;
-    square_constellation <= error_constellation;
-    square_noise <= error_noise;
-    square_center_gray_i <= error_center_gray_i;
-    square_center_gray_q <= error_center_gray_q;
+  always_ff @(posedge value_clk) begin
+    value_channel <= inner_channel;
+    value_first <= inner_first;
+    value_last <= inner_last;
+    value_constellation <= inner_constellation;
+    value_gray_i <= inner_gray_i;
+    value_gray_q <= inner_gray_q;
   end
 
-  // square the errors and round to 1/16
-  for (genvar lane = 0; lane < 9; lane++) begin : square_lane
-    logic [21:0]            full_square_i;
-    logic [21:0]            full_square_q;
-    (* keep *) logic [11:0] gain_i_reg;
-    (* keep *) logic [11:0] gain_q_reg;
-
-    assign full_square_i = $signed(error_i[lane]) * $signed(error_i[lane]);
-    assign full_square_q = $signed(error_q[lane]) * $signed(error_q[lane]);
-
-    always_ff @(posedge square_clk) begin
-      square_i[lane] <= full_square_i[20:4] + 17'(full_square_i[3]);
-      square_q[lane] <= full_square_q[20:4] + 17'(full_square_q[3]);
-    end
-
-    // duplicate the gains, one copy per lane
-    always_ff @(posedge square_clk) begin
-      gain_i_reg <= error_gain_i;
-      gain_q_reg <= error_gain_q;
-    end
-
-    assign square_gain_i_copy[lane] = gain_i_reg;
-    assign square_gain_q_copy[lane] = gain_q_reg;
+  // duplicate the lane flags, one copy per axis
+  always_ff @(posedge value_clk) begin
+    active_i_reg <= inner_active;
+    active_q_reg <= inner_active;
   end
 
-  // register the distance stage control
-  always_ff @(posedge clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      distance_valid <= 1'b0;
-    end else begin
-      distance_valid <= square_valid;
-    end
-  end
+  assign value_active_i = active_i_reg;
+  assign value_active_q = active_q_reg;
 
-  clk_gate distance_gate (
-    .clk(clk),
-    .enable(square_valid),
-    .test_enable(scan_en),
-    .gated_clk(distance_clk)
-  );
+  // form the metric change of every lane, rounded at 2^10 and saturated to 9 bits
+  // T = sat9((delta inner + 2^9) >>> 10) = sat9((r + 2^8) >>> 9) with r = h inner. With |h| at most 8 and
+  // |inner| at most 2^18, r fits 23 bits. Lane p's half step is carried by its p+2 low bits. The product
+  // is formed in two halves of the inner term, each with its own copy of the half step.
+  for (genvar p = 0; p < 4; p++) begin : value_lane
+    logic signed [p + 1:0] step_low_i;
+    logic signed [p + 1:0] step_low_q;
+    logic signed [p + 1:0] step_high_i;
+    logic signed [p + 1:0] step_high_q;
+    logic signed [22:0]    product_low_i;
+    logic signed [22:0]    product_low_q;
+    logic signed [22:0]    product_high_i;
+    logic signed [22:0]    product_high_q;
+    logic signed [22:0]    product_i;
+    logic signed [22:0]    product_q;
+    logic signed [22:0]    rounded_i;
+    logic signed [22:0]    rounded_q;
+    logic                  overflow_i;
+    logic                  overflow_q;
 
-  always_ff @(posedge distance_clk) begin
-    distance_channel <= square_channel;
-    distance_first <= square_first;
-    distance_last <= square_last;
-    distance_constellation <= square_constellation;
-    distance_noise <= square_noise;
-    distance_center_gray_i <= square_center_gray_i;
-    distance_center_gray_q <= square_center_gray_q;
-  end
+    assign step_low_i = inner_step_i_copy[0][p][p + 1:0];
+    assign step_low_q = inner_step_q_copy[0][p][p + 1:0];
+    assign step_high_i = inner_step_i_copy[1][p][p + 1:0];
+    assign step_high_q = inner_step_q_copy[1][p][p + 1:0];
+    assign product_low_i = step_low_i * $signed({1'b0, inner_i[p][8:0]});
+    assign product_low_q = step_low_q * $signed({1'b0, inner_q[p][8:0]});
+    assign product_high_i = step_high_i * $signed(inner_i[p][18:9]);
+    assign product_high_q = step_high_q * $signed(inner_q[p][18:9]);
+    assign product_i = product_low_i + (product_high_i <<< 9);
+    assign product_q = product_low_q + (product_high_q <<< 9);
+    assign rounded_i = product_i + 23'sd256;
+    assign rounded_q = product_q + 23'sd256;
+    assign overflow_i = rounded_i[22:17] != {6{rounded_i[22]}};
+    assign overflow_q = rounded_q[22:17] != {6{rounded_q[22]}};
 
-  // mark the levels in use, once per axis
-  assign level_active = {square_constellation == 2'd3, square_constellation >= 2'd2, square_constellation >= 2'd1};
-
-  always_ff @(posedge distance_clk) begin
-    level_active_i_reg <= level_active;
-    level_active_q_reg <= level_active;
-  end
-
-  assign distance_level_active_i = level_active_i_reg;
-  assign distance_level_active_q = level_active_q_reg;
-
-  // weight the squares by the component gains
-  for (genvar lane = 0; lane < 9; lane++) begin : weight_lane
-    logic [28:0] weighted_i;
-    logic [28:0] weighted_q;
-
-    assign weighted_i = square_i[lane] * square_gain_i_copy[lane] + 29'd128;
-    assign weighted_q = square_q[lane] * square_gain_q_copy[lane] + 29'd128;
-
-    always_ff @(posedge distance_clk) begin
-      distance_i[lane] <= weighted_i[27:8];
-      distance_q[lane] <= weighted_q[27:8];
+    always_ff @(posedge value_clk) begin
+      value_i[p] <= overflow_i ? {rounded_i[22], {8{~rounded_i[22]}}} : rounded_i[17:9];
+      value_q[p] <= overflow_q ? {rounded_q[22], {8{~rounded_q[22]}}} : rounded_q[17:9];
     end
   end
 

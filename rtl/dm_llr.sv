@@ -1,16 +1,18 @@
-// Demapper LLR output
+// Demapper minima and LLR output
 
 module dm_llr (
   input  logic             clk,
   input  logic             rst_core_n,
   input  logic             scan_en,
-  input  logic             difference_valid,
-  input  logic [3:0]       difference_channel,
-  input  logic             difference_first,
-  input  logic             difference_last,
-  input  logic [3:0][1:0]  difference_constellation_copy,
-  input  logic [7:0][7:0]  difference_noise_copy,
-  input  logic [7:0][18:0] difference,
+  input  logic             order_valid,
+  input  logic [3:0]       order_channel,
+  input  logic             order_first,
+  input  logic             order_last,
+  input  logic [3:0][1:0]  order_constellation_copy,
+  input  logic [8:0][8:0]  order_value,
+  input  logic [8:0][8:0]  order_before,
+  input  logic [8:0][7:0]  order_member_one,
+  input  logic [8:0][7:0]  order_member_zero,
   output logic             llr_valid,
   output logic [3:0]       llr_chan,
   output logic             llr_first,
@@ -27,34 +29,63 @@ module dm_llr (
     if (!rst_core_n) begin
       llr_valid <= 1'b0;
     end else begin
-      llr_valid <= difference_valid;
+      llr_valid <= order_valid;
     end
   end
 
   clk_gate llr_gate (
     .clk(clk),
-    .enable(difference_valid),
+    .enable(order_valid),
     .test_enable(scan_en),
     .gated_clk(llr_clk)
   );
 
   always_ff @(posedge llr_clk) begin
-    llr_chan <= difference_channel;
-    llr_first <= difference_first;
-    llr_last <= difference_last;
-    llr_mod <= difference_constellation_copy[0];
+    llr_chan <= order_channel;
+    llr_first <= order_first;
+    llr_last <= order_last;
+    llr_mod <= order_constellation_copy[0];
   end
 
-  // scale by the noise, round and saturate to 6 bits
-  for (genvar set = 0; set < 8; set++) begin : scale
-    logic signed [27:0] scaled;
-    logic signed [27:0] rounded;
+  // select each set's minimum and form its LLR
+  // The first lane of a set is a member that no other member comes before, and its value is the set's
+  // minimum. The LLR is sat6((Tmin_1 - Tmin_0 + 2) >>> 2), with the difference in full precision.
+  for (genvar set = 0; set < 8; set++) begin : tree
+    logic [8:0]         first_one;
+    logic [8:0]         first_zero;
+    logic [8:0]         minimum_one;
+    logic [8:0]         minimum_zero;
+    logic signed [10:0] difference;
+    logic signed [10:0] rounded;
     logic               overflow;
 
-    assign scaled = $signed(difference[set]) * $signed({1'b0, difference_noise_copy[set]}) + 28'sd4096;
-    assign rounded = scaled >>> 13;
-    assign overflow = rounded[27:5] != {23{rounded[27]}};
-    assign set_llr[set] = overflow ? {rounded[27], {5{~rounded[27]}}} : rounded[5:0];
+    for (genvar k = 0; k < 9; k++) begin : candidate
+      logic [8:0] beaten_one;
+      logic [8:0] beaten_zero;
+
+      for (genvar l = 0; l < 9; l++) begin : rival
+        assign beaten_one[l] = order_member_one[l][set] & ~order_before[k][l];
+        assign beaten_zero[l] = order_member_zero[l][set] & ~order_before[k][l];
+      end
+
+      assign first_one[k] = order_member_one[k][set] & ~|beaten_one;
+      assign first_zero[k] = order_member_zero[k][set] & ~|beaten_zero;
+    end
+
+    always_comb begin
+      minimum_one = '0;
+      minimum_zero = '0;
+      for (int lane = 0; lane < 9; lane++) begin
+        minimum_one = minimum_one | ({9{first_one[lane]}} & order_value[lane]);
+        minimum_zero = minimum_zero | ({9{first_zero[lane]}} & order_value[lane]);
+      end
+    end
+
+    // subtract the minima, round at 2^2 and saturate to 6 bits
+    assign difference = $signed({{2{minimum_one[8]}}, minimum_one}) - $signed({{2{minimum_zero[8]}}, minimum_zero});
+    assign rounded = difference + 11'sd2;
+    assign overflow = rounded[10:7] != {4{rounded[10]}};
+    assign set_llr[set] = overflow ? {rounded[10], {5{~rounded[10]}}} : rounded[7:2];
   end
 
   // place the LLRs
@@ -65,12 +96,12 @@ module dm_llr (
       logic [1:0] position;
       logic [5:0] value;
 
-      assign position = difference_constellation_copy[i] - 2'(i);
+      assign position = order_constellation_copy[i] - 2'(i);
 
       if (i == 0) begin : always_used
         assign value = set_llr[{position, 1'(axis)}];
       end else begin : used_from_bits
-        assign value = (difference_constellation_copy[i] >= 2'(i)) ? set_llr[{position, 1'(axis)}] : 6'd0;
+        assign value = (order_constellation_copy[i] >= 2'(i)) ? set_llr[{position, 1'(axis)}] : 6'd0;
       end
 
       always_ff @(posedge llr_clk) begin

@@ -136,60 +136,76 @@ module t2_comb_demap (
   logic [11:0]     symbol_gain_i;
   logic [11:0]     symbol_gain_q;
 
-  // derotated symbols
-  logic            derotated_valid;
-  logic [3:0]      derotated_channel;
-  logic            derotated_first;
-  logic            derotated_last;
-  logic [2:0][1:0] derotated_constellation_copy;
-  logic [7:0]      derotated_noise;
-  logic [6:0]      derotated_u_coarse;
-  logic [6:0]      derotated_v_coarse;
-  logic [12:0]     derotated_yhat_i;
-  logic [12:0]     derotated_yhat_q;
-  logic [11:0]     derotated_gain_i;
-  logic [11:0]     derotated_gain_q;
-  logic [11:0]     derotated_cosine;
-  logic [11:0]     derotated_sine;
+  // center-search terms
+  logic             terms_valid;
+  logic [3:0]       terms_channel;
+  logic             terms_first;
+  logic             terms_last;
+  logic [1:0]       terms_constellation;
+  logic             terms_columns_on_i;
+  logic [1:0][17:0] terms_eta_copy;
+  logic [1:0][12:0] terms_kappa_copy;
+  logic [13:0]      terms_rho;
+  logic [17:0]      terms_zeta;
+  logic [15:0]      terms_weight_aa;
+  logic [15:0]      terms_weight_bb;
+  logic [15:0]      terms_weight_ab;
+  logic [20:0]      terms_filter_a;
+  logic [20:0]      terms_filter_b;
+
+  // symbol centers with the scaled metric terms
+  logic             center_valid;
+  logic [3:0]       center_channel;
+  logic             center_first;
+  logic             center_last;
+  logic [1:0]       center_constellation;
+  logic [4:0]       center_a;
+  logic [4:0]       center_b;
+  logic [15:0]      center_weight_aa;
+  logic [15:0]      center_weight_bb;
+  logic [15:0]      center_weight_ab;
+  logic [20:0]      center_filter_a;
+  logic [20:0]      center_filter_b;
 
   // candidate lanes
-  logic             lane_valid;
-  logic [3:0]       lane_channel;
-  logic             lane_first;
-  logic             lane_last;
-  logic [1:0]       lane_constellation;
-  logic [7:0]       lane_noise;
-  logic [1:0][12:0] lane_yhat_i_copy;
-  logic [1:0][12:0] lane_yhat_q_copy;
-  logic [11:0]      lane_gain_i;
-  logic [11:0]      lane_gain_q;
-  logic [3:0]       lane_center_gray_i;
-  logic [3:0]       lane_center_gray_q;
-  logic [8:0][11:0] lane_point_i;
-  logic [8:0][11:0] lane_point_q;
+  logic                 lane_valid;
+  logic [3:0]           lane_channel;
+  logic                 lane_first;
+  logic                 lane_last;
+  logic [1:0]           lane_constellation;
+  logic [3:1]           lane_active;
+  logic [3:0]           lane_gray_i;
+  logic [3:0]           lane_gray_q;
+  logic [1:0][3:0][4:0] lane_step_i_copy;
+  logic [1:0][3:0][4:0] lane_step_q_copy;
+  logic [1:0][15:0]     lane_weight_aa_copy;
+  logic [1:0][15:0]     lane_weight_bb_copy;
+  logic [22:0]          lane_slope_a;
+  logic [22:0]          lane_slope_b;
 
-  // lane distances
-  logic             distance_valid;
-  logic [3:0]       distance_channel;
-  logic             distance_first;
-  logic             distance_last;
-  logic [1:0]       distance_constellation;
-  logic [7:0]       distance_noise;
-  logic [8:0][19:0] distance_i;
-  logic [8:0][19:0] distance_q;
-  logic [3:0]       distance_center_gray_i;
-  logic [3:0]       distance_center_gray_q;
-  logic [3:1]       distance_level_active_i;
-  logic [3:1]       distance_level_active_q;
+  // lane metrics
+  logic                 value_valid;
+  logic [3:0]           value_channel;
+  logic                 value_first;
+  logic                 value_last;
+  logic [1:0]           value_constellation;
+  logic [3:1]           value_active_i;
+  logic [3:1]           value_active_q;
+  logic [3:0]           value_gray_i;
+  logic [3:0]           value_gray_q;
+  logic [3:0][8:0]      value_i;
+  logic [3:0][8:0]      value_q;
 
-  // bit minimum differences
-  logic             difference_valid;
-  logic [3:0]       difference_channel;
-  logic             difference_first;
-  logic             difference_last;
-  logic [3:0][1:0]  difference_constellation_copy;
-  logic [7:0][7:0]  difference_noise_copy;
-  logic [7:0][18:0] difference;
+  // lane order and bit sets
+  logic                 order_valid;
+  logic [3:0]           order_channel;
+  logic                 order_first;
+  logic                 order_last;
+  logic [3:0][1:0]      order_constellation_copy;
+  logic [8:0][8:0]      order_value;
+  logic [8:0][8:0]      order_before;
+  logic [8:0][7:0]      order_member_one;
+  logic [8:0][7:0]      order_member_zero;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -423,7 +439,7 @@ module t2_comb_demap (
     .symbol_gain_q(symbol_gain_q)
   );
 
-  // equalize and derotate
+  // form the matched filter, the gain matrix and the center-search terms
   dm_center dm_center (
     .clk(clk),
     .rst_core_n(rst_core_n),
@@ -438,58 +454,91 @@ module t2_comb_demap (
     .symbol_q(symbol_q),
     .symbol_gain_i(symbol_gain_i),
     .symbol_gain_q(symbol_gain_q),
-    .derotated_valid(derotated_valid),
-    .derotated_channel(derotated_channel),
-    .derotated_first(derotated_first),
-    .derotated_last(derotated_last),
-    .derotated_constellation_copy(derotated_constellation_copy),
-    .derotated_noise(derotated_noise),
-    .derotated_u_coarse(derotated_u_coarse),
-    .derotated_v_coarse(derotated_v_coarse),
-    .derotated_yhat_i(derotated_yhat_i),
-    .derotated_yhat_q(derotated_yhat_q),
-    .derotated_gain_i(derotated_gain_i),
-    .derotated_gain_q(derotated_gain_q),
-    .derotated_cosine(derotated_cosine),
-    .derotated_sine(derotated_sine)
+    .terms_valid(terms_valid),
+    .terms_channel(terms_channel),
+    .terms_first(terms_first),
+    .terms_last(terms_last),
+    .terms_constellation(terms_constellation),
+    .terms_columns_on_i(terms_columns_on_i),
+    .terms_eta_copy(terms_eta_copy),
+    .terms_kappa_copy(terms_kappa_copy),
+    .terms_rho(terms_rho),
+    .terms_zeta(terms_zeta),
+    .terms_weight_aa(terms_weight_aa),
+    .terms_weight_bb(terms_weight_bb),
+    .terms_weight_ab(terms_weight_ab),
+    .terms_filter_a(terms_filter_a),
+    .terms_filter_b(terms_filter_b)
   );
 
-  // generate the candidates
+  // search the center column by column
+  dm_search dm_search (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .terms_valid(terms_valid),
+    .terms_channel(terms_channel),
+    .terms_first(terms_first),
+    .terms_last(terms_last),
+    .terms_constellation(terms_constellation),
+    .terms_columns_on_i(terms_columns_on_i),
+    .terms_eta_copy(terms_eta_copy),
+    .terms_kappa_copy(terms_kappa_copy),
+    .terms_rho(terms_rho),
+    .terms_zeta(terms_zeta),
+    .terms_weight_aa(terms_weight_aa),
+    .terms_weight_bb(terms_weight_bb),
+    .terms_weight_ab(terms_weight_ab),
+    .terms_filter_a(terms_filter_a),
+    .terms_filter_b(terms_filter_b),
+    .center_valid(center_valid),
+    .center_channel(center_channel),
+    .center_first(center_first),
+    .center_last(center_last),
+    .center_constellation(center_constellation),
+    .center_a(center_a),
+    .center_b(center_b),
+    .center_weight_aa(center_weight_aa),
+    .center_weight_bb(center_weight_bb),
+    .center_weight_ab(center_weight_ab),
+    .center_filter_a(center_filter_a),
+    .center_filter_b(center_filter_b)
+  );
+
+  // generate the candidate lanes
   dm_cand dm_cand (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
-    .derotated_valid(derotated_valid),
-    .derotated_channel(derotated_channel),
-    .derotated_first(derotated_first),
-    .derotated_last(derotated_last),
-    .derotated_constellation_copy(derotated_constellation_copy),
-    .derotated_noise(derotated_noise),
-    .derotated_u_coarse(derotated_u_coarse),
-    .derotated_v_coarse(derotated_v_coarse),
-    .derotated_yhat_i(derotated_yhat_i),
-    .derotated_yhat_q(derotated_yhat_q),
-    .derotated_gain_i(derotated_gain_i),
-    .derotated_gain_q(derotated_gain_q),
-    .derotated_cosine(derotated_cosine),
-    .derotated_sine(derotated_sine),
+    .center_valid(center_valid),
+    .center_channel(center_channel),
+    .center_first(center_first),
+    .center_last(center_last),
+    .center_constellation(center_constellation),
+    .center_a(center_a),
+    .center_b(center_b),
+    .center_weight_aa(center_weight_aa),
+    .center_weight_bb(center_weight_bb),
+    .center_weight_ab(center_weight_ab),
+    .center_filter_a(center_filter_a),
+    .center_filter_b(center_filter_b),
     .lane_valid(lane_valid),
     .lane_channel(lane_channel),
     .lane_first(lane_first),
     .lane_last(lane_last),
     .lane_constellation(lane_constellation),
-    .lane_noise(lane_noise),
-    .lane_yhat_i_copy(lane_yhat_i_copy),
-    .lane_yhat_q_copy(lane_yhat_q_copy),
-    .lane_gain_i(lane_gain_i),
-    .lane_gain_q(lane_gain_q),
-    .lane_center_gray_i(lane_center_gray_i),
-    .lane_center_gray_q(lane_center_gray_q),
-    .lane_point_i(lane_point_i),
-    .lane_point_q(lane_point_q)
+    .lane_active(lane_active),
+    .lane_gray_i(lane_gray_i),
+    .lane_gray_q(lane_gray_q),
+    .lane_step_i_copy(lane_step_i_copy),
+    .lane_step_q_copy(lane_step_q_copy),
+    .lane_weight_aa_copy(lane_weight_aa_copy),
+    .lane_weight_bb_copy(lane_weight_bb_copy),
+    .lane_slope_a(lane_slope_a),
+    .lane_slope_b(lane_slope_b)
   );
 
-  // measure the distances
+  // measure the lanes against the center
   dm_dist dm_dist (
     .clk(clk),
     .rst_core_n(rst_core_n),
@@ -499,67 +548,69 @@ module t2_comb_demap (
     .lane_first(lane_first),
     .lane_last(lane_last),
     .lane_constellation(lane_constellation),
-    .lane_noise(lane_noise),
-    .lane_yhat_i_copy(lane_yhat_i_copy),
-    .lane_yhat_q_copy(lane_yhat_q_copy),
-    .lane_gain_i(lane_gain_i),
-    .lane_gain_q(lane_gain_q),
-    .lane_center_gray_i(lane_center_gray_i),
-    .lane_center_gray_q(lane_center_gray_q),
-    .lane_point_i(lane_point_i),
-    .lane_point_q(lane_point_q),
-    .distance_valid(distance_valid),
-    .distance_channel(distance_channel),
-    .distance_first(distance_first),
-    .distance_last(distance_last),
-    .distance_constellation(distance_constellation),
-    .distance_noise(distance_noise),
-    .distance_i(distance_i),
-    .distance_q(distance_q),
-    .distance_center_gray_i(distance_center_gray_i),
-    .distance_center_gray_q(distance_center_gray_q),
-    .distance_level_active_i(distance_level_active_i),
-    .distance_level_active_q(distance_level_active_q)
+    .lane_active(lane_active),
+    .lane_gray_i(lane_gray_i),
+    .lane_gray_q(lane_gray_q),
+    .lane_step_i_copy(lane_step_i_copy),
+    .lane_step_q_copy(lane_step_q_copy),
+    .lane_weight_aa_copy(lane_weight_aa_copy),
+    .lane_weight_bb_copy(lane_weight_bb_copy),
+    .lane_slope_a(lane_slope_a),
+    .lane_slope_b(lane_slope_b),
+    .value_valid(value_valid),
+    .value_channel(value_channel),
+    .value_first(value_first),
+    .value_last(value_last),
+    .value_constellation(value_constellation),
+    .value_active_i(value_active_i),
+    .value_active_q(value_active_q),
+    .value_gray_i(value_gray_i),
+    .value_gray_q(value_gray_q),
+    .value_i(value_i),
+    .value_q(value_q)
   );
 
-  // reduce the minimum trees
+  // order the lanes and sort them into the bit sets
   dm_min dm_min (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
-    .distance_valid(distance_valid),
-    .distance_channel(distance_channel),
-    .distance_first(distance_first),
-    .distance_last(distance_last),
-    .distance_constellation(distance_constellation),
-    .distance_noise(distance_noise),
-    .distance_i(distance_i),
-    .distance_q(distance_q),
-    .distance_center_gray_i(distance_center_gray_i),
-    .distance_center_gray_q(distance_center_gray_q),
-    .distance_level_active_i(distance_level_active_i),
-    .distance_level_active_q(distance_level_active_q),
-    .difference_valid(difference_valid),
-    .difference_channel(difference_channel),
-    .difference_first(difference_first),
-    .difference_last(difference_last),
-    .difference_constellation_copy(difference_constellation_copy),
-    .difference_noise_copy(difference_noise_copy),
-    .difference(difference)
+    .value_valid(value_valid),
+    .value_channel(value_channel),
+    .value_first(value_first),
+    .value_last(value_last),
+    .value_constellation(value_constellation),
+    .value_active_i(value_active_i),
+    .value_active_q(value_active_q),
+    .value_gray_i(value_gray_i),
+    .value_gray_q(value_gray_q),
+    .value_i(value_i),
+    .value_q(value_q),
+    .order_valid(order_valid),
+    .order_channel(order_channel),
+    .order_first(order_first),
+    .order_last(order_last),
+    .order_constellation_copy(order_constellation_copy),
+    .order_value(order_value),
+    .order_before(order_before),
+    .order_member_one(order_member_one),
+    .order_member_zero(order_member_zero)
   );
 
-  // scale and saturate the LLRs
+  // take the minima and form the LLRs
   dm_llr dm_llr (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
-    .difference_valid(difference_valid),
-    .difference_channel(difference_channel),
-    .difference_first(difference_first),
-    .difference_last(difference_last),
-    .difference_constellation_copy(difference_constellation_copy),
-    .difference_noise_copy(difference_noise_copy),
-    .difference(difference),
+    .order_valid(order_valid),
+    .order_channel(order_channel),
+    .order_first(order_first),
+    .order_last(order_last),
+    .order_constellation_copy(order_constellation_copy),
+    .order_value(order_value),
+    .order_before(order_before),
+    .order_member_one(order_member_one),
+    .order_member_zero(order_member_zero),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),

@@ -32,7 +32,9 @@ RECIPROCAL_BITS = 8
 RESIDUAL_BITS = 3
 TERM_BITS = 18
 SCALE_SHIFT = 5
-T_BITS = 19
+INNER_BITS = 19
+T_BITS = 9
+T_SHIFT = 10
 T_MAX = (1 << (T_BITS - 1)) - 1
 T_MIN = -(1 << (T_BITS - 1))
 
@@ -285,8 +287,8 @@ def gradient(centre, scaled):
 
 def lane_step(step, weight, slope):
     """Scaled metric change of a lane that moves one axis by step: step (step A' - 2 P'), saturated."""
-    inner = saturate(step * weight - 2 * slope, T_BITS)
-    return saturate(step * inner, T_BITS)
+    inner = saturate(step * weight - 2 * slope, INNER_BITS)
+    return saturate(round_shift(step * inner, T_SHIFT), T_BITS)
 
 
 def lane_values(lane_list, centre, scaled, slope):
@@ -323,8 +325,8 @@ def minimum_trees(values, lane_list):
 
 
 def llr_value(tmin0, tmin1):
-    """One LLR: the difference of the minima, rounded at 2^12 and saturated to 6 bits."""
-    return saturate(round_shift(tmin1 - tmin0, 12), 6)
+    """One LLR: the difference of the minima, rounded at 2^2 and saturated to 6 bits."""
+    return saturate(round_shift(tmin1 - tmin0, 12 - T_SHIFT), 6)
 
 
 def llrs_from_minima(tmin0, tmin1, m):

@@ -1,0 +1,319 @@
+// Demapper center search over the sixteen columns of the enumerated axis
+
+module dm_search (
+  input  logic                clk,
+  input  logic                rst_core_n,
+  input  logic                scan_en,
+  input  logic                terms_valid,
+  input  logic [3:0]          terms_channel,
+  input  logic                terms_first,
+  input  logic                terms_last,
+  input  logic [1:0]          terms_constellation,
+  input  logic                terms_columns_on_i,
+  input  logic [1:0][17:0]    terms_eta_copy,
+  input  logic [1:0][12:0]    terms_kappa_copy,
+  input  logic [13:0]         terms_rho,
+  input  logic [17:0]         terms_zeta,
+  input  logic [15:0]         terms_weight_aa,
+  input  logic [15:0]         terms_weight_bb,
+  input  logic [15:0]         terms_weight_ab,
+  input  logic [20:0]         terms_filter_a,
+  input  logic [20:0]         terms_filter_b,
+  output logic                center_valid,
+  output logic [3:0]          center_channel,
+  output logic                center_first,
+  output logic                center_last,
+  output logic [1:0]          center_constellation,
+  output logic [4:0]          center_a,
+  output logic [4:0]          center_b,
+  output logic [15:0]         center_weight_aa,
+  output logic [15:0]         center_weight_bb,
+  output logic [15:0]         center_weight_ab,
+  output logic [20:0]         center_filter_a,
+  output logic [20:0]         center_filter_b
+);
+
+  logic                       column_valid;
+  logic                       column_clk;
+  logic [3:0]                 column_channel;
+  logic                       column_first;
+  logic                       column_last;
+  logic [1:0]                 column_constellation;
+  logic                       column_columns_on_i;
+  (* keep *) logic [13:0]     column_rho_low;
+  (* keep *) logic [13:0]     column_rho_high;
+  (* keep *) logic [17:0]     column_zeta_low;
+  (* keep *) logic [17:0]     column_zeta_high;
+  logic [15:0][4:0]           column_q;
+  logic [15:0][14:0]          column_residual;
+  logic [15:0]                column_weight_aa;
+  logic [15:0]                column_weight_bb;
+  logic [15:0]                column_weight_ab;
+  logic [20:0]                column_filter_a;
+  logic [20:0]                column_filter_b;
+  logic [4:0]                 top_level;
+  logic                       cost_valid;
+  logic                       cost_clk;
+  logic [3:0]                 cost_channel;
+  logic                       cost_first;
+  logic                       cost_last;
+  logic [1:0]                 cost_constellation;
+  logic                       cost_columns_on_i;
+  logic [15:0][4:0]           cost_q;
+  logic [15:0][23:0]          cost_value;
+  logic [15:0]                cost_weight_aa;
+  logic [15:0]                cost_weight_bb;
+  logic [15:0]                cost_weight_ab;
+  logic [20:0]                cost_filter_a;
+  logic [20:0]                cost_filter_b;
+  logic [15:0]                cost_column_usable;
+  logic                       group_valid;
+  logic                       group_clk;
+  logic [3:0]                 group_channel;
+  logic                       group_first;
+  logic                       group_last;
+  logic                       group_columns_on_i;
+  logic [1:0]                 group_constellation;
+  logic [3:0][23:0]           group_value;
+  logic [3:0][1:0]            group_index;
+  logic [3:0][4:0]            group_q;
+  logic [3:0]                 group_usable;
+  logic [15:0]                group_weight_aa;
+  logic [15:0]                group_weight_bb;
+  logic [15:0]                group_weight_ab;
+  logic [20:0]                group_filter_a;
+  logic [20:0]                group_filter_b;
+  logic [3:0]                 best_column;
+  logic [4:0]                 best_q;
+  logic signed [4:0]          best_p;
+  logic                       center_clk;
+
+  // register the stage valids
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      column_valid <= 1'b0;
+      cost_valid <= 1'b0;
+      group_valid <= 1'b0;
+      center_valid <= 1'b0;
+    end else begin
+      column_valid <= terms_valid;
+      cost_valid <= column_valid;
+      group_valid <= cost_valid;
+      center_valid <= group_valid;
+    end
+  end
+
+  // gate the stage registers
+  clk_gate column_gate (
+    .clk(clk),
+    .enable(terms_valid),
+    .test_enable(scan_en),
+    .gated_clk(column_clk)
+  );
+
+  clk_gate cost_gate (
+    .clk(clk),
+    .enable(column_valid),
+    .test_enable(scan_en),
+    .gated_clk(cost_clk)
+  );
+
+  clk_gate group_gate (
+    .clk(clk),
+    .enable(cost_valid),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  clk_gate center_gate (
+    .clk(clk),
+    .enable(group_valid),
+    .test_enable(scan_en),
+    .gated_clk(center_clk)
+  );
+
+  // the largest level of the constellation, L - 1
+  assign top_level = (5'd2 << terms_constellation) - 5'd1;
+
+  // round each column's q* = eta - kappa p to an odd level and keep the residual
+  // Column c holds p = 2c - 15; columns 7 - j and 8 + j share the multiple kappa (2j + 1).
+  for (genvar j = 0; j < 8; j++) begin : column_pair
+    logic signed [16:0] kappa_multiple;
+    logic signed [20:0] star_low;
+    logic signed [20:0] star_high;
+    logic signed [7:0]  half_low;
+    logic signed [7:0]  half_high;
+    logic signed [8:0]  odd_low;
+    logic signed [8:0]  odd_high;
+    logic signed [8:0]  level_low;
+    logic signed [8:0]  level_high;
+    logic signed [20:0] residual_low;
+    logic signed [20:0] residual_high;
+
+    assign kappa_multiple = $signed(terms_kappa_copy[j / 4]) * $signed(17'(2 * j + 1));
+    assign star_low = $signed(terms_eta_copy[0]) + kappa_multiple;
+    assign star_high = $signed(terms_eta_copy[1]) - kappa_multiple;
+    assign half_low = star_low[20:13];
+    assign half_high = star_high[20:13];
+    assign odd_low = {half_low, 1'b1};
+    assign odd_high = {half_high, 1'b1};
+    assign level_low = (odd_low > $signed({4'd0, top_level})) ? $signed({4'd0, top_level})
+                     : (odd_low < -$signed({4'd0, top_level})) ? -$signed({4'd0, top_level})
+                     : odd_low;
+    assign level_high = (odd_high > $signed({4'd0, top_level})) ? $signed({4'd0, top_level})
+                      : (odd_high < -$signed({4'd0, top_level})) ? -$signed({4'd0, top_level})
+                      : odd_high;
+    assign residual_low = star_low - $signed({level_low, 12'd0});
+    assign residual_high = star_high - $signed({level_high, 12'd0});
+
+    always_ff @(posedge column_clk) begin
+      column_q[7 - j] <= level_low[4:0];
+      column_q[8 + j] <= level_high[4:0];
+      column_residual[7 - j] <= (residual_low > 21'sd16383) ? 15'sd16383
+                              : (residual_low < -21'sd16384) ? -15'sd16384
+                              : residual_low[14:0];
+      column_residual[8 + j] <= (residual_high > 21'sd16383) ? 15'sd16383
+                              : (residual_high < -21'sd16384) ? -15'sd16384
+                              : residual_high[14:0];
+    end
+  end
+
+  always_ff @(posedge column_clk) begin
+    column_channel <= terms_channel;
+    column_first <= terms_first;
+    column_last <= terms_last;
+    column_constellation <= terms_constellation;
+    column_columns_on_i <= terms_columns_on_i;
+    column_rho_low <= terms_rho;
+    column_rho_high <= terms_rho;
+    column_zeta_low <= terms_zeta;
+    column_zeta_high <= terms_zeta;
+    column_weight_aa <= terms_weight_aa;
+    column_weight_bb <= terms_weight_bb;
+    column_weight_ab <= terms_weight_ab;
+    column_filter_a <= terms_filter_a;
+    column_filter_b <= terms_filter_b;
+  end
+
+  // cost of each column: E = ((res^2 + 2^11) >>> 12) + rho p^2 - 2 zeta p
+  for (genvar j = 0; j < 8; j++) begin : cost_pair
+    logic [13:0]        rho_copy;
+    logic signed [17:0] zeta_copy;
+    logic [21:0]        rho_multiple;
+    logic signed [22:0] zeta_multiple;
+    logic [29:0]        square_low;
+    logic [29:0]        square_high;
+    logic signed [23:0] shared;
+
+    assign rho_copy = (j < 4) ? column_rho_low : column_rho_high;
+    assign zeta_copy = (j < 4) ? column_zeta_low : column_zeta_high;
+    assign rho_multiple = rho_copy * 22'((2 * j + 1) * (2 * j + 1));
+    assign zeta_multiple = zeta_copy * $signed(23'(2 * (2 * j + 1)));
+    assign square_low = 30'($signed(column_residual[7 - j]) * $signed(column_residual[7 - j])) + 30'd2048;
+    assign square_high = 30'($signed(column_residual[8 + j]) * $signed(column_residual[8 + j])) + 30'd2048;
+    assign shared = $signed({2'd0, rho_multiple});
+
+    always_ff @(posedge cost_clk) begin
+      cost_value[7 - j] <= $signed({7'd0, square_low[28:12]}) + shared + zeta_multiple;
+      cost_value[8 + j] <= $signed({7'd0, square_high[28:12]}) + shared - zeta_multiple;
+    end
+  end
+
+  always_ff @(posedge cost_clk) begin
+    cost_channel <= column_channel;
+    cost_first <= column_first;
+    cost_last <= column_last;
+    cost_constellation <= column_constellation;
+    cost_columns_on_i <= column_columns_on_i;
+    cost_q <= column_q;
+    cost_weight_aa <= column_weight_aa;
+    cost_weight_bb <= column_weight_bb;
+    cost_weight_ab <= column_weight_ab;
+    cost_filter_a <= column_filter_a;
+    cost_filter_b <= column_filter_b;
+  end
+
+  // mark the columns inside the constellation: |p| <= L - 1 keeps 2, 4, 8 or all 16 around the middle
+  for (genvar column = 0; column < 16; column++) begin : usable_column
+    localparam int DISTANCE = (column < 8) ? 7 - column : column - 8;
+
+    assign cost_column_usable[column] = DISTANCE < (1 << cost_constellation);
+  end
+
+  // keep the least cost of each group of four columns, the lower column on equal costs
+  for (genvar group = 0; group < 4; group++) begin : group_minimum
+    logic       left_first;
+    logic       right_first;
+    logic       left_usable;
+    logic       right_usable;
+    logic [1:0] left_index;
+    logic [1:0] right_index;
+    logic       take_right;
+
+    assign left_first = !cost_column_usable[4 * group + 1]
+                      || (cost_column_usable[4 * group] && $signed(cost_value[4 * group]) <= $signed(cost_value[4 * group + 1]));
+    assign right_first = !cost_column_usable[4 * group + 3]
+                       || (cost_column_usable[4 * group + 2] && $signed(cost_value[4 * group + 2]) <= $signed(cost_value[4 * group + 3]));
+    assign left_usable = cost_column_usable[4 * group] || cost_column_usable[4 * group + 1];
+    assign right_usable = cost_column_usable[4 * group + 2] || cost_column_usable[4 * group + 3];
+    assign left_index = left_first ? 2'd0 : 2'd1;
+    assign right_index = right_first ? 2'd2 : 2'd3;
+    assign take_right = right_usable
+                      && (!left_usable || $signed(cost_value[4 * group + right_index]) < $signed(cost_value[4 * group + left_index]));
+
+    always_ff @(posedge group_clk) begin
+      group_index[group] <= take_right ? right_index : left_index;
+      group_value[group] <= take_right ? cost_value[4 * group + right_index] : cost_value[4 * group + left_index];
+      group_q[group] <= take_right ? cost_q[4 * group + right_index] : cost_q[4 * group + left_index];
+      group_usable[group] <= left_usable || right_usable;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    group_channel <= cost_channel;
+    group_first <= cost_first;
+    group_last <= cost_last;
+    group_constellation <= cost_constellation;
+    group_columns_on_i <= cost_columns_on_i;
+    group_weight_aa <= cost_weight_aa;
+    group_weight_bb <= cost_weight_bb;
+    group_weight_ab <= cost_weight_ab;
+    group_filter_a <= cost_filter_a;
+    group_filter_b <= cost_filter_b;
+  end
+
+  // keep the least of the four groups, the lower group on equal costs
+  always_comb begin
+    logic [1:0] left_group;
+    logic [1:0] right_group;
+    logic       left_usable;
+    logic       right_usable;
+    logic       take_right;
+
+    left_group = (!group_usable[1] || (group_usable[0] && $signed(group_value[0]) <= $signed(group_value[1]))) ? 2'd0 : 2'd1;
+    right_group = (!group_usable[3] || (group_usable[2] && $signed(group_value[2]) <= $signed(group_value[3]))) ? 2'd2 : 2'd3;
+    left_usable = group_usable[0] || group_usable[1];
+    right_usable = group_usable[2] || group_usable[3];
+    take_right = right_usable && (!left_usable || $signed(group_value[right_group]) < $signed(group_value[left_group]));
+    best_column = take_right ? {right_group, group_index[right_group]} : {left_group, group_index[left_group]};
+    best_q = take_right ? group_q[right_group] : group_q[left_group];
+  end
+
+  assign best_p = 5'($signed({1'b0, best_column, 1'b1}) - 6'sd16);
+
+  // place the center on the axes as enumerated
+  always_ff @(posedge center_clk) begin
+    center_channel <= group_channel;
+    center_first <= group_first;
+    center_last <= group_last;
+    center_constellation <= group_constellation;
+    center_a <= group_columns_on_i ? best_p : best_q;
+    center_b <= group_columns_on_i ? best_q : best_p;
+    center_weight_aa <= group_weight_aa;
+    center_weight_bb <= group_weight_bb;
+    center_weight_ab <= group_weight_ab;
+    center_filter_a <= group_filter_a;
+    center_filter_b <= group_filter_b;
+  end
+
+endmodule
