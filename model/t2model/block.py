@@ -11,6 +11,18 @@ COMBINED_DELAY = 6
 # Edges from the Q-delay stage (edge k+2) to the LLR output register (edge k+14).
 LLR_DELAY = 12
 
+# SRAM instances: the pair or estimate word that each one holds, and the word bit at its bit 0
+SRAM_WORDS = {"sram_p0": ("P", 0), "sram_p1": ("P", 32),
+              "sram_e0": ("E", 0), "sram_e1": ("E", 32), "sram_e2": ("E", 64)}
+
+# fields of each stored half in the order of its values: (word bit, width, signed)
+HALF_FIELDS = {
+    ("P", 0): ((0, 12, True), (12, 12, True), (48, 4, False), (52, 12, False)),
+    ("P", 1): ((24, 12, True), (36, 12, True)),
+    ("E", 0): ((0, 12, True), (12, 12, True), (24, 12, True), (36, 12, True)),
+    ("E", 1): ((48, 12, True), (60, 12, True), (72, 12, True), (84, 12, True)),
+}
+
 DATA_OUTPUTS = ("cmb_idx", "cmb_seq", "cmb_chan", "cmb_i", "cmb_q", "cmb_gain",
                 "llr_chan", "llr_first", "llr_last", "llr_mod", "llr_data")
 
@@ -200,6 +212,29 @@ class Block:
                 self.memory[("P", address, 1)] = (beat["i"], beat["q"])
         else:
             self.memory[("E", address, half)] = ((beat["h1_i"], beat["h1_q"]), (beat["h2_i"], beat["h2_q"]))
+
+    def corrupt(self, memory, address, flip):
+        """Flip bits of one stored SRAM word between two clock edges.
+
+        memory is the SRAM's instance name and flip a 32-bit mask of that SRAM's bits. A half that was
+        never written stays unknown, and a later read of it fails as before.
+        """
+        kind, offset = SRAM_WORDS[memory]
+        for half in (0, 1):
+            value = self.memory.get((kind, address, half))
+            if value is None:
+                continue
+            values = list(value) if kind == "P" else [value[0][0], value[0][1], value[1][0], value[1][1]]
+            for number, (low, width, signed) in enumerate(HALF_FIELDS[(kind, half)]):
+                mask = (1 << width) - 1
+                bits = (values[number] & mask) ^ (((flip << offset) >> low) & mask)
+                values[number] = bits - (1 << width) if signed and bits >> (width - 1) else bits
+            if kind == "P" and half == 0 and values[2] >= CHANNELS:
+                raise ModelError(f"cycle {self.cycle}: a flipped channel tag of {values[2]} has no combined cell")
+            if kind == "P":
+                self.memory[(kind, address, half)] = tuple(values)
+            else:
+                self.memory[(kind, address, half)] = ((values[0], values[1]), (values[2], values[3]))
 
     def read_word(self, memory, address, half, seq):
         value = self.memory.get((memory, address, half))

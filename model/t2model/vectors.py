@@ -1,5 +1,7 @@
 # Vector lines and the stimulus driver
-from t2model.block import Block
+import pathlib
+
+from t2model.block import SRAM_WORDS, Block
 
 INPUT_FIELDS = (
     ("rst_n", 1), ("ring_rst_n", 1), ("ring_clk", 1), ("ring_si", 1), ("ring_upd", 1),
@@ -9,6 +11,7 @@ INPUT_FIELDS = (
     ("ein_h1_i", 12), ("ein_h1_q", 12), ("ein_h2_i", 12), ("ein_h2_q", 12),
     ("ret_valid", 1), ("ret_first", 1), ("ret_eob", 1), ("ret_chan", 4),
     ("ret_i", 14), ("ret_q", 14), ("ret_gain", 12),
+    ("sram_fault", 1),
 )
 OUTPUT_FIELDS = (
     ("cmb_valid", 1), ("cmb_idx", 1), ("cmb_seq", 12), ("cmb_chan", 4),
@@ -65,6 +68,8 @@ class Driver:
         self.rst_n = 1
         self.repeat = None
         self.repeat_index = 0
+        self.fault = None
+        self.faults = []
 
     @property
     def cycle(self):
@@ -102,6 +107,16 @@ class Driver:
             line += RING_PERIOD
         return None
 
+    def corrupt(self, memory, address, flip, modelled=True):
+        """Flip bits of one stored SRAM word on the next line, after its rising edge and before the next.
+
+        With modelled False the line is marked and listed but the model keeps the word, which gives
+        expected outputs that the testbench must refuse.
+        """
+        if memory not in SRAM_WORDS or not 0 <= address < 512 or not 0 < flip < (1 << 32):
+            raise ValueError(f"line {self.cycle}: no fault {memory} {address} {flip:x}")
+        self.fault = (memory, address, flip, modelled)
+
     def tick(self, cell=None, estimate=None, ret=None):
         """One vector line: beats are dicts of port fields without their prefix."""
         values = dict(self.inputs)
@@ -135,6 +150,16 @@ class Driver:
             for name, value in ret.items():
                 values["ret_" + name] = value
 
+        # mark the line of a stored-data fault
+        values["sram_fault"] = 0
+        if self.fault is not None:
+            memory, address, flip, modelled = self.fault
+            values["sram_fault"] = 1
+            if modelled:
+                self.block.corrupt(memory, address, flip)
+            self.faults.append((self.cycle, memory, address, flip))
+            self.fault = None
+
         # run the model
         outputs = self.block.step(values)
         in_word, in_care = pack(INPUT_FIELDS, values)
@@ -158,6 +183,15 @@ class Driver:
                 handle.write(f"{in_word:042x} {out_word:029x} {out_care:029x}\n")
         with open(path_len, "w") as handle:
             handle.write(f"{len(self.lines)}\n")
+
+        # list the faults of the marked lines, or remove an old list
+        path_faults = pathlib.Path(path_vec).with_suffix(".evt")
+        if not self.faults:
+            path_faults.unlink(missing_ok=True)
+            return
+        with open(path_faults, "w") as handle:
+            for line, memory, address, flip in self.faults:
+                handle.write(f"{line} {memory} {address:03x} {flip:08x}\n")
 
 
 def configuration_word(channels, status=0):

@@ -2,7 +2,8 @@
 import pytest
 
 from t2model import numerics as nm
-from t2model.pairbuffer import FLAG_OVERRUN, FLAG_RESTART, FLAG_RETURN, FLAG_SKIPPED, FLAG_TAG
+from t2model.block import ModelError
+from t2model.pairbuffer import FLAG_OVERRUN, FLAG_RESTART, FLAG_RETURN, FLAG_SEQ, FLAG_SKIPPED, FLAG_TAG
 from t2model.vectors import Driver, configuration_word
 
 MISO_ON = [(1, 1, 100)] * 12
@@ -438,3 +439,95 @@ def test_range_stays_while_the_other_sub_stream_is_far_behind():
     driver.ticks(14)
     assert not any(out["cmb_valid"] for out in driver.log[start:])
     assert driver.block.flags[FLAG_RESTART] == 1
+
+
+def test_stored_seq_flip_drops_the_pair_and_sets_seq():
+    # the index-0 cell is written at edge k+2, the completing beat reads at edge c+2
+    driver = started()
+    cells, estimates = pair(40)
+    driver.tick(cell=cells[0])
+    driver.tick(cell=cells[1])
+    driver.corrupt("sram_p1", 40, 1 << 29)
+    driver.tick(estimate=estimates[0])
+    assert driver.block.memory[("P", 40, 0)][3] == 40 ^ 512
+    driver.tick(estimate=estimates[1])
+    log = outputs_after(driver, 14)
+    assert not any(out["cmb_valid"] for out in log)
+    assert driver.block.flags[FLAG_SEQ] == 1
+    assert driver.faults == [(driver.faults[0][0], "sram_p1", 40, 1 << 29)]
+
+
+def test_seq_flip_before_the_write_is_overwritten():
+    driver = started()
+    cells, estimates = pair(41)
+    driver.corrupt("sram_p1", 41, 1 << 20)
+    driver.tick(cell=cells[0])
+    driver.tick(cell=cells[1], estimate=estimates[0])
+    driver.tick(estimate=estimates[1])
+    log = outputs_after(driver, 14)
+    assert [out["cmb_seq"] for out in log if out["cmb_valid"]] == [41, 41]
+    assert driver.block.flags[FLAG_SEQ] == 0
+
+
+@pytest.mark.parametrize("memory, flip, changed", [
+    ("sram_p0", 1 << 5, ("r0", 0, 32)),
+    ("sram_p0", 1 << 27, ("r1", 0, 8)),
+    ("sram_p1", 1 << 4, ("r1", 1, 1)),
+])
+def test_flipped_cell_bits_reach_the_combined_cells(memory, flip, changed):
+    driver = started()
+    cells, estimates = pair(0)
+    driver.tick(cell=cells[0])
+    driver.tick(cell=cells[1])
+    driver.ticks(1)
+    driver.corrupt(memory, 0, flip)
+    driver.tick(estimate=estimates[0])
+    driver.tick(estimate=estimates[1])
+    log = outputs_after(driver, 14)
+    combined = [(out["cmb_i"], out["cmb_q"], out["cmb_gain"]) for out in log if out["cmb_valid"]]
+
+    # rebuild the pair with the flipped component
+    received = {"r0": [cells[0]["i"], cells[0]["q"]], "r1": [cells[1]["i"], cells[1]["q"]]}
+    name, component, bit = changed
+    received[name][component] ^= bit
+    h = [((beat["h1_i"], beat["h1_q"]), (beat["h2_i"], beat["h2_q"])) for beat in estimates]
+    expected = nm.combine_pair(tuple(received["r0"]), tuple(received["r1"]), h[0][0], h[0][1], h[1][0], h[1][1], 1)
+    assert combined == list(expected)
+    assert combined != list(expected_cells(1))
+    assert driver.block.flags[FLAG_SEQ] == 0
+
+
+def test_flipped_estimate_sign_bit_reaches_the_combined_cells():
+    driver = started()
+    cells, estimates = pair(0)
+    driver.tick(estimate=estimates[0])
+    driver.tick(estimate=estimates[1])
+    driver.ticks(1)
+    driver.corrupt("sram_e2", 0, 1 << 31)
+    driver.tick(cell=cells[0])
+    driver.tick(cell=cells[1])
+    log = outputs_after(driver, 14)
+    combined = [(out["cmb_i"], out["cmb_q"], out["cmb_gain"]) for out in log if out["cmb_valid"]]
+    h = [[[beat["h1_i"], beat["h1_q"]], [beat["h2_i"], beat["h2_q"]]] for beat in estimates]
+    h[1][1][1] ^= -1 << 11
+    expected = nm.combine_pair((cells[0]["i"], cells[0]["q"]), (cells[1]["i"], cells[1]["q"]),
+                               tuple(h[0][0]), tuple(h[0][1]), tuple(h[1][0]), tuple(h[1][1]), 1)
+    assert combined == list(expected)
+
+
+def test_flip_of_an_unwritten_half_leaves_it_unknown():
+    driver = started()
+    driver.corrupt("sram_e1", 300, 0xFFFF0000)
+    driver.tick()
+    assert ("E", 300, 0) not in driver.block.memory
+    assert ("E", 300, 1) not in driver.block.memory
+
+
+def test_flip_to_a_channel_tag_over_11_is_refused():
+    driver = started()
+    cells, estimates = pair(2, chan=4)
+    driver.tick(cell=cells[0])
+    driver.tick(cell=cells[1])
+    driver.corrupt("sram_p1", 2, 1 << 19)
+    with pytest.raises(ModelError):
+        driver.tick()

@@ -25,7 +25,8 @@ def field(word, fields, name):
 
 
 def test_field_widths():
-    assert sum(width for name, width in INPUT_FIELDS) + 2 == INPUT_BITS
+    assert sum(width for name, width in INPUT_FIELDS) + 1 == INPUT_BITS
+    assert INPUT_FIELDS[-1] == ("sram_fault", 1)
     assert sum(width for name, width in OUTPUT_FIELDS) == OUTPUT_BITS
 
 
@@ -50,7 +51,7 @@ def test_committed_vectors_are_well_formed(name):
         words = line.split(" ")
         assert [len(word) for word in words] == [42, 29, 29], f"{name} line {number}"
         value = int(words[0], 16)
-        assert value >> (INPUT_BITS - 2) == 0
+        assert value >> (INPUT_BITS - 1) == 0
         assert field(value, INPUT_FIELDS, "scan_en") == 0
         assert field(value, INPUT_FIELDS, "test_mode") == 0
 
