@@ -132,7 +132,7 @@ signoff: gds views picture
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-CI_STEPS := model-tests function place check-floorplan early equiv
+CI_STEPS := model-tests bench-bad function place check-floorplan early equiv
 
 model-tests:
 	python3 -m pytest model/tests -q

@@ -794,11 +794,18 @@ inputs change only on lines where ring_clk falls or stays low. ``scan_en`` and `
    * - IN, 168 bits
      - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_si``, ``ring_upd``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, the ``cin_`` fields, the ``ein_`` fields, the ``ret_`` fields (each interface in
-       port order), then 2 zero bits.
+       port order), the mark of a stored-data fault, then 1 zero bit.
    * - EXP, CARE, 116 bits
      - ``cmb_valid``, ``cmb_idx``, ``cmb_seq``, ``cmb_chan``, ``cmb_i``, ``cmb_q``, ``cmb_gain``,
        ``llr_valid``, ``llr_chan``, ``llr_first``, ``llr_last``, ``llr_mod``, ``llr_data``, ``ring_so``.
        A CARE bit of 1 compares that bit.
+
+No stream at the ports can make a stored ``seq`` differ from its pair's, so the SEQ check is tested
+through the SRAM model. In simulation the macro is the kit's memory core behind a model of the
+testbench's own, which flips bits of a stored word when the testbench asks. A line with the fault mark
+asks for one flip, and the file NAME.evt beside the vectors gives its SRAM, address and bits. The flip is
+made at the line's falling clock edge, and the reference model makes the same flip between the same two
+edges.
 
 Every run fails on any beat off its fixed latency and reports the latency figures, and in every run the
 SRAM wrapper asserts that no address is written and read on one edge. The workload run also reports the

@@ -929,6 +929,47 @@ def update_traffic(rng):
     return driver
 
 
+def fault_case(rng, change=None):
+    """One stored seq flip that the model leaves out, for the testbench's bad inputs.
+
+    The expected outputs show the pair combined and no SEQ flag. change edits the listed fault.
+    """
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, BASE), lanes)
+    script.both(600, 8, estimate_idle=6)
+    script.sync()
+    for cycle in range(10):
+        driver.tick(*lanes.pop())
+    driver.corrupt("sram_p1", 601 % 512, 1 << 20, modelled=False)
+    read_flags(driver, lanes)
+    shift_out_status(driver)
+    if change is not None:
+        driver.faults = [change(*fault) for fault in driver.faults]
+    return driver
+
+
+def stored_faults_unseen(rng):
+    """Expected outputs without the flip that the fault list asks for."""
+    return fault_case(rng)
+
+
+def stored_faults_misnamed(rng):
+    """A fault in an SRAM instance that the pair buffer does not have."""
+    return fault_case(rng, lambda line, memory, address, flip: (line, "sram_p5", address, flip))
+
+
+def stored_faults_unlisted(rng):
+    """A fault listed one line after the line that marks it."""
+    return fault_case(rng, lambda line, memory, address, flip: (line + 1, memory, address, flip))
+
+
+def stored_faults_garbled(rng):
+    """A fault list line that cannot be read."""
+    return fault_case(rng, lambda line, memory, address, flip: (line, "sram p1", address, flip))
+
+
 SCENARIOS = {
     "workload": workload,
     "pair_order": pair_order,
@@ -940,20 +981,34 @@ SCENARIOS = {
     "update_traffic": update_traffic,
 }
 
+# bad inputs that the testbench must fail on
+BAD_SCENARIOS = {
+    "stored_faults_unseen": stored_faults_unseen,
+    "stored_faults_misnamed": stored_faults_misnamed,
+    "stored_faults_unlisted": stored_faults_unlisted,
+    "stored_faults_garbled": stored_faults_garbled,
+}
+
+
+def generate(name):
+    """Run one scenario or bad input with its fixed seed."""
+    if name in BAD_SCENARIOS:
+        return BAD_SCENARIOS[name](np.random.default_rng(2000 + list(BAD_SCENARIOS).index(name)))
+    return SCENARIOS[name](np.random.default_rng(1000 + list(SCENARIOS).index(name)))
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
     parser.add_argument("--out", default=str(CASES), help="output folder")
     arguments = parser.parse_args()
-    names = arguments.names or list(SCENARIOS)
+    names = arguments.names or list(SCENARIOS) + list(BAD_SCENARIOS)
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     total = 0
     for name in names:
         print(f"writing {name} ...", flush=True)
-        rng = np.random.default_rng(1000 + list(SCENARIOS).index(name))
-        driver = SCENARIOS[name](rng)
+        driver = generate(name)
         driver.write(out / f"{name}.vec", out / f"{name}.len")
         total += driver.cycle
         print(f"  {name}: {driver.cycle} cycles", flush=True)

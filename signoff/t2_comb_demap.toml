@@ -9,8 +9,12 @@ def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
 # Pair buffer memories
+# The simulation model is the kit's memory core behind a wrapper of the testbench's, which can flip bits of a
+# stored word, so that the bench tests the stored seq check without reaching inside the design.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/sram_fault_pkg.sv", "tb/sram_macro_model.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # Modes
 [[mode]]

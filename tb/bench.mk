@@ -2,14 +2,15 @@
 
 BENCH_DIR := build/bench/local
 BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
-BENCH_TESTS ?= $(sort $(patsubst tests/cases/%.len,%,$(wildcard tests/cases/*.len)))
+BENCH_BAD_TESTS := stored_faults_unseen stored_faults_misnamed stored_faults_unlisted stored_faults_garbled
+BENCH_TESTS ?= $(filter-out $(BENCH_BAD_TESTS),$(sort $(patsubst tests/cases/%.len,%,$(wildcard tests/cases/*.len))))
 BENCH_PERIOD_NS ?= 8.333
 TEST ?= workload
 
-.PHONY: bench bench-one bench-four-state
+.PHONY: bench bench-one bench-bad bench-four-state
 
 # build the bench with the kit's memory and clock gate models
-$(BENCH_PROGRAM): tb/t2_comb_demap_tb.sv tb/files.f rtl/files.f $(wildcard rtl/*.sv rtl/*.svh)
+$(BENCH_PROGRAM): tb/t2_comb_demap_tb.sv tb/sram_fault_pkg.sv tb/sram_macro_model.sv tb/files.f rtl/files.f $(wildcard rtl/*.sv rtl/*.svh)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  --top-module t2_comb_demap_tb --Mdir $(BENCH_DIR)/obj -o bench -f tb/files.f > $(BENCH_DIR)/build.log 2>&1 \
@@ -29,6 +30,25 @@ bench: $(BENCH_PROGRAM)
 	    echo "$$test: pass"; \
 	  else \
 	    echo "$$test: FAIL, see $(BENCH_DIR)/$$test.log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
+
+# run every bad input and fail unless the bench refuses it with the expected report line
+bench-bad: $(BENCH_PROGRAM)
+	@failed=""; \
+	for test in $(BENCH_BAD_TESTS); do \
+	  case $$test in \
+	    stored_faults_unseen) expected="cmb_valid expected 1, actual 0" ;; \
+	    stored_faults_misnamed) expected="0 SRAM models took the 1 faults" ;; \
+	    stored_faults_unlisted) expected="marks a fault that the fault list does not give" ;; \
+	    stored_faults_garbled) expected="fault 0 cannot be read" ;; \
+	  esac; \
+	  $(BENCH_PROGRAM) +test=$$test +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+21 > $(BENCH_DIR)/$$test.log 2>&1; \
+	  if grep -q '^BENCH FAIL$$' $(BENCH_DIR)/$$test.log && grep -q "$$expected" $(BENCH_DIR)/$$test.log; then \
+	    echo "$$test: fails as expected: $$(grep -m1 "$$expected" $(BENCH_DIR)/$$test.log)"; \
+	  else \
+	    echo "$$test: NOT refused, see $(BENCH_DIR)/$$test.log"; failed="$$failed $$test"; \
 	  fi; \
 	done; \
 	test -z "$$failed"

@@ -9,6 +9,8 @@ module t2_comb_demap_tb;
   localparam int WORD_BITS = 168;
   localparam int OUT_BITS = 116;
   localparam int MAX_ERRORS = 20;
+  localparam int MAX_FAULTS = 64;
+  localparam int FAULT_BIT = 166;
   localparam int WATCHDOG_MARGIN = 1000;
 
   // fixed latencies in cycles
@@ -108,6 +110,14 @@ module t2_comb_demap_tb;
 
   // vectors, three words a line: inputs, expected outputs, care mask
   logic [WORD_BITS-1:0] vectors [MAX_LINES * WORDS_PER_LINE];
+
+  // stored-data faults, one for each marked line
+  int          fault_count = 0;
+  int          fault_next = 0;
+  int          fault_line [MAX_FAULTS];
+  string       fault_memory [MAX_FAULTS];
+  logic [8:0]  fault_address [MAX_FAULTS];
+  logic [31:0] fault_flip [MAX_FAULTS];
 
   // pair stream: cycle of each sub-stream's accepted index-1 beat, per seq
   int cell_done [SEQ_COUNT];
@@ -496,6 +506,58 @@ module t2_comb_demap_tb;
     end
   endtask
 
+  // read the stored-data faults of the test, if it has any
+  // Each line of NAME.evt gives the line that marks the fault, the SRAM instance, the address and the
+  // bits to flip.
+  task automatic load_faults();
+    int    file;
+    int    fields;
+    string fault_path;
+    fault_path = {"tests/cases/", test_name, ".evt"};
+    file = $fopen(fault_path, "r");
+    if (file == 0) begin
+      return;
+    end
+    while (!$feof(file)) begin
+      if (fault_count == MAX_FAULTS) begin
+        fail($sformatf("%s holds more than %0d faults", fault_path, MAX_FAULTS));
+        break;
+      end
+      fields = $fscanf(file, "%d %s %h %h\n", fault_line[fault_count], fault_memory[fault_count],
+                       fault_address[fault_count], fault_flip[fault_count]);
+      if (fields == 4) begin
+        fault_count++;
+      end else if (fields > 0 || !$feof(file)) begin
+        fail($sformatf("%s: fault %0d cannot be read", fault_path, fault_count));
+        break;
+      end
+    end
+    $fclose(file);
+    $display("%s: %0d stored-data faults", test_name, fault_count);
+  endtask
+
+  // ask the SRAM models to flip the bits of the next fault
+  task automatic inject_fault(input int cycle);
+    if (fault_next >= fault_count || fault_line[fault_next] != cycle) begin
+      fail($sformatf("cycle %0d: the line marks a fault that the fault list does not give", cycle));
+      return;
+    end
+    sram_fault_pkg::memory = fault_memory[fault_next];
+    sram_fault_pkg::address = fault_address[fault_next];
+    sram_fault_pkg::flip = fault_flip[fault_next];
+    sram_fault_pkg::requested++;
+    fault_next++;
+  endtask
+
+  // check that exactly one SRAM model took each fault
+  task automatic check_faults(input int cycle);
+    if (sram_fault_pkg::applied != sram_fault_pkg::requested) begin
+      fail($sformatf("cycle %0d: %0d SRAM models took the %0d faults asked for", cycle, sram_fault_pkg::applied,
+                     sram_fault_pkg::requested));
+      sram_fault_pkg::applied = sram_fault_pkg::requested;
+    end
+  endtask
+
   // check that an asserted rst_n clears both valids before the next clock edge
   // The reset acts asynchronously, so a valid output register must fall within the half cycle after rst_n.
   task automatic check_reset_assertion(input int cycle, input logic reset_before);
@@ -517,6 +579,7 @@ module t2_comb_demap_tb;
     progress_step = length / 10 > 1000 ? length / 10 : 1000;
     for (int cycle = 0; cycle < length && !stopped; cycle++) begin
       @(negedge clk);
+      check_faults(cycle);
       expected = vectors[cycle * WORDS_PER_LINE + 1];
       care = vectors[cycle * WORDS_PER_LINE + 2];
       compare_outputs(cycle, expected[OUT_BITS-1:0], care[OUT_BITS-1:0]);
@@ -524,6 +587,9 @@ module t2_comb_demap_tb;
       measure_demapper(cycle);
       reset_before = rst_n;
       apply_inputs(vectors[cycle * WORDS_PER_LINE]);
+      if (vectors[cycle * WORDS_PER_LINE][FAULT_BIT]) begin
+        inject_fault(cycle);
+      end
       check_reset_assertion(cycle, reset_before);
       track_inputs(cycle);
       if (cycle > 0 && cycle % progress_step == 0) begin
@@ -543,8 +609,12 @@ module t2_comb_demap_tb;
     reset_high_lines = 0;
     clear_tracking();
     load_vectors();
+    load_faults();
     if (error_count == 0) begin
       play_vectors();
+    end
+    if (!stopped && fault_next != fault_count) begin
+      fail($sformatf("%0d of %0d stored-data faults have no marked line", fault_count - fault_next, fault_count));
     end
     finish_run();
   end

@@ -10,6 +10,8 @@ MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
              "reset_both", "update_traffic")
+BAD_SCENARIOS = ("stored_faults_unseen", "stored_faults_misnamed", "stored_faults_unlisted",
+                 "stored_faults_garbled")
 
 sys.path.insert(0, str(MODEL))
 import gen_vectors  # noqa: E402
@@ -39,6 +41,7 @@ def test_pack_twos_complement_and_care():
 
 def test_generator_is_in_the_scenario_list():
     assert tuple(gen_vectors.SCENARIOS) == SCENARIOS
+    assert tuple(gen_vectors.BAD_SCENARIOS) == BAD_SCENARIOS
 
 
 @pytest.mark.parametrize("name", SCENARIOS)
@@ -65,9 +68,32 @@ def test_committed_vectors_are_well_formed(name):
 
 
 def test_committed_vectors_match_generator(tmp_path):
-    names = ["reset_both", "ret_protocol"]
+    names = ["reset_both", "ret_protocol"] + list(BAD_SCENARIOS)
     for name in names:
-        rng = gen_vectors.np.random.default_rng(1000 + list(gen_vectors.SCENARIOS).index(name))
-        driver = gen_vectors.SCENARIOS[name](rng)
+        driver = gen_vectors.generate(name)
         driver.write(tmp_path / f"{name}.vec", tmp_path / f"{name}.len")
-        assert (tmp_path / f"{name}.vec").read_text() == (CASES / f"{name}.vec").read_text()
+        for suffix in (".vec", ".len", ".evt"):
+            assert (tmp_path / f"{name}{suffix}").exists() == (CASES / f"{name}{suffix}").exists(), name + suffix
+            if (CASES / f"{name}{suffix}").exists():
+                assert (tmp_path / f"{name}{suffix}").read_text() == (CASES / f"{name}{suffix}").read_text()
+
+
+def marked_and_listed(name):
+    """Lines that carry the fault mark, and the lines that the fault list gives."""
+    lines = (CASES / f"{name}.vec").read_text().splitlines()
+    marked = [number for number, line in enumerate(lines)
+              if field(int(line.split(" ")[0], 16), INPUT_FIELDS, "sram_fault")]
+    faults = CASES / f"{name}.evt"
+    listed = [int(line.split(" ")[0]) for line in faults.read_text().splitlines()] if faults.exists() else []
+    return marked, listed
+
+
+@pytest.mark.parametrize("name", SCENARIOS)
+def test_marked_lines_match_the_fault_list(name):
+    marked, listed = marked_and_listed(name)
+    assert marked == listed
+
+
+def test_fault_list_one_line_late_is_seen():
+    marked, listed = marked_and_listed("stored_faults_unlisted")
+    assert marked != listed
