@@ -843,6 +843,10 @@ throughput.
    * - update_traffic
      - Updates with pairs and symbols in flight (the binding cycles), flag clearing, a flag raised during an
        update surviving to the next read, and the confirming update.
+   * - stored_faults
+     - Stored ``seq`` bits flipped in P1 between the write and the read of a pair, which drops the pair and
+       sets SEQ, with the flag read on the ring. Flips just outside that window, and flipped data bits in
+       every SRAM, which the check does not see.
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.

@@ -929,6 +929,104 @@ def update_traffic(rng):
     return driver
 
 
+def stored_faults(rng):
+    """Stored seq numbers and data flipped in the pair SRAMs between a half's write and its read."""
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, BASE), lanes)
+
+    # P1 holds the stored seq in its bits 31:20
+    def seq_bits(bits):
+        return sum(1 << (20 + bit) for bit in bits)
+
+    def play_through(stream, seq, index):
+        """Play the lanes up to the given beat and return its line."""
+        while True:
+            beats = lanes.pop()
+            line = driver.cycle
+            driver.tick(*beats)
+            beat = beats[0 if stream == "cell" else 1]
+            if beat is not None and (beat["seq"], beat["idx"]) == (seq, index):
+                return line
+
+    def flip_on(line, memory, seq, flip):
+        """Flip bits of the word of pair seq on the given line."""
+        tick_until(driver, line, lanes)
+        driver.corrupt(memory, seq % 512, flip)
+
+    # A half is written at edge k+2 after its beat in cycle k, and the completing beat in cycle c reads at
+    # edge c+2. A flip on line t acts between edges t and t+1, so it reaches the read for k+2 <= t <= c+1.
+    seq = 200
+
+    # cells lead by six pairs; flips just after the index-0 write and just before the read
+    script.both(seq, 24, estimate_idle=12)
+    script.sync()
+    target = seq_add(seq, 6)
+    written = play_through("cell", target, 0) + 2
+    flip_on(written, "sram_p1", target, seq_bits([0]))
+    target = seq_add(seq, 12)
+    play_through("cell", target, 0)
+    completing = play_through("estimate", target, 1)
+    flip_on(completing + 1, "sram_p1", target, seq_bits([11]))
+    read_flags(driver, lanes)
+    seq = seq_add(seq, 24)
+
+    # estimates lead by five pairs; the index-1 cell follows its index 0 at once, so one line is open
+    # Bit 9 is the lowest bit above the address, so the stored seq names another pair of the same slot.
+    script.both(seq, 16, cell_idle=10)
+    script.sync()
+    target = seq_add(seq, 9)
+    written = play_through("cell", target, 0) + 2
+    flip_on(written, "sram_p1", target, seq_bits([9]))
+    read_flags(driver, lanes)
+    seq = seq_add(seq, 16)
+
+    # a tie completes the pair, with every stored seq bit flipped
+    script.both(seq, 10)
+    script.sync()
+    target = seq_add(seq, 5)
+    written = play_through("cell", target, 0) + 2
+    flip_on(written, "sram_p1", target, seq_bits(range(12)))
+    read_flags(driver, lanes)
+    seq = seq_add(seq, 10)
+
+    # flips that miss the read: one line before the write, which rewrites the seq, and one line after the
+    # read, which has taken the word already
+    script.both(seq, 20, estimate_idle=8)
+    script.sync()
+    target = seq_add(seq, 5)
+    before = play_through("cell", target, 0) + 1
+    flip_on(before, "sram_p1", target, seq_bits([3, 10]))
+    target = seq_add(seq, 11)
+    play_through("cell", target, 0)
+    completing = play_through("estimate", target, 1)
+    flip_on(completing + 2, "sram_p1", target, seq_bits([4]))
+    read_flags(driver, lanes)
+    seq = seq_add(seq, 20)
+
+    # flipped data bits reach the combined cells unchecked: cell 0 in P0, cell 1 across P0 and P1, and
+    # stored estimates of both carriers in E0, E1 and E2
+    script.both(seq, 20, estimate_idle=8)
+    script.sync()
+    for offset, memory, flip in ((3, "sram_p0", 1 << 5), (6, "sram_p0", 1 << 27), (9, "sram_p1", 1 << 2)):
+        target = seq_add(seq, offset)
+        written = play_through("cell", target, 1) + 2
+        flip_on(written, memory, target, flip)
+    read_flags(driver, lanes)
+    seq = seq_add(seq, 20)
+    script.both(seq, 20, cell_idle=8)
+    script.sync()
+    for offset, memory, flip in ((3, "sram_e0", 1 << 30), (6, "sram_e1", (1 << 1) | (1 << 17)),
+                                 (9, "sram_e2", 1 << 31)):
+        target = seq_add(seq, offset)
+        written = play_through("estimate", target, 1) + 2
+        flip_on(written, memory, target, flip)
+    read_flags(driver, lanes)
+    shift_out_status(driver)
+    return driver
+
+
 def fault_case(rng, change=None):
     """One stored seq flip that the model leaves out, for the testbench's bad inputs.
 
@@ -979,6 +1077,7 @@ SCENARIOS = {
     "reset_ring": reset_ring,
     "reset_both": reset_both_case,
     "update_traffic": update_traffic,
+    "stored_faults": stored_faults,
 }
 
 # bad inputs that the testbench must fail on

@@ -9,7 +9,7 @@ from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
-             "reset_both", "update_traffic")
+             "reset_both", "update_traffic", "stored_faults")
 BAD_SCENARIOS = ("stored_faults_unseen", "stored_faults_misnamed", "stored_faults_unlisted",
                  "stored_faults_garbled")
 
@@ -68,7 +68,7 @@ def test_committed_vectors_are_well_formed(name):
 
 
 def test_committed_vectors_match_generator(tmp_path):
-    names = ["reset_both", "ret_protocol"] + list(BAD_SCENARIOS)
+    names = ["reset_both", "ret_protocol", "stored_faults"] + list(BAD_SCENARIOS)
     for name in names:
         driver = gen_vectors.generate(name)
         driver.write(tmp_path / f"{name}.vec", tmp_path / f"{name}.len")
