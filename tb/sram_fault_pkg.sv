@@ -9,12 +9,21 @@ package sram_fault_pkg;
   logic [8:0]  address = '0;
   logic [31:0] flip = '0;
 
+  // tell whether a character can stand inside an instance name
+  function automatic bit name_character(byte character);
+    return (character >= "a" && character <= "z") || (character >= "A" && character <= "Z") ||
+           (character >= "0" && character <= "9");
+  endfunction
+
   // tell whether an instance path contains the named instance
+  // A netlist may flatten the hierarchy into names such as pb_store_sram_p1_macro, so the name counts
+  // wherever neither neighbour is a letter or digit.
   function automatic bit path_names(string path, string name);
-    string part;
-    part = {".", name, "."};
-    for (int start = 0; start + part.len() <= path.len(); start++) begin
-      if (path.substr(start, start + part.len() - 1) == part) begin
+    int last;
+    for (int start = 0; start + name.len() <= path.len(); start++) begin
+      last = start + name.len() - 1;
+      if (path.substr(start, last) == name && (start == 0 || !name_character(path[start - 1])) &&
+          (last == path.len() - 1 || !name_character(path[last + 1]))) begin
         return 1'b1;
       end
     end
