@@ -18,7 +18,7 @@ flags.
 
 Neither path can stall. The combiner takes one pair every two cycles (120 Mcell/s) and the demapper one
 symbol per cycle (120 Msym/s), against about 91 Mcell/s for twelve 8 MHz channels. Both latencies are fixed
-for every beat, with L_C = 11 and L_D = 15 cycles as defined in the interface specification, section
+for every beat, with L_C = 11 and L_D = 14 cycles as defined in the interface specification, section
 Conventions.
 
 Everything that you can observe at the ports, on the ring and in the flags is specified in the interface
@@ -56,18 +56,22 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers are used o
      - Keeps each channel's block state, checks the return-stream protocol and assembles one rotated
        symbol per completing beat (edge k+2). It binds the symbol's constellation and noise scale.
    * - ``dm_center``
-     - Normalizes the two component gains, equalizes both components with the reciprocal table, and
-       de-rotates the equalized point.
+     - Forms the matched filter Y and the gain matrix A, scales both by the noise scale, chooses the
+       enumerated axis and divides by A_qq through the reciprocal table to give the search terms.
+   * - ``dm_search``
+     - Evaluates the sixteen columns of the enumerated axis, each at its best level on the other axis, and
+       keeps the column of least cost as the center.
    * - ``dm_cand``
-     - Places the center point and the eight opposite-level lanes, their Gray labels and their rotated
-       points.
+     - Places the eight opposite-level lanes around the center, with their steps, validity and Gray labels,
+       and forms the gradient P' at the center.
    * - ``dm_dist``
-     - Computes the weighted squared distance of each of the nine lanes.
+     - Computes each lane's scaled metric change T = delta (delta A' - 2 P').
    * - ``dm_min``
-     - Forms the sixteen minimum trees (bit 0 to 7, value 0 and 1) and each bit's difference.
+     - Compares every pair of lanes and marks each lane's membership of the sixteen sets (bit 0 to 7,
+       value 0 and 1).
    * - ``dm_llr``
-     - Scales each difference by the noise scale, rounds and saturates to 6 bits, and drives the ``llr_``
-       output registers.
+     - Selects each set's minimum, forms each bit's difference, rounds and saturates to 6 bits, and drives
+       the ``llr_`` output registers.
    * - ``ring_chain``
      - In the ring_clk domain, holds the 141-bit chain, detects the update, captures the status and
        raises the update request.
@@ -256,19 +260,21 @@ The center is the point of least M, found column by column. The enumerated axis 
 and Q otherwise, and q is the other axis, so that the division below is always by the stronger diagonal
 term A_qq (at least 0.76 of the larger gain). For a fixed p, M is a parabola in q with its minimum at
 q*(p) = (Y_q - A_pq p) / A_qq, and the best level of that column is q*(p) rounded to an odd level and
-clamped. Dividing M by A_qq and dropping terms common to all columns gives the cost of column p:
+clamped. Dividing M by A_qq and dropping a term common to all columns gives the cost of column p at its
+level q(p):
 
 .. code-block:: text
 
-   E(p) = (q*(p) - q(p))^2 + rho p^2 - 2 zeta p
+   E(p) = q (q - 2 q*(p)) + ratio p^2 - 2 offset p
    eta = Y_q / A_qq,  kappa = A_pq / A_qq,  q*(p) = eta - kappa p
-   rho = A_pp / A_qq - kappa^2,  zeta = Y_p / A_qq - kappa eta
+   ratio = A_pp / A_qq,  offset = Y_p / A_qq
 
-The search evaluates all 16 columns p = -15, -13, ..., 15, marks those with |p| > L-1 invalid and takes the
-valid column of least E; among equal costs the lowest p wins. The center is (p, q(p)) on the axes as
-enumerated. In exact arithmetic this is the nearest point of all L x L; in fixed point it is the nearest
-point but for near ties (section Center search accuracy). With equal gains (kappa = 0) it reduces to the
-rounded de-rotated point.
+E(p) is exact for every column, clamped or not, so a received point far outside the constellation still
+gets its nearest point. The search evaluates all 16 columns p = -15, -13, ..., 15, marks those with
+|p| > L-1 invalid and takes the valid column of least E; among equal costs the lowest p wins. The center
+is (p, q(p)) on the axes as enumerated. In exact arithmetic this is the nearest point of all L x L; in
+fixed point it is the nearest point but for near ties (section Center search accuracy). With equal gains
+(kappa = 0) it reduces to the rounded de-rotated point.
 
 Division. A_qq' = max(A_qq, 1) has its leading one at bit t (0 to 17); n = 17 - t and mant = A_qq' << n, so
 bit 17 of mant is set. idx = mant[16:9] and the reciprocal table RT[idx] = floor(2^23 / (256 + idx + 0.5)
@@ -280,12 +286,11 @@ formula, and the include says that it is generated.
 
    eta    = sat18(Y_q  / A_qq)          kappa = A_pq / A_qq
    offset = sat20(Y_p  / A_qq)          ratio = A_pp / A_qq
-   rho    = max(0, ratio - ((kappa^2 + 2^11) >>> 12))
-   zeta   = sat18(offset - ((kappa eta + 2^11) >>> 12))
 
-Saturating eta and zeta at 32 levels leaves the chosen column unchanged: beyond that every column's
-residual is saturated in the same direction, or the term 2 zeta p outweighs every other difference
-between neighbouring columns, so the search takes the same edge column.
+Saturating eta at 32 levels leaves the chosen column unchanged: beyond that every column's level is
+clamped to the same edge, and the error shifts every column's cost by the same amount. Saturating offset
+at 128 levels leaves it unchanged too, because 4 offset then outweighs every other difference between
+neighbouring columns, so the search takes the same edge column.
 
 Columns, with 12 fractional bits:
 
@@ -293,18 +298,19 @@ Columns, with 12 fractional bits:
 
    qs(p)   = eta - kappa p
    q(p)    = clamp(2 (qs >>> 13) + 1, -(L-1), L-1)
-   res(p)  = sat15(qs - q 2^12)                 (at most 4 levels either side)
-   E(p)    = ((res^2 + 2^11) >>> 12) + rho p^2 - 2 zeta p
+   E(p)    = q (q 2^12 - 2 qs) + ratio p^2 - 2 offset p
 
 Center search accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A column's cost carries the error of the 8-bit reciprocal table and of the 12 fractional bits, about 10^-3
-of a level squared. Where two points lie that close in cost the search may take the second; their LLRs then
-differ by far less than one step. Such near ties are common only where one component is faded and the
+A column's cost carries the rounding of eta, kappa, ratio and offset at 2^-12 and the error of the 8-bit
+reciprocal table; ratio p^2, with p^2 up to 225, is the largest share. Where two points lie that close in
+cost, the search may take the second. Such near ties are common only where one component is faded and the
 constellation is dense, because the L x L points then lie close together along the strong component. The
-model measures this against an exhaustive search (section Test plan); the figures are in the records of the
-sign-off runs.
+model measures this against an exhaustive search (section Test plan): the center is the nearest point in
+99.998 % of the symbols for QPSK, 99.7 % for 16-QAM, 99.1 % for 64-QAM and 97.2 % for 256-QAM, against the
+99.9 % aimed at. No bit with an exhaustive LLR of magnitude 4 or more changes sign. The records of the
+sign-off runs give the figures of each run.
 
 Candidate set
 -------------
@@ -347,15 +353,17 @@ Each lane differs from the center (a0, b0) on one axis, by an even step delta. T
    M(a0 + delta, b0) - M(a0, b0) = delta (delta A_aa - 2 P_a),   P = Y - A s0
 
 and likewise on Q with A_bb and P_b. The noise scale ns enters once per symbol: A and Y are scaled and
-rounded at 2^11, so one LLR step is 2^12 in the scaled units, and the lanes need no further product by ns.
+rounded at 2^11, so one LLR step is 2^12 in the scaled units before the lanes round T at 2^8, and the
+lanes need no further product by ns.
 
 .. code-block:: text
 
    A'  = (A ns + 2^10) >>> 11     (A'_aa, A'_bb, A'_ab)      Y' = (Y ns + 2^10) >>> 11
    P'_a = Y'_a - a0 A'_aa - b0 A'_ab                         P'_b = Y'_b - a0 A'_ab - b0 A'_bb
-   inner = sat19(delta A' - 2 P')                            T = sat19(delta inner)
+   inner = sat19(delta A' - 2 P')                            T = sat11((delta inner + 2^7) >>> 8)
 
-The center's T is 0. Saturating inner at 19 bits keeps T saturated with its sign, because |delta| >= 2.
+The center's T is 0. One LLR step is 2^4 in T. Saturating inner at 19 bits keeps T saturated with its
+sign, because |delta| >= 2.
 
 For each bit b from 0 to 7 and each value v, Tmin_v[b] is the minimum of T over the valid lanes (the center
 included) whose label has bit b equal to v. For b < 2M neither set is ever empty.
@@ -363,7 +371,7 @@ included) whose label has bit b equal to v. For b < 2M neither set is ever empty
 LLR
 ---
 
-For b < 2M, llr_b = sat6((Tmin_1[b] - Tmin_0[b] + 2^11) >>> 12), clamped to [-32, 31]. For b >= 2M,
+For b < 2M, llr_b = sat6((Tmin_1[b] - Tmin_0[b] + 2^3) >>> 4), clamped to [-32, 31]. For b >= 2M,
 llr_b = 0. A positive LLR means that bit 0 is more likely. One LLR step is one nat of the max-log metric
 when ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before.
 
@@ -399,13 +407,13 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
      - Round at 2^8, limit to 4095.
    * - Y_a, Y_b
      - signed 24
-     - Round at 2^6, always fits (largest 7,246,992).
+     - Round at 2^6, always fits (largest 7,249,792).
    * - A_aa, A_bb
      - unsigned 18
      - Round at 2^10, always fits (largest 262,080).
    * - A_ab
      - signed 18
-     - Round at 2^10, always fits (largest 111,159 in magnitude).
+     - Round at 2^10, always fits (largest 111,125 in magnitude).
    * - RT (reciprocal)
      - unsigned 15
      - Table word.
@@ -418,23 +426,20 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - kappa
      - signed 13
      - Round at 2^h, always fits (|kappa| below 0.56).
-   * - ratio, rho
+   * - ratio
      - unsigned 14
      - Round at 2^h, always fits (at most 1 plus rounding).
-   * - zeta
-     - signed 18
-     - Saturate.
    * - qs
-     - signed 21
+     - signed 19
+     - Full precision.
+   * - q 2^12 - 2 qs
+     - signed 20
      - Full precision.
    * - q, a0, b0, lane levels
      - signed 5
      - Clamp to the constellation.
-   * - res
-     - signed 15
-     - Saturate.
    * - E
-     - signed 24
+     - signed 26
      - Full precision.
    * - A'_aa, A'_bb
      - unsigned 16
@@ -448,15 +453,18 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - P'_a, P'_b
      - signed 23
      - Full precision.
-   * - inner, T, Tmin
+   * - inner
      - signed 19
      - Saturate.
+   * - T, Tmin
+     - signed 11
+     - Round at 2^8, saturate.
    * - Tmin_1 - Tmin_0
-     - signed 20
+     - signed 12
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^12, saturate.
+     - Round at 2^4, saturate.
 
 Pipelines
 =========
@@ -514,7 +522,7 @@ Combiner, L_C = 11
 The y1 values follow one edge behind those of y0, so each multiplier is used in two consecutive cycles. The completing beat's own half stays in its register through cycle k+3, which is safe
 because completions are at least two cycles apart.
 
-Demapper, L_D = 15
+Demapper, L_D = 14
 ------------------
 
 .. list-table::
@@ -540,37 +548,34 @@ Demapper, L_D = 15
      - ``dm_center``
      - eta, kappa, ratio, offset.
    * - k+6
-     - ``dm_center``
-     - eta, kappa, rho, zeta.
+     - ``dm_search``
+     - q(p) and qs(p) of every column.
    * - k+7
      - ``dm_search``
-     - q(p) and res(p) of every column.
+     - E(p) of every column.
    * - k+8
      - ``dm_search``
-     - E(p) of every column.
+     - The least of each group of four columns.
    * - k+9
      - ``dm_search``
-     - The least of each group of four columns.
-   * - k+10
-     - ``dm_search``
      - Center (a0, b0).
-   * - k+11
+   * - k+10
      - ``dm_cand``
      - Lane steps, validity and labels; P'_a, P'_b.
-   * - k+12
+   * - k+11
      - ``dm_dist``
      - inner of every lane.
-   * - k+13
+   * - k+12
      - ``dm_dist``
      - T of every lane.
-   * - k+14
+   * - k+13
      - ``dm_min``
      - The comparison of every pair of lanes.
-   * - k+15
+   * - k+14
      - ``dm_llr``
      - Each bit's two minima, their difference, rounding, saturation, ``llr_`` output registers.
 
-The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 16
+The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 15
 cycles after the block's last cell.
 
 Errors and configuration binding
@@ -828,7 +833,7 @@ Sizes and margins
    * - Pair buffer
      - 512 pairs, that is 1,024 cycles (8.5 us) of lead at full rate.
    * - Latencies
-     - L_C = 11 (limit 12), L_D = 15 (limit 16), a block's last symbol 16 cycles after its last cell
+     - L_C = 11 (limit 12), L_D = 14 (limit 16), a block's last symbol 15 cycles after its last cell
        (limit 16).
    * - SRAM read margin (estimate)
      - Clock to output 6.61 ns at the slow corner at a real slew and load (the table's corner reads
@@ -851,8 +856,8 @@ Sizes and margins
    * - Register fanout
      - No flop but clock, scan-enable and reset drivers feeds more than 24 loads, counted through buffers
        and inverters. Every register over that is duplicated in the RTL, ceil(loads / 24) copies, and kept
-       through synthesis. Among them are the demapper's broadcasts (gains, reciprocals, rotation constants,
-       noise scale, center), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
+       through synthesis. Among them are the demapper's broadcasts (the search terms eta, kappa, ratio and
+       offset, the lane steps and weights), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
        the ``dm_qdelay`` channel select.
    * - Standard cells
      - About 32,000, against a ceiling of 64,000.
@@ -875,11 +880,18 @@ inputs change only on lines where ring_clk falls or stays low. ``scan_en`` and `
    * - IN, 168 bits
      - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_si``, ``ring_upd``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, the ``cin_`` fields, the ``ein_`` fields, the ``ret_`` fields (each interface in
-       port order), then 2 zero bits.
+       port order), the mark of a stored-data fault, then 1 zero bit.
    * - EXP, CARE, 116 bits
      - ``cmb_valid``, ``cmb_idx``, ``cmb_seq``, ``cmb_chan``, ``cmb_i``, ``cmb_q``, ``cmb_gain``,
        ``llr_valid``, ``llr_chan``, ``llr_first``, ``llr_last``, ``llr_mod``, ``llr_data``, ``ring_so``.
        A CARE bit of 1 compares that bit.
+
+No stream at the ports can make a stored ``seq`` differ from its pair's, so the SEQ check is tested
+through the SRAM model. In simulation the macro is the kit's memory core behind a model of the
+testbench's own, which flips bits of a stored word when the testbench asks. A line with the fault mark
+asks for one flip, and the file NAME.evt beside the vectors gives its SRAM, address and bits. The flip is
+made at the line's falling clock edge, and the reference model makes the same flip between the same two
+edges.
 
 Every run fails on any beat off its fixed latency and reports the latency figures, and in every run the
 SRAM wrapper asserts that no address is written and read on one edge. The workload run also reports the
@@ -917,6 +929,13 @@ throughput.
    * - update_traffic
      - Updates with pairs and symbols in flight (the binding cycles), flag clearing, a flag raised during an
        update surviving to the next read, and the confirming update.
+   * - deep_fade
+     - Unequal gains on all four constellations, about a third of the cells faded to a gain of 0, 1 or 2, so
+       that one component of their symbols is erased while the other stays strong.
+   * - stored_faults
+     - Stored ``seq`` bits flipped in P1 between the write and the read of a pair, which drops the pair and
+       sets SEQ, with the flag read on the ring. Flips just outside that window, and flipped data bits in
+       every SRAM, which the check does not see.
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.
@@ -928,17 +947,29 @@ search.
    * - Model tests
      - What they cover
    * - test_numerics
-     - Half-up rounding and saturation at every narrowing, the rotation constants against their angles, the
-       reciprocal table's range, gain normalization for every width, and the LLR word layout.
+     - Half-up rounding and saturation at every narrowing, the rotation and metric constants against their
+       formulas, the reciprocal table's range, divisor normalization for every width, the gain matrix, the
+       widths of every intermediate over the ends of the input ranges, lane saturation with its sign, and the
+       LLR word layout.
    * - test_combiner
      - MISO and single-site pairs recover their symbols, the site averages, and a large channel gives the
        scaled point.
    * - test_demapper
      - Noiseless points decode to their labels, every bit has both values for every center, the opposite
-       lanes, the weighted metric against unequal gains, LLR growth with gain, and agreement with an
-       exhaustive search over the whole constellation.
+       lanes, the metric against the weighted squared error, LLR signs under unequal gains, LLR growth with
+       gain, and agreement with an exhaustive search over the whole constellation.
    * - test_unequal_gain_centre
-     - An expected failure that shows the center missing the right point when one component gain fades.
+     - The second review's deep-fade case: the center is the nearest point and no strong bit changes sign.
+   * - Exhaustive comparison (test_strong_bits_keep_their_sign, test_lanes_within_one_step_of_floating_point,
+       test_centre_is_nearest_point)
+     - Against a floating-point max-log search over all L x L points with the same metric scaling, noise
+       scale and 6-bit saturation: gain ratios g_I : g_Q from 1 : 1 to 1 : 4095 and the mirror with gains
+       2, 1 and 0 on the faded side, at strong gains of 4,095 and 700, five noise levels (strong-component
+       SNR 30 to 6 dB), 1,000 symbols per grid point from fixed seeds. No bit whose exhaustive LLR has
+       magnitude 4 or more may come out with the other sign or 0; the fixed-point LLRs must lie within one
+       step of the same lanes in floating point; the center must be the nearest point in at least 99.9 % of
+       the symbols, which 16-QAM, 64-QAM and 256-QAM miss (expected failures, section Center search
+       accuracy).
 
 Beyond these runs, the sign-off command checks the testbench on the RTL and the netlists, coverage and
 mutants, equivalence, timing, the layout and the power grid. The project's own scripts cover a scan shift

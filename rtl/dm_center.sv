@@ -22,8 +22,8 @@ module dm_center (
   output logic                terms_columns_on_i,
   output logic [1:0][17:0]    terms_eta_copy,
   output logic [1:0][12:0]    terms_kappa_copy,
-  output logic [13:0]         terms_rho,
-  output logic [17:0]         terms_zeta,
+  output logic [1:0][13:0]    terms_ratio_copy,
+  output logic [1:0][19:0]    terms_offset_copy,
   output logic [15:0]         terms_weight_aa,
   output logic [15:0]         terms_weight_bb,
   output logic [15:0]         terms_weight_ab,
@@ -82,22 +82,6 @@ module dm_center (
   logic signed [26:0]         scaled_ab;
   logic signed [32:0]         scaled_a;
   logic signed [32:0]         scaled_b;
-  logic                       quotient_valid;
-  logic                       quotient_clk;
-  logic [3:0]                 quotient_channel;
-  logic                       quotient_first;
-  logic                       quotient_last;
-  logic [1:0]                 quotient_constellation;
-  logic                       quotient_columns_on_i;
-  logic signed [17:0]         quotient_eta;
-  logic signed [12:0]         quotient_kappa;
-  logic [13:0]                quotient_ratio;
-  logic signed [19:0]         quotient_offset;
-  logic [15:0]                quotient_weight_aa;
-  logic [15:0]                quotient_weight_bb;
-  logic [15:0]                quotient_weight_ab;
-  logic [20:0]                quotient_filter_a;
-  logic [20:0]                quotient_filter_b;
   logic signed [39:0]         product_eta;
   logic signed [33:0]         product_kappa;
   logic signed [33:0]         product_ratio;
@@ -110,28 +94,26 @@ module dm_center (
   logic signed [33:0]         rounded_kappa;
   logic signed [33:0]         rounded_ratio;
   logic signed [39:0]         rounded_offset;
-  logic signed [25:0]         kappa_squared;
-  logic signed [30:0]         kappa_eta;
-  logic signed [20:0]         zeta_full;
-  logic signed [14:0]         rho_difference;
   logic                       terms_clk;
   (* keep *) logic [17:0]     terms_eta_low;
   (* keep *) logic [17:0]     terms_eta_high;
   (* keep *) logic [12:0]     terms_kappa_low;
   (* keep *) logic [12:0]     terms_kappa_high;
+  (* keep *) logic [13:0]     terms_ratio_low;
+  (* keep *) logic [13:0]     terms_ratio_high;
+  (* keep *) logic [19:0]     terms_offset_low;
+  (* keep *) logic [19:0]     terms_offset_high;
 
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       matrix_valid <= 1'b0;
       divisor_valid <= 1'b0;
-      quotient_valid <= 1'b0;
       terms_valid <= 1'b0;
     end else begin
       matrix_valid <= symbol_valid;
       divisor_valid <= matrix_valid;
-      quotient_valid <= divisor_valid;
-      terms_valid <= quotient_valid;
+      terms_valid <= divisor_valid;
     end
   end
 
@@ -150,16 +132,9 @@ module dm_center (
     .gated_clk(divisor_clk)
   );
 
-  clk_gate quotient_gate (
-    .clk(clk),
-    .enable(divisor_valid),
-    .test_enable(scan_en),
-    .gated_clk(quotient_clk)
-  );
-
   clk_gate terms_gate (
     .clk(clk),
-    .enable(quotient_valid),
+    .enable(divisor_valid),
     .test_enable(scan_en),
     .gated_clk(terms_clk)
   );
@@ -249,57 +224,42 @@ module dm_center (
   assign rounded_ratio = (shifted_ratio + 34'sd1) >>> 1;
   assign rounded_offset = (shifted_offset + 40'sd1) >>> 1;
 
-  always_ff @(posedge quotient_clk) begin
-    quotient_channel <= divisor_channel;
-    quotient_first <= divisor_first;
-    quotient_last <= divisor_last;
-    quotient_constellation <= divisor_constellation;
-    quotient_columns_on_i <= divisor_columns_on_i;
-    quotient_eta <= (rounded_eta > 40'sd131071) ? 18'sd131071
-                  : (rounded_eta < -40'sd131072) ? -18'sd131072
-                  : rounded_eta[17:0];
-    quotient_kappa <= rounded_kappa[12:0];
-    quotient_ratio <= rounded_ratio[13:0];
-    quotient_offset <= (rounded_offset > 40'sd524287) ? 20'sd524287
-                     : (rounded_offset < -40'sd524288) ? -20'sd524288
-                     : rounded_offset[19:0];
-    quotient_weight_aa <= divisor_weight_aa;
-    quotient_weight_bb <= divisor_weight_bb;
-    quotient_weight_ab <= divisor_weight_ab;
-    quotient_filter_a <= divisor_filter_a;
-    quotient_filter_b <= divisor_filter_b;
-  end
-
-  // form rho = ratio - kappa^2 (at least 0) and zeta = offset - kappa eta (saturated), rounding at 2^12
-  assign kappa_squared = (quotient_kappa * quotient_kappa + 26'sd2048) >>> 12;
-  assign kappa_eta = (quotient_kappa * quotient_eta + 31'sd2048) >>> 12;
-  assign zeta_full = 21'(quotient_offset) - 21'(kappa_eta);
-  assign rho_difference = $signed({1'b0, quotient_ratio}) - kappa_squared[14:0];
-
   always_ff @(posedge terms_clk) begin
-    terms_channel <= quotient_channel;
-    terms_first <= quotient_first;
-    terms_last <= quotient_last;
-    terms_constellation <= quotient_constellation;
-    terms_columns_on_i <= quotient_columns_on_i;
-    terms_eta_low <= quotient_eta;
-    terms_eta_high <= quotient_eta;
-    terms_kappa_low <= quotient_kappa;
-    terms_kappa_high <= quotient_kappa;
-    terms_rho <= rho_difference[14] ? 14'd0 : rho_difference[13:0];
-    terms_zeta <= (zeta_full > 21'sd131071) ? 18'sd131071
-                : (zeta_full < -21'sd131072) ? -18'sd131072
-                : zeta_full[17:0];
-    terms_weight_aa <= quotient_weight_aa;
-    terms_weight_bb <= quotient_weight_bb;
-    terms_weight_ab <= quotient_weight_ab;
-    terms_filter_a <= quotient_filter_a;
-    terms_filter_b <= quotient_filter_b;
+    terms_channel <= divisor_channel;
+    terms_first <= divisor_first;
+    terms_last <= divisor_last;
+    terms_constellation <= divisor_constellation;
+    terms_columns_on_i <= divisor_columns_on_i;
+    terms_eta_low <= (rounded_eta > 40'sd131071) ? 18'sd131071
+                   : (rounded_eta < -40'sd131072) ? -18'sd131072
+                   : rounded_eta[17:0];
+    terms_eta_high <= (rounded_eta > 40'sd131071) ? 18'sd131071
+                    : (rounded_eta < -40'sd131072) ? -18'sd131072
+                    : rounded_eta[17:0];
+    terms_kappa_low <= rounded_kappa[12:0];
+    terms_kappa_high <= rounded_kappa[12:0];
+    terms_ratio_low <= rounded_ratio[13:0];
+    terms_ratio_high <= rounded_ratio[13:0];
+    terms_offset_low <= (rounded_offset > 40'sd524287) ? 20'sd524287
+                      : (rounded_offset < -40'sd524288) ? -20'sd524288
+                      : rounded_offset[19:0];
+    terms_offset_high <= (rounded_offset > 40'sd524287) ? 20'sd524287
+                       : (rounded_offset < -40'sd524288) ? -20'sd524288
+                       : rounded_offset[19:0];
+    terms_weight_aa <= divisor_weight_aa;
+    terms_weight_bb <= divisor_weight_bb;
+    terms_weight_ab <= divisor_weight_ab;
+    terms_filter_a <= divisor_filter_a;
+    terms_filter_b <= divisor_filter_b;
   end
 
   assign terms_eta_copy[0] = terms_eta_low;
   assign terms_eta_copy[1] = terms_eta_high;
   assign terms_kappa_copy[0] = terms_kappa_low;
   assign terms_kappa_copy[1] = terms_kappa_high;
+  assign terms_ratio_copy[0] = terms_ratio_low;
+  assign terms_ratio_copy[1] = terms_ratio_high;
+  assign terms_offset_copy[0] = terms_offset_low;
+  assign terms_offset_copy[1] = terms_offset_high;
 
 endmodule

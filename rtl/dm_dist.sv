@@ -27,8 +27,8 @@ module dm_dist (
   output logic [3:1]           value_active_q,
   output logic [3:0]           value_gray_i,
   output logic [3:0]           value_gray_q,
-  output logic [3:0][8:0]      value_i,
-  output logic [3:0][8:0]      value_q
+  output logic [3:0][10:0]     value_i,
+  output logic [3:0][10:0]     value_q
 );
 
   logic                  inner_valid;
@@ -166,8 +166,8 @@ module dm_dist (
   assign value_active_i = active_i_reg;
   assign value_active_q = active_q_reg;
 
-  // form the metric change of every lane, rounded at 2^10 and saturated to 9 bits
-  // T = sat9((delta inner + 2^9) >>> 10) = sat9((r + 2^8) >>> 9) with r = h inner. With |h| at most 8 and
+  // form the metric change of every lane, rounded at 2^8 and saturated to 11 bits
+  // T = sat11((delta inner + 2^7) >>> 8) = sat11((r + 2^6) >>> 7) with r = h inner. With |h| at most 8 and
   // |inner| at most 2^18, r fits 23 bits. Lane p's half step is carried by its p+2 low bits. The product
   // is formed in two halves of the inner term, each with its own copy of the half step.
   for (genvar p = 0; p < 4; p++) begin : value_lane
@@ -196,14 +196,14 @@ module dm_dist (
     assign product_high_q = step_high_q * $signed(inner_q[p][18:9]);
     assign product_i = product_low_i + (product_high_i <<< 9);
     assign product_q = product_low_q + (product_high_q <<< 9);
-    assign rounded_i = product_i + 23'sd256;
-    assign rounded_q = product_q + 23'sd256;
+    assign rounded_i = product_i + 23'sd64;
+    assign rounded_q = product_q + 23'sd64;
     assign overflow_i = rounded_i[22:17] != {6{rounded_i[22]}};
     assign overflow_q = rounded_q[22:17] != {6{rounded_q[22]}};
 
     always_ff @(posedge value_clk) begin
-      value_i[p] <= overflow_i ? {rounded_i[22], {8{~rounded_i[22]}}} : rounded_i[17:9];
-      value_q[p] <= overflow_q ? {rounded_q[22], {8{~rounded_q[22]}}} : rounded_q[17:9];
+      value_i[p] <= overflow_i ? {rounded_i[22], {10{~rounded_i[22]}}} : rounded_i[17:7];
+      value_q[p] <= overflow_q ? {rounded_q[22], {10{~rounded_q[22]}}} : rounded_q[17:7];
     end
   end
 

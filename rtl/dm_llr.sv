@@ -9,7 +9,7 @@ module dm_llr (
   input  logic             order_first,
   input  logic             order_last,
   input  logic [3:0][1:0]  order_constellation_copy,
-  input  logic [8:0][8:0]  order_value,
+  input  logic [8:0][10:0] order_value,
   input  logic [8:0][8:0]  order_before,
   input  logic [8:0][7:0]  order_member_one,
   input  logic [8:0][7:0]  order_member_zero,
@@ -49,14 +49,14 @@ module dm_llr (
 
   // select each set's minimum and form its LLR
   // The first lane of a set is a member that no other member comes before, and its value is the set's
-  // minimum. The LLR is sat6((Tmin_1 - Tmin_0 + 2) >>> 2), with the difference in full precision.
+  // minimum. The LLR is sat6((Tmin_1 - Tmin_0 + 2^3) >>> 4), with the difference in full precision.
   for (genvar set = 0; set < 8; set++) begin : tree
     logic [8:0]         first_one;
     logic [8:0]         first_zero;
-    logic [8:0]         minimum_one;
-    logic [8:0]         minimum_zero;
-    logic signed [10:0] difference;
-    logic signed [10:0] rounded;
+    logic [10:0]        minimum_one;
+    logic [10:0]        minimum_zero;
+    logic signed [12:0] difference;
+    logic signed [12:0] rounded;
     logic               overflow;
 
     for (genvar k = 0; k < 9; k++) begin : candidate
@@ -76,16 +76,16 @@ module dm_llr (
       minimum_one = '0;
       minimum_zero = '0;
       for (int lane = 0; lane < 9; lane++) begin
-        minimum_one = minimum_one | ({9{first_one[lane]}} & order_value[lane]);
-        minimum_zero = minimum_zero | ({9{first_zero[lane]}} & order_value[lane]);
+        minimum_one = minimum_one | ({11{first_one[lane]}} & order_value[lane]);
+        minimum_zero = minimum_zero | ({11{first_zero[lane]}} & order_value[lane]);
       end
     end
 
-    // subtract the minima, round at 2^2 and saturate to 6 bits
-    assign difference = $signed({{2{minimum_one[8]}}, minimum_one}) - $signed({{2{minimum_zero[8]}}, minimum_zero});
-    assign rounded = difference + 11'sd2;
-    assign overflow = rounded[10:7] != {4{rounded[10]}};
-    assign set_llr[set] = overflow ? {rounded[10], {5{~rounded[10]}}} : rounded[7:2];
+    // subtract the minima, round at 2^4 and saturate to 6 bits
+    assign difference = $signed({{2{minimum_one[10]}}, minimum_one}) - $signed({{2{minimum_zero[10]}}, minimum_zero});
+    assign rounded = difference + 13'sd8;
+    assign overflow = rounded[12:9] != {4{rounded[12]}};
+    assign set_llr[set] = overflow ? {rounded[12], {5{~rounded[12]}}} : rounded[9:4];
   end
 
   // place the LLRs

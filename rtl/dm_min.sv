@@ -13,14 +13,14 @@ module dm_min (
   input  logic [3:1]       value_active_q,
   input  logic [3:0]       value_gray_i,
   input  logic [3:0]       value_gray_q,
-  input  logic [3:0][8:0]  value_i,
-  input  logic [3:0][8:0]  value_q,
+  input  logic [3:0][10:0] value_i,
+  input  logic [3:0][10:0] value_q,
   output logic             order_valid,
   output logic [3:0]       order_channel,
   output logic             order_first,
   output logic             order_last,
   output logic [3:0][1:0]  order_constellation_copy,
-  output logic [8:0][8:0]  order_value,
+  output logic [8:0][10:0] order_value,
   output logic [8:0][8:0]  order_before,
   output logic [8:0][7:0]  order_member_one,
   output logic [8:0][7:0]  order_member_zero
@@ -31,7 +31,7 @@ module dm_min (
   localparam int ONE = 2;
   localparam int ZERO = 3;
 
-  logic [8:0][8:0]  value;
+  logic [8:0][10:0] value;
   logic [8:0]       lane_active;
   logic [1:0][3:0]  center_gray;
   logic             order_clk;

@@ -12,8 +12,8 @@ module dm_search (
   input  logic                terms_columns_on_i,
   input  logic [1:0][17:0]    terms_eta_copy,
   input  logic [1:0][12:0]    terms_kappa_copy,
-  input  logic [13:0]         terms_rho,
-  input  logic [17:0]         terms_zeta,
+  input  logic [1:0][13:0]    terms_ratio_copy,
+  input  logic [1:0][19:0]    terms_offset_copy,
   input  logic [15:0]         terms_weight_aa,
   input  logic [15:0]         terms_weight_bb,
   input  logic [15:0]         terms_weight_ab,
@@ -40,12 +40,10 @@ module dm_search (
   logic                       column_last;
   logic [1:0]                 column_constellation;
   logic                       column_columns_on_i;
-  (* keep *) logic [13:0]     column_rho_low;
-  (* keep *) logic [13:0]     column_rho_high;
-  (* keep *) logic [17:0]     column_zeta_low;
-  (* keep *) logic [17:0]     column_zeta_high;
+  logic [1:0][13:0]           column_ratio_copy;
+  logic [1:0][19:0]           column_offset_copy;
   logic [15:0][4:0]           column_q;
-  logic [15:0][14:0]          column_residual;
+  logic [15:0][18:0]          column_star;
   logic [15:0]                column_weight_aa;
   logic [15:0]                column_weight_bb;
   logic [15:0]                column_weight_ab;
@@ -60,7 +58,7 @@ module dm_search (
   logic [1:0]                 cost_constellation;
   logic                       cost_columns_on_i;
   logic [15:0][4:0]           cost_q;
-  logic [15:0][23:0]          cost_value;
+  logic [15:0][25:0]          cost_value;
   logic [15:0]                cost_weight_aa;
   logic [15:0]                cost_weight_bb;
   logic [15:0]                cost_weight_ab;
@@ -74,7 +72,7 @@ module dm_search (
   logic                       group_last;
   logic                       group_columns_on_i;
   logic [1:0]                 group_constellation;
-  logic [3:0][23:0]           group_value;
+  logic [3:0][25:0]           group_value;
   logic [3:0][1:0]            group_index;
   logic [3:0][4:0]            group_q;
   logic [3:0]                 group_usable;
@@ -135,46 +133,38 @@ module dm_search (
   // the largest level of the constellation, L - 1
   assign top_level = (5'd2 << terms_constellation) - 5'd1;
 
-  // round each column's q* = eta - kappa p to an odd level and keep the residual
+  // round each column's q* = eta - kappa p to an odd level
   // Column c holds p = 2c - 15; columns 7 - j and 8 + j share the multiple kappa (2j + 1).
   for (genvar j = 0; j < 8; j++) begin : column_pair
     logic signed [16:0] kappa_multiple;
-    logic signed [20:0] star_low;
-    logic signed [20:0] star_high;
-    logic signed [7:0]  half_low;
-    logic signed [7:0]  half_high;
-    logic signed [8:0]  odd_low;
-    logic signed [8:0]  odd_high;
-    logic signed [8:0]  level_low;
-    logic signed [8:0]  level_high;
-    logic signed [20:0] residual_low;
-    logic signed [20:0] residual_high;
+    logic signed [18:0] star_low;
+    logic signed [18:0] star_high;
+    logic signed [5:0]  half_low;
+    logic signed [5:0]  half_high;
+    logic signed [6:0]  odd_low;
+    logic signed [6:0]  odd_high;
+    logic signed [6:0]  level_low;
+    logic signed [6:0]  level_high;
 
     assign kappa_multiple = $signed(terms_kappa_copy[j / 4]) * $signed(17'(2 * j + 1));
     assign star_low = $signed(terms_eta_copy[0]) + kappa_multiple;
     assign star_high = $signed(terms_eta_copy[1]) - kappa_multiple;
-    assign half_low = star_low[20:13];
-    assign half_high = star_high[20:13];
+    assign half_low = star_low[18:13];
+    assign half_high = star_high[18:13];
     assign odd_low = {half_low, 1'b1};
     assign odd_high = {half_high, 1'b1};
-    assign level_low = (odd_low > $signed({4'd0, top_level})) ? $signed({4'd0, top_level})
-                     : (odd_low < -$signed({4'd0, top_level})) ? -$signed({4'd0, top_level})
+    assign level_low = (odd_low > $signed({2'd0, top_level})) ? $signed({2'd0, top_level})
+                     : (odd_low < -$signed({2'd0, top_level})) ? -$signed({2'd0, top_level})
                      : odd_low;
-    assign level_high = (odd_high > $signed({4'd0, top_level})) ? $signed({4'd0, top_level})
-                      : (odd_high < -$signed({4'd0, top_level})) ? -$signed({4'd0, top_level})
+    assign level_high = (odd_high > $signed({2'd0, top_level})) ? $signed({2'd0, top_level})
+                      : (odd_high < -$signed({2'd0, top_level})) ? -$signed({2'd0, top_level})
                       : odd_high;
-    assign residual_low = star_low - $signed({level_low, 12'd0});
-    assign residual_high = star_high - $signed({level_high, 12'd0});
 
     always_ff @(posedge column_clk) begin
       column_q[7 - j] <= level_low[4:0];
       column_q[8 + j] <= level_high[4:0];
-      column_residual[7 - j] <= (residual_low > 21'sd16383) ? 15'sd16383
-                              : (residual_low < -21'sd16384) ? -15'sd16384
-                              : residual_low[14:0];
-      column_residual[8 + j] <= (residual_high > 21'sd16383) ? 15'sd16383
-                              : (residual_high < -21'sd16384) ? -15'sd16384
-                              : residual_high[14:0];
+      column_star[7 - j] <= star_low;
+      column_star[8 + j] <= star_high;
     end
   end
 
@@ -184,10 +174,8 @@ module dm_search (
     column_last <= terms_last;
     column_constellation <= terms_constellation;
     column_columns_on_i <= terms_columns_on_i;
-    column_rho_low <= terms_rho;
-    column_rho_high <= terms_rho;
-    column_zeta_low <= terms_zeta;
-    column_zeta_high <= terms_zeta;
+    column_ratio_copy <= terms_ratio_copy;
+    column_offset_copy <= terms_offset_copy;
     column_weight_aa <= terms_weight_aa;
     column_weight_bb <= terms_weight_bb;
     column_weight_ab <= terms_weight_ab;
@@ -195,27 +183,32 @@ module dm_search (
     column_filter_b <= terms_filter_b;
   end
 
-  // cost of each column: E = ((res^2 + 2^11) >>> 12) + rho p^2 - 2 zeta p
+  // cost of each column: E = q (q 2^12 - 2 q*) + ratio p^2 - 2 offset p, which is M / A_qq less a
+  // term common to all columns
   for (genvar j = 0; j < 8; j++) begin : cost_pair
-    logic [13:0]        rho_copy;
-    logic signed [17:0] zeta_copy;
-    logic [21:0]        rho_multiple;
-    logic signed [22:0] zeta_multiple;
-    logic [29:0]        square_low;
-    logic [29:0]        square_high;
-    logic signed [23:0] shared;
+    logic [13:0]        ratio_copy;
+    logic signed [19:0] offset_copy;
+    logic [21:0]        ratio_multiple;
+    logic signed [24:0] offset_multiple;
+    logic signed [19:0] gap_low;
+    logic signed [19:0] gap_high;
+    logic signed [24:0] row_low;
+    logic signed [24:0] row_high;
+    logic signed [25:0] shared;
 
-    assign rho_copy = (j < 4) ? column_rho_low : column_rho_high;
-    assign zeta_copy = (j < 4) ? column_zeta_low : column_zeta_high;
-    assign rho_multiple = rho_copy * 22'((2 * j + 1) * (2 * j + 1));
-    assign zeta_multiple = zeta_copy * $signed(23'(2 * (2 * j + 1)));
-    assign square_low = 30'($signed(column_residual[7 - j]) * $signed(column_residual[7 - j])) + 30'd2048;
-    assign square_high = 30'($signed(column_residual[8 + j]) * $signed(column_residual[8 + j])) + 30'd2048;
-    assign shared = $signed({2'd0, rho_multiple});
+    assign ratio_copy = column_ratio_copy[j / 4];
+    assign offset_copy = column_offset_copy[j / 4];
+    assign ratio_multiple = ratio_copy * 22'((2 * j + 1) * (2 * j + 1));
+    assign offset_multiple = offset_copy * $signed(25'(2 * (2 * j + 1)));
+    assign gap_low = $signed({column_q[7 - j], 12'd0}) - (20'($signed(column_star[7 - j])) <<< 1);
+    assign gap_high = $signed({column_q[8 + j], 12'd0}) - (20'($signed(column_star[8 + j])) <<< 1);
+    assign row_low = $signed(column_q[7 - j]) * gap_low;
+    assign row_high = $signed(column_q[8 + j]) * gap_high;
+    assign shared = $signed({4'd0, ratio_multiple});
 
     always_ff @(posedge cost_clk) begin
-      cost_value[7 - j] <= $signed({7'd0, square_low[28:12]}) + shared + zeta_multiple;
-      cost_value[8 + j] <= $signed({7'd0, square_high[28:12]}) + shared - zeta_multiple;
+      cost_value[7 - j] <= 26'(row_low) + shared + 26'(offset_multiple);
+      cost_value[8 + j] <= 26'(row_high) + shared - 26'(offset_multiple);
     end
   end
 

@@ -145,8 +145,8 @@ module t2_comb_demap (
   logic             terms_columns_on_i;
   logic [1:0][17:0] terms_eta_copy;
   logic [1:0][12:0] terms_kappa_copy;
-  logic [13:0]      terms_rho;
-  logic [17:0]      terms_zeta;
+  logic [1:0][13:0] terms_ratio_copy;
+  logic [1:0][19:0] terms_offset_copy;
   logic [15:0]      terms_weight_aa;
   logic [15:0]      terms_weight_bb;
   logic [15:0]      terms_weight_ab;
@@ -193,8 +193,8 @@ module t2_comb_demap (
   logic [3:1]           value_active_q;
   logic [3:0]           value_gray_i;
   logic [3:0]           value_gray_q;
-  logic [3:0][8:0]      value_i;
-  logic [3:0][8:0]      value_q;
+  logic [3:0][10:0]     value_i;
+  logic [3:0][10:0]     value_q;
 
   // lane order and bit sets
   logic                 order_valid;
@@ -202,7 +202,7 @@ module t2_comb_demap (
   logic                 order_first;
   logic                 order_last;
   logic [3:0][1:0]      order_constellation_copy;
-  logic [8:0][8:0]      order_value;
+  logic [8:0][10:0]     order_value;
   logic [8:0][8:0]      order_before;
   logic [8:0][7:0]      order_member_one;
   logic [8:0][7:0]      order_member_zero;
@@ -462,8 +462,8 @@ module t2_comb_demap (
     .terms_columns_on_i(terms_columns_on_i),
     .terms_eta_copy(terms_eta_copy),
     .terms_kappa_copy(terms_kappa_copy),
-    .terms_rho(terms_rho),
-    .terms_zeta(terms_zeta),
+    .terms_ratio_copy(terms_ratio_copy),
+    .terms_offset_copy(terms_offset_copy),
     .terms_weight_aa(terms_weight_aa),
     .terms_weight_bb(terms_weight_bb),
     .terms_weight_ab(terms_weight_ab),
@@ -484,8 +484,8 @@ module t2_comb_demap (
     .terms_columns_on_i(terms_columns_on_i),
     .terms_eta_copy(terms_eta_copy),
     .terms_kappa_copy(terms_kappa_copy),
-    .terms_rho(terms_rho),
-    .terms_zeta(terms_zeta),
+    .terms_ratio_copy(terms_ratio_copy),
+    .terms_offset_copy(terms_offset_copy),
     .terms_weight_aa(terms_weight_aa),
     .terms_weight_bb(terms_weight_bb),
     .terms_weight_ab(terms_weight_ab),

@@ -29,12 +29,12 @@ COLUMNS = 16
 FRACTION = 6
 SEARCH_FRACTION = 12
 RECIPROCAL_BITS = 8
-RESIDUAL_BITS = 3
-TERM_BITS = 18
+ETA_BITS = 18
+OFFSET_BITS = 20
 SCALE_SHIFT = 5
 INNER_BITS = 19
-T_BITS = 9
-T_SHIFT = 10
+T_BITS = 11
+T_SHIFT = 8
 T_MAX = (1 << (T_BITS - 1)) - 1
 T_MIN = -(1 << (T_BITS - 1))
 
@@ -158,8 +158,8 @@ def search_terms(matrix, filtered, g_i, g_q):
     """Per-symbol terms of the column search.
 
     The enumerated axis p is I when g_Q >= g_I and Q otherwise; q is the other axis. Returns a dict with
-    the axis, eta = Y_q / A_qq, kappa = A_pq / A_qq, rho = (A_pp A_qq - A_pq^2) / A_qq^2 and
-    zeta = (Y_p A_qq - A_pq Y_q) / A_qq^2, all with SEARCH_FRACTION fractional bits.
+    the axis, eta = Y_q / A_qq, kappa = A_pq / A_qq, ratio = A_pp / A_qq and offset = Y_p / A_qq, all with
+    SEARCH_FRACTION fractional bits.
     """
     a_aa, a_bb, a_ab = matrix
     y_a, y_b = filtered
@@ -169,15 +169,12 @@ def search_terms(matrix, filtered, g_i, g_q):
     else:
         a_pp, a_qq, y_p, y_q = a_bb, a_aa, y_b, y_a
     index, shift = normalise(a_qq)
-    limit = 8 + SEARCH_FRACTION
-    eta = saturate(divide(y_q, index, shift), TERM_BITS)
+    eta = saturate(divide(y_q, index, shift), ETA_BITS)
     kappa = divide(a_ab, index, shift)
     ratio = divide(a_pp, index, shift)
-    offset = saturate(divide(y_p, index, shift), limit)
-    rho = max(0, ratio - round_shift(kappa * kappa, SEARCH_FRACTION))
-    zeta = saturate(offset - round_shift(kappa * eta, SEARCH_FRACTION), TERM_BITS)
+    offset = saturate(divide(y_p, index, shift), OFFSET_BITS)
     return {"columns_on_i": columns_on_i, "index": index, "shift": shift, "eta": eta, "kappa": kappa,
-            "rho": rho, "zeta": zeta}
+            "ratio": ratio, "offset": offset}
 
 
 def column_levels():
@@ -186,13 +183,14 @@ def column_levels():
 
 
 def column_cost(p, terms, m):
-    """Row level and cost E(p) of column p, eight fractional bits: returns (q, cost)."""
+    """Row level and cost E(p) of column p, SEARCH_FRACTION fractional bits: returns (q, cost).
+
+    E(p) = q (q - 2 q*(p)) + ratio p^2 - 2 offset p is M(p, q) / A_qq less a term common to all columns.
+    """
     top = LEVELS[m] - 1
     q_star = terms["eta"] - terms["kappa"] * p
     q = max(-top, min(top, 2 * (q_star >> (SEARCH_FRACTION + 1)) + 1))
-    residual = saturate(q_star - (q << SEARCH_FRACTION), RESIDUAL_BITS + SEARCH_FRACTION)
-    square = round_shift(residual * residual, SEARCH_FRACTION)
-    cost = square + terms["rho"] * p * p - 2 * terms["zeta"] * p
+    cost = q * ((q << SEARCH_FRACTION) - 2 * q_star) + terms["ratio"] * p * p - 2 * terms["offset"] * p
     return q, cost
 
 

@@ -173,6 +173,40 @@ def test_unequal_gain_centre(record_property):
     assert stages["llr"][:2] == [6, -9]
 
 
+def test_points_far_outside_keep_the_nearest_centre():
+    # a received point beyond the constellation's edge on the strong axis, one gain faded: the column cost
+    # must rank far columns by the whole metric (a cost with a saturated residual picked (7, -7) here)
+    cases = [((0, 0, -3677, 2000), 2, (-7, -7)), ((-14, 8, 7613, 3522), 3, (15, 15))]
+    for (y_i, g_i, y_q, g_q), m, best in cases:
+        assert exhaustive(y_i, g_i, y_q, g_q, m, 100)[1] == best
+        assert nm.demap_stages(y_i, g_i, y_q, g_q, m, 100)["centre"] == best
+
+
+def test_sweep_past_the_edges():
+    # the strong component runs from the outermost point to 20 grid units past it, the other is faded
+    rng = np.random.default_rng(44)
+    for m in range(4):
+        top = nm.LEVELS[m] - 1
+        for faded in (0, 1, 2, 40):
+            for strong_on_q in (True, False):
+                g_i, g_q = (faded, 2000) if strong_on_q else (2000, faded)
+                for step in range(60):
+                    edge = (top + step / 3.0) * 2000 / math.sqrt(nm.ENERGY[m])
+                    sign_strong = 1 if step % 2 == 0 else -1
+                    weak = rng.normal(0.0, 30.0)
+                    y_i, y_q = (weak, sign_strong * edge) if strong_on_q else (sign_strong * edge, weak)
+                    y_i = int(max(-8192, min(8191, round(y_i))))
+                    y_q = int(max(-8192, min(8191, round(y_q))))
+                    search, best, metrics = reference.exhaustive(y_i, g_i, y_q, g_q, m, 100)
+                    stages = nm.demap_stages(y_i, g_i, y_q, g_q, m, 100)
+                    a, b, labels = reference.grid_points(m)
+                    centre = int(np.flatnonzero((a == stages["centre"][0]) & (b == stages["centre"][1]))[0])
+                    assert metrics[centre] - metrics.min() <= 0.2 * 2000
+                    for bit in range(2 * nm.BITS_PER_AXIS[m]):
+                        if abs(search[bit]) >= 4:
+                            assert sign(stages["llr"][bit]) == sign(search[bit])
+
+
 # Centre and LLR signs against the exhaustive search over the whole grid of gains and noise
 CENTRE_SYMBOLS = 1000
 CENTRE_EQUAL_SHARE = 0.999
@@ -210,7 +244,7 @@ def test_lanes_within_one_step_of_floating_point(grid, m):
     assert grid[m]["lane_error"] <= 1
 
 
-CENTRE_MISSES = {1: "99.70 % of centres equal the nearest point", 2: "99.04 %", 3: "96.75 %"}
+CENTRE_MISSES = {1: "99.69 % of centres equal the nearest point", 2: "99.08 %", 3: "97.17 %"}
 
 
 @pytest.mark.parametrize("m", [

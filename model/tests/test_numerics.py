@@ -160,15 +160,16 @@ def test_intermediates_fit_their_formats():
         assert fits(y_a, 24, True) and fits(y_b, 24, True)
         assert fits(a_aa, 18, False) and fits(a_bb, 18, False) and fits(a_ab, 18, True)
         assert fits(terms["kappa"], 13, True)
-        assert fits(terms["rho"], 14, False)
-        assert fits(terms["zeta"], 18, True)
+        assert fits(terms["ratio"], 14, False)
+        assert fits(terms["offset"], 20, True)
         assert fits(terms["eta"], 18, True)
         top = nm.LEVELS[m] - 1
         for p in nm.column_levels():
             q_star = terms["eta"] - terms["kappa"] * p
-            assert fits(q_star, 21, True)
+            assert fits(q_star, 19, True)
             q, cost = nm.column_cost(p, terms, m)
-            assert fits(cost, 24, True)
+            assert fits((q << 12) - 2 * q_star, 20, True)
+            assert fits(cost, 26, True)
             assert abs(q) <= top
         scaled = stages["scaled"]
         assert fits(scaled[0], 16, False) and fits(scaled[1], 16, False) and fits(scaled[2], 16, True)
@@ -181,14 +182,14 @@ def test_ratio_never_exceeds_one_and_a_rounding():
         matrix = nm.gain_matrix(g_i, g_q, m)
         terms = nm.search_terms(matrix, nm.matched_filter(y_i, y_q, m), g_i, g_q)
         assert abs(terms["kappa"]) < 0.56 * 4096
-        assert terms["rho"] <= 4096 + 32
+        assert terms["ratio"] <= 4096 + 32
 
 
 def test_llr_rounds_and_saturates():
-    assert nm.llr_value(0, 2048) == 1
-    assert nm.llr_value(0, 2047) == 0
-    assert nm.llr_value(2048, 0) == 0
-    assert nm.llr_value(2049, 0) == -1
+    assert nm.llr_value(0, 8) == 1
+    assert nm.llr_value(0, 7) == 0
+    assert nm.llr_value(8, 0) == 0
+    assert nm.llr_value(9, 0) == -1
     assert nm.llr_value(0, nm.T_MAX) == 31
     assert nm.llr_value(nm.T_MAX, nm.T_MIN) == -32
 
@@ -197,4 +198,5 @@ def test_lane_step_saturates_with_its_sign():
     assert nm.lane_step(2, 0, 1 << 22) == nm.T_MIN
     assert nm.lane_step(-2, 0, 1 << 22) == nm.T_MAX
     assert nm.lane_step(30, 32767, 0) == nm.T_MAX
-    assert nm.lane_step(2, 100, 50) == 2 * (2 * 100 - 100)
+    assert nm.lane_step(2, 1000, 500) == (2 * (2 * 1000 - 1000) + 128) >> 8
+    assert nm.lane_step(2, 1000, 532) == (2 * (2 * 1000 - 1064) + 128) >> 8

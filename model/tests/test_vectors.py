@@ -9,7 +9,9 @@ from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
-             "reset_both", "update_traffic", "deep_fade")
+             "reset_both", "update_traffic", "deep_fade", "stored_faults")
+BAD_SCENARIOS = ("stored_faults_unseen", "stored_faults_misnamed", "stored_faults_unlisted",
+                 "stored_faults_garbled")
 
 sys.path.insert(0, str(MODEL))
 import gen_vectors  # noqa: E402
@@ -25,7 +27,8 @@ def field(word, fields, name):
 
 
 def test_field_widths():
-    assert sum(width for name, width in INPUT_FIELDS) + 2 == INPUT_BITS
+    assert sum(width for name, width in INPUT_FIELDS) + 1 == INPUT_BITS
+    assert INPUT_FIELDS[-1] == ("sram_fault", 1)
     assert sum(width for name, width in OUTPUT_FIELDS) == OUTPUT_BITS
 
 
@@ -38,6 +41,7 @@ def test_pack_twos_complement_and_care():
 
 def test_generator_is_in_the_scenario_list():
     assert tuple(gen_vectors.SCENARIOS) == SCENARIOS
+    assert tuple(gen_vectors.BAD_SCENARIOS) == BAD_SCENARIOS
 
 
 @pytest.mark.parametrize("name", SCENARIOS)
@@ -50,7 +54,7 @@ def test_committed_vectors_are_well_formed(name):
         words = line.split(" ")
         assert [len(word) for word in words] == [42, 29, 29], f"{name} line {number}"
         value = int(words[0], 16)
-        assert value >> (INPUT_BITS - 2) == 0
+        assert value >> (INPUT_BITS - 1) == 0
         assert field(value, INPUT_FIELDS, "scan_en") == 0
         assert field(value, INPUT_FIELDS, "test_mode") == 0
 
@@ -64,9 +68,32 @@ def test_committed_vectors_are_well_formed(name):
 
 
 def test_committed_vectors_match_generator(tmp_path):
-    names = ["reset_both", "ret_protocol"]
+    names = ["reset_both", "ret_protocol", "stored_faults"] + list(BAD_SCENARIOS)
     for name in names:
-        rng = gen_vectors.np.random.default_rng(1000 + list(gen_vectors.SCENARIOS).index(name))
-        driver = gen_vectors.SCENARIOS[name](rng)
+        driver = gen_vectors.generate(name)
         driver.write(tmp_path / f"{name}.vec", tmp_path / f"{name}.len")
-        assert (tmp_path / f"{name}.vec").read_text() == (CASES / f"{name}.vec").read_text()
+        for suffix in (".vec", ".len", ".evt"):
+            assert (tmp_path / f"{name}{suffix}").exists() == (CASES / f"{name}{suffix}").exists(), name + suffix
+            if (CASES / f"{name}{suffix}").exists():
+                assert (tmp_path / f"{name}{suffix}").read_text() == (CASES / f"{name}{suffix}").read_text()
+
+
+def marked_and_listed(name):
+    """Lines that carry the fault mark, and the lines that the fault list gives."""
+    lines = (CASES / f"{name}.vec").read_text().splitlines()
+    marked = [number for number, line in enumerate(lines)
+              if field(int(line.split(" ")[0], 16), INPUT_FIELDS, "sram_fault")]
+    faults = CASES / f"{name}.evt"
+    listed = [int(line.split(" ")[0]) for line in faults.read_text().splitlines()] if faults.exists() else []
+    return marked, listed
+
+
+@pytest.mark.parametrize("name", SCENARIOS)
+def test_marked_lines_match_the_fault_list(name):
+    marked, listed = marked_and_listed(name)
+    assert marked == listed
+
+
+def test_fault_list_one_line_late_is_seen():
+    marked, listed = marked_and_listed("stored_faults_unlisted")
+    assert marked != listed
