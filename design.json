@@ -14,6 +14,7 @@
     "rtl/dm_ingress.sv",
     "rtl/dm_qdelay.sv",
     "rtl/dm_center.sv",
+    "rtl/dm_search.sv",
     "rtl/dm_cand.sv",
     "rtl/dm_dist.sv",
     "rtl/dm_min.sv",
