@@ -5,7 +5,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and worked concrete cases
 through it. A second review, also by reading the plan and the requirements, found six more cases. A third
 review, by a reader who had only the requirements and the plan as changed by the first two reviews and by
-the design work, found five more. The tables keep each failing
+the design work, found five more. A fourth review, by a reader outside the design work who had only the
+requirements and the changed plan of the demapper's arithmetic (the column search and the lane metric),
+found seven more. The tables keep each failing
 case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
 named by their test name, model tests by their function under model/tests, and layout checks by their
 record under runs/.
@@ -35,7 +37,7 @@ First review
        LLRs grew with the square of the gain.
      - high
      - Each component's squared error is weighted by its own gain, and the noise scale is 1/sigma^2.
-     - test_weighted_metric_picks_by_component_gain, test_weighting_decides_llr_signs,
+     - test_metric_equals_weighted_squared_error, test_weighting_decides_llr_signs,
        test_llr_grows_linearly_with_gain
      - closed in r05
    * - DR-3
@@ -142,9 +144,12 @@ Second review
        deviations), the center from the rounded de-rotated point lands in the wrong half, and both sign
        bits read strongly wrong where an exhaustive search reads them as uncertain.
      - medium
-     - Not fixed in this design. The center is still the rounded de-rotated point.
-     - test_unequal_gain_centre (expected failure)
-     - open
+     - The center is the point of least gain-weighted metric, found column by column along the weaker
+       gain's axis (specification, section Center search). In this case the center is the nearest point and
+       no strong bit changes sign; the sign bits read 6 and -9 where the exhaustive search reads 0, since
+       the lanes keep the other axis at the center's level (case 4-2).
+     - test_unequal_gain_centre, the exhaustive comparison tests, deep_fade
+     - fixed
    * - 2-3
      - The 160 SRAM read capture flops were left out of full scan.
      - medium
@@ -217,11 +222,11 @@ Third review
        points and 36 comparators of 21 bits. The window of nine points is the requirements' own, so the
        count does not follow from K.
      - high
-     - Not fixed. The plan's size was corrected to about 64,000, the locked ceiling, and the count is
-       listed as a missed target. Weighting each lane by the gain's mantissa and a shift, and taking the
-       lane points from a table per constellation, would save an estimated 10,000 or more cells, with a
-       change of the arithmetic in the model and the RTL.
-     - r01, synthesis cell count
+     - The lanes now take their metric from the center's gradient (delta (delta A' - 2 P')), with no lane
+       points, squarers or weighting products, and the LLRs need no noise product: the lane units fell from
+       40,756 to 11,724 cells at synthesis. The center search that fixes case 2-2 takes 32,797 of that back,
+       so the block has 61,146 logic cells. Still far from 32,000 (the run records give the count by unit).
+     - synthesis cell count by unit, run records
      - open
    * - 3-4
      - A core reset between an update's status sample and its load, released before the request reaches
@@ -240,6 +245,84 @@ Third review
        combiner's scaling is unchanged.
      - pair_order (full-scale pairs saturate the gain)
      - open
+
+Fourth review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 4-1
+     - With the residual of a column saturated at 4 levels, columns far from the received point looked cheap,
+       because the cost's other terms already held -q*^2: a 64-QAM point four units past the edge with I
+       faded (g_Q = 2000, y_Q = -3677) took the center (7, -7) instead of (-7, -7), and a 256-QAM case
+       changed the sign of three bits.
+     - high
+     - The column cost is E(p) = q (q - 2 q*) + ratio p^2 - 2 offset p, exact for clamped columns, with no
+       squarer and no residual.
+     - test_points_far_outside_keep_the_nearest_centre, test_sweep_past_the_edges
+     - fixed
+   * - 4-2
+     - A lane moves one axis only, so with one component faded the nearest point of the other bit value
+       usually differs on both axes and the LLR magnitudes are too large: QPSK at g_I = 2000, g_Q = 0,
+       y = (0, 0) gives (-8, -8) at ns = 328 where the exhaustive search gives (0, 0). Signs stay right
+       while the center is the nearest point.
+     - high
+     - Not fixed. The candidate rule (case 2-1) fixes K = 9, within the 4 to 16 that the requirements allow.
+       Adding each column's best point as a candidate did not help in a model trial. The measured
+       difference from the exhaustive search is stated in the run records.
+     - test_strong_bits_keep_their_sign, test_unequal_gain_centre
+     - open
+   * - 4-3
+     - The symbol that an end-of-block beat completes leaves 15 cycles after the block's last cell, one more
+       than every other symbol after its completing cell, and the plan did not say who sends that beat.
+     - high
+     - No change. The interface specification defines the end-of-block beat as a transfer of the
+       deinterleaver and makes a cell in the same cycle an error; L_D = 14 is counted from the completing
+       beat, cell or end of block, and is the same for every symbol. The last-symbol figure has its own
+       limit of 16.
+     - ret_protocol, bench latency figures
+     - no change
+   * - 4-4
+     - The noise scale's format was not given, so the widths of A', Y' and P' could not be checked, and two
+       table figures were wrong (largest Y 7,249,792, largest A_ab 111,125). At low SNR an integer noise
+       scale is coarse (256-QAM near 5 dB wants about 1.2).
+     - medium
+     - The noise scale is the ring's unsigned 8-bit field (interface specification, section Register ring),
+       for which the widths hold; the figures are corrected. The coarse scale at low SNR is a limit of that
+       field and is stated. The scaling comes before the minima, not after as the requirements list it;
+       a positive scale changes no minimum, and the lane error against floating point measures the rounding.
+     - test_intermediates_fit_their_formats, test_lanes_within_one_step_of_floating_point
+     - fixed
+   * - 4-5
+     - The stated search accuracy (about 10^-3 of a level squared) was about 100 times too small; the
+       rounding of ratio times p^2 dominates.
+     - low
+     - The specification now names the sources and gives the measured shares of nearest centers.
+     - test_centre_is_nearest_point (expected failures for 16-QAM to 256-QAM)
+     - fixed
+   * - 4-6
+     - The column search and the divisions were not sized for area or timing.
+     - low
+     - Synthesized by unit before the RTL was frozen: dm_center 15,879 and dm_search 16,918 logic cells; the
+       flow met timing at global route.
+     - synthesis by unit, run records
+     - closed
+   * - 4-7
+     - The plan did not state how two consecutive cells of one channel read and write dm_qdelay's
+       per-channel state, or how a block's first Q is held for the wrap.
+     - low
+     - No change: the specification's pair of dm_qdelay and return-stream sections states both, and the
+       bench exercises them.
+     - ret_protocol (consecutive cells of one channel, blocks of one and two cells)
+     - no change
 
 Architecture changes
 ====================
@@ -260,10 +343,11 @@ and the plan, covered them, and its cases are in the table above.
      - Every bit always has candidates of both values, so no LLR saturates for want of one. K is fixed at 9
        by the rule.
      - 2-1
-   * - Metric computed as G (y/G - x)^2 in grid units, with one reciprocal per component per symbol
-     - Equal to (y - G x)^2 / G in exact arithmetic. The lane points become constants of the constellation,
-       so no lane needs a gain product before its distance.
-     - none
+   * - Metric computed as s'As - 2s'Y from the matched filter and the gain matrix, with no division of a
+       component by its gain, and the center found column by column on that metric
+     - The rounded equalized point missed the nearest point when one component faded; a faded component now
+       simply adds little to the metric. The lanes take their metric from the center's gradient.
+     - 2-2, 3-3, 4-1
    * - Lead of up to 512 pairs, counted from the state before the cycle
      - Holds the full 512 pairs that the requirements ask for, and keeps every address to one live pair.
      - 2-6
