@@ -67,11 +67,11 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers are used o
    * - ``dm_dist``
      - Computes each lane's scaled metric change T = delta (delta A' - 2 P').
    * - ``dm_min``
-     - Compares every pair of lanes and marks each lane's membership of the sixteen sets (bit 0 to 7,
-       value 0 and 1).
+     - Compares every pair of lanes and keeps the lane flags and the center's Gray labels.
    * - ``dm_llr``
-     - Selects each set's minimum, forms each bit's difference, rounds and saturates to 6 bits, and drives
-       the ``llr_`` output registers.
+     - Sorts the lanes into the sixteen sets (bit 0 to 7, value 0 and 1), selects each set's minimum,
+       forms each bit's difference, rounds and saturates to 6 bits, and drives the ``llr_`` output
+       registers.
    * - ``ring_chain``
      - In the ring_clk domain, holds the 141-bit chain, detects the update, captures the status and
        raises the update request.
@@ -277,8 +277,8 @@ fixed point it is the nearest point but for near ties (section Center search acc
 (kappa = 0) it reduces to the rounded de-rotated point.
 
 Division. A_qq' = max(A_qq, 1) has its leading one at bit t (0 to 17); n = 17 - t and mant = A_qq' << n, so
-bit 17 of mant is set. idx = mant[16:9] and the reciprocal table RT[idx] = floor(2^23 / (256 + idx + 0.5)
-+ 0.5) gives 15-bit unsigned words (16,400 to 32,704). X / A_qq with 12 fractional bits is
+bit 17 of mant is set. idx = mant[16:10] and the reciprocal table RT[idx] = floor(2^22 / (128 + idx + 0.5)
++ 0.5) gives 128 15-bit unsigned words (16,416 to 32,640). X / A_qq with 12 fractional bits is
 (X RT[idx] + 2^(h-1)) >>> h, with h = 20 - n. A committed script generates the RTL include from this
 formula, and the include says that it is generated.
 
@@ -298,12 +298,12 @@ Columns, with 12 fractional bits:
 
    qs(p)   = eta - kappa p
    q(p)    = clamp(2 (qs >>> 13) + 1, -(L-1), L-1)
-   E(p)    = q (q 2^12 - 2 qs) + ratio p^2 - 2 offset p
+   E(p)    = (q (q 2^12 - 2 qs) + ratio p^2 - 2 offset p + 2^2) >>> 3
 
 Center search accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A column's cost carries the rounding of eta, kappa, ratio and offset at 2^-12 and the error of the 8-bit
+A column's cost carries the rounding of eta, kappa, ratio and offset at 2^-12 and the error of the 7-bit
 reciprocal table; ratio p^2, with p^2 up to 225, is the largest share. Where two points lie that close in
 cost, the search may take the second. Such near ties are common only where one component is faded and the
 constellation is dense, because the L x L points then lie close together along the strong component. The
@@ -353,16 +353,16 @@ Each lane differs from the center (a0, b0) on one axis, by an even step delta. T
    M(a0 + delta, b0) - M(a0, b0) = delta (delta A_aa - 2 P_a),   P = Y - A s0
 
 and likewise on Q with A_bb and P_b. The noise scale ns enters once per symbol: A and Y are scaled and
-rounded at 2^11, so one LLR step is 2^12 in the scaled units before the lanes round T at 2^8, and the
+rounded at 2^13, so one LLR step is 2^10 in the scaled units before the lanes round T at 2^7, and the
 lanes need no further product by ns.
 
 .. code-block:: text
 
-   A'  = (A ns + 2^10) >>> 11     (A'_aa, A'_bb, A'_ab)      Y' = (Y ns + 2^10) >>> 11
+   A'  = (A ns + 2^12) >>> 13     (A'_aa, A'_bb, A'_ab)      Y' = (Y ns + 2^12) >>> 13
    P'_a = Y'_a - a0 A'_aa - b0 A'_ab                         P'_b = Y'_b - a0 A'_ab - b0 A'_bb
-   inner = sat19(delta A' - 2 P')                            T = sat11((delta inner + 2^7) >>> 8)
+   inner = sat19(delta A' - 2 P')                            T = sat10((delta inner + 2^6) >>> 7)
 
-The center's T is 0. One LLR step is 2^4 in T. Saturating inner at 19 bits keeps T saturated with its
+The center's T is 0. One LLR step is 2^3 in T. Saturating inner at 19 bits keeps T saturated with its
 sign, because |delta| >= 2.
 
 For each bit b from 0 to 7 and each value v, Tmin_v[b] is the minimum of T over the valid lanes (the center
@@ -371,7 +371,7 @@ included) whose label has bit b equal to v. For b < 2M neither set is ever empty
 LLR
 ---
 
-For b < 2M, llr_b = sat6((Tmin_1[b] - Tmin_0[b] + 2^3) >>> 4), clamped to [-32, 31]. For b >= 2M,
+For b < 2M, llr_b = sat6((Tmin_1[b] - Tmin_0[b] + 2^2) >>> 3), clamped to [-32, 31]. For b >= 2M,
 llr_b = 0. A positive LLR means that bit 0 is more likely. One LLR step is one nat of the max-log metric
 when ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before.
 
@@ -439,32 +439,32 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
      - signed 5
      - Clamp to the constellation.
    * - E
-     - signed 26
-     - Full precision.
-   * - A'_aa, A'_bb
-     - unsigned 16
-     - Round at 2^11, always fits.
-   * - A'_ab
-     - signed 16
-     - Round at 2^11, always fits.
-   * - Y'_a, Y'_b
-     - signed 21
-     - Round at 2^11, always fits.
-   * - P'_a, P'_b
      - signed 23
+     - Round at 2^3, always fits.
+   * - A'_aa, A'_bb
+     - unsigned 13
+     - Round at 2^13, always fits (largest 8,158).
+   * - A'_ab
+     - signed 13
+     - Round at 2^13, always fits.
+   * - Y'_a, Y'_b
+     - signed 19
+     - Round at 2^13, always fits (largest 225,667).
+   * - P'_a, P'_b
+     - signed 21
      - Full precision.
    * - inner
      - signed 19
      - Saturate.
    * - T, Tmin
-     - signed 11
-     - Round at 2^8, saturate.
+     - signed 10
+     - Round at 2^7, saturate.
    * - Tmin_1 - Tmin_0
-     - signed 12
+     - signed 11
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^4, saturate.
+     - Round at 2^3, saturate.
 
 Pipelines
 =========
@@ -555,7 +555,7 @@ Demapper, L_D = 14
      - E(p) of every column.
    * - k+8
      - ``dm_search``
-     - The least of each group of four columns.
+     - The least of each half of the columns.
    * - k+9
      - ``dm_search``
      - Center (a0, b0).
@@ -570,10 +570,11 @@ Demapper, L_D = 14
      - T of every lane.
    * - k+13
      - ``dm_min``
-     - The comparison of every pair of lanes.
+     - The comparison of every pair of lanes, the lane flags and the center's labels.
    * - k+14
      - ``dm_llr``
-     - Each bit's two minima, their difference, rounding, saturation, ``llr_`` output registers.
+     - Each lane's bit sets, each bit's two minima, their difference, rounding, saturation, ``llr_``
+       output registers.
 
 The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 15
 cycles after the block's last cell.

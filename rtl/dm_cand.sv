@@ -9,8 +9,8 @@ module dm_cand (
   input  logic                 center_first,
   input  logic                 center_last,
   input  logic [1:0]           center_constellation,
-  input  logic [4:0]           center_a,
-  input  logic [4:0]           center_b,
+  input  logic [1:0][4:0]      center_a_copy,
+  input  logic [1:0][4:0]      center_b_copy,
   input  logic [15:0]          center_weight_aa,
   input  logic [15:0]          center_weight_bb,
   input  logic [15:0]          center_weight_ab,
@@ -65,8 +65,8 @@ module dm_cand (
   // index the center levels
   // A level a = 2u + 1 has the index j = (L-1-a)/2 = L/2 - 1 - u, which is ~u + 2^m in four bits.
   assign index_offset = 4'd1 << center_constellation;
-  assign index_a = ~center_a[4:1] + index_offset;
-  assign index_b = ~center_b[4:1] + index_offset;
+  assign index_a = ~center_a_copy[0][4:1] + index_offset;
+  assign index_b = ~center_b_copy[0][4:1] + index_offset;
 
   // find the steps to the opposite levels
   // Lane p of an axis flips Gray bit p counted from the LSB, so the lane order does not depend on the
@@ -80,10 +80,10 @@ module dm_cand (
   // P'_a = Y'_a - a0 A'_aa - b0 A'_ab and P'_b = Y'_b - a0 A'_ab - b0 A'_bb, in full precision.
   assign filter_a = {{2{center_filter_a[20]}}, center_filter_a};
   assign filter_b = {{2{center_filter_b[20]}}, center_filter_b};
-  assign product_a_aa = $signed(center_a) * $signed({1'b0, center_weight_aa});
-  assign product_b_ab = $signed(center_b) * $signed(center_weight_ab);
-  assign product_a_ab = $signed(center_a) * $signed(center_weight_ab);
-  assign product_b_bb = $signed(center_b) * $signed({1'b0, center_weight_bb});
+  assign product_a_aa = $signed(center_a_copy[0]) * $signed({1'b0, center_weight_aa});
+  assign product_b_ab = $signed(center_b_copy[1]) * $signed(center_weight_ab);
+  assign product_a_ab = $signed(center_a_copy[1]) * $signed(center_weight_ab);
+  assign product_b_bb = $signed(center_b_copy[0]) * $signed({1'b0, center_weight_bb});
   assign slope_a = filter_a - product_a_aa - product_b_ab;
   assign slope_b = filter_b - product_a_ab - product_b_bb;
 

@@ -27,8 +27,8 @@ module dm_dist (
   output logic [3:1]           value_active_q,
   output logic [3:0]           value_gray_i,
   output logic [3:0]           value_gray_q,
-  output logic [3:0][10:0]     value_i,
-  output logic [3:0][10:0]     value_q
+  output logic [3:0][9:0]      value_i,
+  output logic [3:0][9:0]      value_q
 );
 
   logic                  inner_valid;
@@ -40,8 +40,8 @@ module dm_dist (
   logic [3:1]            inner_active;
   logic [3:0]            inner_gray_i;
   logic [3:0]            inner_gray_q;
-  logic [1:0][3:0][4:0]  inner_step_i_copy;
-  logic [1:0][3:0][4:0]  inner_step_q_copy;
+  logic [2:0][3:0][4:0]  inner_step_i_copy;
+  logic [2:0][3:0][4:0]  inner_step_q_copy;
   logic [3:0][18:0]      inner_i;
   logic [3:0][18:0]      inner_q;
   logic                  value_clk;
@@ -116,15 +116,15 @@ module dm_dist (
     end
   end
 
-  // keep the half steps for the value stage, one copy per half of the inner term
-  for (genvar copy = 0; copy < 2; copy++) begin : step_copy
+  // keep the half steps for the value stage, one copy per third of the inner term
+  for (genvar copy = 0; copy < 3; copy++) begin : step_copy
     for (genvar p = 0; p < 4; p++) begin : step_lane
       (* keep *) logic [p + 1:0] step_i_reg;
       (* keep *) logic [p + 1:0] step_q_reg;
 
       always_ff @(posedge inner_clk) begin
-        step_i_reg <= lane_step_i_copy[copy][p][p + 1:0];
-        step_q_reg <= lane_step_q_copy[copy][p][p + 1:0];
+        step_i_reg <= lane_step_i_copy[copy % 2][p][p + 1:0];
+        step_q_reg <= lane_step_q_copy[copy % 2][p][p + 1:0];
       end
 
       assign inner_step_i_copy[copy][p] = 5'($signed(step_i_reg));
@@ -166,17 +166,21 @@ module dm_dist (
   assign value_active_i = active_i_reg;
   assign value_active_q = active_q_reg;
 
-  // form the metric change of every lane, rounded at 2^8 and saturated to 11 bits
-  // T = sat11((delta inner + 2^7) >>> 8) = sat11((r + 2^6) >>> 7) with r = h inner. With |h| at most 8 and
+  // form the metric change of every lane, rounded at 2^7 and saturated to 10 bits
+  // T = sat10((delta inner + 2^6) >>> 7) = sat10((r + 2^5) >>> 6) with r = h inner. With |h| at most 8 and
   // |inner| at most 2^18, r fits 23 bits. Lane p's half step is carried by its p+2 low bits. The product
-  // is formed in two halves of the inner term, each with its own copy of the half step.
+  // is formed in three parts of the inner term, each with its own copy of the half step.
   for (genvar p = 0; p < 4; p++) begin : value_lane
     logic signed [p + 1:0] step_low_i;
     logic signed [p + 1:0] step_low_q;
+    logic signed [p + 1:0] step_mid_i;
+    logic signed [p + 1:0] step_mid_q;
     logic signed [p + 1:0] step_high_i;
     logic signed [p + 1:0] step_high_q;
     logic signed [22:0]    product_low_i;
     logic signed [22:0]    product_low_q;
+    logic signed [22:0]    product_mid_i;
+    logic signed [22:0]    product_mid_q;
     logic signed [22:0]    product_high_i;
     logic signed [22:0]    product_high_q;
     logic signed [22:0]    product_i;
@@ -188,22 +192,26 @@ module dm_dist (
 
     assign step_low_i = inner_step_i_copy[0][p][p + 1:0];
     assign step_low_q = inner_step_q_copy[0][p][p + 1:0];
-    assign step_high_i = inner_step_i_copy[1][p][p + 1:0];
-    assign step_high_q = inner_step_q_copy[1][p][p + 1:0];
-    assign product_low_i = step_low_i * $signed({1'b0, inner_i[p][8:0]});
-    assign product_low_q = step_low_q * $signed({1'b0, inner_q[p][8:0]});
-    assign product_high_i = step_high_i * $signed(inner_i[p][18:9]);
-    assign product_high_q = step_high_q * $signed(inner_q[p][18:9]);
-    assign product_i = product_low_i + (product_high_i <<< 9);
-    assign product_q = product_low_q + (product_high_q <<< 9);
-    assign rounded_i = product_i + 23'sd64;
-    assign rounded_q = product_q + 23'sd64;
-    assign overflow_i = rounded_i[22:17] != {6{rounded_i[22]}};
-    assign overflow_q = rounded_q[22:17] != {6{rounded_q[22]}};
+    assign step_mid_i = inner_step_i_copy[1][p][p + 1:0];
+    assign step_mid_q = inner_step_q_copy[1][p][p + 1:0];
+    assign step_high_i = inner_step_i_copy[2][p][p + 1:0];
+    assign step_high_q = inner_step_q_copy[2][p][p + 1:0];
+    assign product_low_i = step_low_i * $signed({1'b0, inner_i[p][6:0]});
+    assign product_low_q = step_low_q * $signed({1'b0, inner_q[p][6:0]});
+    assign product_mid_i = step_mid_i * $signed({1'b0, inner_i[p][12:7]});
+    assign product_mid_q = step_mid_q * $signed({1'b0, inner_q[p][12:7]});
+    assign product_high_i = step_high_i * $signed(inner_i[p][18:13]);
+    assign product_high_q = step_high_q * $signed(inner_q[p][18:13]);
+    assign product_i = product_low_i + (product_mid_i <<< 7) + (product_high_i <<< 13);
+    assign product_q = product_low_q + (product_mid_q <<< 7) + (product_high_q <<< 13);
+    assign rounded_i = product_i + 23'sd32;
+    assign rounded_q = product_q + 23'sd32;
+    assign overflow_i = rounded_i[22:15] != {8{rounded_i[22]}};
+    assign overflow_q = rounded_q[22:15] != {8{rounded_q[22]}};
 
     always_ff @(posedge value_clk) begin
-      value_i[p] <= overflow_i ? {rounded_i[22], {10{~rounded_i[22]}}} : rounded_i[17:7];
-      value_q[p] <= overflow_q ? {rounded_q[22], {10{~rounded_q[22]}}} : rounded_q[17:7];
+      value_i[p] <= overflow_i ? {rounded_i[22], {9{~rounded_i[22]}}} : rounded_i[15:6];
+      value_q[p] <= overflow_q ? {rounded_q[22], {9{~rounded_q[22]}}} : rounded_q[15:6];
     end
   end
 

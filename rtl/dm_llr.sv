@@ -9,10 +9,12 @@ module dm_llr (
   input  logic             order_first,
   input  logic             order_last,
   input  logic [3:0][1:0]  order_constellation_copy,
-  input  logic [8:0][10:0] order_value,
+  input  logic [8:0][9:0]  order_value,
   input  logic [8:0][8:0]  order_before,
-  input  logic [8:0][7:0]  order_member_one,
-  input  logic [8:0][7:0]  order_member_zero,
+  input  logic [3:1]       order_active_i,
+  input  logic [3:1]       order_active_q,
+  input  logic [3:0]       order_gray_i,
+  input  logic [3:0]       order_gray_q,
   output logic             llr_valid,
   output logic [3:0]       llr_chan,
   output logic             llr_first,
@@ -20,6 +22,65 @@ module dm_llr (
   output logic [1:0]       llr_mod,
   output logic [47:0]      llr_data
 );
+
+  localparam int FOLLOW = 0;
+  localparam int FLIP = 1;
+  localparam int ONE = 2;
+  localparam int ZERO = 3;
+
+  logic [8:0]       lane_active;
+  logic [1:0][3:0]  center_gray;
+  logic [8:0][7:0]  order_member_one;
+  logic [8:0][7:0]  order_member_zero;
+
+  // label bit of a lane at a Gray position
+  // Lane 0 is the center and lanes 5 to 8 keep its I level, so their I bits follow the center's. Lane
+  // 1+p moves to the nearest I level whose Gray bit p differs. That flips bit p, keeps the bits above,
+  // and leaves bit p-1 at 1 and the bits below it at 0. The Q axis is the same with lanes 5 to 8.
+  function automatic int label_kind(input int lane, input int axis, input int position);
+    if (lane == 0 || (lane - 1) / 4 != axis) begin
+      label_kind = FOLLOW;
+    end else if (position > (lane - 1) % 4) begin
+      label_kind = FOLLOW;
+    end else if (position == (lane - 1) % 4) begin
+      label_kind = FLIP;
+    end else if (position == (lane - 1) % 4 - 1) begin
+      label_kind = ONE;
+    end else begin
+      label_kind = ZERO;
+    end
+  endfunction
+
+  // gather the lane flags and center labels
+  assign lane_active = {order_active_q, 1'b1, order_active_i, 1'b1, 1'b1};
+  assign center_gray[0] = order_gray_i;
+  assign center_gray[1] = order_gray_q;
+
+  // sort the lanes into the bit sets
+  // Set number 2p + axis holds Gray bit p of that axis. A lane whose bit there is fixed needs no label,
+  // only its flag, and is never in the other set. An inactive lane is in neither set.
+  for (genvar lane = 0; lane < 9; lane++) begin : member_lane
+    for (genvar axis = 0; axis < 2; axis++) begin : member_axis
+      for (genvar position = 0; position < 4; position++) begin : member_position
+        localparam int KIND = label_kind(lane, axis, position);
+        localparam int SET = 2 * position + axis;
+
+        if (KIND == FOLLOW) begin : follow
+          assign order_member_one[lane][SET] = lane_active[lane] & center_gray[axis][position];
+          assign order_member_zero[lane][SET] = lane_active[lane] & ~center_gray[axis][position];
+        end else if (KIND == FLIP) begin : flip
+          assign order_member_one[lane][SET] = lane_active[lane] & ~center_gray[axis][position];
+          assign order_member_zero[lane][SET] = lane_active[lane] & center_gray[axis][position];
+        end else if (KIND == ONE) begin : one
+          assign order_member_one[lane][SET] = lane_active[lane];
+          assign order_member_zero[lane][SET] = 1'b0;
+        end else begin : zero
+          assign order_member_one[lane][SET] = 1'b0;
+          assign order_member_zero[lane][SET] = lane_active[lane];
+        end
+      end
+    end
+  end
 
   logic [7:0][5:0] set_llr;
   logic            llr_clk;
@@ -49,14 +110,14 @@ module dm_llr (
 
   // select each set's minimum and form its LLR
   // The first lane of a set is a member that no other member comes before, and its value is the set's
-  // minimum. The LLR is sat6((Tmin_1 - Tmin_0 + 2^3) >>> 4), with the difference in full precision.
+  // minimum. The LLR is sat6((Tmin_1 - Tmin_0 + 2^2) >>> 3), with the difference in full precision.
   for (genvar set = 0; set < 8; set++) begin : tree
     logic [8:0]         first_one;
     logic [8:0]         first_zero;
-    logic [10:0]        minimum_one;
-    logic [10:0]        minimum_zero;
-    logic signed [12:0] difference;
-    logic signed [12:0] rounded;
+    logic [9:0]         minimum_one;
+    logic [9:0]         minimum_zero;
+    logic signed [11:0] difference;
+    logic signed [11:0] rounded;
     logic               overflow;
 
     for (genvar k = 0; k < 9; k++) begin : candidate
@@ -76,16 +137,16 @@ module dm_llr (
       minimum_one = '0;
       minimum_zero = '0;
       for (int lane = 0; lane < 9; lane++) begin
-        minimum_one = minimum_one | ({11{first_one[lane]}} & order_value[lane]);
-        minimum_zero = minimum_zero | ({11{first_zero[lane]}} & order_value[lane]);
+        minimum_one = minimum_one | ({10{first_one[lane]}} & order_value[lane]);
+        minimum_zero = minimum_zero | ({10{first_zero[lane]}} & order_value[lane]);
       end
     end
 
-    // subtract the minima, round at 2^4 and saturate to 6 bits
-    assign difference = $signed({{2{minimum_one[10]}}, minimum_one}) - $signed({{2{minimum_zero[10]}}, minimum_zero});
-    assign rounded = difference + 13'sd8;
-    assign overflow = rounded[12:9] != {4{rounded[12]}};
-    assign set_llr[set] = overflow ? {rounded[12], {5{~rounded[12]}}} : rounded[9:4];
+    // subtract the minima, round at 2^3 and saturate to 6 bits
+    assign difference = $signed({{2{minimum_one[9]}}, minimum_one}) - $signed({{2{minimum_zero[9]}}, minimum_zero});
+    assign rounded = difference + 12'sd4;
+    assign overflow = rounded[11:8] != {4{rounded[11]}};
+    assign set_llr[set] = overflow ? {rounded[11], {5{~rounded[11]}}} : rounded[8:3];
   end
 
   // place the LLRs

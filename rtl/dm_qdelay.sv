@@ -18,13 +18,19 @@ module dm_qdelay (
   output logic [3:0]       symbol_channel,
   output logic             symbol_first,
   output logic             symbol_last,
-  output logic [5:0][1:0]  symbol_constellation_copy,
+  output logic [1:0]       symbol_constellation,
+  output logic [3:0][7:0]  symbol_mf_cosine_copy,
+  output logic [1:0][11:0] symbol_mf_sine_copy,
+  output logic [13:0]      symbol_sine_squared,
+  output logic [14:0]      symbol_cosine_sine,
   output logic [7:0]       symbol_noise,
-  output logic [13:0]      symbol_i,
-  output logic [13:0]      symbol_q,
+  output logic [2:0][13:0] symbol_i_copy,
+  output logic [2:0][13:0] symbol_q_copy,
   output logic [11:0]      symbol_gain_i,
   output logic [11:0]      symbol_gain_q
 );
+
+  `include "dm_tables.svh"
 
   logic [11:0]       open_state;
   logic [11:0]       first_symbol_state;
@@ -205,21 +211,53 @@ module dm_qdelay (
     symbol_first <= channel_first_symbol;
     symbol_last <= end_only;
     symbol_noise <= read_noise;
-    symbol_i <= read_previous_i;
     symbol_gain_i <= read_previous_gain;
-    symbol_q <= end_only ? read_first_q : ingress_q;
     symbol_gain_q <= end_only ? read_first_gain : ingress_gain_copy[0];
   end
 
-  // duplicate the constellation register, one copy per table slice
-  for (genvar copy = 0; copy < 6; copy++) begin : constellation_copy
-    (* keep *) logic [1:0] constellation_reg;
+  // duplicate the symbol's components, one copy per matched-filter sum
+  for (genvar copy = 0; copy < 3; copy++) begin : component_copy
+    (* keep *) logic [13:0] i_reg;
+    (* keep *) logic [13:0] q_reg;
 
     always_ff @(posedge symbol_clk) begin
-      constellation_reg <= read_constellation;
+      i_reg <= read_previous_i;
+      q_reg <= end_only ? read_first_q : ingress_q;
     end
 
-    assign symbol_constellation_copy[copy] = constellation_reg;
+    assign symbol_i_copy[copy] = i_reg;
+    assign symbol_q_copy[copy] = q_reg;
+  end
+
+  // register the constellation and its metric constants, the matched-filter constants in one copy per sum
+  always_ff @(posedge symbol_clk) begin
+    symbol_constellation <= read_constellation;
+    symbol_sine_squared <= SINE_SQUARED[read_constellation];
+    symbol_cosine_sine <= COSINE_SINE[read_constellation];
+  end
+
+  // copies 0 and 1 of the cosine hold its low and high byte for the first sum, 2 and 3 for the second
+  for (genvar copy = 0; copy < 4; copy++) begin : cosine_copy
+    (* keep *) logic [7:0] cosine_reg;
+    logic [15:0]           cosine_word;
+
+    assign cosine_word = MF_COSINE[read_constellation];
+
+    always_ff @(posedge symbol_clk) begin
+      cosine_reg <= cosine_word[8 * (copy % 2) + 7:8 * (copy % 2)];
+    end
+
+    assign symbol_mf_cosine_copy[copy] = cosine_reg;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : sine_copy
+    (* keep *) logic [11:0] sine_reg;
+
+    always_ff @(posedge symbol_clk) begin
+      sine_reg <= MF_SINE[read_constellation];
+    end
+
+    assign symbol_mf_sine_copy[copy] = sine_reg;
   end
 
 endmodule

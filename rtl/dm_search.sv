@@ -10,22 +10,23 @@ module dm_search (
   input  logic                terms_last,
   input  logic [1:0]          terms_constellation,
   input  logic                terms_columns_on_i,
-  input  logic [1:0][17:0]    terms_eta_copy,
-  input  logic [1:0][12:0]    terms_kappa_copy,
+  input  logic [3:0][17:0]    terms_eta_copy,
+  input  logic [3:0][12:0]    terms_kappa_copy,
+  input  logic [3:0][4:0]     terms_top_copy,
   input  logic [1:0][13:0]    terms_ratio_copy,
   input  logic [1:0][19:0]    terms_offset_copy,
-  input  logic [15:0]         terms_weight_aa,
-  input  logic [15:0]         terms_weight_bb,
-  input  logic [15:0]         terms_weight_ab,
-  input  logic [20:0]         terms_filter_a,
-  input  logic [20:0]         terms_filter_b,
+  input  logic [12:0]         terms_weight_aa,
+  input  logic [12:0]         terms_weight_bb,
+  input  logic [12:0]         terms_weight_ab,
+  input  logic [18:0]         terms_filter_a,
+  input  logic [18:0]         terms_filter_b,
   output logic                center_valid,
   output logic [3:0]          center_channel,
   output logic                center_first,
   output logic                center_last,
   output logic [1:0]          center_constellation,
-  output logic [4:0]          center_a,
-  output logic [4:0]          center_b,
+  output logic [1:0][4:0]     center_a_copy,
+  output logic [1:0][4:0]     center_b_copy,
   output logic [15:0]         center_weight_aa,
   output logic [15:0]         center_weight_bb,
   output logic [15:0]         center_weight_ab,
@@ -40,16 +41,15 @@ module dm_search (
   logic                       column_last;
   logic [1:0]                 column_constellation;
   logic                       column_columns_on_i;
-  logic [1:0][13:0]           column_ratio_copy;
-  logic [1:0][19:0]           column_offset_copy;
+  (* keep *) logic [5:0][13:0] column_ratio_copy;
+  (* keep *) logic [5:0][19:0] column_offset_copy;
   logic [15:0][4:0]           column_q;
   logic [15:0][18:0]          column_star;
-  logic [15:0]                column_weight_aa;
-  logic [15:0]                column_weight_bb;
-  logic [15:0]                column_weight_ab;
-  logic [20:0]                column_filter_a;
-  logic [20:0]                column_filter_b;
-  logic [4:0]                 top_level;
+  logic [12:0]                column_weight_aa;
+  logic [12:0]                column_weight_bb;
+  logic [12:0]                column_weight_ab;
+  logic [18:0]                column_filter_a;
+  logic [18:0]                column_filter_b;
   logic                       cost_valid;
   logic                       cost_clk;
   logic [3:0]                 cost_channel;
@@ -58,12 +58,12 @@ module dm_search (
   logic [1:0]                 cost_constellation;
   logic                       cost_columns_on_i;
   logic [15:0][4:0]           cost_q;
-  logic [15:0][25:0]          cost_value;
-  logic [15:0]                cost_weight_aa;
-  logic [15:0]                cost_weight_bb;
-  logic [15:0]                cost_weight_ab;
-  logic [20:0]                cost_filter_a;
-  logic [20:0]                cost_filter_b;
+  logic [15:0][22:0]          cost_value;
+  logic [12:0]                cost_weight_aa;
+  logic [12:0]                cost_weight_bb;
+  logic [12:0]                cost_weight_ab;
+  logic [18:0]                cost_filter_a;
+  logic [18:0]                cost_filter_b;
   logic [15:0]                cost_column_usable;
   logic                       group_valid;
   logic                       group_clk;
@@ -72,19 +72,30 @@ module dm_search (
   logic                       group_last;
   logic                       group_columns_on_i;
   logic [1:0]                 group_constellation;
-  logic [3:0][25:0]           group_value;
-  logic [3:0][1:0]            group_index;
-  logic [3:0][4:0]            group_q;
-  logic [3:0]                 group_usable;
-  logic [15:0]                group_weight_aa;
-  logic [15:0]                group_weight_bb;
-  logic [15:0]                group_weight_ab;
-  logic [20:0]                group_filter_a;
-  logic [20:0]                group_filter_b;
+  logic [3:0][22:0]           quad_value;
+  logic [3:0][1:0]            quad_index;
+  logic [3:0][4:0]            quad_q;
+  logic [3:0]                 quad_usable;
+  logic [1:0][22:0]           group_value;
+  logic [1:0][2:0]            group_index;
+  logic [1:0][4:0]            group_q;
+  logic [1:0]                 group_usable;
+  logic [12:0]                group_weight_aa;
+  logic [12:0]                group_weight_bb;
+  logic [12:0]                group_weight_ab;
+  logic [18:0]                group_filter_a;
+  logic [18:0]                group_filter_b;
   logic [3:0]                 best_column;
   logic [4:0]                 best_q;
   logic signed [4:0]          best_p;
   logic                       center_clk;
+  logic [12:0]                center_weight_aa_reg;
+  logic [12:0]                center_weight_bb_reg;
+  logic [12:0]                center_weight_ab_reg;
+  logic [18:0]                center_filter_a_reg;
+  logic [18:0]                center_filter_b_reg;
+  (* keep *) logic [1:0][4:1] center_a_reg;
+  (* keep *) logic [1:0][4:1] center_b_reg;
 
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -130,9 +141,6 @@ module dm_search (
     .gated_clk(center_clk)
   );
 
-  // the largest level of the constellation, L - 1
-  assign top_level = (5'd2 << terms_constellation) - 5'd1;
-
   // round each column's q* = eta - kappa p to an odd level
   // Column c holds p = 2c - 15; columns 7 - j and 8 + j share the multiple kappa (2j + 1).
   for (genvar j = 0; j < 8; j++) begin : column_pair
@@ -146,9 +154,12 @@ module dm_search (
     logic signed [6:0]  level_low;
     logic signed [6:0]  level_high;
 
-    assign kappa_multiple = $signed(terms_kappa_copy[j / 4]) * $signed(17'(2 * j + 1));
-    assign star_low = $signed(terms_eta_copy[0]) + kappa_multiple;
-    assign star_high = $signed(terms_eta_copy[1]) - kappa_multiple;
+    logic [4:0]         top_level;
+
+    assign top_level = terms_top_copy[j / 2];
+    assign kappa_multiple = $signed(terms_kappa_copy[j / 2]) * $signed(17'(2 * j + 1));
+    assign star_low = $signed(terms_eta_copy[j / 2]) + kappa_multiple;
+    assign star_high = $signed(terms_eta_copy[j / 2]) - kappa_multiple;
     assign half_low = star_low[18:13];
     assign half_high = star_high[18:13];
     assign odd_low = {half_low, 1'b1};
@@ -174,8 +185,8 @@ module dm_search (
     column_last <= terms_last;
     column_constellation <= terms_constellation;
     column_columns_on_i <= terms_columns_on_i;
-    column_ratio_copy <= terms_ratio_copy;
-    column_offset_copy <= terms_offset_copy;
+    column_ratio_copy <= {{4{terms_ratio_copy[1]}}, {2{terms_ratio_copy[0]}}};
+    column_offset_copy <= {{4{terms_offset_copy[1]}}, {2{terms_offset_copy[0]}}};
     column_weight_aa <= terms_weight_aa;
     column_weight_bb <= terms_weight_bb;
     column_weight_ab <= terms_weight_ab;
@@ -183,8 +194,8 @@ module dm_search (
     column_filter_b <= terms_filter_b;
   end
 
-  // cost of each column: E = q (q 2^12 - 2 q*) + ratio p^2 - 2 offset p, which is M / A_qq less a
-  // term common to all columns
+  // cost of each column: E = (q (q 2^12 - 2 q*) + ratio p^2 - 2 offset p + 2^2) >>> 3, which is M / A_qq
+  // less a term common to all columns, with nine fractional bits
   for (genvar j = 0; j < 8; j++) begin : cost_pair
     logic [13:0]        ratio_copy;
     logic signed [19:0] offset_copy;
@@ -195,9 +206,14 @@ module dm_search (
     logic signed [24:0] row_low;
     logic signed [24:0] row_high;
     logic signed [25:0] shared;
+    logic signed [25:0] full_low;
+    logic signed [25:0] full_high;
 
-    assign ratio_copy = column_ratio_copy[j / 4];
-    assign offset_copy = column_offset_copy[j / 4];
+    // columns 0 to 3 share two copies, the others, whose constants take more adders, have one each
+    localparam int COPY = (j < 4) ? j / 2 : j - 2;
+
+    assign ratio_copy = column_ratio_copy[COPY];
+    assign offset_copy = column_offset_copy[COPY];
     assign ratio_multiple = ratio_copy * 22'((2 * j + 1) * (2 * j + 1));
     assign offset_multiple = offset_copy * $signed(25'(2 * (2 * j + 1)));
     assign gap_low = $signed({column_q[7 - j], 12'd0}) - (20'($signed(column_star[7 - j])) <<< 1);
@@ -206,9 +222,13 @@ module dm_search (
     assign row_high = $signed(column_q[8 + j]) * gap_high;
     assign shared = $signed({4'd0, ratio_multiple});
 
+    assign full_low = 26'(row_low) + shared + 26'(offset_multiple) + 26'sd4;
+    assign full_high = 26'(row_high) + shared - 26'(offset_multiple) + 26'sd4;
+
+    // round the cost at 2^3
     always_ff @(posedge cost_clk) begin
-      cost_value[7 - j] <= 26'(row_low) + shared + 26'(offset_multiple);
-      cost_value[8 + j] <= 26'(row_high) + shared - 26'(offset_multiple);
+      cost_value[7 - j] <= full_low[25:3];
+      cost_value[8 + j] <= full_high[25:3];
     end
   end
 
@@ -233,7 +253,7 @@ module dm_search (
     assign cost_column_usable[column] = DISTANCE < (1 << cost_constellation);
   end
 
-  // keep the least cost of each group of four columns, the lower column on equal costs
+  // find the least cost of each group of four columns, the lower column on equal costs
   for (genvar group = 0; group < 4; group++) begin : group_minimum
     logic       left_first;
     logic       right_first;
@@ -254,11 +274,24 @@ module dm_search (
     assign take_right = right_usable
                       && (!left_usable || $signed(cost_value[4 * group + right_index]) < $signed(cost_value[4 * group + left_index]));
 
+    assign quad_index[group] = take_right ? right_index : left_index;
+    assign quad_value[group] = take_right ? cost_value[4 * group + right_index] : cost_value[4 * group + left_index];
+    assign quad_q[group] = take_right ? cost_q[4 * group + right_index] : cost_q[4 * group + left_index];
+    assign quad_usable[group] = left_usable || right_usable;
+  end
+
+  // keep the least of each half of the columns, the lower group on equal costs
+  for (genvar half = 0; half < 2; half++) begin : half_minimum
+    logic take_upper;
+
+    assign take_upper = quad_usable[2 * half + 1]
+                      && (!quad_usable[2 * half] || $signed(quad_value[2 * half + 1]) < $signed(quad_value[2 * half]));
+
     always_ff @(posedge group_clk) begin
-      group_index[group] <= take_right ? right_index : left_index;
-      group_value[group] <= take_right ? cost_value[4 * group + right_index] : cost_value[4 * group + left_index];
-      group_q[group] <= take_right ? cost_q[4 * group + right_index] : cost_q[4 * group + left_index];
-      group_usable[group] <= left_usable || right_usable;
+      group_index[half] <= take_upper ? {1'b1, quad_index[2 * half + 1]} : {1'b0, quad_index[2 * half]};
+      group_value[half] <= take_upper ? quad_value[2 * half + 1] : quad_value[2 * half];
+      group_q[half] <= take_upper ? quad_q[2 * half + 1] : quad_q[2 * half];
+      group_usable[half] <= quad_usable[2 * half] || quad_usable[2 * half + 1];
     end
   end
 
@@ -275,21 +308,13 @@ module dm_search (
     group_filter_b <= cost_filter_b;
   end
 
-  // keep the least of the four groups, the lower group on equal costs
+  // keep the least of the two halves, the lower half on equal costs
   always_comb begin
-    logic [1:0] left_group;
-    logic [1:0] right_group;
-    logic       left_usable;
-    logic       right_usable;
-    logic       take_right;
+    logic take_right;
 
-    left_group = (!group_usable[1] || (group_usable[0] && $signed(group_value[0]) <= $signed(group_value[1]))) ? 2'd0 : 2'd1;
-    right_group = (!group_usable[3] || (group_usable[2] && $signed(group_value[2]) <= $signed(group_value[3]))) ? 2'd2 : 2'd3;
-    left_usable = group_usable[0] || group_usable[1];
-    right_usable = group_usable[2] || group_usable[3];
-    take_right = right_usable && (!left_usable || $signed(group_value[right_group]) < $signed(group_value[left_group]));
-    best_column = take_right ? {right_group, group_index[right_group]} : {left_group, group_index[left_group]};
-    best_q = take_right ? group_q[right_group] : group_q[left_group];
+    take_right = group_usable[1] && (!group_usable[0] || $signed(group_value[1]) < $signed(group_value[0]));
+    best_column = take_right ? {1'b1, group_index[1]} : {1'b0, group_index[0]};
+    best_q = take_right ? group_q[1] : group_q[0];
   end
 
   assign best_p = 5'($signed({1'b0, best_column, 1'b1}) - 6'sd16);
@@ -300,13 +325,28 @@ module dm_search (
     center_first <= group_first;
     center_last <= group_last;
     center_constellation <= group_constellation;
-    center_a <= group_columns_on_i ? best_p : best_q;
-    center_b <= group_columns_on_i ? best_q : best_p;
-    center_weight_aa <= group_weight_aa;
-    center_weight_bb <= group_weight_bb;
-    center_weight_ab <= group_weight_ab;
-    center_filter_a <= group_filter_a;
-    center_filter_b <= group_filter_b;
+    center_a_reg[0] <= group_columns_on_i ? best_p[4:1] : best_q[4:1];
+    center_a_reg[1] <= group_columns_on_i ? best_p[4:1] : best_q[4:1];
+    center_b_reg[0] <= group_columns_on_i ? best_q[4:1] : best_p[4:1];
+    center_b_reg[1] <= group_columns_on_i ? best_q[4:1] : best_p[4:1];
+    center_weight_aa_reg <= group_weight_aa;
+    center_weight_bb_reg <= group_weight_bb;
+    center_weight_ab_reg <= group_weight_ab;
+    center_filter_a_reg <= group_filter_a;
+    center_filter_b_reg <= group_filter_b;
   end
+
+  // the scaled terms at the lanes' width: A'_aa and A'_bb are unsigned, A'_ab and Y' signed
+  assign center_weight_aa = {3'd0, center_weight_aa_reg};
+  assign center_weight_bb = {3'd0, center_weight_bb_reg};
+  assign center_weight_ab = {{3{center_weight_ab_reg[12]}}, center_weight_ab_reg};
+  assign center_filter_a = {{2{center_filter_a_reg[18]}}, center_filter_a_reg};
+  assign center_filter_b = {{2{center_filter_b_reg[18]}}, center_filter_b_reg};
+
+  // a level is odd, so its bit 0 is the constant 1 and needs no register
+  assign center_a_copy[0] = {center_a_reg[0], 1'b1};
+  assign center_a_copy[1] = {center_a_reg[1], 1'b1};
+  assign center_b_copy[0] = {center_b_reg[0], 1'b1};
+  assign center_b_copy[1] = {center_b_reg[1], 1'b1};
 
 endmodule

@@ -129,10 +129,14 @@ module t2_comb_demap (
   logic [3:0]      symbol_channel;
   logic            symbol_first;
   logic            symbol_last;
-  logic [5:0][1:0] symbol_constellation_copy;
+  logic [1:0]       symbol_constellation;
+  logic [3:0][7:0]  symbol_mf_cosine_copy;
+  logic [1:0][11:0] symbol_mf_sine_copy;
+  logic [13:0]      symbol_sine_squared;
+  logic [14:0]      symbol_cosine_sine;
   logic [7:0]      symbol_noise;
-  logic [13:0]     symbol_i;
-  logic [13:0]     symbol_q;
+  logic [2:0][13:0] symbol_i_copy;
+  logic [2:0][13:0] symbol_q_copy;
   logic [11:0]     symbol_gain_i;
   logic [11:0]     symbol_gain_q;
 
@@ -143,15 +147,16 @@ module t2_comb_demap (
   logic             terms_last;
   logic [1:0]       terms_constellation;
   logic             terms_columns_on_i;
-  logic [1:0][17:0] terms_eta_copy;
-  logic [1:0][12:0] terms_kappa_copy;
+  logic [3:0][17:0] terms_eta_copy;
+  logic [3:0][12:0] terms_kappa_copy;
+  logic [3:0][4:0]  terms_top_copy;
   logic [1:0][13:0] terms_ratio_copy;
   logic [1:0][19:0] terms_offset_copy;
-  logic [15:0]      terms_weight_aa;
-  logic [15:0]      terms_weight_bb;
-  logic [15:0]      terms_weight_ab;
-  logic [20:0]      terms_filter_a;
-  logic [20:0]      terms_filter_b;
+  logic [12:0]      terms_weight_aa;
+  logic [12:0]      terms_weight_bb;
+  logic [12:0]      terms_weight_ab;
+  logic [18:0]      terms_filter_a;
+  logic [18:0]      terms_filter_b;
 
   // symbol centers with the scaled metric terms
   logic             center_valid;
@@ -159,8 +164,8 @@ module t2_comb_demap (
   logic             center_first;
   logic             center_last;
   logic [1:0]       center_constellation;
-  logic [4:0]       center_a;
-  logic [4:0]       center_b;
+  logic [1:0][4:0]  center_a_copy;
+  logic [1:0][4:0]  center_b_copy;
   logic [15:0]      center_weight_aa;
   logic [15:0]      center_weight_bb;
   logic [15:0]      center_weight_ab;
@@ -193,8 +198,8 @@ module t2_comb_demap (
   logic [3:1]           value_active_q;
   logic [3:0]           value_gray_i;
   logic [3:0]           value_gray_q;
-  logic [3:0][10:0]     value_i;
-  logic [3:0][10:0]     value_q;
+  logic [3:0][9:0]      value_i;
+  logic [3:0][9:0]      value_q;
 
   // lane order and bit sets
   logic                 order_valid;
@@ -202,10 +207,12 @@ module t2_comb_demap (
   logic                 order_first;
   logic                 order_last;
   logic [3:0][1:0]      order_constellation_copy;
-  logic [8:0][10:0]     order_value;
+  logic [8:0][9:0]      order_value;
   logic [8:0][8:0]      order_before;
-  logic [8:0][7:0]      order_member_one;
-  logic [8:0][7:0]      order_member_zero;
+  logic [3:1]           order_active_i;
+  logic [3:1]           order_active_q;
+  logic [3:0]           order_gray_i;
+  logic [3:0]           order_gray_q;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -431,10 +438,14 @@ module t2_comb_demap (
     .symbol_channel(symbol_channel),
     .symbol_first(symbol_first),
     .symbol_last(symbol_last),
-    .symbol_constellation_copy(symbol_constellation_copy),
+    .symbol_constellation(symbol_constellation),
+    .symbol_mf_cosine_copy(symbol_mf_cosine_copy),
+    .symbol_mf_sine_copy(symbol_mf_sine_copy),
+    .symbol_sine_squared(symbol_sine_squared),
+    .symbol_cosine_sine(symbol_cosine_sine),
     .symbol_noise(symbol_noise),
-    .symbol_i(symbol_i),
-    .symbol_q(symbol_q),
+    .symbol_i_copy(symbol_i_copy),
+    .symbol_q_copy(symbol_q_copy),
     .symbol_gain_i(symbol_gain_i),
     .symbol_gain_q(symbol_gain_q)
   );
@@ -448,10 +459,14 @@ module t2_comb_demap (
     .symbol_channel(symbol_channel),
     .symbol_first(symbol_first),
     .symbol_last(symbol_last),
-    .symbol_constellation_copy(symbol_constellation_copy),
+    .symbol_constellation(symbol_constellation),
+    .symbol_mf_cosine_copy(symbol_mf_cosine_copy),
+    .symbol_mf_sine_copy(symbol_mf_sine_copy),
+    .symbol_sine_squared(symbol_sine_squared),
+    .symbol_cosine_sine(symbol_cosine_sine),
     .symbol_noise(symbol_noise),
-    .symbol_i(symbol_i),
-    .symbol_q(symbol_q),
+    .symbol_i_copy(symbol_i_copy),
+    .symbol_q_copy(symbol_q_copy),
     .symbol_gain_i(symbol_gain_i),
     .symbol_gain_q(symbol_gain_q),
     .terms_valid(terms_valid),
@@ -462,6 +477,7 @@ module t2_comb_demap (
     .terms_columns_on_i(terms_columns_on_i),
     .terms_eta_copy(terms_eta_copy),
     .terms_kappa_copy(terms_kappa_copy),
+    .terms_top_copy(terms_top_copy),
     .terms_ratio_copy(terms_ratio_copy),
     .terms_offset_copy(terms_offset_copy),
     .terms_weight_aa(terms_weight_aa),
@@ -484,6 +500,7 @@ module t2_comb_demap (
     .terms_columns_on_i(terms_columns_on_i),
     .terms_eta_copy(terms_eta_copy),
     .terms_kappa_copy(terms_kappa_copy),
+    .terms_top_copy(terms_top_copy),
     .terms_ratio_copy(terms_ratio_copy),
     .terms_offset_copy(terms_offset_copy),
     .terms_weight_aa(terms_weight_aa),
@@ -496,8 +513,8 @@ module t2_comb_demap (
     .center_first(center_first),
     .center_last(center_last),
     .center_constellation(center_constellation),
-    .center_a(center_a),
-    .center_b(center_b),
+    .center_a_copy(center_a_copy),
+    .center_b_copy(center_b_copy),
     .center_weight_aa(center_weight_aa),
     .center_weight_bb(center_weight_bb),
     .center_weight_ab(center_weight_ab),
@@ -515,8 +532,8 @@ module t2_comb_demap (
     .center_first(center_first),
     .center_last(center_last),
     .center_constellation(center_constellation),
-    .center_a(center_a),
-    .center_b(center_b),
+    .center_a_copy(center_a_copy),
+    .center_b_copy(center_b_copy),
     .center_weight_aa(center_weight_aa),
     .center_weight_bb(center_weight_bb),
     .center_weight_ab(center_weight_ab),
@@ -593,8 +610,10 @@ module t2_comb_demap (
     .order_constellation_copy(order_constellation_copy),
     .order_value(order_value),
     .order_before(order_before),
-    .order_member_one(order_member_one),
-    .order_member_zero(order_member_zero)
+    .order_active_i(order_active_i),
+    .order_active_q(order_active_q),
+    .order_gray_i(order_gray_i),
+    .order_gray_q(order_gray_q)
   );
 
   // take the minima and form the LLRs
@@ -609,8 +628,10 @@ module t2_comb_demap (
     .order_constellation_copy(order_constellation_copy),
     .order_value(order_value),
     .order_before(order_before),
-    .order_member_one(order_member_one),
-    .order_member_zero(order_member_zero),
+    .order_active_i(order_active_i),
+    .order_active_q(order_active_q),
+    .order_gray_i(order_gray_i),
+    .order_gray_q(order_gray_q),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),

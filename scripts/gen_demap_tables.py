@@ -4,7 +4,7 @@
 The tables follow the specification, section Demapper arithmetic: the matched-filter constants
 MC = round(sqrt(E) CS) and MS = round(sqrt(E) SN), the gain-matrix constants SS = round(SN^2 / 256) and
 CP = round(CS SN / 256), all rounded half up, and the reciprocal table
-RT[idx] = floor(2^23 / (256 + idx + 0.5) + 0.5) of the center search.
+RT[idx] = floor(2^22 / (128 + idx + 0.5) + 0.5) of the center search.
 """
 import argparse
 import math
@@ -19,7 +19,7 @@ ANGLES = (29.0, 16.8, 8.6, math.degrees(math.atan(1.0 / 16.0)))
 COSINE = (3582, 3921, 4050, 4088)
 SINE = (1986, 1184, 612, 256)
 
-RECIPROCAL_ENTRIES = 256
+RECIPROCAL_ENTRIES = 128
 RECIPROCAL_WIDTH = 15
 
 
@@ -47,7 +47,7 @@ def constants():
 
 
 def reciprocal_word(index):
-    return math.floor((1 << 23) / (RECIPROCAL_ENTRIES + index + 0.5) + 0.5)
+    return math.floor((1 << 22) / (RECIPROCAL_ENTRIES + index + 0.5) + 0.5)
 
 
 def packed(width, values):
@@ -71,7 +71,7 @@ def render():
         lines.append(f"localparam logic [3:0][{width - 1}:0] {name} = {packed(width, values)};")
     lines += [
         "",
-        "// reciprocal table of the center search, index 255 first",
+        "// reciprocal table of the center search, index 127 first",
         f"localparam logic [{RECIPROCAL_ENTRIES - 1}:0][{RECIPROCAL_WIDTH - 1}:0] RECIPROCAL = {{",
     ]
     words = []

@@ -28,13 +28,14 @@ LLR_BITS = 8
 COLUMNS = 16
 FRACTION = 6
 SEARCH_FRACTION = 12
-RECIPROCAL_BITS = 8
+RECIPROCAL_BITS = 7
 ETA_BITS = 18
+COST_SHIFT = 3
 OFFSET_BITS = 20
-SCALE_SHIFT = 5
+SCALE_SHIFT = 7
 INNER_BITS = 19
-T_BITS = 11
-T_SHIFT = 8
+T_BITS = 10
+T_SHIFT = 7
 T_MAX = (1 << (T_BITS - 1)) - 1
 T_MIN = -(1 << (T_BITS - 1))
 
@@ -183,15 +184,16 @@ def column_levels():
 
 
 def column_cost(p, terms, m):
-    """Row level and cost E(p) of column p, SEARCH_FRACTION fractional bits: returns (q, cost).
+    """Row level and cost E(p) of column p, rounded to SEARCH_FRACTION - COST_SHIFT fractional bits.
 
     E(p) = q (q - 2 q*(p)) + ratio p^2 - 2 offset p is M(p, q) / A_qq less a term common to all columns.
+    Returns (q, cost).
     """
     top = LEVELS[m] - 1
     q_star = terms["eta"] - terms["kappa"] * p
     q = max(-top, min(top, 2 * (q_star >> (SEARCH_FRACTION + 1)) + 1))
     cost = q * ((q << SEARCH_FRACTION) - 2 * q_star) + terms["ratio"] * p * p - 2 * terms["offset"] * p
-    return q, cost
+    return q, round_shift(cost, COST_SHIFT)
 
 
 def search_centre(terms, m):
@@ -271,7 +273,7 @@ def lanes(a0, b0, m):
 # measure the lanes against the centre
 
 def scale_terms(matrix, filtered, ns):
-    """A and Y scaled by the noise scale and rounded at 2^(5 + FRACTION): (A'_aa, A'_bb, A'_ab, Y'_a, Y'_b)."""
+    """A and Y scaled by the noise scale and rounded at 2^(SCALE_SHIFT + FRACTION) = 2^13: (A'_aa, A'_bb, A'_ab, Y'_a, Y'_b)."""
     shift = SCALE_SHIFT + FRACTION
     return tuple(round_shift(value * ns, shift) for value in (*matrix, *filtered))
 
@@ -324,7 +326,7 @@ def minimum_trees(values, lane_list):
 
 def llr_value(tmin0, tmin1):
     """One LLR: the difference of the minima, rounded at 2^2 and saturated to 6 bits."""
-    return saturate(round_shift(tmin1 - tmin0, 12 - T_SHIFT), 6)
+    return saturate(round_shift(tmin1 - tmin0, 17 - SCALE_SHIFT - T_SHIFT), 6)
 
 
 def llrs_from_minima(tmin0, tmin1, m):

@@ -86,11 +86,11 @@ def test_metric_constants_follow_their_formulas():
 
 
 def test_reciprocal_table_range():
-    assert len(nm.RECIPROCAL) == 256
-    assert nm.RECIPROCAL[0] == 32704
-    assert nm.RECIPROCAL[255] == 16400
+    assert len(nm.RECIPROCAL) == 128
+    assert nm.RECIPROCAL[0] == 32640
+    assert nm.RECIPROCAL[127] == 16416
     assert all(0 < value < 1 << 15 for value in nm.RECIPROCAL)
-    assert all(nm.RECIPROCAL[i] > nm.RECIPROCAL[i + 1] for i in range(255))
+    assert all(nm.RECIPROCAL[i] > nm.RECIPROCAL[i + 1] for i in range(127))
 
 
 def test_normalise_covers_every_width():
@@ -99,11 +99,11 @@ def test_normalise_covers_every_width():
         held = max(value, 1)
         n = 17 - (held.bit_length() - 1)
         assert (held << n) >> 17 == 1
-        assert index == ((held << n) >> 9) & 255
+        assert index == ((held << n) >> 10) & 127
         assert shift == 20 - n
         assert 3 <= shift <= 20
-        # the division is within 2^-8 of exact
-        assert abs(nm.divide(held, index, shift) - 4096) <= 17
+        # the division is within 2^-7 of exact
+        assert abs(nm.divide(held, index, shift) - 4096) <= 33
 
 
 def test_division_rounds_half_up():
@@ -169,12 +169,12 @@ def test_intermediates_fit_their_formats():
             assert fits(q_star, 19, True)
             q, cost = nm.column_cost(p, terms, m)
             assert fits((q << 12) - 2 * q_star, 20, True)
-            assert fits(cost, 26, True)
+            assert fits(cost, 23, True)
             assert abs(q) <= top
         scaled = stages["scaled"]
-        assert fits(scaled[0], 16, False) and fits(scaled[1], 16, False) and fits(scaled[2], 16, True)
-        assert fits(scaled[3], 21, True) and fits(scaled[4], 21, True)
-        assert fits(stages["slope"][0], 23, True) and fits(stages["slope"][1], 23, True)
+        assert fits(scaled[0], 13, False) and fits(scaled[1], 13, False) and fits(scaled[2], 13, True)
+        assert fits(scaled[3], 19, True) and fits(scaled[4], 19, True)
+        assert fits(stages["slope"][0], 21, True) and fits(stages["slope"][1], 21, True)
 
 
 def test_ratio_never_exceeds_one_and_a_rounding():
@@ -186,10 +186,10 @@ def test_ratio_never_exceeds_one_and_a_rounding():
 
 
 def test_llr_rounds_and_saturates():
-    assert nm.llr_value(0, 8) == 1
-    assert nm.llr_value(0, 7) == 0
-    assert nm.llr_value(8, 0) == 0
-    assert nm.llr_value(9, 0) == -1
+    assert nm.llr_value(0, 4) == 1
+    assert nm.llr_value(0, 3) == 0
+    assert nm.llr_value(4, 0) == 0
+    assert nm.llr_value(5, 0) == -1
     assert nm.llr_value(0, nm.T_MAX) == 31
     assert nm.llr_value(nm.T_MAX, nm.T_MIN) == -32
 
@@ -198,5 +198,5 @@ def test_lane_step_saturates_with_its_sign():
     assert nm.lane_step(2, 0, 1 << 22) == nm.T_MIN
     assert nm.lane_step(-2, 0, 1 << 22) == nm.T_MAX
     assert nm.lane_step(30, 32767, 0) == nm.T_MAX
-    assert nm.lane_step(2, 1000, 500) == (2 * (2 * 1000 - 1000) + 128) >> 8
-    assert nm.lane_step(2, 1000, 532) == (2 * (2 * 1000 - 1064) + 128) >> 8
+    assert nm.lane_step(2, 1000, 500) == (2 * (2 * 1000 - 1000) + 64) >> 7
+    assert nm.lane_step(2, 1000, 532) == (2 * (2 * 1000 - 1064) + 64) >> 7
