@@ -4,7 +4,8 @@ set top t2_comb_demap
 set file_list [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rtl/files.f"}]
 set out [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
 file mkdir $out
-set_thread_count 8
+# Take the thread count from the make call, eight by default
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # Read the slow corner, the SRAM last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

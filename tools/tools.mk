@@ -12,7 +12,7 @@ SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
 PNR_VERSION = $(shell $(PNR_TOOL) --version)
 
 # Synthesis: file list and output folder as arguments
-SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
 # Place and route: one stage script a session, at a fixed thread count so that runs repeat
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
