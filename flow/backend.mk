@@ -10,7 +10,7 @@ STA_RUN := sta -no_init -exit
 CORNERS := slow typ fast
 MODES := func shift
 
-.PHONY: cts grt route eco gds views picture layout-checks check-cases
+.PHONY: cts grt route eco gds views picture layout-checks check-cases cell-growth
 .PHONY: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
 .PHONY: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case
 .PHONY: check-clocks-case scan-flush-case
@@ -74,6 +74,23 @@ $(PNR)/final.png: $(STAMPS)/final_picture.sum
 	@echo "== picture"
 	@PICTURE_DEF=$(PNR)/6_final.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(PNR)/final_picture.log 2>&1 || { tail -20 $(PNR)/final_picture.log; exit 1; }
 	@test -s $@
+
+# Cell growth from synthesis to a stage, by kind
+# Give CELL_GROWTH_LAST=5_1_grt for a run that stops at global routing, or CELL_GROWTH_PNR another run's
+# folder of databases.
+CELL_GROWTH_STAGES := floorplan scan_swap pdn place_global scan_stitch placed 4_cts 5_1_grt 5_route 6_final
+CELL_GROWTH_LAST := 6_final
+CELL_GROWTH_PNR := $(PNR)
+CELL_GROWTH := $(BUILD)/cell_growth
+cell-growth: $(CELL_GROWTH_PNR)/$(CELL_GROWTH_LAST).odb
+	@mkdir -p $(CELL_GROWTH)
+	@for stage in $(CELL_GROWTH_STAGES); do \
+	  echo "== cell list $$stage"; \
+	  CELL_LIST_DB=$(CELL_GROWTH_PNR)/$$stage.odb CELL_LIST_OUT=$(CELL_GROWTH)/$$stage.tsv $(PNR_RUN) scripts/cell_list.tcl \
+	    > $(CELL_GROWTH)/$$stage.log 2>&1 || { tail -5 $(CELL_GROWTH)/$$stage.log; echo "cell-growth: no list of $$stage"; exit 1; }; \
+	  if [ $$stage = $(CELL_GROWTH_LAST) ]; then break; fi; \
+	done
+	python3 scripts/cell_growth.py $(CELL_GROWTH) --last $(CELL_GROWTH_LAST) --out $(CELL_GROWTH)/cell_growth.txt
 
 # Own checks on the final layout
 layout-checks: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
