@@ -29,6 +29,62 @@ foreach name [ports_matching $block {cin_* ein_* ret_*}] {
 }
 if {[llength $input_buffers]} { remove_buffers {*}$input_buffers }
 
+# Join every constant pin to one tie cell of its value
+# Timing-driven placement buffers the nets of tie cells as it does signal nets, which gives the reset pins
+# of the registers without reset a tree of buffers and inverters. A constant needs no tree, so its loads are
+# joined to one tie cell of each value, and the repair below splits these to the library's fanout limit.
+set constant_loads [dict create 0 {} 1 {}]
+set constant_cells {}
+foreach tie [$block getInsts] {
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {[$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]]} continue
+    lappend constant_cells $tie
+    set front [list [list [$output getNet] [string match sg13g2_tiehi* [[$tie getMaster] getName]]]]
+    while {[llength $front]} {
+        lassign [lindex $front end] net value
+        set front [lrange $front 0 end-1]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            set inverts [string match sg13g2_inv_* $master]
+            set next [$inst findITerm [expr {$inverts ? "Y" : "X"}]]
+            if {[regexp {^sg13g2_(buf|inv)_} $master] && ![$inst isDoNotTouch] && [$next getNet] ne "NULL"
+                && ![llength [[$next getNet] getBTerms]]} {
+                lappend constant_cells $inst
+                lappend front [list [$next getNet] [expr {$inverts ? !$value : $value}]]
+            } else {
+                dict lappend constant_loads $value $load
+            }
+        }
+    }
+}
+foreach value {0 1} master {sg13g2_tielo sg13g2_tiehi} pin {L_LO L_HI} {
+    set loads [dict get $constant_loads $value]
+    if {![llength $loads]} continue
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] constant_tie_$value]
+    set net [odb::dbNet_create $block constant_$value]
+    [$tie findITerm $pin] connect $net
+    $tie setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $tie setPlacementStatus PLACED
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    puts "place_detail: [llength $loads] pins tied to $value"
+}
+foreach inst $constant_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $iterm disconnect
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $inst
+}
+puts "place_detail: [llength $constant_cells] tie cells, buffers and inverters of constants replaced"
+
 # Buffer the ports
 # test_mode and the resets get their buffers after the repairs below, and the scan enable gets a whole
 # tree from repair_design.
@@ -69,6 +125,55 @@ foreach name [ports_matching $block {cin_* ein_* ret_*}] {
 # scan_en is held by case analysis, so its net is buffered only when asked.
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Share tie cells among neighbouring macro pins
+# The repair gives every tied macro pin a tie cell of its own, which no limit asks for. Pins of one value
+# within 25 um of one another share one tie cell, up to the fanout limit of 8, and dont_touch keeps the
+# later repairs from parting them again (RSZ-9918).
+set dbu [$block getDbUnitsPerMicron]
+set tie_span [expr {25 * $dbu}]
+set ties_removed 0
+set shared_nets {}
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach macro $macros {
+    set tied [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        dict lappend tied [[[$driver getInst] getMaster] getName] \
+            [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    dict for {master pins} $tied {
+        set group_net ""
+        foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+            lassign $pin x y iterm
+            if {$group_net eq "" || $group_count == $fanout_limit || abs($x - $group_x) + abs($y - $group_y) > $tie_span} {
+                set group_net [$iterm getNet]
+                lappend shared_nets $group_net
+                set group_x $x
+                set group_y $y
+                set group_count 1
+                continue
+            }
+            set net [$iterm getNet]
+            set tie [[$net getFirstOutput] getInst]
+            $iterm disconnect
+            $iterm connect $group_net
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr group_count
+            incr ties_removed
+        }
+    }
+}
+foreach net $shared_nets {
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch [get_cells [[[$net getFirstOutput] getInst] getName]]
+}
+puts "place_detail: $ties_removed tie cells of macro pins removed, [llength $shared_nets] left"
 detailed_placement
 
 # Hold the port registers where legalization put them
