@@ -118,32 +118,55 @@ foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getNa
   }
   set pin_x [expr {$pin_x / [llength $pins]}]
 
-  # Pick the nearest early tree net, one net to an SRAM
-  set best ""
+  # List the early tree nets, nearest first
+  set candidates {}
   foreach entry $tree_nets {
     lassign $entry net arrival driver_x driver_y
     if {$arrival > $earliest - $sram_margin} continue
-    set reach [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$best eq "" || $reach < [lindex $best 1]} { set best [list $net $reach $arrival] }
+    lappend candidates [list $net [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}] $arrival]
   }
-  lassign $best net reach arrival
-  set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
+  if {![llength $candidates]} { error "cts: no tree net clocks early enough for $sram" }
+  set candidates [lrange [lsort -real -index 1 $candidates] 0 19]
 
-  # Place the SRAM's buffer beside the tree net's driver
-  # The buffer then drives the long wire to the SRAM, which keeps the edge at its input sharp.
+  # Make the SRAM's buffer and its net
+  # The buffer stands beside the tree net's driver and drives the long wire to the SRAM, which keeps the
+  # edge at its input sharp.
   set leaf_name clk_sram_[string map {/ _ . _} $sram]
   set leaf_buffer [odb::dbInst_create $block $buffer_master $leaf_name]
   set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
   $leaf_net setSigType CLOCK
-  [$leaf_buffer findITerm A] connect $net
   [$leaf_buffer findITerm X] connect $leaf_net
   foreach iterm $pins {
     $iterm connect $leaf_net
   }
-  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-  place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
-  puts [format "cts: %s clocked from %s, %.0f um away, arriving at %.3f ns against %.3f ns at its earliest capture flop" \
-    $sram [$net getName] $reach $arrival $earliest]
+
+  # Hang the buffer on the nearest net that leaves the SRAM clocking first at both corners
+  # A long wire adds more delay at the fast corner than the margin foresees, so each try is timed at both,
+  # and the try that misses least stays if none meets.
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net reach arrival
+    [$leaf_buffer findITerm A] connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+    estimate_parasitics -placement
+    set lateness [tcl::mathfunc::max {*}[lmap scene {func_slow func_fast} {
+      expr {[tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival $scene $sram/[[$iterm getMTerm] getName]}]]
+        - [tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival $scene $flop/CLK}]]}}]]
+    if {$best eq "" || $lateness < [lindex $best 3]} { set best [list $net $reach $arrival $lateness] }
+    if {$lateness <= 0} break
+    [$leaf_buffer findITerm A] disconnect
+  }
+  lassign $best net reach arrival lateness
+  if {[[$leaf_buffer findITerm A] getNet] ne $net} {
+    [$leaf_buffer findITerm A] disconnect
+    [$leaf_buffer findITerm A] connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+  }
+  set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
+  puts [format "cts: %s clocked from %s, %.0f um away, arriving at %.3f ns against %.3f ns at its earliest capture flop, %.3f ns before it at the later corner" \
+    $sram [$net getName] $reach $arrival $earliest [expr {-$lateness}]]
 }
 global_connect
 
