@@ -77,3 +77,32 @@ proc port_hold_buffers {block patterns} {
     }
     return [lsort -unique $holds]
 }
+
+# Swap port buffers for delay cells where hold is short
+# A port path may hold one buffer only, so the hold buffers beside it are taken out and the port buffer
+# itself becomes a delay cell, the shortest that meets the hold margin while setup is still met.
+proc delay_port_buffers {block patterns margin} {
+    set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    set swapped {}
+    foreach name [ports_matching $block $patterns] {
+        set bterm [$block findBTerm $name]
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set buffer [$iterm getInst]
+            set step [lsearch $delay_cells [[$buffer getMaster] getName]]
+            if {$step < 0 || [$buffer isDoNotTouch]} continue
+            set output [get_pins [$buffer getName]/X]
+            while {[get_property $output slack_min] < $margin && $step < [llength $delay_cells] - 1} {
+                set previous [$buffer getMaster]
+                $buffer swapMaster [[ord::get_db] findMaster [lindex $delay_cells [incr step]]]
+                if {[get_property $output slack_max] < 0} {
+                    $buffer swapMaster $previous
+                    break
+                }
+                lappend swapped [$buffer getName]
+            }
+        }
+    }
+    return [lsort -unique $swapped]
+}
