@@ -18,7 +18,7 @@ EQUIV_LIBERTY = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 EQUIV_REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out -f $(RTL_LIST)
 
 # Synthesis again with its inner stages, which guide the proof
-EQUIV_STAGES_RUN = $(SYNTH_TOOL) tools/synth_stages.tcl $(RTL_LIST)
+EQUIV_STAGES_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth_stages.tcl $(RTL_LIST)
 
 # Job files from their templates
 EQUIV_EMPTY :=
