@@ -199,13 +199,13 @@ repair_design -case_ports
 set scan_enable_loads [llength [[$block findNet scan_en] getITerms]]
 puts "cts: scan_en drives $scan_enable_loads pins at the port"
 
-# Repair setup on failing paths, then hold
-# Without -few_cells the setup repair resizes and buffers cells on paths that met as well, and took out
-# fanout buffers that the global-route stage then put back. Hold repair may use the delay cells that the
-# earlier stages left alone. Hold into the SRAM inputs needs 0.1 ns in hand at this stage to pass at
-# sign-off.
+# Repair setup where a path fails, then hold
+# The setup repair also resizes and buffers cells on paths that meet, and took out fanout buffers that the
+# global-route stage then put back, so it runs only when a path fails. Hold repair may use the delay cells
+# that the earlier stages left alone. Hold into the SRAM inputs needs 0.1 ns in hand at this stage to pass
+# at sign-off.
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
-repair_timing -setup -few_cells
+if {[sta::worst_slack -max] < 0} { repair_timing -setup }
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

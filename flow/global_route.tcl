@@ -26,12 +26,12 @@ estimate_parasitics -global_routing
 report_stage_slack global_route
 
 # Repair timing on the global routes
-# Setup repair touches failing paths alone, as after the clock tree. Hold repair may use the delay cells
+# Setup repair runs only when a path fails, as after the clock tree. Hold repair may use the delay cells
 # that the earlier stages left alone.
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 global_route -start_incremental
 repair_design
-repair_timing -setup -few_cells
+if {[sta::worst_slack -max] < 0} { repair_timing -setup }
 repair_timing -hold -hold_margin 0.1
 
 # Take hold buffers off the port paths and delay the port buffers instead
