@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell growth from synthesis to the last layout database, by stage and kind."""
+"""Standard-cell growth from synthesis to the last layout database, by stage and kind."""
 import argparse
 import collections
 import os
@@ -137,7 +137,7 @@ def main():
 
     # Cells at each stage
     first = len(lists[stages[0]])
-    emit("Cells at each stage (fill cells apart)", ["stage", "cells", "added", "removed", "resized", "fill"],
+    emit("Standard cells at each stage, fill cells apart", ["stage", "cells", "added", "removed", "resized", "fill"],
          [[stages[0], first, "-", "-", "-", 0]] + summary)
 
     # Added and removed cells by stage and kind
@@ -149,7 +149,7 @@ def main():
             plus, minus = added[stage][kind], removed[stage][kind]
             row.append(f"+{plus}/-{minus}" if plus or minus else "")
         rows.append(row)
-    emit("Cells added and removed by kind and stage", ["kind"] + stages[1:], rows)
+    emit("Standard cells added and removed by kind and stage", ["kind"] + stages[1:], rows)
 
     # Cells of the last stage by kind and the stage that added them
     last = lists[stages[-1]]
@@ -167,7 +167,7 @@ def main():
     total = len(last) - sum(standing["fill"].values())
     rows.append(["synthesis cells removed", -synthesis_removed] + [""] * len(origin))
     rows.append(["total", total] + [""] * len(origin))
-    emit(f"Cells of {stages[-1]} by kind and the stage that added them (growth {total - first:+d} over synthesis)",
+    emit(f"Standard cells of {stages[-1]} by kind and the stage that added them, {total - first:+d} over synthesis",
          ["kind", "cells"] + origin, rows)
 
     # Ties and their loads in the last stage

@@ -45,9 +45,11 @@ proc load_counts {inst} {
 }
 
 # Write name, master, and for buffers, inverters and ties their root and loads
+# Macros are left out, so that the list holds standard cells alone.
 set out [open $::env(CELL_LIST_OUT) w]
 set count 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     set root {- -}
     set loads {- -}
@@ -61,4 +63,4 @@ foreach inst [$block getInsts] {
     incr count
 }
 close $out
-puts "cell_list: $count cells of $::env(CELL_LIST_DB) written to $::env(CELL_LIST_OUT)"
+puts "cell_list: $count standard cells of $::env(CELL_LIST_DB) written to $::env(CELL_LIST_OUT)"
