@@ -129,7 +129,7 @@ repair_design -case_ports
 # Share tie cells among neighbouring macro pins
 # The repair gives every tied macro pin a tie cell of its own, which no limit asks for. Pins of one value
 # within 25 um of one another share one tie cell, up to the fanout limit of 8, and dont_touch keeps the
-# later repairs from parting them again (RSZ-9918).
+# later repairs from parting them again, with a warning at each repair.
 set dbu [$block getDbUnitsPerMicron]
 set tie_span [expr {25 * $dbu}]
 set ties_removed 0
