@@ -64,3 +64,12 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 991,898
+   * - `r06 <r06_cell_growth.rst>`_
+     - commit 792f2ee
+     - GDS, whole sign-off run, every check but the record of r05 passes, own checks pass
+     - +0.789
+     - 0
+     - +0.087
+     - 0 (76 tracks over the reduced capacity on 64 edges, against 100 on 93 in r05)
+     - 0
+     - 976,281
