@@ -26,18 +26,21 @@ estimate_parasitics -global_routing
 report_stage_slack global_route
 
 # Repair timing on the global routes
-# Hold repair may use the delay cells that the earlier stages left alone.
+# Setup repair runs only when a path fails, as after the clock tree. Hold repair may use the delay cells
+# that the earlier stages left alone.
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+if {[sta::worst_slack -max] < 0} { repair_timing -setup }
 repair_timing -hold -hold_margin 0.1
 
-# Take hold buffers off the port paths
+# Take hold buffers off the port paths and delay the port buffers instead
 # remove_buffers strips every buffer when it is given no name, so it runs only with a list.
 set port_holds [port_hold_buffers [ord::get_db_block] {cin_* ein_* ret_* cmb_* llr_*}]
 puts "global_route: [llength $port_holds] hold buffers on port paths removed"
 if {[llength $port_holds]} { remove_buffers {*}$port_holds }
+set delayed [delay_port_buffers [ord::get_db_block] {cin_* ein_* ret_* cmb_* llr_*} 0.1]
+puts "global_route: [llength $delayed] port buffers made delay cells"
 detailed_placement
 global_route -end_incremental
 
