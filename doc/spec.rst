@@ -861,7 +861,13 @@ Sizes and margins
        offset, the lane steps and weights), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
        the ``dm_qdelay`` channel select.
    * - Standard cells
-     - About 32,000, against a ceiling of 64,000.
+     - 62,191 logic cells at synthesis (without buffers and ties), against the requirements' about
+       32,000 and the ceiling of 64,000. By unit, synthesized on its own (``tools/synth_unit.tcl``):
+       combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180, ingress 165), ring and
+       configuration 589, return ingress and Q-delay 1,897, center terms (``dm_center``) 18,238, center
+       search (``dm_search``) 16,850, lanes (``dm_cand``, ``dm_dist``) 7,437, minima and LLRs (``dm_min``,
+       ``dm_llr``) 2,977. The center's division and its sixteen columns, with the register copies that
+       keep every register at 24 loads or fewer, take more than half of the block.
 
 Test plan
 =========
