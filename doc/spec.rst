@@ -307,9 +307,9 @@ A column's cost carries the rounding of eta, kappa, ratio and offset at 2^-12 an
 reciprocal table; ratio p^2, with p^2 up to 225, is the largest share. Where two points lie that close in
 cost, the search may take the second. Such near ties are common only where one component is faded and the
 constellation is dense, because the L x L points then lie close together along the strong component. The
-model measures this against an exhaustive search (section Test plan): the center is the nearest point in
-99.998 % of the symbols for QPSK, 99.7 % for 16-QAM, 99.1 % for 64-QAM and 97.2 % for 256-QAM, against the
-99.9 % aimed at. No bit with an exhaustive LLR of magnitude 4 or more changes sign. The records of the
+model measures this against an exhaustive search (section Test plan): over 300,000 symbols per
+constellation, the center is the nearest point in 99.989 % of the symbols for QPSK, 99.80 % for 16-QAM,
+98.84 % for 64-QAM and 97.58 % for 256-QAM, against the 99.9 % aimed at. No bit with an exhaustive LLR of magnitude 4 or more changes sign. The records of the
 sign-off runs give the figures of each run.
 
 Candidate set

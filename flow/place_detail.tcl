@@ -182,6 +182,39 @@ set port_registers {}
 foreach group [$block getGroups] {
     if {[string match *_ports [$group getName]]} { lappend port_registers {*}[$group getInsts] }
 }
+
+# Bring back a port register that legalization left far from its pin
+# Many copies of one input crowd the edge beside their pin, and legalization can push one of them past
+# 50 um. Such a register is set on its pin's row at the core edge again and legalized alone: it takes the
+# nearest free site there, while the other port registers stay where they are. The distance is measured as the
+# port-flop check measures it, from the pin's centre to the register's centre along x and y.
+set core [$block getCoreArea]
+set pull_limit [expr {int(40.0 * $dbu)}]
+set far_pairs {}
+foreach {inst bterm} [port_registers $block {cin_* ein_* ret_* cmb_* llr_*}] {
+    set pin [$bterm getBBox]
+    set box [$inst getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set length [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$length > $pull_limit && [lsearch -exact $far_pairs $inst] < 0} { lappend far_pairs $inst $bterm }
+}
+if {[llength $far_pairs]} {
+    foreach inst $port_registers { $inst setPlacementStatus FIRM }
+    foreach {inst bterm} $far_pairs {
+        set pin [$bterm getBBox]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
+        if {[$pin xMin] < [$core xMin]} {
+            set x [$core xMin]
+        } else {
+            set x [expr {[$core xMax] - [[$inst getMaster] getWidth]}]
+        }
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $y
+    }
+    detailed_placement
+}
+puts "place_detail: [expr {[llength $far_pairs] / 2}] port registers brought back beside their pins"
 foreach inst $port_registers { $inst setPlacementStatus FIRM }
 
 # Repair setup on the placement

@@ -244,7 +244,7 @@ def test_lanes_within_one_step_of_floating_point(grid, m):
     assert grid[m]["lane_error"] <= 1
 
 
-CENTRE_MISSES = {1: "99.69 % of centres equal the nearest point", 2: "99.08 %", 3: "97.17 %"}
+CENTRE_MISSES = {1: "99.80 % of centres equal the nearest point", 2: "98.84 %", 3: "97.58 %"}
 
 
 @pytest.mark.parametrize("m", [
