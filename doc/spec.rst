@@ -943,6 +943,10 @@ throughput.
      - Stored ``seq`` bits flipped in P1 between the write and the read of a pair, which drops the pair and
        sets SEQ, with the flag read on the ring. Flips just outside that window, and flipped data bits in
        every SRAM, which the check does not see.
+   * - mutant_cases
+     - A fifth live range and a range wider than 511 on the estimate sub-stream, each of which restarts both
+       sub-streams. Symbols with small unequal gains whose LLRs change when the center search's kappa or eta
+       product is off by one low-order step, found with the model.
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.

@@ -1099,6 +1099,74 @@ def deep_fade(rng):
     return driver
 
 
+
+# Symbols (y_I, g_I, y_Q, g_Q, constellation) whose LLRs change when the division products of the center
+# search are one step off: the first group when bit 11 of the low kappa product A_pq RT[7:0] reads 0, the
+# second when 2^12 is added to the eta product. Both were found by searching a copied search_terms with the
+# change made, over small unequal gains and values spread over each constellation's range.
+KAPPA_PRODUCT_SYMBOLS = (
+    (-40, 40, -4, 5, 2), (-8, 21, 53, 46, 3), (-28, 30, -1, 3, 2), (54, 36, 4, 3, 2), (3, 4, -26, 61, 1),
+    (62, 40, 0, 1, 3), (42, 54, -5, 5, 2),
+)
+ETA_PRODUCT_SYMBOLS = ((0, 1, -30, 32, 2), (-49, 51, 4, 6, 1), (97, 61, 1, 1, 3))
+
+
+def symbol_blocks(symbols):
+    """One two-cell block per symbol on channel m, which BASE sets to constellation m.
+
+    Cell 0 carries y_I and g_I, cell 1 y_Q and g_Q, so the block's first symbol is the one given; its second
+    is the same symbol with the axes swapped.
+    """
+    queues = {}
+    for y_i, g_i, y_q, g_q, m in symbols:
+        queues.setdefault(m, []).extend([
+            {"valid": 1, "first": 1, "chan": m, "gain": g_i, "i": y_i, "q": y_i},
+            {"valid": 1, "first": 0, "chan": m, "gain": g_q, "i": y_q, "q": y_q},
+            {"eob": 1, "chan": m}])
+    return interleave_blocks([queues[m] for m in sorted(queues)])
+
+
+def mutant_cases(rng):
+    """Cases that catch single-bit changes which the other runs leave unseen.
+
+    The estimate sub-stream's own fifth live range and its range wider than 511, each of which restarts both
+    sub-streams (pair_errors has them on the cell sub-stream), then the symbols above.
+    """
+    driver = Driver()
+    start(driver, BASE)
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, BASE), lanes)
+    seq = 100
+    script.both(seq, 10, cell_idle=4)
+    script.check(driver)
+    seq = seq_add(seq, 10)
+
+    # a fifth live range on the estimate sub-stream
+    for n in range(5):
+        script.estimates(seq_add(seq, 3 * n), 2)
+    script.estimates(seq_add(seq, 15), 10)
+    script.cells(seq, 25, idle=60)
+    script.check(driver)
+    seq = seq_add(seq, 25)
+
+    # an estimate range that grows past 511, while the cells follow within the lead limit
+    script.estimates(seq, 3)
+    script.estimate(seq_add(seq, 303), 0)
+    script.cells(seq, 290, idle=8)
+    script.sync()
+    script.estimate(seq_add(seq, 553), 0)
+    script.estimate(seq_add(seq, 553), 1)
+    script.estimates(seq_add(seq, 554), 10)
+    script.cells(seq_add(seq, 290), 274, idle=8)
+    script.check(driver)
+
+    # the symbols
+    lanes = Lanes()
+    lanes.ret.extend(symbol_blocks(KAPPA_PRODUCT_SYMBOLS + ETA_PRODUCT_SYMBOLS))
+    read_flags(driver, lanes)
+    return driver
+
+
 SCENARIOS = {
     "workload": workload,
     "pair_order": pair_order,
@@ -1110,6 +1178,7 @@ SCENARIOS = {
     "update_traffic": update_traffic,
     "deep_fade": deep_fade,
     "stored_faults": stored_faults,
+    "mutant_cases": mutant_cases,
 }
 
 # bad inputs that the testbench must fail on

@@ -9,7 +9,7 @@ from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
-             "reset_both", "update_traffic", "deep_fade", "stored_faults")
+             "reset_both", "update_traffic", "deep_fade", "stored_faults", "mutant_cases")
 BAD_SCENARIOS = ("stored_faults_unseen", "stored_faults_misnamed", "stored_faults_unlisted",
                  "stored_faults_garbled")
 
