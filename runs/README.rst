@@ -73,3 +73,12 @@ report lines, the diagnosis and what followed.
      - 0 (76 tracks over the reduced capacity on 64 edges, against 100 on 93 in r05)
      - 0
      - 976,281
+   * - `r07 <r07_frozen_demapper_signoff.rst>`_
+     - commit 7d150ee, frozen RTL with the column-search demapper
+     - GDS, whole sign-off run, SIGNOFF PASS, own checks pass
+     - +0.811
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 984,127
