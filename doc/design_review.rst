@@ -224,8 +224,9 @@ Third review
      - high
      - The lanes now take their metric from the center's gradient (delta (delta A' - 2 P')), with no lane
        points, squarers or weighting products, and the LLRs need no noise product: the lane units fell from
-       40,756 to 11,724 cells at synthesis. The center search that fixes case 2-2 takes 32,797 of that back,
-       so the block has 61,146 logic cells. Still far from 32,000 (the run records give the count by unit).
+       39,948 to 10,414 cells at synthesis. The center search that fixes case 2-2, with the register copies
+       that the fanout limit asks for, takes 35,088, so the block has 62,191 logic cells. Still far from
+       32,000 (record r07 gives the count by unit).
      - synthesis cell count by unit, run records
      - open
    * - 3-4
@@ -311,9 +312,9 @@ Fourth review
    * - 4-6
      - The column search and the divisions were not sized for area or timing.
      - low
-     - Synthesized by unit before the RTL was frozen: dm_center 15,879 and dm_search 16,918 logic cells; the
-       flow met timing at global route.
-     - synthesis by unit, run records
+     - Synthesized by unit before the RTL was frozen: dm_center 18,238 and dm_search 16,850 logic cells
+       with the register copies; the layout meets timing (record r07).
+     - synthesis by unit, record r07
      - closed
    * - 4-7
      - The plan did not state how two consecutive cells of one channel read and write dm_qdelay's

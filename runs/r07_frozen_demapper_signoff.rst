@@ -21,6 +21,17 @@ Verdict
           rtl, routing, gatesim, lvs, mutants, ir, drc, goals
     SIGNOFF PASS t2_comb_demap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Repeat with the mutant_cases run
+================================
+
+Commit a3b5838 adds the ``mutant_cases`` bench run and documents, with the RTL and flow of 7d150ee. The
+whole sign-off run on it, on the same layout, gave the same figures and the same record::
+
+    SIGNOFF PASS t2_comb_demap: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with 15 bench items (the new run among them) and the configured mutant draw at 28 of 30 (2 set aside)
+and 20 of 20.
+
 Center and LLRs against the exhaustive search
 =============================================
 
@@ -259,7 +270,9 @@ runs reset_both and reset_core with 0 errors.
 Mutant draws
 ============
 
-Besides the configured draw, which the run above passes (28 of 30 caught with 2 set aside, and 20 of 20 in control logic), ``signoff run --only
-bench,coverage,mutants --seed 2`` and ``--seed 3`` ran on the frozen RTL; both pass their thresholds.
-Their survivors and what became of each are listed in the README, section What is closed and what is
-open.
+Besides the configured draw, which the run above passes (28 of 30 caught with 2 set aside, and 20 of
+20 in control logic), ``signoff run --only bench,coverage,mutants --seed 2`` and ``--seed 3`` ran on the
+frozen RTL. Both passed their thresholds and left eight survivors between them. The ``mutant_cases``
+bench run, added after this run's commit, catches three of them (seed 3 then gave 29 of 30 and 19 of
+20, seed 2 27 of 30 and 20 of 20); three have a written argument that no allowed input shows them, and
+two in ``dm_llr`` stay open. The README, section What is closed and what is open, gives each.
