@@ -117,6 +117,9 @@ check-floorplan-case:
 # Clock tree, routing, ECO, GDS, hand-off views and own layout checks
 include flow/backend.mk
 
+# Model check of the pair buffer's ordering rules (make model, not part of ci)
+include formal/model.mk
+
 # Sign-off: the whole flow, the sign-off command and the project's own checks
 # The sign-off command leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it
 # exits 0, and the own checks below still fail this target on a miss.
