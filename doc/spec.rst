@@ -125,6 +125,165 @@ Before the other sub-stream starts, a sub-stream stores every pair, and its star
 its last 512 intact pairs can complete. A half is written at the edge after its beat
 and read at the edge after the completing beat, which comes in a later cycle.
 
+Model check of the ordering rules
+---------------------------------
+
+Two Murphi models check the pair buffer's ordering rules exhaustively at a scaled size. ``make model``
+runs both with rumur, builds the generated verifier with ``-O2 -mcx16`` and runs it on four threads, and
+fails if a property fails, if the checker cannot be built or run, or if a run takes more than five
+minutes. It is not part of ``make ci``. ``make model-broken`` runs each model on a bad input from
+tests/cases and fails unless the model reports the expected fault, and ``make model-reach`` shows that
+each probed case below is reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Content
+   * - A, ``formal/pair_beats.m``
+     - The beats of both sub-streams against the matcher's state, one rule firing per clock cycle. The
+       matcher follows the tables of the interface specification, section Pair stream, as written: the
+       order step row by row, the region, the fate table in its order of precedence, then slide and
+       expiry. A beat that meets two rows of the order step or two regions, or an accepted beat that
+       meets no row of the fate table, is an error. Ghost state records which pair's half each SRAM word
+       holds.
+   * - B, ``formal/pair_pipeline.m``
+     - ``pb_match`` as the RTL computes it, signal by signal, with all its registers, and the
+       ``pb_store`` ports: the write and the read issued at edge k+2, the read data at the macro outputs,
+       the capture flops at edge k+3, the completion register of ``cmb_datapath`` with the own-half
+       selects, and the pair assembled in cycle k+3 from the capture flops and the completing beat's own
+       half, with the stored ``seq`` check. The pipeline has no stall, and its only bypass is the own
+       half. In every cycle the tables of model A decide the same beats from the same state, and the
+       two must agree in every output and register.
+
+The environment of both models sends, in each cycle, either the next beat of each sub-stream as the
+contract allows (no beat, one or both), or any other beats, and asserts ``rst_n`` between any two cycles.
+A started sub-stream's other beats lie at every distance from its frontier up to the last one that the
+order step does not restart, and one beat stands for all that restart, since every cycle that restarts
+leaves the same state. A sub-stream that has not started may start at any ``seq``. The run starts right
+after a reset, with both sub-streams anywhere within the lead of each other, either half.
+
+Properties checked, for every beat sequence unless marked:
+
+* A completion uses both halves of its own ``seq``, each written since the last restart or reset. The
+  ghost forgets a word that no completion can read any more (passed by the other sub-stream, more than
+  the DONE window behind its own, or inside its own ranges), so that a read of a word from an earlier lap
+  of the ``seq`` circle is a fault too. In model B the check is made on the pair as assembled in cycle
+  k+3, and the stored ``seq`` check never fails.
+* Completions are at least two cycles apart, so the pairs leave ``cmb_`` in the order of their completing
+  beats. In model B, no completion comes while the completion register still holds the pair before.
+* No SRAM address is written and read on one edge.
+* No pair is dropped whose other three halves are stored: an index-1 beat that the order step accepts,
+  with no poison, completes if the other sub-stream's two halves and its own index-0 half of that
+  ``seq`` are stored and live.
+* While the beats keep the contract, each pair completes in the cycle of its later beat and no other
+  pair completes, and no flag is raised, except as follows after a reset. A pair that had a beat before
+  the last reset never completes and may be flagged SKIPPED. Every pair sent wholly after the reset
+  completes.
+* Model B only: ``pb_match`` and the tables agree in every flag, write, completion and register.
+
+The scaled sizes keep the full design's proportions, all as multiples of the lead:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Constant
+     - Full size
+     - Model
+     - Scaling
+   * - Lead, and SRAM addresses
+     - 512
+     - 3
+     - L. The smallest lead at which each limit has values on both sides: an index-0 skip of 1 or 2
+       and one of 3 that restarts, an index-1 skip of 1 and one of 2 that restarts, a range of width 1
+       or 2 and an extension to 3 that restarts. Pairs s and s + 3 share an address.
+   * - ``seq`` circle
+     - 4,096
+     - 24
+     - 8 L, so that the regions keep their sizes: DONE 2 L, AHEAD L and FAR 5 L. With a FAR region
+       only L wide, a sub-stream that starts just past the lead could cross it into the other's DONE
+       window with one range, which it cannot do at full size.
+   * - DONE window, start range, expiry window
+     - 1,024
+     - 6
+     - 2 L.
+   * - Bound of "later than"
+     - 2,048
+     - 12
+     - Half the circle.
+   * - Live ranges per sub-stream
+     - 4
+     - 2
+     - The smallest count at which two gaps are live at once (the design review, section Second review,
+       case 2-5), one of two ranges expires while the other stays, and a further range restarts.
+       The count of four itself is not checked.
+
+The RTL's bit tests become the comparisons that they make at the scaled sizes, for example
+``lead[11:10] = 2'b11``, a lead of at least 3,072, becomes a lead of at least 18. The register copies that the RTL keeps for
+fanout (``started_range``, the expiry valids, the ``seq`` copies) always load the same values and are
+one register in model B. Two states that differ only by a turn of the ``seq`` circle, or by swapping the
+two sub-streams, are stored once, and fields that no rule reads (a frontier before the start, dead range
+entries, poison with half 0, idle pipeline registers) are left undefined.
+
+The models leave out:
+
+* Channel tags 12 to 15. The models keep the tag rows of the tables but send no bad tag, which also makes
+  the two sub-streams interchangeable. The order state that a tag error leaves, the poison bit, is
+  reached through overruns.
+* The data values. The ghost records only which pair's half a word holds.
+* The combiner after edge k+4, a fixed delay, and the configuration binding.
+* The timing of the flags and of the reset at the pins. A reset takes effect between two cycles.
+* The sizes above at full scale, and the count of four live ranges.
+
+Where the specification was silent, the writer of the models decided:
+
+* The contract across a reset. The interface specification, section Pair stream, says that the lead
+  holds across a reset and that a stream that keeps the contract sees no flag. The models require that
+  every pair sent wholly after the reset completes, and allow SKIPPED for a pair that had a beat before
+  it. SKIPPED is reached: if the estimates have sent pairs s and s + 1 before the reset and the cells
+  have not, the cells' pair s after the reset falls in the estimates' start range and is flagged
+  SKIPPED.
+* "The last added range", which a gap right after it extends, is read as the last live range, as the
+  RTL and the reference model do. The two readings differ only after the last added range has expired
+  and an older one ends right below the new gap, which takes a lap of the ``seq`` circle.
+* A word counts as written since the last restart only while it is still the current pair's. A word of
+  the same ``seq`` from an earlier lap of the circle is a fault.
+* The spacing of completions and the rule that no stored pair is dropped are checked for every beat
+  sequence, not only for streams that keep the contract.
+
+Results, with four threads (``make model``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 12 36
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - A
+     - 365,899
+     - 13,234,270
+     - 55 s
+     - No property fails.
+   * - B
+     - 542,760
+     - 19,601,557
+     - 187 s
+     - No property fails. ``pb_match`` agrees with the tables.
+
+No counterexample showed a fault of the RTL or of the reference model. ``make model-broken`` fails model
+A on the expiry rule from before the design review, section Third review, case 3-2 (a completion reads a
+word not written since the restart, after seven steps), and model B on a combiner that takes the own
+half for the other sub-stream. ``make model-reach`` reaches a tie, SKIPPED, OVERRUN, a restart with two
+live ranges, two live ranges that are not the start range, a sliding start range, a range that expires
+while the next stays, a contract beat at the full lead in the cycle that completes the oldest pair,
+SKIPPED after a reset, a completion dropped in a slid start range, and in model B a tie, an assembly in a
+cycle whose beats write, and completions two cycles apart.
+
 Combiner arithmetic
 ===================
 
@@ -858,6 +1017,9 @@ search.
        exhaustive search over the whole constellation.
    * - test_unequal_gain_centre
      - An expected failure that shows the center missing the right point when one component gain fades.
+
+The model check of the pair buffer's ordering rules, section Model check of the ordering rules, runs
+outside the bench and outside ``make ci``, with ``make model``.
 
 Beyond these runs, the sign-off command checks the testbench on the RTL and the netlists, coverage and
 mutants, equivalence, timing, the layout and the power grid. The project's own scripts cover a scan shift
