@@ -182,6 +182,8 @@ Properties checked, for every beat sequence unless marked:
   the last reset never completes and may be flagged SKIPPED. Every pair sent wholly after the reset
   completes.
 * Model B only: ``pb_match`` and the tables agree in every flag, write, completion and register.
+* Deadlock, as rumur checks it by default: every state has a rule that leads to another state. Since
+  the environment can always send a beat, this shows little.
 
 The scaled sizes keep the full design's proportions, all as multiples of the lead:
 
