@@ -321,7 +321,10 @@ are ordered, two completions are at least two cycles apart. The lead also holds 
 from the next pair that each sub-stream will send, whether or not it has sent a beat since the reset.
 
 A stream that keeps this contract sees every pair leave ``cmb_`` exactly L_C after its completion, and no
-flag. The rest of this section gives the outcome of every beat, including those that break it.
+flag. Across a core reset this holds for every pair that both sub-streams send wholly after the reset: a
+pair of which the leading sub-stream sent its beats before the reset is lost with the reset, and the
+lagging sub-stream's beats of that pair are dropped with SKIPPED. The rest of this section gives the
+outcome of every beat, including those that break it.
 
 State
 -----
