@@ -10,7 +10,7 @@ STA_RUN := sta -no_init -exit
 CORNERS := slow typ fast
 MODES := func shift
 
-.PHONY: cts grt route eco gds views picture layout-checks check-cases cell-growth
+.PHONY: cts grt route eco gds views views-commit picture layout-checks check-cases cell-growth check-views check-views-case
 .PHONY: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
 .PHONY: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case
 .PHONY: check-clocks-case scan-flush-case
@@ -55,15 +55,34 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR)/6_final.def $@ --top $(TOP)
 
 # Hand-off views, one session a corner
+# The LEF abstract and the timing models are committed under views/, where the sign-off command holds them
+# to the ones built here; VIEW_RUN names the sign-off run of the layout that they come from.
+VIEW_RUN := r08
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 
 $(STAMPS)/views.sum: flow/views.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/6_final.odb FORCE
-	$(call write_stamp,$(PNR_VERSION))
+	$(call write_stamp,$(PNR_VERSION) $(VIEW_RUN))
 $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sum
 	@echo "== views $*"
 	@mkdir -p $(VIEWS)
-	@VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -30 $(VIEWS)/views_$*.log; echo "views: failed, see $(VIEWS)/views_$*.log"; exit 1; }
+	@VIEW_CORNER=$* VIEW_RUN=$(VIEW_RUN) $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -30 $(VIEWS)/views_$*.log; echo "views: failed, see $(VIEWS)/views_$*.log"; exit 1; }
 	@grep -E "^views:" $(VIEWS)/views_$*.log
+
+# Copy the built views that are committed
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+
+# Each timing model against the routed block's own timing at its corner
+check-views: views
+	@mkdir -p $(CHECKS)/views
+	python3 scripts/compare_views.py --corner slow | tee $(CHECKS)/views/slow.txt
+	python3 scripts/compare_views.py --corner fast | tee $(CHECKS)/views/fast.txt
+
+# The comparison must refuse a fast model handed over for the slow corner
+check-views-case: views
+	$(call expect_failure,views_case,python3 scripts/compare_views.py --corner fast --routed-corner slow --work $(CHECKS)/views_case)
 
 # Layout picture
 picture: $(PNR)/final.png
@@ -93,7 +112,7 @@ cell-growth: $(CELL_GROWTH_PNR)/$(CELL_GROWTH_LAST).odb
 	python3 scripts/cell_growth.py $(CELL_GROWTH) --last $(CELL_GROWTH_LAST) --out $(CELL_GROWTH)/cell_growth.txt
 
 # Own checks on the final layout
-layout-checks: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
+layout-checks: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush check-views
 
 check-fanout: $(PNR)/6_final.odb
 	python3 scripts/check_fanout.py $(PNR)/6_final.v
@@ -127,7 +146,7 @@ scan-flush: $(CHECKS)/scan_chains.args $(PNR)/6_final.odb
 	$(SCAN_SIM_RUN) $(SCAN_MODELS) $(PNR)/6_final.v tb/scan_flush_tb.sv -f $(CHECKS)/scan_chains.args
 
 # Each check must fail on its own bad input
-check-cases: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case check-clocks-case scan-flush-case
+check-cases: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case check-clocks-case scan-flush-case check-views-case
 
 define expect_failure
 	@echo "== $(1), expected to fail"

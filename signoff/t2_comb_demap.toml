@@ -8,6 +8,15 @@ synth = "build/synth/t2_comb_demap.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
+# Hand-off views, committed and rebuilt by make views (flow/views.tcl)
+[[rebuilt]]
+committed = "views/t2_comb_demap.lef"
+built = "build/views/t2_comb_demap.lef"
+
+[[rebuilt]]
+committed = "views/t2_comb_demap_*.lib"
+built = "build/views/t2_comb_demap_*.lib"
+
 # Pair buffer memories
 # The simulation model is the kit's memory core behind a wrapper of the testbench's, which can flip bits of a
 # stored word, so that the bench tests the stored seq check without reaching inside the design.
