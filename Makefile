@@ -16,7 +16,7 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv FORCE
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv equiv-x-case equiv-case FORCE
 FORCE:
 
 # Stage stamps
@@ -102,8 +102,16 @@ check-floorplan: $(PNR)/placed.odb
 	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(PNR)/placed.def
 
 # Equivalence of the placed netlist with the RTL
-equiv: $(PNR)/placed.odb
+equiv: $(PNR)/placed.odb equiv-x-case
 	$(run_equiv)
+
+# The check of the reference's x values must refuse a reference with an undriven net
+equiv-x-case:
+	$(run_equiv_x_case)
+
+# The reference job must find a broken gate in the synthesized netlist (after make equiv)
+equiv-case:
+	$(run_equiv_case)
 
 # The check must refuse a floorplan whose pair stream pins stand on the east edge
 check-floorplan-case:
