@@ -143,10 +143,7 @@ signoff: gds views picture
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-# make equiv is not among the steps: on the frozen RTL its proof of the synthesized netlist against the
-# RTL ends inconclusive (no relation found between the registers within its budget), which is no pass.
-# It stays a target and an open item; the sign-off command's own equivalence check passes.
-CI_STEPS := model-tests bench-bad function place check-floorplan early
+CI_STEPS := model-tests bench-bad function place check-floorplan early equiv equiv-case
 
 model-tests:
 	python3 -m pytest model/tests -q
