@@ -16,7 +16,7 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv FORCE
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv equiv-x-case equiv-case FORCE
 FORCE:
 
 # Stage stamps
@@ -102,8 +102,16 @@ check-floorplan: $(PNR)/placed.odb
 	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(PNR)/placed.def
 
 # Equivalence of the placed netlist with the RTL
-equiv: $(PNR)/placed.odb
+equiv: $(PNR)/placed.odb equiv-x-case
 	$(run_equiv)
+
+# The check of the reference's x values must refuse a reference with an undriven net
+equiv-x-case:
+	$(run_equiv_x_case)
+
+# The reference job must find a broken gate in the synthesized netlist (after make equiv)
+equiv-case:
+	$(run_equiv_case)
 
 # The check must refuse a floorplan whose pair stream pins stand on the east edge
 check-floorplan-case:
@@ -135,10 +143,7 @@ signoff: gds views picture
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-# make equiv is not among the steps: on the frozen RTL its proof of the synthesized netlist against the
-# RTL ends inconclusive (no relation found between the registers within its budget), which is no pass.
-# It stays a target and an open item; the sign-off command's own equivalence check passes.
-CI_STEPS := model-tests bench-bad function place check-floorplan early
+CI_STEPS := model-tests bench-bad function place check-floorplan early equiv equiv-case
 
 model-tests:
 	python3 -m pytest model/tests -q
