@@ -21,6 +21,7 @@ OUTPUT_FIELDS = (
 )
 INPUT_BITS = 168
 OUTPUT_BITS = 116
+SIGNED_INPUTS = ("cin_i", "cin_q", "ein_h1_i", "ein_h1_q", "ein_h2_i", "ein_h2_q", "ret_i", "ret_q")
 
 # Ring clock: low on lines 0..2 of each period of six, high on 3..5.
 RING_PERIOD = 6
@@ -41,6 +42,19 @@ def pack(fields, values):
             care |= mask << position
         position += width
     return word, care
+
+
+def unpack(fields, word, signed=()):
+    """Split a word into named fields LSB first; the fields named in signed are two's complement."""
+    values = {}
+    position = 0
+    for name, width in fields:
+        value = (word >> position) & ((1 << width) - 1)
+        if name in signed and value >> (width - 1):
+            value -= 1 << width
+        values[name] = value
+        position += width
+    return values
 
 
 def idle_inputs():
