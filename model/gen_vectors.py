@@ -1110,6 +1110,19 @@ KAPPA_PRODUCT_SYMBOLS = (
 )
 ETA_PRODUCT_SYMBOLS = ((0, 1, -30, 32, 2), (-49, 51, 4, 6, 1), (97, 61, 1, 1, 3))
 
+# 256-QAM symbols in which lane 5 of dm_llr (the Q lane of Gray bit 0) comes before lane 2 (the I lane of
+# Gray bit 1) and both have T below 0, at the noise scale 255. They catch the mutant of the draw with seed
+# 2 that inverts lane 5's membership of the 0-set of LLR set 1 where it may beat lane 2: lane 5 is in the
+# 1-set there, so the changed logic lets it beat lane 2, the 0-set has no first lane, its minimum reads 0
+# instead of -1, and the set's LLR moves from 0 to -1. The center is (13, 15). Lane 5 (level 13 on Q) is
+# -5: the 7-bit reciprocal reads A_qq a little low, so the row search rounds q*(13) just below 14 up to
+# 15. Lane 2 (level 11 on I) is -1: the columns 11 and 13 lie within the rounding of the column costs and
+# of the scaled terms. Found by a search over gains and received values built around these two near ties.
+LANE_ORDER_SYMBOLS = ((1150, 1343, 3186, 2820, 3), (354, 403, 3212, 2839, 3), (729, 845, 3390, 2998, 3))
+
+# the base configuration with channel 3, which carries the symbols above, at the largest noise scale
+LANE_ORDER = [(m, miso, 255 if channel == 3 else ns) for channel, (m, miso, ns) in enumerate(BASE)]
+
 
 def symbol_blocks(symbols):
     """One two-cell block per symbol on channel m, which BASE sets to constellation m.
@@ -1130,7 +1143,8 @@ def mutant_cases(rng):
     """Cases that catch single-bit changes which the other runs leave unseen.
 
     The estimate sub-stream's own fifth live range and its range wider than 511, each of which restarts both
-    sub-streams (pair_errors has them on the cell sub-stream), then the symbols above.
+    sub-streams (pair_errors has them on the cell sub-stream), then the symbols above, the last group at
+    its own noise scale.
     """
     driver = Driver()
     start(driver, BASE)
@@ -1164,6 +1178,12 @@ def mutant_cases(rng):
     lanes = Lanes()
     lanes.ret.extend(symbol_blocks(KAPPA_PRODUCT_SYMBOLS + ETA_PRODUCT_SYMBOLS))
     read_flags(driver, lanes)
+
+    # the lane-order symbols at the noise scale 255
+    load(driver, LANE_ORDER)
+    lanes = Lanes()
+    lanes.ret.extend(symbol_blocks(LANE_ORDER_SYMBOLS))
+    read_flags(driver, lanes, LANE_ORDER)
     return driver
 
 

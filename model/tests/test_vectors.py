@@ -4,6 +4,7 @@ import sys
 
 import pytest
 
+from t2model import numerics
 from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS, pack
 
 MODEL = pathlib.Path(__file__).resolve().parents[1]
@@ -76,6 +77,22 @@ def test_committed_vectors_match_generator(tmp_path):
             assert (tmp_path / f"{name}{suffix}").exists() == (CASES / f"{name}{suffix}").exists(), name + suffix
             if (CASES / f"{name}{suffix}").exists():
                 assert (tmp_path / f"{name}{suffix}").read_text() == (CASES / f"{name}{suffix}").read_text()
+
+
+def test_lane_order_symbols_put_lane_5_before_lane_2():
+    """The symbols stay what the mutant_cases comment says they are.
+
+    In the model's lane order, dm_llr's lane 2 (I, Gray bit 1) is lane 3 and its lane 5 (Q, Gray bit 0) is
+    lane 8. Label bit 7 is Gray bit 0 of Q, LLR set 1 of dm_llr.
+    """
+    assert gen_vectors.LANE_ORDER[3] == (3, 1, 255)
+    for y_i, g_i, y_q, g_q, m in gen_vectors.LANE_ORDER_SYMBOLS:
+        stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, 255)
+        values = stages["values"]
+        assert stages["centre"] == (13, 15)
+        assert values[8] < values[3] < 0
+        assert stages["tmin0"][7] == values[3]
+        assert stages["llr"][7] != numerics.llr_value(0, stages["tmin1"][7])
 
 
 def marked_and_listed(name):
