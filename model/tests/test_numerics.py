@@ -1,6 +1,8 @@
 # Rounding, saturation and constants
 import math
 
+import numpy as np
+
 from t2model import numerics as nm
 
 
@@ -104,6 +106,43 @@ def test_normalise_covers_every_width():
         assert 3 <= shift <= 20
         # the division is within 2^-7 of exact
         assert abs(nm.divide(held, index, shift) - 4096) <= 33
+
+
+def test_reciprocal_error_over_every_divisor():
+    """RT[idx] / 2^h is 2^12 (1 + e) / A_qq with 1 + e in [0.99609, 1.00387] for every A_qq'.
+
+    The argument for the seed-3 mutant of dm_llr in the README uses these bounds.
+    """
+    held = np.arange(1, 1 << 18, dtype=np.int64)
+    n = 17 - np.floor(np.log2(held)).astype(np.int64)
+    assert (((held << n) >> 17) == 1).all()
+    index = ((held << n) >> 10) & 127
+    shift = 20 - n
+    table = np.array(nm.RECIPROCAL, dtype=np.float64)
+    factor = table[index] * held / 2.0 ** (shift + 12)
+    assert factor.min() >= 0.99609
+    assert factor.max() <= 1.00387
+    for value in (1, 5, 319, 131072, 262080):
+        assert (int(index[value - 1]), int(shift[value - 1])) == nm.normalise(value)
+
+
+def test_least_ratio_with_columns_on_i_in_256_qam():
+    """A_aa / A_bb is at least 1/319 wherever g_Q >= g_I and A_aa >= 1 in 256-QAM (g_I = 0, g_Q = 5).
+
+    The argument for the seed-3 mutant of dm_llr in the README uses this bound.
+    """
+    m = 3
+    least = 1.0
+    for g_q in range(4096):
+        g_i = np.arange(g_q + 1, dtype=np.int64)
+        difference = g_q - g_i
+        a_aa = (g_i * 65536 + difference * nm.SINE_SQUARED[m] + (1 << 9)) >> 10
+        a_bb = (g_q * 65536 - difference * nm.SINE_SQUARED[m] + (1 << 9)) >> 10
+        held = a_aa >= 1
+        if held.any():
+            least = min(least, float((a_aa[held] / a_bb[held]).min()))
+    assert least == 1 / 319
+    assert nm.gain_matrix(0, 5, m)[:2] == (1, 319)
 
 
 def test_division_rounds_half_up():
