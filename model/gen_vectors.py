@@ -1123,6 +1123,26 @@ LANE_ORDER_SYMBOLS = ((1150, 1343, 3186, 2820, 3), (354, 403, 3212, 2839, 3), (7
 # the base configuration with channel 3, which carries the symbols above, at the largest noise scale
 LANE_ORDER = [(m, miso, 255 if channel == 3 else ns) for channel, (m, miso, ns) in enumerate(BASE)]
 
+# 256-QAM symbols at the base noise scale 129 in which lane 2 of dm_llr (the I lane of Gray bit 1) is the
+# only least member of the 0-set of LLR set 6 (Gray bit 3 of I). They catch the mutant of the configured
+# draw that holds lane 2's first_zero there at 0: the 0-set then has no first lane, its minimum reads 0
+# instead of -1, and the set's LLR falls by one (27 to 26, 28 to 27 and 25 to 24). The columns are on Q, so
+# the center's I level is the row search's rounding of q*, which the 7-bit reciprocal puts on the other side
+# of 4 from the exact row minimum (4.0007 against 3.9876, 3.9990 against 4.0122, 3.9973 against 4.0121).
+# Lane 2 then lies on the nearer level with T = -1, and the 1-set's minimum is lane 4 at level -1 with T of
+# 211, 219 or 195, each 3 modulo 8, so that the -1 moves the rounding of the LLR.
+FIRST_ZERO_SYMBOLS = ((277, 1128, 994, 1027, 3), (395, 1154, -426, 767, 3), (252, 1027, 378, 382, 3))
+
+# Symbols at the base noise scales in which the least cost of the columns p = 1 and 3 and that of p = 5
+# and 7 are equal and even, or the second is one below an odd first. They catch the mutant of the
+# configured draw that inverts bit 0 of the left cost in the comparison of dm_search's group 2 (columns 8
+# to 11): it then takes p = 5 on the tie, or p = 3 where p = 5 costs one less, and the center moves to that
+# column. Centers and moved centers: 64-QAM (3, 3) to (5, 1) at costs -3736 and -3736, and (-3, 5) to
+# (-5, 3) at -11263 and -11264; 256-QAM (1, 3) to (3, 5) at -2210 and -2210, and (5, -15) to (3, -13) at
+# -98413 and -98414.
+COLUMN_TIE_SYMBOLS = ((257, 483, 1402, 3577, 2), (-2807, 4057, 516, 1059, 2), (486, 3592, 153, 500, 3),
+                      (198, 550, -3666, 3483, 3))
+
 
 def symbol_blocks(symbols):
     """One two-cell block per symbol on channel m, which BASE sets to constellation m.
@@ -1143,8 +1163,8 @@ def mutant_cases(rng):
     """Cases that catch single-bit changes which the other runs leave unseen.
 
     The estimate sub-stream's own fifth live range and its range wider than 511, each of which restarts both
-    sub-streams (pair_errors has them on the cell sub-stream), then the symbols above, the last group at
-    its own noise scale.
+    sub-streams (pair_errors has them on the cell sub-stream), then the symbols above at the base noise
+    scales and the lane-order group last at its own.
     """
     driver = Driver()
     start(driver, BASE)
@@ -1176,7 +1196,8 @@ def mutant_cases(rng):
 
     # the symbols
     lanes = Lanes()
-    lanes.ret.extend(symbol_blocks(KAPPA_PRODUCT_SYMBOLS + ETA_PRODUCT_SYMBOLS))
+    lanes.ret.extend(symbol_blocks(KAPPA_PRODUCT_SYMBOLS + ETA_PRODUCT_SYMBOLS + FIRST_ZERO_SYMBOLS
+                                   + COLUMN_TIE_SYMBOLS))
     read_flags(driver, lanes)
 
     # the lane-order symbols at the noise scale 255
