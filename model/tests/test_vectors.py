@@ -95,6 +95,63 @@ def test_lane_order_symbols_put_lane_5_before_lane_2():
         assert stages["llr"][7] != numerics.llr_value(0, stages["tmin1"][7])
 
 
+def test_first_zero_symbols_leave_lane_2_alone_least_in_the_0_set():
+    """The symbols stay what the mutant_cases comment says they are.
+
+    In the model's lane order, dm_llr's lane 2 (I, Gray bit 1) is lane 3. Label bit 0 is Gray bit 3 of I,
+    LLR set 6 of dm_llr.
+    """
+    ns = gen_vectors.BASE[3][2]
+    assert gen_vectors.BASE[3][0] == 3
+    for y_i, g_i, y_q, g_q, m in gen_vectors.FIRST_ZERO_SYMBOLS:
+        stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, ns)
+        values = stages["values"]
+        assert not stages["terms"]["columns_on_i"]
+        assert stages["centre"][0] in (3, 5)
+        lane_list = stages["lanes"]
+        zero_set = [k for k, (a, b, valid, label) in enumerate(lane_list) if valid and not label & 1]
+        assert 3 in zero_set
+        assert values[3] == -1
+        assert all(values[k] > values[3] for k in zero_set if k != 3)
+        assert stages["llr"][0] != numerics.llr_value(0, stages["tmin1"][0])
+
+
+def llrs_at_centre(y_i, g_i, y_q, g_q, m, ns, centre):
+    """The LLRs that the lanes around a given center give."""
+    matrix = numerics.gain_matrix(g_i, g_q, m)
+    filtered = numerics.matched_filter(y_i, y_q, m)
+    lane_list = numerics.lanes(*centre, m)
+    scaled = numerics.scale_terms(matrix, filtered, ns)
+    values = numerics.lane_values(lane_list, centre, scaled, numerics.gradient(centre, scaled))
+    return numerics.llrs_from_minima(*numerics.minimum_trees(values, lane_list), m)
+
+
+def test_column_tie_symbols_move_the_centre_with_bit_0_of_the_left_cost_inverted():
+    """Group 2 of dm_search holds columns p = 1 and 3 (left) and 5 and 7 (right)."""
+    for y_i, g_i, y_q, g_q, m in gen_vectors.COLUMN_TIE_SYMBOLS:
+        ns = gen_vectors.BASE[m][2]
+        stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, ns)
+        terms = stages["terms"]
+        top = numerics.LEVELS[m] - 1
+        costs = {p: numerics.column_cost(p, terms, m) for p in numerics.column_levels() if abs(p) <= top}
+        left = min((1, 3), key=lambda p: costs[p][1])
+        right = min((5, 7), key=lambda p: costs[p][1])
+        left_cost, right_cost = costs[left][1], costs[right][1]
+
+        # the inverted bit turns the comparison
+        assert (right_cost < left_cost) != (right_cost < left_cost ^ 1)
+        others = [cost for p, (q, cost) in costs.items() if p not in (left, right)]
+        assert min(others) > max(left_cost, right_cost)
+
+        # the center moves to the other column and the LLRs change
+        taken, moved = (right, left) if right_cost < left_cost else (left, right)
+        q = costs[taken][0]
+        assert stages["centre"] == ((taken, q) if terms["columns_on_i"] else (q, taken))
+        q = costs[moved][0]
+        moved_centre = (moved, q) if terms["columns_on_i"] else (q, moved)
+        assert llrs_at_centre(y_i, g_i, y_q, g_q, m, ns, moved_centre) != stages["llr"]
+
+
 def marked_and_listed(name):
     """Lines that carry the fault mark, and the lines that the fault list gives."""
     lines = (CASES / f"{name}.vec").read_text().splitlines()
