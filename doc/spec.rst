@@ -1107,7 +1107,9 @@ throughput.
    * - mutant_cases
      - A fifth live range and a range wider than 511 on the estimate sub-stream, each of which restarts both
        sub-streams. Symbols with small unequal gains whose LLRs change when the center search's kappa or eta
-       product is off by one low-order step, found with the model.
+       product is off by one low-order step, found with the model. 256-QAM and 64-QAM symbols on near ties
+       of the column costs and of the rounded row, where one lane's place in a minimum or one low cost bit
+       decides an LLR.
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.
