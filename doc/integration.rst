@@ -4,79 +4,177 @@ Integration notes
 
 This page is for you if you place t2_comb_demap in a chip. It lists the views that the block hands off,
 how to connect its supplies, clocks, resets, ring and scan, and the limits that the block relies on the
-rest of the chip to keep. The port-level behaviour is in the interface description, and the figures
-below come from run r05 (``runs/r05_signoff_pass_port_flops.rst``).
+rest of the chip to keep. The port-level behaviour is in the interface description. Every figure below
+comes from the release run r08, whose record is "Run r08: release 1.0 sign-off" under ``runs/``, unless
+another run is named.
 
 Views
 =====
 
-``make gds views`` builds every view from the committed sources. All of them lie under ``build/``.
+``make gds views`` builds every view from the committed sources under ``build/``. The LEF abstract and
+the two timing models are also committed under ``views/``; each starts with a line that names the script
+and the run that wrote it, and the sign-off command holds the committed copies to the rebuilt ones. The
+GDS, the netlists and the parasitics are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - File
      - Content
-   * - ``pnr/6_final.gds``
+   * - ``build/pnr/6_final.gds``
      - Layout with the kit's cells and SRAMs merged in.
    * - ``views/t2_comb_demap.lef``
-     - Abstract: outline 2471.52 um by 1243.62 um, pins and obstructions.
-   * - ``views/t2_comb_demap.v``
+     - Abstract: outline 2465.76 um by 1239.84 um, pins, supply straps and obstructions.
+   * - ``build/views/t2_comb_demap.v``
      - Routed netlist with scan stitched.
    * - ``views/t2_comb_demap_slow.lib``, ``views/t2_comb_demap_fast.lib``
      - Timing models at 1.08 V 125 C and 1.32 V -40 C, each written in a session with that corner alone.
-   * - ``views/t2_comb_demap_{slow,typ,fast}.spef``
-     - Parasitics of the routed block.
-   * - ``views/t2_comb_demap_func.sdc``, ``views/t2_comb_demap_shift.sdc``
+   * - ``build/views/t2_comb_demap_{slow,typ,fast}.spef``
+     - Parasitics of the routed block, one file a corner.
+   * - ``build/views/t2_comb_demap_func.sdc``, ``build/views/t2_comb_demap_shift.sdc``
      - Constraints of the two modes as the block was closed.
+   * - ``model/`` (package ``t2model``)
+     - The bit-exact Python model; the README says how to install it and run it on a vector file.
 
-The timing models are written from constraints without the ports' driving cells, so that no arc carries
-the driver's delay twice when your chip-level analysis adds its own.
+Using the timing models
+-----------------------
+
+The models are written from the functional constraints without the ports' driving cells, so that no arc
+carries the driver's delay twice when your chip-level analysis adds its own. Time the block with its clocks
+propagated: the models' clock tree arcs give the insertion delay of ``clk`` (at an input transition of
+0.174 ns, 1.20 ns early and 1.55 ns late at the slow corner, 0.56 and 0.71 ns at the fast one). Their
+setup and hold constraints already hold the block's on-chip variation derates of 5 %; their clock to output
+arcs hold none, so give your analysis the same 5 % cell and net derates as the block's constraints, which
+leave the constraint arcs unchanged.
+
+``make check-views`` times a few ports of each interface both ways, the routed block with its
+parasitics and a top with one instance of the model, under the same constraints (ideal clocks at the
+clock ports, propagated; inputs launched and outputs captured at 0 ns; a transition of 0.174 ns; 10 fF on
+each output; 5 % derates). In run r08 every figure of the models lies within 1.4 ps of the routed block's
+at both corners, except the hold time of ``ring_upd``, which the model gives 26 ps (slow) and 13 ps (fast)
+higher than the routed block, on the safe side. The table is in the run record. ``make check-views-case``
+shows the comparison failing when the fast model is handed over for the slow corner.
+
+Outline and pins
+================
+
+The die is 2465.76 um by 1239.84 um (3,057,148 um2), with the core 9.6 um inside it. Signal pins stand on
+three edges, each side facing the block it connects to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - Edge
+     - Pins
+     - Layer
+     - Ports
+   * - West
+     - 151
+     - Metal3
+     - The estimator's pair stream (``cin_*``, ``ein_*``) and the deinterleaver's return stream (``ret_*``)
+   * - East
+     - 115
+     - Metal3
+     - Combined cells to the deinterleaver (``cmb_*``) and LLRs to the LDPC decoder (``llr_*``)
+   * - North
+     - 25
+     - Metal2
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, the ring (``ring_si``, ``ring_upd``, ``ring_so``),
+       ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The south edge has no pins. Signals use Metal1 to Metal5 only.
 
 Supplies and power
 ==================
 
-The block has one supply, VDD, and one ground, VSS. Both are pins on horizontal TopMetal2 straps, twelve
-shapes each, which your grid joins from above or by abutment. Signals stay on Metal1 to Metal5, so
-TopMetal1 and TopMetal2 over the block carry only its own straps. TopMetal2 lines wider than 5 um keep 5
-um from their neighbours over any run of more than 50 um, and your straps next to the block's must do the
-same.
+The block has one supply, VDD, and one ground, VSS. Each is a pin of twelve horizontal TopMetal2 straps,
+8 um wide and 2446.56 um long, at a pitch of 100 um; a VSS strap lies 42 um below each VDD strap. Your grid
+joins them from above or by abutment. Below them the block has vertical TopMetal1 straps (4 um at a 75 um
+pitch) down to the Metal1 rails, and Metal5 straps over each SRAM to its Metal4 supply pins. TopMetal1 and
+TopMetal2 over the block carry only its own straps.
 
-On the workload the block draws 105 mW at 1.2 V and 25 C, 26 mW of it in the five SRAMs. Its static IR
-drop is 0.08 % of the supply, measured with ideal supplies at its TopMetal2 pins. The 3 % of the
-specification is shared between the block and your grid, and the block's figure leaves nearly all of it to
-you.
+TopMetal2 lines wider than 5 um must keep 5 um from their neighbours over any run of more than 50 um. The
+block's own straps keep 42 um (``make check-tm2-spacing`` in run r08: 24 shapes, all wider than 5 um, none
+closer than 5 um), and your straps next to the block's must keep the 5 um too.
+
+On the workload the block draws 108.2 mW at 1.2 V and 25 C, 26.0 mW of it in the five
+SRAMs and 11.8 mW in the clock network. Its static IR drop is 0.75 mV, 0.06 % of the supply, measured with
+ideal supplies at its TopMetal2 pins. The 3 % of the specification is shared between the block and your
+grid: the block uses 0.06 points of it and leaves the rest to the chip's grid and package, which this
+project has not analysed.
 
 Clocks and resets
 =================
 
 ``clk`` (120 MHz) and ``ring_clk`` (20 MHz) enter at the north edge and are asynchronous to each other.
-The insertion delay of ``clk`` at the slow corner is 1.39 ns on average at the registers, with 0.125 ns of
-skew. Port budgets count from the mean arrival at the registers, and the timing models carry that
-insertion delay, so time the block's ports from the models rather than from an ideal clock.
+At the registers (``make check-clocks`` in run r08):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean insertion
+     - Earliest to latest
+     - Skew
+   * - ``clk``
+     - slow
+     - 5,849
+     - 1.392 ns
+     - 1.288 to 1.490 ns
+     - 0.202 ns
+   * - ``clk``
+     - fast
+     - 5,849
+     - 0.617 ns
+     - 0.581 to 0.658 ns
+     - 0.077 ns
+   * - ``ring_clk``
+     - slow
+     - 163
+     - 0.674 ns
+     - 0.660 to 0.691 ns
+     - 0.031 ns
+   * - ``ring_clk``
+     - fast
+     - 163
+     - 0.306 ns
+     - 0.303 to 0.309 ns
+     - 0.006 ns
+
+The five SRAMs are clocked 1.18 to 1.27 ns after ``clk`` at the slow corner, ahead of the flops that
+capture their read data. Port budgets count from the mean arrival at the registers, and the timing models
+carry that insertion delay, so time the block's ports from the models rather than from an ideal clock.
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer on their
 own clock. Hold ``rst_n`` low for at least two ``clk`` cycles and ``ring_rst_n`` for at least two
 ``ring_clk`` cycles. If ``rst_n`` rises in cycle r, the first beat that the block accepts is one in cycle
-r+2. Beats in the cycles before are dropped.
+r+2. Beats in the cycles before are dropped. The resets need no timing relation to either clock; the
+functional constraints bound their paths inside the block to 8.333 ns.
 
 Register ring
 =============
 
 The ring master shifts 141 bits per update and holds ``ring_upd`` high for at least two ``ring_clk``
 cycles. The first bit that ``ring_so`` shows after an update is the ``configured`` bit, followed by the
-eight flags and then the configuration, as the interface description gives. To be sure that a configuration is in force, confirm each update by
-the ``configured`` bit in the status that the next update loads, and repeat the update when that bit reads
-0. After a ring reset, repeat the last update.
+eight flags and then the configuration, as the interface description gives. To be sure that a
+configuration is in force, confirm each update by the ``configured`` bit in the status that the next
+update loads, and repeat the update when that bit reads 0. After a ring reset, repeat the last update.
 
 Scan
 ====
 
-The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 806 or 807 flops
-each, and chain 7 on ``ring_clk`` with 163 flops. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain
-i. In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz or slower.
-``scan_en`` opens every clock gate, and ``test_mode`` passes both resets straight to the flops.
+The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 835 or 836 flops
+each, and chain 7 on ``ring_clk`` with 163 flops (``make scan-flush`` in run r08 shifts a pattern
+through each chain of the final netlist and reads it back). ``scan_in[i]`` and ``scan_out[i]`` are the
+ends of chain i. In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz or
+slower: the shift mode is closed at 40 ns, with a setup slack of 6.645 ns and a hold slack of 0.085 ns at
+the worst corners. ``scan_en`` opens every clock gate, and ``test_mode`` passes both resets straight to
+the flops.
 
 Memory test
 ===========
@@ -104,3 +202,22 @@ Limits that the block relies on
 * Noise scale. The ring's noise scale is 1/sigma^2 of the channel in the units of the specification,
   section on the demapper, and sets the LLRs' scale. A scale of 0 gives LLRs of 0, which is also the value
   after ``rst_n`` until a configuration is loaded.
+
+What the block does not provide
+===============================
+
+* Memory test, as above.
+* The planned size. The block has 62,191 logic cells at synthesis against the requirements' estimate of
+  about 32,000 (under the locked ceiling of 64,000); the die above is what they need.
+* Exact center agreement. The demapper's center equals the exhaustive nearest point in 99.989 % (QPSK),
+  99.80 % (16-QAM), 98.84 % (64-QAM) and 97.58 % (256-QAM) of the model's symbols, against the 99.9 %
+  aimed at. No LLR whose exhaustive value has a magnitude of 4 or more changes sign.
+* Exact LLR magnitudes with one component faded. A lane moves along one axis only, so with one
+  component's gain near 0 the LLRs can overstate their magnitude where the nearest point of the other
+  bit value differs on both axes; the signs of strong bits are kept.
+* Fill. The GDS holds no metal or active fill, and the kit's density rules were not checked on it (the
+  sign-off command's DRC runs without them). The chip's fill step has to fill over the block's area as
+  over the rest of the die, keeping clear of the block's shapes.
+* The kit's extra DRC rules were not run on the block.
+
+The README lists these with their figures and reasons.

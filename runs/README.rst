@@ -82,3 +82,13 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 984,127
+   * - `r08 <r08_release.rst>`_
+     - release 1.0, frozen RTL of 7d150ee with the views committed
+     - GDS and views, whole sign-off run with the release bars, SIGNOFF PASS, own checks pass, reproduced
+       from a fresh clone
+     - +0.811
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 984,127
