@@ -49,6 +49,8 @@ set_input_delay 1.667 -clock clk [all_inputs]
 set_output_delay 1.667 -clock clk [all_outputs]
 synthesize
 report_cell_usage -flat > $out/$unit.cells.txt
+report_estimate > $out/$unit.estimate.txt
+write_netlist -flat $out/$unit.v
 
 # Count cells apart from buffers, ties and SRAMs, and their area
 set counts [dict create total 0 sram 0 buffer 0 tie 0 logic 0 register 0]

@@ -14,6 +14,9 @@ PNR_VERSION = $(shell $(PNR_TOOL) --version)
 # Synthesis: file list and output folder as arguments
 SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
+# Synthesis of one unit: unit, file list and output folder as arguments, at four threads
+UNIT_SYNTH_RUN = $(SYNTH_TOOL) tools/synth_unit.tcl
+
 # Place and route: one stage script a session, at a fixed thread count so that runs repeat
 PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
 
