@@ -163,3 +163,24 @@ ci:
 	echo "ci: every step passed"
 
 .PHONY: model-tests function ci
+
+# Cells and area of the center search by unit and by function
+# Each unit is synthesized on its own; the breakdown gives every gate to the registers whose input cone holds
+# it, as scripts/unit_breakdown.py describes.
+UNITS := $(BUILD)/units
+BREAKDOWN_UNITS := dm_center dm_search
+
+$(UNITS)/%.v: $(RTL_LIST) $(RTL_FILES) tools/synth_unit.tcl
+	@echo "== unit synthesis $*"
+	@mkdir -p $(UNITS)
+	@$(UNIT_SYNTH_RUN) $* $(RTL_LIST) $(UNITS) > $(UNITS)/$*.log 2>&1 || { tail -20 $(UNITS)/$*.log; echo "unit synthesis $*: failed"; exit 1; }
+	@cat $(UNITS)/$*.counts.txt
+
+$(UNITS)/%.breakdown.csv: $(UNITS)/%.v scripts/unit_breakdown.py scripts/netlist.py
+	python3 scripts/unit_breakdown.py $* $(UNITS)/$*.v $(UNITS)/$*.cells.txt --csv $@
+
+.PRECIOUS: $(UNITS)/%.v
+
+unit-breakdown: $(foreach unit,$(BREAKDOWN_UNITS),$(UNITS)/$(unit).breakdown.csv)
+
+.PHONY: unit-breakdown
