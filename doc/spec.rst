@@ -1152,3 +1152,250 @@ Beyond these runs, the sign-off command checks the testbench on the RTL and the 
 mutants, equivalence, timing, the layout and the power grid. The project's own scripts cover a scan shift
 simulation through every chain, a four-state simulation in which no control output is unknown after reset,
 the register fanout, the floorplan and scan targets, and the latency and throughput figures above.
+
+Surviving mutants
+-----------------
+
+The configured mutant draw, the one that the sign-off runs judge, catches 30 of 30 mutants in all
+modules (two set aside by the command's rule) and 20 of 20 in control logic. Extra draws, and the
+configured draw on the frozen RTL before the last ``mutant_cases`` symbols were added, left the survivors
+in the tables below. Every one of them is now caught by a bench run, or has a written argument that no
+input that this specification allows tells it from the design.
+
+Lane and set numbers in this subsection are those of ``dm_llr``, whose lane order differs from that of
+section Candidate set. Lane 1 + p moves the I level to the nearest level whose Gray bit p differs, and
+lane 5 + p does the same on Q, where Gray bit p counts from the LSB of the axis label. LLR set 2p holds
+Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 12 42
+
+   * - Draw
+     - RTL
+     - Survivors
+     - Outcome
+   * - ``--seed 2``
+     - run r05
+     - 4
+     - One caught by ``stored_faults``, two in logic that the present demapper replaced, one argued
+   * - ``--seed 2`` and ``--seed 3``
+     - frozen
+     - 8
+     - Four caught by ``mutant_cases``, four argued
+   * - Configured, without ``--seed``
+     - frozen
+     - 2 (28 of 30 caught)
+     - Both caught by ``mutant_cases``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 14 24
+
+   * - Where
+     - Survivor
+     - Draw
+     - Outcome
+   * - SEQ flag
+     - The synchronizer mutant of the flag
+     - seed 2, r05
+     - Caught by ``stored_faults``
+   * - ``dm_min``
+     - The comparison
+     - seed 2, r05
+     - Logic replaced
+   * - ``dm_center``
+     - product_valid
+     - seed 2, r05
+     - Logic replaced
+   * - ``pb_match``
+     - The expiry bit
+     - seed 2, r05
+     - Argued, with the ``pb_match`` mutant below
+   * - ``dm_center``
+     - kappa_low[11] stuck at 0
+     - seed 2 or 3
+     - Caught by ``mutant_cases``
+   * - ``dm_center``
+     - A constant bit of the eta product's adder inverted
+     - seed 2 or 3
+     - Caught by ``mutant_cases``
+   * - ``pb_match``
+     - The range restart stuck at 0 on the estimate sub-stream
+     - seed 2 or 3
+     - Caught by ``mutant_cases``
+   * - ``dm_llr``
+     - Membership of lane 5 in the 0-set of LLR set 1 inverted, where lane 5 may beat lane 2
+     - seed 2
+     - Caught by ``mutant_cases``
+   * - ``cmb_datapath``
+     - partial_valid without its reset
+     - seed 2 or 3
+     - Argued
+   * - ``dm_center``
+     - rounded_eta[7] inverted in the test ``rounded_eta > 21'sd131071``
+     - seed 2 or 3
+     - Argued
+   * - ``pb_match``
+     - Bit 5 of ``frontier_after[Y] - slide_high[x] - 12'd1`` stuck at 1 (passed_slide)
+     - seed 2 or 3
+     - Argued
+   * - ``dm_llr``
+     - The beat of lane 1 on lane 4 in the 0-set of LLR set 7 stuck at 0
+     - seed 3
+     - Argued
+   * - ``dm_llr``
+     - first_zero of lane 2 in LLR set 6 stuck at 0
+     - configured
+     - Caught by ``mutant_cases``
+   * - ``dm_search``
+     - Bit 0 of the left cost inverted in the comparison of group 2
+     - configured
+     - Caught by ``mutant_cases``
+
+Survivors that a bench run now catches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``dm_llr`` mutant that inverts the membership of lane 5 in the 0-set of LLR set 1 shows only when lane
+5 (Q, Gray bit 0) comes before lane 2 (I, Gray bit 1) and both have T below 0, so it needs values below 0
+on both axes at once. Three 256-QAM symbols at the noise scale 255, found by a search built around two
+near ties, have the center (13, 15), lane 5 at -5 and lane 2 at -1. Lane 5 reads -5 because the 7-bit
+reciprocal reads A_qq a little low, so the row search rounds a q* just below 14 up to 15. Lane 2 reads -1
+because the columns 11 and 13 lie within the rounding of the column costs and of the scaled terms. The
+set's LLR is then 0, and -1 with the change. The same search at 256-QAM's noise scale in the base
+configuration, 129, found none: the lowest row lane it reached was -3, and the LLR needs -5. A copy of
+``dm_llr.sv`` with the change made by hand fails the ``mutant_cases`` run on exactly these three symbols,
+and the draw with ``--seed 2`` now catches it (28 of 30 caught, 20 of 20 in control logic).
+
+The ``dm_llr`` mutant that holds first_zero of lane 2 in LLR set 6 (Gray bit 3 of I, used only in 256-QAM)
+at 0 shows only when lane 2 (I, Gray bit 1) is alone least in the set's 0-set and below 0. The 0-set then
+has no first lane, and its minimum reads 0 instead. Lane 2 takes the center's Gray bit 3, so the center
+lies on a positive I level, and lane 2 falls below 0 where that level is not the nearest on its row. Three
+symbols at 256-QAM's base noise scale 129 have the columns on Q, so the center's I level is the row
+search's rounding of q*, and the 7-bit reciprocal puts q* on the other side of 4 from the exact row
+minimum (4.0007 against 3.9876, 3.9990 against 4.0122, 3.9973 against 4.0121). Lane 2 is then -1, and lane
+4 (level -1), the 1-set's minimum, is 211, 219 or 195, each 3 modulo 8. The set's LLR reads 27, 28 and 25,
+and one less with the change. A search with a changed copy of the model over 200,000 symbols around the I
+levels 4 and 12 with any gains found 3,208 with lane 2 alone least and below 0, 2,745 of them with the
+center at 11 or 13, and none whose LLR changed. In all of them the LLR read 31, saturated by lane 4's
+large T. With the gain on I held low enough that lane 4 stays below that, 6 million symbols around level 4
+at the noise scales 129 and 255 gave 565 such symbols, 71 of them with the LLR changed, all with lane 2 at
+-1.
+
+The ``dm_search`` mutant that inverts bit 0 of the left cost in the comparison of group 2 (the columns
+p = 1 and 3 against p = 5 and 7, used in 64-QAM and 256-QAM) turns the comparison only where the two costs
+are equal and the left one even, when the group takes p = 5, or where the right one is one below an odd
+left one, when it takes p = 3. Four symbols at the base noise scales have such a tie of the columns 3 and
+5, with every other column above both, so the center moves to the other column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constellation
+     - Center
+     - Center with the change
+     - Costs of the two columns
+   * - 64-QAM
+     - (3, 3)
+     - (5, 1)
+     - -3,736 and -3,736
+   * - 64-QAM
+     - (-3, 5)
+     - (-5, 3)
+     - -11,263 and -11,264
+   * - 256-QAM
+     - (1, 3)
+     - (3, 5)
+     - -2,210 and -2,210
+   * - 256-QAM
+     - (5, -15)
+     - (3, -13)
+     - -98,413 and -98,414
+
+Every one of their LLR words changes. A scan with a changed copy of the model over 550,044 symbols near
+the boundary of the columns 3 and 5 found 565 in which the change moves the center, 461 of them with a
+changed LLR.
+
+Copies of ``dm_llr.sv`` and ``dm_search.sv`` with each of these two changes made by hand pass the previous
+``mutant_cases`` vectors and fail the new ones on exactly these symbols (3 and 4 ``llr_data`` errors), and
+the RTL passes them. The model tests test_first_zero_symbols_leave_lane_2_alone_least_in_the_0_set and
+test_column_tie_symbols_move_the_centre_with_bit_0_of_the_left_cost_inverted hold the symbols to these
+descriptions, and fail when any one symbol's y_I moves by one. The sign-off command's bench, coverage and
+mutant checks, run on commit bf88e01 with the same draw, catch 30 of 30 (2 set aside) and 20 of 20 in
+control logic.
+
+Survivors that no allowed input shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cmb_datapath``'s partial_valid without its reset. The register loads product_valid at every clk edge,
+and product_valid is cleared at once by the core reset. The reset synchronizer holds the core in reset
+until the second rising edge after ``rst_n`` rises (section Resets), so the edge before the release loads
+0 into partial_valid while sum_valid, which it feeds, is still held at 0. Until then a stale 1 only opens
+the clock gates of the sum and gain registers, whose values no valid bit marks and which the first beat
+after the reset loads again. ``test_mode``, which bypasses the synchronizer, is 0 in functional mode
+(interface specification, section Clocks, resets and test).
+
+``dm_center``'s rounded_eta[7] inverted in the test ``rounded_eta > 21'sd131071``. The bound is 2^17 - 1,
+and inverting bit 7 moves a value by 128 without crossing it. A value of at least 2^17 with bit 7 set is
+at least 2^17 + 128, and a value below 2^17 with bit 7 clear is at most 2^17 - 129. An enumeration of all
+2^21 values of the word gives the same result of the test. The draw did not decide it.
+
+``pb_match``'s bit 5 of ``frontier_after[Y] - slide_high[x] - 12'd1`` stuck at 1 (passed_slide). The
+12-bit difference is only compared with 1,024, which reads bits 11 and 10 alone, so bit 5 never changes
+the result.
+
+``dm_llr``'s beat of lane 1 on lane 4 in the 0-set of LLR set 7 (Gray bit 3 of Q) stuck at 0, from the
+draw with ``--seed 3``. Set 7 is used only in 256-QAM. Without the beat, lane 4 becomes a second first
+lane of the set when lanes 1 and 4 are in it, T1 <= T4 and no other member comes first, and the minimum
+reads T1 | T4 instead of T1. The center (T = 0) is then in the set as well, so this needs T1 < T4 < 0,
+that is T1 <= -2 and T4 <= -1. Both lanes move I only, from the center level a0: lane 1 to the nearest
+level whose Gray bit 0 differs, lane 4 to level 1 or -1. Two lanes on opposite sides of a0 are never both
+below 0 (that would need A'_aa < 0). With n the magnitude of a0, lanes 1 and 4 lie on the same side only
+for n = 3, 7, 11 or 15, lane 1 two grid units and lane 4 d = n + 1 grid units from a0, toward 0.
+
+Write A for A'_aa, x for -sign(a0) P'_a and U(k) = k (k A - 2x) for a lane k grid units toward 0. T is
+sat10((U + 2^6) >>> 7), also when inner saturates, and never falls as U rises. The three conditions are
+then these.
+
+.. code-block:: text
+
+   T4 <= -1   needs   x > d A / 2 + 32 / d
+   T1 < T4    needs   x < (d + 2) A / 2
+   T1 <= -2   needs   x > A + 48
+
+So A must be at least 25, 13, 9 and 7 for n = 3, 7, 11 and 15, and
+sign(a0) (Y'_a - b0 A'_ab) < (n - 1) A / 2 - 32 / d. With s = ns / 2^13, Y'_a - b0 A'_ab lies within 8
+of s (Y_a - b0 A_ab) and A within 0.5 of s A_aa. Over all 2^18 divisors the reciprocal gives A_qq^-1
+times a factor 1 + e in [0.99609, 1.00387].
+
+Columns on Q (g_Q < g_I). Here a0 is the rounded, clamped row of column b0, so
+sign(a0) (eta - kappa b0) >= n - 1 in grid units. As eta and kappa each lie within 2^-13 of their
+unrounded values, the bound below holds.
+
+.. code-block:: text
+
+   sign(a0) (Y_a - b0 A_ab) >= (n - 1 - 0.002) A_aa / 1.00387
+
+Then s A_aa stays below 0.51, 1.9, 1.6 and 1.4, and A <= 2.
+
+Columns on I (g_Q >= g_I). Lane 1 is the column a0 - 2 sign(a0) in the center's row. The search kept a0,
+so at row b0 the unrounded costs of the two columns differ by less than the cost's step 2^-9. As offset,
+kappa and ratio each lie within 2^-13 of their unrounded values, the first bound below holds. Together
+with the condition on sign(a0) (Y'_a - b0 A'_ab) above, it gives the second.
+
+.. code-block:: text
+
+   sign(a0) (Y_a - b0 A_ab) > (n - 1) A_aa - c A_bb,   c = (0.5 (n + 15) + 2) / (2^12 x 0.99609)
+   s A_aa ((n - 1) / 2 - c A_bb / A_aa) < 8 + (n - 1) / 4 - 32 / d
+
+Where A_aa >= 1, A_aa / A_bb is at least 1/319 (all 8.4 million gain pairs with g_Q >= g_I, least at
+g_I = 0, g_Q = 5), so s A_aa stays below 3.6, 2.8, 2.1 and 1.7, and A <= 4. A_aa = 0 gives A = 0.
+
+Either way A stays below what T1 < T4 < 0 needs. A saturated eta or offset does not weaken the bounds.
+Toward sign(a0) it only lowers a term that is bounded from below, and away from it the search could not
+have taken a0. The two model tests test_reciprocal_error_over_every_divisor and
+test_least_ratio_with_columns_on_i_in_256_qam enumerate the two bounds. A search with a changed copy of
+the model over 4 million values (Y_a, Y_b) built around these cases, half at the noise scale 255 and half
+at random scales, found no symbol with lanes 1 and 4 both below 0. The draw with ``--seed 3`` on the
+present tests lists it as its one survivor in all modules (29 of 30 caught), and its one survivor in
+control logic (19 of 20 caught) is partial_valid above.
