@@ -432,7 +432,7 @@ level q(p):
 
 E(p) is exact for every column, clamped or not, so a received point far outside the constellation still
 gets its nearest point. The search evaluates all 16 columns p = -15, -13, ..., 15, marks those with
-|p| > L-1 invalid and takes the valid column of least E; among equal costs the lowest p wins. The center
+\|p| > L-1 invalid and takes the valid column of least E; among equal costs the lowest p wins. The center
 is (p, q(p)) on the axes as enumerated. In exact arithmetic this is the nearest point of all L x L; in
 fixed point it is the nearest point but for near ties (section Center search accuracy). With equal gains
 (kappa = 0) it reduces to the rounded de-rotated point.
@@ -524,7 +524,7 @@ lanes need no further product by ns.
    inner = sat19(delta A' - 2 P')                            T = sat10((delta inner + 2^6) >>> 7)
 
 The center's T is 0. One LLR step is 2^3 in T. Saturating inner at 19 bits keeps T saturated with its
-sign, because |delta| >= 2.
+sign, because \|delta| >= 2.
 
 For each bit b from 0 to 7 and each value v, Tmin_v[b] is the minimum of T over the valid lanes (the center
 included) whose label has bit b equal to v. For b < 2M neither set is ever empty.
@@ -586,7 +586,7 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
      - Round at 2^h, saturate.
    * - kappa
      - signed 13
-     - Round at 2^h, always fits (|kappa| below 0.56).
+     - Round at 2^h, always fits (\|kappa| below 0.56).
    * - ratio
      - unsigned 14
      - Round at 2^h, always fits (at most 1 plus rounding).
