@@ -275,4 +275,5 @@ Besides the configured draw, which the run above passes (28 of 30 caught with 2 
 frozen RTL. Both passed their thresholds and left eight survivors between them. The ``mutant_cases``
 bench run, added after this run's commit, catches three of them (seed 3 then gave 29 of 30 and 19 of
 20, seed 2 27 of 30 and 20 of 20); three have a written argument that no allowed input shows them, and
-two in ``dm_llr`` stay open. The README, section What is closed and what is open, gives each.
+two in ``dm_llr`` stay open. The specification, section Test plan, subsection Surviving mutants, gives
+each as it stands now.

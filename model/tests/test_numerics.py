@@ -111,7 +111,8 @@ def test_normalise_covers_every_width():
 def test_reciprocal_error_over_every_divisor():
     """RT[idx] / 2^h is 2^12 (1 + e) / A_qq with 1 + e in [0.99609, 1.00387] for every A_qq'.
 
-    The argument for the seed-3 mutant of dm_llr in the README uses these bounds.
+    The argument for the seed-3 mutant of dm_llr in the specification, section Test plan, subsection
+    Surviving mutants, uses these bounds.
     """
     held = np.arange(1, 1 << 18, dtype=np.int64)
     n = 17 - np.floor(np.log2(held)).astype(np.int64)
@@ -129,7 +130,8 @@ def test_reciprocal_error_over_every_divisor():
 def test_least_ratio_with_columns_on_i_in_256_qam():
     """A_aa / A_bb is at least 1/319 wherever g_Q >= g_I and A_aa >= 1 in 256-QAM (g_I = 0, g_Q = 5).
 
-    The argument for the seed-3 mutant of dm_llr in the README uses this bound.
+    The argument for the seed-3 mutant of dm_llr in the specification, section Test plan, subsection
+    Surviving mutants, uses this bound.
     """
     m = 3
     least = 1.0
