@@ -93,12 +93,15 @@ def noise_scale(m, variance):
 
 
 def compare(demapper, m, g_i, g_q, variance, symbols, seed):
-    """Figures of one grid point: symbols, centre misses, sign faults, worst lane error, exhaustive |LLR| >= 4."""
+    """Figures of one grid point: symbols, centre misses, sign faults, worst lane error, exhaustive |LLR| >= 4.
+
+    It also counts the used bits (b < 2M) and those whose |LLR| is more than 2 steps above the exhaustive one.
+    """
     rng = np.random.default_rng(seed)
     ns = noise_scale(m, variance)
     used = 2 * nm.BITS_PER_AXIS[m]
     figures = {"symbols": 0, "centre_miss": 0, "sign_fault": 0, "strong_bits": 0, "lane_error": 0,
-               "lane_error_over_1": 0}
+               "lane_error_over_1": 0, "used_bits": 0, "overstated": 0}
     for _ in range(symbols):
         sent, y_i, y_q = received(rng, m, g_i, g_q, variance)
         stages = demapper.demap_stages(y_i, g_i, y_q, g_q, m, ns)
@@ -110,6 +113,10 @@ def compare(demapper, m, g_i, g_q, variance, symbols, seed):
         centre_index = int(np.flatnonzero((a == stages["centre"][0]) & (b == stages["centre"][1]))[0])
         if metrics[centre_index] > metrics.min() + 1e-9 * max(1.0, abs(metrics.min())):
             figures["centre_miss"] += 1
+
+        # count bits more than 2 steps stronger than the exhaustive search
+        figures["used_bits"] += used
+        figures["overstated"] += sum(abs(x) - abs(z) > 2 for x, z in zip(stages["llr"][:used], reference[:used]))
 
         # strong bits keep their sign
         for bit in range(used):
