@@ -43,8 +43,7 @@ module dm_center (
   // register output drives more than 24 loads.
   localparam int AXIS_COPIES = 11;
   localparam int NOISE_COPIES = 10;
-  localparam int SHIFT_COPIES = 17;
-  localparam int RECIPROCAL_COPIES = 14;
+  localparam int RECIPROCAL_COPIES = 8;
 
   logic                       matrix_valid;
   logic                       matrix_clk;
@@ -87,10 +86,9 @@ module dm_center (
   logic                       divisor_columns_on_i;
   logic [RECIPROCAL_COPIES-1:0][14:0] divisor_reciprocal;
   logic [14:0]                reciprocal_word;
-  logic [SHIFT_COPIES-1:0][4:0] divisor_shift;
   logic [1:0][17:0]           divisor_pp;
-  logic [1:0][17:0]           divisor_pq;
-  logic [1:0][23:0]           divisor_filter_p;
+  logic [1:0][18:0]           divisor_pq;
+  logic [1:0][25:0]           divisor_filter_p;
   logic [1:0][23:0]           divisor_filter_q;
   logic [12:0]                divisor_weight_aa;
   logic [12:0]                divisor_weight_bb;
@@ -103,7 +101,18 @@ module dm_center (
   logic [23:0]                filter_q_term;
   logic [17:0]                strong_nonzero;
   logic [4:0]                 strong_lead;
+  logic [4:0]                 normal_shift;
   logic [17:0]                strong_mantissa;
+  logic [25:0]                filter_p_wide;
+  logic [25:0]                run_mask;
+  logic                       filter_q_fits;
+  logic                       filter_p_fits;
+  logic [23:0]                filter_q_shifted;
+  logic [25:0]                filter_p_shifted;
+  logic [23:0]                numerator_q;
+  logic [25:0]                numerator_p;
+  logic [18:0]                numerator_pq;
+  logic [17:0]                numerator_pp;
   logic signed [26:0]         scaled_aa;
   logic signed [26:0]         scaled_bb;
   logic signed [26:0]         scaled_ab;
@@ -113,26 +122,12 @@ module dm_center (
   logic signed [20:0]         scaled_a_low;
   logic signed [20:0]         scaled_b_high;
   logic signed [20:0]         scaled_b_low;
-  logic [5:0][24:0]           eta_part;
-  logic [5:0][24:0]           offset_part;
-  logic signed [26:0]         kappa_low;
-  logic signed [25:0]         kappa_high;
-  logic signed [39:0]         product_eta;
+  logic signed [38:0]         product_eta;
+  logic signed [40:0]         product_offset;
   logic signed [33:0]         product_kappa;
-  logic signed [33:0]         product_ratio;
-  logic signed [39:0]         product_offset;
-  logic [19:0]                eta_window;
-  logic [21:0]                offset_window;
-  logic [14:0]                kappa_window;
-  logic [14:0]                ratio_window;
-  logic [40:0]                eta_same;
-  logic [40:0]                offset_same;
-  logic                       eta_fits;
-  logic                       offset_fits;
-  logic signed [20:0]         rounded_eta;
-  logic signed [15:0]         rounded_kappa;
-  logic signed [15:0]         rounded_ratio;
-  logic signed [22:0]         rounded_offset;
+  logic [32:0]                product_ratio;
+  logic signed [18:0]         rounded_eta;
+  logic signed [20:0]         rounded_offset;
   logic signed [17:0]         eta_value;
   logic signed [19:0]         offset_value;
   logic [4:0]                 top_level;
@@ -262,7 +257,28 @@ module dm_center (
     end
   end
 
-  assign strong_mantissa = strong_nonzero << (5'd17 - strong_lead);
+  assign normal_shift = 5'd17 - strong_lead;
+  assign strong_mantissa = strong_nonzero << normal_shift;
+
+  // shift the numerators by n in place of shifting the products by h = 20 - n
+  // The products then round at 2^20 alone. Y_q 2^n and Y_p 2^n saturate at 24 and 26 bits, where eta and
+  // offset saturate whatever the table word. The bounds on kappa and ratio keep A_pq 2^n within 19 bits and
+  // A_pp 2^n within 18.
+  assign filter_p_wide = {{2{filter_p_term[23]}}, filter_p_term};
+  assign filter_q_shifted = filter_q_term << normal_shift;
+  assign filter_p_shifted = filter_p_wide << normal_shift;
+  assign numerator_pq = {matrix_ab[17], matrix_ab} << normal_shift;
+  assign numerator_pp = pp_term << normal_shift;
+
+  // test whether Y_q 2^n and Y_p 2^n fit: the top n + 1 bits of Y_q, and of Y_p widened to 26 bits, all
+  // equal the sign
+  assign run_mask = ~(26'h3ffffff >> ({1'b0, normal_shift} + 6'd1));
+  assign filter_q_fits = ((filter_q_term ^ {24{filter_q_term[23]}}) & run_mask[25:2]) == 24'd0;
+  assign filter_p_fits = ((filter_p_wide ^ {26{filter_p_term[23]}}) & run_mask) == 26'd0;
+
+  // saturate Y_q 2^n at 24 bits and Y_p 2^n at 26
+  assign numerator_q = filter_q_fits ? filter_q_shifted : {filter_q_term[23], {23{!filter_q_term[23]}}};
+  assign numerator_p = filter_p_fits ? filter_p_shifted : {filter_p_term[23], {25{!filter_p_term[23]}}};
 
   // scale A and Y by the noise scale, rounding at 2^13; each product in two halves of A or Y
   assign scaled_aa = 27'($signed({1'b0, matrix_aa[8:0]}) * $signed({1'b0, matrix_noise[0]}))
@@ -278,13 +294,14 @@ module dm_center (
   assign scaled_a = (33'(scaled_a_high) <<< 12) + 33'(scaled_a_low) + 33'sd4096;
   assign scaled_b = (33'(scaled_b_high) <<< 12) + 33'(scaled_b_low) + 33'sd4096;
 
-  // the reciprocal word and the shift h - 1 = t + 2, in copies
-  // Copies 0 to 11 serve one half of the word each (the low half for parts 0 to 2 of either product, the
-  // high half for parts 3 to 5) and hold only that half; copies 12 and 13 hold the whole word.
+  // the reciprocal word in copies
+  // Copies 0 to 2 serve eta and 3 to 5 offset: the first two of each three hold the low half of the word for
+  // the low and high part of the numerator, the third the high half. Copies 6 and 7 hold the whole word for
+  // kappa and ratio.
   assign reciprocal_word = RECIPROCAL[strong_mantissa[16:10]];
 
   for (genvar copy = 0; copy < RECIPROCAL_COPIES; copy++) begin : reciprocal_copy
-    if (copy >= 12) begin : whole
+    if (copy >= 6) begin : whole
       (* keep *) logic [14:0] reciprocal_reg;
 
       always_ff @(posedge divisor_clk) begin
@@ -292,7 +309,7 @@ module dm_center (
       end
 
       assign divisor_reciprocal[copy] = reciprocal_reg;
-    end else if ((copy % 6) < 3) begin : low_half
+    end else if ((copy % 3) < 2) begin : low_half
       (* keep *) logic [7:0] reciprocal_reg;
 
       always_ff @(posedge divisor_clk) begin
@@ -311,23 +328,14 @@ module dm_center (
     end
   end
 
-  for (genvar copy = 0; copy < SHIFT_COPIES; copy++) begin : shift_copy
-    (* keep *) logic [4:0] shift_reg;
-
-    always_ff @(posedge divisor_clk) begin
-      shift_reg <= 5'd2 + strong_lead;
-    end
-
-    assign divisor_shift[copy] = shift_reg;
-  end
-
+  // the shifted numerators, one copy for each half of the word
   for (genvar copy = 0; copy < 2; copy++) begin : filter_copy
-    (* keep *) logic [23:0] filter_p_reg;
+    (* keep *) logic [25:0] filter_p_reg;
     (* keep *) logic [23:0] filter_q_reg;
 
     always_ff @(posedge divisor_clk) begin
-      filter_p_reg <= filter_p_term;
-      filter_q_reg <= filter_q_term;
+      filter_p_reg <= numerator_p;
+      filter_q_reg <= numerator_q;
     end
 
     assign divisor_filter_p[copy] = filter_p_reg;
@@ -338,17 +346,17 @@ module dm_center (
     (* keep *) logic [17:0] pp_reg;
 
     always_ff @(posedge divisor_clk) begin
-      pp_reg <= pp_term;
+      pp_reg <= numerator_pp;
     end
 
     assign divisor_pp[copy] = pp_reg;
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : pq_copy
-    (* keep *) logic [17:0] pq_reg;
+    (* keep *) logic [18:0] pq_reg;
 
     always_ff @(posedge divisor_clk) begin
-      pq_reg <= matrix_ab;
+      pq_reg <= numerator_pq;
     end
 
     assign divisor_pq[copy] = pq_reg;
@@ -367,105 +375,32 @@ module dm_center (
     divisor_filter_b <= scaled_b[31:13];
   end
 
-  // divide by A_qq: multiply by the table word, shift by h = 20 - n and round half up
-  // The rounding is ((x >>> (h - 1)) + 1) >>> 1, equal to (x + 2^(h - 1)) >>> h. Products of 24-bit
-  // numerators are formed in two halves, and each five-bit slice of a shifted product takes its own copy
-  // of h - 1.
-  // Each 24 x 15 product is formed from six parts: each third of the numerator times each half of the
-  // table word, every part with its own copy of the word.
-  for (genvar part = 0; part < 6; part++) begin : divide_part
-    localparam int THIRD = part % 3;
-    localparam int HALF = part / 3;
-    logic signed [9:0] numerator_q;
-    logic signed [9:0] numerator_p;
-    logic signed [8:0] word_q;
-    logic signed [8:0] word_p;
-
-    // the top third carries the sign; the lower thirds are unsigned
-    if (THIRD == 2) begin : top_third
-      assign numerator_q = 10'($signed(divisor_filter_q[HALF][23:16]));
-      assign numerator_p = 10'($signed(divisor_filter_p[HALF][23:16]));
-    end else begin : low_third
-      assign numerator_q = $signed({2'b00, divisor_filter_q[HALF][8 * THIRD + 7:8 * THIRD]});
-      assign numerator_p = $signed({2'b00, divisor_filter_p[HALF][8 * THIRD + 7:8 * THIRD]});
-    end
-    if (HALF == 0) begin : low_half
-      assign word_q = $signed({1'b0, divisor_reciprocal[part][7:0]});
-      assign word_p = $signed({1'b0, divisor_reciprocal[6 + part][7:0]});
-    end else begin : high_half
-      assign word_q = $signed({2'b00, divisor_reciprocal[part][14:8]});
-      assign word_p = $signed({2'b00, divisor_reciprocal[6 + part][14:8]});
-    end
-    assign eta_part[part] = numerator_q * word_q;
-    assign offset_part[part] = numerator_p * word_p;
-  end
-
-  assign kappa_low = $signed(divisor_pq[0]) * $signed({1'b0, divisor_reciprocal[12][7:0]});
-  assign kappa_high = $signed(divisor_pq[1]) * $signed({1'b0, divisor_reciprocal[12][14:8]});
-  assign product_eta = 40'($signed(eta_part[0])) + (40'($signed(eta_part[1])) <<< 8)
-                     + (40'($signed(eta_part[2])) <<< 16) + (40'($signed(eta_part[3])) <<< 8)
-                     + (40'($signed(eta_part[4])) <<< 16) + (40'($signed(eta_part[5])) <<< 24);
-  assign product_offset = 40'($signed(offset_part[0])) + (40'($signed(offset_part[1])) <<< 8)
-                        + (40'($signed(offset_part[2])) <<< 16) + (40'($signed(offset_part[3])) <<< 8)
-                        + (40'($signed(offset_part[4])) <<< 16) + (40'($signed(offset_part[5])) <<< 24);
-  assign product_kappa = 34'(kappa_low) + (34'(kappa_high) <<< 8);
-  assign product_ratio = 34'($signed({1'b0, divisor_pp[0]}) * $signed({1'b0, divisor_reciprocal[13][7:0]}))
-                       + (34'($signed({1'b0, divisor_pp[1]}) * $signed({1'b0, divisor_reciprocal[13][14:8]})) <<< 8);
-
-  // Only the bits that the terms keep are shifted: 20 of eta's, 22 of offset's and 15 of kappa's and
-  // ratio's, whose bounds keep them inside that window. Copies 0 to 3 of h - 1 serve eta, 4 to 8 offset,
-  // 9 to 11 kappa, 12 to 14 ratio, and 15 and 16 the overflow tests.
-  for (genvar slice = 0; slice < 5; slice++) begin : shift_slice
-    logic signed [39:0] full_offset;
-
-    assign full_offset = product_offset >>> divisor_shift[4 + slice];
-    if (slice < 4) begin : four_slices
-      logic signed [39:0] full_eta;
-
-      assign full_eta = product_eta >>> divisor_shift[slice];
-      assign eta_window[5 * slice + 4:5 * slice] = full_eta[5 * slice + 4:5 * slice];
-      assign offset_window[5 * slice + 4:5 * slice] = full_offset[5 * slice + 4:5 * slice];
-    end else begin : last_slice
-      assign offset_window[21:20] = full_offset[21:20];
-    end
-    if (slice < 3) begin : three_slices
-      logic signed [33:0] full_kappa;
-      logic signed [33:0] full_ratio;
-
-      assign full_kappa = product_kappa >>> divisor_shift[9 + slice];
-      assign full_ratio = product_ratio >>> divisor_shift[12 + slice];
-      assign kappa_window[5 * slice + 4:5 * slice] = full_kappa[5 * slice + 4:5 * slice];
-      assign ratio_window[5 * slice + 4:5 * slice] = full_ratio[5 * slice + 4:5 * slice];
-    end
-  end
-
-  // test whether the shifted eta and offset fit their windows: the product's bits from 19 + (h - 1), or
-  // 21 + (h - 1), up to its sign bit all equal the sign
-  assign eta_same[40] = 1'b1;
-  assign offset_same[40] = 1'b1;
-
-  for (genvar position = 39; position >= 0; position--) begin : sign_run
-    assign eta_same[position] = eta_same[position + 1] & (product_eta[position] == product_eta[39]);
-    assign offset_same[position] = offset_same[position + 1] & (product_offset[position] == product_offset[39]);
-  end
-
-  assign eta_fits = eta_same[6'd19 + {1'b0, divisor_shift[15]}];
-  assign offset_fits = offset_same[6'd21 + {1'b0, divisor_shift[16]}];
-
-  // round half up within the windows
-  assign rounded_eta = ($signed({eta_window[19], eta_window}) + 21'sd1) >>> 1;
-  assign rounded_offset = ($signed({offset_window[21], offset_window}) + 23'sd1) >>> 1;
-  assign rounded_kappa = ($signed({kappa_window[14], kappa_window}) + 16'sd1) >>> 1;
-  assign rounded_ratio = ($signed({ratio_window[14], ratio_window}) + 16'sd1) >>> 1;
+  // divide by A_qq: multiply the shifted numerators by the table word and round half up at 2^20
+  // Each product is formed in parts, each from its own copies: the low half of the word times the low and
+  // the high part of the numerator, and the high half of the word times the whole numerator.
+  assign product_eta = 39'($signed({1'b0, divisor_filter_q[0][11:0]}) * $signed({1'b0, divisor_reciprocal[0][7:0]}))
+                     + (39'($signed(divisor_filter_q[0][23:12]) * $signed({1'b0, divisor_reciprocal[1][7:0]})) <<< 12)
+                     + (39'($signed(divisor_filter_q[1]) * $signed({1'b0, divisor_reciprocal[2][14:8]})) <<< 8)
+                     + 39'sd524288;
+  assign product_offset = 41'($signed({1'b0, divisor_filter_p[0][12:0]}) * $signed({1'b0, divisor_reciprocal[3][7:0]}))
+                        + (41'($signed(divisor_filter_p[0][25:13]) * $signed({1'b0, divisor_reciprocal[4][7:0]})) <<< 13)
+                        + (41'($signed(divisor_filter_p[1]) * $signed({1'b0, divisor_reciprocal[5][14:8]})) <<< 8)
+                        + 41'sd524288;
+  assign product_kappa = 34'($signed(divisor_pq[0]) * $signed({1'b0, divisor_reciprocal[6][7:0]}))
+                       + (34'($signed(divisor_pq[1]) * $signed({1'b0, divisor_reciprocal[6][14:8]})) <<< 8)
+                       + 34'sd524288;
+  assign product_ratio = 33'(divisor_pp[0] * divisor_reciprocal[7][7:0])
+                       + (33'(divisor_pp[1] * divisor_reciprocal[7][14:8]) << 8)
+                       + 33'd524288;
+  assign rounded_eta = product_eta[38:20];
+  assign rounded_offset = product_offset[40:20];
 
   // saturate eta at 18 bits and offset at 20
-  assign eta_value = !eta_fits ? (product_eta[39] ? -18'sd131072 : 18'sd131071)
-                   : (rounded_eta > 21'sd131071) ? 18'sd131071
-                   : (rounded_eta < -21'sd131072) ? -18'sd131072
+  assign eta_value = (rounded_eta > 19'sd131071) ? 18'sd131071
+                   : (rounded_eta < -19'sd131072) ? -18'sd131072
                    : rounded_eta[17:0];
-  assign offset_value = !offset_fits ? (product_offset[39] ? -20'sd524288 : 20'sd524287)
-                      : (rounded_offset > 23'sd524287) ? 20'sd524287
-                      : (rounded_offset < -23'sd524288) ? -20'sd524288
+  assign offset_value = (rounded_offset > 21'sd524287) ? 20'sd524287
+                      : (rounded_offset < -21'sd524288) ? -20'sd524288
                       : rounded_offset[19:0];
 
   // the largest level of the constellation, L - 1
@@ -488,14 +423,14 @@ module dm_center (
   for (genvar copy = 0; copy < 4; copy++) begin : quarter_copy
     always_ff @(posedge terms_clk) begin
       terms_eta_reg[copy] <= eta_value;
-      terms_kappa_reg[copy] <= rounded_kappa[12:0];
+      terms_kappa_reg[copy] <= product_kappa[32:20];
       terms_top_reg[copy] <= top_level;
     end
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : half_copy
     always_ff @(posedge terms_clk) begin
-      terms_ratio_reg[copy] <= rounded_ratio[13:0];
+      terms_ratio_reg[copy] <= {1'b0, product_ratio[32:20]};
       terms_offset_reg[copy] <= offset_value;
     end
   end
