@@ -448,6 +448,15 @@ formula, and the include says that it is generated.
    eta    = sat18(Y_q  / A_qq)          kappa = A_pq / A_qq
    offset = sat20(Y_p  / A_qq)          ratio = A_pp / A_qq
 
+The RTL shifts the numerator instead of the product. Since h + n = 20, (X RT[idx] + 2^(h-1)) >>> h equals
+(X 2^n RT[idx] + 2^19) >>> 20 exactly, so every product rounds at bit 20 and needs no variable shift.
+Y_q 2^n is saturated to 24 bits and Y_p 2^n to 26 bits before the product. This is exact because RT is at
+least 16,416. A numerator beyond 24 bits makes |eta| at least 8 x 16,416 = 131,328 before saturation,
+which is outside the 18-bit range, and the saturated numerator (2^23 - 1 or -2^23) gives the same. Offset
+behaves alike with 26 bits and 32 x 16,416 = 525,312. A_pq 2^n and A_pp 2^n need no saturation. A_pp is at
+most A_qq, because p is the weaker axis, so A_pp 2^n is below 2^18. |A_pq| is below 0.56 A_qq (the bound
+on kappa), so A_pq 2^n fits 19 bits with its sign.
+
 Saturating eta at 32 levels leaves the chosen column unchanged: beyond that every column's level is
 clamped to the same edge, and the error shifts every column's cost by the same amount. Saturating offset
 at 128 levels leaves it unchanged too, because 4 offset then outweighs every other difference between
@@ -704,7 +713,7 @@ Demapper, L_D = 14
      - Y_a, Y_b, A_aa, A_bb, A_ab, the enumerated axis, the noise scale.
    * - k+4
      - ``dm_center``
-     - A_pp, A_pq, Y_p, Y_q, the reciprocal word and shift of A_qq. A', Y' (scaled by ns).
+     - A_pp 2^n, A_pq 2^n, Y_p 2^n and Y_q 2^n (saturated), the reciprocal word of A_qq. A', Y' (scaled by ns).
    * - k+5
      - ``dm_center``
      - eta, kappa, ratio, offset.
