@@ -882,6 +882,14 @@ The minimum lengths cover every pipeline, synchronizer and handshake, for these 
 With ``test_mode`` = 1 the synchronizers are bypassed, so the reset pins follow the ports directly under scan
 control.
 
+The clk domain has one reset synchronizer, and its output reaches all 474 reset pins of the domain through
+one buffer tree (section Clocking). A synchronizer in each region of the die would shorten the wires, but
+when the release falls near a clock edge, the first stage of each synchronizer settles on its own, so two
+regions could leave reset one cycle apart. The units pass beats and state to one another from the first cycle after the release, and the
+pair buffer sets its start ranges in that cycle, so the whole domain must leave reset on one edge. The tree
+reaches every reset pin within about 1.9 ns of the synchronizer's clock edge at the slow corner, which
+leaves 5.8 ns of recovery slack, so a single synchronizer costs nothing.
+
 Test modes
 ==========
 
@@ -978,6 +986,50 @@ at the SRAM pins.
 The ring_clk tree is driven from its pin at the north center and reaches about 165 sinks (141 chain flops,
 the control flops, the status synchronizers and ``rst_sync``), which takes three levels. The two trees are
 not balanced against each other, because every path between them is a synchronized crossing.
+
+The core reset is distributed like a clock, from the bypass mux of ``rst_sync`` beside the rst_n pin to the
+474 reset pins of the clk domain. The detailed-placement step builds this tree in one piece from the places
+of the pins, and marks its cells and nets dont_touch, so that no later repair adds to it or resizes it. The
+leaves are formed first. Each takes the pin farthest from the centroid of the pins left and its nearest
+neighbours, at most eight and none more than 100 um away, so the sparse pins of the east half form small
+leaves of their own. Above the leaves, each buffer splits its leaves by location into equal groups, as few
+as the levels below can take, so every reset pin is behind the same number of buffers. Each buffer stands
+at the centroid of its loads, except the trunk buffer, which stands beside the mux. The tree of the current
+layout has these levels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Level
+     - Buffers
+     - Cell
+     - Loads of each buffer
+   * - 1, trunk
+     - 1
+     - sg13g2_buf_16
+     - 1
+   * - 2
+     - 1
+     - sg13g2_buf_16
+     - 2
+   * - 3
+     - 2
+     - sg13g2_buf_16
+     - 5
+   * - 4
+     - 10
+     - sg13g2_buf_16
+     - 7 or 8
+   * - 5, leaves
+     - 76
+     - sg13g2_buf_1 or sg13g2_buf_2
+     - 1 to 8 reset pins
+
+The wires between buffers run up to 1.3 mm. They are driven by the largest buffer and routed on Metal4 and
+Metal5, which have less than half the resistance of Metal2 and Metal3, because with a smaller driver or on
+the lower layers the placement repair finds that switching neighbours could flip them. The leaves are sized
+so that the slew at every reset pin stays under 0.3 ns at the slow corner.
 
 Sizes and margins
 =================
