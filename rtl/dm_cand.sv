@@ -9,8 +9,8 @@ module dm_cand (
   input  logic                 center_first,
   input  logic                 center_last,
   input  logic [1:0]           center_constellation,
-  input  logic [1:0][4:0]      center_a_copy,
-  input  logic [1:0][4:0]      center_b_copy,
+  input  logic [4:0][4:0]      center_a_copy,
+  input  logic [4:0][4:0]      center_b_copy,
   input  logic [15:0]          center_weight_aa,
   input  logic [15:0]          center_weight_bb,
   input  logic [15:0]          center_weight_ab,
@@ -80,10 +80,16 @@ module dm_cand (
   // P'_a = Y'_a - a0 A'_aa - b0 A'_ab and P'_b = Y'_b - a0 A'_ab - b0 A'_bb, in full precision.
   assign filter_a = {{2{center_filter_a[20]}}, center_filter_a};
   assign filter_b = {{2{center_filter_b[20]}}, center_filter_b};
-  assign product_a_aa = $signed(center_a_copy[0]) * $signed({1'b0, center_weight_aa});
-  assign product_b_ab = $signed(center_b_copy[1]) * $signed(center_weight_ab);
-  assign product_a_ab = $signed(center_a_copy[1]) * $signed(center_weight_ab);
-  assign product_b_bb = $signed(center_b_copy[0]) * $signed({1'b0, center_weight_bb});
+  // Each product is formed in two halves of the weight, each half with its own copy of the level, so that
+  // no level register feeds more than 24 loads.
+  assign product_a_aa = 23'($signed(center_a_copy[3]) * $signed({1'b0, center_weight_aa[7:0]}))
+                      + (23'($signed(center_a_copy[4]) * $signed({1'b0, center_weight_aa[15:8]})) <<< 8);
+  assign product_b_ab = 23'($signed(center_b_copy[1]) * $signed({1'b0, center_weight_ab[7:0]}))
+                      + (23'($signed(center_b_copy[2]) * $signed(center_weight_ab[15:8])) <<< 8);
+  assign product_a_ab = 23'($signed(center_a_copy[1]) * $signed({1'b0, center_weight_ab[7:0]}))
+                      + (23'($signed(center_a_copy[2]) * $signed(center_weight_ab[15:8])) <<< 8);
+  assign product_b_bb = 23'($signed(center_b_copy[3]) * $signed({1'b0, center_weight_bb[7:0]}))
+                      + (23'($signed(center_b_copy[4]) * $signed({1'b0, center_weight_bb[15:8]})) <<< 8);
   assign slope_a = filter_a - product_a_aa - product_b_ab;
   assign slope_b = filter_b - product_a_ab - product_b_bb;
 

@@ -25,8 +25,8 @@ module dm_search (
   output logic                center_first,
   output logic                center_last,
   output logic [1:0]          center_constellation,
-  output logic [1:0][4:0]     center_a_copy,
-  output logic [1:0][4:0]     center_b_copy,
+  output logic [4:0][4:0]     center_a_copy,
+  output logic [4:0][4:0]     center_b_copy,
   output logic [15:0]         center_weight_aa,
   output logic [15:0]         center_weight_bb,
   output logic [15:0]         center_weight_ab,
@@ -94,8 +94,8 @@ module dm_search (
   logic [12:0]                center_weight_ab_reg;
   logic [18:0]                center_filter_a_reg;
   logic [18:0]                center_filter_b_reg;
-  (* keep *) logic [1:0][4:1] center_a_reg;
-  (* keep *) logic [1:0][4:1] center_b_reg;
+  (* keep *) logic [4:0][4:1] center_a_reg;
+  (* keep *) logic [4:0][4:1] center_b_reg;
 
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -325,10 +325,10 @@ module dm_search (
     center_first <= group_first;
     center_last <= group_last;
     center_constellation <= group_constellation;
-    center_a_reg[0] <= group_columns_on_i ? best_p[4:1] : best_q[4:1];
-    center_a_reg[1] <= group_columns_on_i ? best_p[4:1] : best_q[4:1];
-    center_b_reg[0] <= group_columns_on_i ? best_q[4:1] : best_p[4:1];
-    center_b_reg[1] <= group_columns_on_i ? best_q[4:1] : best_p[4:1];
+    for (int copy = 0; copy < 5; copy++) begin
+      center_a_reg[copy] <= group_columns_on_i ? best_p[4:1] : best_q[4:1];
+      center_b_reg[copy] <= group_columns_on_i ? best_q[4:1] : best_p[4:1];
+    end
     center_weight_aa_reg <= group_weight_aa;
     center_weight_bb_reg <= group_weight_bb;
     center_weight_ab_reg <= group_weight_ab;
@@ -344,9 +344,9 @@ module dm_search (
   assign center_filter_b = {{2{center_filter_b_reg[18]}}, center_filter_b_reg};
 
   // a level is odd, so its bit 0 is the constant 1 and needs no register
-  assign center_a_copy[0] = {center_a_reg[0], 1'b1};
-  assign center_a_copy[1] = {center_a_reg[1], 1'b1};
-  assign center_b_copy[0] = {center_b_reg[0], 1'b1};
-  assign center_b_copy[1] = {center_b_reg[1], 1'b1};
+  for (genvar copy = 0; copy < 5; copy++) begin : center_copy
+    assign center_a_copy[copy] = {center_a_reg[copy], 1'b1};
+    assign center_b_copy[copy] = {center_b_reg[copy], 1'b1};
+  end
 
 endmodule

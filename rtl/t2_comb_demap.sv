@@ -164,8 +164,8 @@ module t2_comb_demap (
   logic             center_first;
   logic             center_last;
   logic [1:0]       center_constellation;
-  logic [1:0][4:0]  center_a_copy;
-  logic [1:0][4:0]  center_b_copy;
+  logic [4:0][4:0]  center_a_copy;
+  logic [4:0][4:0]  center_b_copy;
   logic [15:0]      center_weight_aa;
   logic [15:0]      center_weight_bb;
   logic [15:0]      center_weight_ab;
