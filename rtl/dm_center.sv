@@ -43,7 +43,7 @@ module dm_center (
   // register output drives more than 24 loads.
   localparam int AXIS_COPIES = 11;
   localparam int NOISE_COPIES = 10;
-  localparam int RECIPROCAL_COPIES = 8;
+  localparam int RECIPROCAL_COPIES = 10;
 
   logic                       matrix_valid;
   logic                       matrix_clk;
@@ -296,20 +296,14 @@ module dm_center (
 
   // the reciprocal word in copies
   // Copies 0 to 2 serve eta and 3 to 5 offset: the first two of each three hold the low half of the word for
-  // the low and high part of the numerator, the third the high half. Copies 6 and 7 hold the whole word for
-  // kappa and ratio.
+  // the low and high part of the numerator, the third the high half. Copies 6 and 7 hold the low and high
+  // half for kappa, 8 and 9 for ratio.
   assign reciprocal_word = RECIPROCAL[strong_mantissa[16:10]];
 
   for (genvar copy = 0; copy < RECIPROCAL_COPIES; copy++) begin : reciprocal_copy
-    if (copy >= 6) begin : whole
-      (* keep *) logic [14:0] reciprocal_reg;
+    localparam bit LOW_HALF = (copy < 6) ? ((copy % 3) < 2) : ((copy % 2) == 0);
 
-      always_ff @(posedge divisor_clk) begin
-        reciprocal_reg <= reciprocal_word;
-      end
-
-      assign divisor_reciprocal[copy] = reciprocal_reg;
-    end else if ((copy % 3) < 2) begin : low_half
+    if (LOW_HALF) begin : low_half
       (* keep *) logic [7:0] reciprocal_reg;
 
       always_ff @(posedge divisor_clk) begin
@@ -387,10 +381,10 @@ module dm_center (
                         + (41'($signed(divisor_filter_p[1]) * $signed({1'b0, divisor_reciprocal[5][14:8]})) <<< 8)
                         + 41'sd524288;
   assign product_kappa = 34'($signed(divisor_pq[0]) * $signed({1'b0, divisor_reciprocal[6][7:0]}))
-                       + (34'($signed(divisor_pq[1]) * $signed({1'b0, divisor_reciprocal[6][14:8]})) <<< 8)
+                       + (34'($signed(divisor_pq[1]) * $signed({1'b0, divisor_reciprocal[7][14:8]})) <<< 8)
                        + 34'sd524288;
-  assign product_ratio = 33'(divisor_pp[0] * divisor_reciprocal[7][7:0])
-                       + (33'(divisor_pp[1] * divisor_reciprocal[7][14:8]) << 8)
+  assign product_ratio = 33'(divisor_pp[0] * divisor_reciprocal[8][7:0])
+                       + (33'(divisor_pp[1] * divisor_reciprocal[9][14:8]) << 8)
                        + 33'd524288;
   assign rounded_eta = product_eta[38:20];
   assign rounded_offset = product_offset[40:20];

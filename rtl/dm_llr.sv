@@ -11,10 +11,10 @@ module dm_llr (
   input  logic [3:0][1:0]  order_constellation_copy,
   input  logic [8:0][9:0]  order_value,
   input  logic [8:0][8:0]  order_before,
-  input  logic [3:1]       order_active_i,
-  input  logic [3:1]       order_active_q,
-  input  logic [3:0]       order_gray_i,
-  input  logic [3:0]       order_gray_q,
+  input  logic [1:0][3:1]  order_active_i,
+  input  logic [1:0][3:1]  order_active_q,
+  input  logic [1:0][3:0]  order_gray_i,
+  input  logic [1:0][3:0]  order_gray_q,
   output logic             llr_valid,
   output logic [3:0]       llr_chan,
   output logic             llr_first,
@@ -28,8 +28,8 @@ module dm_llr (
   localparam int ONE = 2;
   localparam int ZERO = 3;
 
-  logic [8:0]       lane_active;
-  logic [1:0][3:0]  center_gray;
+  logic [1:0][8:0]  lane_active;
+  logic [1:0][1:0][3:0] center_gray;
   logic [8:0][7:0]  order_member_one;
   logic [8:0][7:0]  order_member_zero;
 
@@ -52,9 +52,14 @@ module dm_llr (
   endfunction
 
   // gather the lane flags and center labels
-  assign lane_active = {order_active_q, 1'b1, order_active_i, 1'b1, 1'b1};
-  assign center_gray[0] = order_gray_i;
-  assign center_gray[1] = order_gray_q;
+  // The bit sets of each axis read their own copy of the lane flags.
+  assign lane_active[0] = {order_active_q[0], 1'b1, order_active_i[0], 1'b1, 1'b1};
+  assign lane_active[1] = {order_active_q[1], 1'b1, order_active_i[1], 1'b1, 1'b1};
+  // The sets of ones read copy 1 of the center's labels, the sets of zeros copy 0.
+  assign center_gray[0][0] = order_gray_i[0];
+  assign center_gray[0][1] = order_gray_q[0];
+  assign center_gray[1][0] = order_gray_i[1];
+  assign center_gray[1][1] = order_gray_q[1];
 
   // sort the lanes into the bit sets
   // Set number 2p + axis holds Gray bit p of that axis. A lane whose bit there is fixed needs no label,
@@ -66,17 +71,17 @@ module dm_llr (
         localparam int SET = 2 * position + axis;
 
         if (KIND == FOLLOW) begin : follow
-          assign order_member_one[lane][SET] = lane_active[lane] & center_gray[axis][position];
-          assign order_member_zero[lane][SET] = lane_active[lane] & ~center_gray[axis][position];
+          assign order_member_one[lane][SET] = lane_active[axis][lane] & center_gray[1][axis][position];
+          assign order_member_zero[lane][SET] = lane_active[axis][lane] & ~center_gray[0][axis][position];
         end else if (KIND == FLIP) begin : flip
-          assign order_member_one[lane][SET] = lane_active[lane] & ~center_gray[axis][position];
-          assign order_member_zero[lane][SET] = lane_active[lane] & center_gray[axis][position];
+          assign order_member_one[lane][SET] = lane_active[axis][lane] & ~center_gray[1][axis][position];
+          assign order_member_zero[lane][SET] = lane_active[axis][lane] & center_gray[0][axis][position];
         end else if (KIND == ONE) begin : one
-          assign order_member_one[lane][SET] = lane_active[lane];
+          assign order_member_one[lane][SET] = lane_active[axis][lane];
           assign order_member_zero[lane][SET] = 1'b0;
         end else begin : zero
           assign order_member_one[lane][SET] = 1'b0;
-          assign order_member_zero[lane][SET] = lane_active[lane];
+          assign order_member_zero[lane][SET] = lane_active[axis][lane];
         end
       end
     end

@@ -22,10 +22,10 @@ module dm_min (
   output logic [3:0][1:0]  order_constellation_copy,
   output logic [8:0][9:0]  order_value,
   output logic [8:0][8:0]  order_before,
-  output logic [3:1]       order_active_i,
-  output logic [3:1]       order_active_q,
-  output logic [3:0]       order_gray_i,
-  output logic [3:0]       order_gray_q
+  output logic [1:0][3:1]  order_active_i,
+  output logic [1:0][3:1]  order_active_q,
+  output logic [1:0][3:0]  order_gray_i,
+  output logic [1:0][3:0]  order_gray_q
 );
 
   logic [8:0][9:0]  value;
@@ -101,12 +101,26 @@ module dm_min (
     assign order_before[k][k] = 1'b1;
   end
 
-  // keep the lane flags and the center's labels, from which the LLR stage sorts the lanes into the bit sets
-  always_ff @(posedge order_clk) begin
-    order_active_i <= value_active_i;
-    order_active_q <= value_active_q;
-    order_gray_i <= value_gray_i;
-    order_gray_q <= value_gray_q;
+  // keep the lane flags and the center's labels in two copies, from which the LLR stage sorts the lanes into
+  // the bit sets
+  // The flags' copies serve the bit sets of one axis each, the labels' copies the sets of ones and of zeros.
+  for (genvar copy = 0; copy < 2; copy++) begin : flag_copy
+    (* keep *) logic [3:1] active_i_reg;
+    (* keep *) logic [3:1] active_q_reg;
+    (* keep *) logic [3:0] gray_i_reg;
+    (* keep *) logic [3:0] gray_q_reg;
+
+    always_ff @(posedge order_clk) begin
+      active_i_reg <= value_active_i;
+      active_q_reg <= value_active_q;
+      gray_i_reg <= value_gray_i;
+      gray_q_reg <= value_gray_q;
+    end
+
+    assign order_active_i[copy] = active_i_reg;
+    assign order_active_q[copy] = active_q_reg;
+    assign order_gray_i[copy] = gray_i_reg;
+    assign order_gray_q[copy] = gray_q_reg;
   end
 
 endmodule

@@ -209,10 +209,10 @@ module t2_comb_demap (
   logic [3:0][1:0]      order_constellation_copy;
   logic [8:0][9:0]      order_value;
   logic [8:0][8:0]      order_before;
-  logic [3:1]           order_active_i;
-  logic [3:1]           order_active_q;
-  logic [3:0]           order_gray_i;
-  logic [3:0]           order_gray_q;
+  logic [1:0][3:1]      order_active_i;
+  logic [1:0][3:1]      order_active_q;
+  logic [1:0][3:0]      order_gray_i;
+  logic [1:0][3:0]      order_gray_q;
 
   // synchronize the resets
   rst_sync core_reset_sync (
