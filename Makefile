@@ -143,7 +143,7 @@ signoff: gds views picture
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-CI_STEPS := model-tests bench-bad function place check-floorplan early equiv equiv-case
+CI_STEPS := model-tests bench-bad function place check-floorplan check-fanout-placed early equiv equiv-case
 
 model-tests:
 	python3 -m pytest model/tests -q

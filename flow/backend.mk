@@ -11,7 +11,7 @@ CORNERS := slow typ fast
 MODES := func shift
 
 .PHONY: cts grt route eco gds views views-commit picture layout-checks check-cases cell-growth check-views check-views-case
-.PHONY: check-fanout check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
+.PHONY: check-fanout check-fanout-placed check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
 .PHONY: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case
 .PHONY: check-clocks-case scan-flush-case
 
@@ -116,6 +116,10 @@ layout-checks: check-fanout check-port-flops check-utilisation check-tm2-spacing
 
 check-fanout: $(PNR)/6_final.odb
 	python3 scripts/check_fanout.py $(PNR)/6_final.v
+
+# The placed netlist holds the scan chains, so a register over the limit shows here, ahead of routing.
+check-fanout-placed: $(PNR)/placed.odb
+	python3 scripts/check_fanout.py $(PNR)/placed.v
 
 check-port-flops: $(PNR)/6_final.odb
 	python3 scripts/check_port_flops.py $(PNR)/6_final.def $(PNR)/6_final.v
