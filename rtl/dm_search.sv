@@ -41,10 +41,21 @@ module dm_search (
   logic                       column_last;
   logic [1:0]                 column_constellation;
   logic                       column_columns_on_i;
-  (* keep *) logic [5:0][13:0] column_ratio_copy;
-  (* keep *) logic [5:0][19:0] column_offset_copy;
-  logic [15:0][4:0]           column_q;
+  (* keep *) logic [3:0][3:1] column_top_copy;
+  (* keep *) logic [2:0][13:0] column_ratio_copy;
+  (* keep *) logic [3:0][19:0] column_offset_copy;
   logic [15:0][18:0]          column_star;
+  logic [15:0][4:1]           column_q;
+  logic [21:0]                ratio_first;
+  logic [21:0]                ratio_second;
+  logic [21:0]                ratio_third;
+  logic [7:0][21:0]           ratio_multiple;
+  logic signed [24:0]         offset_first;
+  logic signed [24:0]         offset_second;
+  logic signed [24:0]         offset_third;
+  logic signed [24:0]         offset_fourth;
+  logic signed [24:0]         offset_triple;
+  logic [7:0][24:0]           offset_multiple;
   logic [12:0]                column_weight_aa;
   logic [12:0]                column_weight_bb;
   logic [12:0]                column_weight_ab;
@@ -57,7 +68,7 @@ module dm_search (
   logic                       cost_last;
   logic [1:0]                 cost_constellation;
   logic                       cost_columns_on_i;
-  logic [15:0][4:0]           cost_q;
+  logic [15:0][4:1]           cost_q;
   logic [15:0][22:0]          cost_value;
   logic [12:0]                cost_weight_aa;
   logic [12:0]                cost_weight_bb;
@@ -74,11 +85,11 @@ module dm_search (
   logic [1:0]                 group_constellation;
   logic [3:0][22:0]           quad_value;
   logic [3:0][1:0]            quad_index;
-  logic [3:0][4:0]            quad_q;
+  logic [3:0][4:1]            quad_q;
   logic [3:0]                 quad_usable;
   logic [1:0][22:0]           group_value;
   logic [1:0][2:0]            group_index;
-  logic [1:0][4:0]            group_q;
+  logic [1:0][4:1]            group_q;
   logic [1:0]                 group_usable;
   logic [12:0]                group_weight_aa;
   logic [12:0]                group_weight_bb;
@@ -86,7 +97,7 @@ module dm_search (
   logic [18:0]                group_filter_a;
   logic [18:0]                group_filter_b;
   logic [3:0]                 best_column;
-  logic [4:0]                 best_q;
+  logic [4:1]                 best_q;
   logic signed [4:0]          best_p;
   logic                       center_clk;
   logic [12:0]                center_weight_aa_reg;
@@ -141,39 +152,18 @@ module dm_search (
     .gated_clk(center_clk)
   );
 
-  // round each column's q* = eta - kappa p to an odd level
+  // form each column's q* = eta - kappa p
   // Column c holds p = 2c - 15; columns 7 - j and 8 + j share the multiple kappa (2j + 1).
   for (genvar j = 0; j < 8; j++) begin : column_pair
     logic signed [16:0] kappa_multiple;
     logic signed [18:0] star_low;
     logic signed [18:0] star_high;
-    logic signed [5:0]  half_low;
-    logic signed [5:0]  half_high;
-    logic signed [6:0]  odd_low;
-    logic signed [6:0]  odd_high;
-    logic signed [6:0]  level_low;
-    logic signed [6:0]  level_high;
 
-    logic [4:0]         top_level;
-
-    assign top_level = terms_top_copy[j / 2];
     assign kappa_multiple = $signed(terms_kappa_copy[j / 2]) * $signed(17'(2 * j + 1));
     assign star_low = $signed(terms_eta_copy[j / 2]) + kappa_multiple;
     assign star_high = $signed(terms_eta_copy[j / 2]) - kappa_multiple;
-    assign half_low = star_low[18:13];
-    assign half_high = star_high[18:13];
-    assign odd_low = {half_low, 1'b1};
-    assign odd_high = {half_high, 1'b1};
-    assign level_low = (odd_low > $signed({2'd0, top_level})) ? $signed({2'd0, top_level})
-                     : (odd_low < -$signed({2'd0, top_level})) ? -$signed({2'd0, top_level})
-                     : odd_low;
-    assign level_high = (odd_high > $signed({2'd0, top_level})) ? $signed({2'd0, top_level})
-                      : (odd_high < -$signed({2'd0, top_level})) ? -$signed({2'd0, top_level})
-                      : odd_high;
 
     always_ff @(posedge column_clk) begin
-      column_q[7 - j] <= level_low[4:0];
-      column_q[8 + j] <= level_high[4:0];
       column_star[7 - j] <= star_low;
       column_star[8 + j] <= star_high;
     end
@@ -185,8 +175,12 @@ module dm_search (
     column_last <= terms_last;
     column_constellation <= terms_constellation;
     column_columns_on_i <= terms_columns_on_i;
-    column_ratio_copy <= {{4{terms_ratio_copy[1]}}, {2{terms_ratio_copy[0]}}};
-    column_offset_copy <= {{4{terms_offset_copy[1]}}, {2{terms_offset_copy[0]}}};
+    column_top_copy[0] <= terms_top_copy[0][3:1];
+    column_top_copy[1] <= terms_top_copy[1][3:1];
+    column_top_copy[2] <= terms_top_copy[2][3:1];
+    column_top_copy[3] <= terms_top_copy[3][3:1];
+    column_ratio_copy <= {{2{terms_ratio_copy[1]}}, terms_ratio_copy[0]};
+    column_offset_copy <= {{2{terms_offset_copy[1]}}, {2{terms_offset_copy[0]}}};
     column_weight_aa <= terms_weight_aa;
     column_weight_bb <= terms_weight_bb;
     column_weight_ab <= terms_weight_ab;
@@ -194,13 +188,57 @@ module dm_search (
     column_filter_b <= terms_filter_b;
   end
 
+  // round each column's q* to an odd level, clamped to +-(L - 1)
+  // The level is clamped where q* >>> 13 does not fit in M signed bits. L - 1 has bits M - 1 to 0 set, so its
+  // bits 3 to 1 tell which bits of q* >>> 13 must match the sign.
+  for (genvar column = 0; column < 16; column++) begin : column_level
+    logic [3:1] top_level;
+    logic       star_sign;
+    logic [4:0] star_excess;
+    logic       clamped;
+
+    assign top_level = column_top_copy[column / 4];
+    assign star_sign = column_star[column][18];
+    assign star_excess = column_star[column][17:13] ^ {5{star_sign}};
+    assign clamped = star_excess[4] || star_excess[3] || (star_excess[2] && !top_level[3])
+                   || (star_excess[1] && !top_level[2]) || (star_excess[0] && !top_level[1]);
+
+    // keep bits 4 to 1 of the level, since bit 0 is always 1
+    assign column_q[column] = clamped ? {star_sign, top_level ^ {3{star_sign}}} : column_star[column][16:13];
+  end
+
+  // form ratio p^2 for |p| = 1 to 15, three multiples from each copy
+  // Each copy feeds the rows of at most three multiples, which keeps its loads within the fanout limit.
+  assign ratio_first = 22'(column_ratio_copy[0]);
+  assign ratio_second = 22'(column_ratio_copy[1]);
+  assign ratio_third = 22'(column_ratio_copy[2]);
+  assign ratio_multiple[0] = ratio_first;
+  assign ratio_multiple[1] = (ratio_first << 3) + ratio_first;
+  assign ratio_multiple[4] = (ratio_multiple[1] << 3) + ratio_multiple[1];
+  assign ratio_multiple[2] = (ratio_second << 4) + (ratio_second << 3) + ratio_second;
+  assign ratio_multiple[3] = (ratio_multiple[2] << 1) - ratio_second;
+  assign ratio_multiple[7] = (ratio_multiple[2] << 3) + ratio_multiple[2];
+  assign ratio_multiple[5] = (ratio_third << 7) - (ratio_third << 3) + ratio_third;
+  assign ratio_multiple[6] = ratio_multiple[5] + (ratio_third << 5) + (ratio_third << 4);
+
+  // form 2 offset |p| for |p| = 1 to 15, with three times the offset shared
+  assign offset_first = 25'($signed(column_offset_copy[0]));
+  assign offset_second = 25'($signed(column_offset_copy[1]));
+  assign offset_third = 25'($signed(column_offset_copy[2]));
+  assign offset_fourth = 25'($signed(column_offset_copy[3]));
+  assign offset_triple = (offset_first <<< 1) + offset_first;
+  assign offset_multiple[1] = offset_triple <<< 1;
+  assign offset_multiple[5] = ((offset_first <<< 3) + offset_triple) <<< 1;
+  assign offset_multiple[2] = ((offset_second <<< 2) + offset_second) <<< 1;
+  assign offset_multiple[3] = ((offset_second <<< 3) - offset_second) <<< 1;
+  assign offset_multiple[4] = ((offset_third <<< 3) + offset_third) <<< 1;
+  assign offset_multiple[7] = ((offset_third <<< 4) - offset_third) <<< 1;
+  assign offset_multiple[0] = offset_fourth <<< 1;
+  assign offset_multiple[6] = ((offset_fourth <<< 4) - (offset_fourth <<< 1) - offset_fourth) <<< 1;
+
   // cost of each column: E = (q (q 2^12 - 2 q*) + ratio p^2 - 2 offset p + 2^2) >>> 3, which is M / A_qq
   // less a term common to all columns, with nine fractional bits
   for (genvar j = 0; j < 8; j++) begin : cost_pair
-    logic [13:0]        ratio_copy;
-    logic signed [19:0] offset_copy;
-    logic [21:0]        ratio_multiple;
-    logic signed [24:0] offset_multiple;
     logic signed [19:0] gap_low;
     logic signed [19:0] gap_high;
     logic signed [24:0] row_low;
@@ -209,21 +247,19 @@ module dm_search (
     logic signed [25:0] full_low;
     logic signed [25:0] full_high;
 
-    // columns 0 to 3 share two copies, the others, whose constants take more adders, have one each
-    localparam int COPY = (j < 4) ? j / 2 : j - 2;
+    // form q (q 2^12 - 2 q*) as -q (2 q* - q 2^12)
+    // The level is odd, so -q is q with bits 4 to 1 inverted, and q 2^12 leaves bits 11 to 0 of 2 q* as
+    // they are.
+    assign gap_low = {9'($signed(column_star[7 - j][18:11]) - $signed({column_q[7 - j], 1'b1})),
+                      column_star[7 - j][10:0], 1'b0};
+    assign gap_high = {9'($signed(column_star[8 + j][18:11]) - $signed({column_q[8 + j], 1'b1})),
+                       column_star[8 + j][10:0], 1'b0};
+    assign row_low = $signed({~column_q[7 - j], 1'b1}) * gap_low;
+    assign row_high = $signed({~column_q[8 + j], 1'b1}) * gap_high;
+    assign shared = $signed({4'd0, ratio_multiple[j]});
 
-    assign ratio_copy = column_ratio_copy[COPY];
-    assign offset_copy = column_offset_copy[COPY];
-    assign ratio_multiple = ratio_copy * 22'((2 * j + 1) * (2 * j + 1));
-    assign offset_multiple = offset_copy * $signed(25'(2 * (2 * j + 1)));
-    assign gap_low = $signed({column_q[7 - j], 12'd0}) - (20'($signed(column_star[7 - j])) <<< 1);
-    assign gap_high = $signed({column_q[8 + j], 12'd0}) - (20'($signed(column_star[8 + j])) <<< 1);
-    assign row_low = $signed(column_q[7 - j]) * gap_low;
-    assign row_high = $signed(column_q[8 + j]) * gap_high;
-    assign shared = $signed({4'd0, ratio_multiple});
-
-    assign full_low = 26'(row_low) + shared + 26'(offset_multiple) + 26'sd4;
-    assign full_high = 26'(row_high) + shared - 26'(offset_multiple) + 26'sd4;
+    assign full_low = 26'(row_low) + shared + 26'($signed(offset_multiple[j])) + 26'sd4;
+    assign full_high = 26'(row_high) + shared - 26'($signed(offset_multiple[j])) + 26'sd4;
 
     // round the cost at 2^3
     always_ff @(posedge cost_clk) begin

@@ -38,6 +38,7 @@ RULES = {
     ],
     "dm_search": [
         ("column levels q(p) and qs(p)", r"column_(q|star)\[", 0),
+        ("column levels q(p) and qs(p)", r"column_top_copy\[", 3),
         ("column costs E(p)", r"cost_value\[", 0),
         ("column costs E(p)", r"column_ratio_copy\[", 14),
         ("column costs E(p)", r"column_offset_copy\[", 20),
