@@ -470,6 +470,13 @@ Columns, with 12 fractional bits:
    q(p)    = clamp(2 (qs >>> 13) + 1, -(L-1), L-1)
    E(p)    = (q (q 2^12 - 2 qs) + ratio p^2 - 2 offset p + 2^2) >>> 3
 
+The RTL registers qs(p) of every column and forms q(p) and E(p) in the next cycle. The level is clamped
+where qs >>> 13 does not fit in M signed bits. The product is formed as -q (2 qs - q 2^12). Because q is
+odd, -q is q with bits 4 to 1 inverted and needs no adder, and q 2^12 changes only bits 12 and up of 2 qs.
+The columns p and -p share ratio p^2 and 2 offset \|p|, and these multiples are built from one another
+(81 ratio from 9 ratio, 49 ratio and 225 ratio from 25 ratio, 169 ratio from 121 ratio, and 6 offset and
+22 offset from 3 offset). The result is bit for bit the formula above.
+
 Center search accuracy
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -719,10 +726,10 @@ Demapper, L_D = 14
      - eta, kappa, ratio, offset.
    * - k+6
      - ``dm_search``
-     - q(p) and qs(p) of every column.
+     - qs(p) of every column.
    * - k+7
      - ``dm_search``
-     - E(p) of every column.
+     - q(p) and E(p) of every column.
    * - k+8
      - ``dm_search``
      - The least of each half of the columns.
