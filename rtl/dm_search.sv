@@ -258,8 +258,9 @@ module dm_search (
     assign row_high = $signed({~column_q[8 + j], 1'b1}) * gap_high;
     assign shared = $signed({4'd0, ratio_multiple[j]});
 
-    assign full_low = 26'(row_low) + shared + 26'($signed(offset_multiple[j])) + 26'sd4;
-    assign full_high = 26'(row_high) + shared - 26'($signed(offset_multiple[j])) + 26'sd4;
+    // add the terms in this order, which the block's synthesis was seen to build with no register over 23 loads
+    assign full_low = 26'(row_low) + 26'($signed(offset_multiple[j])) + 26'sd4 + shared;
+    assign full_high = 26'(row_high) - 26'($signed(offset_multiple[j])) + 26'sd4 + shared;
 
     // round the cost at 2^3
     always_ff @(posedge cost_clk) begin
