@@ -78,7 +78,7 @@ endef
 # A copy of the reference job runs on the synthesized netlist with one gate changed by a sed script, and
 # only exit 1 (not equivalent) counts. It reads the inputs of the last make equiv.
 EQUIV_CASE = $(EQUIV)/reference_case
-EQUIV_CASE_EDIT = tests/cases/equiv_sum_bit_tied.sed
+EQUIV_CASE_EDIT = tests/cases/equiv_sum_bit_tied.break
 
 define run_equiv_case
 	@echo "== equiv on the netlist of $(EQUIV_CASE_EDIT), expected to differ"
@@ -87,7 +87,7 @@ define run_equiv_case
 	@mkdir -p $(EQUIV_CASE)/in
 	@cp -r $(EQUIV)/reference/in/reference.v $(EQUIV)/reference/in/reference.v.boxes $(EQUIV)/reference/in/stages $(EQUIV_CASE)/in/
 	@cp $(EQUIV)/reference/job.yaml $(EQUIV_CASE)/job.yaml
-	@sed -f $(EQUIV_CASE_EDIT) $(EQUIV)/reference/in/synth.v > $(EQUIV_CASE)/in/synth.v
+	@python3 scripts/break_gate.py $(EQUIV_CASE_EDIT) $(EQUIV)/reference/in/synth.v $(EQUIV_CASE)/in/synth.v
 	@if cmp -s $(EQUIV)/reference/in/synth.v $(EQUIV_CASE)/in/synth.v; then \
 	  echo "equiv-case: $(EQUIV_CASE_EDIT) changed nothing in the netlist"; exit 1; fi
 	@start=$$(date +%s); cd "$$(realpath $(EQUIV_CASE))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
