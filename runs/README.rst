@@ -92,3 +92,12 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 984,127
+   * - `r09 <r09_center_search_attempts.rst>`_
+     - the center search's cells by function, three attempts, commits 8b672cb and 014b4d8 kept
+     - unit and whole-design synthesis and the model only, no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1,544,541 at synthesis, all cells
