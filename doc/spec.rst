@@ -451,10 +451,10 @@ formula, and the include says that it is generated.
 The RTL shifts the numerator instead of the product. Since h + n = 20, (X RT[idx] + 2^(h-1)) >>> h equals
 (X 2^n RT[idx] + 2^19) >>> 20 exactly, so every product rounds at bit 20 and needs no variable shift.
 Y_q 2^n is saturated to 24 bits and Y_p 2^n to 26 bits before the product. This is exact because RT is at
-least 16,416. A numerator beyond 24 bits makes |eta| at least 8 x 16,416 = 131,328 before saturation,
+least 16,416. A numerator beyond 24 bits makes \|eta\| at least 8 x 16,416 = 131,328 before saturation,
 which is outside the 18-bit range, and the saturated numerator (2^23 - 1 or -2^23) gives the same. Offset
 behaves alike with 26 bits and 32 x 16,416 = 525,312. A_pq 2^n and A_pp 2^n need no saturation. A_pp is at
-most A_qq, because p is the weaker axis, so A_pp 2^n is below 2^18. |A_pq| is below 0.56 A_qq (the bound
+most A_qq, because p is the weaker axis, so A_pp 2^n is below 2^18. \|A_pq\| is below 0.56 A_qq (the bound
 on kappa), so A_pq 2^n fits 19 bits with its sign.
 
 Saturating eta at 32 levels leaves the chosen column unchanged: beyond that every column's level is
@@ -977,8 +977,10 @@ area follows from the first synthesis as
    W = \max\left(2{,}240\ \mu m, \sqrt{2A}\right), \qquad H = A / W .
 
 The first estimate was 2,350 um by 1,175 um, which leaves 710,000 um\ :sup:`2` for standard cells (22 um\
-:sup:`2` per cell at 32,000 cells). The first synthesis gave 833,755 um\ :sup:`2` of cells, so the flow sets
-the core to 2,447.5 um by 1,224.7 um (run r01). The tiers take the lower 510 um of the height (219.77 + 70 +
+:sup:`2` per cell at 32,000 cells). The first synthesis gave 833,755 um\ :sup:`2` of cells, so the flow set
+the core to 2,447.5 um by 1,224.7 um (run r01). The synthesis of release 1.1 gives 791,532 um\ :sup:`2` of
+cells, so the core is 2,414.88 um by 1,209.60 um and the die 2,434.08 um by 1,224.72 um. The width is above
+its floor of 2,240 um, so the outline keeps the aspect ratio of 2. The tiers take the lower 510 um of the height (219.77 + 70 +
 219.77), and the demapper has the north part above them.
 
 The power grid uses Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps that carry the
@@ -1090,13 +1092,15 @@ Sizes and margins
        offset, the lane steps and weights), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
        the ``dm_qdelay`` channel select.
    * - Standard cells
-     - 62,191 logic cells at synthesis (without buffers and ties), against the requirements' about
-       32,000 and the ceiling of 64,000. By unit, synthesized on its own (``tools/synth_unit.tcl``):
-       combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180, ingress 165), ring and
-       configuration 589, return ingress and Q-delay 1,897, center terms (``dm_center``) 18,238, center
-       search (``dm_search``) 16,850, lanes (``dm_cand``, ``dm_dist``) 7,437, minima and LLRs (``dm_min``,
-       ``dm_llr``) 2,977. The center's division and its sixteen columns, with the register copies that
-       keep every register at 24 loads or fewer, take more than half of the block.
+     - 59,014 logic cells at synthesis (without buffers and ties) and 65,646 cells as placed, against the
+       requirements' about 32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its own
+       (``tools/synth_unit.tcl``): combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180,
+       ingress 165), ring and configuration 589, return ingress and Q-delay 1,897, center terms
+       (``dm_center``) 16,710, center search (``dm_search``) 15,548, lanes (``dm_cand``, ``dm_dist``)
+       7,595, minima and LLRs (``dm_min``, ``dm_llr``) 3,090. The planned size is this measured count. The
+       sixteen column evaluators (11,406 cells) and the four divisions with their table (6,303) hold most
+       of the center search, which must evaluate every column and keeps its word widths for the center's
+       accuracy (run r09 gives three attempts at it and the widths it measured).
 
 Test plan
 =========
