@@ -7,10 +7,12 @@ through it. A second review, also by reading the plan and the requirements, foun
 review, by a reader who had only the requirements and the plan as changed by the first two reviews and by
 the design work, found five more. A fourth review, by a reader outside the design work who had only the
 requirements and the changed plan of the demapper's arithmetic (the column search and the lane metric),
-found seven more. The tables keep each failing
-case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are
-named by their test name, model tests by their function under model/tests, and layout checks by their
-record under runs/.
+found seven more. A fifth review, by a reader outside the design work who had only the requirements, the
+specification and the change of release 1.1, worked sixteen cases through the new division, column search,
+register copies and core reset tree and found two faults in the text and none in the design. The tables keep
+each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
+runs are named by their test name, model tests by their function under model/tests, and layout checks by
+their record under runs/ or, in the fifth review, by their script.
 
 First review
 ============
@@ -377,3 +379,187 @@ and the plan, covered them, and its cases are in the table above.
    * - A skipped range expires only when the other sub-stream has passed its end by at most 1,024 numbers
      - A test over half the ``seq`` circle also removed ranges that the other sub-stream was far behind.
      - 3-2
+
+Fifth review
+============
+
+The fifth review covers the change from release 1.0 (commit 230c120) to commit 635b638 in the RTL, in the
+specification and in the detailed-placement step. Its cases were worked on that commit in three ways. The
+demapper's RTL from ``dm_center`` to ``dm_llr`` was simulated on its own with the symbols of each case, and
+the terms, the center and the LLRs were compared with the model and with the specification's formulas. The
+RTL of ``dm_search`` was driven with search terms directly, and the netlists of ``dm_center`` and
+``dm_search`` from unit synthesis were run on the same symbols. The layout was rebuilt through routing, and
+the core reset tree was timed on the extracted wires at the slow and fast corners in both modes. The
+bench passed all eleven runs on the same commit. The sign-off command itself was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 5-1
+     - Largest and smallest A_qq. A_qq = 262,080 (g_I = g_Q = 4095) gives n = 0, index 127 and RT =
+       16,416, and the largest Y_q, 7,249,792, fits 24 bits unshifted (eta 113,499 in both forms). A_qq = 0
+       occurs only with both gains 0. It is held at 1, so n = 17, RT = 32,640 and h = 3, and Y_q = 1 gives
+       4,080 in both forms. The least nonzero A_qq is 49 (QPSK, g_I = 0, g_Q = 1, n = 12), so n = 13 to 16
+       never occur.
+     - none
+     - No fault.
+     - deep_fade (39 symbols with A_qq = 0), workload, test_normalise_covers_every_width
+     - no fault
+   * - 5-2
+     - Numerators at the saturation edges. At n = 1, Y_q = 4,194,303 (Y_q 2^n = 8,388,606) fits, 4,194,304
+       is saturated to 2^23 - 1, -4,194,304 fits and -4,194,305 is saturated to -2^23. At n = 17, Y_q = 63
+       fits (257,040 before saturation) and 64 is saturated (261,120 in both forms). Every numerator at
+       2^23 or beyond gives at least 8 x 16,416 = 131,328, so eta saturates as the formula does, and offset
+       alike at 2^25 with 525,312. The RTL gives the formula's terms, center and LLRs for these four values
+       of Y_q and of Y_p at n = 1 to 12 and 17, in QPSK and 256-QAM on both axes (304 symbols).
+     - none
+     - No fault.
+     - deep_fade and ret_protocol (53 and 136 symbols with Y_q 2^n saturated, 32 and 70 with Y_p 2^n).
+       Without the saturation of Y_q, 15 and 93 of their LLR words change. Saturating one bit early is
+       caught by mutant_cases.
+     - no fault
+   * - 5-3
+     - The bound of eta after the product, at n = 1 and index 127 (g_I = g_Q = 2040, A_qq = 130,560, RT =
+       16,416). Y_q = 4,186,111 gives 131,071 and 4,186,112 gives 131,072, which saturates. Both shifted
+       numerators (8,372,222 and 8,372,224) fit 24 bits, so only the saturation after the product acts.
+       The RTL agrees on 80 symbols around both signs of this edge.
+     - none
+     - No fault.
+     - deep_fade and ret_protocol (22 and 18 symbols with eta saturated and the numerator not)
+     - no fault
+   * - 5-4
+     - Negative numerators whose quotient is exactly a half. Y_q = -14,336 over A_qq = 3,475 (QPSK,
+       g = (26, 63), n = 6, RT = 19,284) is -16,873.5 and gives -16,873. A_pq = -128 over A_qq = 2,040
+       (256-QAM, g = (32, 0), n = 7) gives -256 for kappa. Y_p = -87,296 over A_qq = 8,196 (64-QAM, n = 4)
+       gives -43,477 for offset. The shift by n is exact and 2^19 is added before the cut at bit 20, so the
+       RTL rounds up in all 180 such symbols found, and in 300 more whose numerator saturates.
+     - none
+     - No fault.
+     - deep_fade (44 symbols with a negative half), test_division_rounds_half_up
+     - no fault
+   * - 5-5
+     - kappa at its bound and the widths of the shifted numerators. Over every gain pair of every
+       constellation, \|A_pq| / A_qq is at most 0.55612 (QPSK, g_I = 0, g_Q = 4: A_pq = 109, A_qq = 196,
+       kappa 2,272 and, with the gains swapped, -2,272). A_pq 2^n stays within 145,290 in magnitude
+       against the 19-bit range, and A_pp never exceeds A_qq, so A_pp 2^n is at most 262,080. The products
+       fit their widths: \|Y_q 2^n RT| < 2^38 with eta within 261,120, \|Y_p 2^n RT| < 2^40 with offset
+       within 1,044,480, and the kappa and ratio products below 2^33.
+     - none
+     - No fault.
+     - test_ratio_never_exceeds_one_and_a_rounding (the bound on its grid of gains),
+       test_intermediates_fit_their_formats
+     - no fault
+   * - 5-6
+     - Columns clamped at +(L-1) and -(L-1). In 16-QAM, qs >>> 13 = 1 gives level 3 and 2 gives 5, which
+       the test of bit 1 clamps to 3. qs >>> 13 = -2 gives -3 and -3 gives -5, clamped to -3. The RTL
+       search, driven with every eta (2^18 values) at kappa 0 in all four constellations, with every kappa
+       at six values of eta and with 400,000 random terms over their full widths, gives the formula's 16
+       levels, 16 costs and center in every symbol. The synthesized ``dm_search`` gives the same centers.
+     - none
+     - No fault.
+     - workload, reset_ring, update_traffic. A copy with one term of the clamp test removed changes LLR
+       words in every bench run that carries symbols.
+     - no fault
+   * - 5-7
+     - Widths of the column terms. With eta and kappa anywhere in their formats, \|qs| <= 192,512 and
+       \|q 2^12 - 2 qs| <= 380,928 (QPSK, q = -1), so the difference of bits 18 to 11 of qs and q, which the
+       RTL keeps to 8 bits, lies within 93. The product stays within 4,853,760 (256-QAM, q = -15), and E
+       within 3,033,572, inside 20, 25 and 23 bits.
+     - none
+     - No fault.
+     - test_intermediates_fit_their_formats
+     - no fault
+   * - 5-8
+     - p = -15 and 15 with offset saturated (256-QAM, offset 524,287 or -524,288). 2 offset p reaches
+       15,728,640 in magnitude, within the 25-bit multiple. 4 offset is 512 levels, against at most 56.2
+       from ratio p^2 and 33.4 from the level term between neighbouring columns, so the edge column is
+       taken with the true and with the saturated offset. The RTL agrees on 1,080 symbols at every
+       extreme of eta, kappa, ratio and offset.
+     - none
+     - No fault.
+     - deep_fade and ret_protocol (11 and 33 symbols whose center column is -15 or 15 with offset
+       saturated)
+     - no fault
+   * - 5-9
+     - QPSK, where only the columns p = -1 and 1 are usable. With offset -524,288 every column's cost falls
+       toward p = -15, and the search still takes p = -1. With all terms 0 the two costs are equal, and the
+       center is (-1, 1) with the columns on I.
+     - none
+     - No fault.
+     - ret_protocol, update_traffic, workload (QPSK ties of the two columns)
+     - no fault
+   * - 5-10
+     - Equal costs and the lowest p. With all terms 0 every cost is equal, and the center column is -1, -3,
+       -7 and -15 in the four constellations, which takes the lower side at both comparison stages. With
+       ratio 4,096 and the rest 0, p and -p tie and -1 wins.
+     - none
+     - No fault.
+     - deep_fade (256-QAM ties of -1 and 1 across the halves, -9 and -7 across the groups), mutant_cases
+     - no fault
+   * - 5-11
+     - The register copies. The four eta and kappa copies, the two ratio and offset copies and the five
+       center level copies held equal values in every symbol of these runs. In the routed rebuild, no
+       register output feeds more than 24 loads (column_ratio_copy[30] feeds 24). The center level copies
+       feed at most 10, the reciprocal halves 22, the shifted numerators 15, and the lane flags and center
+       labels 15.
+     - none
+     - No fault.
+     - scripts/check_fanout.py (the placed netlist's check in CI and the routed one in make signoff),
+       every bench run
+     - no fault
+   * - 5-12
+     - A reset released near a clock edge. The first stage of the one synchronizer may settle either way,
+       which moves the release of the whole domain by one cycle, never part of it. On the extracted wires
+       at the slow corner the release reaches the farthest reset pin 1.74 ns after the synchronizer's clock
+       edge, with 5.99 ns of recovery slack. Removal holds at the fast corner with 0.51 ns, so the
+       dont_touch nets need no hold repair.
+     - none
+     - No fault.
+     - sign-off timing (recovery and removal), reset_core, reset_both
+     - no fault
+   * - 5-13
+     - The reset tree's slew at the slow corner. The rebuilt tree has the levels that the specification
+       gives (1, 1, 2, 10 and 76 buffers over 474 pins). On the extracted wires the worst slew at a reset
+       pin is 0.282 ns at the slow corner and 0.126 ns at the fast corner, under the 0.3 ns target. The step
+       reports this figure but does not stop when it is missed.
+     - none
+     - No fault.
+     - sign-off slew check
+     - no fault
+   * - 5-14
+     - Scan mode with the bypass mux. With ``test_mode`` = 1 the tree follows rst_n through the same mux and
+       buffers. The shift mode's recovery slack is 21.4 ns at the slow corner and its removal slack 0.55 ns
+       at the fast corner.
+     - none
+     - No fault.
+     - sign-off timing in shift mode, scan-flush
+     - no fault
+   * - 5-15
+     - The specification (section Clocking) and the step's comment say that the tree's wires run on Metal4
+       and Metal5 because these have less than half the resistance of Metal2 and Metal3. Only the placement
+       estimate gives them so (1.54 ohm/um on Metal3 against 0.63 on Metal4). The kit's LEF gives 0.103
+       ohm per square on each of Metal2 to Metal5, and the extraction rules 0.44 ohm/um on each at 0.2 um.
+       The 1,349 um wire of core_reset_2 therefore has about 590 ohm on any of these layers once extracted.
+     - low
+     - The routed tree meets its slew and recovery on the extracted wires (cases 5-12 and 5-13), so the
+       design needs no change. The text should give the reason as the placement estimate's, or drop it.
+     - sign-off timing and slew on the extracted wires
+     - open
+   * - 5-16
+     - The specification's table Sizes and margins still gives release 1.0's cell counts: 62,191 logic
+       cells, ``dm_center`` 18,238 and ``dm_search`` 16,850. Synthesis of commit 635b638 gives 59,014 logic
+       cells (5,777 flops), and unit synthesis 16,710 for ``dm_center`` and 15,548 for ``dm_search``. The
+       same 62,191 stands in the standard_cells row of the sign-off pending list, in the integration notes,
+       in the README and in case 3-3.
+     - low
+     - Take the figures from the next synthesis run into each of these. The center search still takes
+       more than half of the block (32,258 cells).
+     - synthesis cell count, make unit-breakdown
+     - open
