@@ -549,9 +549,11 @@ bench passed all eleven runs on the same commit. The sign-off command itself was
        The 1,349 um wire of core_reset_2 therefore has about 590 ohm on any of these layers once extracted.
      - low
      - The routed tree meets its slew and recovery on the extracted wires (cases 5-12 and 5-13), so the
-       design needs no change. The text should give the reason as the placement estimate's, or drop it.
+       design needs no change. The specification and the step's comment now give the reason that decided
+       the layers: on the default layers the placement repair flagged four of the tree's nets that
+       switching neighbours could flip, and none on Metal4 and Metal5 with the large drivers.
      - sign-off timing and slew on the extracted wires
-     - open
+     - fixed in the text
    * - 5-16
      - The specification's table Sizes and margins still gives release 1.0's cell counts: 62,191 logic
        cells, ``dm_center`` 18,238 and ``dm_search`` 16,850. Synthesis of commit 635b638 gives 59,014 logic
@@ -559,7 +561,8 @@ bench passed all eleven runs on the same commit. The sign-off command itself was
        same 62,191 stands in the standard_cells row of the sign-off pending list, in the integration notes,
        in the README and in case 3-3.
      - low
-     - Take the figures from the next synthesis run into each of these. The center search still takes
-       more than half of the block (32,258 cells).
+     - The specification's table, the pending list, the integration notes and the README now give the
+       1.1 figures (59,014 at synthesis; by unit 16,710 and 15,548). The center search still takes more
+       than half of the block (32,258 cells).
      - synthesis cell count, make unit-breakdown
-     - open
+     - fixed in the text at release 1.1

@@ -1045,8 +1045,10 @@ layout has these levels:
      - 1 to 8 reset pins
 
 The wires between buffers run up to 1.3 mm. They are driven by the largest buffer and routed on Metal4 and
-Metal5, which have less than half the resistance of Metal2 and Metal3, because with a smaller driver or on
-the lower layers the placement repair finds that switching neighbours could flip them. The leaves are sized
+Metal5, because with a smaller driver, or on the default layers, the placement repair found that switching
+neighbours could flip some of them (on three nets with sg13g2_buf_8 drivers, on four on the default
+layers). The extracted resistance per um is the same on Metal2 to Metal5, so the layers are chosen for that
+finding, not for slew. The leaves are sized
 so that the slew at every reset pin stays under 0.3 ns at the slow corner.
 
 Sizes and margins
