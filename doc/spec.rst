@@ -5,7 +5,11 @@ t2_comb_demap specification
 The t2_comb_demap block is the MISO Alamouti combiner and rotated-constellation soft demapper of a
 twelve-channel DVB-T2 headend monitoring receiver. It is one flat block on IHP SG13G2 at 120 MHz, with five
 two-port 512x32 SRAMs. The plan of about 32,000 standard cells was corrected after the first synthesis to
-about 64,000 (run r01), because the candidate rule below fixes K at nine lanes.
+about 64,000 (run r01), because the candidate rule below fixes K at nine lanes, and is now the measured
+count by unit in section Sizes and margins.
+
+The RTL of release 1.1 is frozen at commit 9ac2063, as that of release 1.0 was at commit 7d150ee. A later
+change of the RTL cites the report, review case or failing test that asks for it.
 
 The block has two data paths that share nothing but the configuration. The combiner path takes the
 estimator's pair stream, in which cells and channel estimates arrive as two sub-streams that may lead each
