@@ -43,7 +43,9 @@ Using the timing models
 The models are written from the functional constraints without the ports' driving cells, so that no arc
 carries the driver's delay twice when your chip-level analysis adds its own. Time the block with its clocks
 propagated: the models' clock tree arcs give the insertion delay of ``clk`` (at an input transition of
-0.174 ns, 0.81 ns early and 1.61 ns late at the slow corner, 0.37 and 0.74 ns at the fast one). Their
+0.174 ns, 0.81 ns early and 1.61 ns late at the slow corner, 0.37 and 0.74 ns at the fast one). The early
+figure is the earliest clock pin, that of SRAM P1 (0.78 ns at the slow corner in ``make check-clocks``),
+which the tree clocks ahead of its capture flops; the earliest register is clocked at 1.38 ns. Their
 setup and hold constraints already hold the block's on-chip variation derates of 5 %; their clock to output
 arcs hold none, so give your analysis the same 5 % cell and net derates as the block's constraints, which
 leave the constraint arcs unchanged.

@@ -101,3 +101,13 @@ report lines, the diagnosis and what followed.
      - not run
      - not run
      - 1,544,541 at synthesis, all cells
+   * - `r10 <r10_release.rst>`_
+     - release 1.1, frozen RTL of 9ac2063 with the views and record committed (fb342f0)
+     - GDS and views, whole sign-off run with the record and with the release bars, SIGNOFF PASS, own checks
+       pass, reproduced from a fresh clone
+     - +0.711
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 932,297
