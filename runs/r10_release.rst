@@ -224,7 +224,9 @@ run's only in 254 date records of 8,101,218.
 Continuous integration
 ======================
 
-``.ci/run`` in a clean clone of the release commit: the result is added by the commit after the release.
+``.ci/run`` in a clean clone of the release commit 6c12b81, with an empty home folder: every step passed in
+805 s (model tests 454 s, the sign-off command's function checks 85 s, placement 35 s, the early check
+60 s, the equivalence proof 39 s and its bad case 76 s).
 
 What was not run
 ================
