@@ -907,8 +907,8 @@ one buffer tree (section Clocking). A synchronizer in each region of the die wou
 when the release falls near a clock edge, the first stage of each synchronizer settles on its own, so two
 regions could leave reset one cycle apart. The units pass beats and state to one another from the first cycle after the release, and the
 pair buffer sets its start ranges in that cycle, so the whole domain must leave reset on one edge. The tree
-reaches every reset pin within about 1.9 ns of the synchronizer's clock edge at the slow corner, which
-leaves 5.8 ns of recovery slack, so a single synchronizer costs nothing.
+reaches every reset pin early enough to leave 5.9 ns of recovery slack at the slow corner (run r10), so a
+single synchronizer costs nothing.
 
 Test modes
 ==========
@@ -1017,7 +1017,7 @@ neighbours, at most eight and none more than 100 um away, so the sparse pins of 
 leaves of their own. Above the leaves, each buffer splits its leaves by location into equal groups, as few
 as the levels below can take, so every reset pin is behind the same number of buffers. Each buffer stands
 at the centroid of its loads, except the trunk buffer, which stands beside the mux. The tree of the current
-layout has these levels:
+layout of run r10 has these levels:
 
 .. list-table::
    :header-rows: 1
@@ -1044,7 +1044,7 @@ layout has these levels:
      - sg13g2_buf_16
      - 7 or 8
    * - 5, leaves
-     - 76
+     - 77
      - sg13g2_buf_1 or sg13g2_buf_2
      - 1 to 8 reset pins
 
