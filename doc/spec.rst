@@ -1016,7 +1016,7 @@ leaves are formed first. Each takes the pin farthest from the centroid of the pi
 neighbours, at most eight and none more than 100 um away, so the sparse pins of the east half form small
 leaves of their own. Above the leaves, each buffer splits its leaves by location into equal groups, as few
 as the levels below can take, so every reset pin is behind the same number of buffers. Each buffer stands
-at the centroid of its loads, except the trunk buffer, which stands beside the mux. The tree of the current
+at the centroid of its loads, except the trunk buffer, which stands beside the mux. The tree of the
 layout of run r10 has these levels:
 
 .. list-table::
