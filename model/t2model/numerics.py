@@ -23,7 +23,10 @@ MF_SINE = tuple(_round_half_up(math.sqrt(e) * s) for e, s in zip(ENERGY, SINE))
 SINE_SQUARED = tuple(_round_half_up(s * s / 256.0) for s in SINE)
 COSINE_SINE = tuple(_round_half_up(c * s / 256.0) for c, s in zip(COSINE, SINE))
 
-LANES = 9
+LLR_MANTISSA = 10
+LLR_SHIFT = 18
+DIFFERENCE_BITS = 12
+RESIDUAL_BITS = 16
 LLR_BITS = 8
 COLUMNS = 16
 FRACTION = 6
@@ -32,12 +35,6 @@ RECIPROCAL_BITS = 7
 ETA_BITS = 18
 COST_SHIFT = 3
 OFFSET_BITS = 20
-SCALE_SHIFT = 7
-INNER_BITS = 19
-T_BITS = 10
-T_SHIFT = 7
-T_MAX = (1 << (T_BITS - 1)) - 1
-T_MIN = -(1 << (T_BITS - 1))
 
 
 def round_shift(value, shift):
@@ -196,21 +193,7 @@ def column_cost(p, terms, m):
     return q, round_shift(cost, COST_SHIFT)
 
 
-def search_centre(terms, m):
-    """Centre (a0, b0): the column of least cost, the first of equal costs from -15 up."""
-    top = LEVELS[m] - 1
-    best = None
-    for p in column_levels():
-        if abs(p) > top:
-            continue
-        q, cost = column_cost(p, terms, m)
-        if best is None or cost < best[2]:
-            best = (p, q, cost)
-    p, q = best[0], best[1]
-    return (p, q) if terms["columns_on_i"] else (q, p)
-
-
-# build the candidate lanes
+# build the candidates of each bit
 
 def level_index(a, m):
     """Level index j, 0 for the most positive level."""
@@ -219,6 +202,11 @@ def level_index(a, m):
 
 def gray(j):
     return j ^ (j >> 1)
+
+
+def level_bit(a, k, m):
+    """Label bit k (0 = MSB) of level a on its axis."""
+    return (gray(level_index(a, m)) >> (BITS_PER_AXIS[m] - 1 - k)) & 1
 
 
 def opposite_index(j, k, m):
@@ -234,6 +222,11 @@ def opposite_index(j, k, m):
     return best
 
 
+def opposite_level(a, k, m):
+    """Nearest level whose label bit k differs from level a's."""
+    return LEVELS[m] - 1 - 2 * opposite_index(level_index(a, m), k, m)
+
+
 def point_label(a, b, m):
     """Eight-bit label of point (a, b): I gives the even bits, MSB first."""
     bits = BITS_PER_AXIS[m]
@@ -246,92 +239,132 @@ def point_label(a, b, m):
     return label
 
 
-def lanes(a0, b0, m):
-    """The nine lanes as (a, b, valid, label); an invalid lane repeats the centre."""
-    bits = BITS_PER_AXIS[m]
+def least_of_columns(columns):
+    """The centre's column: the least E, the lowest p on equal costs."""
+    best = None
+    for column in columns:
+        if column[2] is not None and (best is None or column[2] < best[2]):
+            best = column
+    return best
+
+
+def search_columns(terms, m):
+    """Every column as (p, q, E, r), with E None outside the constellation; r = sat16(qs - q 2^12)."""
     top = LEVELS[m] - 1
-    result = [(a0, b0, True, point_label(a0, b0, m))]
+    columns = []
+    for p in column_levels():
+        q, cost = column_cost(p, terms, m)
+        residual = saturate(terms["eta"] - terms["kappa"] * p - (q << SEARCH_FRACTION), RESIDUAL_BITS)
+        columns.append((p, q, cost if abs(p) <= top else None, residual))
+    return columns
 
-    # add the opposite levels on I
-    for k in range(4):
-        if k < bits:
-            a = top - 2 * opposite_index(level_index(a0, m), k, m)
-            result.append((a, b0, True, point_label(a, b0, m)))
-        else:
-            result.append((a0, b0, False, point_label(a0, b0, m)))
 
-    # add the opposite levels on Q
-    for k in range(4):
-        if k < bits:
-            b = top - 2 * opposite_index(level_index(b0, m), k, m)
-            result.append((a0, b, True, point_label(a0, b, m)))
-        else:
-            result.append((a0, b0, False, point_label(a0, b0, m)))
+def level_move(cost, q, residual, level):
+    """Cost of a column at another level: E + (d (d 2^12 - 2 r) + 2^2) >>> 3 with d = level - q."""
+    step = level - q
+    return cost + round_shift(step * ((step << SEARCH_FRACTION) - 2 * residual), COST_SHIFT)
+
+
+def least(first, second):
+    """The lesser of two (E, q) entries, the first on equal costs; None marks a column outside."""
+    if second is None or (first is not None and first[0] <= second[0]):
+        return first
+    return second
+
+
+def least_of(entries):
+    result = None
+    for entry in entries:
+        result = entry if result is None else least(result, entry)
     return result
 
 
-# measure the lanes against the centre
+def set_minima(columns, m):
+    """The least (E, q) of the two column sets A and B of each bit on the enumerated axis.
 
-def scale_terms(matrix, filtered, ns):
-    """A and Y scaled by the noise scale and rounded at 2^(SCALE_SHIFT + FRACTION) = 2^13: (A'_aa, A'_bb, A'_ab, Y'_a, Y'_b)."""
-    shift = SCALE_SHIFT + FRACTION
-    return tuple(round_shift(value * ns, shift) for value in (*matrix, *filtered))
-
-
-def gradient(centre, scaled):
-    """P' = Y' - A' s0 at the centre s0: returns (P'_a, P'_b)."""
-    a0, b0 = centre
-    a_aa, a_bb, a_ab, y_a, y_b = scaled
-    return y_a - a0 * a_aa - b0 * a_ab, y_b - a0 * a_ab - b0 * a_bb
-
-
-def lane_step(step, weight, slope):
-    """Scaled metric change of a lane that moves one axis by step: step (step A' - 2 P'), saturated."""
-    inner = saturate(step * weight - 2 * slope, INNER_BITS)
-    return saturate(round_shift(step * inner, T_SHIFT), T_BITS)
-
-
-def lane_values(lane_list, centre, scaled, slope):
-    """Scaled metric of every lane relative to the centre; the centre's is 0."""
-    a0, b0 = centre
-    weight_a, weight_b = scaled[0], scaled[1]
-    slope_a, slope_b = slope
-    values = []
-    for a, b, valid, label in lane_list:
-        if a != a0:
-            values.append(lane_step(a - a0, weight_a, slope_a))
-        elif b != b0:
-            values.append(lane_step(b - b0, weight_b, slope_b))
-        else:
-            values.append(0)
-    return values
-
-
-# reduce to LLRs
-
-def minimum_trees(values, lane_list):
-    """Per-bit minima (tmin0, tmin1) over the valid lanes; an empty set reads T_MAX."""
-    tmin0 = [T_MAX] * LLR_BITS
-    tmin1 = [T_MAX] * LLR_BITS
-    for value, (a, b, valid, label) in zip(values, lane_list):
-        if not valid:
+    Bit 0 splits the columns by sign: A holds p < 0, B p > 0. The higher bits depend on |p| only. Column
+    pairs +-p are folded into eight magnitudes u = (|p| - 1) / 2, and each further fold pairs the halves
+    mirror-wise, which is how a reflected Gray code repeats. Fold level l (1 to 3) gives the sets of
+    label bit l - 4 + M, and set A holds |p| = 1.
+    """
+    entries = [None if column[2] is None else (column[2], column[1]) for column in columns]
+    bits = BITS_PER_AXIS[m]
+    sets = {0: (least_of(entries[0:8]), least_of(entries[8:16]))}
+    magnitudes = [least(entries[7 - u], entries[8 + u]) for u in range(8)]
+    folds = {1: magnitudes}
+    folds[2] = [least(magnitudes[w], magnitudes[7 - w]) for w in range(4)]
+    folds[3] = [least(folds[2][x], folds[2][3 - x]) for x in range(2)]
+    for level in range(1, 4):
+        k = level - 4 + bits
+        if k < 1:
             continue
-        for bit in range(LLR_BITS):
-            if (label >> bit) & 1:
-                tmin1[bit] = min(tmin1[bit], value)
-            else:
-                tmin0[bit] = min(tmin0[bit], value)
-    return tmin0, tmin1
+        values = folds[level]
+        half = len(values) // 2
+        sets[k] = (least_of(values[:half]), least_of(values[half:]))
+    return sets
 
 
-def llr_value(tmin0, tmin1):
-    """One LLR: the difference of the minima, rounded at 2^2 and saturated to 6 bits."""
-    return saturate(round_shift(tmin1 - tmin0, 17 - SCALE_SHIFT - T_SHIFT), 6)
+def bit_minima(columns, centre_column, m):
+    """Least cost with label bit 0 and with bit 1, (E0, E1), of every bit on each axis.
+
+    An enumerated-axis bit takes the least cost of its two column sets. A bit on the other axis q compares
+    the centre with the best of these points of the other value: the centre column at the nearest level of
+    that value, both edge columns at their own level or, where that has the centre's value, at the nearest
+    level of the other value, and the far set minimum of each enumerated-axis bit where its level has the
+    other value. Returns {("p" or "q", k): (E0, E1)}.
+    """
+    top = LEVELS[m] - 1
+    bits = BITS_PER_AXIS[m]
+    sets = set_minima(columns, m)
+    minima = {}
+    far = []
+    for k in range(bits):
+        set_a, set_b = sets[k]
+        a_value = level_bit(-1, k, m)
+        minima["p", k] = (set_a[0], set_b[0]) if a_value == 0 else (set_b[0], set_a[0])
+        far.append(set_b if set_a[0] <= set_b[0] else set_a)
+
+    p0, q0, e0, r0 = centre_column
+    edges = [next(column for column in columns if column[0] == edge) for edge in (-top, top)]
+    for k in range(bits):
+        own = level_bit(q0, k, m)
+        options = [level_move(e0, q0, r0, opposite_level(q0, k, m))]
+        for p, q, cost, residual in edges:
+            level = q if level_bit(q, k, m) != own else opposite_level(q, k, m)
+            options.append(level_move(cost, q, residual, level))
+        for cost, q in far:
+            if level_bit(q, k, m) != own:
+                options.append(cost)
+        other = min(options)
+        minima["q", k] = (e0, other) if own == 0 else (other, e0)
+    return minima
 
 
-def llrs_from_minima(tmin0, tmin1, m):
-    used = 2 * BITS_PER_AXIS[m]
-    return [llr_value(tmin0[b], tmin1[b]) if b < used else 0 for b in range(LLR_BITS)]
+# scale the cost differences to LLRs
+
+def llr_scale(a_qq, ns):
+    """F = max(A_qq, 1) ns as a mantissa f of LLR_MANTISSA bits and an exponent e: returns (f, e)."""
+    factor = max(a_qq, 1) * ns
+    exponent = max(0, factor.bit_length() - LLR_MANTISSA)
+    return factor >> exponent, exponent
+
+
+def llr_value(cost0, cost1, scale):
+    """One LLR: t = sat12((E_1 - E_0) >>> (18 - e)), then (t f + 2^13) >>> 14 saturated to 6 bits."""
+    f, exponent = scale
+    difference = saturate((cost1 - cost0) >> (LLR_SHIFT - exponent), DIFFERENCE_BITS)
+    return saturate(round_shift(difference * f, 14), 6)
+
+
+def llrs_from_minima(minima, scale, on_i, m):
+    """The eight LLRs; bit 2k is bit k of I, bit 2k+1 bit k of Q; bits above the constellation's are 0."""
+    llrs = [0] * LLR_BITS
+    for k in range(BITS_PER_AXIS[m]):
+        for axis in ("p", "q"):
+            cost0, cost1 = minima[axis, k]
+            is_i = (axis == "p") == on_i
+            llrs[2 * k + (0 if is_i else 1)] = llr_value(cost0, cost1, scale)
+    return llrs
 
 
 def pack_llrs(llrs):
@@ -353,24 +386,20 @@ def demap_stages(y_i, g_i, y_q, g_q, m, ns):
     # search the centre
     terms = search_terms(matrix, filtered, g_i, g_q)
     stages["terms"] = terms
-    centre = search_centre(terms, m)
+    columns = search_columns(terms, m)
+    stages["columns"] = columns
+    centre_column = least_of_columns(columns)
+    p0, q0 = centre_column[0], centre_column[1]
+    centre = (p0, q0) if terms["columns_on_i"] else (q0, p0)
     stages["centre"] = centre
-    lane_list = lanes(*centre, m)
-    stages["lanes"] = lane_list
 
-    # measure each lane against the centre
-    scaled = scale_terms(matrix, filtered, ns)
-    stages["scaled"] = scaled
-    slope = gradient(centre, scaled)
-    stages["slope"] = slope
-    values = lane_values(lane_list, centre, scaled, slope)
-    stages["values"] = values
-
-    # take the minima and LLRs
-    tmin0, tmin1 = minimum_trees(values, lane_list)
-    stages["tmin0"] = tmin0
-    stages["tmin1"] = tmin1
-    stages["llr"] = llrs_from_minima(tmin0, tmin1, m)
+    # take each bit's minima and scale them
+    minima = bit_minima(columns, centre_column, m)
+    stages["minima"] = minima
+    a_qq = matrix[1] if terms["columns_on_i"] else matrix[0]
+    scale = llr_scale(a_qq, ns)
+    stages["scale"] = scale
+    stages["llr"] = llrs_from_minima(minima, scale, terms["columns_on_i"], m)
     return stages
 
 
