@@ -481,8 +481,8 @@ report_group sram_inputs $group_file -to $srams
 report_group west_inputs $group_file -from [get_ports {cin_* ein_* ret_*}]
 report_group east_outputs $group_file -to [get_ports {cmb_* llr_*}]
 report_group combiner_products $group_file -to [get_cells -quiet {cmb_datapath.*}]
-report_group candidate_lanes $group_file -to [get_cells -quiet {dm_cand.*}]
-report_group minimum_trees $group_file -to [get_cells -quiet {dm_min.*}]
+report_group column_sets $group_file -to [get_cells -quiet {dm_sets.*}]
+report_group bit_minima $group_file -to [get_cells -quiet {dm_bits.*}]
 
 # Estimate congestion
 # Routing capacity is cut as the router will have it: much on Metal2, half on Metal3, a little above.

@@ -29,11 +29,8 @@ module dm_center (
   output logic [3:0][4:0]     terms_top_copy,
   output logic [1:0][13:0]    terms_ratio_copy,
   output logic [1:0][19:0]    terms_offset_copy,
-  output logic [12:0]         terms_weight_aa,
-  output logic [12:0]         terms_weight_bb,
-  output logic [12:0]         terms_weight_ab,
-  output logic [18:0]         terms_filter_a,
-  output logic [18:0]         terms_filter_b
+  output logic [9:0]          terms_scale_mantissa,
+  output logic [4:0]          terms_scale_exponent
 );
 
 
@@ -42,7 +39,7 @@ module dm_center (
   // Registers that feed many loads are kept in copies, each copy serving one slice of the logic, so that no
   // register output drives more than 24 loads.
   localparam int AXIS_COPIES = 11;
-  localparam int NOISE_COPIES = 10;
+  localparam int NOISE_COPIES = 2;
   localparam int RECIPROCAL_COPIES = 10;
 
   logic                       matrix_valid;
@@ -90,11 +87,7 @@ module dm_center (
   logic [1:0][18:0]           divisor_pq;
   logic [1:0][25:0]           divisor_filter_p;
   logic [1:0][23:0]           divisor_filter_q;
-  logic [12:0]                divisor_weight_aa;
-  logic [12:0]                divisor_weight_bb;
-  logic [12:0]                divisor_weight_ab;
-  logic [18:0]                divisor_filter_a;
-  logic [18:0]                divisor_filter_b;
+  logic [25:0]                divisor_factor;
   logic [17:0]                strong_term;
   logic [17:0]                pp_term;
   logic [23:0]                filter_p_term;
@@ -113,15 +106,9 @@ module dm_center (
   logic [25:0]                numerator_p;
   logic [18:0]                numerator_pq;
   logic [17:0]                numerator_pp;
-  logic signed [26:0]         scaled_aa;
-  logic signed [26:0]         scaled_bb;
-  logic signed [26:0]         scaled_ab;
-  logic signed [32:0]         scaled_a;
-  logic signed [32:0]         scaled_b;
-  logic signed [20:0]         scaled_a_high;
-  logic signed [20:0]         scaled_a_low;
-  logic signed [20:0]         scaled_b_high;
-  logic signed [20:0]         scaled_b_low;
+  logic [25:0]                factor;
+  logic [4:0]                 factor_length;
+  logic [4:0]                 factor_exponent;
   logic signed [38:0]         product_eta;
   logic signed [40:0]         product_offset;
   logic signed [33:0]         product_kappa;
@@ -280,19 +267,9 @@ module dm_center (
   assign numerator_q = filter_q_fits ? filter_q_shifted : {filter_q_term[23], {23{!filter_q_term[23]}}};
   assign numerator_p = filter_p_fits ? filter_p_shifted : {filter_p_term[23], {25{!filter_p_term[23]}}};
 
-  // scale A and Y by the noise scale, rounding at 2^13; each product in two halves of A or Y
-  assign scaled_aa = 27'($signed({1'b0, matrix_aa[8:0]}) * $signed({1'b0, matrix_noise[0]}))
-                   + (27'($signed({1'b0, matrix_aa[17:9]}) * $signed({1'b0, matrix_noise[7]})) <<< 9) + 27'sd4096;
-  assign scaled_bb = 27'($signed({1'b0, matrix_bb[8:0]}) * $signed({1'b0, matrix_noise[1]}))
-                   + (27'($signed({1'b0, matrix_bb[17:9]}) * $signed({1'b0, matrix_noise[8]})) <<< 9) + 27'sd4096;
-  assign scaled_ab = 27'($signed({1'b0, matrix_ab[8:0]}) * $signed({1'b0, matrix_noise[2]}))
-                   + (27'($signed(matrix_ab[17:9]) * $signed({1'b0, matrix_noise[9]})) <<< 9) + 27'sd4096;
-  assign scaled_a_high = $signed(matrix_filter_a[23:12]) * $signed({1'b0, matrix_noise[3]});
-  assign scaled_a_low = $signed({1'b0, matrix_filter_a[11:0]}) * $signed({1'b0, matrix_noise[4]});
-  assign scaled_b_high = $signed(matrix_filter_b[23:12]) * $signed({1'b0, matrix_noise[5]});
-  assign scaled_b_low = $signed({1'b0, matrix_filter_b[11:0]}) * $signed({1'b0, matrix_noise[6]});
-  assign scaled_a = (33'(scaled_a_high) <<< 12) + 33'(scaled_a_low) + 33'sd4096;
-  assign scaled_b = (33'(scaled_b_high) <<< 12) + 33'(scaled_b_low) + 33'sd4096;
+  // form the LLR scale F = max(A_qq, 1) ns, in two halves of A_qq
+  assign factor = ({9'd0, strong_nonzero[8:0]} * {10'd0, matrix_noise[0]})
+                + ({9'd0, strong_nonzero[17:9]} * {10'd0, matrix_noise[1]} << 9);
 
   // the reciprocal word in copies
   // Copies 0 to 2 serve eta and 3 to 5 offset: the first two of each three hold the low half of the word for
@@ -362,11 +339,7 @@ module dm_center (
     divisor_last <= matrix_last;
     divisor_constellation <= matrix_constellation;
     divisor_columns_on_i <= matrix_columns_on_i[10];
-    divisor_weight_aa <= scaled_aa[25:13];
-    divisor_weight_bb <= scaled_bb[25:13];
-    divisor_weight_ab <= scaled_ab[25:13];
-    divisor_filter_a <= scaled_a[31:13];
-    divisor_filter_b <= scaled_b[31:13];
+    divisor_factor <= factor;
   end
 
   // divide by A_qq: multiply the shifted numerators by the table word and round half up at 2^20
@@ -397,6 +370,18 @@ module dm_center (
                       : (rounded_offset < -21'sd524288) ? -20'sd524288
                       : rounded_offset[19:0];
 
+  // split F into a 10-bit mantissa and an exponent, e = max(0, length - 10)
+  always_comb begin
+    factor_length = 5'd0;
+    for (int bit_index = 0; bit_index < 26; bit_index++) begin
+      if (divisor_factor[bit_index]) begin
+        factor_length = 5'(bit_index + 1);
+      end
+    end
+  end
+
+  assign factor_exponent = (factor_length > 5'd10) ? factor_length - 5'd10 : 5'd0;
+
   // the largest level of the constellation, L - 1
   assign top_level = (5'd2 << divisor_constellation) - 5'd1;
 
@@ -406,11 +391,8 @@ module dm_center (
     terms_last <= divisor_last;
     terms_constellation <= divisor_constellation;
     terms_columns_on_i <= divisor_columns_on_i;
-    terms_weight_aa <= divisor_weight_aa;
-    terms_weight_bb <= divisor_weight_bb;
-    terms_weight_ab <= divisor_weight_ab;
-    terms_filter_a <= divisor_filter_a;
-    terms_filter_b <= divisor_filter_b;
+    terms_scale_mantissa <= 10'(divisor_factor >> factor_exponent);
+    terms_scale_exponent <= factor_exponent;
   end
 
   // the search terms in copies, one per quarter or half of the columns

@@ -15,23 +15,26 @@ module dm_search (
   input  logic [3:0][4:0]     terms_top_copy,
   input  logic [1:0][13:0]    terms_ratio_copy,
   input  logic [1:0][19:0]    terms_offset_copy,
-  input  logic [12:0]         terms_weight_aa,
-  input  logic [12:0]         terms_weight_bb,
-  input  logic [12:0]         terms_weight_ab,
-  input  logic [18:0]         terms_filter_a,
-  input  logic [18:0]         terms_filter_b,
+  input  logic [9:0]          terms_scale_mantissa,
+  input  logic [4:0]          terms_scale_exponent,
+  output logic                cost_valid,
+  output logic [1:0]          cost_constellation,
+  output logic [15:0][22:0]   cost_value,
+  output logic [15:0][4:1]    cost_q,
+  output logic [15:0][15:0]   cost_residual,
+  output logic [1:0][22:0]    group_value,
+  output logic [1:0][4:1]     group_q,
   output logic                center_valid,
   output logic [3:0]          center_channel,
   output logic                center_first,
   output logic                center_last,
   output logic [1:0]          center_constellation,
-  output logic [4:0][4:0]     center_a_copy,
-  output logic [4:0][4:0]     center_b_copy,
-  output logic [15:0]         center_weight_aa,
-  output logic [15:0]         center_weight_bb,
-  output logic [15:0]         center_weight_ab,
-  output logic [20:0]         center_filter_a,
-  output logic [20:0]         center_filter_b
+  output logic                center_columns_on_i,
+  output logic [4:1]          center_q,
+  output logic [22:0]         center_cost,
+  output logic [15:0]         center_residual,
+  output logic [9:0]          center_scale_mantissa,
+  output logic [4:0]          center_scale_exponent
 );
 
   logic                       column_valid;
@@ -56,25 +59,15 @@ module dm_search (
   logic signed [24:0]         offset_fourth;
   logic signed [24:0]         offset_triple;
   logic [7:0][24:0]           offset_multiple;
-  logic [12:0]                column_weight_aa;
-  logic [12:0]                column_weight_bb;
-  logic [12:0]                column_weight_ab;
-  logic [18:0]                column_filter_a;
-  logic [18:0]                column_filter_b;
-  logic                       cost_valid;
+  logic [9:0]                 column_scale_mantissa;
+  logic [4:0]                 column_scale_exponent;
   logic                       cost_clk;
   logic [3:0]                 cost_channel;
   logic                       cost_first;
   logic                       cost_last;
-  logic [1:0]                 cost_constellation;
   logic                       cost_columns_on_i;
-  logic [15:0][4:1]           cost_q;
-  logic [15:0][22:0]          cost_value;
-  logic [12:0]                cost_weight_aa;
-  logic [12:0]                cost_weight_bb;
-  logic [12:0]                cost_weight_ab;
-  logic [18:0]                cost_filter_a;
-  logic [18:0]                cost_filter_b;
+  logic [9:0]                 cost_scale_mantissa;
+  logic [4:0]                 cost_scale_exponent;
   logic [15:0]                cost_column_usable;
   logic                       group_valid;
   logic                       group_clk;
@@ -86,27 +79,17 @@ module dm_search (
   logic [3:0][22:0]           quad_value;
   logic [3:0][1:0]            quad_index;
   logic [3:0][4:1]            quad_q;
+  logic [3:0][15:0]           quad_residual;
   logic [3:0]                 quad_usable;
-  logic [1:0][22:0]           group_value;
   logic [1:0][2:0]            group_index;
-  logic [1:0][4:1]            group_q;
+  logic [1:0][15:0]           group_residual;
   logic [1:0]                 group_usable;
-  logic [12:0]                group_weight_aa;
-  logic [12:0]                group_weight_bb;
-  logic [12:0]                group_weight_ab;
-  logic [18:0]                group_filter_a;
-  logic [18:0]                group_filter_b;
-  logic [3:0]                 best_column;
+  logic [9:0]                 group_scale_mantissa;
+  logic [4:0]                 group_scale_exponent;
   logic [4:1]                 best_q;
-  logic signed [4:0]          best_p;
+  logic [22:0]                best_cost;
+  logic [15:0]                best_residual;
   logic                       center_clk;
-  logic [12:0]                center_weight_aa_reg;
-  logic [12:0]                center_weight_bb_reg;
-  logic [12:0]                center_weight_ab_reg;
-  logic [18:0]                center_filter_a_reg;
-  logic [18:0]                center_filter_b_reg;
-  (* keep *) logic [4:0][4:1] center_a_reg;
-  (* keep *) logic [4:0][4:1] center_b_reg;
 
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -181,11 +164,8 @@ module dm_search (
     column_top_copy[3] <= terms_top_copy[3][3:1];
     column_ratio_copy <= {{2{terms_ratio_copy[1]}}, terms_ratio_copy[0]};
     column_offset_copy <= {{2{terms_offset_copy[1]}}, {2{terms_offset_copy[0]}}};
-    column_weight_aa <= terms_weight_aa;
-    column_weight_bb <= terms_weight_bb;
-    column_weight_ab <= terms_weight_ab;
-    column_filter_a <= terms_filter_a;
-    column_filter_b <= terms_filter_b;
+    column_scale_mantissa <= terms_scale_mantissa;
+    column_scale_exponent <= terms_scale_exponent;
   end
 
   // round each column's q* to an odd level, clamped to +-(L - 1)
@@ -276,11 +256,23 @@ module dm_search (
     cost_constellation <= column_constellation;
     cost_columns_on_i <= column_columns_on_i;
     cost_q <= column_q;
-    cost_weight_aa <= column_weight_aa;
-    cost_weight_bb <= column_weight_bb;
-    cost_weight_ab <= column_weight_ab;
-    cost_filter_a <= column_filter_a;
-    cost_filter_b <= column_filter_b;
+    cost_scale_mantissa <= column_scale_mantissa;
+    cost_scale_exponent <= column_scale_exponent;
+  end
+
+  // keep each column's residual r = sat16(q* - q 2^12) for the moves to other levels
+  // Bits 11 to 0 of r are those of q*. Above them, r is q* >>> 12 less the odd level.
+  for (genvar column = 0; column < 16; column++) begin : column_residual
+    logic signed [7:0]  residual_high;
+    logic               residual_fits;
+
+    assign residual_high = 8'($signed(column_star[column][18:12])) - 8'($signed({column_q[column], 1'b1}));
+    assign residual_fits = residual_high[7:3] == {5{residual_high[7]}};
+
+    always_ff @(posedge cost_clk) begin
+      cost_residual[column] <= residual_fits ? {residual_high[3:0], column_star[column][11:0]}
+                                             : {residual_high[7], {15{!residual_high[7]}}};
+    end
   end
 
   // mark the columns inside the constellation: |p| <= L - 1 keeps 2, 4, 8 or all 16 around the middle
@@ -314,6 +306,7 @@ module dm_search (
     assign quad_index[group] = take_right ? right_index : left_index;
     assign quad_value[group] = take_right ? cost_value[4 * group + right_index] : cost_value[4 * group + left_index];
     assign quad_q[group] = take_right ? cost_q[4 * group + right_index] : cost_q[4 * group + left_index];
+    assign quad_residual[group] = take_right ? cost_residual[4 * group + right_index] : cost_residual[4 * group + left_index];
     assign quad_usable[group] = left_usable || right_usable;
   end
 
@@ -328,6 +321,7 @@ module dm_search (
       group_index[half] <= take_upper ? {1'b1, quad_index[2 * half + 1]} : {1'b0, quad_index[2 * half]};
       group_value[half] <= take_upper ? quad_value[2 * half + 1] : quad_value[2 * half];
       group_q[half] <= take_upper ? quad_q[2 * half + 1] : quad_q[2 * half];
+      group_residual[half] <= take_upper ? quad_residual[2 * half + 1] : quad_residual[2 * half];
       group_usable[half] <= quad_usable[2 * half] || quad_usable[2 * half + 1];
     end
   end
@@ -338,11 +332,8 @@ module dm_search (
     group_last <= cost_last;
     group_constellation <= cost_constellation;
     group_columns_on_i <= cost_columns_on_i;
-    group_weight_aa <= cost_weight_aa;
-    group_weight_bb <= cost_weight_bb;
-    group_weight_ab <= cost_weight_ab;
-    group_filter_a <= cost_filter_a;
-    group_filter_b <= cost_filter_b;
+    group_scale_mantissa <= cost_scale_mantissa;
+    group_scale_exponent <= cost_scale_exponent;
   end
 
   // keep the least of the two halves, the lower half on equal costs
@@ -350,40 +341,24 @@ module dm_search (
     logic take_right;
 
     take_right = group_usable[1] && (!group_usable[0] || $signed(group_value[1]) < $signed(group_value[0]));
-    best_column = take_right ? {1'b1, group_index[1]} : {1'b0, group_index[0]};
     best_q = take_right ? group_q[1] : group_q[0];
+    best_cost = take_right ? group_value[1] : group_value[0];
+    best_residual = take_right ? group_residual[1] : group_residual[0];
   end
 
-  assign best_p = 5'($signed({1'b0, best_column, 1'b1}) - 6'sd16);
-
-  // place the center on the axes as enumerated
+  // register the center's level, cost and residual
+  // The column itself is not needed: the enumerated-axis bits come from the column sets.
   always_ff @(posedge center_clk) begin
     center_channel <= group_channel;
     center_first <= group_first;
     center_last <= group_last;
     center_constellation <= group_constellation;
-    for (int copy = 0; copy < 5; copy++) begin
-      center_a_reg[copy] <= group_columns_on_i ? best_p[4:1] : best_q[4:1];
-      center_b_reg[copy] <= group_columns_on_i ? best_q[4:1] : best_p[4:1];
-    end
-    center_weight_aa_reg <= group_weight_aa;
-    center_weight_bb_reg <= group_weight_bb;
-    center_weight_ab_reg <= group_weight_ab;
-    center_filter_a_reg <= group_filter_a;
-    center_filter_b_reg <= group_filter_b;
-  end
-
-  // the scaled terms at the lanes' width: A'_aa and A'_bb are unsigned, A'_ab and Y' signed
-  assign center_weight_aa = {3'd0, center_weight_aa_reg};
-  assign center_weight_bb = {3'd0, center_weight_bb_reg};
-  assign center_weight_ab = {{3{center_weight_ab_reg[12]}}, center_weight_ab_reg};
-  assign center_filter_a = {{2{center_filter_a_reg[18]}}, center_filter_a_reg};
-  assign center_filter_b = {{2{center_filter_b_reg[18]}}, center_filter_b_reg};
-
-  // a level is odd, so its bit 0 is the constant 1 and needs no register
-  for (genvar copy = 0; copy < 5; copy++) begin : center_copy
-    assign center_a_copy[copy] = {center_a_reg[copy], 1'b1};
-    assign center_b_copy[copy] = {center_b_reg[copy], 1'b1};
+    center_columns_on_i <= group_columns_on_i;
+    center_q <= best_q;
+    center_cost <= best_cost;
+    center_residual <= best_residual;
+    center_scale_mantissa <= group_scale_mantissa;
+    center_scale_exponent <= group_scale_exponent;
   end
 
 endmodule

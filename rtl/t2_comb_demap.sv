@@ -152,67 +152,46 @@ module t2_comb_demap (
   logic [3:0][4:0]  terms_top_copy;
   logic [1:0][13:0] terms_ratio_copy;
   logic [1:0][19:0] terms_offset_copy;
-  logic [12:0]      terms_weight_aa;
-  logic [12:0]      terms_weight_bb;
-  logic [12:0]      terms_weight_ab;
-  logic [18:0]      terms_filter_a;
-  logic [18:0]      terms_filter_b;
+  logic [9:0]       terms_scale_mantissa;
+  logic [4:0]       terms_scale_exponent;
 
-  // symbol centers with the scaled metric terms
-  logic             center_valid;
-  logic [3:0]       center_channel;
-  logic             center_first;
-  logic             center_last;
-  logic [1:0]       center_constellation;
-  logic [4:0][4:0]  center_a_copy;
-  logic [4:0][4:0]  center_b_copy;
-  logic [15:0]      center_weight_aa;
-  logic [15:0]      center_weight_bb;
-  logic [15:0]      center_weight_ab;
-  logic [20:0]      center_filter_a;
-  logic [20:0]      center_filter_b;
+  // column costs, half minima and symbol centers
+  logic                 cost_valid;
+  logic [1:0]           cost_constellation;
+  logic [15:0][22:0]    cost_value;
+  logic [15:0][4:1]     cost_q;
+  logic [15:0][15:0]    cost_residual;
+  logic [1:0][22:0]     group_value;
+  logic [1:0][4:1]      group_q;
+  logic                 center_valid;
+  logic [3:0]           center_channel;
+  logic                 center_first;
+  logic                 center_last;
+  logic [1:0]           center_constellation;
+  logic                 center_columns_on_i;
+  logic [4:1]           center_q;
+  logic [22:0]          center_cost;
+  logic [15:0]          center_residual;
+  logic [9:0]           center_scale_mantissa;
+  logic [4:0]           center_scale_exponent;
 
-  // candidate lanes
-  logic                 lane_valid;
-  logic [3:0]           lane_channel;
-  logic                 lane_first;
-  logic                 lane_last;
-  logic [1:0]           lane_constellation;
-  logic [3:1]           lane_active;
-  logic [3:0]           lane_gray_i;
-  logic [3:0]           lane_gray_q;
-  logic [1:0][3:0][4:0] lane_step_i_copy;
-  logic [1:0][3:0][4:0] lane_step_q_copy;
-  logic [1:0][15:0]     lane_weight_aa_copy;
-  logic [1:0][15:0]     lane_weight_bb_copy;
-  logic [22:0]          lane_slope_a;
-  logic [22:0]          lane_slope_b;
+  // column sets of the enumerated axis
+  logic [3:0][24:0]     sets_difference;
+  logic [3:0][22:0]     sets_far_cost;
+  logic [3:0][4:1]      sets_far_q;
+  logic [1:0][22:0]     sets_edge_cost;
+  logic [1:0][4:1]      sets_edge_q;
+  logic [1:0][3:0][23:0] sets_edge_moved;
 
-  // lane metrics
-  logic                 value_valid;
-  logic [3:0]           value_channel;
-  logic                 value_first;
-  logic                 value_last;
-  logic [1:0]           value_constellation;
-  logic [3:1]           value_active_i;
-  logic [3:1]           value_active_q;
-  logic [3:0]           value_gray_i;
-  logic [3:0]           value_gray_q;
-  logic [3:0][9:0]      value_i;
-  logic [3:0][9:0]      value_q;
-
-  // lane order and bit sets
-  logic                 order_valid;
-  logic [3:0]           order_channel;
-  logic                 order_first;
-  logic                 order_last;
-  logic [3:0][1:0]      order_constellation_copy;
-  logic [8:0][9:0]      order_value;
-  logic [8:0][8:0]      order_before;
-  logic [1:0][3:1]      order_active_i;
-  logic [1:0][3:1]      order_active_q;
-  logic [1:0][3:0]      order_gray_i;
-  logic [1:0][3:0]      order_gray_q;
+  // cost differences of every bit
+  logic                 bits_valid;
+  logic [3:0]           bits_channel;
+  logic                 bits_first;
+  logic                 bits_last;
+  logic [1:0]           bits_constellation;
+  logic [7:0][24:0]     bits_difference;
+  logic [9:0]           bits_scale_mantissa;
+  logic [4:0]           bits_scale_exponent;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -480,11 +459,8 @@ module t2_comb_demap (
     .terms_top_copy(terms_top_copy),
     .terms_ratio_copy(terms_ratio_copy),
     .terms_offset_copy(terms_offset_copy),
-    .terms_weight_aa(terms_weight_aa),
-    .terms_weight_bb(terms_weight_bb),
-    .terms_weight_ab(terms_weight_ab),
-    .terms_filter_a(terms_filter_a),
-    .terms_filter_b(terms_filter_b)
+    .terms_scale_mantissa(terms_scale_mantissa),
+    .terms_scale_exponent(terms_scale_exponent)
   );
 
   // search the center column by column
@@ -503,27 +479,50 @@ module t2_comb_demap (
     .terms_top_copy(terms_top_copy),
     .terms_ratio_copy(terms_ratio_copy),
     .terms_offset_copy(terms_offset_copy),
-    .terms_weight_aa(terms_weight_aa),
-    .terms_weight_bb(terms_weight_bb),
-    .terms_weight_ab(terms_weight_ab),
-    .terms_filter_a(terms_filter_a),
-    .terms_filter_b(terms_filter_b),
+    .terms_scale_mantissa(terms_scale_mantissa),
+    .terms_scale_exponent(terms_scale_exponent),
+    .cost_valid(cost_valid),
+    .cost_constellation(cost_constellation),
+    .cost_value(cost_value),
+    .cost_q(cost_q),
+    .cost_residual(cost_residual),
+    .group_value(group_value),
+    .group_q(group_q),
     .center_valid(center_valid),
     .center_channel(center_channel),
     .center_first(center_first),
     .center_last(center_last),
     .center_constellation(center_constellation),
-    .center_a_copy(center_a_copy),
-    .center_b_copy(center_b_copy),
-    .center_weight_aa(center_weight_aa),
-    .center_weight_bb(center_weight_bb),
-    .center_weight_ab(center_weight_ab),
-    .center_filter_a(center_filter_a),
-    .center_filter_b(center_filter_b)
+    .center_columns_on_i(center_columns_on_i),
+    .center_q(center_q),
+    .center_cost(center_cost),
+    .center_residual(center_residual),
+    .center_scale_mantissa(center_scale_mantissa),
+    .center_scale_exponent(center_scale_exponent)
   );
 
-  // generate the candidate lanes
-  dm_cand dm_cand (
+  // find the column sets of each enumerated-axis bit and move the edge columns
+  dm_sets dm_sets (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .cost_valid(cost_valid),
+    .cost_constellation(cost_constellation),
+    .cost_value(cost_value),
+    .cost_q(cost_q),
+    .cost_residual(cost_residual),
+    .group_value(group_value),
+    .group_q(group_q),
+    .sets_difference(sets_difference),
+    .sets_far_cost(sets_far_cost),
+    .sets_far_q(sets_far_q),
+    .sets_edge_cost(sets_edge_cost),
+    .sets_edge_q(sets_edge_q),
+    .sets_edge_moved(sets_edge_moved)
+  );
+
+  // take the other axis's bit minima and every bit's cost difference
+  dm_bits dm_bits (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
@@ -532,106 +531,41 @@ module t2_comb_demap (
     .center_first(center_first),
     .center_last(center_last),
     .center_constellation(center_constellation),
-    .center_a_copy(center_a_copy),
-    .center_b_copy(center_b_copy),
-    .center_weight_aa(center_weight_aa),
-    .center_weight_bb(center_weight_bb),
-    .center_weight_ab(center_weight_ab),
-    .center_filter_a(center_filter_a),
-    .center_filter_b(center_filter_b),
-    .lane_valid(lane_valid),
-    .lane_channel(lane_channel),
-    .lane_first(lane_first),
-    .lane_last(lane_last),
-    .lane_constellation(lane_constellation),
-    .lane_active(lane_active),
-    .lane_gray_i(lane_gray_i),
-    .lane_gray_q(lane_gray_q),
-    .lane_step_i_copy(lane_step_i_copy),
-    .lane_step_q_copy(lane_step_q_copy),
-    .lane_weight_aa_copy(lane_weight_aa_copy),
-    .lane_weight_bb_copy(lane_weight_bb_copy),
-    .lane_slope_a(lane_slope_a),
-    .lane_slope_b(lane_slope_b)
+    .center_columns_on_i(center_columns_on_i),
+    .center_q(center_q),
+    .center_cost(center_cost),
+    .center_residual(center_residual),
+    .center_scale_mantissa(center_scale_mantissa),
+    .center_scale_exponent(center_scale_exponent),
+    .sets_difference(sets_difference),
+    .sets_far_cost(sets_far_cost),
+    .sets_far_q(sets_far_q),
+    .sets_edge_cost(sets_edge_cost),
+    .sets_edge_q(sets_edge_q),
+    .sets_edge_moved(sets_edge_moved),
+    .bits_valid(bits_valid),
+    .bits_channel(bits_channel),
+    .bits_first(bits_first),
+    .bits_last(bits_last),
+    .bits_constellation(bits_constellation),
+    .bits_difference(bits_difference),
+    .bits_scale_mantissa(bits_scale_mantissa),
+    .bits_scale_exponent(bits_scale_exponent)
   );
 
-  // measure the lanes against the center
-  dm_dist dm_dist (
-    .clk(clk),
-    .rst_core_n(rst_core_n),
-    .scan_en(scan_en),
-    .lane_valid(lane_valid),
-    .lane_channel(lane_channel),
-    .lane_first(lane_first),
-    .lane_last(lane_last),
-    .lane_constellation(lane_constellation),
-    .lane_active(lane_active),
-    .lane_gray_i(lane_gray_i),
-    .lane_gray_q(lane_gray_q),
-    .lane_step_i_copy(lane_step_i_copy),
-    .lane_step_q_copy(lane_step_q_copy),
-    .lane_weight_aa_copy(lane_weight_aa_copy),
-    .lane_weight_bb_copy(lane_weight_bb_copy),
-    .lane_slope_a(lane_slope_a),
-    .lane_slope_b(lane_slope_b),
-    .value_valid(value_valid),
-    .value_channel(value_channel),
-    .value_first(value_first),
-    .value_last(value_last),
-    .value_constellation(value_constellation),
-    .value_active_i(value_active_i),
-    .value_active_q(value_active_q),
-    .value_gray_i(value_gray_i),
-    .value_gray_q(value_gray_q),
-    .value_i(value_i),
-    .value_q(value_q)
-  );
-
-  // order the lanes and sort them into the bit sets
-  dm_min dm_min (
-    .clk(clk),
-    .rst_core_n(rst_core_n),
-    .scan_en(scan_en),
-    .value_valid(value_valid),
-    .value_channel(value_channel),
-    .value_first(value_first),
-    .value_last(value_last),
-    .value_constellation(value_constellation),
-    .value_active_i(value_active_i),
-    .value_active_q(value_active_q),
-    .value_gray_i(value_gray_i),
-    .value_gray_q(value_gray_q),
-    .value_i(value_i),
-    .value_q(value_q),
-    .order_valid(order_valid),
-    .order_channel(order_channel),
-    .order_first(order_first),
-    .order_last(order_last),
-    .order_constellation_copy(order_constellation_copy),
-    .order_value(order_value),
-    .order_before(order_before),
-    .order_active_i(order_active_i),
-    .order_active_q(order_active_q),
-    .order_gray_i(order_gray_i),
-    .order_gray_q(order_gray_q)
-  );
-
-  // take the minima and form the LLRs
+  // scale the differences to LLRs
   dm_llr dm_llr (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
-    .order_valid(order_valid),
-    .order_channel(order_channel),
-    .order_first(order_first),
-    .order_last(order_last),
-    .order_constellation_copy(order_constellation_copy),
-    .order_value(order_value),
-    .order_before(order_before),
-    .order_active_i(order_active_i),
-    .order_active_q(order_active_q),
-    .order_gray_i(order_gray_i),
-    .order_gray_q(order_gray_q),
+    .bits_valid(bits_valid),
+    .bits_channel(bits_channel),
+    .bits_first(bits_first),
+    .bits_last(bits_last),
+    .bits_constellation(bits_constellation),
+    .bits_difference(bits_difference),
+    .bits_scale_mantissa(bits_scale_mantissa),
+    .bits_scale_exponent(bits_scale_exponent),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),

@@ -4,7 +4,9 @@
 The tables follow the specification, section Demapper arithmetic: the matched-filter constants
 MC = round(sqrt(E) CS) and MS = round(sqrt(E) SN), the gain-matrix constants SS = round(SN^2 / 256) and
 CP = round(CS SN / 256), all rounded half up, and the reciprocal table
-RT[idx] = floor(2^22 / (128 + idx + 0.5) + 0.5) of the center search.
+RT[idx] = floor(2^22 / (128 + idx + 0.5) + 0.5) of the center search. It also gives the Gray label tables
+of the bit minima: the label bit k of each level, the half step to the nearest level whose bit k differs,
+and the label bit of column set A (the set that holds |p| = 1).
 """
 import argparse
 import math
@@ -50,6 +52,47 @@ def reciprocal_word(index):
     return math.floor((1 << 22) / (RECIPROCAL_ENTRIES + index + 0.5) + 0.5)
 
 
+def gray_bit(level, k, bits):
+    """Label bit k (0 = MSB) of an odd level of a constellation with the given bits per axis."""
+    index = ((1 << bits) - 1 - level) // 2
+    gray = index ^ (index >> 1)
+    return (gray >> (bits - 1 - k)) & 1
+
+
+def opposite_step(level, k, bits):
+    """Half step (a' - a) / 2 to the nearest level a' whose label bit k differs."""
+    top = (1 << bits) - 1
+    own = gray_bit(level, k, bits)
+    others = [other for other in range(-top, top + 1, 2) if gray_bit(other, k, bits) != own]
+    best = min(others, key=lambda other: abs(other - level))
+    if sum(abs(other - level) == abs(best - level) for other in others) != 1:
+        raise ValueError(f"two nearest levels of the other value for level {level}, bit {k}")
+    return (best - level) // 2
+
+
+def label_tables():
+    """LEVEL_BIT[m][k][code], OPPOSITE_STEP[m][k][code] and SET_A_BIT[m][k] for the 4-bit level code.
+
+    The code x is bits 4 to 1 of the odd level a = 2x + 1 in two's complement. Entries outside the
+    constellation or for bits k >= M are 0.
+    """
+    level_bit = [[[0] * 16 for k in range(4)] for m in range(4)]
+    step = [[[0] * 16 for k in range(4)] for m in range(4)]
+    set_a = [[0] * 4 for m in range(4)]
+    for m in range(4):
+        bits = m + 1
+        top = (1 << bits) - 1
+        for k in range(bits):
+            set_a[m][k] = gray_bit(-1, k, bits)
+            for code in range(16):
+                level = 2 * (code - 16 if code >= 8 else code) + 1
+                if abs(level) > top:
+                    continue
+                level_bit[m][k][code] = gray_bit(level, k, bits)
+                step[m][k][code] = opposite_step(level, k, bits) & 31
+    return level_bit, step, set_a
+
+
 def packed(width, values):
     """A packed array literal, index 0 last."""
     return "{" + ", ".join(f"{width}'d{value}" for value in reversed(values)) + "}"
@@ -84,6 +127,29 @@ def render():
     rows = [", ".join(words[first:first + 8]) for first in range(0, RECIPROCAL_ENTRIES, 8)]
     lines += ["  " + row + ("," if number < len(rows) - 1 else "") for number, row in enumerate(rows)]
     lines += ["};", ""]
+
+    # add the label tables
+    level_bit, step, set_a = label_tables()
+    lines.append("// label bit k of each level code, indexed [constellation][k][code]")
+    lines.append("localparam logic [3:0][3:0][15:0] LEVEL_BIT = {")
+    rows = []
+    for m in reversed(range(4)):
+        cells = ", ".join("16'b" + "".join(str(bit) for bit in reversed(level_bit[m][k])) for k in reversed(range(4)))
+        rows.append("  {" + cells + "}")
+    lines += [",\n".join(rows), "};", ""]
+    lines.append("// half step to the nearest level whose bit k differs, two's complement, [constellation][k][code]")
+    lines.append("localparam logic [3:0][3:0][15:0][4:0] OPPOSITE_STEP = {")
+    rows = []
+    for m in reversed(range(4)):
+        cells = []
+        for k in reversed(range(4)):
+            cells.append("{" + ", ".join(f"5'd{value}" for value in reversed(step[m][k])) + "}")
+        rows.append("  {" + ",\n   ".join(cells) + "}")
+    lines += [",\n".join(rows), "};", ""]
+    lines.append("// label bit k of column set A, [constellation][k]")
+    lines.append("localparam logic [3:0][3:0] SET_A_BIT = {"
+                 + ", ".join("4'b" + "".join(str(bit) for bit in reversed(set_a[m])) for m in reversed(range(4))) + "};")
+    lines.append("")
     return "\n".join(lines)
 
 

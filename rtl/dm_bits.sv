@@ -1,0 +1,164 @@
+// Demapper bit minima of the other axis and the cost differences
+
+module dm_bits (
+  input  logic                    clk,
+  input  logic                    rst_core_n,
+  input  logic                    scan_en,
+  input  logic                    center_valid,
+  input  logic [3:0]              center_channel,
+  input  logic                    center_first,
+  input  logic                    center_last,
+  input  logic [1:0]              center_constellation,
+  input  logic                    center_columns_on_i,
+  input  logic [4:1]              center_q,
+  input  logic [22:0]             center_cost,
+  input  logic [15:0]             center_residual,
+  input  logic [9:0]              center_scale_mantissa,
+  input  logic [4:0]              center_scale_exponent,
+  input  logic [3:0][24:0]        sets_difference,
+  input  logic [3:0][22:0]        sets_far_cost,
+  input  logic [3:0][4:1]         sets_far_q,
+  input  logic [1:0][22:0]        sets_edge_cost,
+  input  logic [1:0][4:1]         sets_edge_q,
+  input  logic [1:0][3:0][23:0]   sets_edge_moved,
+  output logic                    bits_valid,
+  output logic [3:0]              bits_channel,
+  output logic                    bits_first,
+  output logic                    bits_last,
+  output logic [1:0]              bits_constellation,
+  output logic [7:0][24:0]        bits_difference,
+  output logic [9:0]              bits_scale_mantissa,
+  output logic [4:0]              bits_scale_exponent
+);
+
+  `include "dm_tables.svh"
+
+  localparam logic [23:0] NONE = 24'h7fffff;
+
+  logic                     option_valid;
+  logic                     option_clk;
+  logic                     bits_clk;
+  logic [3:0]               option_channel;
+  logic                     option_first;
+  logic                     option_last;
+  logic [1:0]               option_constellation;
+  (* keep *) logic [3:0]    option_columns_on_i_copy;
+  logic [9:0]               option_scale_mantissa;
+  logic [4:0]               option_scale_exponent;
+  logic [22:0]              option_center_cost;
+  logic [3:0]               option_own;
+  logic [3:0][24:0]         option_p_difference;
+  logic [3:0][23:0]         option_center;
+  logic [1:0][3:0][23:0]    option_edge;
+  logic [3:0][23:0]         option_far;
+  logic [3:0][24:0]         q_difference;
+
+  // take the lesser of two costs
+  function automatic logic [23:0] lesser(input logic [23:0] first, input logic [23:0] second);
+    lesser = ($signed(first) <= $signed(second)) ? first : second;
+  endfunction
+
+  // register the stage valids
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      option_valid <= 1'b0;
+      bits_valid <= 1'b0;
+    end else begin
+      option_valid <= center_valid;
+      bits_valid <= option_valid;
+    end
+  end
+
+  clk_gate option_gate (
+    .clk(clk),
+    .enable(center_valid),
+    .test_enable(scan_en),
+    .gated_clk(option_clk)
+  );
+
+  clk_gate bits_gate (
+    .clk(clk),
+    .enable(option_valid),
+    .test_enable(scan_en),
+    .gated_clk(bits_clk)
+  );
+
+  always_ff @(posedge option_clk) begin
+    option_channel <= center_channel;
+    option_first <= center_first;
+    option_last <= center_last;
+    option_constellation <= center_constellation;
+    option_columns_on_i_copy <= {4{center_columns_on_i}};
+    option_scale_mantissa <= center_scale_mantissa;
+    option_scale_exponent <= center_scale_exponent;
+    option_center_cost <= center_cost;
+    option_p_difference <= sets_difference;
+  end
+
+  // gather the points of the other value of each bit of the other axis
+  // The center column moves to the nearest level of the other value. An edge column keeps its own level
+  // where that has the other value and moves otherwise. A far set counts where its level has the other
+  // value.
+  for (genvar k = 0; k < 4; k++) begin : other_axis_bit
+    logic [1:0]         constellation;
+    logic               own;
+    logic signed [4:0]  half_step;
+    logic signed [17:0] gap;
+    logic signed [22:0] product;
+    logic [3:0]         far_counts;
+    logic [23:0]        far_low;
+    logic [23:0]        far_high;
+
+    assign constellation = center_constellation;
+    assign own = LEVEL_BIT[constellation][k][center_q];
+
+    // form (h (h 2^12 - r) + 1) >>> 1 for the center column
+    assign half_step = $signed(OPPOSITE_STEP[constellation][k][center_q]);
+    assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(center_residual)));
+    assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
+
+    // mark the far sets of the other value, only for bits inside the constellation
+    for (genvar j = 0; j < 4; j++) begin : far_set
+      assign far_counts[j] = (j <= constellation) && (LEVEL_BIT[constellation][k][sets_far_q[j]] != own);
+    end
+
+    assign far_low = lesser(far_counts[0] ? 24'($signed(sets_far_cost[0])) : NONE,
+                            far_counts[1] ? 24'($signed(sets_far_cost[1])) : NONE);
+    assign far_high = lesser(far_counts[2] ? 24'($signed(sets_far_cost[2])) : NONE,
+                             far_counts[3] ? 24'($signed(sets_far_cost[3])) : NONE);
+
+    always_ff @(posedge option_clk) begin
+      option_own[k] <= own;
+      option_center[k] <= 24'($signed(center_cost)) + 24'(product >>> 1);
+      for (int side = 0; side < 2; side++) begin
+        option_edge[side][k] <= (LEVEL_BIT[constellation][k][sets_edge_q[side]] != own)
+                              ? 24'($signed(sets_edge_cost[side])) : sets_edge_moved[side][k];
+      end
+      option_far[k] <= lesser(far_low, far_high);
+    end
+  end
+
+  // take the least point of the other value and the difference E_1 - E_0 with the center
+  for (genvar k = 0; k < 4; k++) begin : other_axis_difference
+    logic [23:0] other;
+
+    assign other = lesser(lesser(option_center[k], option_edge[0][k]), lesser(option_edge[1][k], option_far[k]));
+    assign q_difference[k] = option_own[k] ? 25'($signed(option_center_cost)) - 25'($signed(other))
+                                           : 25'($signed(other)) - 25'($signed(option_center_cost));
+  end
+
+  // place the differences in label order: bit 2k is bit k of I, bit 2k + 1 bit k of Q
+  always_ff @(posedge bits_clk) begin
+    bits_channel <= option_channel;
+    bits_first <= option_first;
+    bits_last <= option_last;
+    bits_constellation <= option_constellation;
+    bits_scale_mantissa <= option_scale_mantissa;
+    bits_scale_exponent <= option_scale_exponent;
+    for (int k = 0; k < 4; k++) begin
+      bits_difference[2 * k] <= option_columns_on_i_copy[k] ? option_p_difference[k] : q_difference[k];
+      bits_difference[2 * k + 1] <= option_columns_on_i_copy[k] ? q_difference[k] : option_p_difference[k];
+    end
+  end
+
+endmodule

@@ -1,0 +1,167 @@
+// Demapper column sets of the enumerated-axis bits
+
+module dm_sets (
+  input  logic                    clk,
+  input  logic                    rst_core_n,
+  input  logic                    scan_en,
+  input  logic                    cost_valid,
+  input  logic [1:0]              cost_constellation,
+  input  logic [15:0][22:0]       cost_value,
+  input  logic [15:0][4:1]        cost_q,
+  input  logic [15:0][15:0]       cost_residual,
+  input  logic [1:0][22:0]        group_value,
+  input  logic [1:0][4:1]         group_q,
+  output logic [3:0][24:0]        sets_difference,
+  output logic [3:0][22:0]        sets_far_cost,
+  output logic [3:0][4:1]         sets_far_q,
+  output logic [1:0][22:0]        sets_edge_cost,
+  output logic [1:0][4:1]         sets_edge_q,
+  output logic [1:0][3:0][23:0]   sets_edge_moved
+);
+
+  `include "dm_tables.svh"
+
+  // A column outside the constellation reads this cost, above every cost inside it.
+  localparam logic [22:0] OUTSIDE = 23'h3fffff;
+
+  logic                     fold_valid;
+  logic                     fold_clk;
+  logic                     sets_clk;
+  (* keep *) logic [1:0][1:0] fold_constellation_copy;
+  logic [15:0][22:0]        entry_value;
+  logic [7:0][26:0]         magnitude;
+  logic [3:0][26:0]         second_fold;
+  logic [1:0][26:0]         third_fold;
+  logic [3:1][1:0][26:0]    fold_set;
+  logic [1:0][22:0]         edge_cost;
+  logic [1:0][4:1]          edge_q;
+  logic [1:0][15:0]         edge_residual;
+  logic [3:0][1:0][26:0]    bit_set;
+
+  // take the lesser of two (cost, level) entries, the first on equal costs
+  function automatic logic [26:0] least(input logic [26:0] first, input logic [26:0] second);
+    least = ($signed(first[26:4]) <= $signed(second[26:4])) ? first : second;
+  endfunction
+
+  // register the stage valid
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fold_valid <= 1'b0;
+    end else begin
+      fold_valid <= cost_valid;
+    end
+  end
+
+  clk_gate fold_gate (
+    .clk(clk),
+    .enable(cost_valid),
+    .test_enable(scan_en),
+    .gated_clk(fold_clk)
+  );
+
+  clk_gate sets_gate (
+    .clk(clk),
+    .enable(fold_valid),
+    .test_enable(scan_en),
+    .gated_clk(sets_clk)
+  );
+
+  // mark the columns outside the constellation with the highest cost
+  for (genvar column = 0; column < 16; column++) begin : column_entry
+    localparam int DISTANCE = (column < 8) ? 7 - column : column - 8;
+
+    assign entry_value[column] = (DISTANCE < (1 << cost_constellation)) ? cost_value[column] : OUTSIDE;
+  end
+
+  // fold the columns +-p into the eight magnitudes u = (|p| - 1) / 2, the negative column first
+  for (genvar u = 0; u < 8; u++) begin : magnitude_fold
+    assign magnitude[u] = least({entry_value[7 - u], cost_q[7 - u]}, {entry_value[8 + u], cost_q[8 + u]});
+  end
+
+  // fold the halves mirror-wise twice more, as the reflected Gray code repeats
+  for (genvar w = 0; w < 4; w++) begin : second_level
+    assign second_fold[w] = least(magnitude[w], magnitude[7 - w]);
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : third_level
+    assign third_fold[x] = least(second_fold[x], second_fold[3 - x]);
+  end
+
+  // keep the least entry of sets A and B of each fold level
+  always_ff @(posedge fold_clk) begin
+    fold_set[1][0] <= least(least(magnitude[0], magnitude[1]), least(magnitude[2], magnitude[3]));
+    fold_set[1][1] <= least(least(magnitude[4], magnitude[5]), least(magnitude[6], magnitude[7]));
+    fold_set[2][0] <= least(second_fold[0], second_fold[1]);
+    fold_set[2][1] <= least(second_fold[2], second_fold[3]);
+    fold_set[3][0] <= third_fold[0];
+    fold_set[3][1] <= third_fold[1];
+    fold_constellation_copy <= {2{cost_constellation}};
+  end
+
+  // keep the edge columns p = -(L - 1) and L - 1
+  always_ff @(posedge fold_clk) begin
+    edge_cost[0] <= cost_value[8 - (1 << cost_constellation)];
+    edge_q[0] <= cost_q[8 - (1 << cost_constellation)];
+    edge_residual[0] <= cost_residual[8 - (1 << cost_constellation)];
+    edge_cost[1] <= cost_value[7 + (1 << cost_constellation)];
+    edge_q[1] <= cost_q[7 + (1 << cost_constellation)];
+    edge_residual[1] <= cost_residual[7 + (1 << cost_constellation)];
+  end
+
+  // give each bit of the constellation its two sets
+  // Bit 0 splits the columns by sign, with set A on p < 0. Bit k >= 1 of a constellation of M bits per
+  // axis reads fold level k + 4 - M.
+  always_comb begin
+    bit_set[0][0] = {group_value[0], group_q[0]};
+    bit_set[0][1] = {group_value[1], group_q[1]};
+    for (int k = 1; k < 4; k++) begin
+      case (fold_constellation_copy[0])
+        2'd3: bit_set[k] = fold_set[k];
+        2'd2: bit_set[k] = (k < 3) ? fold_set[k + 1] : fold_set[3];
+        2'd1: bit_set[k] = fold_set[3];
+        default: bit_set[k] = fold_set[3];
+      endcase
+    end
+  end
+
+  // register each bit's cost difference E_1 - E_0 and its far set, the one without the center
+  for (genvar k = 0; k < 4; k++) begin : bit_minimum
+    logic signed [22:0] set_a;
+    logic signed [22:0] set_b;
+    logic               a_is_one;
+
+    assign set_a = $signed(bit_set[k][0][26:4]);
+    assign set_b = $signed(bit_set[k][1][26:4]);
+    assign a_is_one = SET_A_BIT[fold_constellation_copy[1]][k];
+
+    always_ff @(posedge sets_clk) begin
+      sets_difference[k] <= a_is_one ? 25'(set_a) - 25'(set_b) : 25'(set_b) - 25'(set_a);
+      sets_far_cost[k] <= (set_a <= set_b) ? set_b : set_a;
+      sets_far_q[k] <= (set_a <= set_b) ? bit_set[k][1][3:0] : bit_set[k][0][3:0];
+    end
+  end
+
+  // move each edge column to the nearest level of the other value of each bit
+  for (genvar side = 0; side < 2; side++) begin : edge_move
+    for (genvar k = 0; k < 4; k++) begin : edge_bit
+      logic signed [4:0]  half_step;
+      logic signed [17:0] gap;
+      logic signed [22:0] product;
+
+      // form (h (h 2^12 - r) + 1) >>> 1, which is (d (d 2^12 - 2 r) + 2^2) >>> 3 with d = 2 h
+      assign half_step = $signed(OPPOSITE_STEP[fold_constellation_copy[1]][k][edge_q[side]]);
+      assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(edge_residual[side])));
+      assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
+
+      always_ff @(posedge sets_clk) begin
+        sets_edge_moved[side][k] <= 24'($signed(edge_cost[side])) + 24'(product >>> 1);
+      end
+    end
+
+    always_ff @(posedge sets_clk) begin
+      sets_edge_cost[side] <= edge_cost[side];
+      sets_edge_q[side] <= edge_q[side];
+    end
+  end
+
+endmodule
