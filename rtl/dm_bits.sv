@@ -13,21 +13,19 @@ module dm_bits (
   input  logic [4:1]              center_q,
   input  logic [22:0]             center_cost,
   input  logic [15:0]             center_residual,
-  input  logic [9:0]              center_scale_mantissa,
+  input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
-  input  logic [3:0][24:0]        sets_difference,
+  input  logic [3:0][22:0]        sets_difference,
   input  logic [3:0][22:0]        sets_far_cost,
   input  logic [3:0][4:1]         sets_far_q,
-  input  logic [1:0][22:0]        sets_edge_cost,
-  input  logic [1:0][4:1]         sets_edge_q,
-  input  logic [1:0][3:0][23:0]   sets_edge_moved,
+  input  logic [1:0][3:0][23:0]   sets_edge_option,
   output logic                    bits_valid,
   output logic [3:0]              bits_channel,
   output logic                    bits_first,
   output logic                    bits_last,
   output logic [1:0]              bits_constellation,
-  output logic [7:0][24:0]        bits_difference,
-  output logic [9:0]              bits_scale_mantissa,
+  output logic [7:0][22:0]        bits_difference,
+  output logic [7:0]              bits_scale_mantissa,
   output logic [4:0]              bits_scale_exponent
 );
 
@@ -43,15 +41,14 @@ module dm_bits (
   logic                     option_last;
   logic [1:0]               option_constellation;
   (* keep *) logic [3:0]    option_columns_on_i_copy;
-  logic [9:0]               option_scale_mantissa;
+  logic [7:0]               option_scale_mantissa;
   logic [4:0]               option_scale_exponent;
   logic [22:0]              option_center_cost;
   logic [3:0]               option_own;
-  logic [3:0][24:0]         option_p_difference;
+  logic [3:0][22:0]         option_p_difference;
   logic [3:0][23:0]         option_center;
-  logic [1:0][3:0][23:0]    option_edge;
-  logic [3:0][23:0]         option_far;
-  logic [3:0][24:0]         q_difference;
+  logic [3:0][23:0]         option_other;
+  logic [3:0][22:0]         q_difference;
 
   // take the lesser of two costs
   function automatic logic [23:0] lesser(input logic [23:0] first, input logic [23:0] second);
@@ -96,30 +93,33 @@ module dm_bits (
   end
 
   // gather the points of the other value of each bit of the other axis
-  // The center column moves to the nearest level of the other value. An edge column keeps its own level
-  // where that has the other value and moves otherwise. A far set counts where its level has the other
-  // value.
+  // The center column moves to the nearest level of the other value, whose half step is at most 2^(3-k).
+  // The edge columns' points come chosen, and a far set counts where its level has the other value.
   for (genvar k = 0; k < 4; k++) begin : other_axis_bit
-    logic [1:0]         constellation;
-    logic               own;
-    logic signed [4:0]  half_step;
-    logic signed [17:0] gap;
-    logic signed [22:0] product;
-    logic [3:0]         far_counts;
-    logic [23:0]        far_low;
-    logic [23:0]        far_high;
+    localparam int STEP_BITS = 5 - k;
 
-    assign constellation = center_constellation;
-    assign own = LEVEL_BIT[constellation][k][center_q];
+    logic                          own;
+    logic signed [STEP_BITS - 1:0] half_step;
+    logic signed [17:0]            gap;
+    logic signed [22:0]            product;
+    logic [3:0]                    far_counts;
+    logic [23:0]                   far_low;
+    logic [23:0]                   far_high;
+
+    assign own = LEVEL_BIT[center_constellation][k][center_q];
 
     // form (h (h 2^12 - r) + 1) >>> 1 for the center column
-    assign half_step = $signed(OPPOSITE_STEP[constellation][k][center_q]);
+    assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[center_constellation][k][center_q]));
     assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(center_residual)));
     assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
 
     // mark the far sets of the other value, only for bits inside the constellation
     for (genvar j = 0; j < 4; j++) begin : far_set
-      assign far_counts[j] = (j <= constellation) && (LEVEL_BIT[constellation][k][sets_far_q[j]] != own);
+      if (j == 0) begin : first
+        assign far_counts[j] = LEVEL_BIT[center_constellation][k][sets_far_q[j]] != own;
+      end else begin : other
+        assign far_counts[j] = (j <= center_constellation) && (LEVEL_BIT[center_constellation][k][sets_far_q[j]] != own);
+      end
     end
 
     assign far_low = lesser(far_counts[0] ? 24'($signed(sets_far_cost[0])) : NONE,
@@ -130,21 +130,19 @@ module dm_bits (
     always_ff @(posedge option_clk) begin
       option_own[k] <= own;
       option_center[k] <= 24'($signed(center_cost)) + 24'(product >>> 1);
-      for (int side = 0; side < 2; side++) begin
-        option_edge[side][k] <= (LEVEL_BIT[constellation][k][sets_edge_q[side]] != own)
-                              ? 24'($signed(sets_edge_cost[side])) : sets_edge_moved[side][k];
-      end
-      option_far[k] <= lesser(far_low, far_high);
+      option_other[k] <= lesser(lesser(sets_edge_option[0][k], sets_edge_option[1][k]), lesser(far_low, far_high));
     end
   end
 
-  // take the least point of the other value and the difference E_1 - E_0 with the center
+  // take the least point of the other value and the difference (E_1 - E_0) >>> 2 with the center
   for (genvar k = 0; k < 4; k++) begin : other_axis_difference
-    logic [23:0] other;
+    logic [23:0]        other;
+    logic signed [24:0] difference;
 
-    assign other = lesser(lesser(option_center[k], option_edge[0][k]), lesser(option_edge[1][k], option_far[k]));
-    assign q_difference[k] = option_own[k] ? 25'($signed(option_center_cost)) - 25'($signed(other))
-                                           : 25'($signed(other)) - 25'($signed(option_center_cost));
+    assign other = lesser(option_center[k], option_other[k]);
+    assign difference = option_own[k] ? 25'($signed(option_center_cost)) - 25'($signed(other))
+                                      : 25'($signed(other)) - 25'($signed(option_center_cost));
+    assign q_difference[k] = difference[24:2];
   end
 
   // place the differences in label order: bit 2k is bit k of I, bit 2k + 1 bit k of Q

@@ -29,7 +29,7 @@ module dm_center (
   output logic [3:0][4:0]     terms_top_copy,
   output logic [1:0][13:0]    terms_ratio_copy,
   output logic [1:0][19:0]    terms_offset_copy,
-  output logic [9:0]          terms_scale_mantissa,
+  output logic [7:0]          terms_scale_mantissa,
   output logic [4:0]          terms_scale_exponent
 );
 
@@ -370,7 +370,7 @@ module dm_center (
                       : (rounded_offset < -21'sd524288) ? -20'sd524288
                       : rounded_offset[19:0];
 
-  // split F into a 10-bit mantissa and an exponent, e = max(0, length - 10)
+  // split F into an 8-bit mantissa and an exponent, e = max(0, length - 8)
   always_comb begin
     factor_length = 5'd0;
     for (int bit_index = 0; bit_index < 26; bit_index++) begin
@@ -380,7 +380,7 @@ module dm_center (
     end
   end
 
-  assign factor_exponent = (factor_length > 5'd10) ? factor_length - 5'd10 : 5'd0;
+  assign factor_exponent = (factor_length > 5'd8) ? factor_length - 5'd8 : 5'd0;
 
   // the largest level of the constellation, L - 1
   assign top_level = (5'd2 << divisor_constellation) - 5'd1;
@@ -391,7 +391,7 @@ module dm_center (
     terms_last <= divisor_last;
     terms_constellation <= divisor_constellation;
     terms_columns_on_i <= divisor_columns_on_i;
-    terms_scale_mantissa <= 10'(divisor_factor >> factor_exponent);
+    terms_scale_mantissa <= 8'(divisor_factor >> factor_exponent);
     terms_scale_exponent <= factor_exponent;
   end
 

@@ -9,8 +9,8 @@ module dm_llr (
   input  logic                bits_first,
   input  logic                bits_last,
   input  logic [1:0]          bits_constellation,
-  input  logic [7:0][24:0]    bits_difference,
-  input  logic [9:0]          bits_scale_mantissa,
+  input  logic [7:0][22:0]    bits_difference,
+  input  logic [7:0]          bits_scale_mantissa,
   input  logic [4:0]          bits_scale_exponent,
   output logic                llr_valid,
   output logic [3:0]          llr_chan,
@@ -30,7 +30,7 @@ module dm_llr (
   logic                   shift_last;
   logic [1:0]             shift_constellation;
   logic [7:0][11:0]       shift_value;
-  (* keep *) logic [7:0][9:0] shift_mantissa_copy;
+  (* keep *) logic [3:0][7:0] shift_mantissa_copy;
   logic [3:0]             product_channel;
   logic                   product_first;
   logic                   product_last;
@@ -71,22 +71,26 @@ module dm_llr (
     .gated_clk(llr_clk)
   );
 
-  // shift each difference right by 18 - e and saturate it to 12 bits
-  // e is at most 16, so the shift is 2 to 18. The difference fits 25 bits, and the shifted value fits 12
-  // bits exactly when its bits 24 down to 11 all equal the sign.
+  // shift each difference right by 20 - e and saturate it to 12 bits
+  // The differences come shifted by 2 already, and e is at most 18, so the shift left is 0 to 18. A
+  // shifted value fits 12 bits exactly when its bits 22 down to 11 all equal the sign.
   for (genvar b = 0; b < 8; b++) begin : shift_bit
     logic [4:0]         shift_amount;
-    logic signed [24:0] shifted;
+    logic signed [22:0] shifted;
     logic               fits;
 
     assign shift_amount = 5'd18 - bits_scale_exponent;
     assign shifted = $signed(bits_difference[b]) >>> shift_amount;
-    assign fits = shifted[24:11] == {14{shifted[24]}};
+    assign fits = shifted[22:11] == {12{shifted[22]}};
 
     always_ff @(posedge shift_clk) begin
-      shift_value[b] <= fits ? shifted[11:0] : {shifted[24], {11{!shifted[24]}}};
-      shift_mantissa_copy[b] <= bits_scale_mantissa;
+      shift_value[b] <= fits ? shifted[11:0] : {shifted[22], {11{!shifted[22]}}};
     end
+  end
+
+  // keep the mantissa in copies, one for each pair of bits
+  always_ff @(posedge shift_clk) begin
+    shift_mantissa_copy <= {4{bits_scale_mantissa}};
   end
 
   always_ff @(posedge shift_clk) begin
@@ -96,19 +100,19 @@ module dm_llr (
     shift_constellation <= bits_constellation;
   end
 
-  // scale by the mantissa f, round half up at 2^14 and saturate to 6 bits
-  // |t f| is below 2^21, so the rounded value fits 9 bits.
+  // scale by the mantissa f, round half up at 2^12 and saturate to 6 bits
+  // |t f| is below 2^19, so the rounded value fits 8 bits.
   for (genvar b = 0; b < 8; b++) begin : scale_bit
-    logic signed [22:0] product;
-    logic signed [8:0]  rounded;
+    logic signed [20:0] product;
+    logic signed [7:0]  rounded;
     logic               fits;
 
-    assign product = $signed(23'($signed(shift_value[b]))) * $signed({13'd0, shift_mantissa_copy[b]}) + 23'sd8192;
-    assign rounded = product[22:14];
-    assign fits = rounded[8:5] == {4{rounded[8]}};
+    assign product = $signed(21'($signed(shift_value[b]))) * $signed({13'd0, shift_mantissa_copy[b / 2]}) + 21'sd2048;
+    assign rounded = product[19:12];
+    assign fits = rounded[7:5] == {3{rounded[7]}};
 
     always_ff @(posedge product_clk) begin
-      product_llr[b] <= fits ? rounded[5:0] : {rounded[8], {5{!rounded[8]}}};
+      product_llr[b] <= fits ? rounded[5:0] : {rounded[7], {5{!rounded[7]}}};
     end
   end
 

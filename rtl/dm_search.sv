@@ -15,7 +15,7 @@ module dm_search (
   input  logic [3:0][4:0]     terms_top_copy,
   input  logic [1:0][13:0]    terms_ratio_copy,
   input  logic [1:0][19:0]    terms_offset_copy,
-  input  logic [9:0]          terms_scale_mantissa,
+  input  logic [7:0]          terms_scale_mantissa,
   input  logic [4:0]          terms_scale_exponent,
   output logic                cost_valid,
   output logic [1:0]          cost_constellation,
@@ -24,6 +24,7 @@ module dm_search (
   output logic [15:0][15:0]   cost_residual,
   output logic [1:0][22:0]    group_value,
   output logic [1:0][4:1]     group_q,
+  output logic [4:1]          search_q,
   output logic                center_valid,
   output logic [3:0]          center_channel,
   output logic                center_first,
@@ -33,7 +34,7 @@ module dm_search (
   output logic [4:1]          center_q,
   output logic [22:0]         center_cost,
   output logic [15:0]         center_residual,
-  output logic [9:0]          center_scale_mantissa,
+  output logic [7:0]          center_scale_mantissa,
   output logic [4:0]          center_scale_exponent
 );
 
@@ -59,14 +60,14 @@ module dm_search (
   logic signed [24:0]         offset_fourth;
   logic signed [24:0]         offset_triple;
   logic [7:0][24:0]           offset_multiple;
-  logic [9:0]                 column_scale_mantissa;
+  logic [7:0]                 column_scale_mantissa;
   logic [4:0]                 column_scale_exponent;
   logic                       cost_clk;
   logic [3:0]                 cost_channel;
   logic                       cost_first;
   logic                       cost_last;
   logic                       cost_columns_on_i;
-  logic [9:0]                 cost_scale_mantissa;
+  logic [7:0]                 cost_scale_mantissa;
   logic [4:0]                 cost_scale_exponent;
   logic [15:0]                cost_column_usable;
   logic                       group_valid;
@@ -84,7 +85,7 @@ module dm_search (
   logic [1:0][2:0]            group_index;
   logic [1:0][15:0]           group_residual;
   logic [1:0]                 group_usable;
-  logic [9:0]                 group_scale_mantissa;
+  logic [7:0]                 group_scale_mantissa;
   logic [4:0]                 group_scale_exponent;
   logic [4:1]                 best_q;
   logic [22:0]                best_cost;
@@ -345,6 +346,8 @@ module dm_search (
     best_cost = take_right ? group_value[1] : group_value[0];
     best_residual = take_right ? group_residual[1] : group_residual[0];
   end
+
+  assign search_q = best_q;
 
   // register the center's level, cost and residual
   // The column itself is not needed: the enumerated-axis bits come from the column sets.

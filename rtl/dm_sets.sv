@@ -11,12 +11,11 @@ module dm_sets (
   input  logic [15:0][15:0]       cost_residual,
   input  logic [1:0][22:0]        group_value,
   input  logic [1:0][4:1]         group_q,
-  output logic [3:0][24:0]        sets_difference,
+  input  logic [4:1]              search_q,
+  output logic [3:0][22:0]        sets_difference,
   output logic [3:0][22:0]        sets_far_cost,
   output logic [3:0][4:1]         sets_far_q,
-  output logic [1:0][22:0]        sets_edge_cost,
-  output logic [1:0][4:1]         sets_edge_q,
-  output logic [1:0][3:0][23:0]   sets_edge_moved
+  output logic [1:0][3:0][23:0]   sets_edge_option
 );
 
   `include "dm_tables.svh"
@@ -124,43 +123,52 @@ module dm_sets (
     end
   end
 
-  // register each bit's cost difference E_1 - E_0 and its far set, the one without the center
+  // register each bit's cost difference (E_1 - E_0) >>> 2 and its far set, the one without the center
+  // The LLR shift is at least 2, so the two low bits of a difference never reach an LLR.
   for (genvar k = 0; k < 4; k++) begin : bit_minimum
     logic signed [22:0] set_a;
     logic signed [22:0] set_b;
     logic               a_is_one;
+    logic signed [24:0] difference;
 
     assign set_a = $signed(bit_set[k][0][26:4]);
     assign set_b = $signed(bit_set[k][1][26:4]);
     assign a_is_one = SET_A_BIT[fold_constellation_copy[1]][k];
+    assign difference = a_is_one ? 25'(set_a) - 25'(set_b) : 25'(set_b) - 25'(set_a);
 
     always_ff @(posedge sets_clk) begin
-      sets_difference[k] <= a_is_one ? 25'(set_a) - 25'(set_b) : 25'(set_b) - 25'(set_a);
+      sets_difference[k] <= difference[24:2];
       sets_far_cost[k] <= (set_a <= set_b) ? set_b : set_a;
       sets_far_q[k] <= (set_a <= set_b) ? bit_set[k][1][3:0] : bit_set[k][0][3:0];
     end
   end
 
-  // move each edge column to the nearest level of the other value of each bit
-  for (genvar side = 0; side < 2; side++) begin : edge_move
+  // take each edge column's point of the other value of each bit
+  // An edge column keeps its own level where that has the other value of the center's bit, and moves to
+  // the nearest level of the other value otherwise. The center's level comes from the search's last
+  // comparison in this cycle. A bit's half step to the nearest level of the other value is at most 2^(3-k),
+  // so its product is 5 - k bits wide.
+  for (genvar side = 0; side < 2; side++) begin : edge_option
     for (genvar k = 0; k < 4; k++) begin : edge_bit
-      logic signed [4:0]  half_step;
-      logic signed [17:0] gap;
-      logic signed [22:0] product;
+      localparam int STEP_BITS = 5 - k;
+
+      logic                          own;
+      logic                          keeps;
+      logic signed [STEP_BITS - 1:0] half_step;
+      logic signed [17:0]            gap;
+      logic signed [22:0]            product;
 
       // form (h (h 2^12 - r) + 1) >>> 1, which is (d (d 2^12 - 2 r) + 2^2) >>> 3 with d = 2 h
-      assign half_step = $signed(OPPOSITE_STEP[fold_constellation_copy[1]][k][edge_q[side]]);
+      assign own = LEVEL_BIT[fold_constellation_copy[1]][k][search_q];
+      assign keeps = LEVEL_BIT[fold_constellation_copy[1]][k][edge_q[side]] != own;
+      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[1]][k][edge_q[side]]));
       assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(edge_residual[side])));
       assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
 
       always_ff @(posedge sets_clk) begin
-        sets_edge_moved[side][k] <= 24'($signed(edge_cost[side])) + 24'(product >>> 1);
+        sets_edge_option[side][k] <= keeps ? 24'($signed(edge_cost[side]))
+                                           : 24'($signed(edge_cost[side])) + 24'(product >>> 1);
       end
-    end
-
-    always_ff @(posedge sets_clk) begin
-      sets_edge_cost[side] <= edge_cost[side];
-      sets_edge_q[side] <= edge_q[side];
     end
   end
 

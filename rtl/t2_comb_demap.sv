@@ -152,7 +152,7 @@ module t2_comb_demap (
   logic [3:0][4:0]  terms_top_copy;
   logic [1:0][13:0] terms_ratio_copy;
   logic [1:0][19:0] terms_offset_copy;
-  logic [9:0]       terms_scale_mantissa;
+  logic [7:0]       terms_scale_mantissa;
   logic [4:0]       terms_scale_exponent;
 
   // column costs, half minima and symbol centers
@@ -163,6 +163,7 @@ module t2_comb_demap (
   logic [15:0][15:0]    cost_residual;
   logic [1:0][22:0]     group_value;
   logic [1:0][4:1]      group_q;
+  logic [4:1]           search_q;
   logic                 center_valid;
   logic [3:0]           center_channel;
   logic                 center_first;
@@ -172,16 +173,14 @@ module t2_comb_demap (
   logic [4:1]           center_q;
   logic [22:0]          center_cost;
   logic [15:0]          center_residual;
-  logic [9:0]           center_scale_mantissa;
+  logic [7:0]           center_scale_mantissa;
   logic [4:0]           center_scale_exponent;
 
   // column sets of the enumerated axis
-  logic [3:0][24:0]     sets_difference;
+  logic [3:0][22:0]     sets_difference;
   logic [3:0][22:0]     sets_far_cost;
   logic [3:0][4:1]      sets_far_q;
-  logic [1:0][22:0]     sets_edge_cost;
-  logic [1:0][4:1]      sets_edge_q;
-  logic [1:0][3:0][23:0] sets_edge_moved;
+  logic [1:0][3:0][23:0] sets_edge_option;
 
   // cost differences of every bit
   logic                 bits_valid;
@@ -189,8 +188,8 @@ module t2_comb_demap (
   logic                 bits_first;
   logic                 bits_last;
   logic [1:0]           bits_constellation;
-  logic [7:0][24:0]     bits_difference;
-  logic [9:0]           bits_scale_mantissa;
+  logic [7:0][22:0]     bits_difference;
+  logic [7:0]           bits_scale_mantissa;
   logic [4:0]           bits_scale_exponent;
 
   // synchronize the resets
@@ -488,6 +487,7 @@ module t2_comb_demap (
     .cost_residual(cost_residual),
     .group_value(group_value),
     .group_q(group_q),
+    .search_q(search_q),
     .center_valid(center_valid),
     .center_channel(center_channel),
     .center_first(center_first),
@@ -513,12 +513,11 @@ module t2_comb_demap (
     .cost_residual(cost_residual),
     .group_value(group_value),
     .group_q(group_q),
+    .search_q(search_q),
     .sets_difference(sets_difference),
     .sets_far_cost(sets_far_cost),
     .sets_far_q(sets_far_q),
-    .sets_edge_cost(sets_edge_cost),
-    .sets_edge_q(sets_edge_q),
-    .sets_edge_moved(sets_edge_moved)
+    .sets_edge_option(sets_edge_option)
   );
 
   // take the other axis's bit minima and every bit's cost difference
@@ -540,9 +539,7 @@ module t2_comb_demap (
     .sets_difference(sets_difference),
     .sets_far_cost(sets_far_cost),
     .sets_far_q(sets_far_q),
-    .sets_edge_cost(sets_edge_cost),
-    .sets_edge_q(sets_edge_q),
-    .sets_edge_moved(sets_edge_moved),
+    .sets_edge_option(sets_edge_option),
     .bits_valid(bits_valid),
     .bits_channel(bits_channel),
     .bits_first(bits_first),

@@ -23,8 +23,9 @@ MF_SINE = tuple(_round_half_up(math.sqrt(e) * s) for e, s in zip(ENERGY, SINE))
 SINE_SQUARED = tuple(_round_half_up(s * s / 256.0) for s in SINE)
 COSINE_SINE = tuple(_round_half_up(c * s / 256.0) for c, s in zip(COSINE, SINE))
 
-LLR_MANTISSA = 10
-LLR_SHIFT = 18
+LLR_MANTISSA = 8
+LLR_SHIFT = 20
+LLR_ROUND = 12
 DIFFERENCE_BITS = 12
 RESIDUAL_BITS = 16
 LLR_BITS = 8
@@ -350,10 +351,10 @@ def llr_scale(a_qq, ns):
 
 
 def llr_value(cost0, cost1, scale):
-    """One LLR: t = sat12((E_1 - E_0) >>> (18 - e)), then (t f + 2^13) >>> 14 saturated to 6 bits."""
+    """One LLR: t = sat12((E_1 - E_0) >>> (20 - e)), then (t f + 2^11) >>> 12 saturated to 6 bits."""
     f, exponent = scale
     difference = saturate((cost1 - cost0) >> (LLR_SHIFT - exponent), DIFFERENCE_BITS)
-    return saturate(round_shift(difference * f, 14), 6)
+    return saturate(round_shift(difference * f, LLR_ROUND), 6)
 
 
 def llrs_from_minima(minima, scale, on_i, m):
