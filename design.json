@@ -15,9 +15,8 @@
     "rtl/dm_qdelay.sv",
     "rtl/dm_center.sv",
     "rtl/dm_search.sv",
-    "rtl/dm_cand.sv",
-    "rtl/dm_dist.sv",
-    "rtl/dm_min.sv",
+    "rtl/dm_sets.sv",
+    "rtl/dm_bits.sv",
     "rtl/dm_llr.sv",
     "rtl/t2_comb_demap.sv"
   ],
