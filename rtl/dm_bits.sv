@@ -16,8 +16,8 @@ module dm_bits (
   input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
   input  logic [3:0][22:0]        sets_difference,
-  input  logic [3:0][22:0]        sets_far_cost,
-  input  logic [3:0][4:1]         sets_far_q,
+  input  logic [22:0]             sets_far_cost,
+  input  logic [4:1]              sets_far_q,
   input  logic [1:0][3:0][23:0]   sets_edge_option,
   output logic                    bits_valid,
   output logic [3:0]              bits_channel,
@@ -94,7 +94,8 @@ module dm_bits (
 
   // gather the points of the other value of each bit of the other axis
   // The center column moves to the nearest level of the other value, whose half step is at most 2^(3-k).
-  // The edge columns' points come chosen, and a far set counts where its level has the other value.
+  // The edge columns' points come chosen, and the best column of the other half counts where its level
+  // has the other value.
   for (genvar k = 0; k < 4; k++) begin : other_axis_bit
     localparam int STEP_BITS = 5 - k;
 
@@ -102,9 +103,7 @@ module dm_bits (
     logic signed [STEP_BITS - 1:0] half_step;
     logic signed [17:0]            gap;
     logic signed [22:0]            product;
-    logic [3:0]                    far_counts;
-    logic [23:0]                   far_low;
-    logic [23:0]                   far_high;
+    logic                          far_counts;
 
     assign own = LEVEL_BIT[center_constellation][k][center_q];
 
@@ -113,24 +112,13 @@ module dm_bits (
     assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(center_residual)));
     assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
 
-    // mark the far sets of the other value, only for bits inside the constellation
-    for (genvar j = 0; j < 4; j++) begin : far_set
-      if (j == 0) begin : first
-        assign far_counts[j] = LEVEL_BIT[center_constellation][k][sets_far_q[j]] != own;
-      end else begin : other
-        assign far_counts[j] = (j <= center_constellation) && (LEVEL_BIT[center_constellation][k][sets_far_q[j]] != own);
-      end
-    end
-
-    assign far_low = lesser(far_counts[0] ? 24'($signed(sets_far_cost[0])) : NONE,
-                            far_counts[1] ? 24'($signed(sets_far_cost[1])) : NONE);
-    assign far_high = lesser(far_counts[2] ? 24'($signed(sets_far_cost[2])) : NONE,
-                             far_counts[3] ? 24'($signed(sets_far_cost[3])) : NONE);
+    assign far_counts = LEVEL_BIT[center_constellation][k][sets_far_q] != own;
 
     always_ff @(posedge option_clk) begin
       option_own[k] <= own;
       option_center[k] <= 24'($signed(center_cost)) + 24'(product >>> 1);
-      option_other[k] <= lesser(lesser(sets_edge_option[0][k], sets_edge_option[1][k]), lesser(far_low, far_high));
+      option_other[k] <= lesser(lesser(sets_edge_option[0][k], sets_edge_option[1][k]),
+                                far_counts ? 24'($signed(sets_far_cost)) : NONE);
     end
   end
 

@@ -13,8 +13,8 @@ module dm_sets (
   input  logic [1:0][4:1]         group_q,
   input  logic [4:1]              search_q,
   output logic [3:0][22:0]        sets_difference,
-  output logic [3:0][22:0]        sets_far_cost,
-  output logic [3:0][4:1]         sets_far_q,
+  output logic [22:0]             sets_far_cost,
+  output logic [4:1]              sets_far_q,
   output logic [1:0][3:0][23:0]   sets_edge_option
 );
 
@@ -28,18 +28,18 @@ module dm_sets (
   logic                     sets_clk;
   (* keep *) logic [1:0][1:0] fold_constellation_copy;
   logic [15:0][22:0]        entry_value;
-  logic [7:0][26:0]         magnitude;
-  logic [3:0][26:0]         second_fold;
-  logic [1:0][26:0]         third_fold;
-  logic [3:1][1:0][26:0]    fold_set;
+  logic [7:0][22:0]         magnitude;
+  logic [3:0][22:0]         second_fold;
+  logic [1:0][22:0]         third_fold;
+  logic [3:1][1:0][22:0]    fold_set;
   logic [1:0][22:0]         edge_cost;
   logic [1:0][4:1]          edge_q;
   logic [1:0][15:0]         edge_residual;
-  logic [3:0][1:0][26:0]    bit_set;
+  logic [3:0][1:0][22:0]    bit_set;
 
-  // take the lesser of two (cost, level) entries, the first on equal costs
-  function automatic logic [26:0] least(input logic [26:0] first, input logic [26:0] second);
-    least = ($signed(first[26:4]) <= $signed(second[26:4])) ? first : second;
+  // take the lesser of two costs
+  function automatic logic [22:0] least(input logic [22:0] first, input logic [22:0] second);
+    least = ($signed(first) <= $signed(second)) ? first : second;
   endfunction
 
   // register the stage valid
@@ -74,7 +74,7 @@ module dm_sets (
 
   // fold the columns +-p into the eight magnitudes u = (|p| - 1) / 2, the negative column first
   for (genvar u = 0; u < 8; u++) begin : magnitude_fold
-    assign magnitude[u] = least({entry_value[7 - u], cost_q[7 - u]}, {entry_value[8 + u], cost_q[8 + u]});
+    assign magnitude[u] = least(entry_value[7 - u], entry_value[8 + u]);
   end
 
   // fold the halves mirror-wise twice more, as the reflected Gray code repeats
@@ -111,8 +111,8 @@ module dm_sets (
   // Bit 0 splits the columns by sign, with set A on p < 0. Bit k >= 1 of a constellation of M bits per
   // axis reads fold level k + 4 - M.
   always_comb begin
-    bit_set[0][0] = {group_value[0], group_q[0]};
-    bit_set[0][1] = {group_value[1], group_q[1]};
+    bit_set[0][0] = group_value[0];
+    bit_set[0][1] = group_value[1];
     for (int k = 1; k < 4; k++) begin
       case (fold_constellation_copy[0])
         2'd3: bit_set[k] = fold_set[k];
@@ -123,7 +123,7 @@ module dm_sets (
     end
   end
 
-  // register each bit's cost difference (E_1 - E_0) >>> 2 and its far set, the one without the center
+  // register each bit's cost difference (E_1 - E_0) >>> 2
   // The LLR shift is at least 2, so the two low bits of a difference never reach an LLR.
   for (genvar k = 0; k < 4; k++) begin : bit_minimum
     logic signed [22:0] set_a;
@@ -131,16 +131,20 @@ module dm_sets (
     logic               a_is_one;
     logic signed [24:0] difference;
 
-    assign set_a = $signed(bit_set[k][0][26:4]);
-    assign set_b = $signed(bit_set[k][1][26:4]);
+    assign set_a = $signed(bit_set[k][0]);
+    assign set_b = $signed(bit_set[k][1]);
     assign a_is_one = SET_A_BIT[fold_constellation_copy[1]][k];
     assign difference = a_is_one ? 25'(set_a) - 25'(set_b) : 25'(set_b) - 25'(set_a);
 
     always_ff @(posedge sets_clk) begin
       sets_difference[k] <= difference[24:2];
-      sets_far_cost[k] <= (set_a <= set_b) ? set_b : set_a;
-      sets_far_q[k] <= (set_a <= set_b) ? bit_set[k][1][3:0] : bit_set[k][0][3:0];
     end
+  end
+
+  // register the best column of the half without the center, the far set of bit 0
+  always_ff @(posedge sets_clk) begin
+    sets_far_cost <= ($signed(group_value[0]) <= $signed(group_value[1])) ? group_value[1] : group_value[0];
+    sets_far_q <= ($signed(group_value[0]) <= $signed(group_value[1])) ? group_q[1] : group_q[0];
   end
 
   // take each edge column's point of the other value of each bit

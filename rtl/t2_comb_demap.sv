@@ -178,8 +178,8 @@ module t2_comb_demap (
 
   // column sets of the enumerated axis
   logic [3:0][22:0]     sets_difference;
-  logic [3:0][22:0]     sets_far_cost;
-  logic [3:0][4:1]      sets_far_q;
+  logic [22:0]          sets_far_cost;
+  logic [4:1]           sets_far_q;
   logic [1:0][3:0][23:0] sets_edge_option;
 
   // cost differences of every bit

@@ -311,19 +311,19 @@ def bit_minima(columns, centre_column, m):
     An enumerated-axis bit takes the least cost of its two column sets. A bit on the other axis q compares
     the centre with the best of these points of the other value: the centre column at the nearest level of
     that value, both edge columns at their own level or, where that has the centre's value, at the nearest
-    level of the other value, and the far set minimum of each enumerated-axis bit where its level has the
-    other value. Returns {("p" or "q", k): (E0, E1)}.
+    level of the other value, and the best column of the other half (the far set of bit 0) where its level
+    has the other value. Returns {("p" or "q", k): (E0, E1)}.
     """
     top = LEVELS[m] - 1
     bits = BITS_PER_AXIS[m]
     sets = set_minima(columns, m)
     minima = {}
-    far = []
     for k in range(bits):
         set_a, set_b = sets[k]
         a_value = level_bit(-1, k, m)
         minima["p", k] = (set_a[0], set_b[0]) if a_value == 0 else (set_b[0], set_a[0])
-        far.append(set_b if set_a[0] <= set_b[0] else set_a)
+    half_a, half_b = sets[0]
+    far_cost, far_q = half_b if half_a[0] <= half_b[0] else half_a
 
     p0, q0, e0, r0 = centre_column
     edges = [next(column for column in columns if column[0] == edge) for edge in (-top, top)]
@@ -333,9 +333,8 @@ def bit_minima(columns, centre_column, m):
         for p, q, cost, residual in edges:
             level = q if level_bit(q, k, m) != own else opposite_level(q, k, m)
             options.append(level_move(cost, q, residual, level))
-        for cost, q in far:
-            if level_bit(q, k, m) != own:
-                options.append(cost)
+        if level_bit(far_q, k, m) != own:
+            options.append(far_cost)
         other = min(options)
         minima["q", k] = (e0, other) if own == 0 else (other, e0)
     return minima
