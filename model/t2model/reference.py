@@ -1,4 +1,5 @@
 # Floating-point max-log reference for the demapper
+import functools
 import math
 
 import numpy as np
@@ -15,14 +16,17 @@ def rotation(m):
     return nm.COSINE[m] / 4096.0, nm.SINE[m] / 4096.0
 
 
+@functools.cache
 def grid_points(m):
-    """Every point (a, b) of the constellation and its label, as arrays."""
+    """Every point (a, b) of the constellation and its label, as arrays (shared, not to be changed)."""
     top = nm.LEVELS[m] - 1
     levels = np.arange(-top, top + 1, 2)
     a, b = np.meshgrid(levels, levels, indexing="ij")
     a = a.ravel()
     b = b.ravel()
     labels = np.array([nm.point_label(int(x), int(z), m) for x, z in zip(a, b)])
+    for array in (a, b, labels):
+        array.flags.writeable = False
     return a, b, labels
 
 
@@ -65,14 +69,6 @@ def exhaustive(y_i, g_i, y_q, g_q, m, ns):
     return float_llrs(metrics, labels, ns, m), (int(a[best]), int(b[best])), metrics
 
 
-def over_lanes(lane_list, y_i, g_i, y_q, g_q, m, ns):
-    """Max-log LLRs over the valid lanes only, in floating point."""
-    a = np.array([lane[0] for lane in lane_list if lane[2]])
-    b = np.array([lane[1] for lane in lane_list if lane[2]])
-    labels = np.array([lane[3] for lane in lane_list if lane[2]])
-    return float_llrs(float_metric(a, b, y_i, g_i, y_q, g_q, m), labels, ns, m)
-
-
 def received(rng, m, g_i, g_q, variance):
     """A random point of constellation m at gains (g_I, g_Q), with noise of variance g v on each y."""
     top = nm.LEVELS[m] - 1
@@ -92,16 +88,53 @@ def noise_scale(m, variance):
     return max(1, min(255, round(65536.0 / (nm.ENERGY[m] * variance))))
 
 
-def compare(demapper, m, g_i, g_q, variance, symbols, seed):
-    """Figures of one grid point: symbols, centre misses, sign faults, worst lane error, exhaustive |LLR| >= 4.
+def level_steps(centre, point, on_i):
+    """Level steps (dp, dq) from the centre to a point, on the enumerated axis p and the other axis q."""
+    step_a = (point[0] - centre[0]) // 2
+    step_b = (point[1] - centre[1]) // 2
+    return (step_a, step_b) if on_i else (step_b, step_a)
 
-    It also counts the used bits (b < 2M) and those whose |LLR| is more than 2 steps above the exhaustive one.
+
+def step_group(step, axis):
+    """Group of a level step: 0 or not on p; 0, 1 or more than 1 in magnitude on q."""
+    if step == 0:
+        return f"d{axis}=0"
+    if axis == "p":
+        return "dp!=0"
+    return "|dq|=1" if abs(step) == 1 else "|dq|>1"
+
+
+def bit_kind(stages, bit, metrics, m):
+    """Kind of an overstated bit: its axis, and the steps to the nearest point of the other bit value.
+
+    The axis is p when the bit belongs to the enumerated axis, q otherwise. The point is the exhaustive
+    search's best point whose label bit differs from that of the demapper's centre. Only the stages
+    'centre' and 'terms' are read, so any demapper with the same keys can be measured.
+    """
+    on_i = stages["terms"]["columns_on_i"]
+    a, b, labels = grid_points(m)
+    centre = stages["centre"]
+    centre_index = int(np.flatnonzero((a == centre[0]) & (b == centre[1]))[0])
+    other = ((labels >> bit) & 1) != ((labels[centre_index] >> bit) & 1)
+    index = int(np.flatnonzero(other)[np.argmin(metrics[other])])
+    dp, dq = level_steps(centre, (int(a[index]), int(b[index])), on_i)
+    axis = "p" if (bit % 2 == 0) == on_i else "q"
+    return axis, step_group(dp, "p"), step_group(dq, "q")
+
+
+def compare(demapper, m, g_i, g_q, variance, symbols, seed, kinds=None):
+    """Figures of one grid point: symbols, centre misses, sign faults, exhaustive |LLR| >= 4, used bits.
+
+    It counts the used bits (b < 2M) whose |LLR| is more than 2 steps above the exhaustive one (overstated)
+    and more than 2 steps below it (understated). With a dictionary kinds, it also adds each overstated
+    bit to kinds[bit_kind(...)].
     """
     rng = np.random.default_rng(seed)
     ns = noise_scale(m, variance)
     used = 2 * nm.BITS_PER_AXIS[m]
-    figures = {"symbols": 0, "centre_miss": 0, "sign_fault": 0, "strong_bits": 0, "lane_error": 0,
-               "lane_error_over_1": 0, "used_bits": 0, "overstated": 0}
+    a, b, labels = grid_points(m)
+    figures = {"symbols": 0, "centre_miss": 0, "sign_fault": 0, "strong_bits": 0, "used_bits": 0,
+               "overstated": 0, "understated": 0}
     for _ in range(symbols):
         sent, y_i, y_q = received(rng, m, g_i, g_q, variance)
         stages = demapper.demap_stages(y_i, g_i, y_q, g_q, m, ns)
@@ -109,14 +142,21 @@ def compare(demapper, m, g_i, g_q, variance, symbols, seed):
         figures["symbols"] += 1
 
         # the centre counts as the nearest point when no point is nearer
-        a, b, labels = grid_points(m)
         centre_index = int(np.flatnonzero((a == stages["centre"][0]) & (b == stages["centre"][1]))[0])
         if metrics[centre_index] > metrics.min() + 1e-9 * max(1.0, abs(metrics.min())):
             figures["centre_miss"] += 1
 
-        # count bits more than 2 steps stronger than the exhaustive search
+        # count bits more than 2 steps above or below the exhaustive search
         figures["used_bits"] += used
-        figures["overstated"] += sum(abs(x) - abs(z) > 2 for x, z in zip(stages["llr"][:used], reference[:used]))
+        for bit in range(used):
+            excess = abs(stages["llr"][bit]) - abs(reference[bit])
+            if excess > 2:
+                figures["overstated"] += 1
+                if kinds is not None:
+                    kind = bit_kind(stages, bit, metrics, m)
+                    kinds[kind] = kinds.get(kind, 0) + 1
+            elif excess < -2:
+                figures["understated"] += 1
 
         # strong bits keep their sign
         for bit in range(used):
@@ -124,12 +164,6 @@ def compare(demapper, m, g_i, g_q, variance, symbols, seed):
                 figures["strong_bits"] += 1
                 if stages["llr"][bit] == 0 or (stages["llr"][bit] > 0) != (reference[bit] > 0):
                     figures["sign_fault"] += 1
-
-        # the fixed-point lanes against the same lanes in floating point
-        lane_reference = over_lanes(stages["lanes"], y_i, g_i, y_q, g_q, m, ns)
-        error = max(abs(x - z) for x, z in zip(stages["llr"][:used], lane_reference[:used]))
-        figures["lane_error"] = max(figures["lane_error"], error)
-        figures["lane_error_over_1"] += error > 1
     return figures
 
 

@@ -1,4 +1,6 @@
-# Overstated LLRs against the exhaustive search
+# Overstated and understated LLRs against the exhaustive search
+import numpy as np
+
 import centre_report
 from t2model import numerics as nm
 from t2model import reference
@@ -15,13 +17,24 @@ class Stronger:
         for bit, steps in self.raise_by.items():
             magnitude = max(0, abs(llrs[bit]) + steps)
             llrs[bit] = magnitude if llrs[bit] >= 0 else -magnitude
-        a, b, labels = reference.grid_points(m)
-        lanes = [(int(x), int(z), True, int(label)) for x, z, label in zip(a, b, labels)]
-        return {"centre": best, "llr": llrs, "lanes": lanes}
+        return {"centre": best, "llr": llrs, "terms": {"columns_on_i": g_q >= g_i}}
 
 
-def compare(raise_by, m, symbols=4):
-    return reference.compare(Stronger(raise_by), m, 1000, 1000, reference.variance_for(1000, 12.0), symbols, 7)
+def compare(raise_by, m, symbols=4, kinds=None):
+    return reference.compare(Stronger(raise_by), m, 1000, 1000, reference.variance_for(1000, 12.0), symbols, 7,
+                             kinds)
+
+
+def compare_llrs(m, symbols=4):
+    """The exhaustive LLRs of the symbols that compare() draws."""
+    rng = np.random.default_rng(7)
+    variance = reference.variance_for(1000, 12.0)
+    ns = reference.noise_scale(m, variance)
+    llrs = []
+    for _ in range(symbols):
+        sent, y_i, y_q = reference.received(rng, m, 1000, 1000, variance)
+        llrs.append(reference.exhaustive(y_i, 1000, y_q, 1000, m, ns)[0])
+    return llrs
 
 
 def test_exhaustive_llrs_are_not_overstated():
@@ -41,6 +54,18 @@ def test_two_steps_stronger_or_weaker_bits_are_not_counted():
     assert compare({0: 2, 1: 2}, 0)["overstated"] == 0
     assert compare({0: -3, 1: -5}, 0)["overstated"] == 0
     assert compare({0: 3, 1: -3}, 0)["overstated"] == 4
+    assert compare({0: -2, 1: 2}, 0)["understated"] == 0
+
+
+def test_weaker_bits_count_as_understated():
+    # an exhaustive |LLR| of 3 or more lowered by 3 counts; a lower one reaches 0 first and does not
+    figures = compare({0: -3, 1: -5}, 0)
+    reference_llrs = compare_llrs(0)
+    assert figures["understated"] == sum(abs(llrs[0]) >= 3 for llrs in reference_llrs) + sum(
+        abs(llrs[1]) >= 3 for llrs in reference_llrs)
+    assert figures["understated"] > 0
+    assert compare({0: 3, 1: -3}, 0)["understated"] == sum(abs(llrs[1]) >= 3 for llrs in reference_llrs)
+
 
 
 def test_only_used_bits_count():
@@ -67,3 +92,32 @@ def test_report_counts_faded_grid_points_apart():
     assert columns["overstated"] == 150
     assert columns["faded_overstated_%"] == "50.000"
     assert columns["faded_overstated"] == 60
+    assert columns["understated"] == 0
+
+
+def test_kinds_split_the_overstated_bits():
+    # equal gains put the columns on I, so bit 0 (I) is on p and bit 1 (Q) on q; in QPSK the point of the
+    # other value of an I bit is one level step away on I and none on Q
+    kinds = {}
+    figures = compare({0: 3, 1: 3}, 0, kinds=kinds)
+    assert sum(kinds.values()) == figures["overstated"] == 8
+    assert kinds == {("p", "dp!=0", "dq=0"): 4, ("q", "dp=0", "|dq|=1"): 4}
+
+
+def test_kind_groups_of_level_steps():
+    assert [reference.step_group(step, "p") for step in (0, 1, -3)] == ["dp=0", "dp!=0", "dp!=0"]
+    assert [reference.step_group(step, "q") for step in (0, -1, 1, 2, -5)] == [
+        "dq=0", "|dq|=1", "|dq|=1", "|dq|>1", "|dq|>1"]
+    # level steps are on p and q: with the columns on Q, p is the b level
+    assert reference.level_steps((1, 3), (-3, 5), True) == (-2, 1)
+    assert reference.level_steps((1, 3), (-3, 5), False) == (1, -2)
+
+
+def test_report_kinds_name_the_faded_class():
+    kinds = {}
+    total, worst_points = centre_report.constellation_figures(Stronger({1: 3}), 0, 1, kinds)
+    assert sum(kinds.values()) == total["overstated"] == 150
+    assert sum(count for key, count in kinds.items() if key[0] == "0-2") == total["faded_overstated"] == 60
+    assert {key[0] for key in kinds} == {"0-2", "other"}
+    rows = centre_report.kind_rows(0, kinds, total)
+    assert sum(kind_row[5] for kind_row in rows) == 150
