@@ -111,3 +111,12 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 932,297
+   * - `r11 <r11_lane_magnitudes.rst>`_
+     - release 1.2's model, commit ad64c23: the cause of 1.1's overstated LLRs and the new figures
+     - the model only, no RTL, synthesis or layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
