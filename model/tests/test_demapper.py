@@ -4,6 +4,7 @@ import math
 import numpy as np
 import pytest
 
+import centre_report
 from t2model import numerics as nm
 from t2model import reference
 from t2model import signals
@@ -39,26 +40,65 @@ def test_noiseless_points_decode():
                 assert stages["llr"][2 * nm.BITS_PER_AXIS[m]:] == [0] * (8 - 2 * nm.BITS_PER_AXIS[m])
 
 
-def test_every_bit_has_both_values_for_every_centre():
+def random_columns(rng, m):
+    """Columns of a random symbol of constellation m at random gains, and its centre column."""
+    a, b = signals.random_point(rng, m)
+    g_i, g_q = (int(gain) for gain in rng.integers(0, 4096, 2))
+    noise = rng.normal(0.0, 60.0, 2)
+    y_i, y_q = received(a, b, m, g_i, g_q, noise[0], noise[1])
+    stages = nm.demap_stages(y_i, g_i, y_q, g_q, m, 100)
+    return stages, next(column for column in stages["columns"] if column[0] == stages["centre"][
+        0 if stages["terms"]["columns_on_i"] else 1])
+
+
+def test_enumerated_axis_bits_take_the_least_column_of_each_value():
+    # a bit on p compares the least column cost among the columns whose level has bit 0 with that of bit 1
+    rng = np.random.default_rng(5)
     for m in range(4):
         top = nm.LEVELS[m] - 1
-        used = 2 * nm.BITS_PER_AXIS[m]
-        for a0 in range(-top, top + 1, 2):
-            for b0 in range(-top, top + 1, 2):
-                lane_list = nm.lanes(a0, b0, m)
-                assert len(lane_list) == nm.LANES
-                assert sum(valid for a, b, valid, label in lane_list) == 1 + used
-                for bit in range(used):
-                    values = {(label >> bit) & 1 for a, b, valid, label in lane_list if valid}
-                    assert values == {0, 1}
+        for trial in range(300):
+            stages, centre_column = random_columns(rng, m)
+            valid = [column for column in stages["columns"] if abs(column[0]) <= top]
+            for k in range(nm.BITS_PER_AXIS[m]):
+                least = tuple(min(column[2] for column in valid if nm.level_bit(column[0], k, m) == value)
+                              for value in (0, 1))
+                assert stages["minima"]["p", k] == least
 
 
-def test_opposite_lane_is_nearest_level_with_other_bit():
+def test_other_axis_bits_compare_the_centre_with_points_of_the_other_value():
+    # a bit on q keeps the centre's cost for the centre's value; the other value's cost is that of a point
+    # of the other value, moved from its column's best row, and never below the centre's
+    rng = np.random.default_rng(6)
+    for m in range(4):
+        top = nm.LEVELS[m] - 1
+        for trial in range(300):
+            stages, centre_column = random_columns(rng, m)
+            p0, q0, e0, r0 = centre_column
+            for k in range(nm.BITS_PER_AXIS[m]):
+                own = nm.level_bit(q0, k, m)
+                other = stages["minima"]["q", k][1 - own]
+                assert stages["minima"]["q", k][own] == e0
+                points = [nm.level_move(cost, q, residual, level)
+                          for p, q, cost, residual in stages["columns"] if abs(p) <= top
+                          for level in range(-top, top + 1, 2) if nm.level_bit(level, k, m) != own]
+                assert other in points
+                assert other >= e0
+
+
+def test_opposite_level_is_nearest_level_with_other_bit():
     # 16-QAM levels 3, 1, -1, -3 carry Gray labels 00, 01, 11, 10
     assert [nm.point_label(a, 3, 1) & 0b101 for a in (3, 1, -1, -3)] == [0b000, 0b100, 0b101, 0b001]
-    lane_list = nm.lanes(1, 3, 1)
-    assert [lane[:2] for lane in lane_list[:5]] == [(1, 3), (-1, 3), (3, 3), (1, 3), (1, 3)]
-    assert [lane[2] for lane in lane_list] == [True, True, True, False, False, True, True, False, False]
+    assert [nm.level_bit(a, 0, 1) for a in (3, 1, -1, -3)] == [0, 0, 1, 1]
+    assert [nm.opposite_level(1, k, 1) for k in (0, 1)] == [-1, 3]
+    assert [nm.opposite_level(3, k, 1) for k in (0, 1)] == [-1, 1]
+    for m in range(4):
+        top = nm.LEVELS[m] - 1
+        for a in range(-top, top + 1, 2):
+            for k in range(nm.BITS_PER_AXIS[m]):
+                other = nm.opposite_level(a, k, m)
+                assert nm.level_bit(other, k, m) != nm.level_bit(a, k, m)
+                assert all(abs(level - a) > abs(other - a) for level in range(-top, top + 1, 2)
+                           if level != other and nm.level_bit(level, k, m) != nm.level_bit(a, k, m))
 
 
 def test_metric_equals_weighted_squared_error():
@@ -97,6 +137,7 @@ def test_weighting_decides_llr_signs():
 
 
 def test_llr_grows_linearly_with_gain():
+    # the costs are divided by A_qq, so their differences stay as the gain grows, and the LLRs grow with it
     m = 2
     for offset in ((0.21, -0.13), (-0.35, 0.08), (0.05, 0.4)):
         x_i, x_q = signals.unit_point(3, -5, m)
@@ -106,16 +147,14 @@ def test_llr_grows_linearly_with_gain():
         for gain in (500, 1000, 2000, 4000):
             y_i = round(gain * x_i)
             y_q = round(gain * x_q)
-            stages = nm.demap_stages(y_i, gain, y_q, gain, m, 16)
-            differences = [stages["tmin1"][b] - stages["tmin0"][b] for b in range(6)]
+            minima = nm.demap_stages(y_i, gain, y_q, gain, m, 16)["minima"]
+            differences = [minima[key][1] - minima[key][0] for key in sorted(minima)]
             if previous is not None:
                 for now, before in zip(differences, previous):
-                    if max(abs(now), abs(before)) >= nm.T_MAX:
-                        continue
-                    assert abs(now - 2 * before) <= 0.04 * abs(now) + 4
+                    assert abs(now - before) <= 0.01 * abs(now) + 40
             previous = differences
 
-        # LLRs follow the same ratio before saturation
+        # LLRs double with the gain before saturation
         low = nm.demap_symbol(round(500 * x_i), 500, round(500 * x_q), 500, m, 40)
         high = nm.demap_symbol(round(1000 * x_i), 1000, round(1000 * x_q), 1000, m, 40)
         for small, large in zip(low[:6], high[:6]):
@@ -124,7 +163,7 @@ def test_llr_grows_linearly_with_gain():
 
 
 @pytest.mark.parametrize("m, snr_db", [(0, 3.0), (1, 10.0), (2, 16.0), (3, 22.0)])
-def test_lanes_match_exhaustive_search(m, snr_db, record_property):
+def test_llrs_match_exhaustive_search(m, snr_db, record_property):
     rng = np.random.default_rng(10 + m)
     trials = 1500
     same_sign = 0
@@ -163,14 +202,13 @@ def test_unequal_gain_centre(record_property):
     record_property("best", best)
     print(f"y=({y_i}, {y_q}) centre {stages['centre']} best {best} model {stages['llr'][:4]} search {search[:4]}")
     assert stages["centre"] == best
-    lane_points = [lane[:2] for lane in stages["lanes"] if lane[2]]
-    assert best in lane_points
     for bit in range(4):
         if abs(search[bit]) >= 4:
             assert sign(stages["llr"][bit]) == sign(search[bit])
-    # the sign bits no longer saturate; they read 6 and -9 where the exhaustive search reads 0, because each
-    # opposite lane keeps the other axis at the centre's level
-    assert stages["llr"][:2] == [6, -9]
+    # release 1.1's lanes read 6 and -9 for the sign bits, where the exhaustive search reads 0, because each
+    # opposite lane kept the other axis at the centre's level; the column costs find the other points
+    assert all(abs(abs(x) - abs(z)) <= 2 for x, z in zip(stages["llr"][:4], search[:4]))
+    assert [abs(x) for x in stages["llr"][:2]] != [6, 9]
 
 
 def test_points_far_outside_keep_the_nearest_centre():
@@ -207,27 +245,16 @@ def test_sweep_past_the_edges():
                             assert sign(stages["llr"][bit]) == sign(search[bit])
 
 
-# Centre and LLR signs against the exhaustive search over the whole grid of gains and noise
+# Centre, LLR signs and LLR magnitudes against the exhaustive search over the whole grid of gains and noise
 CENTRE_SYMBOLS = 1000
 CENTRE_EQUAL_SHARE = 0.999
-
-
-def grid_figures(m, symbols):
-    total = {"symbols": 0, "centre_miss": 0, "sign_fault": 0, "strong_bits": 0, "lane_error": 0,
-             "lane_error_over_1": 0}
-    for pair_index, (g_i, g_q) in enumerate(reference.gain_pairs()):
-        for snr_index, snr in enumerate(reference.SNR_DB):
-            variance = reference.variance_for(max(g_i, g_q), snr)
-            seed = 1000 * m + 10 * pair_index + snr_index
-            figures = reference.compare(nm, m, g_i, g_q, variance, symbols, seed)
-            for key in total:
-                total[key] = max(total[key], figures[key]) if key == "lane_error" else total[key] + figures[key]
-    return total
+OVERSTATED_SHARE = 0.01
+UNDERSTATED_SHARE = 0.01
 
 
 @pytest.fixture(scope="module")
 def grid():
-    return {m: grid_figures(m, CENTRE_SYMBOLS) for m in range(4)}
+    return {m: centre_report.constellation_figures(nm, m, CENTRE_SYMBOLS)[0] for m in range(4)}
 
 
 @pytest.mark.parametrize("m", range(4))
@@ -240,8 +267,28 @@ def test_strong_bits_keep_their_sign(grid, m, record_property):
 
 
 @pytest.mark.parametrize("m", range(4))
-def test_lanes_within_one_step_of_floating_point(grid, m):
-    assert grid[m]["lane_error"] <= 1
+def test_few_bits_overstated(grid, m, record_property):
+    # used bits more than 2 steps above the exhaustive |LLR|, over the grid and at faded gains 0 to 2
+    figures = grid[m]
+    share = figures["overstated"] / figures["used_bits"]
+    faded = figures["faded_overstated"] / figures["faded_used_bits"]
+    record_property("overstated_share", share)
+    record_property("faded_overstated_share", faded)
+    print(f"m={m}: {100 * share:.3f} % overstated, {100 * faded:.3f} % at faded gains")
+    assert share <= OVERSTATED_SHARE
+    assert faded <= OVERSTATED_SHARE
+
+
+@pytest.mark.parametrize("m", range(4))
+def test_few_bits_understated(grid, m, record_property):
+    # used bits more than 2 steps below the exhaustive |LLR|, over the grid and at faded gains 0 to 2
+    figures = grid[m]
+    share = figures["understated"] / figures["used_bits"]
+    faded = figures["faded_understated"] / figures["faded_used_bits"]
+    record_property("understated_share", share)
+    print(f"m={m}: {100 * share:.3f} % understated, {100 * faded:.3f} % at faded gains")
+    assert share <= UNDERSTATED_SHARE
+    assert faded <= UNDERSTATED_SHARE
 
 
 CENTRE_MISSES = {1: "99.80 % of centres equal the nearest point", 2: "98.84 %", 3: "97.58 %"}

@@ -212,10 +212,17 @@ def test_intermediates_fit_their_formats():
             assert fits((q << 12) - 2 * q_star, 20, True)
             assert fits(cost, 23, True)
             assert abs(q) <= top
-        scaled = stages["scaled"]
-        assert fits(scaled[0], 13, False) and fits(scaled[1], 13, False) and fits(scaled[2], 13, True)
-        assert fits(scaled[3], 19, True) and fits(scaled[4], 19, True)
-        assert fits(stages["slope"][0], 21, True) and fits(stages["slope"][1], 21, True)
+        for p, q, cost, residual in stages["columns"]:
+            assert fits(residual, 16, True)
+            if cost is None:
+                continue
+            for level in range(-top, top + 1, 2):
+                assert fits(nm.level_move(cost, q, residual, level), 23, True)
+        for cost0, cost1 in stages["minima"].values():
+            assert fits(cost0, 23, True) and fits(cost1, 23, True)
+        f, exponent = stages["scale"]
+        assert fits(f, 10, False)
+        assert 0 <= exponent <= 16
 
 
 def test_ratio_never_exceeds_one_and_a_rounding():
@@ -227,17 +234,130 @@ def test_ratio_never_exceeds_one_and_a_rounding():
 
 
 def test_llr_rounds_and_saturates():
-    assert nm.llr_value(0, 4) == 1
-    assert nm.llr_value(0, 3) == 0
-    assert nm.llr_value(4, 0) == 0
-    assert nm.llr_value(5, 0) == -1
-    assert nm.llr_value(0, nm.T_MAX) == 31
-    assert nm.llr_value(nm.T_MAX, nm.T_MIN) == -32
+    # the difference is shifted by 18 - e without rounding, then t f is rounded at 2^14
+    scale = (512, 16)
+    assert nm.llr_value(0, 64, scale) == 1
+    assert nm.llr_value(0, 63, scale) == 0
+    assert nm.llr_value(64, 0, scale) == 0
+    assert nm.llr_value(65, 0, scale) == -1
+    assert nm.llr_value(0, 67, scale) == 1
+    assert nm.llr_value(1, 0, scale) == 0
+    assert nm.llr_value(0, 96, scale) == 1
+    assert nm.llr_value(0, 95, scale) == 1
+    assert nm.llr_value(0, 32 * 8 * 4, (1023, 16)) == 16
+    assert nm.llr_value(0, 5 << 18, (819, 0)) == 0
+    assert nm.llr_value(0, 10 << 18, (819, 0)) == 0
+    assert nm.llr_value(0, 11 << 18, (819, 0)) == 1
 
 
-def test_lane_step_saturates_with_its_sign():
-    assert nm.lane_step(2, 0, 1 << 22) == nm.T_MIN
-    assert nm.lane_step(-2, 0, 1 << 22) == nm.T_MAX
-    assert nm.lane_step(30, 32767, 0) == nm.T_MAX
-    assert nm.lane_step(2, 1000, 500) == (2 * (2 * 1000 - 1000) + 64) >> 7
-    assert nm.lane_step(2, 1000, 532) == (2 * (2 * 1000 - 1064) + 64) >> 7
+def test_llr_saturates_the_difference_and_the_llr():
+    # t saturates at 12 bits before the product: 2047 8 and -2048 8 round to 1 and -1
+    assert nm.llr_value(0, 1 << 30, (8, 16)) == 1
+    assert nm.llr_value(1 << 30, 0, (8, 16)) == -1
+    assert nm.llr_value(0, 2047 << 2, (8, 16)) == 1
+    assert nm.llr_value(0, 2048 << 2, (8, 16)) == 1
+    # the LLR saturates at 6 bits
+    assert nm.llr_value(0, 1 << 30, (1023, 16)) == 31
+    assert nm.llr_value(1 << 30, 0, (1023, 16)) == -32
+    assert nm.llr_value(0, 31 * 16 * 4 + 32, (1024, 16)) == 31
+    assert nm.llr_value(0, 64 * 16 * 4, (1024, 16)) == 31
+
+
+def test_difference_saturation_never_changes_the_llr():
+    # t saturates only where the LLR saturates too (specification, section LLR)
+    for y_i, g_i, y_q, g_q, m, ns in extreme_symbols():
+        stages = nm.demap_stages(y_i, g_i, y_q, g_q, m, ns)
+        f, exponent = stages["scale"]
+        for cost0, cost1 in stages["minima"].values():
+            wide = (cost1 - cost0) >> (nm.LLR_SHIFT - exponent)
+            assert nm.llr_value(cost0, cost1, stages["scale"]) == nm.saturate(nm.round_shift(wide * f, 14), 6)
+            if wide != nm.saturate(wide, nm.DIFFERENCE_BITS):
+                assert exponent >= 7 and f >= 512
+
+
+def test_llr_scale_keeps_ten_bits():
+    assert nm.llr_scale(0, 1) == (1, 0)
+    assert nm.llr_scale(1023, 1) == (1023, 0)
+    assert nm.llr_scale(1024, 1) == (512, 1)
+    assert nm.llr_scale(262080, 255) == ((262080 * 255) >> 16, 16)
+    for a_qq in (1, 3, 319, 4096, 65535, 262080):
+        for ns in (1, 2, 100, 129, 255):
+            f, exponent = nm.llr_scale(a_qq, ns)
+            assert f < 1 << nm.LLR_MANTISSA
+            assert f << exponent <= a_qq * ns < (f + 1) << exponent
+            assert exponent == 0 or f >= 1 << (nm.LLR_MANTISSA - 1)
+
+
+def random_columns(draw, m):
+    """Sixteen columns (p, q, E, r) with random costs, many of them equal; E is None outside."""
+    top = nm.LEVELS[m] - 1
+    columns = []
+    for p in nm.column_levels():
+        q = 2 * draw.randint(0, top) - top
+        cost = draw.randint(-6, 6) if draw.random() < 0.5 else draw.randint(-(1 << 22), (1 << 22) - 1)
+        columns.append((p, q, cost if abs(p) <= top else None, 0))
+    return columns
+
+
+def test_set_minima_equal_the_least_cost_of_each_label_value():
+    # the folds of the reflected Gray code give each bit the same minima as a plain split by label bit;
+    # set A holds the columns whose level has the label bit of p = -1
+    import random
+    draw = random.Random(7)
+    for m in range(4):
+        top = nm.LEVELS[m] - 1
+        for trial in range(2000):
+            columns = random_columns(draw, m)
+            sets = nm.set_minima(columns, m)
+            assert sorted(sets) == list(range(nm.BITS_PER_AXIS[m]))
+            for k in range(nm.BITS_PER_AXIS[m]):
+                a_value = nm.level_bit(-1, k, m)
+                for entry, value in zip(sets[k], (a_value, 1 - a_value)):
+                    members = [(cost, q) for p, q, cost, r in columns
+                               if abs(p) <= top and nm.level_bit(p, k, m) == value]
+                    assert entry[0] == min(cost for cost, q in members)
+                    assert entry in members
+
+
+def test_set_minima_keep_the_first_of_equal_costs():
+    # every column at cost 0: bit 0's sets keep the column nearest -15 of each sign, p = -15 and p = 1
+    m = 3
+    columns = [(p, (p + 17) // 2 % 16 * 2 - 15, 0, 0) for p in nm.column_levels()]
+    sets = nm.set_minima(columns, m)
+    assert sets[0] == ((0, columns[0][1]), (0, columns[8][1]))
+
+
+def test_level_move_equals_the_cost_at_the_other_level():
+    # E + (d (d 2^12 - 2 r) + 2^2) >>> 3 against the column cost formed at the other level from scratch:
+    # d (d 2^12 - 2 r) is a multiple of 4, so the two roundings at 2^3 agree when d r / 2 is even and the
+    # move reads one more than the cost from scratch otherwise; a saturated residual is left out
+    draw = np.random.default_rng(12)
+    exact = 0
+    moves = 0
+    for trial in range(3000):
+        m = int(draw.integers(0, 4))
+        top = nm.LEVELS[m] - 1
+        g_i, g_q = (int(gain) for gain in draw.integers(0, 4096, 2))
+        y_i, y_q = (int(value) for value in draw.integers(-8192, 8192, 2))
+        matrix = nm.gain_matrix(g_i, g_q, m)
+        terms = nm.search_terms(matrix, nm.matched_filter(y_i, y_q, m), g_i, g_q)
+        for p, q, cost, residual in nm.search_columns(terms, m):
+            if cost is None:
+                continue
+            q_star = terms["eta"] - terms["kappa"] * p
+            if residual != q_star - (q << nm.SEARCH_FRACTION):
+                continue
+            for level in range(-top, top + 1, 2):
+                scratch = level * ((level << 12) - 2 * q_star) + terms["ratio"] * p * p - 2 * terms["offset"] * p
+                scratch = nm.round_shift(scratch, nm.COST_SHIFT)
+                moved = nm.level_move(cost, q, residual, level)
+                if (level - q) // 2 * residual % 2 == 0:
+                    assert moved == scratch
+                else:
+                    assert 0 <= moved - scratch <= 1
+                exact += moved == scratch
+                moves += 1
+                if level == q:
+                    assert moved == scratch
+    print(f"{exact} of {moves} moves equal the cost from scratch")
+    assert exact > 0.4 * moves
