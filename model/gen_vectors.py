@@ -1110,28 +1110,21 @@ KAPPA_PRODUCT_SYMBOLS = (
 )
 ETA_PRODUCT_SYMBOLS = ((0, 1, -30, 32, 2), (-49, 51, 4, 6, 1), (97, 61, 1, 1, 3))
 
-# 256-QAM symbols in which lane 5 of dm_llr (the Q lane of Gray bit 0) comes before lane 2 (the I lane of
-# Gray bit 1) and both have T below 0, at the noise scale 255. They catch the mutant of the draw with seed
-# 2 that inverts lane 5's membership of the 0-set of LLR set 1 where it may beat lane 2: lane 5 is in the
-# 1-set there, so the changed logic lets it beat lane 2, the 0-set has no first lane, its minimum reads 0
-# instead of -1, and the set's LLR moves from 0 to -1. The center is (13, 15). Lane 5 (level 13 on Q) is
-# -5: the 7-bit reciprocal reads A_qq a little low, so the row search rounds q*(13) just below 14 up to
-# 15. Lane 2 (level 11 on I) is -1: the columns 11 and 13 lie within the rounding of the column costs and
-# of the scaled terms. Found by a search over gains and received values built around these two near ties.
-LANE_ORDER_SYMBOLS = ((1150, 1343, 3186, 2820, 3), (354, 403, 3212, 2839, 3), (729, 845, 3390, 2998, 3))
+# 256-QAM symbols at the noise scale 255 whose centre (13, 15) lies on the edge of a row: the 7-bit
+# reciprocal reads A_qq a little low, so the row search rounds q*(13), just below 14, up to 15, with a
+# residual near -2^12, and the columns 11 and 13 lie within one step of cost. Release 1.1 added them for a
+# mutant of its lane unit; they keep a level move from the end of the residual's rounding range and a near
+# tie of two columns in the vectors. Found by a search over gains and received values around these ties.
+ROW_EDGE_SYMBOLS = ((1150, 1343, 3186, 2820, 3), (354, 403, 3212, 2839, 3), (729, 845, 3390, 2998, 3))
 
 # the base configuration with channel 3, which carries the symbols above, at the largest noise scale
-LANE_ORDER = [(m, miso, 255 if channel == 3 else ns) for channel, (m, miso, ns) in enumerate(BASE)]
+LARGEST_NOISE_SCALE = [(m, miso, 255 if channel == 3 else ns) for channel, (m, miso, ns) in enumerate(BASE)]
 
-# 256-QAM symbols at the base noise scale 129 in which lane 2 of dm_llr (the I lane of Gray bit 1) is the
-# only least member of the 0-set of LLR set 6 (Gray bit 3 of I). They catch the mutant of the configured
-# draw that holds lane 2's first_zero there at 0: the 0-set then has no first lane, its minimum reads 0
-# instead of -1, and the set's LLR falls by one (27 to 26, 28 to 27 and 25 to 24). The columns are on Q, so
-# the center's I level is the row search's rounding of q*, which the 7-bit reciprocal puts on the other side
-# of 4 from the exact row minimum (4.0007 against 3.9876, 3.9990 against 4.0122, 3.9973 against 4.0121).
-# Lane 2 then lies on the nearer level with T = -1, and the 1-set's minimum is lane 4 at level -1 with T of
-# 211, 219 or 195, each 3 modulo 8, so that the -1 moves the rounding of the LLR.
-FIRST_ZERO_SYMBOLS = ((277, 1128, 994, 1027, 3), (395, 1154, -426, 767, 3), (252, 1027, 378, 382, 3))
+# 256-QAM symbols at the base noise scale 129 with the columns on Q, in which the row search's rounding of
+# q* puts the centre's I level on the other side of 4 from the exact row minimum (4.0007 against 3.9876,
+# 3.9990 against 4.0122, 3.9973 against 4.0121), so that the centre's residual lies near 2^12 or -2^12.
+# Release 1.1 added them for a mutant of its lane unit.
+ROW_SIDE_SYMBOLS = ((277, 1128, 994, 1027, 3), (395, 1154, -426, 767, 3), (252, 1027, 378, 382, 3))
 
 # Symbols at the base noise scales in which the least cost of the columns p = 1 and 3 and that of p = 5
 # and 7 are equal and even, or the second is one below an odd first. They catch the mutant of the
@@ -1164,7 +1157,7 @@ def mutant_cases(rng):
 
     The estimate sub-stream's own fifth live range and its range wider than 511, each of which restarts both
     sub-streams (pair_errors has them on the cell sub-stream), then the symbols above at the base noise
-    scales and the lane-order group last at its own.
+    scales and the row-edge group last at the largest noise scale.
     """
     driver = Driver()
     start(driver, BASE)
@@ -1196,15 +1189,15 @@ def mutant_cases(rng):
 
     # the symbols
     lanes = Lanes()
-    lanes.ret.extend(symbol_blocks(KAPPA_PRODUCT_SYMBOLS + ETA_PRODUCT_SYMBOLS + FIRST_ZERO_SYMBOLS
+    lanes.ret.extend(symbol_blocks(KAPPA_PRODUCT_SYMBOLS + ETA_PRODUCT_SYMBOLS + ROW_SIDE_SYMBOLS
                                    + COLUMN_TIE_SYMBOLS))
     read_flags(driver, lanes)
 
-    # the lane-order symbols at the noise scale 255
-    load(driver, LANE_ORDER)
+    # the row-edge symbols at the noise scale 255
+    load(driver, LARGEST_NOISE_SCALE)
     lanes = Lanes()
-    lanes.ret.extend(symbol_blocks(LANE_ORDER_SYMBOLS))
-    read_flags(driver, lanes, LANE_ORDER)
+    lanes.ret.extend(symbol_blocks(ROW_EDGE_SYMBOLS))
+    read_flags(driver, lanes, LARGEST_NOISE_SCALE)
     return driver
 
 

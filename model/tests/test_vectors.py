@@ -79,51 +79,48 @@ def test_committed_vectors_match_generator(tmp_path):
                 assert (tmp_path / f"{name}{suffix}").read_text() == (CASES / f"{name}{suffix}").read_text()
 
 
-def test_lane_order_symbols_put_lane_5_before_lane_2():
-    """The symbols stay what the mutant_cases comment says they are.
+def exact_row(stages, p):
+    """q*(p) = (Y_q - A_pq p) / A_qq in floating point, from the rounded A and Y."""
+    a_aa, a_bb, a_ab = stages["matrix"]
+    y_a, y_b = stages["filtered"]
+    a_qq, y_q = (a_bb, y_b) if stages["terms"]["columns_on_i"] else (a_aa, y_a)
+    return (y_q - a_ab * p) / a_qq
 
-    In the model's lane order, dm_llr's lane 2 (I, Gray bit 1) is lane 3 and its lane 5 (Q, Gray bit 0) is
-    lane 8. Label bit 7 is Gray bit 0 of Q, LLR set 1 of dm_llr.
-    """
-    assert gen_vectors.LANE_ORDER[3] == (3, 1, 255)
-    for y_i, g_i, y_q, g_q, m in gen_vectors.LANE_ORDER_SYMBOLS:
+
+def test_row_edge_symbols_round_the_row_of_column_13_up():
+    """The symbols stay what the mutant_cases comment says they are."""
+    assert gen_vectors.LARGEST_NOISE_SCALE[3] == (3, 1, 255)
+    for y_i, g_i, y_q, g_q, m in gen_vectors.ROW_EDGE_SYMBOLS:
         stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, 255)
-        values = stages["values"]
+        columns = {column[0]: column for column in stages["columns"]}
+        terms = stages["terms"]
+        assert terms["columns_on_i"]
         assert stages["centre"] == (13, 15)
-        assert values[8] < values[3] < 0
-        assert stages["tmin0"][7] == values[3]
-        assert stages["llr"][7] != numerics.llr_value(0, stages["tmin1"][7])
+        assert terms["eta"] - 13 * terms["kappa"] >= 14 << 12
+        assert exact_row(stages, 13) < 14
+        assert -(1 << 12) <= columns[13][3] < -4000
+        assert 0 < columns[11][2] - columns[13][2] <= 1
 
 
-def test_first_zero_symbols_leave_lane_2_alone_least_in_the_0_set():
-    """The symbols stay what the mutant_cases comment says they are.
-
-    In the model's lane order, dm_llr's lane 2 (I, Gray bit 1) is lane 3. Label bit 0 is Gray bit 3 of I,
-    LLR set 6 of dm_llr.
-    """
+def test_row_side_symbols_put_the_centre_across_level_4():
+    """The symbols stay what the mutant_cases comment says they are."""
     ns = gen_vectors.BASE[3][2]
     assert gen_vectors.BASE[3][0] == 3
-    for y_i, g_i, y_q, g_q, m in gen_vectors.FIRST_ZERO_SYMBOLS:
+    for y_i, g_i, y_q, g_q, m in gen_vectors.ROW_SIDE_SYMBOLS:
         stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, ns)
-        values = stages["values"]
         assert not stages["terms"]["columns_on_i"]
-        assert stages["centre"][0] in (3, 5)
-        lane_list = stages["lanes"]
-        zero_set = [k for k, (a, b, valid, label) in enumerate(lane_list) if valid and not label & 1]
-        assert 3 in zero_set
-        assert values[3] == -1
-        assert all(values[k] > values[3] for k in zero_set if k != 3)
-        assert stages["llr"][0] != numerics.llr_value(0, stages["tmin1"][0])
+        a0, b0 = stages["centre"]
+        assert a0 in (3, 5)
+        assert (exact_row(stages, b0) < 4) == (a0 == 5)
+        column = next(column for column in stages["columns"] if column[0] == b0)
+        assert abs(column[3]) > 4000
 
 
-def llrs_at_centre(y_i, g_i, y_q, g_q, m, ns, centre):
-    """The LLRs that the lanes around a given center give."""
-    matrix = numerics.gain_matrix(g_i, g_q, m)
-    filtered = numerics.matched_filter(y_i, y_q, m)
-    lane_list = numerics.lanes(*centre, m)
-    scaled = numerics.scale_terms(matrix, filtered, ns)
-    values = numerics.lane_values(lane_list, centre, scaled, numerics.gradient(centre, scaled))
-    return numerics.llrs_from_minima(*numerics.minimum_trees(values, lane_list), m)
+def llrs_at_centre(stages, m, p):
+    """The LLRs that the column costs give around the centre column p."""
+    centre_column = next(column for column in stages["columns"] if column[0] == p)
+    minima = numerics.bit_minima(stages["columns"], centre_column, m)
+    return numerics.llrs_from_minima(minima, stages["scale"], stages["terms"]["columns_on_i"], m)
 
 
 def test_column_tie_symbols_move_the_centre_with_bit_0_of_the_left_cost_inverted():
@@ -147,9 +144,8 @@ def test_column_tie_symbols_move_the_centre_with_bit_0_of_the_left_cost_inverted
         taken, moved = (right, left) if right_cost < left_cost else (left, right)
         q = costs[taken][0]
         assert stages["centre"] == ((taken, q) if terms["columns_on_i"] else (q, taken))
-        q = costs[moved][0]
-        moved_centre = (moved, q) if terms["columns_on_i"] else (q, moved)
-        assert llrs_at_centre(y_i, g_i, y_q, g_q, m, ns, moved_centre) != stages["llr"]
+        assert llrs_at_centre(stages, m, taken) == stages["llr"]
+        assert llrs_at_centre(stages, m, moved) != stages["llr"]
 
 
 def marked_and_listed(name):
@@ -171,3 +167,21 @@ def test_marked_lines_match_the_fault_list(name):
 def test_fault_list_one_line_late_is_seen():
     marked, listed = marked_and_listed("stored_faults_unlisted")
     assert marked != listed
+
+
+def test_deep_fade_fades_either_component_in_every_constellation(monkeypatch):
+    # count the symbols that the model demaps with one gain at 0 to 2 and the other at 1,500 or more
+    faded = {}
+    demap = numerics.demap_symbol
+
+    def counting(y_i, g_i, y_q, g_q, m, ns):
+        if max(g_i, g_q) >= 1500 and min(g_i, g_q) <= 2:
+            key = (m, "I" if g_i <= 2 else "Q")
+            faded[key] = faded.get(key, 0) + 1
+        return demap(y_i, g_i, y_q, g_q, m, ns)
+
+    monkeypatch.setattr(numerics, "demap_symbol", counting)
+    gen_vectors.generate("deep_fade")
+    print(sorted(faded.items()))
+    assert set(faded) == {(m, axis) for m in range(4) for axis in ("I", "Q")}
+    assert min(faded.values()) >= 150
