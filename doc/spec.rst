@@ -5,8 +5,8 @@ t2_comb_demap specification
 The t2_comb_demap block is the MISO Alamouti combiner and rotated-constellation soft demapper of a
 twelve-channel DVB-T2 headend monitoring receiver. It is one flat block on IHP SG13G2 at 120 MHz, with five
 two-port 512x32 SRAMs. The plan of about 32,000 standard cells was corrected after the first synthesis to
-about 64,000 (run r01), because the candidate rule below fixes K at nine lanes, and is now the measured
-count by unit in section Sizes and margins.
+about 64,000 (run r01), because the candidate rule of release 1.0 fixed K at nine lanes, and is now the
+measured count by unit in section Sizes and margins.
 
 The RTL of release 1.1 is frozen at commit 9ac2063, as that of release 1.0 was at commit 7d150ee. A later
 change of the RTL cites the report, review case or failing test that asks for it.
@@ -496,65 +496,146 @@ sign-off runs give the figures of each run.
 Candidate set
 -------------
 
-The demapper uses K = 9 lanes: the center point, and for each label bit the nearest level on that bit's axis
-whose bit has the opposite value. Every bit therefore has candidates of both values, and no LLR saturates
-for want of a candidate. K is fixed by this rule (one center plus eight bits).
+The LLRs come from the costs that the center search has already formed: each column at its own best row, and a
+few columns moved to another row. For each bit the demapper takes the least cost of its candidates with the
+bit 0 and that with the bit 1, and the LLR is their difference scaled by A_qq ns. Every bit has candidates of
+both values, so no LLR saturates for want of a candidate, and the candidate of the other value may differ from
+the center on both axes, as the nearest point of the other value does where one component is faded.
 
 A level a has the index j(a) = (L-1-a)/2, so index 0 is the most positive level, and the Gray label
-gr(j) = j ^ (j >> 1) of M bits. For axis bit k (k = 0 is the label's MSB), OPP(j, k) is the nearest index
-whose label differs from gr(j) in bit M-1-k. For a Gray code there is never a tie.
+gr(j) = j ^ (j >> 1) of M bits. Label bit k of a level (k = 0 is the label's MSB) is bit M-1-k of gr(j(a)).
+For axis bit k, OPP(a, k) is the nearest level whose label bit k differs from that of level a. For a Gray
+code there is never a tie.
+
+The label of a point (a, b) has the even bits from the I axis and the odd bits from the Q axis, MSB first.
+Bit 2i is bit M-1-i of gr(j(a)) and bit 2i+1 is bit M-1-i of gr(j(b)), for i = 0 to M-1. As an example,
+the 16-QAM levels 3, 1, -1 and -3 carry the axis labels 00, 01, 11 and 10, so OPP(3, 0) = -1 and
+OPP(3, 1) = 1.
+
+The bits of the enumerated axis p and those of the other axis q take their candidates differently. A bit
+on p splits the columns by its value, and a bit on q moves points of the center's column and of a few other
+columns to a row of the other value.
+
+Bit minima
+----------
+
+Residual and level move. Each column keeps, besides q(p) and E(p), the residual of its row, with 12
+fractional bits:
+
+.. code-block:: text
+
+   r(p)          = sat16(qs(p) - q(p) 2^12)
+   move(p, l)    = E(p) + ((d (d 2^12 - 2 r(p)) + 2^2) >>> 3),    d = l - q(p)
+
+move(p, l) is the cost of column p at level l. The product d (d 2^12 - 2 r) is a multiple of 4, so the move
+equals the cost formed at level l from the formula of E(p) where d r / 2 is even, and is one more where it is
+odd. Where r saturates (a clamped row far from qs), the move is no longer that cost.
+
+Bits on p. Each valid column p enters as the pair c(p) = (E(p), q(p)); an invalid column enters as none. The
+lesser of two pairs x and y is x where y is none or E_x <= E_y, else y, so that it keeps the first on equal
+costs. Bit 0 splits the columns by sign. Bits 1 and up depend on \|p| only, and the columns are folded,
++-p first, then the halves mirror-wise, which is how a reflected Gray code repeats:
+
+.. code-block:: text
+
+   A_0 = lesser of c(-15), c(-13), ..., c(-1), in this order       B_0 = the same over c(1), c(3), ..., c(15)
+   m1(u) = lesser(c(-(2u+1)), c(2u+1))      u = 0 to 7
+   m2(w) = lesser(m1(w), m1(7-w))           w = 0 to 3
+   m3(x) = lesser(m2(x), m2(3-x))           x = 0, 1
+
+Bit k >= 1 takes the fold level l = k + 4 - M: at level 1, A_k is the lesser of m1(0) to m1(3) and B_k of
+m1(4) to m1(7); at level 2, A_k of m2(0), m2(1) and B_k of m2(2), m2(3); at level 3, A_k = m3(0) and
+B_k = m3(1). The sets hold these columns:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 20 12 34 34
 
-   * - Lane
-     - Point (a, b)
-   * - 0
-     - (a0, b0)
-   * - 1 + k
-     - (L-1-2 OPP(j(a0), k), b0), for k = 0 to 3
-   * - 5 + k
-     - (a0, L-1-2 OPP(j(b0), k)), for k = 0 to 3
+   * - Constellation
+     - Bit k
+     - A_k holds
+     - B_k holds
+   * - all
+     - 0
+     - p < 0
+     - p > 0
+   * - 16-QAM
+     - 1
+     - \|p| = 1
+     - \|p| = 3
+   * - 64-QAM
+     - 1
+     - \|p| = 1, 3
+     - \|p| = 5, 7
+   * - 64-QAM
+     - 2
+     - \|p| = 1, 7
+     - \|p| = 3, 5
+   * - 256-QAM
+     - 1
+     - \|p| = 1, 3, 5, 7
+     - \|p| = 9, 11, 13, 15
+   * - 256-QAM
+     - 2
+     - \|p| = 1, 3, 13, 15
+     - \|p| = 5, 7, 9, 11
+   * - 256-QAM
+     - 3
+     - \|p| = 1, 7, 9, 15
+     - \|p| = 3, 5, 11, 13
 
-Lanes with k >= M are invalid and take no part in the minimum trees. Only the set of valid lanes affects
-the result, so the RTL may number the lanes in another order. The label of a lane (a, b) has the
-even bits from the I axis and the odd bits from the Q axis, MSB first. Bit 2i is bit M-1-i of gr(j(a)) and
-bit 2i+1 is bit M-1-i of gr(j(b)), for i = 0 to M-1. As an example, the 16-QAM levels 3, 1, -1 and -3 carry
-the axis labels 00, 01, 11 and 10, so the center level 3 gets the opposite levels -1 for its MSB and 1 for
-its LSB.
+A_k holds p = -1, so its label bit k is that of level -1: 1 for k = 0 and 1, and 0 for k >= 2. B_k has the
+other value. The bit's minima are the costs of the two sets: (E0, E1) = (E of A_k, E of B_k) where A_k's
+value is 0, and the reverse where it is 1. The far set minimum far_k is the one of A_k and B_k with the
+larger cost, B_k on equal costs; it keeps its row q.
 
-Lane metric
------------
+Bits on q. The center is column p0 at row q0 with cost E_c = E(p0). For bit k of the q axis, let v be
+label bit k of q0. The minimum of the value v is E_c. The minimum of the other value is the least of these
+options:
 
-Each lane differs from the center (a0, b0) on one axis, by an even step delta. Then
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-.. code-block:: text
+   * - Option
+     - Cost
+   * - The center's column
+     - move(p0, OPP(q0, k))
+   * - Each edge column p = -(L-1) and p = L-1
+     - E(p) where label bit k of q(p) is not v, else move(p, OPP(q(p), k))
+   * - Each far set minimum far_j, j = 0 to M-1
+     - its E where label bit k of its row is not v; no option otherwise
 
-   M(a0 + delta, b0) - M(a0, b0) = delta (delta A_aa - 2 P_a),   P = Y - A s0
-
-and likewise on Q with A_bb and P_b. The noise scale ns enters once per symbol: A and Y are scaled and
-rounded at 2^13, so one LLR step is 2^10 in the scaled units before the lanes round T at 2^7, and the
-lanes need no further product by ns.
-
-.. code-block:: text
-
-   A'  = (A ns + 2^12) >>> 13     (A'_aa, A'_bb, A'_ab)      Y' = (Y ns + 2^12) >>> 13
-   P'_a = Y'_a - a0 A'_aa - b0 A'_ab                         P'_b = Y'_b - a0 A'_ab - b0 A'_bb
-   inner = sat19(delta A' - 2 P')                            T = sat10((delta inner + 2^6) >>> 7)
-
-The center's T is 0. One LLR step is 2^3 in T. Saturating inner at 19 bits keeps T saturated with its
-sign, because \|delta| >= 2.
-
-For each bit b from 0 to 7 and each value v, Tmin_v[b] is the minimum of T over the valid lanes (the center
-included) whose label has bit b equal to v. For b < 2M neither set is ever empty.
+Every option is a point whose label bit k differs from v, so the other value always has a candidate: at least
+the center's column. The order of the options does not matter, because only the least cost is kept.
 
 LLR
 ---
 
-For b < 2M, llr_b = sat6((Tmin_1[b] - Tmin_0[b] + 2^2) >>> 3), clamped to [-32, 31]. For b >= 2M,
-llr_b = 0. A positive LLR means that bit 0 is more likely. One LLR step is one nat of the max-log metric
-when ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before.
+The costs are the metric divided by A_qq, with 9 fractional bits, so the demapper scales their differences by
+the divisor of the search and the noise scale, F = max(A_qq, 1) ns (at most 26 bits). F is held as a 10-bit
+mantissa f and an exponent e, without rounding:
+
+.. code-block:: text
+
+   e      = max(0, bits(F) - 10)          f = F >>> e                       (f < 2^10, e = 0 to 16)
+   t_b    = sat12((E1_b - E0_b) >>> (18 - e))
+   llr_b  = sat6((t_b f + 2^13) >>> 14)
+
+bits(F) is the position of F's leading one plus one. The shift of the difference is arithmetic and does not
+round. The LLR is about (E1 - E0) F / 2^32, and one LLR step is one nat of the max-log metric when
+ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before. With
+ns = 0 every LLR is 0. Saturating t at 12 bits never changes the LLR: the minima fit 23 bits (section
+Fixed-point formats), so t saturates only for e >= 7, where f >= 512 and \|t| f >= 2047 x 512 saturates
+the LLR, as the unsaturated t would.
+
+llr_b is bit b's LLR for b < 2M, where bit 2k is bit k of I and bit 2k+1 bit k of Q, that is bit k of p
+or of q as the columns lie. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely.
+
+Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.575, 0.700
+and 0.351 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
+\|LLR|, none of them at the faded gains 0 to 2, and 0.001 % of 256-QAM's more than 2 steps below it (run
+r11). With release 1.1's lanes the first share was 25.3, 24.5, 16.7 and 7.8 %.
 
 Fixed-point formats
 ===================
@@ -616,36 +697,36 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - q 2^12 - 2 qs
      - signed 20
      - Full precision.
-   * - q, a0, b0, lane levels
+   * - q, a0, b0, moved levels
      - signed 5
      - Clamp to the constellation.
    * - E
      - signed 23
      - Round at 2^3, always fits.
-   * - A'_aa, A'_bb
-     - unsigned 13
-     - Round at 2^13, always fits (largest 8,158).
-   * - A'_ab
-     - signed 13
-     - Round at 2^13, always fits.
-   * - Y'_a, Y'_b
-     - signed 19
-     - Round at 2^13, always fits (largest 225,667).
-   * - P'_a, P'_b
-     - signed 21
-     - Full precision.
-   * - inner
-     - signed 19
+   * - r
+     - signed 16
      - Saturate.
-   * - T, Tmin
-     - signed 10
-     - Round at 2^7, saturate.
-   * - Tmin_1 - Tmin_0
-     - signed 11
+   * - move(p, l), the minima E0 and E1
+     - signed 23
+     - Round the move at 2^3. Fits over the ends of the input ranges (model tests).
+   * - F = max(A_qq, 1) ns
+     - unsigned 26
+     - Full precision (largest 66,830,400).
+   * - f, e
+     - unsigned 10, 0 to 16
+     - Truncate F to its 10 leading bits.
+   * - E1 - E0
+     - signed 24
+     - Full precision.
+   * - t
+     - signed 12
+     - Shift by 18 - e without rounding, saturate.
+   * - t f
+     - signed 22
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^3, saturate.
+     - Round at 2^14, saturate.
 
 Pipelines
 =========
@@ -1201,26 +1282,29 @@ search.
    * - test_numerics
      - Half-up rounding and saturation at every narrowing, the rotation and metric constants against their
        formulas, the reciprocal table's range, divisor normalization for every width, the gain matrix, the
-       widths of every intermediate over the ends of the input ranges, lane saturation with its sign, and the
-       LLR word layout.
+       widths of every intermediate over the ends of the input ranges, the column sets' folds against plain
+       minima by label bit, the level move against the cost formed from scratch, the LLR scale, the
+       difference's truncation and saturation, the LLR's rounding and saturation, and the LLR word layout.
    * - test_combiner
      - MISO and single-site pairs recover their symbols, the site averages, and a large channel gives the
        scaled point.
    * - test_demapper
-     - Noiseless points decode to their labels, every bit has both values for every center, the opposite
-       lanes, the metric against the weighted squared error, LLR signs under unequal gains, LLR growth with
-       gain, and agreement with an exhaustive search over the whole constellation.
+     - Noiseless points decode to their labels, each bit's minima from the column costs (the column sets on
+       p, the center and points of the other value on q), the opposite levels, the metric against the
+       weighted squared error, LLR signs under unequal gains, LLR growth with gain, and agreement with an
+       exhaustive search over the whole constellation.
    * - test_unequal_gain_centre
      - The second review's deep-fade case: the center is the nearest point and no strong bit changes sign.
-   * - Exhaustive comparison (test_strong_bits_keep_their_sign, test_lanes_within_one_step_of_floating_point,
-       test_centre_is_nearest_point)
+   * - Exhaustive comparison (test_strong_bits_keep_their_sign, test_few_bits_overstated,
+       test_few_bits_understated, test_centre_is_nearest_point)
      - Against a floating-point max-log search over all L x L points with the same metric scaling, noise
        scale and 6-bit saturation: gain ratios g_I : g_Q from 1 : 1 to 1 : 4095 and the mirror with gains
        2, 1 and 0 on the faded side, at strong gains of 4,095 and 700, five noise levels (strong-component
        SNR 30 to 6 dB), 1,000 symbols per grid point from fixed seeds. No bit whose exhaustive LLR has
-       magnitude 4 or more may come out with the other sign or 0; the fixed-point LLRs must lie within one
-       step of the same lanes in floating point; the center must be the nearest point in at least 99.9 % of
-       the symbols, which 16-QAM, 64-QAM and 256-QAM miss (expected failures, section Center search
+       magnitude 4 or more may come out with the other sign or 0; at most 1 % of the used bits may have a
+       magnitude more than 2 steps above the exhaustive one, over the grid and at the faded gains 0 to 2,
+       and at most 1 % more than 2 steps below it; the center must be the nearest point in at least 99.9 %
+       of the symbols, which 16-QAM, 64-QAM and 256-QAM miss (expected failures, section Center search
        accuracy).
 
 The model check of the pair buffer's ordering rules, section Model check of the ordering rules, runs
