@@ -206,9 +206,9 @@ def test_unequal_gain_centre(record_property):
         if abs(search[bit]) >= 4:
             assert sign(stages["llr"][bit]) == sign(search[bit])
     # release 1.1's lanes read 6 and -9 for the sign bits, where the exhaustive search reads 0, because each
-    # opposite lane kept the other axis at the centre's level; the column costs find the other points
-    assert all(abs(abs(x) - abs(z)) <= 2 for x, z in zip(stages["llr"][:4], search[:4]))
-    assert [abs(x) for x in stages["llr"][:2]] != [6, 9]
+    # opposite lane kept the other axis at the centre's level; the column costs find the other points, and
+    # all four LLRs now equal the exhaustive search's
+    assert stages["llr"][:4] == search[:4] == [0, 0, 1, -12]
 
 
 def test_points_far_outside_keep_the_nearest_centre():
