@@ -15,7 +15,6 @@ module dm_bits (
   input  logic [15:0]             center_residual,
   input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
-  input  logic [3:0][22:0]        sets_difference,
   input  logic [22:0]             sets_far_cost,
   input  logic [4:1]              sets_far_q,
   input  logic [1:0][3:0][23:0]   sets_edge_option,
@@ -24,7 +23,8 @@ module dm_bits (
   output logic                    bits_first,
   output logic                    bits_last,
   output logic [1:0]              bits_constellation,
-  output logic [7:0][22:0]        bits_difference,
+  output logic                    bits_columns_on_i,
+  output logic [3:0][22:0]        bits_difference,
   output logic [7:0]              bits_scale_mantissa,
   output logic [4:0]              bits_scale_exponent
 );
@@ -40,12 +40,11 @@ module dm_bits (
   logic                     option_first;
   logic                     option_last;
   logic [1:0]               option_constellation;
-  (* keep *) logic [3:0]    option_columns_on_i_copy;
+  logic                     option_columns_on_i;
   logic [7:0]               option_scale_mantissa;
   logic [4:0]               option_scale_exponent;
   logic [22:0]              option_center_cost;
   logic [3:0]               option_own;
-  logic [3:0][22:0]         option_p_difference;
   logic [3:0][23:0]         option_center;
   logic [3:0][23:0]         option_other;
   logic [3:0][22:0]         q_difference;
@@ -85,11 +84,10 @@ module dm_bits (
     option_first <= center_first;
     option_last <= center_last;
     option_constellation <= center_constellation;
-    option_columns_on_i_copy <= {4{center_columns_on_i}};
+    option_columns_on_i <= center_columns_on_i;
     option_scale_mantissa <= center_scale_mantissa;
     option_scale_exponent <= center_scale_exponent;
     option_center_cost <= center_cost;
-    option_p_difference <= sets_difference;
   end
 
   // gather the points of the other value of each bit of the other axis
@@ -133,18 +131,16 @@ module dm_bits (
     assign q_difference[k] = difference[24:2];
   end
 
-  // place the differences in label order: bit 2k is bit k of I, bit 2k + 1 bit k of Q
+  // register the differences of the other axis's bits
   always_ff @(posedge bits_clk) begin
     bits_channel <= option_channel;
     bits_first <= option_first;
     bits_last <= option_last;
     bits_constellation <= option_constellation;
+    bits_columns_on_i <= option_columns_on_i;
     bits_scale_mantissa <= option_scale_mantissa;
     bits_scale_exponent <= option_scale_exponent;
-    for (int k = 0; k < 4; k++) begin
-      bits_difference[2 * k] <= option_columns_on_i_copy[k] ? option_p_difference[k] : q_difference[k];
-      bits_difference[2 * k + 1] <= option_columns_on_i_copy[k] ? q_difference[k] : option_p_difference[k];
-    end
+    bits_difference <= q_difference;
   end
 
 endmodule

@@ -4,12 +4,17 @@ module dm_llr (
   input  logic                clk,
   input  logic                rst_core_n,
   input  logic                scan_en,
+  input  logic                center_valid,
+  input  logic [7:0]          center_scale_mantissa,
+  input  logic [4:0]          center_scale_exponent,
+  input  logic [3:0][22:0]    sets_difference,
   input  logic                bits_valid,
   input  logic [3:0]          bits_channel,
   input  logic                bits_first,
   input  logic                bits_last,
   input  logic [1:0]          bits_constellation,
-  input  logic [7:0][22:0]    bits_difference,
+  input  logic                bits_columns_on_i,
+  input  logic [3:0][22:0]    bits_difference,
   input  logic [7:0]          bits_scale_mantissa,
   input  logic [4:0]          bits_scale_exponent,
   output logic                llr_valid,
@@ -20,46 +25,49 @@ module dm_llr (
   output logic [47:0]         llr_data
 );
 
-  logic                   shift_valid;
-  logic                   shift_clk;
+  logic                   delay_valid;
   logic                   product_valid;
+  logic                   delay_clk;
   logic                   product_clk;
   logic                   llr_clk;
-  logic [3:0]             shift_channel;
-  logic                   shift_first;
-  logic                   shift_last;
-  logic [1:0]             shift_constellation;
-  logic [7:0][11:0]       shift_value;
-  (* keep *) logic [3:0][7:0] shift_mantissa_copy;
+  logic [3:0][5:0]        enumerated_llr;
+  logic [3:0][5:0]        enumerated_delay;
+  logic [3:0][5:0]        enumerated_product;
+  logic [3:0][5:0]        other_llr;
+  logic [3:0]             delay_channel;
+  logic                   delay_first;
+  logic                   delay_last;
+  logic [1:0]             delay_constellation;
+  logic                   delay_columns_on_i;
   logic [3:0]             product_channel;
   logic                   product_first;
   logic                   product_last;
   logic [1:0]             product_constellation;
-  logic [7:0][5:0]        product_llr;
+  (* keep *) logic [1:0]  product_columns_on_i_copy;
 
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      shift_valid <= 1'b0;
+      delay_valid <= 1'b0;
       product_valid <= 1'b0;
       llr_valid <= 1'b0;
     end else begin
-      shift_valid <= bits_valid;
-      product_valid <= shift_valid;
+      delay_valid <= bits_valid;
+      product_valid <= delay_valid;
       llr_valid <= product_valid;
     end
   end
 
-  clk_gate shift_gate (
+  clk_gate delay_gate (
     .clk(clk),
     .enable(bits_valid),
     .test_enable(scan_en),
-    .gated_clk(shift_clk)
+    .gated_clk(delay_clk)
   );
 
   clk_gate product_gate (
     .clk(clk),
-    .enable(shift_valid),
+    .enable(delay_valid),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -71,66 +79,63 @@ module dm_llr (
     .gated_clk(llr_clk)
   );
 
-  // shift each difference right by 20 - e and saturate it to 12 bits
-  // The differences come shifted by 2 already, and e is at most 18, so the shift left is 0 to 18. A
-  // shifted value fits 12 bits exactly when its bits 22 down to 11 all equal the sign.
-  for (genvar b = 0; b < 8; b++) begin : shift_bit
-    logic [4:0]         shift_amount;
-    logic signed [22:0] shifted;
-    logic               fits;
+  // scale the enumerated axis's differences, which are ready two cycles before the other axis's
+  dm_scale enumerated_scale (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .difference_valid(center_valid),
+    .difference(sets_difference),
+    .scale_mantissa(center_scale_mantissa),
+    .scale_exponent(center_scale_exponent),
+    .llr(enumerated_llr)
+  );
 
-    assign shift_amount = 5'd18 - bits_scale_exponent;
-    assign shifted = $signed(bits_difference[b]) >>> shift_amount;
-    assign fits = shifted[22:11] == {12{shifted[22]}};
+  // scale the other axis's differences
+  dm_scale other_scale (
+    .clk(clk),
+    .rst_core_n(rst_core_n),
+    .scan_en(scan_en),
+    .difference_valid(bits_valid),
+    .difference(bits_difference),
+    .scale_mantissa(bits_scale_mantissa),
+    .scale_exponent(bits_scale_exponent),
+    .llr(other_llr)
+  );
 
-    always_ff @(posedge shift_clk) begin
-      shift_value[b] <= fits ? shifted[11:0] : {shifted[22], {11{!shifted[22]}}};
-    end
-  end
-
-  // keep the mantissa in copies, one for each pair of bits
-  always_ff @(posedge shift_clk) begin
-    shift_mantissa_copy <= {4{bits_scale_mantissa}};
-  end
-
-  always_ff @(posedge shift_clk) begin
-    shift_channel <= bits_channel;
-    shift_first <= bits_first;
-    shift_last <= bits_last;
-    shift_constellation <= bits_constellation;
-  end
-
-  // scale by the mantissa f, round half up at 2^12 and saturate to 6 bits
-  // |t f| is below 2^19, so the rounded value fits 8 bits.
-  for (genvar b = 0; b < 8; b++) begin : scale_bit
-    logic signed [20:0] product;
-    logic signed [7:0]  rounded;
-    logic               fits;
-
-    assign product = $signed(21'($signed(shift_value[b]))) * $signed({13'd0, shift_mantissa_copy[b / 2]}) + 21'sd2048;
-    assign rounded = product[19:12];
-    assign fits = rounded[7:5] == {3{rounded[7]}};
-
-    always_ff @(posedge product_clk) begin
-      product_llr[b] <= fits ? rounded[5:0] : {rounded[7], {5{!rounded[7]}}};
-    end
+  // hold the enumerated axis's LLRs and the symbol's fields until the other axis's are ready
+  always_ff @(posedge delay_clk) begin
+    enumerated_delay <= enumerated_llr;
+    delay_channel <= bits_channel;
+    delay_first <= bits_first;
+    delay_last <= bits_last;
+    delay_constellation <= bits_constellation;
+    delay_columns_on_i <= bits_columns_on_i;
   end
 
   always_ff @(posedge product_clk) begin
-    product_channel <= shift_channel;
-    product_first <= shift_first;
-    product_last <= shift_last;
-    product_constellation <= shift_constellation;
+    enumerated_product <= enumerated_delay;
+    product_channel <= delay_channel;
+    product_first <= delay_first;
+    product_last <= delay_last;
+    product_constellation <= delay_constellation;
+    product_columns_on_i_copy <= {2{delay_columns_on_i}};
   end
 
-  // register the outputs, with the bits above the constellation's at 0
+  // register the outputs in label order, bit 2k from I and bit 2k + 1 from Q, with the bits above the
+  // constellation's at 0
   always_ff @(posedge llr_clk) begin
     llr_chan <= product_channel;
     llr_first <= product_first;
     llr_last <= product_last;
     llr_mod <= product_constellation;
-    for (int b = 0; b < 8; b++) begin
-      llr_data[6 * b +: 6] <= (b / 2 <= product_constellation) ? product_llr[b] : 6'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (k <= product_constellation) begin
+        llr_data[12 * k +: 6] <= product_columns_on_i_copy[0] ? enumerated_product[k] : other_llr[k];
+        llr_data[12 * k + 6 +: 6] <= product_columns_on_i_copy[1] ? other_llr[k] : enumerated_product[k];
+      end else begin
+        llr_data[12 * k +: 12] <= 12'd0;
+      end
     end
   end
 

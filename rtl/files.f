@@ -16,5 +16,6 @@ rtl/dm_center.sv
 rtl/dm_search.sv
 rtl/dm_sets.sv
 rtl/dm_bits.sv
+rtl/dm_scale.sv
 rtl/dm_llr.sv
 rtl/t2_comb_demap.sv

@@ -188,7 +188,8 @@ module t2_comb_demap (
   logic                 bits_first;
   logic                 bits_last;
   logic [1:0]           bits_constellation;
-  logic [7:0][22:0]     bits_difference;
+  logic                 bits_columns_on_i;
+  logic [3:0][22:0]     bits_difference;
   logic [7:0]           bits_scale_mantissa;
   logic [4:0]           bits_scale_exponent;
 
@@ -536,7 +537,6 @@ module t2_comb_demap (
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
     .center_scale_exponent(center_scale_exponent),
-    .sets_difference(sets_difference),
     .sets_far_cost(sets_far_cost),
     .sets_far_q(sets_far_q),
     .sets_edge_option(sets_edge_option),
@@ -545,6 +545,7 @@ module t2_comb_demap (
     .bits_first(bits_first),
     .bits_last(bits_last),
     .bits_constellation(bits_constellation),
+    .bits_columns_on_i(bits_columns_on_i),
     .bits_difference(bits_difference),
     .bits_scale_mantissa(bits_scale_mantissa),
     .bits_scale_exponent(bits_scale_exponent)
@@ -555,11 +556,16 @@ module t2_comb_demap (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
+    .center_valid(center_valid),
+    .center_scale_mantissa(center_scale_mantissa),
+    .center_scale_exponent(center_scale_exponent),
+    .sets_difference(sets_difference),
     .bits_valid(bits_valid),
     .bits_channel(bits_channel),
     .bits_first(bits_first),
     .bits_last(bits_last),
     .bits_constellation(bits_constellation),
+    .bits_columns_on_i(bits_columns_on_i),
     .bits_difference(bits_difference),
     .bits_scale_mantissa(bits_scale_mantissa),
     .bits_scale_exponent(bits_scale_exponent),

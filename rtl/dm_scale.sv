@@ -1,0 +1,81 @@
+// Demapper scaling of four cost differences to LLRs
+
+module dm_scale (
+  input  logic              clk,
+  input  logic              rst_core_n,
+  input  logic              scan_en,
+  input  logic              difference_valid,
+  input  logic [3:0][22:0]  difference,
+  input  logic [7:0]        scale_mantissa,
+  input  logic [4:0]        scale_exponent,
+  output logic [3:0][5:0]   llr
+);
+
+  logic                   shift_valid;
+  logic                   shift_clk;
+  logic                   product_clk;
+  logic [3:0][11:0]       shift_value;
+  (* keep *) logic [1:0][7:0] shift_mantissa_copy;
+
+  // register the stage valid
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= difference_valid;
+    end
+  end
+
+  clk_gate shift_gate (
+    .clk(clk),
+    .enable(difference_valid),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  clk_gate product_gate (
+    .clk(clk),
+    .enable(shift_valid),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  // shift each difference right by 20 - e and saturate it to 12 bits
+  // The differences come shifted by 2 already, and e is at most 18, so the shift left is 0 to 18. A
+  // shifted value fits 12 bits exactly when its bits 22 down to 11 all equal the sign.
+  for (genvar b = 0; b < 4; b++) begin : shift_bit
+    logic [4:0]         shift_amount;
+    logic signed [22:0] shifted;
+    logic               fits;
+
+    assign shift_amount = 5'd18 - scale_exponent;
+    assign shifted = $signed(difference[b]) >>> shift_amount;
+    assign fits = shifted[22:11] == {12{shifted[22]}};
+
+    always_ff @(posedge shift_clk) begin
+      shift_value[b] <= fits ? shifted[11:0] : {shifted[22], {11{!shifted[22]}}};
+    end
+  end
+
+  // keep the mantissa in copies, one for each pair of differences
+  always_ff @(posedge shift_clk) begin
+    shift_mantissa_copy <= {2{scale_mantissa}};
+  end
+
+  // scale by the mantissa f, round half up at 2^12 and saturate to 6 bits
+  // |t f| is below 2^19, so the rounded value fits 8 bits.
+  for (genvar b = 0; b < 4; b++) begin : scale_bit
+    logic signed [20:0] product;
+    logic signed [7:0]  rounded;
+    logic               fits;
+
+    assign product = $signed(21'($signed(shift_value[b]))) * $signed({13'd0, shift_mantissa_copy[b / 2]}) + 21'sd2048;
+    assign rounded = product[19:12];
+    assign fits = rounded[7:5] == {3{rounded[7]}};
+
+    always_ff @(posedge product_clk) begin
+      llr[b] <= fits ? rounded[5:0] : {rounded[7], {5{!rounded[7]}}};
+    end
+  end
+
+endmodule
