@@ -221,8 +221,8 @@ def test_intermediates_fit_their_formats():
         for cost0, cost1 in stages["minima"].values():
             assert fits(cost0, 23, True) and fits(cost1, 23, True)
         f, exponent = stages["scale"]
-        assert fits(f, 10, False)
-        assert 0 <= exponent <= 16
+        assert fits(f, 8, False)
+        assert 0 <= exponent <= 18
 
 
 def test_ratio_never_exceeds_one_and_a_rounding():
@@ -234,8 +234,8 @@ def test_ratio_never_exceeds_one_and_a_rounding():
 
 
 def test_llr_rounds_and_saturates():
-    # the difference is shifted by 18 - e without rounding, then t f is rounded at 2^14
-    scale = (512, 16)
+    # the difference is shifted by 20 - e without rounding, then t f is rounded at 2^12
+    scale = (128, 18)
     assert nm.llr_value(0, 64, scale) == 1
     assert nm.llr_value(0, 63, scale) == 0
     assert nm.llr_value(64, 0, scale) == 0
@@ -244,23 +244,23 @@ def test_llr_rounds_and_saturates():
     assert nm.llr_value(1, 0, scale) == 0
     assert nm.llr_value(0, 96, scale) == 1
     assert nm.llr_value(0, 95, scale) == 1
-    assert nm.llr_value(0, 32 * 8 * 4, (1023, 16)) == 16
-    assert nm.llr_value(0, 5 << 18, (819, 0)) == 0
-    assert nm.llr_value(0, 10 << 18, (819, 0)) == 0
-    assert nm.llr_value(0, 11 << 18, (819, 0)) == 1
+    assert nm.llr_value(0, 1024, (255, 18)) == 16
+    assert nm.llr_value(0, 5 << 20, (205, 0)) == 0
+    assert nm.llr_value(0, 9 << 20, (205, 0)) == 0
+    assert nm.llr_value(0, 10 << 20, (205, 0)) == 1
 
 
 def test_llr_saturates_the_difference_and_the_llr():
-    # t saturates at 12 bits before the product: 2047 8 and -2048 8 round to 1 and -1
-    assert nm.llr_value(0, 1 << 30, (8, 16)) == 1
-    assert nm.llr_value(1 << 30, 0, (8, 16)) == -1
-    assert nm.llr_value(0, 2047 << 2, (8, 16)) == 1
-    assert nm.llr_value(0, 2048 << 2, (8, 16)) == 1
+    # t saturates at 12 bits before the product: 2047 2 and -2048 2 round to 1 and -1
+    assert nm.llr_value(0, 1 << 30, (2, 18)) == 1
+    assert nm.llr_value(1 << 30, 0, (2, 18)) == -1
+    assert nm.llr_value(0, 2047 << 2, (2, 18)) == 1
+    assert nm.llr_value(0, 2048 << 2, (2, 18)) == 1
     # the LLR saturates at 6 bits
-    assert nm.llr_value(0, 1 << 30, (1023, 16)) == 31
-    assert nm.llr_value(1 << 30, 0, (1023, 16)) == -32
-    assert nm.llr_value(0, 31 * 16 * 4 + 32, (1024, 16)) == 31
-    assert nm.llr_value(0, 64 * 16 * 4, (1024, 16)) == 31
+    assert nm.llr_value(0, 1 << 30, (255, 18)) == 31
+    assert nm.llr_value(1 << 30, 0, (255, 18)) == -32
+    assert nm.llr_value(0, 31 * 16 * 4, (255, 18)) == 31
+    assert nm.llr_value(0, 64 * 16 * 4, (255, 18)) == 31
 
 
 def test_difference_saturation_never_changes_the_llr():
@@ -270,16 +270,16 @@ def test_difference_saturation_never_changes_the_llr():
         f, exponent = stages["scale"]
         for cost0, cost1 in stages["minima"].values():
             wide = (cost1 - cost0) >> (nm.LLR_SHIFT - exponent)
-            assert nm.llr_value(cost0, cost1, stages["scale"]) == nm.saturate(nm.round_shift(wide * f, 14), 6)
+            assert nm.llr_value(cost0, cost1, stages["scale"]) == nm.saturate(nm.round_shift(wide * f, nm.LLR_ROUND), 6)
             if wide != nm.saturate(wide, nm.DIFFERENCE_BITS):
-                assert exponent >= 7 and f >= 512
+                assert exponent >= 7 and f >= 128
 
 
-def test_llr_scale_keeps_ten_bits():
+def test_llr_scale_keeps_eight_bits():
     assert nm.llr_scale(0, 1) == (1, 0)
-    assert nm.llr_scale(1023, 1) == (1023, 0)
-    assert nm.llr_scale(1024, 1) == (512, 1)
-    assert nm.llr_scale(262080, 255) == ((262080 * 255) >> 16, 16)
+    assert nm.llr_scale(255, 1) == (255, 0)
+    assert nm.llr_scale(256, 1) == (128, 1)
+    assert nm.llr_scale(262080, 255) == ((262080 * 255) >> 18, 18)
     for a_qq in (1, 3, 319, 4096, 65535, 262080):
         for ns in (1, 2, 100, 129, 255):
             f, exponent = nm.llr_scale(a_qq, ns)
