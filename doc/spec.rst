@@ -6,7 +6,8 @@ The t2_comb_demap block is the MISO Alamouti combiner and rotated-constellation 
 twelve-channel DVB-T2 headend monitoring receiver. It is one flat block on IHP SG13G2 at 120 MHz, with five
 two-port 512x32 SRAMs. The plan of about 32,000 standard cells was corrected after the first synthesis to
 about 64,000 (run r01), because the candidate rule of release 1.0 fixed K at nine lanes, and is now the
-measured count by unit in section Sizes and margins.
+measured count by unit in section Sizes and margins. Release 1.2 takes the LLRs from the center search's
+column costs in place of the nine lanes.
 
 The RTL of release 1.1 is frozen at commit 9ac2063, as that of release 1.0 was at commit 7d150ee. A later
 change of the RTL cites the report, review case or failing test that asks for it.
@@ -60,22 +61,24 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers are used o
      - Keeps each channel's block state, checks the return-stream protocol and assembles one rotated
        symbol per completing beat (edge k+2). It binds the symbol's constellation and noise scale.
    * - ``dm_center``
-     - Forms the matched filter Y and the gain matrix A, scales both by the noise scale, chooses the
-       enumerated axis and divides by A_qq through the reciprocal table to give the search terms.
+     - Forms the matched filter Y and the gain matrix A, chooses the enumerated axis, divides by A_qq
+       through the reciprocal table to give the search terms, and forms the LLR scale from A_qq and the
+       noise scale.
    * - ``dm_search``
-     - Evaluates the sixteen columns of the enumerated axis, each at its best level on the other axis, and
-       keeps the column of least cost as the center.
-   * - ``dm_cand``
-     - Places the eight opposite-level lanes around the center, with their steps, validity and Gray labels,
-       and forms the gradient P' at the center.
-   * - ``dm_dist``
-     - Computes each lane's scaled metric change T = delta (delta A' - 2 P').
-   * - ``dm_min``
-     - Compares every pair of lanes and keeps the lane flags and the center's Gray labels.
+     - Evaluates the sixteen columns of the enumerated axis, each at its best level on the other axis with
+       its residual, and keeps the column of least cost as the center.
+   * - ``dm_sets``
+     - Folds the column costs into the two column sets of each enumerated-axis bit and forms each such
+       bit's cost difference. Chooses each edge column's point for each bit of the other axis.
+   * - ``dm_bits``
+     - Moves the center's column to the nearest level of the other value of each bit of the other axis,
+       takes the least of that bit's options and forms its cost difference with the center.
+   * - ``dm_scale``
+     - Shifts four cost differences by the LLR scale's exponent, multiplies them by its mantissa, and rounds
+       and saturates them to 6-bit LLRs. It is used once for each axis.
    * - ``dm_llr``
-     - Sorts the lanes into the sixteen sets (bit 0 to 7, value 0 and 1), selects each set's minimum,
-       forms each bit's difference, rounds and saturates to 6 bits, and drives the ``llr_`` output
-       registers.
+     - Holds the enumerated axis's LLRs until the other axis's are ready and drives the ``llr_`` output
+       registers in label order.
    * - ``ring_chain``
      - In the ring_clk domain, holds the 141-bit chain, detects the update, captures the status and
        raises the update request.
@@ -586,8 +589,9 @@ B_k = m3(1). The sets hold these columns:
 
 A_k holds p = -1, so its label bit k is that of level -1: 1 for k = 0 and 1, and 0 for k >= 2. B_k has the
 other value. The bit's minima are the costs of the two sets: (E0, E1) = (E of A_k, E of B_k) where A_k's
-value is 0, and the reverse where it is 1. The far set minimum far_k is the one of A_k and B_k with the
-larger cost, B_k on equal costs; it keeps its row q.
+value is 0, and the reverse where it is 1. The far point far_0 is the one of A_0 and B_0 with the larger
+cost, B_0 on equal costs: the best column of the half without the center, at its row q. Only far_0 keeps its
+row, so the folds for bits 1 and up carry costs alone.
 
 Bits on q. The center is column p0 at row q0 with cost E_c = E(p0). For bit k of the q axis, let v be
 label bit k of q0. The minimum of the value v is E_c. The minimum of the other value is the least of these
@@ -603,31 +607,35 @@ options:
      - move(p0, OPP(q0, k))
    * - Each edge column p = -(L-1) and p = L-1
      - E(p) where label bit k of q(p) is not v, else move(p, OPP(q(p), k))
-   * - Each far set minimum far_j, j = 0 to M-1
+   * - The far point far_0
      - its E where label bit k of its row is not v; no option otherwise
 
 Every option is a point whose label bit k differs from v, so the other value always has a candidate: at least
-the center's column. The order of the options does not matter, because only the least cost is kept.
+the center's column. The order of the options does not matter, because only the least cost is kept. The far
+sets of bits 1 and up would add other options, but over the model's grid they change the share of bits more
+than 2 steps above the exhaustive search by less than 0.01 point (16- and 64-QAM, run r11), so they are left
+out.
 
 LLR
 ---
 
 The costs are the metric divided by A_qq, with 9 fractional bits, so the demapper scales their differences by
-the divisor of the search and the noise scale, F = max(A_qq, 1) ns (at most 26 bits). F is held as a 10-bit
+the divisor of the search and the noise scale, F = max(A_qq, 1) ns (at most 26 bits). F is held as an 8-bit
 mantissa f and an exponent e, without rounding:
 
 .. code-block:: text
 
-   e      = max(0, bits(F) - 10)          f = F >>> e                       (f < 2^10, e = 0 to 16)
-   t_b    = sat12((E1_b - E0_b) >>> (18 - e))
-   llr_b  = sat6((t_b f + 2^13) >>> 14)
+   e      = max(0, bits(F) - 8)           f = F >>> e                       (f < 2^8, e = 0 to 18)
+   t_b    = sat12((E1_b - E0_b) >>> (20 - e))
+   llr_b  = sat6((t_b f + 2^11) >>> 12)
 
 bits(F) is the position of F's leading one plus one. The shift of the difference is arithmetic and does not
 round. The LLR is about (E1 - E0) F / 2^32, and one LLR step is one nat of the max-log metric when
 ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before. With
 ns = 0 every LLR is 0. Saturating t at 12 bits never changes the LLR: the minima fit 23 bits (section
-Fixed-point formats), so t saturates only for e >= 7, where f >= 512 and \|t| f >= 2047 x 512 saturates
-the LLR, as the unsaturated t would.
+Fixed-point formats), so t saturates only for e >= 7, where f >= 128 and \|t| f >= 2047 x 128 saturates
+the LLR, as the unsaturated t would. The mantissa's truncation changes an LLR by less than 1/128 of its value,
+and the shift of the difference by less than 1/16 step.
 
 llr_b is bit b's LLR for b < 2M, where bit 2k is bit k of I and bit 2k+1 bit k of Q, that is bit k of p
 or of q as the columns lie. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely.
@@ -713,20 +721,20 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
      - unsigned 26
      - Full precision (largest 66,830,400).
    * - f, e
-     - unsigned 10, 0 to 16
-     - Truncate F to its 10 leading bits.
+     - unsigned 8, 0 to 18
+     - Truncate F to its 8 leading bits.
    * - E1 - E0
      - signed 24
      - Full precision.
    * - t
      - signed 12
-     - Shift by 18 - e without rounding, saturate.
+     - Shift by 20 - e without rounding, saturate.
    * - t f
-     - signed 22
+     - signed 20
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^14, saturate.
+     - Round at 2^12, saturate.
 
 Pipelines
 =========
@@ -805,38 +813,44 @@ Demapper, L_D = 14
      - Y_a, Y_b, A_aa, A_bb, A_ab, the enumerated axis, the noise scale.
    * - k+4
      - ``dm_center``
-     - A_pp 2^n, A_pq 2^n, Y_p 2^n and Y_q 2^n (saturated), the reciprocal word of A_qq. A', Y' (scaled by ns).
+     - A_pp 2^n, A_pq 2^n, Y_p 2^n and Y_q 2^n (saturated), the reciprocal word of A_qq. F = max(A_qq, 1) ns.
    * - k+5
      - ``dm_center``
-     - eta, kappa, ratio, offset.
+     - eta, kappa, ratio, offset. The LLR scale f and e.
    * - k+6
      - ``dm_search``
      - qs(p) of every column.
    * - k+7
      - ``dm_search``
-     - q(p) and E(p) of every column.
+     - q(p), E(p) and r(p) of every column.
    * - k+8
-     - ``dm_search``
-     - The least of each half of the columns.
+     - ``dm_search``, ``dm_sets``
+     - The least column of each half, with its row and residual. The least cost of sets A and B at each fold
+       level. Both edge columns' cost, row and residual.
    * - k+9
-     - ``dm_search``
-     - Center (a0, b0).
+     - ``dm_search``, ``dm_sets``
+     - The center's row q0, cost and residual. Each enumerated-axis bit's (E1 - E0) >>> 2. The far point
+       far_0. Each edge column's option for each bit, chosen with the center's row from the search's last
+       comparison.
    * - k+10
-     - ``dm_cand``
-     - Lane steps, validity and labels; P'_a, P'_b.
+     - ``dm_bits``, ``dm_scale``
+     - Each other-axis bit's center-column option and the least of its other options, and the center's bit.
+       t of each enumerated-axis bit.
    * - k+11
-     - ``dm_dist``
-     - inner of every lane.
+     - ``dm_bits``, ``dm_scale``
+     - Each other-axis bit's (E1 - E0) >>> 2. The enumerated-axis LLRs.
    * - k+12
-     - ``dm_dist``
-     - T of every lane.
+     - ``dm_scale``, ``dm_llr``
+     - t of each other-axis bit. The enumerated-axis LLRs, held.
    * - k+13
-     - ``dm_min``
-     - The comparison of every pair of lanes, the lane flags and the center's labels.
+     - ``dm_scale``, ``dm_llr``
+     - The other-axis LLRs. The enumerated-axis LLRs, held.
    * - k+14
      - ``dm_llr``
-     - Each lane's bit sets, each bit's two minima, their difference, rounding, saturation, ``llr_``
-       output registers.
+     - ``llr_`` output registers, in label order and with the bits above the constellation's at 0.
+
+A difference is kept shifted right by 2, because the LLR shift 20 - e is at least 2. The two ``dm_scale``
+units are one module used twice.
 
 The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 15
 cycles after the block's last cell.
@@ -1044,8 +1058,8 @@ pins on one long edge. All five are mirrored (MX) so that their pins face north.
    * - Above tier 2
      - ``cmb_datapath``, flowing west to east to the ``cmb_`` ports at the lower east edge.
    * - North half
-     - ``dm_ingress`` at the upper west edge, then ``dm_qdelay``, ``dm_center``, the lanes and trees, and
-       ``dm_llr`` at the upper east edge.
+     - ``dm_ingress`` at the upper west edge, then ``dm_qdelay``, ``dm_center``, the column search, sets
+       and bit minima, and ``dm_llr`` at the upper east edge.
    * - North center
      - ``ring_chain`` and ``cfg_regs``, by the ring and scan pins.
 
@@ -1176,7 +1190,7 @@ Sizes and margins
      - No flop but clock, scan-enable and reset drivers feeds more than 24 loads, counted through buffers
        and inverters. Every register over that is duplicated in the RTL, ceil(loads / 24) copies, and kept
        through synthesis. Among them are the demapper's broadcasts (the search terms eta, kappa, ratio and
-       offset, the lane steps and weights), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
+       offset, the LLR scale's mantissa), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
        the ``dm_qdelay`` channel select.
    * - Standard cells
      - 59,014 logic cells at synthesis (without buffers and ties) and 65,646 cells as placed, against the

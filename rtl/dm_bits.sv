@@ -43,9 +43,8 @@ module dm_bits (
   logic                     option_columns_on_i;
   logic [7:0]               option_scale_mantissa;
   logic [4:0]               option_scale_exponent;
-  logic [22:0]              option_center_cost;
   logic [3:0]               option_own;
-  logic [3:0][23:0]         option_center;
+  logic [3:0][20:0]         option_move;
   logic [3:0][23:0]         option_other;
   logic [3:0][22:0]         q_difference;
 
@@ -87,7 +86,6 @@ module dm_bits (
     option_columns_on_i <= center_columns_on_i;
     option_scale_mantissa <= center_scale_mantissa;
     option_scale_exponent <= center_scale_exponent;
-    option_center_cost <= center_cost;
   end
 
   // gather the points of the other value of each bit of the other axis
@@ -102,6 +100,8 @@ module dm_bits (
     logic signed [17:0]            gap;
     logic signed [22:0]            product;
     logic                          far_counts;
+    logic [23:0]                   other;
+    logic signed [24:0]            other_above;
 
     assign own = LEVEL_BIT[center_constellation][k][center_q];
 
@@ -112,22 +112,25 @@ module dm_bits (
 
     assign far_counts = LEVEL_BIT[center_constellation][k][sets_far_q] != own;
 
+    // keep the options as costs above the center's, which none is below
+    assign other = lesser(lesser(sets_edge_option[0][k], sets_edge_option[1][k]),
+                          far_counts ? 24'($signed(sets_far_cost)) : NONE);
+    assign other_above = 25'($signed(other)) - 25'($signed(center_cost));
+
     always_ff @(posedge option_clk) begin
       option_own[k] <= own;
-      option_center[k] <= 24'($signed(center_cost)) + 24'(product >>> 1);
-      option_other[k] <= lesser(lesser(sets_edge_option[0][k], sets_edge_option[1][k]),
-                                far_counts ? 24'($signed(sets_far_cost)) : NONE);
+      option_move[k] <= 21'(product >>> 1);
+      option_other[k] <= other_above[23:0];
     end
   end
 
   // take the least point of the other value and the difference (E_1 - E_0) >>> 2 with the center
   for (genvar k = 0; k < 4; k++) begin : other_axis_difference
-    logic [23:0]        other;
+    logic [23:0]        above;
     logic signed [24:0] difference;
 
-    assign other = lesser(option_center[k], option_other[k]);
-    assign difference = option_own[k] ? 25'($signed(option_center_cost)) - 25'($signed(other))
-                                      : 25'($signed(other)) - 25'($signed(option_center_cost));
+    assign above = ({3'd0, option_move[k]} <= option_other[k]) ? {3'd0, option_move[k]} : option_other[k];
+    assign difference = option_own[k] ? -$signed({1'b0, above}) : $signed({1'b0, above});
     assign q_difference[k] = difference[24:2];
   end
 
