@@ -640,8 +640,8 @@ and the shift of the difference by less than 1/16 step.
 llr_b is bit b's LLR for b < 2M, where bit 2k is bit k of I and bit 2k+1 bit k of Q, that is bit k of p
 or of q as the columns lie. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely.
 
-Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.575, 0.700
-and 0.351 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
+Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.563, 0.696
+and 0.349 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
 \|LLR|, none of them at the faded gains 0 to 2, and 0.001 % of 256-QAM's more than 2 steps below it (run
 r11). With release 1.1's lanes the first share was 25.3, 24.5, 16.7 and 7.8 %.
 
