@@ -8,12 +8,12 @@ measured in the model against the exhaustive max-log search, and the figures of 
 takes the LLRs from the center search's column costs. It is a model run only: no RTL, synthesis or layout
 was run for it.
 
-Both runs used ``model/centre_report.py --symbols 2000 --jobs 3 --kinds`` of commit 4ff9edd: 2,000
+Both runs used ``model/centre_report.py --symbols 2000`` (release 1.1's also ``--kinds``): 2,000
 symbols per grid point from fixed seeds, 300,000 symbols per constellation, on the grid of r07. Release
 1.1's run named its numerics with ``--numerics``, a copy of ``model/t2model/numerics.py`` of commit 9c6cc5b
-written into the build folder with ``git show``. Release 1.2's run used the numerics of commit ad64c23.
-"Overstated" is the share of used bits whose \|LLR| is more than 2 steps above the exhaustive \|LLR|,
-"understated" more than 2 steps below it.
+written into the build folder with ``git show``. Release 1.2's figures are those of the numerics of commit
+0776230, which the later commits of this record leave unchanged. "Overstated" is the share of used bits
+whose \|LLR| is more than 2 steps above the exhaustive \|LLR|, "understated" more than 2 steps below it.
 
 Cause
 =====
@@ -91,12 +91,13 @@ differs on both axes every time, where the lanes offer only points that differ o
   the point of the other value lies in a column dp != 0, often several rows away.
 
 Release 1.2 gives each bit on p the least column cost of each value, and each bit on q the best of the
-center's column at the nearest level of the other value, both edge columns and the far set minima. A
-one-off count at 300 symbols per grid point (45,000 per constellation; the script was not kept) compared
+center's column at the nearest level of the other value, both edge columns and the best column of the
+other half. A one-off count at 300 symbols per grid point (45,000 per constellation; the script was not kept) compared
 release 1.1's and 1.2's LLRs bit by bit: every bit on p that 1.1 overstated is within 2 steps in 1.2, and
 for the bits on q the candidate that gives 1.2's minimum of the other value is an edge column in most, and
 a far set minimum in most of the rest (256-QAM at faded gains: 16,973 edge column, 1,107 far set minimum,
-1 center column).
+1 center column). That count was made with the first design below, which offered the far set minima of
+every bit.
 
 Release 1.2
 ===========
@@ -121,21 +122,21 @@ Release 1.2
      - 0 of 353,977
    * - 16-QAM
      - 99.801
-     - 0.575 (24.540)
+     - 0.563 (24.540)
      - 0
      - 0 (30.472)
      - 0
      - 0 of 465,624
    * - 64-QAM
      - 98.837
-     - 0.700 (16.697)
+     - 0.696 (16.697)
      - 0
      - 0 (23.595)
      - 0
      - 0 of 605,684
    * - 256-QAM
      - 97.582
-     - 0.351 (7.807)
+     - 0.349 (7.807)
      - 0.001 (31 bits)
      - 0 (13.189)
      - 0.001 (9 bits)
@@ -145,10 +146,91 @@ Release 1.1's figures are in brackets; it understated no bit. The center search 
 agreement with the exhaustive search is that of r10. A strong bit has an exhaustive \|LLR| of 4 or more; a
 sign fault is such a bit with the other sign or 0.
 
-All 27,908 bits that 1.2 still overstates are bits on q at gains other than 0 to 2, each with its point of
-the other value in another column and on another row (\|dq| = 1 for 78.6, 78.1 and 71.1 % of them in 16-,
-64- and 256-QAM, \|dq| > 1 for the rest).
+The 27,667 bits that 1.2 still overstates (6,760, 12,519 and 8,388 in 16-, 64- and 256-QAM) are bits on
+q at gains other than 0 to 2. In the first design below, every such bit had its point of the other value in
+another column and on another row.
 
 The model's tests (``make model-tests``) now ask for at most 1 % overstated over the grid and at faded
 gains, at most 1 % understated, no sign fault, and centre agreement as before, at 1,000 symbols per grid
 point.
+
+Design and area
+===============
+
+The first design (commit 923bf33) met the aim in the model, but it did not fit the reserved outline.
+Synthesis gave 67,661 logic cells and 1,659,170 um2, which at 53 % makes a die of about 3,193,000 um2
+against the goal of 3,074,000. It held the far set minima of every bit as options, a 10-bit LLR mantissa,
+every edge column's moved costs for both cases of the center's bit, and full-width differences. Four
+changes, each measured in the model (figures at 60 to 200 symbols per grid point) and by synthesis, brought
+it inside:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Commit
+     - Change
+     - Model, overstated (%)
+     - Synthesis
+   * - 923bf33
+     - First design
+     - 0, 0.58, 0.69, 0.35
+     - 67,661 cells, 1,659,170 um2
+   * - 3207906
+     - Edge columns chosen with the center's row from the search's last comparison; move products 5 - k
+       bits wide; differences held shifted by 2; 8-bit mantissa
+     - 0, 0.56, 0.66, 0.33
+     - 66,020 cells, 1,628,564 um2
+   * - 0776230
+     - Only the far point of bit 0 (the other half's best column), which the search already holds
+     - 16- and 64-QAM 0.552 and 0.702 against 0.550 and 0.696 with every far set (200 symbols)
+     - 63,415 cells, 1,603,442 um2
+   * - c22cb4a
+     - The enumerated axis's LLRs scaled two stages earlier, held as 6-bit values
+     - unchanged (bit-exact)
+     - 62,943 cells, 1,594,033 um2; die 2472.48 x 1243.62 um, 796 um2 over the goal
+   * - 1e3d2b8
+     - The other axis's options held as costs above the center's
+     - unchanged (bit-exact)
+     - 62,502 cells, 1,587,129 um2
+
+Variants measured in the model and not kept: no far point at all (16- and 64-QAM 0.856 and 0.864 %, 200
+symbols); no edge columns (14.4, 11.8 and 6.5 % for 16-, 64- and 256-QAM); only the edge column of lower
+column cost (8.6, 7.0 and 4.6 %); no center-column option (2.1, 4.1 and 6.0 %); the residual saturated at
+14 bits in place of 16 (understated 0.007, 0.030 and 0.089 %, against none).
+
+Cells and area by unit, each unit synthesized on its own (``tools/synth_unit.tcl``) at commit 1e3d2b8,
+against release 1.1 (run r10):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+   * - ``dm_center``
+     - 16,710 cells, 191,106 um2
+     - 13,798 cells, 156,560 um2
+   * - ``dm_search``
+     - 15,548 cells, 199,140 um2
+     - 16,706 cells, 211,463 um2
+   * - Lanes (``dm_cand``, ``dm_dist``)
+     - 7,595 cells, 93,894 um2
+     - removed
+   * - Minima and LLRs (``dm_min``, ``dm_llr``)
+     - 3,090 cells, 38,621 um2
+     - removed
+   * - ``dm_sets``
+     - none
+     - 7,375 cells, 89,675 um2
+   * - ``dm_bits``
+     - none
+     - 3,351 cells, 43,852 um2
+   * - ``dm_llr`` with two ``dm_scale``
+     - none
+     - 4,894 cells, 57,780 um2
+
+``dm_center`` lost the noise scaling of A and Y (five products) and gained F. ``dm_search`` gained the
+residuals r(p) (1,178 cells, 20,783 um2 by ``make unit-breakdown``). The demapper from ``dm_center`` on
+has 46,124 cells against 42,943.

@@ -211,6 +211,16 @@ def test_unequal_gain_centre(record_property):
     assert stages["llr"][:4] == search[:4] == [0, 0, 1, -12]
 
 
+def test_review_case_4_2_faded_qpsk():
+    # QPSK with Q erased and y = 0: every point is equally near, so both LLRs are 0 (design review, case
+    # 4-2); the lanes of release 1.1 gave -8 on both bits
+    for ns in (1, 100, 255):
+        llrs = nm.demap_symbol(0, 2000, 0, 0, 0, ns)
+        assert llrs[:2] == exhaustive(0, 2000, 0, 0, 0, ns)[0][:2] == [0, 0]
+        llrs = nm.demap_symbol(0, 0, 0, 2000, 0, ns)
+        assert llrs[:2] == exhaustive(0, 0, 0, 2000, 0, ns)[0][:2] == [0, 0]
+
+
 def test_points_far_outside_keep_the_nearest_centre():
     # a received point beyond the constellation's edge on the strong axis, one gain faded: the column cost
     # must rank far columns by the whole metric (a cost with a saturated residual picked (7, -7) here)
