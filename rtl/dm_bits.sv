@@ -15,9 +15,7 @@ module dm_bits (
   input  logic [15:0]             center_residual,
   input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
-  input  logic [22:0]             sets_far_cost,
-  input  logic [4:1]              sets_far_q,
-  input  logic [1:0][3:0][23:0]   sets_edge_option,
+  input  logic [2:0][3:0][23:0]   sets_point_option,
   output logic                    bits_valid,
   output logic [3:0]              bits_channel,
   output logic                    bits_first,
@@ -31,7 +29,6 @@ module dm_bits (
 
   `include "dm_tables.svh"
 
-  localparam logic [23:0] NONE = 24'h7fffff;
 
   logic                     option_valid;
   logic                     option_clk;
@@ -90,8 +87,7 @@ module dm_bits (
 
   // gather the points of the other value of each bit of the other axis
   // The center column moves to the nearest level of the other value, whose half step is at most 2^(3-k).
-  // The edge columns' points come chosen, and the best column of the other half counts where its level
-  // has the other value.
+  // The points of the edge columns and of the other half's best column come chosen.
   for (genvar k = 0; k < 4; k++) begin : other_axis_bit
     localparam int STEP_BITS = 5 - k;
 
@@ -99,7 +95,6 @@ module dm_bits (
     logic signed [STEP_BITS - 1:0] half_step;
     logic signed [17:0]            gap;
     logic signed [22:0]            product;
-    logic                          far_counts;
     logic [23:0]                   other;
     logic signed [24:0]            other_above;
 
@@ -110,11 +105,8 @@ module dm_bits (
     assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(center_residual)));
     assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
 
-    assign far_counts = LEVEL_BIT[center_constellation][k][sets_far_q] != own;
-
     // keep the options as costs above the center's, which none is below
-    assign other = lesser(lesser(sets_edge_option[0][k], sets_edge_option[1][k]),
-                          far_counts ? 24'($signed(sets_far_cost)) : NONE);
+    assign other = lesser(lesser(sets_point_option[0][k], sets_point_option[1][k]), sets_point_option[2][k]);
     assign other_above = 25'($signed(other)) - 25'($signed(center_cost));
 
     always_ff @(posedge option_clk) begin

@@ -24,6 +24,7 @@ module dm_search (
   output logic [15:0][15:0]   cost_residual,
   output logic [1:0][22:0]    group_value,
   output logic [1:0][4:1]     group_q,
+  output logic [1:0][15:0]    group_residual,
   output logic [4:1]          search_q,
   output logic                center_valid,
   output logic [3:0]          center_channel,
@@ -83,7 +84,6 @@ module dm_search (
   logic [3:0][15:0]           quad_residual;
   logic [3:0]                 quad_usable;
   logic [1:0][2:0]            group_index;
-  logic [1:0][15:0]           group_residual;
   logic [1:0]                 group_usable;
   logic [7:0]                 group_scale_mantissa;
   logic [4:0]                 group_scale_exponent;

@@ -11,11 +11,10 @@ module dm_sets (
   input  logic [15:0][15:0]       cost_residual,
   input  logic [1:0][22:0]        group_value,
   input  logic [1:0][4:1]         group_q,
+  input  logic [1:0][15:0]        group_residual,
   input  logic [4:1]              search_q,
   output logic [3:0][22:0]        sets_difference,
-  output logic [22:0]             sets_far_cost,
-  output logic [4:1]              sets_far_q,
-  output logic [1:0][3:0][23:0]   sets_edge_option
+  output logic [2:0][3:0][23:0]   sets_point_option
 );
 
   `include "dm_tables.svh"
@@ -32,9 +31,9 @@ module dm_sets (
   logic [3:0][22:0]         second_fold;
   logic [1:0][22:0]         third_fold;
   logic [3:1][1:0][22:0]    fold_set;
-  logic [1:0][22:0]         edge_cost;
-  logic [1:0][4:1]          edge_q;
-  logic [1:0][15:0]         edge_residual;
+  logic [2:0][22:0]         point_cost;
+  logic [2:0][4:1]          point_q;
+  logic [2:0][15:0]         point_residual;
   logic [3:0][1:0][22:0]    bit_set;
 
   // take the lesser of two costs
@@ -99,13 +98,18 @@ module dm_sets (
 
   // keep the edge columns p = -(L - 1) and L - 1
   always_ff @(posedge fold_clk) begin
-    edge_cost[0] <= cost_value[8 - (1 << cost_constellation)];
-    edge_q[0] <= cost_q[8 - (1 << cost_constellation)];
-    edge_residual[0] <= cost_residual[8 - (1 << cost_constellation)];
-    edge_cost[1] <= cost_value[7 + (1 << cost_constellation)];
-    edge_q[1] <= cost_q[7 + (1 << cost_constellation)];
-    edge_residual[1] <= cost_residual[7 + (1 << cost_constellation)];
+    point_cost[0] <= cost_value[8 - (1 << cost_constellation)];
+    point_q[0] <= cost_q[8 - (1 << cost_constellation)];
+    point_residual[0] <= cost_residual[8 - (1 << cost_constellation)];
+    point_cost[1] <= cost_value[7 + (1 << cost_constellation)];
+    point_q[1] <= cost_q[7 + (1 << cost_constellation)];
+    point_residual[1] <= cost_residual[7 + (1 << cost_constellation)];
   end
+
+  // take the far point, the best column of the half without the center, the upper half on equal costs
+  assign point_cost[2] = ($signed(group_value[0]) <= $signed(group_value[1])) ? group_value[1] : group_value[0];
+  assign point_q[2] = ($signed(group_value[0]) <= $signed(group_value[1])) ? group_q[1] : group_q[0];
+  assign point_residual[2] = ($signed(group_value[0]) <= $signed(group_value[1])) ? group_residual[1] : group_residual[0];
 
   // give each bit of the constellation its two sets
   // Bit 0 splits the columns by sign, with set A on p < 0. Bit k >= 1 of a constellation of M bits per
@@ -141,19 +145,13 @@ module dm_sets (
     end
   end
 
-  // register the best column of the half without the center, the far set of bit 0
-  always_ff @(posedge sets_clk) begin
-    sets_far_cost <= ($signed(group_value[0]) <= $signed(group_value[1])) ? group_value[1] : group_value[0];
-    sets_far_q <= ($signed(group_value[0]) <= $signed(group_value[1])) ? group_q[1] : group_q[0];
-  end
-
-  // take each edge column's point of the other value of each bit
-  // An edge column keeps its own level where that has the other value of the center's bit, and moves to
-  // the nearest level of the other value otherwise. The center's level comes from the search's last
-  // comparison in this cycle. A bit's half step to the nearest level of the other value is at most 2^(3-k),
-  // so its product is 5 - k bits wide.
-  for (genvar side = 0; side < 2; side++) begin : edge_option
-    for (genvar k = 0; k < 4; k++) begin : edge_bit
+  // take each edge column's and the far point's point of the other value of each bit
+  // A point keeps its own level where that has the other value of the center's bit, and moves to the
+  // nearest level of the other value otherwise. The center's level comes from the search's last comparison
+  // in this cycle. A bit's half step to the nearest level of the other value is at most 2^(3-k), so its
+  // product is 5 - k bits wide.
+  for (genvar point = 0; point < 3; point++) begin : point_option
+    for (genvar k = 0; k < 4; k++) begin : point_bit
       localparam int STEP_BITS = 5 - k;
 
       logic                          own;
@@ -164,14 +162,14 @@ module dm_sets (
 
       // form (h (h 2^12 - r) + 1) >>> 1, which is (d (d 2^12 - 2 r) + 2^2) >>> 3 with d = 2 h
       assign own = LEVEL_BIT[fold_constellation_copy[1]][k][search_q];
-      assign keeps = LEVEL_BIT[fold_constellation_copy[1]][k][edge_q[side]] != own;
-      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[1]][k][edge_q[side]]));
-      assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(edge_residual[side])));
+      assign keeps = LEVEL_BIT[fold_constellation_copy[1]][k][point_q[point]] != own;
+      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[1]][k][point_q[point]]));
+      assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(point_residual[point])));
       assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
 
       always_ff @(posedge sets_clk) begin
-        sets_edge_option[side][k] <= keeps ? 24'($signed(edge_cost[side]))
-                                           : 24'($signed(edge_cost[side])) + 24'(product >>> 1);
+        sets_point_option[point][k] <= keeps ? 24'($signed(point_cost[point]))
+                                             : 24'($signed(point_cost[point])) + 24'(product >>> 1);
       end
     end
   end

@@ -178,9 +178,8 @@ module t2_comb_demap (
 
   // column sets of the enumerated axis
   logic [3:0][22:0]     sets_difference;
-  logic [22:0]          sets_far_cost;
-  logic [4:1]           sets_far_q;
-  logic [1:0][3:0][23:0] sets_edge_option;
+  logic [1:0][15:0]     group_residual;
+  logic [2:0][3:0][23:0] sets_point_option;
 
   // cost differences of every bit
   logic                 bits_valid;
@@ -488,6 +487,7 @@ module t2_comb_demap (
     .cost_residual(cost_residual),
     .group_value(group_value),
     .group_q(group_q),
+    .group_residual(group_residual),
     .search_q(search_q),
     .center_valid(center_valid),
     .center_channel(center_channel),
@@ -514,11 +514,10 @@ module t2_comb_demap (
     .cost_residual(cost_residual),
     .group_value(group_value),
     .group_q(group_q),
+    .group_residual(group_residual),
     .search_q(search_q),
     .sets_difference(sets_difference),
-    .sets_far_cost(sets_far_cost),
-    .sets_far_q(sets_far_q),
-    .sets_edge_option(sets_edge_option)
+    .sets_point_option(sets_point_option)
   );
 
   // take the other axis's bit minima and every bit's cost difference
@@ -537,9 +536,7 @@ module t2_comb_demap (
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
     .center_scale_exponent(center_scale_exponent),
-    .sets_far_cost(sets_far_cost),
-    .sets_far_q(sets_far_q),
-    .sets_edge_option(sets_edge_option),
+    .sets_point_option(sets_point_option),
     .bits_valid(bits_valid),
     .bits_channel(bits_channel),
     .bits_first(bits_first),

@@ -241,7 +241,7 @@ def point_label(a, b, m):
 
 
 def least_of_columns(columns):
-    """The centre's column: the least E, the lowest p on equal costs."""
+    """The column of least E, the lowest p on equal costs."""
     best = None
     for column in columns:
         if column[2] is not None and (best is None or column[2] < best[2]):
@@ -310,9 +310,9 @@ def bit_minima(columns, centre_column, m):
 
     An enumerated-axis bit takes the least cost of its two column sets. A bit on the other axis q compares
     the centre with the best of these points of the other value: the centre column at the nearest level of
-    that value, both edge columns at their own level or, where that has the centre's value, at the nearest
-    level of the other value, and the best column of the other half (the far set of bit 0) where its level
-    has the other value. Returns {("p" or "q", k): (E0, E1)}.
+    that value, and both edge columns and the best column of the other half (the far set of bit 0), each at
+    its own level or, where that has the centre's value, at the nearest level of the other value. Returns
+    {("p" or "q", k): (E0, E1)}.
     """
     top = LEVELS[m] - 1
     bits = BITS_PER_AXIS[m]
@@ -322,19 +322,19 @@ def bit_minima(columns, centre_column, m):
         set_a, set_b = sets[k]
         a_value = level_bit(-1, k, m)
         minima["p", k] = (set_a[0], set_b[0]) if a_value == 0 else (set_b[0], set_a[0])
-    half_a, half_b = sets[0]
-    far_cost, far_q = half_b if half_a[0] <= half_b[0] else half_a
+    # the far point: the best column of the half without the centre, the upper half on equal costs
+    half_a = least_of_columns(columns[:8])
+    half_b = least_of_columns(columns[8:])
+    far = half_b if half_a[2] <= half_b[2] else half_a
 
     p0, q0, e0, r0 = centre_column
     edges = [next(column for column in columns if column[0] == edge) for edge in (-top, top)]
     for k in range(bits):
         own = level_bit(q0, k, m)
         options = [level_move(e0, q0, r0, opposite_level(q0, k, m))]
-        for p, q, cost, residual in edges:
+        for p, q, cost, residual in (*edges, far):
             level = q if level_bit(q, k, m) != own else opposite_level(q, k, m)
             options.append(level_move(cost, q, residual, level))
-        if level_bit(far_q, k, m) != own:
-            options.append(far_cost)
         other = min(options)
         minima["q", k] = (e0, other) if own == 0 else (other, e0)
     return minima
