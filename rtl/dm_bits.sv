@@ -12,7 +12,7 @@ module dm_bits (
   input  logic                    center_columns_on_i,
   input  logic [4:1]              center_q,
   input  logic [22:0]             center_cost,
-  input  logic [15:0]             center_residual,
+  input  logic [12:0]             center_residual,
   input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
   input  logic [2:0][3:0][23:0]   sets_point_option,
@@ -41,7 +41,7 @@ module dm_bits (
   logic [7:0]               option_scale_mantissa;
   logic [4:0]               option_scale_exponent;
   logic [3:0]               option_own;
-  logic [3:0][20:0]         option_move;
+  logic [3:0][19:0]         option_move;
   logic [3:0][23:0]         option_other;
   logic [3:0][22:0]         q_difference;
 
@@ -93,17 +93,17 @@ module dm_bits (
 
     logic                          own;
     logic signed [STEP_BITS - 1:0] half_step;
-    logic signed [17:0]            gap;
-    logic signed [22:0]            product;
+    logic signed [14:0]            gap;
+    logic signed [17:0]            product;
     logic [23:0]                   other;
     logic signed [24:0]            other_above;
 
     assign own = LEVEL_BIT[center_constellation][k][center_q];
 
-    // form (h (h 2^12 - r) + 1) >>> 1 for the center column
+    // form the move 4 h (h 2^9 - r) of the center column
     assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[center_constellation][k][center_q]));
-    assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(center_residual)));
-    assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
+    assign gap = ($signed(15'(half_step)) <<< 9) - $signed(15'($signed(center_residual)));
+    assign product = $signed(18'(half_step)) * $signed(18'(gap));
 
     // keep the options as costs above the center's, which none is below
     assign other = lesser(lesser(sets_point_option[0][k], sets_point_option[1][k]), sets_point_option[2][k]);
@@ -111,7 +111,7 @@ module dm_bits (
 
     always_ff @(posedge option_clk) begin
       option_own[k] <= own;
-      option_move[k] <= 21'(product >>> 1);
+      option_move[k] <= {product[17:0], 2'b00};
       option_other[k] <= other_above[23:0];
     end
   end
@@ -121,7 +121,7 @@ module dm_bits (
     logic [23:0]        above;
     logic signed [24:0] difference;
 
-    assign above = ({3'd0, option_move[k]} <= option_other[k]) ? {3'd0, option_move[k]} : option_other[k];
+    assign above = ({4'd0, option_move[k]} <= option_other[k]) ? {4'd0, option_move[k]} : option_other[k];
     assign difference = option_own[k] ? -$signed({1'b0, above}) : $signed({1'b0, above});
     assign q_difference[k] = difference[24:2];
   end

@@ -21,10 +21,10 @@ module dm_search (
   output logic [1:0]          cost_constellation,
   output logic [15:0][22:0]   cost_value,
   output logic [15:0][4:1]    cost_q,
-  output logic [15:0][15:0]   cost_residual,
+  output logic [15:0][12:0]   cost_residual,
   output logic [1:0][22:0]    group_value,
   output logic [1:0][4:1]     group_q,
-  output logic [1:0][15:0]    group_residual,
+  output logic [1:0][12:0]    group_residual,
   output logic [4:1]          search_q,
   output logic                center_valid,
   output logic [3:0]          center_channel,
@@ -34,7 +34,7 @@ module dm_search (
   output logic                center_columns_on_i,
   output logic [4:1]          center_q,
   output logic [22:0]         center_cost,
-  output logic [15:0]         center_residual,
+  output logic [12:0]         center_residual,
   output logic [7:0]          center_scale_mantissa,
   output logic [4:0]          center_scale_exponent
 );
@@ -81,7 +81,7 @@ module dm_search (
   logic [3:0][22:0]           quad_value;
   logic [3:0][1:0]            quad_index;
   logic [3:0][4:1]            quad_q;
-  logic [3:0][15:0]           quad_residual;
+  logic [3:0][12:0]           quad_residual;
   logic [3:0]                 quad_usable;
   logic [1:0][2:0]            group_index;
   logic [1:0]                 group_usable;
@@ -89,7 +89,7 @@ module dm_search (
   logic [4:0]                 group_scale_exponent;
   logic [4:1]                 best_q;
   logic [22:0]                best_cost;
-  logic [15:0]                best_residual;
+  logic [12:0]                best_residual;
   logic                       center_clk;
 
   // register the stage valids
@@ -261,8 +261,8 @@ module dm_search (
     cost_scale_exponent <= column_scale_exponent;
   end
 
-  // keep each column's residual r = sat16(q* - q 2^12) for the moves to other levels
-  // Bits 11 to 0 of r are those of q*. Above them, r is q* >>> 12 less the odd level.
+  // keep each column's residual r = sat13((q* - q 2^12) >>> 3) for the moves to other levels
+  // Bits 11 to 3 of q* give r's low bits. Above them, r is q* >>> 12 less the odd level.
   for (genvar column = 0; column < 16; column++) begin : column_residual
     logic signed [7:0]  residual_high;
     logic               residual_fits;
@@ -271,8 +271,8 @@ module dm_search (
     assign residual_fits = residual_high[7:3] == {5{residual_high[7]}};
 
     always_ff @(posedge cost_clk) begin
-      cost_residual[column] <= residual_fits ? {residual_high[3:0], column_star[column][11:0]}
-                                             : {residual_high[7], {15{!residual_high[7]}}};
+      cost_residual[column] <= residual_fits ? {residual_high[3:0], column_star[column][11:3]}
+                                             : {residual_high[7], {12{!residual_high[7]}}};
     end
   end
 

@@ -8,10 +8,10 @@ module dm_sets (
   input  logic [1:0]              cost_constellation,
   input  logic [15:0][22:0]       cost_value,
   input  logic [15:0][4:1]        cost_q,
-  input  logic [15:0][15:0]       cost_residual,
+  input  logic [15:0][12:0]       cost_residual,
   input  logic [1:0][22:0]        group_value,
   input  logic [1:0][4:1]         group_q,
-  input  logic [1:0][15:0]        group_residual,
+  input  logic [1:0][12:0]        group_residual,
   input  logic [4:1]              search_q,
   output logic [3:0][22:0]        sets_difference,
   output logic [2:0][3:0][23:0]   sets_point_option
@@ -33,7 +33,7 @@ module dm_sets (
   logic [3:1][1:0][22:0]    fold_set;
   logic [2:0][22:0]         point_cost;
   logic [2:0][4:1]          point_q;
-  logic [2:0][15:0]         point_residual;
+  logic [2:0][12:0]         point_residual;
   logic [3:0][1:0][22:0]    bit_set;
 
   // take the lesser of two costs
@@ -157,19 +157,19 @@ module dm_sets (
       logic                          own;
       logic                          keeps;
       logic signed [STEP_BITS - 1:0] half_step;
-      logic signed [17:0]            gap;
-      logic signed [22:0]            product;
+      logic signed [14:0]            gap;
+      logic signed [17:0]            product;
 
-      // form (h (h 2^12 - r) + 1) >>> 1, which is (d (d 2^12 - 2 r) + 2^2) >>> 3 with d = 2 h
+      // form the move 4 h (h 2^9 - r)
       assign own = LEVEL_BIT[fold_constellation_copy[1]][k][search_q];
       assign keeps = LEVEL_BIT[fold_constellation_copy[1]][k][point_q[point]] != own;
       assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[1]][k][point_q[point]]));
-      assign gap = ($signed(18'(half_step)) <<< 12) - $signed(18'($signed(point_residual[point])));
-      assign product = $signed(23'(half_step)) * $signed(23'(gap)) + 23'sd1;
+      assign gap = ($signed(15'(half_step)) <<< 9) - $signed(15'($signed(point_residual[point])));
+      assign product = $signed(18'(half_step)) * $signed(18'(gap));
 
       always_ff @(posedge sets_clk) begin
         sets_point_option[point][k] <= keeps ? 24'($signed(point_cost[point]))
-                                             : 24'($signed(point_cost[point])) + 24'(product >>> 1);
+                                             : 24'($signed(point_cost[point])) + (24'(product) <<< 2);
       end
     end
   end

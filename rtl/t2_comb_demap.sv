@@ -160,7 +160,7 @@ module t2_comb_demap (
   logic [1:0]           cost_constellation;
   logic [15:0][22:0]    cost_value;
   logic [15:0][4:1]     cost_q;
-  logic [15:0][15:0]    cost_residual;
+  logic [15:0][12:0]    cost_residual;
   logic [1:0][22:0]     group_value;
   logic [1:0][4:1]      group_q;
   logic [4:1]           search_q;
@@ -172,13 +172,13 @@ module t2_comb_demap (
   logic                 center_columns_on_i;
   logic [4:1]           center_q;
   logic [22:0]          center_cost;
-  logic [15:0]          center_residual;
+  logic [12:0]          center_residual;
   logic [7:0]           center_scale_mantissa;
   logic [4:0]           center_scale_exponent;
 
   // column sets of the enumerated axis
   logic [3:0][22:0]     sets_difference;
-  logic [1:0][15:0]     group_residual;
+  logic [1:0][12:0]     group_residual;
   logic [2:0][3:0][23:0] sets_point_option;
 
   // cost differences of every bit

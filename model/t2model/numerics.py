@@ -27,7 +27,7 @@ LLR_MANTISSA = 8
 LLR_SHIFT = 20
 LLR_ROUND = 12
 DIFFERENCE_BITS = 12
-RESIDUAL_BITS = 16
+RESIDUAL_BITS = 13
 LLR_BITS = 8
 COLUMNS = 16
 FRACTION = 6
@@ -250,20 +250,24 @@ def least_of_columns(columns):
 
 
 def search_columns(terms, m):
-    """Every column as (p, q, E, r), with E None outside the constellation; r = sat16(qs - q 2^12)."""
+    """Every column as (p, q, E, r), with E None outside the constellation; r = sat13((qs - q 2^12) >>> 3)."""
     top = LEVELS[m] - 1
     columns = []
     for p in column_levels():
         q, cost = column_cost(p, terms, m)
-        residual = saturate(terms["eta"] - terms["kappa"] * p - (q << SEARCH_FRACTION), RESIDUAL_BITS)
+        residual = saturate((terms["eta"] - terms["kappa"] * p - (q << SEARCH_FRACTION)) >> 3, RESIDUAL_BITS)
         columns.append((p, q, cost if abs(p) <= top else None, residual))
     return columns
 
 
 def level_move(cost, q, residual, level):
-    """Cost of a column at another level: E + (d (d 2^12 - 2 r) + 2^2) >>> 3 with d = level - q."""
-    step = level - q
-    return cost + round_shift(step * ((step << SEARCH_FRACTION) - 2 * residual), COST_SHIFT)
+    """Cost of a column at another level: E + 4 h (h 2^9 - r) with h = (level - q) / 2.
+
+    With r at nine fractional bits like E, this is the cost formed at the other level less h times the
+    residual's three dropped bits over 2, which is below 4 |h|.
+    """
+    step = (level - q) // 2
+    return cost + 4 * step * ((step << (SEARCH_FRACTION - COST_SHIFT)) - residual)
 
 
 def least(first, second):

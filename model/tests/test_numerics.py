@@ -213,7 +213,7 @@ def test_intermediates_fit_their_formats():
             assert fits(cost, 23, True)
             assert abs(q) <= top
         for p, q, cost, residual in stages["columns"]:
-            assert fits(residual, 16, True)
+            assert fits(residual, 13, True)
             if cost is None:
                 continue
             for level in range(-top, top + 1, 2):
@@ -328,9 +328,9 @@ def test_set_minima_keep_the_first_of_equal_costs():
 
 
 def test_level_move_equals_the_cost_at_the_other_level():
-    # E + (d (d 2^12 - 2 r) + 2^2) >>> 3 against the column cost formed at the other level from scratch:
-    # d (d 2^12 - 2 r) is a multiple of 4, so the two roundings at 2^3 agree when d r / 2 is even and the
-    # move reads one more than the cost from scratch otherwise; a saturated residual is left out
+    # E + 4 h (h 2^9 - r) against the column cost formed at the other level from scratch: the residual
+    # drops three bits, so the move reads the cost from scratch less h times those bits over 2, and the two
+    # roundings at 2^3 add at most 1 more; a saturated residual is left out
     draw = np.random.default_rng(12)
     exact = 0
     moves = 0
@@ -345,19 +345,18 @@ def test_level_move_equals_the_cost_at_the_other_level():
             if cost is None:
                 continue
             q_star = terms["eta"] - terms["kappa"] * p
-            if residual != q_star - (q << nm.SEARCH_FRACTION):
+            full = q_star - (q << nm.SEARCH_FRACTION)
+            if residual != full >> 3:
                 continue
             for level in range(-top, top + 1, 2):
                 scratch = level * ((level << 12) - 2 * q_star) + terms["ratio"] * p * p - 2 * terms["offset"] * p
                 scratch = nm.round_shift(scratch, nm.COST_SHIFT)
                 moved = nm.level_move(cost, q, residual, level)
-                if (level - q) // 2 * residual % 2 == 0:
-                    assert moved == scratch
-                else:
-                    assert 0 <= moved - scratch <= 1
+                step = (level - q) // 2
+                assert abs(moved - scratch) <= 4 * abs(step) + 1
+                if level == q:
+                    assert moved == cost
                 exact += moved == scratch
                 moves += 1
-                if level == q:
-                    assert moved == scratch
     print(f"{exact} of {moves} moves equal the cost from scratch")
-    assert exact > 0.4 * moves
+    assert exact > 0.05 * moves
