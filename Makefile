@@ -81,7 +81,7 @@ $(STAMPS)/scan_stitch.sum: flow/scan_stitch.tcl flow/kit.tcl $(PNR)/place_global
 $(PNR)/scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_stage,scan_stitch)
 
-$(STAMPS)/place_detail.sum: flow/place_detail.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc $(PNR)/scan_stitch.odb FORCE
+$(STAMPS)/place_detail.sum: flow/place_detail.tcl flow/trees.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc $(PNR)/scan_stitch.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/placed.odb: $(STAMPS)/place_detail.sum
 	$(call run_stage,place_detail)

@@ -18,7 +18,7 @@ MODES := func shift
 # Clock tree
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.sum: flow/cts.tcl flow/kit.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/placed.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/trees.tcl flow/kit.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/placed.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)

@@ -170,6 +170,55 @@ foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getNa
 }
 global_connect
 
+# Build the clock gates' branch of the scan enable tree again
+# The tree builder has moved the clock gates by up to 0.9 mm from the branch that detailed placement built
+# for their test enables, so the branch is taken out and built anew from where they stand. Its top hangs
+# from the trunk's net as before.
+source flow/trees.tcl
+set trunk_net [[[[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst] findITerm X] getNet]
+set gate_pins {}
+set branch_buffers {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set pin [$inst findITerm SCE]
+  set box [$inst getBBox]
+  lappend gate_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+  set net [$pin getNet]
+  while {$net ne $trunk_net} {
+    set driver [[$net getFirstOutput] getInst]
+    if {$driver ni $branch_buffers} { lappend branch_buffers $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Free the branch and the trunk's net from dont_touch, and build the branch anew
+$trunk_net setDoNotTouch 0
+foreach buffer $branch_buffers {
+  $buffer setDoNotTouch 0
+  [[$buffer findITerm X] getNet] setDoNotTouch 0
+}
+remove_tree_buffers $gate_pins $branch_buffers
+set gate_branch [build_buffer_tree scan_enable_gates $gate_pins $trunk_net]
+$trunk_net setDoNotTouch 1
+puts "cts: [llength $branch_buffers] buffers of the clock gate branch replaced by [llength [concat {*}[dict values $gate_branch]]]"
+
+# Size its leaves, keep it and report
+# Both modes hold scan_en by case analysis, which leaves the net without slew, so the case is lifted in
+# each while the leaves are sized and put back as the constraints set it.
+set command_mode [sta::cmd_mode_name]
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+size_for_slew [dict get $gate_branch 1]
+keep_tree $gate_branch
+report_tree cts "scan enable clock gate branch" $gate_branch 2
+foreach mode {func shift} value {0 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode $command_mode
+
 # Legalize and keep the SRAM buffers as built
 detailed_placement
 set_dont_touch [get_nets clk_sram_*]
@@ -193,11 +242,8 @@ foreach scene {func_slow func_fast} {
   }
 }
 
-# Buffer the scan enable and the other nets over their limits
-# scan_en is held by case analysis in both modes, so its net is buffered only on request.
-repair_design -case_ports
-set scan_enable_loads [llength [[$block findNet scan_en] getITerms]]
-puts "cts: scan_en drives $scan_enable_loads pins at the port"
+# Repair the nets over their limits
+repair_design
 
 # Repair setup where a path fails, then hold
 # The setup repair also resizes and buffers cells on paths that meet, and took out fanout buffers that the

@@ -85,13 +85,16 @@ foreach inst $constant_cells {
 }
 puts "place_detail: [llength $constant_cells] tie cells, buffers and inverters of constants replaced"
 
+# Planned buffer trees
+# The core reset and the scan enable reach hundreds and thousands of pins across the die. Repairs of such a
+# net as one long net chained dozens of buffers in series, so each is built here as one tree, sized for slew
+# and kept from every later repair by dont_touch.
+source flow/trees.tcl
+set dbu [$block getDbUnitsPerMicron]
+
 # Core reset tree
 # The core reset leaves rst_sync through its test bypass mux and clears every register with a reset in the
-# clk domain. Repairs of that net as one long net chained dozens of buffers in series, so the tree is built
-# here in one piece, sized for slew and kept from every later repair by dont_touch.
-set fanout_limit 8
-set dbu [$block getDbUnitsPerMicron]
-set leaf_reach [expr {100 * $dbu}]
+# clk domain.
 
 # Find the synchronizer's output and the bypass mux behind it
 set synchronizer [lsearch -inline -glob [lmap inst [$block getInsts] { $inst getName }] core_reset_sync.stage2*]
@@ -104,187 +107,61 @@ foreach iterm [[[$synchronizer findITerm Q] getNet] getITerms] {
 if {$bypass eq ""} { error "place_detail: no bypass mux behind [$synchronizer getName]" }
 set reset_root [[$bypass findITerm X] getNet]
 
-# Collect the reset pins behind the buffers that placement put on the net
-set reset_pins {}
-set old_buffers {}
-set nets [list $reset_root]
-while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend old_buffers $inst
-            lappend nets [[$inst findITerm X] getNet]
-        } elseif {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-            error "place_detail: inverter [$inst getName] on the core reset"
-        } else {
-            set box [$inst getBBox]
-            lappend reset_pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-        }
-    }
-}
-
-# Take the old buffers out
-foreach pin $reset_pins { [lindex $pin 2] disconnect }
-foreach inst $old_buffers {
-    set net [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-puts "place_detail: [llength $old_buffers] placement buffers taken off the core reset, [llength $reset_pins] pins behind them"
-
-# Give the centroid of a list of loads
-proc centroid {loads} {
-    set count [llength $loads]
-    list [expr {round([::tcl::mathop::+ 0.0 {*}[lmap load $loads { lindex $load 0 }]] / $count)}] \
-        [expr {round([::tcl::mathop::+ 0.0 {*}[lmap load $loads { lindex $load 1 }]] / $count)}]
-}
-
-# Group the pins into leaves
-# Each leaf starts from the pin farthest from the centroid of those left and takes the nearest of them, at
-# most eight and none farther than 100 um, which a small buffer drives within the slew target. Sparse pins
-# so form small leaves of their own instead of stretching a leaf net over the east half of the die.
-set pins $reset_pins
-set leaves {}
-while {[llength $pins]} {
-    lassign [centroid $pins] centre_x centre_y
-    set seed [lindex [lsort -integer -decreasing -index 3 [lmap pin $pins {
-        lassign $pin x y
-        list {*}$pin [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    }]] 0]
-    set pins [lsort -integer -index 3 [lmap pin $pins {
-        lassign $pin x y
-        list {*}[lrange $pin 0 2] [expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}]
-    }]]
-    set size 1
-    while {$size < min($fanout_limit, [llength $pins]) && [lindex $pins $size 3] <= $leaf_reach} { incr size }
-    set leaf [lmap pin [lrange $pins 0 [expr {$size - 1}]] { lrange $pin 0 2 }]
-    lappend leaves [list {*}[centroid $leaf] $leaf]
-    set pins [lmap pin [lrange $pins $size end] { lrange $pin 0 2 }]
-}
-
-# Split loads into groups of equal size by location
-# Each cut goes across the longer side of the loads' bounding box, which keeps every group compact.
-proc split_by_location {loads count} {
-    if {$count == 1} { return [list $loads] }
-    set xs [lmap load $loads { lindex $load 0 }]
-    set ys [lmap load $loads { lindex $load 1 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set loads [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-    set first_count [expr {$count / 2}]
-    set cut [expr {int(round(double([llength $loads]) * $first_count / $count))}]
-    return [concat [split_by_location [lrange $loads 0 [expr {$cut - 1}]] $first_count] \
-        [split_by_location [lrange $loads $cut end] [expr {$count - $first_count}]]]
-}
-
-# Add a buffer of the tree at a place, driving its loads
-# A buffer that drives other buffers is the largest, sg13g2_buf_16. Its wires run up to 1.3 mm, and with a
-# smaller driver the placement repair finds that switching neighbours could flip them. The leaves start at
-# the smallest size and are sized for slew below.
-proc add_reset_buffer {name loads x y levels} {
-    global block reset_tree
-    set master [[ord::get_db] findMaster [expr {$levels > 1 ? "sg13g2_buf_16" : "sg13g2_buf_1"}]]
-    set buffer [odb::dbInst_create $block $master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    [$buffer findITerm X] connect $net
-    foreach load $loads { [lindex $load 2] connect $net }
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    dict lappend reset_tree $levels $buffer
-    return [list $x $y [$buffer findITerm A]]
-}
-
-# Build one buffer of the tree and the branches below it
-# A buffer above the leaves splits its leaves by location into as few groups as the levels below can
-# take, at most eight, and drives a buffer for each. Every buffer stands at the centroid of its loads.
-proc build_reset_branch {leaves levels name} {
-    global fanout_limit
-    if {$levels == 1} {
-        set loads [lindex $leaves 0 2]
-    } else {
-        set capacity [expr {$fanout_limit ** ($levels - 2)}]
-        set count [expr {([llength $leaves] + $capacity - 1) / $capacity}]
-        set index 0
-        set loads [lmap group [split_by_location $leaves $count] {
-            build_reset_branch $group [expr {$levels - 1}] ${name}_[incr index]
-        }]
-    }
-    return [add_reset_buffer $name $loads {*}[centroid $loads] $levels]
-}
-
-# Build the tree with as few levels as the fanout limit allows
-set reset_levels 1
-while {$fanout_limit ** ($reset_levels - 1) < [llength $leaves]} { incr reset_levels }
-set reset_tree [dict create]
-set top [build_reset_branch $leaves $reset_levels core_reset]
-
-# Drive the tree from a buffer beside the bypass mux
+# Replace the placement buffers with the tree
 # The mux stands by the rst_n pin at the north edge, about 1 mm from the centroid of the reset pins. A wire
 # that long behind the small mux could be flipped by switching neighbours, so a trunk buffer beside the mux
 # drives it.
-set trunk [add_reset_buffer core_reset_trunk [list $top] {*}[$bypass getLocation] [expr {$reset_levels + 1}]]
-[lindex $trunk 2] connect $reset_root
-set reset_buffers [concat {*}[dict values $reset_tree]]
+lassign [collect_tree_pins $reset_root "core reset"] reset_pins old_buffers
+remove_tree_buffers $reset_pins $old_buffers
+puts "place_detail: [llength $old_buffers] placement buffers taken off the core reset, [llength $reset_pins] pins behind them"
+set reset_tree [build_buffer_tree core_reset $reset_pins $reset_root [$bypass getLocation]]
 
-# Route the wires between buffers on Metal4 and Metal5
-# These wires run up to 1.3 mm. On the default layers the placement repair found four of them that switching
-# neighbours could flip, and none with the large drivers on Metal4 and Metal5.
-dict for {levels buffers} $reset_tree {
-    if {$levels == 1} continue
-    set_net_routing -layers Metal4-Metal5 [get_nets [lmap buffer $buffers { [[$buffer findITerm X] getNet] getName }]]
-}
-
-# Size the mux and the leaves for the slew at their loads
-# Each round moves those whose loads see more than the target up by one size. Slew at the reset pins sets
-# their recovery and removal times.
-set larger {sg13g2_mux2_1 sg13g2_mux2_2 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-set reset_slew_target 0.3
-foreach round {1 2 3 4} {
-    estimate_parasitics -placement
-    set resized 0
-    foreach driver [list $bypass {*}[dict get $reset_tree 1]] {
-        set slews [lmap pin [get_pins -of_objects [get_nets [[[$driver findITerm X] getNet] getName]] -filter "direction == input"] {
-            get_property $pin slew_max
-        }]
-        set master [[$driver getMaster] getName]
-        if {[tcl::mathfunc::max {*}$slews] > $reset_slew_target && [dict exists $larger $master]} {
-            $driver swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-            incr resized
-        }
-    }
-    if {!$resized} break
-}
-
-# Keep the mux and the tree from later repairs
+# Size the mux and the leaves, keep them and report
+# Slew at the reset pins sets their recovery and removal times.
+size_for_slew [list $bypass {*}[dict get $reset_tree 1]]
 $bypass setDoNotTouch 1
 $reset_root setDoNotTouch 1
-foreach buffer $reset_buffers {
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm X] getNet] setDoNotTouch 1
-}
+keep_tree $reset_tree
+report_tree place_detail "core reset" $reset_tree
 
-# Report the tree by level
-estimate_parasitics -placement
-foreach levels [lsort -integer -decreasing [dict keys $reset_tree]] {
-    set buffers [dict get $reset_tree $levels]
-    set fanouts [lmap buffer $buffers { expr {[llength [[[$buffer findITerm X] getNet] getITerms]] - 1} }]
-    set slews [lmap buffer $buffers {
-        tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects [get_nets [[[$buffer findITerm X] getNet] getName]] -filter "direction == input"] {
-            get_property $pin slew_max
-        }]
-    }]
-    set masters [lsort -unique [lmap buffer $buffers { string map {sg13g2_ {}} [[$buffer getMaster] getName] }]]
-    puts [format "place_detail: core reset level %d, %d buffers (%s) driving %d to %d loads, slew at the loads up to %.3f ns" \
-        [expr {$reset_levels + 2 - $levels}] [llength $buffers] [join $masters {, }] [tcl::mathfunc::min {*}$fanouts] \
-        [tcl::mathfunc::max {*}$fanouts] [tcl::mathfunc::max {*}$slews]]
-}
+# Scan enable tree
+# scan_en reaches the scan enable pin of every scan flop and the test enable of every clock gate.
+set scan_enable_root [[$block findBTerm scan_en] getNet]
+lassign [collect_tree_pins $scan_enable_root "scan enable"] scan_enable_pins old_buffers
+remove_tree_buffers $scan_enable_pins $old_buffers
+puts "place_detail: [llength $old_buffers] placement buffers taken off the scan enable, [llength $scan_enable_pins] pins behind them"
+
+# Build the flops' tree behind a trunk buffer at the port
+# The port stands on the north edge, and the trunk buffer inside the core beside it is the port's only load.
+set gate_pins [lmap pin $scan_enable_pins { expr {[is_clock_gate [[lindex $pin 2] getInst]] ? $pin : [continue]} }]
+set flop_pins [lmap pin $scan_enable_pins { expr {[is_clock_gate [[lindex $pin 2] getInst]] ? [continue] : $pin} }]
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set trunk_height [[[ord::get_db] findMaster sg13g2_buf_16] getHeight]
+set trunk_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set trunk_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - $trunk_height)}]
+set scan_enable_tree [build_buffer_tree scan_enable $flop_pins $scan_enable_root [list $trunk_x $trunk_y]]
+
+# Hang the clock gates on a branch of their own from the trunk
+# The clock tree builder moves the clock gates by up to 0.9 mm, and the clock tree stage builds this branch
+# again from where they end up.
+set trunk_net [[[[lindex [$scan_enable_root getITerms] 0] getInst] findITerm X] getNet]
+set gate_branch [build_buffer_tree scan_enable_gates $gate_pins $trunk_net]
+
+# Size the leaves, keep both trees and report
+# Case analysis holds scan_en at 0, and the timer gives the constant net no slew, so the case is lifted
+# while the leaves are sized and reported.
+unset_case_analysis [get_ports scan_en]
+size_for_slew [concat [dict get $scan_enable_tree 1] [dict get $gate_branch 1]]
+$scan_enable_root setDoNotTouch 1
+keep_tree $scan_enable_tree
+keep_tree $gate_branch
+report_tree place_detail "scan enable" $scan_enable_tree
+report_tree place_detail "scan enable clock gate branch" $gate_branch 2
+set_case_analysis 0 [get_ports scan_en]
 
 # Buffer the ports
-# test_mode and the resets get their buffers after the repairs below, and the scan enable gets a whole
-# tree from repair_design.
+# test_mode and the resets get their buffers after the repairs below, and the scan enable has its tree.
 buffer_ports -inputs -outputs
 
 # Split the port buffers of wide inputs
@@ -318,9 +195,8 @@ foreach name [ports_matching $block {cin_* ein_* ret_*}] {
 }
 
 # Repair slew, load and fanout
-# scan_en is held by case analysis, so its net is buffered only when asked.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 
 # Share tie cells among neighbouring macro pins
 # The repair gives every tied macro pin a tie cell of its own, which no limit asks for. Pins of one value
@@ -419,7 +295,7 @@ detailed_placement
 improve_placement
 
 # Repair limits that timing repair and annealing left, then legalize
-repair_design -case_ports
+repair_design
 
 # Buffer the inputs that buffer_ports leaves out or that the repairs stripped
 # Inputs under case analysis and the reset inputs carry no input delay, so buffer_ports skips some of them

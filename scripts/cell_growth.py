@@ -20,6 +20,8 @@ NAMED_KINDS = [
     (r"_part\d+$", "port buffer copy"),
     (r"^(test_mode|rst_n|ring_rst_n)_buffer", "port buffer of an uncased input"),
     (r"^scan_out_buffer_", "scan output buffer"),
+    (r"^core_reset\w*_buffer$", "core reset tree buffer"),
+    (r"^scan_enable\w*_buffer$", "scan enable tree buffer"),
     (r"^scan_data_tie$", "scan data tie"),
     (r"^fanout\d", "fanout buffer"),
     (r"^load_slew\d", "slew buffer"),
