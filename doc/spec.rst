@@ -1055,6 +1055,66 @@ layers). The extracted resistance per um is the same on Metal2 to Metal5, so the
 finding, not for slew. The leaves are sized
 so that the slew at every reset pin stays under 0.3 ns at the slow corner.
 
+The scan enable is distributed the same way, from a trunk buffer beside the ``scan_en`` pin at the north
+edge to the 5,777 scan enable pins of the scan flops and the 52 test enables of the clock gates. The
+detailed-placement step builds the scan flops' tree by the same rules as the reset tree and marks it
+dont_touch. The clock tree builder then moves the clock gates, by up to 0.9 mm, so their test enables have
+a branch of their own below the trunk, which the clock-tree step takes out and builds again from where the
+gates stand. Both modes hold ``scan_en`` constant, so no timing check covers the tree. Its leaves are
+sized with the constant lifted, so that the slew at every pin stays under 0.3 ns at the slow corner in the
+placement estimate. On the routed layout of run r11 the slew at the pins is at most 0.34 ns, and every pin
+follows a change at the port within 1.49 ns at the slow corner. That layout has 877 buffers on
+``scan_en``, where the repairs of run r10 put 1,056, up to 17 deep. Every scan flop is behind six buffers
+and every clock gate behind four:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 30
+
+   * - Level
+     - Buffers
+     - Cell
+     - Loads of each buffer
+   * - 1, trunk
+     - 1
+     - sg13g2_buf_16
+     - 2
+   * - 2
+     - 1
+     - sg13g2_buf_16
+     - 2
+   * - 3
+     - 2
+     - sg13g2_buf_16
+     - 6
+   * - 4
+     - 12
+     - sg13g2_buf_16
+     - 8
+   * - 5
+     - 96
+     - sg13g2_buf_16
+     - 7 or 8
+   * - 6, leaves
+     - 735
+     - sg13g2_buf_1 or sg13g2_buf_2
+     - 1 to 8 scan enable pins
+   * - 2, clock gate branch
+     - 1
+     - sg13g2_buf_16
+     - 4
+   * - 3, clock gate branch
+     - 4
+     - sg13g2_buf_16
+     - 6 or 7
+   * - 4, clock gate leaves
+     - 25
+     - sg13g2_buf_1
+     - 1 to 8 test enables
+
+The clock gates stand far apart after the tree builder has moved them, so their 52 test enables take 25
+leaves.
+
 Sizes and margins
 =================
 
