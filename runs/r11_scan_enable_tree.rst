@@ -154,10 +154,10 @@ capacitance, 259.6 of 300 fF, where r10 named an SRAM output at 12.8 of 64 fF.
 What was not run
 ================
 
-The whole sign-off run was not made on this layout, so its function, coverage, mutant, gate-level,
-equivalence, crossing, parasitics and record checks, among others, did not run on it. The committed LEF abstract and timing models are r10's, and the sign-off command's
-rebuilt check fails against the views of this layout (seen with ``--only rebuilt``) until they are
-committed again. Of continuous
-integration, the flow through placement, the floorplan and scan check, the placed fanout check, the early
-constraint check and the equivalence proof passed. The model tests and the testbench steps were not run,
-since the change touches only the layout stages.
+The whole sign-off run was not made on this layout, so its gate-level simulation, equivalence, crossing,
+parasitics and record checks, among others, did not run on it. The committed LEF abstract and timing
+models are r10's, and the sign-off command's rebuilt check fails against the views of this layout (seen
+with ``--only rebuilt``) until they are committed again. ``make ci`` at four threads passed every step on
+commit 6bafd3e (model tests, the testbench's bad inputs, the sign-off command's function checks, the flow
+through placement, the floorplan and scan check, the placed fanout check, the early constraint check, the
+equivalence proof and its bad case).
