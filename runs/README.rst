@@ -113,8 +113,8 @@ report lines, the diagnosis and what followed.
      - 932,297
    * - `r11 <r11_scan_enable_tree.rst>`_
      - commit 6bafd3e, RTL of release 1.1, planned scan enable tree
-     - GDS and views, own layout checks pass; sign-off slack, electrical, placement, routing, antenna, drc,
-       lvs, power, clocks and ir pass, not the whole run
+     - GDS and views, own layout checks pass, make ci passes; the sign-off command in parts, every check
+       that it judged passes, no whole run (views not committed again)
      - +0.775
      - 0
      - +0.072

@@ -22,9 +22,9 @@ folder of its own at four threads, on the RTL of release 1.1. The first build ca
 before commit 6bafd3e, which differs from it in comments and one expression only, and commit 6bafd3e
 rebuilt the same placed, clock-tree, global-route and final DEFs and the same stage logs. Before the
 change, the same flow at four threads printed exactly r10's stage lines in the detailed-placement,
-clock-tree and global-route logs, so r10 stands as the baseline below. On this layout ``signoff run --only slack,electrical`` and ``--only
-placement,routing,antenna,drc,lvs,power,clocks,ir`` ran at four threads, and every one of those checks
-passed::
+clock-tree and global-route logs, so r10 stands as the baseline below. The sign-off command then ran on
+this layout at four threads in parts, each with its own output folder, and every check that it judged
+passed. These are the lines of the two parts that bear on the tree::
 
     PASS  electrical   19 of 19 items passed
     PASS  slack        42 of 42 items passed
@@ -38,6 +38,9 @@ passed::
     PASS  ir           2 of 2 items passed
     PASS  lvs          10 of 10 items passed
     figures: die_area_um2=2.9811e+06 core_area_um2=2.921e+06 cell_area_um2=9.3754e+05 wire_length_um=2.9674e+06 power_mw=103.4
+
+The other parts passed size, structure, crossings, equiv, parasitics, corners, gatesim, constrained,
+exceptions, sdc, rtl, macros and grid, and ``make ci`` passed design, bench, coverage and mutants.
 
 The tree
 ========
@@ -154,9 +157,9 @@ capacitance, 259.6 of 300 fF, where r10 named an SRAM output at 12.8 of 64 fF.
 What was not run
 ================
 
-The whole sign-off run was not made on this layout, so its gate-level simulation, equivalence, crossing,
-parasitics and record checks, among others, did not run on it. The committed LEF abstract and timing
-models are r10's, and the sign-off command's rebuilt check fails against the views of this layout (seen
+No whole sign-off run was made on this layout. The goals and record checks compare a whole run's
+figures, so they were not judged (goals run alone fails for want of the bench figures). The committed LEF
+abstract and timing models are r10's, and the rebuilt check fails against the views of this layout (seen
 with ``--only rebuilt``) until they are committed again. ``make ci`` at four threads passed every step on
 commit 6bafd3e (model tests, the testbench's bad inputs, the sign-off command's function checks, the flow
 through placement, the floorplan and scan check, the placed fanout check, the early constraint check, the
