@@ -112,7 +112,7 @@ report lines, the diagnosis and what followed.
      - 0
      - 932,297
    * - `r11 <r11_lane_magnitudes.rst>`_
-     - release 1.2's model, commit ad64c23: the cause of 1.1's overstated LLRs and the new figures
+     - release 1.2's model, commits ad64c23 to 1e3d2b8: the cause of 1.1's overstated LLRs, the new figures and the design steps
      - the model only, no RTL, synthesis or layout
      - not run
      - not run
@@ -120,3 +120,13 @@ report lines, the diagnosis and what followed.
      - not run
      - not run
      - not run
+   * - `r12 <r12_scan_enable_tree.rst>`_
+     - commit 6bafd3e, RTL of release 1.1, planned scan enable tree
+     - GDS and views, own layout checks pass, make ci passes; the sign-off command in parts, every check
+       that it judged passes, no whole run (views not committed again)
+     - +0.775
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 937,537
