@@ -16,48 +16,34 @@ module dm_bits (
   input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
   input  logic [2:0][3:0][23:0]   sets_point_option,
-  output logic                    bits_valid,
-  output logic [3:0]              bits_channel,
-  output logic                    bits_first,
-  output logic                    bits_last,
-  output logic [1:0]              bits_constellation,
-  output logic                    bits_columns_on_i,
-  output logic [3:0][22:0]        bits_difference,
-  output logic [7:0]              bits_scale_mantissa,
-  output logic [4:0]              bits_scale_exponent
+  output logic                    option_valid,
+  output logic [3:0]              option_channel,
+  output logic                    option_first,
+  output logic                    option_last,
+  output logic [1:0]              option_constellation,
+  output logic                    option_columns_on_i,
+  output logic [3:0]              option_own,
+  output logic [3:0][19:0]        option_move,
+  output logic [3:0][23:0]        option_other,
+  output logic [7:0]              option_scale_mantissa,
+  output logic [4:0]              option_scale_exponent
 );
 
   `include "dm_tables.svh"
 
-
-  logic                     option_valid;
   logic                     option_clk;
-  logic                     bits_clk;
-  logic [3:0]               option_channel;
-  logic                     option_first;
-  logic                     option_last;
-  logic [1:0]               option_constellation;
-  logic                     option_columns_on_i;
-  logic [7:0]               option_scale_mantissa;
-  logic [4:0]               option_scale_exponent;
-  logic [3:0]               option_own;
-  logic [3:0][19:0]         option_move;
-  logic [3:0][23:0]         option_other;
-  logic [3:0][22:0]         q_difference;
 
   // take the lesser of two costs
   function automatic logic [23:0] lesser(input logic [23:0] first, input logic [23:0] second);
     lesser = ($signed(first) <= $signed(second)) ? first : second;
   endfunction
 
-  // register the stage valids
+  // register the stage valid
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       option_valid <= 1'b0;
-      bits_valid <= 1'b0;
     end else begin
       option_valid <= center_valid;
-      bits_valid <= option_valid;
     end
   end
 
@@ -68,12 +54,6 @@ module dm_bits (
     .gated_clk(option_clk)
   );
 
-  clk_gate bits_gate (
-    .clk(clk),
-    .enable(option_valid),
-    .test_enable(scan_en),
-    .gated_clk(bits_clk)
-  );
 
   always_ff @(posedge option_clk) begin
     option_channel <= center_channel;
@@ -114,28 +94,6 @@ module dm_bits (
       option_move[k] <= {product[17:0], 2'b00};
       option_other[k] <= other_above[23:0];
     end
-  end
-
-  // take the least point of the other value and the difference (E_1 - E_0) >>> 2 with the center
-  for (genvar k = 0; k < 4; k++) begin : other_axis_difference
-    logic [23:0]        above;
-    logic signed [24:0] difference;
-
-    assign above = ({4'd0, option_move[k]} <= option_other[k]) ? {4'd0, option_move[k]} : option_other[k];
-    assign difference = option_own[k] ? -$signed({1'b0, above}) : $signed({1'b0, above});
-    assign q_difference[k] = difference[24:2];
-  end
-
-  // register the differences of the other axis's bits
-  always_ff @(posedge bits_clk) begin
-    bits_channel <= option_channel;
-    bits_first <= option_first;
-    bits_last <= option_last;
-    bits_constellation <= option_constellation;
-    bits_columns_on_i <= option_columns_on_i;
-    bits_scale_mantissa <= option_scale_mantissa;
-    bits_scale_exponent <= option_scale_exponent;
-    bits_difference <= q_difference;
   end
 
 endmodule

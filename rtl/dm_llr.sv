@@ -8,15 +8,17 @@ module dm_llr (
   input  logic [7:0]          center_scale_mantissa,
   input  logic [4:0]          center_scale_exponent,
   input  logic [3:0][22:0]    sets_difference,
-  input  logic                bits_valid,
-  input  logic [3:0]          bits_channel,
-  input  logic                bits_first,
-  input  logic                bits_last,
-  input  logic [1:0]          bits_constellation,
-  input  logic                bits_columns_on_i,
-  input  logic [3:0][22:0]    bits_difference,
-  input  logic [7:0]          bits_scale_mantissa,
-  input  logic [4:0]          bits_scale_exponent,
+  input  logic                option_valid,
+  input  logic [3:0]          option_channel,
+  input  logic                option_first,
+  input  logic                option_last,
+  input  logic [1:0]          option_constellation,
+  input  logic                option_columns_on_i,
+  input  logic [3:0]          option_own,
+  input  logic [3:0][19:0]    option_move,
+  input  logic [3:0][23:0]    option_other,
+  input  logic [7:0]          option_scale_mantissa,
+  input  logic [4:0]          option_scale_exponent,
   output logic                llr_valid,
   output logic [3:0]          llr_chan,
   output logic                llr_first,
@@ -25,8 +27,10 @@ module dm_llr (
   output logic [47:0]         llr_data
 );
 
+  logic                   shift_valid;
   logic                   delay_valid;
   logic                   product_valid;
+  logic                   shift_clk;
   logic                   delay_clk;
   logic                   product_clk;
   logic                   llr_clk;
@@ -34,6 +38,12 @@ module dm_llr (
   logic [3:0][5:0]        enumerated_delay;
   logic [3:0][5:0]        enumerated_product;
   logic [3:0][5:0]        other_llr;
+  logic [3:0][5:0]        other_product;
+  logic [3:0]             shift_channel;
+  logic                   shift_first;
+  logic                   shift_last;
+  logic [1:0]             shift_constellation;
+  logic                   shift_columns_on_i;
   logic [3:0]             delay_channel;
   logic                   delay_first;
   logic                   delay_last;
@@ -48,19 +58,28 @@ module dm_llr (
   // register the stage valids
   always_ff @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      shift_valid <= 1'b0;
       delay_valid <= 1'b0;
       product_valid <= 1'b0;
       llr_valid <= 1'b0;
     end else begin
-      delay_valid <= bits_valid;
+      shift_valid <= option_valid;
+      delay_valid <= shift_valid;
       product_valid <= delay_valid;
       llr_valid <= product_valid;
     end
   end
 
+  clk_gate shift_gate (
+    .clk(clk),
+    .enable(option_valid),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
   clk_gate delay_gate (
     .clk(clk),
-    .enable(bits_valid),
+    .enable(shift_valid),
     .test_enable(scan_en),
     .gated_clk(delay_clk)
   );
@@ -79,7 +98,7 @@ module dm_llr (
     .gated_clk(llr_clk)
   );
 
-  // scale the enumerated axis's differences, which are ready two cycles before the other axis's
+  // scale the enumerated axis's differences, which are ready a cycle before the other axis's options
   dm_scale enumerated_scale (
     .clk(clk),
     .rst_core_n(rst_core_n),
@@ -91,30 +110,41 @@ module dm_llr (
     .llr(enumerated_llr)
   );
 
-  // scale the other axis's differences
-  dm_scale other_scale (
+  // scale the other axis's least costs above the center's
+  dm_magnitude other_scale (
     .clk(clk),
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
-    .difference_valid(bits_valid),
-    .difference(bits_difference),
-    .scale_mantissa(bits_scale_mantissa),
-    .scale_exponent(bits_scale_exponent),
+    .option_valid(option_valid),
+    .option_own(option_own),
+    .option_move(option_move),
+    .option_other(option_other),
+    .scale_mantissa(option_scale_mantissa),
+    .scale_exponent(option_scale_exponent),
     .llr(other_llr)
   );
 
-  // hold the enumerated axis's LLRs and the symbol's fields until the other axis's are ready
+  // carry the symbol's fields and hold the enumerated axis's LLRs until the other axis's are ready
+  always_ff @(posedge shift_clk) begin
+    shift_channel <= option_channel;
+    shift_first <= option_first;
+    shift_last <= option_last;
+    shift_constellation <= option_constellation;
+    shift_columns_on_i <= option_columns_on_i;
+  end
+
   always_ff @(posedge delay_clk) begin
     enumerated_delay <= enumerated_llr;
-    delay_channel <= bits_channel;
-    delay_first <= bits_first;
-    delay_last <= bits_last;
-    delay_constellation <= bits_constellation;
-    delay_columns_on_i <= bits_columns_on_i;
+    delay_channel <= shift_channel;
+    delay_first <= shift_first;
+    delay_last <= shift_last;
+    delay_constellation <= shift_constellation;
+    delay_columns_on_i <= shift_columns_on_i;
   end
 
   always_ff @(posedge product_clk) begin
     enumerated_product <= enumerated_delay;
+    other_product <= other_llr;
     product_channel <= delay_channel;
     product_first <= delay_first;
     product_last <= delay_last;
@@ -131,8 +161,8 @@ module dm_llr (
     llr_mod <= product_constellation;
     for (int k = 0; k < 4; k++) begin
       if (k <= product_constellation) begin
-        llr_data[12 * k +: 6] <= product_columns_on_i_copy[0] ? enumerated_product[k] : other_llr[k];
-        llr_data[12 * k + 6 +: 6] <= product_columns_on_i_copy[1] ? other_llr[k] : enumerated_product[k];
+        llr_data[12 * k +: 6] <= product_columns_on_i_copy[0] ? enumerated_product[k] : other_product[k];
+        llr_data[12 * k + 6 +: 6] <= product_columns_on_i_copy[1] ? other_product[k] : enumerated_product[k];
       end else begin
         llr_data[12 * k +: 12] <= 12'd0;
       end

@@ -17,5 +17,6 @@ rtl/dm_search.sv
 rtl/dm_sets.sv
 rtl/dm_bits.sv
 rtl/dm_scale.sv
+rtl/dm_magnitude.sv
 rtl/dm_llr.sv
 rtl/t2_comb_demap.sv

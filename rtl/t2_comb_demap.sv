@@ -181,16 +181,18 @@ module t2_comb_demap (
   logic [1:0][12:0]     group_residual;
   logic [2:0][3:0][23:0] sets_point_option;
 
-  // cost differences of every bit
-  logic                 bits_valid;
-  logic [3:0]           bits_channel;
-  logic                 bits_first;
-  logic                 bits_last;
-  logic [1:0]           bits_constellation;
-  logic                 bits_columns_on_i;
-  logic [3:0][22:0]     bits_difference;
-  logic [7:0]           bits_scale_mantissa;
-  logic [4:0]           bits_scale_exponent;
+  // other-axis options of every bit
+  logic                 option_valid;
+  logic [3:0]           option_channel;
+  logic                 option_first;
+  logic                 option_last;
+  logic [1:0]           option_constellation;
+  logic                 option_columns_on_i;
+  logic [3:0]           option_own;
+  logic [3:0][19:0]     option_move;
+  logic [3:0][23:0]     option_other;
+  logic [7:0]           option_scale_mantissa;
+  logic [4:0]           option_scale_exponent;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -520,7 +522,7 @@ module t2_comb_demap (
     .sets_point_option(sets_point_option)
   );
 
-  // take the other axis's bit minima and every bit's cost difference
+  // take the other axis's options of every bit
   dm_bits dm_bits (
     .clk(clk),
     .rst_core_n(rst_core_n),
@@ -537,15 +539,17 @@ module t2_comb_demap (
     .center_scale_mantissa(center_scale_mantissa),
     .center_scale_exponent(center_scale_exponent),
     .sets_point_option(sets_point_option),
-    .bits_valid(bits_valid),
-    .bits_channel(bits_channel),
-    .bits_first(bits_first),
-    .bits_last(bits_last),
-    .bits_constellation(bits_constellation),
-    .bits_columns_on_i(bits_columns_on_i),
-    .bits_difference(bits_difference),
-    .bits_scale_mantissa(bits_scale_mantissa),
-    .bits_scale_exponent(bits_scale_exponent)
+    .option_valid(option_valid),
+    .option_channel(option_channel),
+    .option_first(option_first),
+    .option_last(option_last),
+    .option_constellation(option_constellation),
+    .option_columns_on_i(option_columns_on_i),
+    .option_own(option_own),
+    .option_move(option_move),
+    .option_other(option_other),
+    .option_scale_mantissa(option_scale_mantissa),
+    .option_scale_exponent(option_scale_exponent)
   );
 
   // scale the differences to LLRs
@@ -557,15 +561,17 @@ module t2_comb_demap (
     .center_scale_mantissa(center_scale_mantissa),
     .center_scale_exponent(center_scale_exponent),
     .sets_difference(sets_difference),
-    .bits_valid(bits_valid),
-    .bits_channel(bits_channel),
-    .bits_first(bits_first),
-    .bits_last(bits_last),
-    .bits_constellation(bits_constellation),
-    .bits_columns_on_i(bits_columns_on_i),
-    .bits_difference(bits_difference),
-    .bits_scale_mantissa(bits_scale_mantissa),
-    .bits_scale_exponent(bits_scale_exponent),
+    .option_valid(option_valid),
+    .option_channel(option_channel),
+    .option_first(option_first),
+    .option_last(option_last),
+    .option_constellation(option_constellation),
+    .option_columns_on_i(option_columns_on_i),
+    .option_own(option_own),
+    .option_move(option_move),
+    .option_other(option_other),
+    .option_scale_mantissa(option_scale_mantissa),
+    .option_scale_exponent(option_scale_exponent),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),

@@ -360,14 +360,27 @@ def llr_value(cost0, cost1, scale):
     return saturate(round_shift(difference * f, LLR_ROUND), 6)
 
 
+def llr_magnitude(cost0, cost1, scale):
+    """One LLR of the other axis, formed on |E_1 - E_0| and given the sign of E_1 - E_0.
+
+    The centre holds one of the two minima and is never above the other, so the difference's sign is the
+    centre's bit. m = min(2047, |E_1 - E_0| >>> (20 - e)), then (m f + 2^11) >>> 12 limited to 31 for a
+    positive LLR and 32 for a negative one.
+    """
+    f, exponent = scale
+    magnitude = min((1 << (DIFFERENCE_BITS - 1)) - 1, abs(cost1 - cost0) >> (LLR_SHIFT - exponent))
+    rounded = round_shift(magnitude * f, LLR_ROUND)
+    return min(31, rounded) if cost1 >= cost0 else -min(32, rounded)
+
+
 def llrs_from_minima(minima, scale, on_i, m):
     """The eight LLRs; bit 2k is bit k of I, bit 2k+1 bit k of Q; bits above the constellation's are 0."""
     llrs = [0] * LLR_BITS
     for k in range(BITS_PER_AXIS[m]):
-        for axis in ("p", "q"):
-            cost0, cost1 = minima[axis, k]
-            is_i = (axis == "p") == on_i
-            llrs[2 * k + (0 if is_i else 1)] = llr_value(cost0, cost1, scale)
+        cost0, cost1 = minima["p", k]
+        llrs[2 * k + (0 if on_i else 1)] = llr_value(cost0, cost1, scale)
+        cost0, cost1 = minima["q", k]
+        llrs[2 * k + (1 if on_i else 0)] = llr_magnitude(cost0, cost1, scale)
     return llrs
 
 

@@ -1,0 +1,86 @@
+// Demapper scaling of the other axis's cost differences to LLRs
+
+module dm_magnitude (
+  input  logic              clk,
+  input  logic              rst_core_n,
+  input  logic              scan_en,
+  input  logic              option_valid,
+  input  logic [3:0]        option_own,
+  input  logic [3:0][19:0]  option_move,
+  input  logic [3:0][23:0]  option_other,
+  input  logic [7:0]        scale_mantissa,
+  input  logic [4:0]        scale_exponent,
+  output logic [3:0][5:0]   llr
+);
+
+  logic                   shift_valid;
+  logic                   shift_clk;
+  logic                   product_clk;
+  logic [3:0][10:0]       shift_magnitude;
+  logic [3:0]             shift_own;
+  (* keep *) logic [1:0][7:0] shift_mantissa_copy;
+
+  // register the stage valid
+  always_ff @(posedge clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= option_valid;
+    end
+  end
+
+  clk_gate shift_gate (
+    .clk(clk),
+    .enable(option_valid),
+    .test_enable(scan_en),
+    .gated_clk(shift_clk)
+  );
+
+  clk_gate product_gate (
+    .clk(clk),
+    .enable(shift_valid),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  // take the least cost above the center's, shift it right by 20 - e and limit it to 2047
+  // e is at most 18, so the shift is 2 to 20.
+  for (genvar b = 0; b < 4; b++) begin : shift_bit
+    logic [4:0]  shift_amount;
+    logic [23:0] above;
+    logic [23:0] shifted;
+
+    assign shift_amount = 5'd20 - scale_exponent;
+    assign above = ({4'd0, option_move[b]} <= option_other[b]) ? {4'd0, option_move[b]} : option_other[b];
+    assign shifted = above >> shift_amount;
+
+    always_ff @(posedge shift_clk) begin
+      shift_magnitude[b] <= (shifted[23:11] == 13'd0) ? shifted[10:0] : 11'h7ff;
+      shift_own[b] <= option_own[b];
+    end
+  end
+
+  // keep the mantissa in copies, one for each pair of bits
+  always_ff @(posedge shift_clk) begin
+    shift_mantissa_copy <= {2{scale_mantissa}};
+  end
+
+  // scale by the mantissa f, round half up at 2^12, and give the LLR the sign of the center's bit
+  // A center with bit 1 holds the minimum of the ones, so the LLR is negative and may reach -32.
+  for (genvar b = 0; b < 4; b++) begin : scale_bit
+    logic [18:0] product;
+    logic [6:0]  rounded;
+
+    assign product = shift_magnitude[b] * shift_mantissa_copy[b / 2] + 19'd2048;
+    assign rounded = product[18:12];
+
+    always_ff @(posedge product_clk) begin
+      if (shift_own[b]) begin
+        llr[b] <= (rounded >= 7'd32) ? 6'b100000 : 6'(-$signed({1'b0, rounded[5:0]}));
+      end else begin
+        llr[b] <= (rounded >= 7'd31) ? 6'd31 : rounded[5:0];
+      end
+    end
+  end
+
+endmodule
