@@ -275,6 +275,23 @@ def test_difference_saturation_never_changes_the_llr():
                 assert exponent >= 7 and f >= 128
 
 
+def test_llr_magnitude_takes_the_sign_of_the_difference():
+    # the other axis's LLR rounds the magnitude, so equal and opposite differences give opposite LLRs
+    scale = (128, 18)
+    for difference in (0, 63, 64, 65, 95, 96, 200, 1000):
+        assert nm.llr_magnitude(0, difference, scale) == -nm.llr_magnitude(difference, 0, scale)
+    assert nm.llr_magnitude(0, 64, scale) == 1
+    assert nm.llr_magnitude(0, 63, scale) == 0
+    assert nm.llr_magnitude(65, 0, scale) == -1
+    # the magnitude is limited to 2047 before the product, and the LLR to 31 or -32
+    assert nm.llr_magnitude(0, 1 << 30, (2, 18)) == 1
+    assert nm.llr_magnitude(1 << 30, 0, (2, 18)) == -1
+    assert nm.llr_magnitude(0, 1 << 30, (255, 18)) == 31
+    assert nm.llr_magnitude(1 << 30, 0, (255, 18)) == -32
+    assert nm.llr_magnitude(0, 32 * 16 * 4, (255, 18)) == 31
+    assert nm.llr_magnitude(32 * 16 * 4, 0, (255, 18)) == -32
+
+
 def test_llr_scale_keeps_eight_bits():
     assert nm.llr_scale(0, 1) == (1, 0)
     assert nm.llr_scale(255, 1) == (255, 0)
