@@ -1198,6 +1198,29 @@ def mutant_cases(rng):
     lanes = Lanes()
     lanes.ret.extend(symbol_blocks(ROW_EDGE_SYMBOLS))
     read_flags(driver, lanes, LARGEST_NOISE_SCALE)
+
+    # a core reset with the estimates 200 pairs ahead, just below the seq wrap
+    # The cells' frontier reads 0 after the reset, 96 past the end of the estimates' start range, so the
+    # range would expire at once if the cells counted as started. It must stay live: the cells' pairs
+    # 3800 to 3999, whose estimates were stored before the reset, are dropped with SKIPPED.
+    lanes = Lanes()
+    align(driver, 0, lanes)
+    core_reset_at(driver, driver.cycle, lanes)
+    driver.ticks(4)
+    load(driver, BASE, lanes)
+    script = PairScript(PairSource(rng, BASE), lanes)
+    script.estimates(3600, 400)
+    script.cells(3600, 200, idle=400)
+    script.sync(20)
+    run(driver, lanes)
+    align(driver, 0, lanes)
+    core_reset_at(driver, driver.cycle, lanes)
+    driver.ticks(4)
+    load(driver, BASE, lanes)
+    script.estimates(4000, 100)
+    script.cells(3800, 300, idle=20)
+    script.check(driver)
+    shift_out_status(driver)
     return driver
 
 
