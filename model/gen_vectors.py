@@ -1080,11 +1080,20 @@ def stored_faults_garbled(rng):
     return fault_case(rng, lambda line, memory, address, flip: (line, "sram p1", address, flip))
 
 
+# 16-QAM symbols (y_I, g_I, y_Q, g_Q, constellation) with one component faded, in which the far point, the
+# best column of the other half, is alone least among the points of the other value of one bit of the
+# strong axis and decides that bit's LLR. One for each faded axis and faded gain 0, 1 and 2, in that order.
+# In 16-QAM this needs the far column at p = 1 or -1, and the random faded blocks reach it in under 0.1 % of
+# the bits. Found by drawing faded cells as faded_block does, at the base noise scale.
+FADED_FAR_SYMBOLS = ((22, 0, 324, 2779, 1), (22, 1, 2086, 2868, 1), (-23, 2, 1493, 2994, 1),
+                     (-1321, 1863, 18, 0, 1), (-270, 1863, 21, 1, 1), (1000, 2140, 24, 2, 1))
+
+
 def deep_fade(rng):
     """Unequal gains with one component of about a third of the symbols faded, all four constellations.
 
     The noise is that of each channel's operating point at the mean gain; the strong components lie at
-    gains of 1,500 to 4,095, and the faded cells at 0 to 2.
+    gains of 1,500 to 4,095, and the faded cells at 0 to 2. The 16-QAM symbols above follow.
     """
     driver = Driver()
     start(driver, BASE)
@@ -1095,6 +1104,11 @@ def deep_fade(rng):
         variance = channel_variance(m, OPERATING_SNR[m])
         blocks.append(faded_block(rng, channel, 300, m, variance, 0.35))
     lanes.ret.extend(interleave_blocks(blocks))
+    read_flags(driver, lanes)
+
+    # the far point deciding a 16-QAM bit
+    lanes = Lanes()
+    lanes.ret.extend(symbol_blocks(FADED_FAR_SYMBOLS))
     read_flags(driver, lanes)
     return driver
 

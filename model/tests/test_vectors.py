@@ -185,3 +185,138 @@ def test_deep_fade_fades_either_component_in_every_constellation(monkeypatch):
     print(sorted(faded.items()))
     assert set(faded) == {(m, axis) for m in range(4) for axis in ("I", "Q")}
     assert min(faded.values()) >= 150
+
+
+def other_axis_options(stages, m):
+    """Per bit of the other axis, its own value at the centre and the least cost of each kind of option.
+
+    The kinds are the centre column moved to the nearest level of the other value, the edge columns other
+    than the centre's (an edge that is the centre's column gives the centre's move), and the far point,
+    where its level has the other value.
+    """
+    columns = stages["columns"]
+    p0, q0, e0, r0 = numerics.least_of_columns(columns)
+    top = numerics.LEVELS[m] - 1
+    half_a, half_b = numerics.set_minima(columns, m)[0]
+    far_cost, far_q = half_b if half_a[0] <= half_b[0] else half_a
+    edges = [column for column in columns if abs(column[0]) == top and column[0] != p0]
+    result = []
+    for k in range(numerics.BITS_PER_AXIS[m]):
+        own = numerics.level_bit(q0, k, m)
+        options = {"centre": numerics.level_move(e0, q0, r0, numerics.opposite_level(q0, k, m))}
+        for p, q, cost, residual in edges:
+            level = q if numerics.level_bit(q, k, m) != own else numerics.opposite_level(q, k, m)
+            move = numerics.level_move(cost, q, residual, level)
+            options["edge"] = min(options["edge"], move) if "edge" in options else move
+        if numerics.level_bit(far_q, k, m) != own:
+            options["far"] = far_cost
+        result.append((own, options))
+    return result
+
+
+def winning_options(stages, m):
+    """Per bit of the other axis, the kind of option alone least, and whether it decides the bit's LLR.
+
+    A far point on an edge column costs the same as that edge's option, and the two count as one kind,
+    "edge=far". Any other tie gives None. The winner decides the LLR when the LLR differs without it.
+    """
+    e0 = numerics.least_of_columns(stages["columns"])[2]
+    result = []
+    for own, options in other_axis_options(stages, m):
+        least = min(options.values())
+        kinds = sorted(kind for kind, cost in options.items() if cost == least)
+        if kinds == ["edge", "far"]:
+            kind = "edge=far"
+        elif len(kinds) == 1:
+            kind = kinds[0]
+        else:
+            result.append((None, False))
+            continue
+        rest = [cost for other, cost in options.items() if other not in kinds]
+        if not rest:
+            result.append((kind, True))
+            continue
+
+        def llr(cost):
+            return numerics.llr_value(*((e0, cost) if own == 0 else (cost, e0)), stages["scale"])
+
+        result.append((kind, llr(least) != llr(min(rest))))
+    return result
+
+
+def faded_option_counts(symbols):
+    """Bits of the other axis decided by each kind of option, by constellation and enumerated axis.
+
+    Only symbols with one gain at 0 to 2 and the other at 1,500 or more count.
+    """
+    counts = {}
+    for y_i, g_i, y_q, g_q, m, ns in symbols:
+        if max(g_i, g_q) < 1500 or min(g_i, g_q) > 2:
+            continue
+        stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, ns)
+        axis = "I" if stages["terms"]["columns_on_i"] else "Q"
+        for kind, decides in winning_options(stages, m):
+            if decides:
+                counts[m, axis, kind] = counts.get((m, axis, kind), 0) + 1
+    return counts
+
+
+def deep_fade_option_counts(monkeypatch):
+    """faded_option_counts over the symbols that the model demaps in deep_fade."""
+    symbols = []
+    demap = numerics.demap_symbol
+
+    def collecting(y_i, g_i, y_q, g_q, m, ns):
+        symbols.append((y_i, g_i, y_q, g_q, m, ns))
+        return demap(y_i, g_i, y_q, g_q, m, ns)
+
+    monkeypatch.setattr(numerics, "demap_symbol", collecting)
+    gen_vectors.generate("deep_fade")
+    return faded_option_counts(symbols)
+
+
+def test_deep_fade_decides_other_axis_bits_by_every_option(monkeypatch):
+    counts = deep_fade_option_counts(monkeypatch)
+    print(sorted(counts.items()))
+
+    # In QPSK the far column is the one column besides the centre's, an edge, so the far point is
+    # always also that edge's option.
+    for m in range(4):
+        kinds = ("centre", "edge", "edge=far") if m == 0 else ("centre", "edge", "far")
+        for axis in ("I", "Q"):
+            for kind in kinds:
+                assert counts.get((m, axis, kind), 0) >= 3, (m, axis, kind)
+    assert not any(kind == "far" for m, axis, kind in counts if m == 0)
+
+
+def test_deep_fade_without_the_far_symbols_misses_the_far_point_in_16_qam(monkeypatch):
+    monkeypatch.setattr(gen_vectors, "FADED_FAR_SYMBOLS", ())
+    counts = deep_fade_option_counts(monkeypatch)
+    assert counts.get((1, "I", "far"), 0) < 3
+    assert counts.get((1, "Q", "far"), 0) == 0
+
+
+def test_faded_far_symbols_are_decided_by_the_far_point():
+    """The symbols stay what the deep_fade comment says they are."""
+    ns = gen_vectors.BASE[1][2]
+    assert gen_vectors.BASE[1][0] == 1
+    faded = []
+    for y_i, g_i, y_q, g_q, m in gen_vectors.FADED_FAR_SYMBOLS:
+        assert m == 1
+        faded.append(("I", g_i) if g_i <= 2 else ("Q", g_q))
+        assert max(g_i, g_q) >= 1500
+        stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, ns)
+        assert stages["terms"]["columns_on_i"] == (g_i <= 2)
+        assert ("far", True) in winning_options(stages, m)
+    assert faded == [(axis, gain) for axis in ("I", "Q") for gain in range(3)]
+
+
+def test_option_count_sees_a_far_point_that_loses():
+    """A far point raised above the others no longer counts as a win."""
+    y_i, g_i, y_q, g_q, m = gen_vectors.FADED_FAR_SYMBOLS[0]
+    stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, gen_vectors.BASE[1][2])
+    columns = stages["columns"]
+    p0 = numerics.least_of_columns(columns)[0]
+    stages["columns"] = [(p, q, cost + 10 ** 6 if cost is not None and (p < 0) != (p0 < 0) else cost, r)
+                         for p, q, cost, r in columns]
+    assert "far" not in [kind for kind, decides in winning_options(stages, m)]
