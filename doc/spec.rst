@@ -1272,7 +1272,11 @@ throughput.
        update surviving to the next read, and the confirming update.
    * - deep_fade
      - Unequal gains on all four constellations, about a third of the cells faded to a gain of 0, 1 or 2, so
-       that one component of their symbols is erased while the other stays strong.
+       that one component of their symbols is erased while the other stays strong. In every constellation
+       and with either axis faded, each point of the other value (the center column moved, an edge column
+       and the far point) alone decides at least three bits of the strong axis. In QPSK the far column is
+       the one column besides the center's, an edge, so there the far point always ties with that edge's
+       option. Six 16-QAM symbols are added for the far point, which the random cells reach too rarely.
    * - stored_faults
      - Stored ``seq`` bits flipped in P1 between the write and the read of a pair, which drops the pair and
        sets SEQ, with the flag read on the ring. Flips just outside that window, and flipped data bits in
@@ -1282,7 +1286,9 @@ throughput.
        sub-streams. Symbols with small unequal gains whose LLRs change when the center search's kappa or eta
        product is off by one low-order step, found with the model. 256-QAM and 64-QAM symbols on near ties
        of the column costs and of the rounded row, where one lane's place in a minimum or one low cost bit
-       decides an LLR.
+       decides an LLR. ``rst_n`` with the estimates 200 pairs ahead at pair 4000, so that the cells'
+       frontier after the reset, 0, lies within 1,024 past the end of the estimates' start range, and the
+       cells' pairs 3800 to 3999 are dropped with SKIPPED.
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.
@@ -1332,11 +1338,12 @@ the register fanout, the floorplan and scan targets, and the latency and through
 Surviving mutants
 -----------------
 
-The configured mutant draw, the one that the sign-off runs judge, catches 30 of 30 mutants in all
-modules (two set aside by the command's rule) and 20 of 20 in control logic. Extra draws, and the
-configured draw on the frozen RTL before the last ``mutant_cases`` symbols were added, left the survivors
-in the tables below. Every one of them is now caught by a bench run, or has a written argument that no
-input that this specification allows tells it from the design.
+The configured mutant draw, the one that the sign-off runs judge, catches 30 of 30 mutants in all modules
+and 20 of 20 in control logic on the RTL of release 1.2, with one of each set aside by the command's rule.
+Extra draws, the configured draw on the frozen RTL before the last ``mutant_cases`` symbols were added, and
+the configured draw on the RTL of release 1.2 before the last ``mutant_cases`` pair case was added, left the
+survivors in the tables below. Every one of them is now caught by a bench run, or has a written argument
+that no input that this specification allows tells it from the design.
 
 Lane and set numbers in this subsection are those of ``dm_llr``, whose lane order differs from that of
 section Candidate set. Lane 1 + p moves the I level to the nearest level whose Gray bit p differs, and
@@ -1363,6 +1370,10 @@ Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
      - frozen
      - 2 (28 of 30 caught)
      - Both caught by ``mutant_cases``
+   * - Configured, without ``--seed``
+     - release 1.2, commit 8ca8e41
+     - 1, in control logic
+     - Caught by ``mutant_cases``
 
 .. list-table::
    :header-rows: 1
@@ -1427,6 +1438,10 @@ Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
    * - ``dm_search``
      - Bit 0 of the left cost inverted in the comparison of group 2
      - configured
+     - Caught by ``mutant_cases``
+   * - ``pb_match``
+     - started[0] stuck at 1 in ``started[x] | beat_valid[x]`` (started_next)
+     - configured, release 1.2
      - Caught by ``mutant_cases``
 
 Survivors that a bench run now catches
@@ -1499,6 +1514,20 @@ test_column_tie_symbols_move_the_centre_with_bit_0_of_the_left_cost_inverted hol
 descriptions, and fail when any one symbol's y_I moves by one. The sign-off command's bench, coverage and
 mutant checks, run on commit bf88e01 with the same draw, catch 30 of 30 (2 set aside) and 20 of 20 in
 control logic.
+
+The ``pb_match`` mutant that holds started[0] at 1 in ``started[x] | beat_valid[x]`` makes started_next of
+the cell sub-stream always 1, so the estimates' ranges expire against the cells' frontier before the cells
+have started. A core reset sets that frontier to 0, so a range of the estimates then expires at once when
+its hi is 3,072 or more, and every other run passes with the change. The ``mutant_cases`` run now sends the
+estimates up to pair 3999 and the cells up to pair 3799, asserts ``rst_n``, and resumes both from there. The
+estimates' start range [2976, 3999] must stay live until the cells start, so that the cells' pairs 3800 to
+3999, whose estimates were stored before the reset, are dropped with SKIPPED (interface specification,
+section Pair stream, Contract). With the change the range expires with the estimates' first beat, and those
+pairs complete from the estimate words left from before the reset, which section Resets rules out. A copy of
+``pb_match.sv`` with the change passes the previous ``mutant_cases`` vectors and fails the new ones
+(``cmb_valid`` expected 0, actual 1, on the first of those pairs), and the RTL passes them. The sign-off
+command's bench, coverage and mutant checks, run on commit dd05f92 with the configured draw, catch 30 of 30
+and 20 of 20 in control logic, with one of each set aside.
 
 Survivors that no allowed input shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
