@@ -1526,8 +1526,9 @@ section Pair stream, Contract). With the change the range expires with the estim
 pairs complete from the estimate words left from before the reset, which section Resets rules out. A copy of
 ``pb_match.sv`` with the change passes the previous ``mutant_cases`` vectors and fails the new ones
 (``cmb_valid`` expected 0, actual 1, on the first of those pairs), and the RTL passes them. The sign-off
-command's bench, coverage and mutant checks, run on commit dd05f92 with the configured draw, catch 30 of 30
-and 20 of 20 in control logic, with one of each set aside.
+command's bench, coverage and mutant checks, run with the configured draw on commit dd05f92 and again with
+the deep_fade symbols of commit 53bc835, catch 30 of 30 and 20 of 20 in control logic, with one of each set
+aside.
 
 Survivors that no allowed input shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
