@@ -26,6 +26,7 @@ module dm_center (
   output logic                terms_columns_on_i,
   output logic [3:0][17:0]    terms_eta_copy,
   output logic [3:0][12:0]    terms_kappa_copy,
+  output logic [7:0]          terms_kappa_sign_copy,
   output logic [3:0][4:0]     terms_top_copy,
   output logic [1:0][13:0]    terms_ratio_copy,
   output logic [1:0][19:0]    terms_offset_copy,
@@ -40,7 +41,7 @@ module dm_center (
   // register output drives more than 24 loads.
   localparam int AXIS_COPIES = 11;
   localparam int NOISE_COPIES = 2;
-  localparam int RECIPROCAL_COPIES = 10;
+  localparam int RECIPROCAL_COPIES = 11;
 
   logic                       matrix_valid;
   logic                       matrix_clk;
@@ -121,6 +122,7 @@ module dm_center (
   logic                       terms_clk;
   (* keep *) logic [3:0][17:0] terms_eta_reg;
   (* keep *) logic [3:0][12:0] terms_kappa_reg;
+  (* keep *) logic [7:0]       terms_kappa_sign_reg;
   (* keep *) logic [3:0][4:0]  terms_top_reg;
   (* keep *) logic [1:0][13:0] terms_ratio_reg;
   (* keep *) logic [1:0][19:0] terms_offset_reg;
@@ -274,11 +276,11 @@ module dm_center (
   // the reciprocal word in copies
   // Copies 0 to 2 serve eta and 3 to 5 offset: the first two of each three hold the low half of the word for
   // the low and high part of the numerator, the third the high half. Copies 6 and 7 hold the low and high
-  // half for kappa, 8 and 9 for ratio.
+  // half for kappa, 8 and 9 for ratio, and copy 10 the high half again for the upper part of A_pq.
   assign reciprocal_word = RECIPROCAL[strong_mantissa[16:10]];
 
   for (genvar copy = 0; copy < RECIPROCAL_COPIES; copy++) begin : reciprocal_copy
-    localparam bit LOW_HALF = (copy < 6) ? ((copy % 3) < 2) : ((copy % 2) == 0);
+    localparam bit LOW_HALF = (copy < 6) ? ((copy % 3) < 2) : (copy < 10) ? ((copy % 2) == 0) : 1'b0;
 
     if (LOW_HALF) begin : low_half
       (* keep *) logic [7:0] reciprocal_reg;
@@ -354,7 +356,8 @@ module dm_center (
                         + (41'($signed(divisor_filter_p[1]) * $signed({1'b0, divisor_reciprocal[5][14:8]})) <<< 8)
                         + 41'sd524288;
   assign product_kappa = 34'($signed(divisor_pq[0]) * $signed({1'b0, divisor_reciprocal[6][7:0]}))
-                       + (34'($signed(divisor_pq[1]) * $signed({1'b0, divisor_reciprocal[7][14:8]})) <<< 8)
+                       + (34'($signed({1'b0, divisor_pq[1][9:0]}) * $signed({1'b0, divisor_reciprocal[7][14:8]})) <<< 8)
+                       + (34'($signed(divisor_pq[1][18:10]) * $signed({1'b0, divisor_reciprocal[10][14:8]})) <<< 18)
                        + 34'sd524288;
   assign product_ratio = 33'(divisor_pp[0] * divisor_reciprocal[8][7:0])
                        + (33'(divisor_pp[1] * divisor_reciprocal[9][14:8]) << 8)
@@ -395,6 +398,11 @@ module dm_center (
     terms_scale_exponent <= factor_exponent;
   end
 
+  // the sign of kappa in copies, one per pair of columns, since the sign feeds every bit of the multiples
+  always_ff @(posedge terms_clk) begin
+    terms_kappa_sign_reg <= {8{product_kappa[32]}};
+  end
+
   // the search terms in copies, one per quarter or half of the columns
   for (genvar copy = 0; copy < 4; copy++) begin : quarter_copy
     always_ff @(posedge terms_clk) begin
@@ -413,6 +421,7 @@ module dm_center (
 
   assign terms_eta_copy = terms_eta_reg;
   assign terms_kappa_copy = terms_kappa_reg;
+  assign terms_kappa_sign_copy = terms_kappa_sign_reg;
   assign terms_top_copy = terms_top_reg;
   assign terms_ratio_copy = terms_ratio_reg;
   assign terms_offset_copy = terms_offset_reg;

@@ -6,7 +6,7 @@ module dm_llr (
   input  logic                scan_en,
   input  logic                center_valid,
   input  logic [7:0]          center_scale_mantissa,
-  input  logic [4:0]          center_scale_exponent,
+  input  logic [3:0][4:0]     center_scale_exponent_copy,
   input  logic [3:0][22:0]    sets_difference,
   input  logic                option_valid,
   input  logic [3:0]          option_channel,
@@ -18,7 +18,7 @@ module dm_llr (
   input  logic [3:0][19:0]    option_move,
   input  logic [3:0][23:0]    option_other,
   input  logic [7:0]          option_scale_mantissa,
-  input  logic [4:0]          option_scale_exponent,
+  input  logic [7:0][4:0]     option_scale_exponent_copy,
   output logic                llr_valid,
   output logic [3:0]          llr_chan,
   output logic                llr_first,
@@ -106,7 +106,7 @@ module dm_llr (
     .difference_valid(center_valid),
     .difference(sets_difference),
     .scale_mantissa(center_scale_mantissa),
-    .scale_exponent(center_scale_exponent),
+    .scale_exponent_copy(center_scale_exponent_copy),
     .llr(enumerated_llr)
   );
 
@@ -120,7 +120,7 @@ module dm_llr (
     .option_move(option_move),
     .option_other(option_other),
     .scale_mantissa(option_scale_mantissa),
-    .scale_exponent(option_scale_exponent),
+    .scale_exponent_copy(option_scale_exponent_copy),
     .llr(other_llr)
   );
 

@@ -9,7 +9,7 @@ module dm_magnitude (
   input  logic [3:0][19:0]  option_move,
   input  logic [3:0][23:0]  option_other,
   input  logic [7:0]        scale_mantissa,
-  input  logic [4:0]        scale_exponent,
+  input  logic [7:0][4:0]   scale_exponent_copy,
   output logic [3:0][5:0]   llr
 );
 
@@ -18,7 +18,7 @@ module dm_magnitude (
   logic                   product_clk;
   logic [3:0][10:0]       shift_magnitude;
   logic [3:0]             shift_own;
-  (* keep *) logic [1:0][7:0] shift_mantissa_copy;
+  (* keep *) logic [3:0][7:0] shift_mantissa_copy;
 
   // register the stage valid
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -44,25 +44,30 @@ module dm_magnitude (
   );
 
   // take the least cost above the center's, shift it right by 20 - e and limit it to 2047
-  // e is at most 18, so the shift is 2 to 20.
+  // e is at most 18, so the shift is 2 to 20. The low bits and the test for the limit each read their
+  // own copy of e, which keeps each copy's loads within the fanout limit.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
-    logic [4:0]  shift_amount;
+    logic [4:0]  low_amount;
+    logic [4:0]  limit_amount;
     logic [23:0] above;
-    logic [23:0] shifted;
+    logic [23:0] low_shifted;
+    logic [23:0] limit_shifted;
 
-    assign shift_amount = 5'd20 - scale_exponent;
+    assign low_amount = 5'd20 - scale_exponent_copy[2 * b];
+    assign limit_amount = 5'd20 - scale_exponent_copy[2 * b + 1];
     assign above = ({4'd0, option_move[b]} <= option_other[b]) ? {4'd0, option_move[b]} : option_other[b];
-    assign shifted = above >> shift_amount;
+    assign low_shifted = above >> low_amount;
+    assign limit_shifted = above >> limit_amount;
 
     always_ff @(posedge shift_clk) begin
-      shift_magnitude[b] <= (shifted[23:11] == 13'd0) ? shifted[10:0] : 11'h7ff;
+      shift_magnitude[b] <= (limit_shifted[23:11] == 13'd0) ? low_shifted[10:0] : 11'h7ff;
       shift_own[b] <= option_own[b];
     end
   end
 
-  // keep the mantissa in copies, one for each pair of bits
+  // keep the mantissa in copies, one for each bit
   always_ff @(posedge shift_clk) begin
-    shift_mantissa_copy <= {2{scale_mantissa}};
+    shift_mantissa_copy <= {4{scale_mantissa}};
   end
 
   // scale by the mantissa f, round half up at 2^12, and give the LLR the sign of the center's bit
@@ -71,7 +76,7 @@ module dm_magnitude (
     logic [18:0] product;
     logic [6:0]  rounded;
 
-    assign product = shift_magnitude[b] * shift_mantissa_copy[b / 2] + 19'd2048;
+    assign product = shift_magnitude[b] * shift_mantissa_copy[b] + 19'd2048;
     assign rounded = product[18:12];
 
     always_ff @(posedge product_clk) begin

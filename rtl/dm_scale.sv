@@ -7,7 +7,7 @@ module dm_scale (
   input  logic              difference_valid,
   input  logic [3:0][22:0]  difference,
   input  logic [7:0]        scale_mantissa,
-  input  logic [4:0]        scale_exponent,
+  input  logic [3:0][4:0]   scale_exponent_copy,
   output logic [3:0][5:0]   llr
 );
 
@@ -48,7 +48,7 @@ module dm_scale (
     logic signed [22:0] shifted;
     logic               fits;
 
-    assign shift_amount = 5'd18 - scale_exponent;
+    assign shift_amount = 5'd18 - scale_exponent_copy[b];
     assign shifted = $signed(difference[b]) >>> shift_amount;
     assign fits = shifted[22:11] == {12{shifted[22]}};
 

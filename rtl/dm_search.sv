@@ -12,13 +12,14 @@ module dm_search (
   input  logic                terms_columns_on_i,
   input  logic [3:0][17:0]    terms_eta_copy,
   input  logic [3:0][12:0]    terms_kappa_copy,
+  input  logic [7:0]          terms_kappa_sign_copy,
   input  logic [3:0][4:0]     terms_top_copy,
   input  logic [1:0][13:0]    terms_ratio_copy,
   input  logic [1:0][19:0]    terms_offset_copy,
   input  logic [7:0]          terms_scale_mantissa,
   input  logic [4:0]          terms_scale_exponent,
   output logic                cost_valid,
-  output logic [1:0]          cost_constellation,
+  output logic [2:0][1:0]     cost_constellation_copy,
   output logic [15:0][22:0]   cost_value,
   output logic [15:0][4:1]    cost_q,
   output logic [15:0][12:0]   cost_residual,
@@ -36,7 +37,7 @@ module dm_search (
   output logic [22:0]         center_cost,
   output logic [12:0]         center_residual,
   output logic [7:0]          center_scale_mantissa,
-  output logic [4:0]          center_scale_exponent
+  output logic [4:0][4:0]     center_scale_exponent_copy
 );
 
   logic                       column_valid;
@@ -67,6 +68,9 @@ module dm_search (
   logic [3:0]                 cost_channel;
   logic                       cost_first;
   logic                       cost_last;
+  logic [1:0]                 cost_constellation;
+  (* keep *) logic [2:0][1:0] cost_constellation_reg;
+  (* keep *) logic [4:0][4:0] center_scale_exponent_reg;
   logic                       cost_columns_on_i;
   logic [7:0]                 cost_scale_mantissa;
   logic [4:0]                 cost_scale_exponent;
@@ -143,7 +147,7 @@ module dm_search (
     logic signed [18:0] star_low;
     logic signed [18:0] star_high;
 
-    assign kappa_multiple = $signed(terms_kappa_copy[j / 2]) * $signed(17'(2 * j + 1));
+    assign kappa_multiple = $signed({terms_kappa_sign_copy[j], terms_kappa_copy[j / 2][11:0]}) * $signed(17'(2 * j + 1));
     assign star_low = $signed(terms_eta_copy[j / 2]) + kappa_multiple;
     assign star_high = $signed(terms_eta_copy[j / 2]) - kappa_multiple;
 
@@ -255,6 +259,7 @@ module dm_search (
     cost_first <= column_first;
     cost_last <= column_last;
     cost_constellation <= column_constellation;
+    cost_constellation_reg <= {3{column_constellation}};
     cost_columns_on_i <= column_columns_on_i;
     cost_q <= column_q;
     cost_scale_mantissa <= column_scale_mantissa;
@@ -348,6 +353,8 @@ module dm_search (
   end
 
   assign search_q = best_q;
+  assign cost_constellation_copy = cost_constellation_reg;
+  assign center_scale_exponent_copy = center_scale_exponent_reg;
 
   // register the center's level, cost and residual
   // The column itself is not needed: the enumerated-axis bits come from the column sets.
@@ -361,7 +368,7 @@ module dm_search (
     center_cost <= best_cost;
     center_residual <= best_residual;
     center_scale_mantissa <= group_scale_mantissa;
-    center_scale_exponent <= group_scale_exponent;
+    center_scale_exponent_reg <= {5{group_scale_exponent}};
   end
 
 endmodule

@@ -149,6 +149,7 @@ module t2_comb_demap (
   logic             terms_columns_on_i;
   logic [3:0][17:0] terms_eta_copy;
   logic [3:0][12:0] terms_kappa_copy;
+  logic [7:0]       terms_kappa_sign_copy;
   logic [3:0][4:0]  terms_top_copy;
   logic [1:0][13:0] terms_ratio_copy;
   logic [1:0][19:0] terms_offset_copy;
@@ -157,7 +158,7 @@ module t2_comb_demap (
 
   // column costs, half minima and symbol centers
   logic                 cost_valid;
-  logic [1:0]           cost_constellation;
+  logic [2:0][1:0]      cost_constellation_copy;
   logic [15:0][22:0]    cost_value;
   logic [15:0][4:1]     cost_q;
   logic [15:0][12:0]    cost_residual;
@@ -174,7 +175,7 @@ module t2_comb_demap (
   logic [22:0]          center_cost;
   logic [12:0]          center_residual;
   logic [7:0]           center_scale_mantissa;
-  logic [4:0]           center_scale_exponent;
+  logic [4:0][4:0]      center_scale_exponent_copy;
 
   // column sets of the enumerated axis
   logic [3:0][22:0]     sets_difference;
@@ -192,7 +193,7 @@ module t2_comb_demap (
   logic [3:0][19:0]     option_move;
   logic [3:0][23:0]     option_other;
   logic [7:0]           option_scale_mantissa;
-  logic [4:0]           option_scale_exponent;
+  logic [7:0][4:0]      option_scale_exponent_copy;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -457,6 +458,7 @@ module t2_comb_demap (
     .terms_columns_on_i(terms_columns_on_i),
     .terms_eta_copy(terms_eta_copy),
     .terms_kappa_copy(terms_kappa_copy),
+    .terms_kappa_sign_copy(terms_kappa_sign_copy),
     .terms_top_copy(terms_top_copy),
     .terms_ratio_copy(terms_ratio_copy),
     .terms_offset_copy(terms_offset_copy),
@@ -477,13 +479,14 @@ module t2_comb_demap (
     .terms_columns_on_i(terms_columns_on_i),
     .terms_eta_copy(terms_eta_copy),
     .terms_kappa_copy(terms_kappa_copy),
+    .terms_kappa_sign_copy(terms_kappa_sign_copy),
     .terms_top_copy(terms_top_copy),
     .terms_ratio_copy(terms_ratio_copy),
     .terms_offset_copy(terms_offset_copy),
     .terms_scale_mantissa(terms_scale_mantissa),
     .terms_scale_exponent(terms_scale_exponent),
     .cost_valid(cost_valid),
-    .cost_constellation(cost_constellation),
+    .cost_constellation_copy(cost_constellation_copy),
     .cost_value(cost_value),
     .cost_q(cost_q),
     .cost_residual(cost_residual),
@@ -501,7 +504,7 @@ module t2_comb_demap (
     .center_cost(center_cost),
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
-    .center_scale_exponent(center_scale_exponent)
+    .center_scale_exponent_copy(center_scale_exponent_copy)
   );
 
   // find the column sets of each enumerated-axis bit and move the edge columns
@@ -510,7 +513,7 @@ module t2_comb_demap (
     .rst_core_n(rst_core_n),
     .scan_en(scan_en),
     .cost_valid(cost_valid),
-    .cost_constellation(cost_constellation),
+    .cost_constellation_copy(cost_constellation_copy),
     .cost_value(cost_value),
     .cost_q(cost_q),
     .cost_residual(cost_residual),
@@ -537,7 +540,7 @@ module t2_comb_demap (
     .center_cost(center_cost),
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
-    .center_scale_exponent(center_scale_exponent),
+    .center_scale_exponent(center_scale_exponent_copy[4]),
     .sets_point_option(sets_point_option),
     .option_valid(option_valid),
     .option_channel(option_channel),
@@ -549,7 +552,7 @@ module t2_comb_demap (
     .option_move(option_move),
     .option_other(option_other),
     .option_scale_mantissa(option_scale_mantissa),
-    .option_scale_exponent(option_scale_exponent)
+    .option_scale_exponent_copy(option_scale_exponent_copy)
   );
 
   // scale the differences to LLRs
@@ -559,7 +562,7 @@ module t2_comb_demap (
     .scan_en(scan_en),
     .center_valid(center_valid),
     .center_scale_mantissa(center_scale_mantissa),
-    .center_scale_exponent(center_scale_exponent),
+    .center_scale_exponent_copy(center_scale_exponent_copy[3:0]),
     .sets_difference(sets_difference),
     .option_valid(option_valid),
     .option_channel(option_channel),
@@ -571,7 +574,7 @@ module t2_comb_demap (
     .option_move(option_move),
     .option_other(option_other),
     .option_scale_mantissa(option_scale_mantissa),
-    .option_scale_exponent(option_scale_exponent),
+    .option_scale_exponent_copy(option_scale_exponent_copy),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),
