@@ -19,7 +19,7 @@ module dm_search (
   input  logic [7:0]          terms_scale_mantissa,
   input  logic [4:0]          terms_scale_exponent,
   output logic                cost_valid,
-  output logic [2:0][1:0]     cost_constellation_copy,
+  output logic [6:0][1:0]     cost_constellation_copy,
   output logic [15:0][22:0]   cost_value,
   output logic [15:0][4:1]    cost_q,
   output logic [15:0][12:0]   cost_residual,
@@ -69,7 +69,7 @@ module dm_search (
   logic                       cost_first;
   logic                       cost_last;
   logic [1:0]                 cost_constellation;
-  (* keep *) logic [2:0][1:0] cost_constellation_reg;
+  (* keep *) logic [6:0][1:0] cost_constellation_reg;
   (* keep *) logic [4:0][4:0] center_scale_exponent_reg;
   logic                       cost_columns_on_i;
   logic [7:0]                 cost_scale_mantissa;
@@ -259,7 +259,7 @@ module dm_search (
     cost_first <= column_first;
     cost_last <= column_last;
     cost_constellation <= column_constellation;
-    cost_constellation_reg <= {3{column_constellation}};
+    cost_constellation_reg <= {7{column_constellation}};
     cost_columns_on_i <= column_columns_on_i;
     cost_q <= column_q;
     cost_scale_mantissa <= column_scale_mantissa;

@@ -5,7 +5,7 @@ module dm_sets (
   input  logic                    rst_core_n,
   input  logic                    scan_en,
   input  logic                    cost_valid,
-  input  logic [2:0][1:0]         cost_constellation_copy,
+  input  logic [6:0][1:0]         cost_constellation_copy,
   input  logic [15:0][22:0]       cost_value,
   input  logic [15:0][4:1]        cost_q,
   input  logic [15:0][12:0]       cost_residual,
@@ -25,7 +25,7 @@ module dm_sets (
   logic                     fold_valid;
   logic                     fold_clk;
   logic                     sets_clk;
-  (* keep *) logic [6:0][1:0] fold_constellation_copy;
+  (* keep *) logic [9:0][1:0] fold_constellation_copy;
   logic [3:0]               own;
   logic [15:0][22:0]        entry_value;
   logic [7:0][22:0]         magnitude;
@@ -69,7 +69,7 @@ module dm_sets (
   for (genvar column = 0; column < 16; column++) begin : column_entry
     localparam int DISTANCE = (column < 8) ? 7 - column : column - 8;
 
-    assign entry_value[column] = (DISTANCE < (1 << cost_constellation_copy[0])) ? cost_value[column] : OUTSIDE;
+    assign entry_value[column] = (DISTANCE < (1 << cost_constellation_copy[column / 4])) ? cost_value[column] : OUTSIDE;
   end
 
   // fold the columns +-p into the eight magnitudes u = (|p| - 1) / 2, the negative column first
@@ -94,17 +94,17 @@ module dm_sets (
     fold_set[2][1] <= least(second_fold[2], second_fold[3]);
     fold_set[3][0] <= third_fold[0];
     fold_set[3][1] <= third_fold[1];
-    fold_constellation_copy <= {7{cost_constellation_copy[0]}};
+    fold_constellation_copy <= {10{cost_constellation_copy[6]}};
   end
 
   // keep the edge columns p = -(L - 1) and L - 1
   always_ff @(posedge fold_clk) begin
-    point_cost[0] <= cost_value[8 - (1 << cost_constellation_copy[1])];
-    point_q[0] <= cost_q[8 - (1 << cost_constellation_copy[1])];
-    point_residual[0] <= cost_residual[8 - (1 << cost_constellation_copy[1])];
-    point_cost[1] <= cost_value[7 + (1 << cost_constellation_copy[2])];
-    point_q[1] <= cost_q[7 + (1 << cost_constellation_copy[2])];
-    point_residual[1] <= cost_residual[7 + (1 << cost_constellation_copy[2])];
+    point_cost[0] <= cost_value[8 - (1 << cost_constellation_copy[4])];
+    point_q[0] <= cost_q[8 - (1 << cost_constellation_copy[4])];
+    point_residual[0] <= cost_residual[8 - (1 << cost_constellation_copy[4])];
+    point_cost[1] <= cost_value[7 + (1 << cost_constellation_copy[5])];
+    point_q[1] <= cost_q[7 + (1 << cost_constellation_copy[5])];
+    point_residual[1] <= cost_residual[7 + (1 << cost_constellation_copy[5])];
   end
 
   // take the far point, the best column of the half without the center, the upper half on equal costs
@@ -119,12 +119,14 @@ module dm_sets (
     bit_set[0][0] = group_value[0];
     bit_set[0][1] = group_value[1];
     for (int k = 1; k < 4; k++) begin
-      case (fold_constellation_copy[k - 1])
-        2'd3: bit_set[k] = fold_set[k];
-        2'd2: bit_set[k] = (k < 3) ? fold_set[k + 1] : fold_set[3];
-        2'd1: bit_set[k] = fold_set[3];
-        default: bit_set[k] = fold_set[3];
-      endcase
+      for (int side = 0; side < 2; side++) begin
+        case (fold_constellation_copy[2 * (k - 1) + side])
+          2'd3: bit_set[k][side] = fold_set[k][side];
+          2'd2: bit_set[k][side] = (k < 3) ? fold_set[k + 1][side] : fold_set[3][side];
+          2'd1: bit_set[k][side] = fold_set[3][side];
+          default: bit_set[k][side] = fold_set[3][side];
+        endcase
+      end
     end
   end
 
@@ -138,7 +140,7 @@ module dm_sets (
 
     assign set_a = $signed(bit_set[k][0]);
     assign set_b = $signed(bit_set[k][1]);
-    assign a_is_one = SET_A_BIT[fold_constellation_copy[3]][k];
+    assign a_is_one = SET_A_BIT[fold_constellation_copy[6]][k];
     assign difference = a_is_one ? 25'(set_a) - 25'(set_b) : 25'(set_b) - 25'(set_a);
 
     always_ff @(posedge sets_clk) begin
@@ -152,7 +154,7 @@ module dm_sets (
   // in this cycle. A bit's half step to the nearest level of the other value is at most 2^(3-k), so its
   // product is 5 - k bits wide.
   for (genvar k = 0; k < 4; k++) begin : center_bit
-    assign own[k] = LEVEL_BIT[fold_constellation_copy[3]][k][search_q];
+    assign own[k] = LEVEL_BIT[fold_constellation_copy[6]][k][search_q];
   end
 
   for (genvar point = 0; point < 3; point++) begin : point_option
@@ -165,8 +167,8 @@ module dm_sets (
       logic signed [17:0]            product;
 
       // form the move 4 h (h 2^9 - r)
-      assign keeps = LEVEL_BIT[fold_constellation_copy[4 + point]][k][point_q[point]] != own[k];
-      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[4 + point]][k][point_q[point]]));
+      assign keeps = LEVEL_BIT[fold_constellation_copy[7 + point]][k][point_q[point]] != own[k];
+      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[7 + point]][k][point_q[point]]));
       assign gap = ($signed(15'(half_step)) <<< 9) - $signed(15'($signed(point_residual[point])));
       assign product = $signed(18'(half_step)) * $signed(18'(gap));
 

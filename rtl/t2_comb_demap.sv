@@ -158,7 +158,7 @@ module t2_comb_demap (
 
   // column costs, half minima and symbol centers
   logic                 cost_valid;
-  logic [2:0][1:0]      cost_constellation_copy;
+  logic [6:0][1:0]      cost_constellation_copy;
   logic [15:0][22:0]    cost_value;
   logic [15:0][4:1]     cost_q;
   logic [15:0][12:0]    cost_residual;
