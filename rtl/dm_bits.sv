@@ -23,8 +23,7 @@ module dm_bits (
   output logic [1:0]              option_constellation,
   output logic                    option_columns_on_i,
   output logic [3:0]              option_own,
-  output logic [3:0][19:0]        option_move,
-  output logic [3:0][23:0]        option_other,
+  output logic [3:0][23:0]        option_above,
   output logic [7:0]              option_scale_mantissa,
   output logic [7:0][4:0]         option_scale_exponent_copy
 );
@@ -80,6 +79,7 @@ module dm_bits (
     logic signed [17:0]            product;
     logic [23:0]                   other;
     logic signed [24:0]            other_above;
+    logic [23:0]                   move;
 
     assign own = LEVEL_BIT[center_constellation][k][center_q];
 
@@ -92,10 +92,12 @@ module dm_bits (
     assign other = lesser(lesser(sets_point_option[0][k], sets_point_option[1][k]), sets_point_option[2][k]);
     assign other_above = 25'($signed(other)) - 25'($signed(center_cost));
 
+    // keep the least of the center column's move and the other options
+    assign move = {4'd0, product[17:0], 2'b00};
+
     always_ff @(posedge option_clk) begin
       option_own[k] <= own;
-      option_move[k] <= {product[17:0], 2'b00};
-      option_other[k] <= other_above[23:0];
+      option_above[k] <= (move <= other_above[23:0]) ? move : other_above[23:0];
     end
   end
 

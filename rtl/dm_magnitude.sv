@@ -6,8 +6,7 @@ module dm_magnitude (
   input  logic              scan_en,
   input  logic              option_valid,
   input  logic [3:0]        option_own,
-  input  logic [3:0][19:0]  option_move,
-  input  logic [3:0][23:0]  option_other,
+  input  logic [3:0][23:0]  option_above,
   input  logic [7:0]        scale_mantissa,
   input  logic [7:0][4:0]   scale_exponent_copy,
   output logic [3:0][5:0]   llr
@@ -43,21 +42,19 @@ module dm_magnitude (
     .gated_clk(product_clk)
   );
 
-  // take the least cost above the center's, shift it right by 20 - e and limit it to 2047
+  // shift the least cost above the center's right by 20 - e and limit it to 2047
   // e is at most 18, so the shift is 2 to 20. The low bits and the test for the limit each read their
   // own copy of e, which keeps each copy's loads within the fanout limit.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
     logic [4:0]  low_amount;
     logic [4:0]  limit_amount;
-    logic [23:0] above;
     logic [23:0] low_shifted;
     logic [23:0] limit_shifted;
 
     assign low_amount = 5'd20 - scale_exponent_copy[2 * b];
     assign limit_amount = 5'd20 - scale_exponent_copy[2 * b + 1];
-    assign above = ({4'd0, option_move[b]} <= option_other[b]) ? {4'd0, option_move[b]} : option_other[b];
-    assign low_shifted = above >> low_amount;
-    assign limit_shifted = above >> limit_amount;
+    assign low_shifted = option_above[b] >> low_amount;
+    assign limit_shifted = option_above[b] >> limit_amount;
 
     always_ff @(posedge shift_clk) begin
       shift_magnitude[b] <= (limit_shifted[23:11] == 13'd0) ? low_shifted[10:0] : 11'h7ff;

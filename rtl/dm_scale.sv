@@ -15,7 +15,7 @@ module dm_scale (
   logic                   shift_clk;
   logic                   product_clk;
   logic [3:0][11:0]       shift_value;
-  (* keep *) logic [1:0][7:0] shift_mantissa_copy;
+  (* keep *) logic [3:0][7:0] shift_mantissa_copy;
 
   // register the stage valid
   always_ff @(posedge clk or negedge rst_core_n) begin
@@ -57,9 +57,9 @@ module dm_scale (
     end
   end
 
-  // keep the mantissa in copies, one for each pair of differences
+  // keep the mantissa in copies, one for each difference
   always_ff @(posedge shift_clk) begin
-    shift_mantissa_copy <= {2{scale_mantissa}};
+    shift_mantissa_copy <= {4{scale_mantissa}};
   end
 
   // scale by the mantissa f, round half up at 2^12 and saturate to 6 bits
@@ -69,7 +69,7 @@ module dm_scale (
     logic signed [7:0]  rounded;
     logic               fits;
 
-    assign product = $signed(21'($signed(shift_value[b]))) * $signed({13'd0, shift_mantissa_copy[b / 2]}) + 21'sd2048;
+    assign product = $signed(21'($signed(shift_value[b]))) * $signed({13'd0, shift_mantissa_copy[b]}) + 21'sd2048;
     assign rounded = product[19:12];
     assign fits = rounded[7:5] == {3{rounded[7]}};
 

@@ -19,27 +19,25 @@ module dm_sets (
 
   `include "dm_tables.svh"
 
-  // A column outside the constellation reads this cost, above every cost inside it.
-  localparam logic [22:0] OUTSIDE = 23'h3fffff;
-
   logic                     fold_valid;
   logic                     fold_clk;
   logic                     sets_clk;
   (* keep *) logic [9:0][1:0] fold_constellation_copy;
   logic [3:0]               own;
-  logic [15:0][22:0]        entry_value;
-  logic [7:0][22:0]         magnitude;
-  logic [3:0][22:0]         second_fold;
-  logic [1:0][22:0]         third_fold;
+  logic [15:0][23:0]        entry;
+  logic [7:0][23:0]         magnitude;
+  logic [3:0][23:0]         second_fold;
+  logic [1:0][23:0]         third_fold;
   logic [3:1][1:0][22:0]    fold_set;
   logic [2:0][22:0]         point_cost;
   logic [2:0][4:1]          point_q;
   logic [2:0][12:0]         point_residual;
   logic [3:0][1:0][22:0]    bit_set;
 
-  // take the lesser of two costs
-  function automatic logic [22:0] least(input logic [22:0] first, input logic [22:0] second);
-    least = ($signed(first) <= $signed(second)) ? first : second;
+  // take the lesser of two entries, each a cost with a valid bit on top, the first on equal costs
+  // An entry outside the constellation loses to every entry inside it.
+  function automatic logic [23:0] least(input logic [23:0] first, input logic [23:0] second);
+    least = (!second[23] || (first[23] && $signed(first[22:0]) <= $signed(second[22:0]))) ? first : second;
   endfunction
 
   // register the stage valid
@@ -65,16 +63,16 @@ module dm_sets (
     .gated_clk(sets_clk)
   );
 
-  // mark the columns outside the constellation with the highest cost
+  // mark the columns inside the constellation: |p| <= L - 1
   for (genvar column = 0; column < 16; column++) begin : column_entry
     localparam int DISTANCE = (column < 8) ? 7 - column : column - 8;
 
-    assign entry_value[column] = (DISTANCE < (1 << cost_constellation_copy[column / 4])) ? cost_value[column] : OUTSIDE;
+    assign entry[column] = {DISTANCE < (1 << cost_constellation_copy[column / 4]), cost_value[column]};
   end
 
   // fold the columns +-p into the eight magnitudes u = (|p| - 1) / 2, the negative column first
   for (genvar u = 0; u < 8; u++) begin : magnitude_fold
-    assign magnitude[u] = least(entry_value[7 - u], entry_value[8 + u]);
+    assign magnitude[u] = least(entry[7 - u], entry[8 + u]);
   end
 
   // fold the halves mirror-wise twice more, as the reflected Gray code repeats
@@ -88,12 +86,12 @@ module dm_sets (
 
   // keep the least entry of sets A and B of each fold level
   always_ff @(posedge fold_clk) begin
-    fold_set[1][0] <= least(least(magnitude[0], magnitude[1]), least(magnitude[2], magnitude[3]));
-    fold_set[1][1] <= least(least(magnitude[4], magnitude[5]), least(magnitude[6], magnitude[7]));
-    fold_set[2][0] <= least(second_fold[0], second_fold[1]);
-    fold_set[2][1] <= least(second_fold[2], second_fold[3]);
-    fold_set[3][0] <= third_fold[0];
-    fold_set[3][1] <= third_fold[1];
+    fold_set[1][0] <= 23'(least(least(magnitude[0], magnitude[1]), least(magnitude[2], magnitude[3])));
+    fold_set[1][1] <= 23'(least(least(magnitude[4], magnitude[5]), least(magnitude[6], magnitude[7])));
+    fold_set[2][0] <= 23'(least(second_fold[0], second_fold[1]));
+    fold_set[2][1] <= 23'(least(second_fold[2], second_fold[3]));
+    fold_set[3][0] <= 23'(third_fold[0]);
+    fold_set[3][1] <= 23'(third_fold[1]);
     fold_constellation_copy <= {10{cost_constellation_copy[6]}};
   end
 

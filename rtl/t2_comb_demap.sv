@@ -190,8 +190,7 @@ module t2_comb_demap (
   logic [1:0]           option_constellation;
   logic                 option_columns_on_i;
   logic [3:0]           option_own;
-  logic [3:0][19:0]     option_move;
-  logic [3:0][23:0]     option_other;
+  logic [3:0][23:0]     option_above;
   logic [7:0]           option_scale_mantissa;
   logic [7:0][4:0]      option_scale_exponent_copy;
 
@@ -549,8 +548,7 @@ module t2_comb_demap (
     .option_constellation(option_constellation),
     .option_columns_on_i(option_columns_on_i),
     .option_own(option_own),
-    .option_move(option_move),
-    .option_other(option_other),
+    .option_above(option_above),
     .option_scale_mantissa(option_scale_mantissa),
     .option_scale_exponent_copy(option_scale_exponent_copy)
   );
@@ -571,8 +569,7 @@ module t2_comb_demap (
     .option_constellation(option_constellation),
     .option_columns_on_i(option_columns_on_i),
     .option_own(option_own),
-    .option_move(option_move),
-    .option_other(option_other),
+    .option_above(option_above),
     .option_scale_mantissa(option_scale_mantissa),
     .option_scale_exponent_copy(option_scale_exponent_copy),
     .llr_valid(llr_valid),
