@@ -139,7 +139,11 @@ signoff: gds views picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) layout-checks four-state
 
-.PHONY: four-state signoff
+# The kit's extra DRC rules on the built GDS, alone; they run on one core for about 1.5 hours
+drc-extra:
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP).extra_drc
+
+.PHONY: four-state signoff drc-extra
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.

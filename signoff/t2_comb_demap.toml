@@ -1,6 +1,10 @@
 # t2_comb_demap: sign-off configuration of the implementation
-include = "signoff/t2_comb_demap.limits.toml"
+include = ["signoff/t2_comb_demap.limits.toml", "signoff/drc_$drc_rules.toml"]
 design = "design.json"
+
+# DRC rule set: main, or extra with -D drc_rules=extra (the kit's extra rules too)
+[vars]
+drc_rules = "main"
 
 # Built views
 [files]
@@ -71,9 +75,3 @@ reason = "In scan shift test_mode passes each reset straight to the flops, so th
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "Each reset asserts asynchronously and is released through a two-flop synchronizer on its own clock."
-
-# Decks
-# The kit's extra DRC rules run on one core and take over an hour on this die; a release of a block of
-# this size leaves them out too.
-[decks]
-extra_rules = false
