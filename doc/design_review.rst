@@ -9,7 +9,9 @@ the design work, found five more. A fourth review, by a reader outside the desig
 requirements and the changed plan of the demapper's arithmetic (the column search and the lane metric),
 found seven more. A fifth review, by a reader outside the design work who had only the requirements, the
 specification and the change of release 1.1, worked sixteen cases through the new division, column search,
-register copies and core reset tree and found two faults in the text and none in the design. The tables keep
+register copies and core reset tree and found two faults in the text and none in the design. A sixth review,
+by a reader outside the design work who had only the requirements and the specification of release 1.2's
+demapper, found one fault in the design and five in the text. The tables keep
 each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their test name, model tests by their function under model/tests, and layout checks by
 their record under runs/ or, in the fifth review, by their script.
@@ -278,11 +280,13 @@ Fourth review
        y = (0, 0) gives (-8, -8) at ns = 328 where the exhaustive search gives (0, 0). Signs stay right
        while the center is the nearest point.
      - high
-     - Not fixed. The candidate rule (case 2-1) fixes K = 9, within the 4 to 16 that the requirements allow.
-       Adding each column's best point as a candidate did not help in a model trial. The measured
-       difference from the exhaustive search is stated in the run records.
-     - test_strong_bits_keep_their_sign, test_unequal_gain_centre
-     - open
+     - Fixed in release 1.2: the LLRs come from the center search's column costs, so a bit's point of the
+       other value may differ from the center on both axes (specification, sections Candidate set and Bit
+       minima; sixth review). The case now gives (0, 0), as the exhaustive search does. Over the model's
+       grid the share more than 2 steps above the exhaustive search fell from 25.3, 24.5, 16.7 and 7.8 % to
+       0, 0.191, 0.276 and 0.115 %, and to 0 at faded gains 0 to 2 (run r11).
+     - test_review_case_4_2_faded_qpsk, test_few_bits_overstated, test_few_bits_understated, deep_fade
+     - fixed
    * - 4-3
      - The symbol that an end-of-block beat completes leaves 15 cycles after the block's last cell, one more
        than every other symbol after its completing cell, and the plan did not say who sends that beat.
@@ -566,3 +570,96 @@ bench passed all eleven runs on the same commit. The sign-off command itself was
        than half of the block (32,258 cells).
      - synthesis cell count, make unit-breakdown
      - fixed in the text at release 1.1
+
+Sixth review
+============
+
+The sixth review covers the change of release 1.2: the LLRs taken from the center search's column costs in
+place of the nine lanes. The reader had the requirements, the specification's sections on the demapper's
+arithmetic, formats, pipeline and sizes, and the interface specification's LLR port, on commit 1e3d2b8, and
+worked the cases with a model of the plan written from the text alone and an exhaustive max-log search. The
+RTL, the project's model and its tests were not read. Where a row gives a later figure, it was measured on
+the fixed design with the project's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 6-1
+     - A bit on q misses the nearest point of the other value at partial fades. 16-QAM, y = (258, -674),
+       g = (511, 4095), ns = 255: the center is column 1 at row -1, the far point's row has the center's
+       bit, and bit 1's least option is the edge column -3 (2.8125 against the center's -0.594), so the
+       LLR is -25 where the exhaustive search gives -19.00. The missed point is the far point's column moved
+       to row 1. At single grid points (30 dB, strong gain 4,095, weak 511, 255 or 63) up to 17.6 % of the
+       used bits came out more than 2 steps high, and with independent exponential gains per component
+       1.3 to 2.0 % (16-QAM) and 1.2 to 1.8 % (64-QAM).
+     - high
+     - The far point now moves to the other value as the edge columns do (commit f9f1178). The case gives
+       -19. Over the grid the shares above fell from 0.563, 0.696 and 0.349 % to 0.191, 0.276 and
+       0.115 % (run r11). With exponential gains (8,000 symbols, a third of them with one gain at 0 to 2)
+       the shares are 0.56 and 0.57 % for 16-QAM at 18 and 24 dB, 0.30 and 0.71 % for 64-QAM and 0.00 and
+       0.05 % for 256-QAM, against 1.43, 1.40, 0.71 and 1.35 % before. The columns beside the center's,
+       which the reader also proposed, are not added: their costs and rows are gone by the time the center
+       is known, and one more moved point cost about 1,970 cells in synthesis, beyond the reserved outline.
+     - test_few_bits_overstated, deep_fade, the report of run r11
+     - fixed in part
+   * - 6-2
+     - The plan named no K. Counting every distinct point whose cost enters a minimum gives up to 28 for
+       256-QAM (y = (-2138, 1111), g = (3010, 2059)) and 17 for 64-QAM, against the 4 to 16 that the
+       requirements accept.
+     - medium
+     - The specification (section Candidate set) now states the count: each bit's two minima range over at
+       most 16 points, so K = 16 per bit, and one symbol touches up to 32 distinct points. Whether the
+       requirements' window counts per bit or per symbol is their authors' to decide.
+     - specification text
+     - fixed in the text
+   * - 6-3
+     - Sizes and margins still gave release 1.1's units (the lanes, 59,014 cells), so the new units had no
+       size.
+     - low
+     - The section now gives release 1.2's counts by unit (run r11) and the placed count of the release run.
+     - synthesis, unit synthesis
+     - fixed in the text
+   * - 6-4
+     - Points far outside the constellation get LLRs far below the exhaustive ones, down to 0, because r,
+       eta and offset saturate: 64-QAM, y = (0, 1000), g = (50, 50), ns = 36 gives 0 on bit 5 against 6.71;
+       16-QAM with both gains 0 gives 0 on every bit. None occurs on the model's grid.
+     - low
+     - No change to the design: such a point has no reliable LLR, and its signs never flip. The aims are
+       stated over the model's grid (section Test plan), and the specification now says that the LLRs of a
+       point more than 8 levels outside on q shrink toward 0.
+     - test_sweep_past_the_edges, test_points_far_outside_keep_the_nearest_centre
+     - fixed in the text
+   * - 6-5
+     - The aims could not be reproduced from the text: the Test plan gave no gain-ratio steps and no SNR
+       definition, and two readings gave 0.69 % or 1.3 to 2.0 % for 16-QAM.
+     - medium
+     - The Test plan's exhaustive-comparison row now lists the gains, the SNR definition and the noise scale.
+     - specification text
+     - fixed in the text
+   * - 6-6
+     - The text said that the level move is one more than the cost formed from scratch where d r / 2 is odd;
+       that holds in about half of those cases.
+     - low
+     - The move was changed (residual at 9 fractional bits), and the text now bounds the difference
+       (at most 4 \|h| + 1).
+     - test_level_move_equals_the_cost_at_the_other_level
+     - fixed in the text
+   * - 6-7
+     - Worked without a fault: the fold sets and their label values for every constellation and bit; OPP
+       and its step bound; an edge column that is the center's column (QPSK, p0 = +-(L-1)); no option below
+       the center's cost; equal costs; one gain at 0 (every bit keeps a candidate of each value); the widths
+       at the ends of the input ranges; t's saturation; ns = 0 and the largest F; the pipeline table from
+       k+8 to k+14, including the edge options chosen with the search's last comparison; the center search
+       unchanged from release 1.1.
+     - none
+     - No fault.
+     - test_numerics, test_demapper, the bench
+     - no fault
+

@@ -69,13 +69,17 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers are used o
        its residual, and keeps the column of least cost as the center.
    * - ``dm_sets``
      - Folds the column costs into the two column sets of each enumerated-axis bit and forms each such
-       bit's cost difference. Chooses each edge column's point for each bit of the other axis.
+       bit's cost difference. Chooses the point of each edge column and of the other half's best column for
+       each bit of the other axis.
    * - ``dm_bits``
      - Moves the center's column to the nearest level of the other value of each bit of the other axis,
-       takes the least of that bit's options and forms its cost difference with the center.
+       and takes the least of that bit's other options above the center's cost.
    * - ``dm_scale``
-     - Shifts four cost differences by the LLR scale's exponent, multiplies them by its mantissa, and rounds
-       and saturates them to 6-bit LLRs. It is used once for each axis.
+     - Shifts the enumerated axis's four cost differences by the LLR scale's exponent, multiplies them by
+       its mantissa, and rounds and saturates them to 6-bit LLRs.
+   * - ``dm_magnitude``
+     - Does the same for the other axis's four least costs above the center's, on their magnitude, and
+       gives each LLR the sign of the center's bit.
    * - ``dm_llr``
      - Holds the enumerated axis's LLRs until the other axis's are ready and drives the ``llr_`` output
        registers in label order.
@@ -522,17 +526,18 @@ columns to a row of the other value.
 Bit minima
 ----------
 
-Residual and level move. Each column keeps, besides q(p) and E(p), the residual of its row, with 12
-fractional bits:
+Residual and level move. Each column keeps, besides q(p) and E(p), the residual of its row, with 9
+fractional bits like the costs:
 
 .. code-block:: text
 
-   r(p)          = sat16(qs(p) - q(p) 2^12)
-   move(p, l)    = E(p) + ((d (d 2^12 - 2 r(p)) + 2^2) >>> 3),    d = l - q(p)
+   r(p)          = sat13((qs(p) - q(p) 2^12) >>> 3)
+   move(p, l)    = E(p) + 4 h (h 2^9 - r(p)),    h = (l - q(p)) / 2
 
-move(p, l) is the cost of column p at level l. The product d (d 2^12 - 2 r) is a multiple of 4, so the move
-equals the cost formed at level l from the formula of E(p) where d r / 2 is even, and is one more where it is
-odd. Where r saturates (a clamped row far from qs), the move is no longer that cost.
+move(p, l) is the cost of column p at level l, less h times the three bits that r drops over 2 and with
+the rounding of E at 2^3: it differs from the cost formed at level l from the formula of E(p) by at most
+4 \|h| + 1. Where r saturates (a clamped row more than 8 levels from qs), the move is less than that cost.
+A move is never below E(p): h and r have opposite signs wherever r exceeds \|h| 2^9.
 
 Bits on p. Each valid column p enters as the pair c(p) = (E(p), q(p)); an invalid column enters as none. The
 lesser of two pairs x and y is x where y is none or E_x <= E_y, else y, so that it keeps the first on equal
@@ -590,8 +595,8 @@ B_k = m3(1). The sets hold these columns:
 A_k holds p = -1, so its label bit k is that of level -1: 1 for k = 0 and 1, and 0 for k >= 2. B_k has the
 other value. The bit's minima are the costs of the two sets: (E0, E1) = (E of A_k, E of B_k) where A_k's
 value is 0, and the reverse where it is 1. The far point far_0 is the one of A_0 and B_0 with the larger
-cost, B_0 on equal costs: the best column of the half without the center, at its row q. Only far_0 keeps its
-row, so the folds for bits 1 and up carry costs alone.
+cost, B_0 on equal costs: the best column of the half without the center, at its row q and with its
+residual. Only far_0 keeps its row, so the folds for bits 1 and up carry costs alone.
 
 Bits on q. The center is column p0 at row q0 with cost E_c = E(p0). For bit k of the q axis, let v be
 label bit k of q0. The minimum of the value v is E_c. The minimum of the other value is the least of these
@@ -605,16 +610,20 @@ options:
      - Cost
    * - The center's column
      - move(p0, OPP(q0, k))
-   * - Each edge column p = -(L-1) and p = L-1
+   * - Each edge column p = -(L-1) and p = L-1, and the far point far_0 (column p)
      - E(p) where label bit k of q(p) is not v, else move(p, OPP(q(p), k))
-   * - The far point far_0
-     - its E where label bit k of its row is not v; no option otherwise
 
 Every option is a point whose label bit k differs from v, so the other value always has a candidate: at least
-the center's column. The order of the options does not matter, because only the least cost is kept. The far
-sets of bits 1 and up would add other options, but over the model's grid they change the share of bits more
-than 2 steps above the exhaustive search by less than 0.01 point (16- and 64-QAM, run r11), so they are left
-out.
+the center's column. The order of the options does not matter, because only the least cost is kept, and no
+option is below E_c. The far sets of bits 1 and up would add other options, but over the model's grid they
+change the share of bits more than 2 steps above the exhaustive search by less than 0.01 point (16- and
+64-QAM, run r11), so they are left out.
+
+Candidates. Each bit's two minima range over at most 16 points: the L columns at their best rows for a bit
+on p, and the center and four points for a bit on q. The candidate window is therefore K = 16 points per bit,
+within the 4 to 16 that the requirements accept. Across the bits of one symbol the window touches up to 32
+distinct points (the 16 columns at their best rows and up to 16 moved points), where release 1.1's nine
+lanes were shared by all bits (design review, case 6-2).
 
 LLR
 ---
@@ -626,22 +635,31 @@ mantissa f and an exponent e, without rounding:
 .. code-block:: text
 
    e      = max(0, bits(F) - 8)           f = F >>> e                       (f < 2^8, e = 0 to 18)
-   t_b    = sat12((E1_b - E0_b) >>> (20 - e))
-   llr_b  = sat6((t_b f + 2^11) >>> 12)
+
+   bit on p:  t_b    = sat12((E1_b - E0_b) >>> (20 - e))
+              llr_b  = sat6((t_b f + 2^11) >>> 12)
+
+   bit on q:  u_b    = min(2047, \|E1_b - E0_b| >>> (20 - e))
+              w_b    = (u_b f + 2^11) >>> 12
+              llr_b  = min(31, w_b) where E1_b >= E0_b, else -min(32, w_b)
 
 bits(F) is the position of F's leading one plus one. The shift of the difference is arithmetic and does not
-round. The LLR is about (E1 - E0) F / 2^32, and one LLR step is one nat of the max-log metric when
+round. A bit on q holds the center's cost as one of its minima, and the other is never below it, so its
+difference is the least option above E_c with the sign of the center's bit, and its LLR is formed on that
+magnitude. The LLR is about (E1 - E0) F / 2^32, and one LLR step is one nat of the max-log metric when
 ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before. With
 ns = 0 every LLR is 0. Saturating t at 12 bits never changes the LLR: the minima fit 23 bits (section
-Fixed-point formats), so t saturates only for e >= 7, where f >= 128 and \|t| f >= 2047 x 128 saturates
-the LLR, as the unsaturated t would. The mantissa's truncation changes an LLR by less than 1/128 of its value,
+Fixed-point formats), so t and u saturate only for e >= 7, where f >= 128 and 2047 x 128 saturates the
+LLR, as the unsaturated value would. A received point more than 8 levels outside the constellation on q
+saturates r, and one more than 32 levels outside saturates eta (or 128 levels, offset): its LLRs then shrink
+toward 0 but keep their signs (design review, case 6-4). The mantissa's truncation changes an LLR by less than 1/128 of its value,
 and the shift of the difference by less than 1/16 step.
 
 llr_b is bit b's LLR for b < 2M, where bit 2k is bit k of I and bit 2k+1 bit k of Q, that is bit k of p
 or of q as the columns lie. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely.
 
-Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.563, 0.696
-and 0.349 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
+Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.191, 0.276
+and 0.115 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
 \|LLR|, none of them at the faded gains 0 to 2, and 0.001 % of 256-QAM's more than 2 steps below it (run
 r11). With release 1.1's lanes the first share was 25.3, 24.5, 16.7 and 7.8 %.
 
@@ -712,11 +730,14 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
      - signed 23
      - Round at 2^3, always fits.
    * - r
-     - signed 16
-     - Saturate.
+     - signed 13
+     - Shift by 3 without rounding, saturate.
+   * - 4 h (h 2^9 - r)
+     - signed 20
+     - Full precision.
    * - move(p, l), the minima E0 and E1
      - signed 23
-     - Round the move at 2^3. Fits over the ends of the input ranges (model tests).
+     - Full precision. Fits over the ends of the input ranges (model tests).
    * - F = max(A_qq, 1) ns
      - unsigned 26
      - Full precision (largest 66,830,400).
@@ -726,15 +747,15 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - E1 - E0
      - signed 24
      - Full precision.
-   * - t
-     - signed 12
+   * - t (bits on p), u (bits on q)
+     - signed 12, unsigned 11
      - Shift by 20 - e without rounding, saturate.
-   * - t f
-     - signed 20
+   * - t f, u f
+     - signed 20, unsigned 19
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^12, saturate.
+     - Round at 2^12, saturate (a bit on q: the magnitude, then its sign).
 
 Pipelines
 =========
@@ -829,28 +850,27 @@ Demapper, L_D = 14
        level. Both edge columns' cost, row and residual.
    * - k+9
      - ``dm_search``, ``dm_sets``
-     - The center's row q0, cost and residual. Each enumerated-axis bit's (E1 - E0) >>> 2. The far point
-       far_0. Each edge column's option for each bit, chosen with the center's row from the search's last
-       comparison.
+     - The center's row q0, cost and residual. Each enumerated-axis bit's (E1 - E0) >>> 2. The option of
+       each edge column and of the far point far_0 for each bit, chosen with the center's row from the
+       search's last comparison in the same cycle.
    * - k+10
      - ``dm_bits``, ``dm_scale``
-     - Each other-axis bit's center-column option and the least of its other options, and the center's bit.
-       t of each enumerated-axis bit.
+     - Each other-axis bit's center-column move, the least of its other options above E_c, and the center's
+       bit. t of each enumerated-axis bit.
    * - k+11
-     - ``dm_bits``, ``dm_scale``
-     - Each other-axis bit's (E1 - E0) >>> 2. The enumerated-axis LLRs.
+     - ``dm_scale``, ``dm_magnitude``
+     - The enumerated-axis LLRs. u of each other-axis bit.
    * - k+12
-     - ``dm_scale``, ``dm_llr``
-     - t of each other-axis bit. The enumerated-axis LLRs, held.
-   * - k+13
-     - ``dm_scale``, ``dm_llr``
+     - ``dm_magnitude``, ``dm_llr``
      - The other-axis LLRs. The enumerated-axis LLRs, held.
+   * - k+13
+     - ``dm_llr``
+     - Both axes' LLRs, held.
    * - k+14
      - ``dm_llr``
      - ``llr_`` output registers, in label order and with the bits above the constellation's at 0.
 
-A difference is kept shifted right by 2, because the LLR shift 20 - e is at least 2. The two ``dm_scale``
-units are one module used twice.
+An enumerated-axis difference is kept shifted right by 2, because the LLR shift 20 - e is at least 2.
 
 The symbol completed by an end-of-block beat follows the same table, so a block's last symbol leaves 15
 cycles after the block's last cell.
@@ -1378,9 +1398,11 @@ search.
    * - Exhaustive comparison (test_strong_bits_keep_their_sign, test_few_bits_overstated,
        test_few_bits_understated, test_centre_is_nearest_point)
      - Against a floating-point max-log search over all L x L points with the same metric scaling, noise
-       scale and 6-bit saturation: gain ratios g_I : g_Q from 1 : 1 to 1 : 4095 and the mirror with gains
-       2, 1 and 0 on the faded side, at strong gains of 4,095 and 700, five noise levels (strong-component
-       SNR 30 to 6 dB), 1,000 symbols per grid point from fixed seeds. No bit whose exhaustive LLR has
+       scale and 6-bit saturation. The strong gain g is 4,095 or 700, and the weak gain g // d for d = 1, 4,
+       16, 64, 256 and 1,024, and 2, 1 and 0, on either axis (30 gain pairs). The SNR of the strong
+       component, g^2 / 2 over the noise variance g v on y, is 30, 24, 18, 12 or 6 dB; y is the rounded sum
+       of g x and noise of variance g v (of v for a gain of 0), and ns = round(2^16 / (E v)) limited to 1 to
+       255. 1,000 symbols per grid point from fixed seeds (2,000 in the report of run r11). No bit whose exhaustive LLR has
        magnitude 4 or more may come out with the other sign or 0; at most 1 % of the used bits may have a
        magnitude more than 2 steps above the exhaustive one, over the grid and at the faded gains 0 to 2,
        and at most 1 % more than 2 steps below it; the center must be the nearest point in at least 99.9 %

@@ -12,7 +12,7 @@ Both runs used ``model/centre_report.py --symbols 2000`` (release 1.1's also ``-
 symbols per grid point from fixed seeds, 300,000 symbols per constellation, on the grid of r07. Release
 1.1's run named its numerics with ``--numerics``, a copy of ``model/t2model/numerics.py`` of commit 9c6cc5b
 written into the build folder with ``git show``. Release 1.2's figures are those of the numerics of commit
-0776230, which the later commits of this record leave unchanged. "Overstated" is the share of used bits
+266a593, the design that release 1.2 freezes. "Overstated" is the share of used bits
 whose \|LLR| is more than 2 steps above the exhaustive \|LLR|, "understated" more than 2 steps below it.
 
 Cause
@@ -91,8 +91,8 @@ differs on both axes every time, where the lanes offer only points that differ o
   the point of the other value lies in a column dp != 0, often several rows away.
 
 Release 1.2 gives each bit on p the least column cost of each value, and each bit on q the best of the
-center's column at the nearest level of the other value, both edge columns and the best column of the
-other half. A one-off count at 300 symbols per grid point (45,000 per constellation; the script was not kept) compared
+center's column at the nearest level of the other value, and both edge columns and the best column of the
+other half, each at its own row or moved to the other value. A one-off count at 300 symbols per grid point (45,000 per constellation; the script was not kept) compared
 release 1.1's and 1.2's LLRs bit by bit: every bit on p that 1.1 overstated is within 2 steps in 1.2, and
 for the bits on q the candidate that gives 1.2's minimum of the other value is an edge column in most, and
 a far set minimum in most of the rest (256-QAM at faded gains: 16,973 edge column, 1,107 far set minimum,
@@ -122,21 +122,21 @@ Release 1.2
      - 0 of 353,977
    * - 16-QAM
      - 99.801
-     - 0.563 (24.540)
+     - 0.191 (24.540)
      - 0
      - 0 (30.472)
      - 0
      - 0 of 465,624
    * - 64-QAM
      - 98.837
-     - 0.696 (16.697)
+     - 0.276 (16.697)
      - 0
      - 0 (23.595)
      - 0
      - 0 of 605,684
    * - 256-QAM
      - 97.582
-     - 0.349 (7.807)
+     - 0.115 (7.807)
      - 0.001 (31 bits)
      - 0 (13.189)
      - 0.001 (9 bits)
@@ -146,9 +146,10 @@ Release 1.1's figures are in brackets; it understated no bit. The center search 
 agreement with the exhaustive search is that of r10. A strong bit has an exhaustive \|LLR| of 4 or more; a
 sign fault is such a bit with the other sign or 0.
 
-The 27,667 bits that 1.2 still overstates (6,760, 12,519 and 8,388 in 16-, 64- and 256-QAM) are bits on
-q at gains other than 0 to 2. In the first design below, every such bit had its point of the other value in
-another column and on another row.
+The 10,027 bits that 1.2 still overstates (2,290, 4,968 and 2,769 in 16-, 64- and 256-QAM) are bits on
+q at gains other than 0 to 2. The design review's sixth reader found the cause of most of them (case 6-1):
+the nearest point of the other value lies in a column beside the center's, which the bit on q does not
+offer.
 
 The model's tests (``make model-tests``) now ask for at most 1 % overstated over the grid and at faded
 gains, at most 1 % understated, no sign fault, and centre agreement as before, at 1,000 symbols per grid
@@ -193,13 +194,26 @@ it inside:
      - The other axis's options held as costs above the center's
      - unchanged (bit-exact)
      - 62,502 cells, 1,587,129 um2
+   * - f9f1178
+     - The far point moves to the other value like the edge columns (design review, case 6-1)
+     - 0, 0.18, 0.28, 0.12
+     - 64,382 cells, 1,606,657 um2; over the goal again
+   * - 3a98142
+     - Residuals at 9 fractional bits, like the costs, and the move 4 h (h 2^9 - r)
+     - 0, 0.18, 0.28, 0.12
+     - 63,063 cells, 1,591,814 um2
+   * - 266a593
+     - The other axis's LLRs formed on the magnitude of the difference, so its differences are not held a
+       stage
+     - 0, 0.191, 0.276, 0.115 (2,000 symbols)
+     - 62,659 cells, 1,586,956 um2; die 2466.72 x 1239.84 um
 
 Variants measured in the model and not kept: no far point at all (16- and 64-QAM 0.856 and 0.864 %, 200
 symbols); no edge columns (14.4, 11.8 and 6.5 % for 16-, 64- and 256-QAM); only the edge column of lower
 column cost (8.6, 7.0 and 4.6 %); no center-column option (2.1, 4.1 and 6.0 %); the residual saturated at
 14 bits in place of 16 (understated 0.007, 0.030 and 0.089 %, against none).
 
-Cells and area by unit, each unit synthesized on its own (``tools/synth_unit.tcl``) at commit 1e3d2b8,
+Cells and area by unit, each unit synthesized on its own (``tools/synth_unit.tcl``) at commit 266a593,
 against release 1.1 (run r10):
 
 .. list-table::
@@ -214,7 +228,7 @@ against release 1.1 (run r10):
      - 13,798 cells, 156,560 um2
    * - ``dm_search``
      - 15,548 cells, 199,140 um2
-     - 16,706 cells, 211,463 um2
+     - 16,575 cells, 207,227 um2
    * - Lanes (``dm_cand``, ``dm_dist``)
      - 7,595 cells, 93,894 um2
      - removed
@@ -223,14 +237,21 @@ against release 1.1 (run r10):
      - removed
    * - ``dm_sets``
      - none
-     - 7,375 cells, 89,675 um2
+     - 8,408 cells, 101,665 um2
    * - ``dm_bits``
      - none
-     - 3,351 cells, 43,852 um2
-   * - ``dm_llr`` with two ``dm_scale``
+     - 2,332 cells, 29,675 um2
+   * - ``dm_llr`` with ``dm_scale`` and ``dm_magnitude``
      - none
-     - 4,894 cells, 57,780 um2
+     - 5,095 cells, 60,887 um2
 
 ``dm_center`` lost the noise scaling of A and Y (five products) and gained F. ``dm_search`` gained the
-residuals r(p) (1,178 cells, 20,783 um2 by ``make unit-breakdown``). The demapper from ``dm_center`` on
-has 46,124 cells against 42,943.
+residuals r(p). The demapper from ``dm_center`` on has 46,208 cells against 42,943.
+
+The sixth design review's worked case 6-1 was also run through an exponential draw of gains: each gain
+1,500 times an exponential variable of mean 1, a third of the symbols with one gain set to 0, 1 or 2, and
+8,000 symbols for each constellation and SNR, with a short script that was not kept. The shares more than
+2 steps above the exhaustive search were 1.43 and 1.40 % (16-QAM, 18 and 24 dB), 0.71 and 1.35 % (64-QAM)
+and 0.008 and 0.134 % (256-QAM) at commit 1e3d2b8, and 0.56, 0.57, 0.30, 0.71, 0.00 and 0.05 % at commit
+266a593. None fell more than 2 steps below but 0.003 % of 256-QAM's at 18 dB, and no strong bit changed
+sign.
