@@ -25,15 +25,15 @@ module dm_bits (
   output logic [3:0]              option_own,
   output logic [3:0][23:0]        option_above,
   output logic [7:0]              option_scale_mantissa,
-  output logic [7:0][4:0]         option_scale_exponent_copy
+  output logic [7:0][4:0]         option_shift_copy
 );
 
   `include "dm_tables.svh"
 
   logic                     option_clk;
-  (* keep *) logic [7:0][4:0] option_scale_exponent_reg;
+  (* keep *) logic [7:0][4:0] option_shift_reg;
 
-  assign option_scale_exponent_copy = option_scale_exponent_reg;
+  assign option_shift_copy = option_shift_reg;
 
   // take the lesser of two costs
   function automatic logic [23:0] lesser(input logic [23:0] first, input logic [23:0] second);
@@ -64,7 +64,7 @@ module dm_bits (
     option_constellation <= center_constellation;
     option_columns_on_i <= center_columns_on_i;
     option_scale_mantissa <= center_scale_mantissa;
-    option_scale_exponent_reg <= {8{center_scale_exponent}};
+    option_shift_reg <= {8{5'd20 - center_scale_exponent}};
   end
 
   // gather the points of the other value of each bit of the other axis

@@ -6,7 +6,7 @@ module dm_llr (
   input  logic                scan_en,
   input  logic                center_valid,
   input  logic [7:0]          center_scale_mantissa,
-  input  logic [3:0][4:0]     center_scale_exponent_copy,
+  input  logic [7:0][4:0]     center_shift_copy,
   input  logic [3:0][22:0]    sets_difference,
   input  logic                option_valid,
   input  logic [3:0]          option_channel,
@@ -17,7 +17,7 @@ module dm_llr (
   input  logic [3:0]          option_own,
   input  logic [3:0][23:0]    option_above,
   input  logic [7:0]          option_scale_mantissa,
-  input  logic [7:0][4:0]     option_scale_exponent_copy,
+  input  logic [7:0][4:0]     option_shift_copy,
   output logic                llr_valid,
   output logic [3:0]          llr_chan,
   output logic                llr_first,
@@ -105,7 +105,7 @@ module dm_llr (
     .difference_valid(center_valid),
     .difference(sets_difference),
     .scale_mantissa(center_scale_mantissa),
-    .scale_exponent_copy(center_scale_exponent_copy),
+    .shift_copy(center_shift_copy),
     .llr(enumerated_llr)
   );
 
@@ -118,7 +118,7 @@ module dm_llr (
     .option_own(option_own),
     .option_above(option_above),
     .scale_mantissa(option_scale_mantissa),
-    .scale_exponent_copy(option_scale_exponent_copy),
+    .shift_copy(option_shift_copy),
     .llr(other_llr)
   );
 

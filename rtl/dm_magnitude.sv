@@ -8,7 +8,7 @@ module dm_magnitude (
   input  logic [3:0]        option_own,
   input  logic [3:0][23:0]  option_above,
   input  logic [7:0]        scale_mantissa,
-  input  logic [7:0][4:0]   scale_exponent_copy,
+  input  logic [7:0][4:0]   shift_copy,
   output logic [3:0][5:0]   llr
 );
 
@@ -43,21 +43,30 @@ module dm_magnitude (
   );
 
   // shift the least cost above the center's right by 20 - e and limit it to 2047
-  // e is at most 18, so the shift is 2 to 20. The low bits and the test for the limit each read their
-  // own copy of e, which keeps each copy's loads within the fanout limit.
+  // e is at most 18, so the shift s is 2 to 20 and comes with each cost. The shift runs in five stages of
+  // 1, 2, 4, 8 and 16 bits. In every stage the low 12 bits read one copy of s and the upper bits the other,
+  // which keeps each copy's loads within the fanout limit.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
-    logic [4:0]  low_amount;
-    logic [4:0]  limit_amount;
-    logic [23:0] low_shifted;
-    logic [23:0] limit_shifted;
+    logic [5:0][23:0] stage;
+    logic [23:0]      shifted;
 
-    assign low_amount = 5'd20 - scale_exponent_copy[2 * b];
-    assign limit_amount = 5'd20 - scale_exponent_copy[2 * b + 1];
-    assign low_shifted = option_above[b] >> low_amount;
-    assign limit_shifted = option_above[b] >> limit_amount;
+    assign stage[0] = option_above[b];
+
+    for (genvar level = 0; level < 5; level++) begin : shift_stage
+      for (genvar position = 0; position < 24; position++) begin : shift_position
+        if (position + (1 << level) < 24) begin : moved
+          assign stage[level + 1][position] = shift_copy[2 * b + (position < 12 ? 0 : 1)][level]
+                                            ? stage[level][position + (1 << level)] : stage[level][position];
+        end else begin : cleared
+          assign stage[level + 1][position] = !shift_copy[2 * b + (position < 12 ? 0 : 1)][level] && stage[level][position];
+        end
+      end
+    end
+
+    assign shifted = stage[5];
 
     always_ff @(posedge shift_clk) begin
-      shift_magnitude[b] <= (limit_shifted[23:11] == 13'd0) ? low_shifted[10:0] : 11'h7ff;
+      shift_magnitude[b] <= (shifted[23:11] == 13'd0) ? shifted[10:0] : 11'h7ff;
       shift_own[b] <= option_own[b];
     end
   end

@@ -7,7 +7,7 @@ module dm_scale (
   input  logic              difference_valid,
   input  logic [3:0][22:0]  difference,
   input  logic [7:0]        scale_mantissa,
-  input  logic [3:0][4:0]   scale_exponent_copy,
+  input  logic [7:0][4:0]   shift_copy,
   output logic [3:0][5:0]   llr
 );
 
@@ -41,15 +41,27 @@ module dm_scale (
   );
 
   // shift each difference right by 20 - e and saturate it to 12 bits
-  // The differences come shifted by 2 already, and e is at most 18, so the shift left is 0 to 18. A
-  // shifted value fits 12 bits exactly when its bits 22 down to 11 all equal the sign.
+  // The differences come shifted by 2 already, and e is at most 18, so the shift s left is 0 to 18 and
+  // comes with each difference. The shift runs in five stages of 1, 2, 4, 8 and 16 bits. In every stage
+  // the low 12 bits read one copy of s and the upper bits the other, which keeps each copy's loads within
+  // the fanout limit. A shifted value fits 12 bits exactly when its bits 22 down to 11 equal the sign.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
-    logic [4:0]         shift_amount;
-    logic signed [22:0] shifted;
+    logic [5:0][22:0]   stage;
+    logic [22:0]        shifted;
     logic               fits;
 
-    assign shift_amount = 5'd18 - scale_exponent_copy[b];
-    assign shifted = $signed(difference[b]) >>> shift_amount;
+    assign stage[0] = difference[b];
+
+    for (genvar level = 0; level < 5; level++) begin : shift_stage
+      for (genvar position = 0; position < 23; position++) begin : shift_position
+        localparam int SOURCE = (position + (1 << level) < 23) ? position + (1 << level) : 22;
+
+        assign stage[level + 1][position] = shift_copy[2 * b + (position < 12 ? 0 : 1)][level]
+                                          ? stage[level][SOURCE] : stage[level][position];
+      end
+    end
+
+    assign shifted = stage[5];
     assign fits = shifted[22:11] == {12{shifted[22]}};
 
     always_ff @(posedge shift_clk) begin

@@ -37,7 +37,8 @@ module dm_search (
   output logic [22:0]         center_cost,
   output logic [12:0]         center_residual,
   output logic [7:0]          center_scale_mantissa,
-  output logic [4:0][4:0]     center_scale_exponent_copy
+  output logic [4:0]          center_scale_exponent,
+  output logic [7:0][4:0]     center_shift_copy
 );
 
   logic                       column_valid;
@@ -70,7 +71,7 @@ module dm_search (
   logic                       cost_last;
   logic [1:0]                 cost_constellation;
   (* keep *) logic [6:0][1:0] cost_constellation_reg;
-  (* keep *) logic [4:0][4:0] center_scale_exponent_reg;
+  (* keep *) logic [7:0][4:0] center_shift_reg;
   logic                       cost_columns_on_i;
   logic [7:0]                 cost_scale_mantissa;
   logic [4:0]                 cost_scale_exponent;
@@ -354,7 +355,7 @@ module dm_search (
 
   assign search_q = best_q;
   assign cost_constellation_copy = cost_constellation_reg;
-  assign center_scale_exponent_copy = center_scale_exponent_reg;
+  assign center_shift_copy = center_shift_reg;
 
   // register the center's level, cost and residual
   // The column itself is not needed: the enumerated-axis bits come from the column sets.
@@ -368,7 +369,8 @@ module dm_search (
     center_cost <= best_cost;
     center_residual <= best_residual;
     center_scale_mantissa <= group_scale_mantissa;
-    center_scale_exponent_reg <= {5{group_scale_exponent}};
+    center_scale_exponent <= group_scale_exponent;
+    center_shift_reg <= {8{5'd18 - group_scale_exponent}};
   end
 
 endmodule

@@ -140,11 +140,13 @@ module dm_sets (
     logic signed [22:0] set_b;
     logic               a_is_one;
     logic signed [24:0] difference;
+    logic signed [24:0] a_less_b;
 
     assign set_a = $signed(bit_set[k][0]);
     assign set_b = $signed(bit_set[k][1]);
     assign a_is_one = SET_A_BIT[fold_constellation_copy[8]][k];
-    assign difference = a_is_one ? 25'(set_a) - 25'(set_b) : 25'(set_b) - 25'(set_a);
+    assign a_less_b = 25'(set_a) - 25'(set_b);
+    assign difference = a_is_one ? a_less_b : -a_less_b;
 
     always_ff @(posedge sets_clk) begin
       sets_difference[k] <= difference[24:2];

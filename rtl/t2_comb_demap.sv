@@ -175,7 +175,8 @@ module t2_comb_demap (
   logic [22:0]          center_cost;
   logic [12:0]          center_residual;
   logic [7:0]           center_scale_mantissa;
-  logic [4:0][4:0]      center_scale_exponent_copy;
+  logic [4:0]           center_scale_exponent;
+  logic [7:0][4:0]      center_shift_copy;
 
   // column sets of the enumerated axis
   logic [3:0][22:0]     sets_difference;
@@ -192,7 +193,7 @@ module t2_comb_demap (
   logic [3:0]           option_own;
   logic [3:0][23:0]     option_above;
   logic [7:0]           option_scale_mantissa;
-  logic [7:0][4:0]      option_scale_exponent_copy;
+  logic [7:0][4:0]      option_shift_copy;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -503,7 +504,8 @@ module t2_comb_demap (
     .center_cost(center_cost),
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
-    .center_scale_exponent_copy(center_scale_exponent_copy)
+    .center_scale_exponent(center_scale_exponent),
+    .center_shift_copy(center_shift_copy)
   );
 
   // find the column sets of each enumerated-axis bit and move the edge columns
@@ -539,7 +541,7 @@ module t2_comb_demap (
     .center_cost(center_cost),
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
-    .center_scale_exponent(center_scale_exponent_copy[4]),
+    .center_scale_exponent(center_scale_exponent),
     .sets_point_option(sets_point_option),
     .option_valid(option_valid),
     .option_channel(option_channel),
@@ -550,7 +552,7 @@ module t2_comb_demap (
     .option_own(option_own),
     .option_above(option_above),
     .option_scale_mantissa(option_scale_mantissa),
-    .option_scale_exponent_copy(option_scale_exponent_copy)
+    .option_shift_copy(option_shift_copy)
   );
 
   // scale the differences to LLRs
@@ -560,7 +562,7 @@ module t2_comb_demap (
     .scan_en(scan_en),
     .center_valid(center_valid),
     .center_scale_mantissa(center_scale_mantissa),
-    .center_scale_exponent_copy(center_scale_exponent_copy[3:0]),
+    .center_shift_copy(center_shift_copy),
     .sets_difference(sets_difference),
     .option_valid(option_valid),
     .option_channel(option_channel),
@@ -571,7 +573,7 @@ module t2_comb_demap (
     .option_own(option_own),
     .option_above(option_above),
     .option_scale_mantissa(option_scale_mantissa),
-    .option_scale_exponent_copy(option_scale_exponent_copy),
+    .option_shift_copy(option_shift_copy),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),
