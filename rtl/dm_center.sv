@@ -41,7 +41,7 @@ module dm_center (
   // register output drives more than 24 loads.
   localparam int AXIS_COPIES = 11;
   localparam int NOISE_COPIES = 2;
-  localparam int RECIPROCAL_COPIES = 11;
+  localparam int RECIPROCAL_COPIES = 12;
 
   logic                       matrix_valid;
   logic                       matrix_clk;
@@ -276,11 +276,12 @@ module dm_center (
   // the reciprocal word in copies
   // Copies 0 to 2 serve eta and 3 to 5 offset: the first two of each three hold the low half of the word for
   // the low and high part of the numerator, the third the high half. Copies 6 and 7 hold the low and high
-  // half for kappa, 8 and 9 for ratio, and copy 10 the high half again for the upper part of A_pq.
+  // half for kappa, 8 and 9 for ratio, copy 10 the high half again for the upper part of A_pq, and copy 11
+  // the low half again for bits 11 to 6 of Y_q.
   assign reciprocal_word = RECIPROCAL[strong_mantissa[16:10]];
 
   for (genvar copy = 0; copy < RECIPROCAL_COPIES; copy++) begin : reciprocal_copy
-    localparam bit LOW_HALF = (copy < 6) ? ((copy % 3) < 2) : (copy < 10) ? ((copy % 2) == 0) : 1'b0;
+    localparam bit LOW_HALF = (copy < 6) ? ((copy % 3) < 2) : (copy < 10) ? ((copy % 2) == 0) : (copy == 11);
 
     if (LOW_HALF) begin : low_half
       (* keep *) logic [7:0] reciprocal_reg;
@@ -347,7 +348,8 @@ module dm_center (
   // divide by A_qq: multiply the shifted numerators by the table word and round half up at 2^20
   // Each product is formed in parts, each from its own copies: the low half of the word times the low and
   // the high part of the numerator, and the high half of the word times the whole numerator.
-  assign product_eta = 39'($signed({1'b0, divisor_filter_q[0][11:0]}) * $signed({1'b0, divisor_reciprocal[0][7:0]}))
+  assign product_eta = 39'($signed({1'b0, divisor_filter_q[0][5:0]}) * $signed({1'b0, divisor_reciprocal[0][7:0]}))
+                     + (39'($signed({1'b0, divisor_filter_q[0][11:6]}) * $signed({1'b0, divisor_reciprocal[11][7:0]})) <<< 6)
                      + (39'($signed(divisor_filter_q[0][23:12]) * $signed({1'b0, divisor_reciprocal[1][7:0]})) <<< 12)
                      + (39'($signed(divisor_filter_q[1]) * $signed({1'b0, divisor_reciprocal[2][14:8]})) <<< 8)
                      + 39'sd524288;

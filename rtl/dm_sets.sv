@@ -22,7 +22,7 @@ module dm_sets (
   logic                     fold_valid;
   logic                     fold_clk;
   logic                     sets_clk;
-  (* keep *) logic [11:0][1:0] fold_constellation_copy;
+  (* keep *) logic [15:0][1:0] fold_constellation_copy;
   logic [3:0]               own;
   logic [15:0][23:0]        entry;
   logic [7:0][23:0]         magnitude;
@@ -31,6 +31,7 @@ module dm_sets (
   logic [3:1][1:0][22:0]    fold_set;
   logic [2:0][22:0]         point_cost;
   logic [2:0][4:1]          point_q;
+  logic [1:0][4:1]          point_q_late;
   logic [2:0][12:0]         point_residual;
   logic [3:0][1:0][22:0]    bit_set;
 
@@ -92,16 +93,18 @@ module dm_sets (
     fold_set[2][1] <= 23'(least(second_fold[2], second_fold[3]));
     fold_set[3][0] <= 23'(third_fold[0]);
     fold_set[3][1] <= 23'(third_fold[1]);
-    fold_constellation_copy <= {12{cost_constellation_copy[6]}};
+    fold_constellation_copy <= {16{cost_constellation_copy[6]}};
   end
 
   // keep the edge columns p = -(L - 1) and L - 1
   always_ff @(posedge fold_clk) begin
     point_cost[0] <= cost_value[8 - (1 << cost_constellation_copy[4])];
     point_q[0] <= cost_q[8 - (1 << cost_constellation_copy[4])];
+    point_q_late[0] <= cost_q[8 - (1 << cost_constellation_copy[4])];
     point_residual[0] <= cost_residual[8 - (1 << cost_constellation_copy[4])];
     point_cost[1] <= cost_value[7 + (1 << cost_constellation_copy[5])];
     point_q[1] <= cost_q[7 + (1 << cost_constellation_copy[5])];
+    point_q_late[1] <= cost_q[7 + (1 << cost_constellation_copy[5])];
     point_residual[1] <= cost_residual[7 + (1 << cost_constellation_copy[5])];
   end
 
@@ -114,19 +117,19 @@ module dm_sets (
   // Bit 0 splits the columns by sign, with set A on p < 0. Bit k >= 1 of a constellation of M bits per
   // axis reads fold level k + 4 - M: bit 1 level 1, 2 or 3 for 256-, 64- or 16-QAM, bit 2 level 2 or 3
   // for 256- or 64-QAM, and bit 3 level 3. A bit beyond the constellation's may read any level, since its
-  // LLR is 0. Each half of each side of each choice reads its own copy of the constellation.
+  // LLR is 0. Each third of each side of each choice reads its own copy of the constellation.
   always_comb begin
     bit_set[0][0] = group_value[0];
     bit_set[0][1] = group_value[1];
     for (int side = 0; side < 2; side++) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int position = 12 * half; position < 12 * half + 12 && position < 23; position++) begin
-          bit_set[1][side][position] = fold_constellation_copy[4 * side + half][1]
-                                     ? (fold_constellation_copy[4 * side + half][0] ? fold_set[1][side][position]
-                                                                                      : fold_set[2][side][position])
+      for (int third = 0; third < 3; third++) begin
+        for (int position = 8 * third; position < 8 * third + 8 && position < 23; position++) begin
+          bit_set[1][side][position] = fold_constellation_copy[6 * side + third][1]
+                                     ? (fold_constellation_copy[6 * side + third][0] ? fold_set[1][side][position]
+                                                                                       : fold_set[2][side][position])
                                      : fold_set[3][side][position];
-          bit_set[2][side][position] = fold_constellation_copy[4 * side + 2 + half][0] ? fold_set[2][side][position]
-                                                                                        : fold_set[3][side][position];
+          bit_set[2][side][position] = fold_constellation_copy[6 * side + 3 + third][0] ? fold_set[2][side][position]
+                                                                                         : fold_set[3][side][position];
         end
       end
       bit_set[3][side] = fold_set[3][side];
@@ -144,7 +147,7 @@ module dm_sets (
 
     assign set_a = $signed(bit_set[k][0]);
     assign set_b = $signed(bit_set[k][1]);
-    assign a_is_one = SET_A_BIT[fold_constellation_copy[8]][k];
+    assign a_is_one = SET_A_BIT[fold_constellation_copy[12]][k];
     assign a_less_b = 25'(set_a) - 25'(set_b);
     assign difference = a_is_one ? a_less_b : -a_less_b;
 
@@ -159,7 +162,7 @@ module dm_sets (
   // in this cycle. A bit's half step to the nearest level of the other value is at most 2^(3-k), so its
   // product is 5 - k bits wide.
   for (genvar k = 0; k < 4; k++) begin : center_bit
-    assign own[k] = LEVEL_BIT[fold_constellation_copy[8]][k][search_q];
+    assign own[k] = LEVEL_BIT[fold_constellation_copy[12]][k][search_q];
   end
 
   for (genvar point = 0; point < 3; point++) begin : point_option
@@ -172,8 +175,12 @@ module dm_sets (
       logic signed [17:0]            product;
 
       // form the move 4 h (h 2^9 - r)
-      assign keeps = LEVEL_BIT[fold_constellation_copy[9 + point]][k][point_q[point]] != own[k];
-      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[9 + point]][k][point_q[point]]));
+      logic [4:1] level;
+
+      // read the edge columns' rows from a second copy for bits 2 and 3
+      assign level = (point < 2 && k >= 2) ? point_q_late[point % 2] : point_q[point];
+      assign keeps = LEVEL_BIT[fold_constellation_copy[13 + point]][k][level] != own[k];
+      assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[13 + point]][k][level]));
       assign gap = ($signed(15'(half_step)) <<< 9) - $signed(15'($signed(point_residual[point])));
       assign product = $signed(18'(half_step)) * $signed(18'(gap));
 
