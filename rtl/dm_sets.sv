@@ -31,7 +31,7 @@ module dm_sets (
   logic [3:1][1:0][22:0]    fold_set;
   logic [2:0][22:0]         point_cost;
   logic [2:0][4:1]          point_q;
-  logic [1:0][4:1]          point_q_late;
+  (* keep *) logic [1:0][4:1] point_q_late;
   logic [2:0][12:0]         point_residual;
   logic [3:0][1:0][22:0]    bit_set;
 
