@@ -15,7 +15,7 @@ module dm_bits (
   input  logic [12:0]             center_residual,
   input  logic [7:0]              center_scale_mantissa,
   input  logic [4:0]              center_scale_exponent,
-  input  logic [2:0][3:0][23:0]   sets_point_option,
+  input  logic [1:0][3:0][23:0]   sets_point_option,
   output logic                    option_valid,
   output logic [3:0]              option_channel,
   output logic                    option_first,
@@ -25,15 +25,18 @@ module dm_bits (
   output logic [3:0]              option_own,
   output logic [3:0][23:0]        option_above,
   output logic [7:0]              option_scale_mantissa,
-  output logic [7:0][4:0]         option_shift_copy
+  output logic [7:0][4:0]         option_shift_copy,
+  output logic [3:0][1:0]         option_shift_extra
 );
 
   `include "dm_tables.svh"
 
   logic                     option_clk;
   (* keep *) logic [7:0][4:0] option_shift_reg;
+  (* keep *) logic [3:0][1:0] option_shift_extra_reg;
 
   assign option_shift_copy = option_shift_reg;
+  assign option_shift_extra = option_shift_extra_reg;
 
   // take the lesser of two costs
   function automatic logic [23:0] lesser(input logic [23:0] first, input logic [23:0] second);
@@ -65,6 +68,7 @@ module dm_bits (
     option_columns_on_i <= center_columns_on_i;
     option_scale_mantissa <= center_scale_mantissa;
     option_shift_reg <= {8{5'd20 - center_scale_exponent}};
+    option_shift_extra_reg <= {4{2'(5'd20 - center_scale_exponent)}};
   end
 
   // gather the points of the other value of each bit of the other axis
@@ -89,7 +93,7 @@ module dm_bits (
     assign product = $signed(18'(half_step)) * $signed(18'(gap));
 
     // keep the options as costs above the center's, which none is below
-    assign other = lesser(lesser(sets_point_option[0][k], sets_point_option[1][k]), sets_point_option[2][k]);
+    assign other = lesser(sets_point_option[0][k], sets_point_option[1][k]);
     assign other_above = 25'($signed(other)) - 25'($signed(center_cost));
 
     // keep the least of the center column's move and the other options

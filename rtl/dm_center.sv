@@ -25,7 +25,7 @@ module dm_center (
   output logic [1:0]          terms_constellation,
   output logic                terms_columns_on_i,
   output logic [3:0][17:0]    terms_eta_copy,
-  output logic [3:0][12:0]    terms_kappa_copy,
+  output logic [4:0][12:0]    terms_kappa_copy,
   output logic [7:0]          terms_kappa_sign_copy,
   output logic [3:0][4:0]     terms_top_copy,
   output logic [1:0][13:0]    terms_ratio_copy,
@@ -121,7 +121,7 @@ module dm_center (
   logic [4:0]                 top_level;
   logic                       terms_clk;
   (* keep *) logic [3:0][17:0] terms_eta_reg;
-  (* keep *) logic [3:0][12:0] terms_kappa_reg;
+  (* keep *) logic [4:0][12:0] terms_kappa_reg;
   (* keep *) logic [7:0]       terms_kappa_sign_reg;
   (* keep *) logic [3:0][4:0]  terms_top_reg;
   (* keep *) logic [1:0][13:0] terms_ratio_reg;
@@ -403,6 +403,11 @@ module dm_center (
   // the sign of kappa in copies, one per pair of columns, since the sign feeds every bit of the multiples
   always_ff @(posedge terms_clk) begin
     terms_kappa_sign_reg <= {8{product_kappa[32]}};
+  end
+
+  // kappa in a fifth copy for the last pair of columns, whose multiple 15 kappa has the most adders
+  always_ff @(posedge terms_clk) begin
+    terms_kappa_reg[4] <= product_kappa[32:20];
   end
 
   // the search terms in copies, one per quarter or half of the columns

@@ -7,6 +7,7 @@ module dm_llr (
   input  logic                center_valid,
   input  logic [7:0]          center_scale_mantissa,
   input  logic [7:0][4:0]     center_shift_copy,
+  input  logic [3:0][1:0]     center_shift_extra,
   input  logic [3:0][22:0]    sets_difference,
   input  logic                option_valid,
   input  logic [3:0]          option_channel,
@@ -18,6 +19,7 @@ module dm_llr (
   input  logic [3:0][23:0]    option_above,
   input  logic [7:0]          option_scale_mantissa,
   input  logic [7:0][4:0]     option_shift_copy,
+  input  logic [3:0][1:0]     option_shift_extra,
   output logic                llr_valid,
   output logic [3:0]          llr_chan,
   output logic                llr_first,
@@ -106,6 +108,7 @@ module dm_llr (
     .difference(sets_difference),
     .scale_mantissa(center_scale_mantissa),
     .shift_copy(center_shift_copy),
+    .shift_extra(center_shift_extra),
     .llr(enumerated_llr)
   );
 
@@ -119,6 +122,7 @@ module dm_llr (
     .option_above(option_above),
     .scale_mantissa(option_scale_mantissa),
     .shift_copy(option_shift_copy),
+    .shift_extra(option_shift_extra),
     .llr(other_llr)
   );
 

@@ -8,6 +8,7 @@ module dm_scale (
   input  logic [3:0][22:0]  difference,
   input  logic [7:0]        scale_mantissa,
   input  logic [7:0][4:0]   shift_copy,
+  input  logic [3:0][1:0]   shift_extra,
   output logic [3:0][5:0]   llr
 );
 
@@ -43,8 +44,9 @@ module dm_scale (
   // shift each difference right by 20 - e and saturate it to 12 bits
   // The differences come shifted by 2 already, and e is at most 18, so the shift s left is 0 to 18 and
   // comes with each difference. The shift runs in five stages of 1, 2, 4, 8 and 16 bits. In every stage
-  // the low 12 bits read one copy of s and the upper bits the other, which keeps each copy's loads within
-  // the fanout limit. A shifted value fits 12 bits exactly when its bits 22 down to 11 equal the sign.
+  // the low 12 bits read one copy of s and the upper bits the other, and bits 6 to 11 of the first two
+  // stages a third, which keeps each copy's loads within the fanout limit. A shifted value fits 12 bits
+  // exactly when its bits 22 down to 11 equal the sign.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
     logic [5:0][22:0]   stage;
     logic [22:0]        shifted;
@@ -56,8 +58,12 @@ module dm_scale (
       for (genvar position = 0; position < 23; position++) begin : shift_position
         localparam int SOURCE = (position + (1 << level) < 23) ? position + (1 << level) : 22;
 
-        assign stage[level + 1][position] = shift_copy[2 * b + (position < 12 ? 0 : 1)][level]
-                                          ? stage[level][SOURCE] : stage[level][position];
+        localparam bit EXTRA = (level < 2) && (position >= 6) && (position < 12);
+
+        logic select;
+
+        assign select = EXTRA ? shift_extra[b][level % 2] : shift_copy[2 * b + (position < 12 ? 0 : 1)][level];
+        assign stage[level + 1][position] = select ? stage[level][SOURCE] : stage[level][position];
       end
     end
 

@@ -11,7 +11,7 @@ module dm_search (
   input  logic [1:0]          terms_constellation,
   input  logic                terms_columns_on_i,
   input  logic [3:0][17:0]    terms_eta_copy,
-  input  logic [3:0][12:0]    terms_kappa_copy,
+  input  logic [4:0][12:0]    terms_kappa_copy,
   input  logic [7:0]          terms_kappa_sign_copy,
   input  logic [3:0][4:0]     terms_top_copy,
   input  logic [1:0][13:0]    terms_ratio_copy,
@@ -38,7 +38,8 @@ module dm_search (
   output logic [12:0]         center_residual,
   output logic [7:0]          center_scale_mantissa,
   output logic [4:0]          center_scale_exponent,
-  output logic [7:0][4:0]     center_shift_copy
+  output logic [7:0][4:0]     center_shift_copy,
+  output logic [3:0][1:0]     center_shift_extra
 );
 
   logic                       column_valid;
@@ -72,6 +73,7 @@ module dm_search (
   logic [1:0]                 cost_constellation;
   (* keep *) logic [6:0][1:0] cost_constellation_reg;
   (* keep *) logic [7:0][4:0] center_shift_reg;
+  (* keep *) logic [3:0][1:0] center_shift_extra_reg;
   logic                       cost_columns_on_i;
   logic [7:0]                 cost_scale_mantissa;
   logic [4:0]                 cost_scale_exponent;
@@ -148,7 +150,7 @@ module dm_search (
     logic signed [18:0] star_low;
     logic signed [18:0] star_high;
 
-    assign kappa_multiple = $signed({terms_kappa_sign_copy[j], terms_kappa_copy[j / 2][11:0]}) * $signed(17'(2 * j + 1));
+    assign kappa_multiple = $signed({terms_kappa_sign_copy[j], terms_kappa_copy[j == 7 ? 4 : j / 2][11:0]}) * $signed(17'(2 * j + 1));
     assign star_low = $signed(terms_eta_copy[j / 2]) + kappa_multiple;
     assign star_high = $signed(terms_eta_copy[j / 2]) - kappa_multiple;
 
@@ -356,6 +358,7 @@ module dm_search (
   assign search_q = best_q;
   assign cost_constellation_copy = cost_constellation_reg;
   assign center_shift_copy = center_shift_reg;
+  assign center_shift_extra = center_shift_extra_reg;
 
   // register the center's level, cost and residual
   // The column itself is not needed: the enumerated-axis bits come from the column sets.
@@ -371,6 +374,7 @@ module dm_search (
     center_scale_mantissa <= group_scale_mantissa;
     center_scale_exponent <= group_scale_exponent;
     center_shift_reg <= {8{5'd18 - group_scale_exponent}};
+    center_shift_extra_reg <= {4{2'(5'd18 - group_scale_exponent)}};
   end
 
 endmodule

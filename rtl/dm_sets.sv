@@ -14,7 +14,7 @@ module dm_sets (
   input  logic [1:0][12:0]        group_residual,
   input  logic [4:1]              search_q,
   output logic [3:0][22:0]        sets_difference,
-  output logic [2:0][3:0][23:0]   sets_point_option
+  output logic [1:0][3:0][23:0]   sets_point_option
 );
 
   `include "dm_tables.svh"
@@ -32,6 +32,7 @@ module dm_sets (
   logic [2:0][22:0]         point_cost;
   logic [2:0][4:1]          point_q;
   (* keep *) logic [1:0][4:1] point_q_late;
+  logic [2:0][3:0][23:0]    point_option;
   logic [2:0][12:0]         point_residual;
   logic [3:0][1:0][22:0]    bit_set;
 
@@ -165,7 +166,7 @@ module dm_sets (
     assign own[k] = LEVEL_BIT[fold_constellation_copy[12]][k][search_q];
   end
 
-  for (genvar point = 0; point < 3; point++) begin : point_option
+  for (genvar point = 0; point < 3; point++) begin : point_choice
     for (genvar k = 0; k < 4; k++) begin : point_bit
       localparam int STEP_BITS = 5 - k;
 
@@ -174,20 +175,27 @@ module dm_sets (
       logic signed [14:0]            gap;
       logic signed [17:0]            product;
 
-      // form the move 4 h (h 2^9 - r)
-      logic [4:1] level;
+      logic [4:1]                    level;
 
       // read the edge columns' rows from a second copy for bits 2 and 3
       assign level = (point < 2 && k >= 2) ? point_q_late[point % 2] : point_q[point];
       assign keeps = LEVEL_BIT[fold_constellation_copy[13 + point]][k][level] != own[k];
       assign half_step = STEP_BITS'($signed(OPPOSITE_STEP[fold_constellation_copy[13 + point]][k][level]));
+
+      // form the move 4 h (h 2^9 - r)
       assign gap = ($signed(15'(half_step)) <<< 9) - $signed(15'($signed(point_residual[point])));
       assign product = $signed(18'(half_step)) * $signed(18'(gap));
+      assign point_option[point][k] = keeps ? 24'($signed(point_cost[point]))
+                                            : 24'($signed(point_cost[point])) + (24'(product) <<< 2);
+    end
+  end
 
-      always_ff @(posedge sets_clk) begin
-        sets_point_option[point][k] <= keeps ? 24'($signed(point_cost[point]))
-                                             : 24'($signed(point_cost[point])) + (24'(product) <<< 2);
-      end
+  // register the lesser of the two edge columns' options and the far point's option
+  for (genvar k = 0; k < 4; k++) begin : option_register
+    always_ff @(posedge sets_clk) begin
+      sets_point_option[0][k] <= ($signed(point_option[0][k]) <= $signed(point_option[1][k])) ? point_option[0][k]
+                                                                                                : point_option[1][k];
+      sets_point_option[1][k] <= point_option[2][k];
     end
   end
 

@@ -148,7 +148,7 @@ module t2_comb_demap (
   logic [1:0]       terms_constellation;
   logic             terms_columns_on_i;
   logic [3:0][17:0] terms_eta_copy;
-  logic [3:0][12:0] terms_kappa_copy;
+  logic [4:0][12:0] terms_kappa_copy;
   logic [7:0]       terms_kappa_sign_copy;
   logic [3:0][4:0]  terms_top_copy;
   logic [1:0][13:0] terms_ratio_copy;
@@ -177,11 +177,12 @@ module t2_comb_demap (
   logic [7:0]           center_scale_mantissa;
   logic [4:0]           center_scale_exponent;
   logic [7:0][4:0]      center_shift_copy;
+  logic [3:0][1:0]      center_shift_extra;
 
   // column sets of the enumerated axis
   logic [3:0][22:0]     sets_difference;
   logic [1:0][12:0]     group_residual;
-  logic [2:0][3:0][23:0] sets_point_option;
+  logic [1:0][3:0][23:0] sets_point_option;
 
   // other-axis options of every bit
   logic                 option_valid;
@@ -194,6 +195,7 @@ module t2_comb_demap (
   logic [3:0][23:0]     option_above;
   logic [7:0]           option_scale_mantissa;
   logic [7:0][4:0]      option_shift_copy;
+  logic [3:0][1:0]      option_shift_extra;
 
   // synchronize the resets
   rst_sync core_reset_sync (
@@ -505,7 +507,8 @@ module t2_comb_demap (
     .center_residual(center_residual),
     .center_scale_mantissa(center_scale_mantissa),
     .center_scale_exponent(center_scale_exponent),
-    .center_shift_copy(center_shift_copy)
+    .center_shift_copy(center_shift_copy),
+    .center_shift_extra(center_shift_extra)
   );
 
   // find the column sets of each enumerated-axis bit and move the edge columns
@@ -552,7 +555,8 @@ module t2_comb_demap (
     .option_own(option_own),
     .option_above(option_above),
     .option_scale_mantissa(option_scale_mantissa),
-    .option_shift_copy(option_shift_copy)
+    .option_shift_copy(option_shift_copy),
+    .option_shift_extra(option_shift_extra)
   );
 
   // scale the differences to LLRs
@@ -563,6 +567,7 @@ module t2_comb_demap (
     .center_valid(center_valid),
     .center_scale_mantissa(center_scale_mantissa),
     .center_shift_copy(center_shift_copy),
+    .center_shift_extra(center_shift_extra),
     .sets_difference(sets_difference),
     .option_valid(option_valid),
     .option_channel(option_channel),
@@ -574,6 +579,7 @@ module t2_comb_demap (
     .option_above(option_above),
     .option_scale_mantissa(option_scale_mantissa),
     .option_shift_copy(option_shift_copy),
+    .option_shift_extra(option_shift_extra),
     .llr_valid(llr_valid),
     .llr_chan(llr_chan),
     .llr_first(llr_first),
