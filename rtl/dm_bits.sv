@@ -26,14 +26,14 @@ module dm_bits (
   output logic [3:0][23:0]        option_above,
   output logic [7:0]              option_scale_mantissa,
   output logic [7:0][4:0]         option_shift_copy,
-  output logic [3:0][1:0]         option_shift_extra
+  output logic [7:0][1:0]         option_shift_extra
 );
 
   `include "dm_tables.svh"
 
   logic                     option_clk;
   (* keep *) logic [7:0][4:0] option_shift_reg;
-  (* keep *) logic [3:0][1:0] option_shift_extra_reg;
+  (* keep *) logic [7:0][1:0] option_shift_extra_reg;
 
   assign option_shift_copy = option_shift_reg;
   assign option_shift_extra = option_shift_extra_reg;
@@ -68,7 +68,7 @@ module dm_bits (
     option_columns_on_i <= center_columns_on_i;
     option_scale_mantissa <= center_scale_mantissa;
     option_shift_reg <= {8{5'd20 - center_scale_exponent}};
-    option_shift_extra_reg <= {4{2'(5'd20 - center_scale_exponent)}};
+    option_shift_extra_reg <= {8{2'(5'd20 - center_scale_exponent)}};
   end
 
   // gather the points of the other value of each bit of the other axis

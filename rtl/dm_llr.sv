@@ -19,7 +19,7 @@ module dm_llr (
   input  logic [3:0][23:0]    option_above,
   input  logic [7:0]          option_scale_mantissa,
   input  logic [7:0][4:0]     option_shift_copy,
-  input  logic [3:0][1:0]     option_shift_extra,
+  input  logic [7:0][1:0]     option_shift_extra,
   output logic                llr_valid,
   output logic [3:0]          llr_chan,
   output logic                llr_first,

@@ -9,7 +9,7 @@ module dm_magnitude (
   input  logic [3:0][23:0]  option_above,
   input  logic [7:0]        scale_mantissa,
   input  logic [7:0][4:0]   shift_copy,
-  input  logic [3:0][1:0]   shift_extra,
+  input  logic [7:0][1:0]   shift_extra,
   output logic [3:0][5:0]   llr
 );
 
@@ -46,7 +46,8 @@ module dm_magnitude (
   // shift the least cost above the center's right by 20 - e and limit it to 2047
   // e is at most 18, so the shift s is 2 to 20 and comes with each cost. The shift runs in five stages of
   // 1, 2, 4, 8 and 16 bits. In every stage the low 12 bits read one copy of s and the upper bits the other,
-  // and bits 6 to 11 of the first two stages a third, which keeps each copy's loads within the fanout limit.
+  // and bits 6 to 11 and 18 to 23 of the first two stages a third and a fourth, which keeps each copy's loads
+  // within the fanout limit.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
     logic [5:0][23:0] stage;
     logic [23:0]      shifted;
@@ -55,11 +56,12 @@ module dm_magnitude (
 
     for (genvar level = 0; level < 5; level++) begin : shift_stage
       for (genvar position = 0; position < 24; position++) begin : shift_position
-        localparam bit EXTRA = (level < 2) && (position >= 6) && (position < 12);
+        localparam bit EXTRA = (level < 2) && (position % 12 >= 6);
 
         logic select;
 
-        assign select = EXTRA ? shift_extra[b][level % 2] : shift_copy[2 * b + (position < 12 ? 0 : 1)][level];
+        assign select = EXTRA ? shift_extra[2 * b + (position < 12 ? 0 : 1)][level % 2]
+                              : shift_copy[2 * b + (position < 12 ? 0 : 1)][level];
 
         if (position + (1 << level) < 24) begin : moved
           assign stage[level + 1][position] = select ? stage[level][position + (1 << level)] : stage[level][position];

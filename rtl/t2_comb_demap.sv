@@ -195,7 +195,7 @@ module t2_comb_demap (
   logic [3:0][23:0]     option_above;
   logic [7:0]           option_scale_mantissa;
   logic [7:0][4:0]      option_shift_copy;
-  logic [3:0][1:0]      option_shift_extra;
+  logic [7:0][1:0]      option_shift_extra;
 
   // synchronize the resets
   rst_sync core_reset_sync (
