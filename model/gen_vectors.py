@@ -1150,6 +1150,24 @@ ROW_SIDE_SYMBOLS = ((277, 1128, 994, 1027, 3), (395, 1154, -426, 767, 3), (252, 
 COLUMN_TIE_SYMBOLS = ((257, 483, 1402, 3577, 2), (-2807, 4057, 516, 1059, 2), (486, 3592, 153, 500, 3),
                       (198, 550, -3666, 3483, 3))
 
+# 16-QAM symbols received beyond the edge along the enumerated axis p, by noise scale of channel 1: of all
+# sixteen column costs, formed past the edge too, the least lies at |p| = 7 to 15. On that side each column
+# p = 5, 7, 9 and 11 costs less than the inside columns of its set of bit 1 (|p| = 3 for 5 and 11, |p| = 1
+# for 7 and 9), so the LLR word changes when dm_sets takes any one of them as inside, as it does with bit 2
+# of 1 << m stuck at 1 in that column's test. The gain of p is 350 to 539, or below 140 against 2,620 to
+# 3,466. The first symbol of each noise scale has the columns on I, the second on Q, and each block's second
+# symbol, the same with the axes swapped, changes too. Found by a search with a changed copy of the model.
+OUTSIDE_COLUMN_SYMBOLS = (
+    (138, ((1564, 509, 1038, 2916, 1), (832, 1636, -1620, 539, 1))),
+    (40, ((-525, 110, -7460, 2947, 1), (-6865, 2620, 487, 98, 1))),
+    (255, ((-985, 350, 734, 2707, 1), (-1248, 3466, 673, 139, 1))),
+)
+
+
+def with_noise_scale(channel, ns):
+    """The base configuration with one channel at another noise scale."""
+    return [(m, miso, ns if number == channel else scale) for number, (m, miso, scale) in enumerate(BASE)]
+
 
 def symbol_blocks(symbols):
     """One two-cell block per symbol on channel m, which BASE sets to constellation m.
@@ -1171,7 +1189,8 @@ def mutant_cases(rng):
 
     The estimate sub-stream's own fifth live range and its range wider than 511, each of which restarts both
     sub-streams (pair_errors has them on the cell sub-stream), then the symbols above at the base noise
-    scales and the row-edge group last at the largest noise scale.
+    scales and the row-edge group at the largest noise scale, a core reset with the estimates ahead, and last
+    the 16-QAM symbols beyond the edge at their noise scales.
     """
     driver = Driver()
     start(driver, BASE)
@@ -1235,6 +1254,16 @@ def mutant_cases(rng):
     script.cells(3800, 300, idle=20)
     script.check(driver)
     shift_out_status(driver)
+
+    # the 16-QAM symbols beyond the edge, at three noise scales of channel 1
+    # The base configuration is loaded already.
+    for ns, symbols in OUTSIDE_COLUMN_SYMBOLS:
+        configuration = with_noise_scale(1, ns)
+        if configuration != BASE:
+            load(driver, configuration)
+        lanes = Lanes()
+        lanes.ret.extend(symbol_blocks(symbols))
+        read_flags(driver, lanes, configuration)
     return driver
 
 

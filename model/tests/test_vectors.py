@@ -148,6 +148,58 @@ def test_column_tie_symbols_move_the_centre_with_bit_0_of_the_left_cost_inverted
         assert llrs_at_centre(stages, m, moved) != stages["llr"]
 
 
+def llrs_with_inside_columns(stages, m, inside):
+    """The LLRs when dm_sets takes the columns in inside as inside the constellation.
+
+    A changed copy of the model's minima of the enumerated-axis bits: those columns enter the fold sets of bits
+    1 and up with the cost that the column formula gives them. Bit 0 and the other axis's bits take the
+    search's columns, as before.
+    """
+    terms = stages["terms"]
+    columns = [(p, q, numerics.column_cost(p, terms, m)[1] if p in inside else cost, r)
+               for p, q, cost, r in stages["columns"]]
+    sets = numerics.set_minima(columns, m)
+    minima = dict(stages["minima"])
+    for k in range(1, numerics.BITS_PER_AXIS[m]):
+        set_a, set_b = sets[k]
+        minima["p", k] = (set_a[0], set_b[0]) if numerics.level_bit(-1, k, m) == 0 else (set_b[0], set_a[0])
+    return numerics.llrs_from_minima(minima, stages["scale"], terms["columns_on_i"], m)
+
+
+def test_outside_column_symbols_change_the_llrs_with_any_outside_column_inside():
+    """The symbols stay what the mutant_cases comment says they are.
+
+    With bit 2 of 1 << m stuck at 1 in the test of one column from |p| = 5 to 11, dm_sets takes that column as
+    inside in 16-QAM.
+    """
+    # set A of bit 1 holds |p| = 1, 7, 9 and 15, set B 3, 5, 11 and 13
+    inside_of_set = {5: 3, 7: 1, 9: 1, 11: 3}
+    assert [ns for ns, symbols in gen_vectors.OUTSIDE_COLUMN_SYMBOLS] == [gen_vectors.BASE[1][2], 40, 255]
+    for ns, symbols in gen_vectors.OUTSIDE_COLUMN_SYMBOLS:
+        assert gen_vectors.with_noise_scale(1, ns)[1] == (1, 0, ns)
+        axes = []
+        for y_i, g_i, y_q, g_q, m in symbols:
+            assert m == 1
+            for symbol in ((y_i, g_i, y_q, g_q), (y_q, g_q, y_i, g_i)):
+                stages = numerics.demap_stages(*symbol, m, ns)
+                terms = stages["terms"]
+                axes.append(terms["columns_on_i"])
+                costs = {p: numerics.column_cost(p, terms, m)[1] for p in numerics.column_levels()}
+
+                # the least column lies far out, and every column's cost fits the RTL's 23 bits
+                assert abs(min(costs, key=costs.get)) >= 7
+                assert all(-(1 << 22) <= cost < 1 << 22 for cost in costs.values())
+
+                # each outside column of the centre's side alone, then all of them
+                side = 1 if stages["centre"][0 if terms["columns_on_i"] else 1] > 0 else -1
+                for magnitude, inside in inside_of_set.items():
+                    p = side * magnitude
+                    assert costs[p] < min(costs[inside], costs[-inside])
+                    assert llrs_with_inside_columns(stages, m, {p}) != stages["llr"]
+                assert llrs_with_inside_columns(stages, m, {p for p in costs if abs(p) <= 11}) != stages["llr"]
+        assert axes[0] and not axes[2]
+
+
 def marked_and_listed(name):
     """Lines that carry the fault mark, and the lines that the fault list gives."""
     lines = (CASES / f"{name}.vec").read_text().splitlines()
