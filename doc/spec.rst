@@ -1348,7 +1348,9 @@ throughput.
        of the column costs and of the rounded row, where one lane's place in a minimum or one low cost bit
        decides an LLR. ``rst_n`` with the estimates 200 pairs ahead at pair 4000, so that the cells'
        frontier after the reset, 0, lies within 1,024 past the end of the estimates' start range, and the
-       cells' pairs 3800 to 3999 are dropped with SKIPPED.
+       cells' pairs 3800 to 3999 are dropped with SKIPPED. 16-QAM symbols received beyond the edge along the
+       enumerated axis, at three noise scales, whose LLRs change when any one column from \|p| = 5 to 11
+       counts as inside the constellation.
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.
@@ -1402,7 +1404,8 @@ The configured mutant draw, the one that the sign-off runs judge, catches 30 of 
 and 20 of 20 in control logic on the RTL of release 1.2, with one of each set aside by the command's rule.
 Extra draws, the configured draw on the frozen RTL before the last ``mutant_cases`` symbols were added, and
 the configured draw on the RTL of release 1.2 before the last ``mutant_cases`` pair case was added, left the
-survivors in the tables below. Every one of them is now caught by a bench run, or has a written argument
+survivors in the tables below, together with the draw with ``--seed 3`` on the RTL of release 1.2 at commit
+3a98142. Every one of them is now caught by a bench run, or has a written argument
 that no input that this specification allows tells it from the design.
 
 Lane and set numbers in this subsection are those of ``dm_llr``, whose lane order differs from that of
@@ -1434,6 +1437,10 @@ Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
      - release 1.2, commit 8ca8e41
      - 1, in control logic
      - Caught by ``mutant_cases``
+   * - ``--seed 3``
+     - release 1.2, commit 3a98142
+     - 2 (29 of 30 and 19 of 20 caught)
+     - One argued, one the partial_valid case argued before
 
 .. list-table::
    :header-rows: 1
@@ -1503,6 +1510,10 @@ Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
      - started[0] stuck at 1 in ``started[x] | beat_valid[x]`` (started_next)
      - configured, release 1.2
      - Caught by ``mutant_cases``
+   * - ``dm_sets``
+     - Bit 2 of ``1 << cost_constellation`` stuck at 1 in the test of column p = -13
+     - seed 3, release 1.2
+     - Argued
 
 Survivors that a bench run now catches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1609,6 +1620,26 @@ at least 2^17 + 128, and a value below 2^17 with bit 7 clear is at most 2^17 - 1
 ``pb_match``'s bit 5 of ``frontier_after[Y] - slide_high[x] - 12'd1`` stuck at 1 (passed_slide). The
 12-bit difference is only compared with 1,024, which reads bits 11 and 10 alone, so bit 5 never changes
 the result.
+
+``dm_sets``'s bit 2 of ``1 << cost_constellation`` stuck at 1 in the test of column p = -13, from the draw
+with ``--seed 3`` on commit 3a98142. The test ``DISTANCE < (1 << m)`` marks a column outside the
+constellation, with DISTANCE = (\|p| - 1) / 2, which is 6 here. With the bit stuck, 1 << m reads 5, 6, 4 and
+12 in place of 1, 2, 4 and 8 for m = 0 to 3. For m = 0 to 2, 6 is below neither the true value nor the
+changed one, and for m = 3 below both, so the column's entry never changes. The draw did not decide it. The
+present RTL reads m from a copy for each group of four columns, and the same holds there: a copy of
+``dm_sets.sv`` with the change made by hand in this column passes every run.
+
+The same change in the test of a column from \|p| = 5 to 11 (DISTANCE 2 to 5) does show: 16-QAM then takes
+that column's cost, formed past the edge, into the column sets of bit 1. Copies of ``dm_sets.sv`` with the
+change made by hand in any one of these eight columns, or in all sixteen, fail at least the deep_fade,
+reset_ring and ret_protocol runs, but passed the ``mutant_cases`` run. That run now ends with six 16-QAM
+symbols received beyond the edge along the enumerated axis, two at each of the noise scales 138, 40 and 255,
+with the columns on I in one and on Q in the other. In each symbol, and in its copy with the axes swapped,
+every column from \|p| = 5 to 11 on the side of the received point costs less than the inside columns of its
+set (\|p| = 3 for 5 and 11, 1 for 7 and 9), so the LLR word changes when any one of them counts as inside.
+All nine copies fail the new ``mutant_cases`` vectors on these symbols, and the RTL passes them. The model
+test test_outside_column_symbols_change_the_llrs_with_any_outside_column_inside holds the symbols to this
+description with a changed copy of the model's column sets.
 
 ``dm_llr``'s beat of lane 1 on lane 4 in the 0-set of LLR set 7 (Gray bit 3 of Q) stuck at 0, from the
 draw with ``--seed 3``. Set 7 is used only in 256-QAM. Without the beat, lane 4 becomes a second first
