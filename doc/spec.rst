@@ -9,8 +9,9 @@ about 64,000 (run r01), because the candidate rule of release 1.0 fixed K at nin
 measured count by unit in section Sizes and margins. Release 1.2 takes the LLRs from the center search's
 column costs in place of the nine lanes.
 
-The RTL of release 1.1 is frozen at commit 9ac2063, as that of release 1.0 was at commit 7d150ee. A later
-change of the RTL cites the report, review case or failing test that asks for it.
+The RTL of release 1.2 is frozen at commit c6883c7, as those of releases 1.1 and 1.0 were at commits
+9ac2063 and 7d150ee. A later change of the RTL cites the report, review case or failing test that asks for
+it.
 
 The block has two data paths that share nothing but the configuration. The combiner path takes the
 estimator's pair stream, in which cells and channel estimates arrive as two sub-streams that may lead each
@@ -1273,15 +1274,17 @@ Sizes and margins
        offset, the LLR scale's mantissa), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
        the ``dm_qdelay`` channel select.
    * - Standard cells
-     - 59,014 logic cells at synthesis (without buffers and ties) and 65,646 cells as placed, against the
-       requirements' about 32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its own
-       (``tools/synth_unit.tcl``): combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180,
+     - 63,376 logic cells at synthesis (without buffers and ties) and PLACED_CELLS cells as placed, against
+       the requirements' about 32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its
+       own (``tools/synth_unit.tcl``): combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180,
        ingress 165), ring and configuration 589, return ingress and Q-delay 1,897, center terms
-       (``dm_center``) 16,710, center search (``dm_search``) 15,548, lanes (``dm_cand``, ``dm_dist``)
-       7,595, minima and LLRs (``dm_min``, ``dm_llr``) 3,090. The planned size is this measured count. The
-       sixteen column evaluators (11,406 cells) and the four divisions with their table (6,303) hold most
-       of the center search, which must evaluate every column and keeps its word widths for the center's
-       accuracy (run r09 gives three attempts at it and the widths it measured).
+       (``dm_center``) 13,945, center search (``dm_search``) 16,593, column sets (``dm_sets``) 8,558, bit
+       minima (``dm_bits``) 2,217, LLR scaling and output (``dm_llr`` with ``dm_scale`` and
+       ``dm_magnitude``) 4,876 (run r11). The planned size is this measured count. The sixteen column
+       evaluators and the four divisions with their table hold most of the center search, which must
+       evaluate every column and keeps its word widths for the center's accuracy (run r09 gives three
+       attempts at it and the widths it measured). The die is derived from the synthesized area at 53 %
+       utilisation and must stay within the outline reserved for the block, 3,074,000 um2.
 
 Test plan
 =========

@@ -207,14 +207,21 @@ it inside:
        stage
      - 0, 0.191, 0.276, 0.115 (2,000 symbols)
      - 62,659 cells, 1,586,956 um2; die 2466.72 x 1239.84 um
+   * - c6883c7
+     - Register copies for the fanout limit (the routed design of 266a593 had ten registers over 24 loads,
+       and the scan path adds one load to every register), validity bits in the folds, the least option
+       above the center's kept in ``dm_bits``, and the lesser edge option chosen in ``dm_sets``
+       (commits 4d266a0 to c6883c7)
+     - unchanged (bit-exact)
+     - 63,376 cells, 1,591,113 um2; die 2470.08 x 1243.62 um, 2,187 um2 inside the goal
 
 Variants measured in the model and not kept: no far point at all (16- and 64-QAM 0.856 and 0.864 %, 200
 symbols); no edge columns (14.4, 11.8 and 6.5 % for 16-, 64- and 256-QAM); only the edge column of lower
 column cost (8.6, 7.0 and 4.6 %); no center-column option (2.1, 4.1 and 6.0 %); the residual saturated at
 14 bits in place of 16 (understated 0.007, 0.030 and 0.089 %, against none).
 
-Cells and area by unit, each unit synthesized on its own (``tools/synth_unit.tcl``) at commit 266a593,
-against release 1.1 (run r10):
+Cells and area by unit, each unit synthesized on its own (``tools/synth_unit.tcl``) at commit c6883c7,
+the RTL of release 1.2, against release 1.1 (run r10):
 
 .. list-table::
    :header-rows: 1
@@ -225,10 +232,10 @@ against release 1.1 (run r10):
      - Release 1.2
    * - ``dm_center``
      - 16,710 cells, 191,106 um2
-     - 13,798 cells, 156,560 um2
+     - 13,945 cells, 159,576 um2
    * - ``dm_search``
      - 15,548 cells, 199,140 um2
-     - 16,575 cells, 207,227 um2
+     - 16,593 cells, 210,627 um2
    * - Lanes (``dm_cand``, ``dm_dist``)
      - 7,595 cells, 93,894 um2
      - removed
@@ -237,16 +244,16 @@ against release 1.1 (run r10):
      - removed
    * - ``dm_sets``
      - none
-     - 8,408 cells, 101,665 um2
+     - 8,558 cells, 100,708 um2
    * - ``dm_bits``
      - none
-     - 2,332 cells, 29,675 um2
+     - 2,217 cells, 27,226 um2
    * - ``dm_llr`` with ``dm_scale`` and ``dm_magnitude``
      - none
-     - 5,095 cells, 60,887 um2
+     - 4,876 cells, 60,108 um2
 
 ``dm_center`` lost the noise scaling of A and Y (five products) and gained F. ``dm_search`` gained the
-residuals r(p). The demapper from ``dm_center`` on has 46,208 cells against 42,943.
+residuals r(p). The demapper from ``dm_center`` on has 46,189 cells against 42,943.
 
 The sixth design review's worked case 6-1 was also run through an exponential draw of gains: each gain
 1,500 times an exponential variable of mean 1, a third of the symbols with one gain set to 0, 1 or 2, and

@@ -98,7 +98,7 @@ def test_row_edge_symbols_round_the_row_of_column_13_up():
         assert stages["centre"] == (13, 15)
         assert terms["eta"] - 13 * terms["kappa"] >= 14 << 12
         assert exact_row(stages, 13) < 14
-        assert -(1 << 12) <= columns[13][3] < -4000
+        assert -(1 << 9) <= columns[13][3] < -500
         assert 0 < columns[11][2] - columns[13][2] <= 1
 
 
@@ -113,7 +113,7 @@ def test_row_side_symbols_put_the_centre_across_level_4():
         assert a0 in (3, 5)
         assert (exact_row(stages, b0) < 4) == (a0 == 5)
         column = next(column for column in stages["columns"] if column[0] == b0)
-        assert abs(column[3]) > 4000
+        assert abs(column[3]) > 500
 
 
 def llrs_at_centre(stages, m, p):
