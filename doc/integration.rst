@@ -5,7 +5,7 @@ Integration notes
 This page is for you if you place t2_comb_demap in a chip. It lists the views that the block hands off,
 how to connect its supplies, clocks, resets, ring and scan, and the limits that the block relies on the
 rest of the chip to keep. The port-level behaviour is in the interface description. Every figure below
-comes from the release run r10, whose record is "r10: release 1.1 sign-off" under ``runs/``, unless
+comes from the release run r13, whose record is "r13: release 1.2 sign-off" under ``runs/``, unless
 another run is named.
 
 Views
@@ -25,7 +25,7 @@ GDS, the netlists and the parasitics are not committed.
    * - ``build/pnr/6_final.gds``
      - Layout with the kit's cells and SRAMs merged in.
    * - ``views/t2_comb_demap.lef``
-     - Abstract: outline 2434.08 um by 1224.72 um, pins, supply straps and obstructions.
+     - Abstract: outline 2470.08 um by 1243.62 um, pins, supply straps and obstructions.
    * - ``build/views/t2_comb_demap.v``
      - Routed netlist with scan stitched.
    * - ``views/t2_comb_demap_slow.lib``, ``views/t2_comb_demap_fast.lib``
@@ -43,9 +43,10 @@ Using the timing models
 The models are written from the functional constraints without the ports' driving cells, so that no arc
 carries the driver's delay twice when your chip-level analysis adds its own. Time the block with its clocks
 propagated: the models' clock tree arcs give the insertion delay of ``clk`` (at an input transition of
-0.174 ns, 0.81 ns early and 1.61 ns late at the slow corner, 0.37 and 0.74 ns at the fast one). The early
-figure is the earliest clock pin, that of SRAM P1 (0.78 ns at the slow corner in ``make check-clocks``),
-which the tree clocks ahead of its capture flops; the earliest register is clocked at 1.38 ns. Their
+0.174 ns, 0.58 ns early and 1.69 ns late at the slow corner, 0.28 and 0.75 ns at the fast one, for the
+rising edge). The early figure is the earliest clock pin of the tree (SRAM P1 is clocked at 0.91 ns at the
+slow corner in ``make check-clocks``, ahead of its capture flops); the earliest register is clocked at
+1.57 ns. Their
 setup and hold constraints already hold the block's on-chip variation derates of 5 %; their clock to output
 arcs hold none, so give your analysis the same 5 % cell and net derates as the block's constraints, which
 leave the constraint arcs unchanged.
@@ -53,15 +54,15 @@ leave the constraint arcs unchanged.
 ``make check-views`` times a few ports of each interface both ways, the routed block with its
 parasitics and a top with one instance of the model, under the same constraints (ideal clocks at the
 clock ports, propagated; inputs launched and outputs captured at 0 ns; a transition of 0.174 ns; 10 fF on
-each output; 5 % derates). In run r10 every figure of the models lies within 1.3 ps of the routed block's
-at both corners, except the hold time of ``ring_upd``, which the model gives 29 ps (slow) and 14 ps (fast)
+each output; 5 % derates). In run r13 every figure of the models lies within 2 ps of the routed block's
+at both corners, except the hold time of ``ring_upd``, which the model gives 26 ps (slow) and 13 ps (fast)
 higher than the routed block, on the safe side. The table is in the run record. ``make check-views-case``
 shows the comparison failing when the fast model is handed over for the slow corner.
 
 Outline and pins
 ================
 
-The die is 2434.08 um by 1224.72 um (2,981,066 um2), with the core 9.6 um inside it at the west and east
+The die is 2470.08 um by 1243.62 um (3,071,813 um2), with the core 9.6 um inside it at the west and east
 edges and 7.56 um at the south and north. Signal pins stand on three edges, each side facing the block it
 connects to:
 
@@ -93,18 +94,18 @@ Supplies and power
 ==================
 
 The block has one supply, VDD, and one ground, VSS. Each is a pin of twelve horizontal TopMetal2 straps,
-8 um wide and 2414.88 um long, at a pitch of 100 um; a VSS strap lies 42 um below each VDD strap. Your grid
+8 um wide and 2450.88 um long, at a pitch of 100 um; a VSS strap lies 42 um below each VDD strap. Your grid
 joins them from above or by abutment. Below them the block has vertical TopMetal1 straps (4 um at a 75 um
 pitch) down to the Metal1 rails, and Metal5 straps over each SRAM to its Metal4 supply pins. TopMetal1 and
 TopMetal2 over the block carry only its own straps.
 
 TopMetal2 lines wider than 5 um must keep 5 um from their neighbours over any run of more than 50 um. The
-block's own straps keep 42 um (``make check-tm2-spacing`` in run r10: 24 shapes, all wider than 5 um, none
+block's own straps keep 42 um (``make check-tm2-spacing`` in run r13: 24 shapes, all wider than 5 um, none
 closer than 5 um), and your straps next to the block's must keep the 5 um too.
 
-On the workload the block draws 103.5 mW at 1.2 V and 25 C. Of this, the registers take 39.1 mW, the
-combinational logic 28.1 mW, the five SRAMs 26.0 mW and the clock network 10.4 mW. Its static IR drop is
-1.16 mV, 0.10 % of the supply, measured with ideal supplies at its TopMetal2 pins. The 3 % of the
+On the workload the block draws 112.1 mW at 1.2 V and 25 C. Of this, the registers take 41.4 mW, the
+combinational logic 31.2 mW, the five SRAMs 26.0 mW and the clock network 13.6 mW. Its static IR drop is
+1.18 mV, 0.10 % of the supply, measured with ideal supplies at its TopMetal2 pins. The 3 % of the
 specification is shared between the block and your grid: the block uses 0.10 points of it and leaves the
 rest to the chip's grid and package, which this project has not analysed.
 
@@ -112,7 +113,7 @@ Clocks and resets
 =================
 
 ``clk`` (120 MHz) and ``ring_clk`` (20 MHz) enter at the north edge and are asynchronous to each other.
-At the registers (``make check-clocks`` in run r10):
+At the registers (``make check-clocks`` in run r13):
 
 .. list-table::
    :header-rows: 1
@@ -126,30 +127,30 @@ At the registers (``make check-clocks`` in run r10):
      - Skew
    * - ``clk``
      - slow
-     - 5,614
-     - 1.460 ns
-     - 1.376 to 1.542 ns
-     - 0.165 ns
+     - 5,804
+     - 1.649 ns
+     - 1.570 to 1.728 ns
+     - 0.158 ns
    * - ``clk``
      - fast
-     - 5,614
-     - 0.647 ns
-     - 0.601 to 0.682 ns
-     - 0.081 ns
+     - 5,804
+     - 0.708 ns
+     - 0.661 to 0.740 ns
+     - 0.080 ns
    * - ``ring_clk``
      - slow
      - 163
-     - 0.593 ns
-     - 0.579 to 0.597 ns
-     - 0.019 ns
+     - 0.665 ns
+     - 0.662 to 0.675 ns
+     - 0.013 ns
    * - ``ring_clk``
      - fast
      - 163
-     - 0.280 ns
-     - 0.270 to 0.283 ns
-     - 0.013 ns
+     - 0.299 ns
+     - 0.298 to 0.300 ns
+     - 0.002 ns
 
-The five SRAMs are clocked 0.78 to 1.30 ns after ``clk`` at the slow corner, ahead of the flops that
+The five SRAMs are clocked 0.91 to 1.46 ns after ``clk`` at the slow corner, ahead of the flops that
 capture their read data. Port budgets count from the mean arrival at the registers, and the timing models
 carry that insertion delay, so time the block's ports from the models rather than from an ideal clock.
 
@@ -173,11 +174,11 @@ update loads, and repeat the update when that bit reads 0. After a ring reset, r
 Scan
 ====
 
-The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 802 flops
-each, and chain 7 on ``ring_clk`` with 163 flops (``make scan-flush`` in run r10 shifts a pattern
+The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 829 or 830 flops
+each, and chain 7 on ``ring_clk`` with 163 flops (``make scan-flush`` in run r13 shifts a pattern
 through each chain of the final netlist and reads it back). ``scan_in[i]`` and ``scan_out[i]`` are the
 ends of chain i. In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz or
-slower: the shift mode is closed at 40 ns, with a setup slack of 6.924 ns and a hold slack of 0.092 ns at
+slower: the shift mode is closed at 40 ns, with a setup slack of 6.911 ns and a hold slack of 0.079 ns at
 the worst corners. ``scan_en`` opens every clock gate, and ``test_mode`` passes both resets straight to
 the flops.
 
@@ -212,18 +213,18 @@ What the block does not provide
 ===============================
 
 * Memory test, as above.
-* The planned size. The block has 59,014 logic cells at synthesis and 65,646 as placed, against the
+* The planned size. The block has 63,376 logic cells at synthesis and 69,328 as placed, against the
   requirements' estimate of about 32,000 (under the locked ceiling of 64,000 at synthesis); the die above is
   what they need. The specification, section Sizes and margins, gives the count by unit.
 * Exact center agreement. The demapper's center equals the exhaustive nearest point in 99.989 % (QPSK),
-  99.80 % (16-QAM), 98.84 % (64-QAM) and 97.58 % (256-QAM) of the model's symbols, against the 99.9 %
-  aimed at. No LLR whose exhaustive value has a magnitude of 4 or more changes sign.
-* Exact LLR magnitudes with one component faded. A lane moves along one axis only, so with one
-  component's gain near 0 the LLRs can overstate their magnitude where the nearest point of the other
-  bit value differs on both axes; the signs of strong bits are kept.
+  99.80 % (16-QAM), 98.84 % (64-QAM) and 97.58 % (256-QAM) of the model's symbols, against the 99.9 % aimed
+  at. No LLR whose exhaustive value has a magnitude of 4 or more changes sign.
+* Exact LLR magnitudes. Over the model's grid 0 to 0.28 % of the used bits come out more than 2 steps
+  above the exhaustive max-log search, none where one component is faded to a gain of 0 to 2, and at most
+  0.001 % more than 2 steps below it (specification, section LLR).
 * Fill. The GDS holds no metal or active fill, and the kit's density rules were not checked on it (the
   sign-off command's DRC runs without them). The chip's fill step has to fill over the block's area as
   over the rest of the die, keeping clear of the block's shapes.
-* The kit's extra DRC rules were not run on the block.
+* The kit's extra DRC rules ran once on the release layout in a run of their own (run record r14).
 
 The README lists these with their figures and reasons.

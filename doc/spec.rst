@@ -1274,8 +1274,8 @@ Sizes and margins
        offset, the LLR scale's mantissa), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks and
        the ``dm_qdelay`` channel select.
    * - Standard cells
-     - 63,376 logic cells at synthesis (without buffers and ties) and PLACED_CELLS cells as placed, against
-       the requirements' about 32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its
+     - 63,376 logic cells at synthesis (without buffers and ties) and 69,328 cells as placed (run r13),
+       against the requirements' about 32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its
        own (``tools/synth_unit.tcl``): combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180,
        ingress 165), ring and configuration 589, return ingress and Q-delay 1,897, center terms
        (``dm_center``) 13,945, center search (``dm_search``) 16,593, column sets (``dm_sets``) 8,558, bit

@@ -112,14 +112,15 @@ report lines, the diagnosis and what followed.
      - 0
      - 932,297
    * - `r11 <r11_lane_magnitudes.rst>`_
-     - release 1.2's model, commits ad64c23 to 1e3d2b8: the cause of 1.1's overstated LLRs, the new figures and the design steps
-     - the model only, no RTL, synthesis or layout
+     - release 1.2's demapper, commits ad64c23 to c6883c7: the cause of 1.1's overstated LLRs, the design
+       steps and their figures
+     - the model, whole-design and unit synthesis; no layout
      - not run
      - not run
      - not run
      - not run
      - not run
-     - not run
+     - 837,862 at synthesis, all cells
    * - `r12 <r12_scan_enable_tree.rst>`_
      - commit 6bafd3e, RTL of release 1.1, planned scan enable tree
      - GDS and views, own layout checks pass, make ci passes; the sign-off command in parts, every check
@@ -130,3 +131,23 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 937,537
+   * - `r13 <r13_release.rst>`_
+     - release 1.2, frozen RTL of c6883c7 with the views and record committed (ff6fa53)
+     - GDS and views, whole sign-off run with the record and with the release bars, SIGNOFF PASS, own checks
+       pass, reproduced from a fresh clone
+     - +0.694
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 988,677
+   * - `r14 <r14_extra_drc.rst>`_
+     - the kit's extra DRC rules on the layouts of r10 and r13
+     - DRC alone, main and extra rules
+     - not run
+     - not run
+     - not run
+     - not run
+     - see the record
+     - not run
+
