@@ -1433,10 +1433,11 @@ survivors in the tables below, together with the draw with ``--seed 3`` on the R
 3a98142. Every one of them is now caught by a bench run, or has a written argument
 that no input that this specification allows tells it from the design.
 
-Lane and set numbers in this subsection are those of ``dm_llr``, whose lane order differs from that of
-section Candidate set. Lane 1 + p moves the I level to the nearest level whose Gray bit p differs, and
-lane 5 + p does the same on Q, where Gray bit p counts from the LSB of the axis label. LLR set 2p holds
-Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
+The ``dm_min`` and ``dm_llr`` survivors of the frozen RTL concern release 1.1's nine lanes, which release
+1.2 replaced; their entries stay as the record of that release. Lane and set numbers in them are those of
+release 1.1's ``dm_llr``: lane 1 + p moved the I level to the nearest level whose Gray bit p differs, and
+lane 5 + p did the same on Q, where Gray bit p counts from the LSB of the axis label. LLR set 2p held Gray
+bit p of I, and set 2p + 1 Gray bit p of Q.
 
 .. list-table::
    :header-rows: 1
@@ -1466,6 +1467,10 @@ Gray bit p of I, and set 2p + 1 holds Gray bit p of Q.
      - release 1.2, commit 3a98142
      - 2 (29 of 30 and 19 of 20 caught)
      - One argued, one the partial_valid case argued before
+   * - ``--seed 2``
+     - release 1.2, commit 266a593
+     - 1 (29 of 30 caught)
+     - The passed_slide case argued before
 
 .. list-table::
    :header-rows: 1
