@@ -225,6 +225,7 @@ What the block does not provide
 * Fill. The GDS holds no metal or active fill, and the kit's density rules were not checked on it (the
   sign-off command's DRC runs without them). The chip's fill step has to fill over the block's area as
   over the rest of the die, keeping clear of the block's shapes.
-* The kit's extra DRC rules ran once on the release layout in a run of their own (run record r14).
+* The kit's extra DRC rules ran once on the release layout, in a run of their own, and found no marker (run
+  record r14).
 
 The README lists these with their figures and reasons.

@@ -851,13 +851,14 @@ Demapper, L_D = 14
        level. Both edge columns' cost, row and residual.
    * - k+9
      - ``dm_search``, ``dm_sets``
-     - The center's row q0, cost and residual. Each enumerated-axis bit's (E1 - E0) >>> 2. The option of
-       each edge column and of the far point far_0 for each bit, chosen with the center's row from the
-       search's last comparison in the same cycle.
+     - The center's row q0, cost and residual, and the LLR shift in copies. Each enumerated-axis bit's
+       (E1 - E0) >>> 2. For each bit of the other axis, the lesser of the two edge columns' options and the
+       far point far_0's option, chosen with the center's row from the search's last comparison in the
+       same cycle.
    * - k+10
      - ``dm_bits``, ``dm_scale``
-     - Each other-axis bit's center-column move, the least of its other options above E_c, and the center's
-       bit. t of each enumerated-axis bit.
+     - Each other-axis bit's least option above E_c (the center column's move or the other options), the
+       center's bit and the LLR shift in copies. t of each enumerated-axis bit.
    * - k+11
      - ``dm_scale``, ``dm_magnitude``
      - The enumerated-axis LLRs. u of each other-axis bit.

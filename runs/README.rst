@@ -148,6 +148,6 @@ report lines, the diagnosis and what followed.
      - not run
      - not run
      - not run
-     - see the record
+     - 0 markers (862 rules)
      - not run
 

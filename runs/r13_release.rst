@@ -193,14 +193,24 @@ one antenna diode.
 Reproduction
 ============
 
-``make signoff`` in a fresh clone of commit ff6fa53 with an empty build folder was started beside the
-release run; its result follows in a later commit of this record.
+``make signoff`` in a fresh clone of commit ff6fa53 with an empty build folder ended with exit 0 after
+1,092 s at eight threads, beside the release run at six and the extra DRC run at two. The sign-off command
+gave SIGNOFF PASS (30 passed; lock not applicable, since the fresh clone stands outside the project's own
+checkout, and frozen, levels and faults as above) with the same figures line as the record run, and every
+own check passed. Its final DEF, routed netlist, LEF abstract and both timing models equal the run's byte for
+byte, and its GDS differs from the run's only in 252 date records (the library's and 251 cells').
 
 Continuous integration
 ======================
 
-``.ci/run`` in a clean clone of the documents commit that follows the record runs; its result follows in
-a later commit of this record.
+``.ci/run`` in a clean clone of commit bad9731 (the documents after the record runs), with an empty home
+folder, failed in the project's own equivalence proof: the reference of the RTL held an x that the list
+of allowed x values did not name, from ``dm_sets``' read of its low edge column, ``cost_value[8 - (1 <<
+m)]``. Every value of the two-bit constellation m gives a column from 0 to 7, but the reference counts the
+index in 32 bits. Commit 7dc2819 adds the entry with that reason to ``tools/equiv_reference.x``, and
+``.ci/run`` in a clean clone of it passed every step in 461 s (model tests 138 s, the testbench's bad
+inputs 42 s, the sign-off command's function checks 92 s, placement 33 s, the early check 49 s, the
+equivalence proof 33 s and its bad case 65 s). The RTL did not change.
 
 What was not run
 ================

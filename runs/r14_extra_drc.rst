@@ -1,13 +1,37 @@
 ==========================================================
-Extra DRC rules on the layout of release 1.1
+r14: the kit's extra DRC rules
 ==========================================================
 
-This run checks the layout of release 1.1 with the kit's extra DRC rules, which the release runs r08 and
-r10 left out. A release of a block of over 10,000 cells always leaves them out, so release 1.2 needs a DRC
-run of its own with them. This run shows which rules fire on the current layout and how long they take.
+The release runs leave the kit's extra DRC rules out, because a release of a block of over 10,000 cells
+always does. This record checks two layouts with them, each in a run of its own with its own output
+folder: release 1.1's (run r10), to learn which rules fire and how long they take, and release 1.2's (run
+r13), as the release asks.
+
+Release 1.2's layout
+====================
+
+The GDS is run r13's (SHA-256 ``90fcaab1d55d...``), the layout of the frozen RTL of c6883c7, checked in
+the project's checkout after the record run::
+
+    signoff run signoff/t2_comb_demap.toml -D drc_rules=extra -j 2 --only drc \
+      --out build/signoff_extra
+
+It ran from 08:27 to 09:45 UTC beside the release run and the fresh-clone reproduction. The report
+lines::
+
+    PASS  drc          3 of 3 items passed, 4712 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck item reads "ran 862 KLayout rules"; the four marker databases (wells, front end, back end and
+the extra rules) hold no item, and the extra rules' log ends with "Number of DRC errors for maximum rule
+set: 0". No rule fires on release 1.2's layout, as on release 1.1's below, so no flow change followed.
+
+Release 1.1's layout
+====================
 
 What ran
-========
+--------
 
 The GDS and DEF are those of run r10 (the same SHA-256 as in r10's record and release reports: GDS
 ``1e704d41830c...``, DEF ``a77eac399568...``). The sign-off configuration now takes its DRC rule set
@@ -25,7 +49,7 @@ extra rules run as one flat job on one core, 5,101 s and 5.9 GB at the end. The 
 them at two threads.
 
 Verdict
-=======
+-------
 
 The report lines::
 
@@ -101,7 +125,7 @@ the 272 extra rules by what they check in this layout.
      - none needed
 
 Density
-=======
+-------
 
 The kit's density rules did not run, since the configuration does not turn them on, and the GDS holds no
 fill. They were not measured. The power grid alone shows that TopMetal1 and TopMetal2 would fail their
@@ -119,6 +143,5 @@ section What the block does not provide.
 What was not run
 ================
 
-The density rules were not run. The SRAMs are black boxes, so neither rule set checks inside them. Only
-the DRC check ran. The layout is release 1.1's, and release 1.2's layout still has to be checked with
-the extra rules.
+The density rules were not run on either layout. The SRAMs are black boxes, so neither rule set checks
+inside them. Only the DRC check ran in these runs.
