@@ -210,7 +210,8 @@ m)]``. Every value of the two-bit constellation m gives a column from 0 to 7, bu
 index in 32 bits. Commit 7dc2819 adds the entry with that reason to ``tools/equiv_reference.x``, and
 ``.ci/run`` in a clean clone of it passed every step in 461 s (model tests 138 s, the testbench's bad
 inputs 42 s, the sign-off command's function checks 92 s, placement 33 s, the early check 49 s, the
-equivalence proof 33 s and its bad case 65 s). The RTL did not change.
+equivalence proof 33 s and its bad case 65 s). The RTL did not change. ``.ci/run`` in a clean clone of
+the release commit 83613f2 passed every step in 449 s.
 
 What was not run
 ================
