@@ -212,3 +212,12 @@ eco-spare-trial: $(ECO_TRIAL)/6_eco.gds
 
 eco-spare-trial-frozen: eco-spare-trial
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_trial.toml --only frozen --out $(BUILD)/signoff_eco_trial
+
+# Measurements by hand on a layout
+# Each script's head names its inputs, given as environment variables on make's command line.
+.PHONY: cts-trial clock-power
+cts-trial:
+	$(CTS_TRIAL_RUN)
+
+clock-power:
+	$(CLOCK_POWER_RUN)

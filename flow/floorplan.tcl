@@ -28,12 +28,12 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: cell area [format %.0f $cell_area] um2, macro area [format %.0f $macro_area] um2"
 
-# Size the core at 54 % utilisation, twice as wide as tall
-# Release 1.2's layout at 53 % used at most a third of the tracks on any layer in global routing and filled
-# its rows to 57.9 % once routed, so one more point of cells and macros over the core still routes; it pays
-# for the memory test's controller within the outline reserved for the block.
+# Size the core at 53 % utilisation, twice as wide as tall
+# The specification sets 53 % of cells and macros over the core. With the margins and the row and site
+# rounding below, the die stays inside the outline of 3,074,000 um2 reserved for the block while the cells of
+# the synthesis take at most 840,425 um2 (specification, section Floorplan).
 # The width never goes under 2,240 um, so that both SRAM tiers keep 70 um to the west and east core edges.
-set utilisation 0.54
+set utilisation 0.53
 set least_width 2240.0
 set site_width 0.48
 set row_height 3.78

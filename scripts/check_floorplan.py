@@ -16,7 +16,7 @@ SRAM_SLOTS = {"E0": "sram_e0", "E1": "sram_e1", "E2": "sram_e2", "P0": "sram_p0"
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\$|$)")
 
 # Targets of the specification
-UTILISATION = 54.0
+UTILISATION = 53.0
 UTILISATION_TOLERANCE = 2.0
 LEAST_WIDTH = 2240.0
 EDGE_KEEP = 70.0

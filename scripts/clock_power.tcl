@@ -19,7 +19,7 @@
 #   CP_GROUPS    a log with one "GROUP clock NAME" or "GROUP sequential NAME" line per instance
 #   CP_OUT       output folder; writes clock_instances.tsv and registers.tsv
 #
-# Run: openroad -no_splash -no_init -threads 1 -exit scripts/clock_power.tcl
+# Run from the project's root: make clock-power CP_LIBS=... CP_ODB=... (and the other inputs above)
 
 foreach name {CP_LIBS CP_ODB CP_SPEF CP_PORTS CP_ACTIVITY CP_GROUPS CP_OUT} {
     if {![info exists ::env($name)]} { puts "clock_power: $name is not set"; exit 1 }

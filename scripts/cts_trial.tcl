@@ -11,8 +11,8 @@
 #   CT_ARGS  further options of clock_tree_synthesis, such as -no_inverters or -buf_list {...}; may be empty
 #   CT_SKEW  the -max_skew limit in ns; the stage's 0.15 if not set
 #
-# Run in a worktree of the project (it reads flow/kit.tcl, flow/scenes.tcl and constraints/):
-#   CT_ODB=... CT_ARGS=... laypnr -threads 1 -no_init -exit scripts/cts_trial.tcl
+# Run from the project's root (it reads flow/kit.tcl, flow/scenes.tcl and constraints/):
+#   make cts-trial CT_ODB=... CT_ARGS=...
 
 read_db $::env(CT_ODB)
 source flow/kit.tcl
