@@ -16,7 +16,7 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv equiv-x-case equiv-case FORCE
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv equiv-x-case equiv-fold-case equiv-case FORCE
 FORCE:
 
 # Stage stamps
@@ -76,7 +76,13 @@ $(STAMPS)/place_global.sum: flow/place_global.tcl flow/pins.tcl flow/ports.tcl f
 $(PNR)/place_global.odb: $(STAMPS)/place_global.sum
 	$(call run_stage,place_global)
 
-$(STAMPS)/scan_stitch.sum: flow/scan_stitch.tcl flow/kit.tcl $(PNR)/place_global.odb FORCE
+# Copies of registers over the fanout limit, placed among their loads
+$(STAMPS)/register_copies.sum: flow/register_copies.tcl flow/kit.tcl $(PNR)/place_global.odb FORCE
+	$(call write_stamp,$(PNR_VERSION))
+$(PNR)/register_copies.odb: $(STAMPS)/register_copies.sum
+	$(call run_stage,register_copies)
+
+$(STAMPS)/scan_stitch.sum: flow/scan_stitch.tcl flow/kit.tcl $(PNR)/register_copies.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_stage,scan_stitch)
@@ -114,6 +120,15 @@ equiv: $(PNR)/placed.odb equiv-x-case
 # The check of the reference's x values must refuse a reference with an undriven net
 equiv-x-case:
 	$(run_equiv_x_case)
+
+# The fold of register copies must refuse a copy whose data input differs from its register's
+equiv-fold-case:
+	@echo "== fold_register_copies on tests/cases/register_copy_differs.v, expected to fail"
+	@mkdir -p $(BUILD)/equiv_case
+	@if python3 scripts/fold_register_copies.py tests/cases/register_copy_differs.v $(BUILD)/equiv_case/register_copy_differs.v \
+	  > $(BUILD)/equiv_case/fold.log 2>&1; then cat $(BUILD)/equiv_case/fold.log; echo "fold_register_copies folded a copy that differs"; exit 1; fi
+	@grep 'differs from' $(BUILD)/equiv_case/fold.log
+	@echo "fold_register_copies refused it as expected"
 
 # The reference job must find a broken gate in the synthesized netlist (after make equiv)
 equiv-case:
@@ -153,7 +168,7 @@ drc-extra:
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-CI_STEPS := model-tests bench-bad function place check-floorplan check-fanout-placed early equiv equiv-case
+CI_STEPS := model-tests bench-bad function place check-floorplan check-fanout-placed early equiv equiv-fold-case equiv-case
 
 model-tests:
 	python3 -m pytest model/tests -q

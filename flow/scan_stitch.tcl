@@ -1,7 +1,7 @@
 # Scan chain stitching by location
 
-# Read the first global placement
-read_db build/pnr/place_global.odb
+# Read the first global placement, with the register copies
+read_db build/pnr/register_copies.odb
 source flow/kit.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

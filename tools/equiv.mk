@@ -57,7 +57,10 @@ define run_equiv
 	  || { cat $(EQUIV)/reference_x.diff; echo "equiv: the reference holds other x values than $(EQUIV_X_ALLOWED)"; exit 1; }
 	@python3 scripts/remove_ports.py $(SYNTH)/$(TOP).v $(EQUIV)/reference/in/synth.v scan_out
 	@cp $(EQUIV)/reference/in/synth.v $(EQUIV)/layout/in/synth.v
-	@python3 scripts/remove_ports.py $(PNR)/placed.v $(EQUIV)/layout/in/placed.v scan_out
+	@python3 scripts/remove_ports.py $(PNR)/placed.v $(EQUIV)/placed_with_copies.v scan_out
+	@python3 scripts/fold_register_copies.py $(EQUIV)/placed_with_copies.v $(EQUIV)/layout/in/placed.v > $(EQUIV)/fold.log \
+	  || { cat $(EQUIV)/fold.log; echo "equiv: the register copies could not be folded"; exit 1; }
+	@tail -1 $(EQUIV)/fold.log
 	@$(EQUIV_JOB) tools/equiv_reference.yaml > $(EQUIV)/reference/job.yaml
 	@$(EQUIV_JOB) tools/equiv_layout.yaml > $(EQUIV)/layout/job.yaml
 	$(call equiv_job,reference)

@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Fold the layout's register copies back into their registers, for the equivalence job.
+
+The layout stage flow/register_copies.tcl gives a register over the fanout limit copies named NAME_copyK,
+before the register's own suffix, that share its loads out. The equivalence job pairs registers by name, so
+this script first proves each copy a twin of its register by structure, then joins the copy's loads to the
+register's output and leaves the copy out:
+
+  - the copy has the register's cell, and the same net on every pin but its output and the scan data input;
+  - so, with scan shift off, the copy loads the same value at the same clock edge and under the same reset as
+    the register, and its loads see the register's value from the first clock edge on.
+
+The scan data input is part of the chains, which the job does not compare (scan_en is held at 0).
+
+    scripts/fold_register_copies.py NETLIST OUTPUT
+"""
+import argparse
+import re
+import sys
+
+import netlist
+
+COPY = re.compile(r"^(?P<base>.+)_copy(?P<index>\d+)(?P<suffix>\$_[A-Z0-9_]+_)?$")
+SCAN_DATA_PINS = {"SCD"}
+OUTPUT_PINS = {"Q"}
+
+
+def escaped(name):
+    """The netlist spelling of a name, escaped where it holds other than word characters."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    arguments = parser.parse_args()
+
+    design = netlist.read_verilog(arguments.netlist)
+    instances = {name.lstrip("\\"): value for name, value in design.instances.items()}
+    text = open(arguments.netlist).read()
+
+    folded = 0
+    for name, (cell_type, pins) in sorted(instances.items()):
+        match = COPY.match(name)
+        if not match:
+            continue
+        base_name = match.group("base") + (match.group("suffix") or "")
+        if base_name not in instances:
+            continue
+        base_type, base_pins = instances[base_name]
+
+        # Prove the copy a twin of its register
+        if cell_type != base_type:
+            sys.exit(f"fold_register_copies: {name} is a {cell_type}, its register {base_name} a {base_type}")
+        compared = (set(pins) | set(base_pins)) - OUTPUT_PINS - SCAN_DATA_PINS
+        differing = sorted(pin for pin in compared if pins.get(pin) != base_pins.get(pin))
+        if differing:
+            sys.exit(f"fold_register_copies: {name} differs from {base_name} on {', '.join(differing)}")
+        copy_net = pins.get("Q")
+        base_net = base_pins.get("Q")
+        if not copy_net or not base_net:
+            sys.exit(f"fold_register_copies: {name} or {base_name} has no output net")
+
+        # Leave the copy out and join its loads to the register's output
+        statement = re.compile(r"^\s*\w+\s+" + re.escape(escaped(name)) + r"\s*\(.*?\);\s*$", re.M | re.S)
+        text, count = statement.subn("", text, count=1)
+        if count != 1:
+            sys.exit(f"fold_register_copies: no statement of {name} found")
+        declaration = re.compile(r"^\s*wire\s+" + re.escape(escaped(copy_net)) + r"\s*;\s*$", re.M)
+        text, count = declaration.subn("", text, count=1)
+        if count != 1:
+            sys.exit(f"fold_register_copies: no declaration of {copy_net} found")
+        if escaped(copy_net).startswith("\\"):
+            use = re.compile(re.escape(escaped(copy_net)))
+        else:
+            use = re.compile(r"(?<![\w$\\])" + re.escape(copy_net) + r"(?![\w$\[])")
+        if escaped(base_net) not in text:
+            sys.exit(f"fold_register_copies: {base_net} is not spelled as {escaped(base_net)!r} in the netlist")
+        text, count = use.subn(lambda _: escaped(base_net), text)
+        if count == 0:
+            sys.exit(f"fold_register_copies: {copy_net} has no loads")
+        folded += 1
+        print(f"fold_register_copies: {name} is a twin of {base_name}; {count} loads moved to {base_net}")
+
+    with open(arguments.output, "w") as output:
+        output.write(text)
+
+    # The folded netlist must hold no copy, and every moved load must read the register
+    check = netlist.read_verilog(arguments.output)
+    left = [name for name in check.instances if COPY.match(name.lstrip("\\")) and
+            (COPY.match(name.lstrip("\\")).group("base") + (COPY.match(name.lstrip("\\")).group("suffix") or ""))
+            in instances]
+    if left:
+        sys.exit(f"fold_register_copies: copies left in {arguments.output}: {', '.join(left[:5])}")
+    print(f"fold_register_copies: {folded} copies folded into their registers, {arguments.output} written")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
