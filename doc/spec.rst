@@ -1316,31 +1316,36 @@ pins on one long edge. All five are mirrored (MX) so that their pins face north.
 
 Input and output flops stand within 50 um of their pins, with only a buffer between.
 
-The outline is a rectangle about twice as wide as tall, at 54 % utilization counting cells and macros over
-the core (53 % up to release 1.2). The width has a floor. Three SRAMs and two 20 um gaps take 2,096.5 um, and each side needs a
+The outline is a rectangle about twice as wide as tall, at 53 % utilization counting cells and macros over
+the core. The width has a floor. Three SRAMs and two 20 um gaps take 2,096.5 um, and each side needs a
 strip of at least 70 um for the port flops of the lower half, so the width is at least 2,240 um. The core
-area follows from the first synthesis as
+area follows from the synthesis as
 
 .. math::
 
-   A = \frac{A_{cells} + 5 \times 150{,}650\ \mu m^2}{0.54}, \qquad
-   W = \max\left(2{,}240\ \mu m, \sqrt{2A}\right), \qquad H = A / W .
+   A = \frac{A_{cells} + 5 \times 150{,}650\ \mu m^2}{0.53}, \qquad
+   W = 0.48\ \mu m \left\lceil \frac{\max\left(2{,}240\ \mu m, \sqrt{2A}\right)}{0.48\ \mu m} \right\rceil, \qquad
+   H = 3.78\ \mu m \left\lceil \frac{A / W}{3.78\ \mu m} \right\rceil ,
+
+where the width is rounded up to the 0.48 um site and the height to the 3.78 um row. The die adds a margin
+for the pins of 20 sites (9.6 um) west and east and two rows (7.56 um) south and north, so it measures
+(W + 19.2 um) by (H + 15.12 um).
 
 The first estimate was 2,350 um by 1,175 um, which leaves 710,000 um\ :sup:`2` for standard cells (22 um\
 :sup:`2` per cell at 32,000 cells). The first synthesis gave 833,755 um\ :sup:`2` of cells, so the flow set
-the core to 2,447.5 um by 1,224.7 um (run r01). The synthesis of release 1.1 gives 791,532 um\ :sup:`2` of
-cells, so the core is 2,414.88 um by 1,209.60 um and the die 2,434.08 um by 1,224.72 um. The width is above
-its floor of 2,240 um, so the outline keeps the aspect ratio of 2. The tiers take the lower 510 um of the
-height (219.77 + 70 + 219.77), and the demapper has the north part above them.
+the core to 2,447.5 um by 1,224.7 um (run r01). The width is above its floor of 2,240 um, so the outline
+keeps the aspect ratio of 2. The tiers take the lower 510 um of the height (219.77 + 70 + 219.77), and the
+demapper has the north part above them.
 
-Release 1.3 adds the memory test's controller and synthesizes with the fanout limit in view (section
-Sizes and margins), 848,455 um\ :sup:`2` of cells in all at synthesis against 838,148 in release 1.2. At
-53 % the die would be 2,477.76 um by 1,247.40 um (3,090,758 um\ :sup:`2`), over the outline of
-3,074,000 um\ :sup:`2` reserved for the block. The core is
-therefore sized at 54 %: release 1.2's routed layout at 53 % used at most a third of the tracks of any
-layer in global routing (Metal2 32.9 %, Metal3 32.2 %, Metal4 25.6 %, Metal5 20.2 %) and filled its rows to
-57.9 %, so one more point still routes. The core is 2,436.00 um by 1,220.94 um and the die 2,455.20 um by
-1,236.06 um (3,034,775 um\ :sup:`2`, run r16), which leaves 39,225 um\ :sup:`2` of the reserved outline.
+Largest cell area. The chip reserves an outline of 3,074,000 um\ :sup:`2` for the block. With the
+formula above, the die stays inside it up to A\ :sub:`cells` = 840,425 um\ :sup:`2` of synthesized cells:
+the core is then 2,452.32 um by 1,228.50 um (325 rows) and the die 2,471.52 um by 1,243.62 um
+(3,073,632 um\ :sup:`2`). One um\ :sup:`2` more widens the core by a site and gives 3,074,229 um\ :sup:`2`.
+Below about 836,500 um\ :sup:`2` the core needs one row less (324 rows, 1,224.72 um), which takes about
+10,500 um\ :sup:`2` off the die. Release 1.3 synthesized to 848,455 um\ :sup:`2`, which at 53 % would
+give a die of 2,477.76 um by 1,247.40 um (3,090,758 um\ :sup:`2`); it was sized at 54 % instead
+(3,034,775 um\ :sup:`2`, run r16). Release 1.4 brings the cells under the largest area by synthesis
+(section Sizes and margins) and sizes the core at 53 % again.
 The spare cells (section Spare cells) are placed after the core is sized and are not in A.
 
 The power grid uses Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps that carry the

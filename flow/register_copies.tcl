@@ -4,6 +4,7 @@
 read_db build/pnr/place_global.odb
 source flow/kit.tcl
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Limits
@@ -62,57 +63,88 @@ proc pin_place {iterm} {
     return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $::dbu}]]
 }
 
-# Share the loads of one register out to the register and its copies
-# The direct loads are sorted along the axis on which they spread most and cut into runs of at most the
-# limit, so that each copy serves one part of the area. Ports stay with the register.
-proc share_out {inst q_net loads} {
-    set driver [$inst findITerm Q]
-    set entries {}
-    set port_loads [llength [$q_net getBTerms]]
-    foreach iterm [$q_net getITerms] {
+# List the cell pins behind a net, through buffers and inverters, each with its polarity (1 behind an odd
+# number of inverters) and its place
+proc leaf_pins {net driver polarity} {
+    set leaves {}
+    foreach iterm [$net getITerms] {
         if {$iterm eq $driver || ![$iterm isInputSignal]} continue
-        lassign [pin_loads $iterm] count tree
-        if {$count > $::load_limit} {
-            error "register_copies: [$iterm getInst] behind [$inst getName] alone drives $count loads"
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            set output [repeater_output $inst]
+            set next [$output getNet]
+            if {$next eq "NULL"} continue
+            set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+            lappend leaves {*}[leaf_pins $next $output [expr {$polarity ^ $flip}]]
+        } else {
+            lassign [pin_place $iterm] x y
+            lappend leaves [list $iterm $polarity $x $y]
         }
-        lassign [pin_place $iterm] x y
-        lappend entries [list $iterm $count $x $y]
     }
-    set xs [lmap entry $entries { lindex $entry 2 }]
-    set ys [lmap entry $entries { lindex $entry 3 }]
+    return $leaves
+}
+
+# Share the loads of one register out to the register and its copies
+# The cell pins behind the register are sorted along the axis on which they spread most and cut into even
+# runs, so that each copy serves one part of the area. The register keeps the first run and any ports.
+proc share_out {q_net driver loads} {
+    set leaves [leaf_pins $q_net $driver 0]
+    set port_loads [expr {$loads - [llength $leaves]}]
+    set xs [lmap leaf $leaves { lindex $leaf 2 }]
+    set ys [lmap leaf $leaves { lindex $leaf 3 }]
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$spread_x >= $spread_y ? 2 : 3}]
-    set entries [lsort -real -index $axis $entries]
+    set leaves [lsort -real -index $axis $leaves]
 
-    # Cut into parts of even size, none over the limit
+    # Cut into parts of even size; the first part also holds the ports
     set parts [expr {int(ceil(double($loads) / $::load_limit))}]
     set share [expr {int(ceil(double($loads) / $parts))}]
     set groups {}
-    set group {}
-    set group_loads $port_loads
-    foreach entry $entries {
-        set count [lindex $entry 1]
-        if {$group ne {} && $group_loads + $count > $share && [llength $groups] < $parts - 1} {
-            lappend groups [list $group $group_loads]
-            set group {}
-            set group_loads 0
-        }
-        lappend group $entry
-        incr group_loads $count
+    set first [expr {max(0, $share - $port_loads)}]
+    lappend groups [lrange $leaves 0 [expr {$first - 1}]]
+    for {set start $first} {$start < [llength $leaves]} {incr start $share} {
+        lappend groups [lrange $leaves $start [expr {$start + $share - 1}]]
     }
-    lappend groups [list $group $group_loads]
     return $groups
 }
 
-# Make one copy of a register for a group of loads
+# Take a pin off its net, and remove a buffer or inverter that is left without loads
+proc take_off {iterm} {
+    global block
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {$net ne "NULL"} {
+        set loads 0
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { incr loads } elseif {[$other isOutputSignal]} { set driver $other }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} return
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} return
+        set input_net "NULL"
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { set input_net [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input_net
+    }
+}
+
+# Make one copy of a register for a group of cell pins
+# Pins of polarity 1 read the copy through an inverter of its own beside them.
 proc make_copy {inst q_net group index} {
     global block dbu
     set master [$inst getMaster]
     # The copy of r[3]$_DFF_P_ is r[3]_copy1$_DFF_P_, and its output net r[3]_copy1.
-    set name "[$inst getName]_copy$index"
-    regexp {^(.*)(\$_[A-Z0-9_]+_)$} [$inst getName] -> stem suffix
-    if {[info exists stem]} { set name "${stem}_copy$index$suffix" }
+    set stem "[$inst getName]_copy$index"
+    set name $stem
+    if {[regexp {^(.*)(\$_[A-Z0-9_]+_)$} [$inst getName] -> register suffix]} {
+        set stem "${register}_copy$index"
+        set name "$stem$suffix"
+    }
     set copy [odb::dbInst_create $block $master $name]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -121,15 +153,35 @@ proc make_copy {inst q_net group index} {
     }
     set net [odb::dbNet_create $block "[$q_net getName]_copy$index"]
     [$copy findITerm Q] connect $net
+
+    # Connect the pins, those of polarity 1 through one inverter
+    set inverted {}
     set sum_x 0.0
     set sum_y 0.0
-    foreach entry $group {
-        lassign $entry iterm count x y
-        $iterm disconnect
-        $iterm connect $net
+    foreach leaf $group {
+        lassign $leaf iterm polarity x y
+        take_off $iterm
+        if {$polarity} { lappend inverted $leaf } else { $iterm connect $net }
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
     }
+    if {[llength $inverted] > 0} {
+        set inverter [odb::dbInst_create $block [$::db findMaster sg13g2_inv_1] "${stem}_inverter"]
+        set inverted_net [odb::dbNet_create $block "[$q_net getName]_copy${index}_inverted"]
+        [$inverter findITerm A] connect $net
+        [$inverter findITerm Y] connect $inverted_net
+        set inv_x 0.0
+        set inv_y 0.0
+        foreach leaf $inverted {
+            lassign $leaf iterm polarity x y
+            $iterm connect $inverted_net
+            set inv_x [expr {$inv_x + $x}]
+            set inv_y [expr {$inv_y + $y}]
+        }
+        $inverter setLocation [expr {int($inv_x / [llength $inverted] * $dbu)}] [expr {int($inv_y / [llength $inverted] * $dbu)}]
+        $inverter setPlacementStatus PLACED
+    }
+
     # A copy of a port register stands beside the register, so that both stay near the pin; others go to the
     # middle of their loads.
     set d_net [[$inst findITerm D] getNet]
@@ -148,25 +200,26 @@ proc make_copy {inst q_net group index} {
 set copied 0
 set copies 0
 set worst_before 0
+set registers {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { lappend registers $inst }
+}
+foreach inst $registers {
     set q [$inst findITerm Q]
     set q_net [$q getNet]
     if {$q_net eq "NULL"} continue
     lassign [net_loads $q_net $q] loads tree
     if {$tree || $loads <= $load_limit} continue
     set worst_before [expr {max($worst_before, $loads)}]
-    set groups [share_out $inst $q_net $loads]
-    set parts {}
+    set groups [share_out $q_net $q $loads]
+    set parts [list [expr {$loads - [llength [concat {*}[lrange $groups 1 end]]]}]]
     set index 0
-    foreach group_entry [lrange $groups 1 end] {
-        lassign $group_entry group group_loads
+    foreach group [lrange $groups 1 end] {
         incr index
         make_copy $inst $q_net $group $index
-        lappend parts $group_loads
+        lappend parts [llength $group]
         incr copies
     }
-    set parts [linsert $parts 0 [lindex $groups 0 1]]
     puts "register_copies: [$inst getName] with $loads loads, shared out as [join $parts { + }]"
     incr copied
 }

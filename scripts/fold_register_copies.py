@@ -6,7 +6,8 @@ before the register's own suffix, that share its loads out. The equivalence job 
 this script first proves each copy a twin of its register by structure, then joins the copy's loads to the
 register's output and leaves the copy out:
 
-  - the copy has the register's cell, and the same net on every pin but its output and the scan data input;
+  - the copy has the register's cell, and the same signal on every pin but its output and the scan data
+    input: the same net, or nets that lead back through buffers to the same net, or tie cells of one value;
   - so, with scan shift off, the copy loads the same value at the same clock edge and under the same reset as
     the register, and its loads see the register's value from the first clock edge on.
 
@@ -30,6 +31,30 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
 
 
+def signal_sources(design):
+    """Map each net that a buffer or tie cell drives to the net or constant behind it."""
+    sources = {}
+    for name, (cell_type, pins) in design.instances.items():
+        if cell_type.startswith("sg13g2_buf_") and "X" in pins and "A" in pins:
+            sources[pins["X"]] = pins["A"]
+        elif cell_type == "sg13g2_tiehi" and "L_HI" in pins:
+            sources[pins["L_HI"]] = "constant 1"
+        elif cell_type == "sg13g2_tielo" and "L_LO" in pins:
+            sources[pins["L_LO"]] = "constant 0"
+    return sources
+
+
+def source_of(net, sources):
+    """The net or constant that NET carries, through buffers and tie cells."""
+    seen = set()
+    while net in sources and net not in seen:
+        seen.add(net)
+        net = sources[net]
+    if net and net.startswith("const"):
+        return f"constant {net[-1]}"
+    return net
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("netlist")
@@ -39,6 +64,7 @@ def main():
     design = netlist.read_verilog(arguments.netlist)
     instances = {name.lstrip("\\"): value for name, value in design.instances.items()}
     text = open(arguments.netlist).read()
+    sources = signal_sources(design)
 
     folded = 0
     for name, (cell_type, pins) in sorted(instances.items()):
@@ -54,7 +80,8 @@ def main():
         if cell_type != base_type:
             sys.exit(f"fold_register_copies: {name} is a {cell_type}, its register {base_name} a {base_type}")
         compared = (set(pins) | set(base_pins)) - OUTPUT_PINS - SCAN_DATA_PINS
-        differing = sorted(pin for pin in compared if pins.get(pin) != base_pins.get(pin))
+        differing = sorted(pin for pin in compared
+                           if source_of(pins.get(pin), sources) != source_of(base_pins.get(pin), sources))
         if differing:
             sys.exit(f"fold_register_copies: {name} differs from {base_name} on {', '.join(differing)}")
         copy_net = pins.get("Q")
