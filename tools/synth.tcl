@@ -29,14 +29,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-# Hold every register to 23 cell pins, counted behind buffers and inverters
-# The layout's limit is 24 loads, and the scan path adds one to every register. The RTL carries copies of
-# its broadcast registers, but the mapping of the logic around a register can raise its loads, as it did
-# for an operand of the combiner's products (24 in a first build of release 1.3). With this setting the
-# synthesizer maps the design with the limit in view: it copies a register with a reset that is still over
-# it, and leaves a data register without a reset single, warning of it (SEQ-021). A copy would need the
-# two-job proof of the equivalence checker, so make equiv refuses one.
-set_register_copies -max_fanout 23
+# Register fanout
+# The layout's limit is 24 loads, counted through buffers and inverters, and the scan path adds one to every
+# register. The mapping below does not hold a register to a load count: its multipliers read some operand
+# bits from 24 to 30 pins, depending on how each product is built, and the synthesizer can't copy those
+# registers, which have no reset and load from gated clocks. The layout stage flow/register_copies.tcl copies
+# each register over 23 logic loads instead.
 
 # Read the sources named in the file list
 # Paths in the list count from the repository root; comment lines start with # or //.
@@ -65,8 +63,13 @@ if {[llength $clock_gates] > 0} { set_dont_touch $clock_gates }
 # Constrain for the functional mode
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Build and write
-synthesize
+# Build and write, for the least area that meets the clock
+# The outline reserved for the block leaves room for 840,425 um2 of synthesized cells at 53 % utilisation
+# (specification, section Floorplan). The default effort met the clock by the estimate with 0.16 ns to spare
+# and release 1.3's layout with 0.50 ns, so most paths had time that the mapping did not turn into area. The
+# highest effort tries more ways to build each sum and product and keeps the smallest build that meets the
+# clock: 828,377 um2 of cells against 848,455 (run r17), nearly all of it in the logic between registers.
+synthesize -effort max -goal area
 write_netlist $out/$top.v
 write_register_record $out/$top.registers.tsv
 report_cell_usage -flat > $out/$top.cells.txt
