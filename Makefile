@@ -16,7 +16,7 @@ STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case equiv equiv-x-case equiv-fold-case equiv-case FORCE
+.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case check-floorplan-utilisation-case equiv equiv-x-case equiv-fold-case equiv-case FORCE
 FORCE:
 
 # Stage stamps
@@ -134,6 +134,16 @@ equiv-fold-case:
 equiv-case:
 	$(run_equiv_case)
 
+# The check must refuse floorplan settings at another utilisation than the specification's
+check-floorplan-utilisation-case: $(PNR)/placed.odb
+	@echo "== check_floorplan with tests/cases/floorplan_utilisation_54.tcl, expected to fail"
+	@mkdir -p $(BUILD)/flow
+	@if python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(PNR)/placed.def \
+	  --settings tests/cases/floorplan_utilisation_54.tcl --only utilisation > $(BUILD)/flow/utilisation_54.log 2>&1; then \
+	  cat $(BUILD)/flow/utilisation_54.log; echo "check_floorplan passed settings at 54 %"; exit 1; fi
+	@grep 'FAIL utilisation' $(BUILD)/flow/utilisation_54.log
+	@echo "check_floorplan failed as expected"
+
 # The check must refuse a floorplan whose pair stream pins stand on the east edge
 check-floorplan-case:
 	@echo "== check_floorplan on tests/cases/floorplan_wrong_pin_side.def, expected to fail"
@@ -168,7 +178,7 @@ drc-extra:
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-CI_STEPS := model-tests bench-bad function place check-floorplan check-fanout-placed early equiv equiv-fold-case equiv-case
+CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case
 
 model-tests:
 	python3 -m pytest model/tests -q
