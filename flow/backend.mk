@@ -57,7 +57,7 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 # Hand-off views, one session a corner
 # The LEF abstract and the timing models are committed under views/, where the sign-off command holds them
 # to the ones built here; VIEW_RUN names the sign-off run of the layout that they come from.
-VIEW_RUN := r16
+VIEW_RUN := r17
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 
