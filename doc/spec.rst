@@ -1619,10 +1619,17 @@ Sizes and margins
      - Each wire at most 8.333 ns.
    * - Register fanout
      - No flop but clock, scan-enable and reset drivers feeds more than 24 loads, counted through buffers
-       and inverters. Every register over that is duplicated in the RTL, ceil(loads / 24) copies, and kept
-       through synthesis. Among them are the demapper's broadcasts (the search terms eta, kappa, ratio and
-       offset, the LLR scale's mantissa, the center's residual), the combiner's y0/y1 phase select and MISO
-       enable, the SRAM write masks, the ``dm_qdelay`` channel select and the memory test's pin registers.
+       and inverters; the scan path takes one of them. Every register that broadcasts to more readers is
+       duplicated in the RTL, ceil(loads / 24) copies, and kept through synthesis. Among them are the
+       demapper's broadcasts (the search terms eta, kappa, ratio and offset, the LLR scale's mantissa, the
+       center's residual), the combiner's y0/y1 phase select and MISO enable, the SRAM write masks, the
+       ``dm_qdelay`` channel select and the memory test's pin registers. How many pins a bit of a
+       multiplier's operand reads follows from how the synthesizer builds each product, 24 to 30 for a few
+       bits at some settings, so the layout stage ``flow/register_copies.tcl`` copies every register still
+       over 23 logic loads after global placement. It shares the loads out by place, and a copy's loads of
+       the other polarity get an inverter of their own. Release 1.4 has four such copies, of three bits of
+       the combiner's cell operands and one bit of the center's reciprocal (run r17). The equivalence check
+       folds each copy into its register once it has proved the copy a twin of it.
    * - Standard cells
      - 63,732 logic cells at synthesis (without buffers and ties) and 71,779 cells as placed, 962 of them
        spare cells (run r16; 63,376 and 69,328 in release 1.2, run r13), against the requirements' about

@@ -303,8 +303,10 @@ repair_design
 
 # Buffer the inputs that buffer_ports leaves out or that the repairs stripped
 # Inputs under case analysis and the reset inputs carry no input delay, so buffer_ports skips some of them
-# and timing repair removes the buffers of others. Each gets one buffer here, kept from later repairs.
-foreach name {test_mode rst_n ring_rst_n} {
+# and timing repair removes the buffers of others. ring_upd selects between shift and hold in each of the
+# ring's 141 flops, and timing repair may rebuild that tree from the pin on (a first layout of run r17 had
+# ring_upd meet a multiplexer). Each gets one buffer here, kept from later repairs.
+foreach name {test_mode rst_n ring_rst_n ring_upd} {
     set port_net [[$block findBTerm $name] getNet]
     set port_loads [$port_net getITerms]
     if {[llength $port_loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {

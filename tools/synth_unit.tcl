@@ -47,7 +47,8 @@ create_clock -name clk -period 8.333 [get_ports clk]
 set data_inputs [lsearch -all -inline -not [get_ports -quiet *] [get_ports clk]]
 set_input_delay 1.667 -clock clk [all_inputs]
 set_output_delay 1.667 -clock clk [all_outputs]
-synthesize
+# Build as the whole design is built (tools/synth.tcl)
+synthesize -effort max -goal area
 report_cell_usage -flat > $out/$unit.cells.txt
 report_estimate > $out/$unit.estimate.txt
 write_netlist -flat $out/$unit.v
