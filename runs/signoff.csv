@@ -8,18 +8,18 @@ t2_comb_demap,bench_demap_latency_min,14
 t2_comb_demap,bench_demap_msym_s,119.892
 t2_comb_demap,bench_mbist_cycles_max,22532
 t2_comb_demap,bench_mbist_cycles_min,22532
-t2_comb_demap,cell_area_um2,1.01448e+06
+t2_comb_demap,cell_area_um2,1.00231e+06
 t2_comb_demap,comb_latency_spread,0
-t2_comb_demap,core_area_um2,2.97421e+06
+t2_comb_demap,core_area_um2,2.99224e+06
 t2_comb_demap,demap_latency_spread,0
-t2_comb_demap,die_area_um2,3.03477e+06
+t2_comb_demap,die_area_um2,3.05298e+06
 t2_comb_demap,excepted_endpoints,612
 t2_comb_demap,exceptions,14
-t2_comb_demap,hold_slack_ns,0.075924
+t2_comb_demap,hold_slack_ns,0.079667
 t2_comb_demap,max_delays_ns,8.333
 t2_comb_demap,period_ns,8.333
-t2_comb_demap,power_mw,109.376
-t2_comb_demap,setup_slack_ns,0.497853
-t2_comb_demap,synth_cells,64409
-t2_comb_demap,timed_endpoints,27278
-t2_comb_demap,wire_length_um,3.39652e+06
+t2_comb_demap,power_mw,109.468
+t2_comb_demap,setup_slack_ns,0.708438
+t2_comb_demap,synth_cells,61928
+t2_comb_demap,timed_endpoints,27294
+t2_comb_demap,wire_length_um,3.41712e+06
