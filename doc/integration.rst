@@ -5,7 +5,7 @@ Integration notes
 This page is for you if you place t2_comb_demap in a chip. It lists the views that the block hands off,
 how to connect its supplies, clocks, resets, ring and scan, and the limits that the block relies on the
 rest of the chip to keep. The port-level behaviour is in the interface description. Every figure below
-comes from the release run r16, whose record is "r16: release 1.3 sign-off" under ``runs/``, unless
+comes from the release run r17, whose record is "r17: release 1.4 sign-off" under ``runs/``, unless
 another run is named.
 
 Views
@@ -25,7 +25,7 @@ GDS, the netlists and the parasitics are not committed.
    * - ``build/pnr/6_final.gds``
      - Layout with the kit's cells and SRAMs merged in.
    * - ``views/t2_comb_demap.lef``
-     - Abstract: outline 2455.20 um by 1236.06 um, pins, supply straps and obstructions.
+     - Abstract: outline 2462.40 um by 1239.84 um, pins, supply straps and obstructions.
    * - ``build/views/t2_comb_demap.v``
      - Routed netlist with scan stitched.
    * - ``views/t2_comb_demap_slow.lib``, ``views/t2_comb_demap_fast.lib``
@@ -43,10 +43,10 @@ Using the timing models
 The models are written from the functional constraints without the ports' driving cells, so that no arc
 carries the driver's delay twice when your chip-level analysis adds its own. Time the block with its clocks
 propagated: the models' clock tree arcs give the insertion delay of ``clk`` (at an input transition of
-0.174 ns, 0.73 ns early and 1.45 ns late at the slow corner, 0.34 and 0.68 ns at the fast one, for the
-rising edge). The early figure is the earliest clock pin of the tree (SRAM E1 is clocked at 0.70 ns at the
+0.174 ns, 0.70 ns early and 1.59 ns late at the slow corner, 0.33 and 0.72 ns at the fast one, for the
+rising edge). The early figure is the earliest clock pin of the tree (SRAM P0 is clocked at 0.67 ns at the
 slow corner in ``make check-clocks``, ahead of its capture flops); the earliest register is clocked at
-1.23 ns. Their
+1.33 ns. Their
 setup and hold constraints already hold the block's on-chip variation derates of 5 %; their clock to output
 arcs hold none, so give your analysis the same 5 % cell and net derates as the block's constraints, which
 leave the constraint arcs unchanged.
@@ -54,18 +54,16 @@ leave the constraint arcs unchanged.
 ``make check-views`` times a few ports of each interface both ways, the routed block with its
 parasitics and a top with one instance of the model, under the same constraints (ideal clocks at the
 clock ports, propagated; inputs launched and outputs captured at 0 ns; a transition of 0.174 ns; 10 fF on
-each output; 5 % derates). In run r16 every figure of the models lies within 2 ps of the routed block's
-at both corners, except at two ring ports, where the models are on the safe side: the hold time of
-``ring_upd`` 35 ps (slow) and 13 ps (fast) higher than the routed block's, its setup time 4 ps higher and
-the hold time of ``ring_si`` 6 ps higher at the slow corner. The memory test's ports
-(``mbist_start``, ``mbist_done``, ``mbist_fail[0]`` and ``[4]``), compared on the same layout after the
-run, lie within 1 ps at both corners. The table is in the run record. ``make check-views-case``
+each output; 5 % derates). In run r17 every figure of the models lies within 1 ps of the routed block's
+at both corners, at every port timed, the ring and memory test ports among them (release 1.3's models were
+up to 35 ps higher than its routed block at ``ring_upd``'s hold; the pin's buffer now stays through the
+repairs). ``make check-views`` writes the tables to ``build/checks/views``. ``make check-views-case``
 shows the comparison failing when the fast model is handed over for the slow corner.
 
 Outline and pins
 ================
 
-The die is 2455.20 um by 1236.06 um (3,034,775 um2), with the core 9.6 um inside it at the west and east
+The die is 2462.40 um by 1239.84 um (3,052,982 um2), with the core 9.6 um inside it at the west and east
 edges and 7.56 um at the south and north. Signal pins stand on three edges, each side facing the block it
 connects to:
 
@@ -98,19 +96,19 @@ Supplies and power
 ==================
 
 The block has one supply, VDD, and one ground, VSS. Each is a pin of twelve horizontal TopMetal2 straps,
-8 um wide and 2436.00 um long, at a pitch of 100 um; a VSS strap lies 42 um below each VDD strap. Your grid
+8 um wide and 2443.20 um long, at a pitch of 100 um; a VSS strap lies 42 um below each VDD strap. Your grid
 joins them from above or by abutment. Below them the block has vertical TopMetal1 straps (4 um at a 75 um
 pitch) down to the Metal1 rails, and Metal5 straps over each SRAM to its Metal4 supply pins. TopMetal1 and
 TopMetal2 over the block carry only its own straps.
 
 TopMetal2 lines wider than 5 um must keep 5 um from their neighbours over any run of more than 50 um. The
-block's own straps keep 42 um (``make check-tm2-spacing`` in run r16: 24 shapes, all wider than 5 um, none
+block's own straps keep 42 um (``make check-tm2-spacing`` in run r17: 24 shapes, all wider than 5 um, none
 closer than 5 um), and your straps next to the block's must keep the 5 um too.
 
-On the workload the block draws 109.4 mW at 1.2 V and 25 C. Of this, the registers take 41.5 mW, the
-combinational logic 31.4 mW, the five SRAMs 26.0 mW and the clock network 10.5 mW; the memory test's
-controller, idle, draws 0.04 mW. A memory test draws more while it runs: every SRAM is written or read in
-every cycle, which the workload figure does not include. Its static IR drop is 0.88 mV, 0.073 % of the
+On the workload the block draws 109.5 mW at 1.2 V and 25 C. Of this, the registers take 41.4 mW, the
+combinational logic 31.2 mW, the five SRAMs 26.0 mW and the clock network 10.8 mW; the memory test's
+controller, idle, draws 0.05 mW. A memory test draws more while it runs: every SRAM is written or read in
+every cycle, which the workload figure does not include. Its static IR drop is 0.78 mV, 0.065 % of the
 supply, measured with ideal supplies at its TopMetal2 pins. The 3 % of the specification is shared between
 the block and your grid: the block uses 0.07 points of it and leaves the rest to the chip's grid and
 package, which this project has not analysed.
@@ -119,7 +117,7 @@ Clocks and resets
 =================
 
 ``clk`` (120 MHz) and ``ring_clk`` (20 MHz) enter at the north edge and are asynchronous to each other.
-At the registers (``make check-clocks`` in run r16):
+At the registers (``make check-clocks`` in run r17):
 
 .. list-table::
    :header-rows: 1
@@ -133,30 +131,30 @@ At the registers (``make check-clocks`` in run r16):
      - Skew
    * - ``clk``
      - slow
-     - 5,924
-     - 1.299 ns
-     - 1.230 to 1.392 ns
-     - 0.163 ns
+     - 5,928
+     - 1.417 ns
+     - 1.330 to 1.518 ns
+     - 0.188 ns
    * - ``clk``
      - fast
-     - 5,924
-     - 0.578 ns
-     - 0.530 to 0.627 ns
-     - 0.098 ns
+     - 5,928
+     - 0.620 ns
+     - 0.585 to 0.659 ns
+     - 0.074 ns
    * - ``ring_clk``
      - slow
      - 163
-     - 0.575 ns
-     - 0.564 to 0.580 ns
-     - 0.016 ns
+     - 0.676 ns
+     - 0.669 to 0.681 ns
+     - 0.012 ns
    * - ``ring_clk``
      - fast
      - 163
-     - 0.278 ns
-     - 0.270 to 0.283 ns
-     - 0.013 ns
+     - 0.305 ns
+     - 0.301 to 0.308 ns
+     - 0.007 ns
 
-The five SRAMs are clocked 0.70 to 1.14 ns after ``clk`` at the slow corner, ahead of the flops that
+The five SRAMs are clocked 0.67 to 1.29 ns after ``clk`` at the slow corner, ahead of the flops that
 capture their read data; each SRAM's four clock pins (functional and BIST) hang on one net. Port budgets count from the mean arrival at the registers, and the timing models
 carry that insertion delay, so time the block's ports from the models rather than from an ideal clock.
 
@@ -181,10 +179,10 @@ Scan
 ====
 
 The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 846 or 847 flops
-each, and chain 7 on ``ring_clk`` with 163 flops (``make scan-flush`` in run r16 shifts a pattern
+each, and chain 7 on ``ring_clk`` with 163 flops (``make scan-flush`` in run r17 shifts a pattern
 through each chain of the final netlist and reads it back). ``scan_in[i]`` and ``scan_out[i]`` are the
 ends of chain i. In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz or
-slower: the shift mode is closed at 40 ns, with a setup slack of 6.976 ns and a hold slack of 0.076 ns at
+slower: the shift mode is closed at 40 ns, with a setup slack of 6.642 ns and a hold slack of 0.080 ns at
 the worst corners. Leave scan with ``rst_n`` low until ``test_mode`` has fallen (section Memory test). ``scan_en`` opens every clock gate, and ``test_mode`` passes both resets straight to
 the flops.
 
@@ -239,7 +237,7 @@ Limits that the block relies on
 What the block does not provide
 ===============================
 
-* The planned size. The block has 63,732 logic cells at synthesis and 71,779 as placed (962 of them spare
+* The planned size. The block has 61,349 logic cells at synthesis and 69,787 as placed (962 of them spare
   cells), against the requirements' estimate of about 32,000 (under the locked ceiling of 64,000 at
   synthesis); the die above is what they need. The specification, section Sizes and margins, gives the count by unit.
 * Exact center agreement. The demapper's center equals the exhaustive nearest point in 99.989 % (QPSK),

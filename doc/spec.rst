@@ -9,10 +9,11 @@ about 64,000 (run r01), because the candidate rule of release 1.0 fixed K at nin
 measured count by unit in section Sizes and margins. Release 1.2 takes the LLRs from the center search's
 column costs in place of the nine lanes. Release 1.3 adds a memory built-in self-test of the five SRAMs and
 spare cells for metal-only fixes, and keeps the ports, register ring, latencies, throughput and LLRs of
-release 1.2.
+release 1.2. Release 1.4 keeps release 1.3's RTL and brings the core back to 53 % utilization inside the
+reserved outline, by synthesizing for the least area that meets the clock (section Floorplan).
 
-The RTL of release 1.3 is frozen at commit f5b75a4, as those of releases 1.2, 1.1 and 1.0 were at commits
-c6883c7, 9ac2063 and 7d150ee. A later change of the RTL cites the report, review case or failing test that asks for
+The RTL of releases 1.4 and 1.3 is frozen at commit f5b75a4, as those of releases 1.2, 1.1 and 1.0 were at
+commits c6883c7, 9ac2063 and 7d150ee. A later change of the RTL cites the report, review case or failing test that asks for
 it.
 
 The block has two data paths that share nothing but the configuration. The combiner path takes the
@@ -1344,8 +1345,10 @@ the core is then 2,452.32 um by 1,228.50 um (325 rows) and the die 2,471.52 um b
 Below about 836,500 um\ :sup:`2` the core needs one row less (324 rows, 1,224.72 um), which takes about
 10,500 um\ :sup:`2` off the die. Release 1.3 synthesized to 848,455 um\ :sup:`2`, which at 53 % would
 give a die of 2,477.76 um by 1,247.40 um (3,090,758 um\ :sup:`2`); it was sized at 54 % instead
-(3,034,775 um\ :sup:`2`, run r16). Release 1.4 brings the cells under the largest area by synthesis
-(section Sizes and margins) and sizes the core at 53 % again.
+(3,034,775 um\ :sup:`2`, run r16). Release 1.4 synthesizes at the highest effort for the least area that
+meets the clock, 828,377 um\ :sup:`2` of cells, and sizes the core at 53 % again: 2,443.20 um by
+1,224.72 um, and a die of 2,462.40 um by 1,239.84 um (3,052,982 um\ :sup:`2`, run r17), 21,018
+um\ :sup:`2` inside the outline.
 The spare cells (section Spare cells) are placed after the core is sized and are not in A.
 
 The power grid uses Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps that carry the
@@ -1631,20 +1634,20 @@ Sizes and margins
        the combiner's cell operands and one bit of the center's reciprocal (run r17). The equivalence check
        folds each copy into its register once it has proved the copy a twin of it.
    * - Standard cells
-     - 63,732 logic cells at synthesis (without buffers and ties) and 71,779 cells as placed, 962 of them
-       spare cells (run r16; 63,376 and 69,328 in release 1.2, run r13), against the requirements' about
-       32,000 and the ceiling of 64,000 at synthesis. The memory test's controller, synthesized on its own,
-       has 522 cells (494 logic cells, 101 flops). By unit, synthesized on its
-       own (``tools/synth_unit.tcl``): combiner datapath 8,512, pair buffer 3,946 (match 3,601, store 180,
-       ingress 165), ring and configuration 589, return ingress and Q-delay 1,897, center terms
-       (``dm_center``) 13,945, center search (``dm_search``) 16,593, column sets (``dm_sets``) 8,558, bit
-       minima (``dm_bits``) 2,217, LLR scaling and output (``dm_llr`` with ``dm_scale`` and
-       ``dm_magnitude``) 4,876 (run r11). The planned size is this measured count. The sixteen column
+     - 61,349 logic cells at synthesis (without buffers and ties) and 69,787 cells as placed, 962 of them
+       spare cells (run r17; 63,732 and 71,779 in release 1.3, run r16), against the requirements' about
+       32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its own as the whole design is
+       (``tools/synth_unit.tcl``, logic area without buffers and ties): center search (``dm_search``)
+       206,109 um\ :sup:`2`, center terms (``dm_center``) 153,177, combiner datapath 120,095, column sets
+       (``dm_sets``) 95,042, LLR scaling and output (``dm_llr`` with ``dm_scale`` and ``dm_magnitude``)
+       59,697, return ingress and Q-delay 56,554, pair buffer 56,830 (match 40,949, store 8,012, ingress
+       7,869), bit minima (``dm_bits``) 25,384, ring and configuration 17,593, memory test controller 7,890
+       (428 cells, 101 flops) (run r17). The planned size is this measured count. The sixteen column
        evaluators and the four divisions with their table hold most of the center search, which must
        evaluate every column and keeps its word widths for the center's accuracy (run r09 gives three
-       attempts at it and the widths it measured). The die is derived from the synthesized area at 54 %
-       utilisation (53 % up to release 1.2) and must stay within the outline reserved for the block,
-       3,074,000 um2; release 1.3's die is 3,034,775 um2 (run r16).
+       attempts at it and the widths it measured). The die is derived from the synthesized area at 53 %
+       utilisation (section Floorplan; 54 % in release 1.3) and must stay within the outline reserved for
+       the block, 3,074,000 um2; release 1.4's die is 3,052,982 um2 (run r17).
 
 Test plan
 =========

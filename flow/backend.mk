@@ -97,7 +97,7 @@ $(PNR)/final.png: $(STAMPS)/final_picture.sum
 # Cell growth from synthesis to a stage, by kind
 # Give CELL_GROWTH_LAST=5_1_grt for a run that stops at global routing, or CELL_GROWTH_PNR another run's
 # folder of databases.
-CELL_GROWTH_STAGES := floorplan scan_swap pdn place_global scan_stitch spares placed 4_cts 5_1_grt 5_route 6_final
+CELL_GROWTH_STAGES := floorplan scan_swap pdn place_global register_copies scan_stitch spares placed 4_cts 5_1_grt 5_route 6_final
 CELL_GROWTH_LAST := 6_final
 CELL_GROWTH_PNR := $(PNR)
 CELL_GROWTH := $(BUILD)/cell_growth

@@ -170,3 +170,14 @@ report lines, the diagnosis and what followed.
      - 0
      - 0
      - 1,014,500
+   * - `r17 <r17_release.rst>`_
+     - release 1.4, frozen RTL of f5b75a4 with the synthesis at the highest effort for the least area, the
+       core at 53 % and the layout's register copies; views and record committed (d6d5f91)
+     - GDS and views, whole sign-off run with the record and with the release bars, own checks pass, the
+       kit's extra DRC rules in a run of their own, reproduced from a fresh clone
+     - +0.708
+     - 0
+     - +0.080
+     - 0 (61 tracks over the derated capacity on 55 edges, none short of tracks)
+     - 0
+     - 1,002,305

@@ -7,7 +7,7 @@ import re
 import sys
 
 # Stage databases in flow order; the floorplan holds the synthesized netlist as read
-STAGES = ["floorplan", "scan_swap", "pdn", "place_global", "scan_stitch", "spares", "placed", "4_cts", "5_1_grt",
+STAGES = ["floorplan", "scan_swap", "pdn", "place_global", "register_copies", "scan_stitch", "spares", "placed", "4_cts", "5_1_grt",
           "5_route", "6_final"]
 
 # Added cells named by the step that made them
@@ -18,7 +18,9 @@ NAMED_KINDS = [
     (r"^hold\d", "hold buffer"),
     (r"^(input|output)\d+$", "port buffer"),
     (r"_part\d+$", "port buffer copy"),
-    (r"^(test_mode|rst_n|ring_rst_n)_buffer", "port buffer of an uncased input"),
+    (r"^(test_mode|rst_n|ring_rst_n|ring_upd)_buffer", "port buffer kept from repair"),
+    (r"_copy\d+\$_\w+_$", "register copy for the fanout limit"),
+    (r"_copy\d+_inverter$", "inverter of a register copy"),
     (r"^scan_out_buffer_", "scan output buffer"),
     (r"^core_reset\w*_buffer$", "core reset tree buffer"),
     (r"^scan_enable\w*_buffer$", "scan enable tree buffer"),
