@@ -1342,8 +1342,8 @@ Largest cell area. The chip reserves an outline of 3,074,000 um\ :sup:`2` for th
 formula above, the die stays inside it up to A\ :sub:`cells` = 840,425 um\ :sup:`2` of synthesized cells:
 the core is then 2,452.32 um by 1,228.50 um (325 rows) and the die 2,471.52 um by 1,243.62 um
 (3,073,632 um\ :sup:`2`). One um\ :sup:`2` more widens the core by a site and gives 3,074,229 um\ :sup:`2`.
-Below about 836,500 um\ :sup:`2` the core needs one row less (324 rows, 1,224.72 um), which takes about
-10,500 um\ :sup:`2` off the die. Release 1.3 synthesized to 848,455 um\ :sup:`2`, which at 53 % would
+Up to 836,995 um\ :sup:`2` the core needs one row less (324 rows, 1,224.72 um), which takes about
+9,300 um\ :sup:`2` off the die. Release 1.3 synthesized to 848,455 um\ :sup:`2`, which at 53 % would
 give a die of 2,477.76 um by 1,247.40 um (3,090,758 um\ :sup:`2`); it was sized at 54 % instead
 (3,034,775 um\ :sup:`2`, run r16). Release 1.4 synthesizes at the highest effort for the least area that
 meets the clock, 828,377 um\ :sup:`2` of cells, and sizes the core at 53 % again: 2,443.20 um by

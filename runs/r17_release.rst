@@ -233,13 +233,15 @@ adds a load):
      - 4
 
 Aiming at a longer period gives little, and makes the layout recover the time. The highest effort with the
-goal of area builds each sum and product in more ways and keeps the smallest that meets the clock: 20,078
-um2 less, 2.4 %, enough for the outline with room for the row that the core needs above about 836,995 um2.
-Its estimate meets the clock with 0.01 ns to spare, and its layout closed with more slack than r16
+goal of area gives 20,078 um2 less, 2.4 %: under the largest area that fits at 53 %, and under the 836,995
+um2 up to which the core needs one row less. A run at the highest effort told to build every operator as the
+default run had built it (``synthesize -like`` with the default run's ``report_choices``; 289 of 289
+operators followed) gave the default netlist again, so the gain lies in how the sums, products and compares
+are built. Its estimate meets the clock with 0.01 ns to spare, and its layout closed with more slack than r16
 (+0.416 ns in the flow's own timing of a first route; +0.708 ns at sign-off).
 
-Every setting but the default breaks the register fanout limit, and the registers over it change with the
-setting: at the highest effort three bits of the combiner's cell operands (``cmb_datapath.r_operand[38]``,
+Every setting but the default and the period aimed 6 % longer breaks the register fanout limit, and the
+registers over it change with the setting: at the highest effort three bits of the combiner's cell operands (``cmb_datapath.r_operand[38]``,
 ``[84]`` and ``[85]``, 24 to 25 loads) and one bit of the center's reciprocal
 (``dm_center.reciprocal_copy[6].low_half.reciprocal_reg[0]``, 25); at high effort with the goal of area,
 eight bits of the combiner's operands and one of ``dm_qdelay``, up to 30. The loads are the partial
