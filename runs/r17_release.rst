@@ -376,7 +376,16 @@ within 1 ps, where r16's models were up to 35 ps pessimistic on ``ring_upd``'s h
 Reproduction
 ============
 
-@REPRODUCTION@
+``make signoff`` in a fresh clone of commit d6d5f91 with an empty build folder ended with exit 0 after
+1,468 s at eight threads, beside the extra DRC run at two. The sign-off command gave SIGNOFF PASS (30
+passed; lock not applicable, since the fresh clone stands outside the project's own checkout, and frozen,
+levels and faults as above) with the same figures line as the record run, and every own check passed. Its
+synthesized netlist, final DEF, routed netlist, LEF abstract and both timing models equal the run's byte
+for byte; its GDS differs only in the dates of its 252 structure records and its library record.
+
+@CI@
+
+@EXTRA_DRC@
 
 Not run, and open
 =================
