@@ -383,7 +383,11 @@ levels and faults as above) with the same figures line as the record run, and ev
 synthesized netlist, final DEF, routed netlist, LEF abstract and both timing models equal the run's byte
 for byte; its GDS differs only in the dates of its 252 structure records and its library record.
 
-@CI@
+Continuous integration (``.ci/run`` in a clean clone of commit 348fb57, with an empty home folder and only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set) passed in 14.2 minutes: the model's tests
+227 s, the sign-off command's function checks 129 s, synthesis and placement 129 s, the early check 66 s,
+the equivalence proof 147 s and its bad case 77 s. Release 1.3's CI took 9.2 minutes; the synthesis at the
+highest effort runs twice in it (the flow's and the equivalence proof's), about 1.5 minutes each.
 
 @EXTRA_DRC@
 
