@@ -172,7 +172,9 @@ r16's congestion figures come from ``make grt`` on commit 7564745 in a worktree 
 floorplan and global placement lines equal r16's (die 2455.20 x 1236.06 um, rows 42.8 % full); the router
 gives an edge over its derated capacity as "exceeds the adjusted capacity", and in both runs every such edge
 had free tracks. The clock tree has 130 more cells and 0.12 ns more insertion than r16's, and draws 0.34 mW
-more; the cause was not traced in this run.
+more. The tree builder made 1,341 buffers for the 5,928 sinks of ``clk`` where it made 1,209 for r16's
+5,924 (CTS-0018, both with ten levels), with more nets of 6 and 7 sinks and fewer of 4 and 5
+(CTS-0016); why it clusters this placement so was not traced.
 
 The bounds of the release hold: setup and hold are met in both modes at all three corners, the most loads
 on a register output is 24, global routing left no edge short of tracks, the farthest port flop is 43.9 um
