@@ -1886,7 +1886,7 @@ Surviving mutants
 -----------------
 
 The configured mutant draw, the one that the sign-off runs judge, catches 30 of 30 mutants in all modules
-and 20 of 20 in control logic on the RTL of release 1.3 (run r16), with one of each proved equivalent and
+and 20 of 20 in control logic on the RTL of releases 1.3 and 1.4 (runs r16 and r17), with one of each proved equivalent and
 one of each set aside by the command's rule. Its first run on the RTL with the memory test left one
 survivor, control mutant 95: element 5's read never taken in ``mbist_ctrl``. No fault of the bench was
 found by that read alone, so the SRAM model and the reference model gained the falling coupling fault,
