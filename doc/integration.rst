@@ -252,6 +252,6 @@ What the block does not provide
 * A memory test with retention or diagnosis. The test has no pause, so it finds no retention fault, and it
   reports pass or fail for each SRAM, not the failing address or bit (section Memory test).
 * The kit's extra DRC rules ran once on the release layout, in a run of their own, and found no marker
-  (run record r16).
+  (run record r17).
 
 The README lists these with their figures and reasons.

@@ -391,7 +391,16 @@ Continuous integration (``.ci/run`` in a clean clone of commit 348fb57, with an 
 the equivalence proof 147 s and its bad case 77 s. Release 1.3's CI took 9.2 minutes; the synthesis at the
 highest effort runs twice in it (the flow's and the equivalence proof's), about 1.5 minutes each.
 
-@EXTRA_DRC@
+The kit's extra DRC rules (``signoff run signoff/t2_comb_demap.toml -D drc_rules=extra --only drc -j 2
+--out build/signoff_extra``) on the release GDS, beside the reproduction and CI runs, took 6,280 s::
+
+    PASS  drc          3 of 3 items passed, 6280 s
+            deck: ran 862 KLayout rules
+            note: density was not checked
+    SIGNOFF PARTIAL t2_comb_demap (not signed off): 1 passed
+
+No marker, as on release 1.3's layout (run record r16). The density rules were not run: the GDS holds no
+fill (integration notes, section What the block does not provide).
 
 Not run, and open
 =================
