@@ -2,7 +2,7 @@
 r17: release 1.4 sign-off
 ==========================================================
 
-This run signs off release 1.4: the core sized at the specification's 53 % utilisation again, inside the
+This run signs off release 1.4, commit 78c2ed9: the core sized at the specification's 53 % utilisation again, inside the
 outline of 3,074,000 um2 that the chip reserves for the block. Its RTL is release 1.3's, frozen at commit
 f5b75a4 and unchanged; the testbench is release 1.3's. What changed is the synthesis, which now builds for
 the least area that meets the clock, and the layout flow, which holds the register fanout limit with a stage
@@ -389,7 +389,8 @@ Continuous integration (``.ci/run`` in a clean clone of commit 348fb57, with an 
 ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set) passed in 14.2 minutes: the model's tests
 227 s, the sign-off command's function checks 129 s, synthesis and placement 129 s, the early check 66 s,
 the equivalence proof 147 s and its bad case 77 s. Release 1.3's CI took 9.2 minutes; the synthesis at the
-highest effort runs twice in it (the flow's and the equivalence proof's), about 1.5 minutes each.
+highest effort runs twice in it (the flow's and the equivalence proof's), about 1.5 minutes each. On the
+release commit 78c2ed9 the same run passed in 14.0 minutes.
 
 The kit's extra DRC rules (``signoff run signoff/t2_comb_demap.toml -D drc_rules=extra --only drc -j 2
 --out build/signoff_extra``) on the release GDS, beside the reproduction and CI runs, took 6,280 s::
