@@ -23,6 +23,10 @@ EQUIV_REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_
 EQUIV_X_ALLOWED = tools/equiv_reference.x
 EQUIV_X_CHECK = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1) | diff <(grep -v '^\#' $(EQUIV_X_ALLOWED)) -
 
+# Layout netlist of the layout job
+# The placed netlist holds every register that the layout keeps; the ECO's proof gives its final netlist.
+EQUIV_LAYOUT_NETLIST = $(PNR)/placed.v
+
 # Synthesis again with its inner stages, which guide the proof
 EQUIV_STAGES_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth_stages.tcl $(RTL_LIST)
 
@@ -57,7 +61,7 @@ define run_equiv
 	  || { cat $(EQUIV)/reference_x.diff; echo "equiv: the reference holds other x values than $(EQUIV_X_ALLOWED)"; exit 1; }
 	@python3 scripts/remove_ports.py $(SYNTH)/$(TOP).v $(EQUIV)/reference/in/synth.v scan_out
 	@cp $(EQUIV)/reference/in/synth.v $(EQUIV)/layout/in/synth.v
-	@python3 scripts/remove_ports.py $(PNR)/placed.v $(EQUIV)/placed_with_copies.v scan_out
+	@python3 scripts/remove_ports.py $(EQUIV_LAYOUT_NETLIST) $(EQUIV)/placed_with_copies.v scan_out
 	@python3 scripts/fold_register_copies.py $(EQUIV)/placed_with_copies.v $(EQUIV)/layout/in/placed.v > $(EQUIV)/fold.log \
 	  || { cat $(EQUIV)/fold.log; echo "equiv: the register copies could not be folded"; exit 1; }
 	@tail -1 $(EQUIV)/fold.log
