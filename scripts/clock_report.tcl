@@ -6,6 +6,7 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set top t2_comb_demap
 set sdc constraints/$mode.sdc
+set views [expr {[info exists ::env(CLOCK_VIEWS)] ? $::env(CLOCK_VIEWS) : "build/views"}]
 if {[info exists ::env(CLOCK_SDC)]} { set sdc $::env(CLOCK_SDC) }
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
@@ -19,9 +20,9 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 lassign [dict get $libraries $corner] cell_library sram_library
 read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
 read_liberty $kit/sg13g2_sram/lib/$sram_library.lib
-read_verilog build/views/$top.v
+read_verilog $views/$top.v
 link_design $top
-read_spef build/views/${top}_$corner.spef
+read_spef $views/${top}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 

@@ -58,10 +58,10 @@ def write_top(netlist, path):
         sink.write("endmodule\n")
 
 
-def run_side(side, corner, lib, top, ports, log):
+def run_side(side, corner, lib, top, ports, log, views):
     """Time one side and return {(port, kind): ns}."""
     environment = dict(os.environ, VIEW_SIDE=side, VIEW_CORNER=corner, VIEW_LIB=lib, VIEW_TOP=top,
-                       VIEW_PORTS=" ".join(ports))
+                       VIEW_PORTS=" ".join(ports), VIEW_DIR=views)
     result = subprocess.run(["sta", "-no_init", "-exit", "scripts/view_timing.tcl"], env=environment,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     with open(log, "w") as sink:
@@ -87,15 +87,16 @@ def main():
     parser.add_argument("--lib", help="timing model (default: the built one of the corner)")
     parser.add_argument("--routed-corner", help="corner of the routed side (default: --corner)")
     parser.add_argument("--work", default="build/checks/views")
+    parser.add_argument("--views", default="build/views", help="folder of the built views")
     args = parser.parse_args()
-    lib = args.lib or "build/views/%s_%s.lib" % (TOP, args.corner)
+    lib = args.lib or "%s/%s_%s.lib" % (args.views, TOP, args.corner)
     routed_corner = args.routed_corner or args.corner
     os.makedirs(args.work, exist_ok=True)
     top = os.path.join(args.work, "view_top.v")
-    write_top("build/views/%s.v" % TOP, top)
+    write_top("%s/%s.v" % (args.views, TOP), top)
     ports = [port for _, group in PORTS for port in group]
-    routed = run_side("routed", routed_corner, lib, top, ports, os.path.join(args.work, "routed_%s.log" % routed_corner))
-    model = run_side("model", args.corner, lib, top, ports, os.path.join(args.work, "model_%s.log" % args.corner))
+    routed = run_side("routed", routed_corner, lib, top, ports, os.path.join(args.work, "routed_%s.log" % routed_corner), args.views)
+    model = run_side("model", args.corner, lib, top, ports, os.path.join(args.work, "model_%s.log" % args.corner), args.views)
 
     print("compare_views: model %s against the routed block at the %s corner" % (lib, routed_corner))
     print("%-14s %-13s %-20s %9s %9s %8s" % ("interface", "port", "figure", "routed_ns", "model_ns", "diff_ns"))

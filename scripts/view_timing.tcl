@@ -6,6 +6,7 @@
 #   VIEW_LIB     the timing model (model side)
 #   VIEW_TOP     the top around the model (model side), written by compare_views.py
 #   VIEW_PORTS   the ports to report, separated by spaces
+#   VIEW_DIR     the folder of the routed netlist and its parasitics (routed side)
 # Both sides get the same constraints: ideal clocks at the clock ports, inputs launched at 0 ns and outputs
 # captured at 0 ns against their own clock, one input transition and one output load, no uncertainty.
 # Both sides propagate their clocks, through the built tree or through the model's clock tree arcs, and
@@ -35,9 +36,9 @@ if {$side eq "routed"} {
   lassign [dict get $libraries $corner] cell_library sram_library
   read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
   read_liberty $kit/sg13g2_sram/lib/$sram_library.lib
-  read_verilog build/views/$top.v
+  read_verilog $::env(VIEW_DIR)/$top.v
   link_design $top
-  read_spef build/views/${top}_$corner.spef
+  read_spef $::env(VIEW_DIR)/${top}_$corner.spef
 } elseif {$side eq "model"} {
   read_liberty $::env(VIEW_LIB)
   read_verilog $::env(VIEW_TOP)
