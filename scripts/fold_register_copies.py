@@ -7,7 +7,8 @@ this script first proves each copy a twin of its register by structure, then joi
 register's output and leaves the copy out:
 
   - the copy has the register's cell, and the same signal on every pin but its output and the scan data
-    input: the same net, or nets that lead back through buffers to the same net, or tie cells of one value;
+    input: the same net, or nets that lead back through buffers and an even count of inverters (as in a
+    clock tree) to the same net, or tie cells of one value;
   - so, with scan shift off, the copy loads the same value at the same clock edge and under the same reset as
     the register, and its loads see the register's value from the first clock edge on.
 
@@ -32,27 +33,36 @@ def escaped(name):
 
 
 def signal_sources(design):
-    """Map each net that a buffer or tie cell drives to the net or constant behind it."""
+    """Map each net that a buffer, an inverter or a tie cell drives to the net or constant behind it, and
+    whether the cell inverts."""
     sources = {}
     for name, (cell_type, pins) in design.instances.items():
         if cell_type.startswith("sg13g2_buf_") and "X" in pins and "A" in pins:
-            sources[pins["X"]] = pins["A"]
+            sources[pins["X"]] = (pins["A"], False)
+        elif cell_type.startswith("sg13g2_inv_") and "Y" in pins and "A" in pins:
+            sources[pins["Y"]] = (pins["A"], True)
         elif cell_type == "sg13g2_tiehi" and "L_HI" in pins:
-            sources[pins["L_HI"]] = "constant 1"
+            sources[pins["L_HI"]] = ("constant 1", False)
         elif cell_type == "sg13g2_tielo" and "L_LO" in pins:
-            sources[pins["L_LO"]] = "constant 0"
+            sources[pins["L_LO"]] = ("constant 0", False)
     return sources
 
 
 def source_of(net, sources):
-    """The net or constant that NET carries, through buffers and tie cells."""
+    """The net or constant that NET carries, through buffers, inverters and tie cells; a net behind an odd
+    count of inverters is given as its complement."""
     seen = set()
+    inverted = False
     while net in sources and net not in seen:
         seen.add(net)
-        net = sources[net]
+        net, inverts = sources[net]
+        inverted ^= inverts
     if net and net.startswith("const"):
-        return f"constant {net[-1]}"
-    return net
+        net = f"constant {net[-1]}"
+        if inverted:
+            return "constant 0" if net == "constant 1" else "constant 1"
+        return net
+    return f"not {net}" if inverted else net
 
 
 def main():
