@@ -55,8 +55,9 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR)/6_final.def $@ --top $(TOP)
 
 # Hand-off views, one session a corner
-# The LEF abstract and the timing models are committed under views/, where the sign-off command holds them
-# to the ones built here; VIEW_RUN names the sign-off run of the layout that they come from.
+# The LEF abstract and the timing models of release 1.4 are committed under views/release-1.4/, where the
+# sign-off command holds them to the ones built here; VIEW_RUN names the sign-off run of the layout that
+# they come from. Release 1.5's views of the ECO layout stand under views/ (make eco-views-commit).
 VIEW_RUN := r17
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
@@ -71,8 +72,8 @@ $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sum
 
 # Copy the built views that are committed
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p views/release-1.4
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/release-1.4/
 
 # Each timing model against the routed block's own timing at its corner
 check-views: views

@@ -12,13 +12,15 @@ synth = "build/synth/t2_comb_demap.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
-# Hand-off views, committed and rebuilt by make views (flow/views.tcl)
+# Hand-off views of release 1.4, committed and rebuilt by make views (flow/views.tcl)
+# Release 1.5's views from the ECO layout took their place under views/, so release 1.4's stand in their
+# own folder, unchanged, and this configuration holds them to the rebuilt base layout.
 [[rebuilt]]
-committed = "views/t2_comb_demap.lef"
+committed = "views/release-1.4/t2_comb_demap.lef"
 built = "build/views/t2_comb_demap.lef"
 
 [[rebuilt]]
-committed = "views/t2_comb_demap_*.lib"
+committed = "views/release-1.4/t2_comb_demap_*.lib"
 built = "build/views/t2_comb_demap_*.lib"
 
 # Pair buffer memories
