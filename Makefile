@@ -156,23 +156,30 @@ check-floorplan-case:
 # Clock tree, routing, ECO, GDS, hand-off views and own layout checks
 include flow/backend.mk
 
+# Release 1.5: metal-only ECO on the routed layout of release 1.4
+include eco/eco.mk
+
 # Model check of the pair buffer's ordering rules (make model, not part of ci)
 include formal/model.mk
 
-# Sign-off: the whole flow, the sign-off command and the project's own checks
-# The sign-off command leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it
-# exits 0, and the own checks below still fail this target on a miss.
+# Sign-off: the whole flow, the ECO, the sign-off command on both layouts and the project's own checks
+# Release 1.4's routed layout is built first, then release 1.5's ECO on it. The sign-off command judges each
+# with its own configuration, and the project's own checks and equivalence proof run on the ECO layout. The
+# sign-off command leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it exits
+# 0, and the own checks below still fail this target on a miss.
 four-state:
 	$(MAKE) bench-four-state TEST=reset_both
 	$(MAKE) bench-four-state TEST=reset_core
 
-signoff: gds views picture
+signoff: gds views picture eco-gds eco-views eco-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	$(MAKE) layout-checks four-state
+	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
+	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power
 
-# The kit's extra DRC rules on the built GDS, alone; they run on one core for about 1.5 hours
+# The kit's extra DRC rules on release 1.5's GDS (the ECO layout), alone; they run on one core for about
+# 1.5 hours
 drc-extra:
-	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP).extra_drc
+	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco.extra_drc
 
 .PHONY: four-state signoff drc-extra
 
