@@ -174,7 +174,7 @@ four-state:
 signoff: gds views picture eco-gds eco-views eco-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
-	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power
+	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case
 
 # The kit's extra DRC rules on release 1.5's GDS (the ECO layout), alone; they run on one core for about
 # 1.5 hours
@@ -185,7 +185,8 @@ drc-extra:
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case
+CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case \
+  eco-patch-check eco-patch-check-case
 
 model-tests:
 	python3 -m pytest model/tests -q

@@ -41,14 +41,25 @@ $(ECO)/design.json: design.json
 	sed 's|"rtl/sram_2p_512x32.sv"|"$(ECO_RTL)/sram_2p_512x32.sv"|' $< > $@
 	@grep -q '"$(ECO_RTL)/sram_2p_512x32.sv"' $@ || { echo "eco: design.json names no rtl/sram_2p_512x32.sv"; exit 1; }
 
-# The patch must still apply to the frozen wrapper, and change exactly the two pin connections
+# The patch must still apply to the frozen wrapper, and connect A_WEN to the write enable and B_REN to the
+# read enable; ECO_PATCH_CHECKED names another patch for the check's bad case.
+ECO_PATCH_CHECKED = $(ECO_PATCH)
+.PHONY: eco-patch-check-case
 eco-patch-check:
 	@mkdir -p $(ECO)/patch_check
-	patch --quiet --no-backup-if-mismatch -p1 -o - rtl/sram_2p_512x32.sv < $(ECO_PATCH) > $(ECO)/patch_check/sram_2p_512x32.sv
+	patch --quiet --no-backup-if-mismatch -p1 -o - rtl/sram_2p_512x32.sv < $(ECO_PATCH_CHECKED) > $(ECO)/patch_check/sram_2p_512x32.sv
 	@diff rtl/sram_2p_512x32.sv $(ECO)/patch_check/sram_2p_512x32.sv | grep -E '^>.*\.(A_WEN|B_REN)\(' > $(ECO)/patch_check/pins.txt || true
 	@test "$$(grep -c -E 'A_WEN\(write_enable\)|B_REN\(read_enable\)' $(ECO)/patch_check/pins.txt)" = 2 \
-	  || { cat $(ECO)/patch_check/pins.txt; echo "eco-patch-check: the patch does not connect A_WEN and B_REN to the enables"; exit 1; }
+	  || { cat $(ECO)/patch_check/pins.txt; echo "eco-patch-check: FAIL, the patch does not connect A_WEN and B_REN to the enables"; exit 1; }
 	@echo "eco-patch-check: the patch applies to rtl/sram_2p_512x32.sv and connects A_WEN and B_REN to the enables"
+
+# The check must refuse a patch that puts B_REN on the write enable
+eco-patch-check-case:
+	@echo "== eco-patch-check on eco/cases/sram_2p_512x32_wrong_enable.patch, expected to fail"
+	@if $(MAKE) --no-print-directory eco-patch-check ECO_PATCH_CHECKED=eco/cases/sram_2p_512x32_wrong_enable.patch > $(ECO)/patch_check_case.log 2>&1; then \
+	  cat $(ECO)/patch_check_case.log; echo "eco-patch-check-case: the check passed a wrong patch"; exit 1; fi
+	@grep FAIL $(ECO)/patch_check_case.log
+	@echo "eco-patch-check-case: refused as expected"
 
 # Synthesis of the patched RTL, with the release's script and settings
 eco-synth: $(ECO_SYNTH)/$(TOP).v
@@ -125,8 +136,12 @@ eco-check-fanout: $(ECO_PNR)/6_eco.odb
 eco-check-port-flops: $(ECO_PNR)/6_eco.odb
 	python3 scripts/check_port_flops.py $(ECO_PNR)/6_eco.def $(ECO_PNR)/6_eco.v
 
+# The port register and scan chain groups trace the placed netlist, before the clock tree and the hold
+# buffers: they read release 1.4's placed layout, whose cells and places the ECO keeps (the sign-off
+# command's frozen check). The other groups read the ECO layout itself.
 eco-check-floorplan: $(ECO_PNR)/6_eco.odb
-	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(ECO_PNR)/6_eco.def
+	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(ECO_PNR)/6_eco.def --only utilisation,srams,pins,layers
+	python3 scripts/check_floorplan.py --floorplan $(PNR)/floorplan.def --placed $(PNR)/placed.def --only ports,chains
 
 eco-check-utilisation: $(ECO_PNR)/6_eco.odb
 	python3 scripts/check_utilisation.py $(ECO_PNR)/6_eco.def --max $(UTILISATION_CEILING)
@@ -197,3 +212,16 @@ eco-power:
 	python3 eco/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --activity $(ECO_SIGNOFF)/activity/activity.tcl \
 	  --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro) \
 	  --before $(BUILD)/signoff/$(TOP)/report.json --after $(ECO_SIGNOFF)/report.json | tee $(ECO_CHECKS)/power.txt
+
+# The estimate must refuse runs whose measured SRAM drop is not the one that its reasoning gives: here
+# release 1.4's own run stands for the ECO's, so the measured drop is 0
+.PHONY: eco-power-case
+eco-power-case:
+	@echo "== eco-power with release 1.4's run in place of the ECO's, expected to fail"
+	@mkdir -p $(ECO_CHECKS)
+	@if python3 eco/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --activity $(ECO_SIGNOFF)/activity/activity.tcl \
+	  --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro) \
+	  --before $(BUILD)/signoff/$(TOP)/report.json --after $(BUILD)/signoff/$(TOP)/report.json > $(ECO_CHECKS)/power_case.txt 2>&1; then \
+	  cat $(ECO_CHECKS)/power_case.txt; echo "eco-power-case: the estimate passed runs that do not differ"; exit 1; fi
+	@grep FAIL $(ECO_CHECKS)/power_case.txt
+	@echo "eco-power-case: refused as expected"

@@ -157,6 +157,16 @@ def main():
         print("sram_idle_power: estimated power of the ECO layout, release 1.4's measured power less the estimated"
               " saving: %.3f mW, SRAMs %.3f mW" % (total_1 - total_saving, sram_1 - total_saving))
 
+        # The measured drop must be the one that independent pins give, or the explanation does not hold
+        measured_drop = sram_1 - sram_2
+        if abs(measured_drop - total_independent) > 0.02 * max(total_independent, 0.01):
+            sys.exit("sram_idle_power: FAIL, the measured SRAM drop of %.3f mW is not the %.3f mW that independent"
+                     " pins give" % (measured_drop, total_independent))
+        correction = total_independent - total_saving
+        print("sram_idle_power: the measured drop is within 2 %% of the one that independent pins give; the ECO's"
+              " measured power with the SRAM clock energies taken at WEN or REN equal to MEN: %.3f mW, SRAMs %.3f mW"
+              % (total_2 + correction, sram_2 + correction))
+
 
 if __name__ == "__main__":
     main()
