@@ -195,25 +195,6 @@ scan-flush-bist-case: $(CHECKS)/scan_chains.args $(PNR)/6_final.odb
 	$(call expect_failure,scan_flush_bist_case,$(SCAN_SIM_RUN) $(SCAN_MODELS) $(CHECKS)/scan_bist_bypass.v tb/scan_flush_tb.sv -f $(CHECKS)/scan_chains.args)
 	@grep -E 'BIST enables watched in [0-9]+ cycles of shift, [1-9][0-9]* with an enable not 0' $(CHECKS)/scan_flush_bist_case.log
 
-# Trial metal-only ECO on a copy of the routed design
-# The nearest spare buffer to the core's centre buffers one net; the result stays in its own folder and is
-# judged by the frozen check against the routed layout, with the base layers kept.
-ECO_TRIAL := $(PNR)/eco_trial
-.PHONY: eco-spare-trial eco-spare-trial-frozen
-
-$(STAMPS)/eco_spare_trial.sum: flow/eco_spare_trial.tcl flow/kit.tcl flow/scenes.tcl $(PNR)/6_final.odb FORCE
-	$(call write_stamp,$(PNR_VERSION))
-$(ECO_TRIAL)/6_eco.odb: $(STAMPS)/eco_spare_trial.sum
-	$(call run_stage,eco_spare_trial)
-$(ECO_TRIAL)/6_eco.gds: scripts/merge_gds.py $(ECO_TRIAL)/6_eco.odb
-	@echo "== eco trial gds"
-	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(ECO_TRIAL)/6_eco.def $@ --top $(TOP)
-
-eco-spare-trial: $(ECO_TRIAL)/6_eco.gds
-
-eco-spare-trial-frozen: eco-spare-trial
-	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_trial.toml --only frozen --out $(BUILD)/signoff_eco_trial
-
 # Measurements by hand on a layout
 # Each script's head names its inputs, given as environment variables on make's command line.
 .PHONY: cts-trial clock-power
