@@ -174,7 +174,7 @@ four-state:
 signoff: gds views picture eco-gds eco-views eco-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
-	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case
+	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack
 
 # The kit's extra DRC rules on release 1.5's GDS (the ECO layout), alone; they run on one core for about
 # 1.5 hours

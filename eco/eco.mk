@@ -225,3 +225,10 @@ eco-power-case:
 	  cat $(ECO_CHECKS)/power_case.txt; echo "eco-power-case: the estimate passed runs that do not differ"; exit 1; fi
 	@grep FAIL $(ECO_CHECKS)/power_case.txt
 	@echo "eco-power-case: refused as expected"
+
+# Slack at the SRAM enable pins and the moved pins, release 1.4's run against the ECO's, every mode and corner
+.PHONY: eco-pin-slack
+eco-pin-slack:
+	@mkdir -p $(ECO_CHECKS)
+	python3 eco/pin_slack.py --before $(BUILD)/signoff/$(TOP) --after $(ECO_SIGNOFF) \
+	  --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro) | tee $(ECO_CHECKS)/pin_slack.txt
