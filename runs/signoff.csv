@@ -23,3 +23,27 @@ t2_comb_demap,setup_slack_ns,0.708438
 t2_comb_demap,synth_cells,61928
 t2_comb_demap,timed_endpoints,27294
 t2_comb_demap,wire_length_um,3.41712e+06
+t2_comb_demap-eco,bench_comb_latency_max,11
+t2_comb_demap-eco,bench_comb_latency_min,11
+t2_comb_demap-eco,bench_comb_mcell_s,119.785
+t2_comb_demap-eco,bench_demap_last_latency,15
+t2_comb_demap-eco,bench_demap_latency_max,14
+t2_comb_demap-eco,bench_demap_latency_min,14
+t2_comb_demap-eco,bench_demap_msym_s,119.892
+t2_comb_demap-eco,bench_mbist_cycles_max,22532
+t2_comb_demap-eco,bench_mbist_cycles_min,22532
+t2_comb_demap-eco,cell_area_um2,1.00231e+06
+t2_comb_demap-eco,comb_latency_spread,0
+t2_comb_demap-eco,core_area_um2,2.99224e+06
+t2_comb_demap-eco,demap_latency_spread,0
+t2_comb_demap-eco,die_area_um2,3.05298e+06
+t2_comb_demap-eco,excepted_endpoints,612
+t2_comb_demap-eco,exceptions,14
+t2_comb_demap-eco,hold_slack_ns,0.079681
+t2_comb_demap-eco,max_delays_ns,8.333
+t2_comb_demap-eco,period_ns,8.333
+t2_comb_demap-eco,power_mw,98.5711
+t2_comb_demap-eco,setup_slack_ns,0.650019
+t2_comb_demap-eco,synth_cells,61941
+t2_comb_demap-eco,timed_endpoints,27314
+t2_comb_demap-eco,wire_length_um,3.41709e+06
