@@ -171,7 +171,7 @@ four-state:
 	$(MAKE) bench-four-state TEST=reset_both
 	$(MAKE) bench-four-state TEST=reset_core
 
-signoff: gds views picture eco-gds eco-views eco-picture
+signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
 	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack

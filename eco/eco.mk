@@ -56,6 +56,7 @@ eco-patch-check:
 # The check must refuse a patch that puts B_REN on the write enable
 eco-patch-check-case:
 	@echo "== eco-patch-check on eco/cases/sram_2p_512x32_wrong_enable.patch, expected to fail"
+	@mkdir -p $(ECO)
 	@if $(MAKE) --no-print-directory eco-patch-check ECO_PATCH_CHECKED=eco/cases/sram_2p_512x32_wrong_enable.patch > $(ECO)/patch_check_case.log 2>&1; then \
 	  cat $(ECO)/patch_check_case.log; echo "eco-patch-check-case: the check passed a wrong patch"; exit 1; fi
 	@grep FAIL $(ECO)/patch_check_case.log
