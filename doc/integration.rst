@@ -5,16 +5,31 @@ Integration notes
 This page is for you if you place t2_comb_demap in a chip. It lists the views that the block hands off,
 how to connect its supplies, clocks, resets, ring and scan, and the limits that the block relies on the
 rest of the chip to keep. The port-level behaviour is in the interface description. Every figure below
-comes from the release run r17, whose record is "r17: release 1.4 sign-off" under ``runs/``, unless
-another run is named.
+comes from the release run r18, whose record is "r18: release 1.5 sign-off, metal-only ECO of the SRAM
+enables" under ``runs/``, unless another run is named.
+
+What changed in release 1.5
+===========================
+
+Release 1.5 is release 1.4's routed layout with one metal-only change: each SRAM's functional ``A_WEN``
+follows its write enable and ``B_REN`` its read enable, where release 1.4 tied both to 1. For you:
+
+* No port, pin, outline, supply strap or timing arc changed. The LEF abstract differs from release 1.4's
+  only in obstruction shapes over the 21 rerouted wires; the timing models have the same arcs, within
+  1 ps of the routed block at every port timed. Replace release 1.4's views with these; nothing else in
+  your integration changes.
+* The SRAMs draw less power when idle: about 0.25 mW less on the workload (section Supplies and power).
+* The base layers (every cell, its place and the fill) are release 1.4's, so a chip that has release 1.4's
+  base layers can take release 1.5 by its metal layers alone.
 
 Views
 =====
 
-``make gds views`` builds every view from the committed sources under ``build/``. The LEF abstract and
-the two timing models are also committed under ``views/``; each starts with a line that names the script
-and the run that wrote it, and the sign-off command holds the committed copies to the rebuilt ones. The
-GDS, the netlists and the parasitics are not committed.
+``make eco-gds eco-views`` builds every view of release 1.5 from the committed sources under ``build/``
+(release 1.4's layout first, then the ECO on it). The LEF abstract and the two timing models are also
+committed under ``views/``; each starts with a line that names the script and the run that wrote it, and
+the sign-off command holds the committed copies to the rebuilt ones. Release 1.4's views stand under
+``views/release-1.4``. The GDS, the netlists and the parasitics are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +37,17 @@ GDS, the netlists and the parasitics are not committed.
 
    * - File
      - Content
-   * - ``build/pnr/6_final.gds``
+   * - ``build/eco/pnr/6_eco.gds``
      - Layout with the kit's cells and SRAMs merged in.
    * - ``views/t2_comb_demap.lef``
      - Abstract: outline 2462.40 um by 1239.84 um, pins, supply straps and obstructions.
-   * - ``build/views/t2_comb_demap.v``
+   * - ``build/eco/views/t2_comb_demap.v``
      - Routed netlist with scan stitched.
    * - ``views/t2_comb_demap_slow.lib``, ``views/t2_comb_demap_fast.lib``
      - Timing models at 1.08 V 125 C and 1.32 V -40 C, each written in a session with that corner alone.
-   * - ``build/views/t2_comb_demap_{slow,typ,fast}.spef``
+   * - ``build/eco/views/t2_comb_demap_{slow,typ,fast}.spef``
      - Parasitics of the routed block, one file a corner.
-   * - ``build/views/t2_comb_demap_func.sdc``, ``build/views/t2_comb_demap_shift.sdc``
+   * - ``build/eco/views/t2_comb_demap_func.sdc``, ``build/eco/views/t2_comb_demap_shift.sdc``
      - Constraints of the two modes as the block was closed.
    * - ``model/`` (package ``t2model``)
      - The bit-exact Python model; the README says how to install it and run it on a vector file.
@@ -54,11 +69,11 @@ leave the constraint arcs unchanged.
 ``make check-views`` times a few ports of each interface both ways, the routed block with its
 parasitics and a top with one instance of the model, under the same constraints (ideal clocks at the
 clock ports, propagated; inputs launched and outputs captured at 0 ns; a transition of 0.174 ns; 10 fF on
-each output; 5 % derates). In run r17 every figure of the models lies within 1 ps of the routed block's
-at both corners, at every port timed, the ring and memory test ports among them (release 1.3's models were
-up to 35 ps higher than its routed block at ``ring_upd``'s hold; the pin's buffer now stays through the
-repairs). ``make check-views`` writes the tables to ``build/checks/views``. ``make check-views-case``
-shows the comparison failing when the fast model is handed over for the slow corner.
+each output; 5 % derates). In run r18 every figure of the models lies within 1 ps of the routed block's
+at both corners, at every port timed, the ring and memory test ports among them (``make eco-check-views``
+on the ECO layout; ``make check-views`` on release 1.4's). The tables are written to
+``build/eco/checks/views``. ``make check-views-case`` shows the comparison failing when the fast model is
+handed over for the slow corner.
 
 Outline and pins
 ================
@@ -102,12 +117,16 @@ pitch) down to the Metal1 rails, and Metal5 straps over each SRAM to its Metal4 
 TopMetal2 over the block carry only its own straps.
 
 TopMetal2 lines wider than 5 um must keep 5 um from their neighbours over any run of more than 50 um. The
-block's own straps keep 42 um (``make check-tm2-spacing`` in run r17: 24 shapes, all wider than 5 um, none
+block's own straps keep 42 um (``make eco-check-tm2-spacing`` in run r18: 24 shapes, all wider than 5 um, none
 closer than 5 um), and your straps next to the block's must keep the 5 um too.
 
-On the workload the block draws 109.5 mW at 1.2 V and 25 C. Of this, the registers take 41.4 mW, the
-combinational logic 31.2 mW, the five SRAMs 26.0 mW and the clock network 10.8 mW; the memory test's
-controller, idle, draws 0.05 mW. A memory test draws more while it runs: every SRAM is written or read in
+On the workload the block draws an estimated 109.2 mW at 1.2 V and 25 C (release 1.4: 109.5 mW). Of
+this, the registers take 41.4 mW, the combinational logic 31.2 mW, the five SRAMs an estimated 25.7 mW and
+the clock network 10.8 mW; the memory test's controller, idle, draws 0.05 mW. The SRAMs' figure is release
+1.4's measured 26.0 mW less 0.25 mW of idle-edge energy that release 1.5 saves, both from the SRAM's
+Liberty. The sign-off command's own analysis gives 98.6 mW for release 1.5: it takes each SRAM's MEN and
+WEN (or REN) as independent signals, though they are now one net, and so leaves out part of every access's
+energy. Budget your supply with the estimate. A memory test draws more while it runs: every SRAM is written or read in
 every cycle, which the workload figure does not include. Its static IR drop is 0.78 mV, 0.065 % of the
 supply, measured with ideal supplies at its TopMetal2 pins. The 3 % of the specification is shared between
 the block and your grid: the block uses 0.07 points of it and leaves the rest to the chip's grid and
@@ -117,7 +136,7 @@ Clocks and resets
 =================
 
 ``clk`` (120 MHz) and ``ring_clk`` (20 MHz) enter at the north edge and are asynchronous to each other.
-At the registers (``make check-clocks`` in run r17):
+At the registers (``make eco-check-clocks`` in run r18; the clock tree is release 1.4's):
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +198,7 @@ Scan
 ====
 
 The block has full scan with mux-D flops in eight chains: chains 0 to 6 on ``clk`` with 846 or 847 flops
-each, and chain 7 on ``ring_clk`` with 163 flops (``make scan-flush`` in run r17 shifts a pattern
+each, and chain 7 on ``ring_clk`` with 163 flops (``make eco-scan-flush`` in run r18 shifts a pattern
 through each chain of the final netlist and reads it back). ``scan_in[i]`` and ``scan_out[i]`` are the
 ends of chain i. In scan shift, hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at 25 MHz or
 slower: the shift mode is closed at 40 ns, with a setup slack of 6.642 ns and a hold slack of 0.080 ns at
@@ -191,7 +210,8 @@ Memory test
 
 The block tests its five SRAMs itself, at speed on ``clk``, with the controller of the specification,
 section Memory test. It writes through each macro's port A and reads through port B, using the macros'
-own BIST ports, so the functional SRAM paths are those of release 1.2.
+own BIST ports, so the functional SRAM paths are those of release 1.2, but for release 1.5's ``A_WEN``
+and ``B_REN``, which follow the port enables.
 
 How to run it, in the functional mode (``scan_en`` = 0, ``test_mode`` = 0) with ``clk`` at up to 120 MHz:
 
@@ -251,7 +271,7 @@ What the block does not provide
   over the rest of the die, keeping clear of the block's shapes.
 * A memory test with retention or diagnosis. The test has no pause, so it finds no retention fault, and it
   reports pass or fail for each SRAM, not the failing address or bit (section Memory test).
-* The kit's extra DRC rules ran once on the release layout, in a run of their own, and found no marker
-  (run record r17).
+* The kit's extra DRC rules ran once on the release layout, in a run of their own: 862 rules, no marker
+  (run record r18).
 
 The README lists these with their figures and reasons.

@@ -10,9 +10,13 @@ measured count by unit in section Sizes and margins. Release 1.2 takes the LLRs 
 column costs in place of the nine lanes. Release 1.3 adds a memory built-in self-test of the five SRAMs and
 spare cells for metal-only fixes, and keeps the ports, register ring, latencies, throughput and LLRs of
 release 1.2. Release 1.4 keeps release 1.3's RTL and brings the core back to 53 % utilization inside the
-reserved outline, by synthesizing for the least area that meets the clock (section Floorplan).
+reserved outline, by synthesizing for the least area that meets the clock (section Floorplan). Release 1.5
+is a metal-only change of release 1.4's routed layout that drives the SRAMs' functional A_WEN and B_REN from
+the port enables; its description, "Release 1.5: metal-only ECO of the SRAM enables", amends this
+specification where the change reaches it.
 
-The RTL of releases 1.4 and 1.3 is frozen at commit f5b75a4, as those of releases 1.2, 1.1 and 1.0 were at
+The RTL of releases 1.4 and 1.3 is frozen at commit f5b75a4, and release 1.5's RTL is that frozen RTL with
+the wrapper patch of its description, as those of releases 1.2, 1.1 and 1.0 were at
 commits c6883c7, 9ac2063 and 7d150ee. A later change of the RTL cites the report, review case or failing test that asks for
 it.
 
@@ -1447,8 +1451,11 @@ A metal-only fix connects spare cells with new wires and leaves every cell, its 
 are. Each input that a fix uses is taken off its tie net. The fix is a script on the routed database, which
 reconnects the pins between ``global_route -start_incremental`` and ``global_route -end_incremental``,
 removes the wires of each touched net with ``odb::dbWire_destroy``, and routes them again with
-``detailed_route``. ``make eco-spare-trial`` does this on a copy of the routed layout, and the sign-off
-command's frozen check, keeping the base layers, judges the result (run record r15).
+``detailed_route``. A trial with one spare buffer on a copy of release 1.3's routed layout passed the
+sign-off command's frozen check with the base layers kept (run record r15); the trial's script and
+configuration were retired in release 1.5, whose metal-only change of the SRAM enables follows the same
+procedure without a spare cell and is judged by a full sign-off run (the description "Release 1.5:
+metal-only ECO of the SRAM enables").
 
 Clocking
 ========

@@ -181,3 +181,15 @@ report lines, the diagnosis and what followed.
      - 0 (61 tracks over the derated capacity on 55 edges, none short of tracks)
      - 0
      - 1,002,305
+   * - `r18 <r18_release.rst>`_
+     - release 1.5, metal-only ECO of the SRAM enables on release 1.4's routed layout (RTL frozen at f5b75a4
+       with the wrapper patch); views and record committed (bf3af78)
+     - ECO stage, GDS and views, whole sign-off run of the ECO configuration with the record and with the
+       release bars, release 1.4's configuration on its layout, own checks and equivalence proof of the ECO
+       layout, the kit's extra DRC rules in a run of their own, reproduced from a fresh clone
+     - +0.650
+     - 0
+     - +0.080
+     - 0 (global routing not run again; 21 nets routed again in detail)
+     - 0
+     - 1,002,305
