@@ -354,8 +354,9 @@ release 1.4's final DEF, netlist and database, the ECO's DEF, netlist and databa
 byte-identical to this run's; both GDS files differ in 253 records, all of them date records of the
 library and its cells.
 
-Continuous integration (``.ci/run`` on a clean clone): see the README, which names the run on the release
-commit.
+Continuous integration (``.ci/run`` on a clean clone of the release commit babe38a, with an empty home
+folder and only the tools' paths in the environment): every step passed in 761 s (12.7 minutes; release
+1.4's took 14.0), the patch check and its bad case among them.
 
 What was not run
 ================
