@@ -61,7 +61,9 @@ set clock_gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgc
 if {[llength $clock_gates] > 0} { set_dont_touch $clock_gates }
 
 # Constrain for the functional mode
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# The speed grade passes its own constraints in SYNTH_SDC; the 120 MHz grade's are the default.
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff $sdc
 
 # Build and write, for the least area that meets the clock
 # The outline reserved for the block leaves room for 840,425 um2 of synthesized cells at 53 % utilisation
@@ -69,7 +71,8 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # and release 1.3's layout with 0.50 ns, so most paths had time that the mapping did not turn into area. The
 # highest effort tries more ways to build each sum and product and keeps the smallest build that meets the
 # clock: 828,377 um2 of cells against 848,455 (run r17), nearly all of it in the logic between registers.
-synthesize -effort max -goal area
+# The speed grade may pass another goal in SYNTH_GOAL; area is the default.
+synthesize -effort max -goal [expr {[info exists ::env(SYNTH_GOAL)] ? $::env(SYNTH_GOAL) : "area"}]
 write_netlist $out/$top.v
 write_register_record $out/$top.registers.tsv
 report_cell_usage -flat > $out/$top.cells.txt
