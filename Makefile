@@ -9,12 +9,37 @@ include tools/equiv.mk
 -include tb/bench.mk
 
 TOP := t2_comb_demap
+
+# Speed grade
+# The default, 120, builds releases 1.4 and 1.5 in build/. GRADE=135 builds the 135 MHz speed grade with the
+# same rules in build/g135, from release 1.5's patched RTL, with the grade's constraints and the settings of
+# grade135/ (grade135/grade.mk). make passes the grade to the stage scripts, whose flow/grade.tcl picks the
+# folder, the constraints and the settings.
+GRADE := 120
 BUILD := build
+FUNC_SDC := constraints/func.sdc
+FLOW_KIT := flow/kit.tcl flow/grade.tcl
+include grade135/grade.mk
+ifeq ($(GRADE),135)
+BUILD := build/g135
+FUNC_SDC := constraints/func_135.sdc constraints/func.sdc
+FLOW_KIT += grade135/settings.tcl grade135/pins.tcl views/t2_comb_demap.lef
+export FLOW_GRADE := 135
+export SYNTH_SDC := constraints/func_135.sdc
+export SYNTH_GOAL := $(GRADE_SYNTH_GOAL)
+else ifneq ($(GRADE),120)
+$(error GRADE is $(GRADE), neither 120 nor 135)
+endif
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
+ifeq ($(GRADE),135)
+# The grade's function is release 1.5's: the frozen RTL with the ECO's patch, applied to a copy (make eco-rtl)
+RTL_LIST := $(BUILD)/eco/files.f
+RTL_FILES += $(BUILD)/eco/rtl/sram_2p_512x32.sv
+endif
 
 .PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case check-floorplan-utilisation-case equiv equiv-x-case equiv-fold-case equiv-case FORCE
 FORCE:
@@ -40,8 +65,8 @@ endef
 # Synthesis
 synth: $(SYNTH)/$(TOP).v
 
-$(STAMPS)/synth.sum: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) constraints/func.sdc FORCE
-	$(call write_stamp,$(SYNTH_VERSION))
+$(STAMPS)/synth.sum: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) FORCE
+	$(call write_stamp,$(SYNTH_VERSION) $(SYNTH_GOAL))
 
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
 	@echo "== synth"
@@ -53,17 +78,17 @@ $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sum
 floorplan: $(PNR)/floorplan.odb
 pdn: $(PNR)/pdn.odb
 
-$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/pins.tcl flow/ports.tcl flow/kit.tcl constraints/func.sdc $(SYNTH)/$(TOP).v FORCE
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/pins.tcl flow/ports.tcl $(FLOW_KIT) $(FUNC_SDC) $(SYNTH)/$(TOP).v FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(call run_stage,floorplan)
 
-$(STAMPS)/scan_swap.sum: flow/scan_swap.tcl flow/kit.tcl $(PNR)/floorplan.odb FORCE
+$(STAMPS)/scan_swap.sum: flow/scan_swap.tcl $(FLOW_KIT) $(PNR)/floorplan.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/scan_swap.odb: $(STAMPS)/scan_swap.sum
 	$(call run_stage,scan_swap)
 
-$(STAMPS)/pdn.sum: flow/pdn.tcl flow/kit.tcl $(PNR)/scan_swap.odb FORCE
+$(STAMPS)/pdn.sum: flow/pdn.tcl $(FLOW_KIT) $(PNR)/scan_swap.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/pdn.odb: $(STAMPS)/pdn.sum
 	$(call run_stage,pdn)
@@ -71,29 +96,29 @@ $(PNR)/pdn.odb: $(STAMPS)/pdn.sum
 # Placement and scan stitching
 place: $(PNR)/placed.odb $(PNR)/placed.png
 
-$(STAMPS)/place_global.sum: flow/place_global.tcl flow/pins.tcl flow/ports.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc $(PNR)/pdn.odb FORCE
+$(STAMPS)/place_global.sum: flow/place_global.tcl flow/pins.tcl flow/ports.tcl $(FLOW_KIT) flow/checks.tcl $(FUNC_SDC) $(PNR)/pdn.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/place_global.odb: $(STAMPS)/place_global.sum
 	$(call run_stage,place_global)
 
 # Copies of registers over the fanout limit, placed among their loads
-$(STAMPS)/register_copies.sum: flow/register_copies.tcl flow/kit.tcl $(PNR)/place_global.odb FORCE
+$(STAMPS)/register_copies.sum: flow/register_copies.tcl $(FLOW_KIT) $(PNR)/place_global.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/register_copies.odb: $(STAMPS)/register_copies.sum
 	$(call run_stage,register_copies)
 
-$(STAMPS)/scan_stitch.sum: flow/scan_stitch.tcl flow/kit.tcl $(PNR)/register_copies.odb FORCE
+$(STAMPS)/scan_stitch.sum: flow/scan_stitch.tcl $(FLOW_KIT) $(PNR)/register_copies.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/scan_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call run_stage,scan_stitch)
 
 # Spare cells for metal-only fixes, placed once the chains are stitched so that no spare register joins one
-$(STAMPS)/spares.sum: flow/spares.tcl flow/kit.tcl $(PNR)/scan_stitch.odb FORCE
+$(STAMPS)/spares.sum: flow/spares.tcl $(FLOW_KIT) $(PNR)/scan_stitch.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/spares.odb: $(STAMPS)/spares.sum
 	$(call run_stage,spares)
 
-$(STAMPS)/place_detail.sum: flow/place_detail.tcl flow/trees.tcl flow/kit.tcl flow/checks.tcl constraints/func.sdc $(PNR)/spares.odb FORCE
+$(STAMPS)/place_detail.sum: flow/place_detail.tcl flow/trees.tcl $(FLOW_KIT) flow/checks.tcl $(FUNC_SDC) $(PNR)/spares.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/placed.odb: $(STAMPS)/place_detail.sum
 	$(call run_stage,place_detail)

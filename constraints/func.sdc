@@ -1,7 +1,9 @@
 # Functional mode constraints
 
 # Clocks
-set core_period 8.333
+# The core clock runs at 120 MHz. The 135 MHz speed grade's constraints set grade_core_period and then read
+# this file, so that both grades share every other constraint.
+set core_period [expr {[info exists grade_core_period] ? $grade_core_period : 8.333}]
 set ring_period 50.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -18,7 +18,7 @@ MODES := func shift
 # Clock tree
 cts: $(PNR)/4_cts.odb
 
-$(STAMPS)/cts.sum: flow/cts.tcl flow/trees.tcl flow/kit.tcl flow/scenes.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/placed.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/trees.tcl $(FLOW_KIT) flow/scenes.tcl $(FUNC_SDC) constraints/shift.sdc $(PNR)/placed.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/4_cts.odb: $(STAMPS)/cts.sum
 	$(call run_stage,cts)
@@ -27,12 +27,12 @@ $(PNR)/4_cts.odb: $(STAMPS)/cts.sum
 grt: $(PNR)/5_1_grt.odb
 route: $(PNR)/5_route.odb
 
-$(STAMPS)/global_route.sum: flow/global_route.tcl flow/kit.tcl flow/scenes.tcl flow/ports.tcl $(PNR)/4_cts.odb FORCE
+$(STAMPS)/global_route.sum: flow/global_route.tcl $(FLOW_KIT) flow/scenes.tcl flow/ports.tcl $(PNR)/4_cts.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/5_1_grt.odb: $(STAMPS)/global_route.sum
 	$(call run_stage,global_route)
 
-$(STAMPS)/route.sum: flow/route.tcl flow/kit.tcl flow/scenes.tcl $(PNR)/5_1_grt.odb FORCE
+$(STAMPS)/route.sum: flow/route.tcl $(FLOW_KIT) flow/scenes.tcl $(PNR)/5_1_grt.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/5_route.odb: $(STAMPS)/route.sum
 	$(call run_stage,route)
@@ -40,7 +40,7 @@ $(PNR)/5_route.odb: $(STAMPS)/route.sum
 # Scripted changes on the routed design
 eco: $(PNR)/6_final.odb
 
-$(STAMPS)/eco.sum: flow/eco.tcl flow/kit.tcl flow/scenes.tcl flow/ports.tcl $(wildcard eco/fixes.tcl) $(PNR)/5_route.odb FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl $(FLOW_KIT) flow/scenes.tcl flow/ports.tcl $(wildcard eco/fixes.tcl) $(PNR)/5_route.odb FORCE
 	$(call write_stamp,$(PNR_VERSION))
 $(PNR)/6_final.odb: $(STAMPS)/eco.sum
 	$(call run_stage,eco)
@@ -55,35 +55,44 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR)/6_final.def $@ --top $(TOP)
 
 # Hand-off views, one session a corner
-# The LEF abstract and the timing models of release 1.4 are committed under views/release-1.4/, where the
-# sign-off command holds them to the ones built here; VIEW_RUN names the sign-off run of the layout that
-# they come from. Release 1.5's views of the ECO layout stand under views/ (make eco-views-commit).
+# The LEF abstract and the timing models of release 1.4 are committed under views/release-1.4/, and those of
+# the 135 MHz grade under views/grade-135/, where the sign-off command holds them to the ones built here;
+# VIEW_RUN names the sign-off run of the layout that they come from. Release 1.5's views of the ECO layout
+# stand under views/ (make eco-views-commit).
+ifeq ($(GRADE),135)
+VIEW_RUN := $(GRADE_VIEW_RUN)
+VIEW_TARGET := make GRADE=135 views
+VIEWS_COMMITTED := views/grade-135
+else
 VIEW_RUN := r17
+VIEW_TARGET := make views
+VIEWS_COMMITTED := views/release-1.4
+endif
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
 
-$(STAMPS)/views.sum: flow/views.tcl constraints/func.sdc constraints/shift.sdc $(PNR)/6_final.odb FORCE
+$(STAMPS)/views.sum: flow/views.tcl flow/grade.tcl $(FUNC_SDC) constraints/shift.sdc $(PNR)/6_final.odb FORCE
 	$(call write_stamp,$(PNR_VERSION) $(VIEW_RUN))
 $(VIEWS)/$(TOP)_%.spef: $(STAMPS)/views.sum
 	@echo "== views $*"
 	@mkdir -p $(VIEWS)
-	@VIEW_CORNER=$* VIEW_RUN=$(VIEW_RUN) $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -30 $(VIEWS)/views_$*.log; echo "views: failed, see $(VIEWS)/views_$*.log"; exit 1; }
+	@VIEW_CORNER=$* VIEW_RUN=$(VIEW_RUN) VIEW_TARGET="$(VIEW_TARGET)" $(PNR_RUN) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail -30 $(VIEWS)/views_$*.log; echo "views: failed, see $(VIEWS)/views_$*.log"; exit 1; }
 	@grep -E "^views:" $(VIEWS)/views_$*.log
 
 # Copy the built views that are committed
 views-commit: views
-	@mkdir -p views/release-1.4
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/release-1.4/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMITTED)/
 
 # Each timing model against the routed block's own timing at its corner
 check-views: views
 	@mkdir -p $(CHECKS)/views
-	python3 scripts/compare_views.py --corner slow | tee $(CHECKS)/views/slow.txt
-	python3 scripts/compare_views.py --corner fast | tee $(CHECKS)/views/fast.txt
+	python3 scripts/compare_views.py --corner slow --views $(VIEWS) --work $(CHECKS)/views | tee $(CHECKS)/views/slow.txt
+	python3 scripts/compare_views.py --corner fast --views $(VIEWS) --work $(CHECKS)/views | tee $(CHECKS)/views/fast.txt
 
 # The comparison must refuse a fast model handed over for the slow corner
 check-views-case: views
-	$(call expect_failure,views_case,python3 scripts/compare_views.py --corner fast --routed-corner slow --work $(CHECKS)/views_case)
+	$(call expect_failure,views_case,python3 scripts/compare_views.py --corner fast --routed-corner slow --views $(VIEWS) --work $(CHECKS)/views_case)
 
 # Layout picture
 picture: $(PNR)/final.png
@@ -140,7 +149,7 @@ check-tm2-spacing: $(PNR)/6_final.gds
 
 check-clocks: views
 	@status=0; for mode in $(MODES); do for corner in $(CORNERS); do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(STA_RUN) scripts/clock_report.tcl | grep -v -e '^OpenSTA' -e '^License' -e '^This' -e '^under' -e '^$$' || status=1; \
+	  CLOCK_VIEWS=$(VIEWS) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(STA_RUN) scripts/clock_report.tcl | grep -v -e '^OpenSTA' -e '^License' -e '^This' -e '^under' -e '^$$' || status=1; \
 	done; done; exit $$status
 
 # Scan flush: the stitched netlist gives each chain's length, the final netlist is shifted

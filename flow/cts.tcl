@@ -1,7 +1,8 @@
 # Clock tree synthesis
 
 # Load the placed design
-read_db build/pnr/placed.odb
+source flow/grade.tcl
+read_db $pnr/placed.odb
 source flow/kit.tcl
 source flow/scenes.tcl
 set block [ord::get_db_block]
@@ -101,8 +102,16 @@ foreach net [$block getNets] {
 
 # Hang each SRAM on the nearest tree net that is early enough
 # The SRAM's own buffer and its wire must leave it clocking no later than its earliest capture flop; 0.25 ns
-# is kept for them at the slow corner.
+# is kept for them at the slow corner. A speed grade may ask for a lead of the SRAM's clock over its earliest
+# capture flop, the least at both corners and the aim at the slow corner, which gives the read data that
+# much more of the period and takes it from the SRAM's inputs: the nearest tree nets that give the least
+# lead are timed, and the one nearest the aim stays.
 set sram_margin 0.25
+set sram_lead [grade_setting sram_clock_lead {}]
+if {$sram_lead ne ""} {
+  lassign $sram_lead least_lead aimed_lead
+  set sram_margin [expr {$sram_margin + $least_lead}]
+}
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]] {
 
@@ -158,8 +167,17 @@ foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getNa
     set lateness [tcl::mathfunc::max {*}[lmap scene {func_slow func_fast} {
       expr {[tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival $scene $sram/[[$iterm getMTerm] getName]}]]
         - [tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival $scene $flop/CLK}]]}}]]
-    if {$best eq "" || $lateness < [lindex $best 3]} { set best [list $net $reach $arrival $lateness] }
-    if {$lateness <= 0} break
+    if {$sram_lead eq ""} {
+      if {$best eq "" || $lateness < [lindex $best 3]} { set best [list $net $reach $arrival $lateness] }
+      if {$lateness <= 0} break
+    } else {
+      # A try that gives the least lead at both corners ranks by its distance from the aim at the slow
+      # corner; one that does not ranks behind, by its lateness.
+      set slow_lead [expr {[tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival func_slow $flop/CLK}]]
+        - [tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival func_slow $sram/[[$iterm getMTerm] getName]}]]}]
+      set rank [expr {$lateness <= -$least_lead ? abs($slow_lead - $aimed_lead) : 1000.0 + $lateness}]
+      if {$best eq "" || $rank < [lindex $best 4]} { set best [list $net $reach $arrival $lateness $rank] }
+    }
     [$leaf_buffer findITerm A] disconnect
   }
   lassign $best net reach arrival lateness
@@ -231,7 +249,7 @@ set_dont_touch [get_cells clk_sram_*]
 
 # Time against the built tree
 set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
+read_sdc -mode func $func_sdc
 read_sdc -mode shift constraints/shift.sdc
 estimate_parasitics -placement
 report_stage_slack cts
@@ -270,6 +288,6 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max
 
 # Save
-write_db build/pnr/4_cts.odb
-write_def build/pnr/4_cts.def
-write_verilog build/pnr/4_cts.v
+write_db $pnr/4_cts.odb
+write_def $pnr/4_cts.def
+write_verilog $pnr/4_cts.v

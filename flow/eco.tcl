@@ -1,7 +1,8 @@
 # Engineering change orders on the routed design
 
 # Load the routed design
-read_db build/pnr/5_route.odb
+source flow/grade.tcl
+read_db $pnr/5_route.odb
 set ::clock_tree_built 1
 source flow/kit.tcl
 source flow/scenes.tcl
@@ -48,18 +49,18 @@ if {[file exists $fixes_file]} {
   # Route the changed nets and fill again
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  detailed_route -output_drc build/pnr/reports/6_final_drc.rpt -bottom_routing_layer Metal2 \
+  detailed_route -output_drc $pnr/reports/6_final_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer Metal5 -verbose 1
-  puts "eco: [check_antennas -report_file build/pnr/reports/6_final_antennas.rpt] antenna violations"
+  puts "eco: [check_antennas -report_file $pnr/reports/6_final_antennas.rpt] antenna violations"
 } else {
   puts "eco: no $fixes_file, the routed design passes unchanged"
 }
 
 # Save
 # The database is written before extraction, which drops the router's patches.
-write_db build/pnr/6_final.odb
-write_def build/pnr/6_final.def
-write_verilog build/pnr/6_final.v
+write_db $pnr/6_final.odb
+write_def $pnr/6_final.def
+write_verilog $pnr/6_final.v
 
 # Report
 extract_parasitics -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -8,9 +8,9 @@ read_lef $platform_lef/sg13g2_tech.lef
 read_lef $platform_lef/sg13g2_stdcell.lef
 read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 source flow/kit.tcl
-read_verilog build/synth/$top.v
+read_verilog $synth_dir/$top.v
 link_design $top
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # Sum the area of cells and macros
 set block [ord::get_db_block]
@@ -41,6 +41,8 @@ set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set core_width [expr {max($least_width, sqrt(2.0 * $core_area))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# A speed grade keeps the core, and so the die, of the release that it stands in for
+lassign [grade_setting core_size [list $core_width $core_height]] core_width core_height
 
 # Leave a margin for the pins
 set margin_x [expr {20 * $site_width}]
@@ -114,7 +116,7 @@ set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Place the pins by interface
-source flow/pins.tcl
+source [grade_setting pin_script flow/pins.tcl]
 
 # Save the floorplan
 write_db $pnr/floorplan.odb

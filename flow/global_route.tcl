@@ -1,12 +1,13 @@
 # Global routing
 
 # Load the clock tree database
-read_db build/pnr/4_cts.odb
+source flow/grade.tcl
+read_db $pnr/4_cts.odb
 set ::clock_tree_built 1
 source flow/kit.tcl
 source flow/scenes.tcl
 source flow/ports.tcl
-file mkdir build/pnr/reports
+file mkdir $pnr/reports
 
 # Keep signals on Metal2 to Metal5
 # Metal1 carries the rails and cell pins, and the layers above Metal5 belong to the power grid.
@@ -21,7 +22,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # Route
 # Overflow that the router cannot remove stops the stage.
-global_route -congestion_report_file build/pnr/reports/5_1_congestion.rpt -verbose
+global_route -congestion_report_file $pnr/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_slack global_route
 
@@ -47,7 +48,7 @@ global_route -end_incremental
 # Repair antennas with diodes
 repair_antennas sg13g2_antennanp -ratio_margin 10
 check_placement
-puts "global_route: [check_antennas -report_file build/pnr/reports/5_1_antennas.rpt] antenna violations left"
+puts "global_route: [check_antennas -report_file $pnr/reports/5_1_antennas.rpt] antenna violations left"
 
 # Report
 estimate_parasitics -global_routing
@@ -58,6 +59,6 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -scene func_slow
 
 # Save
-write_guides build/pnr/5_1_grt.guide
-write_db build/pnr/5_1_grt.odb
-write_def build/pnr/5_1_grt.def
+write_guides $pnr/5_1_grt.guide
+write_db $pnr/5_1_grt.odb
+write_def $pnr/5_1_grt.def

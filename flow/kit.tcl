@@ -5,7 +5,7 @@ set top t2_comb_demap
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set pnr build/pnr
+source flow/grade.tcl
 file mkdir $pnr
 
 # Read the slow corner

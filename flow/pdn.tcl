@@ -1,7 +1,8 @@
 # Power grid
 
 # Read the scan netlist on the floorplan
-read_db build/pnr/scan_swap.odb
+source flow/grade.tcl
+read_db $pnr/scan_swap.odb
 source flow/kit.tcl
 
 # Join the supply pins of cells and SRAMs

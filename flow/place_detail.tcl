@@ -1,9 +1,10 @@
 # Detailed placement and timing repair
 
 # Read the stitched placement with its spare cells
-read_db build/pnr/spares.odb
+source flow/grade.tcl
+read_db $pnr/spares.odb
 source flow/kit.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set reports $pnr/reports
 file mkdir $reports
 

@@ -1,9 +1,10 @@
 # Global placement
 
 # Read the grid
-read_db build/pnr/pdn.odb
+source flow/grade.tcl
+read_db $pnr/pdn.odb
 source flow/kit.tcl
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/ports.tcl
@@ -61,7 +62,7 @@ foreach {strip patterns x0 y0 x1 y1} $strips {
 global_placement -timing_driven -density $density
 
 # Move the pins to face their cells
-source flow/pins.tcl
+source [grade_setting pin_script flow/pins.tcl]
 
 # Set each port register beside its pin, and place the rest again around them
 # A register must stand within 50 um of its pin, and several copies of one input share a pin, so the

@@ -1,7 +1,8 @@
 # Register copies for the fanout limit
 
 # Read the global placement
-read_db build/pnr/place_global.odb
+source flow/grade.tcl
+read_db $pnr/place_global.odb
 source flow/kit.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,7 +1,8 @@
 # Scan chain stitching by location
 
 # Read the first global placement, with the register copies
-read_db build/pnr/register_copies.odb
+source flow/grade.tcl
+read_db $pnr/register_copies.odb
 source flow/kit.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,7 +1,8 @@
 # Scan flop swap
 
 # Read the floorplan
-read_db build/pnr/floorplan.odb
+source flow/grade.tcl
+read_db $pnr/floorplan.odb
 source flow/kit.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -7,7 +7,7 @@ read_liberty $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
 # Read both modes
 # The shift mode is loaded beside the functional one so that repairs also see the scan paths, which the
 # functional mode holds off by case analysis on scan_en.
-read_sdc -mode func constraints/func.sdc
+read_sdc -mode func $func_sdc
 read_sdc -mode shift constraints/shift.sdc
 
 # Time each mode at both corners

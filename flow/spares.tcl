@@ -1,7 +1,8 @@
 # Spare cells for metal-only fixes
 
 # Read the stitched placement
-read_db build/pnr/scan_stitch.odb
+source flow/grade.tcl
+read_db $pnr/scan_stitch.odb
 source flow/kit.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

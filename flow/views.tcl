@@ -3,6 +3,7 @@
 # Pick the corner of this session
 # Each corner is written in a session of its own, because with several corners loaded every timing view
 # takes the slow corner's clock to output, which hides hold misses at the next level.
+source flow/grade.tcl
 set corner $::env(VIEW_CORNER)
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
@@ -13,9 +14,9 @@ set top t2_comb_demap
 set run $::env(VIEW_RUN)
 
 # Layout, view folder and make target
-# Release 1.4's routed layout by default; make eco-views gives the ECO layout and its own folder.
-set layout [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "build/pnr/6_final.odb"}]
-set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/views"}]
+# The grade's routed layout by default; make eco-views gives the ECO layout and its own folder.
+set layout [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$pnr/6_final.odb"}]
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/views"}]
 set target [expr {[info exists ::env(VIEW_TARGET)] ? $::env(VIEW_TARGET) : "make views"}]
 file mkdir $views
 
@@ -41,12 +42,24 @@ read_liberty $kit/sg13g2_stdcell/lib/$cell_library.lib
 read_liberty $kit/sg13g2_sram/lib/$sram_library.lib
 
 # Drop the port drivers from the functional constraints
-# A timing model would count the driving cell into every arc from an input port.
-set source [open constraints/func.sdc]
-set sdc_text [read $source]
-close $source
+# A timing model would count the driving cell into every arc from an input port. The speed grade's
+# constraints read the 120 MHz grade's with source, so a sourced constraint file is taken in line by line.
+proc constraint_lines {path} {
+  set source [open $path]
+  set sdc_text [read $source]
+  close $source
+  set lines {}
+  foreach line [split $sdc_text \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> sourced]} {
+      lappend lines {*}[constraint_lines $sourced]
+    } else {
+      lappend lines $line
+    }
+  }
+  return $lines
+}
 set kept {}
-foreach line [split $sdc_text \n] {
+foreach line [constraint_lines $func_sdc] {
   if {![string match set_driving_cell* [string trim $line]]} { lappend kept $line }
 }
 set model_sdc $views/func_without_drivers_$corner.sdc
@@ -78,8 +91,8 @@ if {$corner eq "typ"} {
   write_verilog $views/$top.v
   write_abstract_lef $views/$top.lef
   mark_generated $views/$top.lef "#" ""
-  foreach mode {func shift} {
-    read_sdc -mode $mode constraints/$mode.sdc
+  foreach mode {func shift} sdc [list $func_sdc constraints/shift.sdc] {
+    read_sdc -mode $mode $sdc
     write_sdc -mode $mode $views/${top}_$mode.sdc
   }
   puts "views: netlist, LEF abstract and constraints of both modes in $views"

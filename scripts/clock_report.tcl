@@ -5,8 +5,10 @@
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set top t2_comb_demap
-set sdc constraints/$mode.sdc
-set views [expr {[info exists ::env(CLOCK_VIEWS)] ? $::env(CLOCK_VIEWS) : "build/views"}]
+# The speed grade of the views (FLOW_GRADE) gives the functional constraints and the default views folder.
+source flow/grade.tcl
+set sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
+set views [expr {[info exists ::env(CLOCK_VIEWS)] ? $::env(CLOCK_VIEWS) : "$build/views"}]
 if {[info exists ::env(CLOCK_SDC)]} { set sdc $::env(CLOCK_SDC) }
 set libraries {
   slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
@@ -27,12 +29,18 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # Find the clock path slew limit that the constraints set
+# The speed grade's constraints read the 120 MHz grade's with source, so a sourced file is read too.
 set slew_limit ""
-set source [open $sdc]
-foreach line [split [read $source] \n] {
-  if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> value]} { set slew_limit $value }
+proc find_slew_limit {path} {
+  global slew_limit
+  set source [open $path]
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s.*-clock_path} $line -> value]} { set slew_limit $value }
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> sourced]} { find_slew_limit $sourced }
+  }
+  close $source
 }
-close $source
+find_slew_limit $sdc
 
 # Give the rising latency of a pin, midway between early and late
 proc latency {pin} {

@@ -1,0 +1,27 @@
+# Speed grade of this run: build folder, functional constraints and the grade's own settings
+# make passes FLOW_GRADE. Grade 120, the default, is releases 1.4 and 1.5: it builds in build/ with the
+# 120 MHz constraints and the stage scripts' own settings. Grade 135 builds the 135 MHz speed grade in
+# build/g135 with its own constraints, and grade135/settings.tcl gives the settings in which it differs.
+set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : 120}]
+switch -- $grade {
+  120 {
+    set build build
+    set func_sdc constraints/func.sdc
+    set grade_settings [dict create]
+  }
+  135 {
+    set build build/g135
+    set func_sdc constraints/func_135.sdc
+    source grade135/settings.tcl
+  }
+  default { error "grade: FLOW_GRADE is $grade, neither 120 nor 135" }
+}
+set pnr $build/pnr
+set synth_dir $build/synth
+
+# A stage's setting: the grade's value where it gives one, else the stage's own
+proc grade_setting {name default} {
+  global grade_settings
+  if {[dict exists $grade_settings $name]} { return [dict get $grade_settings $name] }
+  return $default
+}
