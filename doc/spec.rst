@@ -13,7 +13,9 @@ release 1.2. Release 1.4 keeps release 1.3's RTL and brings the core back to 53 
 reserved outline, by synthesizing for the least area that meets the clock (section Floorplan). Release 1.5
 is a metal-only change of release 1.4's routed layout that drives the SRAMs' functional A_WEN and B_REN from
 the port enables; its description, "Release 1.5: metal-only ECO of the SRAM enables", amends this
-specification where the change reaches it.
+specification where the change reaches it. Release 1.6 adds a 135 MHz speed grade, t2_comb_demap_135, with
+release 1.5's function, die, pins and latencies and a layout of its own (section 135 MHz speed grade); the
+120 MHz grade stays as release 1.5 signed it off.
 
 The RTL of releases 1.4 and 1.3 is frozen at commit f5b75a4, and release 1.5's RTL is that frozen RTL with
 the wrapper patch of its description, as those of releases 1.2, 1.1 and 1.0 were at
@@ -1655,6 +1657,163 @@ Sizes and margins
        attempts at it and the widths it measured). The die is derived from the synthesized area at 53 %
        utilisation (section Floorplan; 54 % in release 1.3) and must stay within the outline reserved for
        the block, 3,074,000 um2; release 1.4's die is 3,052,982 um2 (run r17).
+
+135 MHz speed grade
+===================
+
+A derivative chip runs the core clock at 135 MHz (7.407 ns). Release 1.6 gives it a speed grade of release
+1.5, t2_comb_demap_135, beside the 120 MHz grade, which stays as release 1.5 signed it off. The grade is a
+drop-in for release 1.5: it has release 1.5's function (the RTL frozen at f5b75a4 with the SRAM enable patch
+of "Release 1.5: metal-only ECO of the SRAM enables"; no RTL changes), the same die of 2,462.40 by 1,239.84
+um, the same pins by name, layer, shape and place, the same supply pins, ports, modes and scan chains at the
+ports, and the same latencies of 11, 14 and 15 cycles. The register ring stays at 20 MHz, scan shift at
+25 MHz, and the port budgets stay the same in nanoseconds, since the neighbours' paths do not get shorter at
+a faster clock. The grade is closed by physical design alone: ``make GRADE=135`` runs the same stage scripts
+in a folder of its own (build/g135), with the grade's constraints (``constraints/func_135.sdc``, which sets
+the core period and reads the 120 MHz grade's constraints for the rest) and the settings in which it differs
+(``grade135/settings.tcl``, ``grade135/grade.mk``). Its sign-off configuration is
+``signoff/t2_comb_demap_135.toml``.
+
+Release 1.5's layout at 7.407 ns
+--------------------------------
+
+Release 1.5's routed layout, timed at 7.407 ns at the slow corner with the parasitics of its sign-off run
+(``make grade-cause``), misses setup at 56 of 13,666 endpoints, by 0.276 ns at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14
+
+   * - Setup slack at 7.407 ns
+     - Endpoints
+   * - -0.30 to -0.25 ns
+     - 3
+   * - -0.25 to -0.10 ns
+     - 0
+   * - -0.10 to -0.05 ns
+     - 9
+   * - -0.05 to 0 ns
+     - 44
+   * - 0 to +0.10 ns
+     - 110
+   * - +0.10 to +0.30 ns
+     - 333
+   * - +0.30 to +0.50 ns
+     - 394
+   * - above +0.50 ns
+     - 12,773
+
+The failing paths fall into four classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Class
+     - Endpoints
+     - Worst, ns
+     - Cause
+   * - ``pb_match.range_count`` to the SRAM enables (A_MEN, A_WEN, B_MEN)
+     - 7
+     - -0.276
+     - 29 to 34 cells of the pair buffer's match logic, synthesized for the least area at 8.333 ns; P0's
+       clock leads its read capture flops by 0.73 ns and E2's by 0.27 ns, which the enables lose
+   * - ``pb_match.range_low`` to the read addresses (B_ADDR) of E2 and P0
+     - 2
+     - -0.079
+     - the same logic, 38 and 39 cells
+   * - SRAM read data (B_DOUT) to the pair and estimate capture registers
+     - 39
+     - -0.076
+     - the SRAM's clock to output of about 6.6 ns; P1's clock leads its capture flops by 0.07 ns and E1's by
+       0.10 ns only
+   * - ``dm_search.cost_value`` to ``dm_sets.fold_set``
+     - 8
+     - -0.036
+     - 30 cells of the column costs' comparison and fold
+
+The SRAM enables and the read data pull against each other: a clock that reaches an SRAM earlier gives its
+read data more time and its inputs less. Release 1.4's clock tree hangs each SRAM on the nearest tree net
+that clocks it no later than its earliest capture flop, so the lead ranges from 0.07 to 0.73 ns by where the
+nets happen to stand.
+
+Plan
+----
+
+What changes, and why:
+
+* Synthesis goal. The grade is synthesized for its own clock with the balanced goal, which builds for the
+  clock first and, at the highest effort, also keeps the smallest build that meets it. For the patched RTL at
+  7.407 ns it gave 841,731 um\ :sup:`2` of cells and 63,383 cells, against 845,692 um\ :sup:`2` for the
+  area goal at the same clock and 829,629 um\ :sup:`2` at 8.333 ns; by the synthesis estimate the worst path
+  is an SRAM read at -0.009 ns, where the area goal left a product of the combiner at -0.014 ns. The cells
+  take 53.3 % of the fixed core with the macros, inside the specification's 53 % +- 2.
+* Floorplan. The outline and the pins are release 1.5's: the core is set to release 1.5's 2,443.20 by
+  1,224.72 um in place of the utilisation rule, the SRAMs stand where the same rules put them in that core,
+  and every signal pin is placed from release 1.5's committed LEF abstract, shape for shape
+  (``grade135/pins.tcl``), both at the floorplan and after the first global placement, where the 120 MHz
+  grade moves its north pins to face their cells. Regions, strips for the port registers and the power grid
+  are those of the 120 MHz grade. An own comparison of the grade's LEF abstract with release 1.5's
+  (``make grade-lef-check``, with a bad case of one pin moved) holds the drop-in.
+* SRAM clock arrival. Each SRAM's clock must lead its earliest read capture flop by at least 0.15 ns at both
+  corners, and is aimed at 0.25 ns at the slow corner: the clock tree stage times the twenty nearest early
+  tree nets for each SRAM and keeps the one that gives the least lead at both corners nearest the aim. The
+  read data need about 0.1 to 0.3 ns of lead at 7.407 ns (section Derived margins of this section), and the
+  enables, built for the clock by the new synthesis, keep 0.4 ns at placement with ideal clocks. The least
+  lead at the fast corner binds first, so the leads come out at 0.34 to 0.50 ns at the slow corner (run
+  r19).
+* Clock tree. The grade builds its own tree with the 120 MHz grade's settings. Run record r18 traced release
+  1.4's 130 extra clock cells to the tree builder feeding the two largest gates (``dm_search.cost_gate``
+  and ``dm_search.column_gate``) late and padding the 764 ungated registers up to them. The grade's tree is
+  measured for it (``scripts/clock_tree_cells.tcl``): where the padding shows again, the two gates get a tap
+  nearer the root.
+* Placement and repair. The stage scripts are the 120 MHz grade's; every repair reads the grade's
+  constraints, so it works against 7.407 ns. The flow's margins stay: 0.1 ns of hold in hand at the SRAM
+  inputs, and no setup margin beyond the clock uncertainty.
+
+Derived margins
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure and derivation at 7.407 ns
+   * - SRAM read margin (estimate)
+     - Clock to output 6.61 ns at the slow corner at a real slew and load, 6.94 ns with the 5 % derate. The
+       budget is 7.407 - 0.25 - t_setup, so 0.21 ns - t_setup remains without a lead, and -0.09 to -0.29 ns
+       with the scan flop's setup of 0.3 to 0.5 ns: the SRAM's clock must lead its capture flops by 0.1 to
+       0.3 ns.
+   * - SRAM inputs
+     - The lead comes off the enables', addresses' and write data's time: 7.407 - 0.25 - lead - t_setup of
+       the SRAM's input.
+   * - Pair and estimate inputs
+     - 7.407 - 3.75 - 0.25 = 3.41 ns from pin to input flop, setup included (4.33 ns at 120 MHz).
+   * - Return inputs
+     - 7.407 - 4.5 - 0.25 = 2.66 ns from pin to input flop, setup included (3.58 ns).
+   * - ``cmb_`` and ``llr_`` outputs
+     - 7.407 - 3.3 - 0.25 = 3.86 ns from clock to pin (4.78 ns).
+   * - Clock domain crossings and reset wires
+     - Each at most one core period, 7.407 ns.
+   * - Ring ports and scan ports in shift mode
+     - As at 120 MHz: 29.75 ns and 23.75 ns.
+   * - Hold
+     - The same requirement at every corner and mode; the repairs keep 0.1 ns in hand at the SRAM inputs.
+
+Power at 135 MHz
+----------------
+
+Power follows the clock: at the same activity per cycle, release 1.5's estimate of 109.23 mW (run r18, with
+the SRAM correction) gives 122.88 mW at 135 MHz. The grade's limit is 126 mW by the project's estimate,
+which is the sign-off command's figure on the workload at 135 MHz with the SRAM correction of ``make
+eco-power`` (``make GRADE=135 grade-power``, with a bad case over the limit). The margin of 3.1 mW takes the
+larger logic of the synthesis for the clock (0.5 % more cell area) and the repairs. The workload runs with
+the core clock at 7.407 ns and the register ring at seven core cycles (51.9 ns), since the ring must not run
+faster than its 50 ns (vector set ``workload_135``).
+
+The grade's figures against these are in run record r19 and the README.
+
 
 Test plan
 =========
