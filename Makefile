@@ -19,9 +19,11 @@ GRADE := 120
 BUILD := build
 FUNC_SDC := constraints/func.sdc
 FLOW_KIT := flow/kit.tcl flow/grade.tcl
+SIGNOFF_CONFIG := signoff/t2_comb_demap.toml
 include grade135/grade.mk
 ifeq ($(GRADE),135)
 BUILD := build/g135
+SIGNOFF_CONFIG := signoff/t2_comb_demap_135.toml
 FUNC_SDC := constraints/func_135.sdc constraints/func.sdc
 FLOW_KIT += grade135/settings.tcl grade135/pins.tcl views/t2_comb_demap.lef
 export FLOW_GRADE := 135
@@ -132,7 +134,7 @@ $(PNR)/placed.png: $(STAMPS)/picture.sum
 
 # Constraints and taps on the placed layout
 early: $(PNR)/placed.odb
-	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --early $(PNR)/placed.def --out $(BUILD)/signoff/$(TOP).early
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR)/placed.def --out $(BUILD)/signoff/$(TOP).early
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PNR)/placed.odb
@@ -211,7 +213,7 @@ drc-extra:
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
 CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case \
-  eco-patch-check eco-patch-check-case
+  eco-patch-check eco-patch-check-case grade-function grade-place grade-early grade-lef-check-case
 
 model-tests:
 	python3 -m pytest model/tests -q

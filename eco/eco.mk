@@ -13,6 +13,8 @@ ECO_VIEWS := $(ECO)/views
 ECO_CHECKS := $(ECO)/checks
 ECO_PATCH := eco/sram_2p_512x32.patch
 ECO_VIEW_RUN := r18
+# Further edits of the design description: the speed grade names its own functional constraints
+ECO_DESIGN_EDITS ?=
 
 .PHONY: eco-rtl eco-patch-check eco-synth eco-layout eco-gds eco-views eco-views-commit eco-picture
 
@@ -38,7 +40,7 @@ $(ECO)/tb_files.f: tb/files.f
 
 $(ECO)/design.json: design.json
 	@mkdir -p $(@D)
-	sed 's|"rtl/sram_2p_512x32.sv"|"$(ECO_RTL)/sram_2p_512x32.sv"|' $< > $@
+	sed -e 's|"rtl/sram_2p_512x32.sv"|"$(ECO_RTL)/sram_2p_512x32.sv"|' $(ECO_DESIGN_EDITS) $< > $@
 	@grep -q '"$(ECO_RTL)/sram_2p_512x32.sv"' $@ || { echo "eco: design.json names no rtl/sram_2p_512x32.sv"; exit 1; }
 
 # The patch must still apply to the frozen wrapper, and connect A_WEN to the write enable and B_REN to the

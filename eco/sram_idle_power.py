@@ -95,7 +95,14 @@ def main():
     parser.add_argument("--srams", nargs="+", required=True, help="SRAM instance names")
     parser.add_argument("--before", help="report.json of the sign-off run of release 1.4's layout")
     parser.add_argument("--after", help="report.json of the sign-off run of the ECO layout")
+    parser.add_argument("--measured", help="report.json of a sign-off run of a layout with release 1.5's function"
+                        " (WEN and REN on MEN's nets), whose power is given with the SRAM correction, by group")
+    parser.add_argument("--scale", type=float, default=1.0,
+                        help="factor on the figures of --measured, such as 135/120 for another clock")
+    parser.add_argument("--limit", type=float, help="most power in mW, after the correction and the factor")
     args = parser.parse_args()
+    if args.limit is not None and not args.measured:
+        sys.exit("sram_idle_power: FAIL, --limit needs --measured")
 
     with open(args.liberty) as source:
         text = source.read()
@@ -166,6 +173,32 @@ def main():
         print("sram_idle_power: the measured drop is within 2 %% of the one that independent pins give; the ECO's"
               " measured power with the SRAM clock energies taken at WEN or REN equal to MEN: %.3f mW, SRAMs %.3f mW"
               % (total_2 + correction, sram_2 + correction))
+
+    # A run of a layout with release 1.5's function, with the SRAMs' figure corrected by group
+    # The power analysis counts each SRAM access at the square of its probability there, which the
+    # correction above (the independent drop less the saving, from this run's own activity) puts back.
+    if args.measured:
+        with open(args.measured) as source:
+            report = json.load(source)
+        groups = (("clock", "clock_power_mw"), ("registers", "sequential_power_mw"),
+                  ("other logic", "combinational_power_mw"), ("SRAMs", "macro_power_mw"), ("all", "power_mw"))
+        try:
+            measured = {name: report["figures"][key] for name, key in groups}
+        except KeyError as missing:
+            sys.exit("sram_idle_power: FAIL, no figure %s in %s" % (missing, args.measured))
+        correction = total_independent - total_saving
+        corrected = dict(measured)
+        corrected["SRAMs"] += correction
+        corrected["all"] += correction
+        print("sram_idle_power: %s, SRAM correction %+.3f mW, figures times %.4f" % (args.measured, correction, args.scale))
+        print("%-12s %12s %12s" % ("group", "measured_mW", "estimate_mW"))
+        for name, _ in groups:
+            print("%-12s %12.3f %12.3f" % (name, measured[name] * args.scale, corrected[name] * args.scale))
+        estimate = corrected["all"] * args.scale
+        if args.limit is not None:
+            if estimate > args.limit:
+                sys.exit("sram_idle_power: FAIL, the estimate of %.3f mW is over the limit of %.3f mW" % (estimate, args.limit))
+            print("sram_idle_power: PASS, the estimate of %.3f mW is within the limit of %.3f mW" % (estimate, args.limit))
 
 
 if __name__ == "__main__":
