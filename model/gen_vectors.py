@@ -105,7 +105,7 @@ def restart_returns(driver, lanes, rng, configuration, length):
 
 def ring_reset_at(driver, line, lanes, length=12):
     """Hold ring_rst_n low for length lines from a line where ring_clk is low."""
-    assert driver.ring_phase(line) < 3
+    assert driver.ring_phase(line) < driver.ring_high
     tick_until(driver, line, lanes)
     driver.ring_rst_n = 0
     for cycle in range(length):
@@ -283,9 +283,9 @@ def full_pairs(rng, configuration, first_seq, count, estimate_delay=0, cell_dela
 
 # scenarios
 
-def workload(rng):
+def workload(rng, ring_period=RING_PERIOD):
     """Full load on both streams, twelve channels, a configuration update in mid-traffic."""
-    driver = Driver()
+    driver = Driver(ring_period)
     start(driver, BASE)
     lanes = Lanes()
     pairs = PairSource(rng, BASE)
@@ -309,6 +309,15 @@ def workload(rng):
     load(driver, BASE_UPDATED, lanes)
     run(driver, lanes, extra=30)
     return driver
+
+
+def workload_135(rng):
+    """The workload with a ring_clk period of seven lines, for the power analysis of the 135 MHz grade.
+
+    At the grade's core period of 7.407 ns, six lines would run ring_clk at 44.4 ns, faster than its
+    20 MHz. Seven lines give 51.9 ns. The stimulus and its seed are the workload's.
+    """
+    return workload(rng, ring_period=7)
 
 
 def pair_order(rng):
@@ -809,7 +818,7 @@ def reset_core(rng):
     script.cells(seq_add(first, 1000), 200)
     script.estimates(seq_add(first, 500), 800)
     tick_until(driver, line, lanes)
-    if driver.ring_phase() == 3:
+    if driver.ring_phase() == driver.ring_high:
         driver.tick(*lanes.pop())
     core_reset_at(driver, driver.cycle, lanes)
     load(driver, BASE, lanes)
@@ -838,7 +847,10 @@ def reset_ring(rng):
     # reset at each line around the update edge where ring_rst_n may change, and once so that the
     # synchronized release comes two ring edges before the update edge
     configurations = [BASE, OTHER]
-    for number, offset in enumerate((-32, -3, -2, -1, 3, 4, 5, 9)):
+    period = driver.ring_period
+    high = driver.ring_high
+    offsets = (-5 * period - 2, *range(-high, 0), *range(period - high, period), 2 * period - high)
+    for number, offset in enumerate(offsets):
         driver.ring_shift(configuration_word(configurations[number % 2]))
         driver.ring_update(2)
         edge = driver.update_line()
@@ -851,7 +863,7 @@ def reset_ring(rng):
     # reset with ring_upd held high, then a plain update
     load(driver, BASE_UPDATED, lanes)
     align(driver, 0, lanes)
-    ring_reset_at(driver, driver.cycle + 6, lanes)
+    ring_reset_at(driver, driver.cycle + driver.ring_period, lanes)
     for cycle in range(60):
         driver.tick(*lanes.pop())
     load(driver, OTHER, lanes)
@@ -881,7 +893,7 @@ def reset_both_case(rng):
     driver.tick(*lanes.pop())
     driver.rst_n = 1
     restart_returns(driver, lanes, rng, OTHER, 500)
-    for cycle in range(2 * RING_PERIOD - 4):
+    for cycle in range(2 * driver.ring_period - 4):
         driver.tick(*lanes.pop())
     driver.ring_rst_n = 1
     for cycle in range(100):
@@ -891,7 +903,7 @@ def reset_both_case(rng):
         driver.tick(*lanes.pop())
 
     # both resets again with rst_n ending last
-    reset_both(driver, core_lines=15, ring_lines=2 * RING_PERIOD, lanes=lanes)
+    reset_both(driver, core_lines=15, ring_lines=2 * driver.ring_period, lanes=lanes)
     restart_returns(driver, lanes, rng, BASE, 300)
     load(driver, BASE, lanes)
     for cycle in range(400):
@@ -1359,7 +1371,7 @@ def mbist_reset(rng):
     driver.array_fault("sram_e1", mbist.Fault(mbist.STUCK, 3, 7, 1))
     driver.ticks(6)
     for offset in (9006, 2, mbist.LENGTH):
-        align(driver, -offset % RING_PERIOD)
+        align(driver, -offset % driver.ring_period)
         first = driver.cycle
         start_memory_test(driver)
         tick_until(driver, first + offset, Lanes())
@@ -1499,7 +1511,11 @@ SCENARIOS = {
     "mbist_faults": mbist_faults,
     "mbist_reset": mbist_reset,
     "mbist_traffic": mbist_traffic,
+    "workload_135": workload_135,
 }
+
+# scenarios that run another one's stimulus with its seed
+SEED_OF = {"workload_135": "workload"}
 
 # bad inputs that the testbench must fail on
 BAD_SCENARIOS = {
@@ -1515,7 +1531,8 @@ def generate(name):
     """Run one scenario or bad input with its fixed seed."""
     if name in BAD_SCENARIOS:
         return BAD_SCENARIOS[name](np.random.default_rng(2000 + list(BAD_SCENARIOS).index(name)))
-    return SCENARIOS[name](np.random.default_rng(1000 + list(SCENARIOS).index(name)))
+    seed_name = SEED_OF.get(name, name)
+    return SCENARIOS[name](np.random.default_rng(1000 + list(SCENARIOS).index(seed_name)))
 
 
 def main():

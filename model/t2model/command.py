@@ -6,7 +6,8 @@ import sys
 
 from t2model.block import SRAM_WORDS, Block, ModelError
 from t2model.mbist import FAULT_KINDS, Fault
-from t2model.vectors import INPUT_FIELDS, OUTPUT_FIELDS, SIGNED_INPUTS, compact_lines, event_text, pack, unpack
+from t2model.vectors import (INPUT_FIELDS, OUTPUT_FIELDS, SIGNED_INPUTS, compact_lines, event_text, pack,
+                             ring_period_of, unpack)
 
 VECTOR_LINE = re.compile(r"([0-9a-fA-F]{42})(?: ([0-9a-fA-F]{31}) ([0-9a-fA-F]{31}))?")
 REPEAT_LINE = re.compile(r"repeat ([1-9]\d*) ([1-9]\d*)")
@@ -153,8 +154,11 @@ def run_model(lines, flips):
 
 
 def write_vectors(path, results, flips):
-    """Write NAME.vec, NAME.len and NAME.evt (or remove an old NAME.evt when there are no flips)."""
-    path.write_text("".join(text + "\n" for text in compact_lines(results)))
+    """Write NAME.vec, NAME.len and NAME.evt (or remove an old NAME.evt when there are no flips).
+
+    The repeat lines take the ring_clk period of the inputs, as the generator writes them.
+    """
+    path.write_text("".join(text + "\n" for text in compact_lines(results, ring_period_of(results))))
     path.with_suffix(".len").write_text(f"{len(results)}\n")
     flips_path = path.with_suffix(".evt")
     if not flips:

@@ -26,13 +26,12 @@ IN_DIGITS = 42
 OUT_DIGITS = 31
 SIGNED_INPUTS = ("cin_i", "cin_q", "ein_h1_i", "ein_h1_q", "ein_h2_i", "ein_h2_q", "ret_i", "ret_q")
 
-# Ring clock: low on lines 0..2 of each period of six, high on 3..5.
+# Ring clock: six lines a period unless a driver is given another period, low on the first half of the
+# lines (the longer half for an odd period) and high on the rest
 RING_PERIOD = 6
-RING_HIGH = 3
 CHAIN_BITS = 141
 
-# a run of at least this many periods of identical lines is written as one repeat line
-REPEAT_PERIOD = RING_PERIOD
+# a run of at least this many ring_clk periods of identical lines is written as one repeat line
 REPEAT_LEAST = 2
 
 
@@ -60,10 +59,30 @@ def field_of(fields, word, name):
     raise KeyError(name)
 
 
-def compact_lines(words):
+def ring_high(period):
+    """The first line of a ring_clk period on which ring_clk is high."""
+    return (period + 1) // 2
+
+
+def ring_period_of(words):
+    """Lines between the first two rising edges of ring_clk, or RING_PERIOD with fewer than two."""
+    rises = []
+    previous = 0
+    for line, word in enumerate(words):
+        clock = field_of(INPUT_FIELDS, word[0], "ring_clk")
+        if clock and not previous:
+            rises.append(line)
+            if len(rises) == 2:
+                return rises[1] - rises[0]
+        previous = clock
+    return RING_PERIOD
+
+
+def compact_lines(words, period=RING_PERIOD):
     """Text of the vector lines, with each run of repeated ring_clk periods as one repeat line.
 
-    A run must hold at least REPEAT_LEAST periods equal to the period before it, and no marked line.
+    A run must hold at least REPEAT_LEAST periods of period lines, each equal to the period before it, and
+    no marked line. Any period gives the same cycles; the ring_clk period finds the most runs.
     """
     lines = [" ".join(f"{word:0{digits}x}" for word, digits in zip(line, (IN_DIGITS, OUT_DIGITS, OUT_DIGITS))
                       if word is not None)
@@ -73,17 +92,17 @@ def compact_lines(words):
     line = 0
     while line < len(lines):
         periods = 0
-        if line >= REPEAT_PERIOD:
-            period = lines[line - REPEAT_PERIOD:line]
+        if line >= period:
+            previous = lines[line - period:line]
             while True:
-                low = line + periods * REPEAT_PERIOD
-                high = low + REPEAT_PERIOD
-                if high > len(lines) or lines[low:high] != period or any(marked[low:high]):
+                low = line + periods * period
+                high = low + period
+                if high > len(lines) or lines[low:high] != previous or any(marked[low:high]):
                     break
                 periods += 1
         if periods >= REPEAT_LEAST:
-            text.append(f"repeat {periods} {REPEAT_PERIOD}")
-            line += periods * REPEAT_PERIOD
+            text.append(f"repeat {periods} {period}")
+            line += periods * period
         else:
             text.append(lines[line])
             line += 1
@@ -128,10 +147,15 @@ class Driver:
     """Runs the block model line by line and keeps the vector lines.
 
     The ring master runs from a queue of (ring_si, ring_upd) values, one per ring_clk period,
-    changed on the line where ring_clk falls; with the queue empty ring_upd stays high.
+    changed on the line where ring_clk falls; with the queue empty ring_upd stays high. A ring_clk
+    period lasts ring_period lines, and ring_clk rises on line ring_high of each.
     """
 
-    def __init__(self):
+    def __init__(self, ring_period=RING_PERIOD):
+        if ring_period < 2:
+            raise ValueError(f"a ring_clk period of {ring_period} lines has no low and high line")
+        self.ring_period = ring_period
+        self.ring_high = ring_high(ring_period)
         self.block = Block()
         self.lines = []
         self.log = []
@@ -151,7 +175,7 @@ class Driver:
         return len(self.lines)
 
     def ring_phase(self, line=None):
-        return (self.cycle if line is None else line) % RING_PERIOD
+        return (self.cycle if line is None else line) % self.ring_period
 
     def ring_shift(self, value, bits=CHAIN_BITS):
         """Queue a shift of value's bits, bit bits-1 first, so that chain[i] ends at value bit i."""
@@ -176,10 +200,10 @@ class Driver:
         """Line of the ring_clk rising edge that will see the next queued rise of ring_upd."""
         line = self.cycle
         for ring_si, ring_upd in self.ring_queue:
-            line += (RING_PERIOD - self.ring_phase(line)) % RING_PERIOD
+            line += (self.ring_period - self.ring_phase(line)) % self.ring_period
             if ring_upd == 1:
-                return line + RING_HIGH
-            line += RING_PERIOD
+                return line + self.ring_high
+            line += self.ring_period
         return None
 
     def corrupt(self, memory, address, flip, modelled=True):
@@ -205,7 +229,7 @@ class Driver:
         """One vector line: beats are dicts of port fields without their prefix."""
         values = dict(self.inputs)
         phase = self.ring_phase()
-        values["ring_clk"] = 1 if phase >= RING_HIGH else 0
+        values["ring_clk"] = 1 if phase >= self.ring_high else 0
 
         # change the ring inputs only while ring_clk is low
         if phase == 0 and not self.ring_queue and self.repeat is not None:
@@ -214,9 +238,9 @@ class Driver:
             self.repeat_index += 1
         if phase == 0 and self.ring_queue:
             values["ring_si"], values["ring_upd"] = self.ring_queue.pop(0)
-        if phase < RING_HIGH:
+        if phase < self.ring_high:
             values["ring_rst_n"] = self.ring_rst_n
-        if self.rst_n == 0 and self.inputs["rst_n"] == 1 and values["ring_clk"] and phase == RING_HIGH:
+        if self.rst_n == 0 and self.inputs["rst_n"] == 1 and values["ring_clk"] and phase == self.ring_high:
             raise ValueError(f"line {self.cycle}: rst_n must not fall on a line where ring_clk rises")
         values["rst_n"] = self.rst_n
         values["mbist_start"] = self.mbist_start
@@ -272,7 +296,7 @@ class Driver:
 
     def write(self, path_vec, path_len):
         with open(path_vec, "w") as handle:
-            for text in compact_lines(self.lines):
+            for text in compact_lines(self.lines, self.ring_period):
                 handle.write(text + "\n")
         with open(path_len, "w") as handle:
             handle.write(f"{len(self.lines)}\n")

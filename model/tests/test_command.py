@@ -111,6 +111,17 @@ def test_out_round_trips(tmp_path):
     assert main(["run", str(out)]) == 0
 
 
+def test_out_keeps_the_ring_clk_period(tmp_path):
+    # inputs with ring_clk at seven lines: the repeat lines are written with seven, as the generator does
+    source = CASES / "workload_135.vec"
+    inputs = tmp_path / "inputs.vec"
+    inputs.write_text(input_lines(source))
+    out = tmp_path / "out.vec"
+    assert main(["run", str(inputs), "--out", str(out)]) == 0
+    assert "repeat" in out.read_text()
+    assert out.read_text() == source.read_text()
+
+
 def test_python_m_t2model_runs_the_command():
     environment = dict(os.environ, PYTHONPATH=str(MODEL))
     result = subprocess.run([sys.executable, "-m", "t2model", "run", str(CASES / "stored_faults_unseen.vec")],

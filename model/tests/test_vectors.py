@@ -5,15 +5,19 @@ import sys
 import pytest
 
 from t2model import numerics
-from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS, expand, pack
+from t2model.vectors import INPUT_BITS, INPUT_FIELDS, OUTPUT_BITS, OUTPUT_FIELDS, expand, pack, ring_high
 
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
              "reset_both", "update_traffic", "deep_fade", "stored_faults", "mutant_cases", "mbist_clean",
-             "mbist_faults", "mbist_reset", "mbist_traffic")
+             "mbist_faults", "mbist_reset", "mbist_traffic", "workload_135")
 BAD_SCENARIOS = ("stored_faults_unseen", "stored_faults_misnamed", "stored_faults_unlisted",
                  "stored_faults_garbled", "mbist_fault_moved")
+
+# ring_clk period in lines, where it is not 6
+RING_PERIODS = {"workload_135": 7}
+RING_FIELDS = ("ring_rst_n", "ring_clk", "ring_si", "ring_upd")
 
 sys.path.insert(0, str(MODEL))
 import gen_vectors  # noqa: E402
@@ -55,6 +59,7 @@ def test_committed_vectors_are_well_formed(name):
     lines = expand(text)
     assert int((CASES / f"{name}.len").read_text()) == len(lines)
     assert len(text) <= 25000
+    period = RING_PERIODS.get(name, 6)
     previous = None
     for number, (value, expected, care) in enumerate(lines):
         assert field(value, INPUT_FIELDS, "scan_en") == 0
@@ -65,12 +70,13 @@ def test_committed_vectors_are_well_formed(name):
         if previous is not None and clock:
             for ring_input in ("ring_si", "ring_upd", "ring_rst_n"):
                 assert field(value, INPUT_FIELDS, ring_input) == field(previous, INPUT_FIELDS, ring_input)
-        assert clock == (1 if number % 6 >= 3 else 0)
+        assert clock == (1 if number % period >= ring_high(period) else 0)
         previous = value
 
 
 def test_committed_vectors_match_generator(tmp_path):
-    names = ["reset_both", "ret_protocol", "stored_faults", "mbist_clean", "mbist_reset"] + list(BAD_SCENARIOS)
+    names = ["reset_both", "ret_protocol", "stored_faults", "mbist_clean", "mbist_reset", "workload_135"]
+    names += list(BAD_SCENARIOS)
     for name in names:
         driver = gen_vectors.generate(name)
         driver.write(tmp_path / f"{name}.vec", tmp_path / f"{name}.len")
@@ -78,6 +84,35 @@ def test_committed_vectors_match_generator(tmp_path):
             assert (tmp_path / f"{name}{suffix}").exists() == (CASES / f"{name}{suffix}").exists(), name + suffix
             if (CASES / f"{name}{suffix}").exists():
                 assert (tmp_path / f"{name}{suffix}").read_text() == (CASES / f"{name}{suffix}").read_text()
+
+
+def ring_clk_rises(lines):
+    clock = [field(value, INPUT_FIELDS, "ring_clk") for value, expected, care in lines]
+    return [number for number in range(1, len(clock)) if clock[number] and not clock[number - 1]]
+
+
+@pytest.mark.parametrize("name, period", [("workload", 6), ("workload_135", 7)])
+def test_ring_clk_period_in_lines(name, period):
+    lines = expand((CASES / f"{name}.vec").read_text().splitlines())
+    rises = ring_clk_rises(lines)
+    assert len(rises) >= len(lines) // period - 1
+    assert {later - earlier for earlier, later in zip(rises, rises[1:])} == {period}
+
+
+def test_workload_135_has_the_workload_stimulus():
+    """From the first beat on, the port inputs other than the ring's are the workload's, line for line."""
+    mask = 0
+    position = 0
+    for name, width in INPUT_FIELDS:
+        if name not in RING_FIELDS:
+            mask |= ((1 << width) - 1) << position
+        position += width
+    stimulus = {}
+    for name in ("workload", "workload_135"):
+        inputs = [value & mask for value, expected, care in expand((CASES / f"{name}.vec").read_text().splitlines())]
+        first = next(number for number, value in enumerate(inputs) if field(value, INPUT_FIELDS, "cin_valid"))
+        stimulus[name] = inputs[first:]
+    assert stimulus["workload_135"] == stimulus["workload"]
 
 
 def exact_row(stages, p):
