@@ -68,9 +68,9 @@ grade-checks:
 # that netlist equal to the final netlist, register copies folded. The jobs stand where the ECO's bad case
 # (make eco-equiv-case, P0's A_WEN put back on its tie) reads them.
 ifeq ($(GRADE),135)
-grade-equiv: private EQUIV := $(BUILD)/eco/equiv
-grade-equiv: private EQUIV_LAYOUT_NETLIST := $(PNR)/6_final.v
-grade-equiv: $(PNR)/6_final.odb $(SYNTH)/$(TOP).v equiv-x-case
+grade-equiv: private EQUIV := build/g135/eco/equiv
+grade-equiv: private EQUIV_LAYOUT_NETLIST := build/g135/pnr/6_final.v
+grade-equiv: build/g135/pnr/6_final.odb build/g135/synth/$(TOP).v equiv-x-case
 	$(run_equiv)
 else
 grade-equiv:

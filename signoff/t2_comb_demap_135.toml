@@ -56,9 +56,11 @@ max = 126
 
 # Workload of the power analysis
 # The bench runs the core clock at its +period_ns, 8.333 ns unless told; the grade's power is taken at its own
-# clock. The register ring's clock comes from the bench's vectors at one sixth of the core clock's rate.
+# clock. The register ring's clock comes from the vectors, one period every six core cycles in the workload,
+# which at 7.407 ns would run the ring at 44.4 ns, faster than its 50 ns. The vector set workload_135 is the
+# same workload with a ring period of seven core cycles (51.9 ns).
 [power]
-workload = "test=workload +period_ns=7.407"
+workload = "test=workload_135 +period_ns=7.407"
 
 # Pair buffer memories
 # The simulation model is the kit's memory core behind a wrapper of the testbench's, which can flip bits of a
