@@ -102,15 +102,30 @@ foreach net [$block getNets] {
 
 # Hang each SRAM on the nearest tree net that is early enough
 # The SRAM's own buffer and its wire must leave it clocking no later than its earliest capture flop; 0.25 ns
-# is kept for them at the slow corner. A speed grade may ask for a lead of the SRAM's clock over its earliest
-# capture flop, the least at both corners and the aim at the slow corner, which gives the read data that
-# much more of the period and takes it from the SRAM's inputs: the nearest tree nets that give the least
-# lead are timed, and the one nearest the aim stays.
+# is kept for them at the slow corner. A speed grade may ask instead for the tree net that balances the
+# SRAM's read data against its inputs: a clock that reaches the SRAM earlier gives its read data more of the
+# period and its inputs less. The nearest tree nets that clock the SRAM at least the given lead before its
+# earliest capture flop at both corners are all timed, and the one whose worse setup slack of the two sides
+# is the best stays.
 set sram_margin 0.25
-set sram_lead [grade_setting sram_clock_lead {}]
-if {$sram_lead ne ""} {
-  lassign $sram_lead least_lead aimed_lead
+set sram_balance [grade_setting sram_clock_balance {}]
+if {$sram_balance ne ""} {
+  set least_lead $sram_balance
   set sram_margin [expr {$sram_margin + $least_lead}]
+}
+
+# Worst setup slack of an SRAM's read data and of its inputs
+proc sram_sides {sram} {
+  set pins [get_pins -of_objects [get_cells $sram]]
+  set outputs [lsearch -all -inline -glob [lmap pin $pins {get_full_name $pin}] */B_DOUT*]
+  set inputs [lmap pin $pins { expr {[get_property $pin direction] eq "input" ? $pin : [continue]} }]
+  set slacks {}
+  foreach side [list [list -through $outputs] [list -to $inputs]] {
+    set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$side]
+    if {![llength $ends]} { error "cts: no setup path $side of $sram" }
+    lappend slacks [get_property [lindex $ends 0] slack]
+  }
+  return $slacks
 }
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]] {
@@ -167,16 +182,17 @@ foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getNa
     set lateness [tcl::mathfunc::max {*}[lmap scene {func_slow func_fast} {
       expr {[tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival $scene $sram/[[$iterm getMTerm] getName]}]]
         - [tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival $scene $flop/CLK}]]}}]]
-    if {$sram_lead eq ""} {
+    if {$sram_balance eq ""} {
       if {$best eq "" || $lateness < [lindex $best 3]} { set best [list $net $reach $arrival $lateness] }
       if {$lateness <= 0} break
     } else {
-      # A try that gives the least lead at both corners ranks by its distance from the aim at the slow
-      # corner; one that does not ranks behind, by its lateness.
-      set slow_lead [expr {[tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival func_slow $flop/CLK}]]
-        - [tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival func_slow $sram/[[$iterm getMTerm] getName]}]]}]
-      set rank [expr {$lateness <= -$least_lead ? abs($slow_lead - $aimed_lead) : 1000.0 + $lateness}]
-      if {$best eq "" || $rank < [lindex $best 4]} { set best [list $net $reach $arrival $lateness $rank] }
+      # A try that gives the least lead at both corners ranks by the worse of its two setup slacks; one
+      # that does not ranks behind, by its lateness.
+      lassign [sram_sides $sram] read_slack input_slack
+      set rank [expr {$lateness <= -$least_lead ? -min($read_slack, $input_slack) : 1000.0 + $lateness}]
+      if {$best eq "" || $rank < [lindex $best 4]} {
+        set best [list $net $reach $arrival $lateness $rank $read_slack $input_slack]
+      }
     }
     [$leaf_buffer findITerm A] disconnect
   }
@@ -190,6 +206,10 @@ foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getNa
   set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
   puts [format "cts: %s clocked from %s, %.0f um away, arriving at %.3f ns against %.3f ns at its earliest capture flop, %.3f ns before it at the later corner" \
     $sram [$net getName] $reach $arrival $earliest [expr {-$lateness}]]
+  if {$sram_balance ne ""} {
+    puts [format "cts: %s setup slack of the read data %.3f ns, of the inputs %.3f ns, by the placement estimate" \
+      $sram [lindex $best 5] [lindex $best 6]]
+  }
 }
 global_connect
 

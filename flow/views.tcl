@@ -80,7 +80,9 @@ puts "views: $corner parasitics in $views/${top}_$corner.spef"
 
 # Write the timing model at the slow and fast corners
 if {$corner ne "typ"} {
-  write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+  # The cell keeps the block's name, so that a speed grade drops in; the library's name tells the grades apart.
+  set library [expr {$grade == 120 ? "${top}_$corner" : "${top}_${grade}_$corner"}]
+  write_timing_model -library_name $library -cell_name $top $views/${top}_$corner.lib
   mark_generated $views/${top}_$corner.lib "/*" " */"
   puts "views: $corner timing model in $views/${top}_$corner.lib"
 }

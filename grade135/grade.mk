@@ -14,7 +14,7 @@ ECO_DESIGN_EDITS := -e 's|"constraints/func.sdc"|"constraints/func_135.sdc"|'
 endif
 
 # Sign-off run of the layout that the grade's committed views come from
-GRADE_VIEW_RUN := r19
+GRADE_VIEW_RUN := r20
 
 # LEF abstract of the grade against release 1.5's
 # The grade is a drop-in for release 1.5, so its abstract must match the committed one in outline, pins,

@@ -9,6 +9,7 @@ dict set grade_settings core_size {2443.20 1224.72}
 # Floorplan and global placement: every signal pin where release 1.5's LEF abstract has it
 dict set grade_settings pin_script grade135/pins.tcl
 
-# Clock tree: each SRAM's clock leads its earliest read capture flop by at least 0.15 ns at both corners,
-# aimed at 0.25 ns at the slow corner, for the read data's clock to output of about 6.6 ns
-dict set grade_settings sram_clock_lead {0.15 0.25}
+# Clock tree: each SRAM hangs on the tree net that balances the setup slack of its read data against that
+# of its inputs, among those that clock it at least 0.05 ns before its earliest read capture flop at both
+# corners
+dict set grade_settings sram_clock_balance 0.05

@@ -60,7 +60,7 @@ max = 126
 # which at 7.407 ns would run the ring at 44.4 ns, faster than its 50 ns. The vector set workload_135 is the
 # same workload with a ring period of seven core cycles (51.9 ns).
 [power]
-workload = "test=workload_135 +period_ns=7.407"
+workload = "+test=workload_135 +period_ns=7.407"
 
 # Pair buffer memories
 # The simulation model is the kit's memory core behind a wrapper of the testbench's, which can flip bits of a
