@@ -148,13 +148,19 @@ equiv: $(PNR)/placed.odb equiv-x-case
 equiv-x-case:
 	$(run_equiv_x_case)
 
-# The fold of register copies must refuse a copy whose data input differs from its register's
+# The fold of register copies must refuse a copy whose data input differs from its register's, and a copy of
+# another cell (another drive strength of the same cell is the same function, and is folded)
 equiv-fold-case:
 	@echo "== fold_register_copies on tests/cases/register_copy_differs.v, expected to fail"
 	@mkdir -p $(BUILD)/equiv_case
 	@if python3 scripts/fold_register_copies.py tests/cases/register_copy_differs.v $(BUILD)/equiv_case/register_copy_differs.v \
 	  > $(BUILD)/equiv_case/fold.log 2>&1; then cat $(BUILD)/equiv_case/fold.log; echo "fold_register_copies folded a copy that differs"; exit 1; fi
 	@grep 'differs from' $(BUILD)/equiv_case/fold.log
+	@echo "fold_register_copies refused it as expected"
+	@echo "== fold_register_copies on tests/cases/register_copy_other_cell.v, expected to fail"
+	@if python3 scripts/fold_register_copies.py tests/cases/register_copy_other_cell.v $(BUILD)/equiv_case/register_copy_other_cell.v \
+	  > $(BUILD)/equiv_case/fold_other_cell.log 2>&1; then cat $(BUILD)/equiv_case/fold_other_cell.log; echo "fold_register_copies folded a copy of another cell"; exit 1; fi
+	@grep 'is a sg13g2_sdfbbp_1, its register' $(BUILD)/equiv_case/fold_other_cell.log
 	@echo "fold_register_copies refused it as expected"
 
 # The reference job must find a broken gate in the synthesized netlist (after make equiv)

@@ -6,9 +6,11 @@ before the register's own suffix, that share its loads out. The equivalence job 
 this script first proves each copy a twin of its register by structure, then joins the copy's loads to the
 register's output and leaves the copy out:
 
-  - the copy has the register's cell, and the same signal on every pin but its output and the scan data
-    input: the same net, or nets that lead back through buffers and an even count of inverters (as in a
-    clock tree) to the same net, or tie cells of one value;
+  - the copy has the register's cell, or the same cell at another drive strength (the kit names a cell's
+    drive by its last number, as sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2, which timing repair may choose
+    for one and not the other), and the same signal on every pin but its output and the scan data input:
+    the same net, or nets that lead back through buffers and an even count of inverters (as in a clock tree)
+    to the same net, or tie cells of one value;
   - so, with scan shift off, the copy loads the same value at the same clock edge and under the same reset as
     the register, and its loads see the register's value from the first clock edge on.
 
@@ -23,6 +25,7 @@ import sys
 import netlist
 
 COPY = re.compile(r"^(?P<base>.+)_copy(?P<index>\d+)(?P<suffix>\$_[A-Z0-9_]+_)?$")
+DRIVE = re.compile(r"_\d+$")
 SCAN_DATA_PINS = {"SCD"}
 OUTPUT_PINS = {"Q"}
 
@@ -87,7 +90,7 @@ def main():
         base_type, base_pins = instances[base_name]
 
         # Prove the copy a twin of its register
-        if cell_type != base_type:
+        if DRIVE.sub("", cell_type) != DRIVE.sub("", base_type):
             sys.exit(f"fold_register_copies: {name} is a {cell_type}, its register {base_name} a {base_type}")
         compared = (set(pins) | set(base_pins)) - OUTPUT_PINS - SCAN_DATA_PINS
         differing = sorted(pin for pin in compared
