@@ -47,3 +47,29 @@ t2_comb_demap-eco,setup_slack_ns,0.650019
 t2_comb_demap-eco,synth_cells,61941
 t2_comb_demap-eco,timed_endpoints,27314
 t2_comb_demap-eco,wire_length_um,3.41709e+06
+t2_comb_demap_135,bench_comb_latency_max,11
+t2_comb_demap_135,bench_comb_latency_min,11
+t2_comb_demap_135,bench_comb_mcell_s,119.785
+t2_comb_demap_135,bench_demap_last_latency,15
+t2_comb_demap_135,bench_demap_latency_max,14
+t2_comb_demap_135,bench_demap_latency_min,14
+t2_comb_demap_135,bench_demap_msym_s,119.892
+t2_comb_demap_135,bench_mbist_cycles_max,22532
+t2_comb_demap_135,bench_mbist_cycles_min,22532
+t2_comb_demap_135,cell_area_um2,1.01579e+06
+t2_comb_demap_135,comb_latency_spread,0
+t2_comb_demap_135,comb_mcell_s_135,134.758
+t2_comb_demap_135,core_area_um2,2.99224e+06
+t2_comb_demap_135,demap_latency_spread,0
+t2_comb_demap_135,demap_msym_s_135,134.879
+t2_comb_demap_135,die_area_um2,3.05298e+06
+t2_comb_demap_135,excepted_endpoints,612
+t2_comb_demap_135,exceptions,14
+t2_comb_demap_135,hold_slack_ns,0.111093
+t2_comb_demap_135,max_delays_ns,15.74
+t2_comb_demap_135,period_ns,7.407
+t2_comb_demap_135,power_mw,109.71
+t2_comb_demap_135,setup_slack_ns,0.270708
+t2_comb_demap_135,synth_cells,63378
+t2_comb_demap_135,timed_endpoints,27362
+t2_comb_demap_135,wire_length_um,3.47033e+06
