@@ -13,7 +13,10 @@ register copies and core reset tree and found two faults in the text and none in
 by a reader outside the design work who had only the requirements and the specification of release 1.2's
 demapper, found one fault in the design and five in the text. A seventh review, by a reader outside the
 design work who had only the requirements, the plan of release 1.3's memory test and spare cells and the
-SRAM macro's kit views, found one high, eight medium and ten low faults in the plan. The tables keep
+SRAM macro's kit views, found one high, eight medium and ten low faults in the plan. An eighth review, by
+a reader outside the design work who had only the requirements, the plan of release 1.6's 135 MHz speed
+grade, both grades' limits and constraints and the kit's Liberty files, found one high, ten medium and
+nine low faults in the plan. The tables keep
 each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their test name, model tests by their function under model/tests, and layout checks by
 their record under runs/ or, in the fifth review, by their script.
@@ -1009,3 +1012,358 @@ its tests were not read, and no tool was run on the design. The fixes were made 
      - None needed.
      - the reviewer's model
      - worked
+
+
+Eighth review
+=============
+
+The eighth review covers the plan of the 135 MHz speed grade. The reader, outside the design work, read the
+requirements and the architecture; the specification's section 135 MHz speed grade and, for context, its
+sections Floorplan, Clocking and Sizes and margins, on commit 99dfa48; the limits of both grades and the
+functional constraints of both grades (``constraints/func.sdc`` and ``constraints/func_135.sdc``, unchanged
+between 99dfa48 and 6e8170d); the one-line messages of the latest five commits; the format of the seventh
+review's table; the kit's Liberty files of RM_IHPSG13_2P_512x32_c2_bm_bist at slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m55C and its LEF; and the standard cell Liberty files at slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C. The cases were worked with a small Python script outside the repository
+that interpolates the Liberty tables bilinearly; the slews and loads used are given in each row. The RTL, the
+testbench, the flow and grade scripts, the grade's sign-off configuration, the specification's other sections
+(Resets, Memory test and Pipelines among them), the kit's SRAM documentation, build results and run records
+(r18 and r19 among them) were not read. No synthesis, layout, timing, power or sign-off tool was run. Figures
+that the plan quotes from release 1.5's layout and run r19 are used as the plan states them and were not
+checked. Every timing figure below comes from the kit's tables and is an estimate. The fixes were made in the plan and in the grade's second attempt; each row names the run
+or text that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 8-1
+     - The fast-corner bound moves the slow lead into the enables' slack. By the plan's own figures the
+       enables keep 0.4 ns at placement with ideal clocks, and the lead comes straight off them, so at the
+       slow leads of 0.34 to 0.50 ns that run r19 gives they keep +0.06 to -0.10 ns, before routing and
+       before the clock-path derate of 8-2. The read data do not need that much lead. Release 1.5's layout
+       gives -0.076 ns at P1's lead of 0.07 ns, so the read slack is about (lead - 0.15 ns), +0.19 to
+       +0.35 ns at those leads. At the fast corner the read path needs no lead at all: clock to output is at
+       most 2.47 ns (0.35 ns clock slew, 20 fF), 2.60 ns derated, which leaves about 4.4 ns of setup, and
+       hold keeps about 2 ns (8-6). The 0.15 ns bound at the fast corner has no derivation, and it is what
+       pushes the slow lead above the aim of 0.25 ns. Balancing the two sides gives a slow lead of about
+       0.27 ns and about +0.13 ns on each.
+     - high
+     - Proposed: Bound the lead at the slow corner from both sides, so that the read slack and the slack of the
+       SRAM's inputs each keep at least 0.05 ns (about 0.20 to 0.35 ns with the figures above). Choose each
+       SRAM's tap by those two sign-off slacks at the slow corner. At the fast corner require only a lead of at
+       least 0 ns and leave the rest to the hold repair (8-4). If a fast-corner figure is kept, derive it in
+       section Derived margins. Done: Attempt 2 (run r20) replaces the lead bound: the clock tree stage times
+       the twenty nearest early tree nets for each SRAM and keeps the one whose worse setup slack of the two
+       sides, read data and inputs, is the best, with a least lead of 0.05 ns at both corners for the clock
+       order. The routed runs did not show the loss on the enables that the case predicts: with attempt 1's
+       leads of 0.34 to 0.50 ns the SRAM inputs kept +0.67 ns or more and the read data +0.204 ns, and with
+       attempt 2 the worst path is +0.271 ns.
+     - runs r19 and r20, sign-off slack and grade-slack
+     - fixed
+   * - 8-2
+     - The read budget in section Derived margins leaves out three terms. The clock to output of 6.61 ns is
+       the table at a clock slew of about 0.12 to 0.15 ns and 3 to 5 fF; at 0.30 ns and 10 fF it is
+       6.657 ns (rise), 6.99 ns derated. The constraints derate clock cells and nets by 5 % as well
+       (``set_timing_derate`` is given without ``-data``), so the divergent parts of the SRAM branch and of
+       the capture flops' branch cost 5 % of each, 0.10 ns for 1 ns on each side. The capture flop's setup
+       is 0.26 to 0.34 ns (sg13g2_sdfrbpq_1, slow, 0.06 to 0.08 ns data slew from B_DOUT, 0.1 to 0.3 ns
+       clock slew), not 0.3 to 0.5 ns. Without the clock-path derate the lead must be 0.05 to 0.17 ns.
+       Release 1.5's figures put zero read slack at a lead of about 0.15 ns, so the lower bound of 0.15 ns
+       leaves no margin if the lead is measured on arrivals that are not derated.
+     - medium
+     - Proposed: Define the lead as the difference of the derated arrivals that sign-off uses, after common
+       path pessimism removal, or bound the read slack itself. Recompute the row SRAM read margin with the
+       Liberty's setup and with the slew and load at the SRAM pins, and raise the lower bound at the slow
+       corner to 0.20 ns. Done: Section Derived margins gives the read budget with the clock to output at 0.30
+       ns slew and 10 fF, the Liberty's setup of the capture flop and the derate on the clock paths. The routed
+       read slack is measured at sign-off, where all three terms are in.
+     - run r20, sign-off slack (read data +0.27 ns or more)
+     - fixed
+   * - 8-3
+     - The row SRAM inputs gives a formula and no figures. At the slow corner (clock slew 0.15 to 0.30 ns,
+       data slew 0.05 to 0.20 ns) the setup is 0.22 to 0.49 ns for MEN and WEN, 0.03 to 0.17 ns for B_REN,
+       -0.55 to -0.82 ns for ADDR and -0.72 to -0.90 ns for DIN and BM. An enable at a lead of 0.50 ns has
+       7.407 - 0.25 - 0.50 - 0.49 = 6.17 ns for clock to output, logic and wire, against 7.32 ns for E2 at
+       120 MHz (lead 0.27 ns). The lead is also taken against the earliest read capture flop, while an
+       input's setup depends on its latest launching flop (the ``pb_match`` range registers, the write
+       registers), so an enable can lose more than the measured lead.
+     - medium
+     - Proposed: Give the budget per pin group and per SRAM in section Derived margins. Measure the input side
+       against the latest launching flop of each SRAM's inputs and use it in the tap choice of 8-1. Done:
+       Section Derived margins gives the setup of each SRAM pin group from the case. The tap choice of attempt
+       2 times the worst path to any input pin of the SRAM, so the latest launching flop counts.
+     - run r20, grade-slack by SRAM
+     - fixed
+   * - 8-4
+     - Hold at the SRAM inputs after the new leads. P0's slow lead falls from 0.73 ns to 0.34 to 0.50 ns,
+       and its fast lead to about 0.15 ns. For a pin fed straight from a flop, with 0.05 ns uncertainty and
+       0.1 ns in hand, the delay needed after clock to output is 0.27 to 0.54 ns at the slow corner (ADDR
+       hold 0.80 to 1.08 ns, DIN and BM 0.90 to 1.07 ns, lead 0.34 ns, clock to output 0.34 ns early) and
+       0.10 to 0.36 ns at the fast corner (lead 0.15 ns, clock to output 0.14 ns). DIN and BM hold grows 2.7
+       times from fast to slow at 0.15 ns clock slew, the cells' delay 2.3 to 2.6 times
+       (sg13g2_dlygate4sd3_1: 0.27 and 0.63 ns), so the slow corner binds there. A delay at the pin also
+       sits on every setup path into that pin. On B_ADDR of P0 and E2 (38 and 39 cells from
+       ``pb_match.range_low``, -0.079 ns in release 1.5) the 0.23 to 0.39 ns that P0 gains from the smaller
+       lead goes back into hold cells at its address pins. The plan does not mention this.
+     - medium
+     - Proposed: Repair hold at both corners. On pins whose setup path is critical (B_ADDR of E2 and P0, MEN,
+       WEN, B_REN) place the hold delay on the short branch before it joins the long path, not at the pin.
+       Report the hold cells per SRAM and pin group against release 1.5. Done: No change of the plan: the flow
+       repairs hold at both corners against the grade's constraints and keeps 0.1 ns in hand at the SRAM
+       inputs. Sign-off hold passes at every corner and mode, and no SRAM address path is among the worst.
+     - run r20, sign-off hold (+0.111 ns)
+     - fixed by the run
+   * - 8-5
+     - Nothing bounds the slew at the SRAM clock pins, and it moves every SRAM figure. At the slow corner,
+       from 0.15 to 0.30 ns of clock slew, ADDR hold rises from 0.94 to 1.08 ns, clock to output from 6.61
+       to 6.64 ns (3 fF), and MEN setup falls from 0.36 to 0.22 ns (0.05 ns data slew). B_CLK's
+       max_transition is 0.38 ns at the fast corner.
+     - low
+     - Proposed: Bound the slew at the SRAM clock pins (for example 0.20 ns at the slow corner), build the SRAM
+       branch to it, and use that slew in the budgets of 8-2 to 8-4. Done: No bound added. The sign-off command
+       holds every pin to the Liberty's slew limits, and the project's clock report gives the worst slew in the
+       tree at each corner.
+     - run r20, electrical check and clock report
+     - not changed
+   * - 8-6
+     - Hold of the read capture at the fast corner, worked. The shortest clock to output is 2.377 ns (fall,
+       0.10 ns clock slew, 3 fF), 2.26 ns with the early derate, and the capture flop's hold is -0.09 to
+       -0.10 ns. At a fast lead of 0.25 ns the slack is 2.26 - 0.25 + 0.09 - 0.05 = 2.05 ns. At the slow
+       corner the early clock to output is 6.16 ns.
+     - none
+     - Proposed: More than 2 ns of slack at any lead the plan allows. Done: None needed.
+     - run r20, sign-off hold
+     - worked
+   * - 8-7
+     - Port budgets at 7.407 ns, worked at the slow corner. Pair and estimate inputs have 3.41 ns and return
+       inputs 2.66 ns. The sg13g2_buf_4 drive, at most 50 um of wire, one buffer (about 0.15 ns) and the
+       flop's setup (0.31 ns) take about 0.7 ns. Outputs have 3.86 ns, of which clock to output (0.36 to
+       0.42 ns, 0.44 ns derated), one buffer and 10 fF take about 0.7 ns. The ring and shift budgets do not
+       change.
+     - none
+     - Proposed: About 1.9 ns is left on the return inputs, the tightest, to cover the skew of the port
+       registers to the mean clock arrival. The scan and memory test ports on clk keep the same budgets in
+       functional mode and their slack is read from sign-off. Done: None needed.
+     - run r20, sign-off slack at the ports
+     - worked
+   * - 8-8
+     - Crossings and reset wires at one core period. ``constraints/func_135.sdc`` sets the period before it
+       reads the 120 MHz grade's file, so every ``set_max_delay`` follows to 7.407 ns. The configuration
+       fields are stable for at least one ring period (50 ns) before the synchronized request loads them,
+       so 7.407 ns is ample. The plan does not restate the synchronizers' resolution time, which shrinks by
+       0.926 ns per stage, and the kit's Liberty has no metastability data to compute it from.
+     - low
+     - Proposed: State the synchronizer assumption at 7.407 ns and its source in section Derived margins. Done:
+       Section Derived margins states it: each synchronizer's first stage has one core period, less clock to
+       output and setup, to resolve, 0.926 ns less than at 120 MHz; the kit gives no metastability figures, so
+       no mean time between failures is computed for either grade.
+     - text
+     - fixed in the text
+   * - 8-9
+     - The plan does not restate the reset minimum lengths or the ring handshake at the new clock ratio. One
+       ring period is 6 core cycles at 120 MHz and 6.75 at 135 MHz. A length given in core cycles that must
+       cover ring_clk cycles falls short at 135 MHz: two ring cycles take 12 core cycles at 120 MHz and 13.5
+       at 135 MHz. Section Resets was not read, so whether any length is given that way is open.
+     - medium
+     - Proposed: Recompute each reset's minimum length at 7.407 ns and 50 ns, in each clock's own cycles, and
+       run the bench's reset tests at the grade's clock ratio. Done: Worked from section Resets: both minimum
+       lengths are in their own clock's cycles, and the handshake against ring_rst_n needs three clk edges
+       within two ring_clk cycles, which are 13.5 clk cycles at 135 MHz (12 at 120 MHz). The workload of the
+       grade's power run (workload_135) resets both domains with the register ring at seven core cycles and
+       passes on the patched RTL at 7.407 ns and on the routed netlist in the power run.
+     - workload_135 at 7.407 ns, run r20 power
+     - worked
+   * - 8-10
+     - Power at 135 MHz, worked. Scaling all of 109.23 mW by 135/120 gives 122.88 mW, which is fair for
+       release 1.5's netlist. Leakage is in pW per cell in the kit's tables (sg13g2_sdfrbpq_1 720 pW at the
+       typical corner, 319 nW per SRAM), about 0.05 mW for the block. The ring domain (about 165 sinks at
+       20 MHz, 11 to 21 fJ per clock edge on a scan flop) draws below 0.3 mW. The fault is in the margin.
+       The plan says that the synthesis for the clock has 0.5 % more cell area, but its own figures give
+       841,731 / 829,629 = +1.46 % (0.47 % is the saving against the area goal at 7.407 ns). If the logic
+       outside the clock tree and the SRAMs draws 80 to 90 mW, that is 1.2 to 1.3 mW of the 3.1 mW before
+       the repairs at 7.407 ns, the new tree and the extra hold cells of 8-4. 126 mW is in neither the
+       grade's limits, which have no power goal, nor the requirements, so it is the project's own goal set
+       from its own estimate.
+     - medium
+     - Proposed: Correct the area figure and build the margin from its parts: logic by cell area, the tree by
+       its cells, hold cells by count, SRAMs by accesses. Call 126 mW a goal of the grade's sign-off
+       configuration, state its corner and voltage, and give the integrator the fast-corner figure too (dynamic
+       power times (1.32/1.20)^2 = 1.21, about 152 mW). Done: Section Power at 135 MHz corrects the area figure
+       to 1.46 % more cell area and calls 126 mW a goal of the grade's configuration. The power is given at the
+       typical corner, as the sign-off command computes it; no fast-corner figure is computed.
+     - run r20, power and grade-power
+     - fixed in the text
+   * - 8-11
+     - The SRAM correction of ``make eco-power`` was made for the 120 MHz grade, and the plan does not say
+       that it is computed from the 135 MHz run's accesses and time. At the typical corner the macro takes
+       36.0 pJ per read and 42.3 pJ per write on its clock pin. If, for example, each of the five macros
+       reads in every other cycle, that is 10.8 mW at 120 MHz and 12.2 mW at 135 MHz, so a correction
+       carried over as a fixed figure misses 1.4 mW.
+     - low
+     - Proposed: State in section Power at 135 MHz how the correction scales with the clock and the workload.
+       Done: Section Power at 135 MHz states that the correction is computed from the grade's own run: its SRAM
+       clock edges per second and the idle fraction of each port in the workload at 7.407 ns.
+     - run r20, grade-power
+     - fixed in the text
+   * - 8-12
+     - The workload runs the ring at 7 core cycles, 51.85 ns (19.29 MHz) against 20 MHz. The ring domain
+       draws below 0.3 mW, so the 3.6 % lower ring rate changes the total by about 0.01 mW. The streams keep
+       release 1.5's activity per cycle at full load, which at 135 MHz is above the 91 Mcell/s of twelve
+       channels, so the figure bounds the streams from above. A ring clock of 7 core cycles cannot have a
+       50 % duty on core edges (3 or 4 cycles high), which does not affect power.
+     - none
+     - Proposed: A fair workload for power. The 50 ns ring timing is held by the constraints, not by the
+       workload. Done: None needed.
+     - run r20, power
+     - worked
+   * - 8-13
+     - The grid, the supply pins and the straps are the 120 MHz grade's, and the current grows by 12.5 %
+       (15.4 % at the 126 mW goal). Static drop scales with current, so the grid passes unchanged only if
+       release 1.5's worst rail drop is at most 3 % / 1.154 = 2.60 %. The plan gives no IR figure for the
+       grade. The chip's grid that feeds the block also carries the extra current (about 105 mA at 1.2 V for
+       126 mW, against 91 mA for 109.23 mW), which counts where the drop limit is shared between the levels.
+     - medium
+     - Proposed: State release 1.5's worst drop per rail, scaled by the grade's current, in section Derived
+       margins. If it is above 2.6 %, add straps under the same TopMetal2 pins. Give the integrator the grade's
+       supply current. Done: The grade's drop is measured by its sign-off run and stays far below the limit;
+       the integration notes give the supply current.
+     - run r20, ir (0.09 %)
+     - fixed
+   * - 8-14
+     - The LEF comparison holds shapes and does not cover the antenna figures at each pin
+       (ANTENNAGATEAREA, ANTENNADIFFAREA, ANTENNAPARTIALMETALAREA), which follow the new input buffers,
+       output drivers and pin routes. It does not cover OBS unless the abstract blocks whole layers in both
+       grades. It does not cover the Liberty view (pin capacitance, input setup and hold, output delays, the
+       clock pins' insertion delay at slow and fast), the supply current (8-13) or the scan chains (8-15). A
+       grade whose antenna figures or pin timing differ passes the comparison, and a chip-level antenna or
+       timing check that reuses release 1.5's views is wrong without a warning.
+     - medium
+     - Proposed: Write down what ``make grade-lef-check`` compares: MACRO name, CLASS, SIZE, SYMMETRY, each
+       PIN's name, direction, use, layer and shape, the supply pins, and OBS (identical, or whole layers in
+       both). List the antenna figures of both grades side by side in the integration notes. Add a Liberty
+       comparison: the same pins, directions, buses and related clocks, and each arc within its port budget at
+       7.407 ns. Done: The integration notes list what the LEF comparison covers and what it does not (antenna
+       figures, obstructions, timing), and what differs from release 1.5: timing models, insertion delay,
+       supply current, scan chains, GDS, netlist and parasitics.
+     - integration notes, release 1.6
+     - fixed in the text
+   * - 8-15
+     - The scan ports stay, but the chains' contents do not. A new synthesis (63,383 cells), the register
+       copies made after global placement and the stitching by placement give other chain lengths and
+       another order than release 1.5's. The chain description and the test patterns that the chip's test
+       flow holds for release 1.5 do not apply to the grade, and the plan does not say so.
+     - medium
+     - Proposed: Hand off the grade's chain description (order and length of each of the eight chains) with the
+       views, say in the integration notes that patterns must be generated again, and run the scan shift
+       simulation of every chain on the grade's netlist. Done: The integration notes say that the scan chains'
+       order and lengths are the grade's own, so test patterns are generated again from the grade's netlist;
+       the scan flush runs on the grade's netlist.
+     - run r20, scan flush
+     - fixed
+   * - 8-16
+     - The grade's LEF is made identical to release 1.5's, so the abstract cannot tell the two grades apart,
+       and the plan does not say how the other views do. A chip that places the 135 MHz GDS and times it
+       with release 1.5's Liberty passes at 120 MHz with no warning. The clock insertion delay also changes
+       with the new tree, and the port budgets count from the mean clock arrival, so the chip's clock
+       balancing to the block changes.
+     - medium
+     - Proposed: Keep the cell name for the drop-in, and give every hand-off view of the grade its own file and
+       library name, with the grade in the Liberty library name and in a LEF property. List in the integration
+       notes what differs from release 1.5: Liberty, insertion delay at slow and fast, antenna figures, supply
+       current, scan chains, GDS, netlist and SPEF. Done: The grade's timing models carry library names of
+       their own (t2_comb_demap_135_slow and t2_comb_demap_135_fast) with the cell name t2_comb_demap, every
+       view stands in a folder of its own (views/grade-135, build/g135), and each view's first line names its
+       make target and run.
+     - run r20, committed views
+     - fixed
+   * - 8-17
+     - The kit's SRAM Liberty has no minimum period, only a minimum high pulse (0.40 ns at the slow corner),
+       so no timing check sees the macro's cycle time. At 7.407 ns the cycle exceeds the slow access time
+       (6.56 to 6.86 ns) by 0.55 to 0.85 ns, against 1.47 to 1.77 ns at 120 MHz. The plan gives neither the
+       macro's rated cycle at 1.08 V and 125 C nor its source. The tables also have no arc that depends on
+       A_DLY or B_DLY, which the wrapper ties to 1.
+     - medium
+     - Proposed: State the macro's minimum cycle and the DLY setting of the tables, with the kit document that
+       gives them, in section Derived margins. If no source gives them, say that 7.407 ns rests on the access
+       time alone and mark the grade's read timing as an estimate in the README. Done: The kit's datasheet
+       names T_CKH, Tsetup, Thold and T_CLK2DOUT in its timing diagrams but gives no figures and no minimum
+       cycle, and the Liberty has a minimum pulse width only. Section Derived margins says that 7.407 ns rests
+       on the Liberty's access time, setup and pulse width, and the README lists it as open.
+     - text, README
+     - open
+   * - 8-18
+     - The synthesized 841,731 um\ :sup:`2` is above 840,425 um\ :sup:`2`, the largest cell area for which
+       the 53 % rule of section Floorplan keeps the die inside the reserved outline. The grade avoids this by
+       fixing the core, at 53.30 %. The tolerance "53 % +- 2" is not in sections Floorplan or Sizes and
+       margins. 63,383 cells leave 617 (1.0 %) under the ceiling of 64,000, and the plan does not say
+       whether they are counted as release 1.4's 61,349 (logic cells without buffers and ties).
+     - low
+     - Proposed: Cite the section that gives the tolerance, say that the fixed core is an exception to the 53 %
+       rule, and give the cell count on release 1.4's basis. Done: Section 135 MHz speed grade says that the
+       fixed core replaces the 53 % rule for the grade; the tolerance of 2 points is the floorplan check's
+       (section Floorplan gives 53 %). Cells are given on release 1.4's basis: 62,754 logic cells without
+       buffers and ties.
+     - text, check_floorplan
+     - fixed in the text
+   * - 8-19
+     - The grade's throughput goals take the bench figure times 135/120 against 133.87, which passes a bench
+       figure of 118.996, while the 120 MHz grade needs 119.0. 119.0 times 135/120 is 133.875.
+     - low
+     - Proposed: Set the goals to 133.875, or hold the bench figure to 119.0 directly. The limits are locked,
+       so this is reported and not changed here. Done: None here: the limits are locked. The bench gives 119.78
+       Mcell/s, 134.76 at 135 MHz, above either bound.
+     - run r20, goals
+     - not changed
+   * - 8-20
+     - The kit's fast SRAM view is fast_1p32V_m55C and the cells' is fast_1p32V_m40C, and the architecture
+       names fast_1p32V_m40C. The plan's fast-corner lead and the SRAM hold figures mix the two temperatures
+       without saying so.
+     - low
+     - Proposed: Name the SRAM view used at the fast corner in section Derived margins and in the hand-off's
+       fast timing model. Done: Section Derived margins names the views: the cells at 1.32 V -40 C and the SRAM
+       at 1.32 V -55 C, as the kit gives them.
+     - text
+     - fixed in the text
+   * - 8-21
+     - The repairs keep no setup margin beyond the clock uncertainty, while release 1.5's layout at 7.407 ns
+       has 110 endpoints within +0.10 ns and 333 more within +0.30 ns. The plan does not state how much slack
+       the 120 MHz runs lost between placement, clock tree and routing, which is what a zero margin must
+       absorb.
+     - low
+     - Proposed: State that loss from the 120 MHz runs. If it is above zero, repair against a margin of that
+       size before routing. Done: Section Derived margins gives the change of the worst slack from placement to
+       sign-off in both attempts. No margin is added to the repairs.
+     - runs r19 and r20
+     - fixed in the text
+   * - 8-22
+     - The tap choice names no outcome when none of the twenty nets meets the bounds, and the lead is set at
+       the clock tree stage and not measured again after repair and routing. Moving ``dm_search.cost_gate``
+       and ``dm_search.column_gate`` to a tap nearer the root shortens their enables' clock gating checks by
+       the added delay from gate to leaves (sg13g2_slgcp_1 GATE setup 0.13 ns at the slow corner). The plan
+       gives that budget nowhere.
+     - low
+     - Proposed: Report each SRAM's lead at both corners on the routed layout, make the stage fail with the
+       best net's figures when no net qualifies, and give the gate enables' budget for a tap one level higher.
+       Done: The clock tree stage stops with an error when no tree net clocks an SRAM early enough. No tap for
+       the clock gates was built: the grade's tree has no delay chains on the ungated registers (194 cells in
+       the free part of clk against 337 in release 1.4), so the gates' enable budget does not change.
+     - runs r19 and r20, clock tree cells
+     - fixed
+   * - 8-23
+     - The north pins are placed from release 1.5's abstract, where the 120 MHz flow had moved them to face
+       release 1.5's cells. The grade's new placement can put the ring, scan, memory test and reset cells
+       elsewhere, and the rule that port flops stand within 50 um of their pins then holds only if the
+       cells follow the pins.
+     - low
+     - Proposed: Keep the port flops of the north pins in placement regions at the pins, and check the 50 um
+       rule on the grade's placement. Done: The port flop check measures every port, north pins included, on
+       the grade's layout.
+     - run r20, port flops (own check)
+     - fixed by the run

@@ -1018,7 +1018,7 @@ The minimum lengths cover every pipeline, synchronizer and handshake, for these 
   An update in flight is either loaded before the assertion and undone by it, or ignored. In both cases
   configured reads 0 at the next update.
 * Handshake against ``ring_rst_n``. req falls at the assertion and cannot rise again before the release
-  and an edge with ``ring_upd`` low, at least two ring_clk cycles (12 clk cycles) later. The core's
+  and an edge with ``ring_upd`` low, at least two ring_clk cycles (12 clk cycles at 120 MHz, 13.5 at 135 MHz) later. The core's
   synchronizer needs three clk edges to see the fall, so the next request is always taken as new. The core
   loads a cut request whole if it sampled req high, and not at all otherwise.
 * Both together. Each domain is cleared as when alone. The core loads only a request that rises after its
@@ -1744,10 +1744,13 @@ What changes, and why:
 
 * Synthesis goal. The grade is synthesized for its own clock with the balanced goal, which builds for the
   clock first and, at the highest effort, also keeps the smallest build that meets it. For the patched RTL at
-  7.407 ns it gave 841,731 um\ :sup:`2` of cells and 63,383 cells, against 845,692 um\ :sup:`2` for the
-  area goal at the same clock and 829,629 um\ :sup:`2` at 8.333 ns; by the synthesis estimate the worst path
-  is an SRAM read at -0.009 ns, where the area goal left a product of the combiner at -0.014 ns. The cells
-  take 53.3 % of the fixed core with the macros, inside the specification's 53 % +- 2.
+  7.407 ns it gave 841,731 um\ :sup:`2` of cells and 63,383 cells (62,754 logic cells without buffers and
+  ties, release 1.4's basis), against 845,692 um\ :sup:`2` for the area goal at the same clock and
+  829,629 um\ :sup:`2` at 8.333 ns, 1.46 % more; by the synthesis estimate the worst path is an SRAM read
+  at -0.009 ns, where the area goal left a product of the combiner at -0.014 ns. With the macros the cells
+  take 53.3 % of the fixed core. The core is fixed for the grade in place of the 53 % rule of section
+  Floorplan, under which this area (above its 840,425 um\ :sup:`2`) would have widened the die; the
+  floorplan check holds the utilisation within 2 points of 53 %.
 * Floorplan. The outline and the pins are release 1.5's: the core is set to release 1.5's 2,443.20 by
   1,224.72 um in place of the utilisation rule, the SRAMs stand where the same rules put them in that core,
   and every signal pin is placed from release 1.5's committed LEF abstract, shape for shape
@@ -1755,18 +1758,22 @@ What changes, and why:
   grade moves its north pins to face their cells. Regions, strips for the port registers and the power grid
   are those of the 120 MHz grade. An own comparison of the grade's LEF abstract with release 1.5's
   (``make grade-lef-check``, with a bad case of one pin moved) holds the drop-in.
-* SRAM clock arrival. Each SRAM's clock must lead its earliest read capture flop by at least 0.15 ns at both
-  corners, and is aimed at 0.25 ns at the slow corner: the clock tree stage times the twenty nearest early
-  tree nets for each SRAM and keeps the one that gives the least lead at both corners nearest the aim. The
-  read data need about 0.1 to 0.3 ns of lead at 7.407 ns (section Derived margins of this section), and the
-  enables, built for the clock by the new synthesis, keep 0.4 ns at placement with ideal clocks. The least
-  lead at the fast corner binds first, so the leads come out at 0.34 to 0.50 ns at the slow corner (run
-  r19).
+* SRAM clock arrival. The clock tree stage times the twenty nearest tree nets that clock an SRAM at least
+  0.05 ns before its earliest read capture flop at both corners (the clock order that the clock report
+  holds), and keeps the one whose worse setup slack of the two sides, the read data and the SRAM's inputs,
+  is the best by the placement estimate. A clock that reaches the SRAM earlier gives the read data more of
+  the period and its inputs less. The first attempt (run r19) bounded the lead instead, at least 0.15 ns at
+  both corners and aimed at 0.25 ns at the slow corner; the fast-corner bound came first, the leads came
+  out at 0.34 to 0.50 ns at the slow corner, and the read data kept +0.20 ns against +0.67 ns on the
+  inputs. The balance of the second attempt (run r20) gives the worst path +0.27 ns.
 * Clock tree. The grade builds its own tree with the 120 MHz grade's settings. Run record r18 traced release
   1.4's 130 extra clock cells to the tree builder feeding the two largest gates (``dm_search.cost_gate``
   and ``dm_search.column_gate``) late and padding the 764 ungated registers up to them. The grade's tree is
-  measured for it (``scripts/clock_tree_cells.tcl``): where the padding shows again, the two gates get a tap
-  nearer the root.
+  measured for it (``scripts/clock_tree_cells.tcl``). On the grade's placement the builder feeds the two
+  gates at 0.67 and 0.68 ns and adds no delay chains: 194 cells in the free part of the clk tree (14 of
+  them sg13g2_buf_1) against 337 (137) in release 1.4, and 1,260 clock tree cells in all against 1,378
+  (runs r19 and r20). No tap for the two gates was built, since the padding that it would avoid did not
+  occur; why the builder pads on one placement and not on another is still not known.
 * Placement and repair. The stage scripts are the 120 MHz grade's; every repair reads the grade's
   constraints, so it works against 7.407 ns. The flow's margins stay: 0.1 ns of hold in hand at the SRAM
   inputs, and no setup margin beyond the clock uncertainty.
@@ -1781,13 +1788,22 @@ Derived margins
    * - Item
      - Figure and derivation at 7.407 ns
    * - SRAM read margin (estimate)
-     - Clock to output 6.61 ns at the slow corner at a real slew and load, 6.94 ns with the 5 % derate. The
-       budget is 7.407 - 0.25 - t_setup, so 0.21 ns - t_setup remains without a lead, and -0.09 to -0.29 ns
-       with the scan flop's setup of 0.3 to 0.5 ns: the SRAM's clock must lead its capture flops by 0.1 to
-       0.3 ns.
+     - Clock to output 6.66 ns at the slow corner at 0.30 ns of clock slew and 10 fF, 6.99 ns with the 5 %
+       derate. The budget is 7.407 - 0.25 - t_setup, with the capture flop's setup of 0.26 to 0.34 ns
+       (sg13g2_sdfrbpq_1 at the slow corner), so -0.09 to -0.17 ns remains without a lead. The 5 % derate
+       on the clock paths takes about 0.1 ns a nanosecond of branch that the SRAM and its capture flops do
+       not share, so the SRAM's clock must lead its capture flops by about 0.1 to 0.3 ns. The figures rest
+       on the SRAM's Liberty (eighth review, cases 8-2 and 8-3); the routed read slack is the sign-off
+       run's.
    * - SRAM inputs
-     - The lead comes off the enables', addresses' and write data's time: 7.407 - 0.25 - lead - t_setup of
-       the SRAM's input.
+     - The lead comes off the inputs' time: 7.407 - 0.25 - lead - t_setup. By the Liberty at the slow
+       corner t_setup is 0.22 to 0.49 ns for MEN and WEN, 0.03 to 0.17 ns for REN, and negative for ADDR
+       (-0.55 to -0.82 ns) and for DIN and BM (-0.72 to -0.90 ns).
+   * - SRAM cycle
+     - The kit's datasheet names the cycle's timings in its diagrams without figures or a minimum cycle,
+       and the Liberty gives a minimum pulse width alone (0.40 ns high at the slow corner). The 7.407 ns
+       cycle rests on the Liberty's access time, setup and pulse width: 0.55 to 0.85 ns above the slow
+       access time, against 1.47 to 1.77 ns at 120 MHz.
    * - Pair and estimate inputs
      - 7.407 - 3.75 - 0.25 = 3.41 ns from pin to input flop, setup included (4.33 ns at 120 MHz).
    * - Return inputs
@@ -1795,24 +1811,33 @@ Derived margins
    * - ``cmb_`` and ``llr_`` outputs
      - 7.407 - 3.3 - 0.25 = 3.86 ns from clock to pin (4.78 ns).
    * - Clock domain crossings and reset wires
-     - Each at most one core period, 7.407 ns.
+     - Each at most one core period, 7.407 ns. Each synchronizer's first stage has one core period, less
+       clock to output and setup, to resolve: 0.926 ns less than at 120 MHz. The kit gives no metastability
+       figures, so no mean time between failures is computed for either grade.
    * - Ring ports and scan ports in shift mode
      - As at 120 MHz: 29.75 ns and 23.75 ns.
    * - Hold
      - The same requirement at every corner and mode; the repairs keep 0.1 ns in hand at the SRAM inputs.
+       The fast corner takes the cells at 1.32 V -40 C and the SRAM at 1.32 V -55 C, the kit's views.
+   * - Setup margin in the flow
+     - None beyond the clock uncertainty. The worst slack by the flow's estimate moved from +0.23 ns at
+       global routing to +0.17 ns after detailed routing in the first attempt and came to +0.20 ns at
+       sign-off; in the second, +0.14, +0.20 and +0.27 ns.
 
 Power at 135 MHz
 ----------------
 
 Power follows the clock: at the same activity per cycle, release 1.5's estimate of 109.23 mW (run r18, with
-the SRAM correction) gives 122.88 mW at 135 MHz. The grade's limit is 126 mW by the project's estimate,
-which is the sign-off command's figure on the workload at 135 MHz with the SRAM correction of ``make
-eco-power`` (``make GRADE=135 grade-power``, with a bad case over the limit). The margin of 3.1 mW takes the
-larger logic of the synthesis for the clock (0.5 % more cell area) and the repairs. The workload runs with
-the core clock at 7.407 ns and the register ring at seven core cycles (51.9 ns), since the ring must not run
-faster than its 50 ns (vector set ``workload_135``).
+the SRAM correction) gives 122.88 mW at 135 MHz; leakage, about 0.015 mW, does not scale, and the register
+ring stays at 20 MHz. The grade's goal, in its sign-off configuration, is 126 mW by the project's estimate,
+which is the sign-off command's figure on the workload at 135 MHz, at the typical corner, with the SRAM
+correction of ``make eco-power`` computed from the grade's own run: its SRAM clock edges per second and the
+idle fraction of each port (``make GRADE=135 grade-power``, with a bad case over the limit). The margin of
+3.1 mW takes the larger logic of the synthesis for the clock (1.46 % more cell area) and the repairs. The
+workload runs with the core clock at 7.407 ns and the register ring at seven core cycles (51.9 ns), since
+the ring must not run faster than its 50 ns (vector set ``workload_135``).
 
-The grade's figures against these are in run record r19 and the README.
+The grade's figures against these are in run records r19 and r20 and the README.
 
 
 Test plan
