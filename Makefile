@@ -195,11 +195,13 @@ include eco/eco.mk
 # Model check of the pair buffer's ordering rules (make model, not part of ci)
 include formal/model.mk
 
-# Sign-off: the whole flow, the ECO, the sign-off command on both layouts and the project's own checks
+# Sign-off: the whole flow, the ECO, the 135 MHz grade, the sign-off command on the three layouts and the
+# project's own checks
 # Release 1.4's routed layout is built first, then release 1.5's ECO on it. The sign-off command judges each
-# with its own configuration, and the project's own checks and equivalence proof run on the ECO layout. The
-# sign-off command leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it exits
-# 0, and the own checks below still fail this target on a miss.
+# with its own configuration, and the project's own checks and equivalence proof run on the ECO layout. Then
+# the 135 MHz grade is built in build/g135, signed off with its configuration and checked likewise (make
+# grade-signoff). The sign-off command leaves nothing open only with SIGNOFF PASS; with open items on
+# signoff/pending it exits 0, and the own checks below still fail this target on a miss.
 four-state:
 	$(MAKE) bench-four-state TEST=reset_both
 	$(MAKE) bench-four-state TEST=reset_core
@@ -208,6 +210,7 @@ signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
 	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack
+	$(MAKE) grade-signoff grade-power-case grade-lef-check-case
 
 # The kit's extra DRC rules on release 1.5's GDS (the ECO layout), alone; they run on one core for about
 # 1.5 hours

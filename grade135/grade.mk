@@ -130,3 +130,9 @@ grade-slack:
 	  SLACK_SDC=constraints/func_135.sdc SLACK_OUT=$(GRADE_CHECKS)/grade_at_7.407.tsv $(PNR_RUN) scripts/endpoint_slack.tcl \
 	  > $(GRADE_CHECKS)/grade_at_7.407.log 2>&1 || { tail -20 $(GRADE_CHECKS)/grade_at_7.407.log; exit 1; }
 	python3 scripts/slack_classes.py $(GRADE_CHECKS)/grade_at_7.407.tsv --below 0.3 | tee $(GRADE_CHECKS)/grade_at_7.407.txt
+
+# The kit's extra DRC rules on the grade's GDS, alone; they run on one core for about an hour
+.PHONY: grade-drc-extra
+grade-drc-extra:
+	$(SIGNOFF_TOOL) run signoff/$(TOP)_135.toml -D drc_rules=extra --only drc -j $(THREADS) --out build/g135/signoff/$(TOP)_135.extra_drc
+
