@@ -138,15 +138,20 @@ def parse_port(reader, units):
             reader.fail("not understood in a PORT: %s ;" % " ".join(words))
 
 
+def take_end(reader, kind, name):
+    """Take the END that closes a PIN or MACRO block, which must name the block."""
+    reader.take()
+    end = reader.take()
+    if end != name:
+        reader.fail("%s %s closed by END %s" % (kind, name, end))
+
+
 def parse_pin(reader, name, units):
     pin = {"direction": None, "use": None, "shape": None, "ports": []}
     while True:
         keyword = reader.peek()
         if keyword == "END":
-            reader.take()
-            end = reader.take()
-            if end != name:
-                reader.fail("PIN %s closed by END %s" % (name, end))
+            take_end(reader, "PIN", name)
             return pin
         if keyword == "PORT":
             reader.take()
@@ -183,10 +188,7 @@ def parse_macro(reader, name, units):
     while True:
         keyword = reader.peek()
         if keyword == "END":
-            reader.take()
-            end = reader.take()
-            if end != name:
-                reader.fail("MACRO %s closed by END %s" % (name, end))
+            take_end(reader, "MACRO", name)
             return macro
         if keyword == "PIN":
             reader.take()
