@@ -8,6 +8,54 @@ rest of the chip to keep. The port-level behaviour is in the interface descripti
 comes from the release run r18, whose record is "r18: release 1.5 sign-off, metal-only ECO of the SRAM
 enables" under ``runs/``, unless another run is named.
 
+Release 1.6 adds a 135 MHz speed grade beside the 120 MHz block; the section below says what differs for
+it, and its figures come from run r20, "r20: release 1.6 sign-off, the 135 MHz speed grade". Everything
+else on this page is the 120 MHz block of release 1.5, which release 1.6 does not change.
+
+The 135 MHz speed grade (release 1.6)
+=====================================
+
+A chip that runs the core clock at 135 MHz (7.407 ns) takes the grade t2_comb_demap_135 in place of the
+120 MHz block. The grade is a drop-in.
+
+What stays the same:
+
+* The cell name (``t2_comb_demap``), the die of 2462.40 um by 1239.84 um, every signal pin by name,
+  direction, layer, shape and place, the VDD and VSS straps on TopMetal2, and the ports. ``make GRADE=135
+  grade-lef-check`` compares the grade's LEF abstract with release 1.5's: outline, macro and foreign names,
+  each pin's direction, use, layers and shapes, the supply pins. It does not compare the antenna figures,
+  which follow the routing (226 of the 300 pins have other figures, 6 of them another gate area, at most
+  twice release 1.5's), nor the obstructions.
+* The function, bit for bit: release 1.5's RTL with the SRAM enable patch; the latencies of 11, 14 and 15
+  cycles; the modes, the register ring at 20 MHz and scan shift at 25 MHz; the port budgets in nanoseconds
+  (pair and estimate inputs 3.75 ns, return inputs 4.5 ns, outputs 3.3 ns from the mean clock arrival at
+  the registers).
+
+What differs, and what you do:
+
+* Timing models. Use ``views/grade-135/t2_comb_demap_slow.lib`` and ``_fast.lib`` (libraries
+  ``t2_comb_demap_135_slow`` and ``t2_comb_demap_135_fast``, cell ``t2_comb_demap``); every arc is the
+  grade's own. The clock tree arcs give the insertion delay of ``clk`` at an input transition of 0.174 ns
+  as 0.75 ns early and 1.50 ns late at the slow corner, 0.35 and 0.68 ns at the fast one. At the
+  registers (``make GRADE=135 check-clocks``): 1.343 ns mean at the slow corner (1.273 to 1.428 ns, skew
+  0.155 ns) and 0.590 ns at the fast one (0.556 to 0.624 ns, skew 0.068 ns); ``ring_clk`` 0.745 and
+  0.341 ns. Balance your clock to these, not to release 1.5's.
+* The grade's layout, netlist and parasitics are its own: ``make GRADE=135 gds views`` builds them under
+  ``build/g135`` (``pnr/6_final.gds``, ``views/t2_comb_demap.v``, ``views/t2_comb_demap_{slow,typ,fast}.spef``,
+  ``views/t2_comb_demap_func.sdc`` with the core clock at 7.407 ns). The LEF abstract is committed as
+  ``views/grade-135/t2_comb_demap.lef``, equal to release 1.5's in what the comparison above covers.
+* Scan chains. The eight chains keep their ports, but their order and lengths are the grade's (848 or 849
+  flops on chains 0 to 6, 163 on chain 7): generate the test patterns again from the grade's netlist.
+  Shift stays at 25 MHz (setup slack 5.99 ns, hold 0.111 ns at the worst corners).
+* Power. On the workload at 135 MHz the grade draws an estimated 121.7 mW at 1.2 V and 25 C, about 101 mA
+  (registers 46.1 mW, other logic 35.4, SRAMs 28.7 estimated, clock network 11.6); release 1.5's 109.2 mW
+  scaled to 135 MHz is 122.9 mW. The sign-off command's own figure is 109.7 mW, which understates the
+  SRAMs as for release 1.5 (section Supplies and power). Its static IR drop is 0.09 % of the supply with
+  ideal supplies at its pins.
+* Timing closure. The grade meets 7.407 ns at the slow corner with a setup slack of 0.271 ns and hold at
+  every corner with 0.111 ns; the SRAM's read at 7.407 ns rests on the SRAM's Liberty alone, since the
+  kit's datasheet gives no minimum cycle (specification, section 135 MHz speed grade).
+
 What changed in release 1.5
 ===========================
 

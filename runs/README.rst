@@ -193,3 +193,24 @@ report lines, the diagnosis and what followed.
      - 0 (global routing not run again; 21 nets routed again in detail)
      - 0
      - 1,002,305
+   * - `r19 <r19_grade135_attempt1.rst>`_
+     - 135 MHz grade, attempt 1 (commit 44fe86d: release 1.5's patched RTL synthesized for 7.407 ns, release
+       1.5's core and pins, SRAM clock lead at least 0.15 ns); release 1.5's layout timed at 7.407 ns
+     - whole sign-off run without a record; power and IR again with the workload at 7.407 ns
+     - +0.204 (7.407 ns)
+     - 0
+     - +0.113
+     - 0 edges short of tracks
+     - 0
+     - 1,013,395
+   * - `r20 <r20_release.rst>`_
+     - release 1.6, the 135 MHz grade, attempt 2 (SRAM clock balanced between read data and inputs); views
+       at 3472a9a, record at 3bea916, release run on 1d65703
+     - whole sign-off run with the record and with the release bars, both 120 MHz configurations again,
+       own checks and equivalence proof of the grade's layout
+     - +0.271 (7.407 ns)
+     - 0
+     - +0.111
+     - 0 edges short of tracks; 115 gcell edges over the derated capacity by 134 tracks, all with free tracks
+     - 0
+     - 1,015,794
