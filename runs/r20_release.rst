@@ -207,3 +207,8 @@ records).
 Continuous integration (``.ci/run`` on a clean clone of bda9ffc, empty home folder, a minimal environment)
 passed every step in 17.5 minutes (1,049 s), the grade's steps among them: ``grade-function`` 3 s,
 ``grade-place`` 136 s, ``grade-early`` 67 s, ``grade-lef-check-case`` 0 s.
+
+On the release commit cf60f14, which differs from bda9ffc in documents, run records, the pending list's text
+and one restructured function of the LEF comparison script: ``signoff run signoff/t2_comb_demap_135.toml
+--release -j 8`` gave SIGNOFF PASS t2_comb_demap_135, 31 passed, with the same setup, hold and power
+figures, and continuous integration on a clean clone passed every step in 16.9 minutes (1,011 s).
