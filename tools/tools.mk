@@ -29,7 +29,8 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit
 # Four-state simulation of the testbench; X on any compared output bit fails the run
 FOUR_STATE_RUN = poppy sim -f tb/files.f --timescale 1ns/1ps --top t2_comb_demap_tb
 
-# Measurements run by hand on a layout, one thread each (make cts-trial, make clock-power; the inputs are
-# environment variables that each script's head names)
+# Measurements run by hand on a layout, one thread each (make cts-trial, make clock-power, make
+# clock-tree-cells; the inputs are environment variables that each script's head names)
 CTS_TRIAL_RUN = $(PNR_TOOL) -threads 1 -no_init -exit scripts/cts_trial.tcl
 CLOCK_POWER_RUN = $(PICTURE_TOOL) -no_splash -no_init -threads 1 -exit scripts/clock_power.tcl
+CLOCK_TREE_CELLS_RUN = $(PNR_TOOL) -threads 1 -no_init -exit scripts/clock_tree_cells.tcl
