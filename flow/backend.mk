@@ -206,9 +206,12 @@ scan-flush-bist-case: $(CHECKS)/scan_chains.args $(PNR)/6_final.odb
 
 # Measurements by hand on a layout
 # Each script's head names its inputs, given as environment variables on make's command line.
-.PHONY: cts-trial clock-power
+.PHONY: cts-trial clock-power clock-tree-cells
 cts-trial:
 	$(CTS_TRIAL_RUN)
 
 clock-power:
 	$(CLOCK_POWER_RUN)
+
+clock-tree-cells:
+	FLOW_GRADE=$(GRADE) $(CLOCK_TREE_CELLS_RUN)

@@ -4,8 +4,8 @@
 # the SRAMs' own branch (cells named clk_sram_*) and the ring_clk tree. The clock arrival at the slow corner
 # (placement parasitics, as the clock tree stage times it) is given for the free registers and for each
 # gate's registers, with the arrival at the gate's clock pin.
-# Inputs (environment): TREE_DB the layout database, TREE_OUT the table of cells to write. Run from the
-# repository root with the grade of the layout in FLOW_GRADE: laypnr -no_init -exit scripts/clock_tree_cells.tcl
+# Inputs (environment): TREE_DB the layout database, TREE_OUT the table of cells to write. Run in the layout
+# tool from the repository root with the grade of the layout in FLOW_GRADE (make clock-tree-cells).
 foreach name {TREE_DB TREE_OUT} {
   if {![info exists ::env($name)]} { error "clock_tree_cells: $name is not set" }
 }
