@@ -10,7 +10,7 @@ EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version)
 # Slow corner of the cells and of the SRAM
 EQUIV_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQUIV_LIBERTY = $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+  $(EQUIV_KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 # Reference from the RTL
 # One flat module, with the SRAMs and clock gates as kit cells, and without the scan outputs that the RTL ties
@@ -35,7 +35,7 @@ EQUIV_EMPTY :=
 EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 EQUIV_COMMA := ,
 EQUIV_LIBERTY_LIST = $(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(EQUIV_LIBERTY)))
-EQUIV_JOB = sed -e 's|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|' -e 's|@THREADS@|$(THREADS)|'
+EQUIV_JOB = sed -e 's|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@TOP@|$(TOP)|'
 
 # Run one job and show its verdict
 # Only exit 0 passes. Exit 2 means no answer, which can hide a real difference.

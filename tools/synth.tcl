@@ -1,6 +1,8 @@
 # Synthesis of t2_comb_demap
 # Run from the repository root: gatesyn tools/synth.tcl [file list] [output folder]
-set top t2_comb_demap
+# A derivative names its top in SYNTH_TOP and its SRAM in SYNTH_SRAM.
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "t2_comb_demap"}]
+set sram [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 set file_list [expr {[llength $argv] > 0 ? [lindex $argv 0] : "rtl/files.f"}]
 set out [expr {[llength $argv] > 1 ? [lindex $argv 1] : "build/synth"}]
 file mkdir $out
@@ -10,10 +12,10 @@ set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREAD
 # Read the slow corner, the SRAM last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
 
 # Bar scan cells, pads, delay cells and the kit's gates
 # Scan flops come in after the floorplan and hold buffers after the clock tree. Clock gates stay where the

@@ -8,14 +8,15 @@ set file_list [expr {[llength $argv] > 1 ? [lindex $argv 1] : "rtl/files.f"}]
 set out [expr {[llength $argv] > 2 ? [lindex $argv 2] : "build/units"}]
 file mkdir $out
 set_thread_count 4
+set sram [expr {[info exists ::env(SYNTH_SRAM)] ? $::env(SYNTH_SRAM) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
 
 # Read the slow corner, the SRAM last
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
 set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 set_design_rules -same_polarity
 set_register_policy keep
