@@ -10,17 +10,21 @@ include tools/equiv.mk
 
 TOP := t2_comb_demap
 
-# Speed grade
-# The default, 120, builds releases 1.4 and 1.5 in build/. GRADE=135 builds the 135 MHz speed grade with the
-# same rules in build/g135, from release 1.5's patched RTL, with the grade's constraints and the settings of
-# grade135/ (grade135/grade.mk). make passes the grade to the stage scripts, whose flow/grade.tcl picks the
-# folder, the constraints and the settings.
+# Build variant
+# The default, GRADE=120, builds releases 1.4 and 1.5 in build/. GRADE=135 builds the 135 MHz speed grade with
+# the same rules in build/g135, from release 1.5's patched RTL, with the grade's constraints and the settings
+# of grade135/ (grade135/grade.mk). GRADE=pb1024 builds the 1024-pair derivative in build/pb1024, from its
+# patched copy of the RTL, with the settings of pb1024/ (pb1024/pb1024.mk). make passes the build to the
+# stage scripts, whose flow/grade.tcl picks the folder, the constraints and the settings, and to the
+# project's scripts the names of its top and SRAM.
 GRADE := 120
 BUILD := build
+SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
 FUNC_SDC := constraints/func.sdc
 FLOW_KIT := flow/kit.tcl flow/grade.tcl
 SIGNOFF_CONFIG := signoff/t2_comb_demap.toml
 include grade135/grade.mk
+include pb1024/pb1024.mk
 ifeq ($(GRADE),135)
 BUILD := build/g135
 SIGNOFF_CONFIG := signoff/t2_comb_demap_135.toml
@@ -29,9 +33,20 @@ FLOW_KIT += grade135/settings.tcl grade135/pins.tcl views/t2_comb_demap.lef
 export FLOW_GRADE := 135
 export SYNTH_SDC := constraints/func_135.sdc
 export SYNTH_GOAL := $(GRADE_SYNTH_GOAL)
+else ifeq ($(GRADE),pb1024)
+BUILD := build/pb1024
+TOP := t2_comb_demap_pb1024
+SRAM_MASTER := RM_IHPSG13_2P_1024x32_c2_bm_bist
+SIGNOFF_CONFIG := signoff/t2_comb_demap_pb1024.toml
+FLOW_KIT += pb1024/settings.tcl
+export FLOW_GRADE := pb1024
+export SYNTH_TOP := $(TOP)
+export SYNTH_SRAM := $(SRAM_MASTER)
 else ifneq ($(GRADE),120)
-$(error GRADE is $(GRADE), neither 120 nor 135)
+$(error GRADE is $(GRADE), not 120, 135 or pb1024)
 endif
+export FLOW_TOP := $(TOP)
+export FLOW_SRAM := $(SRAM_MASTER)
 SYNTH := $(BUILD)/synth
 PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
@@ -41,6 +56,10 @@ ifeq ($(GRADE),135)
 # The grade's function is release 1.5's: the frozen RTL with the ECO's patch, applied to a copy (make eco-rtl)
 RTL_LIST := $(BUILD)/eco/files.f
 RTL_FILES += $(BUILD)/eco/rtl/sram_2p_512x32.sv
+else ifeq ($(GRADE),pb1024)
+# The derivative's function: the frozen RTL with the derivative's patch and wrapper, in a copy (make pb1024-rtl)
+RTL_LIST := $(PB1024_FILES)
+RTL_FILES += $(PB1024_PATCH) $(PB1024_WRAPPER)
 endif
 
 .PHONY: synth floorplan pdn place early check-floorplan check-floorplan-case check-floorplan-utilisation-case equiv equiv-x-case equiv-fold-case equiv-case FORCE
@@ -125,7 +144,7 @@ $(STAMPS)/place_detail.sum: flow/place_detail.tcl flow/trees.tcl $(FLOW_KIT) flo
 $(PNR)/placed.odb: $(STAMPS)/place_detail.sum
 	$(call run_stage,place_detail)
 
-$(STAMPS)/picture.sum: flow/picture.tcl $(PNR)/placed.odb FORCE
+$(STAMPS)/picture.sum: flow/picture.tcl flow/grade.tcl $(PNR)/placed.odb FORCE
 	$(call write_stamp,placed)
 $(PNR)/placed.png: $(STAMPS)/picture.sum
 	@echo "== picture"

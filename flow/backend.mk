@@ -56,13 +56,17 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 
 # Hand-off views, one session a corner
 # The LEF abstract and the timing models of release 1.4 are committed under views/release-1.4/, and those of
-# the 135 MHz grade under views/grade-135/, where the sign-off command holds them to the ones built here;
-# VIEW_RUN names the sign-off run of the layout that they come from. Release 1.5's views of the ECO layout
-# stand under views/ (make eco-views-commit).
+# the 135 MHz grade under views/grade-135/ and those of the 1024-pair derivative under views/pb1024/, where
+# the sign-off command holds them to the ones built here; VIEW_RUN names the sign-off run of the layout that
+# they come from. Release 1.5's views of the ECO layout stand under views/ (make eco-views-commit).
 ifeq ($(GRADE),135)
 VIEW_RUN := $(GRADE_VIEW_RUN)
 VIEW_TARGET := make GRADE=135 views
 VIEWS_COMMITTED := views/grade-135
+else ifeq ($(GRADE),pb1024)
+VIEW_RUN := $(PB1024_VIEW_RUN)
+VIEW_TARGET := make GRADE=pb1024 views
+VIEWS_COMMITTED := views/pb1024
 else
 VIEW_RUN := r17
 VIEW_TARGET := make views
@@ -97,7 +101,7 @@ check-views-case: views
 # Layout picture
 picture: $(PNR)/final.png
 
-$(STAMPS)/final_picture.sum: flow/picture.tcl $(PNR)/6_final.odb FORCE
+$(STAMPS)/final_picture.sum: flow/picture.tcl flow/grade.tcl $(PNR)/6_final.odb FORCE
 	$(call write_stamp,final)
 $(PNR)/final.png: $(STAMPS)/final_picture.sum
 	@echo "== picture"

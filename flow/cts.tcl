@@ -127,6 +127,48 @@ proc sram_sides {sram} {
   }
   return $slacks
 }
+
+# Hang an SRAM's clock buffer on the nearest candidate net that leaves the SRAM clocking first at both corners
+# A long wire adds more delay at the fast corner than the margin foresees, so each try is timed at both,
+# and the try that misses least stays if none meets. The buffer's input is left on the chosen net.
+proc hang_sram_buffer {sram leaf_name leaf_buffer pins candidates} {
+  global micron capture_flops sram_balance least_lead
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net reach arrival
+    [$leaf_buffer findITerm A] connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+    estimate_parasitics -placement
+    set lateness [tcl::mathfunc::max {*}[lmap scene {func_slow func_fast} {
+      expr {[tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival $scene $sram/[[$iterm getMTerm] getName]}]]
+        - [tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival $scene $flop/CLK}]]}}]]
+    if {$sram_balance eq ""} {
+      if {$best eq "" || $lateness < [lindex $best 3]} { set best [list $net $reach $arrival $lateness] }
+      if {$lateness <= 0} break
+    } else {
+      # A try that gives the least lead at both corners ranks by the worse of its two setup slacks; one
+      # that does not ranks behind, by its lateness.
+      lassign [sram_sides $sram] read_slack input_slack
+      set rank [expr {$lateness <= -$least_lead ? -min($read_slack, $input_slack) : 1000.0 + $lateness}]
+      if {$best eq "" || $rank < [lindex $best 4]} {
+        set best [list $net $reach $arrival $lateness $rank $read_slack $input_slack]
+      }
+    }
+    [$leaf_buffer findITerm A] disconnect
+  }
+  lassign $best net reach arrival lateness
+  if {[[$leaf_buffer findITerm A] getNet] ne $net} {
+    [$leaf_buffer findITerm A] disconnect
+    [$leaf_buffer findITerm A] connect $net
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
+  }
+  return $best
+}
+
+# Make each SRAM's buffer and hang it
+set sram_taps [dict create]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]] {
 
@@ -170,39 +212,9 @@ foreach sram [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getNa
   }
 
   # Hang the buffer on the nearest net that leaves the SRAM clocking first at both corners
-  # A long wire adds more delay at the fast corner than the margin foresees, so each try is timed at both,
-  # and the try that misses least stays if none meets.
-  set best ""
-  foreach candidate $candidates {
-    lassign $candidate net reach arrival
-    [$leaf_buffer findITerm A] connect $net
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
-    estimate_parasitics -placement
-    set lateness [tcl::mathfunc::max {*}[lmap scene {func_slow func_fast} {
-      expr {[tcl::mathfunc::max {*}[lmap iterm $pins {clock_arrival $scene $sram/[[$iterm getMTerm] getName]}]]
-        - [tcl::mathfunc::min {*}[lmap flop [lsort -unique [dict get $capture_flops $sram]] {clock_arrival $scene $flop/CLK}]]}}]]
-    if {$sram_balance eq ""} {
-      if {$best eq "" || $lateness < [lindex $best 3]} { set best [list $net $reach $arrival $lateness] }
-      if {$lateness <= 0} break
-    } else {
-      # A try that gives the least lead at both corners ranks by the worse of its two setup slacks; one
-      # that does not ranks behind, by its lateness.
-      lassign [sram_sides $sram] read_slack input_slack
-      set rank [expr {$lateness <= -$least_lead ? -min($read_slack, $input_slack) : 1000.0 + $lateness}]
-      if {$best eq "" || $rank < [lindex $best 4]} {
-        set best [list $net $reach $arrival $lateness $rank $read_slack $input_slack]
-      }
-    }
-    [$leaf_buffer findITerm A] disconnect
-  }
+  set best [hang_sram_buffer $sram $leaf_name $leaf_buffer $pins $candidates]
   lassign $best net reach arrival lateness
-  if {[[$leaf_buffer findITerm A] getNet] ne $net} {
-    [$leaf_buffer findITerm A] disconnect
-    [$leaf_buffer findITerm A] connect $net
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    place_inst -name $leaf_name -location [list [expr {$driver_x / double($micron)}] [expr {$driver_y / double($micron)}]]
-  }
+  dict set sram_taps $sram [list $leaf_name $leaf_buffer $pins $candidates]
   set tree_nets [lsearch -all -inline -not -index 0 $tree_nets $net]
   puts [format "cts: %s clocked from %s, %.0f um away, arriving at %.3f ns against %.3f ns at its earliest capture flop, %.3f ns before it at the later corner" \
     $sram [$net getName] $reach $arrival $earliest [expr {-$lateness}]]
@@ -298,6 +310,42 @@ if {[sta::worst_slack -max] < 0} { repair_timing -setup }
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+
+# Choose each SRAM's clock again from the timing after repair
+# The choice above weighs the SRAM's inputs before the repairs, which change them most. Where the build asks
+# for it, the candidates of each SRAM are timed again on the repaired design, without the nets that clock
+# another SRAM, and the repairs run again once if any SRAM moves.
+if {$sram_balance ne "" && [grade_setting sram_clock_recheck 0]} {
+  unset_dont_touch [get_nets clk_sram_*]
+  unset_dont_touch [get_cells clk_sram_*]
+  set moved 0
+  dict for {sram tap} $sram_taps {
+    lassign $tap leaf_name leaf_buffer pins candidates
+    set before [[$leaf_buffer findITerm A] getNet]
+    lassign [sram_sides $sram] read_before input_before
+    set taken {}
+    dict for {other other_tap} $sram_taps {
+      if {$other ne $sram} { lappend taken [[[lindex $other_tap 1] findITerm A] getNet] }
+    }
+    set candidates [lmap candidate $candidates { expr {[lindex $candidate 0] in $taken ? [continue] : $candidate} }]
+    [$leaf_buffer findITerm A] disconnect
+    set best [hang_sram_buffer $sram $leaf_name $leaf_buffer $pins $candidates]
+    if {[lindex $best 0] ne $before} { incr moved }
+    puts [format "cts: after repair %s on %s: read data %.3f ns, inputs %.3f ns; chosen again %s: read data %.3f ns, inputs %.3f ns" \
+      $sram [$before getName] $read_before $input_before [[lindex $best 0] getName] [lindex $best 5] [lindex $best 6]]
+  }
+  puts "cts: $moved SRAM clocks moved after repair"
+  detailed_placement
+  set_dont_touch [get_nets clk_sram_*]
+  set_dont_touch [get_cells clk_sram_*]
+  if {$moved} {
+    estimate_parasitics -placement
+    if {[sta::worst_slack -max] < 0} { repair_timing -setup }
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+  }
+  check_placement
+}
 
 # Report
 estimate_parasitics -placement

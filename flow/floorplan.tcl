@@ -3,10 +3,11 @@
 # Read the views and the synthesized netlist
 # Technology and cell views are the platform's, which sign-off reads too, so that the layout's via rules
 # carry the names it knows. The SRAM view comes from the kit.
+source flow/grade.tcl
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform_lef/sg13g2_tech.lef
 read_lef $platform_lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.lef
 source flow/kit.tcl
 read_verilog $synth_dir/$top.v
 link_design $top

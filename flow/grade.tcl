@@ -1,7 +1,9 @@
-# Speed grade of this run: build folder, functional constraints and the grade's own settings
+# Build of this run: build folder, functional constraints and the build's own settings
 # make passes FLOW_GRADE. Grade 120, the default, is releases 1.4 and 1.5: it builds in build/ with the
 # 120 MHz constraints and the stage scripts' own settings. Grade 135 builds the 135 MHz speed grade in
 # build/g135 with its own constraints, and grade135/settings.tcl gives the settings in which it differs.
+# pb1024 builds the 1024-pair derivative in build/pb1024 with the 120 MHz constraints and the settings of
+# pb1024/settings.tcl, which also name its top and its SRAM.
 set grade [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : 120}]
 switch -- $grade {
   120 {
@@ -14,7 +16,12 @@ switch -- $grade {
     set func_sdc constraints/func_135.sdc
     source grade135/settings.tcl
   }
-  default { error "grade: FLOW_GRADE is $grade, neither 120 nor 135" }
+  pb1024 {
+    set build build/pb1024
+    set func_sdc constraints/func.sdc
+    source pb1024/settings.tcl
+  }
+  default { error "grade: FLOW_GRADE is $grade, not 120, 135 or pb1024" }
 }
 set pnr $build/pnr
 set synth_dir $build/synth
@@ -25,3 +32,7 @@ proc grade_setting {name default} {
   if {[dict exists $grade_settings $name]} { return [dict get $grade_settings $name] }
   return $default
 }
+
+# Names of the top and of the SRAM master
+set top [grade_setting top t2_comb_demap]
+set sram_master [grade_setting sram_master RM_IHPSG13_2P_512x32_c2_bm_bist]

@@ -1,8 +1,6 @@
 # Kit views for every stage
 
 # Names and places
-set top t2_comb_demap
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source flow/grade.tcl

@@ -2,10 +2,11 @@
 # Run by the open tool with QT_QPA_PLATFORM=offscreen; PICTURE_DEF and PICTURE_PNG name the files.
 
 # Read the kit and the layout
+source flow/grade.tcl
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 read_lef $platform_lef/sg13g2_tech.lef
 read_lef $platform_lef/sg13g2_stdcell.lef
-read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$sram_master.lef
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins

@@ -5,12 +5,10 @@
 # takes the slow corner's clock to output, which hides hold misses at the next level.
 source flow/grade.tcl
 set corner $::env(VIEW_CORNER)
-set libraries {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C}
-}
-set top t2_comb_demap
+set libraries [dict create \
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
+  typ [list sg13g2_stdcell_typ_1p20V_25C ${sram_master}_typ_1p20V_25C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]]
 set run $::env(VIEW_RUN)
 
 # Layout, view folder and make target
@@ -81,7 +79,8 @@ puts "views: $corner parasitics in $views/${top}_$corner.spef"
 # Write the timing model at the slow and fast corners
 if {$corner ne "typ"} {
   # The cell keeps the block's name, so that a speed grade drops in; the library's name tells the grades apart.
-  set library [expr {$grade == 120 ? "${top}_$corner" : "${top}_${grade}_$corner"}]
+  # The derivative's cell and library carry its own top's name.
+  set library [expr {$grade eq "135" ? "${top}_${grade}_$corner" : "${top}_$corner"}]
   write_timing_model -library_name $library -cell_name $top $views/${top}_$corner.lib
   mark_generated $views/${top}_$corner.lib "/*" " */"
   puts "views: $corner timing model in $views/${top}_$corner.lib"

@@ -7,6 +7,7 @@ the controller reaches the macros while scan_en and test_mode are 1.
 
     scripts/bypass_bist_gate.py NETLIST OUTPUT
 """
+import os
 import re
 import sys
 
@@ -24,7 +25,7 @@ def main():
         register = f"\\mbist_ctrl.macro[{index}].enable_reg "
         if register not in text:
             raise SystemExit(f"bypass_bist_gate: no net {register.strip()} in {sys.argv[1]}")
-        header = re.search(r"RM_IHPSG13_2P_512x32_c2_bm_bist\s+" + re.escape("\\" + macro) + r"\s*\(", text)
+        header = re.search(re.escape(os.environ.get("FLOW_SRAM", "RM_IHPSG13_2P_512x32_c2_bm_bist")) + r"\s+" + re.escape("\\" + macro) + r"\s*\(", text)
         if not header:
             raise SystemExit(f"bypass_bist_gate: no instance {macro}")
         end = text.index(");", header.end())

@@ -9,9 +9,9 @@ import sys
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 CELL_LEFS = [
     os.path.join(KIT, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
-    os.path.join(KIT, "sg13g2_sram", "lef", "RM_IHPSG13_2P_512x32_c2_bm_bist.lef"),
+    os.path.join(KIT, "sg13g2_sram", "lef", os.environ.get("FLOW_SRAM", "RM_IHPSG13_2P_512x32_c2_bm_bist") + ".lef"),
 ]
-SRAM_MASTER = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM_MASTER = os.environ.get("FLOW_SRAM", "RM_IHPSG13_2P_512x32_c2_bm_bist")
 SRAM_SLOTS = {"E0": "sram_e0", "E1": "sram_e1", "E2": "sram_e2", "P0": "sram_p0", "P1": "sram_p1"}
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\$|$)")
 

@@ -4,17 +4,15 @@
 # One corner is loaded at a time, so that every latency belongs to exactly one corner.
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
-set top t2_comb_demap
 # The speed grade of the views (FLOW_GRADE) gives the functional constraints and the default views folder.
 source flow/grade.tcl
 set sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 set views [expr {[info exists ::env(CLOCK_VIEWS)] ? $::env(CLOCK_VIEWS) : "$build/views"}]
 if {[info exists ::env(CLOCK_SDC)]} { set sdc $::env(CLOCK_SDC) }
-set libraries {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
-  typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C}
-}
+set libraries [dict create \
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
+  typ [list sg13g2_stdcell_typ_1p20V_25C ${sram_master}_typ_1p20V_25C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]]
 puts "clock_report: mode $mode, corner $corner, constraints $sdc"
 
 # Read the final netlist, its wires and the constraints

@@ -14,7 +14,7 @@ import re
 import subprocess
 import sys
 
-TOP = "t2_comb_demap"
+TOP = os.environ.get("FLOW_TOP", "t2_comb_demap")
 
 # A few ports of each interface: the pair stream, the return stream, the east outputs, the ring, scan,
 # which the functional constraints time against the clock of its chain, and the memory test.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Stream the final layout to GDS
 import argparse
+import os
 import re
 import sys
 
@@ -13,7 +14,7 @@ def main():
     parser = argparse.ArgumentParser(description="Stream a DEF to GDS with the kit's cell and SRAM layouts.")
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
-    parser.add_argument("--top", default="t2_comb_demap")
+    parser.add_argument("--top", default=os.environ.get("FLOW_TOP", "t2_comb_demap"))
     arguments = parser.parse_args()
 
     # Read the DEF with the layout's LEF and the kit's layer map

@@ -4,7 +4,7 @@ import re
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
-SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM = os.environ.get("FLOW_SRAM", "RM_IHPSG13_2P_512x32_c2_bm_bist")
 LIBERTY_FILES = [
     os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib"),
     os.path.join(KIT, "sg13g2_sram", "lib", SRAM + "_typ_1p20V_25C.lib"),

@@ -19,11 +19,10 @@
 set side $::env(VIEW_SIDE)
 set corner $::env(VIEW_CORNER)
 set ports $::env(VIEW_PORTS)
-set top t2_comb_demap
-set libraries {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C}
-}
+source flow/grade.tcl
+set libraries [dict create \
+  slow [list sg13g2_stdcell_slow_1p08V_125C ${sram_master}_slow_1p08V_125C] \
+  fast [list sg13g2_stdcell_fast_1p32V_m40C ${sram_master}_fast_1p32V_m55C]]
 set core_period 8.333
 set ring_period 50.0
 set transition_ns 0.174

@@ -1,6 +1,11 @@
 // Scan chain flush test
 `timescale 1ns / 1ps
 
+// Block under test, which a derivative names
+`ifndef SCAN_TOP
+`define SCAN_TOP t2_comb_demap
+`endif
+
 module scan_flush_tb;
 
   localparam int Chains = 8;
@@ -16,7 +21,7 @@ module scan_flush_tb;
   wire [Chains-1:0] scan_out;
 
   // The ports that shift mode does not use are left open
-  t2_comb_demap dut (
+  `SCAN_TOP dut (
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
