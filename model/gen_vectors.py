@@ -320,17 +320,17 @@ def workload_135(rng):
     return workload(rng, ring_period=7)
 
 
-def pair_order(rng):
-    """Seq wrap, ties, either sub-stream first, and the 512-pair lead limit both ways."""
-    driver = Driver()
+def pair_order(rng, depth=512):
+    """Seq wrap, ties, either sub-stream first, and the lead limit of depth pairs both ways."""
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
     driver.repeat_updates([BASE, OTHER])
 
-    # cells run 520 pairs before estimates start, so the first eight pairs are skipped
-    script.cells(3470, 520)
-    script.estimates(3470, 520, idle=1042)
+    # cells run depth + 8 pairs before estimates start, so the first eight pairs are skipped
+    script.cells(3990 - depth - 8, depth + 8)
+    script.estimates(3990 - depth - 8, depth + 8, idle=2 * depth + 18)
     script.sync(4)
 
     # tie every pair across the wrap
@@ -351,70 +351,72 @@ def pair_order(rng):
     script.sync(4)
     seq = seq_add(seq, 100)
 
-    # cells hold 512 pairs against a half-written estimate pair
+    # cells hold depth pairs against a half-written estimate pair
     script.estimate(seq, 0)
-    script.cells(seq, 512, idle=1)
+    script.cells(seq, depth, idle=1)
     script.lanes.estimate.extend([None] * (len(lanes.cell) - len(lanes.estimate)))
 
     # the oldest pair completes in the cycle of the overrunning beat
     script.estimate(seq, 1)
-    script.cell(seq_add(seq, 512), 0)
-    script.cell(seq_add(seq, 512), 1)
-    script.estimates(seq_add(seq, 1), 512, idle=1)
+    script.cell(seq_add(seq, depth), 0)
+    script.cell(seq_add(seq, depth), 1)
+    script.estimates(seq_add(seq, 1), depth, idle=1)
     script.sync(4)
-    seq = seq_add(seq, 513)
+    seq = seq_add(seq, depth + 1)
 
-    # estimates hold 512 pairs against a half-written cell pair, which completes in the cycle of the
+    # estimates hold depth pairs against a half-written cell pair, which completes in the cycle of the
     # overrunning beat
     script.cell(seq, 0)
-    script.estimates(seq, 512, idle=1)
+    script.estimates(seq, depth, idle=1)
     script.lanes.cell.extend([None] * (len(lanes.estimate) - len(lanes.cell)))
     script.cell(seq, 1)
-    script.estimate(seq_add(seq, 512), 0)
-    script.estimate(seq_add(seq, 512), 1)
-    script.cells(seq_add(seq, 1), 512, idle=1)
+    script.estimate(seq_add(seq, depth), 0)
+    script.estimate(seq_add(seq, depth), 1)
+    script.cells(seq_add(seq, 1), depth, idle=1)
     script.sync(4)
-    seq = seq_add(seq, 513)
+    seq = seq_add(seq, depth + 1)
 
-    # estimates hold 512 pairs against a finished cell pair
-    script.estimates(seq, 512)
-    script.estimate(seq_add(seq, 512), 0)
-    script.estimate(seq_add(seq, 512), 1)
-    script.cells(seq, 513, idle=1030)
+    # estimates hold depth pairs against a finished cell pair
+    script.estimates(seq, depth)
+    script.estimate(seq_add(seq, depth), 0)
+    script.estimate(seq_add(seq, depth), 1)
+    script.cells(seq, depth + 1, idle=2 * depth + 6)
     script.sync(4)
-    seq = seq_add(seq, 513)
+    seq = seq_add(seq, depth + 1)
 
-    # a gap of 600 pairs on both restarts them, then estimates run 520 pairs before cells start
+    # a gap of depth + 88 pairs on both restarts them, then estimates run depth + 8 pairs before cells
+    # start
+    gap = depth + 90
     script.both(seq, 2)
-    script.together(seq_add(seq, 602), 0)
+    script.together(seq_add(seq, gap), 0)
     script.sync(4)
-    seq = seq_add(seq, 700)
-    script.estimates(seq, 520)
-    script.cells(seq, 520, idle=1042)
+    seq = seq_add(seq, gap + 98)
+    script.estimates(seq, depth + 8)
+    script.cells(seq, depth + 8, idle=2 * depth + 18)
     script.sync(4)
-    seq = seq_add(seq, 520)
+    seq = seq_add(seq, depth + 8)
 
-    # the other sub-stream starts in the cycle in which the leader's index-0 beat of pair s + 520 ends the
-    # start range at s + 8
-    # Starting at s + 8, the other sub-stream has that pair skipped and completes the next 512. Starting
-    # at s + 9, it completes every pair. Its first seq has the low ten bits all 0 or all 1, so that the
-    # expiry test in the same cycle depends on each of them.
+    # the other sub-stream starts in the cycle in which the leader's index-0 beat of pair s + depth + 8
+    # ends the start range at s + 8
+    # Starting at s + 8, the other sub-stream has that pair skipped and completes the next depth. Starting
+    # at s + 9, it completes every pair. Its first seq modulo 2 * depth is 0 or 2 * depth - 1, so that the
+    # expiry test in the same cycle depends on each of its low bits.
     for leading, behind, late in (("cell", "estimate", 0), ("estimate", "cell", 0),
                                   ("cell", "estimate", 1), ("estimate", "cell", 1)):
         script.both(seq, 2)
-        script.together(seq_add(seq, 602), 0)
+        script.together(seq_add(seq, gap), 0)
         script.sync(4)
-        seq = seq_add(seq, 700)
+        seq = seq_add(seq, gap + 98)
         first = seq_add(seq, 8 + late)
-        seq = seq_add(seq, ((1023 if late else 0) - first) % 1024)
-        getattr(script, leading + "s")(seq, 520)
-        getattr(script, leading)(seq_add(seq, 520), 0)
-        getattr(script, behind + "s")(seq_add(seq, 8 + late), 513 - late, idle=1040)
+        seq = seq_add(seq, ((2 * depth - 1 if late else 0) - first) % (2 * depth))
+        getattr(script, leading + "s")(seq, depth + 8)
+        getattr(script, leading)(seq_add(seq, depth + 8), 0)
+        getattr(script, behind + "s")(seq_add(seq, 8 + late), depth + 1 - late, idle=2 * depth + 16)
         script.lanes.pad()
-        getattr(script, leading)(seq_add(seq, 520), 1)
-        script.both(seq_add(seq, 521), 10, **{behind + "_idle": 1})
+        getattr(script, leading)(seq_add(seq, depth + 8), 1)
+        script.both(seq_add(seq, depth + 9), 10, **{behind + "_idle": 1})
         script.sync(4)
-        seq = seq_add(seq, 531)
+        seq = seq_add(seq, depth + 19)
 
     # settle with cells one pair ahead
     script.both(seq, 200, estimate_idle=2)
@@ -426,9 +428,12 @@ def pair_order(rng):
     return driver
 
 
-def pair_errors(rng):
-    """Every pair-stream error, each followed by a status read on the ring that clears the flags."""
-    driver = Driver()
+def pair_errors(rng, depth=512):
+    """Every pair-stream error, each followed by a status read on the ring that clears the flags.
+
+    The gaps, widths and leads that test a limit follow the depth of the pair buffer.
+    """
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -497,21 +502,21 @@ def pair_errors(rng):
     script.check(driver)
     seq = seq_add(seq, 25)
 
-    # a range that grows past 511 restarts both sub-streams
+    # a range that grows past depth - 1 restarts both sub-streams
     script.cells(seq, 3)
     script.cell(seq_add(seq, 303), 0)
-    script.cell(seq_add(seq, 553), 0)
-    script.cell(seq_add(seq, 553), 1)
-    script.cells(seq_add(seq, 554), 10)
-    script.estimates(seq_add(seq, 554), 10, idle=40)
+    script.cell(seq_add(seq, depth + 41), 0)
+    script.cell(seq_add(seq, depth + 41), 1)
+    script.cells(seq_add(seq, depth + 42), 10)
+    script.estimates(seq_add(seq, depth + 42), 10, idle=40)
     script.check(driver)
-    seq = seq_add(seq, 564)
+    seq = seq_add(seq, depth + 52)
 
-    # a gap of 600 pairs, estimates first, restarts both sub-streams
+    # a gap of depth + 88 pairs, estimates first, restarts both sub-streams
     script.both(seq, 10, cell_idle=2)
-    script.both(seq_add(seq, 610), 10)
+    script.both(seq_add(seq, depth + 98), 10)
     script.check(driver)
-    seq = seq_add(seq, 620)
+    seq = seq_add(seq, depth + 108)
 
     # a stall of 2,100 pairs on both sub-streams
     script.both(seq, 10, estimate_idle=4)
@@ -527,35 +532,35 @@ def pair_errors(rng):
     script.both(seq, 2)
     seq = seq_add(seq, 2)
 
-    # index 1 of the pair 510 ahead
-    script.together(seq_add(seq, 510), 1)
-    seq = seq_add(seq, 511)
+    # index 1 of the pair depth - 2 ahead
+    script.together(seq_add(seq, depth - 2), 1)
+    seq = seq_add(seq, depth - 1)
     script.both(seq, 2)
     seq = seq_add(seq, 2)
 
-    # index 0 of the pair 511 ahead
-    script.together(seq_add(seq, 511), 0)
-    script.together(seq_add(seq, 511), 1)
-    seq = seq_add(seq, 512)
+    # index 0 of the pair depth - 1 ahead
+    script.together(seq_add(seq, depth - 1), 0)
+    script.together(seq_add(seq, depth - 1), 1)
+    seq = seq_add(seq, depth)
     script.both(seq, 2)
     seq = seq_add(seq, 2)
 
     # the same two gaps after an index-0 beat
     script.together(seq, 0)
-    script.together(seq_add(seq, 510), 1)
-    seq = seq_add(seq, 511)
+    script.together(seq_add(seq, depth - 2), 1)
+    seq = seq_add(seq, depth - 1)
     script.both(seq, 2)
     seq = seq_add(seq, 2)
     script.together(seq, 0)
-    script.together(seq_add(seq, 511), 0)
-    script.together(seq_add(seq, 511), 1)
-    seq = seq_add(seq, 512)
+    script.together(seq_add(seq, depth - 1), 0)
+    script.together(seq_add(seq, depth - 1), 1)
+    seq = seq_add(seq, depth)
     script.both(seq, 4)
     script.check(driver)
     seq = seq_add(seq, 4)
 
     # gaps just outside the restart limits, one sub-stream at a time, each followed by a new start
-    for half, index, jump in ((0, 1, 511), (0, 0, 512), (1, 1, 511), (1, 0, 512)):
+    for half, index, jump in ((0, 1, depth - 1), (0, 0, depth), (1, 1, depth - 1), (1, 0, depth)):
         for jumping in ("cell", "estimate"):
             script.both(seq, 2)
             seq = seq_add(seq, 2)
@@ -647,12 +652,12 @@ def pair_errors(rng):
         single = getattr(script, leading)
         pairs = getattr(script, leading + "s")
 
-        # restart both with a gap of 600 pairs, and clear the flag, so that a merge into the start range
-        # shows as a second restart
+        # restart both with a gap of depth + 88 pairs, and clear the flag, so that a merge into the start
+        # range shows as a second restart
         script.both(seq, 2)
-        script.together(seq_add(seq, 602), 0)
+        script.together(seq_add(seq, depth + 90), 0)
         script.check(driver)
-        seq = seq_add(seq, 700)
+        seq = seq_add(seq, depth + 188)
 
         # start on an index-1 beat, then an index-1 gap right after the start range
         single(seq, 1)
@@ -674,7 +679,7 @@ def pair_errors(rng):
         script.check(driver)
         seq = seq_add(seq, 20)
 
-    # the other sub-stream starts 1,023 pairs behind, at the low end of the start range
+    # the other sub-stream starts 2 * depth - 1 pairs behind, at the low end of the start range
     # The start range takes its low six bits from the first beat, here zero, and not from the frontier
     # that the restart left behind.
     for leading, behind in (("cell", "estimate"), ("estimate", "cell")):
@@ -683,29 +688,30 @@ def pair_errors(rng):
             count += 1
         script.both(seq, count)
         seq = seq_add(seq, count)
-        script.together(seq_add(seq, 600), 0)
+        script.together(seq_add(seq, depth + 88), 0)
         script.sync()
-        seq = seq_add(seq, 700) & ~63
+        seq = seq_add(seq, depth + 188) & ~63
         getattr(script, leading + "s")(seq, 1)
-        getattr(script, behind + "s")(seq_add(seq, -1023), 3, idle=2)
+        getattr(script, behind + "s")(seq_add(seq, 1 - 2 * depth), 3, idle=2)
         script.sync()
-        script.together(seq_add(seq, 601), 0)
+        script.together(seq_add(seq, depth + 89), 0)
         script.sync()
-        seq = seq_add(seq, 700)
+        seq = seq_add(seq, depth + 188)
     script.both(seq, 4)
     script.check(driver)
 
-    # estimates start 2,200 pairs ahead of the cells
-    # No range expires, because neither sub-stream has passed the other's, so the cells' gaps of 400 pairs
-    # merge and restart both sub-streams instead of completing pair 2,000 from estimates never written.
+    # estimates start 2,200 pairs ahead of the cells at a depth of 512, and 1,176 at 1024
+    # The cells then lie outside the 2 * depth numbers after the end of the estimates' start range. No range
+    # expires, because neither sub-stream has passed the other's, so the cells' gaps of 400 pairs merge and
+    # restart both sub-streams instead of completing pair 2,000 from estimates never written.
     script.both(seq, 2)
-    script.together(seq_add(seq, 602), 0)
+    script.together(seq_add(seq, depth + 90), 0)
     script.check(driver)
-    seq = seq_add(seq, 700)
+    seq = seq_add(seq, depth + 188)
     script.cell(seq, 0)
     script.cell(seq, 1)
     script.idle(estimate=2)
-    script.estimate(seq_add(seq, 2200), 1)
+    script.estimate(seq_add(seq, 3224 - 2 * depth), 1)
     script.idle(cell=1)
     for step in range(1, 6):
         script.cell(seq_add(seq, 400 * step), 0)
@@ -953,9 +959,12 @@ def update_traffic(rng):
     return driver
 
 
-def stored_faults(rng):
-    """Stored seq numbers and data flipped in the pair SRAMs between a half's write and its read."""
-    driver = Driver()
+def stored_faults(rng, depth=512, first=200):
+    """Stored seq numbers and data flipped in the pair SRAMs between a half's write and its read.
+
+    The pairs run from seq first on, in a pair buffer of depth pairs.
+    """
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -977,11 +986,11 @@ def stored_faults(rng):
     def flip_on(line, memory, seq, flip):
         """Flip bits of the word of pair seq on the given line."""
         tick_until(driver, line, lanes)
-        driver.corrupt(memory, seq % 512, flip)
+        driver.corrupt(memory, seq % depth, flip)
 
     # A half is written at edge k+2 after its beat in cycle k, and the completing beat in cycle c reads at
     # edge c+2. A flip on line t acts between edges t and t+1, so it reaches the read for k+2 <= t <= c+1.
-    seq = 200
+    seq = first
 
     # cells lead by six pairs; flips just after the index-0 write and just before the read
     script.both(seq, 24, estimate_idle=12)
@@ -997,12 +1006,13 @@ def stored_faults(rng):
     seq = seq_add(seq, 24)
 
     # estimates lead by five pairs; the index-1 cell follows its index 0 at once, so one line is open
-    # Bit 9 is the lowest bit above the address, so the stored seq names another pair of the same slot.
+    # The flipped bit is the lowest bit above the address, so the stored seq names another pair of the same
+    # slot.
     script.both(seq, 16, cell_idle=10)
     script.sync()
     target = seq_add(seq, 9)
     written = play_through("cell", target, 0) + 2
-    flip_on(written, "sram_p1", target, seq_bits([9]))
+    flip_on(written, "sram_p1", target, seq_bits([depth.bit_length() - 1]))
     read_flags(driver, lanes)
     seq = seq_add(seq, 16)
 
@@ -1051,12 +1061,13 @@ def stored_faults(rng):
     return driver
 
 
-def fault_case(rng, change=None):
+def fault_case(rng, change=None, depth=512):
     """One stored seq flip that the model leaves out, for the testbench's bad inputs.
 
-    The expected outputs show the pair combined and no SEQ flag. change edits the listed fault.
+    The expected outputs show the pair combined and no SEQ flag. change edits the listed fault. The flip
+    takes word 601 mod depth.
     """
-    driver = Driver()
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -1064,7 +1075,7 @@ def fault_case(rng, change=None):
     script.sync()
     for cycle in range(10):
         driver.tick(*lanes.pop())
-    driver.corrupt("sram_p1", 601 % 512, 1 << 20, modelled=False)
+    driver.corrupt("sram_p1", 601 % depth, 1 << 20, modelled=False)
     read_flags(driver, lanes)
     shift_out_status(driver)
     if change is not None:
@@ -1196,15 +1207,15 @@ def symbol_blocks(symbols):
     return interleave_blocks([queues[m] for m in sorted(queues)])
 
 
-def mutant_cases(rng):
+def mutant_cases(rng, depth=512):
     """Cases that catch single-bit changes which the other runs leave unseen.
 
-    The estimate sub-stream's own fifth live range and its range wider than 511, each of which restarts both
-    sub-streams (pair_errors has them on the cell sub-stream), then the symbols above at the base noise
+    The estimate sub-stream's own fifth live range and its range wider than depth - 1, each of which restarts
+    both sub-streams (pair_errors has them on the cell sub-stream), then the symbols above at the base noise
     scales and the row-edge group at the largest noise scale, a core reset with the estimates ahead, and last
     the 16-QAM symbols beyond the edge at their noise scales.
     """
-    driver = Driver()
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -1221,15 +1232,15 @@ def mutant_cases(rng):
     script.check(driver)
     seq = seq_add(seq, 25)
 
-    # an estimate range that grows past 511, while the cells follow within the lead limit
+    # an estimate range that grows past depth - 1, while the cells follow within the lead limit
     script.estimates(seq, 3)
     script.estimate(seq_add(seq, 303), 0)
     script.cells(seq, 290, idle=8)
     script.sync()
-    script.estimate(seq_add(seq, 553), 0)
-    script.estimate(seq_add(seq, 553), 1)
-    script.estimates(seq_add(seq, 554), 10)
-    script.cells(seq_add(seq, 290), 274, idle=8)
+    script.estimate(seq_add(seq, depth + 41), 0)
+    script.estimate(seq_add(seq, depth + 41), 1)
+    script.estimates(seq_add(seq, depth + 42), 10)
+    script.cells(seq_add(seq, 290), depth - 238, idle=8)
     script.check(driver)
 
     # the symbols
@@ -1315,9 +1326,9 @@ def traffic_after_reset(driver, rng, first_seq, pairs=400, block=120):
     run(driver, lanes, extra=40)
 
 
-def mbist_clean(rng):
+def mbist_clean(rng, depth=512):
     """A memory test of the fault-free macros after traffic, then rst_n and traffic."""
-    driver = Driver()
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 100, 300, estimate_delay=20)
     lanes.ret.extend(return_traffic(rng, BASE, [60] * 12))
@@ -1345,11 +1356,34 @@ def array_faults(rng):
     return faults
 
 
-def mbist_faults(rng):
+def upper_array_faults(rng, depth=1024):
+    """Faults for the macros of 1024 words, each seen by the test.
+
+    One fault of each cell kind, the first in P0 and the last in E2, at a drawn word of the upper half, then
+    in each macro an alias of two words that differ in address bit 9 alone, first words 0x000 and 0x200 of
+    P0, then at drawn words.
+    """
+    faults = []
+    for macro, kind in zip(mbist.MACROS, mbist.FAULT_KINDS):
+        address = int(rng.integers(depth // 2, depth - 1))
+        bit = int(rng.integers(0, mbist.WORD_BITS - 1))
+        value = int(rng.integers(0, 2))
+        if kind == mbist.MASK:
+            value = 0
+        elif kind == mbist.COUPLE_FALL:
+            value = 1
+        faults.append((macro, mbist.Fault(kind, address, bit, value, depth)))
+    for macro in mbist.MACROS:
+        address = 0 if macro == mbist.MACROS[0] else int(rng.integers(0, depth))
+        faults.append((macro, mbist.Fault(mbist.ALIAS, address, 9, 0, depth)))
+    return faults
+
+
+def mbist_faults(rng, depth=512, faults=array_faults):
     """Each array fault alone in a test of its own; only its macro's flag rises, at the model's edge."""
-    driver = Driver()
+    driver = Driver(depth=depth)
     start(driver, BASE)
-    for macro, fault in array_faults(rng):
+    for macro, fault in faults(rng):
         driver.array_fault(macro, fault)
         driver.ticks(6)
         memory_test(driver)
@@ -1361,16 +1395,17 @@ def mbist_faults(rng):
     return driver
 
 
-def mbist_reset(rng):
+def mbist_reset(rng, depth=512):
     """rst_n during tests, a new test after it, a start during a test and a start held high."""
-    driver = Driver()
+    driver = Driver(depth=depth)
     start(driver, BASE)
+    length = driver.block.memory_test.length
 
     # rst_n while a flag is set, before the BIST enables rise and in the last cycle before mbist_done
     # The start line k is placed so that rst_n falls on line k + offset, where ring_clk is low.
     driver.array_fault("sram_e1", mbist.Fault(mbist.STUCK, 3, 7, 1))
     driver.ticks(6)
-    for offset in (9006, 2, mbist.LENGTH):
+    for offset in (9006, 2, length):
         align(driver, -offset % driver.ring_period)
         first = driver.cycle
         start_memory_test(driver)
@@ -1391,13 +1426,13 @@ def mbist_reset(rng):
 
     # a start held high through a whole test and after it
     driver.mbist_start = 1
-    driver.ticks(mbist.LENGTH + 300)
+    driver.ticks(length + 300)
     driver.mbist_start = 0
     driver.ticks(12)
 
-    # a start captured at edge 22,531 of a test is ignored; one captured at edge 22,532, where mbist_done
-    # rises, starts the next test at once
-    for offset, taken in ((mbist.LENGTH - 1, False), (mbist.LENGTH, True)):
+    # a start captured at the edge before the one where mbist_done rises is ignored; one captured at that
+    # edge starts the next test at once
+    for offset, taken in ((length - 1, False), (length, True)):
         start_memory_test(driver)
         while driver.block.memory_test.test_edge < offset - 1:
             driver.tick()
@@ -1446,9 +1481,9 @@ def start_memory_test_ignored(driver, start_lines=2):
     assert driver.block.memory_test.test_edge == edge + start_lines
 
 
-def mbist_traffic(rng):
+def mbist_traffic(rng, depth=512):
     """Both streams and ring updates during a test; after rst_n the streams are compared again."""
-    driver = Driver()
+    driver = Driver(depth=depth)
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 500, 9000, estimate_delay=30)
     lanes.ret.extend(return_traffic(rng, BASE, [1500] * 12))
@@ -1495,6 +1530,71 @@ def mbist_fault_moved(rng):
     return driver
 
 
+# the 1024-pair derivative t2_comb_demap_pb1024
+# The runs that depend on the depth, written by the model at 1024 pairs. The derivative's bench plays the
+# other scenarios as they are, since the model gives the same outputs for them at either depth.
+
+def pb1024_pair_order(rng):
+    """pair_order at 1024 pairs: leads of 1024 and 1025, and a start range that slides 1032 pairs."""
+    return pair_order(rng, depth=1024)
+
+
+def pb1024_pair_errors(rng):
+    """pair_errors at 1024 pairs: ranges wider than 1023, gaps at the restart limits of 1022 and 1023."""
+    return pair_errors(rng, depth=1024)
+
+
+def pb1024_mutant_cases(rng):
+    """mutant_cases at 1024 pairs: the estimate range wider than 1023."""
+    return mutant_cases(rng, depth=1024)
+
+
+def pb1024_stored_faults(rng):
+    """stored_faults at 1024 pairs from pair 712 on, whose words lie in the upper half of each SRAM."""
+    return stored_faults(rng, depth=1024, first=712)
+
+
+def pb1024_mbist_clean(rng):
+    """mbist_clean over 1024 words."""
+    return mbist_clean(rng, depth=1024)
+
+
+def pb1024_mbist_faults(rng):
+    """Memory tests over 1024 words, each with one fault in the upper half or an alias on address bit 9."""
+    return mbist_faults(rng, depth=1024, faults=upper_array_faults)
+
+
+def pb1024_mbist_reset(rng):
+    """mbist_reset over 1024 words."""
+    return mbist_reset(rng, depth=1024)
+
+
+def pb1024_mbist_traffic(rng):
+    """mbist_traffic over 1024 words."""
+    return mbist_traffic(rng, depth=1024)
+
+
+def pb1024_stored_faults_unseen(rng):
+    """Expected outputs without a flip of word 0x259, which a 9-bit address would put on word 0x059."""
+    return fault_case(rng, depth=1024)
+
+
+def pb1024_mbist_alias_moved(rng):
+    """An alias of words 0x000 and 0x200 in P1 that the fault list puts on address bit 8.
+
+    The testbench's SRAM model then writes word 0x100, whose read in element 1 fails 512 cycles earlier than
+    the expected outputs show.
+    """
+    driver = Driver(depth=1024)
+    start(driver, BASE)
+    driver.array_fault("sram_p1", mbist.Fault(mbist.ALIAS, 0, 9, 0, 1024))
+    driver.ticks(6)
+    memory_test(driver)
+    driver.faults = [(line, memory, kind, address, 8, value)
+                     for line, memory, kind, address, bit, value in driver.faults]
+    return driver
+
+
 SCENARIOS = {
     "workload": workload,
     "pair_order": pair_order,
@@ -1527,12 +1627,33 @@ BAD_SCENARIOS = {
 }
 
 
+PB1024_SCENARIOS = {
+    "pb1024_pair_order": pb1024_pair_order,
+    "pb1024_pair_errors": pb1024_pair_errors,
+    "pb1024_mutant_cases": pb1024_mutant_cases,
+    "pb1024_stored_faults": pb1024_stored_faults,
+    "pb1024_mbist_clean": pb1024_mbist_clean,
+    "pb1024_mbist_faults": pb1024_mbist_faults,
+    "pb1024_mbist_reset": pb1024_mbist_reset,
+    "pb1024_mbist_traffic": pb1024_mbist_traffic,
+}
+
+PB1024_BAD_SCENARIOS = {
+    "pb1024_stored_faults_unseen": pb1024_stored_faults_unseen,
+    "pb1024_mbist_alias_moved": pb1024_mbist_alias_moved,
+}
+
+# the seed of each list's first entry
+SEED_BASES = ((SCENARIOS, 1000), (BAD_SCENARIOS, 2000), (PB1024_SCENARIOS, 3000), (PB1024_BAD_SCENARIOS, 4000))
+
+
 def generate(name):
     """Run one scenario or bad input with its fixed seed."""
-    if name in BAD_SCENARIOS:
-        return BAD_SCENARIOS[name](np.random.default_rng(2000 + list(BAD_SCENARIOS).index(name)))
     seed_name = SEED_OF.get(name, name)
-    return SCENARIOS[name](np.random.default_rng(1000 + list(SCENARIOS).index(seed_name)))
+    for scenarios, base in SEED_BASES:
+        if seed_name in scenarios:
+            return scenarios[name](np.random.default_rng(base + list(scenarios).index(seed_name)))
+    raise KeyError(f"no scenario {name}")
 
 
 def main():
@@ -1540,7 +1661,7 @@ def main():
     parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
     parser.add_argument("--out", default=str(CASES), help="output folder")
     arguments = parser.parse_args()
-    names = arguments.names or list(SCENARIOS) + list(BAD_SCENARIOS)
+    names = arguments.names or [name for scenarios, base in SEED_BASES for name in scenarios]
     out = pathlib.Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     total = 0

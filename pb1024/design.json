@@ -63,17 +63,17 @@
     "seconds": 6,
     "plusargs": [
       "+test=workload",
-      "+test=pair_order",
-      "+test=pair_errors",
+      "+test=pb1024_pair_order",
+      "+test=pb1024_pair_errors",
       "+test=ret_protocol",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=update_traffic",
       "+test=deep_fade",
-      "+test=stored_faults",
-      "+test=mutant_cases",
-      "+test=mbist_clean,mbist_faults,mbist_reset,mbist_traffic"
+      "+test=stored_faults,pb1024_stored_faults",
+      "+test=pb1024_mutant_cases",
+      "+test=pb1024_mbist_clean,pb1024_mbist_faults,pb1024_mbist_reset,pb1024_mbist_traffic"
     ],
     "defines": [
       "PAIR_DEPTH_1024"

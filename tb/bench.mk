@@ -3,7 +3,7 @@
 BENCH_DIR := build/bench/local
 BENCH_PROGRAM := $(BENCH_DIR)/obj/bench
 BENCH_BAD_TESTS := stored_faults_unseen stored_faults_misnamed stored_faults_unlisted stored_faults_garbled mbist_fault_moved
-BENCH_TESTS ?= $(filter-out $(BENCH_BAD_TESTS),$(sort $(patsubst tests/cases/%.len,%,$(wildcard tests/cases/*.len))))
+BENCH_TESTS ?= $(filter-out $(BENCH_BAD_TESTS) pb1024_%,$(sort $(patsubst tests/cases/%.len,%,$(wildcard tests/cases/*.len))))
 BENCH_PERIOD_NS ?= 8.333
 TEST ?= workload
 
@@ -58,3 +58,58 @@ bench-bad: $(BENCH_PROGRAM)
 bench-four-state:
 	@test -n "$(FOUR_STATE_RUN)" || { echo "FOUR_STATE_RUN is not set in the tool settings"; exit 1; }
 	$(FOUR_STATE_RUN) +test=$(TEST)
+
+# Testbench of the 1024-pair derivative
+# PAIR_DEPTH_1024 builds the bench around t2_comb_demap_pb1024, from the derivative's RTL (make pb1024-rtl),
+# with its own SRAM model. It plays the vector sets that the model writes at 1024 pairs, and the sets whose
+# outputs the model gives the same at either depth.
+BENCH_PB1024_DIR := build/bench/pb1024
+BENCH_PB1024_PROGRAM := $(BENCH_PB1024_DIR)/obj/bench
+BENCH_PB1024_RTL := build/pb1024/files.f
+BENCH_PB1024_BAD_TESTS := pb1024_stored_faults_unseen pb1024_mbist_alias_moved
+BENCH_PB1024_SHARED_TESTS := workload ret_protocol reset_core reset_ring reset_both update_traffic deep_fade stored_faults
+BENCH_PB1024_TESTS ?= $(BENCH_PB1024_SHARED_TESTS) \
+  $(filter-out $(BENCH_PB1024_BAD_TESTS),$(sort $(patsubst tests/cases/%.len,%,$(wildcard tests/cases/pb1024_*.len))))
+
+.PHONY: bench-pb1024 bench-pb1024-one bench-pb1024-bad
+
+# build the derivative's bench
+$(BENCH_PB1024_PROGRAM): tb/t2_comb_demap_tb.sv tb/sram_fault_pkg.sv tb/sram_macro_model_1024.sv tb/files_pb1024.f $(BENCH_PB1024_RTL)
+	mkdir -p $(BENCH_PB1024_DIR)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --top-module t2_comb_demap_tb --Mdir $(BENCH_PB1024_DIR)/obj -o bench -f tb/files_pb1024.f > $(BENCH_PB1024_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_PB1024_DIR)/build.log; exit 1; }
+
+# run one test on the derivative
+bench-pb1024-one: $(BENCH_PB1024_PROGRAM)
+	$(BENCH_PB1024_PROGRAM) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+21
+
+# run every test of the derivative and fail if any run fails
+bench-pb1024: $(BENCH_PB1024_PROGRAM)
+	@failed=""; \
+	for test in $(BENCH_PB1024_TESTS); do \
+	  $(BENCH_PB1024_PROGRAM) +test=$$test +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+21 > $(BENCH_PB1024_DIR)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $(BENCH_PB1024_DIR)/$$test.log && ! grep -q 'BENCH FAIL\|%Error' $(BENCH_PB1024_DIR)/$$test.log; then \
+	    echo "$$test: pass"; \
+	  else \
+	    echo "$$test: FAIL, see $(BENCH_PB1024_DIR)/$$test.log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	test -z "$$failed"
+
+# run every bad input of the derivative and fail unless the bench refuses it with the expected report line
+bench-pb1024-bad: $(BENCH_PB1024_PROGRAM)
+	@failed=""; \
+	for test in $(BENCH_PB1024_BAD_TESTS); do \
+	  case $$test in \
+	    pb1024_stored_faults_unseen) expected="cmb_valid expected 1, actual 0" ;; \
+	    pb1024_mbist_alias_moved) expected="mbist_fail expected 0, actual 2" ;; \
+	  esac; \
+	  $(BENCH_PB1024_PROGRAM) +test=$$test +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+21 > $(BENCH_PB1024_DIR)/$$test.log 2>&1; \
+	  if grep -q '^BENCH FAIL$$' $(BENCH_PB1024_DIR)/$$test.log && grep -q "$$expected" $(BENCH_PB1024_DIR)/$$test.log; then \
+	    echo "$$test: fails as expected: $$(grep -m1 "$$expected" $(BENCH_PB1024_DIR)/$$test.log)"; \
+	  else \
+	    echo "$$test: NOT refused, see $(BENCH_PB1024_DIR)/$$test.log"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	test -z "$$failed"

@@ -4,12 +4,13 @@ package sram_fault_pkg;
 
   // request from the testbench, answered by the one SRAM model that the name selects
   // The kind is flip, for a stored-data flip, off, or one of the array faults stuck, couple_address,
-  // couple_bit, couple_fall and mask, which act on the later writes.
+  // couple_bit, couple_fall, mask and alias, which act on the later writes. The address has the width of
+  // the 1024-word macros; the 512-word model takes its low nine bits.
   int unsigned requested = 0;
   int unsigned applied = 0;
   string       memory = "";
   string       kind = "flip";
-  logic [8:0]  address = '0;
+  logic [9:0]  address = '0;
   logic [31:0] flip = '0;
   int unsigned bit_number = 0;
   logic        value = 1'b0;
@@ -17,7 +18,7 @@ package sram_fault_pkg;
   // tell whether a word names an array fault
   function automatic bit array_fault_kind(string name);
     return name == "stuck" || name == "couple_address" || name == "couple_bit" || name == "couple_fall" ||
-           name == "mask";
+           name == "mask" || name == "alias";
   endfunction
 
   // tell whether a character can stand inside an instance name

@@ -104,11 +104,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   always @(sram_fault_pkg::requested) begin
     if (sram_fault_pkg::path_names(path, sram_fault_pkg::memory)) begin
       if (sram_fault_pkg::kind == "flip") begin
-        core.mem_arr[sram_fault_pkg::address] = core.mem_arr[sram_fault_pkg::address] ^ sram_fault_pkg::flip;
+        core.mem_arr[sram_fault_pkg::address[8:0]] = core.mem_arr[sram_fault_pkg::address[8:0]] ^ sram_fault_pkg::flip;
       end else begin
         fault_on = sram_fault_pkg::array_fault_kind(sram_fault_pkg::kind);
         fault_kind = sram_fault_pkg::kind;
-        fault_address = sram_fault_pkg::address;
+        fault_address = sram_fault_pkg::address[8:0];
         fault_bit = sram_fault_pkg::bit_number;
         fault_value = sram_fault_pkg::value;
       end
@@ -123,12 +123,15 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     logic [31:0] old_word;
     logic [31:0] new_word;
     logic [31:0] data;
+    logic [31:0] mask;
     logic [8:0]  address;
+    logic [8:0]  alias_address;
     if (fault_on && write_enable === 1'b1 && write_address === fault_address) begin
       address = write_address;
       data = write_data;
+      mask = write_mask;
       old_word = core.mem_arr[address];
-      new_word = (old_word & ~write_mask) | (data & write_mask);
+      new_word = (old_word & ~mask) | (data & mask);
       #1ps;
 
       // write the masked bit from the data
@@ -154,6 +157,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
       // hold the stuck bit
       if (fault_kind == "stuck") begin
         core.mem_arr[address][fault_bit] = fault_value;
+      end
+
+      // write the word whose address differs in the fault's address bit
+      if (fault_kind == "alias") begin
+        alias_address = address ^ (9'd1 << fault_bit);
+        core.mem_arr[alias_address] = (core.mem_arr[alias_address] & ~mask) | (data & mask);
       end
     end
   end

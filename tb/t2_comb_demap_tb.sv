@@ -17,8 +17,18 @@ module t2_comb_demap_tb;
   localparam int CMB_VALID_BIT = 0;
   localparam int LLR_VALID_BIT = 58;
 
-  // memory test length in cycles, from the edge that takes the start to the one that raises mbist_done
+  // pair buffer depth, SRAM address width and memory test length
+  // The length counts the cycles from the edge that takes the start to the one that raises mbist_done.
+  // PAIR_DEPTH_1024 selects the derivative t2_comb_demap_pb1024 with its 1024x32 SRAMs.
+`ifdef PAIR_DEPTH_1024
+  localparam int PAIR_DEPTH = 1024;
+  localparam int ADDRESS_BITS = 10;
+  localparam int MBIST_CYCLES = 45060;
+`else
+  localparam int PAIR_DEPTH = 512;
+  localparam int ADDRESS_BITS = 9;
   localparam int MBIST_CYCLES = 22532;
+`endif
   localparam int MACROS = 5;
 
   // fixed latencies in cycles
@@ -107,7 +117,11 @@ module t2_comb_demap_tb;
   wire [47:0] llr_data;
 
   // design under test
+`ifdef PAIR_DEPTH_1024
+  t2_comb_demap_pb1024 dut (.*);
+`else
   t2_comb_demap dut (.*);
+`endif
 
   // outputs in the order of the expected words
   wire [OUT_BITS-1:0] actual = {mbist_fail, mbist_done, ring_so,
@@ -138,7 +152,7 @@ module t2_comb_demap_tb;
   int          fault_line [MAX_FAULTS];
   string       fault_memory [MAX_FAULTS];
   string       fault_kind [MAX_FAULTS];
-  logic [8:0]  fault_address [MAX_FAULTS];
+  logic [ADDRESS_BITS-1:0] fault_address [MAX_FAULTS];
   logic [31:0] fault_flip [MAX_FAULTS];
   int          fault_bit [MAX_FAULTS];
   int          fault_value [MAX_FAULTS];
@@ -800,6 +814,7 @@ module t2_comb_demap_tb;
     mbist_tests = 0;
     clear_tracking();
     read_test_names();
+    $display("%s: pair buffer of %0d pairs", run_name, PAIR_DEPTH);
     for (int test = 0; test < test_count && error_count == 0; test++) begin
       read_length(test_names[test], length);
       total_length += length;

@@ -2,7 +2,7 @@
 from t2model import numerics as nm
 from t2model.logic import logic_and, logic_not, merge, merge_lists
 from t2model.mbist import MemoryTest
-from t2model.pairbuffer import FLAG_SEQ, PairBuffer
+from t2model.pairbuffer import DEPTH, FLAG_SEQ, PairBuffer
 from t2model.qdelay import CHANNELS, ReturnStream
 from t2model.ring import STATUS_LOW, RingChain
 
@@ -68,17 +68,22 @@ def chain_configuration(chain):
 
 
 class Block:
-    """One step() per clk cycle: takes vector line t's inputs and returns cycle t's outputs."""
+    """One step() per clk cycle: takes vector line t's inputs and returns cycle t's outputs.
 
-    def __init__(self):
+    depth is the number of pairs in the pair buffer and of words in each SRAM: 512 for t2_comb_demap, 1024
+    for t2_comb_demap_pb1024.
+    """
+
+    def __init__(self, depth=DEPTH):
         self.cycle = 0
         self.previous_ring_clk = 0
         self.ring = RingChain()
-        self.pairs = PairBuffer()
+        self.pairs = PairBuffer(depth)
+        self.depth = depth
         self.returns = ReturnStream()
         self.memory = {}
         self.history = []
-        self.memory_test = MemoryTest()
+        self.memory_test = MemoryTest(words=depth)
         self.test_window = False
 
         # clk-domain control, unknown until rst_n is asserted
@@ -249,7 +254,7 @@ class Block:
 
     def write_half(self, memory, half, seq, beat):
         """Masked write of one half word at edge k+2."""
-        address = seq % 512
+        address = seq % self.depth
         if self.test_window:
             return
         if memory == "C":
@@ -266,6 +271,8 @@ class Block:
         memory is the SRAM's instance name and flip a 32-bit mask of that SRAM's bits. A half that was
         never written stays unknown, and a later read of it fails as before.
         """
+        if not 0 <= address < self.depth:
+            raise ModelError(f"cycle {self.cycle}: {memory} has no word {address}")
         kind, offset = SRAM_WORDS[memory]
         for half in (0, 1):
             value = self.memory.get((kind, address, half))
@@ -294,7 +301,7 @@ class Block:
     def read_pair(self, completion, edge):
         """Read both SRAM sets at edge k+2; the completing beat's half comes from its register."""
         kind, seq = completion
-        address = seq % 512
+        address = seq % self.depth
         cell0_i, cell0_q, tag, stored_seq = self.read_word("P", address, 0, seq)
         if kind in ("C", "tie"):
             cell1 = (self.cell_register["i"], self.cell_register["q"])

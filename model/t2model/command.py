@@ -5,14 +5,15 @@ import re
 import sys
 
 from t2model.block import SRAM_WORDS, Block, ModelError
-from t2model.mbist import FAULT_KINDS, Fault
+from t2model.mbist import ALL_FAULT_KINDS, Fault
+from t2model.pairbuffer import DEPTH, DEPTHS
 from t2model.vectors import (INPUT_FIELDS, OUTPUT_FIELDS, SIGNED_INPUTS, compact_lines, event_text, pack,
                              ring_period_of, unpack)
 
 VECTOR_LINE = re.compile(r"([0-9a-fA-F]{42})(?: ([0-9a-fA-F]{31}) ([0-9a-fA-F]{31}))?")
 REPEAT_LINE = re.compile(r"repeat ([1-9]\d*) ([1-9]\d*)")
 FLIP_LINE = re.compile(r"(\d+) (\S+) ([0-9a-fA-F]{3}) ([0-9a-fA-F]{8})")
-ARRAY_FAULT_LINE = re.compile(r"(\d+) (\S+) (" + "|".join(FAULT_KINDS) + r") ([0-9a-fA-F]{3}) (\d+) ([01])")
+ARRAY_FAULT_LINE = re.compile(r"(\d+) (\S+) (" + "|".join(ALL_FAULT_KINDS) + r") ([0-9a-fA-F]{3}) (\d+) ([01])")
 ARRAY_OFF_LINE = re.compile(r"(\d+) (\S+) off")
 
 
@@ -55,8 +56,8 @@ def check_length(path, count):
         raise VectorError(f"{length_path} gives {length_path.read_text().strip()!r}, but {path} has {count} cycles")
 
 
-def read_flips(path):
-    """Events listed in NAME.evt beside the vector file, in order.
+def read_flips(path, depth=DEPTH):
+    """Events listed in NAME.evt beside the vector file, in order, for SRAMs of depth words.
 
     A stored-data flip is (line, memory, address, mask), an array fault (line, memory, kind, address, bit,
     value) and its removal (line, memory, 'off').
@@ -71,14 +72,14 @@ def read_flips(path):
         array_off = ARRAY_OFF_LINE.fullmatch(text)
         if match is not None:
             flip = (int(match[1]), match[2], int(match[3], 16), int(match[4], 16))
-            if flip[1] not in SRAM_WORDS or flip[2] >= 512 or flip[3] == 0:
+            if flip[1] not in SRAM_WORDS or flip[2] >= depth or flip[3] == 0:
                 raise VectorError(f"{flips_path} line {number}: not a flip of one of {', '.join(SRAM_WORDS)} "
-                                  f"at an address below 200 hex with a mask other than 0: {text!r}")
+                                  f"at an address below {depth:x} hex with a mask other than 0: {text!r}")
         elif array_fault is not None:
             flip = (int(array_fault[1]), array_fault[2], array_fault[3], int(array_fault[4], 16),
                     int(array_fault[5]), int(array_fault[6]))
             try:
-                Fault(*flip[2:])
+                Fault(*flip[2:], words=depth)
             except ValueError as error:
                 raise VectorError(f"{flips_path} line {number}: {error}: {text!r}") from None
         elif array_off is not None:
@@ -110,7 +111,7 @@ def apply_event(block, event):
     elif len(event) == 3:
         block.set_array_fault(event[1], None)
     else:
-        block.set_array_fault(event[1], Fault(*event[2:]))
+        block.set_array_fault(event[1], Fault(*event[2:], words=block.depth))
 
 
 def differences(expected, actual, care):
@@ -121,13 +122,13 @@ def differences(expected, actual, care):
             for name, width in OUTPUT_FIELDS if expected_fields[name] != actual_fields[name]]
 
 
-def run_model(lines, flips):
+def run_model(lines, flips, depth=DEPTH):
     """Step the model through the lines, comparing where a line has expected outputs.
 
     Returns the model's lines (inputs, outputs, care) and the number of lines compared. A flip is made
     before the step of its marked line, as the vector driver makes it.
     """
-    block = Block()
+    block = Block(depth)
     pending = list(flips)
     results = []
     compared = 0
@@ -167,12 +168,12 @@ def write_vectors(path, results, flips):
     flips_path.write_text("".join(event_text(flip) + "\n" for flip in flips))
 
 
-def run(vectors, out):
+def run(vectors, out, depth=DEPTH):
     """The run command: returns the exit status."""
     try:
         lines = read_vectors(vectors)
-        flips = read_flips(vectors)
-        results, compared = run_model(lines, flips)
+        flips = read_flips(vectors, depth)
+        results, compared = run_model(lines, flips, depth)
         if compared == 0 and out is None:
             raise VectorError("no line has expected outputs, so nothing was compared; "
                               "give --out to write the model's outputs")
@@ -192,5 +193,7 @@ def main(argv=None):
     run_parser = commands.add_parser("run", help="run the model on a vector file and compare its outputs")
     run_parser.add_argument("vectors", type=pathlib.Path, help="vector file; its flip list is NAME.evt beside it")
     run_parser.add_argument("--out", type=pathlib.Path, help="write the model's outputs to this vector file")
+    run_parser.add_argument("--depth", type=int, choices=DEPTHS, default=DEPTH,
+                            help="pairs in the pair buffer: 512 for t2_comb_demap, 1024 for t2_comb_demap_pb1024")
     arguments = parser.parse_args(argv)
-    return run(arguments.vectors, arguments.out)
+    return run(arguments.vectors, arguments.out, arguments.depth)

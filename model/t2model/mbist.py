@@ -1,6 +1,7 @@
 # Memory test of the five SRAMs
 import random
 
+# words of each macro: the block's 512, or the 1024 of t2_comb_demap_pb1024
 WORDS = 512
 WORD_BITS = 32
 ALL_BITS = (1 << WORD_BITS) - 1
@@ -43,7 +44,21 @@ COUPLE_ADDRESS = "couple_address"
 COUPLE_BIT = "couple_bit"
 COUPLE_FALL = "couple_fall"
 MASK = "mask"
+ALIAS = "alias"
+
+# the kinds of one cell, which mbist_faults draws in every macro, and every kind with the decoder's alias
 FAULT_KINDS = (STUCK, COUPLE_ADDRESS, COUPLE_BIT, COUPLE_FALL, MASK)
+ALL_FAULT_KINDS = FAULT_KINDS + (ALIAS,)
+
+
+def address_bits(words):
+    """Address width of a macro of words words."""
+    return words.bit_length() - 1
+
+
+def length_of(words=WORDS, elements=ELEMENTS):
+    """Edges from the start edge to the rise of mbist_done."""
+    return BACKGROUNDS * len(elements) * 2 * words - 1 + COMPARE_DELAY
 
 
 def data_word(background, value, address):
@@ -61,36 +76,41 @@ def expected_word(background, expected, address):
     return data_word(background, expected, address)
 
 
-def operation(step, elements=ELEMENTS):
+def operation(step, elements=ELEMENTS, words=WORDS):
     """Operation of step s: (element, address, op), with op None for an empty slot."""
-    per_background = len(elements) * ELEMENT_CYCLES
+    element_cycles = 2 * words
+    per_background = len(elements) * element_cycles
     background = step // per_background
-    element = (step % per_background) // ELEMENT_CYCLES
-    position = step % ELEMENT_CYCLES
+    element = (step % per_background) // element_cycles
+    position = step % element_cycles
     address_step = position // 2
     slot = position % 2
     direction = elements[element][0]
-    address = address_step if direction == "up" else WORDS - 1 - address_step
+    address = address_step if direction == "up" else words - 1 - address_step
     op = elements[element][1 + slot]
     return background * len(elements) + element, background, address, op
 
 
 class Fault:
-    """One array fault, acting at the write edge.
+    """One array fault in a macro of words words, acting at the write edge.
 
     stuck: bit of word address holds value. couple_address and couple_bit: a write that takes bit of word
     address from 0 to 1 sets the victim, the same bit of address + 1 or bit + 1 of the same word, to value.
     couple_fall: a write that takes bit of word address from 1 to 0 sets the same bit of address + 1 to value.
     mask: bit of word address is written from the data whatever its mask bit.
+    alias: a write of word address also writes, with the same data and mask, the word whose address differs
+    from it in address bit bit alone; value is not used.
     """
 
-    def __init__(self, kind, address, bit, value=0):
-        if kind not in FAULT_KINDS:
+    def __init__(self, kind, address, bit, value=0, words=WORDS):
+        if kind not in ALL_FAULT_KINDS:
             raise ValueError(f"no fault kind {kind}")
-        if not 0 <= address < WORDS or not 0 <= bit < WORD_BITS or value not in (0, 1):
+        if not 0 <= address < words or not 0 <= bit < WORD_BITS or value not in (0, 1):
             raise ValueError(f"no fault at word {address} bit {bit} value {value}")
-        if kind in (COUPLE_ADDRESS, COUPLE_FALL) and address == WORDS - 1:
+        if kind in (COUPLE_ADDRESS, COUPLE_FALL) and address == words - 1:
             raise ValueError("the last word has no next address")
+        if kind == ALIAS and bit >= address_bits(words):
+            raise ValueError(f"a macro of {words} words has no address bit {bit}")
         if kind == COUPLE_BIT and bit == WORD_BITS - 1:
             raise ValueError("the last bit has no next bit")
         self.kind = kind
@@ -123,6 +143,10 @@ class Array:
         for fault in self.faults:
             if fault.address != address:
                 continue
+            if fault.kind == ALIAS:
+                other = address ^ (1 << fault.bit)
+                self.words[other] = (self.words[other] & ~mask & ALL_BITS) | (data & mask)
+                continue
             bit = 1 << fault.bit
             rise = not old & bit and new & bit
             fall = old & bit and not new & bit
@@ -142,10 +166,10 @@ class Array:
         return self.words[address]
 
 
-def random_image(seed=1):
+def random_image(seed=1, words=WORDS):
     """A fixed pseudo-random content of the five arrays."""
     draw = random.Random(seed)
-    return {macro: [draw.getrandbits(WORD_BITS) for address in range(WORDS)] for macro in MACROS}
+    return {macro: [draw.getrandbits(WORD_BITS) for address in range(words)] for macro in MACROS}
 
 
 class MemoryTest:
@@ -155,12 +179,15 @@ class MemoryTest:
     hold the output registers after the edge.
     """
 
-    def __init__(self, image=None, elements=ELEMENTS):
-        image = image if image is not None else random_image()
+    def __init__(self, image=None, elements=ELEMENTS, words=WORDS):
+        image = image if image is not None else random_image(words=words)
+        if any(len(image[macro]) != words for macro in MACROS):
+            raise ValueError(f"the image does not hold {words} words in each macro")
+        self.words = words
         self.arrays = {macro: Array(image[macro]) for macro in MACROS}
         self.elements = elements
-        self.steps = BACKGROUNDS * len(elements) * ELEMENT_CYCLES
-        self.length = self.steps - 1 + COMPARE_DELAY
+        self.steps = BACKGROUNDS * len(elements) * 2 * words
+        self.length = length_of(words, elements)
         self.start_input = None
         self.start_previous = None
         self.reset()
@@ -176,6 +203,8 @@ class MemoryTest:
 
     def set_fault(self, macro, fault):
         """Put one fault on a macro, or none with fault None."""
+        if fault is not None:
+            Fault(fault.kind, fault.address, fault.bit, fault.value, self.words)
         self.arrays[macro].faults = [] if fault is None else [fault]
 
     def edge(self, start, released):
@@ -203,7 +232,7 @@ class MemoryTest:
         """Operations at this edge of the test: one array operation, flag rises and the end."""
         step = test_edge - PERFORM_DELAY
         if 0 <= step < self.steps:
-            element, background, address, op = operation(step, self.elements)
+            element, background, address, op = operation(step, self.elements, self.words)
             if op is not None and op[0] == "write":
                 data = data_word(background, op[1], address)
                 for array in self.arrays.values():
@@ -220,9 +249,9 @@ class MemoryTest:
             self.test_edge = None
 
 
-def run_test(faults=(), image=None, elements=ELEMENTS):
+def run_test(faults=(), image=None, elements=ELEMENTS, words=WORDS):
     """One whole test from a start edge; returns (done edge, {macro number: flag rise edge})."""
-    test = MemoryTest(image, elements)
+    test = MemoryTest(image, elements, words)
     for macro, fault in faults:
         test.set_fault(macro, fault)
     test.edge(0, True)

@@ -1,8 +1,11 @@
 # Pair buffer order, region and completion rules
 SEQ_RANGE = 4096
-LEAD = 512
-WINDOW = 1024
 MAX_RANGES = 4
+
+# pair depth D: the block's 512, or the 1024 of t2_comb_demap_pb1024
+# The lead limit is D pairs and the DONE window 2D numbers.
+DEPTHS = (512, 1024)
+DEPTH = 512
 
 # flag bits
 FLAG_TAG = 0
@@ -29,15 +32,22 @@ def in_range(seq_range, s):
     return seq_distance(s, low) <= seq_distance(high, low)
 
 
-class SubStream:
-    """Frontier, half-pair state and skipped ranges of one sub-stream."""
+def check_depth(depth):
+    if depth not in DEPTHS:
+        raise ValueError(f"no pair buffer of depth {depth}; the depths are {DEPTHS}")
+    return depth
 
-    def __init__(self, name):
+
+class SubStream:
+    """Frontier, half-pair state and skipped ranges of one sub-stream in a buffer of depth pairs."""
+
+    def __init__(self, name, depth=DEPTH):
         self.name = name
+        self.depth = check_depth(depth)
         self.clear()
 
     def copy(self):
-        other = SubStream(self.name)
+        other = SubStream(self.name, self.depth)
         other.started = self.started
         other.frontier = self.frontier
         other.half = self.half
@@ -54,9 +64,9 @@ class SubStream:
 
     def region(self, s):
         """Region of seq s against this sub-stream: DONE, AHEAD or FAR."""
-        if self.started and 1 <= seq_distance(self.frontier, s) <= WINDOW:
+        if self.started and 1 <= seq_distance(self.frontier, s) <= 2 * self.depth:
             return "DONE"
-        if not self.started or seq_distance(s, self.frontier) <= LEAD - 1:
+        if not self.started or seq_distance(s, self.frontier) <= self.depth - 1:
             return "AHEAD"
         return "FAR"
 
@@ -64,15 +74,15 @@ class SubStream:
         return any(in_range(seq_range, s) for seq_range in self.ranges)
 
 
-def add_range(ranges, low, high):
+def add_range(ranges, low, high, depth=DEPTH):
     """Ranges after adding [low, high], or None when the add restarts both sub-streams."""
     # a start range is never extended
     if ranges and not ranges[-1][2] and low == seq_add(ranges[-1][1], 1):
         merged = (ranges[-1][0], high, False)
-        if seq_distance(merged[1], merged[0]) + 1 > LEAD - 1:
+        if seq_distance(merged[1], merged[0]) + 1 > depth - 1:
             return None
         return ranges[:-1] + [merged]
-    if seq_distance(high, low) + 1 > LEAD - 1:
+    if seq_distance(high, low) + 1 > depth - 1:
         return None
     if len(ranges) == MAX_RANGES:
         return None
@@ -87,16 +97,18 @@ def order_step(stream, index, s):
     """
     after = stream.copy()
     d = seq_distance(s, stream.frontier)
+    lead = stream.depth
+    window = 2 * stream.depth
 
     # start a sub-stream
     if not stream.started:
         after.started = True
         if index == 0:
-            after.ranges = [(seq_add(s, -WINDOW), seq_add(s, -1), True)]
+            after.ranges = [(seq_add(s, -window), seq_add(s, -1), True)]
             after.frontier = s
             after.half = 1
             return "accept0", after, False, None
-        after.ranges = [(seq_add(s, -WINDOW), s, True)]
+        after.ranges = [(seq_add(s, -window), s, True)]
         after.frontier = seq_add(s, 1)
         after.half = 0
         return "drop", after, False, None
@@ -107,12 +119,12 @@ def order_step(stream, index, s):
             if d == 0:
                 after.half = 1
                 return "accept0", after, False, None
-            if d <= LEAD - 1:
+            if d <= lead - 1:
                 after.frontier = s
                 after.half = 1
                 return "accept0", after, True, (stream.frontier, seq_add(s, -1))
             return "restart", after, False, None
-        if d <= LEAD - 2:
+        if d <= lead - 2:
             after.frontier = seq_add(s, 1)
             after.half = 0
             return "drop", after, True, (stream.frontier, s)
@@ -124,12 +136,12 @@ def order_step(stream, index, s):
             after.half = 0
             after.frontier = seq_add(s, 1)
             return "accept1", after, False, None
-        if d <= LEAD - 2:
+        if d <= lead - 2:
             after.frontier = seq_add(s, 1)
             after.half = 0
             return "drop", after, True, (stream.frontier, s)
         return "restart", after, False, None
-    if d <= LEAD - 1:
+    if d <= lead - 1:
         after.frontier = s
         after.half = 1
         new_range = (stream.frontier, seq_add(s, -1)) if d >= 1 else None
@@ -140,9 +152,10 @@ def order_step(stream, index, s):
 class PairBuffer:
     """Pair-stream control of pb_match: one decision per cycle from the input registers."""
 
-    def __init__(self):
-        self.cells = SubStream("C")
-        self.estimates = SubStream("E")
+    def __init__(self, depth=DEPTH):
+        self.depth = check_depth(depth)
+        self.cells = SubStream("C", depth)
+        self.estimates = SubStream("E", depth)
 
     def reset(self):
         self.cells.clear()
@@ -173,7 +186,7 @@ class PairBuffer:
             if order_error:
                 events.add(order_flag[name])
             if new_range is not None:
-                ranges = add_range(after.ranges, *new_range)
+                ranges = add_range(after.ranges, *new_range, self.depth)
                 if ranges is None:
                     restart = True
                 else:
@@ -227,7 +240,7 @@ class PairBuffer:
                     events.add(FLAG_OVERRUN)
                     dropped_range = True
                 if dropped_range:
-                    ranges = add_range(after.ranges, s, s)
+                    ranges = add_range(after.ranges, s, s, self.depth)
                     if ranges is None:
                         restart = True
                     else:
@@ -247,21 +260,22 @@ class PairBuffer:
         after_streams = {"C": self.cells, "E": self.estimates}
 
         # slide the start range while the other sub-stream has not started
-        # Each stored half overwrites the slot of the pair 512 below it, so only the last 512 pairs that X
-        # passed stay intact. With half set, pair f - 512 has lost its index-0 half as well.
+        # Each stored half overwrites the slot of the pair D below it, so only the last D pairs that X
+        # passed stay intact. With half set, pair f - D has lost its index-0 half as well.
         for name in ("C", "E"):
             stream = after_streams[name]
             if streams[other[name]].started or not stream.ranges or not stream.ranges[0][2]:
                 continue
-            high = seq_add(stream.frontier, stream.half - LEAD - 1)
+            high = seq_add(stream.frontier, stream.half - self.depth - 1)
             if 1 <= seq_distance(high, stream.ranges[0][1]) <= SEQ_RANGE // 2 - 1:
-                stream.ranges[0] = (seq_add(high, 1 - WINDOW), high, True)
+                stream.ranges[0] = (seq_add(high, 1 - 2 * self.depth), high, True)
 
         # expire the ranges that the other sub-stream has passed
-        # Only a pass of at most 1,024 numbers counts. A sub-stream far behind a range has not passed it.
+        # Only a pass of at most 2D numbers counts. A sub-stream far behind a range has not passed it.
         for name in ("C", "E"):
             stream = after_streams[name]
             y = after_streams[other[name]]
             if y.started:
-                stream.ranges = [r for r in stream.ranges if seq_distance(y.frontier, seq_add(r[1], 1)) >= WINDOW]
+                stream.ranges = [r for r in stream.ranges
+                                 if seq_distance(y.frontier, seq_add(r[1], 1)) >= 2 * self.depth]
         return events, writes, completion

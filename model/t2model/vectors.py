@@ -2,7 +2,8 @@
 import pathlib
 
 from t2model.block import SRAM_WORDS, Block
-from t2model.mbist import FAULT_KINDS
+from t2model.mbist import ALL_FAULT_KINDS, Fault
+from t2model.pairbuffer import DEPTH
 
 INPUT_FIELDS = (
     ("rst_n", 1), ("ring_rst_n", 1), ("ring_clk", 1), ("ring_si", 1), ("ring_upd", 1),
@@ -148,15 +149,17 @@ class Driver:
 
     The ring master runs from a queue of (ring_si, ring_upd) values, one per ring_clk period,
     changed on the line where ring_clk falls; with the queue empty ring_upd stays high. A ring_clk
-    period lasts ring_period lines, and ring_clk rises on line ring_high of each.
+    period lasts ring_period lines, and ring_clk rises on line ring_high of each. depth is the pair
+    buffer's depth, 512 or 1024.
     """
 
-    def __init__(self, ring_period=RING_PERIOD):
+    def __init__(self, ring_period=RING_PERIOD, depth=DEPTH):
         if ring_period < 2:
             raise ValueError(f"a ring_clk period of {ring_period} lines has no low and high line")
         self.ring_period = ring_period
         self.ring_high = ring_high(ring_period)
-        self.block = Block()
+        self.depth = depth
+        self.block = Block(depth)
         self.lines = []
         self.log = []
         self.inputs = idle_inputs()
@@ -212,7 +215,7 @@ class Driver:
         With modelled False the line is marked and listed but the model keeps the word, which gives
         expected outputs that the testbench must refuse.
         """
-        if memory not in SRAM_WORDS or not 0 <= address < 512 or not 0 < flip < (1 << 32):
+        if memory not in SRAM_WORDS or not 0 <= address < self.depth or not 0 < flip < (1 << 32):
             raise ValueError(f"line {self.cycle}: no fault {memory} {address} {flip:x}")
         self.fault = (memory, address, flip, modelled)
 
@@ -221,8 +224,10 @@ class Driver:
 
         The fault acts on the memory test's writes in the model and in the testbench's SRAM model.
         """
-        if memory not in SRAM_WORDS or (fault is not None and fault.kind not in FAULT_KINDS):
+        if memory not in SRAM_WORDS or (fault is not None and fault.kind not in ALL_FAULT_KINDS):
             raise ValueError(f"line {self.cycle}: no array fault {memory} {fault}")
+        if fault is not None:
+            Fault(fault.kind, fault.address, fault.bit, fault.value, self.depth)
         self.array_faults.append((memory, fault))
 
     def tick(self, cell=None, estimate=None, ret=None):
