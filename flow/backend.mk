@@ -159,7 +159,7 @@ check-clocks: views
 # Scan flush: the stitched netlist gives each chain's length, the final netlist is shifted
 SCAN_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+  $(KIT)/sg13g2_sram/verilog/$(SRAM_MASTER).v
 
 $(CHECKS)/scan_chains.args: scripts/scan_chains.py scripts/netlist.py $(PNR)/placed.odb
 	@mkdir -p $(CHECKS)

@@ -75,12 +75,21 @@ proc clock_arrival {scene pin} {
 }
 estimate_parasitics -placement
 
-# Tell whether a tree net reaches the clock pin through buffers alone
-proc reaches_port_through_buffers {net} {
+# Tell whether a tree net reaches the clock pin in phase
+# The net must reach the pin through buffers alone, or, where the build asks for it, through buffers and an
+# even number of inverters, since a tree built mostly of inverters leaves few nets behind buffers alone.
+proc reaches_port_in_phase {net} {
+  set inverted 0
+  set through_inverters [grade_setting sram_tap_inverters 0]
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0}] }
-    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    if {$driver eq "NULL"} { return [expr {[llength [$net getBTerms]] > 0 && !$inverted}] }
+    set master [[[$driver getInst] getMaster] getName]
+    if {$through_inverters && [string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return 0
+    }
     set net [[[$driver getInst] findITerm A] getNet]
   }
 }
@@ -91,7 +100,7 @@ proc reaches_port_through_buffers {net} {
 set tree_nets {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]] || [llength [$net getITerms]] > 8} continue
-  if {![reaches_port_through_buffers $net]} continue
+  if {![reaches_port_in_phase $net]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set arrival [clock_arrival func_slow [[$driver getInst] getName]/[[$driver getMTerm] getName]]

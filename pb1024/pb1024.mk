@@ -33,7 +33,7 @@ $(PB1024_FILES): rtl/files.f $(wildcard rtl/*.sv rtl/*.svh) $(PB1024_PATCH) $(PB
 	@echo "pb1024-rtl: $(PB1024_RTL) holds the frozen RTL with $(PB1024_PATCH) and $(PB1024_WRAPPER)"
 
 # Sign-off run of the layout that the derivative's committed views come from
-PB1024_VIEW_RUN := r21
+PB1024_VIEW_RUN := r23
 
 # Layout, sign-off and own checks of the derivative
 # Each target runs the flow's rules with GRADE=pb1024, so that every stage, view and check reads the

@@ -14,3 +14,6 @@ dict set grade_settings sram_clock_balance 0.05
 
 # Clock tree: each SRAM's choice is made again once from the timing after repair
 dict set grade_settings sram_clock_recheck 1
+
+# Clock tree: the SRAM clock taps may also be tree nets reached through an even number of inverters
+dict set grade_settings sram_tap_inverters 1

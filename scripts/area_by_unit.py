@@ -21,6 +21,8 @@ def by_unit(path, sizes):
     units = collections.defaultdict(lambda: [0, 0, 0, 0.0])
     for name, instance in design.instances.items():
         master = instance[0] if isinstance(instance, (tuple, list)) else instance.cell
+        if master.startswith("RM_IHPSG13_"):
+            continue
         if master not in sizes:
             raise SystemExit(f"area_by_unit: no LEF size for {master} ({name})")
         width, height, kind = sizes[master]
