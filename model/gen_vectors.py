@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from t2model import mbist, signals  # noqa: E402
-from t2model.pairbuffer import seq_add  # noqa: E402
+from t2model.pairbuffer import WINDOWS, seq_add  # noqa: E402
 from t2model.traffic import (OPERATING_SNR, Lanes, PairSource, ReturnSource, channel_variance,  # noqa: E402
                              interleave_blocks, run)
 from t2model.vectors import RING_PERIOD, Driver, configuration_word  # noqa: E402
@@ -679,9 +679,11 @@ def pair_errors(rng, depth=512):
         script.check(driver)
         seq = seq_add(seq, 20)
 
-    # the other sub-stream starts 2 * depth - 1 pairs behind, at the low end of the start range
-    # The start range takes its low six bits from the first beat, here zero, and not from the frontier
-    # that the restart left behind.
+    # the other sub-stream starts W - 1 pairs behind the leader's first pair, at the low end of the
+    # leader's start range and at the far end of its DONE window
+    # W is 1,024 at a depth of 512 and 1,536 at 1024. The start range takes its low six bits from the first
+    # beat, here zero, and not from the frontier that the restart left behind.
+    window = WINDOWS[depth]
     for leading, behind in (("cell", "estimate"), ("estimate", "cell")):
         count = 2
         while seq_add(seq, count) % 64 < 8:
@@ -692,7 +694,7 @@ def pair_errors(rng, depth=512):
         script.sync()
         seq = seq_add(seq, depth + 188) & ~63
         getattr(script, leading + "s")(seq, 1)
-        getattr(script, behind + "s")(seq_add(seq, 1 - 2 * depth), 3, idle=2)
+        getattr(script, behind + "s")(seq_add(seq, 1 - window), 3, idle=2)
         script.sync()
         script.together(seq_add(seq, depth + 89), 0)
         script.sync()
@@ -701,9 +703,10 @@ def pair_errors(rng, depth=512):
     script.check(driver)
 
     # estimates start 2,200 pairs ahead of the cells at a depth of 512, and 1,176 at 1024
-    # The cells then lie outside the 2 * depth numbers after the end of the estimates' start range. No range
-    # expires, because neither sub-stream has passed the other's, so the cells' gaps of 400 pairs merge and
-    # restart both sub-streams instead of completing pair 2,000 from estimates never written.
+    # The cells then lie outside the W numbers after the end of the estimates' start range. At 1024 the
+    # estimates' first beat lies 1,175 past the cells' frontier, in FAR. No range expires, because neither
+    # sub-stream has passed the other's, so the cells' gaps of 400 pairs merge and restart both sub-streams
+    # instead of completing pair 2,000 from estimates never written.
     script.both(seq, 2)
     script.together(seq_add(seq, depth + 90), 0)
     script.check(driver)
@@ -717,8 +720,113 @@ def pair_errors(rng, depth=512):
         script.cell(seq_add(seq, 400 * step), 0)
     script.cell(seq_add(seq, 2000), 1)
     script.check(driver)
+    if depth == 1024:
+        beyond_cases(driver, lanes, script)
     shift_out_status(driver)
     return driver
+
+
+def beyond_cases(driver, lanes, script):
+    """Beats at 1024 pairs that lie FAR or BEYOND against the other sub-stream, each case with a status read.
+
+    At 1024 pairs a beat 1,536 to 2,559 numbers past the other sub-stream's frontier restarts both
+    sub-streams. With a window of 2,048 the first case completed pair 2048 with the estimates of pair 0, and
+    the second wrote and read address 0 on one edge.
+    """
+    # after rst_n, E (0, 0), then C (0, 2047), (1, 2047), (0, 2048), (1, 2048)
+    # C's first beat restarts both. The estimates of pair 2048 then complete it with its own cells.
+    align(driver, 0, lanes)
+    core_reset_at(driver, driver.cycle, lanes)
+    driver.ticks(4)
+    load(driver, BASE, lanes)
+    script.estimate(0, 0)
+    script.idle(cell=1)
+    script.cell(2047, 0)
+    script.cell(2047, 1)
+    script.cell(2048, 0)
+    script.cell(2048, 1)
+    lanes.pad()
+    script.estimate(2048, 0)
+    script.estimate(2048, 1)
+    script.check(driver)
+
+    # after rst_n, the first four beats above, then C (1, 2048) with E (0, 0) in one cycle
+    align(driver, 0, lanes)
+    core_reset_at(driver, driver.cycle, lanes)
+    driver.ticks(4)
+    load(driver, BASE, lanes)
+    script.estimate(0, 0)
+    script.idle(cell=1, estimate=3)
+    script.cell(2047, 0)
+    script.cell(2047, 1)
+    script.cell(2048, 0)
+    script.cell(2048, 1)
+    script.estimate(0, 0)
+    script.check(driver)
+
+    # estimates start 1,536 past the cells' frontier, then cells start 2,559 past the estimates'
+    seq = 300
+    script.cells(seq, 2)
+    script.idle(estimate=4)
+    script.estimate(seq_add(seq, 2 + 1536), 0)
+    script.check(driver)
+    seq = 900
+    script.estimates(seq, 2)
+    script.idle(cell=4)
+    script.cell(seq_add(seq, 2 + 2559), 1)
+    script.check(driver)
+
+    # estimates start 1,535 past the cells' frontier, an overrun that keeps both sub-streams
+    seq = 1500
+    script.cells(seq, 2)
+    script.idle(estimate=4)
+    script.estimate(seq_add(seq, 2 + 1535), 0)
+    script.estimate(seq_add(seq, 2 + 1535), 1)
+    script.check(driver)
+
+    # restart both with gaps over 1023 pairs
+    script.together(seq_add(seq, 2 + 1535 + 1100), 0)
+    script.check(driver)
+
+    # cells 1,000 ahead skip to 1,536 ahead of the estimates' half pair
+    seq = 2200
+    script.estimate(seq, 0)
+    script.cells(seq, 1, idle=1)
+    script.cells(seq_add(seq, 1000), 1)
+    script.cell(seq_add(seq, 1536), 0)
+    script.check(driver)
+
+    # estimates 1,000 ahead skip with an index-1 beat to 2,023 ahead of the cells' half pair
+    seq = 3300
+    script.cell(seq, 0)
+    script.estimates(seq, 1, idle=1)
+    script.estimates(seq_add(seq, 1000), 1)
+    script.estimate(seq_add(seq, 2023), 1)
+    script.check(driver)
+
+    # cells 1,000 ahead skip to 1,535 ahead, an overrun that moves their frontier to 1,536 ahead
+    # The estimates' index-1 beat then lies at the far end of their DONE window and completes its pair.
+    seq = 400
+    script.estimate(seq, 0)
+    script.cells(seq, 1, idle=1)
+    script.cells(seq_add(seq, 1000), 1)
+    script.cell(seq_add(seq, 1535), 0)
+    script.cell(seq_add(seq, 1535), 1)
+    lanes.pad()
+    script.estimate(seq, 1)
+    script.check(driver)
+
+    # restart both with gaps over 1023 pairs
+    script.together(seq_add(seq, 1536 + 1100), 0)
+    script.check(driver)
+
+    # cells run from the estimates' half pair to 1,535 pairs ahead of it, with an overrun at every index-0
+    # beat from 1,024 ahead on, and their beat 1,536 ahead restarts both
+    seq = 1000
+    script.estimate(seq, 0)
+    script.cells(seq, 1536, idle=1)
+    script.cell(seq_add(seq, 1536), 0)
+    script.check(driver)
 
 
 def ret_protocol(rng):
@@ -1540,7 +1648,8 @@ def pb1024_pair_order(rng):
 
 
 def pb1024_pair_errors(rng):
-    """pair_errors at 1024 pairs: ranges wider than 1023, gaps at the restart limits of 1022 and 1023."""
+    """pair_errors at 1024 pairs: ranges wider than 1023, gaps at the restart limits of 1022 and 1023, and
+    beats in FAR and BEYOND of the other sub-stream."""
     return pair_errors(rng, depth=1024)
 
 

@@ -3,9 +3,14 @@ SEQ_RANGE = 4096
 MAX_RANGES = 4
 
 # pair depth D: the block's 512, or the 1024 of t2_comb_demap_pb1024
-# The lead limit is D pairs and the DONE window 2D numbers.
+# The lead limit is D pairs. The DONE window, which is also the start range, the slide and the expiry
+# window, is 1,024 numbers at D = 512 and 1,536 at D = 1024. At D = 1024 a beat 1,536 to 2,559 numbers
+# past the other sub-stream's frontier lies beyond the overrun region and restarts both sub-streams, since
+# the seq circle holds only four leads; at D = 512 no beat lies there.
 DEPTHS = (512, 1024)
 DEPTH = 512
+WINDOWS = {512: 1024, 1024: 1536}
+BEYOND_FROM = {512: SEQ_RANGE - 1024, 1024: 1536}
 
 # flag bits
 FLAG_TAG = 0
@@ -63,11 +68,13 @@ class SubStream:
         self.ranges = []
 
     def region(self, s):
-        """Region of seq s against this sub-stream: DONE, AHEAD or FAR."""
-        if self.started and 1 <= seq_distance(self.frontier, s) <= 2 * self.depth:
+        """Region of seq s against this sub-stream: DONE, AHEAD, FAR or BEYOND."""
+        if self.started and 1 <= seq_distance(self.frontier, s) <= WINDOWS[self.depth]:
             return "DONE"
         if not self.started or seq_distance(s, self.frontier) <= self.depth - 1:
             return "AHEAD"
+        if seq_distance(s, self.frontier) >= BEYOND_FROM[self.depth]:
+            return "BEYOND"
         return "FAR"
 
     def skipped(self, s):
@@ -98,7 +105,7 @@ def order_step(stream, index, s):
     after = stream.copy()
     d = seq_distance(s, stream.frontier)
     lead = stream.depth
-    window = 2 * stream.depth
+    window = WINDOWS[stream.depth]
 
     # start a sub-stream
     if not stream.started:
@@ -193,6 +200,12 @@ class PairBuffer:
                     after.ranges = ranges
             results[name] = (kind, after)
 
+        # restart on a beat beyond the overrun region of the other sub-stream
+        for name in ("C", "E"):
+            beat = beats[name]
+            if beat is not None and streams[other[name]].region(beat["seq"]) == "BEYOND":
+                restart = True
+
         # find completing index-1 beats that are not dropped on their own
         live_second = {}
         for name, (kind, after) in results.items():
@@ -268,14 +281,14 @@ class PairBuffer:
                 continue
             high = seq_add(stream.frontier, stream.half - self.depth - 1)
             if 1 <= seq_distance(high, stream.ranges[0][1]) <= SEQ_RANGE // 2 - 1:
-                stream.ranges[0] = (seq_add(high, 1 - 2 * self.depth), high, True)
+                stream.ranges[0] = (seq_add(high, 1 - WINDOWS[self.depth]), high, True)
 
         # expire the ranges that the other sub-stream has passed
-        # Only a pass of at most 2D numbers counts. A sub-stream far behind a range has not passed it.
+        # Only a pass within the DONE window counts. A sub-stream far behind a range has not passed it.
         for name in ("C", "E"):
             stream = after_streams[name]
             y = after_streams[other[name]]
             if y.started:
                 stream.ranges = [r for r in stream.ranges
-                                 if seq_distance(y.frontier, seq_add(r[1], 1)) >= 2 * self.depth]
+                                 if seq_distance(y.frontier, seq_add(r[1], 1)) >= WINDOWS[self.depth]]
         return events, writes, completion

@@ -1,13 +1,15 @@
 # Pair buffer of 1024 pairs
 import pathlib
+import random
 import sys
 
 import pytest
 
-from t2model import mbist
+from t2model import mbist, pairbuffer
 from t2model.command import main, read_flips, read_vectors, run_model
 from t2model.mbist import Fault, run_test
-from t2model.pairbuffer import FLAG_OVERRUN, FLAG_RESTART, FLAG_SKIPPED, SubStream, add_range, order_step
+from t2model.pairbuffer import (FLAG_CELL_ORDER, FLAG_OVERRUN, FLAG_RESTART, FLAG_SKIPPED, PairBuffer, SubStream,
+                                add_range, order_step)
 from t2model.vectors import INPUT_FIELDS, OUTPUT_FIELDS, Driver, configuration_word, expand, ring_high
 
 MODEL = pathlib.Path(__file__).resolve().parents[1]
@@ -76,15 +78,31 @@ def stream_at(depth, frontier, half=0):
 
 # rules of the interface specification, section Pair stream, at either depth
 
-@pytest.mark.parametrize("depth", (512, 1024))
-def test_regions_follow_the_depth(depth):
-    stream = stream_at(depth, 100)
-    assert stream.region((100 - 1) % 4096) == "DONE"
-    assert stream.region((100 - 2 * depth) % 4096) == "DONE"
-    assert stream.region((100 - 2 * depth - 1) % 4096) == "FAR"
-    assert stream.region(100) == "AHEAD"
-    assert stream.region(100 + depth - 1) == "AHEAD"
-    assert stream.region(100 + depth) == "FAR"
+@pytest.mark.parametrize("depth, lead, region", [
+    (512, 0, "AHEAD"), (512, 511, "AHEAD"), (512, 512, "FAR"), (512, 3071, "FAR"), (512, 3072, "DONE"),
+    (512, 4095, "DONE"),
+    (1024, 0, "AHEAD"), (1024, 1023, "AHEAD"), (1024, 1024, "FAR"), (1024, 1535, "FAR"), (1024, 1536, "BEYOND"),
+    (1024, 2559, "BEYOND"), (1024, 2560, "DONE"), (1024, 4095, "DONE"),
+])
+def test_region_edges_follow_the_depth(depth, lead, region):
+    # lead is (s - f_Y) mod 4096
+    for frontier in (100, 4000):
+        assert stream_at(depth, frontier).region((frontier + lead) % 4096) == region
+
+
+@pytest.mark.parametrize("depth, widths", [
+    (512, {"AHEAD": 512, "FAR": 2560, "DONE": 1024}),
+    (1024, {"AHEAD": 1024, "FAR": 512, "BEYOND": 1024, "DONE": 1536}),
+])
+def test_region_widths_follow_the_depth(depth, widths):
+    # at 512 no beat lies in BEYOND
+    stream = stream_at(depth, 3000)
+    counts = {}
+    for s in range(4096):
+        region = stream.region(s)
+        counts[region] = counts.get(region, 0) + 1
+    assert counts == widths
+    assert {SubStream("E", depth).region(s) for s in range(4096)} == {"AHEAD"}
 
 
 @pytest.mark.parametrize("depth", (512, 1024))
@@ -104,12 +122,12 @@ def test_order_step_limits_follow_the_depth(depth):
     assert order_step(stream_at(depth, f, 1), 1, (f + depth - 1) % 4096)[0] == "restart"
 
 
-@pytest.mark.parametrize("depth", (512, 1024))
-def test_start_range_reaches_two_depths_back(depth):
+@pytest.mark.parametrize("depth, window", [(512, 1024), (1024, 1536)])
+def test_start_range_reaches_the_window_back(depth, window):
     kind, after, order_error, new_range = order_step(SubStream("E", depth), 0, 100)
-    assert after.ranges == [((100 - 2 * depth) % 4096, 99, True)]
+    assert after.ranges == [((100 - window) % 4096, 99, True)]
     kind, after, order_error, new_range = order_step(SubStream("E", depth), 1, 100)
-    assert after.ranges == [((100 - 2 * depth) % 4096, 100, True)]
+    assert after.ranges == [((100 - window) % 4096, 100, True)]
 
 
 @pytest.mark.parametrize("depth", (512, 1024))
@@ -200,7 +218,7 @@ def test_leader_1112_ahead_lets_no_pair_complete_from_an_overwritten_half():
         cells, estimates = numbered_pair(seq)
         driver.tick(estimate=estimates[0])
         driver.tick(estimate=estimates[1])
-    assert driver.block.pairs.estimates.ranges[0][1] == 1111 - 1024
+    assert driver.block.pairs.estimates.ranges[0] == ((1111 - 1024 - 1535) % 4096, 1111 - 1024, True)
     start = driver.cycle
     for seq in range(1112):
         cells, estimates = numbered_pair(seq)
@@ -213,18 +231,276 @@ def test_leader_1112_ahead_lets_no_pair_complete_from_an_overwritten_half():
     assert driver.block.flags[FLAG_OVERRUN] == 0
 
 
-@pytest.mark.parametrize("lead, kept", [(2200, False), (1176, True)])
-def test_range_stays_only_while_the_other_sub_stream_is_outside_its_window(lead, kept):
-    # an estimate start range ending at pair lead; the cells at pair 1 have passed it if they lie within
-    # 2,048 numbers after its end
+def logged_decide(decide, decisions):
+    """The pair buffer's decide, logging the beats, events, writes and completion of every decision."""
+    def logged(*arguments):
+        cell_beat, estimate_beat = arguments[-2:]
+        events, writes, completion = decide(*arguments)
+        decisions.append({
+            "cell": None if cell_beat is None else (cell_beat["idx"], cell_beat["seq"]),
+            "estimate": None if estimate_beat is None else (estimate_beat["idx"], estimate_beat["seq"]),
+            "events": set(events), "writes": [(memory, half, seq) for memory, half, seq, beat in writes],
+            "completion": completion})
+        return events, writes, completion
+    return logged
+
+
+def record_decisions(driver):
+    decisions = []
+    driver.block.pairs.decide = logged_decide(driver.block.pairs.decide, decisions)
+    return decisions
+
+
+def read_and_written_on_one_edge(decisions, depth):
+    """Decisions whose completion reads an address that a write of the same edge takes."""
+    return [decision for decision in decisions if decision["completion"] is not None
+            and any(seq % depth == decision["completion"][1] % depth for memory, half, seq in decision["writes"])]
+
+
+def reference_pair(seq):
+    """Combined cells of a pair that meets its own halves, from a tie in a fresh block."""
+    reference = started(512)
+    cells, estimates = numbered_pair(seq)
+    reference.tick(cell=cells[0], estimate=estimates[0])
+    reference.tick(cell=cells[1], estimate=estimates[1])
+    reference.ticks(14)
+    return completed_pairs(reference.log[-16:])[seq]
+
+
+def send_cells(driver, *beats):
+    for index, seq in beats:
+        driver.tick(cell=numbered_pair(seq)[0][index])
+
+
+@pytest.mark.parametrize("index, seq, events, kept", [
+    (1, 1025, set(), True), (1, 1536, set(), True), (0, 1536, {FLAG_OVERRUN}, True),
+    (1, 1537, {FLAG_RESTART}, False), (0, 1537, {FLAG_RESTART}, False), (1, 2560, {FLAG_RESTART}, False),
+    (0, 2560, {FLAG_RESTART}, False), (1, 2561, set(), False), (1, 4000, set(), False), (0, 2561, set(), True),
+])
+def test_estimate_start_keeps_its_range_outside_the_window_and_restarts_in_beyond(index, seq, events, kept):
+    # The cells have sent pair 0, so their frontier is 1 and the estimates' first beat lies seq - 1 past it.
+    # Leads 1024 to 1535 are FAR, 1536 to 2559 BEYOND, and from 2560 on the cells have passed the beat. The
+    # start range expires when the cells' frontier lies 1 to 1,536 numbers after its end.
     driver = started(1024)
-    cells, estimates = numbered_pair(0)
-    driver.tick(cell=cells[0])
-    driver.tick(cell=cells[1])
-    driver.tick(estimate=numbered_pair(lead)[1][1])
-    driver.tick(cell=numbered_pair(1)[0][0])
+    decisions = record_decisions(driver)
+    send_cells(driver, (0, 0), (1, 0))
+    driver.tick(estimate=numbered_pair(seq)[1][index])
     driver.ticks(2)
+    assert decisions[-1]["events"] == events
+    assert driver.block.pairs.estimates.started == (FLAG_RESTART not in events)
     assert bool(driver.block.pairs.estimates.ranges) == kept
+
+
+def test_cells_that_start_2047_ahead_restart_and_complete_no_pair():
+    # E (0, 0), then C (0, 2047), (1, 2047), (0, 2048), (1, 2048) after reset
+    # With a window of 2,048 the estimates' start range expired at C's start, C's beats of pair 2048 counted
+    # as DONE, and pair 2048 completed with the carrier-0 estimates of pair 0.
+    driver = started(1024)
+    decisions = record_decisions(driver)
+    driver.tick(estimate=numbered_pair(0)[1][0])
+    send_cells(driver, (0, 2047), (1, 2047), (0, 2048), (1, 2048))
+    driver.ticks(14)
+    assert [decision["events"] for decision in decisions] == [set(), {FLAG_RESTART}, set(), set(), set()]
+    assert [decision["writes"] for decision in decisions] == [[("E", 0, 0)], [], [], [("C", 0, 2048)],
+                                                              [("C", 1, 2048)]]
+    assert all(decision["completion"] is None for decision in decisions)
+    assert not any(out["cmb_valid"] for out in driver.log)
+    assert driver.block.flags[FLAG_OVERRUN] == 0
+
+    # the estimates of pair 2048 then meet its own cells
+    start = driver.cycle
+    estimates = numbered_pair(2048)[1]
+    driver.tick(estimate=estimates[0])
+    driver.tick(estimate=estimates[1])
+    driver.ticks(14)
+    assert decisions[-1]["completion"] == ("E", 2048)
+    assert completed_pairs(driver.log[start:]) == {2048: reference_pair(2048)}
+
+
+def test_estimate_0_with_the_cells_of_2048_neither_writes_nor_reads():
+    # the first four beats above, then C (1, 2048) with E (0, 0) in one cycle
+    # With a window of 2,048 pair 2048 completed, reading address 0, while E wrote address 0 on the same edge.
+    driver = started(1024)
+    decisions = record_decisions(driver)
+    driver.tick(estimate=numbered_pair(0)[1][0])
+    send_cells(driver, (0, 2047), (1, 2047), (0, 2048))
+    driver.tick(cell=numbered_pair(2048)[0][1], estimate=numbered_pair(0)[1][0])
+    driver.ticks(14)
+    assert decisions[-1]["events"] == {FLAG_RESTART}
+    assert decisions[-1]["writes"] == []
+    assert decisions[-1]["completion"] is None
+    assert read_and_written_on_one_edge(decisions, 1024) == []
+    assert not any(out["cmb_valid"] for out in driver.log)
+
+
+def test_cell_beats_1024_to_1535_ahead_overrun_and_1536_restarts():
+    driver = started(1024)
+    decisions = record_decisions(driver)
+    driver.tick(estimate=numbered_pair(0)[1][0])
+    for seq in range(1536):
+        send_cells(driver, (0, seq), (1, seq))
+    driver.ticks(2)
+    assert driver.block.pairs.cells.ranges[-1][:2] == (1024, 1535)
+    send_cells(driver, (0, 1536))
+    driver.ticks(2)
+    overruns = [decision["cell"] for decision in decisions if FLAG_OVERRUN in decision["events"]]
+    assert overruns == [(0, seq) for seq in range(1024, 1536)]
+    assert [decision["cell"] for decision in decisions if FLAG_RESTART in decision["events"]] == [(0, 1536)]
+
+
+@pytest.mark.parametrize("index, seq, events", [
+    (0, 1535, {FLAG_CELL_ORDER, FLAG_OVERRUN}), (0, 1536, {FLAG_RESTART}), (0, 2024, {FLAG_RESTART}),
+    (1, 1535, {FLAG_CELL_ORDER}), (1, 1536, {FLAG_RESTART}), (1, 2023, {FLAG_RESTART}),
+])
+def test_cell_skip_into_beyond_restarts(index, seq, events):
+    # cells with their frontier at 1001, 1001 ahead of the estimates' half pair 0, skip to seq within the
+    # order step's limits
+    driver = started(1024)
+    decisions = record_decisions(driver)
+    driver.tick(estimate=numbered_pair(0)[1][0])
+    send_cells(driver, (0, 0), (1, 0), (0, 1000), (1, 1000), (index, seq))
+    driver.ticks(2)
+    assert decisions[-1]["events"] == events
+
+
+@pytest.mark.parametrize("last, completes", [(1535, True), (1536, False)])
+def test_estimates_complete_pair_0_from_1536_behind(last, completes):
+    # Cells overrun at pair 1535, which moves their frontier to 1536, the far end of DONE for the estimates'
+    # pair 0. Their index-0 beat of pair 1536 lies in BEYOND and restarts both sub-streams instead.
+    driver = started(1024)
+    decisions = record_decisions(driver)
+    driver.tick(estimate=numbered_pair(0)[1][0])
+    send_cells(driver, (0, 0), (1, 0), (0, 1000), (1, 1000), (0, last))
+    if last == 1535:
+        send_cells(driver, (1, 1535))
+    start = driver.cycle
+    driver.tick(estimate=numbered_pair(0)[1][1])
+    driver.ticks(14)
+    if completes:
+        assert driver.block.pairs.cells.frontier == 1536
+        assert decisions[-1]["completion"] == ("E", 0)
+        assert completed_pairs(driver.log[start:]) == {0: reference_pair(0)}
+        assert driver.block.flags[FLAG_RESTART] == 0
+    else:
+        assert decisions[-2]["events"] == {FLAG_RESTART}
+        assert not any(out["cmb_valid"] for out in driver.log)
+
+
+@pytest.mark.parametrize("first, events", [(64, {FLAG_SKIPPED}), (63, {FLAG_RESTART})])
+def test_estimates_starting_1536_behind_meet_the_slid_range_and_1537_restart(first, events):
+    # cells alone through pair 1599; their start range has slid over pair 64, which pair 1088 overwrote
+    driver = started(1024)
+    decisions = record_decisions(driver)
+    for seq in range(1600):
+        send_cells(driver, (0, seq), (1, seq))
+    estimates = numbered_pair(first)[1]
+    driver.tick(estimate=estimates[0])
+    driver.tick(estimate=estimates[1])
+    driver.ticks(14)
+    assert set().union(*(decision["events"] for decision in decisions[-2:])) == events
+    assert not any(out["cmb_valid"] for out in driver.log)
+
+
+def random_pair_beats(depth, seed, cycles):
+    """Beats of both sub-streams with stalls, skips, leads near L, 1.5 L, 2 L, 2.5 L and 3 L, and resets.
+
+    Send True after a restart, so that one sub-stream may return near the other, as an estimator does.
+    """
+    rng = random.Random(seed)
+    position = {"C": [0, 0], "E": [0, 0]}
+    stall = {"C": 0, "E": 0}
+    other = {"C": "E", "E": "C"}
+    leads = [sign * (multiple * depth // 2 + step)
+             for sign in (1, -1) for multiple in (2, 3, 4, 5, 6) for step in (-1, 0, 1)]
+    for cycle in range(cycles):
+        beats = {"C": None, "E": None}
+        for name in ("C", "E"):
+            if stall[name]:
+                stall[name] -= 1
+                continue
+            seq, index = position[name]
+            draw = rng.random()
+            if draw < 0.0005:
+                stall[name] = rng.randrange(1, 3 * depth)
+                continue
+            if draw < 0.0025:
+                seq = (position[other[name]][0] + rng.choice(leads) + rng.randrange(-2, 3)) % 4096
+                index = rng.randrange(2)
+            elif draw < 0.0045:
+                seq = (seq + rng.randrange(1, depth + 2)) % 4096
+                index = rng.randrange(2)
+            elif draw < 0.0055:
+                index ^= 1
+            elif draw < 0.25:
+                continue
+            beats[name] = {"idx": index, "seq": seq, "chan": 3}
+            position[name] = [seq, 1] if index == 0 else [(seq + 1) % 4096, 0]
+        restarted = yield beats["C"], beats["E"], rng.random() < 0.0001
+        if restarted and rng.random() < 0.5:
+            name = rng.choice(("C", "E"))
+            position[name] = [(position[other[name]][0] + rng.randrange(-40, 41)) % 4096, 0]
+
+
+def count_wrong_completions(depth, seed, cycles):
+    """Count completions, those that read a half of another pair, and those that read a word written on the
+    same edge, with the halves written since the last reset or restart."""
+    buffer = PairBuffer(depth)
+    written = {}
+    counts = {"completions": 0, "other_pair": 0, "one_edge": 0, "overruns": 0, "restarts": 0}
+    source = random_pair_beats(depth, seed, cycles)
+    restarted = None
+    while True:
+        try:
+            cell_beat, estimate_beat, reset = source.send(restarted)
+        except StopIteration:
+            break
+        restarted = False
+        if reset:
+            buffer.reset()
+            written = {}
+        events, writes, completion = buffer.decide(cell_beat, estimate_beat)
+        counts["overruns"] += FLAG_OVERRUN in events
+        if FLAG_RESTART in events:
+            counts["restarts"] += 1
+            restarted = True
+            written = {}
+        if completion is not None:
+            kind, seq = completion
+            address = seq % depth
+            counts["completions"] += 1
+
+            # the completing beat's own half comes from its register
+            halves = [("C", 0), ("E", 0)]
+            if kind not in ("C", "tie"):
+                halves.append(("C", 1))
+            if kind not in ("E", "tie"):
+                halves.append(("E", 1))
+            counts["other_pair"] += any(written.get((memory, half, address)) != seq for memory, half in halves)
+            counts["one_edge"] += any(write[2] % depth == address for write in writes)
+        for memory, half, seq, beat in writes:
+            written[(memory, half, seq % depth)] = seq
+    return counts
+
+
+@pytest.mark.parametrize("depth", (512, 1024))
+def test_random_beats_complete_only_from_their_own_halves(depth):
+    print(f"random beats at {depth} pairs, 100,000 cycles", flush=True)
+    counts = count_wrong_completions(depth, 7, 100000)
+    print(counts, flush=True)
+    assert counts["completions"] > 2000
+    assert counts["overruns"] > 100
+    assert counts["other_pair"] == 0
+    assert counts["one_edge"] == 0
+
+
+def test_wrong_completions_are_counted_with_the_window_of_2048_at_1024_pairs(monkeypatch):
+    # every window at 2 L and no BEYOND, as in the first plan of the derivative
+    monkeypatch.setitem(pairbuffer.WINDOWS, 1024, 2048)
+    monkeypatch.setitem(pairbuffer.BEYOND_FROM, 1024, 2048)
+    counts = count_wrong_completions(1024, 7, 100000)
+    print(counts, flush=True)
+    assert counts["other_pair"] > 100
+    assert counts["one_edge"] > 0
 
 
 def test_flip_above_word_511_needs_the_1024_word_sram():
@@ -325,7 +601,8 @@ def test_committed_vectors_are_well_formed(name):
     assert marked == listed
 
 
-@pytest.mark.parametrize("name", ["pb1024_stored_faults", "pb1024_mutant_cases"] + list(PB1024_BAD_SCENARIOS))
+@pytest.mark.parametrize("name", ["pb1024_pair_errors", "pb1024_stored_faults", "pb1024_mutant_cases"]
+                         + list(PB1024_BAD_SCENARIOS))
 def test_committed_vectors_match_generator(name, tmp_path):
     driver = gen_vectors.generate(name)
     driver.write(tmp_path / f"{name}.vec", tmp_path / f"{name}.len")
@@ -333,6 +610,49 @@ def test_committed_vectors_match_generator(name, tmp_path):
         assert (tmp_path / f"{name}{suffix}").exists() == (CASES / f"{name}{suffix}").exists(), name + suffix
         if (CASES / f"{name}{suffix}").exists():
             assert (tmp_path / f"{name}{suffix}").read_text() == (CASES / f"{name}{suffix}").read_text()
+
+
+def test_pair_errors_at_1024_pairs_hold_the_far_and_beyond_cases(monkeypatch):
+    decisions = []
+    monkeypatch.setattr(PairBuffer, "decide", logged_decide(PairBuffer.decide, decisions))
+    print("generating pb1024_pair_errors", flush=True)
+    gen_vectors.generate("pb1024_pair_errors")
+    assert read_and_written_on_one_edge(decisions, 1024) == []
+
+    def events_of(cell=None, estimate=None):
+        return [decision["events"] for decision in decisions
+                if decision["cell"] == cell and decision["estimate"] == estimate]
+
+    # the other sub-stream starting 1,535 pairs behind the leader's first pair, at the far end of DONE,
+    # meets the leader's start range (leaders at pairs 128 and 2496)
+    for behind, first in (("estimate", 2689), ("cell", 961)):
+        assert events_of(**{behind: (0, first)}) == [set()]
+        assert [events_of(**{behind: (1, first + n)}) for n in range(3)] == [[{FLAG_SKIPPED}]] * 3
+
+    # E (0, 0), then C (0, 2047) restarts both, twice; the second time C (1, 2048) comes with E (0, 0)
+    for number, decision in enumerate(decisions):
+        if decision["cell"] == (0, 2047) and decisions[number - 1]["estimate"] == (0, 0):
+            assert decision["events"] == {FLAG_RESTART}
+    assert len([decision for decision in decisions if decision["cell"] == (0, 2047)]) >= 2
+    assert events_of(cell=(1, 2048), estimate=(0, 0)) == [{FLAG_RESTART}]
+    assert ("E", 2048) in [decision["completion"] for decision in decisions]
+
+    # starts 1,536 and 2,559 past the other's frontier restart, 1,535 past is an overrun
+    assert events_of(estimate=(0, 1838)) == [{FLAG_RESTART}]
+    assert events_of(cell=(1, 3461)) == [{FLAG_RESTART}]
+    assert events_of(estimate=(0, 3037)) == [{FLAG_OVERRUN}]
+
+    # skips to 1,536 and 2,023 ahead restart, a skip to 1,535 ahead is an overrun and pair 400 completes
+    assert events_of(cell=(0, 3736)) == [{FLAG_RESTART}]
+    assert events_of(estimate=(1, 1227)) == [{FLAG_RESTART}]
+    assert events_of(cell=(0, 1935))[0] == {FLAG_CELL_ORDER, FLAG_OVERRUN}
+    assert events_of(estimate=(1, 400)) == [set()]
+    assert ("E", 400) in [decision["completion"] for decision in decisions]
+
+    # every cell index 0 from 1,024 to 1,535 ahead of pair 1000 overruns, and 1,536 ahead restarts
+    run = [decision for decision in decisions if decision["cell"] is not None and decision["estimate"] is None
+           and 2024 <= decision["cell"][1] <= 2536 and decision["cell"][0] == 0]
+    assert [decision["events"] for decision in run][-513:] == [{FLAG_OVERRUN}] * 512 + [{FLAG_RESTART}]
 
 
 def test_memory_test_faults_reach_the_upper_half_and_address_bit_9():
