@@ -21,7 +21,8 @@ EQUIV_REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_
 # The reference job takes an x of the RTL as any value, so the reference may hold only the x values that
 # tools/equiv_reference.x lists. Undriven nets, z and the full_case and parallel_case pragmas give x too.
 EQUIV_X_ALLOWED = tools/equiv_reference.x
-EQUIV_X_CHECK = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1) | diff <(grep -v '^\#' $(EQUIV_X_ALLOWED)) -
+# The list names release 1.5's top; a derivative's findings name its own.
+EQUIV_X_CHECK = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1) | diff <(grep -v '^\#' $(EQUIV_X_ALLOWED) | sed 's/ in t2_comb_demap$$/ in $(TOP)/') -
 
 # Layout netlist of the layout job
 # The placed netlist holds every register that the layout keeps; the ECO's proof gives its final netlist.
