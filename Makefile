@@ -214,13 +214,14 @@ include eco/eco.mk
 # Model check of the pair buffer's ordering rules (make model, not part of ci)
 include formal/model.mk
 
-# Sign-off: the whole flow, the ECO, the 135 MHz grade, the sign-off command on the three layouts and the
-# project's own checks
+# Sign-off: the whole flow, the ECO, the 135 MHz grade, the 1024-pair derivative, the sign-off command on the
+# four layouts and the project's own checks
 # Release 1.4's routed layout is built first, then release 1.5's ECO on it. The sign-off command judges each
 # with its own configuration, and the project's own checks and equivalence proof run on the ECO layout. Then
-# the 135 MHz grade is built in build/g135, signed off with its configuration and checked likewise (make
-# grade-signoff). The sign-off command leaves nothing open only with SIGNOFF PASS; with open items on
-# signoff/pending it exits 0, and the own checks below still fail this target on a miss.
+# the 135 MHz grade is built in build/g135 and the 1024-pair derivative in build/pb1024, each signed off with
+# its configuration and checked likewise (make grade-signoff, make pb1024-signoff). The sign-off command
+# leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it exits 0, and the own
+# checks below still fail this target on a miss.
 four-state:
 	$(MAKE) bench-four-state TEST=reset_both
 	$(MAKE) bench-four-state TEST=reset_core
@@ -230,6 +231,7 @@ signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
 	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack
 	$(MAKE) grade-signoff grade-power-case grade-lef-check-case
+	$(MAKE) pb1024-signoff bench-pb1024-bad
 
 # The kit's extra DRC rules on release 1.5's GDS (the ECO layout), alone; they run on one core for about
 # 1.5 hours
@@ -240,8 +242,11 @@ drc-extra:
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
+# The derivative's steps run beside the others, in a second job of their own, so that ci stays within its
+# time; each job's output is shown when it ends.
 CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case \
   eco-patch-check eco-patch-check-case grade-function grade-place grade-early grade-lef-check-case
+CI_PB1024_STEPS := pb1024-function bench-pb1024 bench-pb1024-bad pb1024-enables-case pb1024-place pb1024-early
 
 model-tests:
 	python3 -m pytest model/tests -q
@@ -249,18 +254,29 @@ model-tests:
 function:
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
-ci:
+define ci_steps
 	@failed=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "== ci: $$step"; \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory -j 1 $$step || failed="$$failed $$step"; \
 	  echo "== ci: $$step ended after $$(($$(date +%s) - start)) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
-	echo "ci: every step passed"
+	echo "ci: every step of $@ passed"
+endef
 
-.PHONY: model-tests function ci
+ci-main:
+	$(call ci_steps,$(CI_STEPS))
+
+ci-pb1024:
+	$(call ci_steps,$(CI_PB1024_STEPS))
+
+ci:
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-main ci-pb1024 || { echo "ci: failed"; exit 1; }
+	@echo "ci: every step passed"
+
+.PHONY: model-tests function ci ci-main ci-pb1024
 
 # Cells and area of the center search by unit and by function
 # Each unit is synthesized on its own; the breakdown gives every gate to the registers whose input cone holds
