@@ -16,7 +16,10 @@ design work who had only the requirements, the plan of release 1.3's memory test
 SRAM macro's kit views, found one high, eight medium and ten low faults in the plan. An eighth review, by
 a reader outside the design work who had only the requirements, the plan of release 1.6's 135 MHz speed
 grade, both grades' limits and constraints and the kit's Liberty files, found one high, ten medium and
-nine low faults in the plan. The tables keep
+nine low faults in the plan. A ninth review, by a reader outside the design work who had the requirements,
+the plan of release 1.7's 1024-pair derivative with its patch and scripts, and the kit's SRAM views, found
+one high, three medium and four low faults, the high one in the ordering rules at 1024 pairs. The tables
+keep
 each failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench
 runs are named by their test name, model tests by their function under model/tests, and layout checks by
 their record under runs/ or, in the fifth review, by their script.
@@ -1367,3 +1370,113 @@ or text that covers it.
        the grade's layout.
      - run r20, port flops (own check)
      - fixed by the run
+
+Ninth review
+============
+
+The ninth review covers the plan of the 1024-pair derivative t2_comb_demap_pb1024 (release 1.7). The
+reader, outside the design work, read the requirements; the specification's sections 1024-pair derivative,
+Pair buffer, Model check of the ordering rules, Memory test, Floorplan and Clocking; the interface
+specification's sections Pair stream, Memory test and Where requests meet, in the working tree of the plan
+as first written (every window at 2 L); the derivative's patch, SRAM wrapper, settings, make targets,
+design description and sign-off configuration; the floorplan, pin, power grid, clock tree and build scripts;
+the frozen ``pb_match`` and ``mbist_ctrl`` and the patched ones; the reference model's pair buffer and model
+A of the model check; and the kit's Liberty of both SRAMs at the slow, typical and fast corners, their LEFs,
+the 1024x32 datasheet text and the capture flop's slow-corner Liberty. It ran, outside the repository: a
+lint of the patched top; directed runs of the frozen and the patched ``pb_match``; a random differential run
+of the patched ``pb_match`` against the reference model at both depths (0 mismatches in 450,003 cycles at
+1024 and 300,002 at 512); a ghost check on the model of what each completion reads; model A at 8 L, at 4 L
+and at 4 L with only the contract's beats; and the floorplan arithmetic and Liberty interpolation in Python.
+It did not run make, the sign-off command, the bench, model B, synthesis or any layout step, and read no
+build result. The fixes were made in the plan, the derivative's patch, the reference model, the vectors and
+the model check; each row names the run or text that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 9-1
+     - At L = 1024 the ``seq`` circle holds four leads, FAR was one lead wide, and the expiry window of 2 L
+       covered all of FAR. A sub-stream that starts in FAR, or stands in FAR when the other starts, reaches
+       the other's DONE window without a restart and completes with another pair's halves, with no SEQ flag
+       when a cell completes. After a reset: E (0,0), then C (0,2047), (1,2047), (0,2048), (1,2048); the
+       last beat completes pair 2048 with the estimates of pair 0. Model A at 4 L fails after 3 steps;
+       random runs gave 306 to 1,023 wrong completions in 200,000 cycles at L = 1024 and none at 512. The
+       interface's claim that the model check covers both proportions was false.
+     - high
+     - Proposed: a state bit that records a lead found in FAR, or a restart when a start or a skip lands in
+       FAR. Done: at L = 1024 the window W of DONE, the start range, the slide and the expiry is 1,536
+       (1.5 L), and a beat in the new region BEYOND, 1,536 to 2,559 past the other's frontier, restarts both
+       sub-streams, so an overrunning frontier stays within W of the other's and no beat reaches DONE from
+       above. A beat of pair f_Y + 1024 stays an overrun. Model A at the 1024 proportions with this rule
+       finds no fault, and fails without it; a differential run of the fixed ``pb_match`` against the model
+       gave 0 mismatches in 450,000 cycles and a ghost check 0 wrong completions in 1,200,000 cycles.
+     - model check at both proportions (make model), model tests, vector set ``pb1024_pair_errors``
+     - fixed
+   * - 9-2
+     - The same cause lets an SRAM address be written and read on one edge: E (0,0) in the cycle of C's
+       (1,2048) after the case of 9-1 writes E0 and E1 at address 0 while reading it.
+     - medium
+     - Done: the fix of 9-1 removes it; model A checks the property at both proportions, and the case is a
+       model test and part of the derivative's vectors, where the wrapper's assertion watches it.
+     - model check, model tests, bench at 1024
+     - fixed
+   * - 9-3
+     - The derivative's design description played the 512-pair vector sets on the derivative, whose memory
+       test takes 45,060 cycles and whose lead limit is 1024.
+     - medium
+     - Done: the derivative's twelve bench runs name its own vector sets and the sets whose outputs do not
+       depend on the depth.
+     - sign-off bench and coverage of the derivative
+     - fixed
+   * - 9-4
+     - The specification's section Memory test gave only the 512-word figures.
+     - low
+     - Done: the section gives the test in W, the SRAM's words, with both depths' figures.
+     - specification, section Memory test
+     - fixed in the text
+   * - 9-5
+     - The plan offered the twelfth cycle as a reserve, though the derivative's configuration holds the
+       combiner at exactly 11 cycles. The lead was derived at one table point (0.30 ns, 10 fF; a miss of
+       0.155 ns without a lead); at the table's corner the miss is 0.357 ns, plus about 0.1 ns for each
+       nanosecond of clock branch that the SRAM and its capture flops do not share, while the clock tree
+       stage asks for a least lead of 0.05 ns only.
+     - medium
+     - Proposed: strike the reserve; derive the lead from the worst SRAM clock slew that the flow allows, or
+       cap it; set the least lead to the derived figure. Done: the plan states that there is no fallback,
+       derives the lead at 0.30 ns of clock slew and at the table's corner, and gives the SRAM clock slew
+       that the tree builds (0.207 ns at most at the slow corner). The least lead stays at 0.05 ns: it only
+       keeps the clock order, and each SRAM's lead follows from its timed read and input slacks, chosen
+       again after repair. The routed read slack at both corners is the sign-off run's.
+     - run r23, sign-off slack, clock tree stage log
+     - fixed in the text
+   * - 9-6
+     - The input setup and access ranges were quoted narrower than the Liberty (MEN setup 0.05 to 0.70 ns
+       at 0.30 ns of clock slew; the read's falling arc from 7.30 ns), and no fast-corner figure was given.
+     - low
+     - Done: the plan quotes the table's ranges at 0.30 ns of clock slew over its data slews, and the fast
+       corner's read.
+     - specification, section 1024-pair derivative
+     - fixed in the text
+   * - 9-7
+     - The tiers end at 850 um against a half height of 720 um, so the ``cin_``, ``ein_`` and ``cmb_``
+       pins stand beside the SRAMs, away from ``pb_match`` and the combiner; the band above the tiers holds
+       1.64 against 1.73 mm\ :sup:`2`. The plan gave no figure.
+     - low
+     - Done: the plan gives the tier height, the longer path to the ``cmb_`` pins and the band's area; the
+       port registers stay within 50 um of their pins and the east outputs keep their slack.
+     - run r23, port flops (own check), sign-off slack
+     - fixed in the text
+   * - 9-8
+     - The specification's section Floorplan derived the width floor from 20 um gaps between the tier-1
+       SRAMs, while the floorplan script uses 10 um.
+     - low
+     - Done: the section gives 10 um gaps and the floor of 2,240 um that the script sets.
+     - specification, section Floorplan
+     - fixed in the text

@@ -8,9 +8,58 @@ rest of the chip to keep. The port-level behaviour is in the interface descripti
 comes from the release run r18, whose record is "r18: release 1.5 sign-off, metal-only ECO of the SRAM
 enables" under ``runs/``, unless another run is named.
 
-Release 1.6 adds a 135 MHz speed grade beside the 120 MHz block; the section below says what differs for
-it, and its figures come from run r20, "r20: release 1.6 sign-off, the 135 MHz speed grade". Everything
-else on this page is the 120 MHz block of release 1.5, which release 1.6 does not change.
+Release 1.6 adds a 135 MHz speed grade beside the 120 MHz block, and release 1.7 a derivative whose pair
+buffer holds 1024 pairs; the two sections below say what differs for each. The grade's figures come from
+run r20, "r20: release 1.6 sign-off, the 135 MHz speed grade", and the derivative's from run r23, "r23:
+release 1.7 sign-off, the 1024-pair derivative". Everything else on this page is the 120 MHz block of
+release 1.5, which neither release changes.
+
+The 1024-pair derivative (release 1.7)
+======================================
+
+A receiver whose channel estimates can arrive up to 1023 pairs after their cells takes
+t2_comb_demap_pb1024 in place of the 120 MHz block. It is not a drop-in: it has its own cell, outline and
+pin positions.
+
+What stays the same:
+
+* The ports by name, direction and width, and the side of each interface: ``cin_``, ``ein_`` and ``ret_``
+  on the west edge, ``cmb_`` and ``llr_`` on the east edge, the clock, reset, ring, scan and memory test
+  pins on the north edge, with the VDD and VSS straps on TopMetal2.
+* The function of release 1.5 at 120 MHz, the latencies of 11, 14 and 15 cycles, the throughput, the modes,
+  the register ring at 20 MHz, scan shift at 25 MHz with eight chains, and the port budgets in nanoseconds.
+  One frame timing design serves both chips.
+* Every limit of the 120 MHz block but the outline.
+
+What differs, and what you do:
+
+* The pair stream's lead. The estimator may run its two sub-streams up to 1024 pairs apart, against 512.
+  A beat that would make the lead exceed 1024 pairs is an overrun, as at 512, and so is dropped with
+  OVERRUN. Because the 12-bit ``seq`` circle holds only four such leads, a beat 1,536 to 2,559 numbers past
+  the other sub-stream's frontier restarts both sub-streams (RESTART), where the 120 MHz block would flag an
+  overrun; the interface specification, section Pair stream, gives every rule at both depths. A stream that
+  keeps the contract never meets either case.
+* The memory test takes 45,060 cycles (375.5 us at 120 MHz), against 22,532; ``mbist_done`` rises 45,060
+  cycles after the start's edge.
+* Cell and views. The cell is ``t2_comb_demap_pb1024`` in the netlist, GDS, LEF and Liberty, with libraries
+  ``t2_comb_demap_pb1024_slow`` and ``t2_comb_demap_pb1024_fast``; the LEF and Liberty are committed under
+  ``views/pb1024/``, and ``make GRADE=pb1024 gds views`` builds the GDS, netlist, parasitics and
+  constraints under ``build/pb1024``.
+* Outline and pins. The die is 2870.40 um by 1443.96 um (4,144,743 um2, inside the 4,180,000 um2 reserved),
+  with the core 9.6 um inside it at the west and east edges and 7.56 um at the south and north. The pins
+  keep their sides and their order along each side, at positions spread over the longer edges; take them
+  from the LEF.
+* Timing models. The clock tree arcs give the insertion delay of ``clk`` at an input transition of
+  0.174 ns as 0.77 ns early and 1.67 ns late at the slow corner, 0.37 and 0.81 ns at the fast one. At the
+  registers (``make GRADE=pb1024 check-clocks``): 1.528 ns mean at the slow corner (1.435 to 1.614 ns,
+  skew 0.179 ns) and 0.690 ns at the fast one (0.658 to 0.742 ns, skew 0.084 ns); ``ring_clk`` 0.713 and
+  0.332 ns. Balance your clock to these.
+* Scan chains. The chains keep their ports; their order and lengths are the derivative's (847 to 849 flops
+  on chains 0 to 6, 163 on chain 7): generate the test patterns from the derivative's netlist.
+* Power. See the table of run r23 for the sign-off figure and the project's estimate by group beside
+  release 1.5's; no limit is set. The 1024x32 SRAMs take more energy an access than the 512x32.
+* Memories. The five SRAMs are RM_IHPSG13_2P_1024x32_c2_bm_bist. A memory test pattern for the 512-word
+  block does not fit the derivative.
 
 The 135 MHz speed grade (release 1.6)
 =====================================

@@ -330,8 +330,8 @@ Contract
 --------
 
 The estimator sends two sub-streams, cells (C) and estimates (E). Each carries at most one beat per cycle,
-in ``seq`` order, index 0 before index 1. The two sub-streams may lead each other by up to 512 pairs,
-counting a half-received pair. A pair completes on its later beat, which is the second cell or the carrier-1
+in ``seq`` order, index 0 before index 1. The two sub-streams may lead each other by up to L pairs,
+counting a half-received pair, where L is the depth of the pair buffer. A pair completes on its later beat, which is the second cell or the carrier-1
 estimate. When both last beats arrive in one cycle, that cycle completes the pair. Because both sub-streams
 are ordered, two completions are at least two cycles apart. The lead also holds across a reset, counted
 from the next pair that each sub-stream will send, whether or not it has sent a beat since the reset.
@@ -341,6 +341,59 @@ flag. Across a core reset this holds for every pair that both sub-streams send w
 pair of which the leading sub-stream sent its beats before the reset is lost with the reset, and the
 lagging sub-stream's beats of that pair are dropped with SKIPPED. The rest of this section gives the
 outcome of every beat, including those that break it.
+
+The depth L, and the window W that follows from it, are the only figures of this section that differ
+between the blocks. Each rule below is given in L and W, and these are their values:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Rule
+     - L = 512
+     - L = 1024
+   * - Block
+     - 
+     - t2_comb_demap, t2_comb_demap_135
+     - t2_comb_demap_pb1024
+   * - Lead, and pairs that the buffer holds (``seq`` bits of the SRAM address)
+     - L
+     - 512 (``seq[8:0]``)
+     - 1024 (``seq[9:0]``)
+   * - Largest skip of an accepted index-0 beat, widest range
+     - L - 1
+     - 511
+     - 1023
+   * - Largest skip of an index-1 beat that adds a range
+     - L - 2
+     - 510
+     - 1022
+   * - W: start range, region DONE, window of the slide and of the expiry
+     - 
+     - 1,024 (2 L)
+     - 1,536 (1.5 L)
+   * - Region AHEAD
+     - L
+     - 512
+     - 1,024
+   * - Region FAR, where a beat is an overrun
+     - 
+     - 2,560
+     - 512
+   * - Region BEYOND, where a beat restarts both sub-streams
+     - 
+     - none
+     - 1,024
+
+Arithmetic on ``seq`` stays modulo 4096 at both depths. At L = 512 the circle holds eight leads, and FAR,
+2,560 numbers wide, is wider than the 2,044 numbers that a sub-stream's four ranges of at most 511 can
+cover before a restart, so a sub-stream that overruns does not reach the other's DONE window. At L = 1024 the circle holds four
+leads, so FAR is bounded: a beat more than W - 1 = 1,535 numbers past the other sub-stream's frontier, and
+not in its DONE window, lies in BEYOND and restarts both sub-streams. A sub-stream's frontier then stays
+within W of the other's, and any beat it sends, at most L - 1 further on, lies in FAR or BEYOND and never in
+DONE. W is 1.5 L rather than 2 L so that FAR keeps room for an overrun. The specification, section Model
+check of the ordering rules, checks both proportions.
 
 State
 -----
@@ -386,7 +439,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
    * - not started
      - (0, s)
      - any s
-     - [s-1024, s-1] (start)
+     - [s-W, s-1] (start)
      - s
      - 1
      - accepted
@@ -394,7 +447,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
    * - not started
      - (1, s)
      - any s
-     - [s-1024, s] (start)
+     - [s-W, s] (start)
      - s+1
      - 0
      - dropped
@@ -409,7 +462,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
      - none
    * - half 0
      - (0, s)
-     - 1 <= d <= 511
+     - 1 <= d <= L-1
      - [f, s-1]
      - s
      - 1
@@ -417,7 +470,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
      - ORDER_X
    * - half 0
      - (1, s)
-     - d <= 510
+     - d <= L-2
      - [f, s]
      - s+1
      - 0
@@ -433,7 +486,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
      - none
    * - half 1
      - (0, s)
-     - d <= 511
+     - d <= L-1
      - [f, s-1] if d >= 1
      - s
      - 1
@@ -441,7 +494,7 @@ the rows for half 0 and half 1 apply to a started sub-stream.
      - ORDER_X
    * - half 1
      - (1, s)
-     - 1 <= d <= 510
+     - 1 <= d <= L-2
      - [f, s]
      - s+1
      - 0
@@ -458,9 +511,10 @@ the rows for half 0 and half 1 apply to a started sub-stream.
 
 ORDER_X is CELL_ORDER for C and EST_ORDER for E. A not-started sub-stream has no ranges, so the start
 range is its only one. A range whose lo is the last added range's hi + 1 extends that range. An added or
-extended range wider than 511 numbers gives RESTART instead, and so does a new range while four ranges of
+extended range wider than L-1 numbers gives RESTART instead, and so does a new range while four ranges of
 X are live at the start of the cycle. The start range is exempt from the width rule and is never extended.
-A gap right after it is added as a range of its own.
+A gap right after it is added as a range of its own. At L = 1024 any beat whose ``seq`` lies in region
+BEYOND of a started Y (section Fate of an accepted beat) gives RESTART as well.
 
 On RESTART, both sub-streams become not started, all ranges are cleared, half and poison become 0, and every
 beat of the cycle on both sub-streams is dropped. RESTART is then the only flag that the cycle sets.
@@ -477,17 +531,22 @@ The region of ``seq`` s against Y, from Y's state before the cycle, decides what
    * - Region
      - Condition
    * - DONE
-     - Y is started and (f_Y - s) mod 4096 is 1 to 1024. Y has passed s.
+     - Y is started and (f_Y - s) mod 4096 is 1 to W. Y has passed s.
    * - AHEAD
-     - Y is not started, or (s - f_Y) mod 4096 is 0 to 511. Y has not reached s.
+     - Y is not started, or (s - f_Y) mod 4096 is 0 to L-1. Y has not reached s.
    * - FAR
-     - Otherwise. Storing the beat would make the lead exceed 512 pairs.
+     - Y is started and (s - f_Y) mod 4096 is L to 4095 - W, except BEYOND. Storing the beat would make
+       the lead exceed L pairs.
+   * - BEYOND
+     - Y is started, L = 1024 and (s - f_Y) mod 4096 is 1,536 to 2,559. Any beat there, accepted by the
+       order step or not, gives RESTART (section Order step), so no beat of this region reaches the fate
+       table.
 
-DONE reaches 1,024 pairs back, not 512, because an overrunning sub-stream moves its frontier past the
+DONE reaches W pairs back, not L, because an overrunning sub-stream moves its frontier past the
 pairs that it drops. The other sub-stream's oldest pending pair then still completes, since every number
-that X passed without storing it lies in X's ranges. A start range of 1,024 numbers covers the same span
+that X passed without storing it lies in X's ranges. A start range of W numbers covers the same span
 before a sub-stream's first pair. While Y has not started, X stores every beat, however far it runs. Its
-start range slides behind it, so that Y can complete only the last 512 pairs that X stored intact. An older
+start range slides behind it, so that Y can complete only the last L pairs that X stored intact. An older
 pair is dropped and flagged, as SKIPPED when it lies in the slid start range, or as OVERRUN when it lies
 outside the DONE window.
 
@@ -542,8 +601,8 @@ A COMPLETE sends the pair to the combiner. Its ``cmb_chan`` is the tag stored wi
 flagged. A stream that keeps to these rules can never cause that, and the check guards the stored data
 only.
 
-The lead of 512 pairs is counted from the state before the cycle. A beat of pair f_Y + 512 is therefore an
-overrun even in the cycle in which pair f_Y completes, because 513 pairs would be held at that edge.
+The lead of L pairs is counted from the state before the cycle. A beat of pair f_Y + L is therefore an
+overrun even in the cycle in which pair f_Y completes, because L + 1 pairs would be held at that edge.
 
 Range update at the end of a cycle
 ----------------------------------
@@ -561,20 +620,20 @@ the other sub-stream.
      - Effect
    * - Slide
      - Y was not started at the start of the cycle, X's first range is its start range, and
-       f_X - 513 + half_X is later than that range's hi.
-     - hi := f_X - 513 + half_X, lo := hi - 1023.
+       f_X - (L+1) + half_X is later than that range's hi.
+     - hi := f_X - (L+1) + half_X, lo := hi - (W-1).
    * - Expiry
-     - Y is started after the cycle, and (f_Y - hi - 1) mod 4096 < 1024.
+     - Y is started after the cycle, and (f_Y - hi - 1) mod 4096 < W.
      - The range is removed.
 
 A number a is later than b when (a - b) mod 4096 is 1 to 2047. Every stored half overwrites the slot of
-the pair 512 below it. The slide therefore keeps X's start range over every pair that X passed, except the
-last 512 pairs whose halves are still intact. With half_X = 1, the index-0 half of pair f_X has already
-overwritten pair f_X - 512, so that pair is covered too. The range moves only in a cycle with an X beat,
+the pair L below it. The slide therefore keeps X's start range over every pair that X passed, except the
+last L pairs whose halves are still intact. With half_X = 1, the index-0 half of pair f_X has already
+overwritten pair f_X - L, so that pair is covered too. The range moves only in a cycle with an X beat,
 because f_X and half_X change only then. When Y starts in the same cycle, the expiry step tests the range
 after the slide.
 
-A range counts as passed only when Y is at most 1,024 numbers past its hi. A Y that is far behind a range
+A range counts as passed only when Y is at most W numbers past its hi. A Y that is far behind a range
 has not passed it and keeps it live.
 
 Combined cells
@@ -743,7 +802,7 @@ loaded status showed set.
      - k+2
    * - 3
      - OVERRUN
-     - A beat dropped because the lead would exceed 512 pairs.
+     - A beat dropped because the lead would exceed L pairs (section Pair stream).
      - k+2
    * - 4
      - SKIPPED
@@ -755,7 +814,8 @@ loaded status showed set.
      - k+4
    * - 6
      - RESTART
-     - Both sub-streams restarted, after a gap over 511 pairs or a fifth live skipped range.
+     - Both sub-streams restarted, after a gap over L-1 pairs, a fifth live skipped range or, at L = 1024,
+       a beat in region BEYOND.
      - k+2
    * - 7
      - RET
@@ -787,8 +847,9 @@ coverage and the controller are given in the specification, section Memory test.
      - Effect at the ports
    * - ``mbist_start`` high in cycle k, low in cycle k-1, no test running, core out of reset
      - A test starts. ``mbist_done`` and ``mbist_fail`` are 0 from cycle k+2. ``mbist_done`` is 1 from
-       cycle k+22,533 on, and ``mbist_fail`` then holds the result. The test takes 22,532 cycles.
-   * - ``mbist_start`` high in cycles k+1 to k+22,531, while the test runs, or held high
+       cycle k+44W+5 on, and ``mbist_fail`` then holds the result. The test takes 44W+4 cycles, where W is
+       the SRAM's words: 22,532 cycles at 512 words and 45,060 at 1,024 words (t2_comb_demap_pb1024).
+   * - ``mbist_start`` high in cycles k+1 to k+44W+3, while the test runs, or held high
      - No effect. Only a rise starts a test.
    * - ``mbist_start`` high across ``rst_n``
      - Not a rise: the start's previous-value flop is set to 1 by ``rst_n``. With ``rst_n`` rising in cycle
@@ -851,7 +912,7 @@ Where requests meet
      - Outcome
    * - A write and a read of one SRAM address
      - Never on one edge. A read at ``seq`` s happens only at a completion, every stored half of pair s
-       was written at an earlier edge, the completing beat is not written, and a beat of pair s+512, which
+       was written at an earlier edge, the completing beat is not written, and a beat of pair s+L, which
        shares the address, is an overrun while pair s is pending.
    * - The two last beats of a pair in one cycle
      - A tie. The pair completes once, neither beat is written, and both come from their input registers.

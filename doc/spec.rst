@@ -113,8 +113,11 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers are used o
 Pair buffer
 ===========
 
-The pair buffer stores whichever half of a pair arrives first, so that the later half finds it. A pair is
-addressed by ``seq[8:0]``. Cells are stored in the two P SRAMs and estimates in the three E SRAMs.
+The pair buffer stores whichever half of a pair arrives first, so that the later half finds it. Its depth L
+is 512 pairs in t2_comb_demap and its 135 MHz grade, with five 512x32 SRAMs, and 1024 pairs in the
+derivative t2_comb_demap_pb1024, with five 1024x32 SRAMs (section 1024-pair derivative). A pair is addressed
+by ``seq[8:0]`` at L = 512 and by ``seq[9:0]`` at L = 1024. Cells are stored in the two P SRAMs and
+estimates in the three E SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -137,18 +140,59 @@ written independently. Each mask flop drives at most 16 mask pins.
 
 Every beat is decided in cycle k+1 from the input registers and the state before the cycle, as set out in
 the interface specification, section Pair stream. The SRAM write and read are both issued at edge k+2, so
-every SRAM sees the same pipeline depth. On a completion both SRAM sets are read at ``s[8:0]``. The
+every SRAM sees the same pipeline depth. On a completion both SRAM sets are read at s mod L. The
 completing beat itself is never written. Its half is taken from its pipeline register, and the rest of the
 pair from the captured read data. The channel tag and ``seq`` always come from the P read data, because an
 index-0 beat never completes a pair.
 
 No address is written and read on one edge, and every stored half reaches its SRAM at least one edge before
 the read that needs it. The lead rule gives both facts. Once both sub-streams have started, a beat is
-stored only when the other sub-stream has passed its ``seq`` or is less than 512 pairs behind it, so at most
-one live pair maps to each address, and a beat of pair s+512 is an overrun while pair s is still pending.
+stored only when the other sub-stream has passed its ``seq`` or is less than L pairs behind it, so at most
+one live pair maps to each address, and a beat of pair s+L is an overrun while pair s is still pending.
 Before the other sub-stream starts, a sub-stream stores every pair, and its start range slides so that only
-its last 512 intact pairs can complete. A half is written at the edge after its beat
+its last L intact pairs can complete. A half is written at the edge after its beat
 and read at the edge after the completing beat, which comes in a later cycle.
+
+Every other rule that the depth enters is given in the interface specification, section Pair stream, with
+its values at both depths: the order step's limits (L-1 and L-2), the widest range (L-1), the window W of
+the start range, the region DONE, the slide and the expiry (1,024 at L = 512 and 1,536 at L = 1024), the
+region AHEAD (L) and, at L = 1024 only, the region BEYOND, where a beat restarts both sub-streams. The
+``seq`` circle stays at 4096 at both depths. In the RTL the depth sets these constants of ``pb_match``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Signal
+     - L = 512
+     - L = 1024
+   * - ``near_first``, ``near_second``
+     - d <= 511, d <= 510
+     - d <= 1023, d <= 1022
+   * - ``region_done``
+     - ``lead[11:10] == 2'b11``
+     - ``lead[11] & (lead[10] | lead[9])``
+   * - ``region_ahead``
+     - ``lead[11:9] == 3'b000``
+     - ``lead[11:10] == 2'b00``
+   * - ``region_beyond``, which restarts
+     - none
+     - ``lead[11:9]`` is ``3'b011`` or ``3'b100``
+   * - ``new_low`` of a start range
+     - ``seq[11:6] - 16``
+     - ``seq[11:6] - 24``
+   * - ``too_wide``
+     - 511 or 512
+     - 1023 or 1024
+   * - ``slide_high``, ``slide_low``
+     - seq - 512, seq - 1535
+     - seq - 1024, seq - 2559
+   * - ``passed``, ``passed_new``, ``passed_slide``
+     - < 1024
+     - < 1536
+
+The addresses of ``pb_ingress``, ``pb_store`` and the memory test controller are log2 L bits wide, and the
+memory test runs over L words.
 
 Model check of the ordering rules
 ---------------------------------
@@ -1094,8 +1138,11 @@ and registered at the pins (interface specification, section Memory test):
   bit 1 P1, bit 2 E0, bit 3 E1, bit 4 E2. Cleared at the start of a test and by ``rst_n``; set by the first
   read that differs from the expected word in that macro, and held. Valid when ``mbist_done`` is 1.
 
-Counting the clk edge that captures the start as edge 0, ``mbist_done`` is 1 after edge 22,532, and not
-before, for every test: the length of a test is 22,532 cycles (187.8 us at 120 MHz). The test runs from
+Counting the clk edge that captures the start as edge 0, ``mbist_done`` is 1 after edge 44W + 4, and not
+before, for every test, where W is the SRAM's words: the length of a test is 22,532 cycles (187.8 us at
+120 MHz) for the 512x32 SRAMs and 45,060 cycles (375.5 us) for the 1024x32 SRAMs of t2_comb_demap_pb1024.
+The figures below are given for W = 512; at W = 1024 each element takes 2,048 cycles and the addresses run
+0 to 1023. The test runs from
 edge 1 until ``mbist_done`` rises; a start captured at any edge before that is ignored.
 
 The start input flop samples the pin in every cycle and has no reset, so that only a buffer stands between
@@ -1210,14 +1257,15 @@ Timing of the operations
 ------------------------
 
 With the start captured at edge 0, the controller sets its running state at edge 1 and steps a counter s
-= 0 to 22,527 from then on (s = 1,024 times the element number plus twice the address step plus the slot;
+= 0 to 44W - 1 (22,527) from then on (s = 2W (1,024) times the element number plus twice the address step
+plus the slot;
 elements 11 to 21 are elements 0 to 10 of the checkerboard background).
 Operation s is loaded into the registers that drive the BIST pins at edge s + 2 and performed by the macros
 at edge s + 3. A read's word leaves the macro after that edge, is captured by the pair buffer's read
 capture flops at edge s + 4 (the same flops as in functional mode), and is compared with the expected word
 at edge s + 5, which sets the macro's fail flag if any bit differs. The last operation, a read of element
-21, is performed at edge 22,530 and compared at edge 22,532, when ``mbist_done`` rises. The BIST enables
-rise after edge 2 and fall after edge 22,530.
+21, is performed at edge 44W + 2 (22,530) and compared at edge 44W + 4 (22,532), when ``mbist_done``
+rises. The BIST enables rise after edge 2 and fall after edge 44W + 2.
 
 Each fail flag rises at edge s + 5 of the first operation s that reads a word other than the expected one.
 The reference model runs the same test on its own image of the five arrays, with the same injected faults,
@@ -1306,7 +1354,7 @@ pins on one long edge. All five are mirrored (MX) so that their pins face north.
    * - Region
      - Content
    * - Tier 1, at the south core edge
-     - E0, E1 and E2 from west to east, 20 um apart.
+     - E0, E1 and E2 from west to east, 10 um apart.
    * - Channel, about 70 um
      - Read capture flops and write registers of the tier-1 SRAMs.
    * - Tier 2
@@ -1324,8 +1372,9 @@ pins on one long edge. All five are mirrored (MX) so that their pins face north.
 Input and output flops stand within 50 um of their pins, with only a buffer between.
 
 The outline is a rectangle about twice as wide as tall, at 53 % utilization counting cells and macros over
-the core. The width has a floor. Three SRAMs and two 20 um gaps take 2,096.5 um, and each side needs a
-strip of at least 70 um for the port flops of the lower half, so the width is at least 2,240 um. The core
+the core. The width has a floor. Three SRAMs and two 10 um gaps take 2,076.5 um, and each side needs a
+strip of at least 70 um for the port flops of the lower half, so the width is at least 2,216.5 um; the
+floorplan script sets the floor at 2,240 um, which leaves 81.7 um at each side. The core
 area follows from the synthesis as
 
 .. math::
@@ -1838,6 +1887,156 @@ workload runs with the core clock at 7.407 ns and the register ring at seven cor
 the ring must not run faster than its 50 ns (vector set ``workload_135``).
 
 The grade's figures against these are in run records r19 and r20 and the README.
+
+
+1024-pair derivative
+====================
+
+A second receiver uses a channel estimator with a longer time interpolation, so that its estimates can
+arrive up to 1023 pairs after their cells. Release 1.7 gives it t2_comb_demap_pb1024, a derivative of
+release 1.5 whose pair buffer holds 1024 pairs in five two-port 1024x32 SRAMs
+(RM_IHPSG13_2P_1024x32_c2_bm_bist). Everything else is release 1.5's: the ports and their names, the
+register ring, the modes, the scan ports, the memory test (over 1024 words), the spare cells, the latencies
+of 11, 14 and 15 cycles and the throughput. The derivative runs at 120 MHz with release 1.5's limits, on an
+outline of its own of at most 4,180,000 um\ :sup:`2`. ``make GRADE=pb1024`` builds it in build/pb1024 with
+the stage scripts of release 1.5 and the settings in which it differs (``pb1024/settings.tcl``,
+``pb1024/pb1024.mk``). Its sign-off configuration is ``signoff/t2_comb_demap_pb1024.toml``. Releases 1.5
+and 1.6 stay as they were signed off.
+
+RTL change
+----------
+
+The frozen RTL of release 1.4 is not edited. The derivative's change is a patch,
+``pb1024/pair_depth_1024.patch``, that make applies to a copy of the RTL in the build folder
+(``make GRADE=pb1024 pb1024-rtl``), as release 1.5's SRAM enable patch is, with the derivative's SRAM
+wrapper ``pb1024/rtl/sram_2p_1024x32.sv`` in place of ``sram_2p_512x32``. The patch widens the pair
+addresses of ``pb_ingress``, ``pb_store`` and the memory test controller to ten bits, sets the constants of
+``pb_match`` for L = 1024 and adds its restart on a beat in region BEYOND (section Pair buffer), runs the
+memory test over 1024 words, has ``pb_store``
+instantiate the 1024x32 wrapper, and names the top t2_comb_demap_pb1024, so that the derivative's netlist,
+GDS, LEF and Liberty cannot be taken for release 1.5's. The wrapper drives A_WEN from the write enable and
+B_REN from the read enable directly, as release 1.5's patch makes ``sram_2p_512x32`` do.
+
+The ordering rules do not scale with L alone. The ``seq`` circle stays at 4096, four leads at L = 1024
+against eight at 512. With every window at 2 L, the first plan of the derivative let a sub-stream that
+overruns (region FAR, then one lead wide) reach the other's DONE window with one range and complete with
+another pair's halves, and write and read one SRAM address on one edge (design review, section Ninth
+review, cases 9-1 and 9-2). The derivative therefore narrows the window W to 1.5 L (1,536) and restarts
+both sub-streams on a beat in region BEYOND, 1,536 to 2,559 numbers past the other's frontier. An
+overrunning sub-stream's frontier then stays within 1,536 numbers of the other's, its next beat, at most
+1,023 further, lies below 2,560, and DONE begins at 2,560. FAR keeps 512 numbers for an overrun, so a beat
+of pair f_Y + 1024 is an overrun, as the interface specification states for both depths. Streams that keep
+the contract never reach FAR. The model check runs both models at these proportions (section Model check
+of the ordering rules).
+
+A depth parameter in rtl/ was tried first and left. The SRAM master differs by depth, so a parameter must
+choose it with a generate block, and a generate block adds its scope to the name of every instance inside it
+(``g.sram_p0.macro`` or ``genblk1.sram_p0.macro`` for ``sram_p0.macro`` in a flat netlist, as the synthesis
+front end reads it). The netlists, DEFs, databases and views of releases 1.4, 1.5 and 1.6 would then change,
+which they must not. With the patch, rtl/ stays byte for byte as frozen at f5b75a4, so the default
+elaboration is the frozen RTL itself, and the three releases rebuild from it unchanged.
+
+Floorplan
+---------
+
+The 1024x32 SRAM measures 685.49 um by 385.37 um (264,167 um\ :sup:`2`), with its pins on one long edge,
+like the 512x32 one, which is 219.77 um tall. At 53 % utilization with the derivative's cells, a core twice
+as wide as tall is about 2,850 um wide, and five SRAMs side by side take 3,427 um, so they cannot stand in
+one row. The derivative keeps release 1.5's two tiers: E0, E1 and E2 along the south core edge, 10 um
+apart, P0 above E0 and P1 above E2 across a channel of about 70 um, all mirrored (MX) so that their pins
+face north, into the logic. The tiers take the lower 843 um of the core's height (385.37 + 72.0 + 385.37,
+the channel rounded up to whole rows), leave 387 um on either side of tier 1 for the port registers of the lower half, and the middle above E1
+open for ``pb_match`` and the read capture.
+
+The read data cross as in release 1.5. Tier 1's outputs enter the channel, where their capture flops
+stand, and reach the combiner above tier 2 through the opening above E1. Tier 2's outputs face the
+combiner directly. The 165 um more height of each tier lengthens the crossing from tier 1 by about as much.
+
+The core follows from the formula of section Floorplan with 5 x 264,167 um\ :sup:`2` of SRAMs. The
+derivative synthesizes to 833,031 um\ :sup:`2` of cells (run r23), so the core is 2,851.20 um by
+1,428.84 um (378 rows) and the die 2,870.40 um by 1,443.96 um (4,144,743 um\ :sup:`2`), 35,257
+um\ :sup:`2` inside the outline. The die stays inside the outline up to 854,981 um\ :sup:`2` of synthesized cells (core 2,865.60
+um by 1,432.62 um, die 4,176,440 um\ :sup:`2`). Pins keep release 1.5's sides: ``cin_`` and ``ein_`` on the
+lower west edge, ``ret_`` on the upper west edge, ``cmb_`` on the lower east edge, ``llr_`` on the upper
+east edge, and the clock, reset, ring, scan and memory test pins on the north edge. The pin script of
+release 1.5 places them by the die's measures, so their positions are the derivative's own. The tiers end at
+850 um, above the die's half height of 722 um, so the pins of the lower half stand beside the tiers, with
+their port registers in the 387 um strips at either side. The combiner's outputs run about 330 um further to
+the ``cmb_`` pins than in release 1.5, against 4.1 ns of slack on the east outputs at placement; the band
+above the tiers holds about 1.64 mm\ :sup:`2` against 1.73 mm\ :sup:`2` in release 1.5.
+
+SRAM clock and read budget
+--------------------------
+
+The 1024x32 SRAM's read takes longer. By the kit's Liberty at the slow corner, B_CLK to B_DOUT is 7.41 to
+7.71 ns rising and 7.30 to 7.58 ns falling over the table, and 7.52 ns rising at 0.30 ns of clock slew and
+10 fF, against 6.56 to 6.86 ns (6.66 ns) for the 512x32. With the 5 % derate the read takes 7.90 ns at that
+point and 8.10 ns at the table's slowest. The capture flop (sg13g2_sdfrbpq_1) needs 0.26 to 0.34 ns of
+setup at the slow corner, so the budget is 8.333 - 0.25 - 0.34 = 7.74 ns, and the read misses it by
+0.16 ns at 0.30 ns of clock slew and by 0.36 ns at the table's slowest, without a lead. The 5 % derate on
+the clock paths takes about 0.1 ns a nanosecond of branch that the SRAM and its capture flops do not
+share. The SRAM's clock must therefore lead its capture flops by about 0.2 to 0.4 ns at clock slews up to
+0.30 ns, which is the 135 MHz grade's case within 0.01 ns. The derivative's clock tree keeps the SRAM clock
+pins under that slew (0.217 ns at most at the slow corner, run r23).
+
+The lead comes off the SRAM's inputs: 8.333 - 0.25 - lead - t_setup. The input setup times of the 1024x32
+SRAM equal the 512x32's. At 0.30 ns of clock slew, over the data slews of the table, they are 0.05 to
+0.70 ns for MEN and WEN, -0.45 to 0.38 ns for REN, and negative for ADDR, DIN and BM. With a lead of 0.4 ns
+an enable has 6.98 to 7.63 ns from its launch, 0.93 ns more than the same lead leaves at 135 MHz, where
+the grade's enables met with +0.44 ns and more (run r20). At the fast corner the read takes 2.68 to
+2.84 ns and needs no lead; a leading SRAM clock only adds to the hold margin of its inputs, and the read
+data's hold at the capture flops keeps over 2 ns.
+
+Both budgets close with a lead, so the combiner keeps its eleven cycles. The derivative's sign-off
+configuration holds the combiner's latency at exactly 11 cycles, for one frame timing design of both
+chips, so the plan has no fallback: the twelfth cycle that the requirements allow would change a target and
+the frame timing, and is not taken. The routed read slack at both corners is the sign-off run's (run r22).
+
+The clock tree stage chooses each SRAM's clock as the 135 MHz grade does, among the twenty nearest tree
+nets that clock the SRAM at least 0.05 ns before its earliest read capture flop at both corners, the one
+whose worse setup slack of the read data and the inputs is the best. The least lead of 0.05 ns only keeps
+the clock order; the lead itself follows from the balance of the two timed sides. Run record r20 showed
+that a choice made from the placement estimate left the read data of E0 the least slack after repair. The
+derivative therefore makes each choice again once after the repair of the clock tree stage, on the
+repaired design, and repairs again if any SRAM moved (``sram_clock_recheck`` in ``pb1024/settings.tcl``).
+
+Power grid and clock tree
+-------------------------
+
+The power grid is release 1.5's: Metal1 rails, TopMetal1 straps 4 um wide at 75 um, TopMetal2 straps 8 um
+wide at 100 um carrying the supply pins, and Metal5 straps 2 um wide at 20 um over each SRAM, which cross
+its Metal4 supply pins. The grid script finds the SRAMs by their master, so the straps cover the taller
+macros over their whole height. The drop must stay within 3 % and the TopMetal2 lines 5 um apart, as in
+release 1.5. The clock tree is built for the derivative's placement with release 1.5's settings.
+
+Derived margins
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure and derivation at 8.333 ns
+   * - SRAM read
+     - 7.90 to 8.10 ns with the derate against a budget of 7.74 to 7.82 ns; a lead of 0.2 to 0.4 ns.
+   * - SRAM inputs
+     - 8.333 - 0.25 - lead - t_setup; 6.98 to 7.63 ns for the enables at a lead of 0.4 ns.
+   * - SRAM cycle
+     - 8.333 ns against a slow-corner access of 7.41 to 7.71 ns; the Liberty gives no minimum cycle, and a
+       minimum pulse width alone.
+   * - Ports, crossings, ring and scan
+     - Release 1.5's.
+   * - Hold
+     - Release 1.5's flow margins: 0.1 ns in hand at the SRAM inputs after the clock tree.
+
+Power
+-----
+
+No power limit is set for the derivative. The 1024x32 SRAM takes more energy a clock edge than the 512x32,
+so the SRAMs' share rises, while the logic is release 1.5's. The sign-off figure and the project's estimate
+with the SRAM correction of ``make eco-power`` (``make GRADE=pb1024 pb1024-power``) are given by group
+beside release 1.5's in the run record of the release.
 
 
 Test plan

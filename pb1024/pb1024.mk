@@ -100,8 +100,8 @@ pb1024-power:
 	@mkdir -p $(PB1024_CHECKS)
 	$(PB1024_POWER) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(PB1024_SRAM)_typ_1p20V_25C.lib \
 	  --activity $(PB1024_SIGNOFF)/activity/activity.tcl --measured $(PB1024_SIGNOFF)/report.json | tee $(PB1024_CHECKS)/power.txt
-	$(PB1024_POWER) --liberty $(ECO_SRAM_LIBERTY) --activity build/signoff/$(TOP)-eco/activity/activity.tcl \
-	  --measured build/signoff/$(TOP)-eco/report.json | tee $(PB1024_CHECKS)/power_release_1.5.txt
+	$(PB1024_POWER) --liberty $(ECO_SRAM_LIBERTY) --activity build/signoff/t2_comb_demap-eco/activity/activity.tcl \
+	  --measured build/signoff/t2_comb_demap-eco/report.json | tee $(PB1024_CHECKS)/power_release_1.5.txt
 
 # Continuous integration of the derivative (make ci): the sign-off command's lock and design checks on its
 # configuration, a short bench run at 1024 pairs, its placement and the sign-off command's early checks on it

@@ -73,3 +73,27 @@ t2_comb_demap_135,setup_slack_ns,0.270708
 t2_comb_demap_135,synth_cells,63378
 t2_comb_demap_135,timed_endpoints,27362
 t2_comb_demap_135,wire_length_um,3.47033e+06
+t2_comb_demap_pb1024,bench_comb_latency_max,11
+t2_comb_demap_pb1024,bench_comb_latency_min,11
+t2_comb_demap_pb1024,bench_comb_mcell_s,119.785
+t2_comb_demap_pb1024,bench_demap_last_latency,15
+t2_comb_demap_pb1024,bench_demap_latency_max,14
+t2_comb_demap_pb1024,bench_demap_latency_min,14
+t2_comb_demap_pb1024,bench_demap_msym_s,119.892
+t2_comb_demap_pb1024,bench_mbist_cycles_max,45060
+t2_comb_demap_pb1024,bench_mbist_cycles_min,45060
+t2_comb_demap_pb1024,cell_area_um2,1.01288e+06
+t2_comb_demap_pb1024,comb_latency_spread,0
+t2_comb_demap_pb1024,core_area_um2,4.07391e+06
+t2_comb_demap_pb1024,demap_latency_spread,0
+t2_comb_demap_pb1024,die_area_um2,4.14474e+06
+t2_comb_demap_pb1024,excepted_endpoints,612
+t2_comb_demap_pb1024,exceptions,14
+t2_comb_demap_pb1024,hold_slack_ns,0.103832
+t2_comb_demap_pb1024,max_delays_ns,8.333
+t2_comb_demap_pb1024,period_ns,8.333
+t2_comb_demap_pb1024,power_mw,104.85
+t2_comb_demap_pb1024,setup_slack_ns,0.233478
+t2_comb_demap_pb1024,synth_cells,62354
+t2_comb_demap_pb1024,timed_endpoints,27392
+t2_comb_demap_pb1024,wire_length_um,3.83189e+06
