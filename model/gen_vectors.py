@@ -722,6 +722,7 @@ def pair_errors(rng, depth=512):
     script.check(driver)
     if depth == 1024:
         beyond_cases(driver, lanes, script)
+        expiry_edge_cases(driver, lanes, script)
     shift_out_status(driver)
     return driver
 
@@ -827,6 +828,94 @@ def beyond_cases(driver, lanes, script):
     script.cells(seq, 1536, idle=1)
     script.cell(seq_add(seq, 1536), 0)
     script.check(driver)
+
+
+def expiry_edge_cases(driver, lanes, script):
+    """Start ranges that the other sub-stream has passed by 1,536 or 1,535 numbers, at 1024 pairs.
+
+    A range counts as passed while the other sub-stream's frontier lies 1 to 1,536 numbers after its end.
+    One passed by 1,536 stays and takes one of the four slots, so the fourth skip ahead of the other
+    sub-stream restarts both. One passed by 1,535 expires, and the other sub-stream then completes the pairs
+    between the four skips. The sub-stream behind starts at the edge, the leader's start range slides to it
+    in the cycle of the other's first beat, or that first beat lies at the edge.
+    """
+    def skip_ahead(ahead, frontier):
+        # one pair at each of frontier + 2, + 4, + 6 and + 8
+        for step in range(1, 5):
+            ahead(seq_add(frontier, 2 * step), 1)
+        lanes.pad()
+
+    # the sub-stream behind starts 1,536 or 1,535 pairs below the leader's frontier
+    # At 1,535 the leader's index-1 beat in the next cycle, an overrun, moves its frontier one on. A start
+    # range kept in the first cycle would then lie 1,536 behind it and stay. The second pair of the sub-stream
+    # behind lies 701 pairs on, so that the range between expires at once.
+    seq = 1700
+    for lag in (1536, 1535):
+        for leading, behind in (("estimate", "cell"), ("cell", "estimate")):
+            getattr(script, leading + "s")(seq, 2)
+            frontier = seq_add(seq, 2)
+            if lag == 1535:
+                getattr(script, leading)(frontier, 0)
+            lanes.pad()
+            getattr(script, behind + "s")(seq_add(frontier, -lag), 1)
+            if lag == 1535:
+                script.idle(**{leading: 1})
+                getattr(script, leading)(frontier, 1)
+            getattr(script, behind + "s")(seq_add(frontier, 701 - lag), 1)
+            skip_ahead(getattr(script, behind + "s"), frontier)
+            getattr(script, leading + "s")(seq_add(frontier, 1536 - lag), 10)
+            script.check(driver)
+            script.together(seq_add(frontier, 1100), 0)
+            script.check(driver)
+            seq = seq_add(seq, 1200)
+
+    # the leader's start range slides to end 1,536 or 1,535 below the frontier of the other's first beat
+    # The leader skips 999 pairs, so that its start range slides from its 1,025th pair on. The other
+    # sub-stream's first beat lies 513 or 512 pairs past the leader's frontier, in AHEAD. At 1,535 its
+    # index-1 beat follows in the next cycle.
+    seq = 3000
+    for lag in (1536, 1535):
+        for leading, behind in (("cell", "estimate"), ("estimate", "cell")):
+            ahead = getattr(script, leading + "s")
+            ahead(seq, 1)
+            ahead(seq_add(seq, 1000), 24)
+            lanes.pad()
+            frontier = seq_add(seq, lag + 1)
+            getattr(script, leading)(seq_add(seq, 1024), 0)
+            getattr(script, behind)(frontier, 0)
+            getattr(script, leading)(seq_add(seq, 1024), 1)
+            if lag == 1535:
+                getattr(script, behind)(frontier, 1)
+            skip_ahead(ahead, frontier)
+            if lag == 1536:
+                getattr(script, behind)(frontier, 1)
+            getattr(script, behind + "s")(seq_add(frontier, 1), 9)
+            script.check(driver)
+            script.together(seq_add(frontier, 1100), 0)
+            script.check(driver)
+            seq = seq_add(seq, 2700)
+
+    # the other sub-stream's first beat lies 1,536 or 1,535 numbers past the end of the leader's start range
+    # The leader skips 599 pairs, so that its start range does not slide. The first beat lies 935 or 934
+    # pairs past the leader's frontier, in AHEAD, and the other sub-stream then waits, so that the distance
+    # holds for every cycle of the skips.
+    seq = 1200
+    for lag in (1536, 1535):
+        for leading, behind in (("estimate", "cell"), ("cell", "estimate")):
+            ahead = getattr(script, leading + "s")
+            ahead(seq, 1)
+            ahead(seq_add(seq, 600), 1)
+            lanes.pad()
+            frontier = seq_add(seq, lag)
+            getattr(script, behind)(frontier, 0)
+            lanes.pad()
+            skip_ahead(ahead, frontier)
+            getattr(script, behind)(frontier, 1)
+            getattr(script, behind + "s")(seq_add(frontier, 1), 9)
+            script.check(driver)
+            script.together(seq_add(frontier, 1100), 0)
+            script.check(driver)
+            seq = seq_add(seq, 2700)
 
 
 def ret_protocol(rng):
@@ -1648,8 +1737,8 @@ def pb1024_pair_order(rng):
 
 
 def pb1024_pair_errors(rng):
-    """pair_errors at 1024 pairs: ranges wider than 1023, gaps at the restart limits of 1022 and 1023, and
-    beats in FAR and BEYOND of the other sub-stream."""
+    """pair_errors at 1024 pairs: ranges wider than 1023, gaps at the restart limits of 1022 and 1023, beats
+    in FAR and BEYOND of the other sub-stream, and start ranges at both sides of the expiry window's edge."""
     return pair_errors(rng, depth=1024)
 
 

@@ -8,8 +8,8 @@ import pytest
 from t2model import mbist, pairbuffer
 from t2model.command import main, read_flips, read_vectors, run_model
 from t2model.mbist import Fault, run_test
-from t2model.pairbuffer import (FLAG_CELL_ORDER, FLAG_OVERRUN, FLAG_RESTART, FLAG_SKIPPED, PairBuffer, SubStream,
-                                add_range, order_step)
+from t2model.pairbuffer import (FLAG_CELL_ORDER, FLAG_ESTIMATE_ORDER, FLAG_OVERRUN, FLAG_RESTART, FLAG_SKIPPED,
+                                PairBuffer, SubStream, add_range, order_step)
 from t2model.vectors import INPUT_FIELDS, OUTPUT_FIELDS, Driver, configuration_word, expand, ring_high
 
 MODEL = pathlib.Path(__file__).resolve().parents[1]
@@ -653,6 +653,113 @@ def test_pair_errors_at_1024_pairs_hold_the_far_and_beyond_cases(monkeypatch):
     run = [decision for decision in decisions if decision["cell"] is not None and decision["estimate"] is None
            and 2024 <= decision["cell"][1] <= 2536 and decision["cell"][0] == 0]
     assert [decision["events"] for decision in run][-513:] == [{FLAG_OVERRUN}] * 512 + [{FLAG_RESTART}]
+
+
+def logged_states(decide, states):
+    """The pair buffer's decide, logging the beats, events and completion, and both sub-streams after it."""
+    def logged(pairs, cell_beat, estimate_beat):
+        events, writes, completion = decide(pairs, cell_beat, estimate_beat)
+        states.append({
+            "C": None if cell_beat is None else (cell_beat["idx"], cell_beat["seq"]),
+            "E": None if estimate_beat is None else (estimate_beat["idx"], estimate_beat["seq"]),
+            "events": set(events), "completion": completion,
+            "frontier": {"C": pairs.cells.frontier, "E": pairs.estimates.frontier},
+            "ranges": {"C": list(pairs.cells.ranges), "E": list(pairs.estimates.ranges)}})
+        return events, writes, completion
+    return logged
+
+
+def expiry_outcome(states, skipping, frontier, lag):
+    """Check the fourth skip past the other frontier: a restart at 1,536, pairs completed between skips at 1,535."""
+    other = "E" if skipping == "C" else "C"
+    skips = [number for number, state in enumerate(states)
+             if state[skipping] == (0, (frontier + 8) % 4096) and state[other] is None]
+    assert len(skips) == 1
+    if lag == 1536:
+        assert states[skips[0]]["events"] == {FLAG_RESTART}
+    else:
+        assert states[skips[0]]["events"] == {FLAG_CELL_ORDER if skipping == "C" else FLAG_ESTIMATE_ORDER}
+        end = next(number for number in range(skips[0], len(states)) if FLAG_RESTART in states[number]["events"])
+        completions = [state["completion"] for state in states[skips[0]:end] if state["completion"]]
+        assert completions == [(other, (frontier + step) % 4096) for step in (2, 4, 6, 8)]
+
+
+def test_pair_errors_at_1024_pairs_hold_the_expiry_edges(monkeypatch):
+    # A start range passed by 1,536 numbers stays, one passed by 1,535 expires. Where a start or a slide
+    # leaves it 1,535 behind, the other sub-stream moves one number on in the next cycle, and where the
+    # other's first beat does, the other waits. A range kept one cycle too long would then stay.
+    states = []
+    monkeypatch.setattr(PairBuffer, "decide", logged_states(PairBuffer.decide, states))
+
+    # keep the decisions of the expiry cases alone
+    cases = gen_vectors.expiry_edge_cases
+
+    def expiry_cases_only(*arguments):
+        states.clear()
+        cases(*arguments)
+        states.append(None)
+    monkeypatch.setattr(gen_vectors, "expiry_edge_cases", expiry_cases_only)
+    print("generating pb1024_pair_errors", flush=True)
+    gen_vectors.generate("pb1024_pair_errors")
+    states = states[:states.index(None)]
+
+    # the sub-stream behind starts lag pairs below the leader's frontier
+    for leader, lag, frontier in (("E", 1536, 1702), ("C", 1536, 2902), ("E", 1535, 6), ("C", 1535, 1206)):
+        behind = "E" if leader == "C" else "C"
+        first = (frontier - lag) % 4096
+        starts = [number for number, state in enumerate(states) if state[behind] == (0, first)]
+        assert len(starts) == 1
+        state = states[starts[0]]
+        assert state[leader] is None
+        assert state["frontier"][leader] == frontier
+        if lag == 1536:
+            assert state["ranges"][behind] == [((first - 1536) % 4096, (first - 1) % 4096, True)]
+            assert states[starts[0] + 1][leader] is None
+            assert states[starts[0] + 1]["ranges"][behind] == state["ranges"][behind]
+        else:
+            assert state["ranges"][behind] == []
+            following = states[starts[0] + 1]
+            assert following[leader] == (1, frontier)
+            assert FLAG_OVERRUN in following["events"]
+            assert (following["frontier"][leader] - first) % 4096 == 1536
+        expiry_outcome(states, behind, frontier, lag)
+
+    # the leader's start range slides to end lag numbers below the other's first frontier
+    for leader, lag, seq in (("C", 1536, 3000), ("E", 1536, 1604), ("C", 1535, 208), ("E", 1535, 2908)):
+        behind = "E" if leader == "C" else "C"
+        frontier = (seq + lag + 1) % 4096
+        slides = [number for number, state in enumerate(states)
+                  if state[leader] == (0, (seq + 1024) % 4096) and state[behind] == (0, frontier)]
+        assert len(slides) == 1
+        assert states[slides[0] - 1]["ranges"][leader][0] == ((seq - 1536) % 4096, (seq - 1) % 4096, True)
+        state = states[slides[0]]
+        assert state["frontier"][behind] == frontier
+        if lag == 1536:
+            assert state["ranges"][leader] == [((seq - 1535) % 4096, seq, True)]
+            assert states[slides[0] + 1][behind] is None
+            assert states[slides[0] + 1]["ranges"][leader][0] == state["ranges"][leader][0]
+        else:
+            assert state["ranges"][leader] == []
+            following = states[slides[0] + 1]
+            assert following[behind] == (1, frontier)
+            assert (following["frontier"][behind] - seq - 1) % 4096 == 1536
+        expiry_outcome(states, leader, frontier, lag)
+
+    # the other's first beat lies lag numbers past the end of the leader's start range, and it then waits
+    for leader, lag, seq in (("E", 1536, 1200), ("C", 1536, 3900), ("E", 1535, 2504), ("C", 1535, 1108)):
+        behind = "E" if leader == "C" else "C"
+        frontier = (seq + lag) % 4096
+        firsts = [number for number, state in enumerate(states) if state[behind] == (0, frontier)]
+        assert len(firsts) == 1
+        start_range = ((seq - 1536) % 4096, (seq - 1) % 4096, True)
+        skip_range = ((seq + 1) % 4096, (seq + 599) % 4096, False)
+        assert states[firsts[0] - 1]["ranges"][leader] == [start_range, skip_range]
+        state = states[firsts[0]]
+        assert state[leader] is None
+        assert state["ranges"][leader] == ([start_range] if lag == 1536 else [])
+        skips = [number for number, state in enumerate(states) if state[leader] == (0, (frontier + 8) % 4096)]
+        assert all(state[behind] is None for state in states[firsts[0] + 1:skips[0] + 1])
+        expiry_outcome(states, leader, frontier, lag)
 
 
 def test_memory_test_faults_reach_the_upper_half_and_address_bit_9():
