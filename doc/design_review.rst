@@ -1414,18 +1414,20 @@ the model check; each row names the run or text that covers it.
        FAR. Done: at L = 1024 the window W of DONE, the start range, the slide and the expiry is 1,536
        (1.5 L), and a beat in the new region BEYOND, 1,536 to 2,559 past the other's frontier, restarts both
        sub-streams, so an overrunning frontier stays within W of the other's and no beat reaches DONE from
-       above. A beat of pair f_Y + 1024 stays an overrun. Model A at the 1024 proportions with this rule
-       finds no fault, and fails without it; a differential run of the fixed ``pb_match`` against the model
-       gave 0 mismatches in 450,000 cycles and a ghost check 0 wrong completions in 1,200,000 cycles.
-     - model check at both proportions (make model), model tests, vector set ``pb1024_pair_errors``
+       above. A beat of pair f_Y + 1024 stays an overrun. Models A and B at the 1024 proportions, at a lead
+       of 4 and of 3, find no fault with this rule, and the first plan fails model A; the window leaves no
+       margin (2 W + L - 1 = 4,095, and a window of 1,537 fails). A differential run of the fixed
+       ``pb_match`` against the reference model gave 0 mismatches in 450,000 cycles, and a check of what each
+       completion reads 0 wrong completions in 1,200,000 cycles.
+     - ``make model-pb1024`` and ``model-pb1024-broken``, model tests, vector set ``pb1024_pair_errors``
      - fixed
    * - 9-2
      - The same cause lets an SRAM address be written and read on one edge: E (0,0) in the cycle of C's
        (1,2048) after the case of 9-1 writes E0 and E1 at address 0 while reading it.
      - medium
-     - Done: the fix of 9-1 removes it; model A checks the property at both proportions, and the case is a
-       model test and part of the derivative's vectors, where the wrapper's assertion watches it.
-     - model check, model tests, bench at 1024
+     - Done: the fix of 9-1 removes it; models A and B check the property at both proportions, and the case
+       is a model test and part of the derivative's vectors, where the wrapper's assertion watches it.
+     - ``make model-pb1024``, model tests, bench at 1024
      - fixed
    * - 9-3
      - The derivative's design description played the 512-pair vector sets on the derivative, whose memory

@@ -5,6 +5,36 @@ Release notes
 These notes keep what each release of t2_comb_demap changed, how it was signed off and what was open at
 that release, newest first. The README gives the current figures and how you build and sign off the block.
 
+Release 1.7
+===========
+
+Release 1.7 is the commit whose message begins "Release 1.7". It adds t2_comb_demap_pb1024, a derivative of
+release 1.5 whose pair buffer holds 1024 pairs in five two-port 1024x32 SRAMs, for a receiver whose channel
+estimates can arrive up to 1023 pairs after their cells, and keeps releases 1.5 and 1.6 as they were signed
+off. The derivative's function is the frozen RTL with a patch of its own, applied to a copy
+(``pb1024/pair_depth_1024.patch``), and an SRAM wrapper of its own that drives A_WEN and B_REN from the
+enables: ten-bit pair addresses, the ordering rules at a lead of 1024 pairs, the memory test over 1024
+words, and the top named t2_comb_demap_pb1024. A depth parameter in rtl/ was tried first and left, since
+the choice of the SRAM master would have put a generate scope into the names of the released layouts'
+SRAM instances. At 1024 pairs the 12-bit ``seq`` circle holds only four leads, and the ninth review showed
+that windows of twice the lead let an overrunning sub-stream complete with another pair's halves; the
+derivative takes a window of 1,536 and restarts on a beat beyond the overrun region. The plan, the
+derivation of the read budget and the floorplan are in the specification, section 1024-pair derivative, the
+rules at both depths in the interface specification, section Pair stream, and the review in the design
+review, section Ninth review.
+
+``make GRADE=pb1024`` builds the derivative in ``build/pb1024`` with the stage scripts of release 1.5 and
+the settings of ``pb1024/``: the core from the 53 % rule with the larger SRAMs (2,870.40 by 1,443.96 um
+of die, inside the 4,180,000 um2 reserved), release 1.5's tiers and pin sides, a clock tree of its own, and
+each SRAM's clock chosen by the balance of its read data and inputs and chosen again after repair. Three
+physical attempts were made (run records r21, r22 and r23); the first two used the first patch's rules and
+are not released. The release run r23 gives **SIGNOFF PASS** with ``--release`` on the derivative's
+configuration (31 checks passed; frozen, levels and faults not applicable): setup +0.233 ns, hold
++0.104 ns, latencies 11, 14 and 15 cycles, 119.45 mW by the project's estimate (104.85 mW by the sign-off
+command). Every own check of release 1.6's layout passes on the derivative's, and its views stand under
+``views/pb1024``. Run record r23 gives the commits, the reproduction from a fresh clone and the runs of the
+three earlier configurations.
+
 Release 1.6
 ===========
 

@@ -237,9 +237,10 @@ Properties checked, for every beat sequence unless marked:
 
 * A completion uses both halves of its own ``seq``, each written since the last restart or reset. The
   ghost forgets a word that no completion can read any more (passed by the other sub-stream, more than
-  the DONE window behind its own, or inside its own ranges), so that a read of a word from an earlier lap
-  of the ``seq`` circle is a fault too. In model B the check is made on the pair as assembled in cycle
-  k+3, and the stored ``seq`` check never fails.
+  2 L behind its own frontier, or inside its own ranges), so that a read of a word from an earlier lap
+  of the ``seq`` circle is a fault too. It keeps 2 L even where the DONE window is narrower, so that the
+  check of a dropped pair still sees a pair that too narrow a window would drop. In model B the check is
+  made on the pair as assembled in cycle k+3, and the stored ``seq`` check never fails.
 * Completions are at least two cycles apart, so the pairs leave ``cmb_`` in the order of their completing
   beats. In model B, no completion comes while the completion register still holds the pair before.
 * No SRAM address is written and read on one edge.
@@ -291,6 +292,10 @@ The scaled sizes keep the full design's proportions, all as multiples of the lea
        case 2-5), one of two ranges expires while the other stays, and a further range restarts.
        The count of four itself is not checked.
 
+Every rule that the depth enters is a named constant of the models (``WINDOW``, ``START_WINDOW``,
+``SPAN``, ``BEYOND_RESTART`` and the sizes), so that the same files check both depths. With the values for
+512 pairs the models reach the same states and fire the same rules as before these constants were named.
+
 The RTL's bit tests become the comparisons that they make at the scaled sizes, for example
 ``lead[11:10] = 2'b11``, a lead of at least 3,072, becomes a lead of at least 18. The register copies that the RTL keeps for
 fanout (``started_range``, the expiry valids, the ``seq`` copies) always load the same values and are
@@ -307,6 +312,14 @@ The models leave out:
 * The combiner after edge k+4, a fixed delay, and the configuration binding.
 * The timing of the flags and of the reset at the pins. A reset takes effect between two cycles.
 * The sizes above at full scale, and the count of four live ranges.
+* A range that stays live into the next lap. The ghost treats a word inside its own sub-stream's live range
+  as dead, so it does not see a pair that such a range drops. The reference model shows the case after a
+  contract break. If the estimates' first beat after a reset lies exactly W behind the cells' frontier,
+  their start range never expires, because the cells are then exactly W past its end, and the test is
+  "less than W". Once both sub-streams run in order, the cells' completions of the W pairs in that range
+  are dropped with SKIPPED when the streams come round to those numbers. With the cells' first pair at 0,
+  these are pairs 2048 to 3071 at 512 pairs (estimates from 3072) and pairs 1024 to 2559 at 1024 pairs
+  (estimates from 2560). A first beat one number nearer loses no pair.
 
 Where the specification was silent, the writer of the models decided:
 
@@ -354,6 +367,149 @@ live ranges, two live ranges that are not the start range, a sliding start range
 while the next stays, a contract beat at the full lead in the cycle that completes the oldest pair,
 SKIPPED after a reset, a completion dropped in a slid start range, and in model B a tie, an assembly in a
 cycle whose beats write, and completions two cycles apart.
+
+The 1024-pair proportions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative t2_comb_demap_pb1024 keeps the 12-bit ``seq``, so its circle holds four leads instead of
+eight. Its window W is 1.5 L, and a beat in region BEYOND restarts both sub-streams (section 1024-pair
+derivative). ``make model-pb1024`` runs both models with their constants at these proportions, once at a
+lead of 4 and once at a lead of 3. ``make model-pb1024-broken`` runs the derivative's first plan and the bad
+inputs of tests/cases on them, and ``make model-pb1024-reach`` runs every probe at both leads, with one more
+probe for BEYOND. Each target writes a copy of the two model files with the values below into
+build/formal_pb1024 and checks it as ``make model`` does, so a failed property, a checker that cannot be
+built or run, or a run of more than five minutes fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 10 10 34
+
+   * - Constant
+     - Full size
+     - Lead 4
+     - Lead 3
+     - Scaling
+   * - Lead, and SRAM addresses
+     - 1,024
+     - 4
+     - 3
+     - L
+   * - ``seq`` circle
+     - 4,096
+     - 16
+     - 12
+     - 4 L
+   * - Bound of "later than"
+     - 2,048
+     - 8
+     - 6
+     - Half the circle
+   * - W: DONE window, start range, slide and expiry window
+     - 1,536
+     - 6
+     - 4
+     - 1.5 L, rounded down at lead 3
+   * - Widest range, largest skip of an index-0 beat
+     - 1,023
+     - 3
+     - 2
+     - L - 1
+   * - Region FAR, in numbers past the other's frontier
+     - 1,024 to 1,535
+     - 4 to 5
+     - 3
+     - L to W - 1
+   * - Region BEYOND, in numbers past the other's frontier
+     - 1,536 to 2,559
+     - 6 to 9
+     - 4 to 7
+     - W to 4 L - W - 1
+   * - Words that the ghost keeps behind a frontier
+     - 2,048
+     - 8
+     - 6
+     - 2 L
+   * - Live ranges per sub-stream
+     - 4
+     - 2
+     - 2
+     - As for 512 pairs
+
+A lead of 4 is the smallest at which 1.5 L is a whole number, so only that copy has the derivative's own
+proportions. At a lead of 3 the window rounds down to 4, because a window of 5 fails (see below). Model B's
+bit tests become those of the patched ``pb_match``. For example, ``lead[11] & (lead[10] | lead[9])``, a
+lead of at least 2,560, becomes a lead of at least 10 at lead 4, and ``region_beyond`` becomes a lead of 6
+to 9.
+
+Results, with four threads (``make model-pb1024``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 18 10 34
+
+   * - Model
+     - Lead
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - A
+     - 4
+     - 193,452
+     - 12,451,652
+     - 56 s
+     - No property fails.
+   * - B
+     - 4
+     - 261,761
+     - 16,823,563
+     - 161 s
+     - No property fails. ``pb_match`` agrees with the tables.
+   * - A
+     - 3
+     - 37,619
+     - 1,376,446
+     - 6 s
+     - No property fails.
+   * - B
+     - 3
+     - 55,798
+     - 2,031,037
+     - 20 s
+     - No property fails. ``pb_match`` agrees with the tables.
+
+``make model-pb1024-broken`` fails model A at a lead of 3 on the derivative's first plan, in which every
+window was 2 L and no region BEYOND restarted. The trace shows the fault of the design review, section
+Ninth review, case 9-1. Its length varies from run to run with four threads, and the shortest, of three
+cycles, runs as follows. Both sub-streams start in one cycle, the cells with (0, 0) and the
+estimates with (0, 4), which is stored because the cells had not started before that cycle. The cells'
+start range expires at once, because the estimates' frontier is less than 2 L past its end. The estimates
+then skip to (0, 6) and add the range [4, 5]. Pair 6 lies half the circle from the cells' frontier, which
+is inside their DONE window, so (1, 6) completes it with the cells' half of pair 0. At full size these
+beats are (0, 0), (0, 1025), (0, 2048) and (1, 2048). Model B on the first plan fails on the same beats when
+the cells send (0, 0) again in the last cycle, because an SRAM address is then written and read on one edge
+(case 9-2). On the lead-4 copy the expiry rule from before the design review, section Third review, case
+3-2, fails model A, and the combiner that takes the own half for the other sub-stream fails model B, each
+with the expected fault. ``make model-pb1024-reach`` reaches every probe of both models at both leads, and
+a beat in region BEYOND at a distance that the order step accepts (probe 11, which 512 pairs never reach).
+
+The derivative's window leaves no margin. A sub-stream can start W numbers behind the other, at the far
+end of the other's DONE window, and the other's next beat can land L - 1 numbers further on. That beat must
+stay out of the first sub-stream's DONE window, which takes 2 W + L - 1 <= 4095. At L = 1024 and W = 1,536
+the sum is exactly 4,095. The lead-4 copy has the same margin, 15 of 15. So does a run of model A at a lead
+of 6 (circle 24, W = 9), which finds no fault in 2,478,972 states and 357,346,924 rules fired, but takes
+27 minutes and is therefore not a make target. A window one number wider fails. W = 7 at lead 4 fails both
+models, and W = 10 at lead 6 fails model A, each within seconds. At a lead of 3 a window of 5 gives a sum
+of 12, one over, and model A fails as follows. The estimates send (0, 9), and in the next cycle the cells
+start with (0, 5), at the far end of the estimates' DONE window, while the estimates send (1, 9). The
+estimates then skip to (0, 0), three numbers past their own pair 9. Seq 0 lies in the cells' DONE window,
+so the beat is stored and overwrites pair 9's carrier 0, and the cells' (1, 9) later completes pair 9 with
+it. By the same argument a window of 1,537 fails at full size, so a change of W or of the largest skip at
+1024 pairs must keep the bound.
+
+The copies at 1024 pairs leave out what the section lists for 512 pairs, and also the full size's own
+margins. Only the lead-4 copy has the derivative's proportions. The lead-3 copy, with a window of 1.33 L,
+has one number of room in the bound above.
 
 Combiner arithmetic
 ===================
@@ -1926,8 +2082,9 @@ both sub-streams on a beat in region BEYOND, 1,536 to 2,559 numbers past the oth
 overrunning sub-stream's frontier then stays within 1,536 numbers of the other's, its next beat, at most
 1,023 further, lies below 2,560, and DONE begins at 2,560. FAR keeps 512 numbers for an overrun, so a beat
 of pair f_Y + 1024 is an overrun, as the interface specification states for both depths. Streams that keep
-the contract never reach FAR. The model check runs both models at these proportions (section Model check
-of the ordering rules).
+the contract never reach FAR. The model check runs both models at these proportions (``make model-pb1024``,
+section Model check of the ordering rules), and shows that the window leaves no margin: 2 W + L - 1 is
+exactly 4,095.
 
 A depth parameter in rtl/ was tried first and left. The SRAM master differs by depth, so a parameter must
 choose it with a generate block, and a generate block adds its scope to the name of every instance inside it
@@ -2071,13 +2228,17 @@ through the SRAM model. In simulation the macro is the kit's memory core behind 
 testbench's own, which flips bits of a stored word when the testbench asks. A line with the event mark
 asks for one event, and the file NAME.evt beside the vectors gives it, one a line: the line number and the
 SRAM instance, then either the address and the bits of a flip, or an array fault (below) as its kind
-(``stuck``, ``couple_address``, ``couple_bit``, ``couple_fall`` or ``mask``), word address, bit and value, or ``off``, which
-removes the SRAM's array fault. The event is taken at the line's falling clock edge, and the reference
+(``stuck``, ``couple_address``, ``couple_bit``, ``couple_fall``, ``mask`` or ``alias``), word address, bit and value, or
+``off``, which removes the SRAM's array fault. An ``alias`` takes an address bit as its bit: every write of
+the word also writes, with the same data and mask, the word whose address differs in that bit, which is the
+fault that only address bit 9 of the 1024x32 SRAM tells apart from the 512x32's. The event is taken at the line's falling clock edge, and the reference
 model takes the same event between the same two edges.
 
 Every run fails on any beat off its fixed latency and reports the latency figures, and in every run the
 SRAM wrapper asserts that no address is written and read on one edge. The workload run also reports the
-throughput.
+throughput. The testbench built with ``PAIR_DEPTH_1024`` runs the 1024-pair derivative with the vector sets
+that the model writes at that depth (named ``pb1024_``, listed in tests/cases) and the sets whose outputs
+do not depend on the depth, in twelve runs (``make bench-pb1024``).
 
 .. list-table::
    :header-rows: 1

@@ -20,11 +20,15 @@
 -- BEGIN SHARED DEFINITIONS
 const
   -- Scaled sizes, full size in brackets. The specification, section Model check of the ordering rules,
-  -- gives the scaling.
+  -- gives the scaling. make model-pb1024 and its variants set other values in the lines up to RANGES.
   LEAD: 3;          -- (512) lead in pairs, and the number of SRAM addresses
   SEQS: 24;         -- (4096) seq circle, 8 x LEAD
-  WINDOW: 6;        -- (1024) DONE window, start range length and expiry window, 2 x LEAD
   HALF_CIRCLE: 12;  -- (2048) bound of the test "a is later than b", SEQS / 2
+  WINDOW: 6;        -- (1024) DONE window and expiry window, 2 x LEAD
+  START_WINDOW: 6;  -- (1024) start range length, 2 x LEAD
+  SPAN: 2;          -- (511) widest range and longest index-0 skip, LEAD - 1
+  GHOST_WINDOW: 6;  -- (1024) how far behind its frontier the ghost keeps a word, 2 x LEAD
+  BEYOND_RESTART: 0; -- (none) 1 if a beat WINDOW to SEQS - WINDOW - 1 past Y restarts (BEYOND)
   RANGES: 2;        -- (4) live skipped ranges per sub-stream
   CELL: 0;          -- sub-stream C
   ESTIMATE: 1;      -- sub-stream E
@@ -39,7 +43,7 @@ type
   wide_t: -4*SEQS..4*SEQS;
   code_t: 0..2*SEQS;
   kind_t: enum {NO_BEAT, ACCEPT0, ACCEPT1, DROPPED, RESTARTED};
-  region_t: enum {DONE, AHEAD, FAR};
+  region_t: enum {DONE, AHEAD, FAR, BEYOND};
 
   -- order state of one sub-stream
   -- f is undefined while not started, poison while half is 0, and lo and hi at and above count.
@@ -141,20 +145,24 @@ function Region(y: stream_t; s: seq_t): region_t;
 var
   done: boolean;
   ahead: boolean;
-  far: boolean;
+  beyond: boolean;
 begin
   done := false;
   ahead := !y.started;
+  beyond := false;
   if y.started then
     done := Dist(y.f, s) >= 1 & Dist(y.f, s) <= WINDOW;
     ahead := Dist(s, y.f) <= LEAD - 1;
+    beyond := BEYOND_RESTART = 1 & Dist(s, y.f) >= WINDOW & Dist(s, y.f) <= SEQS - WINDOW - 1;
   endif;
-  far := !done & !ahead;
   assert !(done & ahead) "a beat lies in regions DONE and AHEAD at once";
+  assert !(beyond & (done | ahead)) "a beat lies in region BEYOND and in DONE or AHEAD";
   if done then
     return DONE;
   elsif ahead then
     return AHEAD;
+  elsif beyond then
+    return BEYOND;
   else
     return FAR;
   endif;
@@ -175,7 +183,7 @@ end;
 
 -- add the range [lo, hi] to a started sub-stream
 -- A range whose lo is the last range's hi + 1 extends it, except the start range. An added or extended
--- range wider than LEAD - 1 numbers restarts, and so does a new range while RANGES ranges are live. The
+-- range wider than SPAN numbers restarts, and so does a new range while RANGES ranges are live. The
 -- count is still the one at the start of the cycle, because a beat adds at most one range.
 procedure AddRange(var st: stream_t; lo: seq_t; hi: seq_t; var restart: boolean);
 var
@@ -184,7 +192,7 @@ begin
   if st.count > 0 then
     last := st.count - 1;
     if !(last = 0 & st.start) & lo = Wrap(st.hi[last] + 1) then
-      if Dist(hi, st.lo[last]) + 1 > LEAD - 1 then
+      if Dist(hi, st.lo[last]) + 1 > SPAN then
         restart := true;
       else
         st.hi[last] := hi;
@@ -192,7 +200,7 @@ begin
       return;
     endif;
   endif;
-  if Dist(hi, lo) + 1 > LEAD - 1 then
+  if Dist(hi, lo) + 1 > SPAN then
     restart := true;
   elsif st.count = RANGES then
     restart := true;
@@ -223,7 +231,7 @@ begin
     st.started := true;
     st.count := 1;
     st.start := true;
-    st.lo[0] := Wrap(s - WINDOW);
+    st.lo[0] := Wrap(s - START_WINDOW);
     if b.index = 0 then
       st.hi[0] := Wrap(s - 1);
       st.f := s;
@@ -241,11 +249,11 @@ begin
   f := st.f;
   d := Dist(s, f);
   h0_in := st.half = 0 & b.index = 0 & d = 0;
-  h0_skip0 := st.half = 0 & b.index = 0 & d >= 1 & d <= LEAD - 1;
-  h0_skip1 := st.half = 0 & b.index = 1 & d <= LEAD - 2;
+  h0_skip0 := st.half = 0 & b.index = 0 & d >= 1 & d <= SPAN;
+  h0_skip1 := st.half = 0 & b.index = 1 & d <= SPAN - 1;
   h1_in := st.half = 1 & b.index = 1 & d = 0;
-  h1_index0 := st.half = 1 & b.index = 0 & d <= LEAD - 1;
-  h1_skip1 := st.half = 1 & b.index = 1 & d >= 1 & d <= LEAD - 2;
+  h1_index0 := st.half = 1 & b.index = 0 & d <= SPAN;
+  h1_skip1 := st.half = 1 & b.index = 1 & d >= 1 & d <= SPAN - 1;
   rows := 0;
   if h0_in then rows := rows + 1; endif;
   if h0_skip0 then rows := rows + 1; endif;
@@ -312,6 +320,7 @@ procedure SpecCycle(var mt: matcher_t; b: beats_t; var o: outcome_t);
 var
   pre: matcher_t;
   kind: array[side_t] of kind_t;
+  beyond: array[side_t] of boolean;
   live: array[side_t] of boolean;
   tie: boolean;
   y: side_t;
@@ -339,6 +348,17 @@ begin
     endif;
   endfor;
 
+  -- restart on any beat in region BEYOND, which never reaches the fate table
+  for x: side_t do
+    beyond[x] := false;
+    if b[x].valid then
+      beyond[x] := Region(pre[1 - x], b[x].seq) = BEYOND;
+    endif;
+    if beyond[x] then
+      o.restart := true;
+    endif;
+  endfor;
+
   -- the index-1 beats that the poison and tag row does not drop
   for x: side_t do
     live[x] := false;
@@ -351,7 +371,7 @@ begin
   -- fate of each accepted beat, rows in order of precedence
   for x: side_t do
     y := 1 - x;
-    if kind[x] = ACCEPT0 | kind[x] = ACCEPT1 then
+    if (kind[x] = ACCEPT0 | kind[x] = ACCEPT1) & !beyond[x] then
       s := b[x].seq;
       r := Region(pre[y], s);
       if kind[x] = ACCEPT0 then
@@ -410,7 +430,7 @@ begin
       high := Wrap(mt[x].f - LEAD - 1 + mt[x].half);
       if Later(high, mt[x].hi[0]) then
         mt[x].hi[0] := high;
-        mt[x].lo[0] := Wrap(high - (WINDOW - 1));
+        mt[x].lo[0] := Wrap(high - (START_WINDOW - 1));
       endif;
     endif;
   endfor;
@@ -461,7 +481,9 @@ end;
 -- completion of q, while Y has not passed q, with q in the DONE window of X and outside X's ranges.
 -- A word that fails one of these is dead. Frontiers move only forward between restarts, so a read of a
 -- forgotten word, which the checks report, could only follow a lap of the seq circle. Forgetting
--- therefore hides no fault.
+-- therefore hides no fault. The window test keeps every word up to GHOST_WINDOW behind X, 2 x LEAD at
+-- every size, even where the DONE window is narrower, so that the check of a dropped pair still sees a
+-- pair that a too narrow window would drop.
 procedure ForgetDead();
 var
   q: seq_t;
@@ -475,7 +497,7 @@ begin
         if !isundefined(mem[x][i][a]) then
           q := mem[x][i][a];
           if !(i = 0 & m[x].f = q & m[x].half = 1) then
-            dead := Dist(m[x].f, q) > WINDOW | Skipped(m[x], q);
+            dead := Dist(m[x].f, q) > GHOST_WINDOW | Skipped(m[x], q);
             if m[y].started then
               if Dist(m[y].f, q) >= 1 & Dist(m[y].f, q) < HALF_CIRCLE then
                 dead := true;
@@ -740,13 +762,13 @@ end;
 
 -- Beats outside the contract, encoded as small numbers, code 0 no beat
 -- A started sub-stream's beat is given by its distance d from the frontier, up to the last distance that
--- the order step does not restart: LEAD - 1 for index 0 and LEAD - 2 for index 1. Every cycle that
--- restarts leaves the same state whatever its beats, so one rule with one beat that restarts stands for
--- all. A sub-stream that has not started may start at any seq. No beat carries a bad channel tag.
---   started:      1 + d for index 0, then LEAD + 1 + d for index 1
+-- the order step does not restart: SPAN for index 0 and SPAN - 1 for index 1. Every cycle that restarts
+-- leaves the same state whatever its beats, so one rule with one beat that restarts stands for all. A
+-- sub-stream that has not started may start at any seq. No beat carries a bad channel tag.
+--   started:      1 + d for index 0, then SPAN + 2 + d for index 1
 --   not started:  1 + seq for index 0, then SEQS + 1 + seq for index 1
 const
-  NEAR: 2 * LEAD - 1;
+  NEAR: 2 * SPAN + 1;
   ANY: 2 * SEQS;
 
 function Decode(x: side_t; k: code_t): beat_t;
@@ -761,12 +783,12 @@ begin
   b.tag := false;
   n := k - 1;
   if m[x].started then
-    if n < LEAD then
+    if n <= SPAN then
       b.index := 0;
       b.seq := Wrap(m[x].f + n);
     else
       b.index := 1;
-      b.seq := Wrap(m[x].f + n - LEAD);
+      b.seq := Wrap(m[x].f + n - (SPAN + 1));
     endif;
   else
     b.index := n / SEQS;
@@ -832,8 +854,13 @@ begin
     -- 9: a stream that keeps the contract sees SKIPPED after a reset
     assert !(PROBE = 9 & keep & contract & o.skipped[x]) "probe 9";
     -- 10: a completion dropped inside a start range that has slid
-    assert !(PROBE = 10 & o.skipped[x] & pre[1 - x].start & Dist(pre[1 - x].hi[0], pre[1 - x].lo[0]) = WINDOW - 1
+    assert !(PROBE = 10 & o.skipped[x] & pre[1 - x].start
+             & Dist(pre[1 - x].hi[0], pre[1 - x].lo[0]) = START_WINDOW - 1
              & Dist(pre[1 - x].f, pre[1 - x].hi[0]) = LEAD + 1 - pre[1 - x].half) "probe 10";
+    -- 11: a beat in region BEYOND at a distance that the order step accepts (BEYOND_RESTART = 1 only)
+    if PROBE = 11 & b[x].valid & pre[x].started then
+      assert !(Region(pre[1 - x], b[x].seq) = BEYOND & Dist(b[x].seq, pre[x].f) <= SPAN - b[x].index) "probe 11";
+    endif;
   endfor;
 end;
 

@@ -26,11 +26,15 @@
 -- BEGIN SHARED DEFINITIONS
 const
   -- Scaled sizes, full size in brackets. The specification, section Model check of the ordering rules,
-  -- gives the scaling.
+  -- gives the scaling. make model-pb1024 and its variants set other values in the lines up to RANGES.
   LEAD: 3;          -- (512) lead in pairs, and the number of SRAM addresses
   SEQS: 24;         -- (4096) seq circle, 8 x LEAD
-  WINDOW: 6;        -- (1024) DONE window, start range length and expiry window, 2 x LEAD
   HALF_CIRCLE: 12;  -- (2048) bound of the test "a is later than b", SEQS / 2
+  WINDOW: 6;        -- (1024) DONE window and expiry window, 2 x LEAD
+  START_WINDOW: 6;  -- (1024) start range length, 2 x LEAD
+  SPAN: 2;          -- (511) widest range and longest index-0 skip, LEAD - 1
+  GHOST_WINDOW: 6;  -- (1024) how far behind its frontier the ghost keeps a word, 2 x LEAD
+  BEYOND_RESTART: 0; -- (none) 1 if a beat WINDOW to SEQS - WINDOW - 1 past Y restarts (BEYOND)
   RANGES: 2;        -- (4) live skipped ranges per sub-stream
   CELL: 0;          -- sub-stream C
   ESTIMATE: 1;      -- sub-stream E
@@ -45,7 +49,7 @@ type
   wide_t: -4*SEQS..4*SEQS;
   code_t: 0..2*SEQS;
   kind_t: enum {NO_BEAT, ACCEPT0, ACCEPT1, DROPPED, RESTARTED};
-  region_t: enum {DONE, AHEAD, FAR};
+  region_t: enum {DONE, AHEAD, FAR, BEYOND};
 
   -- order state of one sub-stream
   -- f is undefined while not started, poison while half is 0, and lo and hi at and above count.
@@ -157,20 +161,24 @@ function Region(y: stream_t; s: seq_t): region_t;
 var
   done: boolean;
   ahead: boolean;
-  far: boolean;
+  beyond: boolean;
 begin
   done := false;
   ahead := !y.started;
+  beyond := false;
   if y.started then
     done := Dist(y.f, s) >= 1 & Dist(y.f, s) <= WINDOW;
     ahead := Dist(s, y.f) <= LEAD - 1;
+    beyond := BEYOND_RESTART = 1 & Dist(s, y.f) >= WINDOW & Dist(s, y.f) <= SEQS - WINDOW - 1;
   endif;
-  far := !done & !ahead;
   assert !(done & ahead) "a beat lies in regions DONE and AHEAD at once";
+  assert !(beyond & (done | ahead)) "a beat lies in region BEYOND and in DONE or AHEAD";
   if done then
     return DONE;
   elsif ahead then
     return AHEAD;
+  elsif beyond then
+    return BEYOND;
   else
     return FAR;
   endif;
@@ -191,7 +199,7 @@ end;
 
 -- add the range [lo, hi] to a started sub-stream
 -- A range whose lo is the last range's hi + 1 extends it, except the start range. An added or extended
--- range wider than LEAD - 1 numbers restarts, and so does a new range while RANGES ranges are live. The
+-- range wider than SPAN numbers restarts, and so does a new range while RANGES ranges are live. The
 -- count is still the one at the start of the cycle, because a beat adds at most one range.
 procedure AddRange(var st: stream_t; lo: seq_t; hi: seq_t; var restart: boolean);
 var
@@ -200,7 +208,7 @@ begin
   if st.count > 0 then
     last := st.count - 1;
     if !(last = 0 & st.start) & lo = Wrap(st.hi[last] + 1) then
-      if Dist(hi, st.lo[last]) + 1 > LEAD - 1 then
+      if Dist(hi, st.lo[last]) + 1 > SPAN then
         restart := true;
       else
         st.hi[last] := hi;
@@ -208,7 +216,7 @@ begin
       return;
     endif;
   endif;
-  if Dist(hi, lo) + 1 > LEAD - 1 then
+  if Dist(hi, lo) + 1 > SPAN then
     restart := true;
   elsif st.count = RANGES then
     restart := true;
@@ -239,7 +247,7 @@ begin
     st.started := true;
     st.count := 1;
     st.start := true;
-    st.lo[0] := Wrap(s - WINDOW);
+    st.lo[0] := Wrap(s - START_WINDOW);
     if b.index = 0 then
       st.hi[0] := Wrap(s - 1);
       st.f := s;
@@ -257,11 +265,11 @@ begin
   f := st.f;
   d := Dist(s, f);
   h0_in := st.half = 0 & b.index = 0 & d = 0;
-  h0_skip0 := st.half = 0 & b.index = 0 & d >= 1 & d <= LEAD - 1;
-  h0_skip1 := st.half = 0 & b.index = 1 & d <= LEAD - 2;
+  h0_skip0 := st.half = 0 & b.index = 0 & d >= 1 & d <= SPAN;
+  h0_skip1 := st.half = 0 & b.index = 1 & d <= SPAN - 1;
   h1_in := st.half = 1 & b.index = 1 & d = 0;
-  h1_index0 := st.half = 1 & b.index = 0 & d <= LEAD - 1;
-  h1_skip1 := st.half = 1 & b.index = 1 & d >= 1 & d <= LEAD - 2;
+  h1_index0 := st.half = 1 & b.index = 0 & d <= SPAN;
+  h1_skip1 := st.half = 1 & b.index = 1 & d >= 1 & d <= SPAN - 1;
   rows := 0;
   if h0_in then rows := rows + 1; endif;
   if h0_skip0 then rows := rows + 1; endif;
@@ -328,6 +336,7 @@ procedure SpecCycle(var mt: matcher_t; b: beats_t; var o: outcome_t);
 var
   pre: matcher_t;
   kind: array[side_t] of kind_t;
+  beyond: array[side_t] of boolean;
   live: array[side_t] of boolean;
   tie: boolean;
   y: side_t;
@@ -355,6 +364,17 @@ begin
     endif;
   endfor;
 
+  -- restart on any beat in region BEYOND, which never reaches the fate table
+  for x: side_t do
+    beyond[x] := false;
+    if b[x].valid then
+      beyond[x] := Region(pre[1 - x], b[x].seq) = BEYOND;
+    endif;
+    if beyond[x] then
+      o.restart := true;
+    endif;
+  endfor;
+
   -- the index-1 beats that the poison and tag row does not drop
   for x: side_t do
     live[x] := false;
@@ -367,7 +387,7 @@ begin
   -- fate of each accepted beat, rows in order of precedence
   for x: side_t do
     y := 1 - x;
-    if kind[x] = ACCEPT0 | kind[x] = ACCEPT1 then
+    if (kind[x] = ACCEPT0 | kind[x] = ACCEPT1) & !beyond[x] then
       s := b[x].seq;
       r := Region(pre[y], s);
       if kind[x] = ACCEPT0 then
@@ -426,7 +446,7 @@ begin
       high := Wrap(mt[x].f - LEAD - 1 + mt[x].half);
       if Later(high, mt[x].hi[0]) then
         mt[x].hi[0] := high;
-        mt[x].lo[0] := Wrap(high - (WINDOW - 1));
+        mt[x].lo[0] := Wrap(high - (START_WINDOW - 1));
       endif;
     endif;
   endfor;
@@ -477,7 +497,9 @@ end;
 -- completion of q, while Y has not passed q, with q in the DONE window of X and outside X's ranges.
 -- A word that fails one of these is dead. Frontiers move only forward between restarts, so a read of a
 -- forgotten word, which the checks report, could only follow a lap of the seq circle. Forgetting
--- therefore hides no fault.
+-- therefore hides no fault. The window test keeps every word up to GHOST_WINDOW behind X, 2 x LEAD at
+-- every size, even where the DONE window is narrower, so that the check of a dropped pair still sees a
+-- pair that a too narrow window would drop.
 procedure ForgetDead();
 var
   q: seq_t;
@@ -491,7 +513,7 @@ begin
         if !isundefined(mem[x][i][a]) then
           q := mem[x][i][a];
           if !(i = 0 & m[x].f = q & m[x].half = 1) then
-            dead := Dist(m[x].f, q) > WINDOW | Skipped(m[x], q);
+            dead := Dist(m[x].f, q) > GHOST_WINDOW | Skipped(m[x], q);
             if m[y].started then
               if Dist(m[y].f, q) >= 1 & Dist(m[y].f, q) < HALF_CIRCLE then
                 dead := true;
@@ -756,13 +778,13 @@ end;
 
 -- Beats outside the contract, encoded as small numbers, code 0 no beat
 -- A started sub-stream's beat is given by its distance d from the frontier, up to the last distance that
--- the order step does not restart: LEAD - 1 for index 0 and LEAD - 2 for index 1. Every cycle that
--- restarts leaves the same state whatever its beats, so one rule with one beat that restarts stands for
--- all. A sub-stream that has not started may start at any seq. No beat carries a bad channel tag.
---   started:      1 + d for index 0, then LEAD + 1 + d for index 1
+-- the order step does not restart: SPAN for index 0 and SPAN - 1 for index 1. Every cycle that restarts
+-- leaves the same state whatever its beats, so one rule with one beat that restarts stands for all. A
+-- sub-stream that has not started may start at any seq. No beat carries a bad channel tag.
+--   started:      1 + d for index 0, then SPAN + 2 + d for index 1
 --   not started:  1 + seq for index 0, then SEQS + 1 + seq for index 1
 const
-  NEAR: 2 * LEAD - 1;
+  NEAR: 2 * SPAN + 1;
   ANY: 2 * SEQS;
 
 function Decode(x: side_t; k: code_t): beat_t;
@@ -777,12 +799,12 @@ begin
   b.tag := false;
   n := k - 1;
   if m[x].started then
-    if n < LEAD then
+    if n <= SPAN then
       b.index := 0;
       b.seq := Wrap(m[x].f + n);
     else
       b.index := 1;
-      b.seq := Wrap(m[x].f + n - LEAD);
+      b.seq := Wrap(m[x].f + n - (SPAN + 1));
     endif;
   else
     b.index := n / SEQS;
@@ -796,18 +818,21 @@ end;
 -- Signals carry the RTL's names. A signal that the RTL computes but uses only under a mask is left
 -- undefined where the mask is off (local variables start undefined), so that a use outside the mask
 -- would stop the check; the model computes skipped and the slide values only under their masks. The bit
--- tests of the RTL are written as the comparisons that they make, at the scaled sizes:
---   lead[11:10] = 2'b11        lead >= SEQS - WINDOW
---   lead[11:9] = 0             lead < LEAD
---   distance <= 511, <= 510    distance <= LEAD - 1, <= LEAD - 2
---   extended_span >= 511, 512  extended_span >= LEAD - 1, >= LEAD
---   range_count[2]             count = RANGES
---   slide_step[11]             slide_step >= HALF_CIRCLE
---   seq - 512, seq - 1535      seq - LEAD, seq - (LEAD + WINDOW - 1)
---   a difference < 1024        a difference < WINDOW
--- The start range's low end, seq[5:0] with seq[11:6] - 16, is seq - WINDOW. passed, passed_new and
--- passed_slide each test the high end that the entry has after the add and the slide, so the model
--- tests entry_high once.
+-- tests of the RTL are written as the comparisons that they make, at the scaled sizes. The second column
+-- gives them with the 1024-pair patch applied (make model-pb1024):
+--   512 pairs                  1024 pairs                    model
+--   lead[11:10] = 2'b11        lead[11] & (lead[10:9] != 0)  lead >= SEQS - WINDOW
+--   lead[11:9] = 0             lead[11:10] = 0               lead < LEAD
+--   none                       lead[11:9] = 3 or 4           lead >= WINDOW & lead < SEQS - WINDOW
+--   distance <= 511, <= 510    distance <= 1023, <= 1022     distance <= SPAN, <= SPAN - 1
+--   extended_span >= 511, 512  extended_span >= 1023, 1024   extended_span >= SPAN, >= SPAN + 1
+--   range_count[2]             range_count[2]                count = RANGES
+--   slide_step[11]             slide_step[11]                slide_step >= HALF_CIRCLE
+--   seq - 512, seq - 1535      seq - 1024, seq - 2559        seq - LEAD, seq - (LEAD + START_WINDOW - 1)
+--   a difference < 1024        a difference < 1536           a difference < WINDOW
+-- The start range's low end, seq[5:0] with seq[11:6] - 16 (1024 pairs: - 24), is seq - START_WINDOW.
+-- passed, passed_new and passed_slide each test the high end that the entry has after the add and the
+-- slide, so the model tests entry_high once.
 procedure RtlCycle(var mt: matcher_t; b: beats_t; var o: outcome_t);
 var
   distance: array[side_t] of seq_t;
@@ -823,6 +848,8 @@ var
   region_done: array[side_t] of boolean;
   region_ahead: array[side_t] of boolean;
   region_far: array[side_t] of boolean;
+  region_beyond: array[side_t] of boolean;
+  beyond_restart: array[side_t] of boolean;
   skipped: array[side_t] of boolean;
   drop_pair: array[side_t] of boolean;
   tie: array[side_t] of boolean;
@@ -874,8 +901,8 @@ begin
     if valid & started then
       distance[x] := Dist(seq, mt[x].f);
       in_order[x] := distance[x] = 0;
-      near_first[x] := distance[x] <= LEAD - 1;
-      near_second[x] := distance[x] <= LEAD - 2;
+      near_first[x] := distance[x] <= SPAN;
+      near_second[x] := distance[x] <= SPAN - 1;
     endif;
 
     -- take the order step
@@ -902,11 +929,19 @@ begin
         lead[x] := Dist(seq, mt[y].f);
         region_done[x] := lead[x] >= SEQS - WINDOW;
         region_ahead[x] := lead[x] < LEAD;
+        region_beyond[x] := BEYOND_RESTART = 1 & lead[x] >= WINDOW & lead[x] < SEQS - WINDOW;
       else
         region_done[x] := false;
         region_ahead[x] := true;
+        region_beyond[x] := false;
       endif;
       region_far[x] := !region_done[x] & !region_ahead[x];
+    endif;
+
+    -- restart on a beat beyond the overrun region
+    beyond_restart[x] := false;
+    if valid then
+      beyond_restart[x] := region_beyond[x];
     endif;
 
     -- look the beat up in the other sub-stream's skipped ranges, read only under accept_second
@@ -958,7 +993,7 @@ begin
       if mt[x].started then
         new_low[x] := mt[x].f;
       else
-        new_low[x] := Wrap(b[x].seq - WINDOW);
+        new_low[x] := Wrap(b[x].seq - START_WINDOW);
       endif;
       new_high[x] := Wrap(frontier_next[x] - 1);
     endif;
@@ -973,9 +1008,9 @@ begin
     endif;
     if range_add[x] & extend[x] then
       if b[x].index = 1 then
-        too_wide[x] := Dist(b[x].seq, mt[x].lo[range_last[x]]) >= LEAD - 1;
+        too_wide[x] := Dist(b[x].seq, mt[x].lo[range_last[x]]) >= SPAN;
       else
-        too_wide[x] := Dist(b[x].seq, mt[x].lo[range_last[x]]) >= LEAD;
+        too_wide[x] := Dist(b[x].seq, mt[x].lo[range_last[x]]) >= SPAN + 1;
       endif;
     endif;
     range_restart[x] := false;
@@ -991,7 +1026,7 @@ begin
     slide[x] := false;
     if b[x].valid & !mt[y].started & mt[x].start then
       slide_high[x] := Wrap(b[x].seq - LEAD);
-      slide_low[x] := Wrap(b[x].seq - (LEAD + WINDOW - 1));
+      slide_low[x] := Wrap(b[x].seq - (LEAD + START_WINDOW - 1));
       slide_step := Dist(slide_high[x], mt[x].hi[0]);
       slide[x] := slide_step != 0 & slide_step < HALF_CIRCLE;
     endif;
@@ -1034,7 +1069,8 @@ begin
     endif;
   endfor;
 
-  restart := order_restart[CELL] | order_restart[ESTIMATE] | range_restart[CELL] | range_restart[ESTIMATE];
+  restart := order_restart[CELL] | order_restart[ESTIMATE] | range_restart[CELL] | range_restart[ESTIMATE]
+             | beyond_restart[CELL] | beyond_restart[ESTIMATE];
 
   -- drop the ranges that the other sub-stream passes in this cycle
   -- passed_new, passed_slide and passed all test the entry's high end after the cycle.
@@ -1316,13 +1352,15 @@ begin
         assert Address(b[x].seq) != a "an SRAM address written and read on one edge";
       endif;
       -- the read returns the words before this edge's writes; a half that the completing beat brings
-      -- itself is not used
-      data[x][0] := mem[x][0][a];
-      if o.complete[x] then
-        undefine data[x][1];
-      else
-        data[x][1] := mem[x][1][a];
-      endif;
+      -- itself is not used, and a word that the ghost holds undefined stays undefined, so that the
+      -- assembly reports its use
+      for i: bit_t do
+        if isundefined(mem[x][i][a]) | (i = 1 & o.complete[x]) then
+          undefine data[x][i];
+        else
+          data[x][i] := mem[x][i][a];
+        endif;
+      endfor;
     endfor;
   endif;
 

@@ -214,3 +214,32 @@ report lines, the diagnosis and what followed.
      - 0 edges short of tracks; 115 gcell edges over the derated capacity by 134 tracks, all with free tracks
      - 0
      - 1,015,794
+   * - `r21 <r21_pb1024_attempt1.rst>`_
+     - 1024-pair derivative, attempt 1 (flow of commit a0a27fe without the re-choice of the SRAM clocks;
+       first patch, windows of 2 L)
+     - GDS; timing and layout checks of the sign-off command, no record
+     - +0.327
+     - 0
+     - +0.086
+     - 19 gcell edges over the derated capacity by 21 tracks, all with free tracks
+     - not run
+     - 1,009,610
+   * - `r22 <r22_pb1024_attempt2.rst>`_
+     - 1024-pair derivative, attempt 2 (commit a0a27fe: SRAM clocks chosen again after repair; first patch)
+     - GDS, views; every check of the sign-off command but gatesim and rebuilt, no record; own checks
+     - +0.497
+     - 0
+     - +0.096
+     - 17 gcell edges over the derated capacity by 19 tracks, all with free tracks
+     - 0
+     - 1,009,146
+   * - `r23 <r23_release.rst>`_
+     - release 1.7, the 1024-pair derivative, attempt 3 (fixed patch: window 1,536 and region BEYOND);
+       views at c157efa, record at c763d1c, record run on 1d1901a
+     - whole sign-off run with the record and with the release bars, own checks and equivalence proof
+     - +0.233
+     - 0
+     - +0.104
+     - 27 gcell edges over the derated capacity by 30 tracks, all with free tracks
+     - 0
+     - 1,012,883
