@@ -56,8 +56,11 @@ What differs, and what you do:
   0.332 ns. Balance your clock to these.
 * Scan chains. The chains keep their ports; their order and lengths are the derivative's (847 to 849 flops
   on chains 0 to 6, 163 on chain 7): generate the test patterns from the derivative's netlist.
-* Power. See the table of run r23 for the sign-off figure and the project's estimate by group beside
-  release 1.5's; no limit is set. The 1024x32 SRAMs take more energy an access than the 512x32.
+* Power. On the workload at 120 MHz the derivative draws an estimated 119.5 mW at 1.2 V and 25 C, about
+  100 mA (registers 41.4 mW, other logic 31.9, SRAMs 34.7 estimated, clock network 11.4), against release
+  1.5's 109.2 mW; the 1024x32 SRAMs take more energy for each clock edge than the 512x32. The sign-off
+  command's own figure is 104.9 mW, which understates the SRAMs as for release 1.5. No limit is set. Its
+  static IR drop is 0.08 % of the supply with ideal supplies at its pins.
 * Memories. The five SRAMs are RM_IHPSG13_2P_1024x32_c2_bm_bist. A memory test pattern for the 512-word
   block does not fit the derivative.
 

@@ -2191,9 +2191,11 @@ Power
 -----
 
 No power limit is set for the derivative. The 1024x32 SRAM takes more energy a clock edge than the 512x32,
-so the SRAMs' share rises, while the logic is release 1.5's. The sign-off figure and the project's estimate
-with the SRAM correction of ``make eco-power`` (``make GRADE=pb1024 pb1024-power``) are given by group
-beside release 1.5's in the run record of the release.
+so the SRAMs' share rises, while the logic is release 1.5's. By the project's estimate with the SRAM
+correction of ``make eco-power`` (``make GRADE=pb1024 pb1024-power``) the derivative draws 119.45 mW on the
+workload (clock 11.42, registers 41.42, other logic 31.89, SRAMs 34.72 mW) against release 1.5's 109.23 mW
+(10.84, 41.43, 31.23, 25.73 mW): 9.0 mW more in the SRAMs, 0.6 mW more in the clock network of the larger
+die and 0.7 mW more in the other logic. The sign-off command gives 104.85 mW (run r23).
 
 
 Test plan

@@ -17,7 +17,11 @@ What ran, at eight threads, in the project's checkout:
 * ``signoff run signoff/t2_comb_demap_pb1024.toml -j 8 --record`` on commit 1d1901a with the record
   written to runs/signoff.csv (committed at c763d1c): **SIGNOFF PASS**, 30 checks passed, frozen, levels,
   faults and record not applicable;
-* ``signoff run ... --release`` (below);
+* ``signoff run signoff/t2_comb_demap_pb1024.toml --release`` on commit c763d1c (**SIGNOFF PASS**, 31
+  checks) and again on commit 1859ed6, after the vectors that catch the one surviving mutant were added
+  (**SIGNOFF PASS**, 31 checks, the same figures); on 1859ed6 also ``--release`` on the three earlier
+  configurations: t2_comb_demap **SIGNOFF PASS** (31 checks), t2_comb_demap-eco **SIGNOFF PASS** (32) and
+  t2_comb_demap_135 **SIGNOFF PASS** (31), each with its release's figures;
 * ``make GRADE=pb1024 check-floorplan layout-checks check-cases pb1024-four-state pb1024-enables
   pb1024-enables-case pb1024-equiv equiv-case pb1024-power`` and ``make GRADE=pb1024 clock-tree-cells``.
 
@@ -122,3 +126,21 @@ four-state runs, SRAM enables, equivalence of the final netlist (reference and l
 and each check's bad case refused.
 
 Not run on this layout: the kit's extra DRC rules.
+
+Reproduction
+============
+
+A fresh clone of commit c763d1c with an empty build folder ran ``make signoff`` at eight threads, on a
+machine shared with the release runs above: exit 0 in 134 minutes (8,058 s). The four configurations gave SIGNOFF PASS (the lock
+check not applicable outside the project's folder) and every own check passed. Against the results of runs
+r18 and r20 and of this run, 101 files of the three earlier layouts (synthesized netlists, DEFs, databases,
+netlists, LEF, Liberty, parasitics, constraints) and the derivative's synthesized netlist, DEF, database,
+final netlist, LEF, Liberty and parasitics are byte for byte the same. The GDS files have the same size
+and differ in 1,518 to 1,524 bytes each, as their date records do; they were not compared shape by shape.
+The commits after c763d1c change the derivative's vector set ``pb1024_pair_errors``, the model's tests, the
+Murphi models and documents, none of which enters a layout.
+
+Continuous integration (``.ci/run``, a clean clone, an empty home folder) passed in 17.9 minutes (1,071 s)
+on commit 1d1901a, with the derivative's steps in a second job.
+
+Not run: the kit's extra DRC rules on the derivative's GDS.
