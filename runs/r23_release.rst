@@ -141,6 +141,8 @@ The commits after c763d1c change the derivative's vector set ``pb1024_pair_error
 Murphi models and documents, none of which enters a layout.
 
 Continuous integration (``.ci/run``, a clean clone, an empty home folder) passed in 17.9 minutes (1,071 s)
-on commit 1d1901a, with the derivative's steps in a second job.
+on commit 1d1901a, with the derivative's steps in a second job, and in 17.6 minutes (1,058 s) on the release
+commit c27c5ed, whose message begins "Release 1.7" (tag ``v1.7`` where the tag is kept). The release
+commit differs from 1859ed6, where the last release runs ran, in the Murphi models and documents.
 
 Not run: the kit's extra DRC rules on the derivative's GDS.
