@@ -105,7 +105,8 @@ Results against release 1.5
      - 102 clusters, 1,326 cells, every logic cell within 125.9 um
    * - Coverage, mutants
      - 
-     - lines 100 %, branches 99.7 %; 29 of 30 and 20 of 20 control mutants caught
+     - lines 100 %, branches 99.7 %; 30 of 30 and 20 of 20 control mutants caught in the release run on
+       1859ed6 (29 of 30 on c763d1c, before the vectors that catch the expiry constant's mutant)
 
 The derivative's power is 10.2 mW above release 1.5's by the estimate: 9.0 mW in the SRAMs, whose
 1024x32 macros take more energy for each clock edge, 0.6 mW in the clock network of the larger die and
@@ -126,6 +127,45 @@ four-state runs, SRAM enables, equivalence of the final netlist (reference and l
 and each check's bad case refused.
 
 Not run on this layout: the kit's extra DRC rules.
+
+Worst paths
+===========
+
+From the timing reports of the ``--release`` run on commit 1859ed6 (the same paths and figures as on
+c763d1c). The worst setup path, functional mode, slow corner, +0.233 ns, is an SRAM read: the 1024x32
+macro's clock-to-output time of 7.844 ns from B_CLK to B_DOUT[1] of ``pb_store.sram_p1.macro``, straight
+into the pair data register, with the clock tree lines left out::
+
+    Startpoint: pb_store.sram_p1.macro (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: pb_store.pair_data[33]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                        0.1324    0.0228    1.2919 ^ pb_store.sram_p1.macro/B_CLK (RM_IHPSG13_2P_1024x32_c2_bm_bist)
+         1    4.7947    0.0678    7.8436    9.1355 ^ pb_store.sram_p1.macro/B_DOUT[1] (RM_IHPSG13_2P_1024x32_c2_bm_bist)
+                        0.0509    0.0001    9.1357 ^ pb_store.pair_data[33]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                        0.0637    0.0124    9.9092 ^ pb_store.pair_data[33]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.2500    9.6592   clock uncertainty
+                                  0.0302    9.6894   clock reconvergence pessimism
+                                 -0.3203    9.3691   library setup time
+                                            0.2335   slack (MET)
+
+The SRAM's clock arrives 0.284 ns before the register's (1.292 against 1.576 ns after its edge), by the
+SRAM clock balance of the derivative's clock tree (specification, section 1024-pair derivative, SRAM clock
+and read budget). The worst hold path, fast corner, +0.104 ns in both modes, runs
+between two registers of the demapper behind two clock gates, with no logic between them::
+
+    Startpoint: dm_search.center_last$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: dm_bits.option_last$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+                        0.0321    0.0021    0.7303 ^ dm_search.center_last$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+         2   41.5814    0.0945    0.1878    0.9180 v dm_search.center_last$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                        0.0953    0.0064    0.9245 v dm_bits.option_last$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                        0.0281    0.0026    0.9012 ^ dm_bits.option_last$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                  0.0500    0.9512   clock uncertainty
+                                 -0.0219    0.9293   clock reconvergence pessimism
+                                 -0.1086    0.8207   library hold time
+                                            0.1038   slack (MET)
+
+The capturing register's clock arrives 0.171 ns after the launching one's; the hold repair's margin of 0.1
+ns is what remains. The worst hold figure of the functional mode at the slow corner, +0.332 ns, ends at a
+scan data input (``dm_sets.sets_point_option[110]``, SCD, from ``dm_llr.llr_data[27]``).
 
 Reproduction
 ============
