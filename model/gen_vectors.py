@@ -8,13 +8,22 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from t2model import mbist, signals  # noqa: E402
-from t2model.pairbuffer import WINDOWS, seq_add  # noqa: E402
+from t2model import mbist, numerics, signals  # noqa: E402
+from t2model.numerics import FULL_CLAMP, LLR_LOWEST, SYMMETRIC_CLAMP  # noqa: E402
+from t2model.pairbuffer import DEPTH, WINDOWS, seq_add  # noqa: E402
 from t2model.traffic import (OPERATING_SNR, Lanes, PairSource, ReturnSource, channel_variance,  # noqa: E402
                              interleave_blocks, run)
 from t2model.vectors import RING_PERIOD, Driver, configuration_word  # noqa: E402
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+# LLR clamp of the model in the scenario that runs; generate() sets it for each scenario
+scenario_clamp = FULL_CLAMP
+
+
+def scenario_driver(ring_period=RING_PERIOD, depth=DEPTH):
+    """The vector driver of a scenario, with the model at the scenario's LLR clamp."""
+    return Driver(ring_period, depth=depth, clamp=scenario_clamp)
 
 
 def make_configuration(miso_pattern, shift=0, noise_step=0):
@@ -285,7 +294,7 @@ def full_pairs(rng, configuration, first_seq, count, estimate_delay=0, cell_dela
 
 def workload(rng, ring_period=RING_PERIOD):
     """Full load on both streams, twelve channels, a configuration update in mid-traffic."""
-    driver = Driver(ring_period)
+    driver = scenario_driver(ring_period)
     start(driver, BASE)
     lanes = Lanes()
     pairs = PairSource(rng, BASE)
@@ -322,7 +331,7 @@ def workload_135(rng):
 
 def pair_order(rng, depth=512):
     """Seq wrap, ties, either sub-stream first, and the lead limit of depth pairs both ways."""
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -433,7 +442,7 @@ def pair_errors(rng, depth=512):
 
     The gaps, widths and leads that test a limit follow the depth of the pair buffer.
     """
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -920,7 +929,7 @@ def expiry_edge_cases(driver, lanes, script):
 
 def ret_protocol(rng):
     """Short blocks and every return-stream protocol error, each followed by a status read."""
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE)
     lanes = Lanes()
     source = ReturnSource(rng, BASE, variances(BASE))
@@ -975,7 +984,7 @@ def ret_protocol(rng):
 
 def reset_core(rng):
     """rst_n alone in mid-traffic with estimates 300 pairs ahead, and around updates."""
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 1000, 5000, cell_delay=600)
     lanes.ret.extend(return_traffic(rng, BASE, [900 + 11 * channel for channel in range(12)]))
@@ -1032,7 +1041,7 @@ def reset_core(rng):
 
 def reset_ring(rng):
     """ring_rst_n alone in mid-traffic, around each cycle of an update, and with ring_upd held high."""
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 2000, 9000, estimate_delay=10)
     lanes.ret.extend(return_traffic(rng, BASE, [1400] * 12))
@@ -1081,7 +1090,7 @@ def reset_ring(rng):
 
 def reset_both_case(rng):
     """Both resets together at their minimum lengths after traffic, from a random start."""
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE, core_lines=2)
     lanes = full_pairs(rng, BASE, 500, 3000, estimate_delay=30)
     lanes.ret.extend(return_traffic(rng, BASE, [600] * 12))
@@ -1120,7 +1129,7 @@ def reset_both_case(rng):
 
 def update_traffic(rng):
     """Updates with pairs and symbols in flight, flags raised around updates, flag clearing."""
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 0, 7000, estimate_delay=10)
     lanes.ret.extend(return_traffic(rng, BASE, [1100] * 12))
@@ -1161,7 +1170,7 @@ def stored_faults(rng, depth=512, first=200):
 
     The pairs run from seq first on, in a pair buffer of depth pairs.
     """
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -1264,7 +1273,7 @@ def fault_case(rng, change=None, depth=512):
     The expected outputs show the pair combined and no SEQ flag. change edits the listed fault. The flip
     takes word 601 mod depth.
     """
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -1315,7 +1324,7 @@ def deep_fade(rng):
     The noise is that of each channel's operating point at the mean gain; the strong components lie at
     gains of 1,500 to 4,095, and the faded cells at 0 to 2. The 16-QAM symbols above follow.
     """
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE)
     lanes = Lanes()
     blocks = []
@@ -1412,7 +1421,7 @@ def mutant_cases(rng, depth=512):
     scales and the row-edge group at the largest noise scale, a core reset with the estimates ahead, and last
     the 16-QAM symbols beyond the edge at their noise scales.
     """
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = Lanes()
     script = PairScript(PairSource(rng, BASE), lanes)
@@ -1525,7 +1534,7 @@ def traffic_after_reset(driver, rng, first_seq, pairs=400, block=120):
 
 def mbist_clean(rng, depth=512):
     """A memory test of the fault-free macros after traffic, then rst_n and traffic."""
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 100, 300, estimate_delay=20)
     lanes.ret.extend(return_traffic(rng, BASE, [60] * 12))
@@ -1578,7 +1587,7 @@ def upper_array_faults(rng, depth=1024):
 
 def mbist_faults(rng, depth=512, faults=array_faults):
     """Each array fault alone in a test of its own; only its macro's flag rises, at the model's edge."""
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     for macro, fault in faults(rng):
         driver.array_fault(macro, fault)
@@ -1594,7 +1603,7 @@ def mbist_faults(rng, depth=512, faults=array_faults):
 
 def mbist_reset(rng, depth=512):
     """rst_n during tests, a new test after it, a start during a test and a start held high."""
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     length = driver.block.memory_test.length
 
@@ -1680,7 +1689,7 @@ def start_memory_test_ignored(driver, start_lines=2):
 
 def mbist_traffic(rng, depth=512):
     """Both streams and ring updates during a test; after rst_n the streams are compared again."""
-    driver = Driver(depth=depth)
+    driver = scenario_driver(depth=depth)
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 500, 9000, estimate_delay=30)
     lanes.ret.extend(return_traffic(rng, BASE, [1500] * 12))
@@ -1717,7 +1726,7 @@ def mbist_fault_moved(rng):
 
     The testbench's SRAM model then fails the read two cycles later than the expected outputs show.
     """
-    driver = Driver()
+    driver = scenario_driver()
     start(driver, BASE)
     driver.array_fault("sram_p1", mbist.Fault(mbist.STUCK, 200, 5, 1))
     driver.ticks(6)
@@ -1783,13 +1792,69 @@ def pb1024_mbist_alias_moved(rng):
     The testbench's SRAM model then writes word 0x100, whose read in element 1 fails 512 cycles earlier than
     the expected outputs show.
     """
-    driver = Driver(depth=1024)
+    driver = scenario_driver(depth=1024)
     start(driver, BASE)
     driver.array_fault("sram_p1", mbist.Fault(mbist.ALIAS, 0, 9, 0, 1024))
     driver.ticks(6)
     memory_test(driver)
     driver.faults = [(line, memory, kind, address, 8, value)
                      for line, memory, kind, address, bit, value in driver.faults]
+    return driver
+
+
+# LLRs at the ends of the range
+# Channel c carries constellation c mod 4 at the noise scale 255, 128 or 45 (c / 4), so that each
+# constellation has three scales.
+SATURATION = [(channel % 4, 0, (255, 128, 45)[channel // 4]) for channel in range(12)]
+
+# LLR values that every constellation, field and enumerated axis must show, with the number of symbols of each
+SATURATION_VALUES = {-32: 2, -31: 1, 31: 1}
+
+
+def saturation_symbols(rng, draws=200000):
+    """Symbols (y_I, g_I, y_Q, g_Q, channel) whose LLRs reach the ends of the range in every field.
+
+    Symbols are drawn over the whole input range, with gains often at 0 to 2 or 4,095, on a random channel
+    of SATURATION. One is kept when, at the full clamp, it gives an LLR value of SATURATION_VALUES that its
+    constellation, field and enumerated axis still lack, until each has as many as the table gives. The
+    enumerated axis decides which of the LLR units forms the field, so each field comes from both.
+    """
+    wanted = {(m, field, on_i, value): count for m in range(4) for field in range(2 * numerics.BITS_PER_AXIS[m])
+              for on_i in (True, False) for value, count in SATURATION_VALUES.items()}
+    gains = (0, 1, 2, 4095)
+    symbols = []
+    for draw in range(draws):
+        if not any(wanted.values()):
+            return symbols
+        channel = int(rng.integers(0, 12))
+        m, miso, ns = SATURATION[channel]
+        g_i = int(rng.choice(gains)) if rng.random() < 0.3 else int(rng.integers(0, 4096))
+        g_q = int(rng.choice(gains)) if rng.random() < 0.3 else int(rng.integers(0, 4096))
+        y_i = int(rng.integers(-8192, 8192))
+        y_q = int(rng.integers(-8192, 8192))
+        stages = numerics.demap_stages(y_i, g_i, y_q, g_q, m, ns, FULL_CLAMP)
+        on_i = stages["terms"]["columns_on_i"]
+        keys = [(m, field, on_i, value) for field, value in enumerate(stages["llr"])
+                if wanted.get((m, field, on_i, value), 0) > 0]
+        if keys:
+            symbols.append((y_i, g_i, y_q, g_q, channel))
+            for key in keys:
+                wanted[key] -= 1
+    missing = [key for key, count in wanted.items() if count > 0]
+    raise RuntimeError(f"no symbols found in {draws} draws for (constellation, field, columns on I, LLR) {missing}")
+
+
+def llr_saturation(rng):
+    """LLRs of -32 before release 1.8's clamp, -31 and 31 in every field of every constellation.
+
+    Each symbol is a two-cell block on its channel, as symbol_blocks writes it, so that the block's second
+    symbol has the axes swapped.
+    """
+    driver = scenario_driver()
+    start(driver, SATURATION)
+    lanes = Lanes()
+    lanes.ret.extend(symbol_blocks(saturation_symbols(rng)))
+    read_flags(driver, lanes, SATURATION)
     return driver
 
 
@@ -1841,31 +1906,61 @@ PB1024_BAD_SCENARIOS = {
     "pb1024_mbist_alias_moved": pb1024_mbist_alias_moved,
 }
 
+# Release 1.8: every LLR within [-31, 31]
+# The scenarios of the release's testbench whose LLRs reach -32 are written again with the symmetric clamp,
+# with their own stimulus and seed, and the saturation scenario with it too.
+ECO_LLR_SOURCES = ("workload", "ret_protocol", "reset_core", "reset_ring", "reset_both", "update_traffic",
+                   "deep_fade", "mutant_cases", "mbist_clean", "mbist_faults", "mbist_reset", "mbist_traffic")
+ECO_LLR_SCENARIOS = {"eco_llr_" + name: SCENARIOS[name] for name in ECO_LLR_SOURCES}
+ECO_LLR_SCENARIOS["eco_llr_saturation"] = llr_saturation
+SEED_OF.update({"eco_llr_" + name: name for name in ECO_LLR_SOURCES})
+
+# the saturation scenario at the full clamp, whose -32 LLRs release 1.8's testbench must refuse
+ECO_LLR_BAD_SCENARIOS = {"eco_llr_saturation_full": llr_saturation}
+SEED_OF["eco_llr_saturation_full"] = "eco_llr_saturation"
+
+# LLR clamp of each scenario that is not written at the full clamp
+CLAMP_OF = {name: SYMMETRIC_CLAMP for name in ECO_LLR_SCENARIOS}
+
 # the seed of each list's first entry
-SEED_BASES = ((SCENARIOS, 1000), (BAD_SCENARIOS, 2000), (PB1024_SCENARIOS, 3000), (PB1024_BAD_SCENARIOS, 4000))
+SEED_BASES = ((SCENARIOS, 1000), (BAD_SCENARIOS, 2000), (PB1024_SCENARIOS, 3000), (PB1024_BAD_SCENARIOS, 4000),
+              (ECO_LLR_SCENARIOS, 5000), (ECO_LLR_BAD_SCENARIOS, 6000))
 
 
-def generate(name):
-    """Run one scenario or bad input with its fixed seed."""
+def generate(name, clamp=None):
+    """Run one scenario or bad input with its fixed seed, at its own LLR clamp or the one given."""
+    global scenario_clamp
+    function = next((scenarios[name] for scenarios, base in SEED_BASES if name in scenarios), None)
+    if function is None:
+        raise KeyError(f"no scenario {name}")
     seed_name = SEED_OF.get(name, name)
-    for scenarios, base in SEED_BASES:
-        if seed_name in scenarios:
-            return scenarios[name](np.random.default_rng(base + list(scenarios).index(seed_name)))
-    raise KeyError(f"no scenario {name}")
+    seed = next(base + list(scenarios).index(seed_name) for scenarios, base in SEED_BASES if seed_name in scenarios)
+    clamp = CLAMP_OF.get(name, FULL_CLAMP) if clamp is None else clamp
+    numerics.llr_lowest(clamp)
+    scenario_clamp = clamp
+    try:
+        return function(np.random.default_rng(seed))
+    finally:
+        scenario_clamp = FULL_CLAMP
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
     parser.add_argument("--out", default=str(CASES), help="output folder")
+    parser.add_argument("--clamp", choices=tuple(LLR_LOWEST),
+                        help="LLR clamp of the model for every scenario written, in place of each one's own: "
+                             "full for [-32, 31], symmetric for [-31, 31] (only with --out to another folder)")
     arguments = parser.parse_args()
     names = arguments.names or [name for scenarios, base in SEED_BASES for name in scenarios]
     out = pathlib.Path(arguments.out)
+    if arguments.clamp is not None and out.resolve() == CASES.resolve():
+        parser.error(f"--clamp writes to another folder than {CASES}, whose files keep each scenario's own clamp")
     out.mkdir(parents=True, exist_ok=True)
     total = 0
     for name in names:
         print(f"writing {name} ...", flush=True)
-        driver = generate(name)
+        driver = generate(name, arguments.clamp)
         driver.write(out / f"{name}.vec", out / f"{name}.len")
         total += driver.cycle
         print(f"  {name}: {driver.cycle} cycles", flush=True)

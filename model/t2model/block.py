@@ -71,10 +71,13 @@ class Block:
     """One step() per clk cycle: takes vector line t's inputs and returns cycle t's outputs.
 
     depth is the number of pairs in the pair buffer and of words in each SRAM: 512 for t2_comb_demap, 1024
-    for t2_comb_demap_pb1024.
+    for t2_comb_demap_pb1024. clamp is the LLR range: nm.FULL_CLAMP, [-32, 31], for releases up to 1.5 and
+    the derivative, and nm.SYMMETRIC_CLAMP, [-31, 31], for release 1.8.
     """
 
-    def __init__(self, depth=DEPTH):
+    def __init__(self, depth=DEPTH, clamp=nm.FULL_CLAMP):
+        nm.llr_lowest(clamp)
+        self.clamp = clamp
         self.cycle = 0
         self.previous_ring_clk = 0
         self.ring = RingChain()
@@ -336,7 +339,7 @@ class Block:
         ns = configuration["ns"]
         data = None
         if m is not None and ns is not None:
-            llrs = nm.demap_symbol(symbol["y_i"], symbol["g_i"], symbol["y_q"], symbol["g_q"], m, ns)
+            llrs = nm.demap_symbol(symbol["y_i"], symbol["g_i"], symbol["y_q"], symbol["g_q"], m, ns, self.clamp)
             data = nm.pack_llrs(llrs)
         self.llrs[edge + LLR_DELAY] = {"llr_chan": symbol["chan"], "llr_first": symbol["first"],
                                        "llr_last": symbol["last"], "llr_mod": m, "llr_data": data}

@@ -37,6 +37,13 @@ ETA_BITS = 18
 COST_SHIFT = 3
 OFFSET_BITS = 20
 
+# LLR clamps: the whole 6-bit range [-32, 31] of releases up to 1.5, and [-31, 31], in which every LLR is a
+# sign and a 5-bit magnitude, of release 1.8
+FULL_CLAMP = "full"
+SYMMETRIC_CLAMP = "symmetric"
+LLR_LOWEST = {FULL_CLAMP: -32, SYMMETRIC_CLAMP: -31}
+LLR_HIGHEST = 31
+
 
 def round_shift(value, shift):
     """Arithmetic right shift with rounding half up."""
@@ -353,34 +360,44 @@ def llr_scale(a_qq, ns):
     return factor >> exponent, exponent
 
 
-def llr_value(cost0, cost1, scale):
-    """One LLR: t = sat12((E_1 - E_0) >>> (20 - e)), then (t f + 2^11) >>> 12 saturated to 6 bits."""
+def llr_lowest(clamp):
+    """The lowest LLR of a clamp, -32 for FULL_CLAMP and -31 for SYMMETRIC_CLAMP."""
+    if clamp not in LLR_LOWEST:
+        raise ValueError(f"no LLR clamp {clamp!r}: give {' or '.join(LLR_LOWEST)}")
+    return LLR_LOWEST[clamp]
+
+
+def llr_value(cost0, cost1, scale, clamp=FULL_CLAMP):
+    """One LLR: t = sat12((E_1 - E_0) >>> (20 - e)), then (t f + 2^11) >>> 12 saturated to 6 bits.
+
+    With the symmetric clamp a result of -32 is given as -31.
+    """
     f, exponent = scale
     difference = saturate((cost1 - cost0) >> (LLR_SHIFT - exponent), DIFFERENCE_BITS)
-    return saturate(round_shift(difference * f, LLR_ROUND), 6)
+    return max(llr_lowest(clamp), saturate(round_shift(difference * f, LLR_ROUND), 6))
 
 
-def llr_magnitude(cost0, cost1, scale):
+def llr_magnitude(cost0, cost1, scale, clamp=FULL_CLAMP):
     """One LLR of the other axis, formed on |E_1 - E_0| and given the sign of E_1 - E_0.
 
     The centre holds one of the two minima and is never above the other, so the difference's sign is the
     centre's bit. m = min(2047, |E_1 - E_0| >>> (20 - e)), then (m f + 2^11) >>> 12 limited to 31 for a
-    positive LLR and 32 for a negative one.
+    positive LLR and to 32 for a negative one, or to 31 with the symmetric clamp.
     """
     f, exponent = scale
     magnitude = min((1 << (DIFFERENCE_BITS - 1)) - 1, abs(cost1 - cost0) >> (LLR_SHIFT - exponent))
     rounded = round_shift(magnitude * f, LLR_ROUND)
-    return min(31, rounded) if cost1 >= cost0 else -min(32, rounded)
+    return min(LLR_HIGHEST, rounded) if cost1 >= cost0 else -min(-llr_lowest(clamp), rounded)
 
 
-def llrs_from_minima(minima, scale, on_i, m):
+def llrs_from_minima(minima, scale, on_i, m, clamp=FULL_CLAMP):
     """The eight LLRs; bit 2k is bit k of I, bit 2k+1 bit k of Q; bits above the constellation's are 0."""
     llrs = [0] * LLR_BITS
     for k in range(BITS_PER_AXIS[m]):
         cost0, cost1 = minima["p", k]
-        llrs[2 * k + (0 if on_i else 1)] = llr_value(cost0, cost1, scale)
+        llrs[2 * k + (0 if on_i else 1)] = llr_value(cost0, cost1, scale, clamp)
         cost0, cost1 = minima["q", k]
-        llrs[2 * k + (1 if on_i else 0)] = llr_magnitude(cost0, cost1, scale)
+        llrs[2 * k + (1 if on_i else 0)] = llr_magnitude(cost0, cost1, scale, clamp)
     return llrs
 
 
@@ -392,7 +409,7 @@ def pack_llrs(llrs):
     return word
 
 
-def demap_stages(y_i, g_i, y_q, g_q, m, ns):
+def demap_stages(y_i, g_i, y_q, g_q, m, ns, clamp=FULL_CLAMP):
     """Every intermediate of one rotated symbol, keyed by step name."""
     stages = {}
     filtered = matched_filter(y_i, y_q, m)
@@ -416,10 +433,10 @@ def demap_stages(y_i, g_i, y_q, g_q, m, ns):
     a_qq = matrix[1] if terms["columns_on_i"] else matrix[0]
     scale = llr_scale(a_qq, ns)
     stages["scale"] = scale
-    stages["llr"] = llrs_from_minima(minima, scale, terms["columns_on_i"], m)
+    stages["llr"] = llrs_from_minima(minima, scale, terms["columns_on_i"], m, clamp)
     return stages
 
 
-def demap_symbol(y_i, g_i, y_q, g_q, m, ns):
+def demap_symbol(y_i, g_i, y_q, g_q, m, ns, clamp=FULL_CLAMP):
     """The eight LLRs of one rotated symbol; bits above the constellation's are 0."""
-    return demap_stages(y_i, g_i, y_q, g_q, m, ns)["llr"]
+    return demap_stages(y_i, g_i, y_q, g_q, m, ns, clamp)["llr"]

@@ -46,8 +46,9 @@ def float_metric(a, b, y_i, g_i, y_q, g_q, m):
     return a_aa * a * a + 2 * a_ab * a * b + a_bb * b * b - 2 * y_a * a - 2 * y_b * b
 
 
-def float_llrs(metrics, labels, ns, m):
-    """Max-log LLRs over the given points, rounded half up and saturated to 6 bits."""
+def float_llrs(metrics, labels, ns, m, clamp=nm.FULL_CLAMP):
+    """Max-log LLRs over the given points, rounded half up and limited to the clamp's range."""
+    lowest = nm.llr_lowest(clamp)
     llrs = []
     for bit in range(nm.LLR_BITS):
         if bit >= 2 * nm.BITS_PER_AXIS[m]:
@@ -57,16 +58,16 @@ def float_llrs(metrics, labels, ns, m):
         if ones.all() or not ones.any():
             raise ValueError("a bit has candidates of one value only")
         difference = metrics[ones == 1].min() - metrics[ones == 0].min()
-        llrs.append(max(-32, min(31, math.floor(difference * ns / (1 << 17) + 0.5))))
+        llrs.append(max(lowest, min(nm.LLR_HIGHEST, math.floor(difference * ns / (1 << 17) + 0.5))))
     return llrs
 
 
-def exhaustive(y_i, g_i, y_q, g_q, m, ns):
+def exhaustive(y_i, g_i, y_q, g_q, m, ns, clamp=nm.FULL_CLAMP):
     """Max-log LLRs and the nearest point over all L x L points: returns (llrs, (a, b), metrics)."""
     a, b, labels = grid_points(m)
     metrics = float_metric(a, b, y_i, g_i, y_q, g_q, m)
     best = int(np.argmin(metrics))
-    return float_llrs(metrics, labels, ns, m), (int(a[best]), int(b[best])), metrics
+    return float_llrs(metrics, labels, ns, m, clamp), (int(a[best]), int(b[best])), metrics
 
 
 def received(rng, m, g_i, g_q, variance):

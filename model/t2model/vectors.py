@@ -3,6 +3,7 @@ import pathlib
 
 from t2model.block import SRAM_WORDS, Block
 from t2model.mbist import ALL_FAULT_KINDS, Fault
+from t2model.numerics import FULL_CLAMP
 from t2model.pairbuffer import DEPTH
 
 INPUT_FIELDS = (
@@ -150,16 +151,16 @@ class Driver:
     The ring master runs from a queue of (ring_si, ring_upd) values, one per ring_clk period,
     changed on the line where ring_clk falls; with the queue empty ring_upd stays high. A ring_clk
     period lasts ring_period lines, and ring_clk rises on line ring_high of each. depth is the pair
-    buffer's depth, 512 or 1024.
+    buffer's depth, 512 or 1024, and clamp the block's LLR clamp.
     """
 
-    def __init__(self, ring_period=RING_PERIOD, depth=DEPTH):
+    def __init__(self, ring_period=RING_PERIOD, depth=DEPTH, clamp=FULL_CLAMP):
         if ring_period < 2:
             raise ValueError(f"a ring_clk period of {ring_period} lines has no low and high line")
         self.ring_period = ring_period
         self.ring_high = ring_high(ring_period)
         self.depth = depth
-        self.block = Block(depth)
+        self.block = Block(depth, clamp)
         self.lines = []
         self.log = []
         self.inputs = idle_inputs()

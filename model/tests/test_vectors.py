@@ -261,11 +261,11 @@ def test_deep_fade_fades_either_component_in_every_constellation(monkeypatch):
     faded = {}
     demap = numerics.demap_symbol
 
-    def counting(y_i, g_i, y_q, g_q, m, ns):
+    def counting(y_i, g_i, y_q, g_q, m, ns, clamp=numerics.FULL_CLAMP):
         if max(g_i, g_q) >= 1500 and min(g_i, g_q) <= 2:
             key = (m, "I" if g_i <= 2 else "Q")
             faded[key] = faded.get(key, 0) + 1
-        return demap(y_i, g_i, y_q, g_q, m, ns)
+        return demap(y_i, g_i, y_q, g_q, m, ns, clamp)
 
     monkeypatch.setattr(numerics, "demap_symbol", counting)
     gen_vectors.generate("deep_fade")
@@ -353,9 +353,9 @@ def deep_fade_option_counts(monkeypatch):
     symbols = []
     demap = numerics.demap_symbol
 
-    def collecting(y_i, g_i, y_q, g_q, m, ns):
+    def collecting(y_i, g_i, y_q, g_q, m, ns, clamp=numerics.FULL_CLAMP):
         symbols.append((y_i, g_i, y_q, g_q, m, ns))
-        return demap(y_i, g_i, y_q, g_q, m, ns)
+        return demap(y_i, g_i, y_q, g_q, m, ns, clamp)
 
     monkeypatch.setattr(numerics, "demap_symbol", collecting)
     gen_vectors.generate("deep_fade")
