@@ -210,6 +210,7 @@ include flow/backend.mk
 
 # Release 1.5: metal-only ECO on the routed layout of release 1.4
 include eco/eco.mk
+include eco/eco_llr.mk
 
 # Model check of the pair buffer's ordering rules (make model, not part of ci)
 include formal/model.mk
@@ -226,10 +227,14 @@ four-state:
 	$(MAKE) bench-four-state TEST=reset_both
 	$(MAKE) bench-four-state TEST=reset_core
 
-signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture
+signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture eco-llr-rtl eco-llr-tb eco-llr-synth eco-llr-gds eco-llr-views eco-llr-picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
 	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack
+	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_llr.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco-llr
+	$(MAKE) eco-llr-layout-checks eco-llr-equiv eco-llr-equiv-case eco-llr-power eco-llr-pin-slack eco-llr-pin-slack-case
+	$(MAKE) eco-llr-patch-check eco-llr-patch-check-case eco-llr-tb-patch-check eco-llr-tb-patch-check-case
+	$(MAKE) eco-llr-bench-bad eco-llr-vectors-check eco-llr-vectors-check-case
 	$(MAKE) grade-signoff grade-power-case grade-lef-check-case
 	$(MAKE) pb1024-signoff bench-pb1024-bad
 
@@ -242,11 +247,13 @@ drc-extra:
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-# The derivative's steps run beside the others, in a second job of their own, so that ci stays within its
-# time; each job's output is shown when it ends.
+# The derivative's steps and release 1.8's run beside the others, in jobs of their own, so that ci stays
+# within its time; each job's output is shown when it ends.
 CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case \
   eco-patch-check eco-patch-check-case grade-function grade-place grade-early grade-lef-check-case
 CI_PB1024_STEPS := pb1024-function bench-pb1024 bench-pb1024-bad pb1024-enables-case pb1024-place pb1024-early
+CI_ECO_LLR_STEPS := eco-llr-patch-check eco-llr-patch-check-case eco-llr-tb-patch-check eco-llr-tb-patch-check-case \
+  eco-llr-bench-short eco-llr-bench-bad eco-llr-vectors-check eco-llr-vectors-check-case
 
 model-tests:
 	python3 -m pytest model/tests -q
@@ -272,11 +279,14 @@ ci-main:
 ci-pb1024:
 	$(call ci_steps,$(CI_PB1024_STEPS))
 
+ci-eco-llr:
+	$(call ci_steps,$(CI_ECO_LLR_STEPS))
+
 ci:
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target ci-main ci-pb1024 || { echo "ci: failed"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-main ci-pb1024 ci-eco-llr || { echo "ci: failed"; exit 1; }
 	@echo "ci: every step passed"
 
-.PHONY: model-tests function ci ci-main ci-pb1024
+.PHONY: model-tests function ci ci-main ci-pb1024 ci-eco-llr
 
 # Cells and area of the center search by unit and by function
 # Each unit is synthesized on its own; the breakdown gives every gate to the registers whose input cone holds

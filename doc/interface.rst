@@ -701,8 +701,30 @@ first row of the table that matches a beat applies.
 
 A one-cell block sends one symbol with first and last both 1. A symbol leaves on ``llr_`` L_D after its
 completing beat, with its channel, first, last and bound constellation. Its LLR of bit b is in
-``llr_data[6b+5:6b]``, clamped to [-32, 31], and a positive value means that bit 0 is more likely. Bits b
->= 2M are 0. The label bit order is given in the specification, section Candidate set.
+``llr_data[6b+5:6b]``, clamped to the range of the configuration below, and a positive value means that bit
+0 is more likely. Bits b >= 2M are 0. The label bit order is given in the specification, section Candidate
+set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Configuration
+     - LLR range
+     - Note
+   * - Releases 1.4 and 1.5 (t2_comb_demap, t2_comb_demap-eco)
+     - [-32, 31]
+     - The saturation is the 6-bit two's complement range.
+   * - Release 1.8 (t2_comb_demap-eco-llr)
+     - [-31, 31]
+     - An LLR that release 1.5 gives as -32 is -31; every other value is release 1.5's. Each LLR is a sign
+       and a 5-bit magnitude.
+   * - 135 MHz speed grade (t2_comb_demap_135)
+     - [-32, 31]
+     - Release 1.5's function; not yet changed.
+   * - 1024-pair derivative (t2_comb_demap_pb1024)
+     - [-32, 31]
+     - Release 1.5's function at 1024 pairs; not yet changed.
 
 Register ring
 =============

@@ -2198,6 +2198,215 @@ workload (clock 11.42, registers 41.42, other logic 31.89, SRAMs 34.72 mW) again
 die and 0.7 mW more in the other logic. The sign-off command gives 104.85 mW (run r23).
 
 
+Release 1.8: symmetric LLR clamp by spare cells
+===============================================
+
+The chip's LDPC decoder takes each LLR as a sign and a 5-bit magnitude, so it needs every LLR within
+[-31, 31]. Release 1.5 clamps to [-32, 31] (interface specification, section Return stream), and -32 has no
+5-bit magnitude. Release 1.8 gives an LLR that release 1.5 gives as -32 (6'b100000) as -31 (6'b100001), and
+changes nothing else: every other LLR value and bit, the bits at and above 2M (still 0), the ``cmb_``
+outputs, the flags, the register ring, the memory test, scan, the resets, the latencies of 11, 14 and 15
+cycles and the throughput stay as in release 1.5. The fix is made in the metal layers alone, on release
+1.5's routed layout, with the spare cells of release 1.3 (section Spare cells). Its sign-off configuration
+is ``signoff/t2_comb_demap_eco_llr.toml`` (t2_comb_demap-eco-llr). The 135 MHz speed grade and the 1024-pair
+derivative keep [-32, 31] (interface specification, section Return stream): neither may feed a decoder that
+takes a sign and a 5-bit magnitude until the same stage has been applied to its layout and signed off, which
+is open.
+
+RTL change
+----------
+
+The frozen RTL is not edited. ``eco/dm_llr_symmetric.patch``, which make applies to a copy beside release
+1.5's wrapper patch (``make eco-llr-rtl``), passes both LLR assignments of ``dm_llr``'s output stage
+through a function ``symmetric`` that gives -32 as -31. The change sits at the inputs of the ``llr_data``
+output registers, where the ECO's gates sit, so that the patched RTL and the layout have the same registers
+and the same function at every register input: the sign-off command's two equivalence checks and the
+project's own proof compare them register by register. A clamp at the saturation inside ``dm_scale`` or
+``dm_magnitude`` would change the registers between. The bits above the constellation's are 0, which the
+function keeps.
+
+Netlist change of one field
+---------------------------
+
+Field b of ``llr_data`` is bits 6b + 5 to 6b, held by six output registers whose D pins release 1.5 drives
+with nets b0 to b5 (b0 the least significant bit). The value is -32 when b5 is 1 and b4 to b0 are 0, and
+the fix sets b0 then. The field's bit-0 register takes
+
+    b0' = b0 | (b5 & ~(b4 | b3 | b2 | b1))
+
+and bits 1 to 5 keep their nets. One spare cluster holds the six gates of one field:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Cell
+     - Inputs
+     - Output
+   * - NOR2
+     - A = b4, B = b3
+     - n43 = ~(b4 | b3)
+   * - AOI21
+     - A1 = b2, B1 = b1; A2 stays on the cluster's tie-high net
+     - n21 = ~(b2 | b1)
+   * - NAND2
+     - A = n43, B = n21
+     - any = b4 | b3 | b2 | b1
+   * - Inverter
+     - A = b5
+     - nb5 = ~b5
+   * - Inverter
+     - A = b0
+     - nb0 = ~b0
+   * - OAI21
+     - A1 = any, A2 = nb5, B1 = nb0
+     - b0' = ~((any | nb5) & nb0), to the bit-0 register's D pin
+
+With the one NOR2 of a cluster taken, the AOI21 with A2 held at 1 is the second two-input NOR: the tie-high
+cell gives the fix its constant, as section Spare cells provides, and this is the one used input that stays
+on a tie net. Every other input is taken off its tie net. A field of 0 gives any = 0 and b5 = 0, so b0'
+= b0 = 0. The path from b4 or b3 to the D pin passes three gates; b0 reaches it through two.
+
+Clusters
+--------
+
+The output registers of ``llr_data`` stand in one column at the core's east edge, x = 2,436 um, from
+y = 684 um to 1,160 um, beside their ports. Four clusters lie within 135 um of some field there (column 12
+of the grid, rows 3 to 6), so four of the eight fields must take clusters of column 11 or row 2, 230 to
+285 um away. The ECO stage finds the clusters by query and chooses the assignment whose longest distance is
+shortest, nearest pairs first within it; the distance is from the mean of the field's six register centres
+to the cluster's centre. Choosing nearest pairs first alone would give one field a cluster 392 um away.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 20 20 20
+
+   * - Field
+     - Cluster
+     - Distance
+     - Wire of b0 to b5
+     - Wire of b0'
+     - Wire of the six nets inside the cluster
+   * - 0
+     - 2_12
+     - 277.7 um
+     - 2,296 um (longest 429 um)
+     - 331 um
+     - 40 um
+   * - 1
+     - 4_11
+     - 280.9 um
+     - 1,800 um (312 um)
+     - 316 um
+     - 52 um
+   * - 2
+     - 3_12
+     - 233.2 um
+     - 1,940 um (342 um)
+     - 285 um
+     - 53 um
+   * - 3
+     - 4_12
+     - 133.3 um
+     - 1,069 um (202 um)
+     - 164 um
+     - 50 um
+   * - 4
+     - 5_12
+     - 85.3 um
+     - 665 um (145 um)
+     - 134 um
+     - 50 um
+   * - 5
+     - 5_11
+     - 276.8 um
+     - 1,879 um (334 um)
+     - 297 um
+     - 55 um
+   * - 6
+     - 6_12
+     - 112.4 um
+     - 865 um (171 um)
+     - 170 um
+     - 73 um
+   * - 7
+     - 6_11
+     - 278.2 um
+     - 1,835 um (329 um)
+     - 317 um
+     - 46 um
+
+The wire lengths are the routed lengths of the changed nets in the ECO stage of run r24, 15,114 um on 120
+nets in all; a net b0 to b5 is routed again whole, from its driver to its register and on to the cluster.
+The three tie nets of each used cluster, which lose loads, are routed again too (334 um).
+
+Timing budget
+-------------
+
+Release 1.5's sign-off timing (run r18) gives the least slack over the six D pins of each field, with the
+on-chip variation of the functional constraints (5 % on cell and net delays):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Corner, functional mode
+     - Setup slack, least over the 48 pins
+     - Hold slack, least over the 48 pins
+   * - Slow, 1.08 V, 125 C
+     - +6.056 ns (field 7)
+     - +0.620 ns (field 6)
+   * - Fast, 1.32 V, -40 C
+     - +7.290 ns (field 7)
+     - +0.220 ns (field 1)
+
+In the shift mode the same pins keep about 37 ns of setup slack. The fix adds delay to the data paths
+alone: at most three gates, about 330 um of wire on b0' and the extra load of one gate and up to 430 um of
+wire on each net b1 to b5. The budget allows 6.0 ns of added delay at the slow corner before the setup slack
+of the worst field reaches 0; the plan sets 2.0 ns as the most that any D pin may lose, and 4.0 ns as the
+least that it may keep, at every mode and corner. ``eco/llr_pin_slack.py`` (``make eco-llr-pin-slack``)
+judges this on the sign-off runs' timing of releases 1.5 and 1.8 and fails outside it; its bad case allows
+0.1 ns and must fail. Every path that ended at a D pin gains delay or keeps it, but the bit-0 register also
+gains new paths, from the registers behind b1 to b5, whose launch clocks differ; the same script therefore
+judges hold slack at every D pin as measured, and does not rest on the argument. The clocks, the registers
+and the clock tree do not change. The ``llr_data`` output budgets are measured from the registers' clock
+pins, which the fix does not touch. Coupling between the new wires is not analysed: the extraction of the
+sign-off command and of the flow gives no coupling capacitance, and the new nets run in bundles of six, 280
+to 430 um long, beside each other. The results are in run record r24.
+
+Spare cells afterwards
+----------------------
+
+The fix uses 48 of the 666 spare gates: six in each of the clusters 2_12, 3_12, 4_12, 5_12, 6_12 (column
+12) and 4_11, 5_11, 6_11 (column 11). Those eight clusters keep their XOR2, 2:1 mux, buffer, flop and tie
+cells. The other 66 clusters stay whole: 618 gates and all 74 flops are free. Every logic cell still has a
+cluster within 150 um, the rule of section Spare cells, counting the used clusters. Counting only the
+clusters whose gates are all free, the farthest logic cell, near the east edge, is 471 um from one: the rule
+no longer holds for a fix that needs a NAND2, NOR2, AOI21, OAI21 or inverter there. ``make
+eco-llr-check-spares`` reports this figure and does not judge it; it is an open item. A later fix near the
+``llr_data`` registers would take those gates from column 10, from rows 0 to 3 of column 11, or from the
+XOR2, mux and buffer that the used clusters keep.
+
+Procedure
+---------
+
+``eco/llr_clamp.tcl`` is the stage (``make eco-llr-layout``). It reads release 1.5's routed database,
+finds the 48 registers by tracing each ``llr_data`` port back through its output buffer to a register,
+takes their D nets, and finds the free spare cells as the cells whose every input is on a net that a tie
+cell drives and whose output drives nothing; every such gate must be held against changes, as a spare gate
+is. Cells that share a tie cell form a group, and groups whose centres lie within 40 um of each other form
+one cluster (a cluster's tie-low cell of the inverters, buffer and flop serves no other gate). No instance
+or net name is typed in. The stage fails on a port driven through anything but buffers, on a D net that a
+spare cell drives already, and on a net of its own names in the layout, so that it cannot be applied twice. Between ``global_route -start_incremental`` and
+``-end_incremental`` it connects each field's gates, moves the bit-0 register's D pin to b0', removes the
+wires of every changed net with ``odb::dbWire_destroy``, and routes them again with ``detailed_route``,
+as release 1.5's stage does. It reports each spare cell used, its cluster, the distance and every changed
+net's routed length, and fails if a cell is added, removed, moved or resized, or if an antenna or routing
+rule violation remains: a metal-only change can add no diode, so the router's choice of layers is the only
+repair, and the sign-off command's antenna, routing and DRC checks judge the result. Paths come from
+``ECO_LLR_START`` and ``ECO_LLR_OUT``, so that the same stage can be applied to the 135 MHz grade's or the
+derivative's layout.
+
 Test plan
 =========
 

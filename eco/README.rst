@@ -1,4 +1,13 @@
-===============================================
+=============================================
+Metal-only ECOs of releases 1.5 and 1.8
+=============================================
+
+This folder holds two metal-only engineering changes on the routed layout of release 1.4: release 1.5's,
+which connects the SRAM enables, and release 1.8's on top of it, which gives every LLR within [-31, 31] with
+spare cells. Each is a patch to a copy of the frozen RTL, a stage script on the routed database before it,
+make rules and a sign-off configuration of its own. Release 1.8's plan is in the specification, section
+"Release 1.8: symmetric LLR clamp by spare cells"; the last part of this page lists its files and targets.
+
 Release 1.5: metal-only ECO of the SRAM enables
 ===============================================
 
@@ -9,7 +18,7 @@ the patch, the ECO stage, the make targets, the checks that go with them and thi
 amends the specification for release 1.5.
 
 What changes
-============
+------------
 
 In every SRAM wrapper of release 1.4 the functional ``A_WEN`` and ``B_REN`` are tied to 1, and the port's
 ``A_MEN`` or ``B_MEN`` alone gates the access. The Liberty of the SRAM charges an internal energy on every
@@ -24,7 +33,7 @@ write enable alone as before, and a read on an edge with ``B_MEN`` and ``B_REN``
 enable alone as before. The memory test uses the macros' BIST pins, which the change does not touch.
 
 Amendment of the specification
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification, section Units, row ``sram_2p_512x32``, reads for release 1.5: "Wraps
 RM_IHPSG13_2P_512x32_c2_bm_bist. The write enable drives A_MEN and A_WEN and the read enable B_MEN and B_REN;
@@ -33,7 +42,7 @@ asserts that no address is written and read on one edge." Section Memory test, w
 wrapper ties the rest as before, holds with that row. Nothing else of the specification changes.
 
 How it is built
-===============
+---------------
 
 * ``sram_2p_512x32.patch`` is the change to the wrapper. ``make eco-rtl`` applies it to a copy of
   ``rtl/sram_2p_512x32.sv`` in ``build/eco/rtl`` and writes the file lists and the design description that
@@ -58,7 +67,7 @@ How it is built
 * ``make eco-picture`` draws the layout picture of the ECO layout.
 
 How it is judged
-================
+----------------
 
 * The sign-off command runs on ``signoff/t2_comb_demap_eco.toml``, which includes the same locked limits.
   Its ``[frozen]`` table starts at release 1.4's routed DEF and keeps the base layers, the placement, the
@@ -77,7 +86,7 @@ How it is judged
   failing.
 
 Configurations kept and retired
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Release 1.4's configuration, ``signoff/t2_comb_demap.toml``, is kept. The ECO starts from the layout
   that it signs off, so ``make signoff`` runs it on that layout first: a fault in release 1.4's rebuilt
@@ -89,7 +98,7 @@ Configurations kept and retired
   nothing more. The spare cells stay in the base layers for later fixes.
 
 Power: estimate and measurement
-===============================
+-------------------------------
 
 The saving of a port is its idle clock edges per second times the energy of an idle edge at WEN or REN 1.
 Each port sees 120 million edges a second; the workload's idle fraction of a port is one less the high
@@ -107,8 +116,55 @@ measured 25.971 mW less the saving, 25.724 mW, and the block's 109.221 mW in pla
 figures rest on the SRAM's Liberty; no silicon measurement exists.
 
 What it does not change for the integrator
-==========================================
+------------------------------------------
 
 No port, pin, outline, supply strap or timing arc changes: the LEF abstract differs from release 1.4's only
 in the obstruction shapes of the rerouted wires, and the timing models have the same arcs with values
 within the comparison's limits of the routed block. The SRAMs draw less power when idle.
+
+Release 1.8: symmetric LLR clamp with spare cells
+=================================================
+
+Release 1.8 is release 1.5's routed layout with a second metal-only change: an LLR that release 1.5 gives as
+-32 is given as -31, so that every LLR lies in [-31, 31]. Six spare gates of one cluster for each of the eight
+LLR fields make the change at the inputs of the ``llr_data`` output registers. The plan, with the netlist
+change, the clusters, the wire lengths and the timing budget, is the specification's section "Release 1.8:
+symmetric LLR clamp by spare cells"; the sign-off configuration is ``signoff/t2_comb_demap_eco_llr.toml``.
+Releases 1.4 and 1.5 stay as they were signed off, and make still rebuilds them byte for byte.
+
+Files
+-----
+
+* ``dm_llr_symmetric.patch``: the RTL change, a function ``symmetric`` on both LLR assignments of
+  ``dm_llr``'s output stage. ``make eco-llr-rtl`` applies it, with release 1.5's wrapper patch, to copies in
+  ``build/eco_llr/rtl`` and writes the file lists and the design description (from ``design_llr.json``).
+* ``t2_comb_demap_tb_llr.patch``: the testbench change, applied by ``make eco-llr-tb`` to a copy of the
+  testbench; the copy also fails on any LLR of -32 on ``llr_data``. ``eco_llr_bench.mk`` holds its rules.
+* ``llr_clamp.tcl``: the ECO stage (``make eco-llr-layout``) on release 1.5's routed database
+  ``build/eco/pnr/6_eco.odb``, which writes ``build/eco_llr/pnr/6_eco_llr.{odb,def,v}``.
+* ``llr_pin_slack.py``: the timing budget of the plan at the 48 D pins, judged on the sign-off runs of
+  releases 1.5 and 1.8 (``make eco-llr-pin-slack``).
+* ``llr_field_undo.py``: the bad case of the equivalence proof, one field's bit-0 register put back on
+  release 1.5's net.
+* ``eco_llr.mk``: the make rules; ``cases/llr_one_assignment.patch`` and
+  ``cases/llr_tb_range_check_not_called.patch``: bad cases of the patch checks.
+
+Targets
+-------
+
+* Build: ``eco-llr-rtl``, ``eco-llr-tb``, ``eco-llr-synth`` (the patched RTL synthesized with the release's
+  script, the sign-off command's ``files.synth``), ``eco-llr-layout``, ``eco-llr-gds``, ``eco-llr-views`` and
+  ``eco-llr-views-commit`` (to ``views/release-1.8``), ``eco-llr-picture``.
+* Function: ``eco-llr-bench`` (every test of release 1.8 on the patched RTL), ``eco-llr-bench-short`` (for
+  CI), ``eco-llr-bench-bad`` (release 1.8's vectors on release 1.5's RTL, and the range check, must fail),
+  ``eco-llr-vectors-check`` and its case, ``eco-llr-four-state``.
+* Patches: ``eco-llr-patch-check`` and ``eco-llr-tb-patch-check``, each with a ``-case`` target that must fail.
+* Layout: ``eco-llr-layout-checks`` (register fanout, port flops, floorplan and scan chains, utilisation,
+  TopMetal2 spacing, clocks, scan flush, the timing models against the routed block, spare cells used and
+  free with its bad case, four-state runs, SRAM enables, the LEF abstract against release 1.5's),
+  ``eco-llr-equiv`` and ``eco-llr-equiv-case``, ``eco-llr-pin-slack`` and its case, ``eco-llr-power``,
+  ``eco-llr-drc-extra``.
+
+``make signoff`` builds releases 1.4, 1.5 and 1.8 in turn and runs the sign-off command and these checks on
+each. The same stage can be applied to the 135 MHz grade's or the derivative's layout by its paths
+(``ECO_LLR_START``, ``ECO_LLR_OUT``); neither has been changed, and both keep [-32, 31].
