@@ -126,7 +126,13 @@ chain 7), timing models against the routed block (no figure more than 10 ps opti
 four-state runs, SRAM enables, equivalence of the final netlist (reference and layout jobs, EQUIVALENT),
 and each check's bad case refused.
 
-Not run on this layout: the kit's extra DRC rules.
+The kit's extra DRC rules were not run in this run. They ran afterwards on the same GDS, at four threads
+in the project's checkout during release 1.8's work (``make GRADE=pb1024 pb1024-drc-extra``, a sign-off run
+with ``-D drc_rules=extra --only drc``): **PASS**, 862 KLayout rules and 0 markers, the GDS equal to the
+database, in 2,730 s; the SRAM macros are black boxes and density was not checked::
+
+    PASS  drc          3 of 3 items passed, 2730 s
+    SIGNOFF PARTIAL t2_comb_demap_pb1024 (not signed off): 1 passed; not run: lock, design, ...
 
 Worst paths
 ===========
