@@ -232,7 +232,7 @@ signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture eco-l
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
 	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_llr.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco-llr
-	$(MAKE) eco-llr-layout-checks eco-llr-equiv eco-llr-equiv-case eco-llr-power eco-llr-pin-slack eco-llr-pin-slack-case
+	$(MAKE) eco-llr-layout-checks eco-llr-layout-case eco-llr-equiv eco-llr-equiv-case eco-llr-power eco-llr-pin-slack eco-llr-pin-slack-case
 	$(MAKE) eco-llr-patch-check eco-llr-patch-check-case eco-llr-tb-patch-check eco-llr-tb-patch-check-case
 	$(MAKE) eco-llr-bench-bad eco-llr-vectors-check eco-llr-vectors-check-case
 	$(MAKE) grade-signoff grade-power-case grade-lef-check-case

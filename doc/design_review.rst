@@ -1482,3 +1482,130 @@ the model check; each row names the run or text that covers it.
      - Done: the section gives 10 um gaps and the floor of 2,240 um that the script sets.
      - specification, section Floorplan
      - fixed in the text
+
+Tenth review
+============
+
+The tenth review covers the plan of release 1.8, the symmetric LLR clamp by spare cells. The reader,
+outside the design work, read the requirements; the specification's sections "Release 1.8: symmetric LLR
+clamp by spare cells" and Spare cells; the interface specification's sections LLRs and Return stream; the
+RTL patch and the frozen ``dm_llr``; the testbench patch; the draft ECO stage, its make rules, its log and
+layout; the sign-off configuration; the spare cell check and the equivalence bad case; the model's and the
+generator's changes. It ran, outside the repository: an exhaustive check of the six-gate netlist over the
+64 field values and a three-valued comparison with the RTL function; queries of the ECO layout (drivers
+and loads of every changed net, slews, ``report_check_types``, the worst paths through the new gates); the
+spare cell check; the -32 count of the saturation scenario; a scan of the output drivers; and the
+four-state simulation of the reset runs. It did not run the sign-off command, the equivalence proof, the
+bench or the model tests. The fixes were made in the plan, the RTL patch, the stage, the checks and the
+documents; each row names the run or text that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 10-1
+     - ``make eco-llr-four-state`` played release 1.5's reset vector sets, which expect -32, through the
+       release's testbench on the patched RTL, and failed with 20 errors on ``llr_data``.
+     - high
+     - Done: it plays the twins ``eco_llr_reset_both`` and ``eco_llr_reset_core`` through the patched
+       testbench.
+     - ``make eco-llr-four-state``, run r24
+     - fixed
+   * - 10-2
+     - The interface specification still gave [-32, 31] for every build, and the integration and release
+       notes gave no range.
+     - high
+     - Done: section Return stream gives the range of each configuration; both notes give release 1.8's.
+     - interface specification, section Return stream; integration notes
+     - fixed in the text
+   * - 10-3
+     - The 135 MHz grade and the derivative keep -32, with no statement of which decoder each may feed.
+     - medium
+     - The plan says that neither may feed a decoder that takes a sign and a 5-bit magnitude until the
+       stage has been applied to its layout and signed off; the stage takes its paths from the environment
+       for that. Applying it is not part of release 1.8.
+     - specification, section "Release 1.8: symmetric LLR clamp by spare cells"; README
+     - open
+   * - 10-4
+     - No make target ran release 1.8: ``make signoff`` and CI had none of its runs or checks.
+     - medium
+     - Done: ``make signoff`` builds release 1.8 and runs the sign-off command and its own checks on it; CI
+       runs its patch checks, a short bench, the bad cases and the vector checks in a job of its own.
+     - ``make signoff`` and ``make ci``, run r24
+     - fixed
+   * - 10-5
+     - The plan's timing budget (at most 2.0 ns lost, at least 4 ns kept) was printed and never judged, the
+       hold argument ignored the new paths from the registers behind b1 to b5, and the shift-mode figure was
+       stale.
+     - medium
+     - Done: ``eco/llr_pin_slack.py`` fails outside the budget and on negative hold at any D pin, at every
+       mode and corner, on the sign-off runs' timing; its bad case allows 0.1 ns and fails. The plan bases
+       hold on the measured slack.
+     - ``make eco-llr-pin-slack`` and ``eco-llr-pin-slack-case``, run r24
+     - fixed
+   * - 10-6
+     - The 150 um rule of the spare cells holds only by counting the eight used clusters; the nearest cluster
+       with every gate free is 471 um from the east region, and column 11 rows 4 to 6 are used too.
+     - medium
+     - The check reports the distance to a cluster with every gate free and does not judge it; the plan
+       states the loss and corrects the sentence on column 11. No spare cells can be added in a metal-only
+       release.
+     - ``make eco-llr-check-spares``; specification, section "Release 1.8", Spare cells afterwards
+     - open
+   * - 10-7
+     - The RTL function's ``if`` gave a known bit 0 where the gates give X, in 31 of 729 three-valued inputs.
+     - low
+     - Done: the function is the gates' expression, ``llr[0] | (llr[5] & ~(llr[4] | llr[3] | llr[2] |
+       llr[1]))``; the patch check requires it.
+     - ``make eco-llr-patch-check``; equivalence, run r24
+     - fixed
+   * - 10-8
+     - The stage's queries were right on this layout but unguarded: an inverter in the port trace, a free
+       cell that is no spare, a second run on its own result.
+     - low
+     - Done: the trace takes buffers only, a free gate must be held against changes as spare gates are, and
+       the stage fails on a D net that a spare cell drives and on a net of its own names; the plan describes
+       the grouping by tie cells and 40 um as the script does it.
+     - ``make eco-llr-layout-case`` (the stage on its own result fails)
+     - fixed
+   * - 10-9
+     - The stage printed the routing rule and antenna counts without failing on them; a metal-only change
+       has no diode.
+     - low
+     - Done: the stage fails on either count above 0; the plan names the router's layers as the only repair
+       and the sign-off command's antenna, routing and DRC checks as the judge. The failing branch has not
+       been seen to run, since no bad input for it was made.
+     - stage log of run r24 (0 and 0)
+     - fixed
+   * - 10-10
+     - ``check_spares.py`` took every gate's output as Y (the mux, XOR and buffer drive X), described the
+       flop wrongly, and its make rule did not create its folder.
+     - low
+     - Done: each cell's output pin comes from its role; the comment and the rule are corrected.
+     - ``make eco-llr-check-spares`` and its case
+     - fixed
+   * - 10-11
+     - The test plan, ``eco/README.rst`` and run record r24 lacked release 1.8; the model and two scripts are
+       edited in place.
+     - low
+     - Done: the test plan lists the release's runs, ``eco/README.rst`` its files and targets, and r24 its
+       runs. The model takes the clamp as a setting, as the release asks, and every committed vector file
+       regenerates byte for byte; ``check_spares.py`` keeps its behaviour without ``--netlist``.
+     - model tests (``test_vectors``), run r24
+     - fixed
+   * - 10-12
+     - The -32 count of the saturation scenario is per field and constellation, not per LLR unit; coupling
+       between the new bundles of six parallel wires of 280 to 430 um is not extracted.
+     - low
+     - The scenario gives -31 and 31 in every pair from both LLR units, and the gates sit after the units'
+       multiplexer, so the layout is covered whichever unit drives a field; the count itself is not per
+       unit. Coupling is not analysed, which the plan states; the nets keep 0.2 ns or more of hold slack and
+       4 ns or more of setup slack.
+     - specification, section "Release 1.8", Timing budget
+     - open

@@ -2584,6 +2584,38 @@ in turn, each beginning with both resets. ``make bench`` runs each file alone.
      - Both pair sub-streams and the return stream at full load from 600 cycles before a test, ring updates
        from then until 6,000 cycles into the test, the streams until their end in the test; ``rst_n`` in mid-traffic, a load, and 1,500 cycles of the continuing traffic.
 
+Release 1.8's configuration (section "Release 1.8: symmetric LLR clamp by spare cells") runs a copy of the
+testbench with ``eco/t2_comb_demap_tb_llr.patch``, which also fails on any LLR of -32 in any of the eight
+fields on any cycle with ``llr_valid`` high, on the patched RTL. The reference model takes the clamp as a
+setting (model/README.rst), and every vector set above stays as it was. Each release set whose LLRs reach
+-32 has a twin named ``eco_llr_``, the same stimulus with the expected LLRs of the symmetric clamp, and a
+saturation scenario gives -32 at the full clamp in every field of every constellation that has it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run or check
+     - What it covers
+   * - eco_llr_ twins of workload, ret_protocol, reset_core, reset_ring, reset_both, update_traffic,
+       deep_fade, mutant_cases and the four memory-test runs
+     - Release 1.5's tests with -31 where release 1.5 gives -32, and every other output bit as before;
+       pair_order, pair_errors and stored_faults reach no -32 and run as they are.
+   * - eco_llr_saturation
+     - 119 two-cell blocks, 238 symbols: at the full clamp (its twin ``eco_llr_saturation_full``) 344 LLRs of
+       -32, in all 20 pairs of field and constellation (QPSK fields 0 and 1 to 256-QAM fields 0 to 7), each
+       given as -31 here; -31 and 31 in every pair from both LLR units.
+   * - ``make eco-llr-vectors-check``
+     - Each twin equals its release set line for line but for every -32, which is -31, and the saturation
+       scenario has -32 in every pair (``scripts/llr_floor_counts.py``); its bad input, the workload, misses
+       four pairs and is refused.
+   * - ``make eco-llr-bench-bad``
+     - The twins of the saturation scenario and the workload fail on release 1.5's RTL with the release's
+       testbench, on ``llr_data``; the patched testbench fails on release 1.5's RTL with the saturation
+       scenario at the full clamp, by its range check alone.
+   * - ``make eco-llr-four-state``
+     - The four-state runs of the reset twins on the patched RTL.
+
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.
 

@@ -265,3 +265,15 @@ eco-llr-power:
 .PHONY: eco-llr-drc-extra
 eco-llr-drc-extra:
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_llr.toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco-llr.extra_drc
+
+# The stage must refuse a layout that holds its fix already: run on its own result, it fails on the D net
+# that a spare cell drives
+.PHONY: eco-llr-layout-case
+eco-llr-layout-case: $(ECO_LLR_PNR)/6_eco_llr.odb
+	@echo "== llr_clamp on its own result, expected to fail"
+	@mkdir -p $(ECO_LLR)/layout_case
+	@if ECO_LLR_START=$(ECO_LLR_PNR)/6_eco_llr.odb ECO_LLR_OUT=$(ECO_LLR)/layout_case $(PNR_RUN) eco/llr_clamp.tcl > $(ECO_LLR)/layout_case/llr_clamp.log 2>&1; then \
+	  echo "eco-llr-layout-case: the stage ran on a layout that holds its fix"; exit 1; fi
+	@grep -m1 -E 'llr_clamp: register .* is driven by the spare cell' $(ECO_LLR)/layout_case/llr_clamp.log \
+	  || { tail -5 $(ECO_LLR)/layout_case/llr_clamp.log; echo "eco-llr-layout-case: the stage failed for another reason"; exit 1; }
+	@echo "eco-llr-layout-case: refused as expected"

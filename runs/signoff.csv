@@ -47,6 +47,30 @@ t2_comb_demap-eco,setup_slack_ns,0.650019
 t2_comb_demap-eco,synth_cells,61941
 t2_comb_demap-eco,timed_endpoints,27314
 t2_comb_demap-eco,wire_length_um,3.41709e+06
+t2_comb_demap-eco-llr,bench_comb_latency_max,11
+t2_comb_demap-eco-llr,bench_comb_latency_min,11
+t2_comb_demap-eco-llr,bench_comb_mcell_s,119.785
+t2_comb_demap-eco-llr,bench_demap_last_latency,15
+t2_comb_demap-eco-llr,bench_demap_latency_max,14
+t2_comb_demap-eco-llr,bench_demap_latency_min,14
+t2_comb_demap-eco-llr,bench_demap_msym_s,119.892
+t2_comb_demap-eco-llr,bench_mbist_cycles_max,22532
+t2_comb_demap-eco-llr,bench_mbist_cycles_min,22532
+t2_comb_demap-eco-llr,cell_area_um2,1.00231e+06
+t2_comb_demap-eco-llr,comb_latency_spread,0
+t2_comb_demap-eco-llr,core_area_um2,2.99224e+06
+t2_comb_demap-eco-llr,demap_latency_spread,0
+t2_comb_demap-eco-llr,die_area_um2,3.05298e+06
+t2_comb_demap-eco-llr,excepted_endpoints,612
+t2_comb_demap-eco-llr,exceptions,14
+t2_comb_demap-eco-llr,hold_slack_ns,0.079681
+t2_comb_demap-eco-llr,max_delays_ns,8.333
+t2_comb_demap-eco-llr,period_ns,8.333
+t2_comb_demap-eco-llr,power_mw,98.6477
+t2_comb_demap-eco-llr,setup_slack_ns,0.650019
+t2_comb_demap-eco-llr,synth_cells,62052
+t2_comb_demap-eco-llr,timed_endpoints,27314
+t2_comb_demap-eco-llr,wire_length_um,3.42976e+06
 t2_comb_demap_135,bench_comb_latency_max,11
 t2_comb_demap_135,bench_comb_latency_min,11
 t2_comb_demap_135,bench_comb_mcell_s,119.785
