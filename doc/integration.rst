@@ -8,11 +8,36 @@ rest of the chip to keep. The port-level behaviour is in the interface descripti
 comes from the release run r18, whose record is "r18: release 1.5 sign-off, metal-only ECO of the SRAM
 enables" under ``runs/``, unless another run is named.
 
-Release 1.6 adds a 135 MHz speed grade beside the 120 MHz block, and release 1.7 a derivative whose pair
-buffer holds 1024 pairs; the two sections below say what differs for each. The grade's figures come from
-run r20, "r20: release 1.6 sign-off, the 135 MHz speed grade", and the derivative's from run r23, "r23:
-release 1.7 sign-off, the 1024-pair derivative". Everything else on this page is the 120 MHz block of
-release 1.5, which neither release changes.
+Release 1.6 adds a 135 MHz speed grade beside the 120 MHz block, release 1.7 a derivative whose pair
+buffer holds 1024 pairs, and release 1.8 a metal-only change of release 1.5 that keeps every LLR within
+[-31, 31]; the sections below say what differs for each. The grade's figures come from run r20, "r20:
+release 1.6 sign-off, the 135 MHz speed grade", the derivative's from run r23, "r23: release 1.7 sign-off,
+the 1024-pair derivative", and release 1.8's from run r24, "r24: release 1.8 sign-off, symmetric LLR clamp
+by spare cells". Everything else on this page is the 120 MHz block of release 1.5.
+
+Release 1.8: every LLR within [-31, 31]
+=======================================
+
+Release 1.8 is release 1.5's layout with one more metal-only change: an LLR that release 1.5 gives as -32
+is given as -31, so that your LDPC decoder can take every LLR as a sign and a 5-bit magnitude. For you:
+
+* LLR range: [-31, 31] on every field of ``llr_data``; every other value and bit, the bits at and above 2M
+  (0), the other outputs, the latencies of 11, 14 and 15 cycles and the throughput are release 1.5's. The
+  135 MHz grade and the 1024-pair derivative still give -32 (interface specification, section Return
+  stream): do not feed such a decoder from them.
+* Views: the LEF abstract and the two timing models are under ``views/release-1.8`` (cell and libraries
+  named as release 1.5's), and ``make eco-llr-views`` builds the netlist, parasitics and constraints. The
+  LEF abstract equals release 1.5's in its pins, pin shapes and outline and differs only in obstruction
+  shapes over the rerouted wires. The timing models have the same arcs; the largest change is the
+  clock-to-output time of ``llr_valid``, 15 ps longer at the slow corner and 6 ps at the fast one.
+* Base layers: every cell, its place and the fill are release 1.5's (and release 1.4's), so a chip with
+  those base layers takes release 1.8 by its metal layers alone. 48 spare gates near the east edge are now
+  in use.
+* Power: 109.31 mW estimated on the workload, 0.08 mW above release 1.5; the sign-off command gives 98.65
+  mW and understates the SRAMs as for release 1.5.
+* Model: the reference model gives release 1.8's LLRs with the symmetric clamp (``--clamp symmetric``;
+  model/README.rst says how to select it). Its default stays release 1.5's.
+* Scan chains, memory test and test patterns are release 1.5's.
 
 The 1024-pair derivative (release 1.7)
 ======================================

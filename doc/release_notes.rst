@@ -5,6 +5,113 @@ Release notes
 These notes keep what each release of t2_comb_demap changed, how it was signed off and what was open at
 that release, newest first. The README gives the current figures and how you build and sign off the block.
 
+Release 1.8
+===========
+
+Release 1.8 is the commit whose message begins "Release 1.8". It gives an LLR that release 1.5 gives as -32
+as -31, so that every LLR lies in [-31, 31] and the chip's LDPC decoder can take each as a sign and a 5-bit
+magnitude; nothing else changes. The change is a metal-only ECO on release 1.5's routed layout, the first
+that uses the spare cells of release 1.3: for each of the eight LLR fields one cluster's NOR2, AOI21, NAND2,
+two inverters and OAI21 form b0' = b0 | (b5 & ~(b4 | b3 | b2 | b1)) at the field's bit-0 register. The stage
+``eco/llr_clamp.tcl`` finds the registers behind the ``llr_data`` ports, their D nets and the free spare
+cells by query, chooses the clusters so that the longest distance is shortest (280.9 um; four of the eight
+fields have no cluster nearer than 233 um, since the registers stand at the east edge), connects the gates
+between incremental global routes and routes the 120 changed nets again. The RTL change
+(``eco/dm_llr_symmetric.patch``) sits at the same registers' inputs, and the testbench change
+(``eco/t2_comb_demap_tb_llr.patch``) fails on any LLR of -32; both are applied to copies, so make still
+rebuilds releases 1.4 and 1.5 byte for byte. The reference model takes the clamp as a setting, every earlier
+vector file is unchanged, and twins of the twelve release vector sets that reach -32 and a saturation
+scenario with -32 in every field of every constellation test the change. The plan is in the specification,
+section "Release 1.8: symmetric LLR clamp by spare cells", and its review in the design review, section
+Tenth review.
+
+The sign-off run r24 gives **SIGNOFF PASS** on the configuration t2_comb_demap-eco-llr (31 checks passed;
+levels, faults and record not applicable): the frozen check keeps release 1.5's base layers, placement,
+ports, pins, outline and clock tree with no cell added, removed, resized or moved (122 nets rerouted);
+setup +0.650 ns and hold +0.080 ns as in release 1.5; latencies 11, 14 and 15 cycles; 98.65 mW by the
+sign-off command and 109.31 mW by the project's estimate, 0.08 mW above release 1.5. The 48 register
+inputs of ``llr_data`` lose at most 1.263 ns of setup slack and keep at least +4.861 ns, and their hold
+slack grows. Every own check of release 1.5's ECO layout passes, with the spare cell check now telling used
+cells from free ones, the equivalence proof refusing a layout with one field on the old clamp, the LEF
+abstract equal to release 1.5's, and the timing models within 15 ps of release 1.5's. The views are under
+``views/release-1.8``.
+
+What is closed and what is open in release 1.8
+----------------------------------------------
+
+Closed: the symmetric clamp on release 1.5's layout with its patches, stage, configuration, views, bench,
+vectors, checks and bad cases; the derivative's extra DRC rules (run record r23); the mutant figure and the
+worst paths of run record r23; a README of one line for each open item.
+
+Open:
+
+* The 135 MHz grade and the 1024-pair derivative keep [-32, 31]: neither may feed a decoder that takes a
+  sign and a 5-bit magnitude until ``eco/llr_clamp.tcl`` has been applied to its layout and signed off. The
+  stage takes its start and output from ``ECO_LLR_START`` and ``ECO_LLR_OUT`` for that; the grade's and the
+  derivative's own patches, configurations and benches do not exist yet (design review, case 10-3).
+* Spare cells after release 1.8: every logic cell still has a cluster within 150 um, counting the eight
+  used clusters, but the nearest cluster with every gate free is 471 um from the east edge, where the
+  ``llr_data`` registers stand. ``make eco-llr-check-spares`` reports this and does not judge it; a
+  metal-only release cannot add spare cells (case 10-6).
+* Coupling between release 1.8's new wires, bundles of six nets of 280 to 430 um, is not analysed: the
+  extraction gives no coupling capacitance. The changed pins keep at least 4.86 ns of setup slack and
+  0.249 ns of hold slack (run r24; case 10-12).
+* Release 1.8's mutant draws left the function ``symmetric`` unmutated (the default draw and the review
+  draws with seeds 2 and 3); the bad cases, release 1.5's RTL failing on release 1.8's vectors, show that the
+  vectors depend on it. Survivors of the review draws lie in frozen RTL outside the change (specification,
+  section Test plan).
+* The derivative's SRAM cycle at 8.333 ns rests on the Liberty's access time of 7.41 to 7.71 ns at the slow
+  corner, since the kit's datasheet gives no minimum cycle. Its extra DRC rules passed after release 1.7
+  (862 rules, 0 markers; run record r23).
+* The derivative's scan chains and memory test differ from release 1.5's (45,060 cycles), so its test
+  patterns are its own.
+* tool: the sign-off command's power analysis takes each SRAM's MEN and WEN (or REN) as independent
+  signals, though the ECO and the derivative's wrapper put them on one net. It gives 98.57 mW for release
+  1.5, 109.71 mW for the grade and 104.85 mW for the derivative, where the estimates of ``make eco-power``,
+  ``make GRADE=135 grade-power`` and ``make GRADE=pb1024 pb1024-power`` are 109.22, 121.73 and 119.45 mW
+  (signoff/pending, rows eco_sram_power, grade_135_sram_power and pb1024_sram_power). The power check passes
+  on all three. Release 1.8 has release 1.5's SRAM nets: 98.65 mW by the command, 109.31 mW estimated
+  (``make eco-llr-power``, row eco_llr_sram_power). Run again with the command's version 1.6d on release 1.5's layout, it still gives 98.57 mW.
+* Standard cells: 61,349 synthesized and 69,787 placed (the grade 62,754 and 71,354, the derivative 62,354
+  and 70,962) against about 32,000.
+  The center search holds the largest share. Its sixteen column evaluators must all be evaluated, and its
+  word widths hold the center's accuracy (run r09).
+* Center precision: the center is the exhaustive nearest point in 99.989 % (QPSK), 99.80 % (16-QAM),
+  98.84 % (64-QAM) and 97.58 % (256-QAM) of the model's symbols, against the 99.9 % aimed at. The model
+  tests for 16-QAM to 256-QAM are expected failures.
+* Candidate window: each bit's minima range over at most 16 points, but one symbol touches up to 32
+  (specification, section Candidate set; design review, case 6-2). The requirements' authors have to
+  confirm whether the window counts per bit or per symbol.
+* LLRs at partial fades: a bit on the other axis does not offer the columns beside the center's (review
+  case 6-1). With exponentially distributed gains the share above 2 steps stays within 0.71 % (run r11).
+* Memory test: no retention test, no failing address or bit reported, half of the couplings between bits
+  of one word an even distance apart missed, and the functional pins tested only by traffic
+  (specification, section Memory test). A test run on silicon is the integrator's.
+* Area not searched: logic computed twice and words wider than the specification's were not looked for in
+  release 1.4. The memory test controller could share 12 flops by tier, about 760 um2 (run r17).
+* Clock tree: release 1.4's tree, which release 1.5 keeps, has 130 more cells, 0.12 ns more insertion and
+  0.34 mW more power than release 1.3's, in delay chains that the tree builder adds to the 764 ungated
+  registers. Why it does so is not known, and no fix was tried (run r18). The trees of the grade and of the
+  derivative show no such growth (1,260 and 1,311 cells).
+* The grade's SRAM cycle at 7.407 ns rests on the Liberty's access time, setup and pulse width, since the
+  kit's datasheet gives no minimum cycle (review case 8-17).
+* The grade's SRAM clocks were chosen from the placement estimate before timing repair. E0 got the least
+  lead and is the worst path (+0.270 ns) while its inputs end at +0.77 ns (run r20). A choice on the
+  repaired layout was not tried.
+* The grade's scan chains differ from release 1.5's in order and length, so the chip has to generate its
+  patterns again.
+* Review case 3-5: ``cmb_gain`` saturates at estimates above 1,024 in magnitude. The interface
+  specification states the estimator's range instead.
+* Fill and density: the GDS holds no fill and the kit's density rules were not checked, so the chip's fill
+  step has to fill over the block. The IR drop assumes ideal supplies at the block's TopMetal2 pins.
+* The Murphi model check of the pair-stream rules runs at a scaled size (specification, section Model
+  check of the ordering rules), for the derivative at a lead of 4 and of 3. At 1024 pairs the window leaves
+  no margin (2 W + L - 1 = 4,095). The models do not see a start range that stays live into the next lap:
+  after a contract break in which a sub-stream's first beat lies exactly W behind the other's frontier,
+  the W pairs of its start range are later dropped with SKIPPED, at both depths (reference model).
+* The surviving mutants and their arguments are in the specification, section Test plan, subsection
+  Surviving mutants.
+
 Release 1.7
 ===========
 

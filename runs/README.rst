@@ -243,3 +243,14 @@ report lines, the diagnosis and what followed.
      - 27 gcell edges over the derated capacity by 30 tracks, all with free tracks
      - 0
      - 1,012,883
+   * - `r24 <r24_release.rst>`_
+     - release 1.8, metal-only ECO with spare cells on release 1.5's layout (symmetric LLR clamp); views at
+       95e38f1, record at 4a50fc8
+     - ECO stage, GDS, views; whole sign-off run with the record and with the release bars, own checks and
+       equivalence proof
+     - +0.650
+     - 0
+     - +0.080
+     - release 1.5's, 120 nets routed again with 0 violations
+     - 0
+     - 1,002,305 (48 spare gates now used)
