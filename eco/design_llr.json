@@ -37,7 +37,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 6,
-    "plusargs": ["+test=eco_llr_workload", "+test=pair_order", "+test=pair_errors", "+test=eco_llr_ret_protocol", "+test=eco_llr_reset_core", "+test=eco_llr_reset_ring", "+test=eco_llr_reset_both", "+test=eco_llr_update_traffic", "+test=eco_llr_deep_fade", "+test=stored_faults", "+test=eco_llr_mutant_cases,eco_llr_saturation", "+test=eco_llr_mbist_clean,eco_llr_mbist_faults,eco_llr_mbist_reset,eco_llr_mbist_traffic"]
+    "plusargs": ["+test=eco_llr_workload", "+test=pair_order", "+test=pair_errors", "+test=eco_llr_ret_protocol", "+test=eco_llr_reset_core", "+test=eco_llr_reset_ring", "+test=eco_llr_reset_both", "+test=eco_llr_update_traffic", "+test=eco_llr_deep_fade", "+test=stored_faults", "+test=eco_llr_mutant_cases,eco_llr_saturation,eco_llr_mbist_late_alias", "+test=eco_llr_mbist_clean,eco_llr_mbist_faults,eco_llr_mbist_reset,eco_llr_mbist_traffic"]
   },
   "spec": "doc/spec.rst",
   "model": "model/t2model",

@@ -3,8 +3,9 @@
 # The testbench of release 1.8 is a copy of tb/t2_comb_demap_tb.sv with eco/t2_comb_demap_tb_llr.patch, which
 # also fails on any LLR of -32 on llr_data. It plays the vector sets of the release's testbench, with each set
 # whose LLRs reach -32 replaced by its eco_llr_ set (the same stimulus, written by the model with the symmetric
-# clamp), and the saturation scenario eco_llr_saturation. The release 1.5 RTL of the bad cases is the frozen
-# RTL with release 1.5's wrapper patch alone, from the copy in $(ECO_LLR_RTL).
+# clamp), the saturation scenario eco_llr_saturation and the memory test eco_llr_mbist_late_alias. The release
+# 1.5 RTL of the bad cases is the frozen RTL with release 1.5's wrapper patch alone, from the copy in
+# $(ECO_LLR_RTL).
 
 ECO_LLR_TB := $(ECO_LLR)/tb/t2_comb_demap_tb.sv
 ECO_LLR_TB_PATCH := eco/t2_comb_demap_tb_llr.patch
@@ -20,7 +21,8 @@ ECO_LLR_BENCH_SOURCES := tb/sram_fault_pkg.sv tb/sram_macro_model.sv tb/files.f 
 # the release's vector sets whose LLRs reach -32, each replaced by its eco_llr_ set
 ECO_LLR_SOURCES := workload ret_protocol reset_core reset_ring reset_both update_traffic deep_fade mutant_cases \
   mbist_clean mbist_faults mbist_reset mbist_traffic
-ECO_LLR_BENCH_TESTS ?= pair_order pair_errors stored_faults $(addprefix eco_llr_,$(ECO_LLR_SOURCES)) eco_llr_saturation
+ECO_LLR_BENCH_TESTS ?= pair_order pair_errors stored_faults $(addprefix eco_llr_,$(ECO_LLR_SOURCES)) eco_llr_saturation \
+  eco_llr_mbist_late_alias
 ECO_LLR_BENCH_SHORT_TESTS ?= eco_llr_saturation eco_llr_workload eco_llr_deep_fade eco_llr_reset_both eco_llr_mutant_cases
 ECO_LLR_BENCH_SHORT_SECONDS := 300
 

@@ -1721,6 +1721,37 @@ def mbist_traffic(rng, depth=512):
     return driver
 
 
+# word aliases put on during element 5 of the second background, where the test reads and never writes
+# Each aliased word is even, so its partner is the next word, which element 5 reads after it. From element 6
+# on, every write of the word under one mask is followed by the partner's own write under that mask before
+# the partner is read, so the test never sees the alias. A write in element 5 would copy the word's
+# checkerboard D(0) into the partner just before its read, and raise the macro's flag.
+LATE_ALIASES = (("sram_p0", 256), ("sram_e2", 98))
+
+
+def mbist_late_alias(rng):
+    """A memory test with aliases put on in element 5 of background 1, which no flag may report."""
+    driver = scenario_driver()
+    start(driver, BASE)
+    element_5 = (len(mbist.ELEMENTS) + 5) * mbist.ELEMENT_CYCLES
+    start_memory_test(driver)
+    while driver.block.memory_test.test_edge < element_5 + mbist.PERFORM_DELAY:
+        driver.tick()
+    for macro, address in LATE_ALIASES:
+        driver.array_fault(macro, mbist.Fault(mbist.ALIAS, address, 0))
+        driver.tick()
+    while driver.block.memory_test.done != 1:
+        driver.tick()
+    driver.ticks(12)
+    assert driver.block.memory_test.fail == [0] * len(mbist.MACROS)
+    for macro, address in LATE_ALIASES:
+        driver.array_fault(macro, None)
+        driver.tick()
+    driver.ticks(6)
+    traffic_after_reset(driver, rng, 2000, pairs=200, block=60)
+    return driver
+
+
 def mbist_fault_moved(rng):
     """A stuck bit that the fault list puts on the next word of the one that the model tests.
 
@@ -1913,6 +1944,7 @@ ECO_LLR_SOURCES = ("workload", "ret_protocol", "reset_core", "reset_ring", "rese
                    "deep_fade", "mutant_cases", "mbist_clean", "mbist_faults", "mbist_reset", "mbist_traffic")
 ECO_LLR_SCENARIOS = {"eco_llr_" + name: SCENARIOS[name] for name in ECO_LLR_SOURCES}
 ECO_LLR_SCENARIOS["eco_llr_saturation"] = llr_saturation
+ECO_LLR_SCENARIOS["eco_llr_mbist_late_alias"] = mbist_late_alias
 SEED_OF.update({"eco_llr_" + name: name for name in ECO_LLR_SOURCES})
 
 # the saturation scenario at the full clamp, whose -32 LLRs release 1.8's testbench must refuse

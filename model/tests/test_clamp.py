@@ -135,7 +135,7 @@ def test_run_command_refuses_an_unknown_clamp(capsys):
 
 def test_eco_llr_scenarios_and_their_clamps():
     assert tuple(gen_vectors.ECO_LLR_SOURCES) == ECO_LLR_SOURCES
-    eco_names = [f"eco_llr_{name}" for name in ECO_LLR_SOURCES] + ["eco_llr_saturation"]
+    eco_names = [f"eco_llr_{name}" for name in ECO_LLR_SOURCES] + ["eco_llr_saturation", "eco_llr_mbist_late_alias"]
     assert list(gen_vectors.ECO_LLR_SCENARIOS) == eco_names
     assert list(gen_vectors.ECO_LLR_BAD_SCENARIOS) == ["eco_llr_saturation_full"]
     for name in gen_vectors.ECO_LLR_SCENARIOS:

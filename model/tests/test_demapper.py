@@ -316,3 +316,33 @@ def test_centre_is_nearest_point(grid, m, record_property):
     record_property("centre_equal_share", share)
     print(f"m={m}: centre equal in {100 * share:.3f} % of {figures['symbols']} symbols")
     assert share >= CENTRE_EQUAL_SHARE
+
+
+def centre_moves(m, k, opposite_level=nm.opposite_level):
+    """Least and largest centre move 4 h (h 2^9 - r) of bit k of the other axis, over every q* of 20 bits.
+
+    The centre's level q and residual r are formed from q* as search_columns forms them.
+    """
+    top = nm.LEVELS[m] - 1
+    q_star = np.arange(-(1 << 19), 1 << 19, dtype=np.int64)
+    q = np.clip(2 * (q_star >> (nm.SEARCH_FRACTION + 1)) + 1, -top, top)
+    residual = np.clip((q_star - (q << nm.SEARCH_FRACTION)) >> 3, -(1 << (nm.RESIDUAL_BITS - 1)),
+                       (1 << (nm.RESIDUAL_BITS - 1)) - 1)
+    step = np.zeros_like(q)
+    for level in range(-top, top + 1, 2):
+        step[q == level] = (opposite_level(level, k, m) - level) // 2
+    move = 4 * step * ((step << (nm.SEARCH_FRACTION - nm.COST_SHIFT)) - residual)
+    return int(move.min()), int(move.max())
+
+
+def test_last_bit_move_of_256_qam_stays_below_2_to_15():
+    # The other axis's bit 3 exists in 256-QAM alone, and its nearest level of the other value is one step
+    # away, inward at the outer levels, so its cost difference never reaches bit 15. The LLR unit's shifter
+    # of that bit therefore never sees bits 15 to 23 of its input set.
+    assert centre_moves(3, 3) == (0, 4 * (512 + 4096))
+    top = nm.LEVELS[3] - 1
+
+    def outward_at_top(a, k, m):
+        return a + 2 if a == top else nm.opposite_level(a, k, m)
+
+    assert centre_moves(3, 3, outward_at_top)[0] < 0

@@ -5,6 +5,8 @@ from t2model import mbist
 from t2model.mbist import ELEMENTS, LENGTH, MACROS, Fault, run_test
 from t2model.vectors import Driver
 
+import gen_vectors
+
 FAULTS = (
     Fault(mbist.STUCK, 0, 0, 1), Fault(mbist.STUCK, 511, 31, 0), Fault(mbist.STUCK, 258, 16, 1),
     Fault(mbist.COUPLE_ADDRESS, 0, 5, 1), Fault(mbist.COUPLE_ADDRESS, 510, 30, 0),
@@ -89,6 +91,35 @@ def test_bit_coupling_to_1_needs_the_checkerboard():
     # with the solid background the victim is written to 1 on the same write
     fault = [("sram_p0", Fault(mbist.COUPLE_BIT, 100, 3, 1))]
     assert run_test(fault)[1] == {0: 11 * 1024 + 2 * 1024 + 200 + 5}
+
+
+def late_alias_rises(elements):
+    """Flag rises of a test whose word aliases are put on at the start of element 5 of background 1."""
+    test = mbist.MemoryTest(elements=elements)
+    test.edge(0, True)
+    test.edge(1, True)
+    edge = 0
+    rises = {}
+    while not test.done:
+        if test.test_edge == (len(elements) + 5) * mbist.ELEMENT_CYCLES + mbist.PERFORM_DELAY:
+            for macro, address in gen_vectors.LATE_ALIASES:
+                test.set_fault(macro, Fault(mbist.ALIAS, address, 0))
+        test.edge(0, True)
+        edge += 1
+        for number, flag in enumerate(test.fail):
+            if flag and number not in rises:
+                rises[number] = edge
+    return rises
+
+
+def test_late_aliases_are_seen_only_by_a_write_in_element_5():
+    # eco_llr_mbist_late_alias: element 5 reads alone, so no flag rises; a D(0) write in its second slot
+    # copies each aliased word's checkerboard into the next word before element 5 reads it
+    assert late_alias_rises(ELEMENTS) == {}
+    writing_5 = ELEMENTS[:5] + (("up", ("read", 0), ("write", 0, mbist.ALL_BITS)),) + ELEMENTS[6:]
+    element_5 = (11 + 5) * 1024
+    assert late_alias_rises(writing_5) == {MACROS.index(macro): element_5 + 2 * (address + 1) + 5
+                                          for macro, address in gen_vectors.LATE_ALIASES}
 
 
 def test_a_fault_at_the_last_word_or_bit_has_no_victim():
