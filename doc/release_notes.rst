@@ -58,8 +58,10 @@ Open:
   0.249 ns of hold slack (run r24; case 10-12).
 * Release 1.8's mutant draws left the function ``symmetric`` unmutated (the default draw and the review
   draws with seeds 2 and 3); the bad cases, release 1.5's RTL failing on release 1.8's vectors, show that the
-  vectors depend on it. Survivors of the review draws lie in frozen RTL outside the change (specification,
-  section Test plan).
+  vectors depend on it. Of the review draws' four survivors, in frozen RTL outside the change, the vector set
+  eco_llr_mbist_late_alias catches one; the three others change no output in functional operation, by
+  arguments whose exhaustive checks and proof ran outside the repository (specification, section Test plan;
+  tests/cases/README.rst).
 * The derivative's SRAM cycle at 8.333 ns rests on the Liberty's access time of 7.41 to 7.71 ns at the slow
   corner, since the kit's datasheet gives no minimum cycle. Its extra DRC rules passed after release 1.7
   (862 rules, 0 markers; run record r23).

@@ -2615,6 +2615,21 @@ saturation scenario gives -32 at the full clamp in every field of every constell
        scenario at the full clamp, by its range check alone.
    * - ``make eco-llr-four-state``
      - The four-state runs of the reset twins on the patched RTL.
+   * - eco_llr_mbist_late_alias
+     - A memory test with an alias on address bit 0 put on P0 word 256 and E2 word 98 at the start of element
+       5 of the checkerboard background; no flag rises, while a write in element 5 would raise the flag of P0
+       or E2. It catches a survivor of a review draw (below).
+
+The configured mutant draw catches 30 of 30 and 20 of 20 mutants on release 1.8's configuration (run r24),
+but none of its mutants, nor those of the review draws with ``--seed 2`` and ``--seed 3``, lies in the
+function ``symmetric``; that the vectors depend on it is shown by the bad cases, in which release 1.5's RTL
+fails on release 1.8's vectors. The review draws left four survivors in RTL that release 1.8 does not change:
+element 5 of the memory test also writing (``mbist_ctrl``), now caught by eco_llr_mbist_late_alias, and
+three that change no output in functional operation (``pb_match`` line 215, ``dm_magnitude`` line 67 and
+``cmb_datapath``'s ``partial_valid`` without reset), whose arguments are in tests/cases/README.rst, section
+Mutants that no vector set can catch. The exhaustive checks and the cycle-level proof behind those arguments
+were run outside the repository and are not committed; a model test checks the ``dm_magnitude`` bound.
+
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact
 search.
