@@ -125,6 +125,15 @@ and 6 ps at the fast one, in the routed block and the model alike; its net runs 
 east edge, whose capacitance the extraction adds to its ground capacitance. The LEF abstract differs from
 release 1.5's only in obstruction shapes over the rerouted wires.
 
+Extra DRC rules
+===============
+
+``make eco-llr-drc-extra`` at four threads on the GDS of this layout, beside the other runs: **PASS**, 862
+KLayout rules and 0 markers, the GDS equal to the database, in 4,180 s; the SRAM macros are black boxes and
+density was not checked::
+
+    PASS  drc          3 of 3 items passed, 4180 s
+
 Power
 =====
 
