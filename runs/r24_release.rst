@@ -15,7 +15,8 @@ What ran, at eight threads unless named, in the project's checkout:
   record not applicable;
 * ``make eco-llr-layout-checks eco-llr-layout-case eco-llr-equiv eco-llr-equiv-case eco-llr-pin-slack
   eco-llr-pin-slack-case eco-llr-power`` and the patch, bench and vector checks with their bad cases;
-* ``make eco-llr-drc-extra`` at four threads (the kit's extra DRC rules).
+* ``make eco-llr-drc-extra`` at four threads (the kit's extra DRC rules);
+* ``signoff run ... --release -j 8`` on all five configurations (below).
 
 Two trial sign-off runs before the record run are not counted: one without the bench (layout and logic
 checks, all passed but the power check, whose workload still held release 1.5's expected LLRs, and the
@@ -149,3 +150,33 @@ Power
 
 The 48 gates and 15 mm of wire add 0.077 mW on the workload. The SRAM correction of release 1.5 still
 applies, since the SRAMs' pins are release 1.5's; signoff/pending gains the row eco_llr_sram_power.
+
+Release runs
+============
+
+``signoff run signoff/NAME.toml --release -j 8``, each in its own folder, on a machine shared with the other
+runs of this record (a load of about 20 to 27 on 15 cores), on the commits named; the commits between them
+change documents only, and the configurations' inputs are the same:
+
+* t2_comb_demap-eco-llr on 8b32ff0 (after the vector set ``eco_llr_mbist_late_alias`` was added):
+  **SIGNOFF PASS**, 32 checks passed, the record among them (26 of 26 figures within 2 %), 31 minutes;
+* t2_comb_demap (release 1.4) on 4a50fc8: **SIGNOFF PASS**, 31 checks, 31 minutes;
+* t2_comb_demap-eco (release 1.5) on c2bf3d9: **SIGNOFF PASS**, 32 checks, 28 minutes;
+* t2_comb_demap_135 on b3c7304: **SIGNOFF PASS**, 31 checks, 24 minutes;
+* t2_comb_demap_pb1024 on b3c7304: **SIGNOFF PASS**, 31 checks, 29 minutes.
+
+Reproduction
+============
+
+A fresh clone of commit 95e38f1 with an empty build folder ran ``make signoff`` at eight threads beside
+the runs above. It rebuilt releases 1.4, 1.5 and 1.8 and passed every sign-off run and own check of
+releases 1.4 and 1.5, then stopped at release 1.8's sign-off run: the record check failed, since that
+commit's runs/signoff.csv had no row for t2_comb_demap-eco-llr yet (written by the record run and
+committed at 4a50fc8); the other 30 checks passed. The grade and the derivative were not reached. Against
+the project's build, 59 files of the layouts of releases 1.4 and 1.5 and release 1.8's synthesized netlist,
+DEF, database, netlist, LEF, Liberty files, parasitics and layout picture are byte for byte the same; the
+GDS files have the same size and differ only in bytes consistent with their date records (1,518 bytes in
+release 1.8's), and were not compared shape by shape.
+
+CI (``.ci/run``, a clean clone, an empty home folder) on b3c7304 passed every step of its three jobs in
+1,760 s, 29 minutes, on the machine shared with the runs above; its time alone is given with the release.
