@@ -247,11 +247,12 @@ drc-extra:
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-# The derivative's steps and release 1.8's run beside the others, in jobs of their own, so that ci stays
-# within its time; each job's output is shown when it ends.
+# The grade's and the derivative's steps run beside the others in a second job, and release 1.8's in a third,
+# so that ci stays within its time; each job's output is shown when it ends.
 CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case \
-  eco-patch-check eco-patch-check-case grade-function grade-place grade-early grade-lef-check-case
-CI_PB1024_STEPS := pb1024-function bench-pb1024 bench-pb1024-bad pb1024-enables-case pb1024-place pb1024-early
+  eco-patch-check eco-patch-check-case
+CI_PB1024_STEPS := pb1024-function bench-pb1024 bench-pb1024-bad pb1024-enables-case pb1024-place pb1024-early \
+  grade-function grade-place grade-early grade-lef-check-case
 CI_ECO_LLR_STEPS := eco-llr-patch-check eco-llr-patch-check-case eco-llr-tb-patch-check eco-llr-tb-patch-check-case \
   eco-llr-bench-short eco-llr-bench-bad eco-llr-vectors-check eco-llr-vectors-check-case
 
