@@ -34,7 +34,10 @@ inputs of ``llr_data`` lose at most 1.263 ns of setup slack and keep at least +4
 slack grows. Every own check of release 1.5's ECO layout passes, with the spare cell check now telling used
 cells from free ones, the equivalence proof refusing a layout with one field on the old clamp, the LEF
 abstract equal to release 1.5's, and the timing models within 15 ps of release 1.5's. The views are under
-``views/release-1.8``.
+``views/release-1.8``. ``signoff run ... --release`` also passes on releases 1.4 and 1.5, the grade and the
+derivative, and a fresh clone of the release commit rebuilt and signed off all five with ``make signoff``
+in 142 minutes, their layouts byte for byte those of the project's build but for the GDS date records (run
+record r24).
 
 What is closed and what is open in release 1.8
 ----------------------------------------------

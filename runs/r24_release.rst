@@ -178,5 +178,18 @@ DEF, database, netlist, LEF, Liberty files, parasitics and layout picture are by
 GDS files have the same size and differ only in bytes consistent with their date records (1,518 bytes in
 release 1.8's), and were not compared shape by shape.
 
-CI (``.ci/run``, a clean clone, an empty home folder) on b3c7304 passed every step of its three jobs in
-1,760 s, 29 minutes, on the machine shared with the runs above; its time alone is given with the release.
+A second fresh clone, of the release commit 45b8f78, with an empty build folder, ran ``make signoff`` at
+eight threads, beside the CI runs below for its first 45 minutes: exit 0 in 142 minutes (8,506 s). The five
+configurations gave **SIGNOFF PASS** (30, 31, 31, 30 and 30 checks; the lock check is not applicable outside
+the project's folder), and every own check and bad case in it passed. Against the project's build, the 101
+files of the earlier comparison of releases 1.4, 1.5 and the grade (run r23), 14 files of release 1.8
+(synthesized netlist, DEF, database, netlist, LEF, both Liberty files, three parasitics files, netlist and
+constraints of the views, layout picture) and 8 of the derivative (synthesized netlist, DEF, database,
+netlist, LEF, both Liberty files, slow parasitics) are byte for byte the same; the GDS files differ only in
+bytes consistent with their date records (1,518 in release 1.8's, 1,536 in the derivative's).
+
+CI (``.ci/run``, a clean clone, an empty home folder) passed every step of its three jobs on b3c7304 in
+1,760 s, on the machine shared with the release runs (a load of about 25), and on the release commit
+45b8f78 in 1,275 s beside the second fresh clone. The main job was the longest, so commit b05f5e2 moved the
+grade's four steps into the second job, beside the derivative's; CI on b05f5e2 passed in 994 s (16.6
+minutes), again beside the fresh clone. It was not timed on an idle machine.
