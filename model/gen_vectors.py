@@ -9,8 +9,8 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from t2model import mbist, numerics, signals  # noqa: E402
-from t2model.numerics import FULL_CLAMP, LLR_LOWEST, SYMMETRIC_CLAMP  # noqa: E402
-from t2model.pairbuffer import DEPTH, WINDOWS, seq_add  # noqa: E402
+from t2model.numerics import DEFAULT_CLAMP, FULL_CLAMP, LLR_LOWEST  # noqa: E402
+from t2model.pairbuffer import DEPTH, FLAG_CELL_ORDER, FLAG_RETURN, FLAG_TAG, WINDOWS, seq_add  # noqa: E402
 from t2model.traffic import (OPERATING_SNR, Lanes, PairSource, ReturnSource, channel_variance,  # noqa: E402
                              interleave_blocks, run)
 from t2model.vectors import RING_PERIOD, Driver, configuration_word  # noqa: E402
@@ -18,7 +18,7 @@ from t2model.vectors import RING_PERIOD, Driver, configuration_word  # noqa: E40
 CASES = pathlib.Path(__file__).resolve().parents[1] / "tests" / "cases"
 
 # LLR clamp of the model in the scenario that runs; generate() sets it for each scenario
-scenario_clamp = FULL_CLAMP
+scenario_clamp = DEFAULT_CLAMP
 
 
 def scenario_driver(ring_period=RING_PERIOD, depth=DEPTH):
@@ -47,9 +47,6 @@ OTHER = make_configuration([0, 1, 0, 1, 1, 0, 1, 1, 0, 0, 1, 0], shift=1)
 # noise scales at and near the ends of the register's range
 EXTREME_NOISE = (0, 1, 255, 128, 64, 127, 200, 85, 170, 3, 254, 16)
 EXTREME = [(m, miso, noise) for (m, miso, ns), noise in zip(BASE, EXTREME_NOISE)]
-
-# flag clear mask of an update that clears every flag
-CLEAR_FLAGS = 0xFF
 
 
 # common steps
@@ -123,17 +120,22 @@ def ring_reset_at(driver, line, lanes, length=12):
 
 
 def read_flags(driver, lanes, configuration=BASE):
-    """Play the lanes, then capture the flags with an update that also clears them."""
+    """Play the lanes, then update, which moves the flags into the status of the next update."""
     run(driver, lanes, extra=10)
     assert not driver.ring_busy()
-    driver.ring_shift(configuration_word(configuration, status=CLEAR_FLAGS))
+    driver.ring_shift(configuration_word(configuration))
     driver.ring_update(2)
     driver.wait_ring()
     driver.ticks(6)
 
 
-def shift_out_status(driver):
-    """Shift the last captured status out to ring_so."""
+def shift_out_status(driver, configuration=BASE):
+    """Update once more, so that the status shows the flags that the last update moved out, and shift that
+    status out to ring_so."""
+    driver.ring_shift(configuration_word(configuration))
+    driver.ring_update(2)
+    driver.wait_ring()
+    driver.ticks(6)
     driver.ring_shift(0, bits=9)
     driver.wait_ring()
     driver.ticks(20)
@@ -206,7 +208,7 @@ class PairScript:
         self.cache.clear()
 
     def check(self, driver):
-        """End a case: play it, then read and clear the flags."""
+        """End a case: play it, then update, so that the next update's status shows the case's flags."""
         self.sync()
         read_flags(driver, self.lanes)
 
@@ -438,7 +440,7 @@ def pair_order(rng, depth=512):
 
 
 def pair_errors(rng, depth=512):
-    """Every pair-stream error, each followed by a status read on the ring that clears the flags.
+    """Every pair-stream error, each followed by an update whose load moves its flags into the next status.
 
     The gaps, widths and leads that test a limit follow the depth of the pair buffer.
     """
@@ -661,8 +663,8 @@ def pair_errors(rng, depth=512):
         single = getattr(script, leading)
         pairs = getattr(script, leading + "s")
 
-        # restart both with a gap of depth + 88 pairs, and clear the flag, so that a merge into the start
-        # range shows as a second restart
+        # restart both with a gap of depth + 88 pairs, and update, so that a merge into the start range shows
+        # as a second restart in a status of its own
         script.both(seq, 2)
         script.together(seq_add(seq, depth + 90), 0)
         script.check(driver)
@@ -737,7 +739,7 @@ def pair_errors(rng, depth=512):
 
 
 def beyond_cases(driver, lanes, script):
-    """Beats at 1024 pairs that lie FAR or BEYOND against the other sub-stream, each case with a status read.
+    """Beats at 1024 pairs that lie FAR or BEYOND against the other sub-stream, each case with an update.
 
     At 1024 pairs a beat 1,536 to 2,559 numbers past the other sub-stream's frontier restarts both
     sub-streams. With a window of 2,048 the first case completed pair 2048 with the estimates of pair 0, and
@@ -928,7 +930,8 @@ def expiry_edge_cases(driver, lanes, script):
 
 
 def ret_protocol(rng):
-    """Short blocks and every return-stream protocol error, each followed by a status read."""
+    """Short blocks and every return-stream protocol error, each followed by an update whose load moves its
+    flags into the next status."""
     driver = scenario_driver()
     start(driver, BASE)
     lanes = Lanes()
@@ -1128,7 +1131,7 @@ def reset_both_case(rng):
 
 
 def update_traffic(rng):
-    """Updates with pairs and symbols in flight, flags raised around updates, flag clearing."""
+    """Updates with pairs and symbols in flight, flags raised around updates, each flag in one status."""
     driver = scenario_driver()
     start(driver, BASE)
     lanes = full_pairs(rng, BASE, 0, 7000, estimate_delay=10)
@@ -1876,7 +1879,8 @@ def saturation_symbols(rng, draws=200000):
 
 
 def llr_saturation(rng):
-    """LLRs of -32 before release 1.8's clamp, -31 and 31 in every field of every constellation.
+    """LLRs at the ends of the range in every field of every constellation: -31 and 31, and the LLRs that the
+    full clamp gives as -32, which are -31.
 
     Each symbol is a two-cell block on its channel, as symbol_blocks writes it, so that the block's second
     symbol has the axes swapped.
@@ -1886,6 +1890,191 @@ def llr_saturation(rng):
     lanes = Lanes()
     lanes.ret.extend(symbol_blocks(saturation_symbols(rng)))
     read_flags(driver, lanes, SATURATION)
+    return driver
+
+
+# Symbols (y_I, g_I, y_Q, g_Q, channel) in which the rounding of one narrowing of the demapper decides an LLR,
+# with ROUNDING giving each channel's constellation and noise scale. Each symbol is a two-cell block, as
+# symbol_blocks writes it, whose second symbol has the axes swapped.
+# First the four symbols whose LLR the specification's narrowings were checked against: bit 0 of QPSK at the
+# noise scale 157, where the mantissa of F = 9,366,306 rounds to 143 (e = 16, -4 truncated, -5 rounded);
+# bit 0 of QPSK at 79, where t rounds (-6 and -5); bit 6 of 256-QAM at 170, where u rounds (8 and 9; the
+# rounding of f alone gives 9 as well); and bit 7 of 256-QAM at 234, where r rounds (19 and 18).
+ROUNDING = [(0, 0, 157), (0, 0, 79), (3, 0, 170), (3, 0, 234), (1, 0, 45), (1, 0, 200), (2, 0, 90), (2, 0, 255),
+            (0, 0, 255), (3, 0, 255), (1, 0, 128), (2, 0, 160)]
+ROUNDING_CHECKED_SYMBOLS = ((-292, 1045, -548, 565, 0), (-1818, 1890, 966, 3513, 1), (-232, 2343, 5, 26, 2),
+                            (1565, 1786, -1264, 2618, 3))
+
+# For each narrowing, symbols in which it alone decides an LLR: with that narrowing truncated and the others
+# rounded the LLR differs, and it differs from the LLR with all four truncated too. Found by a search with a
+# changed copy of the demapper over random points of each channel's constellation at random gains and noise.
+# The residual r: LLRs of the other axis, over all four constellations and both enumerated axes.
+ROUNDING_RESIDUAL_SYMBOLS = ((2402, 3808, 4112, 3577, 2), (-2194, 3433, 1046, 2894, 5), (811, 864, -2369, 4011, 7),
+                             (-565, 3529, -1951, 3633, 0), (-1094, 1897, 1413, 1165, 2))
+# The mantissa f without a carry, at e = 16, 17 and 18
+ROUNDING_MANTISSA_SYMBOLS = ((2302, 3980, -593, 494, 3), (673, 2710, -1052, 3006, 6), (-787, 2097, -31, 1736, 6),
+                            (-204, 2275, 2926, 2520, 0), (-294, 2743, -2931, 3241, 4))
+# The mantissa f where F lies in [255.5 2^e0, 256 2^e0), so that f is 128 and e is e0 + 1: e = 16, 17 and 18,
+# bits on either axis, among them a bit on the other axis with a negative difference at e = 16
+ROUNDING_CARRY_SYMBOLS = ((-2612, 2938, -3555, 2576, 4), (2382, 2060, 400, 512, 9), (1674, 1375, -287, 2261, 8),
+                          (217, 163, -573, 2972, 6), (-2488, 2278, 148, 2650, 5))
+# t of a bit on the enumerated axis, among them E1 - E0 at exactly half a step at e = 18 (-1,074 with a shift
+# of 2), at e = 16 and at e = 17
+ROUNDING_DIFFERENCE_SYMBOLS = ((1181, 1998, -1151, 2546, 3), (-2965, 3680, -6, 540, 5), (297, 713, -1499, 1323, 2),
+                               (807, 4010, 760, 3435, 1), (-65, 1633, 1414, 1636, 10))
+# u of a bit on the other axis: positive differences at exactly half a step, which round up (1,998 at e = 18,
+# 372 and 1,884 at e = 17), and negative differences beyond half a step, whose magnitude rounds up (-3,308
+# and -3,436 at e = 16)
+ROUNDING_MAGNITUDE_SYMBOLS = ((216, 390, -224, 3433, 7), (-810, 3462, 2341, 3404, 1), (-611, 546, 1743, 2846, 2),
+                              (754, 756, -454, 606, 9), (1786, 984, 495, 1327, 10))
+# A bit on the other axis whose negative difference lies at exactly half a step of u or of w: the magnitude
+# takes the half down, so that the LLR is the one that a bit on the enumerated axis gives for the same
+# difference, one step nearer 0 than with the magnitude rounded half up. u: -366 at e = 18, where bit 0 of the
+# enumerated axis has the same difference and LLR, and -3,064 at e = 16. w: u f of 38,912 (-1,216 at e = 18),
+# 30,720 (-1,280 at e = 17) and 14,336 (-4,096 at e = 14).
+ROUNDING_NEGATIVE_HALF_SYMBOLS = ((-17, 16, 1367, 4094, 11), (566, 1362, -279, 385, 10),
+                                  (-109, 2060, -528, 1973, 7), (1610, 2154, 2339, 2464, 11),
+                                  (-395, 1269, -120, 1272, 4))
+ROUNDING_SYMBOLS = (ROUNDING_CHECKED_SYMBOLS + ROUNDING_RESIDUAL_SYMBOLS + ROUNDING_MANTISSA_SYMBOLS
+                    + ROUNDING_CARRY_SYMBOLS + ROUNDING_DIFFERENCE_SYMBOLS + ROUNDING_MAGNITUDE_SYMBOLS
+                    + ROUNDING_NEGATIVE_HALF_SYMBOLS)
+
+
+def channel_blocks(symbols):
+    """One two-cell block per symbol (y_I, g_I, y_Q, g_Q, channel) on its channel, as symbol_blocks writes it."""
+    queues = {}
+    for y_i, g_i, y_q, g_q, channel in symbols:
+        queues.setdefault(channel, []).extend([
+            {"valid": 1, "first": 1, "chan": channel, "gain": g_i, "i": y_i, "q": y_i},
+            {"valid": 1, "first": 0, "chan": channel, "gain": g_q, "i": y_q, "q": y_q},
+            {"eob": 1, "chan": channel}])
+    return interleave_blocks([queues[channel] for channel in sorted(queues)])
+
+
+def rounding_cases(rng):
+    """The symbols above, each the only symbol of its block, on the channels of ROUNDING."""
+    driver = scenario_driver()
+    start(driver, ROUNDING)
+    lanes = Lanes()
+    lanes.ret.extend(channel_blocks(ROUNDING_SYMBOLS))
+    read_flags(driver, lanes, ROUNDING)
+    return driver
+
+
+# Offsets, in lines, of the swept events from the line of the update edge U: the status sample of that update
+# is taken at the ring_clk edge of line U - 12, and the load at clk edge U + 3, which ends line U + 2. A beat in
+# line k sets TAG or RET at edge k + 2.
+FLAG_SWEEP = range(-16, 7)
+
+# the reset configuration, whose chain shifts in few distinct lines
+FLAG_CONFIGURATION = [(0, 0, 0)] * 12
+
+# ring_clk edges from the assertion of a two-period ring reset to the last shift before the first update edge
+# that the release allows: the reset falls before edge q - 1, the port rises between q and q + 1, the ring is
+# released at edge q + 2 and takes the last shift at q + 3
+RING_RESET_SHIFTS = 5
+
+
+def flag_after_sample(rng):
+    """Flag events swept one cycle at a time across an update's status sample and load.
+
+    The estimates of 200 pairs are written first. Then, for each offset o of FLAG_SWEEP, two updates U1 and U2
+    follow, each shifting the whole chain with FLAG_CONFIGURATION. Early in U1's shift, event A sets TAG (a cell
+    beat with tag 12 that the order step accepts) and RET (an end beat with tag 12). Event B sets TAG (a beat
+    with tag 13) and RET (an end beat with tag 13) in line U1 + o, and CELL_ORDER (a pair that skips one pair,
+    with no event A) in line U1 + o - 2. U2's status shows A, and B where it came before U1's load; the status
+    of the next offset's U1 shows B where it came at or after that load. The pairs of the tagged beats are
+    dropped, and the pair after each skip is combined.
+
+    Last, a ring reset after a load that took flags (design review, section Eleventh review, case 11-1): event
+    A again early in an update's shift, whose load takes TAG and RET; then the next update's chain shifts in,
+    and ring_rst_n is low for its minimum of two ring_clk periods such that the update edge is the first that
+    the release allows, edge q + 4 with ring_rst_n rising between edges q and q + 1. The status synchronizers
+    keep sampling during the reset, so that update shows TAG and RET, and the final update's status shows
+    none.
+    """
+    driver = scenario_driver()
+    start(driver, FLAG_CONFIGURATION)
+    lanes = Lanes()
+    script = PairScript(PairSource(rng, BASE), lanes)
+    seq = 1000
+    script.estimates(seq, 200)
+    run(driver, lanes, extra=20)
+
+    def play(beats):
+        while driver.ring_busy() or beats:
+            driver.tick(*beats.pop(driver.cycle, (None, None, None)))
+
+    def status():
+        chain = driver.block.ring.chain
+        return {flag: chain[132 + flag] for flag in (FLAG_TAG, FLAG_CELL_ORDER, FLAG_RETURN)}
+
+    late = {FLAG_TAG: 0, FLAG_CELL_ORDER: 0, FLAG_RETURN: 0}
+    for offset in FLAG_SWEEP:
+        driver.ring_shift(configuration_word(FLAG_CONFIGURATION))
+        driver.ring_update(2)
+        edge = driver.update_line()
+        beats = {}
+        early = driver.cycle + 12
+        beats[early] = (script.beats(seq)[0] | {"chan": 12}, None, {"eob": 1, "chan": 12})
+        beats[early + 1] = (script.beats(seq)[1], None, None)
+        beats[edge + offset - 2] = (script.beats(seq_add(seq, 2))[0], None, None)
+        beats[edge + offset - 1] = (script.beats(seq_add(seq, 2))[1], None, None)
+        beats[edge + offset] = (script.beats(seq_add(seq, 3))[0] | {"chan": 13}, None, {"eob": 1, "chan": 13})
+        beats[edge + offset + 1] = (script.beats(seq_add(seq, 3))[1], None, None)
+        play(beats)
+
+        # U1's status: the B events of the offset before that came at or after its U1's load
+        assert status() == late, (offset, status(), late)
+        assert any(entry[:2] == (edge + 3, "load") for entry in driver.block.history)
+
+        # U2's status: A, and the B events before U1's load
+        driver.ring_shift(configuration_word(FLAG_CONFIGURATION))
+        driver.ring_update(2)
+        driver.wait_ring()
+        order_early = int(offset < 3)
+        tag_early = int(offset + 2 < 3)
+        assert status() == {FLAG_TAG: 1, FLAG_CELL_ORDER: order_early, FLAG_RETURN: 1}, (offset, status())
+        late = {FLAG_TAG: 1 - tag_early, FLAG_CELL_ORDER: 1 - order_early, FLAG_RETURN: 1 - tag_early}
+        seq = seq_add(seq, 4)
+
+    # update A: its status shows the last offset's late events, and its load takes event A's TAG and RET
+    driver.ring_shift(configuration_word(FLAG_CONFIGURATION))
+    driver.ring_update(2)
+    edge = driver.update_line()
+    early = driver.cycle + 12
+    play({early: (script.beats(seq)[0] | {"chan": 12}, None, {"eob": 1, "chan": 12}),
+          early + 1: (script.beats(seq)[1], None, None)})
+    assert status() == late, status()
+    assert any(entry[:2] == (edge + 3, "load") for entry in driver.block.history)
+
+    # update R at the first edge after a ring reset of two ring_clk periods: the reset falls on the low line
+    # whose ring_clk edge takes the fifth last shift, so that the port rises between edges q and q + 1, edge
+    # q + 3 takes the last shift with ring_upd low and q + 4 is the update edge
+    driver.ring_shift(configuration_word(FLAG_CONFIGURATION))
+    driver.ring_update(2)
+    while len(driver.ring_queue) > RING_RESET_SHIFTS + 2 or driver.ring_phase() != 0:
+        driver.tick()
+    reset_line = driver.cycle
+    edge = driver.update_line()
+    assert edge == reset_line + driver.ring_high + (RING_RESET_SHIFTS * driver.ring_period)
+    driver.ring_rst_n = 0
+    driver.ticks(2 * driver.ring_period)
+    driver.ring_rst_n = 1
+    driver.wait_ring()
+    driver.ticks(driver.ring_period)
+    assert status() == {FLAG_TAG: 1, FLAG_CELL_ORDER: 0, FLAG_RETURN: 1}, status()
+    assert driver.block.ring.chain[132 + 8] == 1
+    assert any(entry[:2] == (edge + 3, "load") for entry in driver.block.history)
+
+    # the final update shifts R's status out to ring_so, and its own status shows no flag
+    driver.ring_shift(configuration_word(FLAG_CONFIGURATION))
+    driver.ring_update(2)
+    driver.wait_ring()
+    assert status() == {FLAG_TAG: 0, FLAG_CELL_ORDER: 0, FLAG_RETURN: 0}, status()
+    driver.ticks(6)
+    driver.ring_shift(0, bits=9)
+    driver.wait_ring()
     return driver
 
 
@@ -1906,18 +2095,22 @@ SCENARIOS = {
     "mbist_reset": mbist_reset,
     "mbist_traffic": mbist_traffic,
     "workload_135": workload_135,
+    "llr_saturation": llr_saturation,
+    "mbist_late_alias": mbist_late_alias,
+    "rounding_cases": rounding_cases,
+    "flag_after_sample": flag_after_sample,
 }
 
-# scenarios that run another one's stimulus with its seed
-SEED_OF = {"workload_135": "workload"}
-
 # bad inputs that the testbench must fail on
+# llr_saturation_full is llr_saturation written at the full clamp: its expected LLRs of -32 lie outside the
+# range [-31, 31] that the testbench checks, on an RTL without the symmetric clamp.
 BAD_SCENARIOS = {
     "stored_faults_unseen": stored_faults_unseen,
     "stored_faults_misnamed": stored_faults_misnamed,
     "stored_faults_unlisted": stored_faults_unlisted,
     "stored_faults_garbled": stored_faults_garbled,
     "mbist_fault_moved": mbist_fault_moved,
+    "llr_saturation_full": llr_saturation,
 }
 
 
@@ -1937,26 +2130,25 @@ PB1024_BAD_SCENARIOS = {
     "pb1024_mbist_alias_moved": pb1024_mbist_alias_moved,
 }
 
-# Release 1.8: every LLR within [-31, 31]
-# The scenarios of the release's testbench whose LLRs reach -32 are written again with the symmetric clamp,
-# with their own stimulus and seed, and the saturation scenario with it too.
-ECO_LLR_SOURCES = ("workload", "ret_protocol", "reset_core", "reset_ring", "reset_both", "update_traffic",
-                   "deep_fade", "mutant_cases", "mbist_clean", "mbist_faults", "mbist_reset", "mbist_traffic")
-ECO_LLR_SCENARIOS = {"eco_llr_" + name: SCENARIOS[name] for name in ECO_LLR_SOURCES}
-ECO_LLR_SCENARIOS["eco_llr_saturation"] = llr_saturation
-ECO_LLR_SCENARIOS["eco_llr_mbist_late_alias"] = mbist_late_alias
-SEED_OF.update({"eco_llr_" + name: name for name in ECO_LLR_SOURCES})
+# scenarios that run another one's stimulus with its seed
+SEED_OF = {"workload_135": "workload", "llr_saturation_full": "llr_saturation"}
 
-# the saturation scenario at the full clamp, whose -32 LLRs release 1.8's testbench must refuse
-ECO_LLR_BAD_SCENARIOS = {"eco_llr_saturation_full": llr_saturation}
-SEED_OF["eco_llr_saturation_full"] = "eco_llr_saturation"
-
-# LLR clamp of each scenario that is not written at the full clamp
-CLAMP_OF = {name: SYMMETRIC_CLAMP for name in ECO_LLR_SCENARIOS}
+# LLR clamp of each scenario that is not written at the symmetric clamp
+CLAMP_OF = {"llr_saturation_full": FULL_CLAMP}
 
 # the seed of each list's first entry
-SEED_BASES = ((SCENARIOS, 1000), (BAD_SCENARIOS, 2000), (PB1024_SCENARIOS, 3000), (PB1024_BAD_SCENARIOS, 4000),
-              (ECO_LLR_SCENARIOS, 5000), (ECO_LLR_BAD_SCENARIOS, 6000))
+SEED_BASES = ((SCENARIOS, 1000), (BAD_SCENARIOS, 2000), (PB1024_SCENARIOS, 3000), (PB1024_BAD_SCENARIOS, 4000))
+
+# seeds that do not follow a scenario's place in its list
+SEEDS = {"llr_saturation": 5012, "mbist_late_alias": 5013}
+
+
+def seed_of(name):
+    """The fixed seed of a scenario: its own, or that of the scenario whose stimulus it runs."""
+    seed_name = SEED_OF.get(name, name)
+    if seed_name in SEEDS:
+        return SEEDS[seed_name]
+    return next(base + list(scenarios).index(seed_name) for scenarios, base in SEED_BASES if seed_name in scenarios)
 
 
 def generate(name, clamp=None):
@@ -1965,15 +2157,13 @@ def generate(name, clamp=None):
     function = next((scenarios[name] for scenarios, base in SEED_BASES if name in scenarios), None)
     if function is None:
         raise KeyError(f"no scenario {name}")
-    seed_name = SEED_OF.get(name, name)
-    seed = next(base + list(scenarios).index(seed_name) for scenarios, base in SEED_BASES if seed_name in scenarios)
-    clamp = CLAMP_OF.get(name, FULL_CLAMP) if clamp is None else clamp
+    clamp = CLAMP_OF.get(name, DEFAULT_CLAMP) if clamp is None else clamp
     numerics.llr_lowest(clamp)
     scenario_clamp = clamp
     try:
-        return function(np.random.default_rng(seed))
+        return function(np.random.default_rng(seed_of(name)))
     finally:
-        scenario_clamp = FULL_CLAMP
+        scenario_clamp = DEFAULT_CLAMP
 
 
 def main():
@@ -1982,7 +2172,7 @@ def main():
     parser.add_argument("--out", default=str(CASES), help="output folder")
     parser.add_argument("--clamp", choices=tuple(LLR_LOWEST),
                         help="LLR clamp of the model for every scenario written, in place of each one's own: "
-                             "full for [-32, 31], symmetric for [-31, 31] (only with --out to another folder)")
+                             "symmetric for [-31, 31], full for [-32, 31] (only with --out to another folder)")
     arguments = parser.parse_args()
     names = arguments.names or [name for scenarios, base in SEED_BASES for name in scenarios]
     out = pathlib.Path(arguments.out)

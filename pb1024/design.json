@@ -73,7 +73,9 @@
       "+test=deep_fade",
       "+test=stored_faults,pb1024_stored_faults",
       "+test=pb1024_mutant_cases",
-      "+test=pb1024_mbist_clean,pb1024_mbist_faults,pb1024_mbist_reset,pb1024_mbist_traffic"
+      "+test=pb1024_mbist_clean,pb1024_mbist_faults,pb1024_mbist_reset,pb1024_mbist_traffic",
+      "+test=rounding_cases,llr_saturation",
+      "+test=flag_after_sample"
     ],
     "defines": [
       "PAIR_DEPTH_1024"

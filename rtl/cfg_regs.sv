@@ -6,9 +6,8 @@ module cfg_regs (
   input  logic         scan_en,
   input  logic         req,
   input  logic [131:0] config_bits,
-  input  logic [7:0]   loaded_flags,
   input  logic [7:0]   events,
-  output logic [7:0]   flags,
+  output logic [7:0]   status_flags,
   output logic         configured,
   output logic [23:0]  cfg_const,
   output logic [11:0]  cfg_miso,
@@ -20,6 +19,7 @@ module cfg_regs (
   logic         load;
   logic         config_clk;
   logic [131:0] config_reg;
+  logic [7:0]   flags;
 
   // synchronize the update request
   // Both flops reset to 1 so that a request still high after a core reset is not taken as new.
@@ -62,13 +62,25 @@ module cfg_regs (
   end
 
   // collect the sticky flags
+  // A load moves the flags into the status and clears them at the same edge, and an event in the load cycle
+  // sets its flag after the clear, so every event appears in exactly one status.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flags <= '0;
     end else if (load) begin
-      flags <= (flags & ~loaded_flags) | events;
+      flags <= events;
     end else begin
       flags <= flags | events;
+    end
+  end
+
+  // hold the flags that the last load cleared, for the ring's next status
+  // They change only at a load, so the ring's synchronizers sample them static from the next update on.
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_flags <= '0;
+    end else begin
+      status_flags <= flags;
     end
   end
 

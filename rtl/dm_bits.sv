@@ -67,8 +67,8 @@ module dm_bits (
     option_constellation <= center_constellation;
     option_columns_on_i <= center_columns_on_i;
     option_scale_mantissa <= center_scale_mantissa;
-    option_shift_reg <= {8{5'd20 - center_scale_exponent}};
-    option_shift_extra_reg <= {8{2'(5'd20 - center_scale_exponent)}};
+    option_shift_reg <= {8{5'd19 - center_scale_exponent}};
+    option_shift_extra_reg <= {8{2'(5'd19 - center_scale_exponent)}};
   end
 
   // gather the points of the other value of each bit of the other axis

@@ -110,6 +110,8 @@ module dm_center (
   logic [25:0]                factor;
   logic [4:0]                 factor_length;
   logic [4:0]                 factor_exponent;
+  logic [8:0]                 factor_window;
+  logic [8:0]                 mantissa_sum;
   logic signed [38:0]         product_eta;
   logic signed [40:0]         product_offset;
   logic signed [33:0]         product_kappa;
@@ -375,7 +377,7 @@ module dm_center (
                       : (rounded_offset < -21'sd524288) ? -20'sd524288
                       : rounded_offset[19:0];
 
-  // split F into an 8-bit mantissa and an exponent, e = max(0, length - 8)
+  // split F into an 8-bit mantissa and an exponent, e = max(0, length - 8) before the rounding
   always_comb begin
     factor_length = 5'd0;
     for (int bit_index = 0; bit_index < 26; bit_index++) begin
@@ -387,6 +389,11 @@ module dm_center (
 
   assign factor_exponent = (factor_length > 5'd8) ? factor_length - 5'd8 : 5'd0;
 
+  // round the mantissa half up at bit e - 1; a carry to 256 gives the mantissa 128 and the exponent e + 1,
+  // which is the same value (e + 1 stays within 18, since F is below 255.5 2^18)
+  assign factor_window = 9'({divisor_factor, 1'b0} >> factor_exponent);
+  assign mantissa_sum = {1'b0, factor_window[8:1]} + 9'(factor_window[0]);
+
   // the largest level of the constellation, L - 1
   assign top_level = (5'd2 << divisor_constellation) - 5'd1;
 
@@ -396,8 +403,8 @@ module dm_center (
     terms_last <= divisor_last;
     terms_constellation <= divisor_constellation;
     terms_columns_on_i <= divisor_columns_on_i;
-    terms_scale_mantissa <= 8'(divisor_factor >> factor_exponent);
-    terms_scale_exponent <= factor_exponent;
+    terms_scale_mantissa <= mantissa_sum[8] ? 8'd128 : mantissa_sum[7:0];
+    terms_scale_exponent <= factor_exponent + 5'(mantissa_sum[8]);
   end
 
   // the sign of kappa in copies, one per pair of columns, since the sign feeds every bit of the multiples

@@ -8,7 +8,7 @@ module dm_llr (
   input  logic [7:0]          center_scale_mantissa,
   input  logic [7:0][4:0]     center_shift_copy,
   input  logic [3:0][1:0]     center_shift_extra,
-  input  logic [3:0][22:0]    sets_difference,
+  input  logic [3:0][23:0]    sets_difference,
   input  logic                option_valid,
   input  logic [3:0]          option_channel,
   input  logic                option_first,
@@ -154,8 +154,14 @@ module dm_llr (
     product_columns_on_i_copy <= {4{delay_columns_on_i}};
   end
 
+  // an LLR of -32 given as -31, so that every LLR is a sign and a 5-bit magnitude for the LDPC decoder
+  // Bit 0 is set where bit 5 is 1 and bits 4 to 1 are 0; every other value passes unchanged.
+  function automatic logic [5:0] symmetric(input logic [5:0] llr);
+    symmetric = {llr[5:1], llr[0] | (llr[5] & ~(llr[4] | llr[3] | llr[2] | llr[1]))};
+  endfunction
+
   // register the outputs in label order, bit 2k from I and bit 2k + 1 from Q, with the bits above the
-  // constellation's at 0
+  // constellation's at 0, each LLR within [-31, 31]
   always_ff @(posedge llr_clk) begin
     llr_chan <= product_channel;
     llr_first <= product_first;
@@ -163,8 +169,8 @@ module dm_llr (
     llr_mod <= product_constellation;
     for (int k = 0; k < 4; k++) begin
       if (k <= product_constellation) begin
-        llr_data[12 * k +: 6] <= product_columns_on_i_copy[k / 2] ? enumerated_product[k] : other_product[k];
-        llr_data[12 * k + 6 +: 6] <= product_columns_on_i_copy[2 + k / 2] ? other_product[k] : enumerated_product[k];
+        llr_data[12 * k +: 6] <= symmetric(product_columns_on_i_copy[k / 2] ? enumerated_product[k] : other_product[k]);
+        llr_data[12 * k + 6 +: 6] <= symmetric(product_columns_on_i_copy[2 + k / 2] ? other_product[k] : enumerated_product[k]);
       end else begin
         llr_data[12 * k +: 12] <= 12'd0;
       end

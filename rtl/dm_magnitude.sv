@@ -43,14 +43,20 @@ module dm_magnitude (
     .gated_clk(product_clk)
   );
 
-  // shift the least cost above the center's right by 20 - e and limit it to 2047
-  // e is at most 18, so the shift s is 2 to 20 and comes with each cost. The shift runs in five stages of
-  // 1, 2, 4, 8 and 16 bits. In every stage the low 12 bits read one copy of s and the upper bits the other,
-  // and bits 6 to 11 and 18 to 23 of the first two stages a third and a fourth, which keeps each copy's loads
-  // within the fanout limit.
+  // shift the least cost above the center's right by 20 - e, rounding, and limit it to 2047
+  // The shift s runs to the rounding bit, so it is 19 - e, 1 to 19, and comes with each cost. The shift runs
+  // in five stages of 1, 2, 4, 8 and 16 bits. In every stage the low 12 bits read one copy of s and the upper
+  // bits the other, and bits 6 to 11 and 18 to 23 of the first two stages a third and a fourth, which keeps
+  // each copy's loads within the fanout limit. The magnitude is (shifted + 1) >> 1, rounded half up, where
+  // the LLR is positive. Where it is negative (the center's bit is 1) an exact half rounds down, so that the
+  // signed value rounds half up: the bits that the shift drops, gathered stage by stage, tell an exact half.
+  // The magnitude is above 2047 where bits 23 to 12 of the shifted value are not all 0 or the sum carries.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
     logic [5:0][23:0] stage;
+    logic [4:0]       dropped;
     logic [23:0]      shifted;
+    logic             round_up;
+    logic [12:0]      rounded_sum;
 
     assign stage[0] = option_above[b];
 
@@ -71,10 +77,17 @@ module dm_magnitude (
       end
     end
 
+    // the bits below the rounding bit that each stage drops, with that stage's select of the low bits
+    for (genvar level = 0; level < 5; level++) begin : dropped_bits
+      assign dropped[level] = shift_copy[2 * b][level] && (|stage[level][(1 << level) - 1:0]);
+    end
+
     assign shifted = stage[5];
+    assign round_up = !option_own[b] || (|dropped);
+    assign rounded_sum = {1'b0, shifted[11:0]} + 13'(round_up);
 
     always_ff @(posedge shift_clk) begin
-      shift_magnitude[b] <= (shifted[23:11] == 13'd0) ? shifted[10:0] : 11'h7ff;
+      shift_magnitude[b] <= (shifted[23:12] == 12'd0 && !rounded_sum[12]) ? rounded_sum[11:1] : 11'h7ff;
       shift_own[b] <= option_own[b];
     end
   end
@@ -84,13 +97,14 @@ module dm_magnitude (
     shift_mantissa_copy <= {4{scale_mantissa}};
   end
 
-  // scale by the mantissa f, round half up at 2^12, and give the LLR the sign of the center's bit
-  // A center with bit 1 holds the minimum of the ones, so the LLR is negative and may reach -32.
+  // scale by the mantissa f, round at 2^12, and give the LLR the sign of the center's bit
+  // A center with bit 1 holds the minimum of the ones, so the LLR is negative and may reach -32. Its
+  // magnitude rounds an exact half down, so that the signed LLR rounds half up.
   for (genvar b = 0; b < 4; b++) begin : scale_bit
     logic [18:0] product;
     logic [6:0]  rounded;
 
-    assign product = shift_magnitude[b] * shift_mantissa_copy[b] + 19'd2048;
+    assign product = shift_magnitude[b] * shift_mantissa_copy[b] + (shift_own[b] ? 19'd2047 : 19'd2048);
     assign rounded = product[18:12];
 
     always_ff @(posedge product_clk) begin

@@ -5,7 +5,7 @@ module dm_scale (
   input  logic              rst_core_n,
   input  logic              scan_en,
   input  logic              difference_valid,
-  input  logic [3:0][22:0]  difference,
+  input  logic [3:0][23:0]  difference,
   input  logic [7:0]        scale_mantissa,
   input  logic [7:0][4:0]   shift_copy,
   input  logic [3:0][1:0]   shift_extra,
@@ -41,22 +41,24 @@ module dm_scale (
     .gated_clk(product_clk)
   );
 
-  // shift each difference right by 20 - e and saturate it to 12 bits
-  // The differences come shifted by 2 already, and e is at most 18, so the shift s left is 0 to 18 and
-  // comes with each difference. The shift runs in five stages of 1, 2, 4, 8 and 16 bits. In every stage
-  // the low 12 bits read one copy of s and the upper bits the other, and bits 6 to 11 of the first two
-  // stages a third, which keeps each copy's loads within the fanout limit. A shifted value fits 12 bits
-  // exactly when its bits 22 down to 11 equal the sign.
+  // shift each difference right by 20 - e, rounding half up, and saturate it to 12 bits
+  // The differences come shifted by 1 already, and e is at most 18, so the shift s left is 0 to 18 and
+  // comes with each difference; after it, bit 0 is the rounding bit. The shift runs in five stages of 1, 2, 4,
+  // 8 and 16 bits. In every stage the low 12 bits read one copy of s and the upper bits the other, and bits 6
+  // to 11 of the first two stages a third, which keeps each copy's loads within the fanout limit. The rounded
+  // value fits 12 bits exactly when its bits 23 down to 11 equal the sign.
   for (genvar b = 0; b < 4; b++) begin : shift_bit
-    logic [5:0][22:0]   stage;
-    logic [22:0]        shifted;
+    logic [5:0][23:0]   stage;
+    logic [23:0]        shifted;
+    logic signed [24:0] rounded_sum;
+    logic [23:0]        rounded;
     logic               fits;
 
     assign stage[0] = difference[b];
 
     for (genvar level = 0; level < 5; level++) begin : shift_stage
-      for (genvar position = 0; position < 23; position++) begin : shift_position
-        localparam int SOURCE = (position + (1 << level) < 23) ? position + (1 << level) : 22;
+      for (genvar position = 0; position < 24; position++) begin : shift_position
+        localparam int SOURCE = (position + (1 << level) < 24) ? position + (1 << level) : 23;
 
         localparam bit EXTRA = (level < 2) && (position >= 6) && (position < 12);
 
@@ -68,10 +70,12 @@ module dm_scale (
     end
 
     assign shifted = stage[5];
-    assign fits = shifted[22:11] == {12{shifted[22]}};
+    assign rounded_sum = $signed({shifted[23], shifted}) + 25'sd1;
+    assign rounded = rounded_sum[24:1];
+    assign fits = rounded[23:11] == {13{rounded[23]}};
 
     always_ff @(posedge shift_clk) begin
-      shift_value[b] <= fits ? shifted[11:0] : {shifted[22], {11{!shifted[22]}}};
+      shift_value[b] <= fits ? rounded[11:0] : {rounded[23], {11{!rounded[23]}}};
     end
   end
 

@@ -271,17 +271,21 @@ module dm_search (
     cost_scale_exponent <= column_scale_exponent;
   end
 
-  // keep each column's residual r = sat13((q* - q 2^12) >>> 3) for the moves to other levels
-  // Bits 11 to 3 of q* give r's low bits. Above them, r is q* >>> 12 less the odd level.
+  // keep each column's residual r = sat13((q* - q 2^12 + 2^2) >>> 3) for the moves to other levels
+  // Bits 11 to 3 of q*, rounded half up at bit 2, give r's low bits, and their carry goes into the bits above,
+  // which are q* >>> 12 less the odd level.
   for (genvar column = 0; column < 16; column++) begin : column_residual
+    logic [9:0]         residual_low;
     logic signed [7:0]  residual_high;
     logic               residual_fits;
 
-    assign residual_high = 8'($signed(column_star[column][18:12])) - 8'($signed({column_q[column], 1'b1}));
+    assign residual_low = {1'b0, column_star[column][11:3]} + 10'(column_star[column][2]);
+    assign residual_high = 8'($signed(column_star[column][18:12])) - 8'($signed({column_q[column], 1'b1}))
+                         + 8'(residual_low[9]);
     assign residual_fits = residual_high[7:3] == {5{residual_high[7]}};
 
     always_ff @(posedge cost_clk) begin
-      cost_residual[column] <= residual_fits ? {residual_high[3:0], column_star[column][11:3]}
+      cost_residual[column] <= residual_fits ? {residual_high[3:0], residual_low[8:0]}
                                              : {residual_high[7], {12{!residual_high[7]}}};
     end
   end

@@ -13,7 +13,7 @@ module dm_sets (
   input  logic [1:0][4:1]         group_q,
   input  logic [1:0][12:0]        group_residual,
   input  logic [4:1]              search_q,
-  output logic [3:0][22:0]        sets_difference,
+  output logic [3:0][23:0]        sets_difference,
   output logic [1:0][3:0][23:0]   sets_point_option
 );
 
@@ -137,8 +137,9 @@ module dm_sets (
     end
   end
 
-  // register each bit's cost difference (E_1 - E_0) >>> 2
-  // The LLR shift is at least 2, so the two low bits of a difference never reach an LLR.
+  // register each bit's cost difference (E_1 - E_0) >>> 1
+  // The LLR shift s is at least 2, and its rounding reads bit s - 1, so bit 0 of a difference never reaches
+  // an LLR.
   for (genvar k = 0; k < 4; k++) begin : bit_minimum
     logic signed [22:0] set_a;
     logic signed [22:0] set_b;
@@ -153,7 +154,7 @@ module dm_sets (
     assign difference = a_is_one ? a_less_b : -a_less_b;
 
     always_ff @(posedge sets_clk) begin
-      sets_difference[k] <= difference[24:2];
+      sets_difference[k] <= difference[24:1];
     end
   end
 

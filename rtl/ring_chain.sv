@@ -5,10 +5,9 @@ module ring_chain (
   input  logic         rst_n,
   input  logic         ring_si,
   input  logic         ring_upd,
-  input  logic [7:0]   flags,
+  input  logic [7:0]   status_flags,
   input  logic         configured,
   output logic [131:0] config_bits,
-  output logic [7:0]   loaded_flags,
   output logic         req,
   output logic         ring_so
 );
@@ -19,12 +18,15 @@ module ring_chain (
   logic         upd_prev;
   logic         update_edge;
 
-  // synchronize the core status
-  assign status = {configured, flags};
+  // synchronize the core status: the configured bit and the flags that the last load cleared
+  // The synchronizers have no reset, so that they sample the core's status during a ring reset too and the
+  // first update after it loads the status that the core holds; a load then never takes flags that no
+  // status showed.
+  assign status = {configured, status_flags};
 
   for (genvar i = 0; i < 9; i++) begin : status_bit
     sync_2ff #(
-      .RESET_VALUE(1'b0)
+      .HAS_RESET(1'b0)
     ) synchronizer (
       .clk(ring_clk),
       .rst_n(rst_n),
@@ -62,7 +64,6 @@ module ring_chain (
 
   // drive the core side and the serial output
   assign config_bits = chain[131:0];
-  assign loaded_flags = chain[139:132];
   assign ring_so = chain[140];
 
 endmodule

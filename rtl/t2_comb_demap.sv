@@ -59,9 +59,8 @@ module t2_comb_demap (
 
   // ring and configuration
   logic [131:0] config_bits;
-  logic [7:0]   loaded_flags;
   logic         req;
-  logic [7:0]   flags;
+  logic [7:0]   status_flags;
   logic         configured;
   logic [7:0]   events;
   logic [23:0]  cfg_const;
@@ -191,7 +190,7 @@ module t2_comb_demap (
   logic [3:0][1:0]      center_shift_extra;
 
   // column sets of the enumerated axis
-  logic [3:0][22:0]     sets_difference;
+  logic [3:0][23:0]     sets_difference;
   logic [1:0][12:0]     group_residual;
   logic [1:0][3:0][23:0] sets_point_option;
 
@@ -229,10 +228,9 @@ module t2_comb_demap (
     .rst_n(rst_ring_n),
     .ring_si(ring_si),
     .ring_upd(ring_upd),
-    .flags(flags),
+    .status_flags(status_flags),
     .configured(configured),
     .config_bits(config_bits),
-    .loaded_flags(loaded_flags),
     .req(req),
     .ring_so(ring_so)
   );
@@ -254,9 +252,8 @@ module t2_comb_demap (
     .scan_en(scan_en),
     .req(req),
     .config_bits(config_bits),
-    .loaded_flags(loaded_flags),
     .events(events),
-    .flags(flags),
+    .status_flags(status_flags),
     .configured(configured),
     .cfg_const(cfg_const),
     .cfg_miso(cfg_miso),

@@ -4,7 +4,7 @@ from t2model.logic import logic_and, logic_not, merge, merge_lists
 from t2model.mbist import MemoryTest
 from t2model.pairbuffer import DEPTH, FLAG_SEQ, PairBuffer
 from t2model.qdelay import CHANNELS, ReturnStream
-from t2model.ring import STATUS_LOW, RingChain
+from t2model.ring import RingChain
 
 # Edges from a completion decision (edge k+2) to its results.
 CHECK_DELAY = 2
@@ -71,11 +71,11 @@ class Block:
     """One step() per clk cycle: takes vector line t's inputs and returns cycle t's outputs.
 
     depth is the number of pairs in the pair buffer and of words in each SRAM: 512 for t2_comb_demap, 1024
-    for t2_comb_demap_pb1024. clamp is the LLR range: nm.FULL_CLAMP, [-32, 31], for releases up to 1.5 and
-    the derivative, and nm.SYMMETRIC_CLAMP, [-31, 31], for release 1.8.
+    for t2_comb_demap_pb1024. clamp is the LLR range: nm.SYMMETRIC_CLAMP, [-31, 31], the block's, or
+    nm.FULL_CLAMP, [-32, 31], which only writes vectors that the testbench must refuse.
     """
 
-    def __init__(self, depth=DEPTH, clamp=nm.FULL_CLAMP):
+    def __init__(self, depth=DEPTH, clamp=nm.DEFAULT_CLAMP):
         nm.llr_lowest(clamp)
         self.clamp = clamp
         self.cycle = 0
@@ -96,6 +96,7 @@ class Block:
         self.request_previous = None
         self.configuration = [{"m": None, "miso": None, "ns": None} for channel in range(CHANNELS)]
         self.flags = [None] * 8
+        self.status_flags = [None] * 8
         self.configured = None
         self.clear_pipeline()
 
@@ -113,10 +114,10 @@ class Block:
         self.llrs = {}
 
     def status(self):
-        """Flags 0..7 and configured, as the ring's status synchronizers sample them."""
+        """The flags that the last load moved out (0..7) and configured, as the ring's synchronizers sample them."""
         if not self.core_known:
             return [None] * 9
-        return list(self.flags) + [self.configured]
+        return list(self.status_flags) + [self.configured]
 
     def step(self, inputs):
         if inputs.get("scan_en", 0) or inputs.get("test_mode", 0):
@@ -159,6 +160,7 @@ class Block:
         self.request_previous = 1
         self.configuration = default_configuration()
         self.flags = [0] * 8
+        self.status_flags = [0] * 8
         self.configured = 0
         self.clear_pipeline()
         self.outputs["cmb_valid"] = 0
@@ -345,28 +347,34 @@ class Block:
                                        "llr_last": symbol["last"], "llr_mod": m, "llr_data": data}
 
     def update_configuration(self, load, events):
-        """Configuration, flags and configured at this edge, for load 0, 1 or unknown."""
+        """Configuration, flags, status flags and configured at this edge, for load 0, 1 or unknown.
+
+        A load takes the configuration from the chain, moves the flags held before the edge into the status
+        flags, which the ring's next update reads, and restarts the flags from this cycle's events. Without a
+        load the events join the flags. So every event shows in exactly one status.
+        """
         chain = self.ring.chain
         outcomes = []
         for value in ([load] if load is not None else [0, 1]):
             if value == 1:
                 configuration = chain_configuration(chain)
-                clear = chain[STATUS_LOW:STATUS_LOW + 8]
-                flags = [1 if bit in events else logic_and(flag, logic_not(cleared))
-                         for bit, (flag, cleared) in enumerate(zip(self.flags, clear))]
+                status_flags = list(self.flags)
+                flags = [1 if bit in events else 0 for bit in range(8)]
                 configured = 1
             else:
                 configuration = self.configuration
+                status_flags = self.status_flags
                 flags = [1 if bit in events else flag for bit, flag in enumerate(self.flags)]
                 configured = self.configured
-            outcomes.append((configuration, flags, configured))
-        configuration, flags, configured = outcomes[0]
-        for other_configuration, other_flags, other_configured in outcomes[1:]:
+            outcomes.append((configuration, flags, status_flags, configured))
+        configuration, flags, status_flags, configured = outcomes[0]
+        for other_configuration, other_flags, other_status_flags, other_configured in outcomes[1:]:
             configuration = [{key: merge(a[key], b[key]) for key in a}
                              for a, b in zip(configuration, other_configuration)]
             flags = merge_lists(flags, other_flags)
+            status_flags = merge_lists(status_flags, other_status_flags)
             configured = merge(configured, other_configured)
         self.configuration = [dict(entry) for entry in configuration]
         self.flags = flags
+        self.status_flags = list(status_flags)
         self.configured = configured
-

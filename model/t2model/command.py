@@ -6,7 +6,7 @@ import sys
 
 from t2model.block import SRAM_WORDS, Block, ModelError
 from t2model.mbist import ALL_FAULT_KINDS, Fault
-from t2model.numerics import FULL_CLAMP, LLR_LOWEST
+from t2model.numerics import DEFAULT_CLAMP, LLR_LOWEST
 from t2model.pairbuffer import DEPTH, DEPTHS
 from t2model.vectors import (INPUT_FIELDS, OUTPUT_FIELDS, SIGNED_INPUTS, compact_lines, event_text, pack,
                              ring_period_of, unpack)
@@ -123,7 +123,7 @@ def differences(expected, actual, care):
             for name, width in OUTPUT_FIELDS if expected_fields[name] != actual_fields[name]]
 
 
-def run_model(lines, flips, depth=DEPTH, clamp=FULL_CLAMP):
+def run_model(lines, flips, depth=DEPTH, clamp=DEFAULT_CLAMP):
     """Step the model through the lines, comparing where a line has expected outputs.
 
     Returns the model's lines (inputs, outputs, care) and the number of lines compared. A flip is made
@@ -169,7 +169,7 @@ def write_vectors(path, results, flips):
     flips_path.write_text("".join(event_text(flip) + "\n" for flip in flips))
 
 
-def run(vectors, out, depth=DEPTH, clamp=FULL_CLAMP):
+def run(vectors, out, depth=DEPTH, clamp=DEFAULT_CLAMP):
     """The run command: returns the exit status."""
     try:
         lines = read_vectors(vectors)
@@ -196,8 +196,8 @@ def main(argv=None):
     run_parser.add_argument("--out", type=pathlib.Path, help="write the model's outputs to this vector file")
     run_parser.add_argument("--depth", type=int, choices=DEPTHS, default=DEPTH,
                             help="pairs in the pair buffer: 512 for t2_comb_demap, 1024 for t2_comb_demap_pb1024")
-    run_parser.add_argument("--clamp", choices=tuple(LLR_LOWEST), default=FULL_CLAMP,
-                            help="LLR range: full for [-32, 31] (up to release 1.5 and the 1024-pair derivative), "
-                                 "symmetric for [-31, 31] (release 1.8)")
+    run_parser.add_argument("--clamp", choices=tuple(LLR_LOWEST), default=DEFAULT_CLAMP,
+                            help="LLR range: symmetric for [-31, 31], the block's (default), or full for "
+                                 "[-32, 31], which only bad vector sets use")
     arguments = parser.parse_args(argv)
     return run(arguments.vectors, arguments.out, arguments.depth, arguments.clamp)

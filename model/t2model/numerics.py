@@ -37,12 +37,16 @@ ETA_BITS = 18
 COST_SHIFT = 3
 OFFSET_BITS = 20
 
-# LLR clamps: the whole 6-bit range [-32, 31] of releases up to 1.5, and [-31, 31], in which every LLR is a
-# sign and a 5-bit magnitude, of release 1.8
+# LLR clamps: [-31, 31], in which every LLR is a sign and a 5-bit magnitude, is the block's; the whole 6-bit
+# range [-32, 31] serves only to write vectors with an LLR of -32, which the testbench must refuse
 FULL_CLAMP = "full"
 SYMMETRIC_CLAMP = "symmetric"
+DEFAULT_CLAMP = SYMMETRIC_CLAMP
 LLR_LOWEST = {FULL_CLAMP: -32, SYMMETRIC_CLAMP: -31}
 LLR_HIGHEST = 31
+
+# largest LLR exponent e: F is at most 66,830,400, below 255.5 2^18, so the mantissa never carries past e = 18
+LLR_EXPONENT_LARGEST = 18
 
 
 def round_shift(value, shift):
@@ -256,13 +260,18 @@ def least_of_columns(columns):
     return best
 
 
+def row_residual(q_star, q):
+    """r = sat13((qs - q 2^12 + 2^2) >>> 3): the row's residual at nine fractional bits, rounded half up."""
+    return saturate(round_shift(q_star - (q << SEARCH_FRACTION), COST_SHIFT), RESIDUAL_BITS)
+
+
 def search_columns(terms, m):
-    """Every column as (p, q, E, r), with E None outside the constellation; r = sat13((qs - q 2^12) >>> 3)."""
+    """Every column as (p, q, E, r), with E None outside the constellation and r the row's residual."""
     top = LEVELS[m] - 1
     columns = []
     for p in column_levels():
         q, cost = column_cost(p, terms, m)
-        residual = saturate((terms["eta"] - terms["kappa"] * p - (q << SEARCH_FRACTION)) >> 3, RESIDUAL_BITS)
+        residual = row_residual(terms["eta"] - terms["kappa"] * p, q)
         columns.append((p, q, cost if abs(p) <= top else None, residual))
     return columns
 
@@ -270,8 +279,8 @@ def search_columns(terms, m):
 def level_move(cost, q, residual, level):
     """Cost of a column at another level: E + 4 h (h 2^9 - r) with h = (level - q) / 2.
 
-    With r at nine fractional bits like E, this is the cost formed at the other level less h times the
-    residual's three dropped bits over 2, which is below 4 |h|.
+    With r at nine fractional bits like E, this differs from the cost formed at the other level by h times the
+    residual's rounding error over 2, which is at most 2 |h|.
     """
     step = (level - q) // 2
     return cost + 4 * step * ((step << (SEARCH_FRACTION - COST_SHIFT)) - residual)
@@ -354,43 +363,69 @@ def bit_minima(columns, centre_column, m):
 # scale the cost differences to LLRs
 
 def llr_scale(a_qq, ns):
-    """F = max(A_qq, 1) ns as a mantissa f of LLR_MANTISSA bits and an exponent e: returns (f, e)."""
+    """F = max(A_qq, 1) ns as a mantissa f of LLR_MANTISSA bits and an exponent e: returns (f, e).
+
+    e0 = max(0, bits(F) - 8) and f = (F + 2^(e0-1)) >>> e0, rounded half up. Where the rounding carries f
+    to 256, f is 128 and e is e0 + 1.
+    """
     factor = max(a_qq, 1) * ns
     exponent = max(0, factor.bit_length() - LLR_MANTISSA)
-    return factor >> exponent, exponent
+    mantissa = round_shift(factor, exponent)
+    if mantissa == 1 << LLR_MANTISSA:
+        mantissa = 1 << (LLR_MANTISSA - 1)
+        exponent += 1
+    assert 0 <= exponent <= LLR_EXPONENT_LARGEST, (a_qq, ns, exponent)
+    return mantissa, exponent
 
 
 def llr_lowest(clamp):
-    """The lowest LLR of a clamp, -32 for FULL_CLAMP and -31 for SYMMETRIC_CLAMP."""
+    """The lowest LLR of a clamp, -31 for SYMMETRIC_CLAMP and -32 for FULL_CLAMP."""
     if clamp not in LLR_LOWEST:
         raise ValueError(f"no LLR clamp {clamp!r}: give {' or '.join(LLR_LOWEST)}")
     return LLR_LOWEST[clamp]
 
 
-def llr_value(cost0, cost1, scale, clamp=FULL_CLAMP):
-    """One LLR: t = sat12((E_1 - E_0) >>> (20 - e)), then (t f + 2^11) >>> 12 saturated to 6 bits.
+def difference_step(difference, exponent):
+    """t = sat12((E_1 - E_0 + 2^(19-e)) >>> (20 - e)), the difference of a bit on the enumerated axis."""
+    return saturate(round_shift(difference, LLR_SHIFT - exponent), DIFFERENCE_BITS)
 
-    With the symmetric clamp a result of -32 is given as -31.
+
+def magnitude_step(difference, exponent):
+    """u = min(2047, (|E_1 - E_0| + 2^(19-e) - c) >>> (20 - e)), the magnitude of a bit on the other axis.
+
+    c is 1 for a negative difference and 0 otherwise, so that a negative difference at exactly half a step
+    rounds toward zero: the signed value rounds half up, as a bit on the enumerated axis does.
+    """
+    shift = LLR_SHIFT - exponent
+    negative = 1 if difference < 0 else 0
+    return min((1 << (DIFFERENCE_BITS - 1)) - 1, (abs(difference) + (1 << (shift - 1)) - negative) >> shift)
+
+
+def llr_value(cost0, cost1, scale, clamp=DEFAULT_CLAMP):
+    """One LLR of the enumerated axis: (t f + 2^11) >>> 12 saturated to 6 bits and limited below by the clamp
+    (-31, or -32 with FULL_CLAMP), with t = difference_step(E_1 - E_0, e).
     """
     f, exponent = scale
-    difference = saturate((cost1 - cost0) >> (LLR_SHIFT - exponent), DIFFERENCE_BITS)
+    difference = difference_step(cost1 - cost0, exponent)
     return max(llr_lowest(clamp), saturate(round_shift(difference * f, LLR_ROUND), 6))
 
 
-def llr_magnitude(cost0, cost1, scale, clamp=FULL_CLAMP):
+def llr_magnitude(cost0, cost1, scale, clamp=DEFAULT_CLAMP):
     """One LLR of the other axis, formed on |E_1 - E_0| and given the sign of E_1 - E_0.
 
     The centre holds one of the two minima and is never above the other, so the difference's sign is the
-    centre's bit. m = min(2047, |E_1 - E_0| >>> (20 - e)), then (m f + 2^11) >>> 12 limited to 31 for a
-    positive LLR and to 32 for a negative one, or to 31 with the symmetric clamp.
+    centre's bit. With u = magnitude_step(E_1 - E_0, e) and c = 1 for a negative difference, 0 otherwise, the
+    LLR's magnitude is (u f + 2^11 - c) >>> 12, limited to 31 (to 32 for a negative LLR with FULL_CLAMP): a
+    negative LLR rounds its signed value half up, as a bit on the enumerated axis does.
     """
     f, exponent = scale
-    magnitude = min((1 << (DIFFERENCE_BITS - 1)) - 1, abs(cost1 - cost0) >> (LLR_SHIFT - exponent))
-    rounded = round_shift(magnitude * f, LLR_ROUND)
+    negative = 1 if cost1 < cost0 else 0
+    magnitude = magnitude_step(cost1 - cost0, exponent)
+    rounded = (magnitude * f + (1 << (LLR_ROUND - 1)) - negative) >> LLR_ROUND
     return min(LLR_HIGHEST, rounded) if cost1 >= cost0 else -min(-llr_lowest(clamp), rounded)
 
 
-def llrs_from_minima(minima, scale, on_i, m, clamp=FULL_CLAMP):
+def llrs_from_minima(minima, scale, on_i, m, clamp=DEFAULT_CLAMP):
     """The eight LLRs; bit 2k is bit k of I, bit 2k+1 bit k of Q; bits above the constellation's are 0."""
     llrs = [0] * LLR_BITS
     for k in range(BITS_PER_AXIS[m]):
@@ -409,7 +444,7 @@ def pack_llrs(llrs):
     return word
 
 
-def demap_stages(y_i, g_i, y_q, g_q, m, ns, clamp=FULL_CLAMP):
+def demap_stages(y_i, g_i, y_q, g_q, m, ns, clamp=DEFAULT_CLAMP):
     """Every intermediate of one rotated symbol, keyed by step name."""
     stages = {}
     filtered = matched_filter(y_i, y_q, m)
@@ -437,6 +472,6 @@ def demap_stages(y_i, g_i, y_q, g_q, m, ns, clamp=FULL_CLAMP):
     return stages
 
 
-def demap_symbol(y_i, g_i, y_q, g_q, m, ns, clamp=FULL_CLAMP):
+def demap_symbol(y_i, g_i, y_q, g_q, m, ns, clamp=DEFAULT_CLAMP):
     """The eight LLRs of one rotated symbol; bits above the constellation's are 0."""
     return demap_stages(y_i, g_i, y_q, g_q, m, ns, clamp)["llr"]

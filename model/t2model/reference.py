@@ -46,7 +46,7 @@ def float_metric(a, b, y_i, g_i, y_q, g_q, m):
     return a_aa * a * a + 2 * a_ab * a * b + a_bb * b * b - 2 * y_a * a - 2 * y_b * b
 
 
-def float_llrs(metrics, labels, ns, m, clamp=nm.FULL_CLAMP):
+def float_llrs(metrics, labels, ns, m, clamp=nm.DEFAULT_CLAMP):
     """Max-log LLRs over the given points, rounded half up and limited to the clamp's range."""
     lowest = nm.llr_lowest(clamp)
     llrs = []
@@ -62,7 +62,7 @@ def float_llrs(metrics, labels, ns, m, clamp=nm.FULL_CLAMP):
     return llrs
 
 
-def exhaustive(y_i, g_i, y_q, g_q, m, ns, clamp=nm.FULL_CLAMP):
+def exhaustive(y_i, g_i, y_q, g_q, m, ns, clamp=nm.DEFAULT_CLAMP):
     """Max-log LLRs and the nearest point over all L x L points: returns (llrs, (a, b), metrics)."""
     a, b, labels = grid_points(m)
     metrics = float_metric(a, b, y_i, g_i, y_q, g_q, m)

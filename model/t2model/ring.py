@@ -26,14 +26,16 @@ class RingChain:
         self.reset_control()
 
     def reset_control(self):
+        """The control flops that ring_rst_n resets; the status synchronizers have no reset."""
         self.update_previous = 1
         self.armed = 0
         self.request = 0
-        self.status_first = [0] * 9
-        self.status_sync = [0] * 9
 
     def rising_edge(self, ring_si, ring_upd, ring_rst_n, status):
-        """One ring_clk rising edge; status is the core's nine bits, flags 0..7 then configured."""
+        """One ring_clk rising edge; status is the core's nine bits, the status flags 0..7 then configured.
+
+        The status flags are the flags that the core's last load moved out of its sticky flags.
+        """
         released = self.reset_sync[1]
 
         # step the reset synchronizer
@@ -56,10 +58,9 @@ class RingChain:
         """Chain and control flops after the edge, with the control flops held in reset or not."""
         if in_reset:
             update_previous, armed, request = 1, 0, 0
-            status_first, status_sync = [0] * 9, [0] * 9
         else:
             update_previous, armed, request = self.update_previous, self.armed, self.request
-            status_first, status_sync = self.status_first, self.status_sync
+        status_first, status_sync = self.status_first, self.status_sync
 
         # shift, update or hold
         chain = list(self.chain)
@@ -86,7 +87,7 @@ class RingChain:
                 chain = merge_lists(chain, loaded)
                 next_request = None
 
-        # step the status synchronizers
+        # step the status synchronizers, which sample in reset too
         if in_reset:
-            return chain, [1, 0, 0, [0] * 9, [0] * 9]
+            return chain, [1, 0, 0, list(status), list(status_first)]
         return chain, [ring_upd, next_armed, next_request, list(status), list(status_first)]

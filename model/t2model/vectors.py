@@ -3,7 +3,7 @@ import pathlib
 
 from t2model.block import SRAM_WORDS, Block
 from t2model.mbist import ALL_FAULT_KINDS, Fault
-from t2model.numerics import FULL_CLAMP
+from t2model.numerics import DEFAULT_CLAMP
 from t2model.pairbuffer import DEPTH
 
 INPUT_FIELDS = (
@@ -154,7 +154,7 @@ class Driver:
     buffer's depth, 512 or 1024, and clamp the block's LLR clamp.
     """
 
-    def __init__(self, ring_period=RING_PERIOD, depth=DEPTH, clamp=FULL_CLAMP):
+    def __init__(self, ring_period=RING_PERIOD, depth=DEPTH, clamp=DEFAULT_CLAMP):
         if ring_period < 2:
             raise ValueError(f"a ring_clk period of {ring_period} lines has no low and high line")
         self.ring_period = ring_period

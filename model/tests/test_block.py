@@ -176,44 +176,60 @@ def update(driver, configuration=MISO_ON, event_offset=None):
     driver.ticks(6)
 
 
-def test_status_and_flag_clearing():
+def status_bit(driver, flag):
+    return driver.block.ring.chain[132 + flag]
+
+
+def test_status_shows_the_flags_that_the_previous_load_moved_out():
     driver = started(MISO_ON)
     assert driver.block.configured == 1
 
-    # an error long before an update is read and cleared
+    # an error long before an update goes into its load's status flags
     driver.tick(ret={"eob": 1, "chan": 5})
     driver.ticks(3)
     assert driver.block.flags[FLAG_RETURN] == 1
     update(driver)
-    assert driver.block.ring.chain[132 + FLAG_RETURN] == 1
+    assert status_bit(driver, FLAG_RETURN) == 0
+    assert driver.block.status_flags[FLAG_RETURN] == 1
     assert driver.block.flags[FLAG_RETURN] == 0
 
-    # an error after the status capture survives the load
+    # the next update shows it; an error after its status sample goes into its own load's status flags
     update(driver, event_offset=-5)
-    assert driver.block.ring.chain[132 + FLAG_RETURN] == 0
-    assert driver.block.flags[FLAG_RETURN] == 1
+    assert status_bit(driver, FLAG_RETURN) == 1
+    assert driver.block.status_flags[FLAG_RETURN] == 1
+    assert driver.block.flags[FLAG_RETURN] == 0
 
-    # an error on the load edge survives too
+    # an error in the load cycle stays in the flags for the next load
     update(driver, event_offset=1)
-    assert driver.block.ring.chain[132 + FLAG_RETURN] == 1
+    assert status_bit(driver, FLAG_RETURN) == 1
+    assert driver.block.status_flags[FLAG_RETURN] == 0
     assert driver.block.flags[FLAG_RETURN] == 1
 
-    # the next two reads show it, then nothing
+    # the next reads show nothing, then the load cycle's error, then nothing
     update(driver)
-    assert driver.block.ring.chain[132 + FLAG_RETURN] == 1
+    assert status_bit(driver, FLAG_RETURN) == 0
     update(driver)
-    assert driver.block.ring.chain[132 + FLAG_RETURN] == 0
+    assert status_bit(driver, FLAG_RETURN) == 1
+    update(driver)
+    assert status_bit(driver, FLAG_RETURN) == 0
     assert driver.block.ring.chain[140] == 1
 
 
-def test_error_while_flag_set_joins_the_current_read():
-    # the flag is already set, so the clear at the load takes the second error with it
+def test_error_after_the_sample_while_the_flag_is_set_is_kept():
+    """The status flags change only at a load, so a second error between the sample and the load is never
+    cleared unseen: both errors show in the next update's status."""
     driver = started(MISO_ON)
     driver.tick(ret={"eob": 1, "chan": 5})
     driver.ticks(30)
     update(driver, event_offset=-5)
-    assert driver.block.ring.chain[132 + FLAG_RETURN] == 1
-    assert driver.block.flags[FLAG_RETURN] == 0
+    assert status_bit(driver, FLAG_RETURN) == 0
+    assert driver.block.status_flags[FLAG_RETURN] == 1
+    history = [entry for entry in driver.block.history if FLAG_RETURN in entry[2]]
+    assert len(history) == 2
+    update(driver)
+    assert status_bit(driver, FLAG_RETURN) == 1
+    update(driver)
+    assert status_bit(driver, FLAG_RETURN) == 0
 
 
 def test_ring_reset_with_update_high_loads_nothing():

@@ -113,7 +113,7 @@ def late_alias_rises(elements):
 
 
 def test_late_aliases_are_seen_only_by_a_write_in_element_5():
-    # eco_llr_mbist_late_alias: element 5 reads alone, so no flag rises; a D(0) write in its second slot
+    # mbist_late_alias: element 5 reads alone, so no flag rises; a D(0) write in its second slot
     # copies each aliased word's checkerboard into the next word before element 5 reads it
     assert late_alias_rises(ELEMENTS) == {}
     writing_5 = ELEMENTS[:5] + (("up", ("read", 0), ("write", 0, mbist.ALL_BITS)),) + ELEMENTS[6:]

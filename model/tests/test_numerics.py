@@ -234,12 +234,14 @@ def test_ratio_never_exceeds_one_and_a_rounding():
 
 
 def test_llr_rounds_and_saturates():
-    # the difference is shifted by 20 - e without rounding, then t f is rounded at 2^12
+    # the difference is shifted by 20 - e, rounding half up, then t f is rounded half up at 2^12
     scale = (128, 18)
     assert nm.llr_value(0, 64, scale) == 1
-    assert nm.llr_value(0, 63, scale) == 0
+    assert nm.llr_value(0, 62, scale) == 1
+    assert nm.llr_value(0, 61, scale) == 0
     assert nm.llr_value(64, 0, scale) == 0
-    assert nm.llr_value(65, 0, scale) == -1
+    assert nm.llr_value(66, 0, scale) == 0
+    assert nm.llr_value(67, 0, scale) == -1
     assert nm.llr_value(0, 67, scale) == 1
     assert nm.llr_value(1, 0, scale) == 0
     assert nm.llr_value(0, 96, scale) == 1
@@ -256,9 +258,10 @@ def test_llr_saturates_the_difference_and_the_llr():
     assert nm.llr_value(1 << 30, 0, (2, 18)) == -1
     assert nm.llr_value(0, 2047 << 2, (2, 18)) == 1
     assert nm.llr_value(0, 2048 << 2, (2, 18)) == 1
-    # the LLR saturates at 6 bits
+    # the LLR saturates at 6 bits, and the clamp gives -32 as -31
     assert nm.llr_value(0, 1 << 30, (255, 18)) == 31
-    assert nm.llr_value(1 << 30, 0, (255, 18)) == -32
+    assert nm.llr_value(1 << 30, 0, (255, 18)) == -31
+    assert nm.llr_value(1 << 30, 0, (255, 18), nm.FULL_CLAMP) == -32
     assert nm.llr_value(0, 31 * 16 * 4, (255, 18)) == 31
     assert nm.llr_value(0, 64 * 16 * 4, (255, 18)) == 31
 
@@ -269,39 +272,50 @@ def test_difference_saturation_never_changes_the_llr():
         stages = nm.demap_stages(y_i, g_i, y_q, g_q, m, ns)
         f, exponent = stages["scale"]
         for cost0, cost1 in stages["minima"].values():
-            wide = (cost1 - cost0) >> (nm.LLR_SHIFT - exponent)
-            assert nm.llr_value(cost0, cost1, stages["scale"]) == nm.saturate(nm.round_shift(wide * f, nm.LLR_ROUND), 6)
+            wide = nm.round_shift(cost1 - cost0, nm.LLR_SHIFT - exponent)
+            assert nm.llr_value(cost0, cost1, stages["scale"], nm.FULL_CLAMP) == nm.saturate(
+                nm.round_shift(wide * f, nm.LLR_ROUND), 6)
             if wide != nm.saturate(wide, nm.DIFFERENCE_BITS):
                 assert exponent >= 7 and f >= 128
 
 
-def test_llr_magnitude_takes_the_sign_of_the_difference():
-    # the other axis's LLR rounds the magnitude, so equal and opposite differences give opposite LLRs
+def test_llr_magnitude_rounds_the_signed_value_half_up():
+    # the other axis's LLR is formed on the magnitude and then given the sign; for a negative difference both
+    # roundings take an exact half down, so it is the enumerated axis's LLR of the same difference
     scale = (128, 18)
-    for difference in (0, 63, 64, 65, 95, 96, 200, 1000):
-        assert nm.llr_magnitude(0, difference, scale) == -nm.llr_magnitude(difference, 0, scale)
+    for difference in (0, 61, 62, 63, 64, 65, 66, 67, 95, 96, 200, 1000):
+        assert nm.llr_magnitude(0, difference, scale) == nm.llr_value(0, difference, scale)
+        assert nm.llr_magnitude(difference, 0, scale) == nm.llr_value(difference, 0, scale)
     assert nm.llr_magnitude(0, 64, scale) == 1
-    assert nm.llr_magnitude(0, 63, scale) == 0
-    assert nm.llr_magnitude(65, 0, scale) == -1
-    # the magnitude is limited to 2047 before the product, and the LLR to 31 or -32
+    assert nm.llr_magnitude(0, 62, scale) == 1
+    assert nm.llr_magnitude(0, 61, scale) == 0
+    # -62 gives u = 15 and -66, at exactly half a step, u = 16; u f = 2^11 is then an exact half of w
+    assert nm.llr_magnitude(62, 0, scale) == 0
+    assert nm.llr_magnitude(64, 0, scale) == 0
+    assert nm.llr_magnitude(66, 0, scale) == 0
+    assert nm.llr_magnitude(67, 0, scale) == -1
+    # the magnitude is limited to 2047 before the product, and the LLR to 31 or -31 (-32 at the full clamp)
     assert nm.llr_magnitude(0, 1 << 30, (2, 18)) == 1
     assert nm.llr_magnitude(1 << 30, 0, (2, 18)) == -1
     assert nm.llr_magnitude(0, 1 << 30, (255, 18)) == 31
-    assert nm.llr_magnitude(1 << 30, 0, (255, 18)) == -32
+    assert nm.llr_magnitude(1 << 30, 0, (255, 18)) == -31
+    assert nm.llr_magnitude(1 << 30, 0, (255, 18), nm.FULL_CLAMP) == -32
     assert nm.llr_magnitude(0, 32 * 16 * 4, (255, 18)) == 31
-    assert nm.llr_magnitude(32 * 16 * 4, 0, (255, 18)) == -32
+    assert nm.llr_magnitude(32 * 16 * 4, 0, (255, 18)) == -31
+    assert nm.llr_magnitude(32 * 16 * 4, 0, (255, 18), nm.FULL_CLAMP) == -32
 
 
 def test_llr_scale_keeps_eight_bits():
     assert nm.llr_scale(0, 1) == (1, 0)
     assert nm.llr_scale(255, 1) == (255, 0)
     assert nm.llr_scale(256, 1) == (128, 1)
-    assert nm.llr_scale(262080, 255) == ((262080 * 255) >> 18, 18)
+    assert nm.llr_scale(262080, 255) == (255, 18)
     for a_qq in (1, 3, 319, 4096, 65535, 262080):
         for ns in (1, 2, 100, 129, 255):
             f, exponent = nm.llr_scale(a_qq, ns)
             assert f < 1 << nm.LLR_MANTISSA
-            assert f << exponent <= a_qq * ns < (f + 1) << exponent
+            # f 2^e is F rounded half up to eight leading bits
+            assert (2 * f - 1) << exponent <= 2 * a_qq * ns < (2 * f + 1) << exponent
             assert exponent == 0 or f >= 1 << (nm.LLR_MANTISSA - 1)
 
 

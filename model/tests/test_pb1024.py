@@ -18,7 +18,7 @@ PB1024_SCENARIOS = ("pb1024_pair_order", "pb1024_pair_errors", "pb1024_mutant_ca
                     "pb1024_mbist_clean", "pb1024_mbist_faults", "pb1024_mbist_reset", "pb1024_mbist_traffic")
 PB1024_BAD_SCENARIOS = ("pb1024_stored_faults_unseen", "pb1024_mbist_alias_moved")
 SHARED = ("workload", "ret_protocol", "reset_core", "reset_ring", "reset_both", "update_traffic", "deep_fade",
-          "stored_faults")
+          "stored_faults", "rounding_cases", "flag_after_sample", "llr_saturation")
 
 sys.path.insert(0, str(MODEL))
 import gen_vectors  # noqa: E402

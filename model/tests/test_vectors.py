@@ -11,9 +11,10 @@ MODEL = pathlib.Path(__file__).resolve().parents[1]
 CASES = MODEL.parent / "tests" / "cases"
 SCENARIOS = ("workload", "pair_order", "pair_errors", "ret_protocol", "reset_core", "reset_ring",
              "reset_both", "update_traffic", "deep_fade", "stored_faults", "mutant_cases", "mbist_clean",
-             "mbist_faults", "mbist_reset", "mbist_traffic", "workload_135")
+             "mbist_faults", "mbist_reset", "mbist_traffic", "workload_135", "llr_saturation", "mbist_late_alias",
+             "rounding_cases", "flag_after_sample")
 BAD_SCENARIOS = ("stored_faults_unseen", "stored_faults_misnamed", "stored_faults_unlisted",
-                 "stored_faults_garbled", "mbist_fault_moved")
+                 "stored_faults_garbled", "mbist_fault_moved", "llr_saturation_full")
 
 # ring_clk period in lines, where it is not 6
 RING_PERIODS = {"workload_135": 7}
@@ -75,7 +76,8 @@ def test_committed_vectors_are_well_formed(name):
 
 
 def test_committed_vectors_match_generator(tmp_path):
-    names = ["reset_both", "ret_protocol", "stored_faults", "mbist_clean", "mbist_reset", "workload_135"]
+    names = ["reset_both", "ret_protocol", "stored_faults", "mbist_clean", "mbist_reset", "workload_135",
+             "rounding_cases", "flag_after_sample"]
     names += list(BAD_SCENARIOS)
     for name in names:
         driver = gen_vectors.generate(name)
