@@ -11,9 +11,9 @@ include tools/equiv.mk
 TOP := t2_comb_demap
 
 # Build variant
-# The default, GRADE=120, builds releases 1.4 and 1.5 in build/. GRADE=135 builds the 135 MHz speed grade with
-# the same rules in build/g135, from release 1.5's patched RTL, with the grade's constraints and the settings
-# of grade135/ (grade135/grade.mk). GRADE=pb1024 builds the 1024-pair derivative in build/pb1024, from its
+# The default, GRADE=120, builds the 120 MHz block in build/. GRADE=135 builds the 135 MHz speed grade with
+# the same rules in build/g135, from the same RTL, with the grade's constraints and the settings of grade135/
+# (grade135/grade.mk). GRADE=pb1024 builds the 1024-pair derivative in build/pb1024, from its
 # patched copy of the RTL, with the settings of pb1024/ (pb1024/pb1024.mk). make passes the build to the
 # stage scripts, whose flow/grade.tcl picks the folder, the constraints and the settings, and to the
 # project's scripts the names of its top and SRAM.
@@ -21,7 +21,7 @@ GRADE := 120
 BUILD := build
 SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
 FUNC_SDC := constraints/func.sdc
-FLOW_KIT := flow/kit.tcl flow/grade.tcl
+FLOW_KIT := flow/kit.tcl flow/grade.tcl flow/pins_from_lef.tcl
 SIGNOFF_CONFIG := signoff/t2_comb_demap.toml
 include grade135/grade.mk
 include pb1024/pb1024.mk
@@ -29,7 +29,7 @@ ifeq ($(GRADE),135)
 BUILD := build/g135
 SIGNOFF_CONFIG := signoff/t2_comb_demap_135.toml
 FUNC_SDC := constraints/func_135.sdc constraints/func.sdc
-FLOW_KIT += grade135/settings.tcl grade135/pins.tcl views/t2_comb_demap.lef
+FLOW_KIT += grade135/settings.tcl views/release-1.8/t2_comb_demap.lef
 export FLOW_GRADE := 135
 export SYNTH_SDC := constraints/func_135.sdc
 export SYNTH_GOAL := $(GRADE_SYNTH_GOAL)
@@ -38,11 +38,13 @@ BUILD := build/pb1024
 TOP := t2_comb_demap_pb1024
 SRAM_MASTER := RM_IHPSG13_2P_1024x32_c2_bm_bist
 SIGNOFF_CONFIG := signoff/t2_comb_demap_pb1024.toml
-FLOW_KIT += pb1024/settings.tcl
+FLOW_KIT += pb1024/settings.tcl views/release-1.7/t2_comb_demap_pb1024.lef
 export FLOW_GRADE := pb1024
 export SYNTH_TOP := $(TOP)
 export SYNTH_SRAM := $(SRAM_MASTER)
-else ifneq ($(GRADE),120)
+else ifeq ($(GRADE),120)
+FLOW_KIT += views/release-1.8/t2_comb_demap.lef
+else
 $(error GRADE is $(GRADE), not 120, 135 or pb1024)
 endif
 export FLOW_TOP := $(TOP)
@@ -52,12 +54,8 @@ PNR := $(BUILD)/pnr
 STAMPS := $(BUILD)/stamps
 RTL_LIST := rtl/files.f
 RTL_FILES := $(sort $(wildcard rtl/*) $(shell sed -e 's/\#.*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null | grep -v '^[+-]'))
-ifeq ($(GRADE),135)
-# The grade's function is release 1.5's: the frozen RTL with the ECO's patch, applied to a copy (make eco-rtl)
-RTL_LIST := $(BUILD)/eco/files.f
-RTL_FILES += $(BUILD)/eco/rtl/sram_2p_512x32.sv
-else ifeq ($(GRADE),pb1024)
-# The derivative's function: the frozen RTL with the derivative's patch and wrapper, in a copy (make pb1024-rtl)
+ifeq ($(GRADE),pb1024)
+# The derivative's function: the RTL with the derivative's patch and wrapper, in a copy (make pb1024-rtl)
 RTL_LIST := $(PB1024_FILES)
 RTL_FILES += $(PB1024_PATCH) $(PB1024_WRAPPER)
 endif
@@ -208,53 +206,44 @@ check-floorplan-case:
 # Clock tree, routing, ECO, GDS, hand-off views and own layout checks
 include flow/backend.mk
 
-# Release 1.5: metal-only ECO on the routed layout of release 1.4
-include eco/eco.mk
-include eco/eco_llr.mk
+# SRAM enables, equivalence bad case and power estimate of the 120 MHz block
+include flow/sram.mk
 
 # Model check of the pair buffer's ordering rules (make model, not part of ci)
 include formal/model.mk
 
-# Sign-off: the whole flow, the ECO, the 135 MHz grade, the 1024-pair derivative, the sign-off command on the
-# four layouts and the project's own checks
-# Release 1.4's routed layout is built first, then release 1.5's ECO on it. The sign-off command judges each
-# with its own configuration, and the project's own checks and equivalence proof run on the ECO layout. Then
-# the 135 MHz grade is built in build/g135 and the 1024-pair derivative in build/pb1024, each signed off with
-# its configuration and checked likewise (make grade-signoff, make pb1024-signoff). The sign-off command
-# leaves nothing open only with SIGNOFF PASS; with open items on signoff/pending it exits 0, and the own
-# checks below still fail this target on a miss.
+# Sign-off: the whole flow of the 120 MHz block, the 135 MHz grade and the 1024-pair derivative, the sign-off
+# command on the three layouts and the project's own checks
+# The 120 MHz block is built in build/ and judged with its configuration, then its own checks, equivalence
+# proof and bad cases run. Then the 135 MHz grade is built in build/g135 and the 1024-pair derivative in
+# build/pb1024, each signed off with its configuration and checked likewise (make grade-signoff, make
+# pb1024-signoff). The sign-off command leaves nothing open only with SIGNOFF PASS; with open items on
+# signoff/pending it exits 0, and the own checks below still fail this target on a miss.
 four-state:
 	$(MAKE) bench-four-state TEST=reset_both
 	$(MAKE) bench-four-state TEST=reset_core
 
-signoff: gds views picture eco-rtl eco-synth eco-gds eco-views eco-picture eco-llr-rtl eco-llr-tb eco-llr-synth eco-llr-gds eco-llr-views eco-llr-picture
+signoff: gds views picture
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)
-	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco
-	$(MAKE) eco-layout-checks eco-equiv eco-equiv-case eco-power eco-power-case eco-pin-slack
-	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_llr.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco-llr
-	$(MAKE) eco-llr-layout-checks eco-llr-layout-case eco-llr-equiv eco-llr-equiv-case eco-llr-power eco-llr-pin-slack eco-llr-pin-slack-case
-	$(MAKE) eco-llr-patch-check eco-llr-patch-check-case eco-llr-tb-patch-check eco-llr-tb-patch-check-case
-	$(MAKE) eco-llr-bench-bad eco-llr-vectors-check eco-llr-vectors-check-case
+	$(MAKE) check-floorplan layout-checks check-cases four-state equiv equiv-case enables enables-case enables-equiv-case power power-case
+	$(MAKE) bench-bad
 	$(MAKE) grade-signoff grade-power-case grade-lef-check-case
 	$(MAKE) pb1024-signoff bench-pb1024-bad
 
-# The kit's extra DRC rules on release 1.5's GDS (the ECO layout), alone; they run on one core for about
-# 1.5 hours
+# The kit's extra DRC rules on the 120 MHz block's GDS, alone; they run on one core for about an hour
 drc-extra:
-	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco.toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco.extra_drc
+	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP).extra_drc
 
 .PHONY: four-state signoff drc-extra
 
 # Continuous integration
 # Every step runs even after another has failed, so that one run shows all faults, and any failure fails ci.
-# The grade's and the derivative's steps run beside the others in a second job, and release 1.8's in a third,
-# so that ci stays within its time; each job's output is shown when it ends.
+# The derivative's steps run beside the others in a second job and the grade's in a third, so that ci stays
+# within its time; each job's output is shown when it ends.
 CI_STEPS := model-tests bench-bad function place check-floorplan check-floorplan-utilisation-case check-fanout-placed early equiv equiv-fold-case equiv-case \
-  eco-patch-check eco-patch-check-case
-CI_PB1024_STEPS := pb1024-function bench-pb1024 bench-pb1024-bad pb1024-enables-case pb1024-place pb1024-early \
-  grade-function grade-place grade-early grade-lef-check-case
-CI_ECO_LLR_STEPS := eco-llr-patch-check eco-llr-patch-check-case eco-llr-tb-patch-check eco-llr-tb-patch-check-case \
-  eco-llr-bench-short eco-llr-bench-bad eco-llr-vectors-check eco-llr-vectors-check-case
+  enables-case
+CI_PB1024_STEPS := pb1024-function bench-pb1024 bench-pb1024-bad pb1024-enables-case pb1024-place pb1024-early
+CI_GRADE_STEPS := grade-function grade-place grade-early grade-lef-check-case
 
 model-tests:
 	python3 -m pytest model/tests -q
@@ -280,14 +269,14 @@ ci-main:
 ci-pb1024:
 	$(call ci_steps,$(CI_PB1024_STEPS))
 
-ci-eco-llr:
-	$(call ci_steps,$(CI_ECO_LLR_STEPS))
+ci-grade:
+	$(call ci_steps,$(CI_GRADE_STEPS))
 
 ci:
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-main ci-pb1024 ci-eco-llr || { echo "ci: failed"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-main ci-pb1024 ci-grade || { echo "ci: failed"; exit 1; }
 	@echo "ci: every step passed"
 
-.PHONY: model-tests function ci ci-main ci-pb1024 ci-eco-llr
+.PHONY: model-tests function ci ci-main ci-pb1024 ci-grade
 
 # Cells and area of the center search by unit and by function
 # Each unit is synthesized on its own; the breakdown gives every gate to the registers whose input cone holds

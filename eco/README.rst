@@ -2,6 +2,13 @@
 Metal-only ECOs of releases 1.5 and 1.8
 =============================================
 
+These ECOs are not part of the build or of continuous integration: the RTL in ``rtl/`` holds both changes,
+and the layouts of the current configurations are built from it. Their patches, stage scripts, make rules
+(``eco.mk``, ``eco_llr.mk``, ``eco_llr_bench.mk``) and sign-off configurations (``t2_comb_demap_eco.toml``,
+``t2_comb_demap_eco_llr.toml``) run at commit 661f15b, where the Makefile includes them, ``rtl/`` holds
+release 1.4's RTL and ``tests/cases`` holds their vector sets. ``eco/fixes.tcl`` is not an ECO release: it
+is the flow's hold repair on the routed layout (``flow/eco.tcl``) and is part of the build.
+
 This folder holds two metal-only engineering changes on the routed layout of release 1.4: release 1.5's,
 which connects the SRAM enables, and release 1.8's on top of it, which gives every LLR within [-31, 31] with
 spare cells. Each is a patch to a copy of the frozen RTL, a stage script on the routed database before it,
@@ -69,7 +76,7 @@ How it is built
 How it is judged
 ----------------
 
-* The sign-off command runs on ``signoff/t2_comb_demap_eco.toml``, which includes the same locked limits.
+* The sign-off command runs on ``eco/t2_comb_demap_eco.toml``, which includes the same locked limits.
   Its ``[frozen]`` table starts at release 1.4's routed DEF and keeps the base layers, the placement, the
   ports, the pins, the outline and the clock tree. ``make signoff`` builds release 1.4's layout, applies the
   ECO and runs the sign-off command on both configurations, release 1.4's on its own layout.
@@ -129,7 +136,7 @@ Release 1.8 is release 1.5's routed layout with a second metal-only change: an L
 -32 is given as -31, so that every LLR lies in [-31, 31]. Six spare gates of one cluster for each of the eight
 LLR fields make the change at the inputs of the ``llr_data`` output registers. The plan, with the netlist
 change, the clusters, the wire lengths and the timing budget, is the specification's section "Release 1.8:
-symmetric LLR clamp by spare cells"; the sign-off configuration is ``signoff/t2_comb_demap_eco_llr.toml``.
+symmetric LLR clamp by spare cells"; the sign-off configuration is ``eco/t2_comb_demap_eco_llr.toml``.
 Releases 1.4 and 1.5 stay as they were signed off, and make still rebuilds them byte for byte.
 
 Files

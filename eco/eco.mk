@@ -197,7 +197,7 @@ eco-equiv-case:
 	@mkdir -p $(ECO_EQUIV_CASE)/in
 	@cp $(ECO)/equiv/layout/in/synth.v $(ECO_EQUIV_CASE)/in/
 	@cp $(ECO)/equiv/layout/job.yaml $(ECO_EQUIV_CASE)/job.yaml
-	python3 eco/tie_pin.py $(ECO)/equiv/layout/in/placed.v $(ECO_EQUIV_CASE)/in/placed.v 'pb_store.sram_p0.macro' A_WEN A_DLY
+	python3 scripts/tie_pin.py $(ECO)/equiv/layout/in/placed.v $(ECO_EQUIV_CASE)/in/placed.v 'pb_store.sram_p0.macro' A_WEN A_DLY
 	@start=$$(date +%s); cd "$$(realpath $(ECO_EQUIV_CASE))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }; \
 	  code=$$(cat exit_code); grep -o 'Verdict: .*' run.log | cut -c1-240; \
 	  if [ "$$code" != 1 ]; then echo "eco-equiv-case: the job ended with exit $$code, not 1, see $(ECO_EQUIV_CASE)"; exit 1; fi; \
@@ -212,7 +212,7 @@ ECO_SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2
 ECO_SIGNOFF := $(BUILD)/signoff/$(TOP)-eco
 eco-power:
 	@mkdir -p $(ECO_CHECKS)
-	python3 eco/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --activity $(ECO_SIGNOFF)/activity/activity.tcl \
+	python3 scripts/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --activity $(ECO_SIGNOFF)/activity/activity.tcl \
 	  --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro) \
 	  --before $(BUILD)/signoff/$(TOP)/report.json --after $(ECO_SIGNOFF)/report.json | tee $(ECO_CHECKS)/power.txt
 
@@ -222,7 +222,7 @@ eco-power:
 eco-power-case:
 	@echo "== eco-power with release 1.4's run in place of the ECO's, expected to fail"
 	@mkdir -p $(ECO_CHECKS)
-	@if python3 eco/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --activity $(ECO_SIGNOFF)/activity/activity.tcl \
+	@if python3 scripts/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --activity $(ECO_SIGNOFF)/activity/activity.tcl \
 	  --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro) \
 	  --before $(BUILD)/signoff/$(TOP)/report.json --after $(BUILD)/signoff/$(TOP)/report.json > $(ECO_CHECKS)/power_case.txt 2>&1; then \
 	  cat $(ECO_CHECKS)/power_case.txt; echo "eco-power-case: the estimate passed runs that do not differ"; exit 1; fi

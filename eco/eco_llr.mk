@@ -254,7 +254,7 @@ eco-llr-pin-slack-case:
 include eco/eco_llr_bench.mk
 
 # Power on the workload: the sign-off command's figures by group and the project's estimate with the SRAM
-# correction of make eco-power (eco/sram_idle_power.py), for release 1.8's run and release 1.5's
+# correction of make eco-power (scripts/sram_idle_power.py), for release 1.8's run and release 1.5's
 .PHONY: eco-llr-power
 eco-llr-power:
 	@mkdir -p $(ECO_LLR_CHECKS)
@@ -264,7 +264,7 @@ eco-llr-power:
 # The kit's extra DRC rules on release 1.8's GDS, alone
 .PHONY: eco-llr-drc-extra
 eco-llr-drc-extra:
-	$(SIGNOFF_TOOL) run signoff/$(TOP)_eco_llr.toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco-llr.extra_drc
+	$(SIGNOFF_TOOL) run eco/$(TOP)_eco_llr.toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP)-eco-llr.extra_drc
 
 # The stage must refuse a layout that holds its fix already: run on its own result, it fails on the D net
 # that a spare cell drives

@@ -55,10 +55,10 @@ $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR)/6_final.def $@ --top $(TOP)
 
 # Hand-off views, one session a corner
-# The LEF abstract and the timing models of release 1.4 are committed under views/release-1.4/, and those of
-# the 135 MHz grade under views/grade-135/ and those of the 1024-pair derivative under views/pb1024/, where
-# the sign-off command holds them to the ones built here; VIEW_RUN names the sign-off run of the layout that
-# they come from. Release 1.5's views of the ECO layout stand under views/ (make eco-views-commit).
+# The LEF abstract and the timing models of the 120 MHz block are committed under views/, those of the 135 MHz
+# grade under views/grade-135/ and those of the 1024-pair derivative under views/pb1024/, where the sign-off
+# command holds them to the ones built here; VIEW_RUN names the sign-off run of the layout that they come
+# from. views/release-1.4/ and views/release-1.8/ hold the views of earlier releases' layouts.
 ifeq ($(GRADE),135)
 VIEW_RUN := $(GRADE_VIEW_RUN)
 VIEW_TARGET := make GRADE=135 views
@@ -68,9 +68,9 @@ VIEW_RUN := $(PB1024_VIEW_RUN)
 VIEW_TARGET := make GRADE=pb1024 views
 VIEWS_COMMITTED := views/pb1024
 else
-VIEW_RUN := r17
+VIEW_RUN := r25
 VIEW_TARGET := make views
-VIEWS_COMMITTED := views/release-1.4
+VIEWS_COMMITTED := views
 endif
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib
 views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)

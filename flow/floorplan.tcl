@@ -42,7 +42,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 set core_width [expr {max($least_width, sqrt(2.0 * $core_area))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-# A speed grade keeps the core, and so the die, of the release that it stands in for
+# A build whose settings give the core keeps it, and so the die, of the release that it stands in for
 lassign [grade_setting core_size [list $core_width $core_height]] core_width core_height
 
 # Leave a margin for the pins

@@ -1,6 +1,8 @@
 # Build of this run: build folder, functional constraints and the build's own settings
-# make passes FLOW_GRADE. Grade 120, the default, is releases 1.4 and 1.5: it builds in build/ with the
-# 120 MHz constraints and the stage scripts' own settings. Grade 135 builds the 135 MHz speed grade in
+# make passes FLOW_GRADE. Grade 120, the default, is the 120 MHz block: it builds in build/ with the 120 MHz
+# constraints and the stage scripts' own settings, but for the core and the signal pins, which are those of
+# release 1.8's abstract (the outline and pins of releases 1.4 to 1.8), so that the block stays a drop-in.
+# Grade 135 builds the 135 MHz speed grade in
 # build/g135 with its own constraints, and grade135/settings.tcl gives the settings in which it differs.
 # pb1024 builds the 1024-pair derivative in build/pb1024 with the 120 MHz constraints and the settings of
 # pb1024/settings.tcl, which also name its top and its SRAM.
@@ -10,6 +12,9 @@ switch -- $grade {
     set build build
     set func_sdc constraints/func.sdc
     set grade_settings [dict create]
+    dict set grade_settings core_size {2443.20 1224.72}
+    dict set grade_settings pin_script flow/pins_from_lef.tcl
+    dict set grade_settings pin_abstract views/release-1.8/t2_comb_demap.lef
   }
   135 {
     set build build/g135

@@ -1,9 +1,11 @@
-# Pins of the 135 MHz speed grade: release 1.5's signal pins, shape for shape
-# Sourced by the floorplan and again after the first global placement in place of flow/pins.tcl. Each signal
-# pin of release 1.5's committed LEF abstract (views/t2_comb_demap.lef) gets the same layer and rectangle, so
-# that the grade is a drop-in; the supply pins come from the power grid. A port that the abstract lacks, or a
-# pin of the abstract that the design lacks, stops the stage.
-set pin_abstract views/t2_comb_demap.lef
+# Pins from a committed LEF abstract, shape for shape
+# Sourced by the floorplan and again after the first global placement in place of flow/pins.tcl, where the
+# build's settings name it. Each signal pin of the abstract that the setting pin_abstract names gets the same
+# layer and rectangle, so that the block is a drop-in for the release whose abstract it is; the supply pins
+# come from the power grid. A port that the abstract lacks, or a pin of the abstract that the design lacks,
+# stops the stage.
+set pin_abstract [grade_setting pin_abstract {}]
+if {$pin_abstract eq ""} { error "pins: the build's settings name no pin_abstract" }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]

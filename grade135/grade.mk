@@ -1,4 +1,4 @@
-# Release 1.6: the 135 MHz speed grade of release 1.5
+# The 135 MHz speed grade t2_comb_demap_135
 #
 # make GRADE=135 runs the flow's rules in build/g135 with the grade's constraints and settings (Makefile,
 # section Speed grade). This file holds the grade's own settings for make and its own targets.
@@ -9,15 +9,18 @@ GRADE_SYNTH_GOAL := balanced
 # The grade's design description names its own functional constraints as the flow's
 # The bench's clocks stay as the description gives them: the bench runs at 120 MHz, and the grade's limits
 # scale its throughput figures by 135/120.
-ifeq ($(GRADE),135)
-ECO_DESIGN_EDITS := -e 's|"constraints/func.sdc"|"constraints/func_135.sdc"|'
-endif
+GRADE_DESIGN := build/g135/design.json
+$(GRADE_DESIGN): design.json
+	@mkdir -p $(@D)
+	sed -e 's|"constraints/func.sdc"|"constraints/func_135.sdc"|' $< > $@.next
+	@grep -q '"constraints/func_135.sdc"' $@.next || { echo "grade: design.json names no constraints/func.sdc"; exit 1; }
+	@mv $@.next $@
 
 # Sign-off run of the layout that the grade's committed views come from
-GRADE_VIEW_RUN := r20
+GRADE_VIEW_RUN := r25
 
-# LEF abstract of the grade against release 1.5's
-# The grade is a drop-in for release 1.5, so its abstract must match the committed one in outline, pins,
+# LEF abstract of the grade against the 120 MHz block's
+# The grade is a drop-in for the 120 MHz block, so its abstract must match the committed one in outline, pins,
 # pin shapes and supply straps. GRADE_VIEWS names another folder of built views.
 GRADE_VIEWS ?= build/g135/views
 GRADE_CHECKS := build/g135/checks
@@ -49,26 +52,25 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=135
 GRADE_SIGNOFF := build/g135/signoff/$(TOP)_135
 
 grade-layout:
-	$(GRADE_MAKE) eco-rtl gds views picture
+	$(GRADE_MAKE) $(GRADE_DESIGN) gds views picture
 
 # The sign-off command on the grade's configuration, then the own checks
 grade-signoff: grade-layout
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_135.toml -j $(THREADS) --out $(GRADE_SIGNOFF)
 	$(MAKE) --no-print-directory grade-checks
 
-# The own checks of release 1.5's layout, on the grade's layout: register fanout, port flops, floorplan and
-# scan chains, utilisation, TopMetal2 spacing, clock insertion and skew, scan flush, timing models against
-# the routed block, spare cells, four-state runs of the patched RTL, the LEF against release 1.5's, the
-# equivalence proof and its bad case, and the power estimate
+# The own checks of the 120 MHz block, on the grade's layout: register fanout, port flops, floorplan and scan
+# chains, utilisation, TopMetal2 spacing, clock insertion and skew, scan flush, timing models against the
+# routed block, spare cells, four-state runs, the LEF against the 120 MHz block's, the equivalence proof and
+# its bad cases, the SRAM enables, and the power estimate
 grade-checks:
-	$(GRADE_MAKE) check-floorplan layout-checks eco-four-state grade-lef-check grade-equiv eco-equiv-case grade-power
+	$(GRADE_MAKE) check-floorplan layout-checks four-state grade-lef-check grade-equiv equiv-case enables enables-equiv-case grade-power
 
-# Equivalence of the grade's final netlist with the patched RTL
-# The reference job proves the patched RTL equal to the grade's synthesized netlist, and the layout job proves
-# that netlist equal to the final netlist, register copies folded. The jobs stand where the ECO's bad case
-# (make eco-equiv-case, P0's A_WEN put back on its tie) reads them.
+# Equivalence of the grade's final netlist with the RTL
+# The reference job proves the RTL equal to the grade's synthesized netlist, and the layout job proves that
+# netlist equal to the final netlist, register copies folded. The jobs stand where the bad cases (make
+# equiv-case and make enables-equiv-case) read them.
 ifeq ($(GRADE),135)
-grade-equiv: private EQUIV := build/g135/eco/equiv
 grade-equiv: private EQUIV_LAYOUT_NETLIST := build/g135/pnr/6_final.v
 grade-equiv: build/g135/pnr/6_final.odb build/g135/synth/$(TOP).v equiv-x-case
 	$(run_equiv)
@@ -78,22 +80,21 @@ grade-equiv:
 endif
 
 # Power on the workload at 135 MHz: the sign-off command's figures by group, and the project's estimate with
-# the SRAM correction of make eco-power (eco/sram_idle_power.py), against the grade's limit; release 1.5's
-# figures times 135/120 beside them
+# the SRAM correction of make power (scripts/sram_idle_power.py), against the grade's limit; the 120 MHz
+# block's figures times 135/120 beside them
 GRADE_POWER_LIMIT := 126
-GRADE_POWER = python3 eco/sram_idle_power.py --liberty $(ECO_SRAM_LIBERTY) --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro)
 grade-power:
 	@mkdir -p $(GRADE_CHECKS)
-	$(GRADE_POWER) --activity $(GRADE_SIGNOFF)/activity/activity.tcl --measured $(GRADE_SIGNOFF)/report.json \
+	$(POWER_ESTIMATE) --activity $(GRADE_SIGNOFF)/activity/activity.tcl --measured $(GRADE_SIGNOFF)/report.json \
 	  --limit $(GRADE_POWER_LIMIT) | tee $(GRADE_CHECKS)/power.txt
-	$(GRADE_POWER) --activity build/signoff/$(TOP)-eco/activity/activity.tcl --measured build/signoff/$(TOP)-eco/report.json \
-	  --scale 1.125 | tee $(GRADE_CHECKS)/power_release_1.5_scaled.txt
+	$(POWER_ESTIMATE) --activity build/signoff/$(TOP)/activity/activity.tcl --measured build/signoff/$(TOP)/report.json \
+	  --scale 1.125 | tee $(GRADE_CHECKS)/power_120_scaled.txt
 
 # The estimate must refuse a run whose corrected power is over the limit
 grade-power-case:
 	@echo "== grade-power on tests/cases/power_report_over.json, expected to fail"
 	@mkdir -p $(GRADE_CHECKS)
-	@if $(GRADE_POWER) --activity $(GRADE_SIGNOFF)/activity/activity.tcl --measured tests/cases/power_report_over.json \
+	@if $(POWER_ESTIMATE) --activity $(GRADE_SIGNOFF)/activity/activity.tcl --measured tests/cases/power_report_over.json \
 	  --limit $(GRADE_POWER_LIMIT) > $(GRADE_CHECKS)/power_case.txt 2>&1; then \
 	  cat $(GRADE_CHECKS)/power_case.txt; echo "grade-power-case: the estimate passed a run over the limit"; exit 1; fi
 	@grep FAIL $(GRADE_CHECKS)/power_case.txt
@@ -103,26 +104,26 @@ grade-power-case:
 # configuration, the grade's placement and the sign-off command's early checks on it
 .PHONY: grade-function grade-place grade-early
 grade-function:
-	$(GRADE_MAKE) eco-rtl
+	$(GRADE_MAKE) $(GRADE_DESIGN)
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_135.toml --only lock,design --out build/g135/ci/function
 
 grade-place:
-	$(GRADE_MAKE) eco-rtl place
+	$(GRADE_MAKE) place
 
 grade-early:
 	$(GRADE_MAKE) early
 
 
-# Endpoint slack at 7.407 ns: release 1.5's layout (the cause of the plan) and the grade's layout
+# Endpoint slack at 7.407 ns: the 120 MHz block's layout (the cause of the plan) and the grade's layout
 # Each table times the layout at the slow corner with the parasitics of its sign-off run, and lists the
 # histogram and the path classes below 0.3 ns (scripts/slack_classes.py).
 .PHONY: grade-cause grade-slack
 grade-cause:
 	@mkdir -p $(GRADE_CHECKS)
-	FLOW_GRADE=120 SLACK_DB=build/eco/pnr/6_eco.odb SLACK_SPEF=build/signoff/$(TOP)-eco/parasitics/slow_1p08V_125C.spef \
-	  SLACK_SDC=constraints/func_135.sdc SLACK_OUT=$(GRADE_CHECKS)/release_1.5_at_7.407.tsv $(PNR_RUN) scripts/endpoint_slack.tcl \
-	  > $(GRADE_CHECKS)/release_1.5_at_7.407.log 2>&1 || { tail -20 $(GRADE_CHECKS)/release_1.5_at_7.407.log; exit 1; }
-	python3 scripts/slack_classes.py $(GRADE_CHECKS)/release_1.5_at_7.407.tsv | tee $(GRADE_CHECKS)/release_1.5_at_7.407.txt
+	FLOW_GRADE=120 SLACK_DB=build/pnr/6_final.odb SLACK_SPEF=build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef \
+	  SLACK_SDC=constraints/func_135.sdc SLACK_OUT=$(GRADE_CHECKS)/block_120_at_7.407.tsv $(PNR_RUN) scripts/endpoint_slack.tcl \
+	  > $(GRADE_CHECKS)/block_120_at_7.407.log 2>&1 || { tail -20 $(GRADE_CHECKS)/block_120_at_7.407.log; exit 1; }
+	python3 scripts/slack_classes.py $(GRADE_CHECKS)/block_120_at_7.407.tsv | tee $(GRADE_CHECKS)/block_120_at_7.407.txt
 
 grade-slack:
 	@mkdir -p $(GRADE_CHECKS)

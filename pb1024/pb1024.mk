@@ -1,10 +1,10 @@
-# Release 1.7: the 1024-pair derivative t2_comb_demap_pb1024
+# The 1024-pair derivative t2_comb_demap_pb1024
 #
 # make GRADE=pb1024 runs the flow's rules in build/pb1024 with the derivative's settings (Makefile, section
 # Build variant). This file holds the derivative's sources for make and its own targets.
 
 # The derivative's RTL
-# The frozen RTL is copied to the build folder, the derivative's patch is applied to the copy, and the
+# The RTL is copied to the build folder, the derivative's patch is applied to the copy, and the
 # derivative's SRAM wrapper takes the place of the 512x32 one. The top is renamed with the module.
 PB1024 := build/pb1024
 PB1024_RTL := $(PB1024)/rtl
@@ -30,10 +30,10 @@ $(PB1024_FILES): rtl/files.f $(wildcard rtl/*.sv rtl/*.svh) $(PB1024_PATCH) $(PB
 	  || { echo "pb1024-rtl: rtl/files.f does not name the SRAM wrapper and the top as expected"; exit 1; }
 	@for file in $$(grep -v '^[+-]' $@.next | sed -e 's/#.*//' -e 's|//.*||'); do test -f $$file || { echo "pb1024-rtl: $$file missing"; exit 1; }; done
 	@mv $@.next $@
-	@echo "pb1024-rtl: $(PB1024_RTL) holds the frozen RTL with $(PB1024_PATCH) and $(PB1024_WRAPPER)"
+	@echo "pb1024-rtl: $(PB1024_RTL) holds the RTL with $(PB1024_PATCH) and $(PB1024_WRAPPER)"
 
 # Sign-off run of the layout that the derivative's committed views come from
-PB1024_VIEW_RUN := r23
+PB1024_VIEW_RUN := r25
 
 # Layout, sign-off and own checks of the derivative
 # Each target runs the flow's rules with GRADE=pb1024, so that every stage, view and check reads the
@@ -53,7 +53,7 @@ pb1024-signoff: pb1024-layout
 	$(SIGNOFF_TOOL) run signoff/t2_comb_demap_pb1024.toml -j $(THREADS) --out $(PB1024_SIGNOFF)
 	$(MAKE) --no-print-directory pb1024-checks
 
-# The own checks of release 1.6's layout, on the derivative's: register fanout, port flops, floorplan and scan
+# The own checks of the 120 MHz block, on the derivative's layout: register fanout, port flops, floorplan and scan
 # chains, utilisation, TopMetal2 spacing, clock insertion, skew and slew, scan flush through every chain,
 # timing models against the routed block, spare cells, four-state runs, the equivalence proof and its bad
 # case, the SRAM enables and their bad case, the power estimate, and the bad cases of the layout checks
@@ -94,14 +94,15 @@ pb1024-enables-case:
 	@echo "pb1024-enables-case: refused as expected"
 
 # Power on the workload: the sign-off command's figures by group, and the project's estimate with the SRAM
-# correction of make eco-power, beside release 1.5's; no limit is set
-PB1024_POWER = python3 eco/sram_idle_power.py --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro)
+# correction of make power, beside the 120 MHz block's; no limit is set
+PB1024_POWER = python3 scripts/sram_idle_power.py --srams $(foreach s,e0 e1 e2 p0 p1,pb_store.sram_$(s).macro)
 pb1024-power:
 	@mkdir -p $(PB1024_CHECKS)
 	$(PB1024_POWER) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(PB1024_SRAM)_typ_1p20V_25C.lib \
 	  --activity $(PB1024_SIGNOFF)/activity/activity.tcl --measured $(PB1024_SIGNOFF)/report.json | tee $(PB1024_CHECKS)/power.txt
-	$(PB1024_POWER) --liberty $(ECO_SRAM_LIBERTY) --activity build/signoff/t2_comb_demap-eco/activity/activity.tcl \
-	  --measured build/signoff/t2_comb_demap-eco/report.json | tee $(PB1024_CHECKS)/power_release_1.5.txt
+	$(PB1024_POWER) --liberty $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+	  --activity build/signoff/t2_comb_demap/activity/activity.tcl \
+	  --measured build/signoff/t2_comb_demap/report.json | tee $(PB1024_CHECKS)/power_120.txt
 
 # Continuous integration of the derivative (make ci): the sign-off command's lock and design checks on its
 # configuration, a short bench run at 1024 pairs, its placement and the sign-off command's early checks on it
@@ -114,7 +115,7 @@ pb1024-place:
 pb1024-early:
 	$(PB1024_MAKE) early
 
-# Cells of the units of the pair buffer and the memory test, synthesized alone, against release 1.5's
+# Cells of the units of the pair buffer and the memory test, synthesized alone, against the 120 MHz block's
 pb1024-units:
 	$(PB1024_MAKE) $(foreach unit,pb_ingress pb_match pb_store mbist_ctrl,$(PB1024)/units/$(unit).v)
 	$(MAKE) --no-print-directory $(foreach unit,pb_ingress pb_match pb_store mbist_ctrl,build/units/$(unit).v)

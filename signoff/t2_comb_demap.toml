@@ -12,16 +12,30 @@ synth = "build/synth/t2_comb_demap.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
-# Hand-off views of release 1.4, committed and rebuilt by make views (flow/views.tcl)
-# Release 1.5's views from the ECO layout took their place under views/, so release 1.4's stand in their
-# own folder, unchanged, and this configuration holds them to the rebuilt base layout.
+# Hand-off views, committed and rebuilt by make views (flow/views.tcl)
 [[rebuilt]]
-committed = "views/release-1.4/t2_comb_demap.lef"
+committed = "views/t2_comb_demap.lef"
 built = "build/views/t2_comb_demap.lef"
 
 [[rebuilt]]
-committed = "views/release-1.4/t2_comb_demap_*.lib"
+committed = "views/t2_comb_demap_*.lib"
 built = "build/views/t2_comb_demap_*.lib"
+
+# Latencies: the interface specification's, the same in every configuration
+[[goal]]
+figure = "bench_comb_latency_max"
+min = 11
+max = 11
+
+[[goal]]
+figure = "bench_demap_latency_max"
+min = 14
+max = 14
+
+[[goal]]
+figure = "bench_demap_last_latency"
+min = 15
+max = 15
 
 # Pair buffer memories
 # The simulation model is the kit's memory core behind a wrapper of the testbench's, which can flip bits of a
@@ -53,7 +67,7 @@ scheme = "synchroniser"
 from = ["ring_chain.req"]
 reason = "The ring's update request is a level that reaches clk through a two-flop synchronizer."
 
-# Configuration and flag clear mask, ring_clk to clk
+# Configuration, ring_clk to clk
 [[crossing]]
 scheme = "qualified"
 from = ["ring_chain.chain*"]
@@ -62,8 +76,8 @@ reason = "The core loads the chain only in the cycle after the synchronized requ
 # Status, clk to ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_regs.flags*", "cfg_regs.configured"]
-reason = "Each sticky flag and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
+from = ["cfg_regs.status_flags*", "cfg_regs.configured"]
+reason = "Each status flag, which changes only at a load, and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
 
 # Resets in scan shift
 [[crossing]]

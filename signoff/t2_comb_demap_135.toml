@@ -4,7 +4,7 @@
 # (specification, section "135 MHz speed grade"). The limits are the specification's for this grade.
 include = ["signoff/t2_comb_demap_135.limits.toml", "signoff/drc_$drc_rules.toml"]
 name = "t2_comb_demap_135"
-design = "build/g135/eco/design.json"
+design = "build/g135/design.json"
 
 # DRC rule set: main, or extra with -D drc_rules=extra (the kit's extra rules too)
 [vars]
@@ -94,7 +94,7 @@ scheme = "synchroniser"
 from = ["ring_chain.req"]
 reason = "The ring's update request is a level that reaches clk through a two-flop synchronizer."
 
-# Configuration and flag clear mask, ring_clk to clk
+# Configuration, ring_clk to clk
 [[crossing]]
 scheme = "qualified"
 from = ["ring_chain.chain*"]
@@ -103,8 +103,8 @@ reason = "The core loads the chain only in the cycle after the synchronized requ
 # Status, clk to ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_regs.flags*", "cfg_regs.configured"]
-reason = "Each sticky flag and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
+from = ["cfg_regs.status_flags*", "cfg_regs.configured"]
+reason = "Each status flag, which changes only at a load, and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
 
 # Resets in scan shift
 [[crossing]]

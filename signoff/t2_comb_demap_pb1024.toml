@@ -75,7 +75,7 @@ scheme = "synchroniser"
 from = ["ring_chain.req"]
 reason = "The ring's update request is a level that reaches clk through a two-flop synchronizer."
 
-# Configuration and flag clear mask, ring_clk to clk
+# Configuration, ring_clk to clk
 [[crossing]]
 scheme = "qualified"
 from = ["ring_chain.chain*"]
@@ -84,8 +84,8 @@ reason = "The core loads the chain only in the cycle after the synchronized requ
 # Status, clk to ring_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_regs.flags*", "cfg_regs.configured"]
-reason = "Each sticky flag and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
+from = ["cfg_regs.status_flags*", "cfg_regs.configured"]
+reason = "Each status flag, which changes only at a load, and the configured bit is a level with a two-flop synchronizer of its own in the ring_clk domain."
 
 # Resets in scan shift
 [[crossing]]
