@@ -126,7 +126,8 @@ First review
      - The sticky flags could be cleared only by ``rst_n``, so flags set by a reset's own aftermath stayed
        set.
      - low
-     - An update clears exactly the flags that its loaded status showed set.
+     - An update clears exactly the flags that its loaded status showed set (release 1.9: the load takes
+       the flags for the next status and clears them; Eleventh review).
      - update_traffic
      - closed in r05
 
@@ -1609,3 +1610,87 @@ documents; each row names the run or text that covers it.
        4 ns or more of setup slack.
      - specification, section "Release 1.8", Timing budget
      - open
+
+Eleventh review
+===============
+
+The eleventh review covers the plan of release 1.9: the flags taken for the status and cleared at one edge
+of the load, the rounding half up of the residual, the LLR scale's mantissa and the shifted cost
+differences, and the LLR range [-31, 31] in every configuration. The reader, outside the design work, read
+the requirements; the specification's sections Configuration, flags and the register ring, Resets, Bit
+minima, LLR and Fixed-point formats and its release list; the interface specification's sections Register
+ring, Update protocol, Flags and Return stream; the RTL of ``cfg_regs``, ``ring_chain``, ``sync_2ff``,
+``rst_sync``, ``clk_gate``, ``dm_search``, ``dm_center``, ``dm_sets``, ``dm_bits``, ``dm_scale``,
+``dm_magnitude`` and ``dm_llr``; and the model's ring. It simulated the ring and configuration RTL outside
+the repository for cases 11-1 and 11-2, and recomputed the bounds of the new roundings (largest F and e,
+the widths of t f and u f, the residual's range, the move's range and error bound). It did not read the
+testbench, the grade's or the derivative's constraints or the combiner's narrowings in detail, and ran no
+gate-level timing. The fixes were made in the RTL and the documents; each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 28 18 8
+
+   * - Case
+     - Failing case or case worked
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - State
+   * - 11-1
+     - A TAG event, update A whose load takes TAG, then a ring reset at its minimum and an update at the
+       first edge allowed after it: the status synchronizers, reset to 0, give that update a status of
+       zeros, and its load overwrites the status flags that held TAG. TAG shows in no status.
+     - medium
+     - Done: the status synchronizers have no reset (``sync_2ff`` without reset in ``ring_chain``) and
+       sample the core's status during a ring reset; specification, sections Configuration, flags and the
+       register ring and Resets.
+     - bench run ``flag_after_sample`` (ring reset case), run r25
+     - fixed
+   * - 11-2
+     - A ring reset that cuts update B after its status capture: if the core did not load, the repeat's
+       status shows B's flags again; if it did, the repeat shows the flags since, and no status tells which.
+     - low
+     - None in the design: the same held before release 1.9. The interface specification, section Update
+       protocol, states the limit.
+     - interface specification, section Update protocol
+     - open, stated
+   * - 11-3
+     - F = 32,768 (e = 8, f = 128) and E1 - E0 = -65,536: a bit on p gives t = -16 and LLR 0, a bit on q
+       with the center's bit 1 gave u = 16, w = 1 and LLR -1, since it rounded the magnitude half up; the
+       same difference gave different LLRs by axis, and the signed value did not round half up.
+     - medium
+     - Done: for a negative difference both roundings of the magnitude take an exact half down
+       (``dm_magnitude``: the bits that the shift drops tell an exact half, and w adds 2^11 - 1);
+       specification, section LLR.
+     - bench run ``rounding_cases``, model tests, run r25
+     - fixed
+   * - 11-4
+     - The specification's flop table listed an ``armed`` flop that the RTL does not have, and said that
+       mutants of its reset value and of ``upd_prev``'s are equivalent; a mutant that resets ``upd_prev`` to
+       0, with ``ring_upd`` high across a ring reset, takes an update edge at the third edge after the
+       release and loads a status, which is observable.
+     - low
+     - Done: the table and the text name ``upd_prev`` and ``req`` only, and the equivalence claim is gone.
+     - specification, section Configuration, flags and the register ring
+     - fixed in the text
+   * - 11-5
+     - Statements worked and found false or loose: the chain's fields do not change at the update edge (the
+       configuration bits change one edge before); the status flags are static while sampled only where no
+       core reset asserts at the sample; update edges three ring_clk edges apart are the protocol's, not the
+       hardware's (an update with ``ring_upd`` high for one edge shows the previous status again); the
+       table of Fixed-point formats named two signals r.
+     - low
+     - Done in the text of the specification's sections Configuration, flags and the register ring and
+       Fixed-point formats.
+     - specification
+     - fixed in the text
+   * - 11-6
+     - The load at edge n+3 when ring_clk edges fall on clk falling edges needs the request's wire to the
+       synchronizer shorter than half a clk period less its setup (4.17 ns at 120 MHz), while the
+       constraint holds the crossing wires to one clk period; the load can then come at n+4.
+     - low
+     - None: the interface specification already allows the load one cycle later with asynchronous clocks,
+       and the configuration binding holds for either cycle; the bench's aligned clocks see n+3.
+     - interface specification, section Update protocol
+     - open, stated

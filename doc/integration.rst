@@ -389,8 +389,8 @@ What the block does not provide
   99.80 % (16-QAM), 98.84 % (64-QAM) and 97.58 % (256-QAM) of the model's symbols, against the 99.9 % aimed
   at. No LLR whose exhaustive value has a magnitude of 4 or more changes sign.
 * Exact LLR magnitudes. Over the model's grid 0 to 0.28 % of the used bits come out more than 2 steps
-  above the exhaustive max-log search, none where one component is faded to a gain of 0 to 2, and at most
-  0.001 % more than 2 steps below it (specification, section LLR).
+  above the exhaustive max-log search, and at most 0.001 % more than 2 steps below it (specification,
+  section LLR).
 * Fill. The GDS holds no metal or active fill, and the kit's density rules were not checked on it (the
   sign-off command's DRC runs without them). The chip's fill step has to fill over the block's area as
   over the rest of the die, keeping clear of the block's shapes.

@@ -64,7 +64,7 @@ Clocks, resets and test (north)
    * - ``ring_clk``
      - in
      - 1
-     - Ring clock, 20 MHz, asynchronous to ``clk``.
+     - Ring clock, 20 MHz, asynchronous to ``clk``. It may be stopped low between updates.
      - north
    * - ``ring_rst_n``
      - in
@@ -339,8 +339,9 @@ from the next pair that each sub-stream will send, whether or not it has sent a 
 A stream that keeps this contract sees every pair leave ``cmb_`` exactly L_C after its completion, and no
 flag. Across a core reset this holds for every pair that both sub-streams send wholly after the reset: a
 pair of which the leading sub-stream sent its beats before the reset is lost with the reset, and the
-lagging sub-stream's beats of that pair are dropped with SKIPPED. The rest of this section gives the
-outcome of every beat, including those that break it.
+lagging sub-stream's beats of that pair are dropped, with SKIPPED when the leading sub-stream's first beat
+after the reset comes first, and without a flag otherwise. The rest of this section gives the outcome of
+every beat, including those that break it.
 
 The depth L, and the window W that follows from it, are the only figures of this section that differ
 between the blocks. Each rule below is given in L and W, and these are their values:
@@ -510,14 +511,15 @@ the rows for half 0 and half 1 apply to a started sub-stream.
      - RESTART
 
 ORDER_X is CELL_ORDER for C and EST_ORDER for E. A not-started sub-stream has no ranges, so the start
-range is its only one. A range whose lo is the last added range's hi + 1 extends that range. An added or
+range is its only one. A range whose lo is the last live range's hi + 1 extends that range. An added or
 extended range wider than L-1 numbers gives RESTART instead, and so does a new range while four ranges of
 X are live at the start of the cycle. The start range is exempt from the width rule and is never extended.
 A gap right after it is added as a range of its own. At L = 1024 any beat whose ``seq`` lies in region
 BEYOND of a started Y (section Fate of an accepted beat) gives RESTART as well.
 
 On RESTART, both sub-streams become not started, all ranges are cleared, half and poison become 0, and every
-beat of the cycle on both sub-streams is dropped. RESTART is then the only flag that the cycle sets.
+beat of the cycle on both sub-streams is dropped. RESTART is then the only pair-stream flag that the
+cycle sets.
 
 Fate of an accepted beat
 ------------------------
@@ -701,30 +703,10 @@ first row of the table that matches a beat applies.
 
 A one-cell block sends one symbol with first and last both 1. A symbol leaves on ``llr_`` L_D after its
 completing beat, with its channel, first, last and bound constellation. Its LLR of bit b is in
-``llr_data[6b+5:6b]``, clamped to the range of the configuration below, and a positive value means that bit
-0 is more likely. Bits b >= 2M are 0. The label bit order is given in the specification, section Candidate
-set.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 18 36
-
-   * - Configuration
-     - LLR range
-     - Note
-   * - Releases 1.4 and 1.5 (t2_comb_demap, t2_comb_demap-eco)
-     - [-32, 31]
-     - The saturation is the 6-bit two's complement range.
-   * - Release 1.8 (t2_comb_demap-eco-llr)
-     - [-31, 31]
-     - An LLR that release 1.5 gives as -32 is -31; every other value is release 1.5's. Each LLR is a sign
-       and a 5-bit magnitude.
-   * - 135 MHz speed grade (t2_comb_demap_135)
-     - [-32, 31]
-     - Release 1.5's function; not yet changed.
-   * - 1024-pair derivative (t2_comb_demap_pb1024)
-     - [-32, 31]
-     - Release 1.5's function at 1024 pairs; not yet changed.
+``llr_data[6b+5:6b]``, within [-31, 31], so that each LLR is a sign and a 5-bit magnitude, and a positive
+value means that bit 0 is more likely. Bits b >= 2M are 0. The label bit order is given in the
+specification, section Candidate set. The range is the same in t2_comb_demap, t2_comb_demap_135 and
+t2_comb_demap_pb1024.
 
 Register ring
 =============
@@ -744,7 +726,7 @@ The ring is a 141-bit chain in the ring_clk domain, from ``ring_si`` at bit 0 to
    * - [11c+10 : 11c+3]
      - Channel c noise scale, unsigned.
    * - [139 : 132]
-     - Status, sticky flag i in bit 132+i.
+     - Status, flag i in bit 132+i, as the previous update's load took it.
    * - [140]
      - Status, configured.
 
@@ -773,12 +755,17 @@ You write the configuration and read the status with one sequence:
    loaded, bit 131 first.
 
 The status that an update edge loads is the core's value as sampled two rising edges of ring_clk before
-the update edge. An update edge that falls in clk cycle n raises the request, the core's synchronizer has it
-high in cycle n+2, and the new configuration is in the core's registers from edge n+3. This holds exactly
-when ring_clk edges fall on clk falling edges, as in the testbench. With asynchronous clocks the load can
-come one cycle later, when the synchronizer resolves late. At the load edge the core sets configured and
-clears exactly the flags that the loaded status showed set. An event in the load cycle still sets its
-flag.
+the update edge: the configured bit, and the flags that the previous update's load took. An update edge
+that falls in clk cycle n raises the request, the core's synchronizer has it high in cycle n+2, and the new
+configuration is in the core's registers from edge n+3. This holds exactly when ring_clk edges fall on clk
+falling edges, as in the testbench. With asynchronous clocks the load can come one cycle later, when the
+synchronizer resolves late. At the load edge the core sets configured, takes the flags for the next
+update's status and clears them. An event in the load cycle sets its flag after the clear.
+
+So the status flags of update N+1 show every event whose flag is set (table of section Flags) at an edge
+from update N-1's load edge to the edge before update N's load edge, and each event shows in exactly one
+status. The first update after a core reset shows no flags, and a read of the flags takes two updates:
+the first's load takes them, the second shows them.
 
 The configured bit is cleared by ``rst_n`` and set only by a load that the core accepted. A core reset can
 cut an update after its status was captured, so configured = 1 in an update's own status does not prove
@@ -792,15 +779,17 @@ next update's status always includes the previous load. Therefore:
 * A core reset after update N+1's status sample either ends before N+1's request reaches the core, and
   N+1's load then sets configured again, or it cancels that load, and update N+2 reads configured = 0.
   So configured = 1 in N+2's status shows that N+1's configuration is in force, but it does not show
-  that a reset happened. The reset shows only in the flags that it cleared.
+  that a reset happened. The flags that the reset cleared, taken or not, show in no status.
 * After you reset the ring, repeat the last update, because a ring reset can cancel a request before the
-  core sees it.
+  core sees it. If it cut an update after that update's status was captured, the repeat's status shows
+  that status's flags again where the core did not load, and the flags since where it did; no status tells
+  which, so a flag of that status may show twice.
 
 Flags
 =====
 
-The flags are sticky. No flag stops a pipeline. ``rst_n`` clears them, and an update clears those that its
-loaded status showed set.
+The flags are sticky. No flag stops a pipeline. ``rst_n`` clears them, and each update's load takes them for
+the next update's status and clears them (section Update protocol).
 
 .. list-table::
    :header-rows: 1
@@ -882,8 +871,9 @@ coverage and the controller are given in the specification, section Memory test.
    * - ``rst_n`` during a test
      - The test is abandoned at once. ``mbist_done`` and ``mbist_fail`` read 0.
    * - Pair or return stream beats during a test
-     - Not refused. The pair buffer's writes are lost and its reads return test words, so ``cmb_`` and
-       ``llr_`` carry wrong values and flags may be set. The result of the test is not affected.
+     - Not refused. The pair buffer's writes are lost and its reads return test words, so ``cmb_``
+       carries wrong values and pair-stream flags may be set. ``llr_`` is computed from ``ret_`` as outside a
+       test. The result of the test is not affected.
    * - After a test
      - Assert ``rst_n`` before functional use. Read ``mbist_done`` and ``mbist_fail`` first, since
        ``rst_n`` clears them, and load the configuration again on the ring, since ``rst_n`` returns it to
@@ -908,11 +898,11 @@ specification, section Resets, gives the reasons.
    * - ``rst_n`` alone
      - ``cmb_valid`` and ``llr_valid`` fall at once, and every pair and symbol in flight is lost. Both
        sub-streams become not started, every return-stream block closes, the configuration returns to its
-       reset values, and the flags and configured clear. The ring keeps shifting. An update whose request
+       reset values, and the flags, the status flags and configured clear. The ring keeps shifting. An update whose request
        is pending at the release is ignored.
    * - ``ring_rst_n`` alone
      - The update request falls and the ring disarms. The core, its configuration and its traffic are not
-       affected. The chain keeps its data.
+       affected. The chain keeps its data, and the status synchronizers keep sampling the core's status.
    * - both
      - Each domain as alone. The release order is free.
 
@@ -921,7 +911,7 @@ r+2. A west beat in cycle k is accepted only if the release came before edge k+1
 accepted is the one in cycle r+2. The core takes an update request only if its synchronizer samples the
 request low at edge r+3 or later and then high. With ``ring_rst_n`` rising between ring_clk edges q and
 q+1, the ring is released at edge q+2. The first update edge can be q+4, after ``ring_upd`` was low at
-edge q+3. An update at edge q+4 loads a status of all zeros, and from edge q+5 on the status is the core's.
+edge q+3. The status synchronizers have no reset, so an update at edge q+4 loads the core's status too.
 
 Where requests meet
 ===================

@@ -13,14 +13,19 @@ release 1.2. Release 1.4 keeps release 1.3's RTL and brings the core back to 53 
 reserved outline, by synthesizing for the least area that meets the clock (section Floorplan). Release 1.5
 is a metal-only change of release 1.4's routed layout that drives the SRAMs' functional A_WEN and B_REN from
 the port enables; its description, "Release 1.5: metal-only ECO of the SRAM enables", amends this
-specification where the change reaches it. Release 1.6 adds a 135 MHz speed grade, t2_comb_demap_135, with
-release 1.5's function, die, pins and latencies and a layout of its own (section 135 MHz speed grade); the
-120 MHz grade stays as release 1.5 signed it off.
+specification where the change reaches it. Release 1.6 adds a 135 MHz speed grade, t2_comb_demap_135, and
+release 1.7 a 1024-pair derivative, t2_comb_demap_pb1024. Release 1.8 gives every LLR within [-31, 31] by a
+metal-only change of release 1.5's layout. Release 1.9 changes the RTL: the flags are taken for the status
+and cleared at one edge (section Configuration, flags and the register ring), and the residual, the LLR
+scale's mantissa and the shifted cost differences round half up (section Fixed-point formats); the RTL also
+holds release 1.5's SRAM enables and release 1.8's LLR range. The 120 MHz block, the 135 MHz grade and the
+1024-pair derivative are laid out anew from it, with the flow of release 1.4 and the settings of releases
+1.6 and 1.7.
 
-The RTL of releases 1.4 and 1.3 is frozen at commit f5b75a4, and release 1.5's RTL is that frozen RTL with
-the wrapper patch of its description, as those of releases 1.2, 1.1 and 1.0 were at
-commits c6883c7, 9ac2063 and 7d150ee. A later change of the RTL cites the report, review case or failing test that asks for
-it.
+The RTL of releases 1.4 and 1.3 is that of commit f5b75a4; releases 1.5 to 1.8 patched copies of it (the
+descriptions of releases 1.5 and 1.8 and section 1024-pair derivative), as the RTL of releases 1.2, 1.1 and
+1.0 was at commits c6883c7, 9ac2063 and 7d150ee. Release 1.9's RTL is ``rtl/``. A change of the RTL cites the
+report, review case or failing test that asks for it.
 
 The block has two data paths that share nothing but the configuration. The combiner path takes the
 estimator's pair stream, in which cells and channel estimates arrive as two sub-streams that may lead each
@@ -329,9 +334,9 @@ Where the specification was silent, the writer of the models decided:
   it. SKIPPED is reached: if the estimates have sent pairs s and s + 1 before the reset and the cells
   have not, the cells' pair s after the reset falls in the estimates' start range and is flagged
   SKIPPED.
-* "The last added range", which a gap right after it extends, is read as the last live range, as the
-  RTL and the reference model do. The two readings differ only after the last added range has expired
-  and an older one ends right below the new gap, which takes a lap of the ``seq`` circle.
+* The range that a gap right after it extends is the last live range, as the RTL and the reference model
+  have it; a reading as the last added range would differ only after that range has expired and an older
+  one ends right below the new gap, which takes a lap of the ``seq`` circle.
 * A word counts as written since the last restart only while it is still the current pair's. A word of
   the same ``seq`` from an earlier lap of the circle is a fault.
 * The spacing of completions and the rule that no stored pair is dropped are checked for every beat
@@ -678,8 +683,9 @@ behaves alike with 26 bits and 32 x 16,416 = 525,312. A_pq 2^n and A_pp 2^n need
 most A_qq, because p is the weaker axis, so A_pp 2^n is below 2^18. \|A_pq\| is below 0.56 A_qq (the bound
 on kappa), so A_pq 2^n fits 19 bits with its sign.
 
-Saturating eta at 32 levels leaves the chosen column unchanged: beyond that every column's level is
-clamped to the same edge, and the error shifts every column's cost by the same amount. Saturating offset
+Saturating eta at 32 levels leaves the chosen column unchanged, but for near ties that the rounding of
+E decides: beyond that every column's level is clamped to the same edge, and the error shifts every
+column's cost by the same amount. Saturating offset
 at 128 levels leaves it unchanged too, because 4 offset then outweighs every other difference between
 neighbouring columns, so the search takes the same edge column.
 
@@ -741,12 +747,11 @@ fractional bits like the costs:
 
 .. code-block:: text
 
-   r(p)          = sat13((qs(p) - q(p) 2^12) >>> 3)
+   r(p)          = sat13((qs(p) - q(p) 2^12 + 2^2) >>> 3)
    move(p, l)    = E(p) + 4 h (h 2^9 - r(p)),    h = (l - q(p)) / 2
 
-move(p, l) is the cost of column p at level l, less h times the three bits that r drops over 2 and with
-the rounding of E at 2^3: it differs from the cost formed at level l from the formula of E(p) by at most
-4 \|h| + 1. Where r saturates (a clamped row more than 8 levels from qs), the move is less than that cost.
+move(p, l) is the cost of column p at level l with the residual rounded at 2^3, and with the rounding of E
+at 2^3: it differs from the cost formed at level l from the formula of E(p) by at most 2 \|h| + 1. Where r saturates (a clamped row more than 8 levels from qs), the move is less than that cost.
 A move is never below E(p): h and r have opposite signs wherever r exceeds \|h| 2^9.
 
 Bits on p. Each valid column p enters as the pair c(p) = (E(p), q(p)); an invalid column enters as none. The
@@ -840,21 +845,28 @@ LLR
 
 The costs are the metric divided by A_qq, with 9 fractional bits, so the demapper scales their differences by
 the divisor of the search and the noise scale, F = max(A_qq, 1) ns (at most 26 bits). F is held as an 8-bit
-mantissa f and an exponent e, without rounding:
+mantissa f and an exponent e, rounded half up:
 
 .. code-block:: text
 
-   e      = max(0, bits(F) - 8)           f = F >>> e                       (f < 2^8, e = 0 to 18)
+   e'     = max(0, bits(F) - 8)           f' = (F + 2^(e'-1)) >>> e'  (f' = F where e' = 0)
+   f, e   = 128, e' + 1 where f' = 256, else f', e'                 (f < 2^8, e = 0 to 18)
 
-   bit on p:  t_b    = sat12((E1_b - E0_b) >>> (20 - e))
-              llr_b  = sat6((t_b f + 2^11) >>> 12)
+   bit on p:  t_b    = sat12((E1_b - E0_b + 2^(19-e)) >>> (20 - e))
+              llr_b  = sat31((t_b f + 2^11) >>> 12)
 
-   bit on q:  u_b    = min(2047, \|E1_b - E0_b| >>> (20 - e))
-              w_b    = (u_b f + 2^11) >>> 12
-              llr_b  = min(31, w_b) where E1_b >= E0_b, else -min(32, w_b)
+   bit on q:  c_b    = 0 where E1_b >= E0_b, else 1
+              u_b    = min(2047, (\|E1_b - E0_b| + 2^(19-e) - c_b) >>> (20 - e))
+              w_b    = (u_b f + 2^11 - c_b) >>> 12
+              llr_b  = min(31, w_b) where E1_b >= E0_b, else -min(31, w_b)
 
-bits(F) is the position of F's leading one plus one. The shift of the difference is arithmetic and does not
-round. A bit on q holds the center's cost as one of its minima, and the other is never below it, so its
+bits(F) is the position of F's leading one plus one. Where the rounding carries the mantissa to 256, it is
+given as 128 with the exponent one higher, the same value; F is below 255.5 x 2^18, so e stays within 18.
+sat31 limits to [-31, 31], so that every LLR is a sign and a 5-bit magnitude for the LDPC decoder. A bit on
+p rounds the signed difference half up. A bit on q forms its LLR on the magnitude and then gives it the
+sign; for a negative difference (c_b = 1) both roundings of the magnitude take an exact half down, so that
+the signed values round half up and a bit on q gives the LLR that a bit on p gives for the same difference
+(but where u saturates at 2047 and t at -2048, which saturates the LLR either way). A bit on q holds the center's cost as one of its minima, and the other is never below it, so its
 difference is the least option above E_c with the sign of the center's bit, and its LLR is formed on that
 magnitude. The LLR is about (E1 - E0) F / 2^32, and one LLR step is one nat of the max-log metric when
 ns = 2^16 / (E v), where v is the noise variance per component on y divided by the gain, as before. With
@@ -862,21 +874,24 @@ ns = 0 every LLR is 0. Saturating t at 12 bits never changes the LLR: the minima
 Fixed-point formats), so t and u saturate only for e >= 7, where f >= 128 and 2047 x 128 saturates the
 LLR, as the unsaturated value would. A received point more than 8 levels outside the constellation on q
 saturates r, and one more than 32 levels outside saturates eta (or 128 levels, offset): its LLRs then shrink
-toward 0 but keep their signs (design review, case 6-4). The mantissa's truncation changes an LLR by less than 1/128 of its value,
-and the shift of the difference by less than 1/16 step.
+toward 0 but keep their signs (design review, case 6-4). The mantissa's rounding changes an LLR by at most
+1/256 of its value, and the rounding of the shifted difference by at most 1/32 step.
 
 llr_b is bit b's LLR for b < 2M, where bit 2k is bit k of I and bit 2k+1 bit k of Q, that is bit k of p
 or of q as the columns lie. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely.
 
 Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.191, 0.276
 and 0.115 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
-\|LLR|, none of them at the faded gains 0 to 2, and 0.001 % of 256-QAM's more than 2 steps below it (run
-r11). With release 1.1's lanes the first share was 25.3, 24.5, 16.7 and 7.8 %.
+\|LLR|, and 0.001 % of 256-QAM's more than 2 steps below it (run r11). With
+release 1.1's lanes the first share was 25.3, 24.5, 16.7 and 7.8 %.
 
 Fixed-point formats
 ===================
 
 Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the range is shown to fit.
+Two selections take leading bits without an adder and are no narrowing of a value: the level
+q = 2 (qs >>> 13) + 1 is the odd level nearest to qs / 2^12, and the reciprocal's index mant[16:10] selects an
+interval whose table word is the reciprocal at the interval's middle.
 
 .. list-table::
    :header-rows: 1
@@ -885,7 +900,7 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - Signal
      - Format
      - Narrowing
-   * - r, h, site average
+   * - r (a received cell), h, site average
      - signed 12
      - The average (a + b + 1) >>> 1 always fits.
    * - product of two 12-bit values
@@ -939,9 +954,9 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
    * - E
      - signed 23
      - Round at 2^3, always fits.
-   * - r
+   * - r (the residual)
      - signed 13
-     - Shift by 3 without rounding, saturate.
+     - Round at 2^3, saturate.
    * - 4 h (h 2^9 - r)
      - signed 20
      - Full precision.
@@ -953,19 +968,20 @@ Every narrowing rounds half up, as (x + 2^(s-1)) >>> s, and saturates unless the
      - Full precision (largest 66,830,400).
    * - f, e
      - unsigned 8, 0 to 18
-     - Truncate F to its 8 leading bits.
+     - Round F at 2^(e-1) to 8 leading bits; a carry to 256 gives 128 and e + 1.
    * - E1 - E0
      - signed 24
      - Full precision.
    * - t (bits on p), u (bits on q)
      - signed 12, unsigned 11
-     - Shift by 20 - e without rounding, saturate.
+     - Round at 2^(20-e), saturate; u is a magnitude whose signed value rounds half up.
    * - t f, u f
      - signed 20, unsigned 19
      - Full precision.
    * - llr_b
      - signed 6
-     - Round at 2^12, saturate (a bit on q: the magnitude, then its sign).
+     - Round at 2^12, saturate to [-31, 31] (a bit on q: the magnitude, whose signed value rounds half up,
+       then its sign).
 
 Pipelines
 =========
@@ -1091,10 +1107,14 @@ cycles after the block's last cell.
 Errors and configuration binding
 ================================
 
-No error stops a pipeline or changes its latency. An error drops at most the beat, pair or symbol concerned
-and sets a sticky flag, which you read on the ring. The pair stream keeps the numbers that it skipped, so a
+No error stops a pipeline or changes its latency. An error drops at most the beat, pair or symbol concerned,
+except that a RESTART also drops every pair pending in the buffer, up to L, and sets a sticky flag,
+which you read on the ring. The pair stream keeps the numbers that it skipped, so a
 later completion can never use a stale SRAM word, and a gap that it cannot track restarts both sub-streams.
-The return stream sends a symbol whenever a block is open, so a protocol error costs at most one symbol.
+The return stream sends a symbol whenever a block is open, so a protocol error inside an open block costs
+at most one symbol (a cell lost to a ``ret_chan`` of 12 to 15 costs its own, and the next symbol pairs the I
+before that cell with the Q after it), while a block whose first cell lost ``ret_first`` is never opened and
+loses every symbol, because its cells are ignored with RET.
 The flags and the cycles at which they are set are listed in the interface specification, section Flags.
 
 Each pair and each symbol is bound to the configuration at a fixed cycle after its completing beat. The
@@ -1111,7 +1131,7 @@ section Register ring. This section gives how they are built.
 
 ``ring_chain`` holds the chain in 141 flops without reset, and the control flops in the ring_clk domain.
 ``cfg_regs`` holds the configuration (132 flops behind a clock gate whose enable is the load), the eight
-flags and the configured bit.
+flags, the eight status flags behind the same clock gate, and the configured bit.
 
 .. list-table::
    :header-rows: 1
@@ -1129,14 +1149,14 @@ flags and the configured bit.
      - ring_clk
      - 1
      - ``ring_rst_n``
-   * - armed, req
+   * - req
      - ring_clk
      - 0
      - ``ring_rst_n``
    * - status synchronizers (9 x 2 flops)
      - ring_clk
-     - 0
-     - ``ring_rst_n``
+     - none
+     - no reset
    * - request synchronizer (2 flops), req_prev
      - clk
      - 1
@@ -1145,34 +1165,43 @@ flags and the configured bit.
      - clk
      - 0 (QPSK, MISO off, noise 0)
      - ``rst_n``
-   * - flags, configured
+   * - flags, status flags, configured
      - clk
      - 0
      - ``rst_n``
 
 Three crossings join the domains. The update request crosses to clk through ``sync_2ff``, and the core
-loads on its rising edge (load = req_sync and not req_prev). The configuration and the flag clear mask cross
-as quasi-static data, qualified by that load. Each flag and the configured bit cross to ring_clk through its
-own ``sync_2ff``, because each is a level. Every crossing wire is held to one clk period (8.333 ns).
+loads on its rising edge (load = req_sync and not req_prev). The configuration crosses as quasi-static data,
+qualified by that load. Each status flag and the configured bit cross to ring_clk through its own
+``sync_2ff``, because each is a level. Every crossing wire is held to one clk period (8.333 ns).
+
+The load takes the flags and clears them at one clk edge: the status flags take the flags' value, and the
+flags take that cycle's events alone (flags = events where load, else flags | events). The status flags
+then hold until the next load, and the ring reads them as the status of the next update. So every event
+shows in exactly one status: the one loaded by the update after the load that took it. No clear mask
+crosses from the ring, and an event between an update's status sample and its load is taken by that load.
 
 The update is safe for these reasons:
 
 * The load follows its update edge by at most four clk periods (33.3 ns). Up to one period passes before
   the synchronizer's first clk edge, one more if that edge resolves late, and two more through the second
-  flop into the configuration registers. The chain's fields changed at the update edge, at
-  least two clk periods before the load, and hold until the master shifts again, at least two ring_clk
-  periods (100 ns) after the update edge.
-* The status that an update loads is the core's value sampled by the synchronizer's first flop two ring_clk
-  edges before the update edge. Consecutive update edges are at least three ring_clk edges apart (two with
-  ``ring_upd`` high, one low). The previous update's load, plus the crossing delay, ends within 41.7 ns of
-  its update edge, 8 ns before the next ring_clk edge. The status of the next update therefore always
-  includes the previous load, and this is what lets the next update confirm the previous one.
-* Flags are cleared only where the loaded status showed them set, and an event in the load cycle is kept,
-  so no event is lost.
+  flop into the configuration registers. The chain's configuration bits last changed at the edge before
+  the update edge, at least two clk periods before the load, and hold until the master shifts again, at
+  least two ring_clk periods (100 ns) after the update edge.
+* The status that an update loads is the core's configured bit and status flags, sampled by the
+  synchronizer's first flop two ring_clk edges before the update edge. Consecutive update edges are at
+  least three ring_clk edges apart (two with ``ring_upd`` high, one low). The previous update's load, plus
+  the crossing delay, ends within 41.7 ns of its update edge, 8 ns before the next ring_clk edge. The status
+  of the next update therefore always includes the previous load: its configured bit confirms that load,
+  and its status flags are the ones that load took, static while they are sampled unless a core reset
+  asserts at the sample. The update protocol keeps update edges three ring_clk edges apart; an update
+  with ``ring_upd`` high for one edge only would sample before the previous load and show its status
+  again.
+* Flags are taken and cleared at the same edge, and an event in the load cycle sets its flag after the
+  clear, so no event is lost and none shows twice.
 
-The ``armed`` flop is implied by ``upd_prev``, which resets to 1, so a rising ``ring_upd`` after a ring reset
-always needs an edge with ``ring_upd`` low first. Mutants of either flop's reset value are therefore
-equivalent and survive mutation testing.
+``upd_prev`` resets to 1, so a rising ``ring_upd`` after a ring reset always needs an edge with ``ring_upd``
+low first: the ring is armed by that edge, with no flop of its own.
 
 Resets
 ======
@@ -1197,7 +1226,7 @@ cycle in which a beat or an update is accepted, are given in the interface speci
      - Data registers, SRAM contents, the whole ring_clk domain.
      - 2 clk cycles (16.7 ns)
    * - ``ring_rst_n``
-     - upd_prev, armed, req and the status synchronizers.
+     - upd_prev and req.
      - The chain data, the whole clk domain.
      - 2 ring_clk cycles (100 ns)
 
@@ -1210,9 +1239,9 @@ The minimum lengths cover every pipeline, synchronizer and handshake, for these 
 * Synchronizers. ``rst_sync`` holds its domain in reset until the second rising edge after the port rises,
   so the internal reset lasts at least two cycles, and a reset at the minimum is released exactly like a
   longer one. The request synchronizer and req_prev are set to 1 asynchronously, so a request that is still
-  high at the release is not taken as new. The status synchronizers reset to 0, so an update at the first
-  possible edge after a ring reset loads a status of all zeros. That is safe, because the master then
-  repeats the update and no flag is cleared.
+  high at the release is not taken as new. The status synchronizers have no reset and sample the core's
+  status during a ring reset too, so an update at the first possible edge after a ring reset loads the
+  status that the core holds, and the load that follows takes no flag that no status showed.
 * Handshake against ``rst_n``. The flags and the configured bit are levels that stay 0 until the next
   accepted load, so the ring domain sees the reset two ring_clk edges later, however short the reset was.
   An update in flight is either loaded before the assertion and undone by it, or ignored. In both cases
@@ -1467,13 +1496,13 @@ Mode changes
 * Stream traffic during a test. The macros ignore their functional pins while the BIST enables are 1, so
   writes of the pair buffer are lost and its reads capture test words. The pair buffer's bookkeeping runs
   on, so pairs completed during the test, and from halves stored before it, leave on ``cmb_`` with wrong
-  values, and flags may be set. The test's result does not depend on traffic (bench run mbist_traffic).
-  The estimator should hold both pair sub-streams idle, and the user should ignore ``cmb_`` and ``llr_``,
-  from the start until ``mbist_done``.
+  values, and pair-stream flags may be set. The LLR path holds no SRAM state, so ``llr_`` is computed from
+  ``ret_`` as outside a test. The test's result does not depend on traffic (bench run mbist_traffic). The
+  estimator should hold both pair sub-streams idle, and the user should ignore ``cmb_`` from the start
+  until ``mbist_done``.
 * After a test. The arrays hold the last background's words, which the pair buffer treats like the
   contents at power-up. Assert ``rst_n`` before functional use: it clears the pair buffer's state, so no
-  word written by the test is read (section Resets). The LLR path holds no SRAM state, but the same reset
-  clears its pipeline of symbols built from test words.
+  word written by the test is read (section Resets). The LLR path holds no SRAM state and needs no reset.
 * A reset during a test. ``rst_n`` clears the controller at once: the BIST enables fall, ``mbist_done`` and
   the fail flags read 0, and the test is abandoned. Since the fall is not aligned to a clock edge, one
   array word may be left undefined; the arrays' contents are undefined after a reset anyway. A new start
@@ -1866,10 +1895,9 @@ Sizes and margins
 135 MHz speed grade
 ===================
 
-A derivative chip runs the core clock at 135 MHz (7.407 ns). Release 1.6 gives it a speed grade of release
-1.5, t2_comb_demap_135, beside the 120 MHz grade, which stays as release 1.5 signed it off. The grade is a
-drop-in for release 1.5: it has release 1.5's function (the RTL frozen at f5b75a4 with the SRAM enable patch
-of "Release 1.5: metal-only ECO of the SRAM enables"; no RTL changes), the same die of 2,462.40 by 1,239.84
+A derivative chip runs the core clock at 135 MHz (7.407 ns). Release 1.6 gives it a speed grade,
+t2_comb_demap_135, beside the 120 MHz block. The grade is a drop-in for the 120 MHz block: it has its
+function (the RTL in ``rtl/``, with no change for the grade), the same die of 2,462.40 by 1,239.84
 um, the same pins by name, layer, shape and place, the same supply pins, ports, modes and scan chains at the
 ports, and the same latencies of 11, 14 and 15 cycles. The register ring stays at 20 MHz, scan shift at
 25 MHz, and the port budgets stay the same in nanoseconds, since the neighbours' paths do not get shorter at
@@ -1958,9 +1986,10 @@ What changes, and why:
   floorplan check holds the utilisation within 2 points of 53 %.
 * Floorplan. The outline and the pins are release 1.5's: the core is set to release 1.5's 2,443.20 by
   1,224.72 um in place of the utilisation rule, the SRAMs stand where the same rules put them in that core,
-  and every signal pin is placed from release 1.5's committed LEF abstract, shape for shape
-  (``grade135/pins.tcl``), both at the floorplan and after the first global placement, where the 120 MHz
-  grade moves its north pins to face their cells. Regions, strips for the port registers and the power grid
+  and every signal pin is placed from the committed LEF abstract of release 1.8 (whose pins are release
+  1.5's), shape for shape (``flow/pins_from_lef.tcl``), both at the floorplan and after the first global
+  placement. The 120 MHz block of release 1.9 takes its core and pins the same way, and the 1024-pair
+  derivative takes release 1.7's from ``views/release-1.7``, so that each stays a drop-in. Regions, strips for the port registers and the power grid
   are those of the 120 MHz grade. An own comparison of the grade's LEF abstract with release 1.5's
   (``make grade-lef-check``, with a bad case of one pin moved) holds the drop-in.
 * SRAM clock arrival. The clock tree stage times the twenty nearest tree nets that clock an SRAM at least
@@ -2036,7 +2065,7 @@ Power follows the clock: at the same activity per cycle, release 1.5's estimate 
 the SRAM correction) gives 122.88 mW at 135 MHz; leakage, about 0.015 mW, does not scale, and the register
 ring stays at 20 MHz. The grade's goal, in its sign-off configuration, is 126 mW by the project's estimate,
 which is the sign-off command's figure on the workload at 135 MHz, at the typical corner, with the SRAM
-correction of ``make eco-power`` computed from the grade's own run: its SRAM clock edges per second and the
+correction of ``make power`` computed from the grade's own run: its SRAM clock edges per second and the
 idle fraction of each port (``make GRADE=135 grade-power``, with a bad case over the limit). The margin of
 3.1 mW takes the larger logic of the synthesis for the clock (1.46 % more cell area) and the repairs. The
 workload runs with the core clock at 7.407 ns and the register ring at seven core cycles (51.9 ns), since
@@ -2062,9 +2091,8 @@ and 1.6 stay as they were signed off.
 RTL change
 ----------
 
-The frozen RTL of release 1.4 is not edited. The derivative's change is a patch,
-``pb1024/pair_depth_1024.patch``, that make applies to a copy of the RTL in the build folder
-(``make GRADE=pb1024 pb1024-rtl``), as release 1.5's SRAM enable patch is, with the derivative's SRAM
+The derivative's change is a patch, ``pb1024/pair_depth_1024.patch``, that make applies to a copy of
+``rtl/`` in the build folder (``make GRADE=pb1024 pb1024-rtl``), with the derivative's SRAM
 wrapper ``pb1024/rtl/sram_2p_1024x32.sv`` in place of ``sram_2p_512x32``. The patch widens the pair
 addresses of ``pb_ingress``, ``pb_store`` and the memory test controller to ten bits, sets the constants of
 ``pb_match`` for L = 1024 and adds its restart on a beat in region BEYOND (section Pair buffer), runs the
@@ -2090,8 +2118,7 @@ A depth parameter in rtl/ was tried first and left. The SRAM master differs by d
 choose it with a generate block, and a generate block adds its scope to the name of every instance inside it
 (``g.sram_p0.macro`` or ``genblk1.sram_p0.macro`` for ``sram_p0.macro`` in a flat netlist, as the synthesis
 front end reads it). The netlists, DEFs, databases and views of releases 1.4, 1.5 and 1.6 would then change,
-which they must not. With the patch, rtl/ stays byte for byte as frozen at f5b75a4, so the default
-elaboration is the frozen RTL itself, and the three releases rebuild from it unchanged.
+which they must not. With the patch, the 120 MHz block and the grade are built from ``rtl/`` itself.
 
 Floorplan
 ---------
@@ -2208,10 +2235,9 @@ changes nothing else: every other LLR value and bit, the bits at and above 2M (s
 outputs, the flags, the register ring, the memory test, scan, the resets, the latencies of 11, 14 and 15
 cycles and the throughput stay as in release 1.5. The fix is made in the metal layers alone, on release
 1.5's routed layout, with the spare cells of release 1.3 (section Spare cells). Its sign-off configuration
-is ``signoff/t2_comb_demap_eco_llr.toml`` (t2_comb_demap-eco-llr). The 135 MHz speed grade and the 1024-pair
-derivative keep [-32, 31] (interface specification, section Return stream): neither may feed a decoder that
-takes a sign and a 5-bit magnitude until the same stage has been applied to its layout and signed off, which
-is open.
+is ``eco/t2_comb_demap_eco_llr.toml`` (t2_comb_demap-eco-llr). This section is release 1.8's plan. Release
+1.9's RTL holds the same function ``symmetric`` in ``dm_llr``, and the layouts of the 120 MHz block, the
+135 MHz grade and the 1024-pair derivative are built with it, so all three give every LLR within [-31, 31].
 
 RTL change
 ----------
