@@ -37,7 +37,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 6,
-    "plusargs": ["+test=workload", "+test=pair_order", "+test=pair_errors", "+test=ret_protocol", "+test=reset_core", "+test=reset_ring", "+test=reset_both", "+test=update_traffic", "+test=deep_fade", "+test=stored_faults", "+test=mutant_cases", "+test=mbist_clean,mbist_faults,mbist_reset,mbist_traffic", "+test=rounding_cases,llr_saturation", "+test=flag_after_sample", "+test=mbist_late_alias"]
+    "plusargs": ["+test=workload", "+test=pair_order", "+test=pair_errors", "+test=ret_protocol", "+test=reset_core", "+test=reset_ring", "+test=reset_both", "+test=update_traffic,flag_after_sample", "+test=deep_fade,rounding_cases,llr_saturation", "+test=stored_faults", "+test=mutant_cases", "+test=mbist_clean,mbist_faults,mbist_reset,mbist_traffic,mbist_late_alias"]
   },
   "spec": "doc/spec.rst",
   "model": "model/t2model",

@@ -2610,12 +2610,8 @@ in turn, each beginning with both resets. ``make bench`` runs each file alone.
      - Both pair sub-streams and the return stream at full load from 600 cycles before a test, ring updates
        from then until 6,000 cycles into the test, the streams until their end in the test; ``rst_n`` in mid-traffic, a load, and 1,500 cycles of the continuing traffic.
 
-Release 1.8's configuration (section "Release 1.8: symmetric LLR clamp by spare cells") runs a copy of the
-testbench with ``eco/t2_comb_demap_tb_llr.patch``, which also fails on any LLR of -32 in any of the eight
-fields on any cycle with ``llr_valid`` high, on the patched RTL. The reference model takes the clamp as a
-setting (model/README.rst), and every vector set above stays as it was. Each release set whose LLRs reach
--32 has a twin named ``eco_llr_``, the same stimulus with the expected LLRs of the symmetric clamp, and a
-saturation scenario gives -32 at the full clamp in every field of every constellation that has it.
+The testbench also fails on any LLR of -32 in any of the eight fields on any cycle with ``llr_valid`` high,
+whatever the vectors expect, since every LLR lies within [-31, 31]. Release 1.9 adds these runs:
 
 .. list-table::
    :header-rows: 1
@@ -2623,38 +2619,34 @@ saturation scenario gives -32 at the full clamp in every field of every constell
 
    * - Run or check
      - What it covers
-   * - eco_llr_ twins of workload, ret_protocol, reset_core, reset_ring, reset_both, update_traffic,
-       deep_fade, mutant_cases and the four memory-test runs
-     - Release 1.5's tests with -31 where release 1.5 gives -32, and every other output bit as before;
-       pair_order, pair_errors and stored_faults reach no -32 and run as they are.
-   * - eco_llr_saturation
-     - 119 two-cell blocks, 238 symbols: at the full clamp (its twin ``eco_llr_saturation_full``) 344 LLRs of
-       -32, in all 20 pairs of field and constellation (QPSK fields 0 and 1 to 256-QAM fields 0 to 7), each
-       given as -31 here; -31 and 31 in every pair from both LLR units.
-   * - ``make eco-llr-vectors-check``
-     - Each twin equals its release set line for line but for every -32, which is -31, and the saturation
-       scenario has -32 in every pair (``scripts/llr_floor_counts.py``); its bad input, the workload, misses
-       four pairs and is refused.
-   * - ``make eco-llr-bench-bad``
-     - The twins of the saturation scenario and the workload fail on release 1.5's RTL with the release's
-       testbench, on ``llr_data``; the patched testbench fails on release 1.5's RTL with the saturation
-       scenario at the full clamp, by its range check alone.
-   * - ``make eco-llr-four-state``
-     - The four-state runs of the reset twins on the patched RTL.
-   * - eco_llr_mbist_late_alias
+   * - rounding_cases (1,849 cycles)
+     - One two-cell block per symbol in which one narrowing's rounding alone decides an LLR: the four
+       symbols against which the narrowings were checked, then groups for the residual r, the mantissa f,
+       its carry to 256 (e = 16, 17, 18), t, u (positive exact halves and negative differences), and
+       negative exact halves of u and of w, which a bit on q rounds toward zero. It fails on release 1.8's
+       RTL (first at cycle 903, bit 0 of the first symbol: -4 for -5).
+   * - flag_after_sample (43,405 cycles)
+     - Flag events swept one cycle at a time across an update's status sample and its load (23 offsets,
+       TAG, RET and CELL_ORDER), each followed by the updates that show them; then an event taken by a load
+       and a ring reset at its minimum with an update at the first edge allowed after it, which must show
+       that event. It fails on release 1.8's RTL (first at cycle 2164, ``ring_so``) and on a copy whose
+       status synchronizers reset (first at cycle 42478).
+   * - llr_saturation (2,107 cycles)
+     - 238 symbols that give -32 at the full clamp in all 20 pairs of field and constellation, each given as
+       -31; -31 and 31 in every pair from both LLR units.
+   * - ``make bench-bad``, llr_saturation_full
+     - The same stimulus with the expected LLRs of the full clamp, on a copy of the RTL with the clamp undone
+       (tests/cases/llr_clamp_undone.patch): the bench fails by its range check alone.
+   * - mbist_late_alias (25,523 cycles)
      - A memory test with an alias on address bit 0 put on P0 word 256 and E2 word 98 at the start of element
        5 of the checkerboard background; no flag rises, while a write in element 5 would raise the flag of P0
-       or E2. It catches a survivor of a review draw (below).
+       or E2.
 
-The configured mutant draw catches 30 of 30 and 20 of 20 mutants on release 1.8's configuration (run r24),
-but none of its mutants, nor those of the review draws with ``--seed 2`` and ``--seed 3``, lies in the
-function ``symmetric``; that the vectors depend on it is shown by the bad cases, in which release 1.5's RTL
-fails on release 1.8's vectors. The review draws left four survivors in RTL that release 1.8 does not change:
-element 5 of the memory test also writing (``mbist_ctrl``), now caught by eco_llr_mbist_late_alias, and
-three that change no output in functional operation (``pb_match`` line 215, ``dm_magnitude`` line 67 and
-``cmb_datapath``'s ``partial_valid`` without reset), whose arguments are in tests/cases/README.rst, section
-Mutants that no vector set can catch. The exhaustive checks and the cycle-level proof behind those arguments
-were run outside the repository and are not committed; a model test checks the ``dm_magnitude`` bound.
+Three mutants of RTL that release 1.9 does not change were argued to change no output in functional
+operation (``pb_match`` line 215, a ``dm_magnitude`` bound and ``cmb_datapath``'s ``partial_valid``
+without reset); their arguments are in tests/cases/README.rst, section Mutants that no vector set can catch.
+The exhaustive checks and the cycle-level proof behind those arguments were run outside the repository and
+are not committed.
 
 
 The model's own tests, under model/tests, check the arithmetic against these formulas and against exact

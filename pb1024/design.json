@@ -69,13 +69,11 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=update_traffic",
-      "+test=deep_fade",
+      "+test=update_traffic,flag_after_sample",
+      "+test=deep_fade,rounding_cases,llr_saturation",
       "+test=stored_faults,pb1024_stored_faults",
       "+test=pb1024_mutant_cases",
-      "+test=pb1024_mbist_clean,pb1024_mbist_faults,pb1024_mbist_reset,pb1024_mbist_traffic",
-      "+test=rounding_cases,llr_saturation",
-      "+test=flag_after_sample"
+      "+test=pb1024_mbist_clean,pb1024_mbist_faults,pb1024_mbist_reset,pb1024_mbist_traffic"
     ],
     "defines": [
       "PAIR_DEPTH_1024"
