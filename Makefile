@@ -16,7 +16,8 @@ TOP := t2_comb_demap
 # (grade135/grade.mk). GRADE=pb1024 builds the 1024-pair derivative in build/pb1024, from its
 # patched copy of the RTL, with the settings of pb1024/ (pb1024/pb1024.mk). make passes the build to the
 # stage scripts, whose flow/grade.tcl picks the folder, the constraints and the settings, and to the
-# project's scripts the names of its top and SRAM.
+# project's scripts the names of its top and SRAM. Each variant's stages run at its own pinned thread count
+# (FLOW_THREADS), the one that built its release 1.9 layout (run r25).
 GRADE := 120
 BUILD := build
 SRAM_MASTER := RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -30,6 +31,7 @@ BUILD := build/g135
 SIGNOFF_CONFIG := signoff/t2_comb_demap_135.toml
 FUNC_SDC := constraints/func_135.sdc constraints/func.sdc
 FLOW_KIT += grade135/settings.tcl views/release-1.8/t2_comb_demap.lef
+FLOW_THREADS := 5
 export FLOW_GRADE := 135
 export SYNTH_SDC := constraints/func_135.sdc
 export SYNTH_GOAL := $(GRADE_SYNTH_GOAL)
@@ -39,11 +41,13 @@ TOP := t2_comb_demap_pb1024
 SRAM_MASTER := RM_IHPSG13_2P_1024x32_c2_bm_bist
 SIGNOFF_CONFIG := signoff/t2_comb_demap_pb1024.toml
 FLOW_KIT += pb1024/settings.tcl views/release-1.7/t2_comb_demap_pb1024.lef
+FLOW_THREADS := 4
 export FLOW_GRADE := pb1024
 export SYNTH_TOP := $(TOP)
 export SYNTH_SRAM := $(SRAM_MASTER)
 else ifeq ($(GRADE),120)
 FLOW_KIT += views/release-1.8/t2_comb_demap.lef
+FLOW_THREADS := 5
 else
 $(error GRADE is $(GRADE), not 120, 135 or pb1024)
 endif

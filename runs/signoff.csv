@@ -8,21 +8,21 @@ t2_comb_demap,bench_demap_latency_min,14
 t2_comb_demap,bench_demap_msym_s,119.892
 t2_comb_demap,bench_mbist_cycles_max,22532
 t2_comb_demap,bench_mbist_cycles_min,22532
-t2_comb_demap,cell_area_um2,1.00231e+06
+t2_comb_demap,cell_area_um2,1.01173e+06
 t2_comb_demap,comb_latency_spread,0
 t2_comb_demap,core_area_um2,2.99224e+06
 t2_comb_demap,demap_latency_spread,0
 t2_comb_demap,die_area_um2,3.05298e+06
-t2_comb_demap,excepted_endpoints,612
+t2_comb_demap,excepted_endpoints,580
 t2_comb_demap,exceptions,14
-t2_comb_demap,hold_slack_ns,0.079667
+t2_comb_demap,hold_slack_ns,0.074433
 t2_comb_demap,max_delays_ns,8.333
 t2_comb_demap,period_ns,8.333
-t2_comb_demap,power_mw,109.468
-t2_comb_demap,setup_slack_ns,0.708438
-t2_comb_demap,synth_cells,61928
-t2_comb_demap,timed_endpoints,27294
-t2_comb_demap,wire_length_um,3.41712e+06
+t2_comb_demap,power_mw,98.3038
+t2_comb_demap,setup_slack_ns,0.785112
+t2_comb_demap,synth_cells,62871
+t2_comb_demap,timed_endpoints,27400
+t2_comb_demap,wire_length_um,3.41865e+06
 t2_comb_demap-eco,bench_comb_latency_max,11
 t2_comb_demap-eco,bench_comb_latency_min,11
 t2_comb_demap-eco,bench_comb_mcell_s,119.785
@@ -80,23 +80,23 @@ t2_comb_demap_135,bench_demap_latency_min,14
 t2_comb_demap_135,bench_demap_msym_s,119.892
 t2_comb_demap_135,bench_mbist_cycles_max,22532
 t2_comb_demap_135,bench_mbist_cycles_min,22532
-t2_comb_demap_135,cell_area_um2,1.01579e+06
+t2_comb_demap_135,cell_area_um2,1.01729e+06
 t2_comb_demap_135,comb_latency_spread,0
 t2_comb_demap_135,comb_mcell_s_135,134.758
 t2_comb_demap_135,core_area_um2,2.99224e+06
 t2_comb_demap_135,demap_latency_spread,0
 t2_comb_demap_135,demap_msym_s_135,134.879
 t2_comb_demap_135,die_area_um2,3.05298e+06
-t2_comb_demap_135,excepted_endpoints,612
+t2_comb_demap_135,excepted_endpoints,580
 t2_comb_demap_135,exceptions,14
-t2_comb_demap_135,hold_slack_ns,0.111093
+t2_comb_demap_135,hold_slack_ns,0.087151
 t2_comb_demap_135,max_delays_ns,15.74
 t2_comb_demap_135,period_ns,7.407
-t2_comb_demap_135,power_mw,109.71
-t2_comb_demap_135,setup_slack_ns,0.270708
-t2_comb_demap_135,synth_cells,63378
-t2_comb_demap_135,timed_endpoints,27362
-t2_comb_demap_135,wire_length_um,3.47033e+06
+t2_comb_demap_135,power_mw,110.036
+t2_comb_demap_135,setup_slack_ns,0.047899
+t2_comb_demap_135,synth_cells,63399
+t2_comb_demap_135,timed_endpoints,27414
+t2_comb_demap_135,wire_length_um,3.48838e+06
 t2_comb_demap_pb1024,bench_comb_latency_max,11
 t2_comb_demap_pb1024,bench_comb_latency_min,11
 t2_comb_demap_pb1024,bench_comb_mcell_s,119.785
@@ -106,18 +106,18 @@ t2_comb_demap_pb1024,bench_demap_latency_min,14
 t2_comb_demap_pb1024,bench_demap_msym_s,119.892
 t2_comb_demap_pb1024,bench_mbist_cycles_max,45060
 t2_comb_demap_pb1024,bench_mbist_cycles_min,45060
-t2_comb_demap_pb1024,cell_area_um2,1.01288e+06
+t2_comb_demap_pb1024,cell_area_um2,1.03007e+06
 t2_comb_demap_pb1024,comb_latency_spread,0
 t2_comb_demap_pb1024,core_area_um2,4.07391e+06
 t2_comb_demap_pb1024,demap_latency_spread,0
 t2_comb_demap_pb1024,die_area_um2,4.14474e+06
-t2_comb_demap_pb1024,excepted_endpoints,612
+t2_comb_demap_pb1024,excepted_endpoints,580
 t2_comb_demap_pb1024,exceptions,14
-t2_comb_demap_pb1024,hold_slack_ns,0.103832
+t2_comb_demap_pb1024,hold_slack_ns,0.107487
 t2_comb_demap_pb1024,max_delays_ns,8.333
 t2_comb_demap_pb1024,period_ns,8.333
-t2_comb_demap_pb1024,power_mw,104.85
-t2_comb_demap_pb1024,setup_slack_ns,0.233478
-t2_comb_demap_pb1024,synth_cells,62354
-t2_comb_demap_pb1024,timed_endpoints,27392
-t2_comb_demap_pb1024,wire_length_um,3.83189e+06
+t2_comb_demap_pb1024,power_mw,105.653
+t2_comb_demap_pb1024,setup_slack_ns,0.305241
+t2_comb_demap_pb1024,synth_cells,64526
+t2_comb_demap_pb1024,timed_endpoints,27472
+t2_comb_demap_pb1024,wire_length_um,3.84182e+06

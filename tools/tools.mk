@@ -7,18 +7,22 @@ PICTURE_TOOL := openroad
 SIGNOFF_TOOL := signoff
 THREADS := 8
 
+# Threads of the synthesis and layout stages, pinned for each build variant in the Makefile (section Build
+# variant), so that make repeats a layout exactly; THREADS sets those of the sign-off command and the checks
+FLOW_THREADS ?= 8
+
 # Versions that stage stamps record
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
 PNR_VERSION = $(shell $(PNR_TOOL) --version)
 
 # Synthesis: file list and output folder as arguments
-SYNTH_RUN = SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_RUN = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
 
 # Synthesis of one unit: unit, file list and output folder as arguments, at four threads
 UNIT_SYNTH_RUN = $(SYNTH_TOOL) tools/synth_unit.tcl
 
 # Place and route: one stage script a session, at a fixed thread count so that runs repeat
-PNR_RUN = $(PNR_TOOL) -threads $(THREADS) -no_init -exit
+PNR_RUN = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_init -exit
 
 # A constraint that matches nothing or does nothing fails the stage
 PNR_LOG_FAULTS = STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-0471
