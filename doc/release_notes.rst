@@ -5,10 +5,49 @@ Release notes
 These notes keep what each release of t2_comb_demap changed, how it was signed off and what was open at
 that release, newest first. The README gives the current figures and how you build and sign off the block.
 
+Release 1.9
+===========
+
+Release 1.9 is the commit whose message begins "Release 1.9". It changes the RTL for two faults and lays out
+the 120 MHz block, the 135 MHz grade and the 1024-pair derivative anew from it (run record r25).
+
+* Flags. An update's load cleared the flags that its status, sampled two ring_clk edges before the update
+  edge, showed set, so an event of an already set flag between that sample and the load (1 to 13 clk edges
+  at 120 MHz) was cleared unseen. The load now takes the flags into eight status flags and clears them at
+  the same edge, and the ring's status reads the status flags: every event shows in exactly one status, that
+  of the update after the load that took it, and reading the flags takes two updates. The status
+  synchronizers have no reset, so that the first update after a ring reset shows the flags that the core
+  holds (design review, case 11-1).
+* Rounding. The residual r, the LLR scale's mantissa f (a carry to 256 gives 128 and e + 1) and the shifted
+  cost differences t and u truncated; they now round half up, and a bit on q rounds its signed value half up
+  as a bit on p does (case 11-3).
+* One RTL. ``rtl/`` holds release 1.5's SRAM enables and release 1.8's LLR range, so the grade and the
+  derivative give every LLR within [-31, 31] too. The ECO stages of releases 1.5 and 1.8 are out of the
+  build and CI; they run at commit 661f15b.
+* Drop-in. Each layout keeps the outline and signal pins of the release it replaces (release 1.8's for the
+  120 MHz block and the grade, release 1.7's for the derivative), read from their committed abstracts; the
+  base layers are new.
+* Documents: nine statements and gaps of the specifications corrected (the commit message of the documents
+  lists them), and the eleventh design review.
+
+Tests: the vector sets ``flag_after_sample`` and ``rounding_cases`` fail on release 1.8's RTL and pass on
+release 1.9's; every vector set was generated again from the reference model, the bench passes all 20 sets
+and the derivative's 19, and the model's tests pass (484, 3 expected failures). The sign-off figures are in
+the README and run record r25.
+
+What is open in release 1.9
+---------------------------
+
+The README lists the open items. New with this release: case 11-2 (after a ring reset that cuts an update,
+a flag may show twice) and case 11-6 (the load can come a cycle later than the interface specification's
+aligned case where the request's wire is long), both stated in the interface specification; the grade's
+setup slack of +0.048 ns on an SRAM read path; the LLR accuracy figures of section LLR are run r11's,
+measured before the new roundings.
+
 Release 1.8
 ===========
 
-Release 1.8 is the commit whose message begins "Release 1.8". It gives an LLR that release 1.5 gives as -32
+Release 1.8 is commit 45b8f78, whose message begins "Release 1.8". It gives an LLR that release 1.5 gives as -32
 as -31, so that every LLR lies in [-31, 31] and the chip's LDPC decoder can take each as a sign and a 5-bit
 magnitude; nothing else changes. The change is a metal-only ECO on release 1.5's routed layout, the first
 that uses the spare cells of release 1.3: for each of the eight LLR fields one cluster's NOR2, AOI21, NAND2,
@@ -120,7 +159,7 @@ Open:
 Release 1.7
 ===========
 
-Release 1.7 is the commit whose message begins "Release 1.7". It adds t2_comb_demap_pb1024, a derivative of
+Release 1.7 is commit c27c5ed, whose message begins "Release 1.7". It adds t2_comb_demap_pb1024, a derivative of
 release 1.5 whose pair buffer holds 1024 pairs in five two-port 1024x32 SRAMs, for a receiver whose channel
 estimates can arrive up to 1023 pairs after their cells, and keeps releases 1.5 and 1.6 as they were signed
 off. The derivative's function is the frozen RTL with a patch of its own, applied to a copy

@@ -880,10 +880,10 @@ toward 0 but keep their signs (design review, case 6-4). The mantissa's rounding
 llr_b is bit b's LLR for b < 2M, where bit 2k is bit k of I and bit 2k+1 bit k of Q, that is bit k of p
 or of q as the columns lie. For b >= 2M, llr_b = 0. A positive LLR means that bit 0 is more likely.
 
-Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.191, 0.276
+Against the exhaustive search of section Test plan, over 300,000 symbols per constellation, 0, 0.189, 0.283
 and 0.115 % of the used bits of QPSK, 16-, 64- and 256-QAM come out more than 2 steps above the exhaustive
-\|LLR|, and 0.001 % of 256-QAM's more than 2 steps below it (run r11). With
-release 1.1's lanes the first share was 25.3, 24.5, 16.7 and 7.8 %.
+\|LLR|, and 0.001 % of 256-QAM's more than 2 steps below it (run r25, ``model/centre_report.py --symbols
+2000``).
 
 Fixed-point formats
 ===================
@@ -2694,7 +2694,7 @@ search.
        16, 64, 256 and 1,024, and 2, 1 and 0, on either axis (30 gain pairs). The SNR of the strong
        component, g^2 / 2 over the noise variance g v on y, is 30, 24, 18, 12 or 6 dB; y is the rounded sum
        of g x and noise of variance g v (of v for a gain of 0), and ns = round(2^16 / (E v)) limited to 1 to
-       255. 1,000 symbols per grid point from fixed seeds (2,000 in the report of run r11). No bit whose exhaustive LLR has
+       255. 1,000 symbols per grid point from fixed seeds (2,000 in the report of run r25). No bit whose exhaustive LLR has
        magnitude 4 or more may come out with the other sign or 0; at most 1 % of the used bits may have a
        magnitude more than 2 steps above the exhaustive one, over the grid and at the faded gains 0 to 2,
        and at most 1 % more than 2 steps below it; the center must be the nearest point in at least 99.9 %

@@ -254,3 +254,14 @@ report lines, the diagnosis and what followed.
      - release 1.5's, 120 nets routed again with 0 violations
      - 0
      - 1,002,305 (48 spare gates now used)
+   * - `r25 <r25_release.rst>`_
+     - release 1.9, the RTL's flags and roundings, three layouts anew from one RTL; views at f234a51, record
+       at 43d37b8
+     - GDS, views of the three; whole sign-off runs with the record and with the release bars, own checks
+       and equivalence proofs
+     - +0.785 (120 MHz), +0.048 (135 MHz grade), +0.305 (derivative)
+     - 0
+     - +0.074, +0.087, +0.107
+     - not read
+     - 0
+     - 1,011,733; 1,017,287; 1,030,068
