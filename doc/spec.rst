@@ -1877,7 +1877,8 @@ Sizes and margins
        the combiner's cell operands and one bit of the center's reciprocal (run r17). The equivalence check
        folds each copy into its register once it has proved the copy a twin of it.
    * - Standard cells
-     - 61,349 logic cells at synthesis (without buffers and ties) and 69,787 cells as placed, 962 of them
+     - Release 1.9: 62,269 logic cells at synthesis and 70,760 placed (run r25). Release 1.4:
+       61,349 logic cells at synthesis (without buffers and ties) and 69,787 cells as placed, 962 of them
        spare cells (run r17; 63,732 and 71,779 in release 1.3, run r16), against the requirements' about
        32,000 and the ceiling of 64,000 at synthesis. By unit, synthesized on its own as the whole design is
        (``tools/synth_unit.tcl``, logic area without buffers and ties): center search (``dm_search``)

@@ -66,7 +66,7 @@ Sign-off command 1.6d. The record runs and the release runs give the same figure
    * - Verdict with ``--release`` (commit)
      - SIGNOFF PASS, 31 passed (43d37b8)
      - SIGNOFF PASS, 31 passed (43d37b8)
-     - pending
+     - SIGNOFF PASS, 31 passed (43d37b8, with the documents of 8756a7e beside)
    * - Setup, hold slack (ns)
      - +0.785 (8.333), +0.074
      - +0.048 (7.407), +0.087
@@ -127,7 +127,13 @@ All passed, with every bad case refused (``make signoff``'s lists for each varia
 Misses and weaknesses
 =====================
 
-* Extra DRC rules: pending.
+* Extra DRC rules: not finished at landing. The first attempts were stopped when memory ran short (three
+  runs beside three sign-off runs); the second, started at 01:12 to 01:15 (UTC) at two or three threads each,
+  had at landing finished five of its six rule parts on the 120 MHz block's GDS and written the six parts'
+  marker files on the grade's, all with no marker, but the sign-off command had given no verdict on any of
+  the three GDS. No result of the extra rules stands for release 1.9.
+* CI (``.ci/run`` on a clone of 8756a7e, empty home): passed in 1,979 s, beside the derivative's release
+  run and the extra DRC runs.
 * No fresh clone of release 1.9 was rebuilt and signed off with ``make signoff``; the layouts were built
   once, in the project's build folder, at the pinned thread counts.
 * The grade's setup slack is +0.048 ns (release 1.6's layout had +0.271 ns); no closure work was done on it.
