@@ -41,8 +41,7 @@ What is open in release 1.9
 The README lists the open items. New with this release: case 11-2 (after a ring reset that cuts an update,
 a flag may show twice) and case 11-6 (the load can come a cycle later than the interface specification's
 aligned case where the request's wire is long), both stated in the interface specification; the grade's
-setup slack of +0.048 ns on an SRAM read path; the LLR accuracy figures of section LLR are run r11's,
-measured before the new roundings.
+setup slack of +0.048 ns on an SRAM read path.
 
 Release 1.8
 ===========

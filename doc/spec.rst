@@ -1198,7 +1198,8 @@ The update is safe for these reasons:
   with ``ring_upd`` high for one edge only would sample before the previous load and show its status
   again.
 * Flags are taken and cleared at the same edge, and an event in the load cycle sets its flag after the
-  clear, so no event is lost and none shows twice.
+  clear, so no event is lost and none shows twice, except across the resets that the interface
+  specification, section Update protocol, describes.
 
 ``upd_prev`` resets to 1, so a rising ``ring_upd`` after a ring reset always needs an edge with ``ring_upd``
 low first: the ring is armed by that edge, with no flop of its own.
@@ -2664,7 +2665,7 @@ search.
        formulas, the reciprocal table's range, divisor normalization for every width, the gain matrix, the
        widths of every intermediate over the ends of the input ranges, the column sets' folds against plain
        minima by label bit, the level move against the cost formed from scratch, the LLR scale, the
-       difference's truncation and saturation, the LLR's rounding and saturation, and the LLR word layout.
+       difference's rounding and saturation, the LLR's rounding and saturation, and the LLR word layout.
    * - test_combiner
      - MISO and single-site pairs recover their symbols, the site averages, and a large channel gives the
        scaled point.

@@ -23,7 +23,9 @@ In the project's checkout, synthesis and layout at five threads (the 120 MHz blo
 * the own checks and bad cases of ``make signoff`` for each variant, and the extra DRC rules
   (``make drc-extra``, ``make grade-drc-extra``, ``make GRADE=pb1024 pb1024-drc-extra``);
 * the bench (``make bench``, ``make bench-bad``, ``make bench-pb1024``, ``make bench-pb1024-bad``) and
-  the model's tests (``python3 -m pytest model/tests``).
+  the model's tests (``python3 -m pytest model/tests``);
+* the reference model's accuracy report, ``model/centre_report.py --symbols 2000`` (300,000 symbols per
+  constellation, 403 s), whose figures the specification gives in section LLR.
 
 Runs that are not counted: a first layout of each variant from the RTL before the review's fixes (the
 status synchronizers with reset, a bit on q rounding its magnitude half up), whose sign-off checks of the
