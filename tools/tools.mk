@@ -11,9 +11,10 @@ THREADS := 8
 # variant), so that make repeats a layout exactly; THREADS sets those of the sign-off command and the checks
 FLOW_THREADS ?= 8
 
-# Versions that stage stamps record
-SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)
-PNR_VERSION = $(shell $(PNR_TOOL) --version)
+# Versions that stage stamps record, with the thread count of the synthesis and layout stages, so that a
+# change of FLOW_THREADS redoes the stages that it can change
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version) threads=$(FLOW_THREADS)
+PNR_VERSION = $(shell $(PNR_TOOL) --version) threads=$(FLOW_THREADS)
 
 # Synthesis: file list and output folder as arguments
 SYNTH_RUN = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
