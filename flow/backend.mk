@@ -10,7 +10,7 @@ STA_RUN := sta -no_init -exit
 CORNERS := slow typ fast
 MODES := func shift
 
-.PHONY: cts grt route eco gds views views-commit picture layout-checks check-cases cell-growth check-views check-views-case
+.PHONY: cts grt route eco gds gds-digest views views-commit picture layout-checks check-cases cell-growth check-views check-views-case
 .PHONY: check-fanout check-fanout-placed check-port-flops check-utilisation check-tm2-spacing check-clocks scan-flush
 .PHONY: check-fanout-case check-port-flops-case check-utilisation-case check-tm2-spacing-case
 .PHONY: check-clocks-case scan-flush-case scan-flush-bist-case check-spares check-spares-case
@@ -53,6 +53,10 @@ $(STAMPS)/gds.sum: scripts/merge_gds.py $(PNR)/6_final.odb FORCE
 $(PNR)/6_final.gds: $(STAMPS)/gds.sum
 	@echo "== gds"
 	@$(KLAYOUT_PYTHON) scripts/merge_gds.py $(PNR)/6_final.def $@ --top $(TOP)
+
+# Digest of the GDS without its write times, to compare the layouts of two builds
+gds-digest: $(PNR)/6_final.gds
+	python3 scripts/gds_digest.py $(PNR)/6_final.gds
 
 # Hand-off views, one session a corner
 # The LEF abstract and the timing models of the 120 MHz block are committed under views/, those of the 135 MHz
