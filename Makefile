@@ -234,7 +234,9 @@ signoff: gds views picture
 	$(MAKE) grade-signoff grade-power-case grade-lef-check-case
 	$(MAKE) pb1024-signoff bench-pb1024-bad
 
-# The kit's extra DRC rules on the 120 MHz block's GDS, alone; they run on one core for about an hour
+# The kit's extra DRC rules on the 120 MHz block's GDS, alone. From three threads up the sign-off command runs them as six
+# decks on tiles, in about 70 minutes at three (run r25); at two it runs the kit's deck whole on one core,
+# which had not ended after 143 minutes on the derivative (run r26)
 drc-extra:
 	$(SIGNOFF_TOOL) run signoff/$(TOP).toml -D drc_rules=extra --only drc -j $(THREADS) --out $(BUILD)/signoff/$(TOP).extra_drc
 

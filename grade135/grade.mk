@@ -132,7 +132,9 @@ grade-slack:
 	  > $(GRADE_CHECKS)/grade_at_7.407.log 2>&1 || { tail -20 $(GRADE_CHECKS)/grade_at_7.407.log; exit 1; }
 	python3 scripts/slack_classes.py $(GRADE_CHECKS)/grade_at_7.407.tsv --below 0.3 | tee $(GRADE_CHECKS)/grade_at_7.407.txt
 
-# The kit's extra DRC rules on the grade's GDS, alone; they run on one core for about an hour
+# The kit's extra DRC rules on the grade's GDS, alone. From three threads up the sign-off command runs them as six
+# decks on tiles, in about 70 minutes at three (run r25); at two it runs the kit's deck whole on one core,
+# which had not ended after 143 minutes on the derivative (run r26)
 .PHONY: grade-drc-extra
 grade-drc-extra:
 	$(SIGNOFF_TOOL) run signoff/$(TOP)_135.toml -D drc_rules=extra --only drc -j $(THREADS) --out build/g135/signoff/$(TOP)_135.extra_drc

@@ -120,7 +120,9 @@ pb1024-units:
 	$(PB1024_MAKE) $(foreach unit,pb_ingress pb_match pb_store mbist_ctrl,$(PB1024)/units/$(unit).v)
 	$(MAKE) --no-print-directory $(foreach unit,pb_ingress pb_match pb_store mbist_ctrl,build/units/$(unit).v)
 
-# The kit's extra DRC rules on the derivative's GDS, alone; they run on one core for about an hour
+# The kit's extra DRC rules on the derivative's GDS, alone. From three threads up the sign-off command runs them as six
+# decks on tiles, in about 70 minutes at three (run r25); at two it runs the kit's deck whole on one core,
+# which had not ended after 143 minutes on the derivative (run r26)
 .PHONY: pb1024-drc-extra
 pb1024-drc-extra:
 	$(SIGNOFF_TOOL) run signoff/t2_comb_demap_pb1024.toml -D drc_rules=extra --only drc -j $(THREADS) --out $(PB1024)/signoff/t2_comb_demap_pb1024.extra_drc
