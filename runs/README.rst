@@ -265,3 +265,14 @@ report lines, the diagnosis and what followed.
      - not read
      - 0
      - 1,011,733; 1,017,287; 1,030,068
+   * - `r26 <r26_fresh_clone.rst>`_
+     - release 1.9 rebuilt from a fresh clone of 56d9f53 (stamps with the thread count); the derivative's
+       extra DRC rules
+     - ``make signoff`` in the clone; GDS, netlists and DEF compared with run r25's; the kit's extra DRC
+       rules on the derivative
+     - +0.785 (120 MHz), +0.048 (135 MHz grade), +0.305 (derivative), as run r25
+     - 0
+     - +0.074, +0.087, +0.107
+     - not read
+     - 0 (the derivative's extra rules: 862 rules, no marker)
+     - as run r25
