@@ -23,6 +23,10 @@ What ran
   try without ``FLOW_HOME`` and ``PYTHON_EXE`` failed in the grade's and the derivative's steps, at the
   floorplan stage, which reads the platform's LEF from ``$FLOW_HOME``; the README now names both.
 * ``signoff run signoff/t2_comb_demap.toml --only power`` on run r25's layout of the 120 MHz block.
+* ``signoff run ... --release`` on each configuration in the project's checkout at commit 9b210d9, on run
+  r25's layouts: t2_comb_demap, t2_comb_demap_135 and t2_comb_demap_pb1024 each **SIGNOFF PASS**, 31
+  passed (``lock`` among them), with setup and hold slack +0.785 and +0.074, +0.048 and +0.087, +0.305
+  and +0.107 ns.
 
 Report lines of the clone's sign-off runs::
 
